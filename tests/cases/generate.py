@@ -1,0 +1,796 @@
+#!/usr/bin/env python3
+"""Engine test cases"""
+
+import random
+import sys
+from collections import Counter
+from pathlib import Path
+
+import lz4.frame
+import zstandard
+
+ROOT = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT))
+
+from model import Engine  # noqa: E402
+from model import lz4_format  # noqa: E402
+from model.errors import NAMES  # noqa: E402
+from model.packets import END_LINE, input_lines, output_lines, split_frames  # noqa: E402
+from model.zstd_encoder import ZstdFrameBuilder, find_commands  # noqa: E402
+
+SEED = 0x5CE1
+OUTPUT = Path(__file__).resolve().parent
+
+ZSTD_BLOCK_KEYS = ["blocks_zstd_raw", "blocks_zstd_rle", "blocks_zstd_compressed"]
+LZ4_BLOCK_KEYS = ["blocks_lz4_compressed", "blocks_lz4_uncompressed", "blocks_lz4_end"]
+LITERAL_KEYS = [
+    "literals_raw", "literals_rle", "literals_huffman_1", "literals_huffman_4",
+    "literals_treeless_1", "literals_treeless_4", "huffman_direct", "huffman_fse",
+]
+SEQUENCE_KEYS = [
+    f"{name}_{mode}"
+    for name in ("literal_length", "offset", "match_length")
+    for mode in ("predefined", "rle", "fse", "repeat")
+]
+EVERY_ZSTD_MODE = ZSTD_BLOCK_KEYS + LITERAL_KEYS + SEQUENCE_KEYS + ["sequences_repeat_offset"]
+
+# Words of the meta file, in order
+META_FIELDS = [
+    "input_beats", "expected_beats", "literals_four_stream", "sequences", "output_bytes",
+    "streams", "match_bytes", "blocks", "input_packets", "output_packets", "error_status",
+    "literals_huffman_bytes", "frames",
+]
+
+
+# Data sources
+
+def vocabulary(rng, size=300, alphabet="etaoinshrdlucmfwypvbgkjqxz"):
+    return [
+        "".join(rng.choice(alphabet) for _ in range(rng.randint(2, 9)))
+        for _ in range(size)
+    ]
+
+
+def text(rng, length, words=None):
+    words = words or vocabulary(rng)
+    parts = []
+    total = 0
+    while total < length:
+        word = rng.choice(words)
+        if rng.random() < 0.1:
+            word = word.capitalize() + rng.choice([".", ",", ";"])
+        parts.append(word)
+        total += len(word) + 1
+    return " ".join(parts).encode()[:length]
+
+
+def records(rng, length):
+    data = bytearray()
+    serial = rng.randrange(1 << 16)
+    while len(data) < length:
+        serial += rng.randint(1, 3)
+        data += serial.to_bytes(4, "little")
+        data += bytes([rng.choice((0, 0, 1, 2, 0x20)), rng.randrange(8), 0xA5, 0x5A])
+        data += b"item-" + str(rng.randrange(40)).encode().rjust(3, b"0") + b"\n"
+    return bytes(data[:length])
+
+
+def noise(rng, length):
+    return bytes(rng.randrange(256) for _ in range(length))
+
+
+def mixed_data(rng, length):
+    kind = rng.choice(("text", "text", "records", "noise", "runs"))
+    if kind == "text":
+        return text(rng, length)
+    if kind == "records":
+        return records(rng, length)
+    if kind == "noise":
+        return noise(rng, length)
+    data = bytearray()
+    while len(data) < length:
+        data += bytes([rng.randrange(256)]) * rng.randint(1, 300)
+    return bytes(data[:length])
+
+
+# Frame makers
+
+def zstd_frame(data, level=3, window_log=13, block=None, checksum=False, content_size=False):
+    parameters = zstandard.ZstdCompressionParameters.from_level(
+        level, window_log=window_log, write_checksum=int(checksum),
+        write_content_size=int(content_size),
+    )
+    compressor = zstandard.ZstdCompressor(compression_params=parameters)
+    if block is None:
+        return compressor.compress(data)
+    stream = compressor.compressobj(size=len(data) if content_size else -1)
+    frame = b""
+    for start in range(0, len(data), block):
+        frame += stream.compress(data[start : start + block])
+        frame += stream.flush(zstandard.COMPRESSOBJ_FLUSH_BLOCK)
+    frame += stream.flush(zstandard.COMPRESSOBJ_FLUSH_FINISH)
+    return frame
+
+
+LZ4_BLOCK_SIZES = [
+    lz4.frame.BLOCKSIZE_MAX64KB, lz4.frame.BLOCKSIZE_MAX256KB,
+    lz4.frame.BLOCKSIZE_MAX1MB, lz4.frame.BLOCKSIZE_MAX4MB,
+]
+
+
+def lz4_library_frame(data, block=None, level=0, linked=True, block_checksum=False,
+                      content_checksum=False, store_size=False, block_size=LZ4_BLOCK_SIZES[0]):
+    compressor = lz4.frame.LZ4FrameCompressor(
+        block_size=block_size, block_linked=linked, compression_level=level,
+        content_checksum=content_checksum, block_checksum=block_checksum, auto_flush=True,
+    )
+    frame = compressor.begin(len(data) if store_size else 0)
+    block = block or len(data) or 1
+    for start in range(0, len(data), block):
+        frame += compressor.compress(data[start : start + block])
+    frame += compressor.flush()
+    return frame
+
+
+def lz4_own_frame(data, block, block_checksum=False, content_checksum=False,
+                  raw_blocks=(), store_size=False):
+    """LZ4 frame from the model's own encoder, every offset within 8 KB."""
+    frame = lz4_format.frame_header(
+        block_checksum=block_checksum, content_checksum=content_checksum,
+        content_size=len(data) if store_size else None,
+    )
+    for index, start in enumerate(range(0, len(data), block)):
+        chunk = data[start : start + block]
+        if index in raw_blocks:
+            frame += lz4_format.block_packet(chunk, False, block_checksum)
+        else:
+            encoded = lz4_format.compress_block(chunk, data[:start])
+            frame += lz4_format.block_packet(encoded, True, block_checksum)
+    frame += lz4_format.end_packet(data if content_checksum else None)
+    return frame
+
+
+def library_decode(frame):
+    if frame[:4] == lz4_format.MAGIC.to_bytes(4, "little"):
+        return lz4.frame.decompress(frame)
+    return zstandard.ZstdDecompressor().decompressobj().decompress(frame)
+
+
+# Case assembly
+
+class Case:
+    def __init__(self, name, summary, required=()):
+        self.name = name
+        self.summary = summary
+        self.required = list(required)
+        self.phases = [{}]
+        self.sequences = [[]]
+        self.shuffled = [True]
+        self.frames = {}
+        self.unchecked = set()
+
+    def phase(self, shuffle=True):
+        """Start a phase. Packets of a phase that is not shuffled keep the order they were added in."""
+        self.phases.append({})
+        self.sequences.append([])
+        self.shuffled.append(shuffle)
+
+    def frame(self, stream, frame, content=None):
+        """Add one well-formed frame and confirm the library decodes it."""
+        decoded = library_decode(frame)
+        if content is not None and decoded != bytes(content):
+            raise SystemExit(f"{self.name}: library output differs from the built content")
+        self.frames.setdefault(stream, []).append(decoded)
+        self.packets(stream, split_frames(frame))
+
+    def packets(self, stream, packets, checked=True):
+        if not checked:
+            self.unchecked.add(stream)
+        self.phases[-1].setdefault(stream, []).extend(packets)
+        self.sequences[-1].extend((stream, packet) for packet in packets)
+
+    def order(self, rng):
+        """Interleave streams within each phase, keeping each stream's order."""
+        arrival = []
+        for phase, sequence, shuffle in zip(self.phases, self.sequences, self.shuffled):
+            if not shuffle:
+                arrival += sequence
+                continue
+            queues = {stream: list(packets) for stream, packets in phase.items()}
+            while queues:
+                streams = sorted(queues)
+                weights = [len(queues[s]) for s in streams]
+                stream = rng.choices(streams, weights)[0]
+                arrival.append((stream, queues[stream].pop(0)))
+                if not queues[stream]:
+                    del queues[stream]
+        return arrival
+
+
+def run_case(case, rng):
+    arrival = case.order(rng)
+    engine = Engine()
+    outputs = []
+    for stream, packet in arrival:
+        outputs += engine.accept(stream, packet)
+
+    # Check the model against the library for streams of well-formed frames
+    for stream, contents in case.frames.items():
+        if stream in case.unchecked:
+            continue
+        produced = b"".join(p.data for p in outputs if p.stream == stream and not p.error)
+        if produced != b"".join(contents):
+            raise SystemExit(f"{case.name}: model and library differ on stream {stream}")
+
+    counts = engine.counts
+    missing = [key for key in case.required if counts[key] == 0]
+    if missing:
+        raise SystemExit(f"{case.name}: required modes missing: {', '.join(missing)}")
+
+    input_text = []
+    for stream, packet in arrival:
+        input_text += input_lines(stream, packet)
+    expected_text = []
+    for packet in outputs:
+        expected_text += output_lines(packet)
+    (OUTPUT / f"{case.name}.in.hex").write_text("\n".join(input_text + [END_LINE]) + "\n")
+    (OUTPUT / f"{case.name}.exp.hex").write_text("\n".join(expected_text + [END_LINE]) + "\n")
+
+    figures = Counter(counts)
+    figures["input_packets"] = len(arrival)
+    figures["input_beats"] = len(input_text)
+    figures["expected_beats"] = len(expected_text)
+    figures["streams"] = len({s for s, _ in arrival})
+    figures["frames"] = counts["frames_zstd"] + counts["frames_lz4"]
+    figures["error_status"] = engine.error_status
+    meta = [figures[key] for key in META_FIELDS]
+    (OUTPUT / f"{case.name}.meta.hex").write_text("".join(f"{value:08x}\n" for value in meta))
+    report(case, figures)
+    return figures
+
+
+def report(case, counts):
+    print(f"{case.name}: {case.summary}")
+    print(f"  {counts['input_packets']} packets, {counts['input_beats']} input beats, "
+          f"{counts['expected_beats']} expected beats, {counts['streams']} streams")
+    groups = (
+        ("blocks", ZSTD_BLOCK_KEYS + LZ4_BLOCK_KEYS),
+        ("literals", LITERAL_KEYS),
+        ("sequence tables", SEQUENCE_KEYS),
+        ("totals", ["blocks", "sequences", "sequences_repeat_offset", "match_bytes",
+                    "literals_huffman_bytes", "literals_four_stream", "output_bytes"]),
+        ("errors", [f"error_{name.lower()}" for name in NAMES.values()] + ["dropped"]),
+    )
+    for title, keys in groups:
+        shown = ", ".join(f"{key} {counts[key]}" for key in keys if counts[key])
+        if shown:
+            print(f"  {title}: {shown}")
+
+
+# Cases
+
+def case_zstd_traffic(rng):
+    case = Case("zstd_traffic", "Library and hand-built Zstandard frames", EVERY_ZSTD_MODE)
+    settings = [
+        # level, window log, block, checksum, content size, data, length
+        (9, 12, None, False, False, "text", 6000),
+        (3, 11, 1024, True, False, "records", 4000),
+        (9, 12, 700, False, True, "text", 5000),
+        (19, 13, 2048, True, True, "text", 4000),
+        (5, 10, 256, False, False, "noise", 1200),
+        (12, 13, 1000, True, False, "runs", 3000),
+        (-3, 12, 1500, False, True, "records", 3000),
+        (16, 11, 600, True, False, "text", 2400),
+        (7, 13, None, False, True, "text", 1800),
+        (2, 12, 800, False, False, "mixed", 2400),
+    ]
+    streams = [2, 9, 17, 33, 41, 62]
+    for index, (level, window_log, block, checksum, size, kind, length) in enumerate(settings):
+        if kind == "text":
+            data = text(rng, length)
+        elif kind == "records":
+            data = records(rng, length)
+        elif kind == "noise":
+            data = noise(rng, length)
+        elif kind == "runs":
+            data = b"".join(bytes([rng.randrange(256)]) * 1000 for _ in range(length // 1000))
+        else:
+            data = text(rng, length // 2) + noise(rng, 300) + b"\0" * 500 + records(rng, length // 2 - 800)
+        frame = zstd_frame(data, level, window_log, block, checksum, size)
+        case.frame(streams[index % len(streams)], frame, data)
+    add_mode_frames(case, rng, [4, 20, 36, 52])
+    return case
+
+
+def add_mode_frames(case, rng, streams):
+    """Hand-built frames that together use every block, literals and table mode."""
+    words = vocabulary(rng, 120)
+
+    # Every literals mode and table mode in one frame
+    builder = ZstdFrameBuilder(window_log=12, checksum=True)
+    history = b""
+
+    def next_commands(length):
+        nonlocal history
+        data = text(rng, length, words)
+        commands, trailing = find_commands(data, history)
+        history += data
+        return commands, trailing
+
+    alphabet = bytes(range(32, 127))
+    commands, trailing = next_commands(700)
+    builder.compressed(commands, trailing, "huffman", 1, "direct", alphabet=alphabet, modes={
+        "literal_length": "predefined", "offset": "predefined", "match_length": "predefined"})
+    commands, trailing = next_commands(900)
+    builder.compressed(commands, trailing, "treeless", 1, modes={
+        "literal_length": "fse_wide", "offset": "fse_wide", "match_length": "fse_wide"})
+    commands, trailing = next_commands(1500)
+    builder.compressed(commands, trailing, "treeless", 4, modes={
+        "literal_length": "repeat", "offset": "repeat", "match_length": "repeat"})
+    commands, trailing = next_commands(1200)
+    builder.compressed(commands, trailing, "huffman", 4, "fse", modes={
+        "literal_length": "fse", "offset": "repeat", "match_length": "predefined"})
+    commands, trailing = next_commands(800)
+    builder.compressed(commands, trailing, "raw", modes={
+        "literal_length": "predefined", "offset": "fse", "match_length": "repeat"})
+    builder.rle(0x2E, 700)
+    builder.raw(b"")
+    builder.raw(text(rng, 300, words))
+    history = bytes(builder.content)
+
+    # RLE literals and RLE tables: every sequence has one literal and one code
+    commands = [(b"=", 24, 35 + (index % 2)) for index in range(12)]
+    builder.compressed(commands, b"==", "rle", modes={
+        "literal_length": "rle", "offset": "rle", "match_length": "rle"}, new_offsets=True)
+    builder.compressed([], text(rng, 200, words), "huffman", 4, "direct")
+    case.frame(streams[0], builder.frame(), builder.content)
+
+    # Repeat offsets of every kind, with and without literals ahead
+    builder = ZstdFrameBuilder(single_segment=True)
+    seed = text(rng, 400, words)
+    builder.raw(seed)
+    commands = [
+        (b"ab", 100, 8), (b"cd", 200, 6), (b"ef", 300, 5),
+        (b"", 200, 4),
+        (b"", 300, 4),
+        (b"", 299, 5),
+        (b"gh", 299, 7), (b"ij", 200, 4), (b"kl", 300, 6),
+        (b"mn", 300, 3), (b"", 200, 9), (b"", 199, 4),
+    ]
+    builder.compressed(commands, b"end", "raw", modes={
+        "literal_length": "predefined", "offset": "predefined", "match_length": "predefined"})
+    case.frame(streams[1], builder.frame(), builder.content)
+
+    # Long sections: two-byte literal headers, 14-bit sizes and two-byte sequence counts
+    builder = ZstdFrameBuilder(window_log=13, content_size=True)
+    data = text(rng, 7000, words)
+    commands, trailing = find_commands(data)
+    builder.compressed(commands, trailing, "huffman", 4, "fse")
+    builder.compressed([], noise(rng, 5000), "raw")
+    data = bytes(builder.content[-3000:]) + text(rng, 2000, words)
+    commands, trailing = find_commands(data[3000:], data[:3000])
+    builder.compressed(commands, trailing, "raw", modes={
+        "literal_length": "fse", "offset": "fse", "match_length": "fse"})
+    case.frame(streams[2], builder.frame(), builder.content)
+
+    # Skewed literals for 11-bit codes, and a two-symbol code
+    builder = ZstdFrameBuilder(window_log=11)
+    skewed = bytearray(b"L")
+    for symbol in range(11):
+        skewed += bytes([65 + symbol]) * (1 << (10 - symbol))
+    skewed = bytes(rng.sample(list(skewed), len(skewed)))
+    builder.compressed([], skewed, "huffman", 4, "fse")
+    builder.compressed([(bytes(rng.choice(b"xy") for _ in range(40)), 20, 30)], b"xyyx", "huffman", 1, "direct",
+                       modes={"literal_length": "predefined", "offset": "predefined", "match_length": "predefined"})
+    case.frame(streams[3], builder.frame(), builder.content)
+
+
+def case_lz4_traffic(rng):
+    case = Case("lz4_traffic", "LZ4 frames from the library and the model's encoder",
+                LZ4_BLOCK_KEYS)
+    streams = [1, 8, 27, 44, 63]
+    settings = [
+        # block, level, linked, block checksum, content checksum, size, block size, data, length
+        (1024, 0, True, False, False, False, 0, "text", 4000),
+        (2048, 9, False, True, True, True, 1, "records", 6000),
+        (None, 16, True, False, True, False, 2, "text", 7000),
+        (700, 3, True, True, False, True, 3, "mixed", 2800),
+        (512, 0, False, False, False, False, 0, "noise", 1024),
+        (None, 0, True, False, False, False, 0, "text", 0),
+    ]
+    for index, (block, level, linked, block_sum, content_sum, size, block_size, kind, length) in enumerate(settings):
+        data = {"text": text, "records": records, "noise": noise, "mixed": mixed_data}[kind](rng, length)
+        frame = lz4_library_frame(data, block, level, linked, block_sum, content_sum, size,
+                                  LZ4_BLOCK_SIZES[block_size])
+        case.frame(streams[index % len(streams)], frame, data)
+
+    # Frames longer than the window, from the model's encoder
+    data = text(rng, 12000)
+    case.frame(streams[2], lz4_own_frame(data, 3000, True, True, raw_blocks=(2,)), data)
+    data = records(rng, 9000)
+    case.frame(streams[4], lz4_own_frame(data, 4096, store_size=True), data)
+    return case
+
+
+def case_literals(rng):
+    case = Case("literals", "Four-stream Huffman literal sections for the literal rate",
+                ["literals_huffman_4", "literals_treeless_4"])
+    builder = ZstdFrameBuilder(window_log=13)
+    words = vocabulary(rng, 400, "etaoinshrdlucmfwypvbgkjqxzETAOINSHRDLU0123456789")
+    builder.compressed([], text(rng, 6144, words), "huffman", 4, "fse", alphabet=bytes(range(32, 127)))
+    builder.compressed([], text(rng, 2048, words), "treeless", 4)
+    case.frame(0, builder.frame(), builder.content)
+    return case
+
+
+def random_commands(rng, count, position, alphabet, max_offset=2000):
+    commands = []
+    recent = []
+    for _ in range(count):
+        literal_count = rng.choice((0, 1, 1, 2)) if position else 8
+        literals = bytes(rng.choice(alphabet) for _ in range(literal_count))
+        position += len(literals)
+        if recent and rng.random() < 0.25:
+            offset = rng.choice(recent)
+        else:
+            offset = rng.randint(1, min(position, max_offset))
+        offset = min(offset, position)
+        length = rng.randint(3, 18)
+        commands.append((literals, offset, length))
+        recent = ([offset] + recent)[:3]
+        position += length
+    return commands
+
+
+def case_sequences(rng):
+    case = Case("sequences", "Short sequences back to back for the sequence rate",
+                ["sequences", "literal_length_fse", "offset_fse", "match_length_fse"])
+    builder = ZstdFrameBuilder(window_log=13, checksum=True)
+    alphabet = b"etaoinshrdlu"
+    for index in range(4):
+        commands = random_commands(rng, 500, len(builder.content), alphabet)
+        builder.compressed(commands, b"", "huffman", 4 if index % 2 else 1, "fse",
+                           alphabet=alphabet)
+    case.frame(0, builder.frame(), builder.content)
+    return case
+
+
+def case_workload(rng):
+    case = Case("workload", "Full-width match copy on every slice", ["match_bytes"])
+    streams = list(range(8))
+    tables = {"literal_length": "predefined", "offset": "predefined", "match_length": "predefined"}
+    packets = {}
+
+    # Seed of 1 KB, then 7 KB of long matches per stream
+    for stream in streams:
+        builder = ZstdFrameBuilder(window_log=13)
+        builder.raw(noise(rng, 1024))
+        offsets = rng.sample([256, 320, 512, 640, 768, 896, 1024], 4)
+        builder.compressed([(b"", offset, 1792) for offset in offsets], b"", "raw",
+                           modes=tables, new_offsets=True)
+        case.frames[stream] = [library_decode(builder.frame())]
+        if case.frames[stream][0] != bytes(builder.content):
+            raise SystemExit("workload: library output differs from the built content")
+        packets[stream] = split_frames(builder.frame())
+
+    # Every header and seed first, so that the match blocks arrive together
+    case.phase(shuffle=False)
+    for part in range(3):
+        for stream in streams:
+            case.packets(stream, packets[stream][part : part + 1])
+    return case
+
+
+def long_history_frame(rng, length):
+    """Zstandard frame whose matches reach up to 8 KB back across its blocks."""
+    builder = ZstdFrameBuilder(window_log=13)
+    builder.raw(text(rng, 1024))
+    alphabet = b"etaoinshrdlu "
+    while len(builder.content) < length:
+        commands = []
+        size = 0
+        while size < 3000:
+            literals = bytes(rng.choice(alphabet) for _ in range(rng.randint(0, 12)))
+            position = len(builder.content) + size + len(literals)
+            offset = rng.randint(1, min(position, 8192))
+            match_length = rng.randint(20, 200)
+            commands.append((literals, offset, match_length))
+            size += len(literals) + match_length
+        builder.compressed(commands, b"", "huffman", 4, "fse", alphabet=alphabet)
+    return builder
+
+
+def case_swap(rng):
+    case = Case("swap", "Three streams on every slice, some with more history than the window",
+                ["blocks_zstd_compressed", "blocks_lz4_compressed"])
+    streams = rng.sample(range(64), 24)
+    for index, stream in enumerate(streams):
+        if index < 3:
+            builder = long_history_frame(rng, 10000)
+            case.frame(stream, builder.frame(), builder.content)
+        elif index >= 16:
+            data = records(rng, rng.randint(1500, 2500))
+            case.frame(stream, lz4_own_frame(data, 800), data)
+        else:
+            data = text(rng, rng.randint(1500, 2500))
+            case.frame(stream, zstd_frame(data, rng.choice((3, 6, 9)), rng.choice((11, 12, 13)),
+                                          rng.choice((600, 900))), data)
+
+    # Headers in stream order bind stream i to slice i mod 8 in a fresh engine
+    headers = {stream: case.phases[0][stream][:1] for stream in streams}
+    rest = {stream: case.phases[0][stream][1:] for stream in streams}
+    case.phases[0] = {}
+    case.sequences[0] = []
+    case.shuffled[0] = False
+    for stream in streams:
+        case.packets(stream, headers[stream])
+    case.phase()
+    for stream in streams:
+        case.packets(stream, rest[stream])
+    return case
+
+
+def case_swap_tables(rng):
+    case = Case("swap_tables", "Two streams on every slice whose blocks reuse the last tables",
+                ["literals_treeless_4", "literals_treeless_1", "literal_length_repeat",
+                 "offset_repeat", "match_length_repeat", "sequences_repeat_offset"])
+    streams = rng.sample(range(64), 16)
+    words = vocabulary(rng, 80)
+    packets = {}
+    wide = {"literal_length": "fse_wide", "offset": "fse_wide", "match_length": "fse_wide"}
+    block_modes = [
+        ("huffman", 4, "fse", wide),
+        ("treeless", 4, "fse", {"literal_length": "repeat", "offset": "repeat", "match_length": "repeat"}),
+        ("treeless", 1, "fse", {"literal_length": "repeat", "offset": "fse_wide", "match_length": "repeat"}),
+        ("huffman", 1, "direct", {"literal_length": "repeat", "offset": "repeat", "match_length": "predefined"}),
+    ]
+    for stream in streams:
+        builder = ZstdFrameBuilder(window_log=12)
+        history = b""
+        for literals_mode, stream_count, tree, modes in block_modes:
+            data = text(rng, 600, words)
+            commands, trailing = find_commands(data, history)
+            history += data
+            builder.compressed(commands, trailing, literals_mode, stream_count, tree, modes,
+                               alphabet=bytes(range(32, 127)))
+        packets[stream] = split_frames(builder.frame())
+        decoded = library_decode(builder.frame())
+        if decoded != bytes(builder.content):
+            raise SystemExit("swap_tables: library output differs from the built content")
+        case.frames[stream] = [decoded]
+
+    # Headers in order, then one block of every stream in turn
+    case.phase(shuffle=False)
+    for part in range(len(block_modes) + 1):
+        for stream in streams:
+            case.packets(stream, packets[stream][part : part + 1])
+    return case
+
+
+def case_offsets(rng):
+    case = Case("offsets", "Every offset from 1 to 128 at several lengths",
+                ["sequences", "blocks_lz4_compressed"])
+    builder = ZstdFrameBuilder(window_log=13)
+    builder.raw(noise(rng, 256))
+    commands = []
+    size = 0
+    for offset in range(1, 129):
+        for length in (3, 8, 31, 32, 33, 64, 97):
+            literals = noise(rng, rng.randint(1, 3))
+            commands.append((literals, offset, length))
+            size += len(literals) + length
+        # Source inside the literals just written
+        commands.append((noise(rng, offset), offset, 40))
+        size += offset + 40
+        if size > 7000:
+            builder.compressed(commands, b"", "huffman", 4, "fse", new_offsets=True)
+            commands, size = [], 0
+    if commands:
+        builder.compressed(commands, b"", "huffman", 4, "fse", new_offsets=True)
+    case.frame(0, builder.frame(), builder.content)
+
+    # LZ4: the same sweep with four-byte minimum matches
+    content = bytearray(noise(rng, 200))
+    block = bytearray()
+    blocks = []
+    for offset in range(1, 129):
+        for length in (4, 32, 33, 64):
+            literals = noise(rng, rng.randint(0, 2))
+            block += lz4_format.write_sequence(literals, offset, length)
+            content += literals
+            for _ in range(length):
+                content.append(content[-offset])
+
+        # End each block with 16 literals, as the format asks
+        if len(block) > 500 or offset == 128:
+            tail = noise(rng, 16)
+            block += lz4_format.write_sequence(tail)
+            content += tail
+            blocks.append(bytes(block))
+            block = bytearray()
+    frame = lz4_format.frame_header()
+    frame += lz4_format.block_packet(bytes(content[:200]), compressed=False)
+    for encoded in blocks:
+        frame += lz4_format.block_packet(encoded)
+    frame += lz4_format.end_packet()
+    case.frame(1, frame, content)
+    return case
+
+
+def case_frame_boundary(rng):
+    case = Case("frame_boundary", "Frame boundaries, empty frames and empty blocks",
+                ["frames_zstd", "frames_lz4", "blocks_zstd_raw"])
+    for stream in (5, 6, 7):
+        for index in range(6):
+            kind = (index + stream) % 3
+            if index == 2:
+                data = b""
+            elif index == 3:
+                data = text(rng, 8000)
+            else:
+                data = text(rng, rng.randint(40, 600))
+            if kind == 0:
+                frame = zstd_frame(data, 3, 13, None, stream % 2 == 0, index % 2 == 0)
+            elif kind == 1:
+                frame = lz4_library_frame(data, None, 0, True, False, index % 2 == 1, index % 2 == 0)
+            else:
+                builder = ZstdFrameBuilder(window_log=13, checksum=True)
+                builder.raw(b"")
+                builder.raw(data[:100])
+                builder.raw(b"")
+                if len(data) > 100:
+                    commands, trailing = find_commands(data[100:], data[:100])
+                    builder.compressed(commands, trailing, "huffman", 4)
+                builder.raw(b"")
+                frame = builder.frame()
+            case.frame(stream, frame, data)
+    return case
+
+
+def error_scenarios(rng):
+    """Each scenario: (name, packets, expected error codes in order)."""
+    scenarios = []
+    good = text(rng, 900)
+
+    def good_frame():
+        return split_frames(zstd_frame(good, 3, 12, 400, True))
+
+    def builder_packets(builder):
+        return split_frames(builder.frame())
+
+    # CORRUPT: raw block packets one byte long and one byte short
+    builder = ZstdFrameBuilder(window_log=12)
+    builder.raw(b"A" * 200)
+    builder.raw(b"B" * 200)
+    packets = builder_packets(builder)
+    scenarios.append(("block packet longer than its header",
+                      [packets[0], packets[1] + b"X", packets[2]] + good_frame(), [1]))
+    scenarios.append(("block packet shorter than its header",
+                      [packets[0], packets[1][:-1], packets[2]] + good_frame(), [1]))
+
+    # CORRUPT: block over the maximum size of a 1 KB window
+    builder = ZstdFrameBuilder(window_log=10)
+    builder.raw(noise(rng, 1500))
+    scenarios.append(("block over the block maximum size", builder_packets(builder) + good_frame(), [1]))
+
+    # CORRUPT: damaged Huffman stream, after an earlier good block
+    builder = ZstdFrameBuilder(window_log=12)
+    builder.raw(good[:300])
+    builder.compressed([], good[300:700], "huffman", 1, "direct")
+    packets = builder_packets(builder)
+    damaged = bytearray(packets[2])
+    damaged[-2] = 0
+    scenarios.append(("Huffman stream without its end marker", packets[:2] + [bytes(damaged)] + good_frame(), [1]))
+
+    # CORRUPT: LZ4 token cut short, after some output
+    data = text(rng, 600)
+    encoded = lz4_format.compress_block(data)
+    cut = encoded[: len(encoded) - 10]
+    frame_header = lz4_format.frame_header()
+    scenarios.append(("LZ4 block cut inside a sequence",
+                      [frame_header, lz4_format.block_packet(cut), lz4_format.end_packet()] + good_frame(), [1]))
+
+    # CORRUPT: LZ4 block over its 64 KB maximum
+    oversized = (65537).to_bytes(4, "little") + bytes(65537)
+    scenarios.append(("LZ4 block over its maximum size",
+                      [frame_header, oversized, lz4_format.end_packet()] + good_frame(), [1]))
+
+    # WINDOW: 16 KB window, and a single-segment frame of 9,000 bytes
+    packets = split_frames(zstd_frame(text(rng, 20000), 3, 14, 4000))
+    scenarios.append(("window of 16 KB", packets + good_frame(), [2]))
+    builder = ZstdFrameBuilder(single_segment=True)
+    builder.raw(noise(rng, 4500))
+    builder.raw(noise(rng, 4500))
+    scenarios.append(("single-segment window of 9,000 bytes", builder_packets(builder) + good_frame(), [2]))
+
+    # OFFSET: before the frame start, mid-block
+    # The builder is given a longer history than the frame has, so that it writes the bad offset
+    forged = ZstdFrameBuilder(window_log=12)
+    forged.raw(b"0123456789" * 10)
+    forged.content = bytearray(b"0123456789" * 40)
+    forged.compressed([(b"abc", 50, 20), (b"de", 300, 10)], b"", "raw", new_offsets=True,
+                      modes={"literal_length": "predefined", "offset": "predefined", "match_length": "predefined"})
+    packets = split_frames(forged.frame())
+    scenarios.append(("Zstandard offset before the frame start", packets + good_frame(), [3]))
+
+    # OFFSET: LZ4 offset over 8,192 bytes with 9 KB of history
+    history = noise(rng, 9000)
+    far = lz4_format.write_sequence(b"q", 8200, 40) + lz4_format.write_sequence(noise(rng, 8))
+    scenarios.append(("LZ4 offset over 8,192 bytes",
+                      [frame_header, lz4_format.block_packet(history[:4500], False),
+                       lz4_format.block_packet(history[4500:], False), lz4_format.block_packet(far),
+                       lz4_format.end_packet()] + good_frame(), [3]))
+    near = lz4_format.write_sequence(b"qq", 50, 10) + lz4_format.write_sequence(noise(rng, 8))
+    scenarios.append(("LZ4 offset before the frame start",
+                      [frame_header, lz4_format.block_packet(near), lz4_format.end_packet()] + good_frame(), [3]))
+
+    # UNSUPPORTED: dictionary ID, skippable frame, unknown magic, reserved bits
+    builder = ZstdFrameBuilder(window_log=12, dictionary_id=0x1234)
+    builder.raw(b"dictionary")
+    scenarios.append(("dictionary ID", builder_packets(builder) + good_frame(), [4]))
+    skippable = (0x184D2A53).to_bytes(4, "little") + (16).to_bytes(4, "little") + bytes(16)
+    scenarios.append(("skippable frame", [skippable] + good_frame(), [4]))
+    legacy = (0xFD2FB527).to_bytes(4, "little") + bytes([0x00, 0x58])
+    scenarios.append(("unknown magic number", [legacy] + good_frame(), [4]))
+    builder = ZstdFrameBuilder(window_log=12, reserved_bit=True)
+    builder.raw(b"reserved")
+    scenarios.append(("reserved frame header bit", builder_packets(builder) + good_frame(), [4]))
+    reserved_block = (1 | (3 << 1) | (5 << 3)).to_bytes(3, "little") + bytes(5)
+    scenarios.append(("reserved block type", good_frame()[:1] + [reserved_block] + good_frame(), [4]))
+    lz4_dictionary = bytearray(lz4_format.frame_header())
+    lz4_dictionary[4] |= 0x01
+    lz4_dictionary[6:6] = (77).to_bytes(4, "little")
+    scenarios.append(("LZ4 dictionary ID", [bytes(lz4_dictionary), lz4_format.end_packet()] + good_frame(), [4]))
+
+    # SEQUENCE: a block with no frame, and a block after the last block
+    packets = good_frame()
+    scenarios.append(("block with no open frame", packets[1:2] + good_frame(), [5]))
+    scenarios.append(("block after the frame's last block", packets + packets[1:2] + good_frame(), [5]))
+
+    # Drop rule: everything up to the next frame header gives nothing
+    builder = ZstdFrameBuilder(window_log=12)
+    builder.raw(good[:100])
+    builder.raw(good[100:200])
+    builder.raw(good[200:300])
+    packets = builder_packets(builder)
+    scenarios.append(("blocks dropped after an error",
+                      [packets[0], packets[1][:-1], packets[2], packets[3], packets[2]] + good_frame(), [1]))
+    return scenarios
+
+
+def case_errors(rng):
+    case = Case("errors", "One stream per error and its recovery",
+                ["error_corrupt", "error_window", "error_offset", "error_unsupported", "error_sequence"])
+    scenarios = error_scenarios(rng)
+    streams = rng.sample(range(64), len(scenarios))
+    for stream, (name, packets, codes) in zip(streams, scenarios):
+        engine = Engine()
+        results = []
+        for packet in packets:
+            results += engine.accept(stream, packet)
+        errors = [p.error for p in results if p.error]
+        if errors != codes:
+            raise SystemExit(f"errors: scenario '{name}' gives {errors}, not {codes}")
+        case.packets(stream, packets, checked=False)
+    return case
+
+
+CASES = [
+    case_zstd_traffic, case_lz4_traffic, case_literals, case_sequences, case_swap,
+    case_swap_tables, case_offsets, case_frame_boundary, case_errors, case_workload,
+]
+
+
+def main():
+    names = sys.argv[1:]
+    for index, make in enumerate(CASES):
+        rng = random.Random(SEED * 100 + index)
+        case = make(rng)
+        if names and case.name not in names:
+            continue
+        run_case(case, rng)
+    print("all cases written")
+
+
+if __name__ == "__main__":
+    main()
