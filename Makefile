@@ -4,13 +4,34 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 BUILD ?= build
 
-.PHONY: all model ci help
+.PHONY: all model ci ci-model ci-function ci-flow ci-early help
 
 all: help
 
 help:
 	@echo "make model      protocol models (rumur)"
 	@echo "make ci         checks run on every landing"
+
+# Checks run on every landing
+CI_DIR := $(BUILD)/ci
+
+ci: ci-model ci-function ci-flow ci-early
+	@echo "ci: every step finished"
+
+ci-model:
+	python3 -m pytest -q -p no:cacheprovider model/tests
+
+ci-function:
+	signoff run signoff/sce_slice.toml --only lock,design,bench --out $(CI_DIR)/sce_slice-function
+	signoff run signoff/sce_top.toml --only lock,design,bench --out $(CI_DIR)/sce_top-function
+
+ci-flow:
+	$(MAKE) flow-ci
+
+ci-early: ci-flow
+	signoff run signoff/sce_slice.toml --early $(BUILD)/sce_slice/place.odb --out $(CI_DIR)/sce_slice-early
+	$(MAKE) top-synth
+	signoff run signoff/sce_top.toml --early $(BUILD)/sce_top/synth.v --out $(CI_DIR)/sce_top-early
 
 include flow/flow.mk
 include murphi/model.mk

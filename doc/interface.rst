@@ -228,8 +228,11 @@ the block's packet so far, closed by an error beat: ``m_axis_tuser`` = ``10``,
 packet of the error beat alone. Bytes ahead of the error beat in the same
 packet must not be used. The code is also recorded in ``ERROR_STATUS``.
 
-After an error the stream drops every packet until its next frame header
-segment, which starts a new frame normally. Dropped packets give no output.
+With no open frame, a packet that starts with the Zstandard or LZ4 magic
+number opens a frame. After an error the stream drops every packet until its
+next frame header segment, which starts a new frame normally. Dropped packets
+give no output and no error. Checksums, the LZ4 header checksum and the frame
+content size are not checked.
 
 .. list-table::
    :header-rows: 1
@@ -251,11 +254,15 @@ segment, which starts a new frame normally. Dropped packets give no output.
      - A match offset before the start of the frame or over 8,192 bytes
    * - 4
      - ``UNSUPPORTED``
-     - A dictionary ID, a skippable frame, an unknown magic number or a
-       reserved field value
+     - A dictionary ID, a skippable or legacy frame magic number
+       (``0x184D2A50`` to ``0x184D2A5F``, ``0xFD2FB51E`` to ``0xFD2FB527``,
+       ``0x184C2102``), or a reserved field value: ``Block_Type`` 3, the
+       reserved bits of the sequence modes byte, an LZ4 version other than
+       1, reserved FLG or BD bits, or a BD block maximum code below 4
    * - 5
      - ``SEQUENCE``
-     - A block packet for a stream that has no open frame
+     - A packet that does not start with a known magic number, for a stream
+       that has no open frame
 
 Configuration packets
 ~~~~~~~~~~~~~~~~~~~~~
@@ -363,7 +370,8 @@ packets. Fields not listed read as zero.
    * - ``0x060`` + 4\ *k*
      - ``BLOCKS[k]``
      - RO
-     - Blocks decoded by slice *k*
+     - Units decoded without error by slice *k*: frame header segments and
+       block packets, LZ4 end marks included
    * - ``0x080`` + 4\ *k*
      - ``COPY_BYTES_COUNT[k]``
      - RO
@@ -391,9 +399,10 @@ Reset
 While ``rst_n`` is low, no port accepts or offers a transfer:
 ``s_axis_tready``, ``m_axis_tvalid``, ``spill_valid``, ``fill_req_valid`` and
 ``fill_ready`` are 0 from the cycle in which ``rst_n`` falls. After ``rst_n``
-rises they stay 0 until every slice has left reset, a fixed number of cycles
-given in the specification, and then the engine accepts a transfer in the
-first cycle they rise. A reset clears every stream, register and counter.
+rises they stay 0 until every slice has left reset. They rise after the
+seventh rising edge of ``clk`` that follows the rise of ``rst_n``, so a
+transfer offered then completes at the eighth, and the engine accepts a
+transfer in the first cycle they rise. A reset clears every stream, register and counter.
 Host memory is not touched. A spill that was in flight is lost, so the host
 discards its tail areas after a reset. Spill acknowledgements and fill beats
 that arrive during reset are ignored.

@@ -2,7 +2,7 @@
 package sce_pkg;
 
   // Copy width in bytes, from 16 to 32
-  localparam int COPY_BYTES = 32;
+  localparam int COPY_BYTES = 16;
 
   // Error codes seen at the output and in ERROR_STATUS
   localparam logic [3:0] ERR_NONE = 4'd0;

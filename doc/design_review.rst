@@ -1,0 +1,163 @@
+Design review
+=============
+
+Before design work began, the plan was reviewed against the requirements by
+engineers who had no part in it. They worked concrete cases through it and
+reported the faults they could show, DR-01 to DR-11. The project found DR-12
+to DR-17 itself on a second reading of the plan. Each fix below is in the
+current specification. The fifth column names the testbench run, protocol
+model or flow run that shows the fix, and the status reads "planned" until
+that run has been made. The run records give the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 31 18 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-01
+     - A block for a slice busy with another stream's long block could be
+       staged only once the swap began, so ``s_axis_tready`` stayed low for
+       thousands of cycles while seven slices idled.
+     - high
+     - The second window is a staging ring for blocks of all the slice's
+       streams, in arrival order, and the tail swaps in place in the active
+       window.
+     - ``test=swap2``
+     - planned
+   * - DR-02
+     - B's output overtook a throttled fill of B's tail, and the late fill
+       beats overwrote B's newest bytes.
+     - high
+     - Row scoreboard. The fill never overwrites what B has written, and B
+       reads a byte only once it has been filled or written.
+     - ``test=swap2`` with ``fill_valid`` throttled
+     - planned
+   * - DR-03
+     - A's spill stalled, and a fill for another stream overwrote A's rows
+       before they were spilled.
+     - high
+     - A row is filled only after A's copy of it has been spilled and
+       drained.
+     - ``test=swap2`` with ``spill_ready`` held low, then A resumed, and
+       ``make model``
+     - planned
+   * - DR-04
+     - A stream's next frame was bound to an idle slice and left before the
+       last block of its previous frame.
+     - high
+     - A stream stays bound while it has a block queued or output not yet
+       accepted (the draining state).
+     - ``test=frame_boundary``
+     - planned
+   * - DR-05
+     - Matches at offsets just above ``COPY_BYTES`` read a bank row on the
+       edge it was written and got the old bytes.
+     - high
+     - The copier takes recently written bytes from a forwarding register.
+     - ``test=offsets``
+     - planned
+   * - DR-06
+     - Output read-back took bank read ports from the copier, so the copy
+       ratio fell to about 0.94.
+     - medium
+     - The copier's reads come first, and read-back uses free cycles. The
+       workload is the burst from a drained engine.
+     - ``test=workload``
+     - planned
+   * - DR-07
+     - The ports accepted two beats after ``rst_n`` fell, and reopened before
+       the farthest slice had left reset.
+     - medium
+     - The handshake outputs are gated asynchronously and open only after
+       the deepest reset register is released.
+     - ``test=config_reset``
+     - planned
+   * - DR-08
+     - The slice's macros with their pin channels and halos did not fit the
+       first outline of 104 by 156 um.
+     - high
+     - The outline is derived from a drawn macro plan at 46% utilization,
+       about 110 by 165 um.
+     - Slice floorplan stage, macro plan picture and utilization
+     - planned
+   * - DR-09
+     - B's first block waited behind A's spill on the shared channel, over
+       512 cycles with two slices swapping.
+     - high
+     - A swap starts only when B's block is ready in the ring, and B's first
+       symbol needs no history.
+     - ``test=swap2``, ``test=swap8``
+     - planned
+   * - DR-10
+     - Boundary registers, column stages and skid buffers put the top at
+       about 16,000 cells against its 12,000 estimate.
+     - medium
+     - Credit flow control on every bus, one column stage that is also the
+       boundary register, no skid buffers.
+     - Top's first synthesis, cells by unit
+     - Run and failed, 72,921 cells against 12,000 planned
+   * - DR-11
+     - Boundary hold has about 10 ps at FF, and a top balanced to views that
+       carry a driving cell missed hold on thousands of boundary bits.
+     - medium
+     - Input and output boundary flops on separate tree branches, views
+       written without a driving cell, and flat timing at FF as the judge.
+     - Flat timing at FF after the first full pass
+     - not yet run
+   * - DR-12
+     - A stream that paused in mid-frame with nothing queued was freed and
+       rebound to another slice, without its tables or history.
+     - high
+     - A stream stays bound while its frame is open.
+     - ``test=swap2``, ``test=frame_boundary``, ``make model``
+     - planned
+   * - DR-13
+     - A fill beat for a row that B had partly written was dropped, leaving
+       the previous stream's bytes below B's resume position.
+     - high
+     - In B's resume row the fill writes only the bytes below the resume
+       position, and a read needs every byte filled or written.
+     - ``test=swap2``
+     - planned
+   * - DR-14
+     - B wrote rows that A had spilled but not yet sent on ``m_axis_``,
+       overwriting A's output.
+     - high
+     - B writes a row only after A's copy of it has been spilled and
+       drained.
+     - ``test=swap2`` with the output stalled during the swap
+     - planned
+   * - DR-15
+     - A swap waited for a block larger than the staging ring to be whole,
+       so it never started and the input stayed held.
+     - high
+     - LZ4 and raw blocks stream through the ring. A packet's first three
+       bytes are kept with its descriptor, so a compressed Zstandard block
+       of 8,192 content bytes fills the 256 entries exactly.
+     - ``test=lz4_traffic``
+     - planned
+   * - DR-16
+     - A slice that could not take a fill beat stopped the in-order fill
+       stream, while the collector waited for another slice's block that
+       needed a fill behind it.
+     - high
+     - A row is requested only once it is spilled and drained, so every
+       fill beat is written as it arrives and ``fill_ready`` stays 1.
+     - ``test=swap8``, ``make model``
+     - planned
+   * - DR-17
+     - The output and spill buses had credits but no buffer behind them, so
+       beats were lost when ``m_axis_tready`` dropped, or the output ran at
+       about 3 bytes a cycle.
+     - high
+     - Receive buffers of 13 slots, the credit round trip, at the collector
+       and the spill port. Credits are issued only for free entries. The
+       buffers are counted in the top's cell estimate.
+     - ``test=backpressure`` (output rate) and the top's first synthesis
+     - Synthesis run, the two FIFOs take 6,904 and 6,890 cells. Bench run
+       planned.

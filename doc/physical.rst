@@ -1,0 +1,368 @@
+Physical design
+===============
+
+Cuyo-SCE is built in two levels. Eight copies of the hardened slice
+(``sce_slice``, instances ``u_slice_0`` to ``u_slice_7``) sit in two rows on
+either side of a horizontal spine, and the top (``sce_top``) places its own
+cells in that spine. This chapter describes the floorplan of each level, the
+macro and pin plans, the power grid and the clock, and tells you how to run
+the flow that builds them.
+
+Slice floorplan
+---------------
+
+The slice is a rectangle whose long side runs across the spine, with every
+port on the short edge that faces the spine. In slice coordinates the spine
+edge is the bottom edge (y = 0). The north row uses the slice as drawn and
+the south row mirrors it about the x axis (MX), so both rows present their
+ports to the spine.
+
+From the spine edge upwards the slice holds a port strip for the boundary
+registers, two rows of window banks, a band for the decoders and, along the
+far edge, the tables. The sizes that the plan fixes are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Item
+     - Size (um)
+     - Reason
+   * - Core inset from the die edge
+     - 1.08
+     - Four rows, room for the pins' escape
+   * - Halo around every macro
+     - 1.08
+     - Pin access on the M4 pin edges, and the tap rows beside macros
+   * - Port strip
+     - 8.64
+     - About 1,100 boundary flops plus their port buffers
+   * - Gap between the two bank rows
+     - 2.16
+     - Two halos
+   * - Gap between the backs of two bank pairs
+     - 2.16
+     - Two halos, no pins on those edges
+   * - Channel between the literal length and match length tables
+     - 6.48
+     - Both tables' pins face it
+
+The outline is not typed in. The floorplan stage derives it from the
+synthesized netlist, after the scan flops are swapped in, by this rule:
+
+* The height is 1.5 times the width (3:2), but never less than the stack
+  of fixed items: 2 x 1.08 + 8.64 + 2 x 33.6 + 2.16 + 84.0 + 1.08 = 159.24 um.
+* The width is the smallest multiple of 0.216 um whose rows, less the macros
+  and their halos, hold the standard cells at 46% utilization.
+* The width then sets the four bank channels:
+  c = (W - 2 x 1.08 - 8 x 8.36 - 3 x 2.16) / 4.
+
+Utilization here is the standard-cell area at the floorplan stage (scan flops
+included, no taps, fill or clock tree) over the row area left beside the
+macros and their halos. The macros take 9,059 um2: sixteen 128x64 banks of
+8.36 x 33.6 um, two 256x128 of 16.72 x 84 um, two 256x64 of 16.72 x 42 um
+and one 256x32 of 8.36 x 42 um. With the 3,300 um2 of cells that the plan
+estimated, the rule gives the plan's outline of about 110 by 165 um. The
+outline that the current RTL gives, and its utilization, are in the run
+records.
+
+Macro plan
+----------
+
+``flow/macro_plan/sce_slice.tcl`` finds every macro by its master and, for
+the tables, by the last part of its instance name, and places it by rule.
+Every SRAM has its pins on one vertical M4 edge, the west edge in R0. A
+macro is therefore placed in R0 or mirrored in y (MY) only, so that its pin
+edge faces open core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - Macros
+     - Place
+     - Orientation and reason
+   * - Banks 0 to 7 (active window)
+     - Lower bank row, above the port strip
+     - In pairs, the left bank MY and the right bank R0, so that both pin
+       edges face a shared channel. The copy datapath and the ``out_``,
+       ``spill_`` and ``fill_`` paths use this window, so it is nearest the
+       ports.
+   * - Banks 8 to 15 (staging ring)
+     - Upper bank row
+     - Paired as above. The ring takes ``blk_`` beats and feeds the bit
+       readers, which sit above it.
+   * - Descriptor store (256x128)
+     - North-west corner
+     - MY, pins facing east into the decoder band
+   * - Huffman table (256x128)
+     - North-east corner
+     - R0, pins facing west into the decoder band
+   * - Literal length and match length tables (256x64)
+     - Along the north edge, centred
+     - MY and R0, pins facing a shared 6.48 um channel
+   * - Offset table (256x32)
+     - East of the match length table
+     - MY, pins facing east
+
+The banks are ordered by instance name, so ``gen_active[0]`` to
+``gen_active[7]`` become banks 0 to 7 and ``gen_ring[0]`` to ``gen_ring[7]``
+banks 8 to 15. The plan stops with an error if it does not find exactly 16
+banks or one table of each name.
+
+Pin plan
+--------
+
+Every signal port is on the spine edge, on M3, at least two tracks apart.
+``clk`` is placed first, on the M3 track nearest the middle of the edge. The
+other ports go in three groups, so that each 256-bit bus stays together and
+faces the part of the spine that serves it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Ports
+     - Segment of the spine edge
+   * - ``blk_*``, ``out_*``
+     - West part, from the core edge to 8 um short of the middle. The
+       dispatch and output buses run to and from the spine's west end.
+   * - ``clk``, ``rst_n``, ``ctl_*``, ``stat_*``, ``scan_*``, ``test_mode``
+     - The middle 16 um
+   * - ``fill_*``, ``spill_*``
+     - East part. The fill and spill buses run to and from the spine's
+       east end.
+
+Supply pins are the slice's M6 straps.
+
+Reservation bands
+-----------------
+
+The top reserves a third of the M6 tracks over every slice for the
+dispatch, output, spill and fill buses that reach the far slices. The slice
+holds three horizontal M6 bands, each a ninth of the slice height (rounded
+to the 64 nm M6 pitch), with equal gaps of a sixth of the height below,
+between and above them. Each band is an M6 obstruction in the slice's
+database, so the slice's router and power grid leave it empty. The slice's
+abstract covers M1 to M5 above the pins, and M6 everywhere except over the
+bands, which the top routes through.
+
+Slice power grid
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 44
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - Use
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - Rails on the cell rows
+   * - M5
+     - 0.12, pair 0.072 apart
+     - 4.32
+     - Vertical straps. They cross the SRAMs' horizontal M4 supply pins,
+       which a macro grid joins to them.
+   * - M6
+     - 0.288, pair 0.096 apart
+     - 4.32
+     - Horizontal straps outside the bands, which are the slice's supply
+       pins
+
+A 4.32 um pitch puts at least one VDD and one VSS M5 strap over every
+8.36 um bank, and costs about 7% of the M5 tracks and 16% of the M6 tracks
+outside the bands. The requirement's 3% drop is shared as 2.0% for the top
+and 1.0% for the slice at 1.25 times the match-copy workload's power, so
+sign-off holds the slice to 0.8% at the workload's own power.
+
+Top floorplan
+-------------
+
+The top places the slices from the abstract's size. The die is
+
+* width: 4 slice widths, 3 channels of 10.044 um and two margins of
+  14.904 um,
+* height: 2 slice heights, a spine of 30.24 um and two margins of 9.99 um.
+
+The channels are below the requirement's 12 um limit. The even slices sit in
+the north row (R0) and the odd slices in the south row (MX), slice 2k and
+2k + 1 in column k from the west. Cell rows exist in the spine only, inset by
+a halo from each row of slices, so all the top's cells (about 4,200 flops in
+the column stages and 1,100 at the ports by the plan) are in the spine. The
+stream ports, ``clk``, ``rst_n`` and the test ports are on the west edge and
+the ``spill_`` and ``fill_`` ports on the east edge, within 60 um of the
+spine's centre line, on M4 and M6. ``clk`` is on the M4 track nearest the
+spine's centre line.
+
+Top power grid and bumps
+------------------------
+
+The package's bumps form a VDD and VSS checkerboard at 50 um pitch, centred
+on the die. Under each bump column runs a pair of 1.6 um M9 straps, the VDD
+strap 4 um west of the column and the VSS strap 4 um east, and under each
+bump row and halfway between rows a pair of 1.6 um M8 straps. Each 16 um
+bump therefore lands on a strap of its own net, and the flow draws it as a
+16 um long supply pin on that strap. The bump list is written to
+``build/sce_top/bumps.txt``, and the top's sign-off configuration feeds the
+grid at those points.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 44
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - Use
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - Rails in the spine, joined to M7 by via stacks
+   * - M7
+     - 0.544, pair 0.256 apart
+     - 10.8
+     - Vertical straps over the whole die, joined to the slices' M6
+       supply pins
+   * - M8
+     - 1.6, pair 6.4 apart
+     - 25
+     - Horizontal straps under the bump rows and between them
+   * - M9
+     - 1.6, pair 6.4 apart
+     - 50
+     - Vertical straps under the bump columns
+
+The M6 to M7 and M8 to M9 via arrays use cut pitches of 0.078 and 0.114 um,
+because pdngen's default arrays break the deck's cut spacing there. The top
+has no M5 or M6 straps, so the reservation bands and the spine's M5 and M6
+stay free for signals.
+
+Clocking
+--------
+
+``clk`` enters each slice at the middle of its spine edge. Placement is
+timed with ideal clocks at the slow corner (SS, 0.63 V, 100 C) with the
+scan flops and clock gates in place, 5% derates early and late on cells and
+nets, 10% on the SRAMs' typical-only views, and 35 ps of setup uncertainty.
+Clock wires are estimated on M5. The clock tree itself is built after
+placement, with these rules:
+
+* The SRAMs' clock pins are taken off the net before the tree is built and
+  joined to the register tree afterwards, so the tree builder does not put
+  them on a separate macro tree.
+* The input and output boundary flops of the slice sit on separate branches,
+  inputs early and outputs late against the column tap.
+* The slice's timing views are written one corner per session, from the
+  constraints without ``set_driving_cell``.
+
+Constraints
+-----------
+
+Each level has one constraint file and a file per mode that sets the mode
+and the period and reads it: ``flow/sdc/LEVEL.func.sdc`` (1,176 ps) and
+``flow/sdc/LEVEL.shift.sdc`` (10 ns). In shift mode ``scan_en`` and
+``test_mode`` are held at 1 by case analysis. In function mode both are free,
+so that the flow repairs hold on the shift paths too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Ports
+     - Outside delay, max
+     - Outside delay, min
+   * - Slice data ports, in and out
+     - 70% of the period (823 ps)
+     - 0
+   * - Slice test ports
+     - 50% of the period
+     - 0
+   * - ``s_axis_*`` in, ``s_axis_tready`` out
+     - 590 ps
+     - 0
+   * - ``m_axis_tready`` in, other ``m_axis_*`` out
+     - 530 ps
+     - 0
+   * - ``spill_*``, ``fill_*``, in and out
+     - 470 ps
+     - 0
+   * - Top test ports
+     - 20% of the period
+     - 0
+
+All port delays count from the mean clock arrival at the registers
+(``at_mean_arrival``). At the top, ``rst_n`` has no input delay, because its
+assertion is asynchronous. Its paths through the reset synchronizer to the
+handshake outputs are bounded to one period with
+``set_max_delay -ignore_clock_latency``, with the hold check dropped.
+
+Running the flow
+----------------
+
+The flow is plain Yosys and OpenROAD Tcl, one script a stage, driven by
+``flow/flow.mk``. Each stage reads the previous stage's database from
+``build/LEVEL/`` and writes its own. A stage is redone only when the content
+of one of its inputs changes (a hash of the inputs is kept beside the
+database), so touching a file does not rebuild anything.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - Builds
+   * - ``slice-synth``, ``top-synth``
+     - ``synth.v`` and the cell count by module in ``reports/synth_cells.txt``
+   * - ``slice-floorplan``, ``top-floorplan``
+     - Outline, macros, pins, taps and scan flops (``floorplan.odb``)
+   * - ``slice-pdn``, ``top-pdn``
+     - Power grid and, at the top, the bumps (``pdn.odb``)
+   * - ``slice-place``, ``top-place``
+     - Placement, scan stitching, repair and timing reports (``place.odb``)
+   * - ``slice-abstract``
+     - The slice's LEF and its timing views at ss, tt and ff
+   * - ``slice-check``, ``top-check``
+     - The floorplan and scan check on the placed database
+   * - ``check-floorplan-bad``
+     - Runs the check on a damaged copy and passes only if the check fails
+   * - ``flow-ci``
+     - The slice through placement, failing on an unmatched constraint, an
+       unconstrained endpoint, an illegal macro or an unconnected supply
+   * - ``slice-early``, ``top-early``
+     - ``signoff run --early`` on the placed database, into
+       ``build/LEVEL/early``
+   * - ``slice-picture``, ``top-picture``
+     - The placed layout picture in ``runs/``
+
+Every tool runs with ``FLOW_THREADS`` threads (4 unless you set it), so a
+run repeats exactly at a fixed thread count. The pictures are drawn with the
+KLayout Python module (``$PYTHON_EXE``) from a shape list that OpenROAD
+writes.
+
+The floorplan check
+-------------------
+
+``flow/scripts/check_floorplan.tcl`` holds the placed database to the
+targets of this chapter and prints one line a check. It fails on any of:
+
+* slice floorplan utilization outside 46 +/- 3%, or placed utilization
+  over 65%,
+* a macro that is not fixed, outside the core, off the manufacturing grid
+  or overlapping another,
+* an SRAM that is rotated, or whose pin edge does not face 4 um of open core,
+* a slice at the top that is not in its row's orientation, or a channel
+  over 12 um,
+* a standard cell within a halo of a macro,
+* a port off its edge, or ``clk`` more than 2 um from the middle of the
+  slice's spine edge,
+* a supply pin that is not on VDD or VSS,
+* a signal pin above the level's top routing layer (M6 in the slice, M7 at
+  the top), a slice supply pin off M6, a strap in an M6 band, or an abstract
+  that does not leave the three bands open,
+* a scan chain that does not run from its ``scan_in`` bit to its
+  ``scan_out`` bit, a scan flop on no chain, chains that differ by more
+  than one flop, or a plain flop left in the slice.

@@ -1,0 +1,353 @@
+Verification
+============
+
+The top-level testbench ``sce_tb`` drives ``sce_top`` (instance ``dut``) at its
+ports only. It was written from the Interface chapter and the Specification,
+not from the RTL. The compressed input comes from the test cases in
+``tests/cases/``, which the reference model generates together with the
+output it expects, and every output byte, response and register value is
+checked against them. Models of the host stand at each interface: a stream
+driver at ``s_axis_``, a checker and sink at ``m_axis_``, and a host memory
+that takes spills and answers fill requests. Each of them also checks the
+port rules of its interface.
+
+The same bench serves the sign-off runs, so it follows their rules. It is
+built once by Verilator (``--binary --timing``) with every slice as RTL, and
+it runs once for each of twelve plusargs entries, from the repository root,
+with ``+period_ns`` added last. A run passes when its last line is
+``BENCH PASS``. Any failed check prints ``BENCH FAIL`` with the cycle and the
+reason and ends the run at once.
+
+Running the bench
+-----------------
+
+Build the bench and run all twelve runs from the repository root:
+
+.. code-block:: sh
+
+   tests/bench/run.sh
+
+The script builds into ``build/tb/`` and prints one line for each run with its
+time and its last line, followed by the figures that the run printed. Each
+run's full log is kept beside the program (``build/tb/run.test=swap2.log``
+for the swap2 run). To repeat one run with other settings, call the program
+directly:
+
+.. code-block:: sh
+
+   build/tb/obj/bench +test=swap2 +seed=7 +period_ns=1.176
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Plusarg
+     - Effect
+   * - ``+test=NAME``
+     - Selects the run (see `Runs`_)
+   * - ``+period_ns=P``
+     - Clock period in ns, 1.176 by default
+   * - ``+seed=N``
+     - Seed of every random choice of the run. Without it, the seed is
+       derived from the test name, so each run repeats exactly.
+   * - ``+cases=DIR``
+     - Folder of the test vectors, ``tests/cases`` by default
+   * - ``+max_cycles=N``
+     - Watchdog, 400,000 cycles by default
+
+The bench uses its own random number generator (xorshift), so a seed gives
+the same run in every simulator and at gate level.
+
+Runs
+----
+
+Every run starts with a reset, after which the first configuration packet
+programs ``TAIL_BASE`` and reads every register back. The run then sends its
+cases, waits until every expected beat has arrived, and reads the counters,
+the error registers and the whole stream directory before it passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Run
+     - Cases
+     - What it covers
+   * - ``zstd_traffic``
+     - zstd_traffic
+     - Zstandard traffic on all eight slices, with mild throttling on every
+       interface and register polls mixed into the input
+   * - ``lz4_traffic``
+     - lz4_traffic
+     - LZ4 traffic with and without checksums, including the large blocks.
+       The case has five streams, so it reaches five slices.
+   * - ``literals``
+     - literals
+     - Literal rate of one slice over four-stream Huffman sections, with the
+       engine otherwise idle and ``m_axis_tready`` held high
+   * - ``sequences``
+     - sequences
+     - Sequence rate of one slice, measured the same way
+   * - ``swap2``
+     - swap
+     - Two slices swap among their three streams while the other six decode
+       one stream at a time. Spill beats stall for hundreds of cycles, fill
+       returns and requests are throttled and ``m_axis_`` stalls. The run
+       checks the output byte for byte (DR-01, DR-02, DR-03, DR-09), that
+       the input keeps accepting packets for other slices, and ``SWAP_MAX``.
+   * - ``swap8``
+     - swap_tables
+     - All eight slices swap at once to streams with the largest tables,
+       with ``m_axis_`` stalls. Every ``SWAP_MAX[k]`` must read 1 to 300.
+   * - ``offsets``
+     - offsets
+     - Every match offset from 1 to 128 at several lengths, and matches that
+       read literals just written (DR-05)
+   * - ``frame_boundary``
+     - frame_boundary
+     - ``m_axis_tready`` is held low until the input backs up, so a stream's
+       next frame arrives while its previous frame's last block waits. The
+       scoreboard checks the order of every stream (DR-04).
+   * - ``backpressure``
+     - zstd_traffic, lz4_traffic
+     - Random gaps and stalls on every interface at once, with the two
+       cases interleaved (their streams are apart), and the output rate
+       while the output is backed up. The lz4_traffic streams with more
+       than 8 KB of output are left out to keep the run short.
+   * - ``errors``
+     - errors
+     - Corrupt input and window-limit errors, each followed by a good frame.
+       The streams are sent in groups, the first stream alone and then
+       eight at a time, and after each group ``ERROR_STATUS`` and
+       ``ERROR_STREAM`` are read and cleared.
+   * - ``config_reset``
+     - swap, swap_tables
+     - Every register's reset value and access rule, response order and
+       ``tid``, then four resets in mid-traffic (swap) aimed at the input,
+       output, spill and fill interfaces, and a full decode (swap_tables)
+       after the last (DR-07)
+   * - ``workload``
+     - swap_tables, workload
+     - The match-copy workload from a drained engine, with the swap and copy
+       figures and the burst window for power
+
+Host models
+-----------
+
+The stream driver queues whole packets and presents one beat at a time. It
+holds a beat and its payload while ``s_axis_tready`` is low and can leave
+random gaps between beats. It records the cycle at which marked beats are
+accepted, which the runs use for timing.
+
+The output checker drives ``m_axis_tready`` high, at random, or in long stall
+windows, as each run sets it. It collects each packet whole and then checks
+it. A data packet is compared beat by beat with the next expected beats of
+its stream, including ``m_axis_tkeep`` and ``m_axis_tlast``. When the last
+beat of a packet is an error beat, only that beat is compared, because the
+bytes ahead of it must not be used. A response packet is matched with the
+oldest configuration packet that had reads. Packets of different streams may
+arrive in any order, so the expected beats are kept in one queue per stream.
+
+The host memory holds the tail areas of all 64 streams, 8 KB each from
+``TAIL_BASE``. Every spill beat is written into it, and each spill that ends
+with ``spill_last`` is acknowledged on ``spill_done`` after a random delay.
+Fill requests are answered in request order with two beats each, low half
+first, read from the same memory. Words that no spill has written return a
+marked pattern, so a fill of bytes that were never spilled shows up in the
+output. After a reset the memory is marked again, because the host discards
+its tail areas. Acknowledgements and fill beats still pending when ``rst_n``
+falls are delivered during the reset, where the engine must ignore them, and
+dropped when it rises.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 13 13 13 13 14 14
+
+   * - Run
+     - ``s_axis_`` gaps
+     - ``m_axis_tready``
+     - ``spill_ready``
+     - ``fill_req_ready``
+     - ``fill_valid`` gaps
+     - ``spill_done`` delay
+   * - ``zstd_traffic``, ``lz4_traffic``, ``frame_boundary``, ``errors``
+     - 10%
+     - 90%, stalls of 20 to 150
+     - 85%
+     - 85%
+     - 15%
+     - 2 to 60
+   * - ``swap2``
+     - none
+     - 85%, stalls of 50 to 250
+     - 90%, 40% of spills stall 200 to 500
+     - 60%
+     - 50%
+     - 10 to 150
+   * - ``swap8``
+     - none
+     - 90%, stalls of 50 to 300
+     - 90%, 10% of spills stall 100 to 300
+     - 80%
+     - 20%
+     - 2 to 20
+   * - ``backpressure``
+     - 30%
+     - 60%, stalls of 20 to 200
+     - 60%, 20% of spills stall 100 to 300
+     - 50%
+     - 40%
+     - 0 to 200
+   * - ``config_reset`` traffic
+     - 10%
+     - 70%, stalls of 20 to 150
+     - 85%, 20% of spills stall 50 to 200
+     - 85%
+     - 15%
+     - 2 to 60
+   * - ``literals``, ``sequences``, ``offsets``, ``workload``
+     - none
+     - 100% (95% in ``offsets``)
+     - 100%
+     - 100%
+     - none
+     - 2 to 20
+
+Stalls are in cycles. A spill stall starts one to eight beats into the spill
+and holds ``spill_ready`` low for its whole length.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Where
+     - Rule
+   * - Output data
+     - Every byte under ``m_axis_tkeep``, ``m_axis_tkeep`` itself and
+       ``m_axis_tlast`` equal the model's, stream by stream. Every beat of a
+       data packet but the last carries 32 bytes. An error beat has
+       ``m_axis_tlast`` = 1, ``m_axis_tkeep`` = ``0x00000001`` and the
+       model's code.
+   * - Output packets
+     - ``m_axis_tkeep`` is contiguous from bit 0. A packet has one
+       ``m_axis_tid`` and one kind, and no other packet's beat comes before
+       its ``m_axis_tlast``. ``m_axis_tuser`` is never ``11``.
+   * - Responses
+     - One beat for each read, in command order, with the address in bits
+       43:32, zeros above, ``m_axis_tkeep`` = ``0x000000FF`` and the
+       ``tid`` of the configuration packet. Responses leave in the order of
+       their configuration packets, and a packet of writes gives none.
+   * - Stalls
+     - On ``m_axis_``, ``spill_`` and ``fill_req_``, a beat that is not
+       taken stays valid with the same payload.
+   * - Spill
+     - ``spill_addr`` is ``TAIL_BASE`` + 8192 x ``spill_id`` + 64 x row + 32
+       x half, inside the stream's own area. Beats of different streams are
+       not interleaved within a spill.
+   * - Fill
+     - ``fill_req_addr`` is 64-byte aligned inside the stream's area.
+       ``fill_req_valid`` is never 1 for a stream whose last spill has not
+       been acknowledged on ``spill_done``. ``fill_ready`` is 1 whenever the
+       ports are open.
+   * - Reset
+     - ``s_axis_tready``, ``m_axis_tvalid``, ``spill_valid``,
+       ``fill_req_valid`` and ``fill_ready`` are 0 from the first edge after
+       ``rst_n`` falls until the ports open. They open at edge 8 after
+       ``rst_n`` rises, as the Specification gives it, and a beat offered
+       during the reset is accepted at exactly that edge. No port
+       handshakes in between.
+   * - Registers after reset
+     - The first packet after every reset reads every register. All read
+       zero except ``ID``, which must be ``0x5CE101`` followed by
+       ``COPY_BYTES`` from 16 to 32.
+   * - Counters
+     - After each run that sends whole cases without errors, the
+       ``COPY_BYTES_COUNT[k]`` add up to the cases' match bytes and the
+       ``BLOCKS[k]`` to their blocks, as the model counts them (block
+       packets, LZ4 end marks included, and no frame header segments).
+       No slice copies more than ``COPY_BYTES`` a cycle, and a slice with
+       copy bytes has copy cycles.
+   * - Directory
+     - After a run, a stream never used reads zero in ``STREAM[s]``, and a
+       used stream reads free (state 0) with no open frame, nothing queued
+       and zeros in its unused bits, because every case closes its frames.
+   * - Error registers
+     - ``ERROR_STATUS`` matches the codes that the model expects, and
+       ``ERROR_STREAM`` bit 31 is set exactly while ``ERROR_STATUS`` is not
+       zero. ``ERROR_STREAM`` names a stream that failed, and the first one
+       where the errors run sends a single stream. Writing 1 to a clear bit
+       of ``ERROR_STATUS`` changes nothing.
+
+A watchdog ends a run that passes 400,000 cycles, and another ends it when no
+port has moved a beat for 30,000 cycles. Both print the expected beats still
+missing for each stream.
+
+Figures
+-------
+
+The runs print these figures as ``FIGURE name value`` lines. Every run also
+prints ``cycles``, its length in clock cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - Figure
+     - Run
+     - Measurement
+   * - ``literals_per_cycle``
+     - ``literals``
+     - The case's four-stream literals (word 2 of its meta file) over the
+       cycles from the acceptance of the last beat of its first block to
+       the last output beat
+   * - ``sequences_per_cycle``
+     - ``sequences``
+     - The case's sequences (word 3) over the same span
+   * - ``output_bytes_per_cycle``
+     - ``backpressure``
+     - Data bytes accepted on ``m_axis_`` per cycle, from the edge at which
+       ``m_axis_tready`` rises after the output has backed up, over at most
+       512 cycles and until the output stays empty for 16 cycles
+   * - ``copy_bytes_per_cycle``
+     - ``workload``
+     - ``COPY_BYTES_COUNT[k]`` over ``COPY_CYCLES[k]`` for the burst, the
+       lowest of the eight slices
+   * - ``copy_width``
+     - ``workload``
+     - ``ID[7:0]``
+   * - ``context_swap_cycles``
+     - ``workload``
+     - The largest ``SWAP_MAX[k]`` read during the run
+   * - ``workload_start_ns``, ``workload_end_ns``
+     - ``workload``
+     - The burst window for power, in ns
+
+A slice may start a block's output while it decodes the block or only once
+the block is done, and the bench cannot tell which. The span of the rate
+figures therefore runs from the earliest cycle at which decoding can start,
+when the first block is whole in the engine, to the latest at which it has
+certainly ended, the last output beat. It includes the header and table
+builds and the output of the last block, so the figures are lower bounds of
+the decode rate.
+
+The workload run first sends the swap_tables case, so that every slice has
+swapped, and drains it. It then sends each workload stream's frame header and
+table block and waits for their output, so that every slice holds its stream
+and its tables. It clears the counters and sends the long-match blocks, one
+for each stream back to back. The window starts when the last of them is
+accepted and lasts for the fewest ``COPY_CYCLES[k]`` of any slice. It is an
+estimate from the ports, because the slices start copying a few cycles after
+their block is accepted and a few cycles apart.
+
+Known limits
+------------
+
+The bench sees only the ports, so some timing is inferred. The swap2 run
+holds the other slices' first packet to twice the beats of the swapping
+slices' packets plus 200 cycles, which assumes that those packets fit the
+staging rings (the run checks this and leaves the bound out otherwise). The
+burst window of the workload is taken from the input side and from the
+counters, not observed inside the slices.

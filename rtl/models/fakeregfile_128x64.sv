@@ -1,0 +1,30 @@
+// Behavioural model of the fakeregfile_128x64 macro
+module fakeregfile_128x64 (
+  input  logic rclk,
+  input  logic wclk,
+  input  logic ren_in,
+  input  logic wen_in,
+  input  logic [6:0] raddr_in,
+  input  logic [6:0] waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in,
+  output logic [63:0] rdata_out
+);
+
+  logic [63:0] mem [128];
+
+  // Register the read row; a write on the same edge is not seen
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= mem[raddr_in];
+    end
+  end
+
+  // Write the bits that the mask selects
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+endmodule

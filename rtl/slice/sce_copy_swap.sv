@@ -1,0 +1,266 @@
+// Spill and fill of the active window
+module sce_copy_swap (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+
+  // Swap applied by the copier
+  input  logic swap_apply,
+  input  logic [5:0] out_stream,
+  input  logic [5:0] in_stream,
+  input  logic [7:0] spill_rows,
+  input  logic [7:0] fill_rows,
+  input  logic [12:0] resume_addr,
+  input  logic [13:0] written,
+
+  // Scoreboard walks
+  input  logic [6:0] spill_walk_row,
+  input  logic spill_walk_need,
+  output logic spill_step,
+  output logic spill_finish,
+  input  logic [6:0] fill_first,
+  input  logic [6:0] fill_expect_row,
+  input  logic fill_active,
+  output logic fill_step,
+  output logic [6:0] request_row,
+  input  logic request_ok,
+
+  // Spill port
+  input  logic ctl_spill_credit,
+  output logic spill_pending,
+  output logic spill_valid,
+  output logic [255:0] spill_data,
+  output logic [5:0] spill_stream,
+  output logic [6:0] spill_row,
+  output logic spill_half,
+  output logic spill_last,
+
+  // Fill request and fill ports
+  input  logic ctl_req_credit,
+  output logic fill_req_valid,
+  output logic [5:0] fill_req_stream,
+  output logic [6:0] fill_req_row,
+  input  logic fill_valid,
+  input  logic [6:0] fill_row,
+  input  logic fill_half,
+
+  // Reads of the spilled stream's rows
+  output logic [7:0] read_req,
+  output logic [6:0] read_row,
+  input  logic [7:0] read_grant,
+  input  logic [7:0][63:0] bank_data,
+
+  // Fill writes, taken ahead of the copier's
+  output logic [7:0] fill_wr_en,
+  output logic [6:0] fill_wr_row,
+  output logic [31:0] fill_wr_bytes,
+
+  output logic swap_busy
+);
+
+  localparam int RECEIVER_SLOTS = 13;
+
+  // Hold the swap's streams
+  logic [5:0] out_stream_q;
+  logic [5:0] in_stream_q;
+  logic [7:0] spill_left_q;
+  logic [7:0] fill_rows_q;
+  logic [7:0] requested_q;
+  logic [12:0] resume_q;
+
+  always_ff @(posedge clk) begin
+    if (swap_apply) begin
+      out_stream_q <= out_stream;
+      in_stream_q <= in_stream;
+      resume_q <= resume_addr;
+    end
+  end
+
+  // Read each half row of the spill walk into the beat buffer, bank by bank
+  logic half_q;
+  logic [3:0] buffered_q;
+  logic [3:0] pending_q;
+  logic [3:0][63:0] buffer_q;
+  logic beat_ready;
+  logic spill_send;
+  logic [4:0] spill_credits_q;
+  logic [4:0] spill_drop_q;
+  logic spill_credit_kept;
+  logic [4:0] spill_credits_after;
+
+  assign read_row = spill_walk_row;
+  assign beat_ready = spill_walk_need & (buffered_q == 4'hF);
+  assign spill_send = beat_ready & (spill_credits_q != 5'd0);
+  assign spill_step = (spill_left_q != 8'd0) & (~spill_walk_need | (spill_send & half_q));
+  assign spill_finish = spill_send & half_q & (spill_left_q == 8'd1);
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      read_req[b] = spill_walk_need & (b[2] == half_q)
+                  & ~buffered_q[b % 4] & ~pending_q[b % 4];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      half_q <= 1'b0;
+      buffered_q <= '0;
+      pending_q <= '0;
+      spill_left_q <= '0;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        pending_q[k] <= read_grant[{half_q, 2'(k)}];
+      end
+      if (swap_apply) begin
+        spill_left_q <= spill_rows;
+        half_q <= 1'b0;
+        buffered_q <= '0;
+      end else if (spill_send) begin
+        half_q <= ~half_q;
+        buffered_q <= '0;
+        spill_left_q <= spill_left_q - 8'(half_q);
+      end else begin
+        buffered_q <= buffered_q | pending_q;
+      end
+    end
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : gen_buffer
+    logic buffer_clk;
+    logic [63:0] word_q;
+
+    sce_clock_gate u_gate (
+      .clk(clk),
+      .enable(pending_q[k]),
+      .test_enable(scan_en),
+      .gated_clk(buffer_clk)
+    );
+
+    always_ff @(posedge buffer_clk) begin
+      word_q <= bank_data[{half_q, 2'(k)}];
+    end
+
+    assign buffer_q[k] = word_q;
+  end
+
+  // Count spill credits, and drop the receiver's spare ones after the last beat
+  assign spill_credit_kept = ctl_spill_credit & (spill_drop_q == 5'd0);
+  assign spill_credits_after = spill_credits_q + 5'(spill_credit_kept) - 5'(spill_send);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spill_credits_q <= '0;
+      spill_drop_q <= '0;
+    end else if (spill_finish) begin
+      spill_credits_q <= '0;
+      spill_drop_q <= 5'(RECEIVER_SLOTS) - spill_credits_after;
+    end else begin
+      spill_credits_q <= spill_credits_after;
+      spill_drop_q <= spill_drop_q - 5'(ctl_spill_credit & (spill_drop_q != 5'd0));
+    end
+  end
+
+  assign spill_pending = (spill_left_q != 8'd0);
+  assign spill_valid = spill_send;
+  assign spill_data = buffer_q;
+  assign spill_stream = out_stream_q;
+  assign spill_row = spill_walk_row;
+  assign spill_half = half_q;
+  assign spill_last = spill_finish;
+
+  // Request the incoming stream's rows newest first, once spilled and drained
+  logic [2:0] request_credits_q;
+  logic request_send;
+
+  assign request_row = fill_first - requested_q[6:0];
+  assign request_send = (requested_q != fill_rows_q) & request_ok & (request_credits_q != 3'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      requested_q <= '0;
+      fill_rows_q <= '0;
+      request_credits_q <= '0;
+    end else begin
+      if (swap_apply) begin
+        requested_q <= '0;
+        fill_rows_q <= fill_rows;
+      end else begin
+        requested_q <= requested_q + 8'(request_send);
+      end
+      request_credits_q <= request_credits_q + 3'(ctl_req_credit) - 3'(request_send);
+    end
+  end
+
+  assign fill_req_valid = request_send;
+  assign fill_req_stream = in_stream_q;
+  assign fill_req_row = request_row;
+
+  // Keep the fill from bytes that the incoming stream has written since the swap
+  function automatic logic [63:0] below(input logic [14:0] count);
+    logic [6:0] limit;
+    logic [63:0] lanes;
+    limit = (count > 15'd64) ? 7'd64 : count[6:0];
+    for (int j = 0; j < 64; j++) begin
+      lanes[j] = (7'(j) < limit);
+    end
+    return lanes;
+  endfunction
+
+  function automatic logic [63:0] fill_mask(input logic [6:0] row);
+    logic [12:0] gap;
+    logic [14:0] reach;
+    logic [14:0] wrapped;
+    logic [14:0] past;
+    gap = resume_q - {row, 6'd0};
+    reach = 15'(gap) + 15'(written);
+    wrapped = (reach > 15'd8192) ? reach - 15'd8192 : 15'd0;
+    past = (15'(written) + 15'(gap) > 15'd8192) ? 15'(written) + 15'(gap) - 15'd8192 : 15'd0;
+    if (gap < 13'd64) begin
+      return ~((below(reach) & ~below(15'(gap))) | below(wrapped));
+    end
+    return ~below(past);
+  endfunction
+
+  logic [63:0] mask_now_q;
+  logic [63:0] mask_next_q;
+  logic step_seen_q;
+  logic [63:0] row_mask;
+  logic [31:0] beat_mask;
+
+  always_ff @(posedge clk) begin
+    mask_now_q <= fill_mask(fill_expect_row);
+    mask_next_q <= fill_mask(fill_expect_row - 7'd1);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      step_seen_q <= 1'b0;
+    end else begin
+      step_seen_q <= fill_step;
+    end
+  end
+
+  assign row_mask = step_seen_q ? mask_next_q : mask_now_q;
+  assign beat_mask = fill_half ? row_mask[63:32] : row_mask[31:0];
+  assign fill_step = fill_valid & fill_half;
+  assign fill_wr_row = fill_row;
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      fill_wr_en[b] = fill_valid & (b[2] == fill_half) & (beat_mask[8 * (b % 4) +: 8] != 8'd0);
+    end
+  end
+
+  assign fill_wr_bytes = beat_mask;
+
+  assign swap_busy = (spill_left_q != 8'd0) | (requested_q != fill_rows_q) | fill_active;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(fill_valid & ~fill_active));
+      assert (!(fill_valid & (fill_row != fill_expect_row)));
+      assert (!(spill_credit_kept & (spill_credits_q == 5'(RECEIVER_SLOTS))));
+    end
+  end
+
+endmodule

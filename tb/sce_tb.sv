@@ -1,0 +1,1646 @@
+// Engine testbench
+module sce_tb;
+
+  import sce_tb_pkg::*;
+
+  // Run settings
+  real period_ns = 1.176;
+  longint seed = 1;
+  string test = "";
+  string case_folder = "tests/cases";
+  longint max_cycles = 400000;
+
+  // Clock and reset
+  logic clk = 0;
+  logic rst_n = 1;
+
+  // Ports of the engine
+  logic         s_axis_tvalid;
+  logic         s_axis_tready;
+  logic [255:0] s_axis_tdata;
+  logic [31:0]  s_axis_tkeep;
+  logic         s_axis_tlast;
+  logic [5:0]   s_axis_tid;
+  logic         s_axis_tuser;
+  logic         m_axis_tvalid;
+  logic         m_axis_tready;
+  logic [255:0] m_axis_tdata;
+  logic [31:0]  m_axis_tkeep;
+  logic         m_axis_tlast;
+  logic [5:0]   m_axis_tid;
+  logic [1:0]   m_axis_tuser;
+  logic         spill_valid;
+  logic         spill_ready;
+  logic [47:0]  spill_addr;
+  logic [255:0] spill_data;
+  logic [5:0]   spill_id;
+  logic         spill_last;
+  logic         spill_done;
+  logic [5:0]   spill_done_id;
+  logic         fill_req_valid;
+  logic         fill_req_ready;
+  logic [47:0]  fill_req_addr;
+  logic [5:0]   fill_req_id;
+  logic         fill_valid;
+  logic         fill_ready;
+  logic [255:0] fill_data;
+  logic         fill_last;
+  logic         scan_en = 0;
+  logic         test_mode = 0;
+  logic [35:0]  scan_in = '0;
+  logic [35:0]  scan_out;
+
+  // Reset window: the ports are closed from the fall of rst_n until fill_ready rises again
+  bit armed = 0;
+  bit reopen_pending = 0;
+  logic closed;
+  longint release_cycle = 0;
+  longint reopen_cycle = 0;
+  int resets = 0;
+
+  assign closed = armed && (!rst_n || (reopen_pending && !fill_ready));
+
+  sce_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .s_axis_tvalid(s_axis_tvalid),
+    .s_axis_tready(s_axis_tready),
+    .s_axis_tdata(s_axis_tdata),
+    .s_axis_tkeep(s_axis_tkeep),
+    .s_axis_tlast(s_axis_tlast),
+    .s_axis_tid(s_axis_tid),
+    .s_axis_tuser(s_axis_tuser),
+    .m_axis_tvalid(m_axis_tvalid),
+    .m_axis_tready(m_axis_tready),
+    .m_axis_tdata(m_axis_tdata),
+    .m_axis_tkeep(m_axis_tkeep),
+    .m_axis_tlast(m_axis_tlast),
+    .m_axis_tid(m_axis_tid),
+    .m_axis_tuser(m_axis_tuser),
+    .spill_valid(spill_valid),
+    .spill_ready(spill_ready),
+    .spill_addr(spill_addr),
+    .spill_data(spill_data),
+    .spill_id(spill_id),
+    .spill_last(spill_last),
+    .spill_done(spill_done),
+    .spill_done_id(spill_done_id),
+    .fill_req_valid(fill_req_valid),
+    .fill_req_ready(fill_req_ready),
+    .fill_req_addr(fill_req_addr),
+    .fill_req_id(fill_req_id),
+    .fill_valid(fill_valid),
+    .fill_ready(fill_ready),
+    .fill_data(fill_data),
+    .fill_last(fill_last),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  sce_tb_input u_input (
+    .clk(clk),
+    .closed(closed),
+    .s_axis_tvalid(s_axis_tvalid),
+    .s_axis_tready(s_axis_tready),
+    .s_axis_tdata(s_axis_tdata),
+    .s_axis_tkeep(s_axis_tkeep),
+    .s_axis_tlast(s_axis_tlast),
+    .s_axis_tid(s_axis_tid),
+    .s_axis_tuser(s_axis_tuser)
+  );
+
+  sce_tb_output u_output (
+    .clk(clk),
+    .armed(armed),
+    .closed(closed),
+    .m_axis_tvalid(m_axis_tvalid),
+    .m_axis_tready(m_axis_tready),
+    .m_axis_tdata(m_axis_tdata),
+    .m_axis_tkeep(m_axis_tkeep),
+    .m_axis_tlast(m_axis_tlast),
+    .m_axis_tid(m_axis_tid),
+    .m_axis_tuser(m_axis_tuser)
+  );
+
+  sce_tb_host u_host (
+    .clk(clk),
+    .armed(armed),
+    .closed(closed),
+    .spill_valid(spill_valid),
+    .spill_ready(spill_ready),
+    .spill_addr(spill_addr),
+    .spill_data(spill_data),
+    .spill_id(spill_id),
+    .spill_last(spill_last),
+    .spill_done(spill_done),
+    .spill_done_id(spill_done_id),
+    .fill_req_valid(fill_req_valid),
+    .fill_req_ready(fill_req_ready),
+    .fill_req_addr(fill_req_addr),
+    .fill_req_id(fill_req_id),
+    .fill_valid(fill_valid),
+    .fill_ready(fill_ready),
+    .fill_data(fill_data),
+    .fill_last(fill_last)
+  );
+
+  // Clock, started once the period is known
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    if (period_ns <= 0.0) begin
+      period_ns = 1.176;
+    end
+    forever begin
+      #(period_ns / 2.0) clk = ~clk;
+    end
+  end
+
+  // Count cycles on the falling edge, so that every rising-edge process sees the same number
+  longint last_progress = 0;
+  longint next_report = 20000;
+
+  always @(negedge clk) begin
+    cycle++;
+    if (cycle > max_cycles) begin
+      bench_fail($sformatf("watchdog: %0d cycles without a verdict; waiting for%s", max_cycles, u_output.pending_summary()));
+    end
+    if (cycle >= next_report) begin
+      note($sformatf("progress: %0d input beats, %0d output bytes, %0d spills, %0d fill requests", u_input.accepted_beats,
+                     u_output.data_bytes, u_host.spills, u_host.fill_requests));
+      next_report += 20000;
+    end
+  end
+
+  // Note any transfer, for the stall watchdog
+  always @(posedge clk) begin
+    if ((s_axis_tvalid && s_axis_tready) || (m_axis_tvalid && m_axis_tready) || (spill_valid && spill_ready) ||
+        (fill_req_valid && fill_req_ready) || (fill_valid && fill_ready) || closed) begin
+      last_progress = cycle;
+    end
+    if (armed && cycle - last_progress > 30000) begin
+      bench_fail($sformatf("no transfer on any port for 30000 cycles; waiting for%s", u_output.pending_summary()));
+    end
+  end
+
+  // Reset assertion drops every transfer in flight
+  always @(negedge rst_n) begin
+    armed = 1;
+    reopen_pending = 1;
+    resets++;
+    u_output.flush();
+    u_input.flush();
+  end
+
+  // Reset release and reopening of the ports
+  always @(posedge clk) begin
+    if (closed && (s_axis_tready || m_axis_tvalid || spill_valid || fill_req_valid || fill_ready)) begin
+      bench_fail($sformatf("handshake outputs not all 0 while the ports are closed by reset (s_axis_tready %0d m_axis_tvalid %0d spill_valid %0d fill_req_valid %0d fill_ready %0d)",
+                           s_axis_tready, m_axis_tvalid, spill_valid, fill_req_valid, fill_ready));
+    end
+    if (armed && reopen_pending && rst_n) begin
+      if (s_axis_tready != fill_ready) begin
+        bench_fail($sformatf("s_axis_tready %0d and fill_ready %0d do not rise together after reset", s_axis_tready, fill_ready));
+      end
+      if (fill_ready) begin
+        reopen_pending = 0;
+        reopen_cycle = cycle;
+        if (int'(cycle - release_cycle) != REOPEN_EDGE) begin
+          bench_fail($sformatf("ports opened at edge %0d after rst_n rose, expected edge %0d", cycle - release_cycle, REOPEN_EDGE));
+        end
+      end else if (cycle - release_cycle >= 64) begin
+        bench_fail($sformatf("ports still closed at edge %0d after rst_n rose, expected them open at edge %0d", cycle - release_cycle, REOPEN_EDGE));
+      end
+    end
+  end
+
+  // Random numbers of the test itself
+  logic [63:0] random_state = 64'h4;
+
+  function automatic logic [31:0] random32();
+    random_state = random_step(random_state);
+    return random_output(random_state);
+  endfunction
+
+  function automatic int between(int low, int high);
+    return low + int'(random32() % 32'(high - low + 1));
+  endfunction
+
+  // Test vectors
+  localparam int VECTOR_DEPTH = 65536;
+  localparam int CASES = 4;
+  vec_t vector_memory[VECTOR_DEPTH];
+  logic [31:0] meta_memory[64];
+  vec_t case_in[CASES][$];
+  vec_t case_exp[CASES][$];
+  logic [31:0] case_meta[CASES][16];
+  int packet_first[CASES][$];
+  int packet_beats[CASES][$];
+  int packet_stream[CASES][$];
+
+  vec_t words_read[$];
+
+  function automatic void read_vectors(string file);
+    words_read.delete();
+    for (int i = 0; i < VECTOR_DEPTH; i++) begin
+      vector_memory[i] = VEC_END;
+    end
+    $readmemh(file, vector_memory);
+    for (int i = 0; i < VECTOR_DEPTH && vector_memory[i] !== VEC_END; i++) begin
+      words_read.push_back(vector_memory[i]);
+    end
+    if (words_read.size() == VECTOR_DEPTH) begin
+      bench_fail($sformatf("%s has no end line within %0d words", file, VECTOR_DEPTH));
+    end
+  endfunction
+
+  function automatic void load_case(int slot, string name);
+    string base;
+    int first;
+    base = {case_folder, "/", name};
+    read_vectors({base, ".in.hex"});
+    case_in[slot] = words_read;
+    read_vectors({base, ".exp.hex"});
+    case_exp[slot] = words_read;
+    for (int i = 0; i < 64; i++) begin
+      meta_memory[i] = '1;
+    end
+    $readmemh({base, ".meta.hex"}, meta_memory);
+    for (int i = 0; i < 16; i++) begin
+      case_meta[slot][i] = meta_memory[i];
+    end
+    if (case_in[slot].size() == 0 || int'(case_meta[slot][0]) != case_in[slot].size() || int'(case_meta[slot][1]) != case_exp[slot].size()) begin
+      bench_fail($sformatf("case %s: %0d input and %0d expected beats, meta file says %0d and %0d", name, case_in[slot].size(),
+                           case_exp[slot].size(), case_meta[slot][0], case_meta[slot][1]));
+    end
+
+    // Split the input into packets
+    packet_first[slot].delete();
+    packet_beats[slot].delete();
+    packet_stream[slot].delete();
+    first = 0;
+    for (int i = 0; i < case_in[slot].size(); i++) begin
+      if (word_in_user(case_in[slot][i]) || word_id(case_in[slot][i]) != word_id(case_in[slot][first])) begin
+        bench_fail($sformatf("case %s: input beat %0d breaks a packet", name, i));
+      end
+      if (word_last(case_in[slot][i])) begin
+        packet_first[slot].push_back(first);
+        packet_beats[slot].push_back(i - first + 1);
+        packet_stream[slot].push_back(int'(word_id(case_in[slot][first])));
+        first = i + 1;
+      end
+    end
+    if (first != case_in[slot].size()) begin
+      bench_fail($sformatf("case %s: the last input packet has no tlast", name));
+    end
+    note($sformatf("case %s: %0d input beats in %0d packets, %0d expected beats, %0d output bytes, %0d streams", name,
+                   case_in[slot].size(), packet_first[slot].size(), case_exp[slot].size(), case_meta[slot][4], case_meta[slot][5]));
+  endfunction
+
+  // What the counters should hold since they were last cleared
+  longint expect_match_bytes = 0;
+  longint expect_blocks = 0;
+  bit sums_hold = 1;
+  logic [31:0] expect_error_status = '0;
+  bit stream_used[STREAMS];
+
+  // Streams of each case that a run sends, all unless the run leaves some out
+  bit stream_taken[CASES][STREAMS];
+
+  initial begin
+    for (int slot = 0; slot < CASES; slot++) begin
+      for (int s = 0; s < STREAMS; s++) begin
+        stream_taken[slot][s] = 1;
+      end
+    end
+  end
+
+  // Leave out the streams of a case with more output than the limit. The case's totals then no longer apply.
+  function automatic void limit_streams(int slot, int max_bytes);
+    int bytes[STREAMS];
+    for (int s = 0; s < STREAMS; s++) begin
+      bytes[s] = 0;
+    end
+    for (int i = 0; i < case_exp[slot].size(); i++) begin
+      int s;
+      s = int'(word_id(case_exp[slot][i]));
+      bytes[s] = bytes[s] + keep_bytes(word_keep(case_exp[slot][i]));
+    end
+    for (int s = 0; s < STREAMS; s++) begin
+      if (bytes[s] > max_bytes) begin
+        stream_taken[slot][s] = 0;
+        sums_hold = 0;
+        note($sformatf("stream %0d left out, %0d output bytes", s, bytes[s]));
+      end
+    end
+  endfunction
+
+  function automatic void expect_case(int slot);
+    for (int i = 0; i < case_exp[slot].size(); i++) begin
+      if (stream_taken[slot][word_id(case_exp[slot][i])]) begin
+        u_output.expect_word(case_exp[slot][i]);
+        if (word_exp_user(case_exp[slot][i]) == KIND_ERROR) begin
+          expect_error_status |= 32'h1 << (case_exp[slot][i][7:0] - 1);
+        end
+      end
+    end
+    expect_match_bytes += longint'(case_meta[slot][6]);
+    expect_blocks += longint'(case_meta[slot][7]) + longint'(case_meta[slot][12]);
+  endfunction
+
+  function automatic void send_packet(int slot, int index, int tag);
+    vec_t words[$];
+    if (!stream_taken[slot][packet_stream[slot][index]]) begin
+      return;
+    end
+    for (int i = 0; i < packet_beats[slot][index]; i++) begin
+      words.push_back(case_in[slot][packet_first[slot][index] + i]);
+    end
+    stream_used[packet_stream[slot][index]] = 1;
+    u_input.push_packet(words, tag, 0);
+  endfunction
+
+  // Queue a case's input in file order, with the tag on its last beat
+  function automatic void send_case(int slot, int tag);
+    for (int p = 0; p < packet_first[slot].size(); p++) begin
+      send_packet(slot, p, (p == packet_first[slot].size() - 1) ? tag : 0);
+    end
+  endfunction
+
+  // Configuration packets
+  int mixed_handle[$];
+
+  typedef struct packed {
+    logic        write;
+    logic [11:0] address;
+    logic [31:0] data;
+  } command_t;
+
+  command_t commands[$];
+  int next_handle = 0;
+
+  function automatic void cfg_write(logic [11:0] address, logic [31:0] data);
+    command_t command;
+    command.write = 1;
+    command.address = address;
+    command.data = data;
+    commands.push_back(command);
+  endfunction
+
+  function automatic void cfg_read(logic [11:0] address);
+    command_t command;
+    command.write = 0;
+    command.address = address;
+    command.data = random32();
+    commands.push_back(command);
+  endfunction
+
+  // Queue the commands as one packet with noise in every ignored bit, and return the response handle (-1 without reads)
+  function automatic int cfg_send(logic [5:0] tid, int tag);
+    vec_t words[$];
+    logic [11:0] addresses[$];
+    int handle;
+    for (int i = 0; i < commands.size(); i++) begin
+      logic [255:0] data;
+      for (int j = 0; j < 8; j++) begin
+        data[32*j +: 32] = random32();
+      end
+      data[63] = commands[i].write;
+      data[43:32] = commands[i].address;
+      data[31:0] = commands[i].data;
+      words.push_back(make_in_word(data, '1, tid, i == commands.size() - 1, 1'b1));
+      if (!commands[i].write) begin
+        addresses.push_back(commands[i].address);
+      end
+    end
+    commands.delete();
+    handle = -1;
+    if (addresses.size() != 0) begin
+      handle = next_handle;
+      next_handle = (next_handle + 1) % 1024;
+      u_output.expect_response(handle, tid, addresses);
+    end
+    u_input.push_packet(words, tag, 1);
+    return handle;
+  endfunction
+
+  task automatic cfg_wait(int handle);
+    longint start;
+    start = cycle;
+    while (!u_output.response_done[handle]) begin
+      @(posedge clk);
+      if (cycle - start > 100000) begin
+        bench_fail("no response to a configuration packet within 100000 cycles");
+      end
+    end
+  endtask
+
+  function automatic logic [31:0] cfg_value(int handle, int index);
+    return u_output.response_value[handle][index];
+  endfunction
+
+  function automatic void check_value(int handle, int index, logic [31:0] mask, logic [31:0] want, string name);
+    if ((cfg_value(handle, index) & mask) != (want & mask)) begin
+      bench_fail($sformatf("%s reads %h, expected %h (mask %h)", name, cfg_value(handle, index), want, mask));
+    end
+  endfunction
+
+  task automatic reg_read(logic [11:0] address, output logic [31:0] value);
+    int handle;
+    cfg_read(address);
+    handle = cfg_send(6'(random32()), 0);
+    cfg_wait(handle);
+    value = cfg_value(handle, 0);
+  endtask
+
+  task automatic reg_write(logic [11:0] address, logic [31:0] value);
+    cfg_write(address, value);
+    void'(cfg_send(6'(random32()), 0));
+  endtask
+
+  // Register values
+  logic [47:0] tail_base = '0;
+  int copy_width = 0;
+  logic [31:0] swap_max[SLICES];
+  logic [31:0] blocks[SLICES];
+  logic [31:0] copy_bytes_count[SLICES];
+  logic [31:0] copy_cycles[SLICES];
+  logic [31:0] stream_entry[STREAMS];
+  logic [31:0] error_status = '0;
+  logic [31:0] error_stream = '0;
+
+  function automatic void check_id(logic [31:0] value);
+    if (value[31:16] != 16'h5CE1 || value[15:8] != 8'h01 || value[7:0] < 16 || value[7:0] > 32) begin
+      bench_fail($sformatf("ID reads %h, expected 5ce101xx with COPY_BYTES from 16 to 32", value));
+    end
+    if (copy_width != 0 && copy_width != int'(value[7:0])) begin
+      bench_fail($sformatf("ID gives COPY_BYTES %0d, earlier %0d", value[7:0], copy_width));
+    end
+    copy_width = int'(value[7:0]);
+  endfunction
+
+  // Queue reads of every counter and of the error registers
+  function automatic void cfg_read_counters();
+    for (int k = 0; k < SLICES; k++) begin
+      cfg_read(REG_SWAP_MAX + 12'(4 * k));
+      cfg_read(REG_BLOCKS + 12'(4 * k));
+      cfg_read(REG_COPY_BYTES_COUNT + 12'(4 * k));
+      cfg_read(REG_COPY_CYCLES + 12'(4 * k));
+    end
+    cfg_read(REG_ERROR_STATUS);
+    cfg_read(REG_ERROR_STREAM);
+  endfunction
+
+  function automatic void take_counters(int handle, int first);
+    for (int k = 0; k < SLICES; k++) begin
+      swap_max[k] = cfg_value(handle, first + 4 * k);
+      blocks[k] = cfg_value(handle, first + 4 * k + 1);
+      copy_bytes_count[k] = cfg_value(handle, first + 4 * k + 2);
+      copy_cycles[k] = cfg_value(handle, first + 4 * k + 3);
+    end
+    error_status = cfg_value(handle, first + 32);
+    error_stream = cfg_value(handle, first + 33);
+  endfunction
+
+  task automatic read_counters();
+    int handle;
+    cfg_read_counters();
+    handle = cfg_send(6'(random32()), 0);
+    cfg_wait(handle);
+    take_counters(handle, 0);
+  endtask
+
+  task automatic read_streams();
+    int handle;
+    for (int s = 0; s < STREAMS; s++) begin
+      cfg_read(REG_STREAM + 12'(4 * s));
+    end
+    handle = cfg_send(6'(random32()), 0);
+    cfg_wait(handle);
+    for (int s = 0; s < STREAMS; s++) begin
+      stream_entry[s] = cfg_value(handle, s);
+    end
+  endtask
+
+  // First packet after a reset: reset values, then the tail base, then every register that a reset clears
+  function automatic int cfg_first_packet(int tag);
+    cfg_read(REG_TAIL_BASE_LO);
+    cfg_read(REG_TAIL_BASE_HI);
+    cfg_write(REG_TAIL_BASE_LO, {tail_base[31:13], 13'(random32())});
+    cfg_write(REG_TAIL_BASE_HI, {16'(random32()), tail_base[47:32]});
+    cfg_read(REG_TAIL_BASE_LO);
+    cfg_read(REG_TAIL_BASE_HI);
+    cfg_read(REG_ID);
+    cfg_read(REG_CONTROL);
+    cfg_read_counters();
+    for (int s = 0; s < STREAMS; s++) begin
+      cfg_read(REG_STREAM + 12'(4 * s));
+    end
+    return cfg_send(6'(random32()), tag);
+  endfunction
+
+  function automatic void check_first_packet(int handle);
+    check_value(handle, 0, '1, 32'h0, "TAIL_BASE_LO after reset");
+    check_value(handle, 1, '1, 32'h0, "TAIL_BASE_HI after reset");
+    check_value(handle, 2, '1, {tail_base[31:13], 13'h0}, "TAIL_BASE_LO");
+    check_value(handle, 3, '1, {16'h0, tail_base[47:32]}, "TAIL_BASE_HI");
+    check_id(cfg_value(handle, 4));
+    check_value(handle, 5, '1, 32'h0, "CONTROL after reset");
+    for (int i = 0; i < 34; i++) begin
+      check_value(handle, 6 + i, '1, 32'h0, $sformatf("register %h after reset", u_output.response_address[handle][6 + i]));
+    end
+    for (int s = 0; s < STREAMS; s++) begin
+      check_value(handle, 40 + s, '1, 32'h0, $sformatf("STREAM[%0d] after reset", s));
+    end
+  endfunction
+
+  // Reset the engine with rst_n falling and rising between clock edges, and offer the first packet before the ports open
+  task automatic reset_engine(int hold_cycles);
+    int tag;
+    int handle;
+    logic [31:0] high_bits;
+    logic [31:0] low_bits;
+    @(posedge clk);
+    #(period_ns * (0.15 + 0.3 * real'(random32() % 100) / 100.0));
+    rst_n = 0;
+    repeat (2) @(posedge clk);
+
+    // Drop the host's state from before the reset
+    for (int s = 0; s < STREAMS; s++) begin
+      stream_used[s] = 0;
+    end
+    expect_match_bytes = 0;
+    expect_blocks = 0;
+    expect_error_status = '0;
+    sums_hold = 1;
+    mixed_handle.delete();
+
+    high_bits = random32();
+    low_bits = random32();
+    tail_base = {high_bits[15:0], low_bits[31:13], 13'h0};
+    if (tail_base[47:19] == '1) begin
+      tail_base[47] = 0;
+    end
+    u_host.tail_base = tail_base;
+    tag = 1000 + resets;
+    u_input.offer_while_closed = 1;
+    handle = cfg_first_packet(tag);
+    repeat (hold_cycles) @(posedge clk);
+    #(period_ns * (0.15 + 0.3 * real'(random32() % 100) / 100.0));
+    rst_n = 1;
+    release_cycle = cycle;
+    u_host.flush();
+
+    while (reopen_pending) begin
+      @(posedge clk);
+    end
+    u_input.offer_while_closed = 0;
+    @(posedge clk);
+    if (!u_input.tag_accepted(tag) || u_input.tag_cycle[tag] != reopen_cycle) begin
+      bench_fail("the beat offered before the ports opened was not accepted in their first open cycle");
+    end
+    cfg_wait(handle);
+    check_first_packet(handle);
+    note($sformatf("reset %0d done, tail base %h, COPY_BYTES %0d", resets, tail_base, copy_width));
+  endtask
+
+  // Queue a case's input with a packet of register reads after every few packets, as a host polls while it streams
+  function automatic void send_case_polled(int slot, int every);
+    for (int p = 0; p < packet_first[slot].size(); p++) begin
+      send_packet(slot, p, 0);
+      if (every != 0 && p % every == every - 1) begin
+        cfg_read(REG_ID);
+        cfg_read(REG_TAIL_BASE_LO);
+        cfg_read(REG_TAIL_BASE_HI);
+        cfg_read(REG_CONTROL);
+        cfg_read(12'h200 + 12'(4 * (random32() % 896)));
+        mixed_handle.push_back(cfg_send(6'(random32()), 0));
+      end
+    end
+  endfunction
+
+  function automatic void check_polled();
+    for (int i = 0; i < mixed_handle.size(); i++) begin
+      check_id(cfg_value(mixed_handle[i], 0));
+      check_value(mixed_handle[i], 1, '1, {tail_base[31:13], 13'h0}, "TAIL_BASE_LO during traffic");
+      check_value(mixed_handle[i], 2, '1, {16'h0, tail_base[47:32]}, "TAIL_BASE_HI during traffic");
+      check_value(mixed_handle[i], 3, '1, 32'h0, "CONTROL during traffic");
+      check_value(mixed_handle[i], 4, '1, 32'h0, "an unmapped address during traffic");
+    end
+    if (mixed_handle.size() != 0) begin
+      note($sformatf("%0d register polls during traffic read back as expected", mixed_handle.size()));
+    end
+    mixed_handle.delete();
+  endfunction
+
+  // Wait until every expected beat and response has been seen
+  task automatic wait_drained(longint limit);
+    longint start;
+    start = cycle;
+    while (!(u_output.drained() && u_input.idle())) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        bench_fail($sformatf("output not complete after %0d cycles; waiting for%s", limit, u_output.pending_summary()));
+      end
+    end
+    repeat (64) @(posedge clk);
+    check_polled();
+  endtask
+
+  // Counters, error registers and the directory after the traffic has drained
+  task automatic final_checks();
+    longint bytes_sum;
+    longint blocks_sum;
+    logic [31:0] id_value;
+
+    read_counters();
+    read_streams();
+    reg_read(REG_ID, id_value);
+    check_id(id_value);
+
+    bytes_sum = 0;
+    blocks_sum = 0;
+    for (int k = 0; k < SLICES; k++) begin
+      bytes_sum += longint'(copy_bytes_count[k]);
+      blocks_sum += longint'(blocks[k]);
+      note($sformatf("slice %0d: SWAP_MAX %0d, BLOCKS %0d, COPY_BYTES_COUNT %0d, COPY_CYCLES %0d", k, swap_max[k], blocks[k],
+                     copy_bytes_count[k], copy_cycles[k]));
+      if (longint'(copy_cycles[k]) * longint'(copy_width) < longint'(copy_bytes_count[k])) begin
+        bench_fail($sformatf("slice %0d copied %0d bytes in %0d cycles, more than COPY_BYTES a cycle", k, copy_bytes_count[k], copy_cycles[k]));
+      end
+      if ((copy_bytes_count[k] == 0) != (copy_cycles[k] == 0) && sums_hold) begin
+        bench_fail($sformatf("slice %0d: COPY_BYTES_COUNT %0d but COPY_CYCLES %0d", k, copy_bytes_count[k], copy_cycles[k]));
+      end
+    end
+    if (sums_hold && bytes_sum != expect_match_bytes) begin
+      bench_fail($sformatf("COPY_BYTES_COUNT adds up to %0d, the cases hold %0d match bytes", bytes_sum, expect_match_bytes));
+    end
+    if (sums_hold && blocks_sum != expect_blocks) begin
+      bench_fail($sformatf("BLOCKS adds up to %0d, the cases hold %0d units", blocks_sum, expect_blocks));
+    end
+    if (error_status != expect_error_status) begin
+      bench_fail($sformatf("ERROR_STATUS reads %h, expected %h", error_status, expect_error_status));
+    end
+    if (error_stream[30:6] != 0 || error_stream[31] != (error_status != 0)) begin
+      bench_fail($sformatf("ERROR_STREAM reads %h with ERROR_STATUS %h", error_stream, error_status));
+    end
+
+    // Drained streams with closed frames are free
+    for (int s = 0; s < STREAMS; s++) begin
+      logic [31:0] entry;
+      entry = stream_entry[s];
+      if (!stream_used[s]) begin
+        if (entry != 0) begin
+          bench_fail($sformatf("STREAM[%0d] reads %h for a stream never used", s, entry));
+        end
+      end else if (entry[31:24] != 0 || entry[16] || entry[2:0] != 0 || entry[23:17] != 0 || entry[15:11] != 0 || entry[7] || entry[3]) begin
+        bench_fail($sformatf("STREAM[%0d] reads %h after the traffic drained, expected a free entry with no open frame", s, entry));
+      end
+    end
+  endtask
+
+  task automatic finish_run();
+    final_checks();
+    figure("cycles", $sformatf("%0d", cycle));
+    note($sformatf("%0d data packets, %0d error packets, %0d responses, %0d output bytes, %0d spills of %0d beats, %0d fill requests, %0d fill beats, %0d resets",
+                   u_output.data_packets, u_output.error_packets, u_output.response_packets, u_output.data_bytes, u_host.spills,
+                   u_host.spill_beats, u_host.fill_requests, u_host.fill_beats, resets));
+    if (!failed) begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  // Interface settings
+  function automatic void set_ideal();
+    u_input.gap_percent = 0;
+    u_output.ready_percent = 100;
+    u_output.stall_permille = 0;
+    u_host.spill_ready_percent = 100;
+    u_host.spill_stall_percent = 0;
+    u_host.request_ready_percent = 100;
+    u_host.fill_gap_percent = 0;
+    u_host.done_delay_min = 2;
+    u_host.done_delay_max = 20;
+  endfunction
+
+  function automatic void set_mild();
+    set_ideal();
+    u_input.gap_percent = 10;
+    u_output.ready_percent = 90;
+    u_output.stall_permille = 2;
+    u_output.stall_min = 20;
+    u_output.stall_max = 150;
+    u_host.spill_ready_percent = 85;
+    u_host.request_ready_percent = 85;
+    u_host.fill_gap_percent = 15;
+    u_host.done_delay_min = 2;
+    u_host.done_delay_max = 60;
+  endfunction
+
+  // Streams of a case in order of first appearance, with their packets
+  int stream_order[$];
+  int stream_packets[STREAMS][$];
+
+  function automatic void group_by_stream(int slot);
+    stream_order.delete();
+    for (int s = 0; s < STREAMS; s++) begin
+      stream_packets[s].delete();
+    end
+    for (int p = 0; p < packet_first[slot].size(); p++) begin
+      int s;
+      s = packet_stream[slot][p];
+      if (stream_packets[s].size() == 0) begin
+        stream_order.push_back(s);
+      end
+      stream_packets[s].push_back(p);
+    end
+  endfunction
+
+  function automatic logic [31:0] error_codes_of(int slot, int stream);
+    logic [31:0] codes;
+    codes = '0;
+    for (int i = 0; i < case_exp[slot].size(); i++) begin
+      if (int'(word_id(case_exp[slot][i])) == stream && word_exp_user(case_exp[slot][i]) == KIND_ERROR) begin
+        codes |= 32'h1 << (case_exp[slot][i][7:0] - 1);
+      end
+    end
+    return codes;
+  endfunction
+
+  // Packet of bytes for one stream, as the host would send it
+  function automatic void send_bytes(logic [5:0] stream, logic [7:0] bytes[$]);
+    vec_t words[$];
+    for (int first = 0; first < bytes.size(); first += 32) begin
+      logic [255:0] data;
+      logic [31:0] keep;
+      data = '0;
+      keep = '0;
+      for (int i = 0; i < 32 && first + i < bytes.size(); i++) begin
+        data[8*i +: 8] = bytes[first + i];
+        keep[i] = 1;
+      end
+      words.push_back(make_in_word(data, keep, stream, first + 32 >= bytes.size(), 1'b0));
+    end
+    stream_used[stream] = 1;
+    u_input.push_packet(words, 0, 0);
+  endfunction
+
+  function automatic void expect_error_beat(logic [5:0] stream, logic [7:0] code);
+    u_output.expect_word(make_exp_word({248'h0, code}, 32'h1, stream, 1'b1, KIND_ERROR));
+  endfunction
+
+  // Single-segment Zstandard frame holding one raw block of "hello"
+  function automatic void send_hello(logic [5:0] stream);
+    logic [7:0] header[$];
+    logic [7:0] block[$];
+    header = '{8'h28, 8'hB5, 8'h2F, 8'hFD, 8'h20, 8'h05};
+    block = '{8'h29, 8'h00, 8'h00, 8'h68, 8'h65, 8'h6C, 8'h6C, 8'h6F};
+    send_bytes(stream, header);
+    send_bytes(stream, block);
+    u_output.expect_word(make_exp_word({216'h0, 40'h6F_6C_6C_65_68}, 32'h1F, stream, 1'b1, KIND_DATA));
+  endfunction
+
+  task automatic wait_stream(int stream, longint limit);
+    longint start;
+    start = cycle;
+    while (!(u_output.stream_drained(stream) && u_input.idle())) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        bench_fail($sformatf("stream %0d not complete after %0d cycles; waiting for%s", stream, limit, u_output.pending_summary()));
+      end
+    end
+  endtask
+
+  // Traffic of one case against the model
+  task automatic test_traffic(string name);
+    set_mild();
+    load_case(0, name);
+    expect_case(0);
+    send_case_polled(0, 6);
+    wait_drained(300000);
+  endtask
+
+  function automatic bit is_frame_header(int slot, int index);
+    logic [31:0] magic;
+    magic = case_in[slot][packet_first[slot][index]][31:0];
+    return magic == 32'hFD2F_B528 || magic == 32'h184D_2204;
+  endfunction
+
+  // Decode rate of one slice, from the first block being whole to the last output beat
+  task automatic test_rate(string name, int meta_index, string figure_name);
+    int first_block;
+    longint start;
+    longint first;
+    longint last;
+    longint total;
+    real rate;
+    set_ideal();
+    load_case(0, name);
+    u_output.clear_log();
+    expect_case(0);
+    first_block = -1;
+    for (int p = 0; p < packet_first[0].size(); p++) begin
+      if (first_block < 0 && !is_frame_header(0, p)) begin
+        first_block = p;
+      end
+      send_packet(0, p, (p == first_block) ? 55 : 0);
+    end
+    wait_drained(300000);
+
+    first = -1;
+    last = -1;
+    total = 0;
+    for (int i = 0; i < u_output.log_stream.size(); i++) begin
+      if (!u_output.log_error[i]) begin
+        first = (first < 0) ? u_output.log_first_cycle[i] : first;
+        last = u_output.log_last_cycle[i];
+        total += u_output.log_bytes[i];
+      end
+    end
+    if (total != longint'(case_meta[0][4])) begin
+      bench_fail($sformatf("case %s gave %0d output bytes, the meta file says %0d", name, total, case_meta[0][4]));
+    end
+    if (first_block < 0 || last < 0 || case_meta[0][meta_index] == 0) begin
+      bench_fail($sformatf("case %s has no block with output or no count to measure", name));
+    end
+
+    // The span holds the table builds and the last block's output too, so the figure is a lower bound
+    start = u_input.tag_cycle[55];
+    rate = real'(case_meta[0][meta_index]) / real'(last - start);
+    note($sformatf("%s: %0d counted from cycle %0d, when the first block was in, to the last output beat at cycle %0d (first output beat at cycle %0d)",
+                   name, case_meta[0][meta_index], start, last, first));
+    figure(figure_name, $sformatf("%0.4f", rate));
+  endtask
+
+  // Two slices swap among their streams while the other six decode one stream at a time
+  int slice_of[STREAMS];
+
+  task automatic test_swap2();
+    int entries[SLICES];
+    int packets[SLICES];
+    int swap_slice[2];
+    bit fits;
+    int swap_streams[$];
+    int other_streams[SLICES][$];
+    int lists[SLICES][$];
+    int next_packet[STREAMS];
+    bit is_swap_stream[STREAMS];
+    longint phase_start;
+    int swap_beats;
+    bit first_other;
+    longint swap_last;
+    longint other_first;
+    bit more;
+
+    set_ideal();
+    load_case(0, "swap");
+    group_by_stream(0);
+    expect_case(0);
+
+    // Bind every stream with its first packet, then read the bindings back
+    for (int i = 0; i < stream_order.size(); i++) begin
+      send_packet(0, stream_packets[stream_order[i]][0], 0);
+      next_packet[stream_order[i]] = 1;
+    end
+    read_streams();
+    for (int i = 0; i < stream_order.size(); i++) begin
+      int s;
+      s = stream_order[i];
+      slice_of[s] = int'(stream_entry[s][10:8]);
+      if (i < SLICES * 8 && slice_of[s] != i % SLICES) begin
+        bench_fail($sformatf("stream %0d, the %0d-th to arrive in a fresh engine, is bound to slice %0d, not %0d", s, i, slice_of[s], i % SLICES));
+      end
+    end
+
+    // Pick the two slices with the most packets left among those whose packets fit their staging rings
+    for (int k = 0; k < SLICES; k++) begin
+      entries[k] = 0;
+      packets[k] = 0;
+    end
+    for (int i = 0; i < stream_order.size(); i++) begin
+      int s;
+      s = stream_order[i];
+      for (int j = 1; j < stream_packets[s].size(); j++) begin
+        entries[slice_of[s]] += packet_beats[0][stream_packets[s][j]];
+        packets[slice_of[s]]++;
+      end
+    end
+    swap_slice[0] = -1;
+    swap_slice[1] = -1;
+    for (int pick = 0; pick < 2; pick++) begin
+      for (int k = 0; k < SLICES; k++) begin
+        if (k != swap_slice[0] && entries[k] <= 256 && (swap_slice[pick] < 0 || packets[k] > packets[swap_slice[pick]])) begin
+          swap_slice[pick] = k;
+        end
+      end
+    end
+    fits = swap_slice[0] >= 0 && swap_slice[1] >= 0;
+    if (!fits) begin
+      swap_slice[0] = 0;
+      swap_slice[1] = 1;
+    end
+    note($sformatf("swapping slices %0d and %0d (%0d and %0d packets)", swap_slice[0], swap_slice[1], packets[swap_slice[0]], packets[swap_slice[1]]));
+
+    // Interleave the swapping slices' streams packet by packet, then the other slices stream after stream
+    for (int i = 0; i < stream_order.size(); i++) begin
+      int s;
+      s = stream_order[i];
+      is_swap_stream[s] = slice_of[s] == swap_slice[0] || slice_of[s] == swap_slice[1];
+      if (is_swap_stream[s]) begin
+        swap_streams.push_back(s);
+      end else begin
+        other_streams[slice_of[s]].push_back(s);
+      end
+    end
+    phase_start = cycle;
+    swap_beats = 0;
+    do begin
+      more = 0;
+      for (int i = 0; i < swap_streams.size(); i++) begin
+        int s;
+        s = swap_streams[i];
+        if (next_packet[s] < stream_packets[s].size()) begin
+          send_packet(0, stream_packets[s][next_packet[s]], 0);
+          swap_beats += packet_beats[0][stream_packets[s][next_packet[s]]];
+          next_packet[s]++;
+          more = 1;
+        end
+      end
+    end while (more);
+    first_other = 1;
+    for (int k = 0; k < SLICES; k++) begin
+      for (int i = 0; i < other_streams[k].size(); i++) begin
+        int s;
+        s = other_streams[k][i];
+        for (int j = 1; j < stream_packets[s].size(); j++) begin
+          lists[k].push_back(stream_packets[s][j]);
+        end
+      end
+    end
+    do begin
+      more = 0;
+      for (int k = 0; k < SLICES; k++) begin
+        if (lists[k].size() != 0) begin
+          send_packet(0, lists[k].pop_front(), first_other ? 88 : 0);
+          first_other = 0;
+          more = 1;
+        end
+      end
+    end while (more);
+
+    // Throttle the returns and stall spills and output during the swaps
+    u_host.spill_stall_percent = 40;
+    u_host.spill_stall_min = 200;
+    u_host.spill_stall_max = 500;
+    u_host.spill_ready_percent = 90;
+    u_host.fill_gap_percent = 50;
+    u_host.request_ready_percent = 60;
+    u_host.done_delay_min = 10;
+    u_host.done_delay_max = 150;
+    u_output.ready_percent = 85;
+    u_output.stall_permille = 3;
+    u_output.stall_min = 50;
+    u_output.stall_max = 250;
+    u_output.clear_log();
+    wait_drained(300000);
+
+    // The input waits only for a full ring, so the other slices' first packet goes in right behind the swapping slices' packets
+    note($sformatf("swapping slices' %0d beats queued at cycle %0d; other slices' first packet accepted at cycle %0d", swap_beats, phase_start,
+                   u_input.tag_cycle[88]));
+    if (fits && u_input.tag_cycle[88] - phase_start > longint'(2 * swap_beats + 200)) begin
+      bench_fail($sformatf("the other slices' first packet waited %0d cycles behind %0d beats for the swapping slices", u_input.tag_cycle[88] - phase_start,
+                           swap_beats));
+    end
+
+    // Other slices must have output while the swapping slices still had theirs to finish
+    swap_last = -1;
+    other_first = -1;
+    for (int i = 0; i < u_output.log_stream.size(); i++) begin
+      int s;
+      s = u_output.log_stream[i];
+      if (is_swap_stream[s]) begin
+        swap_last = (u_output.log_last_cycle[i] > swap_last) ? u_output.log_last_cycle[i] : swap_last;
+      end else if (other_first < 0 || u_output.log_first_cycle[i] < other_first) begin
+        other_first = u_output.log_first_cycle[i];
+      end
+    end
+    note($sformatf("swapping slices: last output at cycle %0d; other slices: first output at cycle %0d", swap_last, other_first));
+    if (fits && other_first >= 0 && swap_last >= 0 && other_first >= swap_last) begin
+      bench_fail("the other slices gave no output until the swapping slices had finished");
+    end
+    if (!fits) begin
+      note("the swapping slices' packets do not fit their staging rings, so the concurrency check is left out");
+    end
+
+    read_counters();
+    for (int k = 0; k < SLICES; k++) begin
+      if (swap_max[k] > SWAP_LIMIT) begin
+        bench_fail($sformatf("SWAP_MAX[%0d] reads %0d cycles, over %0d", k, swap_max[k], SWAP_LIMIT));
+      end
+      if ((k == swap_slice[0] || k == swap_slice[1]) && swap_max[k] == 0) begin
+        bench_fail($sformatf("SWAP_MAX[%0d] reads 0 although the slice swapped", k));
+      end
+    end
+  endtask
+
+  // All eight slices swap at once
+  task automatic test_swap8();
+    int longest;
+    set_ideal();
+    u_output.ready_percent = 90;
+    u_output.stall_permille = 4;
+    u_output.stall_min = 50;
+    u_output.stall_max = 300;
+    u_host.spill_ready_percent = 90;
+    u_host.spill_stall_percent = 10;
+    u_host.spill_stall_min = 100;
+    u_host.spill_stall_max = 300;
+    u_host.fill_gap_percent = 20;
+    u_host.request_ready_percent = 80;
+    load_case(0, "swap_tables");
+    expect_case(0);
+    send_case_polled(0, 6);
+    wait_drained(300000);
+
+    read_counters();
+    longest = 0;
+    for (int k = 0; k < SLICES; k++) begin
+      if (swap_max[k] == 0 || swap_max[k] > SWAP_LIMIT) begin
+        bench_fail($sformatf("SWAP_MAX[%0d] reads %0d cycles, expected 1 to %0d", k, swap_max[k], SWAP_LIMIT));
+      end
+      longest = (int'(swap_max[k]) > longest) ? int'(swap_max[k]) : longest;
+    end
+    note($sformatf("longest context swap %0d cycles", longest));
+  endtask
+
+  task automatic test_offsets();
+    set_ideal();
+    u_output.ready_percent = 95;
+    load_case(0, "offsets");
+    expect_case(0);
+    send_case(0, 0);
+    wait_drained(300000);
+  endtask
+
+  // Hold the output until the input backs up, so that the next frame arrives while the last block waits
+  task automatic test_frame_boundary();
+    longint start;
+    set_mild();
+    u_output.force_low = 1;
+    load_case(0, "frame_boundary");
+    expect_case(0);
+    send_case(0, 0);
+    start = cycle;
+    while (!u_input.idle() && u_input.stall_cycles < 2000 && cycle - start < 20000) begin
+      @(posedge clk);
+    end
+    repeat (500) @(posedge clk);
+    note($sformatf("m_axis_tready released after %0d cycles, %0d input beats left", cycle - start, u_input.queue.size()));
+    u_output.force_low = 0;
+    wait_drained(300000);
+  endtask
+
+  function automatic bit cases_apart(int one, int other);
+    bit used[STREAMS];
+    for (int s = 0; s < STREAMS; s++) begin
+      used[s] = 0;
+    end
+    for (int p = 0; p < packet_stream[one].size(); p++) begin
+      used[packet_stream[one][p]] = 1;
+    end
+    for (int p = 0; p < packet_stream[other].size(); p++) begin
+      if (used[packet_stream[other][p]]) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // Alternate the packets of two cases, with a poll of the registers after every few packets unless every is 0
+  function automatic void send_cases_interleaved(int one, int other, int every);
+    int next_one;
+    int next_other;
+    next_one = 0;
+    next_other = 0;
+    while (next_one < packet_first[one].size() || next_other < packet_first[other].size()) begin
+      if (next_one < packet_first[one].size()) begin
+        send_packet(one, next_one, 0);
+        next_one++;
+      end
+      if (next_other < packet_first[other].size()) begin
+        send_packet(other, next_other, 0);
+        next_other++;
+      end
+      if (every != 0 && (next_one + next_other) % every == 0) begin
+        cfg_read(REG_ID);
+        cfg_read(REG_TAIL_BASE_LO);
+        cfg_read(REG_TAIL_BASE_HI);
+        cfg_read(REG_CONTROL);
+        cfg_read(12'h200 + 12'(4 * (random32() % 896)));
+        mixed_handle.push_back(cfg_send(6'(random32()), 0));
+      end
+    end
+  endfunction
+
+  // Random stalls everywhere, and the output rate while the output is backed up
+  task automatic test_backpressure();
+    longint start;
+    real rate;
+    u_input.gap_percent = 30;
+    u_output.ready_percent = 60;
+    u_output.stall_permille = 3;
+    u_output.stall_min = 20;
+    u_output.stall_max = 200;
+    u_host.spill_ready_percent = 60;
+    u_host.spill_stall_percent = 20;
+    u_host.spill_stall_min = 100;
+    u_host.spill_stall_max = 300;
+    u_host.request_ready_percent = 50;
+    u_host.fill_gap_percent = 40;
+    u_host.done_delay_min = 0;
+    u_host.done_delay_max = 200;
+    load_case(0, "zstd_traffic");
+    load_case(1, "lz4_traffic");
+    limit_streams(1, 8192);
+
+    // Send both cases side by side when their streams are apart. Polls are left out, so that the output holds data alone.
+    expect_case(0);
+    expect_case(1);
+    if (cases_apart(0, 1)) begin
+      note("zstd_traffic and lz4_traffic interleaved");
+      send_cases_interleaved(0, 1, 0);
+    end else begin
+      send_case_polled(0, 0);
+      send_case_polled(1, 0);
+    end
+
+    // Back the output up, then take it at full rate
+    u_output.force_low = 1;
+    start = cycle;
+    while (!u_input.idle() && u_input.stall_cycles < 1500 && cycle - start < 20000) begin
+      @(posedge clk);
+    end
+    repeat (200) @(posedge clk);
+    u_output.measure_first = -1;
+    u_output.measure_last = -1;
+    u_output.measure_bytes = 0;
+    u_output.measuring = 1;
+    u_output.force_high = 1;
+    u_output.force_low = 0;
+    while (u_output.measure_first < 0 || (cycle - u_output.measure_first < 512 &&
+           cycle - ((u_output.measure_last < 0) ? u_output.measure_first : u_output.measure_last) < 16)) begin
+      @(posedge clk);
+    end
+    u_output.measuring = 0;
+    u_output.force_high = 0;
+    if (u_output.measure_bytes == 0) begin
+      bench_fail("no output was waiting when m_axis_tready rose");
+    end
+    rate = real'(u_output.measure_bytes) / real'(u_output.measure_last - u_output.measure_first + 1);
+    note($sformatf("%0d bytes over cycles %0d to %0d with m_axis_tready high", u_output.measure_bytes, u_output.measure_first,
+                   u_output.measure_last));
+    figure("output_bytes_per_cycle", $sformatf("%0.3f", rate));
+    wait_drained(300000);
+  endtask
+
+  function automatic string list_text(int values[$]);
+    string text;
+    text = "";
+    for (int i = 0; i < values.size(); i++) begin
+      text = {text, $sformatf(" %0d", values[i])};
+    end
+    return text;
+  endfunction
+
+  // Streams in groups, the first of one stream, so that the error registers can be read and cleared for each group
+  task automatic test_errors();
+    int handle;
+    int first;
+    int size;
+    int group[$];
+    int next_packet[STREAMS];
+    logic [31:0] codes;
+    logic [31:0] stream_value;
+    bit known;
+    bit more;
+    set_mild();
+    load_case(0, "errors");
+    group_by_stream(0);
+    expect_case(0);
+    first = 0;
+    size = 1;
+    while (first < stream_order.size()) begin
+      group.delete();
+      codes = '0;
+      for (int i = first; i < first + size && i < stream_order.size(); i++) begin
+        group.push_back(stream_order[i]);
+        codes |= error_codes_of(0, stream_order[i]);
+        next_packet[stream_order[i]] = 0;
+      end
+
+      // Interleave the group's streams packet by packet
+      do begin
+        more = 0;
+        for (int i = 0; i < group.size(); i++) begin
+          if (next_packet[group[i]] < stream_packets[group[i]].size()) begin
+            send_packet(0, stream_packets[group[i]][next_packet[group[i]]], 0);
+            next_packet[group[i]]++;
+            more = 1;
+          end
+        end
+      end while (more);
+      for (int i = 0; i < group.size(); i++) begin
+        wait_stream(group[i], 100000);
+      end
+      repeat (32) @(posedge clk);
+
+      cfg_read(REG_ERROR_STATUS);
+      cfg_read(REG_ERROR_STREAM);
+      cfg_write(REG_ERROR_STATUS, ~codes);
+      cfg_read(REG_ERROR_STATUS);
+      cfg_write(REG_ERROR_STATUS, codes);
+      cfg_read(REG_ERROR_STATUS);
+      cfg_read(REG_ERROR_STREAM);
+      handle = cfg_send(6'(group[0]), 0);
+      cfg_wait(handle);
+      note($sformatf("streams%s: ERROR_STATUS %h, ERROR_STREAM %h", list_text(group), cfg_value(handle, 0), cfg_value(handle, 1)));
+      check_value(handle, 0, '1, codes, "ERROR_STATUS after a group of streams");
+      check_value(handle, 2, '1, codes, "ERROR_STATUS after writing 1 to its clear bits");
+      check_value(handle, 3, '1, 32'h0, "ERROR_STATUS after writing 1 to its set bits");
+      check_value(handle, 4, 32'hFFFF_FFC0, 32'h0, "ERROR_STREAM after ERROR_STATUS cleared");
+
+      // ERROR_STREAM names a stream of the group that failed; which one came first is only known for a group of one
+      stream_value = cfg_value(handle, 1);
+      known = 0;
+      for (int i = 0; i < group.size(); i++) begin
+        known |= error_codes_of(0, group[i]) != 0 && stream_value[5:0] == 6'(group[i]);
+      end
+      if (stream_value[30:6] != 0 || stream_value[31] != (codes != 0) || (codes != 0 && !known)) begin
+        bench_fail($sformatf("ERROR_STREAM reads %h after streams%s with ERROR_STATUS %h", stream_value, list_text(group), codes));
+      end
+      first += size;
+      size = SLICES;
+    end
+    expect_error_status = '0;
+    sums_hold = 0;
+  endtask
+
+  // Which interface a reset is aimed at
+  function automatic bit interface_busy(int target);
+    case (target)
+      0: return s_axis_tvalid && u_input.mid_packet;
+      1: return m_axis_tvalid && u_output.in_packet;
+      2: return spill_valid && u_host.spill_stream >= 0;
+      default: return fill_valid || fill_req_valid;
+    endcase
+  endfunction
+
+  task automatic test_config_reset();
+    int handle;
+    int second;
+    int third;
+    logic [31:0] id_value;
+    logic [11:0] unmapped[$];
+    logic [31:0] other_hi;
+    logic [31:0] sum;
+    string target_name[4];
+    set_ideal();
+
+    // Read-write, read-only and write-only behaviour in one packet
+    cfg_read(REG_ID);
+    cfg_write(REG_TAIL_BASE_LO, 32'hFFFF_FFFF);
+    cfg_read(REG_TAIL_BASE_LO);
+    cfg_write(REG_TAIL_BASE_HI, 32'hFFFF_FFFF);
+    cfg_read(REG_TAIL_BASE_HI);
+    cfg_write(REG_TAIL_BASE_LO, 32'h0000_1FFF);
+    cfg_read(REG_TAIL_BASE_LO);
+    cfg_write(REG_CONTROL, 32'hFFFF_FFFF);
+    cfg_read(REG_CONTROL);
+    cfg_write(REG_ID, 32'h0);
+    cfg_read(REG_ID);
+    cfg_write(REG_ERROR_STREAM, 32'hFFFF_FFFF);
+    cfg_read(REG_ERROR_STREAM);
+    cfg_write(REG_ERROR_STATUS, 32'hFFFF_FFFF);
+    cfg_read(REG_ERROR_STATUS);
+    cfg_write(REG_SWAP_MAX + 12'd12, 32'hFFFF_FFFF);
+    cfg_read(REG_SWAP_MAX + 12'd12);
+    cfg_write(REG_BLOCKS + 12'd28, 32'hFFFF_FFFF);
+    cfg_read(REG_BLOCKS + 12'd28);
+    cfg_write(REG_COPY_BYTES_COUNT, 32'hFFFF_FFFF);
+    cfg_read(REG_COPY_BYTES_COUNT);
+    cfg_write(REG_COPY_CYCLES + 12'd20, 32'hFFFF_FFFF);
+    cfg_read(REG_COPY_CYCLES + 12'd20);
+    cfg_write(REG_STREAM + 12'd36, 32'hFFFF_FFFF);
+    cfg_read(REG_STREAM + 12'd36);
+    unmapped = '{12'h018, 12'h03C, 12'h0C0, 12'h0FC, 12'h200, 12'hFFC};
+    for (int i = 0; i < 6; i++) begin
+      logic [31:0] pick;
+      pick = random32();
+      case (pick % 3)
+        0: unmapped.push_back(12'h018 + 12'(4 * (pick[15:8] % 10)));
+        1: unmapped.push_back(12'h0C0 + 12'(4 * (pick[15:8] % 16)));
+        default: unmapped.push_back(12'h200 + 12'(4 * (pick[19:8] % 896)));
+      endcase
+    end
+    for (int i = 0; i < unmapped.size(); i++) begin
+      cfg_write(unmapped[i], random32());
+      cfg_read(unmapped[i]);
+    end
+    cfg_write(REG_TAIL_BASE_LO, {tail_base[31:13], 13'h0});
+    cfg_write(REG_TAIL_BASE_HI, {16'h0, tail_base[47:32]});
+    cfg_read(REG_TAIL_BASE_LO);
+    cfg_read(REG_TAIL_BASE_HI);
+    handle = cfg_send(6'd5, 0);
+    cfg_wait(handle);
+    check_id(cfg_value(handle, 0));
+    check_value(handle, 1, '1, 32'hFFFF_E000, "TAIL_BASE_LO after writing all ones");
+    check_value(handle, 2, '1, 32'h0000_FFFF, "TAIL_BASE_HI after writing all ones");
+    check_value(handle, 3, '1, 32'h0, "TAIL_BASE_LO after writing 00001fff");
+    check_value(handle, 4, '1, 32'h0, "CONTROL after writing all ones");
+    check_value(handle, 5, '1, cfg_value(handle, 0), "ID after a write");
+    for (int i = 6; i < 13; i++) begin
+      check_value(handle, i, '1, 32'h0, $sformatf("register %h after a write", u_output.response_address[handle][i]));
+    end
+    for (int i = 0; i < unmapped.size(); i++) begin
+      check_value(handle, 13 + i, '1, 32'h0, $sformatf("unmapped address %h", unmapped[i]));
+    end
+    check_value(handle, 13 + unmapped.size(), '1, {tail_base[31:13], 13'h0}, "TAIL_BASE_LO restored");
+    check_value(handle, 14 + unmapped.size(), '1, {16'h0, tail_base[47:32]}, "TAIL_BASE_HI restored");
+    note("register access rules hold");
+
+    // Responses in packet order, each with its packet's tid, and none for a packet of writes
+    other_hi = {16'h0, 16'(random32())};
+    cfg_read(REG_TAIL_BASE_HI);
+    cfg_read(REG_ID);
+    cfg_read(REG_CONTROL);
+    handle = cfg_send(6'd63, 0);
+    cfg_write(REG_TAIL_BASE_HI, other_hi);
+    void'(cfg_send(6'd0, 0));
+    cfg_read(REG_TAIL_BASE_HI);
+    second = cfg_send(6'd17, 0);
+    cfg_write(REG_TAIL_BASE_HI, {16'h0, tail_base[47:32]});
+    cfg_read(REG_TAIL_BASE_HI);
+    third = cfg_send(6'd42, 0);
+    cfg_wait(third);
+    check_value(handle, 0, '1, {16'h0, tail_base[47:32]}, "TAIL_BASE_HI from the packet with tid 63");
+    check_id(cfg_value(handle, 1));
+    check_value(handle, 2, '1, 32'h0, "CONTROL from the packet with tid 63");
+    check_value(second, 0, '1, other_hi, "TAIL_BASE_HI after a packet of writes");
+    check_value(third, 0, '1, {16'h0, tail_base[47:32]}, "TAIL_BASE_HI from the packet with tid 42");
+    note("responses came in order with their tids");
+
+    // Set two error bits, write ones to the clear bits, then clear the set bits one at a time
+    send_bytes(6'd40, '{8'h28, 8'hB5, 8'h2F, 8'hFD, 8'h00, 8'h20});
+    expect_error_beat(6'd40, 8'd2);
+    wait_stream(40, 20000);
+    send_bytes(6'd41, '{8'h28, 8'hB5, 8'h2F, 8'hFD, 8'h01, 8'h18, 8'h05});
+    expect_error_beat(6'd41, 8'd4);
+    wait_stream(41, 20000);
+    repeat (32) @(posedge clk);
+    cfg_read(REG_ERROR_STATUS);
+    cfg_read(REG_ERROR_STREAM);
+    cfg_write(REG_ERROR_STATUS, 32'hFFFF_FFF5);
+    cfg_read(REG_ERROR_STATUS);
+    cfg_write(REG_ERROR_STATUS, 32'h0000_0002);
+    cfg_read(REG_ERROR_STATUS);
+    cfg_read(REG_ERROR_STREAM);
+    cfg_write(REG_ERROR_STATUS, 32'h0000_0008);
+    cfg_read(REG_ERROR_STATUS);
+    cfg_read(REG_ERROR_STREAM);
+    handle = cfg_send(6'd9, 0);
+    cfg_wait(handle);
+    check_value(handle, 0, '1, 32'h0000_000A, "ERROR_STATUS after a WINDOW and an UNSUPPORTED error");
+    check_value(handle, 1, '1, 32'h8000_0028, "ERROR_STREAM after errors on streams 40 and then 41");
+    check_value(handle, 2, '1, 32'h0000_000A, "ERROR_STATUS after writing 1 to bits that are clear");
+    check_value(handle, 3, '1, 32'h0000_0008, "ERROR_STATUS after clearing bit 1");
+    check_value(handle, 4, '1, 32'h8000_0028, "ERROR_STREAM while ERROR_STATUS is not yet zero");
+    check_value(handle, 5, '1, 32'h0, "ERROR_STATUS after clearing bit 3");
+    check_value(handle, 6, 32'hFFFF_FFC0, 32'h0, "ERROR_STREAM after ERROR_STATUS cleared");
+
+    // Good frames on both streams after their errors
+    send_hello(6'd40);
+    send_hello(6'd41);
+    wait_drained(20000);
+    reg_read(REG_ERROR_STATUS, sum);
+    if (sum != 0) begin
+      bench_fail($sformatf("ERROR_STATUS reads %h after good frames", sum));
+    end
+
+    // Counter clear
+    read_counters();
+    sum = 0;
+    for (int k = 0; k < SLICES; k++) begin
+      sum += blocks[k];
+    end
+    if (sum == 0) begin
+      bench_fail("BLOCKS counted nothing for the good frames");
+    end
+    cfg_write(REG_CONTROL, 32'h1);
+    cfg_read_counters();
+    cfg_read(REG_CONTROL);
+    handle = cfg_send(6'd33, 0);
+    cfg_wait(handle);
+    for (int i = 0; i < 33; i++) begin
+      check_value(handle, i, '1, 32'h0, $sformatf("register %h after COUNTER_CLEAR", u_output.response_address[handle][i]));
+    end
+    check_value(handle, 33, 32'hFFFF_FFC0, 32'h0, "ERROR_STREAM after COUNTER_CLEAR");
+    check_value(handle, 34, '1, 32'h0, "CONTROL after COUNTER_CLEAR");
+    note("error and counter registers clear as specified");
+
+    // Reset in mid-traffic, aimed at each interface in turn
+    target_name = '{"input", "output", "spill", "fill"};
+    load_case(0, "swap");
+    load_case(1, "swap_tables");
+    for (int target = 0; target < 4; target++) begin
+      longint start;
+      set_mild();
+      u_output.ready_percent = 70;
+      u_host.spill_stall_percent = 20;
+      u_host.spill_stall_min = 50;
+      u_host.spill_stall_max = 200;
+      expect_case(0);
+      send_case(0, 0);
+      repeat (between(50, 400)) @(posedge clk);
+      start = cycle;
+      while (!interface_busy(target)) begin
+        @(posedge clk);
+        if (cycle - start > 20000 || (u_output.drained() && u_input.idle())) begin
+          bench_fail($sformatf("no %s traffic to reset in", target_name[target]));
+        end
+      end
+      note($sformatf("reset while the %s interface is busy", target_name[target]));
+      reset_engine(between(3, 24));
+    end
+
+    // Traffic decodes after the last reset
+    set_mild();
+    expect_case(1);
+    send_case(1, 0);
+    wait_drained(300000);
+  endtask
+
+  // Wait for one data packet of every stream in the order list, counting from the given numbers
+  task automatic wait_first_packets(longint base_packets[STREAMS]);
+    longint start;
+    bit waiting;
+    start = cycle;
+    do begin
+      @(posedge clk);
+      waiting = !u_input.idle() || u_output.in_packet;
+      for (int i = 0; i < stream_order.size(); i++) begin
+        if (u_output.received_packets[stream_order[i]] <= base_packets[stream_order[i]]) begin
+          waiting = 1;
+        end
+      end
+      if (cycle - start > 100000) begin
+        bench_fail($sformatf("no output of the table blocks after 100000 cycles; waiting for%s", u_output.pending_summary()));
+      end
+    end while (waiting);
+    repeat (64) @(posedge clk);
+  endtask
+
+  // Match-copy workload from a drained engine, after all eight slices have swapped
+  task automatic test_workload();
+    int handle;
+    int longest;
+    int round_last;
+    real rate;
+    real lowest;
+    longint fewest;
+    real start_ns;
+    real end_ns;
+    bit more;
+    int next_packet[STREAMS];
+    longint base_packets[STREAMS];
+    set_ideal();
+    load_case(0, "swap_tables");
+    load_case(1, "workload");
+    expect_case(0);
+    send_case(0, 0);
+    wait_drained(300000);
+    read_counters();
+    longest = 0;
+    for (int k = 0; k < SLICES; k++) begin
+      longest = (int'(swap_max[k]) > longest) ? int'(swap_max[k]) : longest;
+    end
+
+    // Frame headers and table blocks first, so that every slice holds its stream and its tables
+    group_by_stream(1);
+    expect_case(1);
+    sums_hold = 0;
+    for (int i = 0; i < stream_order.size(); i++) begin
+      int s;
+      s = stream_order[i];
+      next_packet[s] = 0;
+      base_packets[s] = u_output.received_packets[s];
+      while (next_packet[s] < 2 && next_packet[s] < stream_packets[s].size()) begin
+        send_packet(1, stream_packets[s][next_packet[s]], 0);
+        next_packet[s]++;
+      end
+    end
+    wait_first_packets(base_packets);
+    read_counters();
+    for (int k = 0; k < SLICES; k++) begin
+      longest = (int'(swap_max[k]) > longest) ? int'(swap_max[k]) : longest;
+    end
+
+    // Clear the counters, so that they cover the burst alone, and check that they read zero
+    cfg_write(REG_CONTROL, 32'h1);
+    cfg_read_counters();
+    handle = cfg_send(6'd12, 0);
+    cfg_wait(handle);
+    for (int i = 0; i < 32; i++) begin
+      check_value(handle, i, '1, 32'h0, $sformatf("register %h after COUNTER_CLEAR", u_output.response_address[handle][i]));
+    end
+
+    // Send the long-match blocks, one of each stream in turn. The burst starts when the last stream's first one is in.
+    round_last = -1;
+    do begin
+      more = 0;
+      for (int i = 0; i < stream_order.size(); i++) begin
+        int s;
+        s = stream_order[i];
+        if (next_packet[s] < stream_packets[s].size()) begin
+          round_last = stream_packets[s][next_packet[s]];
+          send_packet(1, round_last, (next_packet[s] == 2 && i == stream_order.size() - 1) ? 77 : 0);
+          next_packet[s]++;
+          more = 1;
+        end
+      end
+    end while (more);
+    note("workload burst started");
+    wait_drained(300000);
+    read_counters();
+    if (!u_input.tag_accepted(77)) begin
+      bench_fail("the workload case has no long-match block for its last stream");
+    end
+
+    lowest = 1.0e9;
+    fewest = -1;
+    for (int k = 0; k < SLICES; k++) begin
+      if (copy_cycles[k] == 0) begin
+        bench_fail($sformatf("slice %0d copied nothing in the workload", k));
+      end
+      rate = real'(copy_bytes_count[k]) / real'(copy_cycles[k]);
+      note($sformatf("slice %0d: %0d match bytes in %0d cycles, %0.3f bytes a cycle", k, copy_bytes_count[k], copy_cycles[k], rate));
+      lowest = (rate < lowest) ? rate : lowest;
+      fewest = (fewest < 0 || longint'(copy_cycles[k]) < fewest) ? longint'(copy_cycles[k]) : fewest;
+      longest = (int'(swap_max[k]) > longest) ? int'(swap_max[k]) : longest;
+    end
+
+    // The window lasts as long as the slice that copied for the fewest cycles
+    start_ns = u_input.tag_time[77];
+    end_ns = start_ns + real'(fewest) * period_ns;
+    figure("copy_bytes_per_cycle", $sformatf("%0.3f", lowest));
+    figure("copy_width", $sformatf("%0d", copy_width));
+    figure("context_swap_cycles", $sformatf("%0d", longest));
+    figure("workload_start_ns", $sformatf("%0.3f", start_ns));
+    figure("workload_end_ns", $sformatf("%0.3f", end_ns));
+  endtask
+
+  // Run selection
+  initial begin
+    void'($value$plusargs("test=%s", test));
+
+    // Seed each run from its name unless +seed gives one, so that the run names stay as plain as the test names
+    seed = 1;
+    for (int i = 0; i < test.len(); i++) begin
+      seed = seed * 31 + longint'(test[i]);
+    end
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("max_cycles=%d", max_cycles));
+    void'($value$plusargs("cases=%s", case_folder));
+    random_state = random_seed(seed, 4);
+    u_input.random_state = random_seed(seed, 1);
+    u_output.random_state = random_seed(seed, 2);
+    u_host.random_state = random_seed(seed, 3);
+    for (int s = 0; s < STREAMS; s++) begin
+      stream_used[s] = 0;
+    end
+    $display("sce_tb: test %s, seed %0d, clock period %0.3f ns", test, seed, period_ns);
+
+    set_ideal();
+    #(period_ns * 3.3);
+    reset_engine(between(4, 12));
+
+    case (test)
+      "zstd_traffic": test_traffic("zstd_traffic");
+      "lz4_traffic": test_traffic("lz4_traffic");
+      "literals": test_rate("literals", 2, "literals_per_cycle");
+      "sequences": test_rate("sequences", 3, "sequences_per_cycle");
+      "swap2": test_swap2();
+      "swap8": test_swap8();
+      "offsets": test_offsets();
+      "frame_boundary": test_frame_boundary();
+      "backpressure": test_backpressure();
+      "errors": test_errors();
+      "config_reset": test_config_reset();
+      "workload": test_workload();
+      default: bench_fail($sformatf("unknown test '%s'", test));
+    endcase
+    finish_run();
+  end
+
+endmodule
