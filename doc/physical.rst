@@ -265,8 +265,11 @@ Constraints
 Each level has one constraint file and a file per mode that sets the mode
 and the period and reads it: ``flow/sdc/LEVEL.func.sdc`` (1,176 ps) and
 ``flow/sdc/LEVEL.shift.sdc`` (10 ns). In shift mode ``scan_en`` and
-``test_mode`` are held at 1 by case analysis. In function mode both are free,
-so that the flow repairs hold on the shift paths too.
+``test_mode`` are held at 1 by case analysis. In function mode both are held
+at 0, the value that the system ties them to. Each fans out to every flop of
+its level, so timing them at 1,176 ps would only add a buffer tree for a path
+that never switches in operation. Shift paths, hold included, are timed and
+repaired in shift mode.
 
 .. list-table::
    :header-rows: 1
@@ -281,16 +284,19 @@ so that the flow repairs hold on the shift paths too.
    * - Slice test ports
      - 50% of the period
      - 0
-   * - ``s_axis_*`` in, ``s_axis_tready`` out
+   * - Top ports in shift mode
+     - 50% of the period
+     - 0
+   * - ``s_axis_*`` in, ``s_axis_tready`` out, function mode
      - 590 ps
      - 0
-   * - ``m_axis_tready`` in, other ``m_axis_*`` out
+   * - ``m_axis_tready`` in, other ``m_axis_*`` out, function mode
      - 530 ps
      - 0
-   * - ``spill_*``, ``fill_*``, in and out
+   * - ``spill_*``, ``fill_*``, in and out, function mode
      - 470 ps
      - 0
-   * - Top test ports
+   * - Top test ports in function mode
      - 20% of the period
      - 0
 

@@ -1,0 +1,158 @@
+# Implementation flow, included by the top Makefile
+
+FLOW_THREADS ?= 4
+PLACE_DENSITY ?= 0.60
+REPAIR_TNS ?= 20
+REPAIR_ITERATIONS ?= 300
+SLICE_DIR := $(BUILD)/sce_slice
+TOP_DIR := $(BUILD)/sce_top
+OPENROAD := openroad -no_init -threads $(FLOW_THREADS) -exit
+
+# RTL file lists from the design descriptions
+design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null)
+SLICE_FILES ?= $(call design_files,designs/sce_slice.json)
+TOP_FILES ?= $(call design_files,designs/sce_top.json)
+
+# Rewrite a stage's input hash only when the content changes, so make redoes
+# the stage only then
+define input_hash
+	@mkdir -p $(@D)
+	@sha1sum $(1) /dev/null > $@.new
+	@echo '$(2)' >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: $(@F) changed"; fi
+endef
+
+FLOW_COMMON := flow/scripts/platform.tcl flow/scripts/load.tcl
+SLICE_ENV := DESIGN=sce_slice BUILD_DIR=$(SLICE_DIR) THREADS=$(FLOW_THREADS)
+TOP_ENV := DESIGN=sce_top BUILD_DIR=$(TOP_DIR) THREADS=$(FLOW_THREADS)
+
+.PHONY: flow-force slice-synth slice-floorplan slice-pdn slice-place slice-abstract \
+	top-synth top-floorplan top-pdn top-place flow-ci slice-early top-early \
+	slice-check top-check check-floorplan-bad slice-picture top-picture flow-clean
+flow-force:
+
+# Run-time SRAM views
+%/views/fakeregfile_128x64.lib: flow/scripts/sram_views.tcl
+	tclsh flow/scripts/sram_views.tcl $(@D)
+
+# Slice synthesis
+$(SLICE_DIR)/synth.hash: flow-force
+	$(call input_hash,$(SLICE_FILES) $(FLOW_COMMON) flow/scripts/synth.tcl flow/scripts/abc.script,$(SLICE_FILES))
+
+$(SLICE_DIR)/synth.v: $(SLICE_DIR)/synth.hash $(SLICE_DIR)/views/fakeregfile_128x64.lib
+	printf '%s\n' $(SLICE_FILES) > $(SLICE_DIR)/files.f
+	$(SLICE_ENV) PERIOD_PS=1176 FILE_LIST=$(SLICE_DIR)/files.f EXTRA_LIBS= BLACKBOXES= \
+		yosys -c flow/scripts/synth.tcl > $(SLICE_DIR)/synth.log 2>&1 || (tail -20 $(SLICE_DIR)/synth.log; exit 1)
+	@grep -A3 "=== design hierarchy ===" $(SLICE_DIR)/reports/synth_cells.txt || true
+	@grep "Chip area" $(SLICE_DIR)/reports/synth_cells.txt | tail -1
+
+# Slice floorplan, grid and placement
+$(SLICE_DIR)/floorplan.hash: $(SLICE_DIR)/synth.v flow-force
+	$(call input_hash,$(SLICE_DIR)/synth.v $(FLOW_COMMON) flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl flow/macro_plan/sce_slice.tcl flow/sdc/sce_slice.sdc flow/sdc/sce_slice.func.sdc)
+
+$(SLICE_DIR)/floorplan.odb: $(SLICE_DIR)/floorplan.hash
+	$(SLICE_ENV) EXTRA_LEFS= SCAN_EXCLUDE= $(OPENROAD) flow/scripts/floorplan.tcl > $(SLICE_DIR)/floorplan.log 2>&1 || (tail -20 $(SLICE_DIR)/floorplan.log; exit 1)
+	@grep -E "^(floorplan|scan_swap):" $(SLICE_DIR)/floorplan.log
+
+$(SLICE_DIR)/pdn.hash: $(SLICE_DIR)/floorplan.odb flow-force
+	$(call input_hash,$(SLICE_DIR)/floorplan.odb $(FLOW_COMMON) flow/scripts/slice_pdn.tcl)
+
+$(SLICE_DIR)/pdn.odb: $(SLICE_DIR)/pdn.hash
+	$(SLICE_ENV) $(OPENROAD) flow/scripts/slice_pdn.tcl > $(SLICE_DIR)/pdn.log 2>&1 || (tail -20 $(SLICE_DIR)/pdn.log; exit 1)
+	@grep -E "PSM-00" $(SLICE_DIR)/pdn.log
+
+$(SLICE_DIR)/place.hash: $(SLICE_DIR)/pdn.odb flow-force
+	$(call input_hash,$(SLICE_DIR)/pdn.odb $(FLOW_COMMON) flow/scripts/place.tcl flow/scripts/scan_stitch.tcl flow/sdc/sce_slice.sdc flow/sdc/sce_slice.func.sdc,$(PLACE_DENSITY) $(REPAIR_TNS) $(REPAIR_ITERATIONS))
+
+$(SLICE_DIR)/place.odb: $(SLICE_DIR)/place.hash
+	$(SLICE_ENV) PLACE_DENSITY=$(PLACE_DENSITY) REPAIR_TNS=$(REPAIR_TNS) REPAIR_ITERATIONS=$(REPAIR_ITERATIONS) SCAN_OFFSET=0 $(OPENROAD) flow/scripts/place.tcl > $(SLICE_DIR)/place.log 2>&1 || (tail -20 $(SLICE_DIR)/place.log; exit 1)
+	@grep -E "^(place|scan_stitch):" $(SLICE_DIR)/place.log
+
+# Abstract and timing views for the top, one corner per session
+$(SLICE_DIR)/abstract.hash: $(SLICE_DIR)/place.odb flow-force
+	$(call input_hash,$(SLICE_DIR)/place.odb $(FLOW_COMMON) flow/scripts/abstract.tcl flow/sdc/sce_slice.sdc flow/sdc/sce_slice.func.sdc)
+
+$(SLICE_DIR)/sce_slice.lef: $(SLICE_DIR)/abstract.hash
+	for corner in ss tt ff; do \
+		$(SLICE_ENV) VIEW_CORNER=$$corner $(OPENROAD) flow/scripts/abstract.tcl > $(SLICE_DIR)/abstract_$$corner.log 2>&1 || (tail -20 $(SLICE_DIR)/abstract_$$corner.log; exit 1); \
+	done
+	@grep -h "^abstract:" $(SLICE_DIR)/abstract_*.log
+
+slice-synth: $(SLICE_DIR)/synth.v
+slice-floorplan: $(SLICE_DIR)/floorplan.odb
+slice-pdn: $(SLICE_DIR)/pdn.odb
+slice-place: $(SLICE_DIR)/place.odb
+slice-abstract: $(SLICE_DIR)/sce_slice.lef
+
+# Top synthesis, with the slice as a black box
+$(TOP_DIR)/synth.hash: flow-force
+	$(call input_hash,$(TOP_FILES) $(FLOW_COMMON) flow/scripts/synth.tcl flow/scripts/abc.script,$(TOP_FILES))
+
+$(TOP_DIR)/synth.v: $(TOP_DIR)/synth.hash $(TOP_DIR)/views/fakeregfile_128x64.lib
+	printf '%s\n' $(TOP_FILES) > $(TOP_DIR)/files.f
+	$(TOP_ENV) PERIOD_PS=1176 FILE_LIST=$(TOP_DIR)/files.f EXTRA_LIBS= BLACKBOXES=sce_slice \
+		yosys -c flow/scripts/synth.tcl > $(TOP_DIR)/synth.log 2>&1 || (tail -20 $(TOP_DIR)/synth.log; exit 1)
+	@grep "Chip area" $(TOP_DIR)/reports/synth_cells.txt | tail -1
+
+# Top floorplan, grid and placement on the slice's abstract
+$(TOP_DIR)/floorplan.hash: $(TOP_DIR)/synth.v $(SLICE_DIR)/sce_slice.lef flow-force
+	$(call input_hash,$(TOP_DIR)/synth.v $(SLICE_DIR)/sce_slice.lef $(FLOW_COMMON) flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl flow/macro_plan/sce_top.tcl flow/sdc/sce_top.sdc flow/sdc/sce_top.func.sdc)
+
+$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.hash
+	$(TOP_ENV) EXTRA_LEFS=$(SLICE_DIR)/sce_slice.lef SCAN_EXCLUDE= $(OPENROAD) flow/scripts/floorplan.tcl > $(TOP_DIR)/floorplan.log 2>&1 || (tail -20 $(TOP_DIR)/floorplan.log; exit 1)
+	@grep -E "^(floorplan|scan_swap):" $(TOP_DIR)/floorplan.log
+
+$(TOP_DIR)/pdn.hash: $(TOP_DIR)/floorplan.odb flow-force
+	$(call input_hash,$(TOP_DIR)/floorplan.odb $(FLOW_COMMON) flow/scripts/top_pdn.tcl)
+
+$(TOP_DIR)/pdn.odb: $(TOP_DIR)/pdn.hash
+	$(TOP_ENV) $(OPENROAD) flow/scripts/top_pdn.tcl > $(TOP_DIR)/pdn.log 2>&1 || (tail -20 $(TOP_DIR)/pdn.log; exit 1)
+	@grep -E "^top_pdn:|PSM-00" $(TOP_DIR)/pdn.log
+
+$(TOP_DIR)/place.hash: $(TOP_DIR)/pdn.odb $(SLICE_DIR)/sce_slice.lef flow-force
+	$(call input_hash,$(TOP_DIR)/pdn.odb $(SLICE_DIR)/views/sce_slice_ss.lib $(SLICE_DIR)/views/sce_slice_ff.lib $(FLOW_COMMON) flow/scripts/place.tcl flow/scripts/scan_stitch.tcl flow/sdc/sce_top.sdc flow/sdc/sce_top.func.sdc,$(PLACE_DENSITY) $(REPAIR_TNS) $(REPAIR_ITERATIONS))
+
+$(TOP_DIR)/place.odb: $(TOP_DIR)/place.hash
+	$(TOP_ENV) PLACE_DENSITY=$(PLACE_DENSITY) REPAIR_TNS=$(REPAIR_TNS) REPAIR_ITERATIONS=$(REPAIR_ITERATIONS) SCAN_OFFSET=32 $(OPENROAD) flow/scripts/place.tcl > $(TOP_DIR)/place.log 2>&1 || (tail -20 $(TOP_DIR)/place.log; exit 1)
+	@grep -E "^(place|scan_stitch):" $(TOP_DIR)/place.log
+
+top-synth: $(TOP_DIR)/synth.v
+top-floorplan: $(TOP_DIR)/floorplan.odb
+top-pdn: $(TOP_DIR)/pdn.odb
+top-place: $(TOP_DIR)/place.odb
+
+# Floorplan and scan checks on the placed design
+slice-check: $(SLICE_DIR)/place.odb
+	DESIGN=sce_slice BUILD_DIR=$(SLICE_DIR) THREADS=$(FLOW_THREADS) $(OPENROAD) flow/scripts/check_floorplan.tcl
+
+top-check: $(TOP_DIR)/place.odb
+	DESIGN=sce_top BUILD_DIR=$(TOP_DIR) THREADS=$(FLOW_THREADS) $(OPENROAD) flow/scripts/check_floorplan.tcl
+
+# Show that the check fails on a known bad placement (must exit non-zero)
+check-floorplan-bad: $(SLICE_DIR)/place.odb
+	! DESIGN=sce_slice BUILD_DIR=$(SLICE_DIR) THREADS=$(FLOW_THREADS) CHECK_DAMAGE=1 $(OPENROAD) flow/scripts/check_floorplan.tcl
+
+# Slice through placement, with its constraints and floorplan held to the targets
+flow-ci: slice-place
+	@! grep -E "WARNING STA-[0-9]+\] .* not found\." $(SLICE_DIR)/place.log || (echo "flow-ci: a constraint matches nothing"; exit 1)
+	@! grep . $(SLICE_DIR)/reports/place_check_setup.txt || (echo "flow-ci: check_setup is not clean (unconstrained endpoints or missing delays)"; exit 1)
+	$(MAKE) slice-check
+
+# Early sign-off on each level's placed database
+slice-early: $(SLICE_DIR)/place.odb
+	signoff run signoff/sce_slice.toml --early $(SLICE_DIR)/place.odb --out $(SLICE_DIR)/early -j $(FLOW_THREADS)
+
+top-early: $(TOP_DIR)/place.odb
+	signoff run signoff/sce_top.toml --early $(TOP_DIR)/place.odb --out $(TOP_DIR)/early -j $(FLOW_THREADS)
+
+# Placed layout pictures for the run records
+slice-picture: $(SLICE_DIR)/place.odb
+	DESIGN=sce_slice BUILD_DIR=$(SLICE_DIR) PICTURE_LAYERS="M5 M6" PICTURE_STAGE=place $(OPENROAD) flow/scripts/picture.tcl > $(SLICE_DIR)/picture.log 2>&1
+	$(PYTHON_EXE) flow/scripts/picture.py $(SLICE_DIR)/picture.txt runs/sce_slice_place.png
+
+top-picture: $(TOP_DIR)/place.odb
+	DESIGN=sce_top BUILD_DIR=$(TOP_DIR) PICTURE_LAYERS="M8 M9" PICTURE_STAGE=place $(OPENROAD) flow/scripts/picture.tcl > $(TOP_DIR)/picture.log 2>&1
+	$(PYTHON_EXE) flow/scripts/picture.py $(TOP_DIR)/picture.txt runs/sce_top_place.png
+
+flow-clean:
+	rm -rf $(SLICE_DIR) $(TOP_DIR)

@@ -1,0 +1,284 @@
+Table rebuild
+=============
+
+Each slice keeps the decode tables of its active stream in four macros: the
+Huffman table, the literal length and match length tables, and the offset
+table. When the slice swaps to another stream, ``sce_table_rebuild`` rebuilds
+that stream's tables from its descriptor, a 512-byte record per slot in the
+descriptor macro. This chapter gives the descriptor layout, the table formats
+and the rebuild schedule, and shows which swaps meet the 300-cycle bound.
+
+Descriptor
+----------
+
+The descriptor of slot *s* occupies rows 32\ *s* to 32\ *s* + 31 of the
+``fakeram_256x128`` descriptor macro. The controller writes row 0 when it
+parks a slot. The table-rebuild unit writes the other rows while it builds
+tables from a block header, so a descriptor always describes the tables of
+the last block that the stream decoded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Row
+     - Contents
+   * - 0
+     - Frame state (below)
+   * - 1 to 8
+     - Huffman weights, 32 symbols a row at 4 bits, symbol 0 in the lowest bits
+   * - 9
+     - Huffman class positions (below)
+   * - 10 to 12
+     - Literal length counts
+   * - 13 to 15
+     - Offset counts
+   * - 16 to 20
+     - Match length counts
+   * - 21 to 31
+     - Unused
+
+A row of counts holds twelve symbols at 10 bits, symbol 12\ *r* in the lowest
+bits of row *r* of the table. A field holds the normalized count plus one, and
+0 for a symbol of less-than-one probability (count -1).
+
+.. list-table:: Row 0, frame state
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Bits
+     - Field
+   * - 0
+     - The Huffman table is valid
+   * - 8\ *t* + 2 : 8\ *t* + 1
+     - Kind of FSE table *t* (0 literal length, 1 offset, 2 match length):
+       0 none, 1 predefined, 2 RLE, 3 FSE
+   * - 8\ *t* + 8 : 8\ *t* + 3
+     - The RLE symbol, or the accuracy of a predefined or FSE table
+   * - 66:25
+     - Repeat offsets, three of 14 bits, most recent lowest
+   * - 98:67
+     - Frame position, bytes decoded since the frame header
+   * - 99 to 103
+     - Frame open, frame failed, LZ4 frame, content checksum, block checksum
+   * - 117:104
+     - Block size limit, or the LZ4 block maximum size code in 105:104
+
+.. list-table:: Row 9, Huffman class positions
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Bits
+     - Field
+   * - 11\ (*w* - 2) + 10 : 11\ (*w* - 2)
+     - First table entry of weight class *w*, for *w* from 2 to 11
+   * - 113:110
+     - Longest code length (``max_bits``)
+   * - 122:114
+     - Number of symbols with a weight, the implied last one included
+
+Table formats
+-------------
+
+Every table entry is 16 bits wide.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 16 44
+
+   * - Table
+     - Macro
+     - Entries a row
+     - Entry
+   * - Huffman, up to 2,048 entries
+     - ``fakeram_256x128``
+     - 8
+     - Code length in 11:8, symbol in 7:0
+   * - Literal length, match length, up to 512 entries
+     - ``fakeram_256x64``
+     - 4
+     - Next state *x* in 15:6, symbol in 5:0
+   * - Offset, up to 256 entries
+     - ``fakeram7_256x32``
+     - 2
+     - Next state *x* in 15:6, symbol in 5:0
+
+The sequence decoder derives the state bits and the baseline from *x* as it
+reads an entry: the entry reads ``accuracy - floor(log2 x)`` bits and its
+baseline is ``(x << bits) - size``. Rows 128 to 255 of the two
+``fakeram_256x64`` macros, and of the offset macro, are the builder's scratch
+rows. The weight table of an FSE-compressed Huffman tree uses rows 0 to 7 of
+the Huffman macro while the tree is read.
+
+The predefined literal length, offset and match length tables are constants
+in ``sce_sequence_decoder``. A block that selects them needs no build, and a
+swap never rebuilds them.
+
+Huffman fill
+------------
+
+The Huffman table is sorted by weight class, lowest weight first, and by
+symbol within a class. A symbol of weight *w* takes 2\ :sup:`w-1` entries, so
+a symbol of weight 4 or more fills whole rows, while weights 1 to 3 share
+rows. Row 9 gives the first entry of every class, so the fill can place each
+symbol as soon as it reads its weight.
+
+Two scanners read the weight rows at the same time. The long-code scanner
+takes the symbols of weight 4 and more, one a cycle, and each becomes a run
+of row writes. It reads the next weight row while the current one is in use,
+so a row change costs no cycle. The short-code scanner takes weights 1 to 3
+and gathers each class's entries in a row buffer of its own, which is written
+when it is full. Short-code rows have priority on the table port. A row that
+two classes share is completed at the end by a read, a merge of the class's
+own lanes and a write, at most two cycles for each of classes 1 to 3.
+
+Because one row is written almost every cycle, a full table of 2,048 entries
+takes 256 row writes plus a few cycles of overhead.
+
+FSE builder
+-----------
+
+The three sequence tables share one builder. It first loads the counts, then
+makes two passes over the table:
+
+1. The spread pass walks the symbols in the order of the format's spread and
+   writes each one into a scratch row at its spread index *j*, one position a
+   cycle. It finds the next symbol with a count while it places the last
+   occurrence of the one before.
+2. The entry pass visits the positions *u* in order. It reads the symbol
+   from scratch index ``j = u * inverse(step) mod size``, gives it the next
+   state of that symbol, and writes a table row when four entries (two for
+   offsets) are complete. A row write shares the port with the scratch reads,
+   so this pass takes 1.25 cycles a position.
+
+A build from a block header loads one count every two cycles from the
+description parser, and afterwards writes the counts into the descriptor. A
+restore loads twelve counts a cycle from the descriptor rows.
+
+Rebuild on resume
+-----------------
+
+When the controller loads a slot, the table-rebuild unit compares each table
+with the slot that last built it. A table that belongs to another slot and
+that the slot's frame state marks valid is rebuilt at once, before the block
+asks for it. The Huffman fill runs at the same time as the FSE builder. If
+the block brings its own tree or table, the unit drops the rebuild of that
+table, and a table description in the block header takes the FSE builder
+from a rebuild in progress, which then starts again later.
+
+Swap schedule
+~~~~~~~~~~~~~
+
+The swap length counts from the cycle in which the controller reads row 0 of
+the new slot's descriptor to the first literal or the first sequence that the
+slice decodes. The counter pauses in the cycles in which only tables
+described by the block itself are being parsed or built, since these are not
+part of the rebuild.
+
+The schedule below is for a Huffman-coded block that reuses a full
+2,048-entry table of 256 symbols, as measured in the slice harness (case
+``swap_worst``). The cycle numbers count from the descriptor read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Cycle
+     - Step
+   * - 0
+     - The controller reads row 0 of the new slot
+   * - 2
+     - The frame state reaches the table-rebuild unit
+   * - 4
+     - The Huffman fill starts
+   * - 5
+     - The fill reads row 9, the class positions
+   * - 7 to 9
+     - The two scanners read their first weight rows
+   * - 12 to 267
+     - 256 row writes, one a cycle
+   * - 269 to 272
+     - Rows shared by short-code classes are merged
+   * - 273
+     - The table is ready
+   * - 276
+     - First decoded literal
+
+Over 640 random and constructed tables in the Huffman bench, the fill took
+at most 276 cycles from its start to the table being ready, 7 cycles more
+than the 269 of the schedule above, so the worst Huffman swap takes about
+283 cycles.
+
+An FSE restore of a literal length or match length table takes about
+2.25 *size* + 10 cycles, and an offset table about 2.5 *size* + 10, because
+its rows hold two entries. A block whose first symbol is a literal does not
+wait for these, because the literal decoder starts as soon as the Huffman
+table is ready. A block with raw or RLE literals waits for its FSE tables.
+
+.. list-table:: Longest FSE restore in the builder bench, in cycles
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Accuracy
+     - Literal length
+     - Offset
+     - Match length
+   * - 5
+     - 78
+     - 86
+     - 80
+   * - 6
+     - 150
+     - 166
+     - 152
+   * - 7
+     - 294
+     - 326
+     - 296
+   * - 8
+     - 582
+     - 646
+     - 584
+   * - 9
+     - 1,158
+     - 
+     - 1,160
+
+Meeting the bound
+~~~~~~~~~~~~~~~~~
+
+A swap meets 300 cycles when the block's first symbol is a Huffman literal,
+for every table size, and when the block's FSE tables are predefined, RLE or
+described in the block. It also meets it when the FSE tables to restore are
+small enough, for example all three at accuracy 5 (about 250 cycles in all).
+A block with raw or RLE literals that repeats larger FSE tables does not
+meet it. With all three tables at the largest accuracy the swap takes 2,987
+cycles in the slice harness, and the 10-bit swap counter saturates at 1,023.
+
+To meet the bound in that case as well, the three tables need a builder each
+and a faster entry pass. Building four entries a cycle without scratch reads
+needs each position's symbol without the spread pass, which costs a
+comparator search a lane, and the three builders together would add several
+thousand cells to the slice.
+
+Verification
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Bench
+     - What it checks
+   * - ``fse_tb``
+     - Parses FSE descriptions of every table kind and accuracy, builds the
+       table, saves the counts, rebuilds it from the saved rows, and compares
+       every entry with the reference model
+   * - ``huffman_tb``
+     - Decodes Huffman literal sections with direct and FSE-compressed
+       trees, and treeless sections after a slot change, against the model,
+       and reports the longest fill
+   * - ``slice_tb``
+     - Runs the engine's test cases through the slice and reports the longest
+       swap, and the case ``swap_worst`` (from ``gen_swap_case.py``) swaps
+       between two streams that use the largest tables

@@ -1,0 +1,4 @@
+# Slice, scan shift mode
+set mode shift
+set period 10000
+source flow/sdc/sce_slice.sdc

@@ -1,0 +1,4 @@
+# Top, function mode
+set mode func
+set period 1176
+source flow/sdc/sce_top.sdc

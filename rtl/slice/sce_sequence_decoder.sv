@@ -1,0 +1,1038 @@
+// Sequence decoder
+module sce_sequence_decoder (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+
+  input  logic job_start,
+  input  logic [2:0] job_kind,
+  input  logic [13:0] job_ptr,
+  input  logic [13:0] job_end,
+  input  logic [23:0] job_length,
+  input  logic [7:0] job_rle_byte,
+  input  logic [1:0] job_lit_src,
+  input  logic [13:0] job_lit_ptr,
+  input  logic [7:0] job_lit_byte,
+  input  logic [17:0] job_literals,
+  input  logic [22:0] job_limit,
+  input  logic [3:0] job_error,
+  input  logic [5:0] job_stream,
+  output logic job_done,
+  output logic [3:0] job_code,
+
+  input  logic [13:0] avail_end,
+  input  logic avail_final,
+  input  logic unit_ok,
+  input  logic unit_bad,
+  input  logic literals_done,
+  input  logic literals_error,
+
+  input  logic frame_start,
+  input  logic repeat_load,
+  input  logic [41:0] repeat_in,
+  output logic [41:0] repeat_out,
+
+  output logic seek,
+  output logic seek_backward,
+  output logic [13:0] seek_ptr,
+  output logic [13:0] seek_bound,
+  input  logic [63:0] window,
+  input  logic [6:0] valid,
+  output logic [6:0] consume,
+
+  output logic table_req,
+  output logic [1:0] table_index,
+  output logic [1:0] table_mode,
+  output logic [7:0] table_rle,
+  output logic [15:0] section_bits,
+  input  logic table_ack,
+  input  logic table_done,
+  input  logic table_error,
+  input  logic [15:0] table_used_bits,
+  input  logic tables_ready,
+  input  logic [24:0] table_state,
+
+  output logic literal_read,
+  output logic [7:0] literal_addr,
+  input  logic [63:0] literal_data,
+  output logic offset_read,
+  output logic [7:0] offset_addr,
+  input  logic [31:0] offset_data,
+  output logic match_read,
+  output logic [7:0] match_addr,
+  input  logic [63:0] match_data,
+
+  output logic cmd_valid,
+  input  logic cmd_ready,
+  output logic [5:0] cmd_stream,
+  output logic [23:0] cmd_lit_len,
+  output logic [1:0] cmd_lit_src,
+  output logic [13:0] cmd_lit_ptr,
+  output logic [7:0] cmd_rle_byte,
+  output logic [23:0] cmd_match_len,
+  output logic [13:0] cmd_offset,
+  output logic cmd_last,
+  output logic [3:0] cmd_error,
+  output logic [13:0] cmd_release,
+  output logic first_symbol
+);
+
+  import sce_pkg::*;
+  import sce_slice_pkg::*;
+
+  localparam logic [2:0] JOB_SEQUENCES = 3'd0;
+  localparam logic [2:0] JOB_RAW = 3'd1;
+  localparam logic [2:0] JOB_RLE = 3'd2;
+  localparam logic [2:0] JOB_LZ4 = 3'd3;
+  localparam logic [2:0] JOB_ERROR = 3'd4;
+
+  typedef enum logic [4:0] {
+    IDLE,
+    Z_COUNT,
+    Z_COUNT_MORE,
+    Z_MODES,
+    Z_TABLE,
+    Z_TABLE_RLE,
+    Z_TABLE_WAIT,
+    Z_ALIGN,
+    Z_SEEK,
+    Z_READY,
+    Z_MARK,
+    Z_INIT,
+    Z_READ,
+    Z_EXTRA,
+    Z_STATE,
+    Z_END,
+    RAW_CHUNK,
+    L_TOKEN,
+    L_LITERAL_EXTEND,
+    L_LITERALS,
+    L_SKIP,
+    L_OFFSET,
+    L_MATCH_EXTEND,
+    L_PUSH,
+    REST,
+    FINAL,
+    FINISH
+  } phase_t;
+
+  phase_t phase;
+  logic [2:0] kind;
+  logic [13:0] position;
+  logic [13:0] end_ptr;
+  logic [5:0] stream;
+  logic [22:0] limit;
+  logic [1:0] lit_src;
+  logic [13:0] lit_ptr;
+  logic [7:0] lit_byte;
+  logic [17:0] literal_total;
+  logic [17:0] literals_used;
+  logic [23:0] produced;
+  logic [3:0] fault;
+  logic [3:0] late_fault;
+  logic first_pending;
+  logic [15:0] table_used_bits_held;
+  logic [3:0] job_error_held;
+  logic [3:0] pushed_code;
+  logic extra_go;
+  logic state_go;
+  logic [3:0] marker_skip;
+  logic [23:0] rest_literals;
+  logic faulted;
+  logic hold_valid;
+  logic [23:0] hold_literals;
+  logic [23:0] hold_match;
+  logic [13:0] hold_offset;
+  logic [13:0] hold_ptr;
+  logic hold_sent;
+
+  // Reverse forward fields into bytes, first byte lowest
+  logic [31:0] field;
+
+  always_comb begin
+    for (int b = 0; b < 32; b++) begin
+      field[b] = window[63 - b];
+    end
+  end
+
+  logic [13:0] bytes_left;
+
+  assign bytes_left = end_ptr - position;
+
+  // Hold one command for the copier
+  typedef struct packed {
+    logic [23:0] lit_len;
+    logic [1:0] lit_src;
+    logic [13:0] lit_ptr;
+    logic [7:0] rle_byte;
+    logic [23:0] match_len;
+    logic [13:0] offset;
+    logic last;
+    logic [3:0] error;
+    logic [13:0] release_ptr;
+  } command_t;
+
+  command_t held;
+  logic held_valid;
+  logic push;
+  command_t pushed;
+  logic queue_room;
+
+  assign queue_room = !held_valid;
+  assign cmd_valid = held_valid;
+  assign cmd_stream = stream;
+  assign cmd_lit_len = held.lit_len;
+  assign cmd_lit_src = held.lit_src;
+  assign cmd_lit_ptr = held.lit_ptr;
+  assign cmd_rle_byte = held.rle_byte;
+  assign cmd_match_len = held.match_len;
+  assign cmd_offset = held.offset;
+  assign cmd_last = held.last;
+  assign cmd_error = held.error;
+  assign cmd_release = held.release_ptr;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+    end else if (push) begin
+      held_valid <= 1'b1;
+    end else if (cmd_ready) begin
+      held_valid <= 1'b0;
+    end
+  end
+
+  // Clock the command register only when a command is pushed
+  logic held_clk;
+
+  sce_clock_gate u_held_gate (
+    .clk(clk),
+    .enable(push),
+    .test_enable(scan_en),
+    .gated_clk(held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held <= pushed;
+  end
+
+  // Unpack the active slot's table state
+  logic [1:0] table_kind [3];
+  logic [5:0] table_symbol [3];
+  logic [3:0] table_log [3];
+
+  always_comb begin
+    for (int t = 0; t < 3; t++) begin
+      table_kind[t] = table_state[1 + 8 * t +: 2];
+      table_symbol[t] = table_state[3 + 8 * t +: 6];
+      table_log[t] = table_kind[t] == 2'd2 ? 4'd0 : table_state[3 + 8 * t +: 4];
+    end
+  end
+
+  // Parse the sequence section header
+  logic [16:0] sequence_count;
+  logic [16:0] sequence_index;
+  logic [7:0] modes;
+  logic [1:0] table_step;
+  logic [5:0] symbol_limit;
+
+  always_comb begin
+    case (table_step)
+      2'd0: symbol_limit = 6'd35;
+      2'd1: symbol_limit = 6'd31;
+      default: symbol_limit = 6'd52;
+    endcase
+  end
+
+  assign table_index = table_step;
+  assign table_mode = table_step == 2'd0 ? modes[7:6] : (table_step == 2'd1 ? modes[5:4] : modes[3:2]);
+  assign table_rle = field[7:0];
+  assign section_bits = 16'(bytes_left) << 3;
+  assign table_req = phase == Z_TABLE && (table_mode != 2'd1 || valid >= 7'd8);
+
+  // Keep the FSE states and their table entries
+  logic [8:0] state_ll;
+  logic [8:0] state_of;
+  logic [8:0] state_ml;
+  logic [31:0] entry_ll;
+  logic [31:0] entry_of;
+  logic [31:0] entry_ml;
+  logic signed [17:0] bits_left;
+
+  function automatic logic [31:0] rle_entry(int t, logic [5:0] symbol);
+    logic [4:0] extra;
+    case (t)
+      0: extra = literal_extra(symbol);
+      1: extra = 5'(symbol);
+      default: extra = match_extra(symbol);
+    endcase
+    return {6'd0, extra, 9'd0, 4'd0, 2'd0, symbol};
+  endfunction
+
+  // Derive the state bits and the baseline from the entry's next state
+  function automatic logic [31:0] expand(int t, logic [15:0] raw, logic [3:0] accuracy);
+    logic [5:0] symbol;
+    logic [9:0] state;
+    logic [3:0] high;
+    logic [3:0] bits;
+    logic [19:0] shifted;
+    logic [4:0] extra;
+    symbol = raw[5:0];
+    state = raw[15:6];
+    high = '0;
+    for (int b = 0; b < 10; b++) begin
+      if (state[b]) begin
+        high = 4'(b);
+      end
+    end
+    bits = accuracy - high;
+    shifted = 20'(state) << bits;
+    case (t)
+      0: extra = literal_extra(symbol);
+      1: extra = 5'(symbol);
+      default: extra = match_extra(symbol);
+    endcase
+    return {6'd0, extra, 9'(shifted[8:0] & ((9'd1 << accuracy) - 9'd1)), bits, 2'd0, symbol};
+  endfunction
+
+  // Look up entries by state, predefined tables from constants
+  logic [15:0] raw_ll;
+  logic [15:0] raw_of;
+  logic [15:0] raw_ml;
+
+  assign raw_ll = table_kind[0] == 2'd1 ? predefined_literal_length(state_ll[5:0]) : literal_data[16 * state_ll[1:0] +: 16];
+  assign raw_of = table_kind[1] == 2'd1 ? predefined_offset(state_of[4:0]) : offset_data[16 * state_of[0] +: 16];
+  assign raw_ml = table_kind[2] == 2'd1 ? predefined_match_length(state_ml[5:0]) : match_data[16 * state_ml[1:0] +: 16];
+
+  // Take the extra bits in the order offset, match length, literal length
+  logic [4:0] width_of;
+  logic [4:0] width_ml;
+  logic [4:0] width_ll;
+  logic [6:0] width_extra;
+  logic [63:0] after_offset;
+  logic [63:0] after_match;
+  logic [30:0] extra_of;
+  logic [15:0] extra_ml;
+  logic [15:0] extra_ll;
+
+  assign width_of = entry_of[25:21];
+  assign width_ml = entry_ml[25:21];
+  assign width_ll = entry_ll[25:21];
+  assign width_extra = 7'(width_of) + 7'(width_ml) + 7'(width_ll);
+  assign after_offset = window << width_of;
+  assign after_match = after_offset << width_ml;
+  assign extra_of = width_of == 5'd0 ? 31'd0 : 31'(window[63:33] >> (5'd31 - width_of));
+  assign extra_ml = width_ml == 5'd0 ? 16'd0 : after_offset[63:48] >> (5'd16 - width_ml);
+  assign extra_ll = width_ll == 5'd0 ? 16'd0 : after_match[63:48] >> (5'd16 - width_ll);
+
+  // Take the state bits in the order literal length, match length, offset
+  logic [3:0] bits_ll;
+  logic [3:0] bits_ml;
+  logic [3:0] bits_of;
+  logic [6:0] width_state;
+  logic [63:0] after_ll_state;
+  logic [63:0] after_ml_state;
+  logic [8:0] update_ll;
+  logic [8:0] update_ml;
+  logic [8:0] update_of;
+  logic [8:0] next_ll;
+  logic [8:0] next_ml;
+  logic [8:0] next_of;
+  logic last_sequence;
+
+  assign last_sequence = sequence_index + 17'd1 == sequence_count;
+  assign bits_ll = entry_ll[11:8];
+  assign bits_ml = entry_ml[11:8];
+  assign bits_of = entry_of[11:8];
+  assign width_state = last_sequence ? 7'd0 : 7'(bits_ll) + 7'(bits_ml) + 7'(bits_of);
+  assign after_ll_state = window << bits_ll;
+  assign after_ml_state = after_ll_state << bits_ml;
+  assign update_ll = bits_ll == 4'd0 ? 9'd0 : window[63:55] >> (4'd9 - bits_ll);
+  assign update_ml = bits_ml == 4'd0 ? 9'd0 : after_ll_state[63:55] >> (4'd9 - bits_ml);
+  assign update_of = bits_of == 4'd0 ? 9'd0 : after_ml_state[63:55] >> (4'd9 - bits_of);
+  assign next_ll = entry_ll[20:12] + update_ll;
+  assign next_ml = entry_ml[20:12] + update_ml;
+  assign next_of = entry_of[20:12] + update_of;
+
+  // Read the initial states
+  logic [6:0] width_init;
+  logic [8:0] init_ll;
+  logic [8:0] init_of;
+  logic [8:0] init_ml;
+  logic [63:0] after_init_ll;
+  logic [63:0] after_init_of;
+
+  assign width_init = 7'(table_log[0]) + 7'(table_log[1]) + 7'(table_log[2]);
+  assign after_init_ll = window << table_log[0];
+  assign after_init_of = after_init_ll << table_log[1];
+  assign init_ll = table_log[0] == 4'd0 ? 9'd0 : window[63:55] >> (4'd9 - table_log[0]);
+  assign init_of = table_log[1] == 4'd0 ? 9'd0 : after_init_ll[63:55] >> (4'd9 - table_log[1]);
+  assign init_ml = table_log[2] == 4'd0 ? 9'd0 : after_init_of[63:55] >> (4'd9 - table_log[2]);
+
+  // Form a sequence's values from the held extra bits
+  logic [5:0] code_ll;
+  logic [5:0] code_ml;
+  logic [5:0] code_of;
+  logic [15:0] held_ml;
+  logic [15:0] held_ll;
+  logic [30:0] held_of;
+  logic [16:0] length_ll;
+  logic [16:0] length_ml;
+  logic [14:0] offset_value;
+  logic offset_far;
+
+  assign code_ll = entry_ll[5:0];
+  assign code_ml = entry_ml[5:0];
+  assign code_of = entry_of[5:0];
+  assign length_ll = literal_base(code_ll) + 17'(held_ll);
+  assign length_ml = match_base(code_ml) + 17'(held_ml);
+  assign offset_far = code_of > 6'd13;
+  assign offset_value = (15'd1 << code_of[3:0]) | 15'(held_of);
+
+  // Resolve and update the repeat offsets
+  logic [13:0] repeat_offset [3];
+  logic [13:0] resolved;
+  logic [13:0] repeat_next [3];
+  logic resolved_zero;
+  logic resolved_far;
+
+  assign repeat_out = {repeat_offset[2], repeat_offset[1], repeat_offset[0]};
+
+  always_comb begin
+    logic [1:0] index;
+    logic [14:0] direct;
+    resolved = repeat_offset[0];
+    repeat_next = repeat_offset;
+    resolved_zero = 1'b0;
+    resolved_far = offset_far;
+    index = 2'(offset_value[1:0] - 2'd1) + 2'(length_ll == 17'd0);
+    direct = offset_value - 15'd3;
+    if (offset_value > 15'd3) begin
+      resolved = direct[13:0];
+      resolved_far = offset_far || direct > 15'd8192;
+      repeat_next[0] = direct[13:0];
+      repeat_next[1] = repeat_offset[0];
+      repeat_next[2] = repeat_offset[1];
+    end else if (index != 2'd0) begin
+      case (index)
+        2'd1: resolved = repeat_offset[1];
+        2'd2: resolved = repeat_offset[2];
+        default: resolved = repeat_offset[0] - 14'd1;
+      endcase
+      resolved_zero = resolved == 14'd0;
+      repeat_next[0] = resolved;
+      repeat_next[1] = repeat_offset[0];
+      repeat_next[2] = index == 2'd1 ? repeat_offset[2] : repeat_offset[1];
+    end
+  end
+
+  // Keep the LZ4 token state
+  logic [3:0] token_literal;
+  logic [3:0] token_match;
+  logic [23:0] lz_literals;
+  logic [23:0] lz_match;
+  logic [15:0] lz_offset;
+  logic [13:0] lz_literal_ptr;
+
+  // Check a sequence before its command
+  logic [17:0] used_after;
+  logic [23:0] produced_after;
+  logic over_literals;
+  logic over_limit;
+
+  assign used_after = literals_used + 18'(length_ll);
+  assign produced_after = produced + 24'(length_ll) + 24'(length_ml);
+  assign over_literals = used_after > literal_total;
+  assign over_limit = produced_after > 24'(limit);
+
+  // Size raw chunks by the bytes already in the ring
+  logic [13:0] ring_room;
+  logic [23:0] chunk;
+  logic chunk_ready;
+
+  assign ring_room = avail_end - lit_ptr;
+  assign chunk = (24'(ring_room) < lz_literals) ? 24'(ring_room) : lz_literals;
+  assign chunk_ready = chunk == lz_literals || chunk >= 24'd512;
+
+  // Read the tables
+  always_comb begin
+    literal_read = 1'b0;
+    offset_read = 1'b0;
+    match_read = 1'b0;
+    literal_addr = '0;
+    offset_addr = '0;
+    match_addr = '0;
+    if (phase == Z_INIT && valid >= width_init) begin
+      literal_read = 1'b1;
+      offset_read = 1'b1;
+      match_read = 1'b1;
+      literal_addr = 8'(init_ll >> 2);
+      offset_addr = 8'(init_of >> 1);
+      match_addr = 8'(init_ml >> 2);
+    end
+    if (phase == Z_STATE && state_go) begin
+      literal_read = 1'b1;
+      offset_read = 1'b1;
+      match_read = 1'b1;
+      literal_addr = 8'(next_ll >> 2);
+      offset_addr = 8'(next_of >> 1);
+      match_addr = 8'(next_ml >> 2);
+    end
+  end
+
+  // Decide when each step may go
+
+  assign extra_go = phase == Z_EXTRA && valid >= width_extra;
+  logic signed [17:0] state_after;
+
+  assign state_after = bits_left - signed'(18'(width_state));
+  assign state_go = phase == Z_STATE && valid >= width_state && queue_room;
+
+  // Control the cursor
+  always_comb begin
+    seek = 1'b0;
+    seek_backward = 1'b0;
+    seek_ptr = '0;
+    seek_bound = '0;
+    consume = '0;
+    case (phase)
+      Z_COUNT, Z_MODES: begin
+        consume = (valid >= 7'd8 && bytes_left != 14'd0) ? 7'd8 : 7'd0;
+      end
+      Z_COUNT_MORE: begin
+        consume = (valid >= 7'd16 && bytes_left >= 14'd2) ? (sequence_count[16] ? 7'd16 : 7'd8) : 7'd0;
+      end
+      Z_TABLE: begin
+        consume = (table_mode == 2'd1 && valid >= 7'd8 && table_ack) ? 7'd8 : 7'd0;
+      end
+      Z_ALIGN: begin
+        consume = 7'((16'd0 - table_used_bits_held) & 16'd7);
+      end
+      Z_SEEK: begin
+        seek = 1'b1;
+        seek_backward = 1'b1;
+        seek_ptr = end_ptr - 14'd1;
+        seek_bound = position;
+      end
+      Z_MARK: begin
+        consume = (valid >= 7'd8 && window[63:56] != 8'd0) ? 7'(marker_skip) : 7'd0;
+      end
+      Z_INIT: begin
+        consume = valid >= width_init ? width_init : 7'd0;
+      end
+      Z_EXTRA: begin
+        consume = extra_go ? width_extra : 7'd0;
+      end
+      Z_STATE: begin
+        consume = state_go ? width_state : 7'd0;
+      end
+      L_TOKEN, L_LITERAL_EXTEND, L_MATCH_EXTEND: begin
+        consume = (valid >= 7'd8 && bytes_left != 14'd0) ? 7'd8 : 7'd0;
+      end
+      L_OFFSET: begin
+        consume = (valid >= 7'd16 && bytes_left >= 14'd2) ? 7'd16 : 7'd0;
+      end
+      L_SKIP: begin
+        seek = 1'b1;
+        seek_ptr = position;
+      end
+      default: ;
+    endcase
+    if (job_start) begin
+      seek = job_kind == JOB_SEQUENCES || job_kind == JOB_LZ4;
+      seek_backward = 1'b0;
+      seek_ptr = job_ptr;
+      consume = '0;
+    end
+  end
+
+  // Find the end marker of the sequence bitstream
+
+  always_comb begin
+    marker_skip = 4'd8;
+    for (int b = 0; b < 8; b++) begin
+      if (window[56 + b]) begin
+        marker_skip = 4'(8 - b);
+      end
+    end
+  end
+
+  assign rest_literals = 24'(literal_total - literals_used);
+  assign faulted = fault != ERR_NONE || late_fault != ERR_NONE;
+
+  // Pick the code of a unit's final command
+  logic [3:0] final_code;
+
+  always_comb begin
+    final_code = fault;
+    if (fault == ERR_NONE) begin
+      final_code = late_fault;
+    end
+    if (literals_error) begin
+      final_code = ERR_CORRUPT;
+    end
+    if (unit_bad) begin
+      final_code = ERR_CORRUPT;
+    end
+  end
+
+  // Push the commands of each phase
+  always_comb begin
+    push = 1'b0;
+    pushed = '0;
+    pushed.lit_src = lit_src;
+    pushed.rle_byte = lit_byte;
+    pushed.release_ptr = position;
+    case (phase)
+      Z_STATE: begin
+        if (state_go && fault == ERR_NONE && late_fault == ERR_NONE && !over_literals && !over_limit && !resolved_zero && !resolved_far &&
+            !(last_sequence && used_after == literal_total)) begin
+          push = 1'b1;
+          pushed.lit_len = 24'(length_ll);
+          pushed.lit_ptr = lit_ptr + 14'(literals_used);
+          pushed.match_len = 24'(length_ml);
+          pushed.offset = resolved;
+        end
+      end
+      RAW_CHUNK: begin
+        if (queue_room && chunk_ready && lz_literals != 24'd0 && (chunk != lz_literals || unit_ok)) begin
+          push = 1'b1;
+          pushed.lit_len = chunk;
+          pushed.lit_ptr = lit_ptr;
+          pushed.last = kind == JOB_RAW && chunk == lz_literals;
+          pushed.release_ptr = lit_ptr + 14'(chunk);
+        end
+      end
+      L_PUSH: begin
+        if (queue_room) begin
+          push = 1'b1;
+          pushed.lit_len = lz_literals;
+          pushed.lit_ptr = lz_literal_ptr;
+          pushed.match_len = lz_match;
+          pushed.offset = lz_offset[13:0];
+        end
+      end
+      REST: begin
+        if (queue_room) begin
+          if (faulted) begin
+            if (lit_src == 2'd0 && rest_literals != 24'd0) begin
+              push = 1'b1;
+              pushed.lit_len = rest_literals;
+              pushed.lit_ptr = lit_ptr + 14'(literals_used);
+            end
+          end else if (hold_valid) begin
+            if (hold_literals != 24'd0 && !hold_sent) begin
+              push = 1'b1;
+              pushed.lit_len = hold_literals;
+              pushed.lit_ptr = hold_ptr;
+            end
+          end else if (rest_literals > 24'd1) begin
+            push = 1'b1;
+            pushed.lit_len = rest_literals - 24'd1;
+            pushed.lit_ptr = lit_ptr + 14'(literals_used);
+          end
+        end
+      end
+      FINAL: begin
+        if (queue_room && (kind == JOB_ERROR || fault != ERR_NONE || unit_ok || unit_bad) && (kind != JOB_SEQUENCES || literals_done)) begin
+          push = 1'b1;
+          pushed.last = 1'b1;
+          pushed.error = kind == JOB_ERROR ? job_error_held : final_code;
+          pushed.lit_ptr = lit_ptr + 14'(literals_used);
+          if (kind == JOB_RLE && final_code == ERR_NONE) begin
+            pushed.lit_len = lz_literals;
+          end
+          if (kind == JOB_SEQUENCES && !faulted) begin
+            if (hold_valid) begin
+              pushed.match_len = hold_match;
+              pushed.offset = hold_offset;
+            end else begin
+              pushed.lit_len = rest_literals;
+            end
+          end
+        end
+      end
+      default: ;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase <= IDLE;
+      job_done <= 1'b0;
+      first_symbol <= 1'b0;
+      first_pending <= 1'b0;
+      for (int r = 0; r < 3; r++) begin
+        repeat_offset[r] <= '0;
+      end
+    end else begin
+      job_done <= 1'b0;
+      first_symbol <= 1'b0;
+      case (phase)
+
+        // Parse the sequence section header
+        Z_COUNT: begin
+          if (bytes_left == 14'd0) begin
+            fault <= ERR_CORRUPT;
+            phase <= REST;
+          end else if (valid >= 7'd8) begin
+            position <= position + 14'd1;
+            if (field[7:0] == 8'd0) begin
+              sequence_count <= '0;
+              phase <= REST;
+              if (bytes_left != 14'd1) begin
+                fault <= ERR_CORRUPT;
+              end
+            end else if (field[7] == 1'b0) begin
+              sequence_count <= 17'(field[7:0]);
+              phase <= Z_MODES;
+            end else begin
+              sequence_count <= {field[7:0] == 8'hFF, 16'(field[7:0])};
+              phase <= Z_COUNT_MORE;
+            end
+          end
+        end
+        Z_COUNT_MORE: begin
+          if (bytes_left < 14'd2 || (sequence_count[16] && bytes_left < 14'd3)) begin
+            fault <= ERR_CORRUPT;
+            phase <= REST;
+          end else if (valid >= 7'd16) begin
+            if (sequence_count[16]) begin
+              sequence_count <= 17'(field[15:0]) + 17'h7F00;
+              position <= position + 14'd2;
+            end else begin
+              sequence_count <= 17'({sequence_count[6:0], field[7:0]});
+              position <= position + 14'd1;
+            end
+            phase <= Z_MODES;
+          end
+        end
+        Z_MODES: begin
+          if (bytes_left == 14'd0) begin
+            fault <= ERR_CORRUPT;
+            phase <= REST;
+          end else if (valid >= 7'd8) begin
+            modes <= field[7:0];
+            position <= position + 14'd1;
+            table_step <= 2'd0;
+            phase <= Z_TABLE;
+            if (field[1:0] != 2'd0) begin
+              fault <= ERR_UNSUPPORTED;
+              phase <= REST;
+            end
+          end
+        end
+
+        // Request the tables in the order literal length, offset, match length
+        Z_TABLE: begin
+          if (table_mode == 2'd1 && bytes_left == 14'd0) begin
+            fault <= ERR_CORRUPT;
+            phase <= REST;
+          end else if (table_mode == 2'd1 && valid >= 7'd8 && field[5:0] > symbol_limit) begin
+            fault <= ERR_CORRUPT;
+            phase <= REST;
+          end else if (table_req && table_ack) begin
+            if (table_mode == 2'd1) begin
+              position <= position + 14'd1;
+            end
+            phase <= Z_TABLE_WAIT;
+          end
+        end
+        Z_TABLE_WAIT: begin
+          if (table_done) begin
+            table_used_bits_held <= table_mode == 2'd2 ? table_used_bits : 16'd0;
+            if (table_mode == 2'd2) begin
+              position <= position + 14'((table_used_bits + 16'd7) >> 3);
+            end
+            phase <= Z_ALIGN;
+            if (table_error) begin
+              fault <= ERR_CORRUPT;
+              phase <= REST;
+            end
+          end
+        end
+        Z_ALIGN: begin
+          table_step <= table_step + 2'd1;
+          phase <= table_step == 2'd2 ? Z_SEEK : Z_TABLE;
+        end
+
+        // Read the bitstream backward from the block end
+        Z_SEEK: begin
+          phase <= Z_READY;
+          bits_left <= 18'(bytes_left) << 3;
+          if (bytes_left == 14'd0) begin
+            fault <= ERR_CORRUPT;
+            phase <= REST;
+          end
+        end
+        Z_READY: begin
+          if (tables_ready) begin
+            phase <= Z_MARK;
+          end
+        end
+        Z_MARK: begin
+          if (valid >= 7'd8) begin
+            bits_left <= bits_left - 18'(marker_skip);
+            phase <= Z_INIT;
+            if (window[63:56] == 8'd0) begin
+              fault <= ERR_CORRUPT;
+              phase <= REST;
+            end
+          end
+        end
+        Z_INIT: begin
+          if (valid >= width_init) begin
+            state_ll <= init_ll;
+            state_of <= init_of;
+            state_ml <= init_ml;
+            bits_left <= bits_left - 18'(width_init);
+            sequence_index <= '0;
+            phase <= Z_READ;
+          end
+        end
+        Z_READ: begin
+          entry_ll <= table_kind[0] == 2'd2 ? rle_entry(0, table_symbol[0]) : expand(0, raw_ll, table_log[0]);
+          entry_of <= table_kind[1] == 2'd2 ? rle_entry(1, table_symbol[1]) : expand(1, raw_of, table_log[1]);
+          entry_ml <= table_kind[2] == 2'd2 ? rle_entry(2, table_symbol[2]) : expand(2, raw_ml, table_log[2]);
+          phase <= Z_EXTRA;
+        end
+        Z_EXTRA: begin
+          if (extra_go) begin
+            held_of <= extra_of;
+            held_ml <= extra_ml;
+            held_ll <= extra_ll;
+            bits_left <= bits_left - 18'(width_extra);
+            phase <= Z_STATE;
+          end
+        end
+        Z_STATE: begin
+          if (state_go) begin
+            state_ll <= next_ll;
+            state_ml <= next_ml;
+            state_of <= next_of;
+            bits_left <= bits_left - 18'(width_state);
+            sequence_index <= sequence_index + 17'd1;
+            phase <= last_sequence ? Z_END : Z_READ;
+            if (first_pending) begin
+              first_symbol <= 1'b1;
+              first_pending <= 1'b0;
+            end
+            if (state_after < 18'sd0 && fault == ERR_NONE) begin
+              fault <= ERR_CORRUPT;
+              phase <= REST;
+            end
+            if (fault == ERR_NONE && late_fault == ERR_NONE) begin
+              if (over_literals || over_limit || resolved_zero) begin
+                late_fault <= ERR_CORRUPT;
+              end else if (resolved_far) begin
+                late_fault <= ERR_OFFSET;
+              end else begin
+                literals_used <= used_after;
+                produced <= produced_after;
+                repeat_offset <= repeat_next;
+                if (last_sequence && used_after == literal_total) begin
+                  hold_valid <= 1'b1;
+                  hold_literals <= 24'(length_ll);
+                  hold_match <= 24'(length_ml);
+                  hold_offset <= resolved;
+                  hold_ptr <= lit_ptr + 14'(literals_used);
+                end
+              end
+            end
+          end
+        end
+        Z_END: begin
+          if (bits_left != 18'sd0) begin
+            fault <= ERR_CORRUPT;
+          end else if (late_fault == ERR_NONE && produced + 24'(literal_total - literals_used) > 24'(limit)) begin
+            late_fault <= ERR_CORRUPT;
+          end
+          phase <= REST;
+        end
+
+        // Send raw and LZ4 literals from the ring in chunks that are already there
+        RAW_CHUNK: begin
+          if (push) begin
+            lit_ptr <= lit_ptr + 14'(chunk);
+            lz_literals <= lz_literals - chunk;
+            if (chunk == lz_literals) begin
+              phase <= kind == JOB_RAW ? FINISH : L_SKIP;
+              position <= lit_ptr + 14'(chunk);
+            end
+          end else if (avail_final && ring_room < 14'(lz_literals)) begin
+            fault <= ERR_CORRUPT;
+            phase <= FINAL;
+          end
+          if (kind == JOB_RAW && first_pending && push) begin
+            first_symbol <= 1'b1;
+            first_pending <= 1'b0;
+          end
+        end
+
+        // Decode LZ4 tokens
+        L_TOKEN: begin
+          if (bytes_left == 14'd0) begin
+            fault <= ERR_CORRUPT;
+            phase <= FINAL;
+          end else if (valid >= 7'd8) begin
+            token_literal <= field[7:4];
+            token_match <= field[3:0];
+            lz_literals <= 24'(field[7:4]);
+            position <= position + 14'd1;
+            phase <= field[7:4] == 4'd15 ? L_LITERAL_EXTEND : L_LITERALS;
+            if (first_pending) begin
+              first_symbol <= 1'b1;
+              first_pending <= 1'b0;
+            end
+          end
+        end
+        L_LITERAL_EXTEND: begin
+          if (bytes_left == 14'd0) begin
+            fault <= ERR_CORRUPT;
+            phase <= FINAL;
+          end else if (valid >= 7'd8) begin
+            lz_literals <= lz_literals + 24'(field[7:0]);
+            position <= position + 14'd1;
+            if (field[7:0] != 8'hFF) begin
+              phase <= L_LITERALS;
+            end
+          end
+        end
+        L_LITERALS: begin
+          lz_literal_ptr <= position;
+          lit_ptr <= position;
+          if (24'(bytes_left) < lz_literals) begin
+            fault <= ERR_CORRUPT;
+            phase <= FINAL;
+          end else if (24'(bytes_left) == lz_literals) begin
+            produced <= produced + lz_literals;
+            kind <= JOB_RAW;
+            phase <= lz_literals == 24'd0 ? FINAL : RAW_CHUNK;
+            if (produced + lz_literals > 24'(limit)) begin
+              fault <= ERR_CORRUPT;
+              phase <= FINAL;
+            end
+          end else if (lz_literals > 24'd4096) begin
+            phase <= RAW_CHUNK;
+          end else begin
+            position <= position + 14'(lz_literals);
+            phase <= L_SKIP;
+          end
+        end
+        L_SKIP: begin
+          phase <= L_OFFSET;
+        end
+        L_OFFSET: begin
+          if (bytes_left < 14'd2) begin
+            fault <= ERR_CORRUPT;
+            phase <= FINAL;
+          end else if (valid >= 7'd16) begin
+            lz_offset <= field[15:0];
+            lz_match <= 24'(token_match) + 24'd4;
+            position <= position + 14'd2;
+            phase <= token_match == 4'd15 ? L_MATCH_EXTEND : L_PUSH;
+            if (field[15:0] == 16'd0) begin
+              fault <= ERR_CORRUPT;
+              phase <= FINAL;
+            end
+          end
+        end
+        L_MATCH_EXTEND: begin
+          if (bytes_left == 14'd0) begin
+            fault <= ERR_CORRUPT;
+            phase <= FINAL;
+          end else if (valid >= 7'd8) begin
+            lz_match <= lz_match + 24'(field[7:0]);
+            position <= position + 14'd1;
+            if (field[7:0] != 8'hFF) begin
+              phase <= L_PUSH;
+            end
+          end
+        end
+        L_PUSH: begin
+          if (lz_offset > 16'd8192 || produced + lz_literals + lz_match > 24'(limit)) begin
+            fault <= lz_offset > 16'd8192 ? ERR_OFFSET : ERR_CORRUPT;
+            phase <= FINAL;
+          end else if (push) begin
+            produced <= produced + lz_literals + lz_match;
+            phase <= L_TOKEN;
+          end
+        end
+
+        REST: begin
+          if (queue_room) begin
+            phase <= FINAL;
+            if (push && !hold_valid) begin
+              literals_used <= literals_used + 18'(pushed.lit_len);
+            end
+            if (push && hold_valid) begin
+              hold_sent <= 1'b1;
+            end
+          end
+        end
+        FINAL: begin
+          if (push) begin
+            phase <= FINISH;
+            if (first_pending) begin
+              first_symbol <= 1'b1;
+              first_pending <= 1'b0;
+            end
+          end
+        end
+        FINISH: begin
+          if (!held_valid) begin
+            phase <= IDLE;
+            job_done <= 1'b1;
+            job_code <= pushed_code;
+          end
+        end
+        default: ;
+      endcase
+
+      if (job_start) begin
+        kind <= job_kind;
+        position <= job_ptr;
+        end_ptr <= job_end;
+        stream <= job_stream;
+        limit <= job_limit;
+        lit_src <= job_kind == JOB_RLE ? 2'd2 : (job_kind == JOB_SEQUENCES ? job_lit_src : 2'd1);
+        lit_ptr <= job_kind == JOB_SEQUENCES ? job_lit_ptr : job_ptr;
+        lit_byte <= job_kind == JOB_RLE ? job_rle_byte : job_lit_byte;
+        literal_total <= job_literals;
+        literals_used <= '0;
+        produced <= '0;
+        hold_valid <= 1'b0;
+        hold_sent <= 1'b0;
+        fault <= ERR_NONE;
+        late_fault <= ERR_NONE;
+        job_error_held <= job_error;
+        lz_literals <= job_length;
+        first_pending <= 1'b1;
+        case (job_kind)
+          JOB_SEQUENCES: phase <= Z_COUNT;
+          JOB_RAW: phase <= job_length == 24'd0 ? FINAL : RAW_CHUNK;
+          JOB_RLE: phase <= FINAL;
+          JOB_LZ4: phase <= L_TOKEN;
+          default: phase <= FINAL;
+        endcase
+      end
+
+      if (frame_start) begin
+        repeat_offset[0] <= 14'd1;
+        repeat_offset[1] <= 14'd4;
+        repeat_offset[2] <= 14'd8;
+      end
+      if (repeat_load) begin
+        repeat_offset[0] <= repeat_in[13:0];
+        repeat_offset[1] <= repeat_in[27:14];
+        repeat_offset[2] <= repeat_in[41:28];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push && pushed.last) begin
+      pushed_code <= pushed.error;
+    end
+  end
+
+endmodule

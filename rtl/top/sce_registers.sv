@@ -1,0 +1,368 @@
+// Configuration registers
+module sce_registers
+  import sce_top_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+
+  // Configuration beats, one command each
+  input  logic cmd_valid,
+  input  logic [63:0] cmd_data,
+  input  logic cmd_last,
+  input  logic [5:0] cmd_stream,
+  output logic cmd_take,
+
+  // STREAM reads from the directory
+  output logic dir_read_valid,
+  output logic [5:0] dir_read_stream,
+  input  logic [31:0] dir_read_value,
+
+  // Slice counters and errors
+  input  status_lane_t [SLICES-1:0] status,
+  input  logic scan_en,
+
+  // Tail area base
+  output logic [47:13] tail_base,
+
+  // Response beats toward the collector
+  output logic resp_valid,
+  output logic [31:0] resp_value,
+  output logic [11:0] resp_address,
+  output logic resp_last,
+  output logic [5:0] resp_stream,
+  input  logic resp_ready
+);
+
+  localparam logic [9:0] WORD_ID = 10'h000;
+  localparam logic [9:0] WORD_CONTROL = 10'h001;
+  localparam logic [9:0] WORD_TAIL_BASE_LO = 10'h002;
+  localparam logic [9:0] WORD_TAIL_BASE_HI = 10'h003;
+  localparam logic [9:0] WORD_ERROR_STATUS = 10'h004;
+  localparam logic [9:0] WORD_ERROR_STREAM = 10'h005;
+
+  typedef struct packed {
+    logic [31:0] value;
+    logic [11:0] address;
+    logic [5:0] stream;
+  } response_t;
+
+  // Execute stage
+  logic cmd_valid_q;
+  logic cmd_write_q;
+  logic [9:0] cmd_word_q;
+  logic [31:0] cmd_wdata_q;
+  logic cmd_last_q;
+  logic [5:0] cmd_stream_q;
+  logic execute;
+  logic write_now;
+  logic [31:0] read_value;
+
+  // Response stage
+  logic read_valid_q;
+  logic read_is_read_q;
+  logic read_last_q;
+  response_t read_q;
+  logic hold_valid_q;
+  logic hold_final_q;
+  response_t hold_q;
+  logic resp_valid_q;
+  logic resp_last_q;
+  response_t resp_q;
+  logic resp_space;
+  logic move_hold;
+  logic stall;
+  logic consume;
+
+  // Register state
+  logic [47:13] base_q;
+  logic [4:0] error_q;
+  logic error_stream_valid_q;
+  logic [5:0] error_stream_q;
+  logic [SLICES-1:0][9:0] swap_max_q;
+  logic clear;
+
+  // Counters: BLOCKS, COPY_BYTES_COUNT and COPY_CYCLES of each slice, indexed by kind and slice
+  localparam int COUNTERS = 3 * SLICES;
+  logic [COUNTERS-1:0][31:0] count_q;
+  logic [SLICES-1:0][5:0] blocks_pending_q;
+  logic [SLICES-1:0][10:0] bytes_pending_q;
+  logic [SLICES-1:0][5:0] cycles_pending_q;
+  logic [4:0] flush_q;
+  logic flush_turn_q;
+  logic counter_read;
+  logic counter_take;
+  logic counter_wait;
+  logic [4:0] counter_index;
+  logic [31:0] counter_base;
+  logic [10:0] counter_pending;
+  logic [32:0] counter_sum;
+  logic [31:0] counter_value;
+  logic [4:0] error_clear;
+  logic [4:0] error_new;
+  logic [4:0] error_kept;
+  logic [5:0] error_first_stream;
+
+  // Take a command when the execute stage is empty or moving on
+  assign execute = cmd_valid_q & ~(read_valid_q & stall) & ~counter_wait;
+  assign cmd_take = cmd_valid & (~cmd_valid_q | execute);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cmd_valid_q <= 1'b0;
+    end else if (~cmd_valid_q | execute) begin
+      cmd_valid_q <= cmd_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cmd_take) begin
+      cmd_write_q <= cmd_data[63];
+      cmd_word_q <= cmd_data[43:34];
+      cmd_wdata_q <= cmd_data[31:0];
+      cmd_last_q <= cmd_last;
+      cmd_stream_q <= cmd_stream;
+    end
+  end
+
+  // Writes take effect once, in the cycle the command leaves the execute stage
+  assign write_now = execute & cmd_write_q;
+  assign clear = write_now & (cmd_word_q == WORD_CONTROL) & cmd_wdata_q[0];
+  assign error_clear = (write_now & (cmd_word_q == WORD_ERROR_STATUS)) ? cmd_wdata_q[4:0] : 5'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      base_q <= '0;
+    end else if (write_now & (cmd_word_q == WORD_TAIL_BASE_LO)) begin
+      base_q[31:13] <= cmd_wdata_q[31:13];
+    end else if (write_now & (cmd_word_q == WORD_TAIL_BASE_HI)) begin
+      base_q[47:32] <= cmd_wdata_q[15:0];
+    end
+  end
+
+  assign tail_base = base_q;
+
+  // Read every register through one mux
+  assign dir_read_valid = cmd_valid_q & ~cmd_write_q & (cmd_word_q[9:6] == 4'h1);
+  assign dir_read_stream = cmd_word_q[5:0];
+
+  always_comb begin
+    logic [2:0] k;
+
+    k = cmd_word_q[2:0];
+    read_value = '0;
+    case (cmd_word_q[9:3])
+      7'h00: begin
+        case (cmd_word_q[2:0])
+          WORD_ID[2:0]: read_value = {16'h5CE1, 8'h01, 8'(sce_pkg::COPY_BYTES)};
+          WORD_TAIL_BASE_LO[2:0]: read_value = {base_q[31:13], 13'd0};
+          WORD_TAIL_BASE_HI[2:0]: read_value = {16'd0, base_q[47:32]};
+          WORD_ERROR_STATUS[2:0]: read_value = {27'd0, error_q};
+          WORD_ERROR_STREAM[2:0]: read_value = {error_stream_valid_q, 25'd0, error_stream_q};
+          default: read_value = '0;
+        endcase
+      end
+      7'h02: read_value = {22'd0, swap_max_q[k]};
+      7'h03: read_value = counter_value;
+      7'h04: read_value = counter_value;
+      7'h05: read_value = counter_value;
+      default: read_value = '0;
+    endcase
+    if (cmd_word_q[9:6] == 4'h1) begin
+      read_value = dir_read_value;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid_q <= 1'b0;
+    end else if (~read_valid_q | ~stall) begin
+      read_valid_q <= execute;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (execute) begin
+      read_is_read_q <= ~cmd_write_q;
+      read_last_q <= cmd_last_q;
+      read_q.value <= read_value;
+      read_q.address <= {cmd_word_q, 2'b00};
+      read_q.stream <= cmd_stream_q;
+    end
+  end
+
+  // Hold the latest read until the next read or the packet end shows whether it is the last
+  assign resp_space = ~resp_valid_q | resp_ready;
+  assign move_hold = hold_valid_q & resp_space & (hold_final_q | (read_valid_q & read_is_read_q));
+  assign stall = read_is_read_q & hold_valid_q & ~move_hold;
+  assign consume = read_valid_q & ~stall;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_valid_q <= 1'b0;
+      hold_final_q <= 1'b0;
+    end else if (consume & read_is_read_q) begin
+      hold_valid_q <= 1'b1;
+      hold_final_q <= read_last_q;
+    end else if (move_hold) begin
+      hold_valid_q <= 1'b0;
+      hold_final_q <= 1'b0;
+    end else if (consume & read_last_q & hold_valid_q) begin
+      hold_final_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (consume & read_is_read_q) begin
+      hold_q <= read_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      resp_valid_q <= 1'b0;
+    end else if (move_hold) begin
+      resp_valid_q <= 1'b1;
+    end else if (resp_ready) begin
+      resp_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (move_hold) begin
+      resp_q <= hold_q;
+      resp_last_q <= hold_final_q;
+    end
+  end
+
+  assign resp_valid = resp_valid_q;
+  assign resp_value = resp_q.value;
+  assign resp_address = resp_q.address;
+  assign resp_last = resp_last_q;
+  assign resp_stream = resp_q.stream;
+
+  // Collect error codes; the lowest slice wins when several report at once
+  always_comb begin
+    error_new = '0;
+    error_first_stream = '0;
+    for (int k = SLICES - 1; k >= 0; k--) begin
+      if (status[k].block_done & (status[k].error != sce_pkg::ERR_NONE) & (status[k].error <= sce_pkg::ERR_SEQUENCE)) begin
+        error_new[3'(status[k].error - 4'd1)] = 1'b1;
+        error_first_stream = status[k].stream;
+      end
+    end
+  end
+
+  assign error_kept = error_q & ~error_clear;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      error_q <= '0;
+      error_stream_valid_q <= 1'b0;
+      error_stream_q <= '0;
+    end else begin
+      error_q <= error_kept | error_new;
+      if (error_kept == 5'd0) begin
+        error_stream_valid_q <= (error_new != 5'd0);
+        error_stream_q <= (error_new != 5'd0) ? error_first_stream : 6'd0;
+      end
+    end
+  end
+
+  // Keep the longest swap of each slice
+  for (genvar k = 0; k < SLICES; k++) begin : gen_swap
+    always_ff @(posedge clk) begin
+      if (!rst_n || clear) begin
+        swap_max_q[k] <= '0;
+      end else if (status[k].swap_done & (status[k].swap_cycles > swap_max_q[k])) begin
+        swap_max_q[k] <= status[k].swap_cycles;
+      end
+    end
+  end
+
+  // Share one adder among the 24 counters: each cycle it folds one counter's pending count into
+  // the counter. A read takes the adder so that it sees every earlier event, but only on every
+  // other cycle, so that the round-robin flush reaches each counter within 48 cycles and the
+  // pending counts cannot overflow.
+  assign counter_read = cmd_valid_q & ~cmd_write_q & (cmd_word_q[9:3] >= 7'h03) & (cmd_word_q[9:3] <= 7'h05);
+  assign counter_take = counter_read & ~flush_turn_q;
+  assign counter_wait = counter_read & flush_turn_q;
+  assign counter_index = counter_take ? {2'(cmd_word_q[5:3] - 3'd3), cmd_word_q[2:0]} : flush_q;
+
+  always_comb begin
+    logic [2:0] k;
+
+    k = counter_index[2:0];
+    counter_base = count_q[counter_index];
+    if (counter_index < 5'd8) begin
+      counter_pending = {5'd0, blocks_pending_q[k]};
+    end else if (counter_index < 5'd16) begin
+      counter_pending = bytes_pending_q[k];
+    end else begin
+      counter_pending = {5'd0, cycles_pending_q[k]};
+    end
+  end
+
+  assign counter_sum = {1'b0, counter_base} + 33'(counter_pending);
+  assign counter_value = counter_sum[32] ? 32'hFFFF_FFFF : counter_sum[31:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_q <= '0;
+      flush_turn_q <= 1'b0;
+    end else begin
+      flush_turn_q <= ~flush_turn_q;
+      if (!counter_take) begin
+        flush_q <= (flush_q == 5'(COUNTERS - 1)) ? 5'd0 : flush_q + 5'd1;
+      end
+    end
+  end
+
+  for (genvar i = 0; i < COUNTERS; i++) begin : gen_counter
+    logic folded;
+    logic count_clk;
+    logic [31:0] value;
+
+    assign folded = (counter_index == 5'(i));
+
+    sce_clock_gate u_gate (
+      .clk(clk),
+      .enable(folded | clear | ~rst_n),
+      .test_enable(scan_en),
+      .gated_clk(count_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
+      if (!rst_n || clear) begin
+        value <= '0;
+      end else begin
+        value <= counter_value;
+      end
+    end
+
+    assign count_q[i] = value;
+  end
+
+  // Pending counts, restarted from this cycle's events when their counter is folded
+  for (genvar k = 0; k < SLICES; k++) begin : gen_pending
+    logic fold_blocks;
+    logic fold_bytes;
+    logic fold_cycles;
+
+    assign fold_blocks = (counter_index == 5'(k));
+    assign fold_bytes = (counter_index == 5'(SLICES + k));
+    assign fold_cycles = (counter_index == 5'(2 * SLICES + k));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || clear) begin
+        blocks_pending_q[k] <= '0;
+        bytes_pending_q[k] <= '0;
+        cycles_pending_q[k] <= '0;
+      end else begin
+        blocks_pending_q[k] <= (fold_blocks ? 6'd0 : blocks_pending_q[k]) + 6'(status[k].block_done);
+        bytes_pending_q[k] <= (fold_bytes ? 11'd0 : bytes_pending_q[k]) + 11'(status[k].copy_bytes);
+        cycles_pending_q[k] <= (fold_cycles ? 6'd0 : cycles_pending_q[k]) + 6'(status[k].copy_busy);
+      end
+    end
+  end
+
+endmodule

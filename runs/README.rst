@@ -1,0 +1,100 @@
+Runs
+====
+
+Each row is a run of the real RTL that decided something. Its record, in
+this folder, has the tool's lines, the diagnosis and the fix that followed.
+Setup figures are at the slow corner (SS, 0.63 V, 100 C) with ideal clocks,
+5% derates and 35 ps of uncertainty, and hold at the fast corner with ideal
+clocks. Overflow is the placement density overflow at the end of global
+placement. No run has reached global routing yet, so there is no routing
+overflow and no DRC count. Area is the standard-cell area after synthesis,
+and after placement the design area from ``report_design_area`` (macros
+included). The RTL changed between runs, so each row gives its own cell
+count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 9 10 9 10 8 8 6 12 13
+
+   * - Run
+     - Level
+     - Cells
+     - Stage
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - 1
+     - slice
+     - 138,469
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 15,754
+     - ``01_first_synthesis``
+   * - 1
+     - top
+     - 72,921
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 10,202
+     - ``01_first_synthesis``
+   * - 2a
+     - slice
+     - 130,650
+     - placement, no repair
+     - -1,684.6
+     - -13,994
+     - -7.6
+     - 
+     - 
+     - 
+     - ``02_slice_placement``
+   * - 2b
+     - slice
+     - 86,022
+     - placement
+     - -809.2
+     - -1,366
+     - -0.2
+     - 
+     - 
+     - 20,442
+     - ``02_slice_placement``
+   * - 3
+     - slice
+     - 93,472
+     - placement, abstract
+     - -893.2
+     - -1,458
+     - -10.8
+     - 0.0996
+     - 
+     - 21,190
+     - ``03_slice_placement_case_analysis``
+   * - 4
+     - top
+     - 64,821
+     - placement
+     - -569.1
+     - -589
+     - 1.3
+     - 0.0999
+     - 
+     - 306,153
+     - ``04_top_placement``
+
+``sce_slice_place.png`` and ``sce_top_place.png`` show the placements of
+runs 3 and 4. Cells are blue, macros grey and the M6 reservation bands
+orange. The slice shows its M5 (red) and M6 (green) straps, the top its M9
+(red) and M8 (green) straps and the bumps (black).
