@@ -24,7 +24,7 @@ top_files = ordered("rtl/top")
 bench_files = ordered("tb")
 
 
-def design(top, files, reset_sync, bench_files, instance=None):
+def design(top, files, reset_sync, bench_files, instance=None, macros=MACROS):
     bench = {"top": "sce_tb", "files": bench_files, "inc": [], "data": ["tests/cases"], "seconds": 40, "plusargs": RUNS}
     if instance:
         bench["instance"] = instance
@@ -37,15 +37,15 @@ def design(top, files, reset_sync, bench_files, instance=None):
         "bench": bench,
         "spec": "doc/specification.rst",
         "model": "model/engine.py",
-        "macros": MACROS,
+        "macros": macros,
         "platform": "asap7",
-        "flow": {"config": "flow/flow.mk", "sdc": [f"flow/sdc/{top}.sdc"]},
+        "flow": {"config": "flow/flow.mk", "sdc": [f"flow/sdc/{top}.func.sdc"]},
         "goal": {"figure": None, "claimed": None},
         "lineage": {"kind": "own", "documents": []},
     }
 
 
 # Write both levels
-Path("designs/sce_top.json").write_text(json.dumps(design("sce_top", common + reset_sync + slice_files + top_files, False, bench_files), indent=2) + "\n")
+Path("designs/sce_top.json").write_text(json.dumps(design("sce_top", common + reset_sync + slice_files + top_files, False, bench_files, macros=MACROS + ["sce_slice"]), indent=2) + "\n")
 Path("designs/sce_slice.json").write_text(json.dumps(design("sce_slice", common + slice_files, True, reset_sync + top_files + bench_files, "dut.u_slice_0"), indent=2) + "\n")
 print("designs: wrote sce_top.json and sce_slice.json")

@@ -96,7 +96,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "flow/sdc/sce_slice.sdc"
+      "flow/sdc/sce_slice.func.sdc"
     ]
   },
   "goal": {

@@ -89,13 +89,14 @@
     "fakeregfile_128x64",
     "fakeram_256x128",
     "fakeram_256x64",
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "sce_slice"
   ],
   "platform": "asap7",
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "flow/sdc/sce_top.sdc"
+      "flow/sdc/sce_top.func.sdc"
     ]
   },
   "goal": {

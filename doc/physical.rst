@@ -177,7 +177,18 @@ A 4.32 um pitch puts at least one VDD and one VSS M5 strap over every
 8.36 um bank, and costs about 7% of the M5 tracks and 16% of the M6 tracks
 outside the bands. The requirement's 3% drop is shared as 2.0% for the top
 and 1.0% for the slice at 1.25 times the match-copy workload's power, so
-sign-off holds the slice to 0.8% at the workload's own power.
+sign-off holds the slice to 0.8% (5.6 mV at the typical 0.7 V) at the
+workload's own power.
+
+Outside the bands no cell is more than 2.16 um of M5 from an M6 strap, and
+the rails are fed every 4.32 um. Inside a band only the M5 straps carry the
+current, over up to half a band (13 um at the current outline). The worst
+place is a bank row under a band. A rough estimate, at about 0.46 ohm a
+square for M5 and a bank's 2 mW shared by the two VDD straps over it, gives
+some 14 mV along the straps, well over the 5.6 mV allowed. The grid
+therefore needs more metal over the bank rows inside the bands (wider or
+denser M5 straps there) before sign-off's drop check can pass. This
+estimate has not been checked by an IR analysis.
 
 Top floorplan
 -------------
@@ -341,6 +352,9 @@ database), so touching a file does not rebuild anything.
    * - ``slice-early``, ``top-early``
      - ``signoff run --early`` on the placed database, into
        ``build/LEVEL/early``
+   * - ``top-early-synth``
+     - ``signoff run --early`` on the top's synthesized netlist, for CI,
+       into ``build/sce_top/early_synth``
    * - ``slice-picture``, ``top-picture``
      - The placed layout picture in ``runs/``
 

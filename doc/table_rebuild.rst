@@ -107,8 +107,8 @@ The sequence decoder derives the state bits and the baseline from *x* as it
 reads an entry: the entry reads ``accuracy - floor(log2 x)`` bits and its
 baseline is ``(x << bits) - size``. Rows 128 to 255 of the two
 ``fakeram_256x64`` macros, and of the offset macro, are the builder's scratch
-rows. The weight table of an FSE-compressed Huffman tree uses rows 0 to 7 of
-the Huffman macro while the tree is read.
+rows. The weight table of an FSE-compressed Huffman tree and its scratch use
+rows 0 to 15 of the Huffman macro while the tree is read.
 
 The predefined literal length, offset and match length tables are constants
 in ``sce_sequence_decoder``. A block that selects them needs no build, and a

@@ -3,7 +3,7 @@
 FLOW_THREADS ?= 4
 PLACE_DENSITY ?= 0.60
 REPAIR_TNS ?= 20
-REPAIR_ITERATIONS ?= 300
+REPAIR_ITERATIONS ?= 50
 SLICE_DIR := $(BUILD)/sce_slice
 TOP_DIR := $(BUILD)/sce_top
 OPENROAD := openroad -no_init -threads $(FLOW_THREADS) -exit
@@ -28,7 +28,7 @@ TOP_ENV := DESIGN=sce_top BUILD_DIR=$(TOP_DIR) THREADS=$(FLOW_THREADS)
 
 .PHONY: flow-force slice-synth slice-floorplan slice-pdn slice-place slice-abstract \
 	top-synth top-floorplan top-pdn top-place flow-ci slice-early top-early \
-	slice-check top-check check-floorplan-bad slice-picture top-picture flow-clean
+	slice-check top-check check-floorplan-bad slice-picture top-picture top-early-synth flow-clean
 flow-force:
 
 # Run-time SRAM views
@@ -132,8 +132,10 @@ top-check: $(TOP_DIR)/place.odb
 check-floorplan-bad: $(SLICE_DIR)/place.odb
 	! DESIGN=sce_slice BUILD_DIR=$(SLICE_DIR) THREADS=$(FLOW_THREADS) CHECK_DAMAGE=1 $(OPENROAD) flow/scripts/check_floorplan.tcl
 
-# Slice through placement, with its constraints and floorplan held to the targets
-flow-ci: slice-place
+# Slice through global placement and legalization, without timing repair,
+# with its constraints and floorplan held to the targets
+flow-ci:
+	$(MAKE) slice-place REPAIR_ITERATIONS=0
 	@! grep -E "WARNING STA-[0-9]+\] .* not found\." $(SLICE_DIR)/place.log || (echo "flow-ci: a constraint matches nothing"; exit 1)
 	@! grep . $(SLICE_DIR)/reports/place_check_setup.txt || (echo "flow-ci: check_setup is not clean (unconstrained endpoints or missing delays)"; exit 1)
 	$(MAKE) slice-check
@@ -144,6 +146,11 @@ slice-early: $(SLICE_DIR)/place.odb
 
 top-early: $(TOP_DIR)/place.odb
 	signoff run signoff/sce_top.toml --early $(TOP_DIR)/place.odb --out $(TOP_DIR)/early -j $(FLOW_THREADS)
+
+# Early sign-off of the top on its synthesized netlist, for CI, which does
+# not place the top
+top-early-synth: $(TOP_DIR)/synth.v
+	signoff run signoff/sce_top.toml --early $(TOP_DIR)/synth.v --out $(TOP_DIR)/early_synth -j $(FLOW_THREADS)
 
 # Placed layout pictures for the run records
 slice-picture: $(SLICE_DIR)/place.odb

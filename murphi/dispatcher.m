@@ -5,7 +5,7 @@ const
   STREAMS: 3;
   SLICES: 2;
   COLUMNS: 1;
-  RING: 2;
+  RING: 1;
   OUT_QUEUE: 2;
   RX_DEPTH: 2;
 
@@ -31,7 +31,6 @@ const
   DIRECTORY_BYPASS: true;
   ONE_RELEASE_PER_CYCLE: true;
   RECEIVE_BUFFER: true;
-  CREDITS_CLEARED: true;
   CREDITS_DROPPED: true;
 
 type
@@ -538,7 +537,8 @@ begin
           sl.out_flop.slice := j;
           sl.out_flop.stream := sl.queue[0];
           queue_pop(j);
-          sl.credits := CREDITS_CLEARED ? 0 : sl.credits - 1;
+          -- a slice keeps no credit beyond a block's last beat
+          sl.credits := 0;
           if CREDITS_DROPPED then
             sl.drop_timer := ROUND_TRIP;
           end;

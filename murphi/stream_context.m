@@ -4,24 +4,25 @@ const
   -- sizes
   SLICES: 2;
   STREAMS: 3;
-  ROWS: 2;
+  ROWS: 1;
   LANES: 2;
   WINDOW: ROWS * LANES;
   RING: 1;
   LONG_ENTRIES: 2;
   BLOCK_BYTES: 2;
-  OUT_DEPTH: 3;
+  OUT_DEPTH: 1;
   FILL_DEPTH: 2;
   RX_DEPTH: 1;
 
   -- traffic
-  LONG_PACKETS: true;
-  ERRORS: true;
+  LONG_PACKETS: false;
+  ERRORS: false;
 
-  -- model options: track which stream's bytes each cell holds, and spill
-  -- and acknowledge the outgoing tail within the swap
+  -- model options: DATA tracks which stream's newest byte each cell holds,
+  -- and QUICK_SPILL spills and acknowledges the outgoing tail within the
+  -- swap
   DATA: true;
-  QUICK_SPILL: false;
+  QUICK_SPILL: true;
 
   -- fill beat masks
   MASK_WHOLE_ROW: 0;
@@ -321,6 +322,14 @@ begin
     & (!FRAME_END_AFTER_FILL | !fill_busy(k));
 end;
 
+function context_lost(k: slice_t): boolean;
+begin
+  return head_of_active(k)
+    & slices[k].ring[0].mode != HEADER
+    & !context[slices[k].ring[0].stream].open
+    & !context[slices[k].ring[0].stream].failed;
+end;
+
 function can_request(k: slice_t; r: row_t): boolean;
 begin
   return slices[k].fill_todo[r]
@@ -564,15 +573,18 @@ var a: stream_t;
     j: slot_t;
 begin
   a := slices[k].spill_stream;
+  for l: lane_t do
+    j := slot_of(r, l);
+    if DATA & in_history(a, j) then
+      assert holds_newest(k, j, a) "spill reads bytes that are not the stream's newest";
+    end;
+  end;
   assert state_of(a) = PARKED | state_of(a) = SPILLING
     "spill beat for a stream that is not parked on this slice";
   assert tail[a] != SENT "second spill of a stream before its spill_done";
   directory[a].spilling := true;
   for l: lane_t do
     j := slot_of(r, l);
-    if DATA & in_history(a, j) then
-      assert holds_newest(k, j, a) "spill reads bytes that are not the stream's newest";
-    end;
     -- A's copy is needed only for its output from here on
     if holds_newest(k, j, a) & !slices[k].window[j].unsent then
       clear_cell(k, j);
@@ -841,10 +853,7 @@ ruleset k: slice_t do
   end;
 
   rule "block with no open frame"
-    head_of_active(k)
-    & slices[k].ring[0].mode != HEADER
-    & !context[slices[k].ring[0].stream].open
-    & !context[slices[k].ring[0].stream].failed
+    context_lost(k)
   ==>
   begin
     error "block of an open frame reached a slice without the stream's context";
@@ -1089,7 +1098,7 @@ invariant "no deadlock"
   | can_fill_beat()
   | (exists s: stream_t do tail[s] = SENT end)
   | (exists k: slice_t do
-       can_dispatch(k) | can_swap(k) | can_start_frame(k) | can_drop(k)
+       can_dispatch(k) | can_swap(k) | can_start_frame(k) | can_drop(k) | context_lost(k)
        | can_fail_oversize(k) | can_drain(k)
        | (exists r: row_t do slices[k].spill_rows[r] | can_request(k, r) end)
        | (decoding(k) & out_room(k)

@@ -20,6 +20,7 @@ proc result {ok what} {
     }
 }
 
+# Convert database units to um
 proc um {value} {
     global dbu
     return [expr {double($value) / $dbu}]

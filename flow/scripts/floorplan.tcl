@@ -25,7 +25,7 @@ source flow/macro_plan/$design.tcl
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $halo -halo_width_y $halo
 
-# Report the floorplan utilization: cells, scan flops included, over the rows
+# Report the utilization, scan flops included, over the rows
 set cell_area 0
 set row_area 0
 foreach inst [[ord::get_db_block] getInsts] {

@@ -1,15 +1,11 @@
 # Scan chain stitching
-#
-# Orders the scan flops along a serpentine over horizontal strips of the
-# placement and cuts that order into scan_chains chains of equal length, so each
-# chain stays in one part of the block. scan_in[k] feeds chain k and its last
-# flop drives scan_out[k]. SDFH has QN only, so data inverts at every stage.
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set strip [expr {round(10.8 * $dbu)}]
 
-# Collect the scan flops with their places
+# Order the scan flops along a serpentine over 10.8 um strips, so that each
+# chain stays in one part of the block
 set flops {}
 foreach inst [$block getInsts] {
     if {[regexp {^SDFHx} [[$inst getMaster] getName]]} {
@@ -37,7 +33,8 @@ proc port_net {name index} {
     return $net
 }
 
-# Give the first count % scan_chains chains one flop more than the rest
+# Cut the order into chains that differ by one flop at most. SDFH has QN
+# only, so data inverts at every stage of a chain.
 set first 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set length [expr {$count / $scan_chains + ($chain < $count % $scan_chains ? 1 : 0)}]

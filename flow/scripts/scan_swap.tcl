@@ -1,10 +1,8 @@
 # Scan flop swap
-#
-# scan_replace crashes on ASAP7, so each DFFHQNx<n> becomes SDFHx<n> here, with
-# its own name and nets. SE goes to scan_en; SI is tied to scan_en for now and
-# is stitched by placement. Flops whose names match scan_exclude stay plain
-# (the reset synchronizer), and flops with asynchronous pins have no scan twin.
 
+# Replace each DFFHQNx<n> by SDFHx<n> of the same name and nets, because
+# scan_replace crashes on ASAP7. Flops with asynchronous pins have no scan
+# twin and stay plain, as do flops that match scan_exclude.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable_net [[$block findBTerm scan_en] getNet]
@@ -31,7 +29,8 @@ foreach inst [$block getInsts] {
         continue
     }
 
-    # Move the connections to a new scan flop of the same drive and Vt
+    # Move the connections to a new scan flop of the same drive and Vt. SI is
+    # tied to scan_en until placement stitches the chains.
     set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
     set nets {}
     foreach pin {D CLK QN} {

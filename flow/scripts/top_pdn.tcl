@@ -96,6 +96,11 @@ foreach bump $bumps {
 close $listing
 puts "top_pdn: [llength $bumps] bumps, $columns columns by $rows rows"
 
+# Give M8 and M9 the extraction rules' resistance, which the platform leaves
+# out and without which a drop analysis stops (PSM-0021)
+source $platform_dir/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
 check_power_grid -net VDD
 check_power_grid -net VSS
 

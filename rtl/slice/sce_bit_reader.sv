@@ -79,29 +79,34 @@ module sce_bit_reader (
     end
   end
 
+  // Keep only the word's bytes that the fetch asked for, so the stage is zero below its bytes
   always_comb begin
     if (backward) begin
       aligned_word = rd_data << (8 * (3'd7 - pending_lane));
     end else begin
       aligned_word = reversed_word << (8 * pending_lane);
     end
+    aligned_word = aligned_word & ~(64'hFFFF_FFFF_FFFF_FFFF >> (8 * pending_count));
   end
 
-  // Merge whole staged bytes below the valid bits
+  // Give the window straight from its register
+  assign window = bits;
+  assign valid = (zero_fill && pending == 2'b00 && stage_bytes == 4'd0 && queue_bytes == 4'd0) ? 7'd64 : bit_count;
+
+  // Drop the consumed bits, then merge the staged bytes below the rest.
+  // The bits below the count may hold the top of the next staged byte, and
+  // every later merge writes the same byte at the same place.
+  logic [6:0] kept;
   logic [3:0] room_bytes;
   logic [3:0] take_bytes;
-  logic [63:0] stage_mask;
   logic [63:0] merged;
   logic [6:0] merged_count;
 
-  assign room_bytes = 4'((7'd64 - bit_count) >> 3);
+  assign kept = valid - consume;
+  assign room_bytes = 4'((7'd64 - kept) >> 3);
   assign take_bytes = (stage_bytes < room_bytes) ? stage_bytes : room_bytes;
-  assign stage_mask = ~(64'hFFFF_FFFF_FFFF_FFFF >> (8 * take_bytes));
-  assign merged = bits | ((stage & stage_mask) >> bit_count);
-  assign merged_count = bit_count + 7'(8 * take_bytes);
-
-  assign window = merged;
-  assign valid = (zero_fill && pending == 2'b00 && stage_bytes == 4'd0 && queue_bytes == 4'd0) ? 7'd64 : merged_count;
+  assign merged = (bits << consume) | (stage >> kept);
+  assign merged_count = kept + 7'(8 * take_bytes);
 
   // Advance the window, the stage and the queue
   logic [63:0] stage_next;
@@ -139,7 +144,7 @@ module sce_bit_reader (
       stage_bytes <= '0;
       queue_bytes <= '0;
     end else begin
-      bit_count <= valid - consume;
+      bit_count <= merged_count;
       stage_bytes <= stage_bytes_next;
       queue_bytes <= queue_bytes_next;
     end
@@ -150,7 +155,7 @@ module sce_bit_reader (
       bits <= '0;
       stage <= '0;
     end else begin
-      bits <= window << consume;
+      bits <= merged;
       stage <= stage_next;
     end
     queue <= queue_next;

@@ -103,8 +103,7 @@ module sce_output_collector
   sce_receive_fifo #(
     .WIDTH(OUTPUT_BEAT_BITS + 3),
     .DEPTH(FIFO_DEPTH),
-    .COUNT_BITS(SLOT_BITS),
-    .GATED(1'b1)
+    .COUNT_BITS(SLOT_BITS)
   ) u_fifo (
     .clk(clk),
     .rst_n(rst_n),

@@ -2,8 +2,7 @@
 module sce_receive_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 4,
-  parameter int COUNT_BITS = 3,
-  parameter bit GATED = 1'b1
+  parameter int COUNT_BITS = 3
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -41,32 +40,23 @@ module sce_receive_fifo #(
   assign empty = (count == '0);
   assign full = (count == COUNT_BITS'(DEPTH));
 
-  // Store the entries
+  // Store each entry under its own clock gate
   for (genvar i = 0; i < DEPTH; i++) begin : gen_entry
     logic load;
+    logic entry_clk;
     logic [WIDTH-1:0] value;
 
     assign load = push & write_select[i];
 
-    if (GATED) begin : gen_gated
-      logic entry_clk;
+    sce_clock_gate u_gate (
+      .clk(clk),
+      .enable(load),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
 
-      sce_clock_gate u_gate (
-        .clk(clk),
-        .enable(load),
-        .test_enable(scan_en),
-        .gated_clk(entry_clk)
-      );
-
-      always_ff @(posedge entry_clk) begin
-        value <= push_data;
-      end
-    end else begin : gen_plain
-      always_ff @(posedge clk) begin
-        if (load) begin
-          value <= push_data;
-        end
-      end
+    always_ff @(posedge entry_clk) begin
+      value <= push_data;
     end
 
     assign masked[i] = {WIDTH{read_select[i]}} & value;

@@ -4,6 +4,7 @@ module sce_registers
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   // Configuration beats, one command each
   input  logic cmd_valid,
@@ -12,14 +13,13 @@ module sce_registers
   input  logic [5:0] cmd_stream,
   output logic cmd_take,
 
-  // STREAM reads from the directory
+  // STREAM reads from the directory, whose value follows one cycle after the request
   output logic dir_read_valid,
   output logic [5:0] dir_read_stream,
   input  logic [31:0] dir_read_value,
 
   // Slice counters and errors
   input  status_lane_t [SLICES-1:0] status,
-  input  logic scan_en,
 
   // Tail area base
   output logic [47:13] tail_base,
@@ -40,6 +40,12 @@ module sce_registers
   localparam logic [9:0] WORD_ERROR_STATUS = 10'h004;
   localparam logic [9:0] WORD_ERROR_STREAM = 10'h005;
 
+  localparam logic [1:0] SLOW_IDLE = 2'd0;
+  localparam logic [1:0] SLOW_LAUNCHED = 2'd1;
+  localparam logic [1:0] SLOW_CAPTURED = 2'd2;
+
+  localparam int COUNTERS = 3 * SLICES;
+
   typedef struct packed {
     logic [31:0] value;
     logic [11:0] address;
@@ -55,6 +61,12 @@ module sce_registers
   logic [5:0] cmd_stream_q;
   logic execute;
   logic write_now;
+  logic stream_read;
+  logic counter_read;
+  logic slow_read;
+  logic launch;
+  logic [1:0] slow_state_q;
+  logic [31:0] slow_value_q;
   logic [31:0] read_value;
 
   // Response stage
@@ -80,30 +92,34 @@ module sce_registers
   logic [5:0] error_stream_q;
   logic [SLICES-1:0][9:0] swap_max_q;
   logic clear;
+  logic [4:0] error_clear;
+  logic [4:0] error_new;
+  logic [4:0] error_kept;
+  logic [5:0] error_first_stream;
 
-  // Counters: BLOCKS, COPY_BYTES_COUNT and COPY_CYCLES of each slice, indexed by kind and slice
-  localparam int COUNTERS = 3 * SLICES;
+  // Counters: BLOCKS, COPY_BYTES_COUNT and COPY_CYCLES, indexed by kind and slice
   logic [COUNTERS-1:0][31:0] count_q;
   logic [SLICES-1:0][5:0] blocks_pending_q;
   logic [SLICES-1:0][10:0] bytes_pending_q;
   logic [SLICES-1:0][5:0] cycles_pending_q;
   logic [4:0] flush_q;
   logic flush_turn_q;
-  logic counter_read;
-  logic counter_take;
-  logic counter_wait;
-  logic [4:0] counter_index;
-  logic [31:0] counter_base;
-  logic [10:0] counter_pending;
-  logic [32:0] counter_sum;
+  logic read_fold;
+  logic [4:0] fold_index;
+  logic [31:0] fold_base;
+  logic [10:0] fold_pending;
+  logic fold_valid_q;
+  logic [4:0] fold_index_q;
+  logic [31:0] fold_base_q;
+  logic [10:0] fold_pending_q;
+  logic [32:0] fold_sum;
   logic [31:0] counter_value;
-  logic [4:0] error_clear;
-  logic [4:0] error_new;
-  logic [4:0] error_kept;
-  logic [5:0] error_first_stream;
 
   // Take a command when the execute stage is empty or moving on
-  assign execute = cmd_valid_q & ~(read_valid_q & stall) & ~counter_wait;
+  assign stream_read = ~cmd_write_q & (cmd_word_q[9:6] == 4'h1);
+  assign counter_read = ~cmd_write_q & (cmd_word_q[9:3] >= 7'h03) & (cmd_word_q[9:3] <= 7'h05);
+  assign slow_read = stream_read | counter_read;
+  assign execute = cmd_valid_q & ~(read_valid_q & stall) & (~slow_read | (slow_state_q == SLOW_CAPTURED));
   assign cmd_take = cmd_valid & (~cmd_valid_q | execute);
 
   always_ff @(posedge clk) begin
@@ -124,6 +140,29 @@ module sce_registers
     end
   end
 
+  // Reads of STREAM and the counters take three cycles: launch, capture, execute
+  assign launch = cmd_valid_q & slow_read & (slow_state_q == SLOW_IDLE) & (stream_read | ~flush_turn_q);
+  assign dir_read_valid = launch & stream_read;
+  assign dir_read_stream = cmd_word_q[5:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slow_state_q <= SLOW_IDLE;
+    end else if (launch) begin
+      slow_state_q <= SLOW_LAUNCHED;
+    end else if (slow_state_q == SLOW_LAUNCHED) begin
+      slow_state_q <= SLOW_CAPTURED;
+    end else if (execute) begin
+      slow_state_q <= SLOW_IDLE;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slow_state_q == SLOW_LAUNCHED) begin
+      slow_value_q <= stream_read ? dir_read_value : counter_value;
+    end
+  end
+
   // Writes take effect once, in the cycle the command leaves the execute stage
   assign write_now = execute & cmd_write_q;
   assign clear = write_now & (cmd_word_q == WORD_CONTROL) & cmd_wdata_q[0];
@@ -141,34 +180,26 @@ module sce_registers
 
   assign tail_base = base_q;
 
-  // Read every register through one mux
-  assign dir_read_valid = cmd_valid_q & ~cmd_write_q & (cmd_word_q[9:6] == 4'h1);
-  assign dir_read_stream = cmd_word_q[5:0];
-
+  // Read mux
   always_comb begin
-    logic [2:0] k;
-
-    k = cmd_word_q[2:0];
     read_value = '0;
-    case (cmd_word_q[9:3])
-      7'h00: begin
-        case (cmd_word_q[2:0])
-          WORD_ID[2:0]: read_value = {16'h5CE1, 8'h01, 8'(sce_pkg::COPY_BYTES)};
-          WORD_TAIL_BASE_LO[2:0]: read_value = {base_q[31:13], 13'd0};
-          WORD_TAIL_BASE_HI[2:0]: read_value = {16'd0, base_q[47:32]};
-          WORD_ERROR_STATUS[2:0]: read_value = {27'd0, error_q};
-          WORD_ERROR_STREAM[2:0]: read_value = {error_stream_valid_q, 25'd0, error_stream_q};
-          default: read_value = '0;
-        endcase
+    if (slow_read) begin
+      read_value = slow_value_q;
+    end else if (cmd_word_q[9:3] == 7'h00) begin
+      case (cmd_word_q[2:0])
+        WORD_ID[2:0]: read_value = {16'h5CE1, 8'h01, 8'(sce_pkg::COPY_BYTES)};
+        WORD_TAIL_BASE_LO[2:0]: read_value = {base_q[31:13], 13'd0};
+        WORD_TAIL_BASE_HI[2:0]: read_value = {16'd0, base_q[47:32]};
+        WORD_ERROR_STATUS[2:0]: read_value = {27'd0, error_q};
+        WORD_ERROR_STREAM[2:0]: read_value = {error_stream_valid_q, 25'd0, error_stream_q};
+        default: read_value = '0;
+      endcase
+    end else if (cmd_word_q[9:3] == 7'h02) begin
+      for (int k = 0; k < SLICES; k++) begin
+        if (cmd_word_q[2:0] == 3'(k)) begin
+          read_value = {22'd0, swap_max_q[k]};
+        end
       end
-      7'h02: read_value = {22'd0, swap_max_q[k]};
-      7'h03: read_value = counter_value;
-      7'h04: read_value = counter_value;
-      7'h05: read_value = counter_value;
-      default: read_value = '0;
-    endcase
-    if (cmd_word_q[9:6] == 4'h1) begin
-      read_value = dir_read_value;
     end
   end
 
@@ -279,54 +310,71 @@ module sce_registers
     end
   end
 
-  // Share one adder among the 24 counters: each cycle it folds one counter's pending count into
-  // the counter. A read takes the adder so that it sees every earlier event, but only on every
-  // other cycle, so that the round-robin flush reaches each counter within 48 cycles and the
-  // pending counts cannot overflow.
-  assign counter_read = cmd_valid_q & ~cmd_write_q & (cmd_word_q[9:3] >= 7'h03) & (cmd_word_q[9:3] <= 7'h05);
-  assign counter_take = counter_read & ~flush_turn_q;
-  assign counter_wait = counter_read & flush_turn_q;
-  assign counter_index = counter_take ? {2'(cmd_word_q[5:3] - 3'd3), cmd_word_q[2:0]} : flush_q;
+  // Share one adder among the 24 counters. Each cycle one counter's pending count is taken into
+  // the adder, and the sum is written back a cycle later. A launched read takes the adder only on
+  // every other cycle, so that the round-robin flush reaches every counter within 48 cycles and
+  // the pending counts cannot overflow.
+  assign read_fold = launch & counter_read;
+  assign fold_index = read_fold ? {2'(cmd_word_q[5:3] - 3'd3), cmd_word_q[2:0]} : flush_q;
 
   always_comb begin
     logic [2:0] k;
 
-    k = counter_index[2:0];
-    counter_base = count_q[counter_index];
-    if (counter_index < 5'd8) begin
-      counter_pending = {5'd0, blocks_pending_q[k]};
-    end else if (counter_index < 5'd16) begin
-      counter_pending = bytes_pending_q[k];
+    k = fold_index[2:0];
+    if (fold_index < 5'd8) begin
+      fold_pending = {5'd0, blocks_pending_q[k]};
+    end else if (fold_index < 5'd16) begin
+      fold_pending = bytes_pending_q[k];
     end else begin
-      counter_pending = {5'd0, cycles_pending_q[k]};
+      fold_pending = {5'd0, cycles_pending_q[k]};
+    end
+
+    // Take the sum still on its way back when the same counter comes round again
+    fold_base = '0;
+    if (fold_valid_q & (fold_index_q == fold_index)) begin
+      fold_base = counter_value;
+    end else begin
+      for (int i = 0; i < COUNTERS; i++) begin
+        if (fold_index == 5'(i)) begin
+          fold_base = fold_base | count_q[i];
+        end
+      end
     end
   end
 
-  assign counter_sum = {1'b0, counter_base} + 33'(counter_pending);
-  assign counter_value = counter_sum[32] ? 32'hFFFF_FFFF : counter_sum[31:0];
-
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || clear) begin
       flush_q <= '0;
       flush_turn_q <= 1'b0;
+      fold_valid_q <= 1'b0;
     end else begin
       flush_turn_q <= ~flush_turn_q;
-      if (!counter_take) begin
+      fold_valid_q <= 1'b1;
+      if (!read_fold) begin
         flush_q <= (flush_q == 5'(COUNTERS - 1)) ? 5'd0 : flush_q + 5'd1;
       end
     end
   end
 
+  always_ff @(posedge clk) begin
+    fold_index_q <= fold_index;
+    fold_base_q <= fold_base;
+    fold_pending_q <= fold_pending;
+  end
+
+  assign fold_sum = {1'b0, fold_base_q} + 33'(fold_pending_q);
+  assign counter_value = fold_sum[32] ? 32'hFFFF_FFFF : fold_sum[31:0];
+
   for (genvar i = 0; i < COUNTERS; i++) begin : gen_counter
-    logic folded;
+    logic write_back;
     logic count_clk;
     logic [31:0] value;
 
-    assign folded = (counter_index == 5'(i));
+    assign write_back = fold_valid_q & (fold_index_q == 5'(i));
 
     sce_clock_gate u_gate (
       .clk(clk),
-      .enable(folded | clear | ~rst_n),
+      .enable(write_back | clear | ~rst_n),
       .test_enable(scan_en),
       .gated_clk(count_clk)
     );
@@ -342,15 +390,15 @@ module sce_registers
     assign count_q[i] = value;
   end
 
-  // Pending counts, restarted from this cycle's events when their counter is folded
+  // Pending counts restart from this cycle's events when their counter enters the adder
   for (genvar k = 0; k < SLICES; k++) begin : gen_pending
     logic fold_blocks;
     logic fold_bytes;
     logic fold_cycles;
 
-    assign fold_blocks = (counter_index == 5'(k));
-    assign fold_bytes = (counter_index == 5'(SLICES + k));
-    assign fold_cycles = (counter_index == 5'(2 * SLICES + k));
+    assign fold_blocks = (fold_index == 5'(k));
+    assign fold_bytes = (fold_index == 5'(SLICES + k));
+    assign fold_cycles = (fold_index == 5'(2 * SLICES + k));
 
     always_ff @(posedge clk) begin
       if (!rst_n || clear) begin

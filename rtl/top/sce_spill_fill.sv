@@ -147,8 +147,7 @@ module sce_spill_fill
   sce_receive_fifo #(
     .WIDTH(SPILL_BEAT_BITS),
     .DEPTH(FIFO_DEPTH),
-    .COUNT_BITS(SLOT_BITS),
-    .GATED(1'b1)
+    .COUNT_BITS(SLOT_BITS)
   ) u_fifo (
     .clk(clk),
     .rst_n(rst_n),
@@ -271,6 +270,7 @@ module sce_spill_fill
   logic [SLICES-1:0] pick_mask;
   logic [SLICES-1:0] pick_upper;
   logic [2:0] pick;
+  request_t picked_head;
 
   // Buffer each slice's requests and return a credit for each entry freed
   for (genvar k = 0; k < SLICES; k++) begin : gen_request
@@ -287,8 +287,7 @@ module sce_spill_fill
     sce_receive_fifo #(
       .WIDTH(13),
       .DEPTH(REQUEST_DEPTH),
-      .COUNT_BITS(3),
-      .GATED(1'b0)
+      .COUNT_BITS(3)
     ) u_buffer (
       .clk(clk),
       .rst_n(rst_n),
@@ -343,6 +342,12 @@ module sce_spill_fill
         pick = 3'(k);
       end
     end
+    picked_head = '0;
+    for (int k = 0; k < SLICES; k++) begin
+      if (pick == 3'(k)) begin
+        picked_head = picked_head | buffer_head[k];
+      end
+    end
   end
 
   // Hold a request whose stream still has a spill without its spill_done
@@ -365,7 +370,7 @@ module sce_spill_fill
   always_ff @(posedge clk) begin
     if (!candidate_q) begin
       candidate_slice_q <= pick;
-      candidate_request_q <= buffer_head[pick];
+      candidate_request_q <= picked_head;
     end
   end
 
@@ -392,8 +397,7 @@ module sce_spill_fill
   sce_receive_fifo #(
     .WIDTH(10),
     .DEPTH(ORDER_DEPTH),
-    .COUNT_BITS(6),
-    .GATED(1'b0)
+    .COUNT_BITS(6)
   ) u_order (
     .clk(clk),
     .rst_n(rst_n),

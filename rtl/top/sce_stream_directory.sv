@@ -12,7 +12,7 @@ module sce_stream_directory
   output logic [2:0] resolve_slice,
   output logic [2:0] resolve_slot,
 
-  // STREAM register read
+  // STREAM register read, formatted in the cycle after read_valid
   input  logic read_valid,
   input  logic [5:0] read_stream,
   output logic [31:0] read_value,
@@ -61,6 +61,10 @@ module sce_stream_directory
   logic [STREAMS-1:0] spill_open_q;
   logic [SLICES-1:0] fill_busy_q;
   logic [SLICES-1:0][5:0] fill_stream_q;
+
+  entry_t read_entry_q;
+  logic read_spill_q;
+  logic [5:0] read_stream_q;
 
   logic [5:0] scan_q;
   logic candidate_q;
@@ -132,8 +136,17 @@ module sce_stream_directory
 
   // Share one read port: register reads first, then routes, then the free scan
   assign port_stream = read_valid ? read_stream : (resolve_valid ? resolve_stream : scan_q);
-  assign port_entry = entry_q[port_stream];
-  assign port_spill = spill_open_q[port_stream];
+
+  always_comb begin
+    port_entry = '0;
+    port_spill = 1'b0;
+    for (int s = 0; s < STREAMS; s++) begin
+      if (port_stream == 6'(s)) begin
+        port_entry = port_entry | entry_q[s];
+        port_spill = port_spill | spill_open_q[s];
+      end
+    end
+  end
   assign scan_turn = ~read_valid & ~resolve_valid;
 
   // Route a packet, binding its stream when it has no slice yet
@@ -285,23 +298,31 @@ module sce_stream_directory
     fill_stream_q <= fill_stream;
   end
 
-  // Format STREAM[s]
+  // Register the entry of a STREAM read and format it in the next cycle
+  always_ff @(posedge clk) begin
+    if (read_valid) begin
+      read_entry_q <= port_entry;
+      read_spill_q <= port_spill;
+      read_stream_q <= read_stream;
+    end
+  end
+
   always_comb begin
     logic [2:0] state;
     logic filling;
 
-    filling = fill_busy_q[port_entry.slice] & (fill_stream_q[port_entry.slice] == port_stream);
-    if (!port_entry.bound) begin
+    filling = fill_busy_q[read_entry_q.slice] & (fill_stream_q[read_entry_q.slice] == read_stream_q);
+    if (!read_entry_q.bound) begin
       state = STATE_FREE;
-    end else if (port_spill) begin
+    end else if (read_spill_q) begin
       state = STATE_SPILLING;
     end else if (filling) begin
       state = STATE_FILLING;
-    end else if (port_entry.failed) begin
+    end else if (read_entry_q.failed) begin
       state = STATE_FAILED;
-    end else if (port_entry.queued != 8'h00) begin
+    end else if (read_entry_q.queued != 8'h00) begin
       state = STATE_ACTIVE;
-    end else if (port_entry.open) begin
+    end else if (read_entry_q.open) begin
       state = STATE_PARKED;
     end else begin
       state = STATE_DRAINING;
@@ -309,10 +330,10 @@ module sce_stream_directory
 
     read_value = '0;
     read_value[2:0] = state;
-    read_value[6:4] = port_entry.bound ? port_entry.slot : 3'd0;
-    read_value[10:8] = port_entry.bound ? port_entry.slice : 3'd0;
-    read_value[16] = port_entry.open;
-    read_value[31:24] = port_entry.queued;
+    read_value[6:4] = read_entry_q.bound ? read_entry_q.slot : 3'd0;
+    read_value[10:8] = read_entry_q.bound ? read_entry_q.slice : 3'd0;
+    read_value[16] = read_entry_q.open;
+    read_value[31:24] = read_entry_q.queued;
   end
 
   // Check the binding

@@ -80,8 +80,7 @@ module sce_stream_parser
   sce_receive_fifo #(
     .WIDTH(271),
     .DEPTH(2),
-    .COUNT_BITS(2),
-    .GATED(1'b1)
+    .COUNT_BITS(2)
   ) u_buffer (
     .clk(clk),
     .rst_n(rst_n),

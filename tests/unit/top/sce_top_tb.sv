@@ -145,6 +145,7 @@ module sce_top_tb;
   longint out_beats;
   int out_order [$];
   longint out_first_cycle;
+  longint window_first_cycle;
   longint out_last_cycle;
   bit record_order = 0;
   logic [255:0] memory [longint];
@@ -215,6 +216,9 @@ module sce_top_tb;
     id = int'(m_axis_tid);
     out_beats++;
     out_last_cycle = cycle;
+    if (out_beats == 1) begin
+      window_first_cycle = cycle;
+    end
     if (out_packet_stream == -1) begin
       out_packet_stream = id;
       out_packet_kind = (m_axis_tuser == 2'b01) ? 1 : 0;
@@ -821,6 +825,7 @@ module sce_top_tb;
     send_block(7, 8192, 0, FLAG_OPEN, 0, 1);
     wait_quiet();
     cycles = out_last_cycle - out_first_cycle + 1;
+    $display("FIGURE top_output_slow_slice_beats_per_cycle %0.4f", 256.0 / real'(cycles));
     $display("output: 256 beats in %0d cycles with the slower slice", cycles);
     model_credit_delay = 0;
 
@@ -836,11 +841,11 @@ module sce_top_tb;
     end
     wait_cycles(200);
     out_beats = 0;
-    out_first_cycle = cycle;
     out_ready = 100;
     wait_quiet();
-    rate = real'(out_beats) / real'(out_last_cycle - out_first_cycle);
-    $display("output: %0d beats at %0.3f beats a cycle across block changes", out_beats, rate);
+    rate = real'(out_beats) / real'(out_last_cycle - window_first_cycle + 1);
+    $display("FIGURE top_output_blocks_beats_per_cycle %0.4f", rate);
+    $display("output: %0d beats of 2 KB blocks at %0.3f beats a cycle across block changes", out_beats, rate);
     check_models();
     check_balances();
   endtask
