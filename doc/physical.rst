@@ -4,9 +4,8 @@ Physical design
 Cuyo-SCE is built in two levels. Eight copies of the hardened slice
 (``sce_slice``, instances ``u_slice_0`` to ``u_slice_7``) sit in two rows on
 either side of a horizontal spine, and the top (``sce_top``) places its own
-cells in that spine. This chapter describes the floorplan of each level, the
-macro and pin plans, the power grid and the clock, and tells you how to run
-the flow that builds them.
+cells in that spine. Both levels are built by the project's own Yosys and
+OpenROAD flow, one script a stage.
 
 Slice floorplan
 ---------------
@@ -19,7 +18,7 @@ ports to the spine.
 
 From the spine edge upwards the slice holds a port strip for the boundary
 registers, two rows of window banks, a band for the decoders and, along the
-far edge, the tables. The sizes that the plan fixes are listed below.
+far edge, the tables. The macro plan fixes these sizes.
 
 .. list-table::
    :header-rows: 1
@@ -61,8 +60,8 @@ Utilization here is the standard-cell area at the floorplan stage (scan flops
 included, no taps, fill or clock tree) over the row area left beside the
 macros and their halos. The macros take 9,059 um2: sixteen 128x64 banks of
 8.36 x 33.6 um, two 256x128 of 16.72 x 84 um, two 256x64 of 16.72 x 42 um
-and one 256x32 of 8.36 x 42 um. With the 3,300 um2 of cells that the plan
-estimated, the rule gives the plan's outline of about 110 by 165 um. The
+and one 256x32 of 8.36 x 42 um. With the 3,300 um2 of cells that the
+architecture estimated, the rule gives its outline of about 110 by 165 um. The
 outline that the current RTL gives, and its utilization, are in the run
 records.
 
@@ -107,7 +106,7 @@ edge faces open core.
 
 The banks are ordered by instance name, so ``gen_active[0]`` to
 ``gen_active[7]`` become banks 0 to 7 and ``gen_ring[0]`` to ``gen_ring[7]``
-banks 8 to 15. The plan stops with an error if it does not find exactly 16
+banks 8 to 15. The macro plan stops with an error if it does not find exactly 16
 banks or one table of each name.
 
 Pin plan
@@ -175,7 +174,7 @@ Slice power grid
 
 A 4.32 um pitch puts at least one VDD and one VSS M5 strap over every
 8.36 um bank, and costs about 7% of the M5 tracks and 16% of the M6 tracks
-outside the bands. The requirement's 3% drop is shared as 2.0% for the top
+outside the bands. The specification's 3% drop is shared as 2.0% for the top
 and 1.0% for the slice at 1.25 times the match-copy workload's power, so
 sign-off holds the slice to 0.8% (5.6 mV at the typical 0.7 V) at the
 workload's own power.
@@ -199,11 +198,12 @@ The top places the slices from the abstract's size. The die is
   14.904 um,
 * height: 2 slice heights, a spine of 30.24 um and two margins of 9.99 um.
 
-The channels are below the requirement's 12 um limit. The even slices sit in
+The channels are below the specification's 12 um limit. The even slices sit in
 the north row (R0) and the odd slices in the south row (MX), slice 2k and
 2k + 1 in column k from the west. Cell rows exist in the spine only, inset by
 a halo from each row of slices, so all the top's cells (about 4,200 flops in
-the column stages and 1,100 at the ports by the plan) are in the spine. The
+the column stages and 1,100 at the ports by the architecture's count) are in
+the spine. The
 stream ports, ``clk``, ``rst_n`` and the test ports are on the west edge and
 the ``spill_`` and ``fill_`` ports on the east edge, within 60 um of the
 spine's centre line, on M4 and M6. ``clk`` is on the M4 track nearest the

@@ -138,7 +138,7 @@ flow-ci:
 	$(MAKE) slice-place REPAIR_ITERATIONS=0
 	@! grep -E "WARNING STA-[0-9]+\] .* not found\." $(SLICE_DIR)/place.log || (echo "flow-ci: a constraint matches nothing"; exit 1)
 	@! grep . $(SLICE_DIR)/reports/place_check_setup.txt || (echo "flow-ci: check_setup is not clean (unconstrained endpoints or missing delays)"; exit 1)
-	$(MAKE) slice-check
+	$(MAKE) slice-check REPAIR_ITERATIONS=0
 
 # Early sign-off on each level's placed database
 slice-early: $(SLICE_DIR)/place.odb

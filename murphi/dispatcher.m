@@ -9,16 +9,12 @@ const
   OUT_QUEUE: 2;
   RX_DEPTH: 2;
 
-  -- every frame is one block, so streams are freed and bound again as
-  -- often as they can be, and a block may give no output (an LZ4 end
-  -- mark), so that its stat_block_done frees the stream
+  -- traffic
   ONE_BLOCK_FRAMES: true;
   EMPTY_BLOCKS: true;
 
-  -- model option: OUTPUT_BUS runs the output bus, its credits and the
-  -- collector cycle by cycle. Without it a finished block is accepted on
-  -- m_axis_ from the slice once its stat_block_done has reached the
-  -- directory.
+  -- Without OUTPUT_BUS, a finished block leaves on m_axis_ straight from
+  -- its slice once the directory has its stat_block_done.
   OUTPUT_BUS: false;
 
   -- Slice k sits at column k / 2, as the north and south slices of a

@@ -22,6 +22,9 @@ model:
 	@cat $(MODEL_OUT)/results.txt
 
 # Each run removes one rule and must find the error that the rule prevents.
+# One thread keeps the search order, and so the counterexample, the same
+# from run to run.
+model-rules: export THREADS := 1
 model-rules:
 	@mkdir -p $(MODEL_OUT)
 	@rm -f $(MODEL_OUT)/results.txt
@@ -34,7 +37,9 @@ model-rules:
 	$(MODEL_RUN) rule_fill_drop_written stream_context stuck \
 	  "not its own newest" $(CONTEXT_ONE_SLICE) FILL_MASK=MASK_DROP_WRITTEN
 	$(MODEL_RUN) rule_fill_below_resume stream_context stuck \
-	  "not its own newest" $(CONTEXT_ONE_SLICE) FILL_MASK=MASK_BELOW_RESUME
+	  "fill over bytes not yet sent" $(CONTEXT_ONE_SLICE) FILL_MASK=MASK_BELOW_RESUME
+	$(MODEL_RUN) rule_fill_below_resume_short stream_context stuck \
+	  "not its own newest" $(CONTEXT_ONE_SLICE) FILL_MASK=MASK_BELOW_RESUME SHORT_FILL=true
 	$(MODEL_RUN) rule_read_after_fill stream_context stuck \
 	  "not its own newest" $(CONTEXT_ONE_SLICE) READ_AFTER_FILL=false
 	$(MODEL_RUN) rule_write_after_drain stream_context stuck \
@@ -62,5 +67,5 @@ model-rules:
 	$(MODEL_RUN) rule_receive_buffer dispatcher stuttering \
 	  "beat lost" $(OUTPUT_BUS) RECEIVE_BUFFER=false
 	$(MODEL_RUN) rule_credits_dropped dispatcher stuttering \
-	  "two beats meet" $(OUTPUT_BUS) CREDITS_DROPPED=false
+	  "not crediting" $(OUTPUT_BUS) CREDITS_DROPPED=false
 	@cat $(MODEL_OUT)/results.txt

@@ -26,7 +26,7 @@ for setting in "$@"; do
 done
 
 echo "$name: rumur $model.m $*"
-rumur --deadlock-detection "$deadlock" --threads 2 --pack-state off \
+rumur --deadlock-detection "$deadlock" --threads "${THREADS:-2}" --pack-state off \
   --output "$out/$name.c" "$source"
 
 echo "$name: cc"

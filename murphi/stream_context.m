@@ -19,10 +19,12 @@ const
   ERRORS: false;
 
   -- model options: DATA tracks which stream's newest byte each cell holds,
-  -- and QUICK_SPILL spills and acknowledges the outgoing tail within the
-  -- swap
+  -- QUICK_SPILL spills and acknowledges the outgoing tail within the swap,
+  -- and SHORT_FILL holds the incoming stream's writes before they reach a
+  -- whole window while its fill is running
   DATA: true;
   QUICK_SPILL: true;
+  SHORT_FILL: false;
 
   -- fill beat masks
   MASK_WHOLE_ROW: 0;
@@ -343,8 +345,6 @@ begin
   return slices[k].out_count > 0 & rx_count < RX_DEPTH & (!lock_valid | lock = k);
 end;
 
-
-
 function can_fill_beat(): boolean;
 begin
   return fill_count > 0
@@ -363,10 +363,14 @@ begin
   s := slices[k].active;
   j := context[s].position;
 
+  -- packet ready, and block length
   switch slices[k].ring[0].mode
   case NORMAL:
+    if !last & slices[k].done_bytes + 1 = BLOCK_BYTES then
+      return false;
+    end;
   case FULL:
-    if !head_whole(k) then
+    if !head_whole(k) | (!last & slices[k].done_bytes + 1 = BLOCK_BYTES) then
       return false;
     end;
   case STREAMED:
@@ -376,9 +380,8 @@ begin
   else
     return false;
   end;
-  if !last & slices[k].ring[0].mode != STREAMED & slices[k].done_bytes + 1 = BLOCK_BYTES then
-    return false;
-  end;
+
+  -- source byte
 
   if d > context[s].history then
     return false;
@@ -393,6 +396,10 @@ begin
     end;
   end;
 
+  -- destination byte
+  if SHORT_FILL & slices[k].fill_valid & slices[k].written + 1 >= WINDOW then
+    return false;
+  end;
   if slices[k].spill_rows[row_of(j)] then
     return false;
   end;
@@ -583,13 +590,6 @@ begin
     "spill beat for a stream that is not parked on this slice";
   assert tail[a] != SENT "second spill of a stream before its spill_done";
   directory[a].spilling := true;
-  for l: lane_t do
-    j := slot_of(r, l);
-    -- A's copy is needed only for its output from here on
-    if holds_newest(k, j, a) & !slices[k].window[j].unsent then
-      clear_cell(k, j);
-    end;
-  end;
   slices[k].spill_rows[r] := false;
   if !spill_busy(k) then
     tail[a] := SENT;
@@ -1082,9 +1082,9 @@ invariant "a stream's context is in the slice it is bound to"
 
 -- Deadlock
 
--- Without new packets from the host, every state must either be idle or
--- have a step left. Every step retires work, so this also rules out a
--- state from which the engine can never become idle.
+-- Without new packets from the host, every state must be idle or have a
+-- step left. No step can repeat without retiring work, so this also rules
+-- out a state from which the engine can never become idle.
 invariant "no deadlock"
   (!input.valid
    & fill_count = 0

@@ -30,7 +30,7 @@ Results
    :widths: 34 22 22 22
 
    * - Figure
-     - Plan
+     - Estimate
      - ``sce_slice``
      - ``sce_top``
    * - Cells
@@ -123,6 +123,6 @@ Consequence for the floorplan
 The floorplan stage sizes the slice from the netlist (see the physical
 design chapter). With 16,697 um2 of cells after the scan swap it gives an
 outline of 179.496 by 269.460 um at 45.9% utilization, against about 110 by
-165 um in the plan, and a top die of about 778 by 589 um against about 500
+165 um in the architecture's estimate, and a top die of about 778 by 589 um against about 500
 by 380 um. These outlines stand until the RTL comes down to its planned
 size. No figure of this run rests on placement.

@@ -61,10 +61,12 @@ opt
 abc -D $period_ps -script flow/scripts/abc.script {*}$liberty_args {*}$dont_use_args
 opt_clean -purge
 
-# Tie constants and buffer feed-throughs
-hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
+# Buffer feed-throughs, then tie every constant, those on the new buffers
+# too. Tied the other way round, a constant output of a kept module reaches
+# OpenROAD as a buffer input on 1'b0, which it reads as an undriven net.
 setundef -zero
 insbuf -buf BUFx2_ASAP7_75t_L A Y
+hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
 opt_clean -purge
 check -assert
 

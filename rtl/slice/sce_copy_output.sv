@@ -44,7 +44,7 @@ module sce_copy_output #(
 );
 
   localparam int BLOCKS = 4;
-  localparam int RECEIVER_SLOTS = 13;
+  localparam int RECEIVER_SLOTS = 10;
   localparam int PENDING_BYTES = 4096;
 
   typedef struct packed {

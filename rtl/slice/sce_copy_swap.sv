@@ -58,7 +58,7 @@ module sce_copy_swap (
   output logic swap_busy
 );
 
-  localparam int RECEIVER_SLOTS = 13;
+  localparam int RECEIVER_SLOTS = 10;
 
   // Hold the swap's streams
   logic [5:0] out_stream_q;

@@ -166,48 +166,27 @@ module sce_column_stage
     .out_payload(spill_out_beat)
   );
 
-  // Register the credits, releases and status of the two slices
+  // Register the credits, releases, status and requests of the slices. These lanes need no
+  // reset: both ends are held in reset for longer than a lane takes to carry their reset values.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      north_credits_q <= '0;
-      south_credits_q <= '0;
-      release_north_q <= 1'b0;
-      release_south_q <= 1'b0;
-      north_status <= '0;
-      south_status <= '0;
-    end else begin
-      north_credits_q <= {out_credit[NORTH], spill_credit[NORTH], req_credit[NORTH]};
-      south_credits_q <= {out_credit[SOUTH], spill_credit[SOUTH], req_credit[SOUTH]};
-      release_north_q <= release_valid & (release_slice == 3'(NORTH));
-      release_south_q <= release_valid & (release_slice == 3'(SOUTH));
-      north_status <= from_north.status;
-      south_status <= from_south.status;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (release_valid) begin
-      release_slot_q <= release_slot;
-    end
+    north_credits_q <= {out_credit[NORTH], spill_credit[NORTH], req_credit[NORTH]};
+    south_credits_q <= {out_credit[SOUTH], spill_credit[SOUTH], req_credit[SOUTH]};
+    release_north_q <= release_valid & (release_slice == 3'(NORTH));
+    release_south_q <= release_valid & (release_slice == 3'(SOUTH));
+    release_slot_q <= release_slot;
+    north_status <= from_north.status;
+    south_status <= from_south.status;
   end
 
   // Step the requests east, in step with the spill bus, so that a fill request never passes the spill before it
   for (genvar k = 0; k < SLICES; k++) begin : gen_request
     if (k == NORTH || k == SOUTH) begin : gen_own
       always_ff @(posedge clk) begin
-        if (!rst_n) begin
-          request_out[k] <= '0;
-        end else begin
-          request_out[k] <= (k == NORTH) ? from_north.request : from_south.request;
-        end
+        request_out[k] <= (k == NORTH) ? from_north.request : from_south.request;
       end
     end else if (slice_column(k) < COLUMN) begin : gen_pass
       always_ff @(posedge clk) begin
-        if (!rst_n) begin
-          request_out[k] <= '0;
-        end else begin
-          request_out[k] <= request_in[k];
-        end
+        request_out[k] <= request_in[k];
       end
     end else begin : gen_none
       assign request_out[k] = '0;

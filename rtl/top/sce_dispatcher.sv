@@ -22,8 +22,9 @@ module sce_dispatcher
   input  logic [2:0] resolve_slice,
   input  logic [2:0] resolve_slot,
 
-  // Staging-ring credits returned by the slices
+  // Staging-ring credits returned by the slices, and units they finished
   input  logic [SLICES-1:0] blk_credit,
+  input  logic [SLICES-1:0] unit_done,
 
   // Dispatch bus toward the first column
   output logic disp_valid,
@@ -37,6 +38,8 @@ module sce_dispatcher
   logic [5:0] route_stream_q;
   logic [SLICES-1:0][8:0] credits_q;
   logic [SLICES-1:0] has_credit;
+  logic [SLICES-1:0][4:0] packets_q;
+  logic [SLICES-1:0] has_packet_slot;
   logic data_head;
   logic send;
 
@@ -86,7 +89,25 @@ module sce_dispatcher
     end
   end
 
-  assign send = data_head & route_valid_q & has_credit[route_slice_q];
+  // Hold a packet's first beat while its slice has a full packet queue
+  localparam int PACKET_SLOTS = 16;
+
+  for (genvar k = 0; k < SLICES; k++) begin : gen_packets
+    logic opening;
+
+    assign has_packet_slot[k] = (packets_q[k] != 5'(PACKET_SLOTS));
+    assign opening = send & head_first & (route_slice_q == 3'(k));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        packets_q[k] <= '0;
+      end else begin
+        packets_q[k] <= packets_q[k] + 5'(opening) - 5'(unit_done[k]);
+      end
+    end
+  end
+
+  assign send = data_head & route_valid_q & has_credit[route_slice_q] & (~head_first | has_packet_slot[route_slice_q]);
   assign data_pop = send;
 
   assign disp_valid = send;

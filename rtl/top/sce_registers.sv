@@ -114,6 +114,7 @@ module sce_registers
   logic [10:0] fold_pending_q;
   logic [32:0] fold_sum;
   logic [31:0] counter_value;
+  logic [31:0] count_write;
 
   // Take a command when the execute stage is empty or moving on
   assign stream_read = ~cmd_write_q & (cmd_word_q[9:6] == 4'h1);
@@ -365,6 +366,9 @@ module sce_registers
   assign fold_sum = {1'b0, fold_base_q} + 33'(fold_pending_q);
   assign counter_value = fold_sum[32] ? 32'hFFFF_FFFF : fold_sum[31:0];
 
+  // Clear on the shared write-back bus, so that the counters themselves need no reset logic
+  assign count_write = (rst_n & ~clear) ? counter_value : 32'd0;
+
   for (genvar i = 0; i < COUNTERS; i++) begin : gen_counter
     logic write_back;
     logic count_clk;
@@ -380,11 +384,7 @@ module sce_registers
     );
 
     always_ff @(posedge count_clk) begin
-      if (!rst_n || clear) begin
-        value <= '0;
-      end else begin
-        value <= counter_value;
-      end
+      value <= count_write;
     end
 
     assign count_q[i] = value;

@@ -4,6 +4,7 @@ module sce_stream_directory
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   // Route lookup for the first beat of a data packet
   input  logic resolve_valid,
@@ -200,42 +201,89 @@ module sce_stream_directory
     end
   end
 
-  // Update the entries
+  // Update the entries; each field group loads under its own clock gate
   for (genvar s = 0; s < STREAMS; s++) begin : gen_entry
     logic take;
     logic free_it;
     logic open_now;
     logic error_now;
+    logic bind_load;
+    logic count_load;
+    logic frame_load;
+    logic bind_clk;
+    logic count_clk;
+    logic frame_clk;
+    logic bound_q;
+    logic [2:0] slice_q;
+    logic [2:0] slot_q;
+    logic [7:0] queued_q;
+    logic open_q;
+    logic failed_q;
 
     assign take = accept & (resolve_stream == 6'(s));
     assign free_it = release_now & (candidate_stream_q == 6'(s));
     assign open_now = slice_open[entry_q[s].slice];
     assign error_now = slice_error[entry_q[s].slice];
+    assign bind_load = (take & ~entry_q[s].bound) | free_it | ~rst_n;
+    assign count_load = (take ^ done_hit[s]) | ~rst_n;
+    assign frame_load = done_hit[s] | ~rst_n;
 
-    always_ff @(posedge clk) begin
+    sce_clock_gate u_bind_gate (
+      .clk(clk),
+      .enable(bind_load),
+      .test_enable(scan_en),
+      .gated_clk(bind_clk)
+    );
+
+    sce_clock_gate u_count_gate (
+      .clk(clk),
+      .enable(count_load),
+      .test_enable(scan_en),
+      .gated_clk(count_clk)
+    );
+
+    sce_clock_gate u_frame_gate (
+      .clk(clk),
+      .enable(frame_load),
+      .test_enable(scan_en),
+      .gated_clk(frame_clk)
+    );
+
+    // Bind to the chosen slice and slot, or unbind; slice and slot need no reset under bound
+    always_ff @(posedge bind_clk) begin
+      bound_q <= rst_n & take;
+      slice_q <= best_slice_q;
+      slot_q <= bind_slot;
+    end
+
+    // Count blocks dispatched and not yet decoded
+    always_ff @(posedge count_clk) begin
       if (!rst_n) begin
-        entry_q[s] <= '0;
+        queued_q <= '0;
+      end else if (take) begin
+        queued_q <= queued_q + 8'd1;
       end else begin
-        if (take & ~done_hit[s]) begin
-          entry_q[s].queued <= entry_q[s].queued + 8'd1;
-        end else if (done_hit[s] & ~take) begin
-          entry_q[s].queued <= entry_q[s].queued - 8'd1;
-        end
-
-        if (done_hit[s]) begin
-          entry_q[s].open <= open_now;
-          entry_q[s].failed <= error_now | (entry_q[s].failed & ~open_now);
-        end
-
-        if (take & ~entry_q[s].bound) begin
-          entry_q[s].bound <= 1'b1;
-          entry_q[s].slice <= best_slice_q;
-          entry_q[s].slot <= bind_slot;
-        end else if (free_it) begin
-          entry_q[s].bound <= 1'b0;
-        end
+        queued_q <= queued_q - 8'd1;
       end
     end
+
+    // Follow the frame state reported with each decoded unit
+    always_ff @(posedge frame_clk) begin
+      if (!rst_n) begin
+        open_q <= 1'b0;
+        failed_q <= 1'b0;
+      end else begin
+        open_q <= open_now;
+        failed_q <= error_now | (failed_q & ~open_now);
+      end
+    end
+
+    assign entry_q[s].bound = bound_q;
+    assign entry_q[s].slice = slice_q;
+    assign entry_q[s].slot = slot_q;
+    assign entry_q[s].open = open_q;
+    assign entry_q[s].failed = failed_q;
+    assign entry_q[s].queued = queued_q;
 
     always_ff @(posedge clk) begin
       if (rst_n) begin

@@ -119,6 +119,7 @@ module sce_top
 
   logic [SLICES-1:0] out_pending;
   logic [SLICES-1:0] blk_credit;
+  logic [SLICES-1:0] unit_done;
 
   sce_reset_sync u_reset_sync (
     .clk(clk),
@@ -170,6 +171,7 @@ module sce_top
     .resolve_slice(resolve_slice),
     .resolve_slot(resolve_slot),
     .blk_credit(blk_credit),
+    .unit_done(unit_done),
     .disp_valid(disp_link_valid[0]),
     .disp_slice(disp_link_slice[0]),
     .disp_beat(disp_link_beat[0])
@@ -178,6 +180,7 @@ module sce_top
   sce_stream_directory u_stream_directory (
     .clk(clk),
     .rst_n(west_rst_n),
+    .scan_en(scan_en),
     .resolve_valid(resolve_valid),
     .resolve_stream(resolve_stream),
     .resolve_ready(resolve_ready),
@@ -222,6 +225,7 @@ module sce_top
   for (genvar k = 0; k < SLICES; k++) begin : gen_west_lane
     assign out_pending[k] = status[k].out_pending;
     assign blk_credit[k] = status[k].blk_credit;
+    assign unit_done[k] = status[k].block_done;
   end
 
   sce_output_collector u_output_collector (
