@@ -28,7 +28,7 @@ that run has been made. The run records give the figures.
        streams, in arrival order, and the tail swaps in place in the active
        window.
      - ``test=swap2``
-     - planned
+     - Passed, ``tests/bench/run.sh`` at commit 0f8cb2b
    * - DR-02
      - B's output overtook a throttled fill of B's tail, and the late fill
        beats overwrote B's newest bytes.
@@ -36,7 +36,7 @@ that run has been made. The run records give the figures.
      - Row scoreboard. The fill never overwrites what B has written, and B
        reads a byte only once it has been filled or written.
      - ``test=swap2`` with ``fill_valid`` throttled
-     - planned
+     - Passed, ``tests/bench/run.sh`` at commit 0f8cb2b
    * - DR-03
      - A's spill stalled, and a fill for another stream overwrote A's rows
        before they were spilled.
@@ -45,7 +45,7 @@ that run has been made. The run records give the figures.
        drained.
      - ``test=swap2`` with ``spill_ready`` held low, then A resumed, and
        ``make model``
-     - planned
+     - Bench run passed at commit 0f8cb2b; the protocol model's result is in its chapter
    * - DR-04
      - A stream's next frame was bound to an idle slice and left before the
        last block of its previous frame.
@@ -53,14 +53,14 @@ that run has been made. The run records give the figures.
      - A stream stays bound while it has a block queued or output not yet
        accepted (the draining state).
      - ``test=frame_boundary``
-     - planned
+     - Passed, ``tests/bench/run.sh`` at commit 0f8cb2b
    * - DR-05
      - Matches at offsets just above ``COPY_BYTES`` read a bank row on the
        edge it was written and got the old bytes.
      - high
      - The copier takes recently written bytes from a forwarding register.
      - ``test=offsets``
-     - planned
+     - Passed, ``tests/bench/run.sh`` at commit 0f8cb2b
    * - DR-06
      - Output read-back took bank read ports from the copier, so the copy
        ratio fell to about 0.94.
@@ -68,7 +68,7 @@ that run has been made. The run records give the figures.
      - The copier's reads come first, and read-back uses free cycles. The
        workload is the burst from a drained engine.
      - ``test=workload``
-     - planned
+     - Passed at commit 0f8cb2b: 15.858 bytes a cycle at a width of 16 (0.991)
    * - DR-07
      - The ports accepted two beats after ``rst_n`` fell, and reopened before
        the farthest slice had left reset.
@@ -76,7 +76,7 @@ that run has been made. The run records give the figures.
      - The handshake outputs are gated asynchronously and open only after
        the deepest reset register is released.
      - ``test=config_reset``
-     - planned
+     - Passed, ``tests/bench/run.sh`` at commit 0f8cb2b
    * - DR-08
      - The slice's macros with their pin channels and halos did not fit the
        first outline of 104 by 156 um.
@@ -84,7 +84,7 @@ that run has been made. The run records give the figures.
      - The outline is derived from a drawn macro plan at 46% utilization,
        about 110 by 165 um.
      - Slice floorplan stage, macro plan picture and utilization
-     - planned
+     - Run: outline derived from the macro plan, 45.9% utilization (runs, slice placement with the test controls held)
    * - DR-09
      - B's first block waited behind A's spill on the shared channel, over
        512 cycles with two slices swapping.
@@ -92,7 +92,7 @@ that run has been made. The run records give the figures.
      - A swap starts only when B's block is ready in the ring, and B's first
        symbol needs no history.
      - ``test=swap2``, ``test=swap8``
-     - planned
+     - Passed at commit 0f8cb2b, longest swap 274 cycles. Open: a swap to a block with raw literals and three FSE tables at their largest takes about 2,987 cycles (table-rebuild chapter)
    * - DR-10
      - Boundary registers, column stages and skid buffers put the top at
        about 16,000 cells against its 12,000 estimate.
@@ -115,15 +115,15 @@ that run has been made. The run records give the figures.
      - high
      - A stream stays bound while its frame is open.
      - ``test=swap2``, ``test=frame_boundary``, ``make model``
-     - planned
+     - Passed, ``tests/bench/run.sh`` at commit 0f8cb2b
    * - DR-13
      - A fill beat for a row that B had partly written was dropped, leaving
        the previous stream's bytes below B's resume position.
      - high
-     - In B's resume row the fill writes only the bytes below the resume
-       position, and a read needs every byte filled or written.
+     - A fill beat writes exactly the bytes that B has not written since
+       the swap, and a read needs every byte filled or written.
      - ``test=swap2``
-     - planned
+     - Passed, ``tests/bench/run.sh`` at commit 0f8cb2b
    * - DR-14
      - B wrote rows that A had spilled but not yet sent on ``m_axis_``,
        overwriting A's output.
@@ -131,7 +131,7 @@ that run has been made. The run records give the figures.
      - B writes a row only after A's copy of it has been spilled and
        drained.
      - ``test=swap2`` with the output stalled during the swap
-     - planned
+     - Passed, ``tests/bench/run.sh`` at commit 0f8cb2b
    * - DR-15
      - A swap waited for a block larger than the staging ring to be whole,
        so it never started and the input stayed held.
@@ -140,7 +140,7 @@ that run has been made. The run records give the figures.
        bytes are kept with its descriptor, so a compressed Zstandard block
        of 8,192 content bytes fills the 256 entries exactly.
      - ``test=lz4_traffic``
-     - planned
+     - LZ4 part passed at commit 0f8cb2b. Open: a compressed Zstandard block of more than 8,189 content bytes does not fit the ring
    * - DR-16
      - A slice that could not take a fill beat stopped the in-order fill
        stream, while the collector waited for another slice's block that
@@ -149,15 +149,14 @@ that run has been made. The run records give the figures.
      - A row is requested only once it is spilled and drained, so every
        fill beat is written as it arrives and ``fill_ready`` stays 1.
      - ``test=swap8``, ``make model``
-     - planned
+     - Passed, ``tests/bench/run.sh`` at commit 0f8cb2b
    * - DR-17
      - The output and spill buses had credits but no buffer behind them, so
        beats were lost when ``m_axis_tready`` dropped, or the output ran at
        about 3 bytes a cycle.
      - high
-     - Receive buffers of 13 slots, the credit round trip, at the collector
+     - Receive buffers of 10 slots, the credit round trip, at the collector
        and the spill port. Credits are issued only for free entries. The
        buffers are counted in the top's cell estimate.
      - ``test=backpressure`` (output rate) and the top's first synthesis
-     - Synthesis run, the two FIFOs take 6,904 and 6,890 cells. Bench run
-       planned.
+     - Bench run passed at commit 0f8cb2b, no beat lost. Open: ``output_bytes_per_cycle`` is 20.0, because the collector idles between blocks of different slices

@@ -130,17 +130,17 @@ column.
      - Receiver's buffer
    * - Dispatch
      - east, broadcast
-     - ``blk_credit``, 257 after reset (256 ring entries and the landing
-       register)
-     - The slice's staging ring and its landing register
+     - ``blk_credit``, 256 after reset, one per ring entry, and at most 16
+       unfinished packets a slice
+     - The slice's staging ring and its 16-entry packet queue
    * - Output
      - west, merged
      - ``ctl_out_credit``, one per beat
-     - 13 slots in the collector
+     - 10 slots in the collector
    * - Spill
      - east, merged
      - ``ctl_spill_credit``, one per beat
-     - 13 slots in the spill and fill unit
+     - 10 slots in the spill and fill unit
    * - Fill
      - west, tapped
      - none
@@ -157,23 +157,22 @@ farthest column (column 3 for the collector, column 0 for the spill port):
 
    * - Step
      - Cycles
-   * - Credit register in the receiver
+   * - Credit decided in the receiver, to the column register of its slice
      - 1
-   * - Column stages out to the slice
-     - 4
    * - Slice, from the credit pin to the beat pin
      - 2
-   * - Column stages back
-     - 4
-   * - Write into the buffer, and release of the slot
-     - 2
+   * - Column stages back to the receiver's port register
+     - 6
+   * - Release of the slot
+     - 1
    * - Round trip
-     - 13
+     - 10
 
-Each receiver therefore has 13 slots, a FIFO of 12 entries and its port
-register. One slice can then send a beat in every cycle, so the output runs at
-32 bytes a cycle within a block. Each FIFO holds about 3,250 flops and, with
-its read select, about 4,500 cells (estimate).
+Each receiver therefore has 10 slots, a FIFO of 9 entries and its port
+register, and a credit goes straight to the column register of the slice it
+serves. One slice can then send a beat in every cycle, so the output runs at
+32 bytes a cycle within a block. The receive buffers' cell counts are in the
+run records.
 
 Beats of two slices must never meet in one column stage, so each receiver
 serves one slice at a time. The collector serves the slice whose block it is
@@ -286,20 +285,11 @@ Blocks and the ring
 ~~~~~~~~~~~~~~~~~~~
 
 A compressed Zstandard block is read backward, so it must be whole in the ring
-before its streams are decoded. Whole means that the block's content is in the
-ring, as the size field of its header gives it. A Zstandard block has at most
-8,192 content bytes, because its block maximum is the window size. Two rules
-make the largest block fit:
-
-* The first three bytes of every packet are held with the packet's
-  descriptor, not in the ring, so the packet's fourth byte starts its first
-  entry. The content of a Zstandard block then fills at most the 256 entries.
-* A one-beat landing register sits in front of the ring, and the top's credit
-  count for each slice starts at 257. A beat whose bytes need an entry that is
-  not yet free waits there, while its bytes that fall in an entry already
-  open are written at once. The content checksum that follows a frame's last
-  block in the same packet thus waits for an entry that decoding frees, and
-  the block's content is whole without it.
+before its streams are decoded. Every byte of a packet, its 3-byte block
+header included, is stored in the ring, from the start of a new entry. A
+compressed Zstandard block therefore fits only with at most 8,189 content
+bytes. A larger one, which an 8 KB window allows up to 8,192 bytes, does not
+fit yet, and the input would wait for it (review finding DR-15, open).
 
 LZ4 blocks and raw Zstandard blocks stream through the ring. Their decoding
 starts as soon as their first bytes are in the ring, and their entries are

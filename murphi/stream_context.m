@@ -198,11 +198,6 @@ begin
   return exists r: row_t do fill_pending(k, r) end;
 end;
 
-function row_drained(k: slice_t; r: row_t): boolean;
-begin
-  return forall l: lane_t do !slices[k].window[slot_of(r, l)].unsent end;
-end;
-
 -- Bytes of streams other than s in the row have all been sent
 function row_drained_for(k: slice_t; r: row_t; s: stream_t): boolean;
 begin
@@ -336,7 +331,8 @@ function can_request(k: slice_t; r: row_t): boolean;
 begin
   return slices[k].fill_todo[r]
     & fill_count < FILL_DEPTH
-    & (FILL_ORDER != FILL_REQUEST_LATE | (!slices[k].spill_rows[r] & row_drained(k, r)))
+    & (FILL_ORDER != FILL_REQUEST_LATE
+       | (!slices[k].spill_rows[r] & row_drained_for(k, r, slices[k].fill_stream)))
     & (!FILL_AFTER_SPILL_DONE | !directory[slices[k].fill_stream].spilling);
 end;
 
@@ -350,7 +346,7 @@ begin
   return fill_count > 0
     & (FILL_ORDER != FILL_HOLD_BEAT
        | (!slices[fill_queue[0].slice].spill_rows[fill_queue[0].row]
-          & row_drained(fill_queue[0].slice, fill_queue[0].row)));
+          & row_drained_for(fill_queue[0].slice, fill_queue[0].row, fill_queue[0].stream)));
 end;
 
 -- Gates of the copier and the row scoreboard for one byte of the active
@@ -1032,9 +1028,12 @@ begin
       write := !written_since_swap(k, j);
     end;
 
-    -- the host returns the tail as last acknowledged
+    -- The host returns the tail as last acknowledged. An unsent byte of the
+    -- stream's own from before the swap is overwritten with the same value.
     if write then
-      assert !slices[k].window[j].unsent "fill over bytes not yet sent";
+      assert !slices[k].window[j].unsent
+        | (slices[k].window[j].holder = s & tail[s] = NEWEST & !written_since_swap(k, j))
+        "fill over bytes not yet sent";
       if DATA & tail[s] = NEWEST & !written_since_swap(k, j) then
         slices[k].window[j].valid := true;
         slices[k].window[j].holder := s;

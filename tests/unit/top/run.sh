@@ -36,7 +36,7 @@ bench=(
 
 mkdir -p "$build"
 echo "building the top unit bench in $build"
-if ! verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style \
+if ! verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
     --top-module sce_top_tb -Mdir "$build/obj" -o sce_top_tb \
     "${rtl[@]}" "${bench[@]}" > "$build/build.log" 2>&1; then
   tail -40 "$build/build.log"
@@ -49,7 +49,7 @@ failed=0
 for test in $tests; do
   log="$build/$test.log"
   start=$(date +%s)
-  "$build/obj/sce_top_tb" +test="$test" +verilator+seed+"$seed" > "$log" 2>&1
+  "$build/obj/sce_top_tb" +test="$test" +verilator+seed+"$seed" +verilator+rand+reset+2 > "$log" 2>&1
   took=$(( $(date +%s) - start ))
   if [ "$(grep -v "^- " "$log" | tail -1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|Assertion failed\|%Error" "$log"; then
     passed=$((passed + 1))

@@ -17,24 +17,27 @@ three M6 bands reserved for the top.
 
 ## Targets and results
 
-Figures come from commit FIGURES_COMMIT unless a row says otherwise. Where a
-figure rests on placement only, on the SRAMs' typical-only views or on a
-model, it is an estimate.
+Bench figures come from `tests/bench/run.sh` at commit 0f8cb2b. Layout
+figures come from the run records in `runs/`, each on the RTL of its day
+(`runs/README.rst` has the table). Placement figures use ideal clocks and the
+SRAMs' typical-only views, so they are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 850 MHz (1.176 ns) at SS | placed slice setup WNS -893 ps at SS, ideal clocks | `runs/03_slice_placement_case_analysis.rst` |
-| Literals per cycle | at least 0.95 | LITERALS_FIGURE | bench run `test=literals` |
-| Sequences per cycle | at least 0.95 of 1/3 | SEQUENCES_FIGURE | bench run `test=sequences` |
-| Copy bytes per cycle over `COPY_BYTES` | at least 0.95 | 0.997 at width 16 in the data side's unit test; the engine's workload run does not pass yet | `tests/unit/data/run.sh` |
-| Context swap | at most 300 cycles | 317 to 321 cycles (`SWAP_MAX`) in an earlier snapshot | bench run `test=swap8` |
+| Bench | twelve runs pass | 12 of 12 pass, 53.5 s in all (the budget is 40 s) | `tests/bench/run.sh` |
+| Literals per cycle | at least 0.95 | 0.911 | bench run `test=literals` |
+| Sequences per cycle | at least 0.95 of 1/3 | 0.221 (0.66 of 1/3) | bench run `test=sequences` |
+| Copy rate (`copy_bytes_per_cycle` / `COPY_BYTES`) | at least 0.95 | 15.858 / 16 = 0.991 | bench run `test=workload` |
+| Context swap | at most 300 cycles | 274 cycles (`SWAP_MAX`); about 2,987 for a block with raw literals and three largest FSE tables (not in the bench) | bench run `test=workload`, `doc/table_rebuild.rst` |
+| Output rate | 32 bytes a cycle | 20.0 bytes a cycle | bench run `test=backpressure` |
+| Clock | 850 MHz (1.176 ns) at SS | placed slice -893 ps, placed top -569 ps setup WNS at SS, ideal clocks | `runs/03_slice_placement_case_analysis.rst`, `runs/04_top_placement.rst` |
 | Slice cells | 25,000 planned (sign-off ceiling 75,000) | 93,472 after synthesis | `runs/03_slice_placement_case_analysis.rst` |
-| Top cells | 12,000 planned (sign-off ceiling 36,000) | 72,921 after synthesis | `runs/01_first_synthesis.rst` |
+| Top cells | 12,000 planned (sign-off ceiling 36,000) | 64,821 after synthesis | `runs/04_top_placement.rst` |
 | Slice utilization | 46% | 45.9% at the floorplan | `runs/03_slice_placement_case_analysis.rst` |
-| Channels between slices | at most 12 um | 10 um by the floorplan script; the top is not placed on the real slice yet | not run |
-| SLVT share | at most 35% of cells | 23.9% (slice), 22.4% (top) after synthesis | `runs/01_first_synthesis.rst` |
+| Channels between slices | at most 12 um | 10.04 um | `runs/04_top_placement.rst` |
+| SLVT share | at most 35% of cells | 19.1% in the placed top | `runs/04_top_placement.rst` |
 | Static IR drop | 3% per rail at 1.25 times the workload | not run | |
-| Sign-off | SIGNOFF PASS at both levels in both modes | not run beyond `lock`, `design` and `bench` | |
+| Sign-off | SIGNOFF PASS at both levels in both modes | `lock`, `design`, `bench` and `--early` only; the rest not run | |
 
 `COPY_BYTES` is 16. The first synthesis of the slice at 32 counted 138,469
 cells, and 16 is the value in the allowed range of 16 to 32 that comes nearest
@@ -48,21 +51,25 @@ Closed:
   (`doc/`), with findings DR-01 to DR-17.
 - The Python reference model, checked against the `zstandard` and `lz4`
   packages, and the generated test cases in `tests/cases/`.
-- The RTL of every unit at full size, one module per file.
-- The flow's synthesis, floorplan, power grid and placement of the slice,
-  with its drawn macro plan, M6 reservation bands and scan chains, and its
-  floorplan check.
+- The RTL of every unit at full size, one module per file, and the
+  self-checking testbench, whose twelve runs pass on it.
+- The flow's synthesis, floorplan, power grid and placement at both levels,
+  with the drawn macro plan, the M6 reservation bands, the mirrored south row,
+  the bump grid, scan chains and the floorplan check.
 
-Open (each failing sign-off item is listed in `signoff/pending`):
+Open (see `doc/design_review.rst` and `runs/`):
 
-- The testbench's multi-stream runs do not pass on the RTL yet.
-- Slice and top cell counts are far over plan; the FSE and Huffman table
-  builders and the top's directory and receive buffers dominate.
-- Placed slice timing misses the clock by about 0.9 ns; the worst paths run
-  through the bit reader and the Huffman decoder's table loop.
-- The top has not been placed on the real slice's abstract; clock tree,
-  routing, GDS, power and IR analysis have not been run.
-- Coverage and mutants have not been run, because the bench does not pass.
+- Literal and sequence rates, the output rate, the swap bound for blocks
+  with raw literals and large FSE tables, and compressed Zstandard blocks of
+  more than 8,189 content bytes.
+- Cell counts far over plan at both levels; the table builders, the sequence
+  decoder, the bit readers and the top's directory and receive buffers
+  dominate.
+- Placed timing misses the clock by about 0.9 ns in the slice and 0.6 ns in
+  the top; the worst paths are in the bit reader and the table loops.
+- The bench runs take 53.5 s against the 40 s budget.
+- Mutants and coverage are not in CI yet; clock trees, routing, GDS, power,
+  IR drop, flat timing and the full sign-off have not been run.
 
 ## Tools
 
