@@ -50,7 +50,7 @@ The outline is not typed in. The floorplan stage derives it from the
 synthesized netlist, after the scan flops are swapped in, by this rule:
 
 * The height is 1.5 times the width (3:2), but never less than the stack
-  of fixed items: 2 x 1.08 + 8.64 + 2 x 33.6 + 2.16 + 84.0 + 1.08 = 159.24 um.
+  of fixed items: 2 x 1.08 + 8.64 + 2 x 33.6 + 2.16 + 84.0 + 1.08 = 165.24 um.
 * The width is the smallest multiple of 0.216 um whose rows, less the macros
   and their halos, hold the standard cells at 46% utilization.
 * The width then sets the four bank channels:
@@ -61,8 +61,8 @@ included, no taps, fill or clock tree) over the row area left beside the
 macros and their halos. The macros take 9,059 um2: sixteen 128x64 banks of
 8.36 x 33.6 um, two 256x128 of 16.72 x 84 um, two 256x64 of 16.72 x 42 um
 and one 256x32 of 8.36 x 42 um. With the 3,300 um2 of cells that the
-architecture estimated, the rule gives its outline of about 110 by 165 um. The
-outline that the current RTL gives, and its utilization, are in the run
+architecture estimated, the rule gives its outline of about 110 by 165 um.
+The outline that the current RTL gives, and its utilization, are in the run
 records.
 
 Macro plan
@@ -106,8 +106,10 @@ edge faces open core.
 
 The banks are ordered by instance name, so ``gen_active[0]`` to
 ``gen_active[7]`` become banks 0 to 7 and ``gen_ring[0]`` to ``gen_ring[7]``
-banks 8 to 15. The macro plan stops with an error if it does not find exactly 16
-banks or one table of each name.
+banks 8 to 15. The macro plan stops with an error if it does not find
+exactly 16 banks or one table of each name. The tables sit two M4 pitches
+below the core edge, because ``place_macro`` moves a macro up onto its pin
+tracks by up to one pitch.
 
 Pin plan
 --------
@@ -198,16 +200,19 @@ The top places the slices from the abstract's size. The die is
   14.904 um,
 * height: 2 slice heights, a spine of 30.24 um and two margins of 9.99 um.
 
-The channels are below the specification's 12 um limit. The even slices sit in
-the north row (R0) and the odd slices in the south row (MX), slice 2k and
-2k + 1 in column k from the west. Cell rows exist in the spine only, inset by
-a halo from each row of slices, so all the top's cells (about 4,200 flops in
-the column stages and 1,100 at the ports by the architecture's count) are in
-the spine. The
-stream ports, ``clk``, ``rst_n`` and the test ports are on the west edge and
-the ``spill_`` and ``fill_`` ports on the east edge, within 60 um of the
+The channels are below the specification's 12 um limit. The even slices sit
+in the north row (R0) and the odd slices in the south row (MX), slice 2k and
+2k + 1 in column k from the west. Cell rows exist in the spine only, inset
+by a halo from each row of slices, so all the top's cells are in the spine.
+The stream ports, ``clk``, ``rst_n`` and the test ports are on the west edge
+and the ``spill_`` and ``fill_`` ports on the east edge, within 60 um of the
 spine's centre line, on M4 and M6. ``clk`` is on the M4 track nearest the
 spine's centre line.
+
+At the architecture's slice of about 110 by 165 um this gives a die of about
+500 by 380 um. The spine's rows then hold about 14,000 um2, against about
+2,000 um2 of the top's cells by the architecture's count (about 4,200 flops
+in the column stages and 1,100 at the ports).
 
 Top power grid and bumps
 ------------------------
@@ -217,9 +222,11 @@ on the die. Under each bump column runs a pair of 1.6 um M9 straps, the VDD
 strap 4 um west of the column and the VSS strap 4 um east, and under each
 bump row and halfway between rows a pair of 1.6 um M8 straps. Each 16 um
 bump therefore lands on a strap of its own net, and the flow draws it as a
-16 um long supply pin on that strap. The bump list is written to
-``build/sce_top/bumps.txt``, and the top's sign-off configuration feeds the
-grid at those points.
+16 um long supply pin on that strap, after checking that the strap is
+there. All M8 and M9 straps run to the die edge, so every bump's centre is
+on its strap. The bump list is written to ``build/sce_top/bumps.txt``, and
+the top's sign-off configuration feeds the grid at three points under each
+bump, which you must renew from that list when the die changes.
 
 .. list-table::
    :header-rows: 1
@@ -312,9 +319,9 @@ repaired in shift mode.
      - 0
 
 All port delays count from the mean clock arrival at the registers
-(``at_mean_arrival``). At the top, ``rst_n`` has no input delay, because its
-assertion is asynchronous. Its paths through the reset synchronizer to the
-handshake outputs are bounded to one period with
+(``at_mean_arrival``). At the top, ``rst_n`` has an input delay of zero,
+because its assertion is asynchronous. Its paths through the reset
+synchronizer to the handshake outputs are bounded to one period with
 ``set_max_delay -ignore_clock_latency``, with the hold check dropped.
 
 Running the flow
@@ -339,7 +346,9 @@ database), so touching a file does not rebuild anything.
    * - ``slice-pdn``, ``top-pdn``
      - Power grid and, at the top, the bumps (``pdn.odb``)
    * - ``slice-place``, ``top-place``
-     - Placement, scan stitching, repair and timing reports (``place.odb``)
+     - Placement, scan stitching, port buffers, design repair, setup repair
+       bounded to ``REPAIR_ITERATIONS`` (50) and timing reports
+       (``place.odb``)
    * - ``slice-abstract``
      - The slice's LEF and its timing views at ss, tt and ff
    * - ``slice-check``, ``top-check``
@@ -347,8 +356,11 @@ database), so touching a file does not rebuild anything.
    * - ``check-floorplan-bad``
      - Runs the check on a damaged copy and passes only if the check fails
    * - ``flow-ci``
-     - The slice through placement, failing on an unmatched constraint, an
-       unconstrained endpoint, an illegal macro or an unconnected supply
+     - The slice through global placement and legalization, without setup
+       repair. It fails on a constraint that matches nothing, on any
+       ``check_setup`` warning (an unconstrained endpoint among them), and
+       on the floorplan check (an illegal macro or an unconnected supply
+       among its items).
    * - ``slice-early``, ``top-early``
      - ``signoff run --early`` on the placed database, into
        ``build/LEVEL/early``

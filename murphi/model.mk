@@ -49,7 +49,7 @@ model-rules:
 	$(MODEL_RUN) rule_fill_request_late stream_context stuck \
 	  "no deadlock" $(CONTEXT_TWO_SLICES) FILL_ORDER=FILL_HOLD_BEAT
 	$(MODEL_RUN) rule_fill_after_spill_done stream_context stuck \
-	  "not its own newest" $(CONTEXT_ONE_SLICE) FILL_AFTER_SPILL_DONE=false
+	  "fill over bytes not yet sent" $(CONTEXT_ONE_SLICE) FILL_AFTER_SPILL_DONE=false
 	$(MODEL_RUN) rule_one_swap_at_a_time stream_context stuck \
 	  "second spill of a stream" $(CONTEXT_ONE_SLICE) ONE_SWAP_AT_A_TIME=false
 	$(MODEL_RUN) rule_frame_end_after_fill stream_context stuck \

@@ -63,9 +63,8 @@ With ``CHECK_DAMAGE=1`` the same check turns one macro, unfixes it and moves
     check: FAIL  clk 78.29 um from the middle of the spine edge
     check: sce_slice FAILED, 4 failures
 
-The picture ``sce_slice_place.png`` is this run's placement, with the M5
-and M6 straps and the three M6 bands. The second bank channel from the west
-is the densest part of the slice.
+In this run's placement the second bank channel from the west was the
+densest part of the slice.
 
 Long paths in the RTL
 ---------------------

@@ -10,7 +10,8 @@ placement. No run has reached global routing yet, so there is no routing
 overflow and no DRC count. Area is the standard-cell area after synthesis,
 and after placement the design area from ``report_design_area`` (macros
 included). The RTL changed between runs, so each row gives its own cell
-count.
+count. Every run after the first read the RTL with
+``--allow-use-before-declare`` (see the first record).
 
 .. list-table::
    :header-rows: 1
@@ -93,8 +94,57 @@ count.
      - 
      - 306,153
      - ``04_top_placement``
+   * - 5
+     - slice
+     - 89,256
+     - placement, abstract
+     - -848.0
+     - -1,359
+     - -11.0
+     - 0.0999
+     - 
+     - 20,613
+     - ``05_full_pass_undriven_constants``
+   * - 5
+     - top
+     - 64,832
+     - placement, check failed
+     - -595.8
+     - -423
+     - 1.3
+     - 0.0998
+     - 
+     - 296,581
+     - ``05_full_pass_undriven_constants``
+   * - 6
+     - slice
+     - 89,607
+     - placement, abstract
+     - -919.5
+     - -1,731
+     - -12.2
+     - 0.0999
+     - 
+     - 20,576
+     - ``06_full_pass``
+   * - 6
+     - top
+     - 63,603
+     - placement
+     - -584.3
+     - -767
+     - 1.5
+     - 0.0993
+     - 
+     - 296,525
+     - ``06_full_pass``
 
 ``sce_slice_place.png`` and ``sce_top_place.png`` show the placements of
-runs 3 and 4. Cells are blue, macros grey and the M6 reservation bands
+run 6. Cells are blue, macros grey and the M6 reservation bands
 orange. The slice shows its M5 (red) and M6 (green) straps, the top its M9
 (red) and M8 (green) straps and the bumps (black).
+
+``make flow-ci`` ran once from an empty build folder on the RTL of run 6, in
+about 11 minutes on 4 threads. It passed. Every constraint matched an object,
+``check_setup`` was clean and the floorplan check passed. Without setup
+repair its placement had a WNS of -1,810.6 ps at the slow corner.

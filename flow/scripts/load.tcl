@@ -35,6 +35,6 @@ foreach corner $corners {
 # Read the hardened slice's views, one per corner
 if {$design eq "sce_top"} {
     foreach corner $corners {
-        read_liberty -corner $corner build/sce_slice/views/sce_slice_$corner.lib
+        read_liberty -corner $corner [file dirname $build_dir]/sce_slice/views/sce_slice_$corner.lib
     }
 }

@@ -201,7 +201,7 @@ module sce_slice
     stat_copy_busy <= 1'b0;
     stat_copy_bytes <= '0;
 
-    if (!rst_n_q) begin
+    if (!rst_n_q || !checks_on) begin
       packets.delete();
       blocks.delete();
       jobs.delete();

@@ -188,7 +188,7 @@ module sce_top_tb;
   end
 
   always @(posedge clk) begin
-    if (s_axis_tvalid && s_axis_tready) begin
+    if (s_axis_tvalid && s_axis_tready && checks_on) begin
       if (in_queue.size() > 0) begin
         void'(in_queue.pop_front());
       end else begin
@@ -206,7 +206,7 @@ module sce_top_tb;
   end
 
   always @(posedge clk) begin
-    if (m_axis_tvalid && m_axis_tready) begin
+    if (m_axis_tvalid && m_axis_tready && checks_on) begin
       check_output_beat();
     end
   end
@@ -286,7 +286,7 @@ module sce_top_tb;
   end
 
   always @(posedge clk) begin
-    if (spill_valid && spill_ready) begin
+    if (spill_valid && spill_ready && checks_on) begin
       longint offset;
       int stream;
       offset = longint'(spill_addr) - longint'(tail_base);
@@ -339,7 +339,7 @@ module sce_top_tb;
   end
 
   always @(posedge clk) begin
-    if (fill_req_valid && fill_req_ready) begin
+    if (fill_req_valid && fill_req_ready && checks_on) begin
       fill_t f;
       longint offset;
       offset = longint'(fill_req_addr) - longint'(tail_base);
@@ -383,7 +383,7 @@ module sce_top_tb;
   end
 
   always @(posedge clk) begin
-    if (fill_valid && !fill_ready && !force_inputs_in_reset && rst_n) begin
+    if (fill_valid && !fill_ready && !force_inputs_in_reset && rst_n && checks_on) begin
       fail("fill beat refused out of reset");
     end
   end
@@ -1154,7 +1154,12 @@ module sce_top_tb;
       test_name = "dispatch";
     end
     $display("test %s", test_name);
+
+    // Judge nothing before the reset has reached every flop, since the run may start from random state
+    $assertoff;
     reset_engine();
+    checks_on = 1;
+    $asserton;
     case (test_name)
       "dispatch": test_dispatch();
       "binding": test_binding();

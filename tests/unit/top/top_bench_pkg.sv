@@ -27,6 +27,9 @@ package top_bench_pkg;
   int model_credit_delay = 0;
   int model_hold_ring = 0;
 
+  // Set once the first reset has reached every flop
+  bit checks_on = 0;
+
   // What the models saw
   int model_errors = 0;
   int model_releases [8];

@@ -30,12 +30,12 @@ SRAMs' typical-only views, so they are estimates.
 | Copy rate (`copy_bytes_per_cycle` / `COPY_BYTES`) | at least 0.95 | 15.858 / 16 = 0.991 | bench run `test=workload` |
 | Context swap | at most 300 cycles | 274 cycles (`SWAP_MAX`); about 2,987 for a block with raw literals and three largest FSE tables (not in the bench) | bench run `test=workload`, `doc/table_rebuild.rst` |
 | Output rate | 32 bytes a cycle | 20.0 bytes a cycle | bench run `test=backpressure` |
-| Clock | 850 MHz (1.176 ns) at SS | placed slice -893 ps, placed top -569 ps setup WNS at SS, ideal clocks | `runs/03_slice_placement_case_analysis.rst`, `runs/04_top_placement.rst` |
-| Slice cells | 25,000 planned (sign-off ceiling 75,000) | 93,472 after synthesis | `runs/03_slice_placement_case_analysis.rst` |
-| Top cells | 12,000 planned (sign-off ceiling 36,000) | 64,821 after synthesis | `runs/04_top_placement.rst` |
-| Slice utilization | 46% | 45.9% at the floorplan | `runs/03_slice_placement_case_analysis.rst` |
+| Clock | 850 MHz (1.176 ns) at SS | placed setup WNS at SS, ideal clocks: slice -919.5 ps, top -584.3 ps (top on the slice's placement views) | `runs/06_full_pass.rst` |
+| Slice cells | 25,000 planned (sign-off ceiling 75,000) | 89,607 after synthesis | `runs/06_full_pass.rst` |
+| Top cells | 12,000 planned (sign-off ceiling 36,000) | 63,603 after synthesis | `runs/06_full_pass.rst` |
+| Slice utilization | 46% | 45.9% at the floorplan, 47.8% placed | `runs/06_full_pass.rst` |
 | Channels between slices | at most 12 um | 10.04 um | `runs/04_top_placement.rst` |
-| SLVT share | at most 35% of cells | 19.1% in the placed top | `runs/04_top_placement.rst` |
+| SLVT share | at most 35% of cells | 24.1% (slice) and 21.2% (top) after placement | `runs/06_full_pass.rst` |
 | Static IR drop | 3% per rail at 1.25 times the workload | not run | |
 | Sign-off | SIGNOFF PASS at both levels in both modes | `lock`, `design`, `bench` and `--early` only; the rest not run | |
 
@@ -66,10 +66,16 @@ Open (see `doc/design_review.rst` and `runs/`):
   decoder, the bit readers and the top's directory and receive buffers
   dominate.
 - Placed timing misses the clock by about 0.9 ns in the slice and 0.6 ns in
-  the top; the worst paths are in the bit reader and the table loops.
+  the top; the slice's worst path runs from the staging ring's head into the
+  literal cursor of the bit reader (`runs/06_full_pass.rst`).
 - The bench runs take 53.5 s against the 40 s budget.
-- Mutants and coverage are not in CI yet; clock trees, routing, GDS, power,
-  IR drop, flat timing and the full sign-off have not been run.
+- Mutants and coverage are not in CI yet. A first `signoff run --only
+  mutants` on the top stopped before drawing any mutant: with no mutant on,
+  `test=zstd_traffic` fails on the RTL as Yosys reads it (a CORRUPT error beat
+  on stream 17 at cycle 1,399), so the RTL holds a construct that simulation
+  and synthesis read differently. It must be found before gate-level runs.
+- Clock trees, routing, GDS, power, IR drop, flat timing and the full
+  sign-off have not been run.
 
 ## Tools
 
