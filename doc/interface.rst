@@ -153,11 +153,13 @@ Ports of ``sce_top``
    * - ``scan_en``
      - in
      - 1
-     - Scan shift enable, also the test enable of every clock gate
+     - Scan shift enable, also the test enable of every clock gate; 0 in
+       normal operation
    * - ``test_mode``
      - in
      - 1
-     - Test mode, holds the internal reset released during scan
+     - Test mode, holds the internal reset released during scan; 0 in
+       normal operation
    * - ``scan_in``
      - in
      - 36
