@@ -344,8 +344,8 @@ tail, its writes past the resume row therefore wait for the rest of A's spill.
 A 128-entry row scoreboard orders A's spill and drain, B's fill, and B's own
 writes and reads in the window. Its rules are given in :doc:`slice_internal`.
 In short, a row is filled and written by B only after A's copy of it has been
-spilled and drained to the output, the fill writes only the bytes below B's
-resume position in the row that holds it, and B reads a byte only once it has
+spilled and drained to the output, a fill beat writes exactly the bytes that B
+has not written since the swap, and B reads a byte only once it has
 been filled or written. The slice requests a row only when the row can take
 it, so every fill beat is written in the cycle it arrives and ``fill_ready``
 can stay 1. The spill and fill unit queues up to four requests from each slice

@@ -17,24 +17,24 @@ const
   -- its slice once the directory has its stat_block_done.
   OUTPUT_BUS: false;
 
-  -- Slice k sits at column k / 2, as the north and south slices of a
-  -- column do. A credit leaves the collector, crosses the column stages and
-  -- the slice's input flop, pays for a beat in the slice's output flop, and
-  -- the beat crosses the column stages into the receive buffer.
-  ROUND_TRIP: 2 * COLUMNS + 3;
+  -- The collector gives a slice exactly EXTRA credits more than the beats
+  -- of a block, and the slice drops SLICE_EXTRA after the block's last beat.
+  EXTRA: RX_DEPTH;
+  SLICE_EXTRA: RX_DEPTH;
 
   -- rules under test
   DIRECTORY_BYPASS: true;
   ONE_RELEASE_PER_CYCLE: true;
   RECEIVE_BUFFER: true;
-  CREDITS_DROPPED: true;
+  TOP_UP: true;
+  DROP_EXTRA: true;
 
 type
   stream_t: scalarset(STREAMS);
   slice_t: 0..SLICES-1;
   column_t: 0..COLUMNS-1;
-  timer_t: 0..ROUND_TRIP;
   pool_t: 0..RX_DEPTH + COLUMNS;
+  extra_t: 0..EXTRA + SLICE_EXTRA;
   count_t: 0..RING + OUT_QUEUE + RX_DEPTH + 2 * COLUMNS + 2;
 
   entry_t: record
@@ -88,8 +88,8 @@ type
     ring_count: 0..RING;
     queue: array[0..OUT_QUEUE-1] of stream_t;
     queue_count: 0..OUT_QUEUE;
-    credits: pool_t;
-    drop_timer: timer_t;
+    credits: extra_t;
+    drop: extra_t;
     out_flop: out_beat_t;
     blk_credit: boolean;
     stat: stat_t;
@@ -129,11 +129,10 @@ var
   selected: slice_t;
   next_slice: slice_t;
   free: pool_t;
-  promised: pool_t;
-  stale: array[slice_t] of pool_t;
-  stale_timer: array[slice_t] of timer_t;
+  unused: pool_t;
+  top_up: array[slice_t] of extra_t;
 
--- Helpers
+-- Functions
 
 function column_of(k: slice_t): column_t;
 begin
@@ -330,8 +329,7 @@ var s: stream_t;
     taken: boolean;
     released: array[slice_t] of boolean;
     arriving: out_beat_t;
-    credit_to: slice_t;
-    credit_valid: boolean;
+    credit_out: array[slice_t] of boolean;
     credit_before: array[slice_t] of 0..RING;
     merged: out_beat_t;
     c: column_t;
@@ -342,7 +340,9 @@ begin
   end;
 
   -- m_axis_ and the collector
-  credit_valid := false;
+  for j: slice_t do
+    credit_out[j] := false;
+  end;
   if OUTPUT_BUS then
     if ready & rx_count > 0 then
       accepted(rx[0].stream, rx[0].slice);
@@ -357,36 +357,39 @@ begin
       free := free + 1;
     end;
 
-    -- credits not used by a slice's last beat are free a round trip later
+    -- top up the credits of slices already served
     for j: slice_t do
-      if stale_timer[j] > 0 then
-        stale_timer[j] := stale_timer[j] - 1;
-        if stale_timer[j] = 0 then
-          free := free + stale[j];
-          stale[j] := 0;
-        end;
+      credit_out[j] := false;
+      if top_up[j] > 0 then
+        credit_out[j] := true;
+        top_up[j] := top_up[j] - 1;
       end;
     end;
 
+    -- At the last beat, the slots credited but not used are free at once,
+    -- because the slice will drop those credits.
     arriving := out_bus[0];
     if arriving.valid then
       assert rx_count < RX_DEPTH "beat lost at a full receive buffer";
-      assert selected_valid & selected = arriving.slice & promised > 0
+      assert selected_valid & selected = arriving.slice & unused > 0
         "beat from a slice that the collector is not crediting";
       rx[rx_count] := arriving;
       rx_count := rx_count + 1;
-      stale[arriving.slice] := promised - 1;
-      stale_timer[arriving.slice] := ROUND_TRIP;
-      promised := 0;
+      unused := unused - 1;
+      free := free + unused;
+      if TOP_UP then
+        top_up[arriving.slice] := EXTRA - unused;
+      end;
+      unused := 0;
       selected_valid := false;
       undefine selected;
     end;
 
-    -- select a slice with a block pending and credit it
+    -- serve a slice with a block pending once its top-up has left
     if !selected_valid then
       for i := 0 to SLICES-1 do
         k := (next_slice + i) % SLICES;
-        if !selected_valid & lines[k].pending[0] & stale_timer[k] = 0 then
+        if !selected_valid & lines[k].pending[0] & top_up[k] = 0 & !credit_out[k] then
           selected_valid := true;
           selected := k;
           next_slice := (k + 1) % SLICES;
@@ -394,10 +397,9 @@ begin
       end;
     end;
     if selected_valid & free > 0 then
-      credit_valid := true;
-      credit_to := selected;
+      credit_out[selected] := true;
       free := free - 1;
-      promised := promised + 1;
+      unused := unused + 1;
     end;
   else
     -- a finished block leaves once its stat_block_done is in
@@ -525,22 +527,26 @@ begin
       if OUTPUT_BUS then
         undefine sl.out_flop;
         sl.out_flop.valid := false;
-        if sl.drop_timer > 0 then
-          sl.drop_timer := sl.drop_timer - 1;
-        end;
         if sl.credits > 0 & sl.queue_count > 0 then
           sl.out_flop.valid := true;
           sl.out_flop.slice := j;
           sl.out_flop.stream := sl.queue[0];
           queue_pop(j);
-          -- a slice keeps no credit beyond a block's last beat
-          sl.credits := 0;
-          if CREDITS_DROPPED then
-            sl.drop_timer := ROUND_TRIP;
+          sl.credits := sl.credits - 1;
+
+          -- after the last beat, drop the credits held and those still due
+          if DROP_EXTRA then
+            assert sl.credits <= SLICE_EXTRA "slice holds more credits than it drops";
+            sl.drop := SLICE_EXTRA - sl.credits;
+            sl.credits := 0;
           end;
         end;
-        if sl.credit_in & sl.drop_timer = 0 then
-          sl.credits := sl.credits + 1;
+        if sl.credit_in then
+          if sl.drop > 0 then
+            sl.drop := sl.drop - 1;
+          else
+            sl.credits := sl.credits + 1;
+          end;
         end;
         sl.credit_in := lines[j].out_credit[column_of(j)];
       end;
@@ -582,7 +588,7 @@ begin
         lines[j].out_credit[c] := lines[j].out_credit[c - 1];
       end;
     end;
-    lines[j].out_credit[0] := credit_valid & credit_to = j;
+    lines[j].out_credit[0] := credit_out[j];
   end;
   for i: column_t do
     c := COLUMNS - 1 - i;
@@ -671,7 +677,7 @@ begin
       sl.ring_count := 0;
       sl.queue_count := 0;
       sl.credits := 0;
-      sl.drop_timer := 0;
+      sl.drop := 0;
       sl.out_flop.valid := false;
       sl.blk_credit := false;
       sl.stat.valid := false;
@@ -693,10 +699,9 @@ begin
   undefine selected;
   next_slice := 0;
   free := RECEIVE_BUFFER ? RX_DEPTH : RX_DEPTH + COLUMNS;
-  promised := 0;
+  unused := 0;
   for k: slice_t do
-    stale[k] := 0;
-    stale_timer[k] := 0;
+    top_up[k] := 0;
   end;
 end;
 

@@ -3,7 +3,7 @@
 MODEL_OUT := $(BUILD)/murphi
 MODEL_RUN := murphi/run.sh $(MODEL_OUT)
 
-# configurations
+# configurations, as changes to the constants in each model
 CONTEXT_ONE_SLICE := SLICES=1 STREAMS=2 ROWS=2 LANES=2 OUT_DEPTH=3 \
   LONG_PACKETS=true ERRORS=true QUICK_SPILL=false
 CONTEXT_TWO_SLICES :=
@@ -66,6 +66,10 @@ model-rules:
 	  "two releases for one slice" $(DISPATCH) ONE_RELEASE_PER_CYCLE=false
 	$(MODEL_RUN) rule_receive_buffer dispatcher stuttering \
 	  "beat lost" $(OUTPUT_BUS) RECEIVE_BUFFER=false
-	$(MODEL_RUN) rule_credits_dropped dispatcher stuttering \
-	  "not crediting" $(OUTPUT_BUS) CREDITS_DROPPED=false
+	$(MODEL_RUN) rule_top_up dispatcher stuttering \
+	  "deadlock" $(OUTPUT_BUS) TOP_UP=false
+	$(MODEL_RUN) rule_drop_extra dispatcher stuttering \
+	  "not crediting" $(OUTPUT_BUS) DROP_EXTRA=false
+	$(MODEL_RUN) rule_same_extra dispatcher stuttering \
+	  "deadlock" $(OUTPUT_BUS) SLICE_EXTRA=RX_DEPTH+1
 	@cat $(MODEL_OUT)/results.txt

@@ -160,7 +160,7 @@ var
   fill_queue: array[0..FILL_DEPTH-1] of request_t;
   fill_count: 0..FILL_DEPTH;
 
--- Window helpers
+-- Window functions
 
 function row_of(j: slot_t): row_t;
 begin
@@ -211,7 +211,7 @@ begin
   return (j + WINDOW - slices[k].resume) % WINDOW < slices[k].written;
 end;
 
--- Packet helpers
+-- Packet functions
 
 function packet_entries(mode: mode_t): 1..LONG_ENTRIES;
 begin
@@ -437,7 +437,7 @@ begin
   return PARKED;
 end;
 
--- Queue helpers
+-- Queues
 
 procedure ring_pop(k: slice_t; n: 1..LONG_ENTRIES);
 begin
