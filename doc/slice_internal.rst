@@ -371,6 +371,12 @@ The shift amounts and bit counts of the two steps that address the tables
 that only the window lies ahead of the consume, the baseline adds and the
 table addresses.
 
+The checks of a sequence in ``Z_STATE`` compare its lengths with the
+literals and the output still left to the block, which the decoder keeps in
+registers, and whether its literal length is 0 is registered with the length
+in ``Z_EXTRA``. The repeat offset that the sequence selects is therefore
+picked by registers, and the checks add no cycle to the state step.
+
 The decoder also sends raw blocks and LZ4 literals as ring-literal commands.
 It sizes each of them by the bytes already in the ring (``avail_end``), so a
 command never waits in the copier for bytes that have not arrived. Its last

@@ -575,14 +575,15 @@ edge 1, the released reset reaches each level after these edges:
      - 2
    * - Column register of column *c*, one a column, stepping east
      - 3 + *c*
-   * - Slice input register of ``rst_n``, column *c*
+   * - Slice input registers of ``rst_n``, column *c*
      - 4 + *c*
    * - Top's units, five registers after the synchronizer
      - 7
 
-The slice takes the reset of all its flops from its input register, through
-buffers only, so the slices of column 3 leave reset after edge 7 with the
-top's units.
+The slice registers ``rst_n`` nine times in the same cycle, once for its port
+registers and once for each of its eight units, and each unit takes the reset
+of all its flops from its own copy through buffers only. The slices of column
+3 therefore leave reset after edge 7 with the top's units.
 
 The handshake outputs ``s_axis_tready``, ``m_axis_tvalid``, ``spill_valid``,
 ``fill_req_valid`` and ``fill_ready`` are gated by the synchronizer output,

@@ -422,6 +422,7 @@ module sce_sequence_decoder (
   logic [16:0] length_ml;
   logic [14:0] offset_value;
   logic offset_far;
+  logic literal_zero;
 
   assign code_ll = entry_ll[5:0];
   assign code_ml = entry_ml[5:0];
@@ -444,7 +445,7 @@ module sce_sequence_decoder (
     repeat_next = repeat_offset;
     resolved_zero = 1'b0;
     resolved_far = offset_far;
-    index = 2'(offset_value[1:0] - 2'd1) + 2'(length_ll == 17'd0);
+    index = 2'(offset_value[1:0] - 2'd1) + 2'(literal_zero);
     direct = offset_value - 15'd3;
     if (offset_value > 15'd3) begin
       resolved = direct[13:0];
@@ -454,11 +455,19 @@ module sce_sequence_decoder (
       repeat_next[2] = repeat_offset[1];
     end else if (index != 2'd0) begin
       case (index)
-        2'd1: resolved = repeat_offset[1];
-        2'd2: resolved = repeat_offset[2];
-        default: resolved = repeat_offset[0] - 14'd1;
+        2'd1: begin
+          resolved = repeat_offset[1];
+          resolved_zero = repeat_offset[1] == 14'd0;
+        end
+        2'd2: begin
+          resolved = repeat_offset[2];
+          resolved_zero = repeat_offset[2] == 14'd0;
+        end
+        default: begin
+          resolved = repeat_offset[0] - 14'd1;
+          resolved_zero = repeat_offset[0] == 14'd1;
+        end
       endcase
-      resolved_zero = resolved == 14'd0;
       repeat_next[0] = resolved;
       repeat_next[1] = repeat_offset[0];
       repeat_next[2] = index == 2'd1 ? repeat_offset[2] : repeat_offset[1];
@@ -481,8 +490,30 @@ module sce_sequence_decoder (
 
   assign used_after = literals_used + 18'(length_ll);
   assign produced_after = produced + 24'(length_ll) + 24'(length_ml);
-  assign over_literals = used_after > literal_total;
-  assign over_limit = produced_after > 24'(limit);
+
+  // Keep the literals and output left to the block in registers. Neither count
+  // changes in the cycle before a state step, so the checks in that step compare
+  // the new lengths with a register and need no add ahead of the compare.
+  logic [17:0] literals_left;
+  logic [23:0] output_left;
+  logic literals_end;
+
+  always_ff @(posedge clk) begin
+    literals_left <= literal_total - literals_used;
+    output_left <= 24'(limit) - produced;
+  end
+
+  assign over_literals = 18'(length_ll) > literals_left;
+  assign over_limit = 24'(length_ll) + 24'(length_ml) > output_left;
+  assign literals_end = 18'(length_ll) == literals_left;
+
+  always_ff @(posedge clk) begin
+    if (rst_n && phase == Z_STATE) begin
+      assert (literals_left == literal_total - literals_used);
+      assert (output_left == 24'(limit) - produced);
+      assert (produced <= 24'(limit));
+    end
+  end
 
   // Size raw chunks by the bytes already in the ring
   logic [13:0] ring_room;
@@ -619,79 +650,85 @@ module sce_sequence_decoder (
     end
   end
 
-  // Push the commands of each phase
+  // Push the commands of each phase. Each phase's push is kept apart, so that
+  // a phase's own updates never wait on another phase's checks.
+  logic state_push;
+  logic raw_push;
+  logic token_push;
+  logic rest_push;
+  logic final_push;
+
+  assign state_push = phase == Z_STATE && state_go && fault == ERR_NONE && late_fault == ERR_NONE && !over_literals &&
+                      !over_limit && !resolved_zero && !resolved_far && !(last_sequence && literals_end);
+  assign raw_push = phase == RAW_CHUNK && queue_room && chunk_ready && lz_literals != 24'd0 && (chunk != lz_literals || unit_ok);
+  assign token_push = phase == L_PUSH && queue_room;
+  assign final_push = phase == FINAL && queue_room && (kind == JOB_ERROR || fault != ERR_NONE || unit_ok || unit_bad) &&
+                      (kind != JOB_SEQUENCES || literals_done);
+
   always_comb begin
-    push = 1'b0;
+    rest_push = 1'b0;
+    if (phase == REST && queue_room) begin
+      if (faulted) begin
+        rest_push = lit_src == 2'd0 && rest_literals != 24'd0;
+      end else if (hold_valid) begin
+        rest_push = length_ll != 17'd0 && !hold_sent;
+      end else begin
+        rest_push = rest_literals > 24'd1;
+      end
+    end
+  end
+
+  assign push = state_push || raw_push || token_push || rest_push || final_push;
+
+  always_comb begin
     pushed = '0;
     pushed.lit_src = lit_src;
     pushed.rle_byte = lit_byte;
     pushed.release_ptr = position;
     case (phase)
       Z_STATE: begin
-        if (state_go && fault == ERR_NONE && late_fault == ERR_NONE && !over_literals && !over_limit && !resolved_zero && !resolved_far &&
-            !(last_sequence && used_after == literal_total)) begin
-          push = 1'b1;
-          pushed.lit_len = 24'(length_ll);
-          pushed.lit_ptr = lit_ptr + 14'(literals_used);
-          pushed.match_len = 24'(length_ml);
-          pushed.offset = resolved;
-        end
+        pushed.lit_len = 24'(length_ll);
+        pushed.lit_ptr = lit_ptr + 14'(literals_used);
+        pushed.match_len = 24'(length_ml);
+        pushed.offset = resolved;
       end
       RAW_CHUNK: begin
-        if (queue_room && chunk_ready && lz_literals != 24'd0 && (chunk != lz_literals || unit_ok)) begin
-          push = 1'b1;
-          pushed.lit_len = chunk;
-          pushed.lit_ptr = lit_ptr;
-          pushed.last = kind == JOB_RAW && chunk == lz_literals;
-          pushed.release_ptr = lit_ptr + 14'(chunk);
-        end
+        pushed.lit_len = chunk;
+        pushed.lit_ptr = lit_ptr;
+        pushed.last = kind == JOB_RAW && chunk == lz_literals;
+        pushed.release_ptr = lit_ptr + 14'(chunk);
       end
       L_PUSH: begin
-        if (queue_room) begin
-          push = 1'b1;
-          pushed.lit_len = lz_literals;
-          pushed.lit_ptr = lz_literal_ptr;
-          pushed.match_len = lz_match;
-          pushed.offset = lz_offset[13:0];
-        end
+        pushed.lit_len = lz_literals;
+        pushed.lit_ptr = lz_literal_ptr;
+        pushed.match_len = lz_match;
+        pushed.offset = lz_offset[13:0];
       end
       REST: begin
-        if (queue_room) begin
-          if (faulted) begin
-            if (lit_src == 2'd0 && rest_literals != 24'd0) begin
-              push = 1'b1;
-              pushed.lit_len = rest_literals;
-              pushed.lit_ptr = lit_ptr + 14'(literals_used);
-            end
-          end else if (hold_valid) begin
-            if (length_ll != 17'd0 && !hold_sent) begin
-              push = 1'b1;
-              pushed.lit_len = 24'(length_ll);
-              pushed.lit_ptr = lit_ptr + 14'(literal_total) - 14'(length_ll);
-            end
-          end else if (rest_literals > 24'd1) begin
-            push = 1'b1;
-            pushed.lit_len = rest_literals - 24'd1;
-            pushed.lit_ptr = lit_ptr + 14'(literals_used);
-          end
+        if (faulted) begin
+          pushed.lit_len = rest_literals;
+          pushed.lit_ptr = lit_ptr + 14'(literals_used);
+        end else if (hold_valid) begin
+          pushed.lit_len = 24'(length_ll);
+          pushed.lit_ptr = lit_ptr + 14'(literal_total) - 14'(length_ll);
+        end else begin
+          pushed.lit_len = rest_literals - 24'd1;
+          pushed.lit_ptr = lit_ptr + 14'(literals_used);
         end
       end
       FINAL: begin
-        if (queue_room && (kind == JOB_ERROR || fault != ERR_NONE || unit_ok || unit_bad) && (kind != JOB_SEQUENCES || literals_done)) begin
-          push = 1'b1;
-          pushed.last = 1'b1;
-          pushed.error = kind == JOB_ERROR ? job_error_held : final_code;
-          pushed.lit_ptr = lit_ptr + 14'(literals_used);
-          if (kind == JOB_RLE && final_code == ERR_NONE) begin
-            pushed.lit_len = lz_literals;
-          end
-          if (kind == JOB_SEQUENCES && !faulted) begin
-            if (hold_valid) begin
-              pushed.match_len = 24'(length_ml);
-              pushed.offset = repeat_offset[0];
-            end else begin
-              pushed.lit_len = rest_literals;
-            end
+        pushed.last = 1'b1;
+        pushed.error = kind == JOB_ERROR ? job_error_held : final_code;
+        pushed.lit_ptr = lit_ptr + 14'(literals_used);
+        if (kind == JOB_RLE && final_code == ERR_NONE) begin
+          pushed.lit_len = lz_literals;
+        end
+        if (kind == JOB_SEQUENCES && !faulted) begin
+          if (hold_valid) begin
+            pushed.match_len = 24'(length_ml);
+            pushed.offset = repeat_offset[0];
+          end else begin
+            pushed.lit_len = rest_literals;
           end
         end
       end
@@ -842,6 +879,7 @@ module sce_sequence_decoder (
         Z_EXTRA: begin
           if (extra_go) begin
             length_ll <= literal_base(code_ll) + 17'(extra_ll);
+            literal_zero <= literal_base(code_ll) == 17'd0 && extra_ll == 16'd0;
             length_ml <= match_base(code_ml) + 17'(extra_ml);
             offset_value <= (15'd1 << code_of[3:0]) | 15'(extra_of);
             bits_left <= bits_after;
@@ -876,7 +914,7 @@ module sce_sequence_decoder (
                 // Send a last sequence with no literals after it once the
                 // block's checks are done. Its lengths and its offset, the
                 // newest repeat offset, stay in their registers until then.
-                if (last_sequence && used_after == literal_total) begin
+                if (last_sequence && literals_end) begin
                   hold_valid <= 1'b1;
                 end
               end
@@ -894,7 +932,7 @@ module sce_sequence_decoder (
 
         // Send raw and LZ4 literals from the ring in chunks that are already there
         RAW_CHUNK: begin
-          if (push) begin
+          if (raw_push) begin
             lit_ptr <= lit_ptr + 14'(chunk);
             lz_literals <= lz_literals - chunk;
             if (chunk == lz_literals) begin
@@ -907,7 +945,7 @@ module sce_sequence_decoder (
             fault <= ERR_CORRUPT;
             phase <= FINAL;
           end
-          if (kind == JOB_RAW && first_pending && push) begin
+          if (kind == JOB_RAW && first_pending && raw_push) begin
             first_symbol <= 1'b1;
             first_pending <= 1'b0;
           end
@@ -997,7 +1035,7 @@ module sce_sequence_decoder (
           if (lz_offset > 16'd8192 || produced + lz_literals + lz_match > 24'(limit)) begin
             fault <= lz_offset > 16'd8192 ? ERR_OFFSET : ERR_CORRUPT;
             phase <= FINAL;
-          end else if (push) begin
+          end else if (token_push) begin
             produced <= produced + lz_literals + lz_match;
             phase <= L_TOKEN;
           end
@@ -1006,16 +1044,16 @@ module sce_sequence_decoder (
         REST: begin
           if (queue_room) begin
             phase <= FINAL;
-            if (push && !hold_valid) begin
+            if (rest_push && !hold_valid) begin
               literals_used <= literals_used + 18'(pushed.lit_len);
             end
-            if (push && hold_valid) begin
+            if (rest_push && hold_valid) begin
               hold_sent <= 1'b1;
             end
           end
         end
         FINAL: begin
-          if (push) begin
+          if (final_push) begin
             phase <= FINISH;
             if (first_pending) begin
               first_symbol <= 1'b1;

@@ -59,9 +59,35 @@ module sce_slice (
   // Leave scan to the stitching after synthesis
   assign scan_out = '0;
 
+  // Take the reset into one register for each unit, so that each copy is
+  // placed by the unit it drives. Every copy is kept, because synthesis
+  // would otherwise merge equal registers into one.
+  localparam int RESET_PORTS = 0;
+  localparam int RESET_WINDOW = 1;
+  localparam int RESET_LITERAL_CURSOR = 2;
+  localparam int RESET_SEQUENCE_CURSOR = 3;
+  localparam int RESET_CTRL = 4;
+  localparam int RESET_REBUILD = 5;
+  localparam int RESET_HUFFMAN = 6;
+  localparam int RESET_SEQUENCES = 7;
+  localparam int RESET_COPIER = 8;
+  localparam int RESET_COPIES = 9;
+
+  logic [RESET_COPIES-1:0] reset_n;
+
+  for (genvar k = 0; k < RESET_COPIES; k++) begin : gen_reset
+    logic rst_q;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      rst_q <= rst_n;
+    end
+
+    // Hold the internal reset released in test mode
+    assign reset_n[k] = rst_q | test_mode;
+  end
+
   // Register the inputs
-  logic rst_q;
-  logic reset_n;
   logic blk_valid_q;
   logic [255:0] blk_data_q;
   logic [5:0] blk_bytes_q;
@@ -79,14 +105,7 @@ module sce_slice (
   logic [2:0] ctl_release_slot_q;
 
   always_ff @(posedge clk) begin
-    rst_q <= rst_n;
-  end
-
-  // Hold the internal reset released in test mode
-  assign reset_n = rst_q | test_mode;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_n[RESET_PORTS]) begin
       blk_valid_q <= 1'b0;
       fill_valid_q <= 1'b0;
       ctl_out_credit_q <= 1'b0;
@@ -144,7 +163,7 @@ module sce_slice (
 
   sce_window u_window (
     .clk(clk),
-    .rst_n(reset_n),
+    .rst_n(reset_n[RESET_WINDOW]),
     .scan_en(scan_en),
     .blk_valid(blk_valid_q),
     .blk_data(blk_data_q),
@@ -193,7 +212,7 @@ module sce_slice (
 
   sce_bit_reader u_literal_cursor (
     .clk(clk),
-    .rst_n(reset_n),
+    .rst_n(reset_n[RESET_LITERAL_CURSOR]),
     .seek(lit_seek),
     .seek_backward(lit_seek_backward),
     .seek_ptr(lit_seek_ptr),
@@ -223,7 +242,7 @@ module sce_slice (
 
   sce_bit_reader u_sequence_cursor (
     .clk(clk),
-    .rst_n(reset_n),
+    .rst_n(reset_n[RESET_SEQUENCE_CURSOR]),
     .seek(ctrl_seek | seq_seek),
     .seek_backward(seq_seek_backward),
     .seek_ptr(ctrl_seek_ptr | seq_seek_ptr),
@@ -309,7 +328,7 @@ module sce_slice (
 
   sce_slice_ctrl u_ctrl (
     .clk(clk),
-    .rst_n(reset_n),
+    .rst_n(reset_n[RESET_CTRL]),
     .pkt_valid(pkt_valid),
     .pkt_ptr(pkt_ptr),
     .pkt_stream(pkt_stream),
@@ -437,7 +456,7 @@ module sce_slice (
 
   sce_table_rebuild u_rebuild (
     .clk(clk),
-    .rst_n(reset_n),
+    .rst_n(reset_n[RESET_REBUILD]),
     .scan_en(scan_en),
     .slot(slot),
     .frame_start(frame_start),
@@ -505,7 +524,7 @@ module sce_slice (
 
   sce_huffman_decoder u_huffman (
     .clk(clk),
-    .rst_n(reset_n),
+    .rst_n(reset_n[RESET_HUFFMAN]),
     .start(lit_start),
     .with_tree(lit_with_tree),
     .four_streams(lit_four_streams),
@@ -562,7 +581,7 @@ module sce_slice (
 
   sce_sequence_decoder u_sequences (
     .clk(clk),
-    .rst_n(reset_n),
+    .rst_n(reset_n[RESET_SEQUENCES]),
     .scan_en(scan_en),
     .job_start(job_start),
     .job_kind(job_kind),
@@ -658,7 +677,7 @@ module sce_slice (
 
   sce_match_copier u_copier (
     .clk(clk),
-    .rst_n(reset_n),
+    .rst_n(reset_n[RESET_COPIER]),
     .scan_en(scan_en),
     .lit_valid(lit_fifo_valid),
     .lit_byte(lit_fifo_byte),
@@ -726,7 +745,7 @@ module sce_slice (
 
   // Register the outputs
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_n[RESET_PORTS]) begin
       blk_credit <= 1'b0;
       out_pending <= 1'b0;
       out_valid <= 1'b0;

@@ -116,6 +116,8 @@ module sce_table_rebuild (
   logic job_active;
   logic job_type;
   logic [1:0] job_table;
+  logic read_literal;
+  logic read_offset;
   logic [2:0] restore_pending;
   logic [2:0] want_restore;
   logic job_kick;
@@ -439,7 +441,9 @@ module sce_table_rebuild (
     owns[job_table] = fse_ce;
   end
 
-  assign fse_rdata = job_table == 2'd0 ? literal_data : (job_table == 2'd1 ? 64'(offset_data) : match_data);
+  // Select the builder's read data with its own decoded copy of the job's table,
+  // which keeps the select's fan-out off the job register
+  assign fse_rdata = read_literal ? literal_data : (read_offset ? 64'(offset_data) : match_data);
 
   sce_sram_1p_256x64 u_literal_table (
     .clk(clk),
@@ -627,10 +631,14 @@ module sce_table_rebuild (
         job_active <= 1'b1;
         job_type <= JOB_HEADER;
         job_table <= request_table;
+        read_literal <= request_table == 2'd0;
+        read_offset <= request_table == 2'd1;
       end else if (job_kick) begin
         job_active <= 1'b1;
         job_type <= JOB_RESTORE;
         job_table <= kick_table;
+        read_literal <= kick_table == 2'd0;
+        read_offset <= kick_table == 2'd1;
         tag_valid[kick_table] <= 1'b1;
         tag_slot[kick_table] <= slot;
         restore_pending[kick_table] <= 1'b0;

@@ -64,6 +64,7 @@ module sce_table_rebuild_huffman (
   logic [8:0] symbol_count;
   logic [18:0] total;
   logic bad_weight;
+  logic weight_take;
   logic row_pending;
   logic [2:0] pending_row;
 
@@ -100,7 +101,9 @@ module sce_table_rebuild_huffman (
   logic [2:0] last_row;
   logic [4:0] last_lane;
   logic [31:0] small_match;
+  logic [31:0] small_first;
   logic [4:0] small_pick;
+  logic [3:0] small_weight;
   logic small_any;
   logic small_more;
 
@@ -123,7 +126,9 @@ module sce_table_rebuild_huffman (
   logic [1:0] big_held;
   logic [4:0] big_ptr;
   logic [31:0] big_match;
+  logic [31:0] big_first;
   logic [4:0] big_pick;
+  logic [3:0] big_weight;
   logic big_any;
   logic big_more;
 
@@ -143,20 +148,60 @@ module sce_table_rebuild_huffman (
       big_match[i] = 5'(i) >= big_ptr && (big_row != last_row || last_lanes[i]);
       big_match[i] = big_match[i] && big_weights[4 * i +: 4] >= 4'd4;
     end
+  end
+
+  // Take each scanner's first match as a one-hot lane, so that its lane number and weight are plain ORs
+  always_comb begin
+    logic small_seen;
+    logic big_seen;
+    small_seen = 1'b0;
+    big_seen = 1'b0;
     small_pick = '0;
     big_pick = '0;
-    for (int i = 31; i >= 0; i--) begin
-      if (small_match[i]) begin
-        small_pick = 5'(i);
-      end
-      if (big_match[i]) begin
-        big_pick = 5'(i);
-      end
+    small_weight = '0;
+    big_weight = '0;
+    for (int i = 0; i < 32; i++) begin
+      small_first[i] = small_match[i] && !small_seen;
+      big_first[i] = big_match[i] && !big_seen;
+      small_seen = small_seen || small_match[i];
+      big_seen = big_seen || big_match[i];
+      small_pick = small_pick | (small_first[i] ? 5'(i) : 5'd0);
+      big_pick = big_pick | (big_first[i] ? 5'(i) : 5'd0);
+      small_weight = small_weight | (small_first[i] ? small_weights[4 * i +: 4] : 4'd0);
+      big_weight = big_weight | (big_first[i] ? big_weights[4 * i +: 4] : 4'd0);
     end
     small_any = small_state == SCAN_RUN && small_match != 32'd0;
     big_any = big_valid && big_match != 32'd0;
-    small_more = (small_match & ~(32'd1 << small_pick)) != 32'd0;
-    big_more = (big_match & ~(32'd1 << big_pick)) != 32'd0;
+    small_more = (small_match & ~small_first) != 32'd0;
+    big_more = (big_match & ~big_first) != 32'd0;
+  end
+
+  // Decode the table entries that each picked weight takes. These decoders and the
+  // per-class counter updates below stand in for shifts by a variable amount,
+  // which synthesis shares between phases and so links the scanners to the weight count.
+  logic [11:0] small_entries;
+  logic [11:0] big_entries;
+  logic [18:0] weight_entries;
+
+  always_comb begin
+    small_entries = '0;
+    big_entries = '0;
+    weight_entries = '0;
+    for (int w = 1; w < 4; w++) begin
+      if (small_weight == 4'(w)) begin
+        small_entries = 12'(32'd1 << (w - 1));
+      end
+    end
+    for (int w = 4; w < 16; w++) begin
+      if (big_weight == 4'(w)) begin
+        big_entries = 12'(32'd1 << (w - 1));
+      end
+    end
+    for (int w = 1; w < 12; w++) begin
+      if (weight == 4'(w)) begin
+        weight_entries = 19'(32'd1 << (w - 1));
+      end
+    end
   end
 
   // Register the picked symbols one stage ahead of the table writes
@@ -193,14 +238,26 @@ module sce_table_rebuild_huffman (
   assign big_offset = 3'(big_pick_class - 4'd4);
   assign big_position = cursor[4 + big_offset];
   assign small_lane = small_pick_class[1:0] - 2'd1;
-  assign small_size = 4'd1 << (small_pick_class[1:0] - 2'd1);
 
   always_comb begin
     case (small_pick_class[1:0])
-      2'd1: place_mask = 8'b0000_0001 << small_position[2:0];
-      2'd2: place_mask = 8'b0000_0011 << small_position[2:0];
-      default: place_mask = 8'b0000_1111 << small_position[2:0];
+      2'd1: small_size = 4'd1;
+      2'd2: small_size = 4'd2;
+      2'd3: small_size = 4'd4;
+      default: small_size = 4'd8;
     endcase
+  end
+
+  always_comb begin
+    logic [3:0] span;
+    case (small_pick_class[1:0])
+      2'd1: span = 4'd1;
+      2'd2: span = 4'd2;
+      default: span = 4'd4;
+    endcase
+    for (int k = 0; k < 8; k++) begin
+      place_mask[k] = 3'(k) >= small_position[2:0] && 4'(k) < 4'(small_position[2:0]) + span;
+    end
     gathered = gather[small_lane];
     for (int k = 0; k < 8; k++) begin
       if (place_mask[k]) begin
@@ -223,6 +280,18 @@ module sce_table_rebuild_huffman (
   assign job_write = job_left != 8'd0 && !write_pending;
   assign job_free = job_left == 8'd0 || (job_left == 8'd1 && job_write);
   assign big_take = big_pick_valid && job_free;
+
+  // Count the rows of a long code's run
+  logic [7:0] job_span;
+
+  always_comb begin
+    job_span = '0;
+    for (int w = 4; w < 12; w++) begin
+      if (big_pick_class == 4'(w)) begin
+        job_span = 8'(32'd1 << (w - 4));
+      end
+    end
+  end
   assign big_emit = big_any && (!big_pick_valid || big_take);
   assign big_exhausted = big_valid && (big_match == 32'd0 || (big_emit && !big_more));
 
@@ -329,6 +398,53 @@ module sce_table_rebuild_huffman (
   // Take a weight while a full row waits only if the controller leaves the port, which is when the row is written,
   // so that the grant and the scanners' requests stay out of the decoder's path
   assign weight_ready = !row_pending || !desc_busy;
+  assign weight_take = weight_valid && weight_ready;
+
+  // Reject a weight set that does not sum to a power of two or leaves class 1 odd
+  logic check_fail;
+
+  assign check_fail = bad_weight || total == 19'd0 || total_high > 5'd11 || (rest & (rest - 12'd1)) != 12'd0 ||
+                      symbol_count > 9'd255 || cursor[1] + 11'(last_weight == 4'd1) < 11'd2 ||
+                      (cursor[1][0] ^ (last_weight == 4'd1));
+
+  // Step each class's table position from its own register, so that a picked
+  // weight selects an update and never feeds an adder
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int k = 0; k < 12; k++) begin
+        if (phase == COLLECT && weight_take && weight == 4'(k)) begin
+          cursor[k] <= cursor[k] + 11'd1;
+        end
+        if (phase == CHECK && !check_fail && last_weight == 4'(k)) begin
+          cursor[k] <= cursor[k] + 11'd1;
+        end
+        if (phase == PREP && prep_class == 4'(k)) begin
+          cursor[k] <= running[10:0];
+        end
+      end
+      if (phase == LOAD) begin
+        cursor[1] <= '0;
+        for (int k = 2; k < 12; k++) begin
+          cursor[k] <= desc_rdata[11 * k - 22 +: 11];
+        end
+      end
+      for (int k = 1; k < 4; k++) begin
+        if (small_pick_valid && small_pick_class[1:0] == 2'(k)) begin
+          cursor[k] <= cursor[k] + 11'(32'd1 << (k - 1));
+        end
+      end
+      for (int k = 4; k < 12; k++) begin
+        if (big_take && big_pick_class[2:0] == 3'(k)) begin
+          cursor[k] <= cursor[k] + (big_pick_class == 4'(k) ? 11'(32'd1 << (k - 1)) : 11'd0);
+        end
+      end
+      if (start_build) begin
+        for (int k = 0; k < 12; k++) begin
+          cursor[k] <= '0;
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -354,15 +470,12 @@ module sce_table_rebuild_huffman (
 
         // Collect the weights
         COLLECT: begin
-          if (weight_valid && weight_ready) begin
+          if (weight_take) begin
             symbol_count <= symbol_count + 9'd1;
             if (weight > 4'd11) begin
               bad_weight <= 1'b1;
             end else begin
-              cursor[weight] <= cursor[weight] + 11'd1;
-              if (weight != 4'd0) begin
-                total <= total + (19'd1 << (weight - 4'd1));
-              end
+              total <= total + weight_entries;
             end
             if (symbol_count[4:0] == 5'd31) begin
               row_pending <= 1'b1;
@@ -381,14 +494,10 @@ module sce_table_rebuild_huffman (
           end
         end
         CHECK: begin
-          if (bad_weight || total == 19'd0 || total_high > 5'd11 || (rest & (rest - 12'd1)) != 12'd0 || symbol_count > 9'd255) begin
-            phase <= IDLE;
-            error <= 1'b1;
-          end else if (cursor[1] + 11'(last_weight == 4'd1) < 11'd2 || (cursor[1][0] ^ (last_weight == 4'd1))) begin
+          if (check_fail) begin
             phase <= IDLE;
             error <= 1'b1;
           end else begin
-            cursor[last_weight] <= cursor[last_weight] + 11'd1;
             symbol_count <= symbol_count + 9'd1;
             max_bits <= total_high[3:0];
             row_pending <= 1'b1;
@@ -401,7 +510,6 @@ module sce_table_rebuild_huffman (
 
         // Find the start of each class in the table
         PREP: begin
-          cursor[prep_class] <= running[10:0];
           if (prep_class == 4'd4) begin
             small_remaining <= running;
             big_remaining <= (12'd1 << max_bits) - running;
@@ -425,10 +533,6 @@ module sce_table_rebuild_huffman (
           end
         end
         LOAD: begin
-          cursor[1] <= '0;
-          for (int w = 2; w < 12; w++) begin
-            cursor[w] <= desc_rdata[11 * (w - 2) +: 11];
-          end
           max_bits <= desc_rdata[113:110];
           symbol_count <= desc_rdata[122:114];
           small_remaining <= 12'(desc_rdata[32:22]);
@@ -482,9 +586,9 @@ module sce_table_rebuild_huffman (
           SCAN_RUN: begin
             if (small_any) begin
               small_ptr <= small_pick + 5'd1;
-              small_remaining <= small_remaining - (12'd1 << (small_weights[4 * small_pick +: 4] - 4'd1));
+              small_remaining <= small_remaining - small_entries;
               small_pick_valid <= 1'b1;
-              small_pick_class <= small_weights[4 * small_pick +: 4];
+              small_pick_class <= small_weight;
               small_pick_symbol <= {small_row, small_pick};
             end
             if (!small_any || !small_more) begin
@@ -498,7 +602,6 @@ module sce_table_rebuild_huffman (
 
       // Place a short code, writing its row when the row is full
       if (small_pick_valid) begin
-        cursor[small_pick_class[1:0]] <= small_position + 11'(small_size);
         if (small_write) begin
           gather_mask[small_lane] <= '0;
         end else begin
@@ -517,9 +620,9 @@ module sce_table_rebuild_huffman (
       // Move through the long-code rows
       if (big_emit) begin
         big_ptr <= big_pick + 5'd1;
-        big_remaining <= big_remaining - (12'd1 << (big_weights[4 * big_pick +: 4] - 4'd1));
+        big_remaining <= big_remaining - big_entries;
         big_pick_valid <= 1'b1;
-        big_pick_class <= big_weights[4 * big_pick +: 4];
+        big_pick_class <= big_weight;
         big_pick_symbol <= {big_row, big_pick};
       end else if (big_take) begin
         big_pick_valid <= 1'b0;
@@ -544,9 +647,8 @@ module sce_table_rebuild_huffman (
       // Write the long-code rows
       if (big_take) begin
         job_row <= big_position[10:3];
-        job_left <= 8'd1 << (big_pick_class - 4'd4);
+        job_left <= job_span;
         job_entry <= {max_bits + 4'd1 - big_pick_class, big_pick_symbol};
-        cursor[4 + big_offset] <= big_position + (11'd1 << (big_pick_class - 4'd1));
       end else if (job_write) begin
         job_row <= job_row + 8'd1;
         job_left <= job_left - 8'd1;
@@ -557,9 +659,6 @@ module sce_table_rebuild_huffman (
         symbol_count <= '0;
         total <= '0;
         bad_weight <= 1'b0;
-        for (int w = 0; w < 12; w++) begin
-          cursor[w] <= '0;
-        end
       end
       if (start_restore) begin
         phase <= FETCH;
@@ -594,7 +693,7 @@ module sce_table_rebuild_huffman (
   logic big_clk;
   logic next_clk;
 
-  assign small_load = (phase == COLLECT && weight_valid && weight_ready) || phase == CHECK || (phase == FILL && small_state == SCAN_WAIT);
+  assign small_load = (phase == COLLECT && weight_take) || phase == CHECK || (phase == FILL && small_state == SCAN_WAIT);
   assign big_load = (big_exhausted || !big_valid) && (big_next_valid || fetch_capture);
   assign next_load = fetch_capture && (big_next_valid || !(big_exhausted || !big_valid));
 
