@@ -332,6 +332,13 @@ its first byte's lane as it is loaded. One word every three cycles is at least
 21 bits a cycle, more than the 11 bits of the longest Huffman code. After a
 seek, the first bits are in the window five cycles later.
 
+``valid`` also comes from registers. The cursor keeps a second copy of its
+bit count for ``valid`` alone, and a flag that a backward stream has passed
+its bound with no byte left in flight or staged, which it works out from the
+next state of those registers. The users compare ``valid`` with the bits
+they need and form ``consume`` from the result, so neither the stage's
+shifter nor the compare of the byte counts lies ahead of them.
+
 ``sce_slice_ctrl`` registers ``avail_end``, together with the packet's final
 flag and the unit length checks that the sequence decoder reads, so the
 ring's head pointer reaches no cursor in the same cycle. The registered value is one cycle late,
@@ -354,7 +361,9 @@ The four streams of a section are decoded one after another. In the cycle of
 a stream's last literal the decoder seeks the literal cursor to the end of the
 next stream, and it checks in the same cycle that the stream ended exactly on
 its last bit. A stream that fails the check sends the section to the error
-fill. The error fill writes zero literals up to the section's regenerated
+fill. Every seek into a stream takes its pointer and bound from registers,
+which the decoder sets when it moves to that stream and, for the seek at a
+last literal, in every cycle of the stream before. The error fill writes zero literals up to the section's regenerated
 size, so that every copy command still finds its literals.
 
 Sequence decoder
@@ -430,7 +439,8 @@ this order:
 
 A fill beat arriving on the fill port register holds the whole copy pipeline
 for its cycle, whether or not any of its bytes is written. Its byte mask is
-worked out from its own row as it arrives. A spill beat reads the four banks
+worked out as it arrives, from the row that the scoreboard expects next,
+which every fill beat carries. A spill beat reads the four banks
 of its half row in one cycle or waits, and the words go from the banks
 straight to the spill port register in the next cycle, so the spill has no
 beat buffer. ``spill_pending`` stays 1 until that last word has left.

@@ -161,7 +161,10 @@ description parser and then makes two passes over the table:
    from scratch index ``j = u * inverse(step) mod size``, gives it the next
    state of that symbol, and writes a table row when four entries (two for
    offsets) are complete. A row write shares the port with the scratch reads,
-   so this pass takes 1.25 cycles a position.
+   so this pass takes 1.25 cycles a position. The symbol read from the
+   scratch row is registered before its next state is read and stepped, so
+   that the macro's read time and the next-state update fall in different
+   cycles. The pass keeps its rate and ends one cycle later.
 
 A restore has no load pass. Its spread pass reads the saved rows one at a
 time, as it reaches them, and takes one count a cycle from the row.
@@ -237,25 +240,25 @@ FSE tables.
      - Offset
      - Match length
    * - 5
-     - 94
-     - 101
      - 95
+     - 101
+     - 96
    * - 6
-     - 160
+     - 161
      - 179
-     - 175
+     - 176
    * - 7
-     - 305
+     - 306
      - 341
-     - 312
+     - 313
    * - 8
-     - 601
+     - 602
      - 663
-     - 600
+     - 601
    * - 9
-     - 1,175
+     - 1,176
      - 
-     - 1,187
+     - 1,188
 
 With the port free in 60% of cycles, as ``run.sh`` runs the bench, each
 figure grows by at most 6 cycles.

@@ -26,6 +26,7 @@ module sce_bit_reader (
 
   logic [63:0] bits;
   logic [6:0] bit_count;
+  logic [6:0] valid_count;
   logic [63:0] stage;
   logic [3:0] stage_bytes;
 
@@ -85,8 +86,7 @@ module sce_bit_reader (
   logic [63:0] filled;
   logic [6:0] filled_count;
 
-  assign zero_fill = backward && remaining == 14'd0 && pending == 2'b00 && stage_bytes == 4'd0;
-  assign valid = zero_fill ? 7'd64 : bit_count;
+  assign valid = zero_fill ? 7'd64 : valid_count;
   assign window = bits;
 
   assign room_bytes = 4'((7'd64 - bit_count) >> 3);
@@ -102,11 +102,23 @@ module sce_bit_reader (
   assign rd_word = fetch_ptr[12:3];
 
   // Shift out the consumed bits
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n || seek) begin
       bit_count <= '0;
     end else begin
       bit_count <= filled_count - consume;
+    end
+  end
+
+  // Keep a copy of the bit count for the valid output alone, away from the
+  // stage shifter's fan-out. Both copies are kept, or synthesis would merge them.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n || seek) begin
+      valid_count <= '0;
+    end else begin
+      valid_count <= filled_count - consume;
     end
   end
 
@@ -142,6 +154,38 @@ module sce_bit_reader (
       stage <= '0;
     end else begin
       stage <= stage_source << (8 * stage_shift);
+    end
+  end
+
+  // Keep in a register whether a backward stream has passed its bound, with
+  // no byte left to fetch, in flight or staged. Worked out from the next
+  // state of those registers, it takes the compare off every consumer's path
+  // from the valid count to the consume.
+  logic [3:0] stage_next;
+  logic drained_next;
+
+  assign stage_next = arrive ? pending_count : stage_bytes - take_bytes;
+
+  always_comb begin
+    drained_next = backward && remaining == 14'd0 && !pending[0] && stage_next == 4'd0;
+    if (seek) begin
+      drained_next = seek_backward && seek_bound == seek_ptr + 14'd1 && !pending[0];
+    end else if (rd_req && rd_gnt) begin
+      drained_next = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      zero_fill <= 1'b0;
+    end else begin
+      zero_fill <= drained_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (zero_fill == (backward && remaining == 14'd0 && pending == 2'b00 && stage_bytes == 4'd0));
     end
   end
 

@@ -225,10 +225,12 @@ module sce_copy_swap (
     return ~below(past);
   endfunction
 
-  // Mask each fill beat by its own row, as it arrives
+  // Mask each fill beat by the row that the scoreboard expects next. A beat
+  // always carries that row (checked below), and the scoreboard's register is
+  // local, where the port register reaches the mask only through its fan-out.
   logic [63:0] row_mask;
 
-  assign row_mask = fill_mask(fill_row);
+  assign row_mask = fill_mask(fill_expect_row);
   assign fill_wr_bytes = fill_half ? row_mask[63:32] : row_mask[31:0];
   assign fill_step = fill_valid & fill_half;
   assign fill_wr_row = fill_row;

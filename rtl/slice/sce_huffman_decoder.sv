@@ -123,6 +123,31 @@ module sce_huffman_decoder (
   assign next_ptr = stream_ptr + stream_size[stream];
   assign last_stream = stream == 2'd3 || !four_streams;
 
+  // Register the next stream's seek. The stream and its sizes never change in
+  // the cycle before a literal, so the registers are current whenever a stream
+  // switch can seek.
+  logic [13:0] switch_ptr;
+  logic [13:0] switch_bound;
+
+  always_ff @(posedge clk) begin
+    switch_ptr <= next_ptr + stream_size[next_stream] - 14'd1;
+    switch_bound <= next_ptr;
+  end
+
+  // Set the last byte of the stream to seek along with the stream's place and size
+  logic [13:0] stream_last;
+
+  // Check the registered seeks against the stream's place and size
+  always_ff @(posedge clk) begin
+    if (rst_n && phase == STREAM_LOOP) begin
+      assert (switch_ptr == next_ptr + stream_size[next_stream] - 14'd1);
+      assert (switch_bound == next_ptr);
+    end
+    if (rst_n && phase == STREAM_SEEK) begin
+      assert (stream_last == stream_ptr + stream_size[stream] - 14'd1);
+    end
+  end
+
   // Read the jump table of a four-stream section
   logic [15:0] jump [3];
   logic [17:0] jump_total;
@@ -300,7 +325,7 @@ module sce_huffman_decoder (
       STREAM_SEEK: begin
         seek = 1'b1;
         seek_backward = 1'b1;
-        seek_ptr = stream_ptr + stream_size[stream] - 14'd1;
+        seek_ptr = stream_last;
         seek_bound = stream_ptr;
       end
       STREAM_LOOP: begin
@@ -310,8 +335,8 @@ module sce_huffman_decoder (
         // cursor works out its byte count ahead of the seek
         seek = stream_switch;
         seek_backward = 1'b1;
-        seek_ptr = next_ptr + stream_size[next_stream] - 14'd1;
-        seek_bound = next_ptr;
+        seek_ptr = switch_ptr;
+        seek_bound = switch_bound;
       end
       TREE_HEAD: begin
         consume = valid >= 7'd8 ? 7'd8 : 7'd0;
@@ -503,6 +528,7 @@ module sce_huffman_decoder (
             stream <= 2'd0;
             stream_ptr <= section_ptr + tree_size;
             stream_size[0] <= section_size - tree_size;
+            stream_last <= section_ptr + section_size - 14'd1;
             if (four_streams && section_size - tree_size < 14'd10) begin
               phase <= FAIL;
             end
@@ -515,6 +541,7 @@ module sce_huffman_decoder (
             stream_size[2] <= 14'(jump[2]);
             stream_size[3] <= section_size - tree_size - 14'd6 - 14'(jump_total);
             stream_ptr <= section_ptr + tree_size + 14'd6;
+            stream_last <= section_ptr + tree_size + 14'(jump[0]) + 14'd5;
             phase <= STREAM_SEEK;
             if (jump_total + 18'd7 > 18'(section_size - tree_size)) begin
               phase <= FAIL;
@@ -577,6 +604,7 @@ module sce_huffman_decoder (
           end else begin
             stream_ptr <= stream_ptr + stream_size[stream];
             stream <= stream + 2'd1;
+            stream_last <= switch_ptr;
             phase <= STREAM_SEEK;
           end
         end

@@ -52,6 +52,7 @@ module sce_row_scoreboard (
   logic [6:0] fill_first_q;
   logic [7:0] passed_q;
   logic [7:0] filled_q;
+  logic [6:0] expect_q;
 
   // Rows are spilled and filled in walk order, so a row's state is its place in the walk
   // against the walk's progress
@@ -94,6 +95,7 @@ module sce_row_scoreboard (
       fill_first_q <= '0;
       passed_q <= '0;
       filled_q <= '0;
+      expect_q <= '0;
     end else if (swap_apply) begin
       start_q <= resume_row;
       down_q <= fill_rows != 8'd0;
@@ -105,12 +107,14 @@ module sce_row_scoreboard (
       fill_first_q <= fill_all ? resume_row : 7'(fill_rows - 8'd1);
       passed_q <= '0;
       filled_q <= '0;
+      expect_q <= fill_all ? resume_row : 7'(fill_rows - 8'd1);
     end else begin
       if (spill_finish) begin
         spill_on_q <= 1'b0;
       end
       passed_q <= passed_q + 8'(spill_step);
       filled_q <= filled_q + 8'(fill_step);
+      expect_q <= expect_q - 7'(fill_step);
     end
   end
 
@@ -140,8 +144,16 @@ module sce_row_scoreboard (
   assign spill_walk_row = walk_row_q;
   assign spill_walk_need = walk_need_q;
   assign fill_first = fill_first_q;
-  assign fill_expect_row = fill_first_q - filled_q[6:0];
+  // Count the expected fill row down in its own register, because the fill
+  // beat's byte mask starts from it
+  assign fill_expect_row = expect_q;
   assign fill_active = (filled_q != fill_rows_q);
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (expect_q == fill_first_q - filled_q[6:0]);
+    end
+  end
 
   // Advance the write frontier over rows that are spilled and drained
   logic [6:0] frontier_q;

@@ -507,6 +507,7 @@ module sce_sequence_decoder (
   assign over_limit = 24'(length_ll) + 24'(length_ml) > output_left;
   assign literals_end = 18'(length_ll) == literals_left;
 
+  // Check that the counts are current in every state step
   always_ff @(posedge clk) begin
     if (rst_n && phase == Z_STATE) begin
       assert (literals_left == literal_total - literals_used);

@@ -130,6 +130,7 @@ module sce_table_rebuild (
   // Parse FSE descriptions for weights and sequence tables
   logic parse_start;
   logic parse_on_seq;
+  logic parse_on_lit;
   logic [1:0] parse_target;
   logic parse_busy;
   logic [3:0] parse_max_log;
@@ -147,10 +148,12 @@ module sce_table_rebuild (
   logic parse_error;
   logic [15:0] parse_used_bits;
 
-  assign parse_window = parse_on_seq ? seq_window : lit_window;
-  assign parse_valid = parse_on_seq ? seq_valid : lit_valid;
+  // Steer the parser with two opposite registers, each selecting its own
+  // cursor, which halves the select's fan-out
+  assign parse_window = (seq_window & {64{parse_on_seq}}) | (lit_window & {64{parse_on_lit}});
+  assign parse_valid = (seq_valid & {7{parse_on_seq}}) | (lit_valid & {7{parse_on_lit}});
   assign seq_consume = parse_on_seq ? parse_consume : 7'd0;
-  assign lit_consume = parse_on_seq ? 7'd0 : parse_consume;
+  assign lit_consume = parse_on_lit ? parse_consume : 7'd0;
 
   sce_table_rebuild_counts u_counts (
     .clk(clk),
@@ -553,6 +556,7 @@ module sce_table_rebuild (
       if (parse_start) begin
         parse_busy <= 1'b1;
         parse_on_seq <= !weights_start;
+        parse_on_lit <= weights_start;
         parse_target <= weights_start ? 2'd3 : request_table;
         parse_section_bits <= weights_start ? weights_section_bits : seq_section_bits;
       end
@@ -708,7 +712,44 @@ module sce_table_rebuild (
     end
   end
 
-  assign huffman_ready = huffman_valid && huffman_tag_valid && huffman_tag_slot == slot && !fill_busy;
+  // Register whether the Huffman macro holds the active slot's table, from
+  // the next state of its tag, so that the slot compare stays off the
+  // literal decoder's path. The slot changes only with a table state load,
+  // when the literal decoder is idle, and the register is a cycle late only then.
+  logic huffman_here;
+  logic here_next;
+
+  always_comb begin
+    here_next = huffman_tag_valid && huffman_tag_slot == slot;
+    if (tree_start) begin
+      here_next = 1'b0;
+    end
+    if (fill_ready && fill_busy_last) begin
+      here_next = 1'b1;
+    end
+    if ((huffman_request || resume) && huffman_valid && !(huffman_tag_valid && huffman_tag_slot == slot) && !fill_busy) begin
+      here_next = 1'b0;
+    end
+    if (fill_abort) begin
+      here_next = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      huffman_here <= 1'b0;
+    end else begin
+      huffman_here <= here_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && !table_state_load) begin
+      assert (huffman_here == (huffman_tag_valid && huffman_tag_slot == slot));
+    end
+  end
+
+  assign huffman_ready = huffman_valid && huffman_here && !fill_busy;
 
   // Report the sequence tables ready once no build, rebuild or parse is left
   assign seq_tables_ready = !parse_busy && !job_active && restore_pending == 3'd0 && !seq_table_req;

@@ -192,7 +192,23 @@ module sce_table_rebuild_fse #(
   logic entry_row_last;
 
   assign data_symbol = data_low ? data_low_symbol : mem_rdata[16 * data_slot +: 6];
-  assign entry_row_last = slot_of(data_u, slot_bits) == INDEX_BITS'((10'd1 << slot_bits) - 10'd1);
+
+  // Register each position's symbol before its next state is read and stepped,
+  // so that the table macro's read time does not add to the next-state update.
+  // A position still sees the state that the one before it wrote, because the
+  // read and the write of a state stay in one cycle.
+  logic pick_valid;
+  logic pick_low;
+  logic [5:0] pick_symbol;
+  logic [9:0] pick_u;
+
+  always_ff @(posedge clk) begin
+    pick_low <= data_low;
+    pick_symbol <= data_symbol;
+    pick_u <= data_u;
+  end
+
+  assign entry_row_last = slot_of(pick_u, slot_bits) == INDEX_BITS'((10'd1 << slot_bits) - 10'd1);
   assign entry_step = phase == ENTRIES && !write_due && entry_u != size;
 
   // Give the positions above the spread the low-probability symbols, largest first
@@ -209,7 +225,7 @@ module sce_table_rebuild_fse #(
   always_comb begin
     read_symbol = next_symbol;
     if (phase == ENTRIES) begin
-      read_symbol = data_symbol;
+      read_symbol = pick_symbol;
     end
     write_enable = 1'b0;
     write_symbol = count_symbol;
@@ -224,9 +240,9 @@ module sce_table_rebuild_fse #(
       write_state = visit_low ? STATE_BITS'(1) : STATE_BITS'(visit_count);
       write_low = visit_low;
     end
-    if (phase == ENTRIES && data_valid && !data_low) begin
+    if (phase == ENTRIES && pick_valid && !pick_low) begin
       write_enable = 1'b1;
-      write_symbol = data_symbol;
+      write_symbol = pick_symbol;
       write_state = read_state + STATE_BITS'(1);
       write_low = 1'b0;
     end
@@ -263,7 +279,7 @@ module sce_table_rebuild_fse #(
   // Clock each lane of the row buffer only when a symbol or an entry lands in it
   logic [15:0] lane_value;
 
-  assign lane_value = phase == ENTRIES ? {data_low ? 10'd1 : 10'(read_state), data_symbol} : {10'd0, spread_symbol};
+  assign lane_value = phase == ENTRIES ? {pick_low ? 10'd1 : 10'(read_state), pick_symbol} : {10'd0, spread_symbol};
 
   for (genvar k = 0; k < SLOTS; k++) begin : gen_pack
     logic lane_clk;
@@ -271,7 +287,7 @@ module sce_table_rebuild_fse #(
     sce_clock_gate u_gate (
       .clk(clk),
       .enable((spread_emit && slot_of(spread_j, slot_bits) == INDEX_BITS'(k)) ||
-              (phase == ENTRIES && data_valid && slot_of(data_u, slot_bits) == INDEX_BITS'(k))),
+              (phase == ENTRIES && pick_valid && slot_of(pick_u, slot_bits) == INDEX_BITS'(k))),
       .test_enable(scan_en),
       .gated_clk(lane_clk)
     );
@@ -290,6 +306,7 @@ module sce_table_rebuild_fse #(
     if (!rst_n) begin
       phase <= IDLE;
       data_valid <= 1'b0;
+      pick_valid <= 1'b0;
       write_due <= 1'b0;
       dump_valid <= 1'b0;
       dump_wanted <= 1'b0;
@@ -297,6 +314,7 @@ module sce_table_rebuild_fse #(
       row_pending <= 1'b0;
     end else begin
       data_valid <= 1'b0;
+      pick_valid <= data_valid;
       write_due <= 1'b0;
       case (phase)
 
@@ -355,10 +373,10 @@ module sce_table_rebuild_fse #(
               low_symbol <= low_pick - 6'd1;
             end
           end
-          if (data_valid) begin
+          if (pick_valid) begin
             if (entry_row_last) begin
               write_due <= 1'b1;
-              write_row <= row_of(data_u, slot_bits);
+              write_row <= row_of(pick_u, slot_bits);
             end
           end
           if (write_due && 10'(write_row) == (size >> slot_bits) - 10'd1) begin

@@ -97,7 +97,7 @@ module sce_table_rebuild_huffman (
   // Scan for short codes (weights 1 to 3) in one row buffer
   scan_t small_state;
   logic [2:0] small_row;
-  logic [4:0] small_ptr;
+  logic [31:0] small_open;
   logic [2:0] last_row;
   logic [4:0] last_lane;
   logic [31:0] small_match;
@@ -124,7 +124,7 @@ module sce_table_rebuild_huffman (
   logic [11:0] small_remaining;
   logic [11:0] big_remaining;
   logic [1:0] big_held;
-  logic [4:0] big_ptr;
+  logic [31:0] big_open;
   logic [31:0] big_match;
   logic [31:0] big_first;
   logic [4:0] big_pick;
@@ -141,12 +141,12 @@ module sce_table_rebuild_huffman (
     end
   end
 
+  // Match the lanes that each scanner has not passed. The open lanes are kept
+  // in a register, set when a row is loaded and cleared as symbols are picked.
   always_comb begin
     for (int i = 0; i < 32; i++) begin
-      small_match[i] = 5'(i) >= small_ptr && (small_row != last_row || last_lanes[i]);
-      small_match[i] = small_match[i] && small_weights[4 * i +: 4] != 4'd0 && small_weights[4 * i +: 4] < 4'd4;
-      big_match[i] = 5'(i) >= big_ptr && (big_row != last_row || last_lanes[i]);
-      big_match[i] = big_match[i] && big_weights[4 * i +: 4] >= 4'd4;
+      small_match[i] = small_open[i] && small_weights[4 * i +: 4] != 4'd0 && small_weights[4 * i +: 4] < 4'd4;
+      big_match[i] = big_open[i] && big_weights[4 * i +: 4] >= 4'd4;
     end
   end
 
@@ -220,10 +220,8 @@ module sce_table_rebuild_huffman (
   logic [7:0] gather_mask [3];
   logic [1:0] small_lane;
   logic [10:0] small_position;
-  logic [3:0] small_size;
-  logic [7:0] place_mask;
-  logic [63:0] gathered;
-  logic [7:0] gathered_mask;
+  logic [7:0] class_place [3];
+  logic class_full [3];
   logic small_write;
   logic write_pending;
   logic [1:0] write_lane;
@@ -239,35 +237,28 @@ module sce_table_rebuild_huffman (
   assign big_position = cursor[4 + big_offset];
   assign small_lane = small_pick_class[1:0] - 2'd1;
 
+  // Work out for each short class, from its own position, the lanes that its
+  // next symbol takes and whether they complete the row. The picked class
+  // then only selects, and never reaches the lane compares.
   always_comb begin
-    case (small_pick_class[1:0])
-      2'd1: small_size = 4'd1;
-      2'd2: small_size = 4'd2;
-      2'd3: small_size = 4'd4;
-      default: small_size = 4'd8;
-    endcase
-  end
-
-  always_comb begin
-    logic [3:0] span;
-    case (small_pick_class[1:0])
-      2'd1: span = 4'd1;
-      2'd2: span = 4'd2;
-      default: span = 4'd4;
-    endcase
-    for (int k = 0; k < 8; k++) begin
-      place_mask[k] = 3'(k) >= small_position[2:0] && 4'(k) < 4'(small_position[2:0]) + span;
-    end
-    gathered = gather[small_lane];
-    for (int k = 0; k < 8; k++) begin
-      if (place_mask[k]) begin
-        gathered[8 * k +: 8] = small_pick_symbol;
+    for (int c = 0; c < 3; c++) begin
+      logic [2:0] lane;
+      lane = cursor[c + 1][2:0];
+      for (int k = 0; k < 8; k++) begin
+        class_place[c][k] = 3'(k) >= lane && 4'(k) < 4'(lane) + 4'(32'd1 << c);
       end
+      class_full[c] = 4'(lane) + 4'(32'd1 << c) == 4'd8;
     end
-    gathered_mask = gather_mask[small_lane] | place_mask;
   end
 
-  assign small_write = small_pick_valid && 4'(small_position[2:0]) + small_size == 4'd8;
+  always_comb begin
+    case (small_pick_class[1:0])
+      2'd1: small_write = small_pick_valid && class_full[0];
+      2'd2: small_write = small_pick_valid && class_full[1];
+      2'd3: small_write = small_pick_valid && class_full[2];
+      default: small_write = 1'b0;
+    endcase
+  end
 
   // Fill whole rows with long codes, one job at a time
   logic [7:0] job_row;
@@ -395,6 +386,19 @@ module sce_table_rebuild_huffman (
   // Mark every request but the long-code row fetch, whose condition waits for the scan of the current row
   assign desc_urgent = row_pending || phase == SAVE || phase == FETCH || small_req;
 
+  // Take an urgent request as granted whenever the controller leaves the port,
+  // which is when the grant comes. The grant itself also depends on the
+  // long-code fetch, and through it on the scanners.
+  logic urgent_gnt;
+
+  assign urgent_gnt = !desc_busy;
+
+  always_ff @(posedge clk) begin
+    if (rst_n && desc_urgent) begin
+      assert (desc_gnt == urgent_gnt);
+    end
+  end
+
   // Take a weight while a full row waits only if the controller leaves the port, which is when the row is written,
   // so that the grant and the scanners' requests stay out of the decoder's path
   assign weight_ready = !row_pending || !desc_busy;
@@ -463,7 +467,7 @@ module sce_table_rebuild_huffman (
     end else begin
       error <= 1'b0;
       ready <= 1'b0;
-      if (row_pending && desc_gnt) begin
+      if (row_pending && urgent_gnt) begin
         row_pending <= 1'b0;
       end
       case (phase)
@@ -521,14 +525,14 @@ module sce_table_rebuild_huffman (
           end
         end
         SAVE: begin
-          if (desc_gnt && !row_pending) begin
+          if (urgent_gnt && !row_pending) begin
             phase <= FILL;
           end
         end
 
         // Load the class positions for a restore
         FETCH: begin
-          if (desc_gnt) begin
+          if (urgent_gnt) begin
             phase <= LOAD;
           end
         end
@@ -575,17 +579,17 @@ module sce_table_rebuild_huffman (
       if (phase == FILL) begin
         case (small_state)
           SCAN_NEED: begin
-            if (desc_gnt && small_req) begin
+            if (urgent_gnt && small_req) begin
               small_state <= SCAN_WAIT;
             end
           end
           SCAN_WAIT: begin
-            small_ptr <= '0;
+            small_open <= small_row != last_row ? '1 : last_lanes;
             small_state <= SCAN_RUN;
           end
           SCAN_RUN: begin
             if (small_any) begin
-              small_ptr <= small_pick + 5'd1;
+              small_open <= small_open & ~small_first;
               small_remaining <= small_remaining - small_entries;
               small_pick_valid <= 1'b1;
               small_pick_class <= small_weight;
@@ -601,11 +605,9 @@ module sce_table_rebuild_huffman (
       end
 
       // Place a short code, writing its row when the row is full
-      if (small_pick_valid) begin
-        if (small_write) begin
-          gather_mask[small_lane] <= '0;
-        end else begin
-          gather_mask[small_lane] <= gathered_mask;
+      for (int c = 0; c < 3; c++) begin
+        if (small_pick_valid && small_lane == 2'(c)) begin
+          gather_mask[c] <= class_full[c] ? 8'd0 : gather_mask[c] | class_place[c];
         end
       end
 
@@ -619,7 +621,7 @@ module sce_table_rebuild_huffman (
 
       // Move through the long-code rows
       if (big_emit) begin
-        big_ptr <= big_pick + 5'd1;
+        big_open <= big_open & ~big_first;
         big_remaining <= big_remaining - big_entries;
         big_pick_valid <= 1'b1;
         big_pick_class <= big_weight;
@@ -631,12 +633,12 @@ module sce_table_rebuild_huffman (
         if (big_next_valid) begin
           big_valid <= 1'b1;
           big_row <= big_row + 3'd1;
-          big_ptr <= '0;
+          big_open <= big_row + 3'd1 != last_row ? '1 : last_lanes;
           big_next_valid <= fetch_capture;
         end else if (fetch_capture) begin
           big_valid <= 1'b1;
           big_row <= big_row + 3'd1;
-          big_ptr <= '0;
+          big_open <= big_row + 3'd1 != last_row ? '1 : last_lanes;
         end else begin
           big_valid <= 1'b0;
         end
@@ -743,6 +745,16 @@ module sce_table_rebuild_huffman (
   // Clock each class's gather row when a short code of that class is placed
   for (genvar k = 0; k < 3; k++) begin : gen_gather
     logic gather_clk;
+    logic [63:0] placed;
+
+    always_comb begin
+      placed = gather[k];
+      for (int j = 0; j < 8; j++) begin
+        if (class_place[k][j]) begin
+          placed[8 * j +: 8] = small_pick_symbol;
+        end
+      end
+    end
 
     sce_clock_gate u_gate (
       .clk(clk),
@@ -752,7 +764,7 @@ module sce_table_rebuild_huffman (
     );
 
     always_ff @(posedge gather_clk) begin
-      gather[k] <= gathered;
+      gather[k] <= placed;
     end
   end
 
