@@ -393,9 +393,66 @@ count. Every run after the first read the RTL with
      - 
      - 19,506
      - ``13_merged_slice_placement``
+   * - 14a
+     - slice
+     - 75,908
+     - placement
+     - -179.8
+     - -60.2
+     - -8.3
+     - 0.0991
+     - 
+     - 19,458
+     - ``14_slice_timing_rtl``
+   * - 14b
+     - slice
+     - 75,608
+     - placement
+     - -230.5
+     - -149.4
+     - -9.1
+     - 0.0991
+     - 
+     - 19,429
+     - ``14_slice_timing_rtl``
+   * - 14c
+     - slice
+     - 76,239
+     - placement
+     - -153.2
+     - -16.5
+     - -8.8
+     - 0.0999
+     - 
+     - 19,503
+     - ``14_slice_timing_rtl``
+   * - 14d
+     - slice
+     - 76,525
+     - placement
+     - -111.3
+     - -16.9
+     - -6.9
+     - 0.0996
+     - 
+     - 19,543
+     - ``14_slice_timing_rtl``
+   * - 14e
+     - slice
+     - 76,510
+     - placement
+     - -26.1
+     - -0.46
+     - -9.6
+     - 0.0989
+     - 
+     - 19,533
+     - ``14_slice_timing_rtl``
 
 Rows 7a to 7c, 7e and 7f each placed the slice with the changes of one
 group of units alone, and rows 12a to 12d placed the merge of those groups.
+Rows 14a to 14e each placed the slice after one more group of RTL changes
+for its timing, and row 14e is the current RTL.
 The flow rows 7d to 11d and 8d to 10t ran on the RTL of run 6, to build the
 stages after placement, so their timing is not that of the merged RTL.
 

@@ -1,0 +1,216 @@
+Slice timing in the RTL
+=======================
+
+These runs placed the slice with ``make slice-place FLOW_THREADS=3`` from
+synthesis (50 repair iterations, the flow of run 13 unchanged), once after
+each group of RTL changes below. Run 14a is the RTL of commit 4d3420b and
+run 14e that of commit 0864525, whose last edits to comments and to where
+an assertion stands leave the netlist unchanged (a new synthesis wrote the
+same ``synth.v``). Paths are from
+``place_setup.txt`` and from a report of the worst failing endpoint between
+each pair of units on the placed database (estimated parasitics, ideal
+clocks, slow corner). Run 14e ends within the -60 ps goal::
+
+    place: before timing repair, setup WNS -361.3 ps, TNS -159334.9 ps at ss
+    place: setup WNS -26.1 ps, TNS -459.7 ps at ss
+    place: hold WNS -9.6 ps at ff, ideal clocks
+
+Paths of run 13
+---------------
+
+The slice's reset register ``rst_q`` reached every unit through about ten
+buffers across the whole outline, and synthesis folds the reset deep into
+each unit's logic, so the reset arrived at a unit some 580 ps into the
+cycle. The slice now loads ``rst_n`` into nine registers in the same cycle,
+one for the port registers and one for each unit, and each unit takes its
+reset from its own copy. The copies carry ``keep``, because synthesis merges
+equal registers otherwise. The release edges of the specification's reset
+table do not change.
+
+In the Huffman fill, each weight from the decoder's queue selected a class
+position (``cursor[weight]``), incremented it and wrote it back, and the
+weight total added ``1 << (weight - 1)``. Synthesis shared that shifter with
+the short-code scanner's, so the scanner's row compare (``small_row``)
+reached ``total``. Each class position is now stepped from its own register
+in a loop over the twelve classes, and every addend of a picked weight comes
+from a decoder with constant outputs, so no shift by a variable amount is
+left on these paths. The scanners pick their first match as a one-hot lane.
+
+In the sequence decoder, ``length_ll == 0`` selected the repeat offset, whose
+zero check and the literal and output limit checks gated the command push,
+and that one push also drove the raw chunk and LZ4 updates (``lz_literals``).
+Whether the literal length is zero is now registered with the length in
+``Z_EXTRA``, the checks compare the new lengths with registered counts of
+the literals and output left to the block, and each phase has a push of its
+own. The counts are registered in every cycle, and an assertion checks that
+they are current in every ``Z_STATE`` cycle.
+
+The FSE builder's read data was selected by ``job_table``, whose fan-out
+took about 290 ps before the 64-bit select. A decoded copy of the select now
+has no other load. Run 14a then showed the rest of that path, from the
+table macro through the slot select, the 53-way next-state read, the
+increment and the next-state fan-out (-139.0 ps). The builder now registers
+each position's symbol before it reads and steps that symbol's next state.
+The read and the write of a next state stay in one cycle, so a position
+still sees the state that the one before it wrote, and the entry pass ends
+one cycle later at the same rate.
+
+Paths that the changes exposed
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 80
+
+   * - Run
+     - Slack (ps)
+     - Path and fix in the next run
+   * - 14a
+     - -179.8
+     - The fill's phase waited for the descriptor grant, which also depends
+       on the long-code fetch and through it on the scanners. Urgent
+       requests are granted exactly when the controller leaves the port, so
+       they now take that condition, and an assertion compares it with the
+       grant.
+   * - 14a
+     - -169.3
+     - The literal cursor's byte count at a stream switch ran through the
+       decoder's stream size select and two adds. The next stream's pointer
+       and bound are now registered in every cycle of the stream, and the
+       seek of each new stream takes its last byte from a register set with
+       the stream's place.
+   * - 14b
+     - -230.5
+     - Masking the fill beat by the scoreboard's expected row put that row's
+       subtract in front of the mask. The scoreboard now counts the row down
+       in a register of its own (asserted equal to the subtract).
+   * - 14b
+     - -223.9
+     - The long-code scanner's lane compares (``last_lane``, ``big_ptr``)
+       reached the descriptor macro through the row fetch. Both scanners now
+       keep their open lanes in a register, set when a row loads.
+   * - 14b
+     - -107.4
+     - The parser's cursor select ``parse_on_seq`` drove 71 mux selects. A
+       second register of the opposite value now selects the literal cursor.
+   * - 14c
+     - -147.3
+     - The cursors' ``valid`` came from the bit count, which also drives the
+       stage's 64-bit shifter, and from a compare of the byte counts. Each
+       cursor now keeps a second copy of the count for ``valid`` and
+       registers the drained flag from its next state. Run 14d kept only the
+       copy with ``keep``, and synthesis merged the other register into it,
+       so run 14e keeps both.
+   * - 14d
+     - -111.3
+     - ``huffman_ready`` compared the table's slot tag with the controller's
+       slot, which reached the literal cursor's consume. The tag compare is
+       now registered from its next state, see below.
+   * - 14d
+     - -86.7
+     - The short-code placement selected a class position before its lane
+       compares. The lanes and the row-full flag are now worked out for each
+       class from its own position, and the class only selects.
+
+.. list-table:: Slice synthesis and placement, slow corner, ideal clocks
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Figure
+     - Run 13
+     - 14a
+     - 14b
+     - 14c
+     - 14d
+     - 14e
+   * - Cells after synthesis
+     - 76,532
+     - 75,908
+     - 75,608
+     - 76,239
+     - 76,525
+     - 76,510
+   * - Setup WNS before repair (ps)
+     - -548.1
+     - -692.8
+     - -732.6
+     - -716.4
+     - -535.2
+     - -361.3
+   * - Setup WNS (ps)
+     - -148.1
+     - -179.8
+     - -230.5
+     - -153.2
+     - -111.3
+     - -26.1
+   * - Setup TNS (ns)
+     - -65.2
+     - -60.2
+     - -149.4
+     - -16.5
+     - -16.9
+     - -0.46
+   * - Failing endpoints
+     - 
+     - 1,037
+     - 1,308
+     - 402
+     - 514
+     - 60
+   * - Hold WNS at FF (ps)
+     - -9.2
+     - -8.3
+     - -9.1
+     - -8.8
+     - -6.9
+     - -9.6
+   * - Design area (um2)
+     - 19,506
+     - 19,458
+     - 19,429
+     - 19,503
+     - 19,543
+     - 19,533
+
+The cell counts include the 21 macros. Sign-off's size check counts 72,487
+cells without buffers and ties for run 14e, against 71,894 for run 14a and
+a limit of 75,000. Several paths moved by 50 to 100 ps between runs whose
+RTL did not touch them (the fill port's ``fill_valid_q`` fan-out into the
+copier went from -46.1 ps in run 14a to -157.9 ps in run 14b and -20.1 ps in
+run 14c), so a single run decides a change only by a margin larger than
+that.
+
+The worst paths of run 14e are the literal FIFO's write pointer through the
+decoder's ``lit_ready`` into the literal cursor's stage (-26.1 ps, 29
+endpoints) and the spill counter into the swap's stream register (-13.4 ps).
+
+Behaviour
+---------
+
+Every change keeps the cycle behaviour except the FSE builder's stage, which
+ends each table build one cycle later. The builder bench's restores grew by
+at most one cycle (the table-rebuild chapter, under Swap schedule, has the
+new figures) and its
+longest rebuild from counts went from 1,190 to 1,192 cycles at the 60%
+descriptor grant. In the engine bench ``sequences_per_cycle`` went from
+0.2506 to 0.2503 and ``literals_per_cycle`` from 0.9121 to 0.9120, and
+``context_swap_cycles`` stayed at 277. The slice unit benches (20 runs), the
+data side benches (24 runs) and the engine bench (12 runs) pass on the RTL of
+run 14e.
+
+The registered Huffman tag compare is exact except in the cycle of a table
+state load, in which the slot has just changed. The controller loads a slot
+only after the previous block has ended, literals included, and the literal
+decoder does not read the table before its next section starts. The
+assertion beside the register checks it in every other cycle. No assertion
+checks that the literal decoder is idle in the load cycle.
+
+Not run or not checked
+----------------------
+
+No stage after placement ran on this RTL, and hold at FF is with ideal
+clocks. Mutants, coverage, the four-state simulation and the equivalence
+checks were not run in these steps. The ``fill_valid_q`` fan-out into the
+copier's hold is still placement-dependent. A copy per consumer needs a new
+copier port, which the data side bench does not drive.
