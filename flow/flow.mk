@@ -9,9 +9,15 @@ HOLD_MARGIN ?= 10
 # the slice at -878 ps, so it stays off until the RTL is near the clock
 CTS_ITERATIONS ?= 0
 GROUTE_ITERATIONS ?= 10
-# The slice's views for the top come from its clock tree database until
-# the slice is routed
-ABSTRACT_SOURCE ?= cts
+ROUTE_ITERATIONS ?= 64
+# The tree stage leaves a hold margin, so the routed database is repaired
+# for real misses only and setup waits for the RTL, which keeps the ECO small
+ECO_ITERATIONS ?= 0
+ECO_HOLD_MARGIN ?= 0
+ECO_SPEF_DIR ?=
+# The slice's views for the top come from its routed database. With cts
+# they come from the tree, so that the top can start early.
+ABSTRACT_SOURCE ?= final
 SLICE_DIR := $(BUILD)/sce_slice
 TOP_DIR := $(BUILD)/sce_top
 OPENROAD := openroad -no_init -threads $(FLOW_THREADS) -exit
@@ -36,7 +42,8 @@ TOP_ENV := DESIGN=sce_top BUILD_DIR=$(TOP_DIR) THREADS=$(FLOW_THREADS)
 
 .PHONY: flow-force slice-synth slice-floorplan slice-pdn slice-place slice-abstract \
 	top-synth top-floorplan top-pdn top-place flow-ci slice-early top-early \
-	slice-check top-check check-floorplan-bad slice-picture top-picture top-early-synth flow-clean
+	slice-check top-check check-floorplan-bad slice-picture top-picture top-early-synth flow-clean \
+	slice-route-picture top-route-picture signoff own-checks-missing
 flow-force:
 
 # Run-time SRAM views
@@ -76,7 +83,8 @@ $(SLICE_DIR)/place.odb: $(SLICE_DIR)/place.hash
 	$(SLICE_ENV) PLACE_DENSITY=$(PLACE_DENSITY) REPAIR_TNS=$(REPAIR_TNS) REPAIR_ITERATIONS=$(REPAIR_ITERATIONS) SCAN_OFFSET=0 $(OPENROAD) flow/scripts/place.tcl > $(SLICE_DIR)/place.log 2>&1 || (tail -20 $(SLICE_DIR)/place.log; exit 1)
 	@grep -E "^(place|scan_stitch):" $(SLICE_DIR)/place.log
 
-# Abstract and timing views of the slice for the top, one corner per session
+# Abstract and timing views of the routed slice for the top, one corner per
+# session
 $(SLICE_DIR)/abstract.hash: $(SLICE_DIR)/$(ABSTRACT_SOURCE).odb flow-force
 	$(call input_hash,$(SLICE_DIR)/$(ABSTRACT_SOURCE).odb $(FLOW_COMMON) flow/scripts/abstract.tcl flow/sdc/sce_slice.sdc flow/sdc/sce_slice.func.sdc)
 
@@ -129,8 +137,9 @@ top-floorplan: $(TOP_DIR)/floorplan.odb
 top-pdn: $(TOP_DIR)/pdn.odb
 top-place: $(TOP_DIR)/place.odb
 
-# Clock tree and global route, alike at both levels. $(1) is the level's
-# folder, $(2) its environment and $(3) its target prefix.
+# Clock tree, routing, post-route repair and GDS, alike at both levels.
+# $(1) is the level's folder, $(2) its environment, $(3) its target prefix
+# and $(4) what its GDS needs beyond its own DEF.
 define route_stages
 $(1)/cts.hash: $(1)/place.odb flow-force
 	$$(call input_hash,$(1)/place.odb $(FLOW_COMMON) flow/scripts/cts.tcl flow/scripts/top_trunk.tcl $(wildcard flow/sdc/$(notdir $(1)).*),$(REPAIR_TNS) $(CTS_ITERATIONS) $(HOLD_MARGIN))
@@ -146,13 +155,46 @@ $(1)/groute.odb: $(1)/groute.hash
 	$(2) GROUTE_ITERATIONS=$(GROUTE_ITERATIONS) $(OPENROAD) flow/scripts/groute.tcl > $(1)/groute.log 2>&1 || (tail -20 $(1)/groute.log; exit 1)
 	@grep -E "^groute:|GRT-0096|^Total" $(1)/groute.log
 
+$(1)/route.hash: $(1)/groute.odb flow-force
+	$$(call input_hash,$(1)/groute.odb $(FLOW_COMMON) flow/scripts/route.tcl,$(ROUTE_ITERATIONS))
+
+$(1)/route.odb: $(1)/route.hash
+	$(2) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(OPENROAD) flow/scripts/route.tcl > $(1)/route.log 2>&1 || (tail -20 $(1)/route.log; exit 1)
+	@grep -E "^route:|DRT-0199" $(1)/route.log
+
+$(1)/final.hash: $(1)/route.odb flow-force
+	$$(call input_hash,$(1)/route.odb $(FLOW_COMMON) flow/scripts/eco.tcl $(wildcard flow/sdc/$(notdir $(1)).*),$(REPAIR_TNS) $(ECO_ITERATIONS) $(ECO_HOLD_MARGIN) $(ROUTE_ITERATIONS) $(ECO_SPEF_DIR))
+
+$(1)/final.odb: $(1)/final.hash
+	$(2) REPAIR_TNS=$(REPAIR_TNS) ECO_ITERATIONS=$(ECO_ITERATIONS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
+		$(OPENROAD) flow/scripts/eco.tcl > $(1)/eco.log 2>&1 || (tail -20 $(1)/eco.log; exit 1)
+	@grep -E "^eco:" $(1)/eco.log
+
+$(1)/final.def: $(1)/final.odb flow/scripts/finish.tcl
+	$(2) $(OPENROAD) flow/scripts/finish.tcl > $(1)/finish.log 2>&1 || (tail -20 $(1)/finish.log; exit 1)
+	@grep -E "^finish:" $(1)/finish.log
+
+$(1)/final.gds: $(1)/final.def flow/scripts/gds.py $(4)
+	GDS_ALLOW_EMPTY='^fake' GDS_LEFS="$$(GDS_LEFS) $(filter %.lef,$(4))" GDS_FILES="$$(GDS_CELLS) $(filter %.gds,$(4))" \
+		$(PYTHON_EXE) flow/scripts/gds.py $(notdir $(1)) $(1)/final.def $(1)/final.gds > $(1)/gds.log 2>&1 || (tail -20 $(1)/gds.log; exit 1)
+	@grep -E "^gds:" $(1)/gds.log
+
 $(3)-cts: $(1)/cts.odb
 $(3)-groute: $(1)/groute.odb
-.PHONY: $(3)-cts $(3)-groute
+$(3)-route: $(1)/route.odb
+$(3)-final: $(1)/final.def
+$(3)-gds: $(1)/final.gds
+.PHONY: $(3)-cts $(3)-groute $(3)-route $(3)-final $(3)-gds
 endef
 
-$(eval $(call route_stages,$(SLICE_DIR),$(SLICE_ENV),slice))
-$(eval $(call route_stages,$(TOP_DIR),$(TOP_ENV),top))
+# Views that the GDS is streamed with
+KIT := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach name,fakeregfile_128x64 fakeram_256x128 fakeram_256x64 fakeram7_256x32,$(KIT)/lef/$(name).lef)
+GDS_CELLS := $(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(eval $(call route_stages,$(SLICE_DIR),$(SLICE_ENV),slice,))
+$(eval $(call route_stages,$(TOP_DIR),$(TOP_ENV),top,$(SLICE_DIR)/sce_slice.lef $(SLICE_DIR)/final.gds))
 
 # Floorplan and scan checks on the placed design
 slice-check: $(SLICE_DIR)/place.odb
@@ -193,6 +235,33 @@ slice-picture: $(SLICE_DIR)/place.odb
 top-picture: $(TOP_DIR)/place.odb
 	DESIGN=sce_top BUILD_DIR=$(TOP_DIR) PICTURE_LAYERS="M8 M9" PICTURE_STAGE=place $(OPENROAD) flow/scripts/picture.tcl > $(TOP_DIR)/picture.log 2>&1
 	$(PYTHON_EXE) flow/scripts/picture.py $(TOP_DIR)/picture.txt runs/sce_top_place.png
+
+# Routed layout pictures for the run records
+slice-route-picture: $(SLICE_DIR)/final.gds
+	$(PYTHON_EXE) flow/scripts/gds_picture.py $(SLICE_DIR)/final.gds runs/sce_slice_route.png
+
+top-route-picture: $(TOP_DIR)/final.gds
+	$(PYTHON_EXE) flow/scripts/gds_picture.py $(TOP_DIR)/final.gds runs/sce_top_route.png
+
+# Full build and sign-off of both levels. Both runs and the project's own
+# checks go ahead when one fails, and the target fails at the end.
+ifneq ($(wildcard flow/checks.mk),)
+OWN_CHECKS := own-checks
+else
+OWN_CHECKS := own-checks-missing
+endif
+
+signoff:
+	$(MAKE) slice-gds slice-abstract top-gds
+	status=0; \
+	signoff run signoff/sce_slice.toml --out $(BUILD)/so-slice -j $(FLOW_THREADS) || status=1; \
+	signoff run signoff/sce_top.toml --out $(BUILD)/so-top -j $(FLOW_THREADS) || status=1; \
+	$(MAKE) $(OWN_CHECKS) || status=1; \
+	exit $$status
+
+own-checks-missing:
+	@echo "signoff: flow/checks.mk with the target own-checks is missing, so the project's own checks did not run"
+	@exit 1
 
 flow-clean:
 	rm -rf $(SLICE_DIR) $(TOP_DIR)

@@ -1,0 +1,35 @@
+# Final views and reports
+
+source flow/scripts/load.tcl
+read_db $build_dir/final.odb
+set ::clock_tree_built 1
+set block [ord::get_db_block]
+set report_dir $build_dir/reports
+
+# Write the DEF for the GDS and the netlist for the top and LVS
+write_def $build_dir/final.def
+write_verilog $build_dir/final.v
+puts "finish: wrote final.def and final.v"
+
+# Time the routed design on extracted parasitics
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+foreach corner $corners {
+    write_spef -corner $corner $build_dir/final_$corner.spef
+}
+read_sdc flow/sdc/$design.func.sdc
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 -corner ss > $report_dir/final_setup.txt
+report_checks -path_delay min -group_path_count 20 -digits 1 -corner ff > $report_dir/final_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final_electrical.txt
+report_clock_skew -setup -corner ss -digits 1 > $report_dir/final_skew.txt
+puts [format "finish: setup WNS %.1f ps, TNS %.1f ps at ss" [worst_slack -max -corner ss] [total_negative_slack -max -corner ss]]
+puts [format "finish: hold WNS %.1f ps at ff" [worst_slack -min -corner ff]]
+report_design_area
+
+# Count the router's remaining markers
+set markers 0
+foreach name {route_drc.rpt eco_drc.rpt} {
+    if {[file exists $report_dir/$name]} {
+        set markers [llength [regexp -all -inline {violation type:} [read [open $report_dir/$name]]]]
+    }
+}
+puts "finish: $markers detailed route markers"
