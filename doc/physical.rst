@@ -91,10 +91,10 @@ edge faces open core.
      - Orientation and reason
    * - Banks 0 to 7 (active window)
      - Lower bank row, above the port strip
-     - In pairs, the left bank MY and the right bank R0, so that both pin
-       edges face a shared channel. The copy datapath and the ``out_``,
-       ``spill_`` and ``fill_`` paths use this window, so it is nearest the
-       ports.
+     - In pairs, bank k (MY) on the left and bank k + 4 (R0) on the right,
+       so that both pin edges face a shared channel. The copy datapath and
+       the ``out_``, ``spill_`` and ``fill_`` paths use this window, so it
+       is nearest the ports.
    * - Banks 8 to 15 (staging ring)
      - Upper bank row
      - Paired as above. The ring takes ``blk_`` beats and feeds the bit
@@ -114,7 +114,15 @@ edge faces open core.
 
 The banks are ordered by instance name, so ``gen_active[0]`` to
 ``gen_active[7]`` become banks 0 to 7 and ``gen_ring[0]`` to ``gen_ring[7]``
-banks 8 to 15. The macro plan stops with an error if it does not find
+banks 8 to 15. From west to east the pairs are banks 0 and 4, 1 and 5, 2
+and 6, 3 and 7 in the lower row, and 8 and 12 to 11 and 15 in the upper row.
+Bank k and bank k + 4 of a window share the same 64 lanes of the 32-byte
+write bus, and a spill or fill beat moves half a row, which is one bank of
+each such pair. Each lane group of the write, spill and fill paths is
+therefore wired within one channel. With the banks paired in index order,
+every lane group joined two banks half the slice apart, and global routing
+overflowed over the middle bank columns (run 14d).
+The macro plan stops with an error if it does not find
 exactly 16 banks or one table of each name. The tables sit two M4 pitches
 below the core edge, because ``place_macro`` moves a macro up onto its pin
 tracks by up to one pitch.
@@ -123,12 +131,19 @@ Pin plan
 --------
 
 Every signal port is on the spine edge, on M3, at least three tracks
-(0.108 um) apart, so that the fill and spill ports, 552 in all, spread over
-the whole east segment with their buffers and port flops. At two tracks they
-packed into 40 um under one bank and overflowed the port strip (run 10d).
-``clk`` is placed first, on the M3 track nearest the middle of the edge. The
-other ports go in three groups, so that each 256-bit bus stays together and
-faces the part of the spine that serves it.
+(0.108 um) apart, so that each group of ports spreads over its segment with
+its buffers and port flops. At two tracks the fill and spill ports packed
+into 40 um under one bank and overflowed the port strip (run 10d). ``clk``
+is placed first, on the M3 track nearest the middle of the edge.
+
+The data buses are placed by lane group, not by bus. Lanes 64k to 64k + 63
+of ``blk_data``, ``fill_data`` and ``spill_data`` are written to or read
+from one bank pair of a window (banks 8 + k and 12 + k for ``blk_data``,
+k and k + 4 for the other two), and that pair's channel is above segment
+k. The same lanes of ``out_data`` share the segment, which spreads the
+output rotator's ports evenly. With each bus on a segment of its own, the
+lanes ran along the port strip from their bus's segment to their channel,
+and global routing overflowed there (run 14d).
 
 .. list-table::
    :header-rows: 1
@@ -136,14 +151,22 @@ faces the part of the spine that serves it.
 
    * - Ports
      - Segment of the spine edge
-   * - ``blk_*``, ``out_*``
-     - West part, from the core edge to 8 um short of the middle. The
-       dispatch and output buses run to and from the spine's west end.
-   * - ``clk``, ``rst_n``, ``ctl_*``, ``stat_*``, ``scan_*``, ``test_mode``
+   * - Lanes 0 to 63 of ``blk_data``, ``out_data``, ``fill_data`` and
+       ``spill_data``
+     - Segment 0, from the west core edge to a quarter of the way along
+       (half of the part west of the middle 16 um)
+   * - Lanes 64 to 127
+     - Segment 1, the rest of the part west of the middle 16 um
+   * - ``clk`` and every other signal port (``rst_n``, the buses' control
+       ports, ``ctl_*``, ``stat_*``, ``scan_*``, ``test_mode``)
      - The middle 16 um
-   * - ``fill_*``, ``spill_*``
-     - East part. The fill and spill buses run to and from the spine's
-       east end.
+   * - Lanes 128 to 191
+     - Segment 2, the west half of the part east of the middle 16 um
+   * - Lanes 192 to 255
+     - Segment 3, the rest, up to the east core edge
+
+The top's buses run along the whole spine, so its column stages take each
+lane where the slice presents it.
 
 Supply pins are the slice's M6 straps.
 
@@ -415,8 +438,9 @@ database), so touching a file does not rebuild anything.
        (``HOLD_MARGIN``), and setup repair bounded to ``CTS_ITERATIONS``
        (``cts.odb``)
    * - ``slice-groute``, ``top-groute``
-     - Global route with ``GROUTE_ITERATIONS`` congestion iterations, its
-       overflow and timing (``groute.odb``)
+     - Global route with up to ``SLICE_GROUTE_ITERATIONS`` (30) or
+       ``GROUTE_ITERATIONS`` (10) congestion iterations, its overflow and
+       timing (``groute.odb``)
    * - ``slice-check``, ``top-check``
      - The floorplan and scan check on the placed database
    * - ``check-floorplan-bad``

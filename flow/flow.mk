@@ -9,6 +9,8 @@ HOLD_MARGIN ?= 10
 # the slice at -878 ps, so it stays off until the RTL is near the clock
 CTS_ITERATIONS ?= 0
 GROUTE_ITERATIONS ?= 10
+# The slice's last overflow went at the seventeenth congestion iteration
+SLICE_GROUTE_ITERATIONS ?= 30
 ROUTE_ITERATIONS ?= 64
 # The tree stage leaves a hold margin, so the routed database is repaired
 # for real misses only and setup waits for the RTL, which keeps the ECO small
@@ -138,8 +140,9 @@ top-pdn: $(TOP_DIR)/pdn.odb
 top-place: $(TOP_DIR)/place.odb
 
 # Clock tree, routing, post-route repair and GDS, alike at both levels.
-# $(1) is the level's folder, $(2) its environment, $(3) its target prefix
-# and $(4) what its GDS needs beyond its own DEF.
+# $(1) is the level's folder, $(2) its environment, $(3) its target prefix,
+# $(4) what its GDS needs beyond its own DEF and $(5) its congestion
+# iterations at global route.
 define route_stages
 $(1)/cts.hash: $(1)/place.odb flow-force
 	$$(call input_hash,$(1)/place.odb $(FLOW_COMMON) flow/scripts/cts.tcl flow/scripts/top_trunk.tcl $(wildcard flow/sdc/$(notdir $(1)).*),$(REPAIR_TNS) $(CTS_ITERATIONS) $(HOLD_MARGIN))
@@ -149,10 +152,10 @@ $(1)/cts.odb: $(1)/cts.hash
 	@grep -E "^cts:" $(1)/cts.log
 
 $(1)/groute.hash: $(1)/cts.odb flow-force
-	$$(call input_hash,$(1)/cts.odb $(FLOW_COMMON) flow/scripts/groute.tcl $(wildcard flow/sdc/$(notdir $(1)).*),$(GROUTE_ITERATIONS))
+	$$(call input_hash,$(1)/cts.odb $(FLOW_COMMON) flow/scripts/groute.tcl $(wildcard flow/sdc/$(notdir $(1)).*),$(5))
 
 $(1)/groute.odb: $(1)/groute.hash
-	$(2) GROUTE_ITERATIONS=$(GROUTE_ITERATIONS) $(OPENROAD) flow/scripts/groute.tcl > $(1)/groute.log 2>&1 || (tail -20 $(1)/groute.log; exit 1)
+	$(2) GROUTE_ITERATIONS=$(5) $(OPENROAD) flow/scripts/groute.tcl > $(1)/groute.log 2>&1 || (tail -20 $(1)/groute.log; exit 1)
 	@grep -E "^groute:|GRT-0096|^Total" $(1)/groute.log
 
 $(1)/route.hash: $(1)/groute.odb flow-force
@@ -193,8 +196,8 @@ GDS_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT)/lef/a
 	$(foreach name,fakeregfile_128x64 fakeram_256x128 fakeram_256x64 fakeram7_256x32,$(KIT)/lef/$(name).lef)
 GDS_CELLS := $(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(eval $(call route_stages,$(SLICE_DIR),$(SLICE_ENV),slice,))
-$(eval $(call route_stages,$(TOP_DIR),$(TOP_ENV),top,$(SLICE_DIR)/sce_slice.lef $(SLICE_DIR)/final.gds))
+$(eval $(call route_stages,$(SLICE_DIR),$(SLICE_ENV),slice,,$(SLICE_GROUTE_ITERATIONS)))
+$(eval $(call route_stages,$(TOP_DIR),$(TOP_ENV),top,$(SLICE_DIR)/sce_slice.lef $(SLICE_DIR)/final.gds,$(GROUTE_ITERATIONS)))
 
 # Floorplan and scan checks on the placed design
 slice-check: $(SLICE_DIR)/place.odb

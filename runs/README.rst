@@ -393,6 +393,72 @@ count. Every run after the first read the RTL with
      - 
      - 19,506
      - ``13_merged_slice_placement``
+   * - 14d
+     - slice
+     - 76,532
+     - global route, macro plan of run 11d
+     - -945.5
+     - -357.7
+     - -94.1
+     - 10,536
+     - 
+     - 
+     - ``14d_slice_bank_pairs``
+   * - 14d
+     - slice
+     - 76,532
+     - clock tree
+     - -233.8
+     - -155.2
+     - -2.8
+     - 
+     - 
+     - 20,496
+     - ``14d_slice_bank_pairs``
+   * - 14d
+     - slice
+     - 76,532
+     - global route
+     - -511.9
+     - -294.5
+     - -69.0
+     - 4,111
+     - 
+     - 
+     - ``14d_slice_bank_pairs``
+   * - 15d
+     - slice
+     - 76,532
+     - clock tree
+     - -306.0
+     - -147.7
+     - -3.7
+     - 
+     - 
+     - 20,660
+     - ``15d_slice_ports_by_lane``
+   * - 15d
+     - slice
+     - 76,532
+     - global route, 10 iterations
+     - -451.0
+     - -271.7
+     - -56.9
+     - 61
+     - 
+     - 
+     - ``15d_slice_ports_by_lane``
+   * - 15d
+     - slice
+     - 76,532
+     - global route, 30 iterations
+     - -473.2
+     - -295.8
+     - -78.9
+     - 0
+     - 
+     - 
+     - ``15d_slice_ports_by_lane``
 
 Rows 7a to 7c, 7e and 7f each placed the slice with the changes of one
 group of units alone, and rows 12a to 12d placed the merge of those groups.

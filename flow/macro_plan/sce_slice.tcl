@@ -77,6 +77,12 @@ proc m6_bands {height} {
 # where the copy datapath and the port flops meet. Banks 0 to 7 (the active
 # window) are nearest the ports, banks 8 to 15 (the staging ring) above.
 #
+# Bank k shares its 64 write lanes with bank k + 4, and a spill or fill beat
+# moves one of the two, so each pair is bank k and bank k + 4. In index
+# order the two banks of a lane group sat half the slice apart, and their
+# write and spill buses crossed the middle bank columns, where only M6 is
+# free for them (run 14d).
+#
 # The upper row starts above the lowest M6 band. Over a bank only M5 and M6
 # are free, so a bank inside a band has no horizontal track at all, and the
 # rotator's east-west wires then have to squeeze through the row gap. With
@@ -97,8 +103,8 @@ proc plan_macros {width height} {
     set index 0
     foreach name $banks {
         set row [expr {$index / 8}]
-        set pair [expr {($index % 8) / 2}]
-        set side [expr {$index % 2}]
+        set pair [expr {$index % 4}]
+        set side [expr {($index % 8) / 4}]
         set x [expr {$edge + $pair * (2 * $bank_width + $channel + $pair_gap) + $side * ($bank_width + $channel)}]
         set y [expr {$row == 0 ? $lower_row : $upper_row}]
         lappend plan [list $name [expr {$side == 0 ? "MY" : "R0"}] $x $y $bank_width $bank_height]
@@ -201,15 +207,40 @@ foreach band [m6_bands $die_height] {
         [ord::microns_to_dbu $die_width] [ord::microns_to_dbu $top]
 }
 
-# Place the ports on the spine edge: the dispatch and output buses toward
-# the west end, fill and spill toward the east end, clk in the middle
+# Place the ports on the spine edge, clk in the middle. Each 64-bit lane
+# group of the four data buses faces the channel of the bank pairs that the
+# group writes or reads: blk_data lanes 0 to 63 go to banks 8 and 12, fill
+# and spill lanes 0 to 63 to banks 0 and 4, and so on. With each bus on a
+# segment of its own, the lanes crossed the slice along the port strip
+# (run 15d). The control ports take the middle 16 um.
 set mid [expr {$die_width / 2.0}]
 set clk_x [expr {0.009 + 0.036 * round(($mid - 0.009) / 0.036)}]
 place_pin -pin_name clk -layer M3 -location [list $clk_x 0.037] -pin_size {0.018 0.074}
-set_io_pin_constraint -pin_names [get_ports {blk_* out_*}] -region bottom:$edge-[expr {$mid - 8}]
-set_io_pin_constraint -pin_names [get_ports {rst_n ctl_* stat_* scan_* test_mode}] -region bottom:[expr {$mid - 8}]-[expr {$mid + 8}]
-set_io_pin_constraint -pin_names [get_ports {fill_* spill_*}] -region bottom:[expr {$mid + 8}]-[expr {$die_width - $edge}]
-# Keep ports three M3 tracks apart. At two, the 552 fill and spill ports
-# packed into 40 um under one bank, with their buffers and flops, and
-# overflowed the port strip. At three each bus group spans its segment.
+set east_edge [expr {$die_width - $edge}]
+set lane_segments [list \
+    $edge [expr {($edge + $mid - 8) / 2.0}] \
+    [expr {($edge + $mid - 8) / 2.0}] [expr {$mid - 8}] \
+    [expr {$mid + 8}] [expr {($mid + 8 + $east_edge) / 2.0}] \
+    [expr {($mid + 8 + $east_edge) / 2.0}] $east_edge]
+foreach {from to} $lane_segments group {0 1 2 3} {
+    set lane_ports {}
+    foreach bus {blk_data out_data fill_data spill_data} {
+        for {set bit [expr {64 * $group}]} {$bit < 64 * ($group + 1)} {incr bit} {
+            lappend lane_ports [get_ports "$bus\[$bit\]"]
+        }
+    }
+    set_io_pin_constraint -pin_names $lane_ports -region bottom:$from-$to
+}
+set control_ports {}
+foreach port [get_ports *] {
+    set name [get_name $port]
+    if {$name ne "clk" && ![regexp {^(blk|out|fill|spill)_data\[} $name]} {
+        lappend control_ports $port
+    }
+}
+set_io_pin_constraint -pin_names $control_ports -region bottom:[expr {$mid - 8}]-[expr {$mid + 8}]
+
+# Keep ports three M3 tracks apart, so that each group spreads over its
+# segment with its buffers and port flops. At two tracks, 552 ports packed
+# into 40 um under one bank and overflowed the port strip (run 10d).
 place_pins -hor_layers M4 -ver_layers M3 -min_distance 0.108 -corner_avoidance 0.5
