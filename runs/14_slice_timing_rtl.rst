@@ -20,8 +20,8 @@ Paths of run 13
 
 The slice's reset register ``rst_q`` reached every unit through about ten
 buffers across the whole outline, and synthesis folds the reset deep into
-each unit's logic, so the reset arrived at a unit some 580 ps into the
-cycle. The slice now loads ``rst_n`` into nine registers in the same cycle,
+each unit's logic. In the report of a netlist equal to run 13's, the reset
+reached the Huffman decoder 578 ps into the cycle. The slice now loads ``rst_n`` into nine registers in the same cycle,
 one for the port registers and one for each unit, and each unit takes its
 reset from its own copy. The copies carry ``keep``, because synthesis merges
 equal registers otherwise. The release edges of the specification's reset
@@ -46,7 +46,7 @@ own. The counts are registered in every cycle, and an assertion checks that
 they are current in every ``Z_STATE`` cycle.
 
 The FSE builder's read data was selected by ``job_table``, whose fan-out
-took about 290 ps before the 64-bit select. A decoded copy of the select now
+took about 280 ps before the 64-bit select. A decoded copy of the select now
 has no other load. Run 14a then showed the rest of that path, from the
 table macro through the slot select, the 53-way next-state read, the
 increment and the next-state fan-out (-139.0 ps). The builder now registers
@@ -209,8 +209,13 @@ checks that the literal decoder is idle in the load cycle.
 Not run or not checked
 ----------------------
 
-No stage after placement ran on this RTL, and hold at FF is with ideal
-clocks. Mutants, coverage, the four-state simulation and the equivalence
-checks were not run in these steps. The ``fill_valid_q`` fan-out into the
+On the RTL of run 14e, ``signoff run --only mutants`` passed with 26 of 30
+caught over all modules and 15 of 20 in control logic, against bars of 26
+and 14, so the first figure has no margin. One new survivor lies beside the
+new stream register: a table error in the Huffman decoder's ``TABLE_WAIT``
+stuck at 0 is not caught, because no bench run ends a tree with a table
+error at that step. ``make xsim`` passed with none of 121 control outputs
+unknown. No stage after placement ran on this RTL, and hold at FF is with
+ideal clocks. Coverage and the equivalence checks were not run. The ``fill_valid_q`` fan-out into the
 copier's hold is still placement-dependent. A copy per consumer needs a new
 copier port, which the data side bench does not drive.
