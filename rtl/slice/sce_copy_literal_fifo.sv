@@ -24,9 +24,12 @@ module sce_copy_literal_fifo #(
   logic [BITS:0] write_q;
   logic [BITS:0] issue_q;
   logic [BITS:0] free_q;
+  logic [BITS:0] held_q;
   logic push;
 
-  assign lit_ready = ((write_q - free_q) != (BITS + 1)'(DEPTH));
+  // Count the literals held in a register of its own, so that the ready
+  // to the decoder is a compare with a constant and no subtract
+  assign lit_ready = held_q != (BITS + 1)'(DEPTH);
   assign push = lit_valid & lit_ready;
   assign available = write_q - issue_q;
   assign issue_position = issue_q[BITS-1:0];
@@ -36,10 +39,12 @@ module sce_copy_literal_fifo #(
       write_q <= '0;
       issue_q <= '0;
       free_q <= '0;
+      held_q <= '0;
     end else begin
       write_q <= write_q + (BITS + 1)'(push);
       issue_q <= issue_q + reserve_count;
       free_q <= free_q + free_count;
+      held_q <= held_q + (BITS + 1)'(push) - free_count;
     end
   end
 
@@ -63,6 +68,7 @@ module sce_copy_literal_fifo #(
     if (rst_n) begin
       assert (reserve_count <= available);
       assert (free_count <= (issue_q - free_q));
+      assert (held_q == write_q - free_q);
     end
   end
 
