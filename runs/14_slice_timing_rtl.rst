@@ -3,10 +3,10 @@ Slice timing in the RTL
 
 These runs placed the slice with ``make slice-place FLOW_THREADS=3`` from
 synthesis (50 repair iterations, the flow of run 13 unchanged), once after
-each group of RTL changes below. Run 14a is the RTL of commit 4d3420b and
-run 14e that of commit 0864525, whose last edits to comments and to where
-an assertion stands leave the netlist unchanged (a new synthesis wrote the
-same ``synth.v``). Paths are from
+each group of RTL changes below. Run 14a is the RTL of commit 4d3420b, run
+14e that of commit 0864525, whose last edits to comments and to where an
+assertion stands leave the netlist unchanged (a new synthesis wrote the
+same ``synth.v``), and run 14f that of commit 87da6e4. Paths are from
 ``place_setup.txt`` and from a report of the worst failing endpoint between
 each pair of units on the placed database (estimated parasitics, ideal
 clocks, slow corner). Run 14e ends within the -60 ps goal::
@@ -15,15 +15,21 @@ clocks, slow corner). Run 14e ends within the -60 ps goal::
     place: setup WNS -26.1 ps, TNS -459.7 ps at ss
     place: hold WNS -9.6 ps at ff, ideal clocks
 
+and run 14f, the current RTL, a little inside it::
+
+    place: before timing repair, setup WNS -472.1 ps, TNS -194897.3 ps at ss
+    place: setup WNS -25.7 ps, TNS -145.8 ps at ss
+    place: hold WNS -8.6 ps at ff, ideal clocks
+
 Paths of run 13
 ---------------
 
 The slice's reset register ``rst_q`` reached every unit through about ten
 buffers across the whole outline, and synthesis folds the reset deep into
 each unit's logic. In the report of a netlist equal to run 13's, the reset
-reached the Huffman decoder 578 ps into the cycle. The slice now loads ``rst_n`` into nine registers in the same cycle,
-one for the port registers and one for each unit, and each unit takes its
-reset from its own copy. The copies carry ``keep``, because synthesis merges
+reached the Huffman decoder 578 ps into the cycle. The slice now loads
+``rst_n`` into nine registers in the same cycle, one for the port registers
+and one for each unit, and each unit takes its reset from its own copy. The copies carry ``keep``, because synthesis merges
 equal registers otherwise. The release edges of the specification's reset
 table do not change.
 
@@ -111,10 +117,15 @@ Paths that the changes exposed
      - The short-code placement selected a class position before its lane
        compares. The lanes and the row-full flag are now worked out for each
        class from its own position, and the class only selects.
+   * - 14e
+     - -26.1
+     - The literal FIFO's ``lit_ready`` subtracted its pointers before the
+       decoder's literal step. The FIFO now counts the literals it holds in
+       a register of its own (asserted equal to the difference).
 
 .. list-table:: Slice synthesis and placement, slow corner, ideal clocks
    :header-rows: 1
-   :widths: 16 14 14 14 14 14 14
+   :widths: 16 12 12 12 12 12 12 12
 
    * - Figure
      - Run 13
@@ -123,6 +134,7 @@ Paths that the changes exposed
      - 14c
      - 14d
      - 14e
+     - 14f
    * - Cells after synthesis
      - 76,532
      - 75,908
@@ -130,6 +142,7 @@ Paths that the changes exposed
      - 76,239
      - 76,525
      - 76,510
+     - 76,430
    * - Setup WNS before repair (ps)
      - -548.1
      - -692.8
@@ -137,6 +150,7 @@ Paths that the changes exposed
      - -716.4
      - -535.2
      - -361.3
+     - -472.1
    * - Setup WNS (ps)
      - -148.1
      - -179.8
@@ -144,6 +158,7 @@ Paths that the changes exposed
      - -153.2
      - -111.3
      - -26.1
+     - -25.7
    * - Setup TNS (ns)
      - -65.2
      - -60.2
@@ -151,6 +166,7 @@ Paths that the changes exposed
      - -16.5
      - -16.9
      - -0.46
+     - -0.15
    * - Failing endpoints
      - 
      - 1,037
@@ -158,6 +174,7 @@ Paths that the changes exposed
      - 402
      - 514
      - 60
+     - 38
    * - Hold WNS at FF (ps)
      - -9.2
      - -8.3
@@ -165,6 +182,7 @@ Paths that the changes exposed
      - -8.8
      - -6.9
      - -9.6
+     - -8.6
    * - Design area (um2)
      - 19,506
      - 19,458
@@ -172,18 +190,19 @@ Paths that the changes exposed
      - 19,503
      - 19,543
      - 19,533
+     - 19,530
 
-The cell counts include the 21 macros. Sign-off's size check counts 72,487
-cells without buffers and ties for run 14e, against 71,894 for run 14a and
-a limit of 75,000. Several paths moved by 50 to 100 ps between runs whose
+The cell counts include the 21 macros. Sign-off's size check counts 72,399
+cells without buffers and ties for run 14f, 72,487 for run 14e and 71,894
+for run 14a, against a limit of 75,000. Several paths moved by 50 to 100 ps between runs whose
 RTL did not touch them (the fill port's ``fill_valid_q`` fan-out into the
 copier went from -46.1 ps in run 14a to -157.9 ps in run 14b and -20.1 ps in
 run 14c), so a single run decides a change only by a margin larger than
 that.
 
-The worst paths of run 14e are the literal FIFO's write pointer through the
-decoder's ``lit_ready`` into the literal cursor's stage (-26.1 ps, 29
-endpoints) and the spill counter into the swap's stream register (-13.4 ps).
+The worst paths of run 14f are the sequence cursor's drained flag through
+the parser and the FSE builder's count load (-25.7 ps, 14 endpoints) and
+the builder's own phase into its next states (-6.9 ps, 24 endpoints).
 
 Behaviour
 ---------
@@ -191,13 +210,13 @@ Behaviour
 Every change keeps the cycle behaviour except the FSE builder's stage, which
 ends each table build one cycle later. The builder bench's restores grew by
 at most one cycle (the table-rebuild chapter, under Swap schedule, has the
-new figures) and its
-longest rebuild from counts went from 1,190 to 1,192 cycles at the 60%
-descriptor grant. In the engine bench ``sequences_per_cycle`` went from
-0.2506 to 0.2503 and ``literals_per_cycle`` from 0.9121 to 0.9120, and
-``context_swap_cycles`` stayed at 277. The slice unit benches (20 runs), the
-data side benches (24 runs) and the engine bench (12 runs) pass on the RTL of
-run 14e.
+new figures), and its longest rebuild from counts went from 1,190 to 1,192
+cycles at the 60% descriptor grant. In the engine bench
+``sequences_per_cycle`` went from 0.2506 to 0.2503 and
+``literals_per_cycle`` from 0.9121 to 0.9120, and ``context_swap_cycles``
+stayed at 277. The slice unit benches (20 runs), the data side benches (24
+runs) and the engine bench (12 runs) pass on the RTL of runs 14e and 14f,
+with the same engine figures.
 
 The registered Huffman tag compare is exact except in the cycle of a table
 state load, in which the slot has just changed. The controller loads a slot
@@ -209,13 +228,17 @@ checks that the literal decoder is idle in the load cycle.
 Not run or not checked
 ----------------------
 
-On the RTL of run 14e, ``signoff run --only mutants`` passed with 26 of 30
-caught over all modules and 15 of 20 in control logic, against bars of 26
-and 14, so the first figure has no margin. One new survivor lies beside the
-new stream register: a table error in the Huffman decoder's ``TABLE_WAIT``
-stuck at 0 is not caught, because no bench run ends a tree with a table
-error at that step. ``make xsim`` passed with none of 121 control outputs
-unknown. No stage after placement ran on this RTL, and hold at FF is with
-ideal clocks. Coverage and the equivalence checks were not run. The ``fill_valid_q`` fan-out into the
-copier's hold is still placement-dependent. A copy per consumer needs a new
-copier port, which the data side bench does not drive.
+On the RTL of run 14e, before the literal FIFO's change,
+``signoff run --only mutants`` passed with 26 of 30 caught over all modules
+and 15 of 20 in control logic, against bars of 26 and 14, so the first
+figure has no margin. One new survivor lies beside the new stream register.
+A table error in the Huffman decoder's ``TABLE_WAIT`` stuck at 0 is not
+caught, because no bench run ends a tree with a table error at that step.
+``make xsim`` passed on the same RTL with none of 121 control outputs
+unknown. Neither was run again on the RTL of run 14f.
+
+No stage after placement ran on this RTL, and hold at FF is with ideal
+clocks. Coverage and the equivalence checks were not run. The
+``fill_valid_q`` fan-out into the copier's hold is still
+placement-dependent. A copy per consumer needs a new copier port, which the
+data side bench does not drive.
