@@ -363,8 +363,9 @@ next stream, and it checks in the same cycle that the stream ended exactly on
 its last bit. A stream that fails the check sends the section to the error
 fill. Every seek into a stream takes its pointer and bound from registers,
 which the decoder sets when it moves to that stream and, for the seek at a
-last literal, in every cycle of the stream before. The error fill writes zero literals up to the section's regenerated
-size, so that every copy command still finds its literals.
+last literal, in every cycle of the stream before. The error fill writes
+zero literals up to the section's regenerated size, so that every copy
+command still finds its literals.
 
 Sequence decoder
 ~~~~~~~~~~~~~~~~
