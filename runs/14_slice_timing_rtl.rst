@@ -228,14 +228,15 @@ checks that the literal decoder is idle in the load cycle.
 Not run or not checked
 ----------------------
 
-On the RTL of run 14e, before the literal FIFO's change,
-``signoff run --only mutants`` passed with 26 of 30 caught over all modules
-and 15 of 20 in control logic, against bars of 26 and 14, so the first
-figure has no margin. One new survivor lies beside the new stream register.
-A table error in the Huffman decoder's ``TABLE_WAIT`` stuck at 0 is not
-caught, because no bench run ends a tree with a table error at that step.
-``make xsim`` passed on the same RTL with none of 121 control outputs
-unknown. Neither was run again on the RTL of run 14f.
+On the RTL of runs 14e and 14f, ``signoff run --only mutants`` passed with
+26 of 30 caught over all modules and 15 of 20 in control logic, against bars
+of 26 and 14, so the first figure has no margin. Two survivors lie in
+changed code. A table error in the Huffman decoder's ``TABLE_WAIT`` stuck at
+0 is not caught, because no bench run ends a tree with a table error at that
+step. The fill's ``fetch_capture`` stuck at 1 in the branch where the
+long-code scanner keeps its open lanes changes no value there, but the
+check's prover cannot model the design and did not try it. ``make xsim``
+passed on both with none of 121 control outputs unknown.
 
 No stage after placement ran on this RTL, and hold at FF is with ideal
 clocks. Coverage and the equivalence checks were not run. The
