@@ -255,24 +255,30 @@ streams packet by packet.
      - Exp. beats
      - Blocks
    * - ``zstd_traffic``
-     - Ten library frames (levels -3 to 19, window logs 10 to 13, blocks of
+     - Eight library frames (levels -3 to 19, window logs 10 to 13, blocks of
        256 bytes to 2 KB, checksums and content sizes on and off, text,
        records, noise and byte runs) and four hand-built frames that contain
        every block type, literals mode, tree format and table mode, every
        repeat offset case, two-byte sequence counts, 14-bit literal sizes and
-       codes of 1 to 11 bits
-     - 10
-     - 909
-     - 1,768
-     - 59
+       codes of 1 to 11 bits. Besides these, every slice gets a table frame
+       of its own (below). The headers come first, table frames first, so
+       that in a fresh engine the stream in position *i* binds to slice
+       *i* mod 8, and the other frames go one stream a slice, the largest to
+       the slice with the least content
+     - 16
+     - 806
+     - 1,609
+     - 68
    * - ``lz4_traffic``
      - Library frames with every block maximum code, linked and independent
        blocks, block and content checksums, content size, uncompressed blocks
-       and an empty frame, and two frames over 8 KB from the model's encoder
-     - 5
-     - 875
-     - 1,310
-     - 29
+       and an empty frame, and two frames over 8 KB from the model's encoder,
+       whose matches reach up to 8 KB back. Headers first, one stream a
+       slice
+     - 8
+     - 537
+     - 998
+     - 26
    * - ``literals``
      - One stream, 6,144 literals in a four-stream section with a tree, then
        2,048 in a treeless one, and no sequences
@@ -281,63 +287,81 @@ streams packet by packet.
      - 256
      - 2
    * - ``sequences``
-     - One stream, 2,000 sequences of 0 to 2 literals and 3 to 18 match bytes
-       in four blocks with FSE tables
+     - One stream, 1,000 sequences of 0 to 2 literals and 3 to 18 match bytes
+       in two blocks with FSE tables, one with one literal stream and one
+       with four
      - 1
-     - 156
-     - 733
-     - 4
+     - 79
+     - 365
+     - 2
    * - ``swap``
      - 24 streams, three per slice. Headers come first in a fixed order, so
        that in a fresh engine the stream in position *i* binds to slice
        *i* mod 8. Three streams write 10 KB with matches up to 8,192 bytes
-       back across blocks. The others are 1.5 to 2.5 KB library Zstandard
+       back across blocks. The others are 1.0 to 1.8 KB library Zstandard
        frames and LZ4 frames from the model's encoder. Each slice's packets
-       after the headers take at most 143 staging entries
+       after the headers take at most 116 staging entries
      - 24
-     - 1,020
-     - 2,353
-     - 101
+     - 781
+     - 1,916
+     - 80
    * - ``swap_tables``
      - 16 streams, two per slice, in a fixed order: all headers, then one
        block of each stream in turn, so that every slice swaps before each
-       block. Blocks 2 to 4 use treeless literals, repeated tables and repeat
-       offsets, which only the saved descriptor can restore
+       block. The first block brings tables of every code. The second uses a
+       treeless literal section and repeats two tables, and the third brings
+       a new Huffman tree and repeats two tables, which only the saved
+       descriptor can restore
      - 16
-     - 655
-     - 1,216
-     - 64
+     - 428
+     - 624
+     - 48
    * - ``offsets``
      - Every offset from 1 to 128 at lengths 3, 8, 31, 32, 33, 64 and 97,
        and from the literals just written (Zstandard), and at lengths 4, 32,
-       33 and 64 (LZ4)
-     - 2
-     - 490
-     - 2,120
-     - 15
+       33 and 64 (LZ4). Slice *k* takes the offsets *k* + 1, *k* + 9 and so
+       on in one Zstandard and one LZ4 frame, headers first
+     - 16
+     - 636
+     - 2,228
+     - 40
    * - ``frame_boundary``
      - Three streams of six back-to-back frames each, Zstandard and LZ4, with
-       empty frames, empty raw blocks and an 8 KB block ahead of a small
+       empty frames, empty raw blocks and a 1.5 KB block ahead of a small
        frame
      - 3
-     - 515
-     - 880
-     - 46
+     - 242
+     - 266
+     - 45
    * - ``errors``
      - Twenty scenarios, one stream each, listed below. Each ends with a good
        frame on the same stream
      - 20
-     - 3,514
-     - 946
-     - 88
+     - 2,788
+     - 610
+     - 67
    * - ``workload``
-     - Streams 0 to 7 in a fixed order: all headers, all 1 KB raw seed
-       blocks, then one block each of four 1,792-byte matches at offsets of
-       256 to 1,024 (57,344 match bytes in all)
-     - 8
-     - 280
-     - 2,048
+     - Streams 0 to 7 each write a 1 KB raw seed, a block with Huffman and
+       FSE tables of their own and a short raw block, then one block of four
+       1,792-byte matches at offsets of 256 to 1,024 (57,344 match bytes in
+       all). Streams 8 to 15 share their slices. Their second block brings a
+       new Huffman tree and repeats two FSE tables of every code, and comes
+       after the other stream's tables, so that each slice makes the longest
+       kind of swap of swap_tables. The order is fixed, and the match blocks
+       come last, together
      - 16
+     - 517
+     - 2,328
+     - 48
+
+Each slice's table frame in ``zstd_traffic`` has an eight-byte content size.
+Its compressed block has a Huffman tree of all 256 byte values, uses every
+literal length code up to 24 and every match length code up to 42, and has an
+offset table of accuracy 8 in which one code takes more than half the table,
+so that next states pass 255. A treeless four-stream section of no literals
+follows, with matches only. ``libzstd`` refuses four streams of fewer than six
+literals, so the library decodes the frame without that block, and the
+model's output for the whole frame is held to the built content.
 
 The ``errors`` scenarios give these codes, and ``ERROR_STATUS`` reaches 31
 over the case.
@@ -381,4 +405,6 @@ wherever one applies and can repeat a table. The LZ4 encoder in
 ``lz4_format`` writes tokens directly or from a greedy parse that keeps every
 offset within 8,192 bytes. Every frame written this way is decoded by the
 ``zstandard`` or ``lz4`` package before it enters a case, and the generator
-stops if the result differs from the intended bytes.
+stops if the result differs from the intended bytes. The one exception is the
+last block of each table frame, which the library refuses. ``fse_fine`` tables
+take the largest accuracy that their field allows.

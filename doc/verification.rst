@@ -53,7 +53,7 @@ directly:
    * - ``+cases=DIR``
      - Folder of the test vectors, ``tests/cases`` by default
    * - ``+max_cycles=N``
-     - Watchdog, 400,000 cycles by default
+     - Watchdog, 60,000 cycles by default
 
 The bench uses its own random number generator (xorshift), so a seed gives
 the same run in every simulator and at gate level.
@@ -62,17 +62,20 @@ Runs
 ----
 
 Every run starts with a reset, after which the first configuration packet
-programs ``TAIL_BASE`` and reads every register back. The run then sends its
-cases, waits until every expected beat has arrived and every ``STREAM[s]``
-entry reads free (state 0), and then reads the counters, the error registers
-and the whole stream directory before it passes.
+programs ``TAIL_BASE`` and reads every register back. The ``STREAM[s]``
+entries are read back in this packet only in ``config_reset``, whose resets
+come in mid-traffic, because every other run starts from the first reset. The
+run then sends its cases and waits until every expected beat has arrived.
+Last, it reads the whole stream directory, the counters, the error registers
+and ``ID`` in one packet, and repeats that packet every 128 cycles until every
+``STREAM[s]`` entry reads free (state 0).
 
 The wait for the directory is needed because a unit that gives no output (a
 frame header segment, an LZ4 end mark or an empty block) can finish long after
 the last output beat, when it waits for a swap behind the previous stream's
-spill. A stream is freed only once its last packet has finished, so every unit
-is in ``BLOCKS`` by then. The bench reads the whole directory every 256 cycles
-and fails when a stream is still bound after 100,000 cycles.
+spill. A stream is freed only once its last packet has finished, and reads
+take effect in order, so the counters read behind a free directory hold every
+unit. The bench fails when a stream is still bound after 40,000 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -84,11 +87,14 @@ and fails when a stream is still bound after 100,000 cycles.
    * - ``zstd_traffic``
      - zstd_traffic
      - Zstandard traffic on all eight slices, with mild throttling on every
-       interface and register polls mixed into the input
+       interface and register polls mixed into the input. Every slice gets
+       the same kind of table frame and one stream of the other frames, so
+       that each slice copy builds and decodes the same tables (the case is
+       described in :doc:`model`).
    * - ``lz4_traffic``
      - lz4_traffic
-     - LZ4 traffic with and without checksums, including the large blocks.
-       The case has five streams, so it reaches five slices.
+     - LZ4 traffic with and without checksums, including the large blocks
+       and two frames longer than the window, one stream on every slice
    * - ``literals``
      - literals
      - Literal rate of one slice over four-stream Huffman sections, with the
@@ -106,11 +112,14 @@ and fails when a stream is still bound after 100,000 cycles.
    * - ``swap8``
      - swap_tables
      - All eight slices swap at once to streams with the largest tables,
-       with ``m_axis_`` stalls. Every ``SWAP_MAX[k]`` must read 1 to 300.
+       with ``m_axis_`` stalls and register polls. Every ``SWAP_MAX[k]``
+       must read 1 to 300.
    * - ``offsets``
      - offsets
      - Every match offset from 1 to 128 at several lengths, and matches that
-       read literals just written (DR-05)
+       read literals just written (DR-05), in Zstandard and LZ4. Slice *k*
+       takes the offsets *k* + 1, *k* + 9 and so on, so every slice copies
+       offsets below, at and above ``COPY_BYTES``.
    * - ``frame_boundary``
      - frame_boundary
      - ``m_axis_tready`` is held low until the input backs up, so a stream's
@@ -120,30 +129,36 @@ and fails when a stream is still bound after 100,000 cycles.
      - zstd_traffic, lz4_traffic
      - Random gaps and stalls on every interface at once, with the two
        cases interleaved (their streams are apart), and the output rate
-       while the output is backed up. The lz4_traffic streams with more
-       than 8 KB of output are left out to keep the run short.
+       while the output is backed up. Streams with more output than 2,500
+       bytes (zstd_traffic) or 4,096 bytes (lz4_traffic) are left out to
+       keep the run short, which leaves the table frame on every slice and
+       six LZ4 streams.
    * - ``errors``
      - errors
      - First all 64 streams decode a frame at once, which takes every
        directory slot. The frames are built by the bench from raw and RLE
        blocks, with every window size up to 8 KB and block sizes that start
-       the blocks at varied window positions. Every slice gets one frame
-       with a block of exactly its window size (1,920 bytes) and one with a
-       block a byte over it, which must fail with ``CORRUPT``. Then come
-       corrupt input and window-limit errors, each followed by a good frame.
-       These streams are sent in groups, the first stream alone and then
-       eight at a time, and after each group ``ERROR_STATUS`` and
-       ``ERROR_STREAM`` are read and cleared.
+       the blocks at varied window positions. The first block of every
+       stream goes first, so that every stream is spilled when its slice
+       moves on and filled when it resumes. Every slice gets one frame with
+       a block of exactly its window size (1,920 bytes) and one with a block
+       a byte over it, which must fail with ``CORRUPT``. Then come corrupt
+       input and window-limit errors, each followed by a good frame. These
+       streams are sent in groups: the failing stream with the fewest beats
+       alone, then eight, then the rest, and after each group
+       ``ERROR_STATUS`` and ``ERROR_STREAM`` are read and cleared.
    * - ``config_reset``
-     - swap, swap_tables
+     - swap
      - Every register's reset value and access rule, response order and
        ``tid``, then four resets in mid-traffic (swap) aimed at the input,
-       output, spill and fill interfaces, and a full decode (swap_tables)
-       after the last (DR-07)
+       output, spill and fill interfaces (DR-07). After the last, a decode of
+       LZ4 frames on every slice that reads the directory while a fill is
+       held and pulses ``rst_n`` in test mode (see `Directory checks`_).
    * - ``workload``
-     - swap_tables, workload
-     - The match-copy workload from a drained engine, with the swap and copy
-       figures and the burst window for power
+     - workload
+     - The match-copy workload from a drained engine, after a swap of the
+       longest kind on every slice, with the swap and copy figures and the
+       burst window for power
 
 Host models
 -----------
@@ -212,14 +227,15 @@ dropped when it rises.
      - 50%
      - 40%
      - 0 to 200
-   * - ``config_reset`` traffic
+   * - ``config_reset`` traffic before the last reset
      - 10%
      - 70%, stalls of 20 to 150
      - 85%, 20% of spills stall 50 to 200
      - 85%
      - 15%
      - 2 to 60
-   * - ``literals``, ``sequences``, ``offsets``, ``workload``
+   * - ``literals``, ``sequences``, ``offsets``, ``workload``, the rest of
+       ``config_reset``
      - none
      - 100% (95% in ``offsets``)
      - 100%
@@ -295,9 +311,73 @@ Checks
        where the errors run sends a single stream. Writing 1 to a clear bit
        of ``ERROR_STATUS`` changes nothing.
 
-A watchdog ends a run that passes 400,000 cycles, and another ends it when no
-port has moved a beat for 30,000 cycles. Both print the expected beats still
-missing for each stream.
+Directory checks
+~~~~~~~~~~~~~~~~
+
+A register read takes effect at some cycle between the acceptance of its beat
+and its response, and the Interface chapter fixes no latency in between. A
+``STREAM[s]`` read during traffic is therefore held only to what is true over
+that whole span. In ``zstd_traffic``, ``lz4_traffic`` and ``swap8`` every
+register poll also reads the entries of the case's streams and of two streams
+that the run never uses, and each entry must meet these rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Entry
+     - Rule
+   * - Every entry
+     - Bits 3, 7, 15:11 and 23:17 are 0, the state is 0 to 6 and at most 16
+       packets are queued
+   * - A stream that the run never uses
+     - Reads 0
+   * - Free (0) or draining (5)
+     - Nothing queued and no open frame
+   * - Open frame
+     - Active, parked, spilling or filling
+   * - Failed (6)
+     - Only a stream that the model fails
+   * - A stream whose frame header went at least one packet ahead of the
+       poll and whose frame's last packet comes after it
+     - Active, parked, spilling or filling, with its frame open or packets
+       queued. The same slice and slot in every such poll, and no other
+       such stream in its slot.
+   * - The same, in a case whose first packets are the frame headers of
+       different streams
+     - The *i*-th stream to arrive is on slice *i* mod 8, because a fresh
+       directory binds to the slice with the most free slots, the lowest
+       on a tie, and no stream is freed before all have arrived
+
+``config_reset`` also reads entries whose value is known exactly. After its
+last reset, streams 20 to 28 open LZ4 frames in a fresh directory, so that streams 20 and 28 share slice
+0 and streams 21 to 27 take slices 1 to 7. Stream 20 gets 2 KB of history and
+is spilled while stream 28 runs. The host then holds every fill beat, and
+stream 20 resumes with a block that starts with a match 2,000 bytes back,
+which cannot give a byte before its row is filled. The stream's later packets
+wait behind that block. With 1 to 16 of its packets queued, which is every
+count that a slice can hold, stream 20 must read filling (4), with its frame
+open, on slice 0, in one slot, and with exactly that count. Stream 28 must
+read parked or spilling with its frame open, nothing queued and a slot of its
+own. Streams 21 to 27 must read active or parked with their frames open.
+
+The run then raises ``test_mode``, pulses ``rst_n`` low for 24 cycles
+and offers a packet of register reads during the pulse. ``test_mode`` holds
+the reset synchronizer released, so the ports must stay open and the reads
+must return ``TAIL_BASE``, ``BLOCKS[k]`` and the entries of streams 20 to 28
+as they were before the pulse. ``scan_en`` has no function that the
+Specification defines outside scan shift, and the RTL has no scan chains, so
+no run drives it.
+
+Watchdogs
+~~~~~~~~~
+
+A watchdog ends a run that passes 60,000 cycles, and another ends it when no
+port has moved a beat for 5,000 cycles. Both print the expected beats still
+missing for each stream. The longest pause in a passing run is the held
+output of ``frame_boundary``, about 700 cycles after the input backs up, and
+the longest run takes about 11,000 cycles, so a hung mutant ends well inside
+the sign-off's time-out.
 
 Figures
 -------
@@ -347,17 +427,25 @@ certainly ended, the last output beat. It includes the header and table
 builds and the output of the last block, so the figures are lower bounds of
 the decode rate.
 
-The workload run first sends the swap_tables case, so that every slice has
-swapped, and drains it. It then sends each workload stream's frame header and
-table block and waits for their output, so that every slice holds its stream
-and its tables. It clears the counters and sends the long-match blocks, one
-for each stream back to back. The window starts when the last of them is
-accepted and lasts for the fewest ``COPY_CYCLES[k]`` of any slice. It is an
-estimate from the ports, because the slices start copying a few cycles after
-their block is accepted and a few cycles apart.
+The workload case gives every slice two streams. Each slice first decodes its
+own stream's seed and a block with tables of its own, then swaps to the other
+stream, whose block brings a new Huffman tree and repeats two FSE tables of
+every code. That is the longest kind of swap in the swap_tables case (277
+cycles there, against 96 for its other blocks). The slice then swaps back to
+its own stream. The run sends all of this and waits for its output, so that
+every slice holds its stream and its history. It clears the counters and
+sends the long-match blocks, one for each stream back to back. The window
+starts when the last of them is accepted and lasts for the fewest
+``COPY_CYCLES[k]`` of any slice. It is an estimate from the ports, because
+the slices start copying a few cycles after their block is accepted and a few
+cycles apart.
 
 Known limits
 ------------
+
+The Interface chapter does not say whether a stream whose last packet has
+finished stays its slice's current stream, so the directory checks take
+either active or parked for it.
 
 The bench sees only the ports, so some timing is inferred. The swap2 run
 holds the other slices' first packet to twice the beats of the swapping

@@ -16,6 +16,7 @@ from .zstd_format import (
 ACCURACY = {"literal_length": 6, "offset": 5, "match_length": 6}
 WIDE_ACCURACY = {"literal_length": 7, "offset": 6, "match_length": 7}
 WIDE_SYMBOLS = {"literal_length": 36, "offset": 21, "match_length": 53}
+FINE_ACCURACY = {"literal_length": 9, "offset": 8, "match_length": 9}
 MODE_NUMBERS = {"predefined": 0, "rle": 1, "fse": 2, "repeat": 3}
 
 
@@ -63,10 +64,11 @@ class ZstdFrameBuilder:
     """
 
     def __init__(self, window_log=13, checksum=False, content_size=False,
-                 single_segment=False, dictionary_id=0, reserved_bit=False):
+                 single_segment=False, dictionary_id=0, reserved_bit=False, size_bytes=None):
         self.window_log = window_log
         self.checksum = checksum
-        self.write_content_size = content_size or single_segment
+        self.write_content_size = content_size or single_segment or size_bytes is not None
+        self.size_bytes = size_bytes
         self.single_segment = single_segment
         self.dictionary_id = dictionary_id
         self.reserved_bit = reserved_bit
@@ -83,7 +85,9 @@ class ZstdFrameBuilder:
         fields = b""
         size = len(self.content)
         if self.write_content_size:
-            if self.single_segment and size < 256:
+            if self.size_bytes == 8:
+                size_flag, size_field = 3, size.to_bytes(8, "little")
+            elif self.single_segment and size < 256:
                 size_flag, size_field = 0, size.to_bytes(1, "little")
             elif 256 <= size < 65536 + 256:
                 size_flag, size_field = 1, (size - 256).to_bytes(2, "little")
@@ -135,6 +139,7 @@ class ZstdFrameBuilder:
         equal a repeat offset are sent as repeat codes unless new_offsets.
         The Huffman code also covers the bytes of alphabet, and an "fse_wide"
         table every code of its field, so that later blocks can repeat them.
+        An "fse_fine" table takes the largest accuracy that its field allows.
         """
         modes = modes or {}
         literals = b"".join(c[0] for c in commands) + bytes(trailing)
@@ -240,16 +245,16 @@ class ZstdFrameBuilder:
                 assert len(set(symbols)) == 1, name
                 tables[name] = fse.rle_table(symbols[0])
                 descriptions += bytes([symbols[0]])
-            elif mode in ("fse", "fse_wide"):
+            elif mode in ("fse", "fse_wide", "fse_fine"):
                 frequencies = [0] * (max(symbols) + 1)
                 for symbol in symbols:
                     frequencies[symbol] += 1
-                accuracy = ACCURACY[name]
+                accuracy = FINE_ACCURACY[name] if mode == "fse_fine" else ACCURACY[name]
                 if mode == "fse_wide":
                     frequencies += [0] * (WIDE_SYMBOLS[name] - len(frequencies))
                     frequencies = [f + 1 for f in frequencies]
                     accuracy = WIDE_ACCURACY[name]
-                    mode = "fse"
+                mode = "fse"
                 counts = fse.normalize(frequencies, accuracy, allow_low=True)
                 tables[name] = fse.build_table(counts, accuracy)
                 descriptions += fse.write_counts(counts, accuracy)

@@ -8,7 +8,12 @@ module sce_tb;
   longint seed = 1;
   string test = "";
   string case_folder = "tests/cases";
-  longint max_cycles = 400000;
+  longint max_cycles = 60000;
+
+  // Watchdogs in cycles. The longest legitimate pause on every port is a held output of about
+  // 700 cycles in frame_boundary, so a hung run ends well before the sign-off's time-out.
+  localparam longint STALL_LIMIT = 5000;
+  localparam longint DRAIN_LIMIT = 40000;
 
   // Clock and reset
   logic clk = 0;
@@ -58,7 +63,7 @@ module sce_tb;
   longint reopen_cycle = 0;
   int resets = 0;
 
-  assign closed = armed && (!rst_n || (reopen_pending && !fill_ready));
+  assign closed = armed && ((!rst_n && !test_mode) || (reopen_pending && !fill_ready));
 
   sce_top dut (
     .clk(clk),
@@ -179,18 +184,22 @@ module sce_tb;
         (fill_req_valid && fill_req_ready) || (fill_valid && fill_ready) || closed) begin
       last_progress = cycle;
     end
-    if (armed && cycle - last_progress > 30000) begin
-      bench_fail($sformatf("no transfer on any port for 30000 cycles; waiting for%s", u_output.pending_summary()));
+    if (armed && cycle - last_progress > STALL_LIMIT) begin
+      bench_fail($sformatf("no transfer on any port for %0d cycles; waiting for%s", STALL_LIMIT, u_output.pending_summary()));
     end
   end
 
-  // Reset assertion drops every transfer in flight
+  // Reset assertion drops every transfer in flight, except in test mode, which holds the reset released
   always @(negedge rst_n) begin
-    armed = 1;
-    reopen_pending = 1;
-    resets++;
-    u_output.flush();
-    u_input.flush();
+    if (test_mode) begin
+      note("rst_n fell in test mode");
+    end else begin
+      armed = 1;
+      reopen_pending = 1;
+      resets++;
+      u_output.flush();
+      u_input.flush();
+    end
   end
 
   // Reset release and reopening of the ports
@@ -369,8 +378,6 @@ module sce_tb;
   endfunction
 
   // Configuration packets
-  int mixed_handle[$];
-
   typedef struct packed {
     logic        write;
     logic [11:0] address;
@@ -430,8 +437,8 @@ module sce_tb;
     start = cycle;
     while (!u_output.response_done[handle]) begin
       @(posedge clk);
-      if (cycle - start > 100000) begin
-        bench_fail("no response to a configuration packet within 100000 cycles");
+      if (cycle - start > DRAIN_LIMIT) begin
+        bench_fail($sformatf("no response to a configuration packet within %0d cycles", DRAIN_LIMIT));
       end
     end
   endtask
@@ -480,27 +487,44 @@ module sce_tb;
     copy_width = int'(value[7:0]);
   endfunction
 
-  // Queue reads of every counter and of the error registers
+  // Queue reads of every counter and of the error registers. The 24 counters rotate through one
+  // adder, so they are read five places apart to cut the wait of each read.
   function automatic void cfg_read_counters();
     for (int k = 0; k < SLICES; k++) begin
       cfg_read(REG_SWAP_MAX + 12'(4 * k));
-      cfg_read(REG_BLOCKS + 12'(4 * k));
-      cfg_read(REG_COPY_BYTES_COUNT + 12'(4 * k));
-      cfg_read(REG_COPY_CYCLES + 12'(4 * k));
+    end
+    for (int i = 0; i < 3 * SLICES; i++) begin
+      cfg_read(REG_BLOCKS + 12'(4 * ((5 * i) % (3 * SLICES))));
     end
     cfg_read(REG_ERROR_STATUS);
     cfg_read(REG_ERROR_STREAM);
   endfunction
 
+  // Take the values of cfg_read_counters by their addresses
   function automatic void take_counters(int handle, int first);
-    for (int k = 0; k < SLICES; k++) begin
-      swap_max[k] = cfg_value(handle, first + 4 * k);
-      blocks[k] = cfg_value(handle, first + 4 * k + 1);
-      copy_bytes_count[k] = cfg_value(handle, first + 4 * k + 2);
-      copy_cycles[k] = cfg_value(handle, first + 4 * k + 3);
+    for (int i = first; i < first + 34; i++) begin
+      logic [11:0] address;
+      logic [31:0] value;
+      int k;
+      address = u_output.response_address[handle][i];
+      value = cfg_value(handle, i);
+      k = int'(address[4:2]);
+      case (address[11:5])
+        7'h02: swap_max[k] = value;
+        7'h03: blocks[k] = value;
+        7'h04: copy_bytes_count[k] = value;
+        7'h05: copy_cycles[k] = value;
+        default: begin
+          if (address == REG_ERROR_STATUS) begin
+            error_status = value;
+          end else if (address == REG_ERROR_STREAM) begin
+            error_stream = value;
+          end else begin
+            bench_fail($sformatf("counter read at address %h", address));
+          end
+        end
+      endcase
     end
-    error_status = cfg_value(handle, first + 32);
-    error_stream = cfg_value(handle, first + 33);
   endfunction
 
   task automatic read_counters();
@@ -523,7 +547,10 @@ module sce_tb;
     end
   endtask
 
-  // First packet after a reset: reset values, then the tail base, then every register that a reset clears
+  // First packet after a reset: reset values, then the tail base, then every register that a reset
+  // clears. The directory entries are read in config_reset, whose resets come in mid-traffic.
+  bit first_reads_directory = 0;
+
   function automatic int cfg_first_packet(int tag);
     cfg_read(REG_TAIL_BASE_LO);
     cfg_read(REG_TAIL_BASE_HI);
@@ -534,8 +561,10 @@ module sce_tb;
     cfg_read(REG_ID);
     cfg_read(REG_CONTROL);
     cfg_read_counters();
-    for (int s = 0; s < STREAMS; s++) begin
-      cfg_read(REG_STREAM + 12'(4 * s));
+    if (first_reads_directory) begin
+      for (int s = 0; s < STREAMS; s++) begin
+        cfg_read(REG_STREAM + 12'(4 * s));
+      end
     end
     return cfg_send(6'(random32()), tag);
   endfunction
@@ -550,7 +579,7 @@ module sce_tb;
     for (int i = 0; i < 34; i++) begin
       check_value(handle, 6 + i, '1, 32'h0, $sformatf("register %h after reset", u_output.response_address[handle][6 + i]));
     end
-    for (int s = 0; s < STREAMS; s++) begin
+    for (int s = 0; s < STREAMS && first_reads_directory; s++) begin
       check_value(handle, 40 + s, '1, 32'h0, $sformatf("STREAM[%0d] after reset", s));
     end
   endfunction
@@ -574,7 +603,7 @@ module sce_tb;
     expect_blocks = 0;
     expect_error_status = '0;
     sums_hold = 1;
-    mixed_handle.delete();
+    poll_handle.delete();
 
     high_bits = random32();
     low_bits = random32();
@@ -605,33 +634,205 @@ module sce_tb;
     note($sformatf("reset %0d done, tail base %h, COPY_BYTES %0d", resets, tail_base, copy_width));
   endtask
 
-  // Queue a case's input with a packet of register reads after every few packets, as a host polls while it streams
-  function automatic void send_case_polled(int slot, int every);
+  // Frames of a case by packet index: the frame's first and last packet
+  int frame_first[CASES][$];
+  int frame_last[CASES][$];
+  int frame_stream[CASES][$];
+  int bind_rank[CASES][STREAMS];
+
+  function automatic bit is_frame_header(int slot, int index);
+    logic [31:0] magic;
+    magic = case_in[slot][packet_first[slot][index]][31:0];
+    return magic == 32'hFD2F_B528 || magic == 32'h184D_2204;
+  endfunction
+
+  // Find the frames of a case, and whether its first packets bind one stream each in a fresh
+  // engine, where the i-th stream to arrive goes to slice i mod 8 while none is freed
+  function automatic void find_frames(int slot);
+    int open[STREAMS];
+    bit distinct;
+    int ranked;
+    frame_first[slot].delete();
+    frame_last[slot].delete();
+    frame_stream[slot].delete();
+    for (int s = 0; s < STREAMS; s++) begin
+      open[s] = -1;
+      bind_rank[slot][s] = -1;
+    end
+    distinct = 1;
     for (int p = 0; p < packet_first[slot].size(); p++) begin
-      send_packet(slot, p, 0);
-      if (every != 0 && p % every == every - 1) begin
-        cfg_read(REG_ID);
-        cfg_read(REG_TAIL_BASE_LO);
-        cfg_read(REG_TAIL_BASE_HI);
-        cfg_read(REG_CONTROL);
-        cfg_read(12'h200 + 12'(4 * (random32() % 896)));
-        mixed_handle.push_back(cfg_send(6'(random32()), 0));
+      int s;
+      s = packet_stream[slot][p];
+      if (is_frame_header(slot, p) || open[s] < 0) begin
+        open[s] = frame_first[slot].size();
+        frame_first[slot].push_back(p);
+        frame_last[slot].push_back(p);
+        frame_stream[slot].push_back(s);
+      end
+      frame_last[slot][open[s]] = p;
+      if (distinct && bind_rank[slot][s] < 0 && frame_first[slot][open[s]] == p) begin
+        bind_rank[slot][s] = p;
+      end else begin
+        distinct = 0;
+      end
+    end
+
+    // The ranks hold only while every ranked stream arrived before any frame could end
+    ranked = 0;
+    for (int s = 0; s < STREAMS; s++) begin
+      ranked += (bind_rank[slot][s] >= 0) ? 1 : 0;
+    end
+    for (int f = 0; f < frame_first[slot].size(); f++) begin
+      if (frame_last[slot][f] < ranked) begin
+        for (int s = 0; s < STREAMS; s++) begin
+          bind_rank[slot][s] = -1;
+        end
+        break;
       end
     end
   endfunction
 
+  // Register polls during traffic, each with the directory entries of the case's streams
+  int poll_handle[$];
+  int poll_slot[$];
+  int poll_sent[$];
+  int poll_streams[$];
+  int frame_slot[int];
+
+  function automatic void queue_poll(int slot, int sent);
+    cfg_read(REG_ID);
+    cfg_read(REG_TAIL_BASE_LO);
+    cfg_read(REG_TAIL_BASE_HI);
+    cfg_read(REG_CONTROL);
+    cfg_read(12'h200 + 12'(4 * (random32() % 896)));
+    for (int i = 0; i < poll_streams.size(); i++) begin
+      cfg_read(REG_STREAM + 12'(4 * poll_streams[i]));
+    end
+    poll_handle.push_back(cfg_send(6'(random32()), 0));
+    poll_slot.push_back(slot);
+    poll_sent.push_back(sent);
+  endfunction
+
+  // Queue a case's input with a poll after every few packets, as a host polls while it streams.
+  // The polls read the case's streams and two it never uses.
+  function automatic void send_case_polled(int slot, int every);
+    bit used[STREAMS];
+    int spare;
+    find_frames(slot);
+    poll_streams.delete();
+    frame_slot.delete();
+    for (int s = 0; s < STREAMS; s++) begin
+      used[s] = 0;
+    end
+    for (int f = 0; f < frame_stream[slot].size(); f++) begin
+      if (!used[frame_stream[slot][f]]) begin
+        poll_streams.push_back(frame_stream[slot][f]);
+      end
+      used[frame_stream[slot][f]] = 1;
+    end
+    spare = 0;
+    for (int s = STREAMS - 1; s >= 0 && spare < 2; s--) begin
+      if (!used[s] && !stream_used[s]) begin
+        poll_streams.push_back(s);
+        spare++;
+      end
+    end
+    for (int p = 0; p < packet_first[slot].size(); p++) begin
+      send_packet(slot, p, 0);
+      if (every != 0 && p % every == every - 1) begin
+        queue_poll(slot, p + 1);
+      end
+    end
+  endfunction
+
+  // A directory entry read during traffic against what the Interface chapter lets it show. A stream
+  // that has sent a frame header at least one packet ahead of the poll, and whose frame's last
+  // packet comes after it, is bound throughout: it cannot read free or draining, and it reads its
+  // open frame unless the header is still queued. Where the case binds by arrival, it is on slice
+  // i mod 8, and a slot is never shared.
+  function automatic void check_entry(int slot, int sent, int stream, logic [31:0] entry, ref int owner[SLICES][8]);
+    string where;
+    logic [2:0] state;
+    int queued;
+    bit open;
+    int frame;
+    int rank;
+    where = $sformatf("STREAM[%0d] reads %h in a poll after %0d packets", stream, entry, sent);
+    state = entry[2:0];
+    queued = int'(entry[31:24]);
+    open = entry[16];
+    if (entry[3] || entry[7] || entry[15:11] != 0 || entry[23:17] != 0 || state == 3'd7) begin
+      bench_fail({where, ": a bit that the Interface chapter leaves zero is set"});
+    end
+    if (!stream_used[stream] && entry != 0) begin
+      bench_fail({where, ", a stream that the run never used"});
+    end
+    if ((state == 3'd0 || state == 3'd5) && (queued != 0 || open)) begin
+      bench_fail({where, ": a free or draining stream has packets queued or a frame open"});
+    end
+    if (open && !(state inside {3'd1, 3'd2, 3'd3, 3'd4})) begin
+      bench_fail({where, ": an open frame in a stream that is not active, parked, spilling or filling"});
+    end
+    if (queued > 16) begin
+      bench_fail({where, ": more packets queued than a slice holds"});
+    end
+    if (state == 3'd6 && error_codes_of(slot, stream) == 0) begin
+      bench_fail({where, ": failed, in a stream without errors"});
+    end
+    frame = -1;
+    for (int f = 0; f < frame_first[slot].size(); f++) begin
+      if (frame_stream[slot][f] == stream && frame_first[slot][f] <= sent - 2 && frame_last[slot][f] >= sent) begin
+        frame = f;
+      end
+    end
+    if (frame < 0) begin
+      return;
+    end
+    rank = (frame_first[slot][frame] == bind_rank[slot][stream]) ? bind_rank[slot][stream] : -1;
+    if (!(state inside {3'd1, 3'd2, 3'd3, 3'd4}) || (!open && queued == 0)) begin
+      bench_fail({where, ": the stream is in mid-frame, so it must be bound with its frame open or its header queued"});
+    end
+    if (rank >= 0 && int'(entry[10:8]) != rank % SLICES) begin
+      bench_fail({where, $sformatf(": the stream arrived %0d-th in a fresh engine, so it is on slice %0d", rank, rank % SLICES)});
+    end
+    if (frame_slot.exists(frame) && frame_slot[frame] != int'(entry[10:4])) begin
+      bench_fail({where, $sformatf(": slice and slot moved from %h in mid-frame", frame_slot[frame])});
+    end
+    frame_slot[frame] = int'(entry[10:4]);
+    if (owner[entry[10:8]][entry[6:4]] >= 0 && owner[entry[10:8]][entry[6:4]] != stream) begin
+      bench_fail({where, $sformatf(": stream %0d holds the same slot", owner[entry[10:8]][entry[6:4]])});
+    end
+    owner[entry[10:8]][entry[6:4]] = stream;
+  endfunction
+
   function automatic void check_polled();
-    for (int i = 0; i < mixed_handle.size(); i++) begin
-      check_id(cfg_value(mixed_handle[i], 0));
-      check_value(mixed_handle[i], 1, '1, {tail_base[31:13], 13'h0}, "TAIL_BASE_LO during traffic");
-      check_value(mixed_handle[i], 2, '1, {16'h0, tail_base[47:32]}, "TAIL_BASE_HI during traffic");
-      check_value(mixed_handle[i], 3, '1, 32'h0, "CONTROL during traffic");
-      check_value(mixed_handle[i], 4, '1, 32'h0, "an unmapped address during traffic");
+    int entries;
+    entries = 0;
+    for (int i = 0; i < poll_handle.size(); i++) begin
+      int owner[SLICES][8];
+      int handle;
+      handle = poll_handle[i];
+      check_id(cfg_value(handle, 0));
+      check_value(handle, 1, '1, {tail_base[31:13], 13'h0}, "TAIL_BASE_LO during traffic");
+      check_value(handle, 2, '1, {16'h0, tail_base[47:32]}, "TAIL_BASE_HI during traffic");
+      check_value(handle, 3, '1, 32'h0, "CONTROL during traffic");
+      check_value(handle, 4, '1, 32'h0, "an unmapped address during traffic");
+      for (int k = 0; k < SLICES; k++) begin
+        for (int j = 0; j < 8; j++) begin
+          owner[k][j] = -1;
+        end
+      end
+      for (int j = 0; j < poll_streams.size(); j++) begin
+        check_entry(poll_slot[i], poll_sent[i], poll_streams[j], cfg_value(handle, 5 + j), owner);
+        entries++;
+      end
     end
-    if (mixed_handle.size() != 0) begin
-      note($sformatf("%0d register polls during traffic read back as expected", mixed_handle.size()));
+    if (poll_handle.size() != 0) begin
+      note($sformatf("%0d register polls during traffic read back as expected, with %0d directory entries", poll_handle.size(), entries));
     end
-    mixed_handle.delete();
+    poll_handle.delete();
+    poll_slot.delete();
+    poll_sent.delete();
   endfunction
 
   // Wait until every expected beat and response has been seen
@@ -648,18 +849,30 @@ module sce_tb;
     check_polled();
   endtask
 
-  // Poll the directory until every stream reads free. A unit without output (a frame header
-  // segment or an empty block) can finish long after the last output beat, because it may wait
-  // for a swap behind the previous stream's spill, and a stream is freed only once its last
-  // packet has finished.
-  task automatic wait_streams_free(longint limit);
+  // Poll the directory until every stream reads free, with the counters, the error registers and
+  // ID read behind it in the same packet. A unit without output (a frame header segment or an
+  // empty block) can finish long after the last output beat, because it may wait for a swap
+  // behind the previous stream's spill, and a stream is freed only once its last packet has
+  // finished. Reads execute in order, so counters read behind a free directory hold every unit.
+  task automatic final_checks();
     longint start;
+    longint bytes_sum;
+    longint blocks_sum;
+    int handle;
     int busy;
+
     start = cycle;
     forever begin
-      read_streams();
+      for (int s = 0; s < STREAMS; s++) begin
+        cfg_read(REG_STREAM + 12'(4 * s));
+      end
+      cfg_read_counters();
+      cfg_read(REG_ID);
+      handle = cfg_send(6'(random32()), 0);
+      cfg_wait(handle);
       busy = -1;
       for (int s = 0; s < STREAMS; s++) begin
+        stream_entry[s] = cfg_value(handle, s);
         if (busy < 0 && stream_entry[s][2:0] != 0) begin
           busy = s;
         end
@@ -667,25 +880,14 @@ module sce_tb;
       if (busy < 0) begin
         break;
       end
-      if (cycle - start > limit) begin
+      if (cycle - start > DRAIN_LIMIT) begin
         bench_fail($sformatf("STREAM[%0d] still reads %h %0d cycles after the traffic drained", busy, stream_entry[busy], cycle - start));
       end
-      repeat (256) @(posedge clk);
+      repeat (128) @(posedge clk);
     end
     note($sformatf("every stream reads free after %0d cycles of polling", cycle - start));
-  endtask
-
-  // Counters, error registers and the directory once every stream is free
-  task automatic final_checks();
-    longint bytes_sum;
-    longint blocks_sum;
-    logic [31:0] id_value;
-
-    wait_streams_free(100000);
-    read_counters();
-    read_streams();
-    reg_read(REG_ID, id_value);
-    check_id(id_value);
+    take_counters(handle, STREAMS);
+    check_id(cfg_value(handle, STREAMS + 34));
 
     bytes_sum = 0;
     blocks_sum = 0;
@@ -885,14 +1087,8 @@ module sce_tb;
     load_case(0, name);
     expect_case(0);
     send_case_polled(0, 6);
-    wait_drained(300000);
+    wait_drained(DRAIN_LIMIT);
   endtask
-
-  function automatic bit is_frame_header(int slot, int index);
-    logic [31:0] magic;
-    magic = case_in[slot][packet_first[slot][index]][31:0];
-    return magic == 32'hFD2F_B528 || magic == 32'h184D_2204;
-  endfunction
 
   // Decode rate of one slice, from the first block being whole to the last output beat
   task automatic test_rate(string name, int meta_index, string figure_name);
@@ -913,7 +1109,7 @@ module sce_tb;
       end
       send_packet(0, p, (p == first_block) ? 55 : 0);
     end
-    wait_drained(300000);
+    wait_drained(DRAIN_LIMIT);
 
     first = -1;
     last = -1;
@@ -1070,7 +1266,7 @@ module sce_tb;
     u_output.stall_min = 50;
     u_output.stall_max = 250;
     u_output.clear_log();
-    wait_drained(300000);
+    wait_drained(DRAIN_LIMIT);
 
     // The input waits only for a full ring, so the other slices' first packet goes in right behind the swapping slices' packets
     note($sformatf("swapping slices' %0d beats queued at cycle %0d; other slices' first packet accepted at cycle %0d", swap_beats, phase_start,
@@ -1116,7 +1312,7 @@ module sce_tb;
     int longest;
     set_ideal();
     u_output.ready_percent = 90;
-    u_output.stall_permille = 4;
+    u_output.stall_permille = 2;
     u_output.stall_min = 50;
     u_output.stall_max = 300;
     u_host.spill_ready_percent = 90;
@@ -1128,7 +1324,7 @@ module sce_tb;
     load_case(0, "swap_tables");
     expect_case(0);
     send_case_polled(0, 6);
-    wait_drained(300000);
+    wait_drained(DRAIN_LIMIT);
 
     read_counters();
     longest = 0;
@@ -1147,7 +1343,7 @@ module sce_tb;
     load_case(0, "offsets");
     expect_case(0);
     send_case(0, 0);
-    wait_drained(300000);
+    wait_drained(DRAIN_LIMIT);
   endtask
 
   // Hold the output until the input backs up, so that the next frame arrives while the last block waits
@@ -1159,13 +1355,13 @@ module sce_tb;
     expect_case(0);
     send_case(0, 0);
     start = cycle;
-    while (!u_input.idle() && u_input.stall_cycles < 2000 && cycle - start < 20000) begin
+    while (!u_input.idle() && u_input.stall_cycles < 500 && cycle - start < 20000) begin
       @(posedge clk);
     end
-    repeat (500) @(posedge clk);
+    repeat (200) @(posedge clk);
     note($sformatf("m_axis_tready released after %0d cycles, %0d input beats left", cycle - start, u_input.queue.size()));
     u_output.force_low = 0;
-    wait_drained(300000);
+    wait_drained(DRAIN_LIMIT);
   endtask
 
   function automatic bit cases_apart(int one, int other);
@@ -1184,8 +1380,8 @@ module sce_tb;
     return 1;
   endfunction
 
-  // Alternate the packets of two cases, with a poll of the registers after every few packets unless every is 0
-  function automatic void send_cases_interleaved(int one, int other, int every);
+  // Alternate the packets of two cases
+  function automatic void send_cases_interleaved(int one, int other);
     int next_one;
     int next_other;
     next_one = 0;
@@ -1198,14 +1394,6 @@ module sce_tb;
       if (next_other < packet_first[other].size()) begin
         send_packet(other, next_other, 0);
         next_other++;
-      end
-      if (every != 0 && (next_one + next_other) % every == 0) begin
-        cfg_read(REG_ID);
-        cfg_read(REG_TAIL_BASE_LO);
-        cfg_read(REG_TAIL_BASE_HI);
-        cfg_read(REG_CONTROL);
-        cfg_read(12'h200 + 12'(4 * (random32() % 896)));
-        mixed_handle.push_back(cfg_send(6'(random32()), 0));
       end
     end
   endfunction
@@ -1229,14 +1417,15 @@ module sce_tb;
     u_host.done_delay_max = 200;
     load_case(0, "zstd_traffic");
     load_case(1, "lz4_traffic");
-    limit_streams(1, 8192);
+    limit_streams(0, 2500);
+    limit_streams(1, 4096);
 
     // Send both cases side by side when their streams are apart. Polls are left out, so that the output holds data alone.
     expect_case(0);
     expect_case(1);
     if (cases_apart(0, 1)) begin
       note("zstd_traffic and lz4_traffic interleaved");
-      send_cases_interleaved(0, 1, 0);
+      send_cases_interleaved(0, 1);
     end else begin
       send_case_polled(0, 0);
       send_case_polled(1, 0);
@@ -1245,7 +1434,7 @@ module sce_tb;
     // Back the output up, then take it at full rate
     u_output.force_low = 1;
     start = cycle;
-    while (!u_input.idle() && u_input.stall_cycles < 1500 && cycle - start < 20000) begin
+    while (!u_input.idle() && u_input.stall_cycles < 500 && cycle - start < 20000) begin
       @(posedge clk);
     end
     repeat (200) @(posedge clk);
@@ -1268,7 +1457,7 @@ module sce_tb;
     note($sformatf("%0d bytes over cycles %0d to %0d with m_axis_tready high", u_output.measure_bytes, u_output.measure_first,
                    u_output.measure_last));
     figure("output_bytes_per_cycle", $sformatf("%0.3f", rate));
-    wait_drained(300000);
+    wait_drained(DRAIN_LIMIT);
   endtask
 
   function automatic string list_text(int values[$]);
@@ -1280,7 +1469,6 @@ module sce_tb;
     return text;
   endfunction
 
-  // Streams in groups, the first of one stream, so that the error registers can be read and cleared for each group
   // Every stream decodes one frame at once, so that every directory slot is taken. Each frame has its own
   // window size and raw and RLE blocks of sizes that start the blocks at varied window positions. In a fresh
   // engine the i-th stream to arrive binds to slice i % 8, so every slice gets one frame whose second block is
@@ -1320,9 +1508,13 @@ module sce_tb;
       send_bytes(6'(order[i]), '{8'h28, 8'hB5, 8'h2F, 8'hFD, 8'h00, window});
     end
 
-    // A raw block, then an RLE block, then a closing raw block that may be empty, stream after stream
+    // A raw block of every stream first, so that each stream is spilled when its slice moves on and
+    // filled when it resumes. Then an RLE block and a closing raw block that may be empty, stream
+    // after stream.
     for (int i = 0; i < STREAMS; i++) begin
       send_simple_block(6'(order[i]), 0, 0, 1 + (i * 37) % 61, 1);
+    end
+    for (int i = 0; i < STREAMS; i++) begin
       if (i < 8) begin
         send_simple_block(6'(order[i]), 1, 0, 1920, 1);
       end else if (i < 16) begin
@@ -1335,7 +1527,7 @@ module sce_tb;
       end
       send_simple_block(6'(order[i]), 0, 1, (i * 11) % 41, 1);
     end
-    wait_drained(100000);
+    wait_drained(DRAIN_LIMIT);
 
     cfg_read(REG_ERROR_STATUS);
     cfg_read(REG_ERROR_STREAM);
@@ -1356,6 +1548,35 @@ module sce_tb;
     note("every stream decoded a frame, and blocks over the window size failed on every slice");
   endtask
 
+  // Put the failing stream with the fewest input beats first, to go alone, and the rest by their
+  // input beats, so that the long streams share the last group
+  function automatic void order_for_groups(int slot);
+    int beats[STREAMS];
+    int alone;
+    for (int s = 0; s < STREAMS; s++) begin
+      beats[s] = 0;
+    end
+    for (int p = 0; p < packet_first[slot].size(); p++) begin
+      beats[packet_stream[slot][p]] += packet_beats[slot][p];
+    end
+    alone = -1;
+    for (int i = 0; i < stream_order.size(); i++) begin
+      int s;
+      s = stream_order[i];
+      if (error_codes_of(slot, s) != 0 && (alone < 0 || beats[s] < beats[stream_order[alone]])) begin
+        alone = i;
+      end
+    end
+    if (alone >= 0) begin
+      int s;
+      s = stream_order[alone];
+      stream_order.delete(alone);
+      stream_order.sort() with (beats[item]);
+      stream_order.push_front(s);
+    end
+  endfunction
+
+  // Streams in groups, the first of one stream, so that the error registers can be read and cleared for each group
   task automatic test_errors();
     int handle;
     int first;
@@ -1370,6 +1591,7 @@ module sce_tb;
     test_stream_sweep();
     load_case(0, "errors");
     group_by_stream(0);
+    order_for_groups(0);
     expect_case(0);
     first = 0;
     size = 1;
@@ -1394,7 +1616,7 @@ module sce_tb;
         end
       end while (more);
       for (int i = 0; i < group.size(); i++) begin
-        wait_stream(group[i], 100000);
+        wait_stream(group[i], DRAIN_LIMIT);
       end
       repeat (32) @(posedge clk);
 
@@ -1423,7 +1645,7 @@ module sce_tb;
         bench_fail($sformatf("ERROR_STREAM reads %h after streams%s with ERROR_STATUS %h", stream_value, list_text(group), codes));
       end
       first += size;
-      size = SLICES;
+      size = (first == 1) ? SLICES : stream_order.size();
     end
     expect_error_status = '0;
     sums_hold = 0;
@@ -1438,6 +1660,195 @@ module sce_tb;
       default: return fill_valid || fill_req_valid;
     endcase
   endfunction
+
+  // LZ4 pieces as the host sends them: a frame header (version 1, linked blocks, 64 KB blocks),
+  // an uncompressed block, which comes back as it is, and the end mark. Each is a unit for BLOCKS.
+  function automatic void send_lz4_header(logic [5:0] stream);
+    send_bytes(stream, '{8'h04, 8'h22, 8'h4D, 8'h18, 8'h40, 8'h40, 8'hC0});
+    expect_blocks++;
+  endfunction
+
+  function automatic void send_lz4_stored(logic [5:0] stream, logic [7:0] bytes[$]);
+    logic [31:0] size;
+    logic [7:0] packet[$];
+    size = 32'(bytes.size()) | 32'h8000_0000;
+    packet = '{size[7:0], size[15:8], size[23:16], size[31:24]};
+    send_bytes(stream, {packet, bytes});
+    expect_bytes(stream, bytes);
+    expect_blocks++;
+  endfunction
+
+  function automatic void send_lz4_end(logic [5:0] stream);
+    send_bytes(stream, '{8'h00, 8'h00, 8'h00, 8'h00});
+    expect_blocks++;
+  endfunction
+
+  task automatic wait_input_idle(int extra);
+    longint start;
+    start = cycle;
+    while (!u_input.idle()) begin
+      @(posedge clk);
+      if (cycle - start > DRAIN_LIMIT) begin
+        bench_fail($sformatf("input packets not taken within %0d cycles", DRAIN_LIMIT));
+      end
+    end
+    repeat (extra) @(posedge clk);
+  endtask
+
+  // Hold a stream in its fill and read its directory entry while its packets queue behind the
+  // held block. Streams 20 to 28 arrive first in a fresh directory, so 20 and 28 share slice 0
+  // and 21 to 27 take slices 1 to 7. Stream 20 gets 2 KB of history, is spilled when 28 runs and
+  // resumes with a block that starts with a match 2,000 bytes back. With the host holding every
+  // fill beat, that block can give no byte, so the slice holds it and every later packet of the
+  // stream: the entry must read filling, frame open, slot fixed and exactly the packets queued,
+  // 1 to 16. Stream 28 reads spilling or parked with its frame open and nothing queued, and
+  // streams 21 to 27, alone on their slices after their frame headers, read active or parked.
+  task automatic test_held_fill();
+    localparam int HELD = 20;
+    localparam int OTHER = 28;
+    logic [7:0] history[$];
+    logic [7:0] bytes[$];
+    logic [7:0] block[$];
+    longint requests;
+    longint start;
+    int handle;
+    int held_slot;
+    set_ideal();
+
+    for (int i = 0; i < 9; i++) begin
+      send_lz4_header(6'(HELD + i));
+    end
+    for (int i = 0; i < 2048; i++) begin
+      history.push_back(8'(random32()));
+    end
+    send_lz4_stored(6'(HELD), history);
+    wait_stream(HELD, DRAIN_LIMIT);
+    for (int i = 0; i < 64; i++) begin
+      bytes.push_back(8'(random32()));
+    end
+    send_lz4_stored(6'(OTHER), bytes);
+    wait_stream(OTHER, DRAIN_LIMIT);
+
+    // Wait for the spill of the held stream to be acknowledged, then hold the fill
+    start = cycle;
+    while (u_host.spills_of[HELD] == 0 || u_host.outstanding[HELD] != 0) begin
+      @(posedge clk);
+      if (cycle - start > DRAIN_LIMIT) begin
+        bench_fail($sformatf("stream %0d was not spilled when stream %0d ran on its slice", HELD, OTHER));
+      end
+    end
+    u_host.fill_hold = 1;
+    requests = u_host.requests_of[HELD];
+
+    // A match of 100 bytes from 2,000 back, then 16 literals
+    block = '{8'd22, 8'd0, 8'd0, 8'd0, 8'h0F, 8'hD0, 8'h07, 8'd81, 8'hF0, 8'd1};
+    bytes.delete();
+    for (int i = 0; i < 100; i++) begin
+      bytes.push_back(history[48 + i]);
+    end
+    for (int i = 0; i < 16; i++) begin
+      bytes.push_back(8'(random32()));
+      block.push_back(bytes[100 + i]);
+    end
+    send_bytes(6'(HELD), block);
+    expect_bytes(6'(HELD), bytes);
+    expect_blocks++;
+    expect_match_bytes += 100;
+    start = cycle;
+    while (u_host.requests_of[HELD] == requests) begin
+      @(posedge clk);
+      if (cycle - start > DRAIN_LIMIT) begin
+        bench_fail($sformatf("no fill request for stream %0d after it resumed", HELD));
+      end
+    end
+
+    // One more stored block before each read but the first
+    held_slot = -1;
+    for (int queued = 1; queued <= 16; queued++) begin
+      logic [31:0] held_entry;
+      logic [31:0] other_entry;
+      if (queued > 1) begin
+        send_lz4_stored(6'(HELD), '{8'(random32())});
+      end
+      wait_input_idle(16);
+      cfg_read(REG_STREAM + 12'(4 * HELD));
+      cfg_read(REG_STREAM + 12'(4 * OTHER));
+      for (int i = 1; i < 8 && queued == 1; i++) begin
+        cfg_read(REG_STREAM + 12'(4 * (HELD + i)));
+      end
+      handle = cfg_send(6'(random32()), 0);
+      cfg_wait(handle);
+      held_entry = cfg_value(handle, 0);
+      other_entry = cfg_value(handle, 1);
+      if (held_entry[2:0] != 3'd4 || !held_entry[16] || int'(held_entry[31:24]) != queued || held_entry[10:8] != 3'd0 ||
+          (held_slot >= 0 && int'(held_entry[6:4]) != held_slot)) begin
+        bench_fail($sformatf("STREAM[%0d] reads %h with its fill held and %0d packets queued, expected filling (4), frame open, slice 0%s",
+                             HELD, held_entry, queued, held_slot >= 0 ? $sformatf(", slot %0d", held_slot) : ""));
+      end
+      held_slot = int'(held_entry[6:4]);
+      if (!(other_entry[2:0] inside {3'd2, 3'd3}) || !other_entry[16] || other_entry[31:24] != 0 || other_entry[10:8] != 3'd0 ||
+          other_entry[6:4] == held_entry[6:4]) begin
+        bench_fail($sformatf("STREAM[%0d] reads %h beside stream %0d (%h), expected parked or spilling on slice 0 with its frame open, nothing queued and a slot of its own",
+                             OTHER, other_entry, HELD, held_entry));
+      end
+      for (int i = 1; i < 8 && queued == 1; i++) begin
+        logic [31:0] entry;
+        entry = cfg_value(handle, 1 + i);
+        if (!(entry[2:0] inside {3'd1, 3'd2}) || !entry[16] || entry[31:24] != 0 || int'(entry[10:8]) != i) begin
+          bench_fail($sformatf("STREAM[%0d] reads %h, expected active or parked on slice %0d with its frame open and nothing queued",
+                               HELD + i, entry, i));
+        end
+      end
+    end
+    note($sformatf("stream %0d read filling with 1 to 16 packets queued while its fill was held", HELD));
+    u_host.fill_hold = 0;
+    wait_stream(HELD, DRAIN_LIMIT);
+  endtask
+
+  // Reads of the state that a reset would clear: the tail base, BLOCKS and the held-fill streams
+  function automatic int send_state_reads();
+    cfg_read(REG_TAIL_BASE_LO);
+    cfg_read(REG_TAIL_BASE_HI);
+    for (int k = 0; k < SLICES; k++) begin
+      cfg_read(REG_BLOCKS + 12'(4 * k));
+    end
+    for (int s = 20; s < 29; s++) begin
+      cfg_read(REG_STREAM + 12'(4 * s));
+    end
+    return cfg_send(6'(random32()), 0);
+  endfunction
+
+  // In test mode rst_n must leave the engine as it is, and the ports open
+  task automatic test_mode_hold();
+    int earlier;
+    int pulsed;
+    repeat (64) @(posedge clk);
+    earlier = send_state_reads();
+    cfg_wait(earlier);
+
+    // Pulse rst_n with test_mode high and the same reads offered in the pulse
+    @(posedge clk);
+    #(period_ns * 0.25);
+    test_mode = 1;
+    @(posedge clk);
+    #(period_ns * 0.25);
+    rst_n = 0;
+    pulsed = send_state_reads();
+    repeat (24) @(posedge clk);
+    #(period_ns * 0.25);
+    rst_n = 1;
+    cfg_wait(pulsed);
+    @(posedge clk);
+    #(period_ns * 0.25);
+    test_mode = 0;
+    for (int i = 0; i < 19; i++) begin
+      if (cfg_value(pulsed, i) != cfg_value(earlier, i)) begin
+        bench_fail($sformatf("register %h reads %h after rst_n fell in test mode, %h before", u_output.response_address[pulsed][i],
+                             cfg_value(pulsed, i), cfg_value(earlier, i)));
+      end
+    end
+    note("rst_n in test mode left the registers, counters and directory as they were");
+  endtask
 
   task automatic test_config_reset();
     int handle;
@@ -1536,10 +1947,10 @@ module sce_tb;
     // Set two error bits, write ones to the clear bits, then clear the set bits one at a time
     send_bytes(6'd40, '{8'h28, 8'hB5, 8'h2F, 8'hFD, 8'h00, 8'h20});
     expect_error_beat(6'd40, 8'd2);
-    wait_stream(40, 20000);
+    wait_stream(40, DRAIN_LIMIT);
     send_bytes(6'd41, '{8'h28, 8'hB5, 8'h2F, 8'hFD, 8'h01, 8'h18, 8'h05});
     expect_error_beat(6'd41, 8'd4);
-    wait_stream(41, 20000);
+    wait_stream(41, DRAIN_LIMIT);
     repeat (32) @(posedge clk);
     cfg_read(REG_ERROR_STATUS);
     cfg_read(REG_ERROR_STREAM);
@@ -1564,7 +1975,7 @@ module sce_tb;
     // Good frames on both streams after their errors
     send_hello(6'd40);
     send_hello(6'd41);
-    wait_drained(20000);
+    wait_drained(DRAIN_LIMIT);
     reg_read(REG_ERROR_STATUS, sum);
     if (sum != 0) begin
       bench_fail($sformatf("ERROR_STATUS reads %h after good frames", sum));
@@ -1594,7 +2005,6 @@ module sce_tb;
     // Reset in mid-traffic, aimed at each interface in turn
     target_name = '{"input", "output", "spill", "fill"};
     load_case(0, "swap");
-    load_case(1, "swap_tables");
     for (int target = 0; target < 4; target++) begin
       longint start;
       set_mild();
@@ -1616,74 +2026,77 @@ module sce_tb;
       reset_engine(between(3, 24));
     end
 
-    // Traffic decodes after the last reset
-    set_mild();
-    expect_case(1);
-    send_case(1, 0);
-    wait_drained(300000);
+    // Decode after the last reset, with the directory read while a fill is held and rst_n
+    // pulsed in test mode, then close the frames
+    test_held_fill();
+    test_mode_hold();
+    for (int i = 8; i >= 0; i--) begin
+      send_lz4_end(6'(20 + i));
+    end
+    wait_drained(DRAIN_LIMIT);
   endtask
 
-  // Wait for one data packet of every stream in the order list, counting from the given numbers
-  task automatic wait_first_packets(longint base_packets[STREAMS]);
-    longint start;
-    bit waiting;
-    start = cycle;
-    do begin
-      @(posedge clk);
-      waiting = !u_input.idle() || u_output.in_packet;
-      for (int i = 0; i < stream_order.size(); i++) begin
-        if (u_output.received_packets[stream_order[i]] <= base_packets[stream_order[i]]) begin
-          waiting = 1;
+  // Beats of the last expected packet of a stream in a case
+  function automatic int last_packet_beats(int slot, int stream);
+    int beats;
+    beats = 0;
+    for (int i = case_exp[slot].size() - 1; i >= 0; i--) begin
+      if (int'(word_id(case_exp[slot][i])) == stream) begin
+        if (beats != 0 && word_last(case_exp[slot][i])) begin
+          break;
         end
+        beats++;
       end
-      if (cycle - start > 100000) begin
-        bench_fail($sformatf("no output of the table blocks after 100000 cycles; waiting for%s", u_output.pending_summary()));
-      end
-    end while (waiting);
-    repeat (64) @(posedge clk);
-  endtask
+    end
+    return beats;
+  endfunction
 
-  // Match-copy workload from a drained engine, after all eight slices have swapped
+  // Match-copy workload from a drained engine. The case ends with one long-match block for each
+  // slice, and the packets before them leave every slice with its own stream active, its history
+  // in the window and a swap to the largest repeated tables behind it.
   task automatic test_workload();
     int handle;
     int longest;
-    int round_last;
+    int burst;
+    int held[STREAMS];
+    bit waiting;
     real rate;
     real lowest;
     longint fewest;
     real start_ns;
     real end_ns;
-    bit more;
-    int next_packet[STREAMS];
-    longint base_packets[STREAMS];
+    longint start;
     set_ideal();
-    load_case(0, "swap_tables");
-    load_case(1, "workload");
+    load_case(0, "workload");
     expect_case(0);
-    send_case(0, 0);
-    wait_drained(300000);
+    sums_hold = 0;
+
+    // Everything but the match blocks, until only their output is expected
+    burst = packet_first[0].size() - SLICES;
+    for (int s = 0; s < STREAMS; s++) begin
+      held[s] = 0;
+    end
+    for (int p = burst; p < packet_first[0].size(); p++) begin
+      held[packet_stream[0][p]] = last_packet_beats(0, packet_stream[0][p]);
+    end
+    for (int p = 0; p < burst; p++) begin
+      send_packet(0, p, 0);
+    end
+    start = cycle;
+    do begin
+      @(posedge clk);
+      waiting = !u_input.idle() || u_output.in_packet;
+      for (int s = 0; s < STREAMS; s++) begin
+        waiting |= u_output.expected[s].size() != held[s];
+      end
+      if (cycle - start > DRAIN_LIMIT) begin
+        bench_fail($sformatf("output ahead of the match blocks not complete after %0d cycles; waiting for%s", DRAIN_LIMIT,
+                             u_output.pending_summary()));
+      end
+    end while (waiting);
+    repeat (64) @(posedge clk);
     read_counters();
     longest = 0;
-    for (int k = 0; k < SLICES; k++) begin
-      longest = (int'(swap_max[k]) > longest) ? int'(swap_max[k]) : longest;
-    end
-
-    // Frame headers and table blocks first, so that every slice holds its stream and its tables
-    group_by_stream(1);
-    expect_case(1);
-    sums_hold = 0;
-    for (int i = 0; i < stream_order.size(); i++) begin
-      int s;
-      s = stream_order[i];
-      next_packet[s] = 0;
-      base_packets[s] = u_output.received_packets[s];
-      while (next_packet[s] < 2 && next_packet[s] < stream_packets[s].size()) begin
-        send_packet(1, stream_packets[s][next_packet[s]], 0);
-        next_packet[s]++;
-      end
-    end
-    wait_first_packets(base_packets);
-    read_counters();
     for (int k = 0; k < SLICES; k++) begin
       longest = (int'(swap_max[k]) > longest) ? int'(swap_max[k]) : longest;
     end
@@ -1697,27 +2110,13 @@ module sce_tb;
       check_value(handle, i, '1, 32'h0, $sformatf("register %h after COUNTER_CLEAR", u_output.response_address[handle][i]));
     end
 
-    // Send the long-match blocks, one of each stream in turn. The burst starts when the last stream's first one is in.
-    round_last = -1;
-    do begin
-      more = 0;
-      for (int i = 0; i < stream_order.size(); i++) begin
-        int s;
-        s = stream_order[i];
-        if (next_packet[s] < stream_packets[s].size()) begin
-          round_last = stream_packets[s][next_packet[s]];
-          send_packet(1, round_last, (next_packet[s] == 2 && i == stream_order.size() - 1) ? 77 : 0);
-          next_packet[s]++;
-          more = 1;
-        end
-      end
-    end while (more);
-    note("workload burst started");
-    wait_drained(300000);
-    read_counters();
-    if (!u_input.tag_accepted(77)) begin
-      bench_fail("the workload case has no long-match block for its last stream");
+    // The burst starts when the last match block is in
+    for (int p = burst; p < packet_first[0].size(); p++) begin
+      send_packet(0, p, (p == packet_first[0].size() - 1) ? 77 : 0);
     end
+    note("workload burst started");
+    wait_drained(DRAIN_LIMIT);
+    read_counters();
 
     lowest = 1.0e9;
     fewest = -1;
@@ -1764,6 +2163,7 @@ module sce_tb;
     $display("sce_tb: test %s, seed %0d, clock period %0.3f ns", test, seed, period_ns);
 
     set_ideal();
+    first_reads_directory = test == "config_reset";
     #(period_ns * 3.3);
     reset_engine(between(4, 12));
 

@@ -35,6 +35,7 @@ module sce_tb_host (
   int done_delay_max = 20;
   int request_ready_percent = 100;
   int fill_gap_percent = 0;
+  bit fill_hold = 0;
   logic [63:0] random_state = 64'h3;
 
   // Tail area, one word per half row
@@ -50,11 +51,13 @@ module sce_tb_host (
   longint done_due[$];
   longint spill_beats = 0;
   longint spills = 0;
+  longint spills_of[STREAMS];
 
   // Fill state
   logic [47:0] request_addr[$];
   int fill_half = 0;
   longint fill_requests = 0;
+  longint requests_of[STREAMS];
   longint fill_beats = 0;
 
   // Previous cycle, for the stall rule
@@ -77,6 +80,8 @@ module sce_tb_host (
     fill_last = 0;
     for (int s = 0; s < STREAMS; s++) begin
       outstanding[s] = 0;
+      spills_of[s] = 0;
+      requests_of[s] = 0;
     end
     discard();
   end
@@ -185,6 +190,7 @@ module sce_tb_host (
         if (spill_last) begin
           outstanding[spill_id]++;
           spills++;
+          spills_of[spill_id]++;
           done_stream.push_back(int'(spill_id));
           done_due.push_back(cycle + longint'(between(done_delay_min, done_delay_max)));
         end
@@ -202,6 +208,7 @@ module sce_tb_host (
         end
         request_addr.push_back(fill_req_addr);
         fill_requests++;
+        requests_of[fill_req_id]++;
       end
 
       spill_stalled = spill_valid && !spill_ready && !closed;
@@ -251,7 +258,7 @@ module sce_tb_host (
     end
 
     // Next fill beat, low half first
-    if (request_addr.size() != 0 && !(fill_gap_percent != 0 && chance(fill_gap_percent))) begin
+    if (request_addr.size() != 0 && !fill_hold && !(fill_gap_percent != 0 && chance(fill_gap_percent))) begin
       longint offset;
       offset = tail_offset(request_addr[0]);
       fill_valid <= 1;
