@@ -266,9 +266,9 @@ streams packet by packet.
        *i* mod 8, and the other frames go one stream a slice, the largest to
        the slice with the least content
      - 16
-     - 806
-     - 1,609
-     - 68
+     - 1,198
+     - 2,029
+     - 76
    * - ``lz4_traffic``
      - Library frames with every block maximum code, linked and independent
        blocks, block and content checksums, content size, uncompressed blocks
@@ -354,14 +354,18 @@ streams packet by packet.
      - 2,328
      - 48
 
-Each slice's table frame in ``zstd_traffic`` has an eight-byte content size.
-Its compressed block has a Huffman tree of all 256 byte values, uses every
-literal length code up to 24 and every match length code up to 42, and has an
-offset table of accuracy 8 in which one code takes more than half the table,
-so that next states pass 255. A treeless four-stream section of no literals
-follows, with matches only. ``libzstd`` refuses four streams of fewer than six
-literals, so the library decodes the frame without that block, and the
-model's output for the whole frame is held to the built content.
+Each slice's table frame in ``zstd_traffic`` has an eight-byte content size
+and a 1.6 KB raw seed, so that the frame alone takes its slice's staging ring
+past entry 128. A block of raw literals with predefined tables follows. The
+next block has a Huffman tree of all 256 byte values, whose FSE weight table
+has a count of less than one, uses every literal length code up to 24 and
+every match length code up to 42, and has an offset table of accuracy 8 in
+which one code takes more than half the table, so that next states pass 255.
+The generator draws that block again until a weight occurs only once. A
+treeless four-stream section of no literals follows, with matches only.
+``libzstd`` refuses four streams of fewer than six literals, so the library
+decodes the frame without that block, and the model's output for the whole
+frame is held to the built content.
 
 The ``errors`` scenarios give these codes, and ``ERROR_STATUS`` reaches 31
 over the case.
@@ -407,4 +411,5 @@ offset within 8,192 bytes. Every frame written this way is decoded by the
 ``zstandard`` or ``lz4`` package before it enters a case, and the generator
 stops if the result differs from the intended bytes. The one exception is the
 last block of each table frame, which the library refuses. ``fse_fine`` tables
-take the largest accuracy that their field allows.
+take the largest accuracy that their field allows, and an ``fse_low`` tree
+gives a weight that occurs once a count of less than one.

@@ -129,7 +129,7 @@ unit. The bench fails when a stream is still bound after 40,000 cycles.
      - zstd_traffic, lz4_traffic
      - Random gaps and stalls on every interface at once, with the two
        cases interleaved (their streams are apart), and the output rate
-       while the output is backed up. Streams with more output than 2,500
+       while the output is backed up. Streams with more output than 3,600
        bytes (zstd_traffic) or 4,096 bytes (lz4_traffic) are left out to
        keep the run short, which leaves the table frame on every slice and
        six LZ4 streams.

@@ -140,8 +140,19 @@ def weights_from_lengths(lengths):
     return weights
 
 
+def weight_counts(weights, allow_low=False):
+    """Accuracy and normalized counts of the FSE description of a weight set."""
+    explicit = weights[:-1]
+    frequencies = [0] * (max(explicit) + 1)
+    for weight in explicit:
+        frequencies[weight] += 1
+    accuracy = 6 if len(explicit) > 40 else 5
+    return accuracy, fse.normalize(frequencies, accuracy, allow_low)
+
+
 def write_tree(weights, kind):
-    """Describe a weight set, the last symbol's weight left implied."""
+    """Describe a weight set, the last symbol's weight left implied. An "fse_low" description
+    gives a weight seen once the less-than-one probability."""
     explicit = weights[:-1]
     if kind == "direct":
         assert len(explicit) <= 128
@@ -149,11 +160,7 @@ def write_tree(weights, kind):
         packed = bytes((padded[i] << 4) | padded[i + 1] for i in range(0, len(padded), 2))
         return bytes([127 + len(explicit)]) + packed
 
-    frequencies = [0] * (max(explicit) + 1)
-    for weight in explicit:
-        frequencies[weight] += 1
-    accuracy = 6 if len(explicit) > 40 else 5
-    counts = fse.normalize(frequencies, accuracy)
+    accuracy, counts = weight_counts(weights, kind == "fse_low")
     table = fse.build_table(counts, accuracy)
 
     # Stream A emits the second-last weight and must end on a state that reads bits

@@ -13,7 +13,7 @@ ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT))
 
 from model import Engine  # noqa: E402
-from model import lz4_format  # noqa: E402
+from model import huffman, lz4_format  # noqa: E402
 from model.errors import NAMES  # noqa: E402
 from model.packets import END_LINE, input_lines, output_lines, split_frames  # noqa: E402
 from model.zstd_encoder import ZstdFrameBuilder, find_commands  # noqa: E402
@@ -352,27 +352,35 @@ def code_sweep(rng, position, alphabet, offsets):
 
 
 def table_frame(rng):
-    """Frame with an eight-byte content size, whose compressed block has a Huffman tree of all
-    256 byte values and uses every literal length code to 24 and every match length code to 42.
-    Its offset table has accuracy 8, with one code over half the table, so that next states pass
-    255. A four-stream section of no literals follows. The library refuses four streams of fewer
-    than six literals, so it checks the frame without that block, and the built content stands
-    for the whole."""
+    """Frame with an eight-byte content size, a raw seed of 1.6 KB, so that the frame alone takes
+    the slice's staging ring past its 128th entry, and a block of raw literals. Its next block has
+    a Huffman tree of all 256 byte values, whose weight table has a less-than-one count, and uses
+    every literal length code to 24 and every match length code to 42. Its offset table has
+    accuracy 8, with one code over half the table, so that next states pass 255. A four-stream
+    section of no literals follows. The library refuses four streams of fewer than six literals,
+    so it checks the frame without that block, and the built content stands for the whole."""
     alphabet = b"etaoinshrdlu cmfwypvbgk"
-    builder = ZstdFrameBuilder(window_log=13, size_bytes=8)
-    builder.raw(text(rng, 128))
-    offsets = list(range(13, 29)) * 3 + rng.sample(range(29, 4000), 12)
-    commands = code_sweep(rng, len(builder.content), alphabet, offsets)
-    builder.compressed(commands, b"", "huffman", 4, "fse",
-                       {"literal_length": "fse", "offset": "fse_fine", "match_length": "fse"},
-                       new_offsets=True, alphabet=bytes(range(256)))
+    predefined = {"literal_length": "predefined", "offset": "predefined", "match_length": "predefined"}
+
+    # Draw the sweep again until some weight occurs once, so that its count is less than one
+    low = False
+    while not low:
+        builder = ZstdFrameBuilder(window_log=13, size_bytes=8)
+        builder.raw(noise(rng, 1600))
+        commands = [(text(rng, rng.randint(1, 20)), rng.randint(1, 1600), rng.randint(3, 40)) for _ in range(6)]
+        builder.compressed(commands, b"", "raw", modes=predefined, new_offsets=True)
+        offsets = list(range(13, 29)) * 3 + rng.sample(range(29, 1600), 12)
+        commands = code_sweep(rng, len(builder.content), alphabet, offsets)
+        builder.compressed(commands, b"", "huffman", 4, "fse_low",
+                           {"literal_length": "fse", "offset": "fse_fine", "match_length": "fse"},
+                           new_offsets=True, alphabet=bytes(range(256)))
+        low = -1 in huffman.weight_counts(builder.huffman.weights, True)[1]
     checked = library_decode(builder.frame())
     if checked != bytes(builder.content):
         raise SystemExit("zstd_traffic: library output differs from the built table frame")
 
     offsets = [command[1] for command in commands]
     commands = [(b"", rng.choice(offsets), length) for length in (3, 7, 12, 20)]
-    predefined = {"literal_length": "predefined", "offset": "predefined", "match_length": "predefined"}
     builder.compressed(commands, b"", "treeless", 4, modes=predefined, new_offsets=True)
     return builder.frame(), bytes(builder.content), False
 
