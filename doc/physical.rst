@@ -328,6 +328,14 @@ register nets of the four columns and the gated nets below them
      - Stands in for a clock gate and its tree, which the tree builder
        does not balance across the nets that it is given
 
+Once the trees are built, the top's scan chains are stitched again, one
+tree after another. The trees are ordered along the spine by their mean x
+and the flops of each tree along a serpentine, so that a chain crosses
+between two trees only where one tree ends (290 times in run 11t). Case
+analysis holds ``scan_en`` and ``test_mode`` constant in both modes, so
+the clock tree stage lifts it for one ``repair_design``, which buffers
+both nets, before it repairs hold.
+
 The slices need their clock earlier because their boundary registers sit about
 226 ps after their ``clk`` pin at ff (218.5 ps for the input branch and
 233.0 ps for the output branch, read from the slice's clock tree

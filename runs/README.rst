@@ -382,6 +382,17 @@ count. Every run after the first read the RTL with
      - 
      - 
      - ``10t_top_trunk_branches``
+   * - 11t
+     - top
+     - 45,823
+     - clock tree with hold repair
+     - -234.6
+     - -8.6
+     - 7.4
+     - 
+     - 
+     - 276,438
+     - ``11t_top_hold_repair``
    * - 13
      - slice
      - 76,532

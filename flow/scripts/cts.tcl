@@ -227,20 +227,29 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 -corner ff > $report_dir/cts_hold_before_repair.txt
 
+# Buffer the top's test controls. Case analysis holds them constant in both
+# modes, so repair leaves them alone, and scan_en alone drives every scan flop
+# and clock gate of the top from one port buffer.
+if {$design eq "sce_top"} {
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    repair_design -slew_margin 10 -cap_margin 10
+    read_sdc flow/sdc/$design.func.sdc
+}
+
 # Repair setup, bounded, then hold with a margin. Hold comes last and may
 # cost setup, because setup is still far off and must close in the RTL.
 repair_design -slew_margin 10 -cap_margin 10
 if {$::env(CTS_ITERATIONS) > 0} {
     repair_timing -setup -setup_margin 0 -repair_tns $::env(REPAIR_TNS) -max_iterations $::env(CTS_ITERATIONS)
 }
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations -verbose
 detailed_placement
 
 # Repair hold of the scan shift paths, which function mode holds off
 read_sdc flow/sdc/$design.shift.sdc
 estimate_parasitics -placement
 puts [format "cts: shift mode hold WNS %.1f ps at ff before repair" [worst_slack -min -corner ff]]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations -verbose
 detailed_placement
 read_sdc flow/sdc/$design.func.sdc
 check_placement -verbose

@@ -173,6 +173,155 @@ clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7
     -clk_nets [join $tree_nets " "]
 detailed_placement
 
+# Stitch the top's scan chains again, one clock tree after another. Stitched
+# by place, the chains crossed between gated trees thousands of times, and
+# each crossing is a scan hop with the two trees' skew against its hold.
+# Each flop's tree is the first clock gate or column root above its clock pin.
+proc tree_of {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return [$net getName]
+        }
+        set name [$driver getName]
+        if {[regexp {^ICG} [[$driver getMaster] getName]] || [regexp {^clk_(gates|registers)_[0-9]+_root$} $name]} {
+            return $name
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return unknown
+}
+
+set strip [expr {round(10.8 * $dbu)}]
+set trees {}
+foreach inst [$block getInsts] {
+    if {[regexp {^SDFHx} [[$inst getMaster] getName]]} {
+        dict lappend trees [tree_of $inst] $inst
+    }
+}
+
+# Order the trees along the spine by their mean x, and each tree's flops
+# along a serpentine over 10.8 um strips
+set tree_order {}
+dict for {tree members} $trees {
+    set sum 0
+    foreach inst $members {
+        incr sum [lindex [$inst getLocation] 0]
+    }
+    lappend tree_order [list $tree [expr {double($sum) / [llength $members]}]]
+}
+set flops {}
+foreach entry [lsort -real -index 1 $tree_order] {
+    set members {}
+    foreach inst [dict get $trees [lindex $entry 0]] {
+        lassign [$inst getLocation] x y
+        set row [expr {$y / $strip}]
+        lappend members [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+    }
+    foreach member [lsort -integer -index 0 [lsort -integer -index 1 $members]] {
+        lappend flops [lindex $member 2]
+    }
+}
+
+# Follow a net forward through single buffers, as the port buffers and
+# placement repair left them
+proc net_after_buffers {net} {
+    while {1} {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [$iterm getInst]
+            }
+        }
+        if {[llength $loads] != 1 || [llength [$net getBTerms]] > 1} break
+        set load [lindex $loads 0]
+        if {![regexp {^BUF} [[$load getMaster] getName]]} break
+        set net [[$load findITerm Y] getNet]
+    }
+    return $net
+}
+
+# Find the buffer input nearest the scan output port, or the port itself
+proc pin_before_buffers {bterm} {
+    set pin $bterm
+    set net [$bterm getNet]
+    while {1} {
+        set driver {}
+        set loads [llength [$net getBTerms]]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$driver eq "" || $loads != 1 || ![regexp {^BUF} [[$driver getMaster] getName]]} break
+        set pin [$driver findITerm A]
+        set net [$pin getNet]
+    }
+    return $pin
+}
+
+# Cut the order into four chains that differ by one flop at most
+set scan_chains 4
+set scan_offset 32
+set count [llength $flops]
+set first 0
+set crossings 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set port [expr {$chain + $scan_offset}]
+    set length [expr {$count / $scan_chains + ($chain < $count % $scan_chains ? 1 : 0)}]
+    set head [net_after_buffers [[$block findBTerm "scan_in\[$port\]"] getNet]]
+    set tail [pin_before_buffers [$block findBTerm "scan_out\[$port\]"]]
+    set previous $head
+    set previous_tree {}
+    foreach inst [lrange $flops $first [expr {$first + $length - 1}]] {
+        set si [$inst findITerm SI]
+        $si disconnect
+        $si connect $previous
+        set qn [$inst findITerm QN]
+        if {[$qn getNet] eq "NULL"} {
+            $qn connect [odb::dbNet_create $block "[$inst getName]_scan_q"]
+        }
+        set previous [$qn getNet]
+        set tree [tree_of $inst]
+        if {$previous_tree ne "" && $tree ne $previous_tree} {
+            incr crossings
+        }
+        set previous_tree $tree
+    }
+    incr first $length
+    $tail disconnect
+    $tail connect $previous
+    puts "top_trunk: chain $port has $length flops"
+}
+puts "top_trunk: [dict size $trees] clock trees, $crossings scan hops between two of them"
+
+# Remove the buffers that drove the old scan hops and now drive nothing
+set removed 0
+set found 1
+while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0)} continue
+        odb::dbInst_destroy $inst
+        if {$output ne "NULL"} {
+            odb::dbNet_destroy $output
+        }
+        incr removed
+        set found 1
+    }
+}
+puts "top_trunk: removed $removed buffers of the old scan hops"
+
 # Keep the slices on their taps. The clock tree stage would otherwise hang
 # every block's clock pin on the register tree.
 set macro_clock_pins {}
