@@ -393,6 +393,28 @@ count. Every run after the first read the RTL with
      - 
      - 276,438
      - ``11t_top_hold_repair``
+   * - 12t
+     - top
+     - 45,823
+     - global route, the slice's derates
+     - -723.9
+     - -93.3
+     - -265.6
+     - 150,238
+     - 
+     - 
+     - ``12t_top_global_route``
+   * - 12t
+     - top
+     - 45,823
+     - global route, lower derates
+     - -910.4
+     - -167.0
+     - -398.0
+     - 50,571
+     - 
+     - 
+     - ``12t_top_global_route``
    * - 13
      - slice
      - 76,532

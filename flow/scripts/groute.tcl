@@ -14,8 +14,16 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 # Derate the pin layers by a quarter for pin access. M5 and above carry no
 # cell pins, and their straps and bands already count as blockages, so a
 # tenth is left there. The east-west wires over the banks have only M6.
-set_global_routing_layer_adjustment M2-M4 0.25
-set_global_routing_layer_adjustment M5-$top_layer 0.10
+# The top's spine cannot spare that much, because its horizontal tracks
+# carry the four column links and every local wire, so it keeps a tenth on
+# M2 to M4 and nothing above.
+if {$design eq "sce_top"} {
+    set_global_routing_layer_adjustment M2-M4 0.10
+    set_global_routing_layer_adjustment M5-$top_layer 0.0
+} else {
+    set_global_routing_layer_adjustment M2-M4 0.25
+    set_global_routing_layer_adjustment M5-$top_layer 0.10
+}
 
 # Take the tree's non-default rules off its nets. With them, the router
 # reran its congestion iterations once for each rule that it dropped, and
