@@ -382,6 +382,39 @@ count. Every run after the first read the RTL with
      - 
      - 
      - ``10t_top_trunk_branches``
+   * - 11t
+     - top
+     - 45,823
+     - clock tree with hold repair
+     - -234.6
+     - -8.6
+     - 7.4
+     - 
+     - 
+     - 276,438
+     - ``11t_top_hold_repair``
+   * - 12t
+     - top
+     - 45,823
+     - global route, the slice's derates
+     - -723.9
+     - -93.3
+     - -265.6
+     - 150,238
+     - 
+     - 
+     - ``12t_top_global_route``
+   * - 12t
+     - top
+     - 45,823
+     - global route, lower derates
+     - -910.4
+     - -167.0
+     - -398.0
+     - 50,571
+     - 
+     - 
+     - ``12t_top_global_route``
    * - 13
      - slice
      - 76,532
