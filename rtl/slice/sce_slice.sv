@@ -565,6 +565,26 @@ module sce_slice (
     .first_literal(first_literal)
   );
 
+  // Check that no literal section is open when a slot's table state loads,
+  // because the table-rebuild unit's registered tag compare is a cycle late then
+  logic literals_open;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n[RESET_HUFFMAN]) begin
+      literals_open <= 1'b0;
+    end else if (lit_start) begin
+      literals_open <= 1'b1;
+    end else if (lit_done) begin
+      literals_open <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n[RESET_HUFFMAN] && table_state_load) begin
+      assert (!literals_open && !lit_start);
+    end
+  end
+
   // Decode sequences
   logic sd_cmd_valid;
   logic sd_cmd_ready;
