@@ -6,20 +6,26 @@ synthesis (50 repair iterations, the flow of run 13 unchanged), once after
 each group of RTL changes below. Run 14a is the RTL of commit 4d3420b, run
 14e that of commit 0864525, whose last edits to comments and to where an
 assertion stands leave the netlist unchanged (a new synthesis wrote the
-same ``synth.v``), and run 14f that of commit 87da6e4. Paths are from
-``place_setup.txt`` and from a report of the worst failing endpoint between
-each pair of units on the placed database (estimated parasitics, ideal
-clocks, slow corner). Run 14e ends within the -60 ps goal::
+same ``synth.v``), run 14f that of commit 87da6e4, and run 14g that of
+commit 36a57a6, which adds an assertion to the slice whose register
+synthesis drops. Paths are from ``place_setup.txt`` and from a report of
+the worst failing endpoint between each pair of units on the placed
+database (estimated parasitics, ideal clocks, slow corner). Run 14e ends
+within the -60 ps goal::
 
     place: before timing repair, setup WNS -361.3 ps, TNS -159334.9 ps at ss
     place: setup WNS -26.1 ps, TNS -459.7 ps at ss
     place: hold WNS -9.6 ps at ff, ideal clocks
 
-and run 14f, the current RTL, a little inside it::
+and run 14g, the current RTL, stays within it::
 
-    place: before timing repair, setup WNS -472.1 ps, TNS -194897.3 ps at ss
-    place: setup WNS -25.7 ps, TNS -145.8 ps at ss
-    place: hold WNS -8.6 ps at ff, ideal clocks
+    place: before timing repair, setup WNS -339.0 ps, TNS -138031.3 ps at ss
+    place: setup WNS -28.5 ps, TNS -650.9 ps at ss
+    place: hold WNS -8.9 ps at ff, ideal clocks
+
+Synthesis mapped the slice of run 14g into 148 cells more than that of run
+14f, although the only change is a register that it removes, so the two
+runs show how far a netlist change alone moves the placed figures.
 
 Paths of run 13
 ---------------
@@ -29,9 +35,10 @@ buffers across the whole outline, and synthesis folds the reset deep into
 each unit's logic. In the report of a netlist equal to run 13's, the reset
 reached the Huffman decoder 578 ps into the cycle. The slice now loads
 ``rst_n`` into nine registers in the same cycle, one for the port registers
-and one for each unit, and each unit takes its reset from its own copy. The copies carry ``keep``, because synthesis merges
-equal registers otherwise. The release edges of the specification's reset
-table do not change.
+and one for each unit, and each unit takes its reset from its own copy.
+The copies carry ``keep``, because synthesis merges equal registers
+otherwise. The release edges of the specification's reset table do not
+change.
 
 In the Huffman fill, each weight from the decoder's queue selected a class
 position (``cursor[weight]``), incremented it and wrote it back, and the
@@ -125,7 +132,7 @@ Paths that the changes exposed
 
 .. list-table:: Slice synthesis and placement, slow corner, ideal clocks
    :header-rows: 1
-   :widths: 16 12 12 12 12 12 12 12
+   :widths: 16 11 11 11 11 11 11 11 11
 
    * - Figure
      - Run 13
@@ -135,6 +142,7 @@ Paths that the changes exposed
      - 14d
      - 14e
      - 14f
+     - 14g
    * - Cells after synthesis
      - 76,532
      - 75,908
@@ -143,6 +151,7 @@ Paths that the changes exposed
      - 76,525
      - 76,510
      - 76,430
+     - 76,578
    * - Setup WNS before repair (ps)
      - -548.1
      - -692.8
@@ -151,6 +160,7 @@ Paths that the changes exposed
      - -535.2
      - -361.3
      - -472.1
+     - -339.0
    * - Setup WNS (ps)
      - -148.1
      - -179.8
@@ -159,6 +169,7 @@ Paths that the changes exposed
      - -111.3
      - -26.1
      - -25.7
+     - -28.5
    * - Setup TNS (ns)
      - -65.2
      - -60.2
@@ -167,6 +178,7 @@ Paths that the changes exposed
      - -16.9
      - -0.46
      - -0.15
+     - -0.65
    * - Failing endpoints
      - 
      - 1,037
@@ -175,6 +187,7 @@ Paths that the changes exposed
      - 514
      - 60
      - 38
+     - 47
    * - Hold WNS at FF (ps)
      - -9.2
      - -8.3
@@ -183,6 +196,7 @@ Paths that the changes exposed
      - -6.9
      - -9.6
      - -8.6
+     - -8.9
    * - Design area (um2)
      - 19,506
      - 19,458
@@ -191,18 +205,24 @@ Paths that the changes exposed
      - 19,543
      - 19,533
      - 19,530
+     - 19,549
 
-The cell counts include the 21 macros. Sign-off's size check counts 72,399
-cells without buffers and ties for run 14f, 72,487 for run 14e and 71,894
-for run 14a, against a limit of 75,000. Several paths moved by 50 to 100 ps between runs whose
-RTL did not touch them (the fill port's ``fill_valid_q`` fan-out into the
-copier went from -46.1 ps in run 14a to -157.9 ps in run 14b and -20.1 ps in
-run 14c), so a single run decides a change only by a margin larger than
-that.
+The cell counts include the 21 macros. Sign-off's size check counts 72,552
+cells without buffers and ties for run 14g, 72,399 for run 14f, 72,487 for
+run 14e and 71,894 for run 14a, against a limit of 75,000.
+
+Several paths moved by 50 to 100 ps between runs whose RTL did not touch
+them (the fill port's ``fill_valid_q`` fan-out into the copier went from
+-46.1 ps in run 14a to -157.9 ps in run 14b and -20.1 ps in run 14c), so a
+single run decides a change only by a margin larger than that.
 
 The worst paths of run 14f are the sequence cursor's drained flag through
 the parser and the FSE builder's count load (-25.7 ps, 14 endpoints) and
-the builder's own phase into its next states (-6.9 ps, 24 endpoints).
+the builder's own phase into its next states (-6.9 ps, 24 endpoints). Those
+of run 14g are the fill beat's byte mask from the swap's resume position
+into the banks (-28.5 ps, 32 endpoints), the sequence cursor's drained flag
+into its own window (-26.1 ps) and the controller's literal pointer into
+the literal cursor (-19.3 ps).
 
 Behaviour
 ---------
@@ -215,28 +235,70 @@ cycles at the 60% descriptor grant. In the engine bench
 ``sequences_per_cycle`` went from 0.2506 to 0.2503 and
 ``literals_per_cycle`` from 0.9121 to 0.9120, and ``context_swap_cycles``
 stayed at 277. The slice unit benches (20 runs), the data side benches (24
-runs) and the engine bench (12 runs) pass on the RTL of runs 14e and 14f,
-with the same engine figures.
+runs) and the engine bench (12 runs) pass on the RTL of runs 14e, 14f and
+14g (the data side benches were not run again for 14g, whose change is in
+``sce_slice`` only), with the same engine figures.
 
 The registered Huffman tag compare is exact except in the cycle of a table
 state load, in which the slot has just changed. The controller loads a slot
 only after the previous block has ended, literals included, and the literal
 decoder does not read the table before its next section starts. The
-assertion beside the register checks it in every other cycle. No assertion
-checks that the literal decoder is idle in the load cycle.
+assertion beside the register checks it in every other cycle, and one in
+the slice checks that no literal section is open in the load cycle.
+
+Each new assertion was seen to fail once, on a copy of the RTL with its
+invariant broken and the bench named below (a script in the build folder,
+not part of the project):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Assertion
+     - Break
+     - Bench that failed on it
+   * - Sequence decoder's counts
+     - ``literals_left`` one too high
+     - slice harness, ``sequences``
+   * - Fill's urgent grant
+     - ``urgent_gnt`` inverted
+     - Huffman bench
+   * - Literal decoder's switch seek
+     - ``switch_bound`` one too high
+     - Huffman bench
+   * - Huffman tag register
+     - ``huffman_here`` stuck at 1
+     - Huffman bench
+   * - Cursor's drained flag
+     - stage count of this cycle in place of the next
+     - bit reader bench
+   * - Scoreboard's expected row
+     - ``expect_q`` never counted down
+     - data side bench, ``swap``
+   * - Literal FIFO's count
+     - freed literals never subtracted
+     - data side bench, ``random``
+   * - No literal section open at a load
+     - the section never closed
+     - slice harness, ``swap``
+
+The fill's urgent grant stuck at 1 was not caught by the Huffman bench,
+which ties the controller's request to 0, nor by the slice harness's
+``swap_tables`` case, so no unit bench run has the controller on the
+descriptor port while the fill makes an urgent request.
 
 Not run or not checked
 ----------------------
 
-On the RTL of runs 14e and 14f, ``signoff run --only mutants`` passed with
-26 of 30 caught over all modules and 15 of 20 in control logic, against bars
-of 26 and 14, so the first figure has no margin. Two survivors lie in
+On the RTL of runs 14e, 14f and 14g, ``signoff run --only mutants`` passed
+with 26 of 30 caught over all modules and 15 of 20 in control logic, against
+bars of 26 and 14, so the first figure has no margin. Two survivors lie in
 changed code. A table error in the Huffman decoder's ``TABLE_WAIT`` stuck at
 0 is not caught, because no bench run ends a tree with a table error at that
 step. The fill's ``fetch_capture`` stuck at 1 in the branch where the
 long-code scanner keeps its open lanes changes no value there, but the
 check's prover cannot model the design and did not try it. ``make xsim``
-passed on both with none of 121 control outputs unknown.
+passed on all three with none of 121 control outputs unknown.
 
 No stage after placement ran on this RTL, and hold at FF is with ideal
 clocks. Coverage and the equivalence checks were not run. The

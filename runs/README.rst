@@ -459,11 +459,22 @@ count. Every run after the first read the RTL with
      - 
      - 19,530
      - ``14_slice_timing_rtl``
+   * - 14g
+     - slice
+     - 76,578
+     - placement
+     - -28.5
+     - -0.65
+     - -8.9
+     - 0.0991
+     - 
+     - 19,549
+     - ``14_slice_timing_rtl``
 
 Rows 7a to 7c, 7e and 7f each placed the slice with the changes of one
 group of units alone, and rows 12a to 12d placed the merge of those groups.
-Rows 14a to 14f each placed the slice after one more group of RTL changes
-for its timing, and row 14f is the current RTL.
+Rows 14a to 14g each placed the slice after one more group of RTL changes
+for its timing, and row 14g is the current RTL.
 The flow rows 7d to 11d and 8d to 10t ran on the RTL of run 6, to build the
 stages after placement, so their timing is not that of the merged RTL.
 
