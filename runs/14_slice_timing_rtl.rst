@@ -89,9 +89,7 @@ Paths that the changes exposed
      - -169.3
      - The literal cursor's byte count at a stream switch ran through the
        decoder's stream size select and two adds. The next stream's pointer
-       and bound are now registered in every cycle of the stream, and the
-       seek of each new stream takes its last byte from a register set with
-       the stream's place.
+       and bound are now registered in every cycle of the stream.
    * - 14b
      - -230.5
      - Masking the fill beat by the scoreboard's expected row put that row's
@@ -103,9 +101,15 @@ Paths that the changes exposed
        reached the descriptor macro through the row fetch. Both scanners now
        keep their open lanes in a register, set when a row loads.
    * - 14b
-     - -107.4
+     - -90.6
      - The parser's cursor select ``parse_on_seq`` drove 71 mux selects. A
        second register of the opposite value now selects the literal cursor.
+   * - 14c
+     - -153.2
+     - The same byte count at the seek of a stream's first literal
+       (``STREAM_SEEK``) still ran through the size select and an add. The
+       stream's last byte is now registered when the decoder moves to the
+       stream.
    * - 14c
      - -147.3
      - The cursors' ``valid`` came from the bit count, which also drives the
