@@ -266,9 +266,9 @@ streams packet by packet.
        *i* mod 8, and the other frames go one stream a slice, the largest to
        the slice with the least content
      - 16
-     - 1,198
-     - 2,029
-     - 76
+     - 1,226
+     - 2,087
+     - 84
    * - ``lz4_traffic``
      - Library frames with every block maximum code, linked and independent
        blocks, block and content checksums, content size, uncompressed blocks
@@ -362,7 +362,10 @@ has a count of less than one, uses every literal length code up to 24 and
 every match length code up to 42, and has an offset table of accuracy 8 in
 which one code takes more than half the table, so that next states pass 255.
 The generator draws that block again until a weight occurs only once. A
-treeless four-stream section of no literals follows, with matches only.
+treeless block that repeats the literal length and match length tables
+follows, which the slice restores from the descriptor when it has swapped in
+between, and then a treeless four-stream section of no literals, with matches
+only.
 ``libzstd`` refuses four streams of fewer than six literals, so the library
 decodes the frame without that block, and the model's output for the whole
 frame is held to the built content.

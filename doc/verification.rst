@@ -129,7 +129,7 @@ unit. The bench fails when a stream is still bound after 40,000 cycles.
      - zstd_traffic, lz4_traffic
      - Random gaps and stalls on every interface at once, with the two
        cases interleaved (their streams are apart), and the output rate
-       while the output is backed up. Streams with more output than 3,600
+       while the output is backed up. Streams with more output than 3,800
        bytes (zstd_traffic) or 4,096 bytes (lz4_traffic) are left out to
        keep the run short, which leaves the table frame on every slice and
        six LZ4 streams.
@@ -290,9 +290,10 @@ Checks
        during the reset is accepted at exactly that edge. No port
        handshakes in between.
    * - Registers after reset
-     - The first packet after every reset reads every register. All read
-       zero except ``ID``, which must be ``0x5CE101`` followed by
-       ``COPY_BYTES`` from 16 to 32.
+     - The first packet after every reset reads every register, the
+       ``STREAM[s]`` entries in ``config_reset`` only. All read zero except
+       ``ID``, which must be ``0x5CE101`` followed by ``COPY_BYTES`` from 16
+       to 32.
    * - Counters
      - After each run that sends whole cases without errors, the
        ``COPY_BYTES_COUNT[k]`` add up to the cases' match bytes and the

@@ -1417,7 +1417,7 @@ module sce_tb;
     u_host.done_delay_max = 200;
     load_case(0, "zstd_traffic");
     load_case(1, "lz4_traffic");
-    limit_streams(0, 3600);
+    limit_streams(0, 3800);
     limit_streams(1, 4096);
 
     // Send both cases side by side when their streams are apart. Polls are left out, so that the output holds data alone.

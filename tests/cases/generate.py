@@ -356,8 +356,8 @@ def table_frame(rng):
     the slice's staging ring past its 128th entry, and a block of raw literals. Its next block has
     a Huffman tree of all 256 byte values, whose weight table has a less-than-one count, and uses
     every literal length code to 24 and every match length code to 42. Its offset table has
-    accuracy 8, with one code over half the table, so that next states pass 255. A four-stream
-    section of no literals follows. The library refuses four streams of fewer than six literals,
+    accuracy 8, with one code over half the table, so that next states pass 255. A block that
+    repeats two of its tables and a four-stream section of no literals follow. The library refuses four streams of fewer than six literals,
     so it checks the frame without that block, and the built content stands for the whole."""
     alphabet = b"etaoinshrdlu cmfwypvbgk"
     predefined = {"literal_length": "predefined", "offset": "predefined", "match_length": "predefined"}
@@ -375,11 +375,18 @@ def table_frame(rng):
                            {"literal_length": "fse", "offset": "fse_fine", "match_length": "fse"},
                            new_offsets=True, alphabet=bytes(range(256)))
         low = -1 in huffman.weight_counts(builder.huffman.weights, True)[1]
+
+    # Repeat the literal length and match length tables, which the slice restores from the
+    # descriptor when it has swapped in between
+    offsets = [command[1] for command in commands]
+    commands = [(text(rng, rng.randint(0, 12)), rng.choice(offsets), rng.randint(3, 50)) for _ in range(6)]
+    builder.compressed(commands, b"", "treeless", 4,
+                       {"literal_length": "repeat", "offset": "predefined", "match_length": "repeat"},
+                       new_offsets=True)
     checked = library_decode(builder.frame())
     if checked != bytes(builder.content):
         raise SystemExit("zstd_traffic: library output differs from the built table frame")
 
-    offsets = [command[1] for command in commands]
     commands = [(b"", rng.choice(offsets), length) for length in (3, 7, 12, 20)]
     builder.compressed(commands, b"", "treeless", 4, modes=predefined, new_offsets=True)
     return builder.frame(), bytes(builder.content), False
