@@ -393,6 +393,17 @@ count. Every run after the first read the RTL with
      - 
      - 19,506
      - ``13_merged_slice_placement``
+   * - 14
+     - top, slice
+     - 
+     - mutants and bench, no layout
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``14_mutants``
 
 Rows 7a to 7c, 7e and 7f each placed the slice with the changes of one
 group of units alone, and rows 12a to 12d placed the merge of those groups.
@@ -412,7 +423,11 @@ repair its placement had a WNS of -1,810.6 ps at the slow corner.
 
 ``07_mutants`` and ``08_coverage`` record the first mutants and coverage
 checks at both levels, and the fix that let the mutants run. They are
-function runs, so they have no row in the table.
+function runs, so they have no row in the table. ``14_mutants`` is one too,
+with a row but no layout figures: it records the cases that give every slice
+the same mix, the directory checks, the top's mutants at 28 of 30 and 16 of
+20, the slice's at 27 of 30 and 16 of 20, and the bench cut from 65 s to
+36 s under ``signoff``.
 ``09_integration_bench`` records the two bench runs that failed on the
 merged RTL, a raw block longer than its header that never finished and
 counters read before the last unit, and their fixes. It has no row either.
