@@ -377,7 +377,7 @@ A watchdog ends a run that passes 60,000 cycles, and another ends it when no
 port has moved a beat for 5,000 cycles. Both print the expected beats still
 missing for each stream. The longest pause in a passing run is the held
 output of ``frame_boundary``, about 700 cycles after the input backs up, and
-the longest run takes about 11,000 cycles, so a hung mutant ends well inside
+the longest run takes about 12,500 cycles, so a hung mutant ends well inside
 the sign-off's time-out.
 
 Figures
