@@ -166,7 +166,7 @@ $(1)/route.odb: $(1)/route.hash
 	@grep -E "^route:|DRT-0199" $(1)/route.log
 
 $(1)/final.hash: $(1)/route.odb flow-force
-	$$(call input_hash,$(1)/route.odb $(FLOW_COMMON) flow/scripts/eco.tcl $(wildcard flow/sdc/$(notdir $(1)).*),$(REPAIR_TNS) $(ECO_ITERATIONS) $(ECO_HOLD_MARGIN) $(ROUTE_ITERATIONS) $(ECO_SPEF_DIR))
+	$$(call input_hash,$(1)/route.odb $(1)/route.spef $(FLOW_COMMON) flow/scripts/eco.tcl $(wildcard flow/sdc/$(notdir $(1)).*),$(REPAIR_TNS) $(ECO_ITERATIONS) $(ECO_HOLD_MARGIN) $(ROUTE_ITERATIONS) $(ECO_SPEF_DIR))
 
 $(1)/final.odb: $(1)/final.hash
 	$(2) REPAIR_TNS=$(REPAIR_TNS) ECO_ITERATIONS=$(ECO_ITERATIONS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ECO_SPEF_DIR=$(ECO_SPEF_DIR) \

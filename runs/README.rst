@@ -459,6 +459,39 @@ count. Every run after the first read the RTL with
      - 
      - 
      - ``15d_slice_ports_by_lane``
+   * - 16d
+     - slice
+     - 76,532
+     - placement
+     - -168.2
+     - -50.4
+     - -6.4
+     - 0.0988
+     - 
+     - 19,504
+     - ``16d_slice_detailed_route``
+   * - 16d
+     - slice
+     - 76,532
+     - clock tree
+     - -306.1
+     - -146.4
+     - -3.7
+     - 
+     - 
+     - 20,806
+     - ``16d_slice_detailed_route``
+   * - 16d
+     - slice
+     - 76,532
+     - global route
+     - -452.2
+     - -285.9
+     - -100.6
+     - 0
+     - 
+     - 
+     - ``16d_slice_detailed_route``
 
 Rows 7a to 7c, 7e and 7f each placed the slice with the changes of one
 group of units alone, and rows 12a to 12d placed the merge of those groups.

@@ -5,19 +5,23 @@ set source $::env(ABSTRACT_SOURCE)
 read_db $build_dir/$source.odb
 set corner $::env(VIEW_CORNER)
 
-# Read the constraints without the driving cell, with the built tree. The
+# Read the constraints without the driving cell, with the built tree. A
 # routed database is extracted. An earlier one, which lets the top start
 # before the slice is routed, has estimated wires.
 set timing_views 1
 set ::clock_tree_built 1
-if {$source eq "final"} {
+if {$source in {route final}} {
+    define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $build_dir/abstract_$corner.spef
+    read_sdc flow/sdc/$design.func.sdc
+    read_spef -corner $corner $build_dir/abstract_$corner.spef
 } else {
     source $platform_dir/setRC.tcl
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement
+    read_sdc flow/sdc/$design.func.sdc
 }
-read_sdc flow/sdc/$design.func.sdc
 
 # Write the timing view of this corner
 file mkdir $build_dir/views

@@ -8,24 +8,27 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set report_dir $build_dir/reports
 file delete -force $report_dir/eco_drc.rpt
+set top_layer [expr {$design eq "sce_slice" ? "M6" : "M7"}]
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
-# Read parasitics: sign-off's own extraction when a run has left it,
-# else OpenROAD's extraction with the platform's rules
-if {$::env(ECO_SPEF_DIR) ne ""} {
-    foreach corner $corners {
-        read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
-    }
-    puts "eco: parasitics from $::env(ECO_SPEF_DIR)"
-} else {
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    puts "eco: parasitics from extract_parasitics"
-}
+# Read the constraints, then the routed parasitics: sign-off's own
+# extraction when a run has left it, else the route stage's. The SPEF comes
+# after the constraints, because a load set later is timed wrongly until the
+# SPEF is read again.
 read_sdc flow/sdc/$design.func.sdc
+foreach corner $corners {
+    if {$::env(ECO_SPEF_DIR) ne ""} {
+        read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
+    } else {
+        read_spef -corner $corner $build_dir/route.spef
+    }
+}
+puts "eco: parasitics from [expr {$::env(ECO_SPEF_DIR) ne "" ? $::env(ECO_SPEF_DIR) : "route.spef"}]"
 puts [format "eco: before repair, setup WNS %.1f ps, TNS %.1f ps at ss, hold WNS %.1f ps at ff" \
     [worst_slack -max -corner ss] [total_negative_slack -max -corner ss] [worst_slack -min -corner ff]]
 
 # Note each net's pins and their places, to find the nets that the repair
-# touches
+# touches, and each cell's master, to find the cells that it resizes
 proc net_pins {net} {
     set pins {}
     foreach iterm [$net getITerms] {
@@ -34,21 +37,40 @@ proc net_pins {net} {
     }
     return [lsort $pins]
 }
+remove_fillers
 set before {}
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     dict set before [$net getName] [net_pins $net]
 }
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 
 # Repair on the incremental global routes
-remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 if {$::env(ECO_ITERATIONS) > 0} {
     repair_timing -setup -setup_margin 0 -repair_tns $::env(REPAIR_TNS) -max_iterations $::env(ECO_ITERATIONS)
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations
+
+# Legalize only the new and resized cells. Every other cell is locked in
+# place, so that its wires stay valid.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, [llength $locked] kept in place"
 
 # Take the wires off every net whose pins changed or moved, so that the
 # router does them again. The router keeps the wires of the rest.
@@ -68,8 +90,6 @@ global_route -end_incremental
 
 # Route the changed nets and fill again
 if {$touched > 0} {
-    set top_layer [expr {$design eq "sce_slice" ? "M6" : "M7"}]
-    set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
     detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 }
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

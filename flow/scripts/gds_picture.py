@@ -14,13 +14,14 @@ view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
+view.set_config("cell-box-visible", "false")
 view.load_layout(gds_file, True)
 view.load_layer_props(os.path.join(platform, "KLayout", "asap7.lyp"))
 view.max_hier()
 view.zoom_fit()
 
-# Save at 900 pixels along the longer side
+# Save at 600 pixels along the longer side
 box = view.active_cellview().cell.dbbox()
-scale = 900.0 / max(box.width(), box.height())
+scale = 600.0 / max(box.width(), box.height())
 view.save_image(png_file, int(box.width() * scale), int(box.height() * scale))
 print(f"picture: wrote {png_file}")

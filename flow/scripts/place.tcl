@@ -22,12 +22,21 @@ set scan_out_port scan_out
 set scan_offset $::env(SCAN_OFFSET)
 source flow/scripts/scan_stitch.tcl
 
-# Buffer the ports, repair slew, capacitance and fanout, then legalize
+# Buffer the ports, repair slew, capacitance and fanout, then legalize.
+# Both modes hold scan_en by case analysis, so repair skipped it and left
+# every scan flop of the slice on one net, with a 65 ns slew. It is freed
+# for this repair and held again afterwards.
 estimate_parasitics -placement
+if {$design eq "sce_slice"} {
+    unset_case_analysis [get_ports scan_en]
+}
 buffer_ports
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
 repair_design -slew_margin 10 -cap_margin 10
+if {$design eq "sce_slice"} {
+    read_sdc flow/sdc/$design.func.sdc
+}
 detailed_placement
 estimate_parasitics -placement
 puts [format "place: before timing repair, setup WNS %.1f ps, TNS %.1f ps at ss" [worst_slack -max -corner ss] [total_negative_slack -max -corner ss]]

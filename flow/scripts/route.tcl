@@ -21,7 +21,10 @@ global_connect
 check_placement -verbose
 write_db $build_dir/route.odb
 
-# Check antennas once the database is safe. The kit's technology LEF has no
-# antenna rules, and on the slice's global routes the check ran ten minutes.
-set antenna_nets [check_antennas -report_file $report_dir/route_antennas.txt]
-puts "route: $antenna_nets nets break an antenna rule"
+# Extract the routed wires for the repair stage. Extraction rewrites the
+# wires without the router's patches, so it runs only after the database
+# is written, and the repair reads the SPEF in a session of its own.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/route.spef
+puts "route: wrote route.spef"

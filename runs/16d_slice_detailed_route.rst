@@ -1,0 +1,74 @@
+Slice scan enable tree and first detailed route
+===============================================
+
+The first detailed route of the slice started from the global routes of
+run 15d (``make slice-route FLOW_THREADS=4``). Pin access took 13.8 minutes
+for 568 unique instance patterns. The router then warned about one net and
+grew by about 650 MB for each per cent of its first pass:
+
+::
+
+    [WARNING DRT-0120] Large net scan_en has 9101 pins which may impact routing performance.
+    [INFO DRT-0267] cpu time = 00:02:25, elapsed time = 00:00:51, memory = 2836.38 (MB), peak = 2970.23 (MB)
+        Completing 10% with 0 violations.
+        elapsed time = 00:05:25, memory = 8853.47 (MB).
+        Completing 20% with 0 violations.
+        elapsed time = 00:11:08, memory = 15598.45 (MB).
+
+It was stopped there, at 17.3 GB resident, because the runs share the
+machine's memory and were held to 16 GB.
+
+``scan_en`` reached every scan flop of the slice on a single net. Both modes
+hold it by case analysis, so ``buffer_ports`` and ``repair_design`` left it
+alone, and the placement's electrical report listed nothing but its loads:
+
+::
+
+    scan_en                               320.00 36647.96 -36327.96 (VIOLATED)
+    u_rebuild/u_weight_table/state[81]$_DFF_P_/SE  320.00 64921.73 -64601.73 (VIOLATED)
+
+A 65 ns slew would also fail sign-off's electrical check in the shift mode.
+The placement stage now frees ``scan_en`` from case analysis for port
+buffering and design repair and reads the constraints again afterwards. The
+top keeps its flow as it was. The slice was placed again from the same
+netlist and taken to global routing (``make slice-groute``, five threads):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure
+     - Run 15d
+     - This run
+   * - Buffers from ``repair_design`` at placement (nets)
+     - 1,755 (449)
+     - 2,614 (450)
+   * - Slew, capacitance and fanout violations after placement
+     - 9,101 (all on ``scan_en``)
+     - 0
+   * - Setup WNS and TNS at ss after placement
+     - -170.9 ps, -51.1 ns
+     - -168.2 ps, -50.4 ns
+   * - Hold buffers at the tree stage (function, shift)
+     - 11,004, 659
+     - 11,013, 647
+   * - Setup WNS at ss after the tree
+     - -306.0 ps
+     - -306.1 ps
+   * - Design area after the tree (um2)
+     - 20,660
+     - 20,806
+   * - Overflow at global route (30 iterations)
+     - 0
+     - 0, at the sixteenth iteration
+   * - Setup WNS and TNS at ss on global routes
+     - -473.2 ps, -295.8 ns
+     - -452.2 ps, -285.9 ns
+   * - Hold WNS at ff on global routes (ps)
+     - -78.9
+     - -100.6
+
+The router's guide step took 2 seconds instead of 1 minute 43, and the
+large-net warning was gone. Its memory did not change, however. A second
+start at five threads reached 9.1 GB at 10% of the first pass and 13.5 GB
+resident shortly after, and was stopped as well.

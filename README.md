@@ -40,7 +40,7 @@ views, so they are estimates.
 | Slice utilization | 46% | 46.0% at the floorplan | runs 6 and 11d |
 | Channels between slices | at most 12 um | 10.04 um | `runs/04_top_placement.rst` |
 | SLVT share | at most 35% of cells | 24.1% (slice) and 21.2% (top) after placement | `runs/06_full_pass.rst` |
-| Slice routing | no overflow | global route overflow 0 (from 10,536 on the earlier macro and pin plan) | runs 14d and 15d |
+| Slice routing | no overflow | global route overflow 0 (from 10,536 on the earlier macro and pin plan); detailed routing not finished | runs 14d to 16d |
 | Mutants | 26 of 30 and 14 of 20 | slice 27 and 16 (pass); top 23 and 14 (open) | `signoff run --only mutants` at c24323f |
 | Coverage | 90% of lines and branches | top 94.7% and 93.2%, slice 94.0% and 92.5%, not yet in CI | `runs/08_coverage.rst` |
 | Four-state reset simulation | no control output unknown | none of 121 unknown | `make xsim` at c24323f |
@@ -85,8 +85,12 @@ Open (see `signoff/pending`, `doc/design_review.rst` and `runs/`):
 - The top's mutants catch 23 of 30, three under the bar (`signoff/pending`).
 - The slice's global route is clear since its banks are paired by write
   lanes and its data ports placed by lane group (`runs/15d_slice_ports_by_lane.rst`).
-  Detailed routing, fill, GDS, the ECO stage, the slice's views from a
-  routed database and the full sign-off have not run at either level.
+  Its detailed routing was stopped in the first pass each time, because the
+  router's memory passed the 16 GB that a run may take on the shared
+  machine (`runs/16d_slice_detailed_route.rst`). Fill, GDS, the ECO stage,
+  the slice's views from a routed database and the full sign-off have not
+  run at either level. The slice's current views come from its clock tree
+  database (`make slice-abstract ABSTRACT_SOURCE=cts`).
 - At the top, hold repair after the clock tree does not finish; the trunk
   meets hold across the slice boundaries (`runs/10t_top_trunk_branches.rst`).
 - The project's own checks run (`make own-checks`, `doc/verification.rst`),
