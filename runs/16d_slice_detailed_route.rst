@@ -69,6 +69,44 @@ netlist and taken to global routing (``make slice-groute``, five threads):
      - -100.6
 
 The router's guide step took 2 seconds instead of 1 minute 43, and the
-large-net warning was gone. Its memory did not change, however. A second
-start at five threads reached 9.1 GB at 10% of the first pass and 13.5 GB
-resident shortly after, and was stopped as well.
+large-net warning was gone. Its memory did not change, however, and neither
+the thread count nor the allocator's arenas moved it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Start
+     - Memory after track assignment (MB)
+     - At 10% of the first pass (MB)
+     - Stopped at
+   * - Run 15d's global routes, four threads
+     - 2,836
+     - 8,853
+     - 15,598 MB at 20%, 17.3 GB resident
+   * - This run's, five threads
+     - 2,734
+     - 9,114
+     - 13.5 GB resident at about 12%
+   * - This run's, four threads, ``MALLOC_ARENA_MAX=4``
+     - 2,921
+     - 8,931
+     - 15.7 GB resident at about 19%
+
+The last start was stopped by a watch on its resident size at 15 GB. Its
+growth slowed only a little, from about 800 to 580 MB a half minute over
+its last three minutes. The router grows with the share of the slice that
+it has routed, not with its threads, so a run of the whole first pass would
+need well over 16 GB. A start with ``MALLOC_ARENA_MAX=2`` at five threads
+was stopped during pin access, which it ran at about half speed, and with
+four arenas pin access took 15.2 minutes against 13.8 without.
+
+A start at two threads is running under the same watch. Nothing after the
+route stage has run: the post-route repair, the finish, the GDS, the
+routed picture, the views from the routed database and the whole sign-off.
+The slice's views for the top come from this run's tree database
+(``make slice-abstract ABSTRACT_SOURCE=cts``), with the new pin plan.
+
+With the new placement, ``make flow-ci`` passed from the synthesized netlist
+(placed utilization 48.5%, no electrical violation), and so did the early
+sign-off on the placed database (``signoff run --early``, five checks).

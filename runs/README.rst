@@ -492,6 +492,17 @@ count. Every run after the first read the RTL with
      - 
      - 
      - ``16d_slice_detailed_route``
+   * - 16d
+     - slice
+     - 76,532
+     - detailed route, stopped at 20% of the first pass for memory
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``16d_slice_detailed_route``
 
 Rows 7a to 7c, 7e and 7f each placed the slice with the changes of one
 group of units alone, and rows 12a to 12d placed the merge of those groups.
