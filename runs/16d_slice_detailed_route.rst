@@ -107,6 +107,15 @@ routed picture, the views from the routed database and the whole sign-off.
 The slice's views for the top come from this run's tree database
 (``make slice-abstract ABSTRACT_SOURCE=cts``), with the new pin plan.
 
+The hold miss that run 15d found before the tree's hold repair is still
+there (-177.6 ps at ff into bank 7). On this run's tree database both banks
+of the fourth pair, 3 and 7, hang on one leaf net (``clknet_leaf_503_clk_regs``,
+11 pins), whose driver lies 37 um from bank 3's clock pins and 56 um from
+bank 7's. Every other macro clock pin is within 19 um of its net's driver.
+No net near the fourth pair lies within the 20 ps window around the
+registers' median latency, and the rule takes the nearest net in that
+window however far it is.
+
 With the new placement, ``make flow-ci`` passed from the synthesized netlist
 (placed utilization 48.5%, no electrical violation), and so did the early
 sign-off on the placed database (``signoff run --early``, five checks).
