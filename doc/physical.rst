@@ -153,8 +153,8 @@ and global routing overflowed there (run 14d).
      - Segment of the spine edge
    * - Lanes 0 to 63 of ``blk_data``, ``out_data``, ``fill_data`` and
        ``spill_data``
-     - Segment 0, from the west core edge to a quarter of the way along
-       (half of the part west of the middle 16 um)
+     - Segment 0, the west half of the part west of the middle 16 um,
+       from the core edge
    * - Lanes 64 to 127
      - Segment 1, the rest of the part west of the middle 16 um
    * - ``clk`` and every other signal port (``rst_n``, the buses' control
