@@ -573,6 +573,43 @@ count. Every run after the first read the RTL with
      - top, slice
      - 
      - mutants and bench, no layout
+   * - 16d
+     - slice
+     - 76,532
+     - placement
+     - -168.2
+     - -50.4
+     - -6.4
+     - 0.0988
+     - 
+     - 19,504
+     - ``16d_slice_detailed_route``
+   * - 16d
+     - slice
+     - 76,532
+     - clock tree
+     - -306.1
+     - -146.4
+     - -3.7
+     - 
+     - 
+     - 20,806
+     - ``16d_slice_detailed_route``
+   * - 16d
+     - slice
+     - 76,532
+     - global route
+     - -452.2
+     - -285.9
+     - -100.6
+     - 0
+     - 
+     - 
+     - ``16d_slice_detailed_route``
+   * - 16d
+     - slice
+     - 76,532
+     - detailed route, stopped at 20% of the first pass for memory
      - 
      - 
      - 
@@ -580,6 +617,7 @@ count. Every run after the first read the RTL with
      - 
      - 
      - ``14_mutants``
+     - ``16d_slice_detailed_route``
 
 Rows 7a to 7c, 7e and 7f each placed the slice with the changes of one
 group of units alone, and rows 12a to 12d placed the merge of those groups.
