@@ -26,10 +26,10 @@ ci-model:
 ci-function: ci-function-slice ci-function-top
 
 ci-function-slice:
-	signoff run signoff/sce_slice.toml --only lock,design,bench,mutants -j 3 --out $(CI_DIR)/sce_slice-function
+	signoff run signoff/sce_slice.toml --only lock,design,bench,coverage,mutants -j 3 --out $(CI_DIR)/sce_slice-function
 
 ci-function-top:
-	signoff run signoff/sce_top.toml --only lock,design,bench,mutants -j 3 --out $(CI_DIR)/sce_top-function
+	signoff run signoff/sce_top.toml --only lock,design,bench,coverage,mutants -j 3 --out $(CI_DIR)/sce_top-function
 
 ci-flow:
 	$(MAKE) flow-ci
