@@ -425,6 +425,19 @@ database), so touching a file does not rebuild anything.
    * - ``slice-groute``, ``top-groute``
      - Global route with ``GROUTE_ITERATIONS`` congestion iterations, its
        overflow and timing (``groute.odb``)
+   * - ``slice-route``, ``top-route``
+     - Detailed route bounded to ``ROUTE_ITERATIONS`` (64), fill and the
+       antenna check (``route.odb``)
+   * - ``slice-final``, ``top-final``
+     - Post-route repair of slew, capacitance and hold on extracted
+       parasitics, with the changed nets routed again (``final.odb``),
+       then the DEF, the netlist and the routed timing reports
+       (``final.def``, ``final.v``, ``final.spef``)
+   * - ``slice-gds``, ``top-gds``
+     - The GDS streamed from the DEF with the kit's cells and, at the
+       top, the slice's own GDS (``final.gds``)
+   * - ``slice-route-picture``, ``top-route-picture``
+     - The routed layout picture in ``runs/``
    * - ``slice-check``, ``top-check``
      - The floorplan and scan check on the placed database
    * - ``check-floorplan-bad``

@@ -15,6 +15,7 @@ ROUTE_ITERATIONS ?= 64
 ECO_ITERATIONS ?= 0
 ECO_HOLD_MARGIN ?= 0
 ECO_SPEF_DIR ?=
+ECO_REPAIR ?= 1
 # The slice's views for the top come from its routed database. With cts
 # they come from the tree, so that the top can start early.
 ABSTRACT_SOURCE ?= final
@@ -163,10 +164,10 @@ $(1)/route.odb: $(1)/route.hash
 	@grep -E "^route:|DRT-0199" $(1)/route.log
 
 $(1)/final.hash: $(1)/route.odb flow-force
-	$$(call input_hash,$(1)/route.odb $(FLOW_COMMON) flow/scripts/eco.tcl $(wildcard flow/sdc/$(notdir $(1)).*),$(REPAIR_TNS) $(ECO_ITERATIONS) $(ECO_HOLD_MARGIN) $(ROUTE_ITERATIONS) $(ECO_SPEF_DIR))
+	$$(call input_hash,$(1)/route.odb $(FLOW_COMMON) flow/scripts/eco.tcl flow/scripts/extract.tcl $(wildcard flow/sdc/$(notdir $(1)).*),$(REPAIR_TNS) $(ECO_ITERATIONS) $(ECO_HOLD_MARGIN) $(ROUTE_ITERATIONS) $(ECO_SPEF_DIR) $(ECO_REPAIR))
 
 $(1)/final.odb: $(1)/final.hash
-	$(2) REPAIR_TNS=$(REPAIR_TNS) ECO_ITERATIONS=$(ECO_ITERATIONS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
+	$(2) REPAIR_TNS=$(REPAIR_TNS) ECO_ITERATIONS=$(ECO_ITERATIONS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_REPAIR=$(ECO_REPAIR) \
 		$(OPENROAD) flow/scripts/eco.tcl > $(1)/eco.log 2>&1 || (tail -20 $(1)/eco.log; exit 1)
 	@grep -E "^eco:" $(1)/eco.log
 

@@ -415,6 +415,17 @@ count. Every run after the first read the RTL with
      - 
      - 
      - ``12t_top_global_route``
+   * - 13t
+     - top
+     - 45,823
+     - detailed route, stopped in its first pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``13t_top_detailed_route``
    * - 13
      - slice
      - 76,532

@@ -12,10 +12,10 @@ write_verilog $build_dir/final.v
 puts "finish: wrote final.def and final.v"
 
 # Time the routed design on extracted parasitics
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-foreach corner $corners {
-    write_spef -corner $corner $build_dir/final_$corner.spef
-}
+write_spef $build_dir/final.spef
+read_spef $build_dir/final.spef
 read_sdc flow/sdc/$design.func.sdc
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 -corner ss > $report_dir/final_setup.txt
 report_checks -path_delay min -group_path_count 20 -digits 1 -corner ff > $report_dir/final_hold.txt

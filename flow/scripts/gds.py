@@ -28,9 +28,23 @@ print(f"gds: read {def_file} with {len(lef_files)} LEF files")
 for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
         cell.clear()
+# A block's GDS holds its own copies of the kit's cells and vias. Reading
+# it into cells that already have a layout would add every shape twice, so
+# those cells are emptied in the block's copy first.
 for gds in gds_files:
-    layout.read(gds)
-    print(f"gds: merged {gds}")
+    part = db.Layout()
+    part.read(gds)
+    kept = 0
+    for cell in part.each_cell():
+        existing = layout.cell(cell.name)
+        if existing is not None and not existing.is_empty():
+            cell.clear()
+            kept += 1
+    part_file = out_file + ".part.gds"
+    part.write(part_file)
+    layout.read(part_file)
+    os.remove(part_file)
+    print(f"gds: merged {gds}, {kept} cells kept from earlier files")
 
 # Copy the design's tree alone, then list the cells that stay empty
 out = db.Layout()
