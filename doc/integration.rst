@@ -124,7 +124,7 @@ Power
 -----
 
 The block has one supply pair, ``VDD`` and ``VSS``. Supply enters from a VDD
-and VSS checkerboard of bumps at 50 um pitch, about 10 by 8 bumps over the
+and VSS checkerboard of bumps at 50 um pitch, 13 by 10 bumps over the
 block, and the top's grid takes it on M9 and M8. The package sets the bump
 pattern and the project draws it, so the chip's bump map must match it over
 the block. The checkerboard is centred on the die, each 16 um bump lands on an
@@ -195,8 +195,8 @@ estimate. The run records in ``runs/`` replace the estimates as runs land.
      - Floorplan stage on the first synthesis
    * - Die
      - 500 x 380 um
-     - about 778 x 589 um
-     - Floorplan stage on the first synthesis
+     - 653.5 x 510.8 um, with a 45.36 um spine
+     - Floorplan stage of run 14t
    * - Workload power
      - 650 mW
      - not yet measured

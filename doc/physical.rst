@@ -210,7 +210,8 @@ The top places the slices from the abstract's size. The die is
 
 * width: 4 slice widths, 3 channels of 10.044 um and two margins of
   14.904 um,
-* height: 2 slice heights, a spine of 30.24 um and two margins of 9.99 um.
+* height: 2 slice heights, a spine of 45.36 um (168 rows) and two margins
+  of 9.99 um.
 
 The channels are below the specification's 12 um limit. The even slices sit
 in the north row (R0) and the odd slices in the south row (MX), slice 2k and
@@ -221,10 +222,14 @@ and the ``spill_`` and ``fill_`` ports on the east edge, within 60 um of the
 spine's centre line, on M4 and M6. ``clk`` is on the M4 track nearest the
 spine's centre line.
 
-At the architecture's slice of about 110 by 165 um this gives a die of about
-500 by 380 um. The spine's rows then hold about 14,000 um2, against about
-2,000 um2 of the top's cells by the architecture's count (about 4,200 flops
-in the column stages and 1,100 at the ports).
+The spine's height is set by its horizontal tracks, not by its cells. Every
+cut between two columns is crossed by the four bus links (256 data bits
+each, with their control), the request lanes, the scan chains and the
+resets, and the spine's cells need the same M2, M4 and M6 tracks for their
+own wires. At the plan's 30.24 um the global route overflowed by 50,571
+even with the derates lowered (run 12t). At 45.36 um it overflows by 115
+and the rows are 31.5% full (run 14t). With the current slice of 148.392
+by 222.75 um the die is 653.508 by 510.84 um.
 
 Top power grid and bumps
 ------------------------

@@ -426,6 +426,28 @@ count. Every run after the first read the RTL with
      - 
      - 
      - ``13t_top_detailed_route``
+   * - 14t
+     - top
+     - 45,823
+     - clock tree with hold repair, spine 45.36 um
+     - -346.7
+     - -8.5
+     - 6.6
+     - 
+     - 
+     - 276,578
+     - ``14t_top_taller_spine``
+   * - 14t
+     - top
+     - 45,823
+     - global route, spine 45.36 um
+     - -367.6
+     - -17.3
+     - -39.0
+     - 115
+     - 
+     - 
+     - ``14t_top_taller_spine``
    * - 13
      - slice
      - 76,532

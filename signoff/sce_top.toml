@@ -106,146 +106,136 @@ to_ns = "workload_end_ns"
 # strap under its 16 um pad, as the top's grid stage lists the bumps in
 # build/sce_top/bumps.txt. Renew them when the die changes.
 sources.VDD = [
-    ["M9", 8.986, 27.230], ["M9", 8.986, 31.230], ["M9", 8.986, 35.230],
-    ["M9", 8.986, 127.230], ["M9", 8.986, 131.230], ["M9", 8.986, 135.230],
-    ["M9", 8.986, 227.230], ["M9", 8.986, 231.230], ["M9", 8.986, 235.230],
-    ["M9", 8.986, 327.230], ["M9", 8.986, 331.230], ["M9", 8.986, 335.230],
-    ["M9", 8.986, 427.230], ["M9", 8.986, 431.230], ["M9", 8.986, 435.230],
-    ["M9", 58.986, 77.230], ["M9", 58.986, 81.230], ["M9", 58.986, 85.230],
-    ["M9", 58.986, 177.230], ["M9", 58.986, 181.230], ["M9", 58.986, 185.230],
-    ["M9", 58.986, 277.230], ["M9", 58.986, 281.230], ["M9", 58.986, 285.230],
-    ["M9", 58.986, 377.230], ["M9", 58.986, 381.230], ["M9", 58.986, 385.230],
-    ["M9", 58.986, 477.230], ["M9", 58.986, 481.230], ["M9", 58.986, 485.230],
-    ["M9", 108.986, 27.230], ["M9", 108.986, 31.230], ["M9", 108.986, 35.230],
-    ["M9", 108.986, 127.230], ["M9", 108.986, 131.230], ["M9", 108.986, 135.230],
-    ["M9", 108.986, 227.230], ["M9", 108.986, 231.230], ["M9", 108.986, 235.230],
-    ["M9", 108.986, 327.230], ["M9", 108.986, 331.230], ["M9", 108.986, 335.230],
-    ["M9", 108.986, 427.230], ["M9", 108.986, 431.230], ["M9", 108.986, 435.230],
-    ["M9", 158.986, 77.230], ["M9", 158.986, 81.230], ["M9", 158.986, 85.230],
-    ["M9", 158.986, 177.230], ["M9", 158.986, 181.230], ["M9", 158.986, 185.230],
-    ["M9", 158.986, 277.230], ["M9", 158.986, 281.230], ["M9", 158.986, 285.230],
-    ["M9", 158.986, 377.230], ["M9", 158.986, 381.230], ["M9", 158.986, 385.230],
-    ["M9", 158.986, 477.230], ["M9", 158.986, 481.230], ["M9", 158.986, 485.230],
-    ["M9", 208.986, 27.230], ["M9", 208.986, 31.230], ["M9", 208.986, 35.230],
-    ["M9", 208.986, 127.230], ["M9", 208.986, 131.230], ["M9", 208.986, 135.230],
-    ["M9", 208.986, 227.230], ["M9", 208.986, 231.230], ["M9", 208.986, 235.230],
-    ["M9", 208.986, 327.230], ["M9", 208.986, 331.230], ["M9", 208.986, 335.230],
-    ["M9", 208.986, 427.230], ["M9", 208.986, 431.230], ["M9", 208.986, 435.230],
-    ["M9", 258.986, 77.230], ["M9", 258.986, 81.230], ["M9", 258.986, 85.230],
-    ["M9", 258.986, 177.230], ["M9", 258.986, 181.230], ["M9", 258.986, 185.230],
-    ["M9", 258.986, 277.230], ["M9", 258.986, 281.230], ["M9", 258.986, 285.230],
-    ["M9", 258.986, 377.230], ["M9", 258.986, 381.230], ["M9", 258.986, 385.230],
-    ["M9", 258.986, 477.230], ["M9", 258.986, 481.230], ["M9", 258.986, 485.230],
-    ["M9", 308.986, 27.230], ["M9", 308.986, 31.230], ["M9", 308.986, 35.230],
-    ["M9", 308.986, 127.230], ["M9", 308.986, 131.230], ["M9", 308.986, 135.230],
-    ["M9", 308.986, 227.230], ["M9", 308.986, 231.230], ["M9", 308.986, 235.230],
-    ["M9", 308.986, 327.230], ["M9", 308.986, 331.230], ["M9", 308.986, 335.230],
-    ["M9", 308.986, 427.230], ["M9", 308.986, 431.230], ["M9", 308.986, 435.230],
-    ["M9", 358.986, 77.230], ["M9", 358.986, 81.230], ["M9", 358.986, 85.230],
-    ["M9", 358.986, 177.230], ["M9", 358.986, 181.230], ["M9", 358.986, 185.230],
-    ["M9", 358.986, 277.230], ["M9", 358.986, 281.230], ["M9", 358.986, 285.230],
-    ["M9", 358.986, 377.230], ["M9", 358.986, 381.230], ["M9", 358.986, 385.230],
-    ["M9", 358.986, 477.230], ["M9", 358.986, 481.230], ["M9", 358.986, 485.230],
-    ["M9", 408.986, 27.230], ["M9", 408.986, 31.230], ["M9", 408.986, 35.230],
-    ["M9", 408.986, 127.230], ["M9", 408.986, 131.230], ["M9", 408.986, 135.230],
-    ["M9", 408.986, 227.230], ["M9", 408.986, 231.230], ["M9", 408.986, 235.230],
-    ["M9", 408.986, 327.230], ["M9", 408.986, 331.230], ["M9", 408.986, 335.230],
-    ["M9", 408.986, 427.230], ["M9", 408.986, 431.230], ["M9", 408.986, 435.230],
-    ["M9", 458.986, 77.230], ["M9", 458.986, 81.230], ["M9", 458.986, 85.230],
-    ["M9", 458.986, 177.230], ["M9", 458.986, 181.230], ["M9", 458.986, 185.230],
-    ["M9", 458.986, 277.230], ["M9", 458.986, 281.230], ["M9", 458.986, 285.230],
-    ["M9", 458.986, 377.230], ["M9", 458.986, 381.230], ["M9", 458.986, 385.230],
-    ["M9", 458.986, 477.230], ["M9", 458.986, 481.230], ["M9", 458.986, 485.230],
-    ["M9", 508.986, 27.230], ["M9", 508.986, 31.230], ["M9", 508.986, 35.230],
-    ["M9", 508.986, 127.230], ["M9", 508.986, 131.230], ["M9", 508.986, 135.230],
-    ["M9", 508.986, 227.230], ["M9", 508.986, 231.230], ["M9", 508.986, 235.230],
-    ["M9", 508.986, 327.230], ["M9", 508.986, 331.230], ["M9", 508.986, 335.230],
-    ["M9", 508.986, 427.230], ["M9", 508.986, 431.230], ["M9", 508.986, 435.230],
-    ["M9", 558.986, 77.230], ["M9", 558.986, 81.230], ["M9", 558.986, 85.230],
-    ["M9", 558.986, 177.230], ["M9", 558.986, 181.230], ["M9", 558.986, 185.230],
-    ["M9", 558.986, 277.230], ["M9", 558.986, 281.230], ["M9", 558.986, 285.230],
-    ["M9", 558.986, 377.230], ["M9", 558.986, 381.230], ["M9", 558.986, 385.230],
-    ["M9", 558.986, 477.230], ["M9", 558.986, 481.230], ["M9", 558.986, 485.230],
-    ["M9", 608.986, 27.230], ["M9", 608.986, 31.230], ["M9", 608.986, 35.230],
-    ["M9", 608.986, 127.230], ["M9", 608.986, 131.230], ["M9", 608.986, 135.230],
-    ["M9", 608.986, 227.230], ["M9", 608.986, 231.230], ["M9", 608.986, 235.230],
-    ["M9", 608.986, 327.230], ["M9", 608.986, 331.230], ["M9", 608.986, 335.230],
-    ["M9", 608.986, 427.230], ["M9", 608.986, 431.230], ["M9", 608.986, 435.230],
-    ["M9", 658.986, 77.230], ["M9", 658.986, 81.230], ["M9", 658.986, 85.230],
-    ["M9", 658.986, 177.230], ["M9", 658.986, 181.230], ["M9", 658.986, 185.230],
-    ["M9", 658.986, 277.230], ["M9", 658.986, 281.230], ["M9", 658.986, 285.230],
-    ["M9", 658.986, 377.230], ["M9", 658.986, 381.230], ["M9", 658.986, 385.230],
-    ["M9", 658.986, 477.230], ["M9", 658.986, 481.230], ["M9", 658.986, 485.230],
+    ["M9", 22.754, 26.420], ["M9", 22.754, 30.420], ["M9", 22.754, 34.420],
+    ["M9", 22.754, 126.420], ["M9", 22.754, 130.420], ["M9", 22.754, 134.420],
+    ["M9", 22.754, 226.420], ["M9", 22.754, 230.420], ["M9", 22.754, 234.420],
+    ["M9", 22.754, 326.420], ["M9", 22.754, 330.420], ["M9", 22.754, 334.420],
+    ["M9", 22.754, 426.420], ["M9", 22.754, 430.420], ["M9", 22.754, 434.420],
+    ["M9", 72.754, 76.420], ["M9", 72.754, 80.420], ["M9", 72.754, 84.420],
+    ["M9", 72.754, 176.420], ["M9", 72.754, 180.420], ["M9", 72.754, 184.420],
+    ["M9", 72.754, 276.420], ["M9", 72.754, 280.420], ["M9", 72.754, 284.420],
+    ["M9", 72.754, 376.420], ["M9", 72.754, 380.420], ["M9", 72.754, 384.420],
+    ["M9", 72.754, 476.420], ["M9", 72.754, 480.420], ["M9", 72.754, 484.420],
+    ["M9", 122.754, 26.420], ["M9", 122.754, 30.420], ["M9", 122.754, 34.420],
+    ["M9", 122.754, 126.420], ["M9", 122.754, 130.420], ["M9", 122.754, 134.420],
+    ["M9", 122.754, 226.420], ["M9", 122.754, 230.420], ["M9", 122.754, 234.420],
+    ["M9", 122.754, 326.420], ["M9", 122.754, 330.420], ["M9", 122.754, 334.420],
+    ["M9", 122.754, 426.420], ["M9", 122.754, 430.420], ["M9", 122.754, 434.420],
+    ["M9", 172.754, 76.420], ["M9", 172.754, 80.420], ["M9", 172.754, 84.420],
+    ["M9", 172.754, 176.420], ["M9", 172.754, 180.420], ["M9", 172.754, 184.420],
+    ["M9", 172.754, 276.420], ["M9", 172.754, 280.420], ["M9", 172.754, 284.420],
+    ["M9", 172.754, 376.420], ["M9", 172.754, 380.420], ["M9", 172.754, 384.420],
+    ["M9", 172.754, 476.420], ["M9", 172.754, 480.420], ["M9", 172.754, 484.420],
+    ["M9", 222.754, 26.420], ["M9", 222.754, 30.420], ["M9", 222.754, 34.420],
+    ["M9", 222.754, 126.420], ["M9", 222.754, 130.420], ["M9", 222.754, 134.420],
+    ["M9", 222.754, 226.420], ["M9", 222.754, 230.420], ["M9", 222.754, 234.420],
+    ["M9", 222.754, 326.420], ["M9", 222.754, 330.420], ["M9", 222.754, 334.420],
+    ["M9", 222.754, 426.420], ["M9", 222.754, 430.420], ["M9", 222.754, 434.420],
+    ["M9", 272.754, 76.420], ["M9", 272.754, 80.420], ["M9", 272.754, 84.420],
+    ["M9", 272.754, 176.420], ["M9", 272.754, 180.420], ["M9", 272.754, 184.420],
+    ["M9", 272.754, 276.420], ["M9", 272.754, 280.420], ["M9", 272.754, 284.420],
+    ["M9", 272.754, 376.420], ["M9", 272.754, 380.420], ["M9", 272.754, 384.420],
+    ["M9", 272.754, 476.420], ["M9", 272.754, 480.420], ["M9", 272.754, 484.420],
+    ["M9", 322.754, 26.420], ["M9", 322.754, 30.420], ["M9", 322.754, 34.420],
+    ["M9", 322.754, 126.420], ["M9", 322.754, 130.420], ["M9", 322.754, 134.420],
+    ["M9", 322.754, 226.420], ["M9", 322.754, 230.420], ["M9", 322.754, 234.420],
+    ["M9", 322.754, 326.420], ["M9", 322.754, 330.420], ["M9", 322.754, 334.420],
+    ["M9", 322.754, 426.420], ["M9", 322.754, 430.420], ["M9", 322.754, 434.420],
+    ["M9", 372.754, 76.420], ["M9", 372.754, 80.420], ["M9", 372.754, 84.420],
+    ["M9", 372.754, 176.420], ["M9", 372.754, 180.420], ["M9", 372.754, 184.420],
+    ["M9", 372.754, 276.420], ["M9", 372.754, 280.420], ["M9", 372.754, 284.420],
+    ["M9", 372.754, 376.420], ["M9", 372.754, 380.420], ["M9", 372.754, 384.420],
+    ["M9", 372.754, 476.420], ["M9", 372.754, 480.420], ["M9", 372.754, 484.420],
+    ["M9", 422.754, 26.420], ["M9", 422.754, 30.420], ["M9", 422.754, 34.420],
+    ["M9", 422.754, 126.420], ["M9", 422.754, 130.420], ["M9", 422.754, 134.420],
+    ["M9", 422.754, 226.420], ["M9", 422.754, 230.420], ["M9", 422.754, 234.420],
+    ["M9", 422.754, 326.420], ["M9", 422.754, 330.420], ["M9", 422.754, 334.420],
+    ["M9", 422.754, 426.420], ["M9", 422.754, 430.420], ["M9", 422.754, 434.420],
+    ["M9", 472.754, 76.420], ["M9", 472.754, 80.420], ["M9", 472.754, 84.420],
+    ["M9", 472.754, 176.420], ["M9", 472.754, 180.420], ["M9", 472.754, 184.420],
+    ["M9", 472.754, 276.420], ["M9", 472.754, 280.420], ["M9", 472.754, 284.420],
+    ["M9", 472.754, 376.420], ["M9", 472.754, 380.420], ["M9", 472.754, 384.420],
+    ["M9", 472.754, 476.420], ["M9", 472.754, 480.420], ["M9", 472.754, 484.420],
+    ["M9", 522.754, 26.420], ["M9", 522.754, 30.420], ["M9", 522.754, 34.420],
+    ["M9", 522.754, 126.420], ["M9", 522.754, 130.420], ["M9", 522.754, 134.420],
+    ["M9", 522.754, 226.420], ["M9", 522.754, 230.420], ["M9", 522.754, 234.420],
+    ["M9", 522.754, 326.420], ["M9", 522.754, 330.420], ["M9", 522.754, 334.420],
+    ["M9", 522.754, 426.420], ["M9", 522.754, 430.420], ["M9", 522.754, 434.420],
+    ["M9", 572.754, 76.420], ["M9", 572.754, 80.420], ["M9", 572.754, 84.420],
+    ["M9", 572.754, 176.420], ["M9", 572.754, 180.420], ["M9", 572.754, 184.420],
+    ["M9", 572.754, 276.420], ["M9", 572.754, 280.420], ["M9", 572.754, 284.420],
+    ["M9", 572.754, 376.420], ["M9", 572.754, 380.420], ["M9", 572.754, 384.420],
+    ["M9", 572.754, 476.420], ["M9", 572.754, 480.420], ["M9", 572.754, 484.420],
+    ["M9", 622.754, 26.420], ["M9", 622.754, 30.420], ["M9", 622.754, 34.420],
+    ["M9", 622.754, 126.420], ["M9", 622.754, 130.420], ["M9", 622.754, 134.420],
+    ["M9", 622.754, 226.420], ["M9", 622.754, 230.420], ["M9", 622.754, 234.420],
+    ["M9", 622.754, 326.420], ["M9", 622.754, 330.420], ["M9", 622.754, 334.420],
+    ["M9", 622.754, 426.420], ["M9", 622.754, 430.420], ["M9", 622.754, 434.420],
 ]
 sources.VSS = [
-    ["M9", 16.986, 77.230], ["M9", 16.986, 81.230], ["M9", 16.986, 85.230],
-    ["M9", 16.986, 177.230], ["M9", 16.986, 181.230], ["M9", 16.986, 185.230],
-    ["M9", 16.986, 277.230], ["M9", 16.986, 281.230], ["M9", 16.986, 285.230],
-    ["M9", 16.986, 377.230], ["M9", 16.986, 381.230], ["M9", 16.986, 385.230],
-    ["M9", 16.986, 477.230], ["M9", 16.986, 481.230], ["M9", 16.986, 485.230],
-    ["M9", 66.986, 27.230], ["M9", 66.986, 31.230], ["M9", 66.986, 35.230],
-    ["M9", 66.986, 127.230], ["M9", 66.986, 131.230], ["M9", 66.986, 135.230],
-    ["M9", 66.986, 227.230], ["M9", 66.986, 231.230], ["M9", 66.986, 235.230],
-    ["M9", 66.986, 327.230], ["M9", 66.986, 331.230], ["M9", 66.986, 335.230],
-    ["M9", 66.986, 427.230], ["M9", 66.986, 431.230], ["M9", 66.986, 435.230],
-    ["M9", 116.986, 77.230], ["M9", 116.986, 81.230], ["M9", 116.986, 85.230],
-    ["M9", 116.986, 177.230], ["M9", 116.986, 181.230], ["M9", 116.986, 185.230],
-    ["M9", 116.986, 277.230], ["M9", 116.986, 281.230], ["M9", 116.986, 285.230],
-    ["M9", 116.986, 377.230], ["M9", 116.986, 381.230], ["M9", 116.986, 385.230],
-    ["M9", 116.986, 477.230], ["M9", 116.986, 481.230], ["M9", 116.986, 485.230],
-    ["M9", 166.986, 27.230], ["M9", 166.986, 31.230], ["M9", 166.986, 35.230],
-    ["M9", 166.986, 127.230], ["M9", 166.986, 131.230], ["M9", 166.986, 135.230],
-    ["M9", 166.986, 227.230], ["M9", 166.986, 231.230], ["M9", 166.986, 235.230],
-    ["M9", 166.986, 327.230], ["M9", 166.986, 331.230], ["M9", 166.986, 335.230],
-    ["M9", 166.986, 427.230], ["M9", 166.986, 431.230], ["M9", 166.986, 435.230],
-    ["M9", 216.986, 77.230], ["M9", 216.986, 81.230], ["M9", 216.986, 85.230],
-    ["M9", 216.986, 177.230], ["M9", 216.986, 181.230], ["M9", 216.986, 185.230],
-    ["M9", 216.986, 277.230], ["M9", 216.986, 281.230], ["M9", 216.986, 285.230],
-    ["M9", 216.986, 377.230], ["M9", 216.986, 381.230], ["M9", 216.986, 385.230],
-    ["M9", 216.986, 477.230], ["M9", 216.986, 481.230], ["M9", 216.986, 485.230],
-    ["M9", 266.986, 27.230], ["M9", 266.986, 31.230], ["M9", 266.986, 35.230],
-    ["M9", 266.986, 127.230], ["M9", 266.986, 131.230], ["M9", 266.986, 135.230],
-    ["M9", 266.986, 227.230], ["M9", 266.986, 231.230], ["M9", 266.986, 235.230],
-    ["M9", 266.986, 327.230], ["M9", 266.986, 331.230], ["M9", 266.986, 335.230],
-    ["M9", 266.986, 427.230], ["M9", 266.986, 431.230], ["M9", 266.986, 435.230],
-    ["M9", 316.986, 77.230], ["M9", 316.986, 81.230], ["M9", 316.986, 85.230],
-    ["M9", 316.986, 177.230], ["M9", 316.986, 181.230], ["M9", 316.986, 185.230],
-    ["M9", 316.986, 277.230], ["M9", 316.986, 281.230], ["M9", 316.986, 285.230],
-    ["M9", 316.986, 377.230], ["M9", 316.986, 381.230], ["M9", 316.986, 385.230],
-    ["M9", 316.986, 477.230], ["M9", 316.986, 481.230], ["M9", 316.986, 485.230],
-    ["M9", 366.986, 27.230], ["M9", 366.986, 31.230], ["M9", 366.986, 35.230],
-    ["M9", 366.986, 127.230], ["M9", 366.986, 131.230], ["M9", 366.986, 135.230],
-    ["M9", 366.986, 227.230], ["M9", 366.986, 231.230], ["M9", 366.986, 235.230],
-    ["M9", 366.986, 327.230], ["M9", 366.986, 331.230], ["M9", 366.986, 335.230],
-    ["M9", 366.986, 427.230], ["M9", 366.986, 431.230], ["M9", 366.986, 435.230],
-    ["M9", 416.986, 77.230], ["M9", 416.986, 81.230], ["M9", 416.986, 85.230],
-    ["M9", 416.986, 177.230], ["M9", 416.986, 181.230], ["M9", 416.986, 185.230],
-    ["M9", 416.986, 277.230], ["M9", 416.986, 281.230], ["M9", 416.986, 285.230],
-    ["M9", 416.986, 377.230], ["M9", 416.986, 381.230], ["M9", 416.986, 385.230],
-    ["M9", 416.986, 477.230], ["M9", 416.986, 481.230], ["M9", 416.986, 485.230],
-    ["M9", 466.986, 27.230], ["M9", 466.986, 31.230], ["M9", 466.986, 35.230],
-    ["M9", 466.986, 127.230], ["M9", 466.986, 131.230], ["M9", 466.986, 135.230],
-    ["M9", 466.986, 227.230], ["M9", 466.986, 231.230], ["M9", 466.986, 235.230],
-    ["M9", 466.986, 327.230], ["M9", 466.986, 331.230], ["M9", 466.986, 335.230],
-    ["M9", 466.986, 427.230], ["M9", 466.986, 431.230], ["M9", 466.986, 435.230],
-    ["M9", 516.986, 77.230], ["M9", 516.986, 81.230], ["M9", 516.986, 85.230],
-    ["M9", 516.986, 177.230], ["M9", 516.986, 181.230], ["M9", 516.986, 185.230],
-    ["M9", 516.986, 277.230], ["M9", 516.986, 281.230], ["M9", 516.986, 285.230],
-    ["M9", 516.986, 377.230], ["M9", 516.986, 381.230], ["M9", 516.986, 385.230],
-    ["M9", 516.986, 477.230], ["M9", 516.986, 481.230], ["M9", 516.986, 485.230],
-    ["M9", 566.986, 27.230], ["M9", 566.986, 31.230], ["M9", 566.986, 35.230],
-    ["M9", 566.986, 127.230], ["M9", 566.986, 131.230], ["M9", 566.986, 135.230],
-    ["M9", 566.986, 227.230], ["M9", 566.986, 231.230], ["M9", 566.986, 235.230],
-    ["M9", 566.986, 327.230], ["M9", 566.986, 331.230], ["M9", 566.986, 335.230],
-    ["M9", 566.986, 427.230], ["M9", 566.986, 431.230], ["M9", 566.986, 435.230],
-    ["M9", 616.986, 77.230], ["M9", 616.986, 81.230], ["M9", 616.986, 85.230],
-    ["M9", 616.986, 177.230], ["M9", 616.986, 181.230], ["M9", 616.986, 185.230],
-    ["M9", 616.986, 277.230], ["M9", 616.986, 281.230], ["M9", 616.986, 285.230],
-    ["M9", 616.986, 377.230], ["M9", 616.986, 381.230], ["M9", 616.986, 385.230],
-    ["M9", 616.986, 477.230], ["M9", 616.986, 481.230], ["M9", 616.986, 485.230],
-    ["M9", 666.986, 27.230], ["M9", 666.986, 31.230], ["M9", 666.986, 35.230],
-    ["M9", 666.986, 127.230], ["M9", 666.986, 131.230], ["M9", 666.986, 135.230],
-    ["M9", 666.986, 227.230], ["M9", 666.986, 231.230], ["M9", 666.986, 235.230],
-    ["M9", 666.986, 327.230], ["M9", 666.986, 331.230], ["M9", 666.986, 335.230],
-    ["M9", 666.986, 427.230], ["M9", 666.986, 431.230], ["M9", 666.986, 435.230],
+    ["M9", 30.754, 76.420], ["M9", 30.754, 80.420], ["M9", 30.754, 84.420],
+    ["M9", 30.754, 176.420], ["M9", 30.754, 180.420], ["M9", 30.754, 184.420],
+    ["M9", 30.754, 276.420], ["M9", 30.754, 280.420], ["M9", 30.754, 284.420],
+    ["M9", 30.754, 376.420], ["M9", 30.754, 380.420], ["M9", 30.754, 384.420],
+    ["M9", 30.754, 476.420], ["M9", 30.754, 480.420], ["M9", 30.754, 484.420],
+    ["M9", 80.754, 26.420], ["M9", 80.754, 30.420], ["M9", 80.754, 34.420],
+    ["M9", 80.754, 126.420], ["M9", 80.754, 130.420], ["M9", 80.754, 134.420],
+    ["M9", 80.754, 226.420], ["M9", 80.754, 230.420], ["M9", 80.754, 234.420],
+    ["M9", 80.754, 326.420], ["M9", 80.754, 330.420], ["M9", 80.754, 334.420],
+    ["M9", 80.754, 426.420], ["M9", 80.754, 430.420], ["M9", 80.754, 434.420],
+    ["M9", 130.754, 76.420], ["M9", 130.754, 80.420], ["M9", 130.754, 84.420],
+    ["M9", 130.754, 176.420], ["M9", 130.754, 180.420], ["M9", 130.754, 184.420],
+    ["M9", 130.754, 276.420], ["M9", 130.754, 280.420], ["M9", 130.754, 284.420],
+    ["M9", 130.754, 376.420], ["M9", 130.754, 380.420], ["M9", 130.754, 384.420],
+    ["M9", 130.754, 476.420], ["M9", 130.754, 480.420], ["M9", 130.754, 484.420],
+    ["M9", 180.754, 26.420], ["M9", 180.754, 30.420], ["M9", 180.754, 34.420],
+    ["M9", 180.754, 126.420], ["M9", 180.754, 130.420], ["M9", 180.754, 134.420],
+    ["M9", 180.754, 226.420], ["M9", 180.754, 230.420], ["M9", 180.754, 234.420],
+    ["M9", 180.754, 326.420], ["M9", 180.754, 330.420], ["M9", 180.754, 334.420],
+    ["M9", 180.754, 426.420], ["M9", 180.754, 430.420], ["M9", 180.754, 434.420],
+    ["M9", 230.754, 76.420], ["M9", 230.754, 80.420], ["M9", 230.754, 84.420],
+    ["M9", 230.754, 176.420], ["M9", 230.754, 180.420], ["M9", 230.754, 184.420],
+    ["M9", 230.754, 276.420], ["M9", 230.754, 280.420], ["M9", 230.754, 284.420],
+    ["M9", 230.754, 376.420], ["M9", 230.754, 380.420], ["M9", 230.754, 384.420],
+    ["M9", 230.754, 476.420], ["M9", 230.754, 480.420], ["M9", 230.754, 484.420],
+    ["M9", 280.754, 26.420], ["M9", 280.754, 30.420], ["M9", 280.754, 34.420],
+    ["M9", 280.754, 126.420], ["M9", 280.754, 130.420], ["M9", 280.754, 134.420],
+    ["M9", 280.754, 226.420], ["M9", 280.754, 230.420], ["M9", 280.754, 234.420],
+    ["M9", 280.754, 326.420], ["M9", 280.754, 330.420], ["M9", 280.754, 334.420],
+    ["M9", 280.754, 426.420], ["M9", 280.754, 430.420], ["M9", 280.754, 434.420],
+    ["M9", 330.754, 76.420], ["M9", 330.754, 80.420], ["M9", 330.754, 84.420],
+    ["M9", 330.754, 176.420], ["M9", 330.754, 180.420], ["M9", 330.754, 184.420],
+    ["M9", 330.754, 276.420], ["M9", 330.754, 280.420], ["M9", 330.754, 284.420],
+    ["M9", 330.754, 376.420], ["M9", 330.754, 380.420], ["M9", 330.754, 384.420],
+    ["M9", 330.754, 476.420], ["M9", 330.754, 480.420], ["M9", 330.754, 484.420],
+    ["M9", 380.754, 26.420], ["M9", 380.754, 30.420], ["M9", 380.754, 34.420],
+    ["M9", 380.754, 126.420], ["M9", 380.754, 130.420], ["M9", 380.754, 134.420],
+    ["M9", 380.754, 226.420], ["M9", 380.754, 230.420], ["M9", 380.754, 234.420],
+    ["M9", 380.754, 326.420], ["M9", 380.754, 330.420], ["M9", 380.754, 334.420],
+    ["M9", 380.754, 426.420], ["M9", 380.754, 430.420], ["M9", 380.754, 434.420],
+    ["M9", 430.754, 76.420], ["M9", 430.754, 80.420], ["M9", 430.754, 84.420],
+    ["M9", 430.754, 176.420], ["M9", 430.754, 180.420], ["M9", 430.754, 184.420],
+    ["M9", 430.754, 276.420], ["M9", 430.754, 280.420], ["M9", 430.754, 284.420],
+    ["M9", 430.754, 376.420], ["M9", 430.754, 380.420], ["M9", 430.754, 384.420],
+    ["M9", 430.754, 476.420], ["M9", 430.754, 480.420], ["M9", 430.754, 484.420],
+    ["M9", 480.754, 26.420], ["M9", 480.754, 30.420], ["M9", 480.754, 34.420],
+    ["M9", 480.754, 126.420], ["M9", 480.754, 130.420], ["M9", 480.754, 134.420],
+    ["M9", 480.754, 226.420], ["M9", 480.754, 230.420], ["M9", 480.754, 234.420],
+    ["M9", 480.754, 326.420], ["M9", 480.754, 330.420], ["M9", 480.754, 334.420],
+    ["M9", 480.754, 426.420], ["M9", 480.754, 430.420], ["M9", 480.754, 434.420],
+    ["M9", 530.754, 76.420], ["M9", 530.754, 80.420], ["M9", 530.754, 84.420],
+    ["M9", 530.754, 176.420], ["M9", 530.754, 180.420], ["M9", 530.754, 184.420],
+    ["M9", 530.754, 276.420], ["M9", 530.754, 280.420], ["M9", 530.754, 284.420],
+    ["M9", 530.754, 376.420], ["M9", 530.754, 380.420], ["M9", 530.754, 384.420],
+    ["M9", 530.754, 476.420], ["M9", 530.754, 480.420], ["M9", 530.754, 484.420],
+    ["M9", 580.754, 26.420], ["M9", 580.754, 30.420], ["M9", 580.754, 34.420],
+    ["M9", 580.754, 126.420], ["M9", 580.754, 130.420], ["M9", 580.754, 134.420],
+    ["M9", 580.754, 226.420], ["M9", 580.754, 230.420], ["M9", 580.754, 234.420],
+    ["M9", 580.754, 326.420], ["M9", 580.754, 330.420], ["M9", 580.754, 334.420],
+    ["M9", 580.754, 426.420], ["M9", 580.754, 430.420], ["M9", 580.754, 434.420],
+    ["M9", 630.754, 76.420], ["M9", 630.754, 80.420], ["M9", 630.754, 84.420],
+    ["M9", 630.754, 176.420], ["M9", 630.754, 180.420], ["M9", 630.754, 184.420],
+    ["M9", 630.754, 276.420], ["M9", 630.754, 280.420], ["M9", 630.754, 284.420],
+    ["M9", 630.754, 376.420], ["M9", 630.754, 380.420], ["M9", 630.754, 384.420],
+    ["M9", 630.754, 476.420], ["M9", 630.754, 480.420], ["M9", 630.754, 484.420],
 ]

@@ -12,7 +12,7 @@ set slice_height [expr {double([$slice_master getHeight]) / 1000}]
 
 # Outline from the slice size, the spine and the channels
 set channel 10.044
-set spine 30.24
+set spine 45.36
 set margin_x 14.904
 set margin_y 9.99
 set edge 1.08

@@ -34,7 +34,7 @@ views, so they are estimates.
 | Context swap | at most 300 cycles | 277 cycles (`SWAP_MAX`) in the workload run; the errors run reads up to 369 on one slice, and the slice unit bench's worst swap case reaches the counter's 1,023 | bench runs `test=workload`, `test=errors`; `tests/unit/slice/run.sh` |
 | Output rate | 32 bytes a cycle | 19.8 bytes a cycle | bench run `test=backpressure` |
 | Clock, slice | 850 MHz (1.176 ns) at SS | placed setup WNS -148.1 ps, hold -9.2 ps, ideal clocks | run 13, `runs/13_merged_slice_placement.rst` |
-| Clock, top | 850 MHz (1.176 ns) at SS | placed setup WNS -28.4 ps, all on `scan_in` nets, on the RTL of commit 5ea5445 and the slice views of run 6 | run 8, `runs/08_top_placement_pipelined.rst` |
+| Clock, top | 850 MHz (1.176 ns) at SS | setup WNS -367.6 ps and hold WNS -39.0 ps at FF at global route, on the slice views of its clock tree | run 14t, `runs/14t_top_taller_spine.rst` |
 | Slice cells | 50,000 planned; sign-off's size check allows 1.5 times | 76,532 after synthesis (run 13); 72,112 without buffers and ties in run 12d | runs 12d and 13 |
 | Top cells | 24,000 planned; sign-off's size check allows 1.5 times | 45,549 after synthesis | run 7, `runs/07_top_synthesis_rework.rst` |
 | Slice utilization | 46% | 46.0% at the floorplan | runs 6 and 11d |
@@ -88,8 +88,12 @@ Open (see `signoff/pending`, `doc/design_review.rst` and `runs/`):
   Detailed routing, antenna repair, fill, GDS, the ECO stage, the slice's
   views from a routed database and the full sign-off have not run at either
   level.
-- At the top, hold repair after the clock tree does not finish; the trunk
-  meets hold across the slice boundaries (`runs/10t_top_trunk_branches.rst`).
+- At the top, hold repair after the clock tree finishes once the scan
+  chains run one clock tree after another (`runs/11t_top_hold_repair.rst`).
+  The spine was raised to 45.36 um because at 30.24 um its tracks could
+  not carry the column links, and global route now overflows by 115
+  (`runs/12t_top_global_route.rst`, `runs/14t_top_taller_spine.rst`). The
+  top's detailed route has not run on the taller spine.
 - The project's own checks run (`make own-checks`, `doc/verification.rst`),
   but the scan trace, flat timing, clock figures and IR map miss or cannot
   judge yet (`signoff/pending`, `runs/07_own_checks.rst`).
