@@ -70,6 +70,17 @@ database. The overflow left is on M2 (42), M4 (39) and M6 (27), at most two
 units on any edge. The clock no longer detours, so hold at global route
 fell from -398.0 to -39.0 ps.
 
+A second global route with 30 congestion iterations
+(``GROUTE_ITERATIONS=30``) took 40 minutes and left 16 units of
+overflow, but timing suffered as the router detoured more nets::
+
+    M4             2091442        658349           31.48%             2 /  0 / 11
+    Total         16493174       2565010           15.55%             4 /  0 / 16
+    groute: setup WNS -459.3 ps, TNS -43668.3 ps at ss
+    groute: hold WNS -152.8 ps at ff
+
+The flow keeps ten iterations. Neither route reached zero overflow.
+
 The spine's height departs from the plan's 30 um. The plan's review did not
 cover the spine's tracks, so the change needs the same review as any
 other change of the architecture.

@@ -448,6 +448,17 @@ count. Every run after the first read the RTL with
      - 
      - 
      - ``14t_top_taller_spine``
+   * - 14t
+     - top
+     - 45,823
+     - global route, 30 iterations, spine 45.36 um
+     - -459.3
+     - -43.7
+     - -152.8
+     - 16
+     - 
+     - 
+     - ``14t_top_taller_spine``
    * - 13
      - slice
      - 76,532
