@@ -415,6 +415,50 @@ count. Every run after the first read the RTL with
      - 
      - 
      - ``12t_top_global_route``
+   * - 13t
+     - top
+     - 45,823
+     - detailed route, stopped in its first pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``13t_top_detailed_route``
+   * - 14t
+     - top
+     - 45,823
+     - clock tree with hold repair, spine 45.36 um
+     - -346.7
+     - -8.5
+     - 6.6
+     - 
+     - 
+     - 276,578
+     - ``14t_top_taller_spine``
+   * - 14t
+     - top
+     - 45,823
+     - global route, spine 45.36 um
+     - -367.6
+     - -17.3
+     - -39.0
+     - 115
+     - 
+     - 
+     - ``14t_top_taller_spine``
+   * - 14t
+     - top
+     - 45,823
+     - global route, 30 iterations, spine 45.36 um
+     - -459.3
+     - -43.7
+     - -152.8
+     - 16
+     - 
+     - 
+     - ``14t_top_taller_spine``
    * - 13
      - slice
      - 76,532
