@@ -4,7 +4,8 @@ Design review
 Before design work began, the plan was reviewed against the requirements by
 engineers who had no part in it. They worked concrete cases through it and
 reported the faults they could show, DR-01 to DR-11. The project found DR-12
-to DR-17 itself on a second reading of the plan. Each fix below is in the
+to DR-17 itself on a second reading of the plan, and DR-18 and DR-19 in
+its first layout runs. Each fix below is in the
 current specification. The fifth column names the testbench run, protocol
 model or flow run that shows the fix, and the status reads "planned" until
 that run has been made. The run records give the figures.
@@ -165,3 +166,24 @@ that run has been made. The run records give the figures.
        buffers are counted in the top's cell estimate.
      - ``test=backpressure`` (output rate) and the top's first synthesis
      - Bench run passed at commit 0f8cb2b, no beat lost. Open: ``output_bytes_per_cycle`` is 20.0, because the collector idles between blocks of different slices
+   * - DR-18
+     - The spine of about 30 um in the plan could not carry the four
+       column links beside the spine's own wiring. The top's global route
+       overflowed by 50,571 even with its derates lowered.
+     - high
+     - The spine is 45.36 um (168 rows), and the die 653.5 by 510.8 um.
+       The channels between slices stay at 10 um.
+     - Top global route, runs 12t and 14t
+     - Open: overflow 115 at run 14t, and the top's detailed route has not
+       run on the taller spine
+   * - DR-19
+     - The slices' ``scan_en`` and ``test_mode`` are held by case analysis
+       in both modes, so no repair buffered them. One port buffer drove
+       every scan flop of the top (15,402 ``SE`` pins, 2.6 us of slew), and
+       global route stopped on that net.
+     - medium
+     - The tree stage buffers ``scan_en`` and ``test_mode`` at the top with
+       the case analysis lifted for one ``repair_design``, and the slice
+       buffers its own at placement.
+     - Top clock tree, run 11t, and the slice's placement stage
+     - Passed at the top in run 11t
