@@ -78,6 +78,21 @@ hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
 opt_clean -purge
 check -assert
 
+# Drop the parameters that the reader gives a hardened block's instances.
+# It turns the block's local parameters and genvars into overrides, which
+# OpenSTA's netlist reader cannot parse.
+foreach name $::env(BLACKBOXES) {
+    set overrides {}
+    foreach line [split [tee -q -s result.string dump t:$name] "\n"] {
+        if {[regexp {^\s*parameter\s+\\(\S+)} $line -> override]} {
+            lappend overrides $override
+        }
+    }
+    foreach override [lsort -unique $overrides] {
+        setparam -unset $override t:$name
+    }
+}
+
 # Report cells by module and write the netlist
 tee -o $report_dir/synth_cells.txt stat -top $design {*}$liberty_args
 write_verilog -noexpr -noattr -nohex -nodec $out_dir/synth.v
