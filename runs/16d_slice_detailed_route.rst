@@ -101,8 +101,12 @@ need well over 16 GB. A start with ``MALLOC_ARENA_MAX=2`` at five threads
 was stopped during pin access, which it ran at about half speed, and with
 four arenas pin access took 15.2 minutes against 13.8 without.
 
-A start at two threads is running under the same watch. Nothing after the
-route stage has run: the post-route repair, the finish, the GDS, the
+A last start at two threads took 29.9 minutes for pin access, began its
+first pass at 2,786 MB and was at 7.3 GB resident about six minutes later,
+still growing by some 400 MB a half minute before its first 10%. It was
+stopped too. A detailed route of the slice needs more memory than a run may
+take here, at any thread count tried. Nothing after the route stage has
+run: the post-route repair, the finish, the GDS, the
 routed picture, the views from the routed database and the whole sign-off.
 The slice's views for the top come from this run's tree database
 (``make slice-abstract ABSTRACT_SOURCE=cts``), with the new pin plan.
