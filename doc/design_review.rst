@@ -172,7 +172,7 @@ that run has been made. The run records give the figures.
        overflowed by 50,571 even with its derates lowered.
      - high
      - The spine is 45.36 um (168 rows), and the die 653.5 by 510.8 um.
-       The channels between slices stay at 10 um.
+       The channels between slices stay at 10.044 um.
      - Top global route, runs 12t and 14t
      - Open: overflow 115 at run 14t, and the top's detailed route has not
        run on the taller spine

@@ -121,7 +121,7 @@ write bus, and a spill or fill beat moves half a row, which is one bank of
 each such pair. Each lane group of the write, spill and fill paths is
 therefore wired within one channel. With the banks paired in index order,
 every lane group joined two banks half the slice apart, and global routing
-overflowed over the middle bank columns (run 14d).
+overflowed over the middle bank columns (run 13d).
 The macro plan stops with an error if it does not find
 exactly 16 banks or one table of each name. The tables sit two M4 pitches
 below the core edge, because ``place_macro`` moves a macro up onto its pin
@@ -143,7 +143,7 @@ k and k + 4 for the other two), and that pair's channel is above segment
 k. The same lanes of ``out_data`` share the segment, which spreads the
 output rotator's ports evenly. With each bus on a segment of its own, the
 lanes ran along the port strip from their bus's segment to their channel,
-and global routing overflowed there (run 14d).
+and global routing overflowed there (run 13d).
 
 .. list-table::
    :header-rows: 1

@@ -17,9 +17,9 @@ ROUTE_ITERATIONS ?= 64
 ECO_ITERATIONS ?= 0
 ECO_HOLD_MARGIN ?= 0
 ECO_SPEF_DIR ?=
-# The slice's views for the top come from its routed database. With cts
-# they come from the tree, so that the top can start early.
-ABSTRACT_SOURCE ?= final
+# The slice's views for the top come from its clock tree database until
+# its detailed route completes; final takes them from the routed database
+ABSTRACT_SOURCE ?= cts
 SLICE_DIR := $(BUILD)/sce_slice
 TOP_DIR := $(BUILD)/sce_top
 OPENROAD := openroad -no_init -threads $(FLOW_THREADS) -exit
@@ -255,7 +255,7 @@ OWN_CHECKS := own-checks-missing
 endif
 
 signoff:
-	$(MAKE) slice-gds slice-abstract top-gds
+	$(MAKE) slice-gds slice-abstract top-gds ABSTRACT_SOURCE=final
 	status=0; \
 	signoff run signoff/sce_slice.toml --out $(BUILD)/so-slice -j $(FLOW_THREADS) || status=1; \
 	signoff run signoff/sce_top.toml --out $(BUILD)/so-top -j $(FLOW_THREADS) || status=1; \

@@ -1,10 +1,10 @@
 Slice ports placed by lane group
 ================================
 
-Run 14d left its overflow over bank 6 and bank 3 and in the port strip
+Run 13d left its overflow over bank 6 and bank 3 and in the port strip
 below them, on the port nets of the data buses. The pin plan put each bus
 on a segment of its own (``blk_`` and ``out_`` west, ``fill_`` and
-``spill_`` east), while the bank pairs of run 14d put each 64-bit lane group
+``spill_`` east), while the bank pairs of run 13d put each 64-bit lane group
 of a bus in one channel. Lanes therefore ran along the port strip between
 their port and their channel:
 
@@ -19,7 +19,7 @@ lane group: lanes 64k to 64k + 63 of ``blk_data``, ``out_data``,
 ``fill_data`` and ``spill_data`` share segment k of the spine edge, under
 the channel of the pairs that they write or read. The control ports keep
 the middle 16 um with ``clk``. The netlist and every setting are those of
-run 14d, and the slice was taken from the floorplan to global routing again
+run 13d, and the slice was taken from the floorplan to global routing again
 (``make slice-groute``, five threads).
 
 .. list-table::
@@ -27,7 +27,7 @@ run 14d, and the slice was taken from the floorplan to global routing again
    :widths: 44 28 28
 
    * - Figure
-     - Run 14d
+     - Run 13d
      - This run
    * - Setup WNS and TNS at ss after placement
      - -166.3 ps, -63.7 ns
@@ -88,10 +88,10 @@ The floorplan check (``make slice-check``) passed on this placement, with
 a floorplan utilization of 45.9% and a placed one of 47.8%.
 
 Two things got worse and were left alone. Hold repair at the tree stage
-put in 11,663 buffers, against 8,890 in run 14d. The worst hold path before
+put in 11,663 buffers, against 8,890 in run 13d. The worst hold path before
 repair ends at bank 7, whose write clock pin was hung on a tree net that
 reaches it through 161 ps of wire at ff, so every input of that bank starts
 about 170 ps short. The tree stage's rule for hanging a macro clock pin
 picks the net whose driver is nearest, not the net whose wire reaches the
-pin soonest. Setup at ss after the tree is also 72 ps worse than in run 14d,
+pin soonest. Setup at ss after the tree is also 72 ps worse than in run 13d,
 on the same RTL, and its cause was not looked into.

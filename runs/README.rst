@@ -525,7 +525,7 @@ count. Every run after the first read the RTL with
      - 
      - 19,533
      - ``14_slice_timing_rtl``
-   * - 14d
+   * - 13d
      - slice
      - 76,532
      - global route, macro plan of run 11d
@@ -535,8 +535,8 @@ count. Every run after the first read the RTL with
      - 10,536
      - 
      - 
-     - ``14d_slice_bank_pairs``
-   * - 14d
+     - ``13d_slice_bank_pairs``
+   * - 13d
      - slice
      - 76,532
      - clock tree
@@ -546,8 +546,8 @@ count. Every run after the first read the RTL with
      - 
      - 
      - 20,496
-     - ``14d_slice_bank_pairs``
-   * - 14d
+     - ``13d_slice_bank_pairs``
+   * - 13d
      - slice
      - 76,532
      - global route
@@ -557,7 +557,7 @@ count. Every run after the first read the RTL with
      - 4,111
      - 
      - 
-     - ``14d_slice_bank_pairs``
+     - ``13d_slice_bank_pairs``
    * - 15d
      - slice
      - 76,532
@@ -662,6 +662,39 @@ count. Every run after the first read the RTL with
      - 
      - ``14_mutants``
      - ``16d_slice_detailed_route``
+   * - 17a
+     - slice
+     - 76,510
+     - clock tree, paired banks
+     - -180.9
+     - -24.6
+     - -7.8
+     - 
+     - 
+     - 
+     - ``17_slice_merged_plan``
+   * - 17a
+     - slice
+     - 76,510
+     - global route, paired banks
+     - -319.5
+     - -119.0
+     - -39.3
+     - 0
+     - 
+     - 
+     - ``17_slice_merged_plan``
+   * - 17b
+     - slice
+     - 76,578
+     - placement, paired banks
+     - -79.2
+     - -10.1
+     - -5.9
+     - 
+     - 
+     - 19,402
+     - ``17_slice_merged_plan``
 
 Rows 7a to 7c, 7e and 7f each placed the slice with the changes of one
 group of units alone, and rows 12a to 12d placed the merge of those groups.

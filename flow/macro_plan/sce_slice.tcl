@@ -81,7 +81,7 @@ proc m6_bands {height} {
 # moves one of the two, so each pair is bank k and bank k + 4. In index
 # order the two banks of a lane group sat half the slice apart, and their
 # write and spill buses crossed the middle bank columns, where only M6 is
-# free for them (run 14d).
+# free for them (run 13d).
 #
 # The upper row starts above the lowest M6 band. Over a bank only M5 and M6
 # are free, so a bank inside a band has no horizontal track at all, and the

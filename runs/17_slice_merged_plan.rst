@@ -8,16 +8,16 @@ the merge work tree, with the flow's settings unchanged
 (``make slice-groute`` and ``make slice-place`` with ``FLOW_THREADS`` 4
 and 3).
 
-Run 16a used the RTL of commit 4323a22 (equal to run 14e's netlist) and
-went through global route. Run 16b used the RTL of run 14g (commit
+Run 17a used the RTL of commit 4323a22 (equal to run 14e's netlist) and
+went through global route. Run 17b used the RTL of run 14g (commit
 36a57a6) and stopped at placement::
 
-    16a cts: setup WNS -180.9 ps, TNS -24633.4 ps at ss
-    16a cts: hold WNS -7.8 ps at ff
-    16a groute: setup WNS -319.5 ps, TNS -118951.7 ps at ss
-    16a groute: hold WNS -39.3 ps at ff
-    16b place: setup WNS -79.2 ps, TNS -10093.1 ps at ss
-    16b place: hold WNS -5.9 ps at ff, ideal clocks
+    17a cts: setup WNS -180.9 ps, TNS -24633.4 ps at ss
+    17a cts: hold WNS -7.8 ps at ff
+    17a groute: setup WNS -319.5 ps, TNS -118951.7 ps at ss
+    17a groute: hold WNS -39.3 ps at ff
+    17b place: setup WNS -79.2 ps, TNS -10093.1 ps at ss
+    17b place: hold WNS -5.9 ps at ff, ideal clocks
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +25,7 @@ went through global route. Run 16b used the RTL of run 14g (commit
 
    * - Figure
      - Run 14g (plan of run 13)
-     - Run 16b (paired banks)
+     - Run 17b (paired banks)
    * - Cells after synthesis
      - 76,578
      - 76,578
@@ -39,9 +39,9 @@ went through global route. Run 16b used the RTL of run 14g (commit
      - -8.9
      - -5.9
 
-Global route of run 16a had no overflow, as in run 15d, so the plan keeps
+Global route of run 17a had no overflow, as in run 15d, so the plan keeps
 its routing gain on the new RTL. Placed timing lost about 50 ps. The worst
-path of run 16b runs from the copier's ``written_q`` through the swap
+path of run 17b runs from the copier's ``written_q`` through the swap
 logic to the write mask of bank 3 (``wmask_in``), and the next from the
 Huffman fill's phase to the FSE builder's dump data. The first ends in
 the same copier logic whose paths moved by 50 to 100 ps between runs 14a
@@ -50,7 +50,7 @@ spread. The bank pairs do put more wire between the copier and the banks.
 Registering the banks' write controls ahead of the macros would
 take it off, at a cycle of fill latency that the swap bound must absorb.
 
-At global route the worst path (run 16a) had a flop and a NAND3 driving
+At global route the worst path (run 17a) had a flop and a NAND3 driving
 22 and 31 fF with slews near 300 ps, because the flow does not yet repair
 after global route, and the clock reached the copier's FIFO 85 ps later
 than the literal cursor. Both are for the flow's global route stage.

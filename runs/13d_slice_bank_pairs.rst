@@ -78,7 +78,7 @@ rest. The stage figures:
      - -94.1
      - -69.0
 
-.. image:: sce_slice_congestion_14d.png
+.. image:: sce_slice_congestion_13d.png
    :width: 300
 
 The middle columns are nearly clear. What is left is one spot from the

@@ -18,34 +18,36 @@ M6 band over the gap between them, the tables along the far edge, the M5
 
 ## Targets and results
 
-The RTL and bench figures come from commit c24323f, the merge that this
-README's commit carries; the RTL has not changed since. The bench figures are from `tests/bench/run.sh`.
-Layout figures come from the run records in `runs/`, each on the RTL that
-its record names (`runs/README.rst` has the table). Placement figures use
-ideal clocks and the SRAMs' typical-only views, and the top uses the slice's
-views, so they are estimates.
+The RTL and bench figures come from the CI run of commit 9d600d5, whose RTL,
+bench and cases equal this README's commit (the RTL last changed in
+36a57a6). The bench figures are those that `signoff` reads from the
+twelve runs. Layout figures come from the run records in `runs/`, each on
+the RTL that its record names (`runs/README.rst` has the table). Placement
+figures use ideal clocks and the SRAMs' typical-only views, and the top uses
+the slice's views from its clock tree database, so they are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Bench | twelve runs pass, under 40 s together | 12 of 12 pass; 41.2 s in `tests/bench/run.sh`, 60 to 63 s under `signoff` | `tests/bench/run.sh`, `runs/09_integration_bench.rst` |
+| Bench | twelve runs pass, under 40 s together | 12 of 12 pass; 36.4 s (top) and 36.7 s (slice) under `signoff` | CI at 9d600d5, `runs/14_mutants.rst` |
 | Literals per cycle | at least 0.95 | 0.912 | bench run `test=literals` |
-| Sequences per cycle | at least 0.95 of 1/3 | 0.251 (0.75 of 1/3) | bench run `test=sequences` |
+| Sequences per cycle | at least 0.95 of 1/3 | 0.250 (0.75 of 1/3) | bench run `test=sequences` |
 | Copy rate (`copy_bytes_per_cycle` / `COPY_BYTES`) | at least 0.95 | 15.858 / 16 = 0.991 | bench run `test=workload` |
-| Context swap | at most 300 cycles | 277 cycles (`SWAP_MAX`) in the workload run; the errors run reads up to 369 on one slice, and the slice unit bench's worst swap case reaches the counter's 1,023 | bench runs `test=workload`, `test=errors`; `tests/unit/slice/run.sh` |
-| Output rate | 32 bytes a cycle | 19.8 bytes a cycle | bench run `test=backpressure` |
-| Clock, slice | 850 MHz (1.176 ns) at SS | placed setup WNS -148.1 ps, hold -9.2 ps, ideal clocks | run 13, `runs/13_merged_slice_placement.rst` |
-| Clock, top | 850 MHz (1.176 ns) at SS | placed setup WNS -28.4 ps, all on `scan_in` nets, on the RTL of commit 5ea5445 and the slice views of run 6 | run 8, `runs/08_top_placement_pipelined.rst` |
-| Slice cells | 50,000 planned; sign-off's size check allows 1.5 times | 76,532 after synthesis (run 13); 72,112 without buffers and ties in run 12d | runs 12d and 13 |
+| Context swap | at most 300 cycles | 264 cycles (`SWAP_MAX`) in the workload run, and at most 270 in swap8; the slice unit bench's worst swap case reaches the counter's 1,023 | bench runs `test=workload`, `test=swap8`; `tests/unit/slice/run.sh` |
+| Output rate | 32 bytes a cycle | 20.0 bytes a cycle | bench run `test=backpressure` |
+| Clock, slice | 850 MHz (1.176 ns) at SS, placed within 60 ps | placed setup WNS -28.5 ps, TNS -0.65 ns, hold -8.9 ps on the macro plan of run 13; -79.2 ps and -10.1 ns on the paired bank plan of this commit | runs 14g and 17b, `runs/14_slice_timing_rtl.rst`, `runs/17_slice_merged_plan.rst` |
+| Clock, top | 850 MHz (1.176 ns) at SS | placed setup WNS -28.4 ps, all on `scan_in` nets (RTL of 5ea5445, slice views of run 6); after the tree -346.7 ps at the clock gates' enables, hold +6.6 ps at FF | run 8, run 14t |
+| Slice cells | 50,000 planned; sign-off's size check allows 1.5 times | 76,578 after synthesis; 72,552 counted by the size check | run 14g |
 | Top cells | 24,000 planned; sign-off's size check allows 1.5 times | 45,549 after synthesis | run 7, `runs/07_top_synthesis_rework.rst` |
-| Slice utilization | 46% | 46.0% at the floorplan | runs 6 and 11d |
-| Channels between slices | at most 12 um | 10.04 um | `runs/04_top_placement.rst` |
+| Slice utilization | 46% | 46.0% at the floorplan | run 17b |
+| Channels between slices | at most 12 um | 10.04 um; the spine is 45.36 um (DR-18) | runs 4 and 14t |
 | SLVT share | at most 35% of cells | 24.1% (slice) and 21.2% (top) after placement | `runs/06_full_pass.rst` |
-| Slice routing | no overflow | global route overflow 0 (from 10,536 on the earlier macro and pin plan); detailed routing not finished | runs 14d to 16d |
-| Mutants | 26 of 30 and 14 of 20 | slice 27 and 16 (pass); top 23 and 14 (open) | `signoff run --only mutants` at c24323f |
-| Coverage | 90% of lines and branches | top 94.7% and 93.2%, slice 94.0% and 92.5%, not yet in CI | `runs/08_coverage.rst` |
-| Four-state reset simulation | no control output unknown | none of 121 unknown | `make xsim` at c24323f |
+| Slice routing | no overflow, routed | global route overflow 0 (from 10,536); detailed route not finished | runs 13d, 15d, 16d, 17a |
+| Top routing | no overflow, routed | global route overflow 115 on the 45.36 um spine (50,571 at 30.24 um); detailed route not finished | runs 12t to 14t |
+| Mutants | 26 of 30 and 14 of 20 | slice 26 and 15, top 28 and 16 (both pass) | CI at 9d600d5 |
+| Coverage | 90% of lines and branches | top 95.5% and 94.0%, slice 94.7% and 93.2% (in CI) | CI at 9d600d5 |
+| Four-state reset simulation | no control output unknown | none of 121 unknown | `make xsim` on the RTL of 36a57a6 |
 | Static IR drop | 3% per rail at 1.25 times the workload | not judged; an estimate without workload activity gives about 6% in the slice | `runs/07_own_checks.rst` |
-| Sign-off | SIGNOFF PASS at both levels in both modes | `lock`, `design`, `bench`, `mutants` and `--early` only; no level is routed | |
+| Sign-off | SIGNOFF PASS at both levels in both modes | `lock`, `design`, `bench`, `coverage`, `mutants` and `--early` only; no level is routed | |
 
 `COPY_BYTES` is 16. The first synthesis of the slice at 32 counted 138,469
 cells, and 16 is the value in the allowed range of 16 to 32 that comes nearest
@@ -58,52 +60,65 @@ The design is not signed off, and RTL freeze is not declared.
 Closed:
 
 - The interface, specification, integration notes and review table
-  (`doc/`), with findings DR-01 to DR-17.
+  (`doc/`), with findings DR-01 to DR-19.
 - The Python reference model, checked against the `zstandard` and `lz4`
-  packages, and the generated test cases in `tests/cases/`.
+  packages, and the generated test cases in `tests/cases/`, which give every
+  slice the same mix of tables and streams.
 - The RTL of every unit at full size, and the self-checking testbench, whose
-  twelve runs pass on it.
-- Mutants at the slice, and mutants at both levels in CI.
+  twelve runs pass on it in under 40 s.
+- Mutants and coverage at both levels, in CI.
 - The four-state reset simulation.
-- The flow's synthesis, floorplan, power grid and placement at both levels,
-  and the clock tree and global route stages (`flow/scripts/cts.tcl`,
-  `flow/scripts/groute.tcl`), with the top's clock trunk and a tap per slice
-  column (`flow/scripts/top_trunk.tcl`).
+- Slice timing at placement on the macro plan of run 13 (-28.5 ps, run 14g):
+  per-unit reset copies, and the Huffman fill, sequence decoder, FSE builder,
+  bit readers and literal FIFO taken off their long paths
+  (`runs/14_slice_timing_rtl.rst`).
+- The slice's global route without overflow: banks paired by write lanes
+  and data ports placed by lane group (runs 13d and 15d).
+- The top's hold repair after the clock tree, with the scan chains stitched
+  one clock tree after another and `scan_en` and `test_mode` buffered (run
+  11t), and the slice's `scan_en` buffered at placement (run 16d).
+- The flow's synthesis, floorplan, power grid, placement, clock tree and
+  global route stages at both levels, with the top's clock trunk and a tap
+  per slice column (`flow/scripts/top_trunk.tcl`).
 
 Open (see `signoff/pending`, `doc/design_review.rst` and `runs/`):
 
 - Literal and sequence rates, the output rate, the swap bound for blocks
   with raw literals and large FSE tables, and compressed Zstandard blocks of
   more than 8,189 content bytes (DR-15).
-- Slice timing misses by 148.1 ps at placement; the worst paths are in the
-  Huffman table fill, the reset fan-out, the sequence decoder's counters and
-  the FSE builder's next states (`runs/12_slice_timing.rst`,
-  `runs/13_merged_slice_placement.rst`).
-- The top has 45,549 cells against the 36,000 that the size check allows.
-  The column stages and the two 10-slot receive buffers alone hold about
-  21,000 (`runs/07_top_synthesis_rework.rst`).
-- The top's mutants catch 23 of 30, three under the bar (`signoff/pending`).
-- The slice's global route is clear since its banks are paired by write
-  lanes and its data ports placed by lane group (`runs/15d_slice_ports_by_lane.rst`).
-  Its detailed routing was stopped in the first pass each time, because the
-  router's memory passed the 16 GB that a run may take on the shared
-  machine (`runs/16d_slice_detailed_route.rst`). Fill, GDS, the ECO stage,
-  the slice's views from a routed database and the full sign-off have not
-  run at either level. The slice's current views come from its clock tree
-  database (`make slice-abstract ABSTRACT_SOURCE=cts`).
-- At the top, hold repair after the clock tree does not finish; the trunk
-  meets hold across the slice boundaries (`runs/10t_top_trunk_branches.rst`).
+- On the paired bank plan the slice places at -79.2 ps (run 17b), with the
+  copier's swap logic into the banks' write masks worst. Placement spread
+  between runs is 50 to 100 ps on the copier's paths.
+- Setup after the clock tree and at global route: the slice reads -180.9
+  and -319.5 ps (run 17a), because the flow does not yet repair after global
+  route; the top reads -346.7 ps after the tree, bound by clock gates whose
+  enables arrive after the gate's own clock.
+- The top has 45,549 cells against the 36,000 that the size check allows,
+  after three reworks. The column stages and the two 10-slot receive buffers
+  alone hold about 21,000 (`runs/07_top_synthesis_rework.rst`).
+- Detailed routing has not completed at either level. The slice's router
+  passed 16 GB in its first pass (`runs/16d_slice_detailed_route.rst`); the
+  top's first pass on the 30.24 um spine was stopped at 30,174 violations
+  (`runs/13t_top_detailed_route.rst`), and the 45.36 um spine still
+  overflows by 115 (`runs/14t_top_taller_spine.rst`). Fill, GDS, the ECO
+  stage, the slice's views from a routed database and the full sign-off
+  have not run. The route, ECO, finish and GDS scripts exist but have not
+  run to completion, and `make signoff` has not run.
+- The spine was raised from the plan's 30.24 um to 45.36 um for tracks
+  (DR-18, `doc/physical.rst`).
 - The project's own checks run (`make own-checks`, `doc/verification.rst`),
   but the scan trace, flat timing, clock figures and IR map miss or cannot
-  judge yet (`signoff/pending`, `runs/07_own_checks.rst`).
-- Coverage is not in CI; it joins at RTL freeze.
-- The bench runs take 60 to 63 s under `signoff`, against 40 s.
+  judge yet (`signoff/pending`, `runs/07_own_checks.rst`); none has run on a
+  routed database.
 - The slice is synthesized with its flops stored inverted (`INVERT_FLOPS`),
   and sign-off's `equiv` and `rtl` checks have not yet run on such a netlist.
 - `signoff`'s mutants check builds the bench from the Verilog that Yosys
   writes, and Verilator reads a part-select write with a variable base in it
   as a write to slot 0. The RTL avoids that construct
   (`runs/07_mutants.rst`).
+- Yosys writes a hardened block's local parameters and genvars as overrides
+  on its instances, which OpenSTA cannot read. The top's synthesis removes
+  them (`flow/scripts/synth.tcl`).
 
 ## Tools
 
@@ -117,9 +132,10 @@ Verilog, rumur (for `make model`), Python 3 with the `zstandard`, `lz4` and
 
 | Command | What it does |
 |---|---|
-| `make -j 3 ci` | The test command: model tests, `signoff run --only lock,design,bench,mutants` at both levels, the slice through placement with its floorplan check, and `signoff run --early` at both levels |
+| `make -j 3 ci` | The test command: model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice through placement with its floorplan check, and `signoff run --early` at both levels |
 | `make model` | The Murphi protocol models (outside CI) |
-| `make slice-place`, `make top-place` | The flow by stage up to placement; `slice-cts`, `slice-groute`, `top-cts` and `top-groute` go on; see `doc/physical.rst` |
+| `make slice-place`, `make top-place` | The flow by stage up to placement; `-cts`, `-groute`, `-route`, `-final` and `-gds` go on at each level; see `doc/physical.rst` |
+| `make signoff` | Both levels to GDS, `signoff run` on each, and the project's own checks (not yet run to the end) |
 | `make own-checks` | The project's own checks: scan shift, four-state reset simulation, flat timing, floorplan and clock figures, IR map |
 | `bash tests/bench/run.sh` | The twelve bench runs outside `signoff` |
 | `python3 tests/cases/generate.py` | Rebuilds the test cases |
