@@ -18,9 +18,9 @@ M6 band over the gap between them, the tables along the far edge, the M5
 
 ## Targets and results
 
-The RTL and bench figures come from the CI run of commit 9d600d5, whose RTL,
-bench and cases equal this README's commit (the RTL last changed in
-36a57a6). The bench figures are those that `signoff` reads from the
+The RTL and bench figures come from the clean-clone CI run of commit
+51c4ce1, whose RTL, bench, cases and flow equal this README's commit (the
+RTL last changed in 36a57a6). The bench figures are those that `signoff` reads from the
 twelve runs. Layout figures come from the run records in `runs/`, each on
 the RTL that its record names (`runs/README.rst` has the table). Placement
 figures use ideal clocks and the SRAMs' typical-only views, and the top uses
@@ -28,7 +28,7 @@ the slice's views from its clock tree database, so they are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Bench | twelve runs pass, under 40 s together | 12 of 12 pass; 36.4 s (top) and 36.7 s (slice) under `signoff` | CI at 9d600d5, `runs/14_mutants.rst` |
+| Bench | twelve runs pass, under 40 s together | 12 of 12 pass; 36.5 s (top) and 38.1 s (slice) under `signoff` | CI at 51c4ce1, `runs/14_mutants.rst` |
 | Literals per cycle | at least 0.95 | 0.912 | bench run `test=literals` |
 | Sequences per cycle | at least 0.95 of 1/3 | 0.250 (0.75 of 1/3) | bench run `test=sequences` |
 | Copy rate (`copy_bytes_per_cycle` / `COPY_BYTES`) | at least 0.95 | 15.858 / 16 = 0.991 | bench run `test=workload` |
@@ -43,8 +43,8 @@ the slice's views from its clock tree database, so they are estimates.
 | SLVT share | at most 35% of cells | 24.1% (slice) and 21.2% (top) after placement | `runs/06_full_pass.rst` |
 | Slice routing | no overflow, routed | global route overflow 0 (from 10,536); detailed route not finished | runs 13d, 15d, 16d, 17a |
 | Top routing | no overflow, routed | global route overflow 115 on the 45.36 um spine (50,571 at 30.24 um); detailed route not finished | runs 12t to 14t |
-| Mutants | 26 of 30 and 14 of 20 | slice 26 and 15, top 28 and 16 (both pass) | CI at 9d600d5 |
-| Coverage | 90% of lines and branches | top 95.5% and 94.0%, slice 94.7% and 93.2% (in CI) | CI at 9d600d5 |
+| Mutants | 26 of 30 and 14 of 20 | slice 26 and 15, top 28 and 16 (both pass) | CI at 51c4ce1 |
+| Coverage | 90% of lines and branches | top 95.5% and 94.0%, slice 94.7% and 93.2% (in CI) | CI at 51c4ce1 |
 | Four-state reset simulation | no control output unknown | none of 121 unknown | `make xsim` on the RTL of 36a57a6 |
 | Static IR drop | 3% per rail at 1.25 times the workload | not judged; an estimate without workload activity gives about 6% in the slice | `runs/07_own_checks.rst` |
 | Sign-off | SIGNOFF PASS at both levels in both modes | `lock`, `design`, `bench`, `coverage`, `mutants` and `--early` only; no level is routed | |
@@ -140,4 +140,4 @@ Verilog, rumur (for `make model`), Python 3 with the `zstandard`, `lz4` and
 | `bash tests/bench/run.sh` | The twelve bench runs outside `signoff` |
 | `python3 tests/cases/generate.py` | Rebuilds the test cases |
 
-CI runs `.ci/run`, which installs what the checks use and calls `make -j 3 ci`.
+CI runs `.ci/run`, which installs what the checks use and calls `make -j 3 ci`. A clean clone with an empty HOME took 19 minutes at 51c4ce1.
