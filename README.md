@@ -35,7 +35,7 @@ the slice's views from its clock tree database, so they are estimates.
 | Context swap | at most 300 cycles | 264 cycles (`SWAP_MAX`) in the workload run, and at most 270 in swap8; the slice unit bench's worst swap case reaches the counter's 1,023 | bench runs `test=workload`, `test=swap8`; `tests/unit/slice/run.sh` |
 | Output rate | 32 bytes a cycle | 20.0 bytes a cycle | bench run `test=backpressure` |
 | Clock, slice | 850 MHz (1.176 ns) at SS, placed within 60 ps | placed setup WNS -28.5 ps, TNS -0.65 ns, hold -8.9 ps on the macro plan of run 13; -79.2 ps and -10.1 ns on the paired bank plan of this commit | runs 14g and 17b, `runs/14_slice_timing_rtl.rst`, `runs/17_slice_merged_plan.rst` |
-| Clock, top | 850 MHz (1.176 ns) at SS | placed setup WNS -28.4 ps, all on `scan_in` nets (RTL of 5ea5445, slice views of run 6); after the tree -346.7 ps at the clock gates' enables, hold +6.6 ps at FF | run 8, run 14t |
+| Clock, top | 850 MHz (1.176 ns) at SS, placed within 60 ps | placed setup WNS -32.2 ps on the slice views of the clock tree database; after the tree -346.7 ps at the clock gates' enables, hold +6.6 ps at FF | run 14t, `runs/14t_top_taller_spine.rst` |
 | Slice cells | 50,000 planned; sign-off's size check allows 1.5 times | 76,578 after synthesis; 72,552 counted by the size check | run 14g |
 | Top cells | 24,000 planned; sign-off's size check allows 1.5 times | 45,549 after synthesis | run 7, `runs/07_top_synthesis_rework.rst` |
 | Slice utilization | 46% | 46.0% at the floorplan | run 17b |
