@@ -5,9 +5,12 @@ PLACE_DENSITY ?= 0.60
 REPAIR_TNS ?= 20
 REPAIR_ITERATIONS ?= 50
 HOLD_MARGIN ?= 10
-# Setup repair after the tree did not finish its first pass in 25 minutes on
-# the slice at -878 ps, so it stays off until the RTL is near the clock
-CTS_ITERATIONS ?= 0
+# Setup repair after the tree is bounded. The slice now places within
+# 80 ps of the clock, where a pass takes minutes (it did not finish one in
+# 25 minutes at -878 ps).
+CTS_ITERATIONS ?= 20
+# Repair after global route, on the global routes' parasitics
+GROUTE_REPAIR_ITERATIONS ?= 20
 GROUTE_ITERATIONS ?= 10
 # The slice's last overflow went at the seventeenth congestion iteration
 SLICE_GROUTE_ITERATIONS ?= 30
@@ -152,14 +155,21 @@ $(1)/cts.odb: $(1)/cts.hash
 	@grep -E "^cts:" $(1)/cts.log
 
 $(1)/groute.hash: $(1)/cts.odb flow-force
-	$$(call input_hash,$(1)/cts.odb $(FLOW_COMMON) flow/scripts/groute.tcl $(wildcard flow/sdc/$(notdir $(1)).*),$(5))
+	$$(call input_hash,$(1)/cts.odb $(FLOW_COMMON) flow/scripts/groute.tcl $(wildcard flow/sdc/$(notdir $(1)).*),$(5) $(REPAIR_TNS) $(GROUTE_REPAIR_ITERATIONS) $(HOLD_MARGIN))
 
 $(1)/groute.odb: $(1)/groute.hash
-	$(2) GROUTE_ITERATIONS=$(5) $(OPENROAD) flow/scripts/groute.tcl > $(1)/groute.log 2>&1 || (tail -20 $(1)/groute.log; exit 1)
+	$(2) GROUTE_ITERATIONS=$(5) REPAIR_TNS=$(REPAIR_TNS) GROUTE_REPAIR_ITERATIONS=$(GROUTE_REPAIR_ITERATIONS) HOLD_MARGIN=$(HOLD_MARGIN) $(OPENROAD) flow/scripts/groute.tcl > $(1)/groute.log 2>&1 || (tail -20 $(1)/groute.log; exit 1)
 	@grep -E "^groute:|GRT-0096|^Total" $(1)/groute.log
 
-$(1)/route.hash: $(1)/groute.odb flow-force
-	$$(call input_hash,$(1)/groute.odb $(FLOW_COMMON) flow/scripts/route.tcl,$(ROUTE_ITERATIONS))
+$(1)/groute_repair.hash: $(1)/groute.odb flow-force
+	$$(call input_hash,$(1)/groute.odb $(FLOW_COMMON) flow/scripts/groute_repair.tcl $(wildcard flow/sdc/$(notdir $(1)).*),$(REPAIR_TNS) $(GROUTE_REPAIR_ITERATIONS) $(HOLD_MARGIN))
+
+$(1)/groute_repair.odb: $(1)/groute_repair.hash
+	$(2) REPAIR_TNS=$(REPAIR_TNS) GROUTE_REPAIR_ITERATIONS=$(GROUTE_REPAIR_ITERATIONS) HOLD_MARGIN=$(HOLD_MARGIN) $(OPENROAD) flow/scripts/groute_repair.tcl > $(1)/groute_repair.log 2>&1 || (tail -20 $(1)/groute_repair.log; exit 1)
+	@grep -E "^groute_repair:" $(1)/groute_repair.log
+
+$(1)/route.hash: $(1)/groute_repair.odb flow-force
+	$$(call input_hash,$(1)/groute_repair.odb $(FLOW_COMMON) flow/scripts/route.tcl,$(ROUTE_ITERATIONS))
 
 $(1)/route.odb: $(1)/route.hash
 	$(2) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(OPENROAD) flow/scripts/route.tcl > $(1)/route.log 2>&1 || (tail -20 $(1)/route.log; exit 1)
@@ -184,10 +194,11 @@ $(1)/final.gds: $(1)/final.def flow/scripts/gds.py $(4)
 
 $(3)-cts: $(1)/cts.odb
 $(3)-groute: $(1)/groute.odb
+$(3)-groute-repair: $(1)/groute_repair.odb
 $(3)-route: $(1)/route.odb
 $(3)-final: $(1)/final.def
 $(3)-gds: $(1)/final.gds
-.PHONY: $(3)-cts $(3)-groute $(3)-route $(3)-final $(3)-gds
+.PHONY: $(3)-cts $(3)-groute $(3)-groute-repair $(3)-route $(3)-final $(3)-gds
 endef
 
 # Views that the GDS is streamed with

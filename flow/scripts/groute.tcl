@@ -41,11 +41,34 @@ file mkdir $report_dir
 global_route -congestion_iterations $::env(GROUTE_ITERATIONS) -allow_congestion -verbose \
     -congestion_report_file $report_dir/groute_congestion.rpt
 
+# Repair on the global routes' parasitics. The tree stage's estimate missed
+# the detours and layer changes of long nets, which cost the slice about
+# 160 ps of setup from the tree to global route.
+estimate_parasitics -global_routing
+set_dont_use $dont_use_cells
+puts [format "groute: before repair, setup WNS %.1f ps, TNS %.1f ps at ss, hold WNS %.1f ps at ff" \
+    [worst_slack -max -corner ss] [total_negative_slack -max -corner ss] [worst_slack -min -corner ff]]
+repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/groute_congestion_design.rpt
+estimate_parasitics -global_routing
+if {$::env(GROUTE_REPAIR_ITERATIONS) > 0} {
+    repair_timing -setup -setup_margin 0 -repair_tns $::env(REPAIR_TNS) -max_iterations $::env(GROUTE_REPAIR_ITERATIONS)
+}
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/groute_congestion_timing.rpt
+check_placement -verbose
+global_connect
+
 # Judge timing on the global routes
 estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 -corner ss > $report_dir/groute_setup.txt
 report_checks -path_delay min -group_path_count 20 -digits 1 -corner ff > $report_dir/groute_hold.txt
 puts [format "groute: setup WNS %.1f ps, TNS %.1f ps at ss" [worst_slack -max -corner ss] [total_negative_slack -max -corner ss]]
 puts [format "groute: hold WNS %.1f ps at ff" [worst_slack -min -corner ff]]
+report_design_area
 
 write_db $build_dir/groute.odb

@@ -1,13 +1,16 @@
 # Detailed route
 
 source flow/scripts/load.tcl
-read_db $build_dir/groute.odb
+read_db $build_dir/groute_repair.odb
 set top_layer [expr {$design eq "sce_slice" ? "M6" : "M7"}]
 set report_dir $build_dir/reports
 
 # Route along the global routes
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+# Write the markers after every pass, so that a run that stops can still be
+# read by type and place
+detailed_route -output_drc $report_dir/route_drc.rpt -drc_report_iter_step 1 \
+    -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 set markers 0
 if {[file exists $report_dir/route_drc.rpt]} {
     set markers [llength [regexp -all -inline {violation type:} [read [open $report_dir/route_drc.rpt]]]]
