@@ -15,9 +15,9 @@ GROUTE_ITERATIONS ?= 10
 # The slice's last overflow went at the seventeenth congestion iteration
 SLICE_GROUTE_ITERATIONS ?= 30
 ROUTE_ITERATIONS ?= 64
-# The tree stage leaves a hold margin, so the routed database is repaired
-# for real misses only and setup waits for the RTL, which keeps the ECO small
-ECO_ITERATIONS ?= 0
+# The earlier stages leave a hold margin, so the routed database is repaired
+# for real misses only, with a few setup iterations to keep the ECO small
+ECO_ITERATIONS ?= 10
 ECO_HOLD_MARGIN ?= 0
 ECO_SPEF_DIR ?=
 # The slice's views for the top come from its clock tree database until

@@ -50,7 +50,25 @@ foreach inst [$block getInsts] {
 
 # Repair on the incremental global routes
 global_route -start_incremental
+
+# Buffer the test controls. Both modes hold them by case analysis, so
+# buffer_ports and repair_design passed them by, and the slice's test_mode
+# port drove 29 gates with a 549 ps slew on its global routes. They are
+# freed for this repair and held again afterwards. insert_buffer stops with
+# a floating point fault in the legalizer unless a legalization has run in
+# the session, and on the routed cells that one moves nothing.
+unset_case_analysis [get_ports {scan_en test_mode}]
+detailed_placement
+foreach port {scan_en test_mode} {
+    set net [[$block findBTerm $port] getNet]
+    set loads [llength [$net getITerms]]
+    if {$loads > 1} {
+        insert_buffer -net $port -buffer_cell BUFx4_ASAP7_75t_L -buffer_name eco_${port}_buffer -net_name eco_${port}
+        puts "eco: $port buffered ahead of its $loads loads"
+    }
+}
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 if {$::env(ECO_ITERATIONS) > 0} {
     repair_timing -setup -setup_margin 0 -repair_tns $::env(REPAIR_TNS) -max_iterations $::env(ECO_ITERATIONS)
 }
