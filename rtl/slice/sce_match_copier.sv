@@ -860,7 +860,7 @@ module sce_match_copier #(
   logic [7:0] fill_wr_en;
   logic [6:0] fill_wr_row;
   logic [31:0] fill_wr_bytes;
-  logic fill_writing;
+  logic fill_write_q;
   logic [7:0] readback_req;
   logic [7:0][6:0] readback_row;
   logic [7:0] readback_grant;
@@ -870,10 +870,42 @@ module sce_match_copier #(
   logic [7:0] copier_banks;
   logic copier_ring;
 
-  // Write a fill beat as it arrives and hold the whole copy pipeline for that cycle. The hold
-  // comes straight from the fill port register, even for a beat whose bytes are all masked.
-  assign fill_writing = fill_valid;
-  assign freeze = fill_valid;
+  // Register each fill beat with its bank selects and byte mask, and write it a cycle after it
+  // arrives. The mask starts from the byte count of the issue stage, which runs at least four
+  // cycles ahead of the copier's own writes, so the later write still leaves B's bytes alone.
+  logic [7:0] fill_banks_q;
+  logic [6:0] fill_row_q;
+  logic [7:0][7:0] fill_bytes_q;
+  logic [255:0] fill_data_q;
+  logic fill_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_write_q <= 1'b0;
+    end else begin
+      fill_write_q <= fill_valid;
+    end
+  end
+
+  sce_clock_gate u_fill_gate (
+    .clk(clk),
+    .enable(fill_valid),
+    .test_enable(scan_en),
+    .gated_clk(fill_clk)
+  );
+
+  always_ff @(posedge fill_clk) begin
+    fill_banks_q <= fill_wr_en;
+    fill_row_q <= fill_wr_row;
+    fill_data_q <= fill_data;
+    for (int b = 0; b < 8; b++) begin
+      fill_bytes_q[b] <= fill_wr_en[b] ? fill_wr_bytes[8 * (b % 4) +: 8] : 8'd0;
+    end
+  end
+
+  // Hold the whole copy pipeline in the cycle of the fill write, even for a beat whose bytes are
+  // all masked
+  assign freeze = fill_write_q;
   assign advance = ~freeze;
 
   // Repeat the read stage's reads while held. The copier's rows go to both windows, so the ring
@@ -885,7 +917,7 @@ module sce_match_copier #(
   // Share one 32-byte write bus between both halves
   always_comb begin
     for (int k = 0; k < 32; k++) begin
-      active_wr_data[8 * k +: 8] = fill_writing ? fill_data[8 * k +: 8] : write_data_q[k % C];
+      active_wr_data[8 * k +: 8] = fill_write_q ? fill_data_q[8 * k +: 8] : write_data_q[k % C];
     end
   end
 
@@ -904,11 +936,9 @@ module sce_match_copier #(
       active_rd_en[b] = copier_active[b] | readback_grant[b] | spill_grant[b];
       active_rd_row[b] = copier_active[b] ? ring_lit_rd_row[b] : (spill_grant[b] ? spill_read_row : readback_row[b]);
       ring_lit_rd_en[b] = copier_banks[b] & copier_ring;
-      active_wr_en[b] = fill_writing ? fill_wr_en[b] : w_banks[b];
-      active_wr_row[b] = fill_writing ? fill_wr_row : w_rows[b];
-      for (int j = 0; j < 8; j++) begin
-        active_wr_bytes[b][j] = fill_writing ? (fill_wr_en[b] & fill_wr_bytes[8 * (b % 4) + j]) : w_mask_q[8 * b + j];
-      end
+      active_wr_en[b] = fill_write_q ? fill_banks_q[b] : w_banks[b];
+      active_wr_row[b] = fill_write_q ? fill_row_q : w_rows[b];
+      active_wr_bytes[b] = fill_write_q ? fill_bytes_q[b] : w_mask_q[8 * b +: 8];
     end
   end
 

@@ -53,6 +53,7 @@ module sce_row_scoreboard (
   logic [7:0] passed_q;
   logic [7:0] filled_q;
   logic [6:0] expect_q;
+  logic landing_q;
 
   // Rows are spilled and filled in walk order, so a row's state is its place in the walk
   // against the walk's progress
@@ -113,8 +114,19 @@ module sce_row_scoreboard (
         spill_on_q <= 1'b0;
       end
       passed_q <= passed_q + 8'(spill_step);
-      filled_q <= filled_q + 8'(fill_step);
+      filled_q <= filled_q + 8'(landing_q);
       expect_q <= expect_q - 7'(fill_step);
+    end
+  end
+
+  // Count a row as filled when its second half is written, a cycle after that beat arrives,
+  // because the fill write is registered ahead of the banks. The expected row still steps on
+  // arrival, since the next beat's mask starts from it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      landing_q <= 1'b0;
+    end else begin
+      landing_q <= fill_step;
     end
   end
 
@@ -151,7 +163,8 @@ module sce_row_scoreboard (
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (expect_q == fill_first_q - filled_q[6:0]);
+      assert (expect_q == fill_first_q - filled_q[6:0] - 7'(landing_q));
+      assert (!(swap_apply & landing_q));
     end
   end
 
