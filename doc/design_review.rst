@@ -153,7 +153,7 @@ that run has been made. The run records give the figures.
        needed a fill behind it.
      - high
      - A row is requested only once it is spilled and drained, so every
-       fill beat is written as it arrives and ``fill_ready`` stays 1.
+       fill beat is written without waiting and ``fill_ready`` stays 1.
      - ``test=swap8``, ``make model``
      - Passed, ``tests/bench/run.sh`` at commit 0f8cb2b
    * - DR-17

@@ -438,10 +438,16 @@ this order:
    * - Staging ring, write
      - Dispatch beat
 
-A fill beat arriving on the fill port register holds the whole copy pipeline
-for its cycle, whether or not any of its bytes is written. Its byte mask is
-worked out as it arrives, from the row that the scoreboard expects next,
-which every fill beat carries. A spill beat reads the four banks
+A fill beat's byte mask is worked out as the beat arrives on the fill port
+register, from the row that the scoreboard expects next, which every fill
+beat carries. The beat is registered with its bank selects and mask, and the
+banks are written in the next cycle. That write holds the whole copy pipeline
+for its cycle, whether or not any of its bytes is written. The mask starts
+from the count of bytes that B has issued, and a chunk reaches the banks at
+least four cycles after its issue, so the later write still leaves B's bytes
+alone. The scoreboard counts a row as filled when the write of its second
+half lands, so B's reads of the row and ``swap_busy`` wait for that cycle.
+A spill beat reads the four banks
 of its half row in one cycle or waits, and the words go from the banks
 straight to the spill port register in the next cycle, so the spill has no
 beat buffer. ``spill_pending`` stays 1 until that last word has left.

@@ -359,10 +359,11 @@ In short, a row is filled and written by B only after A's copy of it has been
 spilled and drained to the output, a fill beat writes exactly the bytes that B
 has not written since the swap, and B reads a byte only once it has
 been filled or written. The slice requests a row only when the row can take
-it, so every fill beat is written in the cycle it arrives and ``fill_ready``
-can stay 1. The spill and fill unit queues up to four requests from each slice
-and keeps up to 32 rows in flight at the host, so the fill runs at 32 bytes a
-cycle as long as the host returns a row within 64 cycles of its request.
+it, so every fill beat is written without waiting, in the cycle after it
+arrives, and ``fill_ready`` can stay 1. The spill and fill unit queues up to
+four requests from each slice and keeps up to 32 rows in flight at the host,
+so the fill runs at 32 bytes a cycle as long as the host returns a row within
+64 cycles of its request.
 
 A block that ends B's frame, normally or with an error, closes the frame only
 once B's fill has ended. Otherwise B could be freed and the slot reused while
