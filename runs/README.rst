@@ -695,11 +695,34 @@ count. Every run after the first read the RTL with
      - 
      - 19,402
      - ``17_slice_merged_plan``
+   * - 18a
+     - slice
+     - 76,578
+     - placement, paired banks
+     - -79.1
+     - -10.1
+     - -5.9
+     - 0.0990
+     - 
+     - 19,555
+     - ``18_slice_fill_write``
+   * - 18b
+     - slice
+     - 77,504
+     - placement, paired banks
+     - -59.3
+     - -2.33
+     - -5.3
+     - 0.0997
+     - 
+     - 19,699
+     - ``18_slice_fill_write``
 
 Rows 7a to 7c, 7e and 7f each placed the slice with the changes of one
 group of units alone, and rows 12a to 12d placed the merge of those groups.
 Rows 14a to 14g each placed the slice after one more group of RTL changes
-for its timing, and row 14g is the current RTL.
+for its timing. Row 18a placed the RTL of row 14g again on the paired bank
+plan, and row 18b, the current RTL, adds the registered fill write.
 The flow rows 7d to 11d and 8d to 10t ran on the RTL of run 6, to build the
 stages after placement, so their timing is not that of the merged RTL.
 

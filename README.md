@@ -19,8 +19,10 @@ M6 band over the gap between them, the tables along the far edge, the M5
 ## Targets and results
 
 The RTL and bench figures come from the clean-clone CI run of commit
-51c4ce1, whose RTL, bench, cases and flow equal this README's commit (the
-RTL last changed in 36a57a6). The bench figures are those that `signoff` reads from the
+51c4ce1, whose bench, cases and flow equal this README's commit. The RTL
+last changed in a037df1 (the registered fill write of run 18), on which the
+bench and mutants checks gave the same figures under `signoff` and coverage
+was not run again. The bench figures are those that `signoff` reads from the
 twelve runs. Layout figures come from the run records in `runs/`, each on
 the RTL that its record names (`runs/README.rst` has the table). Placement
 figures use ideal clocks and the SRAMs' typical-only views, and the top uses
@@ -34,11 +36,11 @@ the slice's views from its clock tree database, so they are estimates.
 | Copy rate (`copy_bytes_per_cycle` / `COPY_BYTES`) | at least 0.95 | 15.858 / 16 = 0.991 | bench run `test=workload` |
 | Context swap | at most 300 cycles | 264 cycles (`SWAP_MAX`) in the workload run, and at most 270 in swap8; the slice unit bench's worst swap case reaches the counter's 1,023 | bench runs `test=workload`, `test=swap8`; `tests/unit/slice/run.sh` |
 | Output rate | 32 bytes a cycle | 20.0 bytes a cycle | bench run `test=backpressure` |
-| Clock, slice | 850 MHz (1.176 ns) at SS, placed within 60 ps | placed setup WNS -28.5 ps, TNS -0.65 ns, hold -8.9 ps on the macro plan of run 13; -79.2 ps and -10.1 ns on the paired bank plan of this commit | runs 14g and 17b, `runs/14_slice_timing_rtl.rst`, `runs/17_slice_merged_plan.rst` |
+| Clock, slice | 850 MHz (1.176 ns) at SS, placed within 60 ps | placed setup WNS -59.3 ps, TNS -2.33 ns, hold -5.3 ps on the paired bank plan of this commit (-79.1 ps before the registered fill write); -28.5 ps on the macro plan of run 13 | runs 18b, 18a and 14g, `runs/18_slice_fill_write.rst`, `runs/14_slice_timing_rtl.rst` |
 | Clock, top | 850 MHz (1.176 ns) at SS, placed within 60 ps | placed setup WNS -32.2 ps on the slice views of the clock tree database; after the tree -346.7 ps at the clock gates' enables, hold +6.6 ps at FF | run 14t, `runs/14t_top_taller_spine.rst` |
-| Slice cells | 50,000 planned; sign-off's size check allows 1.5 times | 76,578 after synthesis; 72,552 counted by the size check | run 14g |
+| Slice cells | 50,000 planned; sign-off's size check allows 1.5 times | 77,504 after synthesis; 73,451 counted by the size check | run 18b |
 | Top cells | 24,000 planned; sign-off's size check allows 1.5 times | 45,549 after synthesis | run 7, `runs/07_top_synthesis_rework.rst` |
-| Slice utilization | 46% | 46.0% at the floorplan | run 17b |
+| Slice utilization | 46% | 45.9% at the floorplan | run 18b |
 | Channels between slices | at most 12 um | 10.04 um; the spine is 45.36 um (DR-18) | runs 4 and 14t |
 | SLVT share | at most 35% of cells | 24.1% (slice) and 21.2% (top) after placement | `runs/06_full_pass.rst` |
 | Slice routing | no overflow, routed | global route overflow 0 (from 10,536); detailed route not finished | runs 13d, 15d, 16d, 17a |
@@ -71,7 +73,9 @@ Closed:
 - Slice timing at placement on the macro plan of run 13 (-28.5 ps, run 14g):
   per-unit reset copies, and the Huffman fill, sequence decoder, FSE builder,
   bit readers and literal FIFO taken off their long paths
-  (`runs/14_slice_timing_rtl.rst`).
+  (`runs/14_slice_timing_rtl.rst`). On the paired bank plan it places at
+  -59.3 ps with the fill write registered ahead of the banks
+  (`runs/18_slice_fill_write.rst`).
 - The slice's global route without overflow: banks paired by write lanes
   and data ports placed by lane group (runs 13d and 15d).
 - The top's hold repair after the clock tree, with the scan chains stitched
@@ -86,9 +90,10 @@ Open (see `signoff/pending`, `doc/design_review.rst` and `runs/`):
 - Literal and sequence rates, the output rate, the swap bound for blocks
   with raw literals and large FSE tables, and compressed Zstandard blocks of
   more than 8,189 content bytes (DR-15).
-- On the paired bank plan the slice places at -79.2 ps (run 17b), with the
-  copier's swap logic into the banks' write masks worst. Placement spread
-  between runs is 50 to 100 ps on the copier's paths.
+- On the paired bank plan the slice places 0.7 ps inside the 60 ps goal
+  (run 18b), with the Huffman decoder's loop from the literal cursor into
+  the Huffman table worst and the FSE builder's next states 4 ps behind.
+  Some paths have moved by 50 to 100 ps between placements of the same RTL.
 - Setup after the clock tree and at global route: the slice reads -180.9
   and -319.5 ps (run 17a), because the flow does not yet repair after global
   route; the top reads -346.7 ps after the tree, bound by clock gates whose
