@@ -187,5 +187,7 @@ Not run or not checked
 Each figure is from one placement, and some paths have moved by 50 to
 100 ps between placements of the same RTL, so run 18b meets the -60 ps goal
 by 0.7 ps only. Hold at FF is with ideal clocks. No stage after placement
-ran, and coverage, the equivalence checks and ``make xsim`` were not run on
-this RTL.
+ran, and coverage and the equivalence checks were not run on this RTL.
+``make xsim`` passed on it::
+
+    xsim: PASS none of 121 control outputs unknown in 408 cycles after reset, 2 output beats
