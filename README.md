@@ -47,7 +47,7 @@ the slice's views from its clock tree database, so they are estimates.
 | Top routing | no overflow, routed | global route overflow 115 on the 45.36 um spine (50,571 at 30.24 um); detailed route not finished | runs 12t to 14t |
 | Mutants | 26 of 30 and 14 of 20 | slice 26 and 15, top 28 and 16 (both pass) | CI at 51c4ce1 |
 | Coverage | 90% of lines and branches | top 95.5% and 94.0%, slice 94.7% and 93.2% (in CI) | CI at 51c4ce1 |
-| Four-state reset simulation | no control output unknown | none of 121 unknown | `make xsim` on the RTL of 36a57a6 |
+| Four-state reset simulation | no control output unknown | none of 121 unknown | `make xsim` on the RTL of a037df1 (run 18) |
 | Static IR drop | 3% per rail at 1.25 times the workload | not judged; an estimate without workload activity gives about 6% in the slice | `runs/07_own_checks.rst` |
 | Sign-off | SIGNOFF PASS at both levels in both modes | `lock`, `design`, `bench`, `coverage`, `mutants` and `--early` only; no level is routed | |
 
