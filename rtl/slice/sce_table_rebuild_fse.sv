@@ -92,7 +92,7 @@ module sce_table_rebuild_fse #(
   endfunction
 
   // Keep each symbol's next state, with one read and one write port
-  logic [STATE_BITS-1:0] state [SYMBOLS];
+  logic [SYMBOLS-1:0][STATE_BITS-1:0] state;
   logic [SYMBOLS-1:0] low;
   logic [5:0] read_symbol;
   logic [STATE_BITS-1:0] read_state;
@@ -105,9 +105,12 @@ module sce_table_rebuild_fse #(
   assign read_state = state[read_symbol];
   assign read_low = low[read_symbol];
 
-  // Clock each symbol's state only when it is written or cleared, to spare a load mux on every bit
+  // Clock each symbol's state only when it is written or cleared, to spare a
+  // load mux on every bit. Each state is a register of its own, because
+  // Yosys cannot map an unpacked array whose entries have their own clocks.
   for (genvar s = 0; s < SYMBOLS; s++) begin : gen_state
     logic state_clk;
+    logic [STATE_BITS-1:0] entry;
 
     sce_clock_gate u_gate (
       .clk(clk),
@@ -117,8 +120,10 @@ module sce_table_rebuild_fse #(
     );
 
     always_ff @(posedge state_clk) begin
-      state[s] <= write_state;
+      entry <= write_state;
     end
+
+    assign state[s] = entry;
   end
 
   always_ff @(posedge clk) begin

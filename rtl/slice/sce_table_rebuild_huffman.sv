@@ -216,7 +216,7 @@ module sce_table_rebuild_huffman (
   logic fetch_capture;
 
   // Gather short codes in one row a class and write the row when it is full
-  logic [63:0] gather [3];
+  logic [2:0][63:0] gather;
   logic [7:0] gather_mask [3];
   logic [1:0] small_lane;
   logic [10:0] small_position;
@@ -742,10 +742,13 @@ module sce_table_rebuild_huffman (
     big_next <= desc_rdata;
   end
 
-  // Clock each class's gather row when a short code of that class is placed
+  // Clock each class's gather row when a short code of that class is placed.
+  // Each row is a register of its own, because Yosys cannot map an unpacked
+  // array whose entries have their own clocks.
   for (genvar k = 0; k < 3; k++) begin : gen_gather
     logic gather_clk;
     logic [63:0] placed;
+    logic [63:0] row;
 
     always_comb begin
       placed = gather[k];
@@ -764,8 +767,10 @@ module sce_table_rebuild_huffman (
     );
 
     always_ff @(posedge gather_clk) begin
-      gather[k] <= placed;
+      row <= placed;
     end
+
+    assign gather[k] = row;
   end
 
   assign busy = phase != IDLE;
