@@ -139,6 +139,26 @@ top-floorplan: $(TOP_DIR)/floorplan.odb
 top-pdn: $(TOP_DIR)/pdn.odb
 top-place: $(TOP_DIR)/place.odb
 
+# Unplaced database of each synthesized netlist, which sign-off's logic
+# checks read in place of the routed one (-D database=synth). The top needs
+# the slice's abstract, which ABSTRACT_SOURCE=floorplan gives before the
+# slice is placed.
+$(SLICE_DIR)/synth.odb: $(SLICE_DIR)/synth.v flow/scripts/netlist_db.tcl $(FLOW_COMMON)
+	$(SLICE_ENV) EXTRA_LEFS= $(OPENROAD) flow/scripts/netlist_db.tcl > $(SLICE_DIR)/netlist_db.log 2>&1 || (tail -20 $(SLICE_DIR)/netlist_db.log; exit 1)
+	@grep "^netlist_db:" $(SLICE_DIR)/netlist_db.log
+
+$(TOP_DIR)/synth.odb: $(TOP_DIR)/synth.v $(SLICE_DIR)/sce_slice.lef flow/scripts/netlist_db.tcl $(FLOW_COMMON)
+	$(TOP_ENV) EXTRA_LEFS=$(SLICE_DIR)/sce_slice.lef $(OPENROAD) flow/scripts/netlist_db.tcl > $(TOP_DIR)/netlist_db.log 2>&1 || (tail -20 $(TOP_DIR)/netlist_db.log; exit 1)
+	@grep "^netlist_db:" $(TOP_DIR)/netlist_db.log
+
+slice-netlist-checks: $(SLICE_DIR)/synth.odb
+	signoff run signoff/sce_slice.toml --only logic -D database=synth --out $(SLICE_DIR)/netlist_checks -j $(FLOW_THREADS)
+
+top-netlist-checks: $(TOP_DIR)/synth.odb
+	signoff run signoff/sce_top.toml --only logic -D database=synth --out $(TOP_DIR)/netlist_checks -j $(FLOW_THREADS)
+
+.PHONY: slice-netlist-checks top-netlist-checks
+
 # Clock tree, routing, post-route repair and GDS, alike at both levels.
 # $(1) is the level's folder, $(2) its environment, $(3) its target prefix,
 # $(4) what its GDS needs beyond its own DEF and $(5) its congestion

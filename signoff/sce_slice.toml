@@ -2,9 +2,14 @@
 include = "signoff/sce_slice.limits.toml"
 design = "designs/sce_slice.json"
 
+# The routed database by default. The logic checks can also read the
+# unplaced netlist database (-D database=synth) before there is a layout.
+[vars]
+database = "final"
+
 [files]
 synth = "build/sce_slice/synth.v"
-odb = "build/sce_slice/final.odb"
+odb = "build/sce_slice/$database.odb"
 gds = "build/sce_slice/final.gds"
 
 # SRAMs: the kit's LEF, run-time Liberty copies without internal power, and

@@ -3,9 +3,14 @@ include = "signoff/sce_top.limits.toml"
 design = "designs/sce_top.json"
 patience = 3
 
+# The routed database by default. The logic checks can also read the
+# unplaced netlist database (-D database=synth) before there is a layout.
+[vars]
+database = "final"
+
 [files]
 synth = "build/sce_top/synth.v"
-odb = "build/sce_top/final.odb"
+odb = "build/sce_top/$database.odb"
 gds = "build/sce_top/final.gds"
 
 # The hardened slice, from its routed database and its own sign-off run
