@@ -92,7 +92,7 @@ module sce_table_rebuild_fse #(
   endfunction
 
   // Keep each symbol's next state, with one read and one write port
-  logic [SYMBOLS-1:0][STATE_BITS-1:0] state;
+  logic [0:SYMBOLS-1][STATE_BITS-1:0] state;
   logic [SYMBOLS-1:0] low;
   logic [5:0] read_symbol;
   logic [STATE_BITS-1:0] read_state;

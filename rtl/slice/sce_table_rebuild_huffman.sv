@@ -216,7 +216,7 @@ module sce_table_rebuild_huffman (
   logic fetch_capture;
 
   // Gather short codes in one row a class and write the row when it is full
-  logic [2:0][63:0] gather;
+  logic [0:2][63:0] gather;
   logic [7:0] gather_mask [3];
   logic [1:0] small_lane;
   logic [10:0] small_position;
