@@ -80,19 +80,21 @@ output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
-# Scan shift holds test_mode high, which keeps the internal reset released,
-# so the reset crossing is judged in function mode only
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "test_mode holds the reset synchronizer's clear released during scan shift"
-
+# Scan shift holds test_mode high, which holds the reset synchronizer's
+# clear released, so rst_n reaches no register in shift mode and has an entry
+# in function mode only
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n is asserted asynchronously and released through the reset synchronizer in sce_reset_sync"
+
+# Address bits below the row and beat size
+[[allow]]
+what = "constant_output"
+names = ["fill_req_addr[0]", "fill_req_addr[1]", "fill_req_addr[2]", "fill_req_addr[3]", "fill_req_addr[4]", "fill_req_addr[5]",
+         "spill_addr[0]", "spill_addr[1]", "spill_addr[2]", "spill_addr[3]", "spill_addr[4]"]
+reason = "fill requests are 64-byte aligned and spill beats 32-byte aligned (Interface, Ports of sce_top), so these bits are tied low"
 
 [[inserted]]
 hold = { scan_en = 0 }
