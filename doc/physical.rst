@@ -483,6 +483,11 @@ database), so touching a file does not rebuild anything.
    * - ``top-early-synth``
      - ``signoff run --early`` on the top's synthesized netlist, for CI,
        into ``build/sce_top/early_synth``
+   * - ``slice-netlist-checks``, ``top-netlist-checks``
+     - ``signoff run --only logic -D database=synth`` on an unplaced
+       database of the synthesized netlist (``synth.odb``), into
+       ``build/LEVEL/netlist_checks``. Before the slice is placed, give the
+       top ``ABSTRACT_SOURCE=floorplan`` for the slice's views.
    * - ``slice-picture``, ``top-picture``
      - The placed layout picture in ``runs/``
 

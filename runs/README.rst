@@ -617,6 +617,13 @@ count. Every run after the first read the RTL with
      - top, slice
      - 
      - mutants and bench, no layout
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``14_mutants``
    * - 16d
      - slice
      - 76,532
@@ -660,7 +667,6 @@ count. Every run after the first read the RTL with
      - 
      - 
      - 
-     - ``14_mutants``
      - ``16d_slice_detailed_route``
    * - 17a
      - slice
@@ -695,6 +701,28 @@ count. Every run after the first read the RTL with
      - 
      - 19,402
      - ``17_slice_merged_plan``
+   * - 18s
+     - slice
+     - 76,756
+     - synthesis, logic checks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 18,023
+     - ``18s_netlist_checks``
+   * - 18s
+     - top
+     - 45,823
+     - synthesis, logic checks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 7,712
+     - ``18s_netlist_checks``
 
 Rows 7a to 7c, 7e and 7f each placed the slice with the changes of one
 group of units alone, and rows 12a to 12d placed the merge of those groups.
@@ -721,6 +749,10 @@ with a row but no layout figures: it records the cases that give every slice
 the same mix, the directory checks, the top's mutants at 28 of 30 and 16 of
 20, the slice's at 27 of 30 and 16 of 20, and the bench cut from 65 s to
 36 s under ``signoff``.
+``18s_netlist_checks`` records the first logic checks at both levels, on
+unplaced databases of the synthesized netlists: the slice's RTL change that
+let ``rtl`` read it, and the slice's inverted flops, on which every output
+differs from the RTL while the top passes.
 ``09_integration_bench`` records the two bench runs that failed on the
 merged RTL, a raw block longer than its header that never finished and
 counters read before the last unit, and their fixes. It has no row either.

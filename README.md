@@ -19,9 +19,12 @@ M6 band over the gap between them, the tables along the far edge, the M5
 ## Targets and results
 
 The RTL and bench figures come from the clean-clone CI run of commit
-51c4ce1, whose RTL, bench, cases and flow equal this README's commit (the
-RTL last changed in 36a57a6). The bench figures are those that `signoff` reads from the
-twelve runs. Layout figures come from the run records in `runs/`, each on
+51c4ce1, whose bench and cases equal this README's commit. The RTL changed
+after it only in the table-rebuild unit, where the FSE states and the
+Huffman gather rows became one register an entry (run 18s). On that RTL
+the bench under `signoff` passed with the same figures, and mutants and
+coverage were not run again. The bench figures are those that `signoff`
+reads from the twelve runs. Layout figures come from the run records in `runs/`, each on
 the RTL that its record names (`runs/README.rst` has the table). Placement
 figures use ideal clocks and the SRAMs' typical-only views, and the top uses
 the slice's views from its clock tree database, so they are estimates.
@@ -36,7 +39,7 @@ the slice's views from its clock tree database, so they are estimates.
 | Output rate | 32 bytes a cycle | 20.0 bytes a cycle | bench run `test=backpressure` |
 | Clock, slice | 850 MHz (1.176 ns) at SS, placed within 60 ps | placed setup WNS -28.5 ps, TNS -0.65 ns, hold -8.9 ps on the macro plan of run 13; -79.2 ps and -10.1 ns on the paired bank plan of this commit | runs 14g and 17b, `runs/14_slice_timing_rtl.rst`, `runs/17_slice_merged_plan.rst` |
 | Clock, top | 850 MHz (1.176 ns) at SS, placed within 60 ps | placed setup WNS -32.2 ps on the slice views of the clock tree database; after the tree -346.7 ps at the clock gates' enables, hold +6.6 ps at FF | run 14t, `runs/14t_top_taller_spine.rst` |
-| Slice cells | 50,000 planned; sign-off's size check allows 1.5 times | 76,578 after synthesis; 72,552 counted by the size check | run 14g |
+| Slice cells | 50,000 planned; sign-off's size check allows 1.5 times | 76,756 after synthesis; 72,695 counted by the size check | run 18s, `runs/18s_netlist_checks.rst` |
 | Top cells | 24,000 planned; sign-off's size check allows 1.5 times | 45,549 after synthesis | run 7, `runs/07_top_synthesis_rework.rst` |
 | Slice utilization | 46% | 46.0% at the floorplan | run 17b |
 | Channels between slices | at most 12 um | 10.04 um; the spine is 45.36 um (DR-18) | runs 4 and 14t |
@@ -47,7 +50,7 @@ the slice's views from its clock tree database, so they are estimates.
 | Coverage | 90% of lines and branches | top 95.5% and 94.0%, slice 94.7% and 93.2% (in CI) | CI at 51c4ce1 |
 | Four-state reset simulation | no control output unknown | none of 121 unknown | `make xsim` on the RTL of 36a57a6 |
 | Static IR drop | 3% per rail at 1.25 times the workload | not judged; an estimate without workload activity gives about 6% in the slice | `runs/07_own_checks.rst` |
-| Sign-off | SIGNOFF PASS at both levels in both modes | `lock`, `design`, `bench`, `coverage`, `mutants` and `--early` only; no level is routed | |
+| Sign-off | SIGNOFF PASS at both levels in both modes | `lock`, `design`, `bench`, `coverage`, `mutants` and `--early`, and the logic checks on the synthesized netlists; no level is routed | run 18s for the logic checks |
 
 `COPY_BYTES` is 16. The first synthesis of the slice at 32 counted 138,469
 cells, and 16 is the value in the allowed range of 16 to 32 that comes nearest
@@ -110,8 +113,14 @@ Open (see `signoff/pending`, `doc/design_review.rst` and `runs/`):
   but the scan trace, flat timing, clock figures and IR map miss or cannot
   judge yet (`signoff/pending`, `runs/07_own_checks.rst`); none has run on a
   routed database.
-- The slice is synthesized with its flops stored inverted (`INVERT_FLOPS`),
-  and sign-off's `equiv` and `rtl` checks have not yet run on such a netlist.
+- The slice is synthesized with its flops stored inverted (`INVERT_FLOPS`).
+  On its synthesized netlist sign-off's `rtl` check finds all 590 outputs
+  different from the RTL, because it pairs each flop with the RTL's register
+  of its name and compares the stored value. Synthesized without
+  `INVERT_FLOPS`, all 590 outputs are proved and 2,628 of 8,821 registers
+  stay unproved. `equiv` passes there, but only compares the netlist with
+  itself until a layout exists. The top, whose flops are plain, passes `rtl`
+  (`runs/18s_netlist_checks.rst`).
 - `signoff`'s mutants check builds the bench from the Verilog that Yosys
   writes, and Verilator reads a part-select write with a variable base in it
   as a write to slot 0. The RTL avoids that construct
@@ -136,6 +145,7 @@ Verilog, rumur (for `make model`), Python 3 with the `zstandard`, `lz4` and
 | `make model` | The Murphi protocol models (outside CI) |
 | `make slice-place`, `make top-place` | The flow by stage up to placement; `-cts`, `-groute`, `-route`, `-final` and `-gds` go on at each level; see `doc/physical.rst` |
 | `make signoff` | Both levels to GDS, `signoff run` on each, and the project's own checks (not yet run to the end) |
+| `make slice-netlist-checks`, `make top-netlist-checks` | Sign-off's logic group on an unplaced database of each level's synthesized netlist (the top with `ABSTRACT_SOURCE=floorplan` before the slice is placed); `structure` fails the unstitched scan ports |
 | `make own-checks` | The project's own checks: scan shift, four-state reset simulation, flat timing, floorplan and clock figures, IR map |
 | `bash tests/bench/run.sh` | The twelve bench runs outside `signoff` |
 | `python3 tests/cases/generate.py` | Rebuilds the test cases |
