@@ -43,8 +43,8 @@ The first ``rtl`` run on the slice could not read the RTL::
             read_verilog: yosys exited with 1: rtl/slice/sce_slice_pkg.sv:24: ERROR: syntax error, unexpected TOK_ID
 
 The check reads unpacked arrays as memories, which the flow's synthesis
-does not (``--no-implicit-memories``). Its read script, run again by hand,
-gives the three arrays that ``memory_map`` leaves::
+does not (``--no-implicit-memories``). Its read script, rerun with the
+log kept, names the three arrays that ``memory_map`` leaves::
 
     Not mapping memory \u_rebuild.u_sequence_tables.state in module \sce_slice (write clock 1 is incompatible with other clocks).
     Not mapping memory \u_rebuild.u_weight_table.state in module \sce_slice (write clock 1 is incompatible with other clocks).
@@ -53,10 +53,11 @@ gives the three arrays that ``memory_map`` leaves::
 Each entry of these arrays has a clock gate of its own. The FSE builder's
 states and the Huffman fill's gather rows are now one register an entry
 inside the generate loop, read through a packed array in the old element
-order (commits a1fda0e and fcafdfe). The slice's unit benches (22 runs),
-the data side and top unit benches, ``design`` and the bench under
-sign-off pass on it (``bench``: 15 of 15, 41 s for the runs, with the
-same figures as the README). The netlist gained 178 cells (76,735 in
+order (commits a1fda0e and fcafdfe). The slice's unit bench passed all
+22 runs on both commits, and the data side and top unit benches, which do
+not read these files, on the first. ``design`` and the bench under
+sign-off pass on fcafdfe (``bench``: 15 of 15, 41 s for the runs, with
+the same figures as the README). The netlist gained 178 cells (76,735 in
 ``synth_cells``), in units with unchanged RTL too, and was not placed.
 
 Every slice output differs with inverted flops
@@ -94,9 +95,10 @@ The flow still stores the slice's flops inverted, because the slice now
 being routed uses that netlist. The three ``rtl`` items are pending.
 Without ``INVERT_FLOPS`` the slice had 78,318 cells against 76,405 on the
 same RTL, close to the 1,800 inverters that run 12 saved.
-Comparing the earlier netlist with the new one proved all 590 outputs.
-Only the 192 gather bits, renamed ``gen_gather[k].row``, and the 64 Huffman
-table write-data inputs that they feed were not paired.
+``equiv`` from a scratch configuration, with the database of a721b16's
+netlist against the netlist of fcafdfe, proved all 590 outputs. Only the
+192 gather bits, now named ``gen_gather[k].row``, and the 64 Huffman table
+write-data inputs that they feed were not paired.
 
 The top
 -------
