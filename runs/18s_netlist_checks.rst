@@ -8,7 +8,11 @@ compared with its RTL. These runs give both levels the logic group on the
 netlists of ``make slice-synth top-synth FLOW_THREADS=2``, with no layout,
 at two threads (``-j 2``). The slice was built from the RTL of a721b16 and
 then of each fix below, and the top from the RTL of a1fda0e, which equals
-main's for the top.
+main's for the top. ``make top-netlist-checks ABSTRACT_SOURCE=floorplan
+FLOW_THREADS=2`` then repeated the top's logic group on the RTL of fcafdfe,
+with the configuration changes below, and gave the same ``rtl`` and
+``equiv`` passes, ``size`` open and the scan items alone in ``structure``
+and ``crossings``.
 
 Reading a netlist without a layout
 ----------------------------------
