@@ -617,6 +617,13 @@ count. Every run after the first read the RTL with
      - top, slice
      - 
      - mutants and bench, no layout
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``14_mutants``
    * - 16d
      - slice
      - 76,532
@@ -660,7 +667,6 @@ count. Every run after the first read the RTL with
      - 
      - 
      - 
-     - ``14_mutants``
      - ``16d_slice_detailed_route``
    * - 17a
      - slice
