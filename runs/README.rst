@@ -723,6 +723,17 @@ count. Every run after the first read the RTL with
      - 
      - 19,699
      - ``18_slice_fill_write``
+   * - 19
+     - slice
+     - 
+     - bench trace, no layout
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``19_slice_rates``
 
 Rows 7a to 7c, 7e and 7f each placed the slice with the changes of one
 group of units alone, and rows 12a to 12d placed the merge of those groups.
@@ -750,6 +761,10 @@ with a row but no layout figures: it records the cases that give every slice
 the same mix, the directory checks, the top's mutants at 28 of 30 and 16 of
 20, the slice's at 27 of 30 and 16 of 20, and the bench cut from 65 s to
 36 s under ``signoff``.
+``19_slice_rates`` traces the bench's literal and sequence rate runs in
+slice 0. Both decode loops run at their stated rates, and the table builds
+at the block boundaries take the cycles that both figures miss. It changed
+no RTL, so its row has no layout figures.
 ``09_integration_bench`` records the two bench runs that failed on the
 merged RTL, a raw block longer than its header that never finished and
 counters read before the last unit, and their fixes. It has no row either.
