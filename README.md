@@ -31,8 +31,8 @@ the slice's views from its clock tree database, so they are estimates.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Bench | twelve runs pass, under 40 s together | 12 of 12 pass; 36.5 s (top) and 38.1 s (slice) under `signoff` | CI at 51c4ce1, `runs/14_mutants.rst` |
-| Literals per cycle | at least 0.95 | 0.912 | bench run `test=literals` |
-| Sequences per cycle | at least 0.95 of 1/3 | 0.250 (0.75 of 1/3) | bench run `test=sequences` |
+| Literals per cycle | at least 0.95 | 0.912; the decoder's loop takes 8,194 cycles for the 8,192 literals, and the first block's Huffman table (594 cycles) and the last block's output (113) take most of the other 790 | bench run `test=literals`, run 19 (`runs/19_slice_rates.rst`) |
+| Sequences per cycle | at least 0.95 of 1/3 | 0.250 (0.75 of 1/3); the 1,000 sequences take exactly 3,000 cycles, and the two blocks' FSE table builds take 908 of the other 1,000 | bench run `test=sequences`, run 19 (`runs/19_slice_rates.rst`) |
 | Copy rate (`copy_bytes_per_cycle` / `COPY_BYTES`) | at least 0.95 | 15.858 / 16 = 0.991 | bench run `test=workload` |
 | Context swap | at most 300 cycles | 264 cycles (`SWAP_MAX`) in the workload run, and at most 270 in swap8; the slice unit bench's worst swap case reaches the counter's 1,023 | bench runs `test=workload`, `test=swap8`; `tests/unit/slice/run.sh` |
 | Output rate | 32 bytes a cycle | 20.0 bytes a cycle | bench run `test=backpressure` |
@@ -89,7 +89,14 @@ Open (see `signoff/pending`, `doc/design_review.rst` and `runs/`):
 
 - Literal and sequence rates, the output rate, the swap bound for blocks
   with raw literals and large FSE tables, and compressed Zstandard blocks of
-  more than 8,189 content bytes (DR-15).
+  more than 8,189 content bytes (DR-15). Both decode loops run at their
+  stated rates, and the bench's span also holds each block's table builds
+  (run 19). On the bench's cases the sequence bound needs the next block's
+  tables built while a block decodes and faster FSE builders, which changes
+  the architecture. The literal bound needs more than a faster Huffman
+  table build, because the table's 256 row writes, the stream switches,
+  the block turnaround and the last block's output already take more than
+  the 431 cycles it leaves.
 - On the paired bank plan the slice places 0.7 ps inside the 60 ps goal
   (run 18b), with the Huffman decoder's loop from the literal cursor into
   the Huffman table worst and the FSE builder's next states 4 ps behind.
