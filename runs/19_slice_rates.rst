@@ -106,6 +106,11 @@ after another, takes 908 of the 1,000 cycles over the 3,000 of the loop. In
 ``literals`` the first block's Huffman table takes 594 of the 790 cycles
 over the literals, and the last block's output 113.
 
+Runs 7a and 7b reached the same split on their RTL, from a trace in the
+slice harness (``07a_table_rebuild``, ``07b_stream_decoders``). This trace
+repeats it in the engine bench on the RTL of run 18, whose timing changes
+since then added no cycle to either loop.
+
 What a fix would take
 ---------------------
 
