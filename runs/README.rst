@@ -8,7 +8,8 @@ and 35 ps of uncertainty, and hold at the fast corner. Clocks are ideal up
 to placement and propagated from the clock tree on. Overflow is the
 placement density overflow at the end of global placement, or the total
 overflow of global routing for a row at that stage. No run has passed
-detailed routing yet, so there is no DRC count. Area is the standard-cell
+detailed routing yet, so there is no DRC count (run 20d records the
+router's markers pass by pass). Area is the standard-cell
 area after synthesis,
 and after placement the design area from ``report_design_area`` (macros
 included). The RTL changed between runs, so each row gives its own cell
@@ -756,6 +757,72 @@ count. Every run after the first read the RTL with
      - 
      - 
      - ``19_slice_rates``
+   * - 20
+     - slice
+     - 77,558
+     - placement, paired banks
+     - -43.8
+     - -1.83
+     - -6.1
+     - 0.0987
+     - 
+     - 19,720
+     - ``20_slice_frozen_rtl``
+   * - 20
+     - slice
+     - 77,558
+     - tree
+     - -82.9
+     - -4.84
+     - -8.1
+     - 
+     - 
+     - 20,939
+     - ``20_slice_frozen_rtl``
+   * - 20
+     - slice
+     - 77,558
+     - global route, repaired
+     - -14.0
+     - -0.12
+     - -20.7
+     - 0
+     - 
+     - 21,208
+     - ``20_slice_frozen_rtl``
+   * - 20d
+     - slice
+     - 76,578
+     - tree
+     - -57.8
+     - -0.30
+     - -5.0
+     - 
+     - 
+     - 20,735
+     - ``20d_slice_global_route_repair``
+   * - 20d
+     - slice
+     - 76,578
+     - global route
+     - -254.4
+     - -4.72
+     - +6.0
+     - 0
+     - 
+     - 20,939
+     - ``20d_slice_global_route_repair``
+   * - 20d
+     - slice
+     - 76,578
+     - global route, repaired
+     - +0.2
+     - 0
+     - +9.8
+     - 0
+     - 
+     - 20,963
+     - ``20d_slice_global_route_repair``
 
 Rows 7a to 7c, 7e and 7f each placed the slice with the changes of one
 group of units alone, and rows 12a to 12d placed the merge of those groups.
@@ -791,6 +858,10 @@ differs from the RTL while the top passes.
 slice 0. Both decode loops run at their stated rates, and the table builds
 at the block boundaries take the cycles that both figures miss. It changed
 no RTL, so its row has no layout figures.
+``20_slice_frozen_rtl`` places the frozen RTL and takes it through the
+tree and the new repair stage after global routing. ``20d_slice_global_route_repair``
+brings in setup repair after the tree and that repair stage, on the RTL of
+run 18a, and records the slice's first detailed route through its passes.
 ``09_integration_bench`` records the two bench runs that failed on the
 merged RTL, a raw block longer than its header that never finished and
 counters read before the last unit, and their fixes. It has no row either.
