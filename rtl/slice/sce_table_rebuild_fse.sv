@@ -92,7 +92,7 @@ module sce_table_rebuild_fse #(
   endfunction
 
   // Keep each symbol's next state, with one read and one write port
-  logic [0:SYMBOLS-1][STATE_BITS-1:0] state;
+  logic [STATE_BITS-1:0] state [SYMBOLS];
   logic [SYMBOLS-1:0] low;
   logic [5:0] read_symbol;
   logic [STATE_BITS-1:0] read_state;
@@ -108,6 +108,9 @@ module sce_table_rebuild_fse #(
   // Clock each symbol's state only when it is written or cleared, to spare a
   // load mux on every bit. Each state is a register of its own, because
   // Yosys cannot map an unpacked array whose entries have their own clocks.
+  // The array only carries the registers' outputs, and it stays unpacked,
+  // because as one packed vector it tied every entry's gated clock into one
+  // loop that Verilator's line-coverage build could not settle.
   for (genvar s = 0; s < SYMBOLS; s++) begin : gen_state
     logic state_clk;
     logic [STATE_BITS-1:0] entry;

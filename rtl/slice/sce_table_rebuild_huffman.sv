@@ -216,7 +216,7 @@ module sce_table_rebuild_huffman (
   logic fetch_capture;
 
   // Gather short codes in one row a class and write the row when it is full
-  logic [0:2][63:0] gather;
+  logic [63:0] gather [3];
   logic [7:0] gather_mask [3];
   logic [1:0] small_lane;
   logic [10:0] small_position;
@@ -744,14 +744,16 @@ module sce_table_rebuild_huffman (
 
   // Clock each class's gather row when a short code of that class is placed.
   // Each row is a register of its own, because Yosys cannot map an unpacked
-  // array whose entries have their own clocks.
+  // array whose entries have their own clocks. A row is placed into from its
+  // own register, and the array stays unpacked, for the reason given in the
+  // FSE builder.
   for (genvar k = 0; k < 3; k++) begin : gen_gather
     logic gather_clk;
     logic [63:0] placed;
     logic [63:0] row;
 
     always_comb begin
-      placed = gather[k];
+      placed = row;
       for (int j = 0; j < 8; j++) begin
         if (class_place[k][j]) begin
           placed[8 * j +: 8] = small_pick_symbol;
