@@ -2,6 +2,10 @@
 
 FLOW_THREADS ?= 5
 PLACE_DENSITY ?= 0.60
+# The top's spine is a third full. At the slice's density its placer packed
+# the stream directory into the middle of the spine, across which every
+# column link runs, and global routing overflowed there.
+TOP_PLACE_DENSITY ?= 0.45
 REPAIR_TNS ?= 20
 REPAIR_ITERATIONS ?= 50
 HOLD_MARGIN ?= 10
@@ -131,10 +135,10 @@ $(TOP_DIR)/pdn.odb: $(TOP_DIR)/pdn.hash
 	@grep -E "^top_pdn:|PSM-00" $(TOP_DIR)/pdn.log
 
 $(TOP_DIR)/place.hash: $(TOP_DIR)/pdn.odb $(SLICE_DIR)/sce_slice.lef flow-force
-	$(call input_hash,$(TOP_DIR)/pdn.odb $(SLICE_DIR)/views/sce_slice_ss.lib $(SLICE_DIR)/views/sce_slice_ff.lib $(FLOW_COMMON) flow/scripts/place.tcl flow/scripts/scan_stitch.tcl flow/sdc/sce_top.sdc flow/sdc/sce_top.func.sdc,$(PLACE_DENSITY) $(REPAIR_TNS) $(REPAIR_ITERATIONS))
+	$(call input_hash,$(TOP_DIR)/pdn.odb $(SLICE_DIR)/views/sce_slice_ss.lib $(SLICE_DIR)/views/sce_slice_ff.lib $(FLOW_COMMON) flow/scripts/place.tcl flow/scripts/scan_stitch.tcl flow/sdc/sce_top.sdc flow/sdc/sce_top.func.sdc,$(TOP_PLACE_DENSITY) $(REPAIR_TNS) $(REPAIR_ITERATIONS))
 
 $(TOP_DIR)/place.odb: $(TOP_DIR)/place.hash
-	$(TOP_ENV) PLACE_DENSITY=$(PLACE_DENSITY) REPAIR_TNS=$(REPAIR_TNS) REPAIR_ITERATIONS=$(REPAIR_ITERATIONS) SCAN_OFFSET=32 $(OPENROAD) flow/scripts/place.tcl > $(TOP_DIR)/place.log 2>&1 || (tail -20 $(TOP_DIR)/place.log; exit 1)
+	$(TOP_ENV) PLACE_DENSITY=$(TOP_PLACE_DENSITY) REPAIR_TNS=$(REPAIR_TNS) REPAIR_ITERATIONS=$(REPAIR_ITERATIONS) SCAN_OFFSET=32 $(OPENROAD) flow/scripts/place.tcl > $(TOP_DIR)/place.log 2>&1 || (tail -20 $(TOP_DIR)/place.log; exit 1)
 	@grep -E "^(place|scan_stitch):" $(TOP_DIR)/place.log
 
 top-synth: $(TOP_DIR)/synth.v
