@@ -1,7 +1,17 @@
 # Clock tree
 
 source flow/scripts/load.tcl
-read_db $build_dir/place.odb
+
+# Build the top's trunk and trees in a session of their own, and time them
+# in this one. Repair stopped on a stale pin (signal 11, and ORD-2018 once
+# the timing graph was dropped) in the session whose network the trunk
+# script had edited after the tree builder timed it.
+if {$design eq "sce_top"} {
+    exec openroad -no_init -threads $::env(THREADS) -exit flow/scripts/top_trunk.tcl >@ stdout 2>@ stderr
+    read_db $build_dir/trunk.odb
+} else {
+    read_db $build_dir/place.odb
+}
 read_sdc flow/sdc/$design.func.sdc
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
@@ -124,9 +134,7 @@ if {$design eq "sce_slice"} {
 set clock_top_layer [expr {$design eq "sce_slice" ? "M6" : "M7"}]
 set_routing_layers -signal M2-$clock_top_layer -clock M4-$clock_top_layer
 estimate_parasitics -placement
-if {$design eq "sce_top"} {
-    source flow/scripts/top_trunk.tcl
-} else {
+if {$design eq "sce_slice"} {
     clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
         -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable -repair_clock_nets
 }

@@ -1,5 +1,27 @@
 # Top clock trunk
 
+source flow/scripts/load.tcl
+read_db $build_dir/place.odb
+read_sdc flow/sdc/$design.func.sdc
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use_cells
+set_routing_layers -signal M2-M7 -clock M4-M7
+set block [ord::get_db_block]
+set clock_net [$block findNet clk]
+
+# Take the slices' clock pins off clk for their taps
+set macro_clock_pins {}
+foreach iterm [$clock_net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend macro_clock_pins $iterm
+    }
+}
+foreach iterm $macro_clock_pins {
+    $iterm disconnect
+}
+estimate_parasitics -placement
+
 # Find the spine's centre line
 set dbu [$block getDbUnitsPerMicron]
 set trunk_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
@@ -86,11 +108,18 @@ foreach {half west east} {west 0 1 east 2 3} {
 # stages more than the gates, in place of a gate and its tree, because the
 # tree builder does not balance the gated nets against the column nets
 # that it is given and the scan chains run between both kinds of register.
-# The counts come from the clock tree runs in the run records.
+# Gates of up to 32 registers take two stages more than the other gates,
+# because their own trees are shallow. On the common gate branch their
+# registers were clocked before the plain ones, and their enables, which
+# plain registers launch, lost that lead and the gate's own delay. The
+# counts come from the clock tree runs in the run records.
 set slice_stages {0 1 1 1 2 1 3 1}
 set gate_stages {0 5 1 5 2 5 3 5}
+set small_gate_stages {0 7 1 7 2 7 3 7}
 set plain_stages {0 9 1 9 2 9 3 9}
+set small_gate_limit 32
 set gates_nets {}
+set small_gates_nets {}
 set registers_nets {}
 foreach column $columns {
     set x [dict get $column_x $column]
@@ -104,7 +133,9 @@ foreach column $columns {
         $iterm connect $driver_net
     }
 
-    foreach {branch stages net_name} [list gates $gate_stages clk_column_$column registers $plain_stages clk_column_${column}_registers] {
+    foreach {branch stages net_name} [list gates $gate_stages clk_column_$column \
+        small_gates $small_gate_stages clk_column_${column}_small_gates \
+        registers $plain_stages clk_column_${column}_registers] {
         set driver_net [dict get $tap_nets $column]
         set count [dict get $stages $column]
         for {set i 0} {$i <= $count} {incr i} {
@@ -134,7 +165,12 @@ foreach iterm [$clock_net getITerms] {
     }
     $iterm disconnect
     if {[regexp {^ICG} [[$inst getMaster] getName]]} {
-        $iterm connect [dict get $gates_nets $column]
+        set gated_sinks [llength [[[$inst findITerm GCLK] getNet] getITerms]]
+        if {$gated_sinks <= $small_gate_limit + 1} {
+            $iterm connect [dict get $small_gates_nets $column]
+        } else {
+            $iterm connect [dict get $gates_nets $column]
+        }
     } else {
         $iterm connect [dict get $registers_nets $column]
     }
@@ -147,7 +183,8 @@ foreach column $columns {
 
 # List the gated nets below the columns, since the tree builder builds
 # only the nets that it is given
-set pending [lmap column $columns {dict get $gates_nets $column}]
+set pending [concat [lmap column $columns {dict get $gates_nets $column}] \
+    [lmap column $columns {dict get $small_gates_nets $column}]]
 set tree_roots [concat $pending [lmap column $columns {dict get $registers_nets $column}]]
 set gated_nets {}
 while {[llength $pending]} {
@@ -190,7 +227,7 @@ proc tree_of {inst} {
             return [$net getName]
         }
         set name [$driver getName]
-        if {[regexp {^ICG} [[$driver getMaster] getName]] || [regexp {^clk_(gates|registers)_[0-9]+_root$} $name]} {
+        if {[regexp {^ICG} [[$driver getMaster] getName]] || [regexp {^clk_(gates|small_gates|registers)_[0-9]+_root$} $name]} {
             return $name
         }
         set net [[$driver findITerm A] getNet]
@@ -322,6 +359,4 @@ while {$found} {
 }
 puts "top_trunk: removed $removed buffers of the old scan hops"
 
-# Keep the slices on their taps. The clock tree stage would otherwise hang
-# every block's clock pin on the register tree.
-set macro_clock_pins {}
+write_db $build_dir/trunk.odb
