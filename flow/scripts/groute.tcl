@@ -16,10 +16,12 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 # tenth is left there. The east-west wires over the banks have only M6.
 # The top's spine cannot spare that much, because its horizontal tracks
 # carry the four column links and every local wire, so it keeps a tenth on
-# M2 to M4 and nothing above.
+# M2 and M3, where its cells' pins are reached, and nothing above. M4 has no
+# cell pins, and the grid's M2 to M7 via stacks already take a track of it
+# in every row at each M7 strap.
 if {$design eq "sce_top"} {
-    set_global_routing_layer_adjustment M2-M4 0.10
-    set_global_routing_layer_adjustment M5-$top_layer 0.0
+    set_global_routing_layer_adjustment M2-M3 0.10
+    set_global_routing_layer_adjustment M4-$top_layer 0.0
 } else {
     set_global_routing_layer_adjustment M2-M4 0.25
     set_global_routing_layer_adjustment M5-$top_layer 0.10
