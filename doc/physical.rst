@@ -250,9 +250,22 @@ cut between two columns is crossed by the four bus links (256 data bits
 each, with their control), the request lanes, the scan chains and the
 resets, and the spine's cells need the same M2, M4 and M6 tracks for their
 own wires. At the plan's 30.24 um the global route overflowed by 50,571
-even with the derates lowered (run 12t). At 45.36 um it overflows by 115
-and the rows are 31.5% full (run 14t). With the current slice of 148.392
-by 222.75 um the die is 653.508 by 510.84 um.
+even with the derates lowered (run 12t). At 45.36 um the rows are 31.5%
+full, and the global route has no overflow (run 19t) once three more
+conditions hold:
+
+* The top is placed at a target density of 0.45, not the slice's 0.60.
+  At 0.60 the placer packed the stream directory into the middle of the
+  spine, where every column link crosses it.
+* The global router keeps no derate on M4 and above. M4 has no cell pins
+  at the top.
+* Each M7 strap joins the spine's rails through a via stack from M2, whose
+  M4 and M6 pads take about one track in every 0.54 um row. You should
+  expect the first overflow at the straps, so check there whenever the
+  spine's logic grows.
+
+With the current slice of 148.392 by 222.75 um the die is 653.508 by
+510.84 um.
 
 Top power grid and bumps
 ------------------------
@@ -332,8 +345,8 @@ spine's centre line to the middle of the spine, where it splits into two
 halves of equal length. Each half feeds the taps of two columns, and each
 tap sits at the x of its slices' ``clk`` pins. A tap drives three branches,
 each behind a chain of BUFx4 delay stages: the two slices' ``clk`` pins,
-the clock gates of the top's cells nearest that column, and the plain
-registers nearest it. The tree builder then builds only the gate and
+the large clock gates of the top's cells nearest that column, the small
+clock gates nearest it, and the plain registers nearest it. The tree builder then builds only the gate and
 register nets of the four columns and the gated nets below them
 (``clock_tree_synthesis -clk_nets``).
 
@@ -348,9 +361,14 @@ register nets of the four columns and the gated nets below them
      - 1
      - Clocks the slices early by their own insertion delay, less the
        stage that evens out boundary hold in and out
-   * - Clock gates
+   * - Clock gates of more than 32 registers
      - 5
      - Sets the top's boundary registers against the slices
+   * - Clock gates of up to 32 registers
+     - 7
+     - Their own trees are shallow, so they are clocked later. The plain
+       registers that launch their enables are then clocked about when
+       the gate is.
    * - Plain registers
      - 9
      - Stands in for a clock gate and its tree, which the tree builder
@@ -368,8 +386,13 @@ The slices need their clock earlier because their boundary registers sit about
 226 ps after their ``clk`` pin at ff (218.5 ps for the input branch and
 233.0 ps for the output branch, read from the slice's clock tree
 database). The stage counts come from the clock tree runs of the run
-records. The top's registers still spread over about 170 ps at ss, which
-the run records discuss.
+records.
+
+The trunk and the trees are built in a session of their own
+(``flow/scripts/top_trunk.tcl``), which writes ``trunk.odb``, and the clock
+tree stage times and repairs that database in a new session. Repair
+stopped on a stale pin when it ran in the session that had edited the
+clock network (run 18t).
 
 Constraints
 -----------
@@ -440,9 +463,10 @@ database), so touching a file does not rebuild anything.
    * - ``slice-pdn``, ``top-pdn``
      - Power grid and, at the top, the bumps (``pdn.odb``)
    * - ``slice-place``, ``top-place``
-     - Placement, scan stitching, port buffers, design repair, setup repair
-       bounded to ``REPAIR_ITERATIONS`` (50) and timing reports
-       (``place.odb``)
+     - Placement at a target density of ``PLACE_DENSITY`` (0.60) in the
+       slice and ``TOP_PLACE_DENSITY`` (0.45) at the top, scan stitching,
+       port buffers, design repair, setup repair bounded to
+       ``REPAIR_ITERATIONS`` (50) and timing reports (``place.odb``)
    * - ``slice-abstract``
      - The slice's LEF and its timing views at ss, tt and ff, from the
        database that ``ABSTRACT_SOURCE`` names (``cts`` for now)

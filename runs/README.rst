@@ -695,6 +695,61 @@ count. Every run after the first read the RTL with
      - 
      - 19,402
      - ``17_slice_merged_plan``
+   * - 18t
+     - top
+     - 45,823
+     - placement, density 0.45
+     - 5.0
+     - 0.0
+     - 
+     - 
+     - 
+     - 276,062
+     - ``18t_top_spread_spine``
+   * - 18t
+     - top
+     - 45,823
+     - clock tree with setup and hold repair, small gates on their own branch
+     - -10.2
+     - -0.02
+     - 8.4
+     - 
+     - 
+     - 277,295
+     - ``18t_top_spread_spine``
+   * - 18t
+     - top
+     - 45,823
+     - global route, before repair (stage stopped)
+     - -65.7
+     - -0.33
+     - -7.7
+     - 47
+     - 
+     - 
+     - ``18t_top_spread_spine``
+   * - 19t
+     - top
+     - 45,823
+     - global route, no M4 derate, after repair
+     - 2.3
+     - 0.0
+     - 9.8
+     - 0
+     - 
+     - 277,341
+     - ``19t_top_global_route_clean``
+   * - 19t
+     - top
+     - 45,823
+     - repair after global route
+     - 2.3
+     - 0.0
+     - 10.0
+     - 0
+     - 
+     - 277,342
+     - ``19t_top_global_route_clean``
 
 Rows 7a to 7c, 7e and 7f each placed the slice with the changes of one
 group of units alone, and rows 12a to 12d placed the merge of those groups.
@@ -703,10 +758,12 @@ for its timing, and row 14g is the current RTL.
 The flow rows 7d to 11d and 8d to 10t ran on the RTL of run 6, to build the
 stages after placement, so their timing is not that of the merged RTL.
 
-``sce_slice_place.png`` and ``sce_top_place.png`` show the placements of
-run 6. Cells are blue, macros grey and the M6 reservation bands
-orange. The slice shows its M5 (red) and M6 (green) straps, the top its M9
-(red) and M8 (green) straps and the bumps (black).
+``sce_slice_place.png`` shows the placement of run 6 and
+``sce_top_place.png`` that of run 18t. Cells are blue, macros grey and the
+M6 reservation bands orange. The slice shows its M5 (red) and M6 (green)
+straps, the top its M9 (red) and M8 (green) straps and the bumps (black).
+``sce_top_congestion_18t.png`` marks the gcells of run 18t's global route
+that overflow.
 
 ``make flow-ci`` ran once from an empty build folder on the RTL of run 6, in
 about 11 minutes on 4 threads. It passed. It passed again on the flow of

@@ -35,14 +35,14 @@ the slice's views from its clock tree database, so they are estimates.
 | Context swap | at most 300 cycles | 264 cycles (`SWAP_MAX`) in the workload run, and at most 270 in swap8; the slice unit bench's worst swap case reaches the counter's 1,023 | bench runs `test=workload`, `test=swap8`; `tests/unit/slice/run.sh` |
 | Output rate | 32 bytes a cycle | 20.0 bytes a cycle | bench run `test=backpressure` |
 | Clock, slice | 850 MHz (1.176 ns) at SS, placed within 60 ps | placed setup WNS -28.5 ps, TNS -0.65 ns, hold -8.9 ps on the macro plan of run 13; -79.2 ps and -10.1 ns on the paired bank plan of this commit | runs 14g and 17b, `runs/14_slice_timing_rtl.rst`, `runs/17_slice_merged_plan.rst` |
-| Clock, top | 850 MHz (1.176 ns) at SS, placed within 60 ps | placed setup WNS -32.2 ps on the slice views of the clock tree database; after the tree -346.7 ps at the clock gates' enables, hold +6.6 ps at FF | run 14t, `runs/14t_top_taller_spine.rst` |
+| Clock, top | 850 MHz (1.176 ns) at SS, placed within 60 ps | placed setup WNS +5.0 ps on the slice views of the clock tree database; after the tree -10.2 ps, hold +8.4 ps at FF; on the global routes after repair +2.3 ps and +10.0 ps | runs 18t and 19t, `runs/18t_top_spread_spine.rst`, `runs/19t_top_global_route_clean.rst` |
 | Slice cells | 50,000 planned; sign-off's size check allows 1.5 times | 76,578 after synthesis; 72,552 counted by the size check | run 14g |
 | Top cells | 24,000 planned; sign-off's size check allows 1.5 times | 45,549 after synthesis | run 7, `runs/07_top_synthesis_rework.rst` |
 | Slice utilization | 46% | 46.0% at the floorplan | run 17b |
 | Channels between slices | at most 12 um | 10.04 um; the spine is 45.36 um (DR-18) | runs 4 and 14t |
 | SLVT share | at most 35% of cells | 24.1% (slice) and 21.2% (top) after placement | `runs/06_full_pass.rst` |
 | Slice routing | no overflow, routed | global route overflow 0 (from 10,536); detailed route not finished | runs 13d, 15d, 16d, 17a |
-| Top routing | no overflow, routed | global route overflow 115 on the 45.36 um spine (50,571 at 30.24 um); detailed route not finished | runs 12t to 14t |
+| Top routing | no overflow, routed | global route overflow 0 on the 45.36 um spine (115 in run 14t, 50,571 at 30.24 um); detailed route not finished | runs 12t to 19t |
 | Mutants | 26 of 30 and 14 of 20 | slice 26 and 15, top 28 and 16 (both pass) | CI at 51c4ce1 |
 | Coverage | 90% of lines and branches | top 95.5% and 94.0%, slice 94.7% and 93.2% (in CI) | CI at 51c4ce1 |
 | Four-state reset simulation | no control output unknown | none of 121 unknown | `make xsim` on the RTL of 36a57a6 |
@@ -91,16 +91,18 @@ Open (see `signoff/pending`, `doc/design_review.rst` and `runs/`):
   between runs is 50 to 100 ps on the copier's paths.
 - Setup after the clock tree and at global route: the slice reads -180.9
   and -319.5 ps (run 17a), because the flow does not yet repair after global
-  route; the top reads -346.7 ps after the tree, bound by clock gates whose
-  enables arrive after the gate's own clock.
+  route. The top meets setup on its global routes after repair (run 19t),
+  but its port gate for `m_axis_tready` keeps only 13.0 ps of slack after
+  the tree.
 - The top has 45,549 cells against the 36,000 that the size check allows,
   after three reworks. The column stages and the two 10-slot receive buffers
   alone hold about 21,000 (`runs/07_top_synthesis_rework.rst`).
 - Detailed routing has not completed at either level. The slice's router
   passed 16 GB in its first pass (`runs/16d_slice_detailed_route.rst`); the
   top's first pass on the 30.24 um spine was stopped at 30,174 violations
-  (`runs/13t_top_detailed_route.rst`), and the 45.36 um spine still
-  overflows by 115 (`runs/14t_top_taller_spine.rst`). Fill, GDS, the ECO
+  (`runs/13t_top_detailed_route.rst`). On the 45.36 um spine the top's
+  global route has no overflow (`runs/19t_top_global_route_clean.rst`), and
+  its detailed route has not run. Fill, GDS, the ECO
   stage, the slice's views from a routed database and the full sign-off
   have not run. The route, ECO, finish and GDS scripts exist but have not
   run to completion, and `make signoff` has not run.
