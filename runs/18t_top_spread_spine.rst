@@ -73,8 +73,9 @@ plain registers (780 against 785 ps).
 ``flow/scripts/top_trunk.tcl`` now hangs each gate of up to 32 registers on
 a third branch of seven stages, two more than the gate branch. The trunk
 and trees are also built in a session of their own, because the first
-attempt of this run stopped in ``repair_design`` on a pin of the edited
-network::
+attempt of this run, which dropped the timing graph after the trunk
+script (``sta::network_changed``), still stopped in ``repair_design`` on a
+pin of the edited network::
 
     [ERROR ORD-2018] Pin is not ITerm or BTerm or modITerm.
 
