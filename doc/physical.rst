@@ -343,12 +343,12 @@ The top builds its own trunk instead (``flow/scripts/top_trunk.tcl``). A
 chain of BUFx12 repeaters, at most 85 um apart, runs from ``clk`` along the
 spine's centre line to the middle of the spine, where it splits into two
 halves of equal length. Each half feeds the taps of two columns, and each
-tap sits at the x of its slices' ``clk`` pins. A tap drives three branches,
+tap sits at the x of its slices' ``clk`` pins. A tap drives four branches,
 each behind a chain of BUFx4 delay stages: the two slices' ``clk`` pins,
 the large clock gates of the top's cells nearest that column, the small
-clock gates nearest it, and the plain registers nearest it. The tree builder then builds only the gate and
-register nets of the four columns and the gated nets below them
-(``clock_tree_synthesis -clk_nets``).
+clock gates nearest it, and the plain registers nearest it. The tree
+builder then builds only the gate and register nets of the four columns
+and the gated nets below them (``clock_tree_synthesis -clk_nets``).
 
 .. list-table::
    :header-rows: 1
