@@ -750,6 +750,17 @@ count. Every run after the first read the RTL with
      - 
      - 277,342
      - ``19t_top_global_route_clean``
+   * - 20t
+     - top
+     - 45,823
+     - detailed route, stopped at 60% of the first pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``20t_top_detailed_route``
 
 Rows 7a to 7c, 7e and 7f each placed the slice with the changes of one
 group of units alone, and rows 12a to 12d placed the merge of those groups.

@@ -42,7 +42,7 @@ the slice's views from its clock tree database, so they are estimates.
 | Channels between slices | at most 12 um | 10.04 um; the spine is 45.36 um (DR-18) | runs 4 and 14t |
 | SLVT share | at most 35% of cells | 24.1% (slice) and 21.2% (top) after placement | `runs/06_full_pass.rst` |
 | Slice routing | no overflow, routed | global route overflow 0 (from 10,536); detailed route not finished | runs 13d, 15d, 16d, 17a |
-| Top routing | no overflow, routed | global route overflow 0 on the 45.36 um spine (115 in run 14t, 50,571 at 30.24 um); detailed route not finished | runs 12t to 19t |
+| Top routing | no overflow, routed | global route overflow 0 on the 45.36 um spine (115 in run 14t, 50,571 at 30.24 um); detailed route stopped in its first pass | runs 12t to 20t |
 | Mutants | 26 of 30 and 14 of 20 | slice 26 and 15, top 28 and 16 (both pass) | CI at 51c4ce1 |
 | Coverage | 90% of lines and branches | top 95.5% and 94.0%, slice 94.7% and 93.2% (in CI) | CI at 51c4ce1 |
 | Four-state reset simulation | no control output unknown | none of 121 unknown | `make xsim` on the RTL of 36a57a6 |
@@ -102,7 +102,8 @@ Open (see `signoff/pending`, `doc/design_review.rst` and `runs/`):
   top's first pass on the 30.24 um spine was stopped at 30,174 violations
   (`runs/13t_top_detailed_route.rst`). On the 45.36 um spine the top's
   global route has no overflow (`runs/19t_top_global_route_clean.rst`), and
-  its detailed route has not run. Fill, GDS, the ECO
+  its detailed route was stopped at 60% of its first pass with 62,981
+  violations, at 8.8 GB (`runs/20t_top_detailed_route.rst`). Fill, GDS, the ECO
   stage, the slice's views from a routed database and the full sign-off
   have not run. The route, ECO, finish and GDS scripts exist but have not
   run to completion, and `make signoff` has not run.
