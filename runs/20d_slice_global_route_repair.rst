@@ -120,18 +120,23 @@ session. The markers fell quickly through the first passes and then slowly:
    * - 11
      - 320
      - 4.9
+   * - 12
+     - 238
+     - 7.0
 
-After the ninth pass 479 of the 491 markers lay in the strip 10 um deep
+After pass 9, 479 of the 491 markers lay in the strip 10 um deep
 along the south edge between x = 90 and 110 um, mostly end-of-line keep-outs
 and shorts on M2 to M4. The slice has 1,147 of its 1,149 pins on the south
 edge, about eight pins a micron, and that strip holds the output port
 registers with their buffers (3,538 cells between x = 80 and 140 um below
-y = 10 um). After the first pass the same strip already held the largest
+y = 10 um). After pass 1 the same strip already held the largest
 share of the markers (2,313 of 8,346 between x = 80 and 140 um), with a
 second cluster at x = 90 um, y = 60 to 80 um.
 
-The router's late passes run on a single thread in that small area and take
-about five minutes each.
+After pass 12, 236 of the 238 markers lay in that strip. The
+router's late passes run on about one thread in that small area and take
+five to seven minutes each, and pass 13 had run for more than
+40 minutes when this record was written.
 
 The next placement should keep the cell density low along the pin edge (a
 partial placement blockage over the strip), and the pin plan should use

@@ -939,3 +939,27 @@ run 6. It reached no new
 stage, so it has no row above: flat timing of the engine gave the same
 setup and hold as the slice alone, and the scan trace found every scan
 output driven twice in the written netlists.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 49163c8. Its last changes each came from a
+report or a failing check:
+
+- The fill write registered ahead of the window banks (run 18), from the
+  placed setup report of run 18a, whose worst paths ended at the banks'
+  write masks.
+- The FSE states and the Huffman gather rows made one register an entry
+  (run 18s), because sign-off's ``rtl`` check could not read the three
+  arrays that Yosys left as memories with a clock an entry.
+- Those arrays kept unpacked (commit 49163c8), because the packed form
+  stopped the bench's ``swap8`` run with ``DIDNOTCONVERGE`` in the coverage
+  check of CI. The slice synthesized to the same 77,558 cells and the same
+  area on both commits.
+
+On this RTL the slice places at -43.8 ps and reaches -14.0 ps on its
+repaired global routes (run 20), and the bench, coverage and mutants pass
+in CI. The literal and sequence rates miss their bounds for a reason of
+architecture (run 19), and any change for them needs that record as its
+reason. Every later RTL change names its report, review finding or
+failing test in its commit and in the run record that follows it.

@@ -18,17 +18,13 @@ M6 band over the gap between them, the tables along the far edge, the M5
 
 ## Targets and results
 
-The RTL and bench figures come from the clean-clone CI run of commit
-51c4ce1, whose bench and cases equal this README's commit. The RTL changed
-after it in the registered fill write (run 18) and in the table-rebuild
-unit, where the FSE states and the Huffman gather rows became one register
-an entry (run 18s). On each of those the bench under `signoff` passed with
-the same figures, and mutants after run 18 gave the same verdicts; coverage
-was not run again. The bench figures are those that `signoff` reads from the
-twelve runs. Layout figures come from the run records in `runs/`, each on
-the RTL that its record names (`runs/README.rst` has the table). Placement
-figures use ideal clocks and the SRAMs' typical-only views, and the top uses
-the slice's views from its clock tree database, so they are estimates.
+The bench, mutants and coverage figures come from the clean-clone CI run of
+commit CICOMMIT, whose RTL is the frozen RTL. The bench figures are those that
+`signoff` reads from the twelve runs. Layout figures come from the run
+records in `runs/`, each on the RTL that its record names
+(`runs/README.rst` has the table). Placement figures use ideal clocks and
+the SRAMs' typical-only views, and the top uses the slice's views from the
+clock tree database of the RTL of run 18a, so they are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -38,14 +34,14 @@ the slice's views from its clock tree database, so they are estimates.
 | Copy rate (`copy_bytes_per_cycle` / `COPY_BYTES`) | at least 0.95 | 15.858 / 16 = 0.991 | bench run `test=workload` |
 | Context swap | at most 300 cycles | 264 cycles (`SWAP_MAX`) in the workload run, and at most 270 in swap8; the slice unit bench's worst swap case reaches the counter's 1,023 | bench runs `test=workload`, `test=swap8`; `tests/unit/slice/run.sh` |
 | Output rate | 32 bytes a cycle | 20.0 bytes a cycle | bench run `test=backpressure` |
-| Clock, slice | 850 MHz (1.176 ns) at SS, placed within 60 ps | placed setup WNS -59.3 ps, TNS -2.33 ns, hold -5.3 ps on the paired bank plan of this commit (-79.1 ps before the registered fill write); -28.5 ps on the macro plan of run 13 | runs 18b, 18a and 14g, `runs/18_slice_fill_write.rst`, `runs/14_slice_timing_rtl.rst` |
+| Clock, slice | 850 MHz (1.176 ns) at SS, placed within 60 ps | placed setup WNS -43.8 ps, TNS -1.83 ns, hold -6.1 ps on the frozen RTL; -82.9 ps after the tree and -14.0 ps (hold -20.7 ps) on the repaired global routes | run 20, `runs/20_slice_frozen_rtl.rst` |
 | Clock, top | 850 MHz (1.176 ns) at SS, placed within 60 ps | placed setup WNS +5.0 ps on the slice views of the clock tree database; after the tree -10.2 ps, hold +8.4 ps at FF; on the global routes after repair +2.3 ps and +10.0 ps | runs 18t and 19t, `runs/18t_top_spread_spine.rst`, `runs/19t_top_global_route_clean.rst` |
-| Slice cells | 50,000 planned; sign-off's size check allows 1.5 times | 77,504 after synthesis; 73,451 counted by the size check | run 18b |
-| Top cells | 24,000 planned; sign-off's size check allows 1.5 times | 45,549 after synthesis | run 7, `runs/07_top_synthesis_rework.rst` |
-| Slice utilization | 46% | 45.9% at the floorplan | run 18b |
+| Slice cells | 50,000 planned; sign-off's size check allows 1.5 times | 77,558 after synthesis of the frozen RTL; the size check counted 72,695 on the RTL of run 18s, and has not run on the frozen RTL | runs 20 and 18s |
+| Top cells | 24,000 planned; sign-off's size check allows 1.5 times | 45,823 after synthesis; 45,154 counted by the size check (limit 36,000) | run 18s, `runs/18s_netlist_checks.rst` |
+| Slice utilization | 46% | 46.0% at the floorplan | run 20 |
 | Channels between slices | at most 12 um | 10.04 um; the spine is 45.36 um (DR-18) | runs 4 and 14t |
 | SLVT share | at most 35% of cells | 24.1% (slice) and 21.2% (top) after placement | `runs/06_full_pass.rst` |
-| Slice routing | no overflow, routed | global route overflow 0 (from 10,536); detailed route not finished | runs 13d, 15d, 16d, 17a |
+| Slice routing | no overflow, routed | global route overflow 0; detailed route at 238 markers after its thirteenth pass, not finished | runs 20 and 20d, `runs/20d_slice_global_route_repair.rst` |
 | Top routing | no overflow, routed | global route overflow 0 on the 45.36 um spine (115 in run 14t, 50,571 at 30.24 um); detailed route stopped in its first pass | runs 12t to 20t |
 | Mutants | 26 of 30 and 14 of 20 | slice 26 and 15, top 28 and 16 (both pass) | CI at 51c4ce1 |
 | Coverage | 90% of lines and branches | top 95.5% and 94.0%, slice 94.7% and 93.2% (in CI) | CI at 51c4ce1 |
@@ -59,7 +55,9 @@ to the planned 25,000 cells a slice.
 
 ## What is closed and what is open
 
-The design is not signed off, and RTL freeze is not declared.
+The design is not signed off. RTL freeze is declared at commit 49163c8:
+later RTL changes need a reason from a report, a review finding or a
+failing test (`runs/README.rst`, RTL freeze).
 
 Closed:
 
@@ -68,27 +66,45 @@ Closed:
 - The Python reference model, checked against the `zstandard` and `lz4`
   packages, and the generated test cases in `tests/cases/`, which give every
   slice the same mix of tables and streams.
-- The RTL of every unit at full size, and the self-checking testbench, whose
-  twelve runs pass on it in under 40 s.
+- The RTL of every unit at full size, frozen, and the self-checking
+  testbench, whose twelve runs pass on it.
 - Mutants and coverage at both levels, in CI.
 - The four-state reset simulation.
-- Slice timing at placement on the macro plan of run 13 (-28.5 ps, run 14g):
-  per-unit reset copies, and the Huffman fill, sequence decoder, FSE builder,
-  bit readers and literal FIFO taken off their long paths
-  (`runs/14_slice_timing_rtl.rst`). On the paired bank plan it places at
-  -59.3 ps with the fill write registered ahead of the banks
+- Slice timing at placement on the paired bank plan: -43.8 ps on the frozen
+  RTL (run 20), with the fill write registered ahead of the banks
   (`runs/18_slice_fill_write.rst`).
-- The slice's global route without overflow: banks paired by write lanes
-  and data ports placed by lane group (runs 13d and 15d).
-- The top's hold repair after the clock tree, with the scan chains stitched
-  one clock tree after another and `scan_en` and `test_mode` buffered (run
-  11t), and the slice's `scan_en` buffered at placement (run 16d).
-- The flow's synthesis, floorplan, power grid, placement, clock tree and
-  global route stages at both levels, with the top's clock trunk and a tap
-  per slice column (`flow/scripts/top_trunk.tcl`).
+- Top timing at placement (+5.0 ps), after the tree (-10.2 ps) and on its
+  global routes (+2.3 ps, hold +10.0 ps), with the top placed at a density
+  of 0.45 and small clock gates on a later branch (runs 18t and 19t).
+- Global routing without overflow at both levels (runs 20 and 19t).
+- Repair after the tree and on the global routes, in a stage of its own
+  (`groute_repair`): the slice reaches -14.0 ps setup on its global routes
+  on the frozen RTL (run 20) and +0.2 ps on the RTL of run 18a (run 20d).
+- The logic checks on the synthesized netlists at both levels, apart from
+  the slice's `rtl` (run 18s, below).
 
 Open (see `signoff/pending`, `doc/design_review.rst` and `runs/`):
 
+- Detailed routing has not completed at either level. The slice's router
+  (run 20d, RTL of run 18a) came down from 33,996 markers after its first
+  pass to 238 after its thirteenth, all but a few in a 20 um strip along
+  the south edge, where 1,147 of the slice's 1,149 pins and the output port
+  registers lie. Its late passes take five minutes and more on that strip
+  alone. The next placement needs a low cell density along the pin edge and
+  a pin plan that uses more than one edge or layer. Fill, GDS, the ECO
+  stage, the slice's views from a routed database and the full sign-off
+  have not run, and `make signoff` has not run.
+- The top's detailed route (run 20t) was stopped at 60% of its first pass
+  with 62,981 markers, on a global route without overflow. No pass ended,
+  so the markers have not been read by type or place. The top's views of
+  the slice come from the tree database of the RTL of run 18a, not from a
+  routed slice of the frozen RTL.
+- After the top's tree its output port gate for `m_axis_tready` keeps only
+  13.0 ps of setup slack (run 18t).
+- The repair stage after global routing (`groute_repair`) routes its
+  changes incrementally without the layer derates that the global route
+  stage sets, so its incremental routes may count more room than the
+  detailed router finds.
 - Literal and sequence rates, the output rate, the swap bound for blocks
   with raw literals and large FSE tables, and compressed Zstandard blocks of
   more than 8,189 content bytes (DR-15). Both decode loops run at their
@@ -99,28 +115,12 @@ Open (see `signoff/pending`, `doc/design_review.rst` and `runs/`):
   table build, because the table's 256 row writes, the stream switches,
   the block turnaround and the last block's output already take more than
   the 431 cycles it leaves.
-- On the paired bank plan the slice places 0.7 ps inside the 60 ps goal
-  (run 18b), with the Huffman decoder's loop from the literal cursor into
-  the Huffman table worst and the FSE builder's next states 4 ps behind.
-  Some paths have moved by 50 to 100 ps between placements of the same RTL.
-- Setup after the clock tree and at global route: the slice reads -180.9
-  and -319.5 ps (run 17a), because the flow does not yet repair after global
-  route. The top meets setup on its global routes after repair (run 19t),
-  but its port gate for `m_axis_tready` keeps only 13.0 ps of slack after
-  the tree.
-- The top has 45,549 cells against the 36,000 that the size check allows,
+- The slice's global routes of the frozen RTL leave -14.0 ps of setup and
+  -20.7 ps of hold on the `fill_data` port registers (run 20), for the ECO
+  stage.
+- The top has 45,823 cells against the 36,000 that the size check allows,
   after three reworks. The column stages and the two 10-slot receive buffers
   alone hold about 21,000 (`runs/07_top_synthesis_rework.rst`).
-- Detailed routing has not completed at either level. The slice's router
-  passed 16 GB in its first pass (`runs/16d_slice_detailed_route.rst`); the
-  top's first pass on the 30.24 um spine was stopped at 30,174 violations
-  (`runs/13t_top_detailed_route.rst`). On the 45.36 um spine the top's
-  global route has no overflow (`runs/19t_top_global_route_clean.rst`), and
-  its detailed route was stopped at 60% of its first pass with 62,981
-  violations, at 8.8 GB (`runs/20t_top_detailed_route.rst`). Fill, GDS, the ECO
-  stage, the slice's views from a routed database and the full sign-off
-  have not run. The route, ECO, finish and GDS scripts exist but have not
-  run to completion, and `make signoff` has not run.
 - The spine was raised from the plan's 30.24 um to 45.36 um for tracks
   (DR-18, `doc/physical.rst`).
 - The project's own checks run (`make own-checks`, `doc/verification.rst`),
@@ -135,6 +135,9 @@ Open (see `signoff/pending`, `doc/design_review.rst` and `runs/`):
   stay unproved. `equiv` passes there, but only compares the netlist with
   itself until a layout exists. The top, whose flops are plain, passes `rtl`
   (`runs/18s_netlist_checks.rst`).
+- Case analysis keeps the flow's port buffering and repair off the slice's
+  `test_mode`, which drives 29 gates unbuffered until the ECO stage buffers
+  it (run 20d).
 - `signoff`'s mutants check builds the bench from the Verilog that Yosys
   writes, and Verilator reads a part-select write with a variable base in it
   as a write to slot 0. The RTL avoids that construct
