@@ -78,6 +78,12 @@ routes left -14.0 ps there, and the hold repair, which may not cost setup
 in this stage, left -20.7 ps on the same registers. The ECO stage repairs
 hold on the routed parasitics.
 
+Sign-off's size check on the synthesized netlist of commit 49163c8, whose
+RTL differs from this run's only in how two arrays are declared, passed::
+
+    pass cells: 73502 cells (at most 75000), buffers and ties aside; 50000 planned
+    figures: synth_cells=77537 logic_cells=73502 registers=9461
+
 The same stage on the older RTL (run 20d) reached +0.2 ps and +9.8 ps, so
 the repair stage closes within 20 ps on both. Not run on this RTL: the
 detailed route, the ECO, the GDS and the sign-off.

@@ -19,7 +19,8 @@ M6 band over the gap between them, the tables along the far edge, the M5
 ## Targets and results
 
 The bench, mutants and coverage figures come from the clean-clone CI run of
-commit CICOMMIT, whose RTL is the frozen RTL. The bench figures are those that
+commit 89e4694, whose RTL is the frozen RTL and whose checks equal this
+README's commit. The bench figures are those that
 `signoff` reads from the twelve runs. Layout figures come from the run
 records in `runs/`, each on the RTL that its record names
 (`runs/README.rst` has the table). Placement figures use ideal clocks and
@@ -28,7 +29,7 @@ clock tree database of the RTL of run 18a, so they are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Bench | twelve runs pass, under 40 s together | 12 of 12 pass; 36.5 s (top) and 38.1 s (slice) under `signoff` | CI at 51c4ce1, `runs/14_mutants.rst` |
+| Bench | twelve runs pass, under 40 s together | 12 of 12 pass; 36.0 s (top) and 35.4 s (slice) of RTL simulation under `signoff` | CI at 89e4694 |
 | Literals per cycle | at least 0.95 | 0.912; the decoder's loop takes 8,194 cycles for the 8,192 literals, and the first block's Huffman table (594 cycles) and the last block's output (113) take most of the other 790 | bench run `test=literals`, run 19 (`runs/19_slice_rates.rst`) |
 | Sequences per cycle | at least 0.95 of 1/3 | 0.250 (0.75 of 1/3); the 1,000 sequences take exactly 3,000 cycles, and the two blocks' FSE table builds take 908 of the other 1,000 | bench run `test=sequences`, run 19 (`runs/19_slice_rates.rst`) |
 | Copy rate (`copy_bytes_per_cycle` / `COPY_BYTES`) | at least 0.95 | 15.858 / 16 = 0.991 | bench run `test=workload` |
@@ -36,16 +37,16 @@ clock tree database of the RTL of run 18a, so they are estimates.
 | Output rate | 32 bytes a cycle | 20.0 bytes a cycle | bench run `test=backpressure` |
 | Clock, slice | 850 MHz (1.176 ns) at SS, placed within 60 ps | placed setup WNS -43.8 ps, TNS -1.83 ns, hold -6.1 ps on the frozen RTL; -82.9 ps after the tree and -14.0 ps (hold -20.7 ps) on the repaired global routes | run 20, `runs/20_slice_frozen_rtl.rst` |
 | Clock, top | 850 MHz (1.176 ns) at SS, placed within 60 ps | placed setup WNS +5.0 ps on the slice views of the clock tree database; after the tree -10.2 ps, hold +8.4 ps at FF; on the global routes after repair +2.3 ps and +10.0 ps | runs 18t and 19t, `runs/18t_top_spread_spine.rst`, `runs/19t_top_global_route_clean.rst` |
-| Slice cells | 50,000 planned; sign-off's size check allows 1.5 times | 77,558 after synthesis of the frozen RTL; the size check counted 72,695 on the RTL of run 18s, and has not run on the frozen RTL | runs 20 and 18s |
+| Slice cells | 50,000 planned; sign-off's size check allows 1.5 times | 77,558 after synthesis of the frozen RTL; 73,502 counted by the size check (at most 75,000) | run 20; `signoff run --only size` on 49163c8 |
 | Top cells | 24,000 planned; sign-off's size check allows 1.5 times | 45,823 after synthesis; 45,154 counted by the size check (limit 36,000) | run 18s, `runs/18s_netlist_checks.rst` |
 | Slice utilization | 46% | 46.0% at the floorplan | run 20 |
 | Channels between slices | at most 12 um | 10.04 um; the spine is 45.36 um (DR-18) | runs 4 and 14t |
 | SLVT share | at most 35% of cells | 24.1% (slice) and 21.2% (top) after placement | `runs/06_full_pass.rst` |
 | Slice routing | no overflow, routed | global route overflow 0; detailed route at 238 markers after its thirteenth pass, not finished | runs 20 and 20d, `runs/20d_slice_global_route_repair.rst` |
 | Top routing | no overflow, routed | global route overflow 0 on the 45.36 um spine (115 in run 14t, 50,571 at 30.24 um); detailed route stopped in its first pass | runs 12t to 20t |
-| Mutants | 26 of 30 and 14 of 20 | slice 26 and 15, top 28 and 16 (both pass) | CI at 51c4ce1 |
-| Coverage | 90% of lines and branches | top 95.5% and 94.0%, slice 94.7% and 93.2% (in CI) | CI at 51c4ce1 |
-| Four-state reset simulation | no control output unknown | none of 121 unknown | `make xsim` on the RTL of a037df1 (run 18) |
+| Mutants | 26 of 30 and 14 of 20 | slice 28 and 17, top 28 and 16 (both pass) | CI at 89e4694 |
+| Coverage | 90% of lines and branches | top 95.5% and 94.1%, slice 94.7% and 93.3% (in CI) | CI at 89e4694 |
+| Four-state reset simulation | no control output unknown | none of 121 unknown in 408 cycles after reset | `make xsim` on the frozen RTL (49163c8) |
 | Static IR drop | 3% per rail at 1.25 times the workload | not judged; an estimate without workload activity gives about 6% in the slice | `runs/07_own_checks.rst` |
 | Sign-off | SIGNOFF PASS at both levels in both modes | `lock`, `design`, `bench`, `coverage`, `mutants` and `--early`, and the logic checks on the synthesized netlists; no level is routed | run 18s for the logic checks |
 
