@@ -4,7 +4,7 @@ Design review
 Before design work began, the plan was reviewed against the requirements by
 engineers who had no part in it. They worked concrete cases through it and
 reported the faults they could show, DR-01 to DR-11. The project found DR-12
-to DR-17 itself on a second reading of the plan, and DR-18 and DR-19 in
+to DR-17 itself on a second reading of the plan, and DR-18 to DR-20 in
 its first layout runs. Each fix below is in the
 current specification. The fifth column names the testbench run, protocol
 model or flow run that shows the fix, and the status reads "planned" until
@@ -173,9 +173,9 @@ that run has been made. The run records give the figures.
      - high
      - The spine is 45.36 um (168 rows), and the die 653.5 by 510.8 um.
        The channels between slices stay at 10.044 um.
-     - Top global route, runs 12t and 14t
-     - Open: overflow 115 at run 14t, and the top's detailed route has not
-       run on the taller spine
+     - Top global route, runs 12t, 14t and 19t
+     - Global route passed at run 19t (overflow 0). Open: the top's
+       detailed route was stopped in its first pass (run 20t)
    * - DR-19
      - The slices' ``scan_en`` and ``test_mode`` are held by case analysis
        in both modes, so no repair buffered them. One port buffer drove
@@ -186,4 +186,16 @@ that run has been made. The run records give the figures.
        the case analysis lifted for one ``repair_design``, and the slice
        buffers its own at placement.
      - Top clock tree, run 11t, and the slice's placement stage
-     - Passed at the top in run 11t
+     - Passed at the top in run 11t. Open in the slice: placement buffers
+       ``scan_en`` alone, and ``test_mode`` (29 gates, 549 ps of slew in
+       run 20d) waits for the ECO stage
+   * - DR-20
+     - The slice has 1,147 of its 1,149 pins on its south edge, and its
+       output port registers and buffers crowd the strip behind them. The
+       detailed route converged everywhere but there, where 236 of its 238
+       markers lay after pass 12, with passes of five minutes and more.
+     - high
+     - Keep the cell density low along the pin edge and spread the output
+       lanes over a second pin layer or the side edges. Not yet made.
+     - Slice detailed route, run 20d
+     - Open

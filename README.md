@@ -63,7 +63,7 @@ failing test (`runs/README.rst`, RTL freeze).
 Closed:
 
 - The interface, specification, integration notes and review table
-  (`doc/`), with findings DR-01 to DR-19.
+  (`doc/`), with findings DR-01 to DR-20.
 - The Python reference model, checked against the `zstandard` and `lz4`
   packages, and the generated test cases in `tests/cases/`, which give every
   slice the same mix of tables and streams.
@@ -92,7 +92,7 @@ Open (see `signoff/pending`, `doc/design_review.rst` and `runs/`):
   the south edge, where 1,147 of the slice's 1,149 pins and the output port
   registers lie. Its late passes take five minutes and more on that strip
   alone. The next placement needs a low cell density along the pin edge and
-  a pin plan that uses more than one edge or layer. Fill, GDS, the ECO
+  a pin plan that uses more than one edge or layer (DR-20). Fill, GDS, the ECO
   stage, the slice's views from a routed database and the full sign-off
   have not run, and `make signoff` has not run.
 - The top's detailed route (run 20t) was stopped at 60% of its first pass
