@@ -78,11 +78,21 @@ routes left -14.0 ps there, and the hold repair, which may not cost setup
 in this stage, left -20.7 ps on the same registers. The ECO stage repairs
 hold on the routed parasitics.
 
-Sign-off's size check on the synthesized netlist of commit 49163c8, whose
-RTL differs from this run's only in how two arrays are declared, passed::
+Commit 49163c8 changed only how two arrays are declared, and its
+synthesized netlist is the same file as this run's (equal SHA-1). Sign-off's
+size check on it passed::
 
     pass cells: 73502 cells (at most 75000), buffers and ties aside; 50000 planned
     figures: synth_cells=77537 logic_cells=73502 registers=9461
+
+The repair stage first ran its incremental routes without the layer
+derates of the global route stage, which are settings of the session and
+are not kept in the database. With the same derates set in the stage
+(commit after 53503fa) it gave the same figures on this run's global
+routes, with the same 192 buffers and 93 hold buffers::
+
+    groute_repair: setup WNS -14.0 ps, TNS -116.3 ps at ss
+    groute_repair: hold WNS -20.7 ps at ff
 
 The same stage on the older RTL (run 20d) reached +0.2 ps and +9.8 ps, so
 the repair stage closes within 20 ps on both. Not run on this RTL: the

@@ -954,8 +954,8 @@ report or a failing check:
   arrays that Yosys left as memories with a clock an entry.
 - Those arrays kept unpacked (commit 49163c8), because the packed form
   stopped the bench's ``swap8`` run with ``DIDNOTCONVERGE`` in the coverage
-  check of CI. The slice synthesized to the same 77,558 cells and the same
-  area on both commits.
+  check of CI. The slice's synthesized netlist is the same file on both
+  commits (equal SHA-1), so run 20's layout is of the frozen RTL.
 
 On this RTL the slice places at -43.8 ps and reaches -14.0 ps on its
 repaired global routes (run 20), and the bench, coverage and mutants pass

@@ -9,6 +9,16 @@ set_dont_use $dont_use_cells
 set report_dir $build_dir/reports
 set top_layer [expr {$design eq "sce_slice" ? "M6" : "M7"}]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+
+# Derate the layers as the global route stage does, so that the incremental
+# routes of this stage see the same capacity
+if {$design eq "sce_top"} {
+    set_global_routing_layer_adjustment M2-M3 0.10
+    set_global_routing_layer_adjustment M4-$top_layer 0.0
+} else {
+    set_global_routing_layer_adjustment M2-M4 0.25
+    set_global_routing_layer_adjustment M5-$top_layer 0.10
+}
 estimate_parasitics -global_routing
 puts [format "groute_repair: before repair, setup WNS %.1f ps, TNS %.1f ps at ss, hold WNS %.1f ps at ff" \
     [worst_slack -max -corner ss] [total_negative_slack -max -corner ss] [worst_slack -min -corner ff]]

@@ -102,10 +102,6 @@ Open (see `signoff/pending`, `doc/design_review.rst` and `runs/`):
   routed slice of the frozen RTL.
 - After the top's tree its output port gate for `m_axis_tready` keeps only
   13.0 ps of setup slack (run 18t).
-- The repair stage after global routing (`groute_repair`) routes its
-  changes incrementally without the layer derates that the global route
-  stage sets, so its incremental routes may count more room than the
-  detailed router finds.
 - Literal and sequence rates, the output rate, the swap bound for blocks
   with raw literals and large FSE tables, and compressed Zstandard blocks of
   more than 8,189 content bytes (DR-15). Both decode loops run at their
