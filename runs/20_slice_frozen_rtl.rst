@@ -88,7 +88,7 @@ size check on it passed::
 The repair stage first ran its incremental routes without the layer
 derates of the global route stage, which are settings of the session and
 are not kept in the database. With the same derates set in the stage
-(commit after 53503fa) it gave the same figures on this run's global
+it gave the same figures on this run's global
 routes, with the same 192 buffers and 93 hold buffers::
 
     groute_repair: setup WNS -14.0 ps, TNS -116.3 ps at ss
