@@ -190,8 +190,9 @@ that run has been made. The run records give the figures.
        ``scan_en`` alone, and ``test_mode`` (29 gates, 549 ps of slew in
        run 20d) waits for the ECO stage
    * - DR-20
-     - The slice has 1,147 of its 1,149 pins on its south edge, and its
-       output port registers and buffers crowd the strip behind them. The
+     - The slice has 1,147 of its 1,149 pins on its south edge, and the
+       9.7 um channel between them and the bottom bank row is about 70%
+       full of port buffers, flops and hold buffers. The
        detailed route converged everywhere but there, where 236 of its 238
        markers lay after pass 12, with passes of five minutes and more.
      - high

@@ -133,14 +133,21 @@ y = 10 um). After pass 1 the same strip already held the largest
 share of the markers (2,313 of 8,346 between x = 80 and 140 um), with a
 second cluster at x = 90 um, y = 60 to 80 um.
 
+That strip is the channel between the pin edge and active bank 6, whose
+lower edge stands at y = 9.74 um. On the repaired global route database it
+holds 185 pins and 1,158 cells besides 21 taps, with 135.6 um2 of cell area in about
+195 um2, so about 70% full: 247 hold buffers, 161 port buffers, 137 flops
+and 613 other cells.
+
 After pass 12, 236 of the 238 markers lay in that strip. The
 router's late passes run on about one thread in that small area and take
 five to seven minutes each, and pass 13 had run for more than
 40 minutes when this record was written.
 
-The next placement should keep the cell density low along the pin edge (a
-partial placement blockage over the strip), and the pin plan should use
-both pin layers or the side edges for part of the output lanes. Neither was
+The next placement should keep the cell density low in the channel below
+the bottom bank row (a partial placement blockage over it), or leave a
+deeper channel there, and the pin plan should use both pin layers or the
+side edges for part of the output lanes. Neither was
 tried in this run.
 
 Not run: the ECO stage, the finish, the GDS, the views from the routed
