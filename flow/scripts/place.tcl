@@ -23,12 +23,13 @@ set scan_offset $::env(SCAN_OFFSET)
 source flow/scripts/scan_stitch.tcl
 
 # Buffer the ports, repair slew, capacitance and fanout, then legalize.
-# Both modes hold scan_en by case analysis, so repair skipped it and left
-# every scan flop of the slice on one net, with a 65 ns slew. It is freed
-# for this repair and held again afterwards.
+# Both modes hold scan_en and test_mode by case analysis, so repair skipped
+# them and left every scan flop of the slice on one net, with a 65 ns slew,
+# and test_mode unbuffered on 29 gates. They are freed for this repair and
+# held again afterwards.
 estimate_parasitics -placement
 if {$design eq "sce_slice"} {
-    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis [get_ports {scan_en test_mode}]
 }
 buffer_ports
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
