@@ -186,9 +186,9 @@ that run has been made. The run records give the figures.
        the case analysis lifted for one ``repair_design``, and the slice
        buffers its own at placement.
      - Top clock tree, run 11t, and the slice's placement stage
-     - Passed at the top in run 11t. Open in the slice: placement buffers
-       ``scan_en`` alone, and ``test_mode`` (29 gates, 549 ps of slew in
-       run 20d) waits for the ECO stage
+     - Passed at the top in run 11t, and in the slice on run 20's netlist,
+       where placement now buffers ``test_mode`` as well (it drove 29 gates
+       with 549 ps of slew in run 20d)
    * - DR-20
      - The slice has 1,147 of its 1,149 pins on its south edge, and the
        9.7 um channel between them and the bottom bank row is about 70%

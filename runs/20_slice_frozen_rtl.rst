@@ -94,6 +94,15 @@ routes, with the same 192 buffers and 93 hold buffers::
     groute_repair: setup WNS -14.0 ps, TNS -116.3 ps at ss
     groute_repair: hold WNS -20.7 ps at ff
 
+The placement stage then freed ``test_mode`` together with ``scan_en``
+for port buffering and repair, since case analysis had kept it unbuffered
+on 29 gates (run 20d). Placed again from this run's netlist, the slice got
+one more input buffer, ``test_mode`` drives that buffer alone, and the
+placed figures are the same::
+
+    place: setup WNS -43.8 ps, TNS -1826.4 ps at ss
+    place: hold WNS -6.1 ps at ff, ideal clocks
+
 The same stage on the older RTL (run 20d) reached +0.2 ps and +9.8 ps, so
 the repair stage closes within 20 ps on both. Not run on this RTL: the
 detailed route, the ECO, the GDS and the sign-off.

@@ -19,7 +19,7 @@ M6 band over the gap between them, the tables along the far edge, the M5
 ## Targets and results
 
 The bench, mutants and coverage figures come from the clean-clone CI run of
-commit 89e4694, whose RTL is the frozen RTL and whose checks equal this
+commit 954efc9, whose RTL is the frozen RTL and whose checks equal this
 README's commit. The bench figures are those that
 `signoff` reads from the twelve runs. Layout figures come from the run
 records in `runs/`, each on the RTL that its record names
@@ -29,7 +29,7 @@ clock tree database of the RTL of run 18a, so they are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Bench | twelve runs pass, under 40 s together | 12 of 12 pass; 36.0 s (top) and 35.4 s (slice) of RTL simulation under `signoff` | CI at 89e4694 |
+| Bench | twelve runs pass, under 40 s together | 12 of 12 pass; 35.3 s (top) and 36.9 s (slice) of RTL simulation under `signoff` | CI at 954efc9 |
 | Literals per cycle | at least 0.95 | 0.912; the decoder's loop takes 8,194 cycles for the 8,192 literals, and the first block's Huffman table (594 cycles) and the last block's output (113) take most of the other 790 | bench run `test=literals`, run 19 (`runs/19_slice_rates.rst`) |
 | Sequences per cycle | at least 0.95 of 1/3 | 0.250 (0.75 of 1/3); the 1,000 sequences take exactly 3,000 cycles, and the two blocks' FSE table builds take 908 of the other 1,000 | bench run `test=sequences`, run 19 (`runs/19_slice_rates.rst`) |
 | Copy rate (`copy_bytes_per_cycle` / `COPY_BYTES`) | at least 0.95 | 15.858 / 16 = 0.991 | bench run `test=workload` |
@@ -44,8 +44,8 @@ clock tree database of the RTL of run 18a, so they are estimates.
 | SLVT share | at most 35% of cells | 24.1% (slice) and 21.2% (top) after placement | `runs/06_full_pass.rst` |
 | Slice routing | no overflow, routed | global route overflow 0; detailed route at 238 markers after its thirteenth pass, not finished | runs 20 and 20d, `runs/20d_slice_global_route_repair.rst` |
 | Top routing | no overflow, routed | global route overflow 0 on the 45.36 um spine (115 in run 14t, 50,571 at 30.24 um); detailed route stopped in its first pass | runs 12t to 20t |
-| Mutants | 26 of 30 and 14 of 20 | slice 28 and 17, top 28 and 16 (both pass) | CI at 89e4694 |
-| Coverage | 90% of lines and branches | top 95.5% and 94.1%, slice 94.7% and 93.3% (in CI) | CI at 89e4694 |
+| Mutants | 26 of 30 and 14 of 20 | slice 28 and 17, top 28 and 16 (both pass) | CI at 954efc9 |
+| Coverage | 90% of lines and branches | top 95.5% and 94.1%, slice 94.7% and 93.3% (in CI) | CI at 954efc9 |
 | Four-state reset simulation | no control output unknown | none of 121 unknown in 408 cycles after reset | `make xsim` on the frozen RTL (49163c8) |
 | Static IR drop | 3% per rail at 1.25 times the workload | not judged; an estimate without workload activity gives about 6% in the slice | `runs/07_own_checks.rst` |
 | Sign-off | SIGNOFF PASS at both levels in both modes | `lock`, `design`, `bench`, `coverage`, `mutants` and `--early`, and the logic checks on the synthesized netlists; no level is routed | run 18s for the logic checks |
@@ -132,9 +132,6 @@ Open (see `signoff/pending`, `doc/design_review.rst` and `runs/`):
   stay unproved. `equiv` passes there, but only compares the netlist with
   itself until a layout exists. The top, whose flops are plain, passes `rtl`
   (`runs/18s_netlist_checks.rst`).
-- Case analysis keeps the flow's port buffering and repair off the slice's
-  `test_mode`, which drives 29 gates unbuffered until the ECO stage buffers
-  it (run 20d).
 - `signoff`'s mutants check builds the bench from the Verilog that Yosys
   writes, and Verilator reads a part-select write with a variable base in it
   as a write to slot 0. The RTL avoids that construct
