@@ -34,10 +34,12 @@ far edge, the tables. The macro plan fixes these sizes.
      - 1.08
      - Pin access on the M4 pin edges, and the tap rows beside macros
    * - Port strip
-     - 8.64
-     - About 1,100 boundary flops plus their port buffers
+     - 12.96
+     - About 1,100 boundary flops plus their port buffers and hold
+       buffers; at 8.64 um it was about 70% full after repair and held
+       the last route markers (run 20d, DR-20)
    * - Gap between the two bank rows
-     - 20.88 at the current outline
+     - 14.69 at the outline of the frozen RTL
      - The upper row starts at the top of the lowest M6 band (see below)
    * - Gap between the backs of two bank pairs
      - 2.16
@@ -51,14 +53,14 @@ M1 to M4. A bank inside an M6 band therefore offers no horizontal track at
 all, and the copy rotator's east-west wires to all sixteen banks must cross
 the bank rows. The upper bank row is therefore placed just above the lowest
 band, and the gap between the rows lies under it. The wires then cross in
-that gap on M2 and M4, and on M6 over both rows. Only the top 4.8 um of the
-lower row is under the band. Run 9d shows the effect on global routing.
+that gap on M2 and M4, and on M6 over both rows. The top 10.3 um of the
+lower row is under the band (4.8 um with the earlier 8.64 um port strip). Run 9d shows the effect on global routing.
 
 The outline is not typed in. The floorplan stage derives it from the
 synthesized netlist, after the scan flops are swapped in, by this rule:
 
 * The height is 1.5 times the width (3:2), but never less than the stack
-  of fixed items: 2 x 1.08 + 8.64 + 2 x 33.6 + 2.16 + 84.0 + 1.08 = 165.24 um.
+  of fixed items: 2 x 1.08 + 12.96 + 2 x 33.6 + 2.16 + 84.0 + 1.08 = 169.56 um.
 * The width is the smallest multiple of 0.216 um whose rows, less the macros
   and their halos, hold the standard cells at 46% utilization.
 * The width then sets the four bank channels:
@@ -130,11 +132,21 @@ tracks by up to one pitch.
 Pin plan
 --------
 
-Every signal port is on the spine edge, on M3, at least three tracks
-(0.108 um) apart, so that each group of ports spreads over its segment with
-its buffers and port flops. At two tracks the fill and spill ports packed
-into 40 um under one bank and overflowed the port strip (run 10d). ``clk``
-is placed first, on the M3 track nearest the middle of the edge.
+Every signal port is on the spine edge. ``clk`` is placed first, on the
+M3 track nearest the middle of the edge. The macro plan then places every
+other port itself: each group of ports is spread evenly over its whole
+segment, in the order given below, alternately on M3 and M5, each pin on
+its layer's nearest track. Pins on one layer stand about 0.25 um apart.
+
+Earlier plans left the spacing to the pin placer, with all pins on M3 at
+least three tracks (0.108 um) apart. At two tracks the fill and spill
+ports packed into 40 um under one bank and overflowed the port strip
+(run 10d). At three, the placer still packed each lane group at that
+spacing from the west end of its segment, so that a third of the edge held
+a pin on every third M3 track, and the slice's last route markers lay at
+those pins (run 20d, DR-20). Within a lane group the order is
+``blk_data``, ``fill_data``, ``out_data``, ``spill_data``, each in lane
+order; the control ports are in name order.
 
 The data buses are placed by lane group, not by bus. Lanes 64k to 64k + 63
 of ``blk_data``, ``fill_data`` and ``spill_data`` are written to or read
@@ -479,8 +491,10 @@ database), so touching a file does not rebuild anything.
        ``GROUTE_ITERATIONS`` (10) congestion iterations, its overflow and
        timing (``groute.odb``)
    * - ``slice-route``, ``top-route``
-     - Detailed route bounded to ``ROUTE_ITERATIONS`` (64), fill and the
-       antenna check (``route.odb``)
+     - Detailed route bounded to ``SLICE_ROUTE_ITERATIONS`` (64) or
+       ``TOP_ROUTE_ITERATIONS`` (12) passes, fill and the antenna check
+       (``route.odb``). The post-route stage routes its changed nets with
+       the same bound.
    * - ``slice-final``, ``top-final``
      - Post-route repair of slew, capacitance and hold on extracted
        parasitics, with the changed nets routed again (``final.odb``),

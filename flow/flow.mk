@@ -18,7 +18,11 @@ GROUTE_REPAIR_ITERATIONS ?= 20
 GROUTE_ITERATIONS ?= 10
 # The slice's last overflow went at the seventeenth congestion iteration
 SLICE_GROUTE_ITERATIONS ?= 30
-ROUTE_ITERATIONS ?= 64
+SLICE_ROUTE_ITERATIONS ?= 64
+# The top's first pass alone took over 100 minutes at four threads
+# (run 20t). Its route is bounded, so that it ends with its markers written
+# and the later stages run on it.
+TOP_ROUTE_ITERATIONS ?= 12
 # The earlier stages leave a hold margin, so the routed database is repaired
 # for real misses only, with a few setup iterations to keep the ECO small
 ECO_ITERATIONS ?= 10
@@ -169,7 +173,7 @@ top-netlist-checks: $(TOP_DIR)/synth.odb
 # Clock tree, routing, post-route repair and GDS, alike at both levels.
 # $(1) is the level's folder, $(2) its environment, $(3) its target prefix,
 # $(4) what its GDS needs beyond its own DEF and $(5) its congestion
-# iterations at global route.
+# iterations at global route and $(6) its detailed route passes.
 define route_stages
 $(1)/cts.hash: $(1)/place.odb flow-force
 	$$(call input_hash,$(1)/place.odb $(FLOW_COMMON) flow/scripts/cts.tcl flow/scripts/top_trunk.tcl $(wildcard flow/sdc/$(notdir $(1)).*),$(REPAIR_TNS) $(CTS_ITERATIONS) $(HOLD_MARGIN))
@@ -193,17 +197,17 @@ $(1)/groute_repair.odb: $(1)/groute_repair.hash
 	@grep -E "^groute_repair:" $(1)/groute_repair.log
 
 $(1)/route.hash: $(1)/groute_repair.odb flow-force
-	$$(call input_hash,$(1)/groute_repair.odb $(FLOW_COMMON) flow/scripts/route.tcl,$(ROUTE_ITERATIONS))
+	$$(call input_hash,$(1)/groute_repair.odb $(FLOW_COMMON) flow/scripts/route.tcl,$(6))
 
 $(1)/route.odb: $(1)/route.hash
-	$(2) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(OPENROAD) flow/scripts/route.tcl > $(1)/route.log 2>&1 || (tail -20 $(1)/route.log; exit 1)
+	$(2) ROUTE_ITERATIONS=$(6) $(OPENROAD) flow/scripts/route.tcl > $(1)/route.log 2>&1 || (tail -20 $(1)/route.log; exit 1)
 	@grep -E "^route:|DRT-0199" $(1)/route.log
 
 $(1)/final.hash: $(1)/route.odb flow-force
-	$$(call input_hash,$(1)/route.odb $(1)/route.spef $(FLOW_COMMON) flow/scripts/eco.tcl $(wildcard flow/sdc/$(notdir $(1)).*),$(REPAIR_TNS) $(ECO_ITERATIONS) $(ECO_HOLD_MARGIN) $(ROUTE_ITERATIONS) $(ECO_SPEF_DIR))
+	$$(call input_hash,$(1)/route.odb $(1)/route.spef $(FLOW_COMMON) flow/scripts/eco.tcl $(wildcard flow/sdc/$(notdir $(1)).*),$(REPAIR_TNS) $(ECO_ITERATIONS) $(ECO_HOLD_MARGIN) $(6) $(ECO_SPEF_DIR))
 
 $(1)/final.odb: $(1)/final.hash
-	$(2) REPAIR_TNS=$(REPAIR_TNS) ECO_ITERATIONS=$(ECO_ITERATIONS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
+	$(2) REPAIR_TNS=$(REPAIR_TNS) ECO_ITERATIONS=$(ECO_ITERATIONS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ROUTE_ITERATIONS=$(6) ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
 		$(OPENROAD) flow/scripts/eco.tcl > $(1)/eco.log 2>&1 || (tail -20 $(1)/eco.log; exit 1)
 	@grep -E "^eco:" $(1)/eco.log
 
@@ -231,8 +235,8 @@ GDS_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT)/lef/a
 	$(foreach name,fakeregfile_128x64 fakeram_256x128 fakeram_256x64 fakeram7_256x32,$(KIT)/lef/$(name).lef)
 GDS_CELLS := $(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(eval $(call route_stages,$(SLICE_DIR),$(SLICE_ENV),slice,,$(SLICE_GROUTE_ITERATIONS)))
-$(eval $(call route_stages,$(TOP_DIR),$(TOP_ENV),top,$(SLICE_DIR)/sce_slice.lef $(SLICE_DIR)/final.gds,$(GROUTE_ITERATIONS)))
+$(eval $(call route_stages,$(SLICE_DIR),$(SLICE_ENV),slice,,$(SLICE_GROUTE_ITERATIONS),$(SLICE_ROUTE_ITERATIONS)))
+$(eval $(call route_stages,$(TOP_DIR),$(TOP_ENV),top,$(SLICE_DIR)/sce_slice.lef $(SLICE_DIR)/final.gds,$(GROUTE_ITERATIONS),$(TOP_ROUTE_ITERATIONS)))
 
 # Floorplan and scan checks on the placed design
 slice-check: $(SLICE_DIR)/place.odb

@@ -9,7 +9,10 @@ set block [ord::get_db_block]
 # Fixed sizes of the plan (um)
 set edge 1.08
 set halo 1.08
-set port_strip 8.64
+# The port strip under the lower bank row holds the port flops, the port
+# buffers and their hold buffers. At 8.64 um it was about 70% full after
+# repair, and the slice's last route markers lay in it (run 20d).
+set port_strip 12.96
 set row_gap 2.16
 set pair_gap 2.16
 set fse_channel 6.48
@@ -222,25 +225,57 @@ set lane_segments [list \
     [expr {($edge + $mid - 8) / 2.0}] [expr {$mid - 8}] \
     [expr {$mid + 8}] [expr {($mid + 8 + $east_edge) / 2.0}] \
     [expr {($mid + 8 + $east_edge) / 2.0}] $east_edge]
+# Place a list of ports evenly over a span of the spine edge, alternating
+# M3 and M5, each on its layer's nearest track. The pins have the size that
+# the pin placer gave them.
+proc spread_pins {ports from to} {
+    global clk_x
+    set count [llength $ports]
+    set pitch [expr {($to - $from) / $count}]
+    set index 0
+    foreach port $ports {
+        set x [expr {$from + ($index + 0.5) * $pitch}]
+        if {$index % 2 == 0} {
+            set x [expr {0.009 + 0.036 * round(($x - 0.009) / 0.036)}]
+            # Leave the clock its own M3 track and one either side
+            if {abs($x - $clk_x) < 0.1} {
+                set x [expr {$x < $clk_x ? $x - 0.108 : $x + 0.108}]
+            }
+            place_pin -pin_name $port -layer M3 -location [list $x 0.0185] -pin_size {0.018 0.037}
+        } else {
+            set x [expr {0.012 + 0.048 * round(($x - 0.012) / 0.048)}]
+            place_pin -pin_name $port -layer M5 -location [list $x 0.042] -pin_size {0.024 0.084}
+        }
+        incr index
+    }
+    return [expr {2 * $pitch}]
+}
+
+# Each lane group of the four buses spreads over its segment, bus by bus,
+# in lane order. The pin placer had packed each group at its closest
+# spacing, from the west end of its segment, and left the rest empty, so
+# that a third of the edge carried a pin on every third M3 track (run 20d).
+# Spread over the whole segment on two layers, pins on one layer stand
+# about 0.25 um apart.
 foreach {from to} $lane_segments group {0 1 2 3} {
     set lane_ports {}
-    foreach bus {blk_data out_data fill_data spill_data} {
+    foreach bus {blk_data fill_data out_data spill_data} {
         for {set bit [expr {64 * $group}]} {$bit < 64 * ($group + 1)} {incr bit} {
-            lappend lane_ports [get_ports "$bus\[$bit\]"]
+            lappend lane_ports "$bus\[$bit\]"
         }
     }
-    set_io_pin_constraint -pin_names $lane_ports -region bottom:$from-$to
+    set spacing [spread_pins $lane_ports [expr {$from + 0.5}] [expr {$to - 0.5}]]
+    puts [format "macro plan: lane group %d, %d ports from %.2f to %.2f um, %.3f um apart on each layer" \
+        $group [llength $lane_ports] $from $to $spacing]
 }
 set control_ports {}
-foreach port [get_ports *] {
-    set name [get_name $port]
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
     if {$name ne "clk" && ![regexp {^(blk|out|fill|spill)_data\[} $name]} {
-        lappend control_ports $port
+        lappend control_ports $name
     }
 }
-set_io_pin_constraint -pin_names $control_ports -region bottom:[expr {$mid - 8}]-[expr {$mid + 8}]
-
-# Keep ports three M3 tracks apart, so that each group spreads over its
-# segment with its buffers and port flops. At two tracks, 552 ports packed
-# into 40 um under one bank and overflowed the port strip (run 10d).
-place_pins -hor_layers M4 -ver_layers M3 -min_distance 0.108 -corner_avoidance 0.5
+set control_ports [lsort -dictionary $control_ports]
+set spacing [spread_pins $control_ports [expr {$mid - 8}] [expr {$mid + 8}]]
+puts [format "macro plan: %d control ports in the middle 16 um, %.3f um apart on each layer" \
+    [llength $control_ports] $spacing]
