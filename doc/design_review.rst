@@ -196,7 +196,11 @@ that run has been made. The run records give the figures.
        detailed route converged everywhere but there, where 236 of its 238
        markers lay after pass 12, with passes of five minutes and more.
      - high
-     - Keep the cell density low along the pin edge and spread the output
-       lanes over a second pin layer or the side edges. Not yet made.
-     - Slice detailed route, run 20d
-     - Open
+     - The macro plan spreads each lane group evenly over its whole
+       segment, alternately on M3 and M5 (0.249 um apart on each layer),
+       where the pin placer had packed each group at 0.108 um from the
+       segment's west end. The port strip is 12.96 um deep instead of
+       8.64 um, at the same outline.
+     - Slice detailed route, runs 20d and 21
+     - Made in run 21: placement -24.3 ps and global route overflow 0.
+       Open until a slice detailed route ends clean

@@ -491,7 +491,7 @@ database), so touching a file does not rebuild anything.
        ``GROUTE_ITERATIONS`` (10) congestion iterations, its overflow and
        timing (``groute.odb``)
    * - ``slice-route``, ``top-route``
-     - Detailed route bounded to ``SLICE_ROUTE_ITERATIONS`` (64) or
+     - Detailed route bounded to ``SLICE_ROUTE_ITERATIONS`` (10) or
        ``TOP_ROUTE_ITERATIONS`` (12) passes, fill and the antenna check
        (``route.odb``). The post-route stage routes its changed nets with
        the same bound.

@@ -18,7 +18,10 @@ GROUTE_REPAIR_ITERATIONS ?= 20
 GROUTE_ITERATIONS ?= 10
 # The slice's last overflow went at the seventeenth congestion iteration
 SLICE_GROUTE_ITERATIONS ?= 30
-SLICE_ROUTE_ITERATIONS ?= 64
+# The slice's route converged to 238 markers by its twelfth pass and then
+# spent over two hours in one worker of its thirteenth (run 20d). It is
+# bounded to ten passes, and the post-route stage routes again.
+SLICE_ROUTE_ITERATIONS ?= 10
 # The top's first pass alone took over 100 minutes at four threads
 # (run 20t). Its route is bounded, so that it ends with its markers written
 # and the later stages run on it.
@@ -287,6 +290,7 @@ top-route-picture: $(TOP_DIR)/final.gds
 
 # Full build and sign-off of both levels. Both runs and the project's own
 # checks go ahead when one fails, and the target fails at the end.
+# The own checks read each level's parasitics and power from its run's folder.
 ifneq ($(wildcard flow/checks.mk),)
 OWN_CHECKS := own-checks
 else
@@ -298,7 +302,7 @@ signoff:
 	status=0; \
 	signoff run signoff/sce_slice.toml --out $(BUILD)/so-slice -j $(FLOW_THREADS) || status=1; \
 	signoff run signoff/sce_top.toml --out $(BUILD)/so-top -j $(FLOW_THREADS) || status=1; \
-	$(MAKE) $(OWN_CHECKS) || status=1; \
+	$(MAKE) $(OWN_CHECKS) SLICE_SIGNOFF=$(BUILD)/so-slice TOP_SIGNOFF=$(BUILD)/so-top || status=1; \
 	exit $$status
 
 own-checks-missing:
