@@ -90,3 +90,62 @@ Global route still loses hold when it replaces the tree stage's wire
 estimate: +1.2 ps after the tree became -60.7 ps on the global routes, and
 the 2,433 hold buffers that the global-route stage then added took setup
 from -293.7 ps to -344.0 ps. The repair stage after it recovered both.
+
+Detailed route
+--------------
+
+The first detailed route of this run (``make slice-route FLOW_THREADS=8``,
+then bounded to 64 passes, beside the top's route of run 21t) followed run
+20d's course pass for pass:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Markers after pass
+     - Run 20d
+     - This run, first route
+   * - 0
+     - 33,996
+     - 36,358
+   * - 1
+     - 
+     - 8,710
+   * - 2
+     - 7,163
+     - 7,453
+   * - 3
+     - 1,836
+     - 1,678
+   * - 4
+     - 
+     - 1,039
+   * - 5
+     - 
+     - 776
+
+It was stopped in its sixth pass, two hours in, by a mistake: a command
+meant to stop the top's route of run 21t matched this router's process
+too. No routed database was written.
+
+The markers after pass 1 show that spreading the pins did not empty the
+hot spot. 2,663 of the 8,710 lay at x = 80 to 140 um, y < 20 um, on the
+nets of the copier's output beat stage (``u_copier/u_output/u_beat``, 825
+marker sources on its own nets and 335 on its ``stage`` registers), the
+``out_data`` port registers and the output clock branch. The strip's
+cells fill it as densely as before, 59 to 86% in each 10 um bin at global
+route, because the placer spreads the design at one density and the deeper
+strip took more of the logic beside it. What crowds the router there is
+the output rotator's wiring into its 256 port registers, not the pins.
+
+The route was started again from the same repaired global routes with
+``make slice-route FLOW_THREADS=12``, bounded to ten passes (commit
+ffce8ca), so that it ends with its markers written and the post-route stage
+routes again.
+
+Next
+----
+
+The output beat stage needs room of its own: padding for its cells, or a
+lower placement density under the port strip, judged by the density of
+the strip and the markers of the first passes.

@@ -30,3 +30,53 @@ run 20t), so the top's outline is 657.828 by 514.080 um.
 
 Global route ended without overflow (total usage 14.28%; M4 31.86%,
 M2 20.31%, M3 19.47%).
+
+Detailed route
+--------------
+
+The detailed route (``TOP_ROUTE_ITERATIONS`` 12) took 7:37 for pin access
+and 1:02 for track assignment at six threads, beside the slice's route::
+
+    [INFO DRT-0199]   Number of violations = 100411.
+    [INFO DRT-0267] cpu time = 07:12:39, elapsed time = 01:18:09, memory = 8695.96 (MB), peak = 10420.31 (MB)
+    [INFO DRT-0199]   Number of violations = 58113.
+    [INFO DRT-0267] cpu time = 07:56:43, elapsed time = 01:25:27, memory = 8851.89 (MB), peak = 11084.05 (MB)
+
+Its first pass grew through the spine as in run 20t (64,487 at 60%,
+against 62,981 there), so the slice's pins were not the cause. At 85
+minutes a pass, the remaining ten would not have ended in this session,
+and the run was stopped in its third pass to free the machine for the
+slice. No routed database was written.
+
+The marker report after pass 1 (``route_drc.rpt-1.rpt``) lists at most
+10,000 markers of a type, 40,643 of the 58,113 in all:
+
+* Types: short, metal spacing and end-of-line keep-out (10,000 each,
+  capped), end-of-line spacing 5,107, cut spacing 3,840, recheck 1,054,
+  cut short 640.
+* Layers: M2 11,361, M3 9,799, M4 9,147, M5 3,122, V3 2,402, M6 2,356.
+* Place: all within the spine (y = 230 to 280 um). Half of them, 20,235,
+  lie at x = 300 to 400 um, the middle of the spine, and the rest fall off
+  to both ends (1,332 at x < 50 um, 119 at x > 650 um).
+* Nets: in the middle, 14,150 marker sources are nets of the stream
+  directory (``u_stream_directory``), 12,412 repair buffers' nets and
+  5,124 the column stages' nets. Over the whole report 11,486 markers
+  touch a stream-directory net, between x = 218 and 458 um.
+
+The stream directory's 8,738 cells (1,178 um2) are spread from x = 172 to
+460 um, but its wires gather in the middle, where the column links cross
+it. The cell density there is not the highest of the spine (59 to 61% in
+the worst 10 um bins at x = 340 to 350 um; the west end reaches 68% with
+few markers), so the crowding is of wires: the directory's 64 entries
+fan into the dispatcher and the column links in the middle of the spine.
+
+Next
+----
+
+The stream directory needs to be spread or placed away from the column
+links' crossing: padding for its cells, or a region of its own along the
+spine, judged by the markers of a first pass. Global routing shows none of
+it (overflow 0), so a first pass is the judge.
+
+Not run: the rest of the detailed route, the post-route stage, GDS and
+sign-off at the top.
