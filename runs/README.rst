@@ -8,8 +8,9 @@ and 35 ps of uncertainty, and hold at the fast corner. Clocks are ideal up
 to placement and propagated from the clock tree on. Overflow is the
 placement density overflow at the end of global placement, or the total
 overflow of global routing for a row at that stage. No run has passed
-detailed routing yet, so there is no DRC count (run 20d records the
-router's markers pass by pass). Area is the standard-cell
+detailed routing yet. The DRC column gives the router's marker count after
+a pass where a run records it (runs 21 and 21t; run 20d's record has them
+pass by pass). Area is the standard-cell
 area after synthesis,
 and after placement the design area from ``report_design_area`` (macros
 included). The RTL changed between runs, so each row gives its own cell
@@ -889,6 +890,94 @@ count. Every run after the first read the RTL with
      - 
      - 
      - ``20t_top_detailed_route``
+   * - 21
+     - slice
+     - 77,558
+     - placement, ports spread on M3 and M5
+     - -24.3
+     - -0.59
+     - -16.4
+     - 0.0995
+     - 
+     - 19,727
+     - ``21_slice_pin_spread``
+   * - 21
+     - slice
+     - 77,558
+     - tree
+     - -41.0
+     - -0.38
+     - +1.2
+     - 
+     - 
+     - 20,931
+     - ``21_slice_pin_spread``
+   * - 21
+     - slice
+     - 77,558
+     - global route, repaired
+     - -6.8
+     - -0.03
+     - +2.8
+     - 0
+     - 
+     - 21,273
+     - ``21_slice_pin_spread``
+   * - 21
+     - slice
+     - 77,558
+     - detailed route, stopped in pass 6 by mistake
+     - 
+     - 
+     - 
+     - 
+     - 776 after pass 5
+     - 
+     - ``21_slice_pin_spread``
+   * - 21t
+     - top
+     - 45,823
+     - placement on run 21's abstract
+     - 14.4
+     - 0.0
+     - -65.5
+     - 0.0996
+     - 
+     - 279,291
+     - ``21t_top_on_spread_pins``
+   * - 21t
+     - top
+     - 45,823
+     - clock tree with setup and hold repair
+     - -30.6
+     - -0.05
+     - 9.3
+     - 
+     - 
+     - 280,523
+     - ``21t_top_on_spread_pins``
+   * - 21t
+     - top
+     - 45,823
+     - repair after global route
+     - 3.1
+     - 0.0
+     - 10.0
+     - 0
+     - 
+     - 280,577
+     - ``21t_top_on_spread_pins``
+   * - 21t
+     - top
+     - 45,823
+     - detailed route, stopped in pass 2
+     - 
+     - 
+     - 
+     - 
+     - 58,113 after pass 1
+     - 
+     - ``21t_top_on_spread_pins``
 
 Rows 7a to 7c, 7e and 7f each placed the slice with the changes of one
 group of units alone, and rows 12a to 12d placed the merge of those groups.

@@ -10,11 +10,11 @@ off.
 
 ![Placed slice](runs/sce_slice_place.png)
 
-The picture is the placed slice of run 13 (`runs/13_merged_slice_placement.rst`):
-the window banks in two rows along the spine edge (bottom) with the lowest
-M6 band over the gap between them, the tables along the far edge, the M5
-(red) and M6 (green) straps and the three M6 bands reserved for the top
-(orange).
+The picture is the placed slice of run 21 (`runs/21_slice_pin_spread.rst`):
+the window banks in two rows above the 12.96 um port strip along the spine
+edge (bottom), with the lowest M6 band over the gap between the rows, the
+tables along the far edge, the M5 (red) and M6 (green) straps and the three
+M6 bands reserved for the top (orange).
 
 ## Targets and results
 
@@ -25,7 +25,7 @@ README's commit. The bench figures are those that
 records in `runs/`, each on the RTL that its record names
 (`runs/README.rst` has the table). Placement figures use ideal clocks and
 the SRAMs' typical-only views, and the top uses the slice's views from the
-clock tree database of the RTL of run 18a, so they are estimates.
+clock tree database of run 21, so they are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -35,15 +35,15 @@ clock tree database of the RTL of run 18a, so they are estimates.
 | Copy rate (`copy_bytes_per_cycle` / `COPY_BYTES`) | at least 0.95 | 15.858 / 16 = 0.991 | bench run `test=workload` |
 | Context swap | at most 300 cycles | 264 cycles (`SWAP_MAX`) in the workload run, and at most 270 in swap8; the slice unit bench's worst swap case reaches the counter's 1,023 | bench runs `test=workload`, `test=swap8`; `tests/unit/slice/run.sh` |
 | Output rate | 32 bytes a cycle | 20.0 bytes a cycle | bench run `test=backpressure` |
-| Clock, slice | 850 MHz (1.176 ns) at SS, placed within 60 ps | placed setup WNS -43.8 ps, TNS -1.83 ns, hold -6.1 ps on the frozen RTL; -82.9 ps after the tree and -14.0 ps (hold -20.7 ps) on the repaired global routes | run 20, `runs/20_slice_frozen_rtl.rst` |
-| Clock, top | 850 MHz (1.176 ns) at SS, placed within 60 ps | placed setup WNS +5.0 ps on the slice views of the clock tree database; after the tree -10.2 ps, hold +8.4 ps at FF; on the global routes after repair +2.3 ps and +10.0 ps | runs 18t and 19t, `runs/18t_top_spread_spine.rst`, `runs/19t_top_global_route_clean.rst` |
+| Clock, slice | 850 MHz (1.176 ns) at SS, placed within 60 ps | placed setup WNS -24.3 ps, TNS -0.59 ns, hold -16.4 ps on the frozen RTL; -41.0 ps after the tree and -6.8 ps (hold +2.8 ps) on the repaired global routes | run 21, `runs/21_slice_pin_spread.rst` |
+| Clock, top | 850 MHz (1.176 ns) at SS, placed within 60 ps | placed setup WNS +14.4 ps on the slice views of run 21's clock tree database; after the tree -30.6 ps, hold +9.3 ps at FF; on the global routes after repair +3.1 ps and +10.0 ps | run 21t, `runs/21t_top_on_spread_pins.rst` |
 | Slice cells | 50,000 planned; sign-off's size check allows 1.5 times | 77,558 after synthesis of the frozen RTL; 73,502 counted by the size check (at most 75,000) | run 20; `signoff run --only size` on 49163c8 |
 | Top cells | 24,000 planned; sign-off's size check allows 1.5 times | 45,823 after synthesis; 45,154 counted by the size check (limit 36,000) | run 18s, `runs/18s_netlist_checks.rst` |
 | Slice utilization | 46% | 46.0% at the floorplan | run 20 |
 | Channels between slices | at most 12 um | 10.04 um; the spine is 45.36 um (DR-18) | runs 4 and 14t |
 | SLVT share | at most 35% of cells | 24.1% (slice) and 21.2% (top) after placement | `runs/06_full_pass.rst` |
-| Slice routing | no overflow, routed | global route overflow 0; detailed route at 238 markers after its thirteenth pass, not finished | runs 20 and 20d, `runs/20d_slice_global_route_repair.rst` |
-| Top routing | no overflow, routed | global route overflow 0 on the 45.36 um spine (115 in run 14t, 50,571 at 30.24 um); detailed route stopped in its first pass | runs 12t to 20t |
+| Slice routing | no overflow, routed | global route overflow 0; detailed route at 776 markers after pass 5 (its sixth), then stopped by mistake (238 after pass 12 in run 20d); no routed database yet | runs 20d and 21 |
+| Top routing | no overflow, routed | global route overflow 0 on the 45.36 um spine (115 in run 14t, 50,571 at 30.24 um); detailed route at 58,113 markers after its second pass, half of them on the stream directory in the middle of the spine, then stopped | runs 12t to 21t |
 | Mutants | 26 of 30 and 14 of 20 | slice 28 and 17, top 28 and 16 (both pass) | CI at 954efc9 |
 | Coverage | 90% of lines and branches | top 95.5% and 94.1%, slice 94.7% and 93.3% (in CI) | CI at 954efc9 |
 | Four-state reset simulation | no control output unknown | none of 121 unknown in 408 cycles after reset | `make xsim` on the frozen RTL (49163c8) |
@@ -71,35 +71,38 @@ Closed:
   testbench, whose twelve runs pass on it.
 - Mutants and coverage at both levels, in CI.
 - The four-state reset simulation.
-- Slice timing at placement on the paired bank plan: -43.8 ps on the frozen
-  RTL (run 20), with the fill write registered ahead of the banks
-  (`runs/18_slice_fill_write.rst`).
-- Top timing at placement (+5.0 ps), after the tree (-10.2 ps) and on its
-  global routes (+2.3 ps, hold +10.0 ps), with the top placed at a density
-  of 0.45 and small clock gates on a later branch (runs 18t and 19t).
-- Global routing without overflow at both levels (runs 20 and 19t).
+- Slice timing at placement on the paired bank plan: -24.3 ps on the frozen
+  RTL with the ports spread over M3 and M5 (run 21), with the fill write
+  registered ahead of the banks (`runs/18_slice_fill_write.rst`).
+- Top timing at placement (+14.4 ps), after the tree (-30.6 ps) and on its
+  global routes (+3.1 ps, hold +10.0 ps), with the top placed at a density
+  of 0.45 and small clock gates on a later branch (run 21t).
+- Global routing without overflow at both levels (runs 21 and 21t).
 - Repair after the tree and on the global routes, in a stage of its own
-  (`groute_repair`): the slice reaches -14.0 ps setup on its global routes
-  on the frozen RTL (run 20) and +0.2 ps on the RTL of run 18a (run 20d).
+  (`groute_repair`): the slice reaches -6.8 ps setup and +2.8 ps hold on
+  its global routes on the frozen RTL (run 21).
 - The logic checks on the synthesized netlists at both levels, apart from
   the slice's `rtl` (run 18s, below).
 
 Open (see `signoff/pending`, `doc/design_review.rst` and `runs/`):
 
-- Detailed routing has not completed at either level. The slice's router
-  (run 20d, RTL of run 18a) came down from 33,996 markers after its first
-  pass to 238 after its thirteenth, all but a few in a 20 um strip along
-  the south edge, where 1,147 of the slice's 1,149 pins and the output port
-  registers lie. Its late passes take five minutes and more on that strip
-  alone. The next placement needs a low cell density along the pin edge and
-  a pin plan that uses more than one edge or layer (DR-20). Fill, GDS, the ECO
-  stage, the slice's views from a routed database and the full sign-off
-  have not run, and `make signoff` has not run.
-- The top's detailed route (run 20t) was stopped at 60% of its first pass
-  with 62,981 markers, on a global route without overflow. No pass ended,
-  so the markers have not been read by type or place. The top's views of
-  the slice come from the tree database of the RTL of run 18a, not from a
-  routed slice of the frozen RTL.
+- Detailed routing has not completed at either level, so neither level
+  has a GDS, routed views or a whole `signoff` run, and `make signoff` has
+  not run.
+  - The slice's ports now spread evenly over their segments on M3 and M5,
+    and its port strip is 12.96 um deep (DR-20, run 21). Its first route on
+    the frozen RTL followed run 20d's course (776 markers after pass 5)
+    until it was stopped by mistake in pass 6. Its hot spot is the
+    copier's output beat stage in the port strip at x = 80 to 140 um, not
+    the pins, and the next placement needs room for that stage. A second
+    route, bounded to ten passes, was still running when this README was
+    written.
+  - The top's detailed route (run 21t) ended its second pass with 58,113
+    markers, half of them in the middle 100 um of the spine, where the
+    stream directory's wires meet the column links. It was stopped there;
+    at 85 minutes a pass it could not end in the session. The stream
+    directory needs spreading or a place of its own, judged by a first
+    pass, since global routing shows no overflow.
 - After the top's tree its output port gate for `m_axis_tready` keeps only
   13.0 ps of setup slack (run 18t).
 - Literal and sequence rates, the output rate, the swap bound for blocks
@@ -112,9 +115,8 @@ Open (see `signoff/pending`, `doc/design_review.rst` and `runs/`):
   table build, because the table's 256 row writes, the stream switches,
   the block turnaround and the last block's output already take more than
   the 431 cycles it leaves.
-- The slice's global routes of the frozen RTL leave -14.0 ps of setup and
-  -20.7 ps of hold on the `fill_data` port registers (run 20), for the ECO
-  stage.
+- The slice's global routes of the frozen RTL leave -6.8 ps of setup
+  (run 21), for the post-route stage.
 - The top has 45,823 cells against the 36,000 that the size check allows,
   after three reworks. The column stages and the two 10-slot receive buffers
   alone hold about 21,000 (`runs/07_top_synthesis_rework.rst`).
