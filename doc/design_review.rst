@@ -174,8 +174,10 @@ that run has been made. The run records give the figures.
      - The spine is 45.36 um (168 rows), and the die 653.5 by 510.8 um.
        The channels between slices stay at 10.044 um.
      - Top global route, runs 12t, 14t and 19t
-     - Global route passed at run 19t (overflow 0). Open: the top's
-       detailed route was stopped in its first pass (run 20t)
+     - Global route passed at runs 19t and 21t (overflow 0). Open: the
+       top's detailed route had 58,113 markers after its second pass, half
+       of them where the stream directory's wires meet the column links in
+       the middle of the spine (run 21t)
    * - DR-19
      - The slices' ``scan_en`` and ``test_mode`` are held by case analysis
        in both modes, so no repair buffered them. One port buffer drove
@@ -203,4 +205,6 @@ that run has been made. The run records give the figures.
        8.64 um, at the same outline.
      - Slice detailed route, runs 20d and 21
      - Made in run 21: placement -24.3 ps and global route overflow 0.
-       Open until a slice detailed route ends clean
+       Open: the first route followed run 20d's course (776 markers after
+       pass 5), with its hot spot on the copier's output beat stage in the
+       port strip, which needs room of its own
