@@ -70,13 +70,54 @@ the worst 10 um bins at x = 340 to 350 um; the west end reaches 68% with
 few markers), so the crowding is of wires: the directory's 64 entries
 fan into the dispatcher and the column links in the middle of the spine.
 
+Placement trials
+----------------
+
+Global routing shows none of this (overflow 0), so the placed database
+was measured by the wire density of each net's bounding box (RUDY) in
+10 um bins over the spine. Its peak lies at x = 360 um, y = 240 um, where
+the markers gather: 5,413 against a spine mean of 3,064. The nets that
+cross that bin are repair buffers' nets (385 nets), the stream directory's
+(388), the column spill stages' (182) and the column output stages' (71).
+
+Two placements were made beside the routes, from this run's grid database
+with this run's settings, each with one change to ``global_placement``
+(a scratch copy of ``flow/scripts/place.tcl``, not committed):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Placement
+     - RUDY peak
+     - Spine mean
+     - Setup WNS after repair
+   * - This run
+     - 5,413
+     - 3,064
+     - +14.4 ps
+   * - ``-routability_driven``
+     - 5,413
+     - 3,064
+     - +5.6 ps
+   * - ``-routability_driven -routability_target_rc_metric 0.80``
+     - 5,322
+     - 2,988
+     - +11.3 ps
+
+The placer's own congestion figure was 0.88, under its default target of
+1.01, so the first trial inflated no cell. With a target of 0.80 it
+inflated 0.06% of the area over six iterations, and its congestion figure
+stayed at 0.877. Neither trial was routed.
+
 Next
 ----
 
-The stream directory needs to be spread or placed away from the column
-links' crossing: padding for its cells, or a region of its own along the
-spine, judged by the markers of a first pass. Global routing shows none of
-it (overflow 0), so a first pass is the judge.
+Routability-driven placement does not move the peak. The stream directory
+and the column spill stages meet in the middle of the spine, so the next
+trial gives the stream directory a region of its own toward the spine's
+west end, where the stream ports enter, and is judged by the RUDY peak and
+then by a first routing pass.
 
 Not run: the rest of the detailed route, the post-route stage, GDS and
 sign-off at the top.
