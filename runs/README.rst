@@ -978,6 +978,17 @@ count. Every run after the first read the RTL with
      - 58,113 after pass 1
      - 
      - ``21t_top_on_spread_pins``
+   * - 21s
+     - slice
+     - 79,328
+     - synthesis with plain flops, -nofsm, -nordff; rtl check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 18,137
+     - ``21s_rtl_check_synthesis``
 
 Rows 7a to 7c, 7e and 7f each placed the slice with the changes of one
 group of units alone, and rows 12a to 12d placed the merge of those groups.

@@ -129,10 +129,14 @@ Open (see `signoff/pending`, `doc/design_review.rst` and `runs/`):
 - The slice is synthesized with its flops stored inverted (`INVERT_FLOPS`).
   On its synthesized netlist sign-off's `rtl` check finds all 590 outputs
   different from the RTL, because it pairs each flop with the RTL's register
-  of its name and compares the stored value. Synthesized without
-  `INVERT_FLOPS`, all 590 outputs are proved and 2,628 of 8,821 registers
-  stay unproved. `equiv` passes there, but only compares the netlist with
-  itself until a layout exists. The top, whose flops are plain, passes `rtl`
+  of its name and compares the stored value, and it has no setting for
+  inverted registers. Synthesized with plain flops, `synth -nofsm` (five
+  state machines had been recoded one-hot) and `synth -nordff` (registers
+  folded into the sequence tables' ROMs), every item of the check passes
+  (`runs/21s_rtl_check_synthesis.rst`). The flow has not adopted those
+  settings, which change the netlist and were neither placed nor timed.
+  `equiv` passes, but only compares the netlist with itself until a layout
+  exists. The top, whose flops are plain, passes `rtl`
   (`runs/18s_netlist_checks.rst`).
 - `signoff`'s mutants check builds the bench from the Verilog that Yosys
   writes, and Verilator reads a part-select write with a variable base in it
