@@ -141,7 +141,21 @@ the output rotator's wiring into its 256 port registers, not the pins.
 The route was started again from the same repaired global routes with
 ``make slice-route FLOW_THREADS=12``, bounded to ten passes (commit
 ffce8ca), so that it ends with its markers written and the post-route stage
-routes again.
+routes again. It repeated the first route's counts pass for pass and went
+on to 579, 555, 346 and 339 after passes 6 to 9, in 1 hour 43 minutes::
+
+    route: 210 detailed route markers
+    [ERROR DPL-0050] No fillers found for RVTN.
+    Error: route.tcl, 22 DPL-0050
+
+The final report holds 210 markers (run 20d had 238 after pass 12). Of the
+339 after pass 9, 272 lay at x = 100 to 120 um, y < 20 um, and 55 at
+x = 80 to 100 um, y = 40 to 60 um. The stage then stopped in its fill step,
+which offered only LVT fillers, before it wrote the routed database, so
+this route is lost as well. The route stage now saves the routes before it
+fills and offers the fillers of all three threshold voltages, as does the
+post-route stage (a fill of this run's repaired global routes placed
+340,199 fillers with them).
 
 Next
 ----

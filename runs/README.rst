@@ -926,12 +926,12 @@ count. Every run after the first read the RTL with
    * - 21
      - slice
      - 77,558
-     - detailed route, stopped in pass 6 by mistake
+     - detailed route, ten passes, lost in the fill step
      - 
      - 
      - 
      - 
-     - 776 after pass 5
+     - 210
      - 
      - ``21_slice_pin_spread``
    * - 21t

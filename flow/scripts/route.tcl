@@ -17,9 +17,18 @@ if {[file exists $report_dir/route_drc.rpt]} {
 }
 puts "route: $markers detailed route markers"
 
-# Fill the rows. Decaps stay out, because their metal can break spacing to
-# wires that are already routed.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Save the routes before filling, so that a failed fill keeps them
+write_db $build_dir/route_unfilled.odb
+
+# Fill the rows with the fillers of every threshold voltage. With the LVT
+# fillers alone the filler placer stopped with DPL-0050 (no fillers for
+# RVTN) after run 21's route. Decaps stay out, because their metal
+# can break spacing to wires that are already routed.
+set filler_cells {}
+foreach vt {L R SL} {
+    lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $filler_cells
 global_connect
 check_placement -verbose
 write_db $build_dir/route.odb

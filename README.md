@@ -42,7 +42,7 @@ clock tree database of run 21, so they are estimates.
 | Slice utilization | 46% | 46.0% at the floorplan | run 20 |
 | Channels between slices | at most 12 um | 10.04 um; the spine is 45.36 um (DR-18) | runs 4 and 14t |
 | SLVT share | at most 35% of cells | 24.1% (slice) and 21.2% (top) after placement | `runs/06_full_pass.rst` |
-| Slice routing | no overflow, routed | global route overflow 0; detailed route at 776 markers after pass 5 (its sixth), then stopped by mistake (238 after pass 12 in run 20d); no routed database yet | runs 20d and 21 |
+| Slice routing | no overflow, routed | global route overflow 0; detailed route of ten passes ended with 210 markers (238 after thirteen passes in run 20d), but its fill step failed before the database was written | runs 20d and 21 |
 | Top routing | no overflow, routed | global route overflow 0 on the 45.36 um spine (115 in run 14t, 50,571 at 30.24 um); detailed route at 58,113 markers after its second pass, half of them on the stream directory in the middle of the spine, then stopped | runs 12t to 21t |
 | Mutants | 26 of 30 and 14 of 20 | slice 28 and 17, top 28 and 16 (both pass) | CI at 954efc9 |
 | Coverage | 90% of lines and branches | top 95.5% and 94.1%, slice 94.7% and 93.3% (in CI) | CI at 954efc9 |
@@ -91,12 +91,13 @@ Open (see `signoff/pending`, `doc/design_review.rst` and `runs/`):
   not run.
   - The slice's ports now spread evenly over their segments on M3 and M5,
     and its port strip is 12.96 um deep (DR-20, run 21). Its first route on
-    the frozen RTL followed run 20d's course (776 markers after pass 5)
-    until it was stopped by mistake in pass 6. Its hot spot is the
-    copier's output beat stage in the port strip at x = 80 to 140 um, not
-    the pins, and the next placement needs room for that stage. A second
-    route, bounded to ten passes, was still running when this README was
-    written.
+    the frozen RTL followed run 20d's course. A route bounded to ten
+    passes ended with 210 markers, most of them at the copier's output
+    beat stage in the port strip at x = 100 to 120 um, not at the pins, so
+    the next placement needs room for that stage. Its fill step then
+    stopped (DPL-0050, LVT fillers only) before the database was written.
+    The route and post-route stages now fill with all three threshold
+    voltages' fillers and save the routes first.
   - The top's detailed route (run 21t) ended its second pass with 58,113
     markers, half of them in the middle 100 um of the spine, where the
     stream directory's wires meet the column links. It was stopped there;
