@@ -205,6 +205,6 @@ that run has been made. The run records give the figures.
        8.64 um, at the same outline.
      - Slice detailed route, runs 20d and 21
      - Made in run 21: placement -24.3 ps and global route overflow 0.
-       Open: the first route followed run 20d's course (776 markers after
-       pass 5), with its hot spot on the copier's output beat stage in the
-       port strip, which needs room of its own
+       Open: a route of ten passes ended with 210 markers, most of them on
+       the copier's output beat stage in the port strip, which needs room
+       of its own
