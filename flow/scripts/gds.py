@@ -17,7 +17,13 @@ platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 tech = db.Technology()
 tech.load(os.path.join(platform, "KLayout", "asap7.lyt"))
 options = tech.load_layout_options
-options.lefdef_config.lef_files = lef_files
+# Read only the LEF files named here. By default the reader also takes
+# every LEF in the DEF's folder, where the slice's own abstract lies, and
+# it stopped there on a second MACRO sce_slice.
+config = options.lefdef_config
+config.lef_files = lef_files
+config.read_lef_with_def = False
+options.lefdef_config = config
 layout = db.Layout()
 layout.read(def_file, options)
 top = layout.cell(design)
