@@ -10,9 +10,12 @@ set slice_master [[ord::get_db] findMaster sce_slice]
 set slice_width [expr {double([$slice_master getWidth]) / 1000}]
 set slice_height [expr {double([$slice_master getHeight]) / 1000}]
 
-# Outline from the slice size, the spine and the channels
+# Outline from the slice size, the spine and the channels. The spine is
+# 252 rows tall: at 168 rows its global routes filled the horizontal
+# tracks of M2, M4 and M6 to 85 to 105% in its middle, where the detailed
+# route's markers gathered (run 22t).
 set channel 10.044
-set spine 45.36
+set spine 68.04
 set margin_x 14.904
 set margin_y 9.99
 set edge 1.08

@@ -14,14 +14,15 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 # Derate the pin layers by a quarter for pin access. M5 and above carry no
 # cell pins, and their straps and bands already count as blockages, so a
 # tenth is left there. The east-west wires over the banks have only M6.
-# The top's spine cannot spare that much, because its horizontal tracks
-# carry the four column links and every local wire, so it keeps a tenth on
-# M2 and M3, where its cells' pins are reached, and nothing above. M4 has no
-# cell pins, and the grid's M2 to M7 via stacks already take a track of it
-# in every row at each M7 strap.
+# The top keeps a tenth on M2 and M3, where its cells' pins are reached,
+# and a quarter on M4. Without that derate its global routes filled M4 in
+# the middle of the 252-row spine to 83% and left M6 at 35%; with it the
+# peaks were 62% on M4 and 58% on M6 (run 22t). M5 to M7 carry no cell
+# pins and are left whole.
 if {$design eq "sce_top"} {
     set_global_routing_layer_adjustment M2-M3 0.10
-    set_global_routing_layer_adjustment M4-$top_layer 0.0
+    set_global_routing_layer_adjustment M4 0.25
+    set_global_routing_layer_adjustment M5-$top_layer 0.0
 } else {
     set_global_routing_layer_adjustment M2-M4 0.25
     set_global_routing_layer_adjustment M5-$top_layer 0.10
