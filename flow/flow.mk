@@ -23,9 +23,10 @@ SLICE_GROUTE_ITERATIONS ?= 30
 # bounded to ten passes, and the post-route stage routes again.
 SLICE_ROUTE_ITERATIONS ?= 10
 # The top's first pass alone took over 100 minutes at four threads
-# (run 20t). Its route is bounded, so that it ends with its markers written
-# and the later stages run on it.
-TOP_ROUTE_ITERATIONS ?= 12
+# (run 20t), and 78 minutes at six (run 21t). Its route is bounded to eight
+# passes, so that it ends with its markers written and the post-route
+# stage, GDS and sign-off follow within a working session.
+TOP_ROUTE_ITERATIONS ?= 8
 # The earlier stages leave a hold margin, so the routed database is repaired
 # for real misses only, with a few setup iterations to keep the ECO small
 ECO_ITERATIONS ?= 10
