@@ -171,13 +171,18 @@ that run has been made. The run records give the figures.
        column links beside the spine's own wiring. The top's global route
        overflowed by 50,571 even with its derates lowered.
      - high
-     - The spine is 45.36 um (168 rows), and the die 653.5 by 510.8 um.
-       The channels between slices stay at 10.044 um.
-     - Top global route, runs 12t, 14t and 19t
-     - Global route passed at runs 19t and 21t (overflow 0). Open: the
-       top's detailed route had 58,113 markers after its second pass, half
-       of them where the stream directory's wires meet the column links in
-       the middle of the spine (run 21t)
+     - The spine is 68.04 um (252 rows), and the die 657.8 by 536.8 um.
+       The channels between slices stay at 10.044 um. The global router
+       derates M4 at the top by a quarter. The buses run in the spine: the
+       global router did not take them into the M6 bands that the slices
+       reserve (run 22t), and the bands stay reserved and empty.
+     - Top global route, runs 12t, 14t, 19t and 22t; top detailed route,
+       run 22t
+     - Global route passed at runs 19t, 21t and 22t (overflow 0). On the
+       168-row spine the detailed route had 58,113 markers after its
+       second pass (run 21t); on the 252-row spine it ended its eight
+       passes with 53 (run 22t). Open: the top's post-route stage and
+       sign-off
    * - DR-19
      - The slices' ``scan_en`` and ``test_mode`` are held by case analysis
        in both modes, so no repair buffered them. One port buffer drove
@@ -205,6 +210,7 @@ that run has been made. The run records give the figures.
        8.64 um, at the same outline.
      - Slice detailed route, runs 20d and 21
      - Made in run 21: placement -24.3 ps and global route overflow 0.
-       Open: a route of ten passes ended with 210 markers, most of them on
-       the copier's output beat stage in the port strip, which needs room
-       of its own
+       Open: the routed slice keeps 188 markers after its post-route
+       stage, and sign-off's setup, slew, short and LVS misses lie in the
+       same place, the copier's output beat stage in the port strip, which
+       needs room of its own (run 22)

@@ -245,7 +245,7 @@ The top places the slices from the abstract's size. The die is
 
 * width: 4 slice widths, 3 channels of 10.044 um and two margins of
   14.904 um,
-* height: 2 slice heights, a spine of 45.36 um (168 rows) and two margins
+* height: 2 slice heights, a spine of 68.04 um (252 rows) and two margins
   of 9.99 um.
 
 The channels are below the specification's 12 um limit. The even slices sit
@@ -262,22 +262,29 @@ cut between two columns is crossed by the four bus links (256 data bits
 each, with their control), the request lanes, the scan chains and the
 resets, and the spine's cells need the same M2, M4 and M6 tracks for their
 own wires. At the plan's 30.24 um the global route overflowed by 50,571
-even with the derates lowered (run 12t). At 45.36 um the rows are 31.5%
-full, and the global route has no overflow (run 19t) once three more
+even with the derates lowered (run 12t). At 45.36 um the global route had
+no overflow (runs 19t and 21t), but its guides filled the horizontal
+tracks of M2, M4 and M6 to 85 to 105% in the middle of the spine, and the
+detailed route's markers gathered there (run 21t, 58,113 after its second
+pass). The global router does not detour the buses into the M6 bands that
+the slices reserve: derating the spine's M4 and M6 only pushed the wires
+onto M2 (run 22t). At 68.04 um the rows are 20.5% full and the guides' peaks
+in the spine are 69% on M2, 62% on M4 and 58% on M6 (run 22t), once these
 conditions hold:
 
 * The top is placed at a target density of 0.45, not the slice's 0.60.
   At 0.60 the placer packed the stream directory into the middle of the
   spine, where every column link crosses it.
-* The global router keeps no derate on M4 and above. M4 has no cell pins
-  at the top.
+* The global router derates M4 by a quarter and M2 and M3 by a tenth, and
+  keeps M5 to M7 whole. Without the M4 derate it filled M4 to 83% in the
+  middle of the spine and left M6 at 35%.
 * Each M7 strap joins the spine's rails through a via stack from M2, whose
   M4 and M6 pads take about one track in every 0.54 um row. You should
   expect the first overflow at the straps, so check there whenever the
   spine's logic grows.
 
-With the current slice of 148.392 by 222.75 um the die is 653.508 by
-510.84 um.
+With the slice of 149.472 by 224.370 um (run 21) the die is 657.828 by
+536.760 um, with 143 bumps (13 columns by 11 rows).
 
 Top power grid and bumps
 ------------------------

@@ -7,8 +7,8 @@ Setup figures are at the slow corner (SS, 0.63 V, 100 C), with 5% derates
 and 35 ps of uncertainty, and hold at the fast corner. Clocks are ideal up
 to placement and propagated from the clock tree on. Overflow is the
 placement density overflow at the end of global placement, or the total
-overflow of global routing for a row at that stage. No run has passed
-detailed routing yet. The DRC column gives the router's marker count after
+overflow of global routing for a row at that stage. Runs 22 and 22t are
+the first to pass detailed routing. The DRC column gives the router's marker count after
 a pass where a run records it (runs 21 and 21t; run 20d's record has them
 pass by pass). Area is the standard-cell
 area after synthesis,
@@ -989,6 +989,83 @@ count. Every run after the first read the RTL with
      - 
      - 18,137
      - ``21s_rtl_check_synthesis``
+   * - 22
+     - slice
+     - 77,558
+     - detailed route, ten passes, filled
+     - 
+     - 
+     - 
+     - 
+     - 210
+     - 
+     - ``22_slice_routed``
+   * - 22
+     - slice
+     - 77,558
+     - post-route stage, extracted (finish)
+     - -103.5
+     - -0.23
+     - -10.7
+     - 
+     - 188
+     - 21,286
+     - ``22_slice_routed``
+   * - 22
+     - slice
+     - 77,558
+     - sign-off run (SIGNOFF FAIL)
+     - -128.0
+     - 
+     - -10.7
+     - 
+     - 188
+     - 
+     - ``22_slice_routed``
+   * - 22t
+     - top
+     - 45,823
+     - placement, 252-row spine
+     - 3.3
+     - 0.0
+     - -65.8
+     - 
+     - 
+     - 279,254
+     - ``22t_top_spine_tracks``
+   * - 22t
+     - top
+     - 45,823
+     - clock tree with setup and hold repair
+     - -39.5
+     - -0.05
+     - 9.2
+     - 
+     - 
+     - 280,520
+     - ``22t_top_spine_tracks``
+   * - 22t
+     - top
+     - 45,823
+     - repair after global route, M4 derated
+     - -22.9
+     - -0.02
+     - 10.0
+     - 0
+     - 
+     - 280,564
+     - ``22t_top_spine_tracks``
+   * - 22t
+     - top
+     - 45,823
+     - detailed route, eight passes, filled
+     - 
+     - 
+     - 
+     - 
+     - 53
+     - 
+     - ``22t_top_spine_tracks``
 
 Rows 7a to 7c, 7e and 7f each placed the slice with the changes of one
 group of units alone, and rows 12a to 12d placed the merge of those groups.

@@ -8,13 +8,13 @@ leave on a second 256-bit AXI4-Stream. The top (`sce_top`) keeps a directory of
 and from host memory over a spill and fill channel. The design is not signed
 off.
 
-![Placed slice](runs/sce_slice_place.png)
+![Routed slice](runs/sce_slice_route.png)
 
-The picture is the placed slice of run 21 (`runs/21_slice_pin_spread.rst`):
-the window banks in two rows above the 12.96 um port strip along the spine
-edge (bottom), with the lowest M6 band over the gap between the rows, the
-tables along the far edge, the M5 (red) and M6 (green) straps and the three
-M6 bands reserved for the top (orange).
+The picture is the routed slice's GDS of run 22 (`runs/22_slice_routed.rst`),
+drawn from `build/sce_slice/final.gds` by `make slice-route-picture`: the
+SRAM macros (hatched, black boxes in the GDS) and the routed standard
+cells around them. `runs/sce_slice_place.png` is the placed slice of run 21
+with its straps and the three M6 bands reserved for the top.
 
 ## Targets and results
 
@@ -23,7 +23,9 @@ commit 954efc9, whose RTL is the frozen RTL and whose checks equal this
 README's commit. The bench figures are those that
 `signoff` reads from the twelve runs. Layout figures come from the run
 records in `runs/`, each on the RTL that its record names
-(`runs/README.rst` has the table). Placement figures use ideal clocks and
+(`runs/README.rst` has the table); the routed slice of run 22 came from
+the flow of commit 824e00a with the GDS reader of 5f50f6f, and the top of
+run 22t from the flow of commit cccdee1. Placement figures use ideal clocks and
 the SRAMs' typical-only views, and the top uses the slice's views from the
 clock tree database of run 21, so they are estimates.
 
@@ -35,20 +37,20 @@ clock tree database of run 21, so they are estimates.
 | Copy rate (`copy_bytes_per_cycle` / `COPY_BYTES`) | at least 0.95 | 15.858 / 16 = 0.991 | bench run `test=workload` |
 | Context swap | at most 300 cycles | 264 cycles (`SWAP_MAX`) in the workload run, and at most 270 in swap8; the slice unit bench's worst swap case reaches the counter's 1,023 | bench runs `test=workload`, `test=swap8`; `tests/unit/slice/run.sh` |
 | Output rate | 32 bytes a cycle | 20.0 bytes a cycle | bench run `test=backpressure` |
-| Clock, slice | 850 MHz (1.176 ns) at SS, placed within 60 ps | placed setup WNS -24.3 ps, TNS -0.59 ns, hold -16.4 ps on the frozen RTL; -41.0 ps after the tree and -6.8 ps (hold +2.8 ps) on the repaired global routes | run 21, `runs/21_slice_pin_spread.rst` |
-| Clock, top | 850 MHz (1.176 ns) at SS, placed within 60 ps | placed setup WNS +14.4 ps on the slice views of run 21's clock tree database; after the tree -30.6 ps, hold +9.3 ps at FF; on the global routes after repair +3.1 ps and +10.0 ps | run 21t, `runs/21t_top_on_spread_pins.rst` |
+| Clock, slice | 850 MHz (1.176 ns) at SS, placed within 60 ps | placed setup WNS -24.3 ps, TNS -0.59 ns, hold -16.4 ps on the frozen RTL; -41.0 ps after the tree and -6.8 ps (hold +2.8 ps) on the repaired global routes; routed, sign-off reads -128.0 ps setup (56 endpoints) and -10.7 ps hold | runs 21 and 22, `runs/22_slice_routed.rst` |
+| Clock, top | 850 MHz (1.176 ns) at SS, placed within 60 ps | on the 252-row spine and the slice views of run 21's clock tree database: placed +3.3 ps; after the tree -39.5 ps, hold +9.2 ps at FF; on the global routes after repair -22.9 ps (one scan output path) and +10.0 ps; routed, on the routed slice's views, -102.8 ps and +3.6 ps before the post-route stage | run 22t, `runs/22t_top_spine_tracks.rst` |
 | Slice cells | 50,000 planned; sign-off's size check allows 1.5 times | 77,558 after synthesis of the frozen RTL; 73,502 counted by the size check (at most 75,000) | run 20; `signoff run --only size` on 49163c8 |
 | Top cells | 24,000 planned; sign-off's size check allows 1.5 times | 45,823 after synthesis; 45,154 counted by the size check (limit 36,000) | run 18s, `runs/18s_netlist_checks.rst` |
 | Slice utilization | 46% | 46.0% at the floorplan | run 20 |
-| Channels between slices | at most 12 um | 10.04 um; the spine is 45.36 um (DR-18) | runs 4 and 14t |
+| Channels between slices | at most 12 um | 10.04 um; the spine is 68.04 um (DR-18) | runs 4 and 22t |
 | SLVT share | at most 35% of cells | 24.1% (slice) and 21.2% (top) after placement | `runs/06_full_pass.rst` |
-| Slice routing | no overflow, routed | global route overflow 0; detailed route of ten passes ended with 210 markers (238 after thirteen passes in run 20d), but its fill step failed before the database was written | runs 20d and 21 |
-| Top routing | no overflow, routed | global route overflow 0 on the 45.36 um spine (115 in run 14t, 50,571 at 30.24 um); detailed route at 58,113 markers after its second pass, half of them on the stream directory in the middle of the spine, then stopped | runs 12t to 21t |
+| Slice routing | no overflow, routed | routed with GDS: global route overflow 0; detailed route of ten passes ended with 210 markers, and 188 after the post-route stage, at the copier's output beat stage; sign-off's `routing` and `lvs` fail there (59 and 24 shorts) | run 22 |
+| Top routing | no overflow, routed | routed: global route overflow 0 on the 68.04 um spine; detailed route of eight passes ended with 53 markers (58,113 after two passes on the 45.36 um spine in run 21t); post-route stage and GDS not yet written | runs 21t and 22t |
 | Mutants | 26 of 30 and 14 of 20 | slice 28 and 17, top 28 and 16 (both pass) | CI at 954efc9 |
 | Coverage | 90% of lines and branches | top 95.5% and 94.1%, slice 94.7% and 93.3% (in CI) | CI at 954efc9 |
 | Four-state reset simulation | no control output unknown | none of 121 unknown in 408 cycles after reset | `make xsim` on the frozen RTL (49163c8) |
-| Static IR drop | 3% per rail at 1.25 times the workload | not judged; an estimate without workload activity gives about 6% in the slice | `runs/07_own_checks.rst` |
-| Sign-off | SIGNOFF PASS at both levels in both modes | `lock`, `design`, `bench`, `coverage`, `mutants` and `--early`, and the logic checks on the synthesized netlists; no level is routed | run 18s for the logic checks |
+| Static IR drop | 3% per rail at 1.25 times the workload | own check not rerun on a routed database; sign-off's `ir` on the routed slice reads 1.16% (VDD) and 1.18% (VSS) against its 0.8% | `runs/07_own_checks.rst`, run 22 |
+| Sign-off | SIGNOFF PASS at both levels in both modes | slice: SIGNOFF FAIL on its routed database, 18 checks pass, and gatesim, structure, routing, ir, lvs, slack, clocks, electrical and record fail, rtl open; top: not yet run on a routed database | run 22 |
 
 `COPY_BYTES` is 16. The first synthesis of the slice at 32 counted 138,469
 cells, and 16 is the value in the allowed range of 16 to 32 that comes nearest
@@ -74,10 +76,15 @@ Closed:
 - Slice timing at placement on the paired bank plan: -24.3 ps on the frozen
   RTL with the ports spread over M3 and M5 (run 21), with the fill write
   registered ahead of the banks (`runs/18_slice_fill_write.rst`).
-- Top timing at placement (+14.4 ps), after the tree (-30.6 ps) and on its
-  global routes (+3.1 ps, hold +10.0 ps), with the top placed at a density
-  of 0.45 and small clock gates on a later branch (run 21t).
-- Global routing without overflow at both levels (runs 21 and 21t).
+- Top timing at placement (+3.3 ps) on the 252-row spine (run 22t).
+- Global routing without overflow at both levels (runs 21 and 22t).
+- Detailed routing at both levels: the slice in ten passes to 210 markers,
+  then its post-route stage, DEF, GDS and views from the routed database
+  (run 22); the top in eight passes to 53 markers on the 252-row spine
+  (run 22t). Neither level's routes are clean, so this closes the stages,
+  not their results.
+- The first whole `signoff` run on the routed slice (run 22); its misses
+  are open below.
 - Repair after the tree and on the global routes, in a stage of its own
   (`groute_repair`): the slice reaches -6.8 ps setup and +2.8 ps hold on
   its global routes on the frozen RTL (run 21).
@@ -86,24 +93,29 @@ Closed:
 
 Open (see `signoff/pending`, `doc/design_review.rst` and `runs/`):
 
-- Detailed routing has not completed at either level, so neither level
-  has a GDS, routed views or a whole `signoff` run, and `make signoff` has
-  not run.
-  - The slice's ports now spread evenly over their segments on M3 and M5,
-    and its port strip is 12.96 um deep (DR-20, run 21). Its first route on
-    the frozen RTL followed run 20d's course. A route bounded to ten
-    passes ended with 210 markers, most of them at the copier's output
-    beat stage in the port strip at x = 100 to 120 um, not at the pins, so
-    the next placement needs room for that stage. Its fill step then
-    stopped (DPL-0050, LVT fillers only) before the database was written.
-    The route and post-route stages now fill with all three threshold
-    voltages' fillers and save the routes first.
-  - The top's detailed route (run 21t) ended its second pass with 58,113
-    markers, half of them in the middle 100 um of the spine, where the
-    stream directory's wires meet the column links. It was stopped there;
-    at 85 minutes a pass it could not end in the session. The stream
-    directory needs spreading or a place of its own, judged by a first
-    pass, since global routing shows no overflow.
+- Sign-off on the routed slice fails (run 22, `signoff/pending`):
+  setup -128.0 ps (56 endpoints) and hold -10.7 ps, 44 slew misses, one
+  port register's clock 157 ps late and 105 clock pins at 112 ps slew at
+  TT, 59 shorts (`routing`) and 24 in `lvs`, 1.16% and 1.18% of IR drop
+  against 0.8%, the RTL's tie left on the four `scan_out` nets
+  (`structure`), and no `runs/signoff.csv` row (`record`). The timing,
+  slew, short and LVS misses lie at the copier's output beat stage in the
+  port strip (DR-20), which needs room of its own at placement; the
+  post-route stage's second route took nets through it after its repair
+  had timed the earlier routes, so a second round on sign-off's
+  parasitics is next.
+- Every gate-level run of the slice's netlists (`gatesim`, synthesized and
+  routed) stops at the stream directory's assertion that no block
+  completes for a stream with nothing queued, while the RTL bench passes.
+  Not traced yet.
+- The top's post-route stage, GDS and sign-off run have not finished
+  (run 22t). Its tree was balanced to the slice views of run 21's tree
+  database, and it is repaired and signed off on the routed slice's views.
+  Before its post-route stage it read -102.8 ps of setup.
+- The top's spine is 68.04 um, not the plan's 30 um: the global router
+  keeps the four buses in the spine and does not take them into the M6
+  bands that the slices reserve for them (DR-18, run 22t).
+- `make signoff` has not run from a clean checkout.
 - After the top's tree its output port gate for `m_axis_tready` keeps only
   13.0 ps of setup slack (run 18t).
 - Literal and sequence rates, the output rate, the swap bound for blocks
@@ -116,13 +128,9 @@ Open (see `signoff/pending`, `doc/design_review.rst` and `runs/`):
   table build, because the table's 256 row writes, the stream switches,
   the block turnaround and the last block's output already take more than
   the 431 cycles it leaves.
-- The slice's global routes of the frozen RTL leave -6.8 ps of setup
-  (run 21), for the post-route stage.
 - The top has 45,823 cells against the 36,000 that the size check allows,
   after three reworks. The column stages and the two 10-slot receive buffers
   alone hold about 21,000 (`runs/07_top_synthesis_rework.rst`).
-- The spine was raised from the plan's 30.24 um to 45.36 um for tracks
-  (DR-18, `doc/physical.rst`).
 - The project's own checks run (`make own-checks`, `doc/verification.rst`),
   but the scan trace, flat timing, clock figures and IR map miss or cannot
   judge yet (`signoff/pending`, `runs/07_own_checks.rst`); none has run on a
