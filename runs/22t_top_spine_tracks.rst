@@ -168,6 +168,26 @@ rechecks (11), shorts (7), end-of-line keep-outs (6) and cut spacing (3),
 on M3 (29), M2 (15), M4 (7) and V3 (2); 39 of them lie in two 50 um
 squares of the spine at x = 300 to 350 and 400 to 450 um.
 
+Post-route stage
+----------------
+
+The routed database was moved into the main build folder, and the
+post-route stage started with ``make top-gds FLOW_THREADS=8 -o
+build/sce_slice/sce_slice.lef -o build/sce_slice/final.gds -o
+build/sce_top/place.odb``. Without the last ``-o`` make placed the top
+again: the top's placement hash includes the slice's timing views, and
+those of run 22's routed slice differ from the tree database's. The
+abstract itself is byte-identical. Read on the route stage's SPEF and the
+routed slice's views, the top's routes gave::
+
+    eco: before repair, setup WNS -102.8 ps, TNS -760.8 ps at ss, hold WNS 3.6 ps at ff
+    eco: 230 cells added, 70030 kept in place
+    eco: 720 nets changed
+    [INFO DRT-0199]   Number of violations = 5294.
+
+The first pass of its route over the changed nets raised the markers from
+53 to 5,294, as the slice's had (run 22).
+
 Not known yet
 -------------
 
