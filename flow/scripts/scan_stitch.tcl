@@ -33,6 +33,36 @@ proc port_net {name index} {
     return $net
 }
 
+# Remove a net that nothing reads, with the cells that drive only it, and
+# then their input nets in turn: the tie and buffers that the RTL put on a
+# scan output
+proc prune_dead_net {net} {
+    if {[llength [$net getBTerms]] > 0} return
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} return
+        lappend drivers [$iterm getInst]
+    }
+    set inputs {}
+    foreach inst [lsort -unique $drivers] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend inputs [$iterm getNet]
+            }
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} return
+        }
+    }
+    foreach inst [lsort -unique $drivers] {
+        puts "scan_stitch: removed [$inst getName] ([[$inst getMaster] getName])"
+        odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $net
+    foreach input [lsort -unique $inputs] {
+        if {[$input isSpecial]} continue
+        prune_dead_net $input
+    }
+}
+
 # Cut the order into chains that differ by one flop at most. SDFH has QN
 # only, so data inverts at every stage of a chain.
 set first 0
@@ -53,21 +83,15 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set previous [$qn getNet]
     }
 
-    # Drive the scan output from the last flop, freeing the RTL's tie cell
+    # Drive the scan output from the last flop, and remove the RTL's tie
+    # and the buffers behind it. Left in place, the old net kept the port's
+    # name, so the written netlist drove scan_out twice.
     set out_bterm [$block findBTerm "$scan_out_port\[[expr {$chain + $scan_offset}]\]"]
     set old_net [$out_bterm getNet]
     $out_bterm disconnect
     $out_bterm connect $previous
     if {$old_net ne "NULL"} {
-        foreach iterm [$old_net getITerms] {
-            set driver [$iterm getInst]
-            if {[regexp {^TIE} [[$driver getMaster] getName]] && [llength [[$iterm getNet] getITerms]] == 1} {
-                odb::dbInst_destroy $driver
-            }
-        }
-        if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
-            odb::dbNet_destroy $old_net
-        }
+        prune_dead_net $old_net
     }
     puts "scan_stitch: chain [expr {$chain + $scan_offset}] has [llength $members] flops"
 }
