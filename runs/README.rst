@@ -8,7 +8,8 @@ and 35 ps of uncertainty, and hold at the fast corner. Clocks are ideal up
 to placement and propagated from the clock tree on. Overflow is the
 placement density overflow at the end of global placement, or the total
 overflow of global routing for a row at that stage. Runs 22 and 22t are
-the first to pass detailed routing. The DRC column gives the router's marker count after
+the first to pass detailed routing. Run 23 rebuilt both levels from an
+empty build folder; its routes had not ended when it was recorded. The DRC column gives the router's marker count after
 a pass where a run records it (runs 21 and 21t; run 20d's record has them
 pass by pass). Area is the standard-cell
 area after synthesis,
@@ -1066,6 +1067,39 @@ count. Every run after the first read the RTL with
      - 53
      - 
      - ``22t_top_spine_tracks``
+   * - 23
+     - slice
+     - 77,558
+     - placement, scan outputs freed
+     - -24.3
+     - -0.59
+     - -16.4
+     - 
+     - 
+     - 19,726
+     - ``23_rebuild_scan_outputs_gatesim``
+   * - 23
+     - slice
+     - 77,558
+     - clock tree
+     - -43.1
+     - -0.40
+     - 1.2
+     - 
+     - 
+     - 20,930
+     - ``23_rebuild_scan_outputs_gatesim``
+   * - 23
+     - top
+     - 45,823
+     - global route repair, slice tree views
+     - -20.6
+     - -0.02
+     - 10.0
+     - 0
+     - 
+     - 280,560
+     - ``23_rebuild_scan_outputs_gatesim``
 
 Rows 7a to 7c, 7e and 7f each placed the slice with the changes of one
 group of units alone, and rows 12a to 12d placed the merge of those groups.
