@@ -49,20 +49,28 @@ global_route -congestion_iterations $::env(GROUTE_ITERATIONS) -allow_congestion 
 # 160 ps of setup from the tree to global route.
 estimate_parasitics -global_routing
 set_dont_use $dont_use_cells
+source flow/scripts/legalize_new.tcl
 puts [format "groute: before repair, setup WNS %.1f ps, TNS %.1f ps at ss, hold WNS %.1f ps at ff" \
     [worst_slack -max -corner ss] [total_negative_slack -max -corner ss] [worst_slack -min -corner ff]]
-repair_design -slew_margin 10 -cap_margin 10
+# Each repair runs inside an incremental route, and only its new and resized
+# cells are legalized, so that the incremental route redoes only their nets.
+# A congested result is kept, so that it can be judged.
+set masters [note_masters]
 global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/groute_congestion_design.rpt
+repair_design -slew_margin 10 -cap_margin 10
+legalize_new $masters groute
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/groute_congestion_design.rpt
 estimate_parasitics -global_routing
+set masters [note_masters]
+global_route -start_incremental
 if {$::env(GROUTE_REPAIR_ITERATIONS) > 0} {
     repair_timing -setup -setup_margin 0 -repair_tns $::env(REPAIR_TNS) -max_iterations $::env(GROUTE_REPAIR_ITERATIONS)
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/groute_congestion_timing.rpt
+puts [format "groute: after repair, setup WNS %.1f ps, TNS %.1f ps at ss, hold WNS %.1f ps at ff" \
+    [worst_slack -max -corner ss] [total_negative_slack -max -corner ss] [worst_slack -min -corner ff]]
+legalize_new $masters groute
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/groute_congestion_timing.rpt
 check_placement -verbose
 global_connect
 

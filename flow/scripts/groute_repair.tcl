@@ -26,21 +26,24 @@ puts [format "groute_repair: before repair, setup WNS %.1f ps, TNS %.1f ps at ss
 # Fix slew and load first. The hold buffers of the global route stage sit
 # near the macros' pins, and the incremental routes left some drivers on
 # long wires (a NAND2x1 on 47 fF with a 768 ps slew on the slice).
-repair_design -slew_margin 10 -cap_margin 10
+source flow/scripts/legalize_new.tcl
+set masters [note_masters]
 global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/groute_repair_congestion_design.rpt
+repair_design -slew_margin 10 -cap_margin 10
+legalize_new $masters groute_repair
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/groute_repair_congestion_design.rpt
 
 # Recover setup without giving back hold: hold repair here must not cost
 # setup, and what it leaves goes to the ECO stage on the routed parasitics
 estimate_parasitics -global_routing
+set masters [note_masters]
+global_route -start_incremental
 if {$::env(GROUTE_REPAIR_ITERATIONS) > 0} {
     repair_timing -setup -setup_margin 0 -repair_tns $::env(REPAIR_TNS) -max_iterations $::env(GROUTE_REPAIR_ITERATIONS)
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/groute_repair_congestion_timing.rpt
+legalize_new $masters groute_repair
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/groute_repair_congestion_timing.rpt
 check_placement -verbose
 global_connect
 
