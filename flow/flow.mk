@@ -190,7 +190,7 @@ define eco_round
 	$(2) REPAIR_TNS=$(REPAIR_TNS) ECO_ITERATIONS=$(ECO_ITERATIONS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_ROUND=$(4) \
 		$(OPENROAD) flow/scripts/eco.tcl > $(1)/eco$(4).log 2>&1 || (tail -20 $(1)/eco$(4).log; exit 1)
 	@grep -E "^eco:" $(1)/eco$(4).log
-	$(2) ROUTE_ITERATIONS=$(3) ECO_ROUND=$(4) ECO_ROUNDS=$(ECO_ROUNDS) $(OPENROAD) flow/scripts/eco_route.tcl > $(1)/eco$(4)_route.log 2>&1 || (tail -20 $(1)/eco$(4)_route.log; exit 1)
+	$(2) ROUTE_ITERATIONS=$(3) ECO_ROUND=$(4) $(OPENROAD) flow/scripts/eco_route.tcl > $(1)/eco$(4)_route.log 2>&1 || (tail -20 $(1)/eco$(4)_route.log; exit 1)
 	@grep -E "^eco_route:|DRT-0267" $(1)/eco$(4)_route.log
 endef
 
@@ -207,14 +207,14 @@ $(1)/cts.odb: $(1)/cts.hash
 	@grep -E "^cts:" $(1)/cts.log
 
 $(1)/groute.hash: $(1)/cts.odb flow-force
-	$$(call input_hash,$(1)/cts.odb $(FLOW_COMMON) flow/scripts/groute.tcl $(wildcard flow/sdc/$(notdir $(1)).*),$(5) $(REPAIR_TNS) $(GROUTE_REPAIR_ITERATIONS) $(HOLD_MARGIN))
+	$$(call input_hash,$(1)/cts.odb $(FLOW_COMMON) flow/scripts/groute.tcl flow/scripts/legalize_new.tcl $(wildcard flow/sdc/$(notdir $(1)).*),$(5) $(REPAIR_TNS) $(GROUTE_REPAIR_ITERATIONS) $(HOLD_MARGIN))
 
 $(1)/groute.odb: $(1)/groute.hash
 	$(2) GROUTE_ITERATIONS=$(5) REPAIR_TNS=$(REPAIR_TNS) GROUTE_REPAIR_ITERATIONS=$(GROUTE_REPAIR_ITERATIONS) HOLD_MARGIN=$(HOLD_MARGIN) $(OPENROAD) flow/scripts/groute.tcl > $(1)/groute.log 2>&1 || (tail -20 $(1)/groute.log; exit 1)
 	@grep -E "^groute:|GRT-0096|^Total" $(1)/groute.log
 
 $(1)/groute_repair.hash: $(1)/groute.odb flow-force
-	$$(call input_hash,$(1)/groute.odb $(FLOW_COMMON) flow/scripts/groute_repair.tcl $(wildcard flow/sdc/$(notdir $(1)).*),$(REPAIR_TNS) $(GROUTE_REPAIR_ITERATIONS) $(HOLD_MARGIN))
+	$$(call input_hash,$(1)/groute.odb $(FLOW_COMMON) flow/scripts/groute_repair.tcl flow/scripts/legalize_new.tcl $(wildcard flow/sdc/$(notdir $(1)).*),$(REPAIR_TNS) $(GROUTE_REPAIR_ITERATIONS) $(HOLD_MARGIN))
 
 $(1)/groute_repair.odb: $(1)/groute_repair.hash
 	$(2) REPAIR_TNS=$(REPAIR_TNS) GROUTE_REPAIR_ITERATIONS=$(GROUTE_REPAIR_ITERATIONS) HOLD_MARGIN=$(HOLD_MARGIN) $(OPENROAD) flow/scripts/groute_repair.tcl > $(1)/groute_repair.log 2>&1 || (tail -20 $(1)/groute_repair.log; exit 1)
@@ -228,7 +228,7 @@ $(1)/route.odb: $(1)/route.hash
 	@grep -E "^route:|DRT-0199" $(1)/route.log
 
 $(1)/final.hash: $(1)/route.odb flow-force
-	$$(call input_hash,$(1)/route.odb $(1)/route.spef $(FLOW_COMMON) flow/scripts/eco.tcl flow/scripts/eco_route.tcl $(wildcard flow/sdc/$(notdir $(1)).*),$(REPAIR_TNS) $(ECO_ITERATIONS) $(ECO_HOLD_MARGIN) $(6) $(ECO_SPEF_DIR) $(ECO_ROUNDS))
+	$$(call input_hash,$(1)/route.odb $(1)/route.spef $(FLOW_COMMON) flow/scripts/eco.tcl flow/scripts/eco_route.tcl $(wildcard flow/sdc/$(notdir $(1)).*),$(REPAIR_TNS) $(ECO_ITERATIONS) $(ECO_HOLD_MARGIN) $(6) $(ECO_SPEF_DIR))
 
 $(1)/eco1.odb: $(1)/final.hash
 	$$(call eco_round,$(1),$(2),$(6),1)

@@ -44,11 +44,11 @@ check_placement -verbose
 
 write_db $build_dir/eco$round.odb
 
-# The next round times this database on its own extraction. The kit has one
-# set of extraction rules, so one SPEF serves every corner.
-if {$round < $::env(ECO_ROUNDS)} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $build_dir/eco$round.spef
-    puts "eco_route: wrote eco$round.spef"
-}
+# A next round times this database on its own extraction. Every round
+# writes it, so that a run with fewer rounds can be taken on by one with
+# more without repeating a round. The kit has one set of extraction rules,
+# so one SPEF serves every corner.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/eco$round.spef
+puts "eco_route: wrote eco$round.spef"
