@@ -68,6 +68,7 @@ module sce_output_collector
   port_beat_t port_n_q;
   port_beat_t port_d;
   logic port_clk;
+  logic port_gate_enable;
   logic accepted;
   logic port_free;
   logic load_block;
@@ -159,9 +160,20 @@ module sce_output_collector
     end
   end
 
+  // The port register's clock gate opens whenever a load may come, whatever
+  // m_axis_tready does, and tready selects the load at the register. With
+  // tready in the gate's enable, the path from the port to the gate, which
+  // the tree clocks about 260 ps ahead of the port register, missed setup
+  // by 58.9 ps at SS after routing, the top's worst path. The register loads
+  // on exactly the cycles that it did before: the gate's enable covers the
+  // load (port_free implies ~port_valid_q | port_open), and the register
+  // holds otherwise.
+  assign port_gate_enable = ((~port_valid_q | port_open) & (~fifo_empty | (serving_response & resp_valid)))
+                          | ~rst_n;
+
   sce_clock_gate u_port_gate (
     .clk(clk),
-    .enable(load_block | load_response | ~rst_n),
+    .enable(port_gate_enable),
     .test_enable(scan_en),
     .gated_clk(port_clk)
   );
@@ -170,7 +182,9 @@ module sce_output_collector
   // have only an inverted output, so this costs no inverter on the 297 port bits.
   // Clear the sideband bits in reset, so that they are known before the first beat
   always_ff @(posedge port_clk) begin
-    port_n_q <= ~port_d;
+    if (load_block | load_response | ~rst_n) begin
+      port_n_q <= ~port_d;
+    end
     if (!rst_n) begin
       port_n_q.keep <= '1;
       port_n_q.last <= 1'b1;
