@@ -34,6 +34,11 @@ if {$mode eq "shift"} {
 
 # Drivers and loads
 set_max_fanout 24 [current_design]
+# The cells' own slew limit (320 ps) at every pin, the slices' pins too,
+# which their timing views give no limit. Without it the design repair left
+# the 569 um wire from scan_in[26] to u_slice_6 unbuffered on a trial
+# placement of the top, with a 2.5 ns slew at the slice's pin.
+set_max_transition 320 [current_design]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
