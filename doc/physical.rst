@@ -496,7 +496,9 @@ database), so touching a file does not rebuild anything.
        ``CTS_ITERATIONS`` (``cts.odb``)
    * - ``slice-groute``, ``top-groute``
      - Global route with up to ``SLICE_GROUTE_ITERATIONS`` (30) or
-       ``GROUTE_ITERATIONS`` (10) congestion iterations, its overflow and
+       ``GROUTE_ITERATIONS`` (10) congestion iterations, then repair of
+       slew, setup and hold inside incremental routes, legalizing only
+       the new and resized cells (``legalize_new.tcl``), its overflow and
        timing (``groute.odb``)
    * - ``slice-route``, ``top-route``
      - Detailed route bounded to ``SLICE_ROUTE_ITERATIONS`` (10) or
@@ -505,7 +507,8 @@ database), so touching a file does not rebuild anything.
        the same bound.
    * - ``slice-final``, ``top-final``
      - Post-route repair of slew, capacitance, setup and hold on
-       extracted parasitics in ``ECO_ROUNDS`` (2) rounds, each a repair
+       extracted parasitics in ``SLICE_ECO_ROUNDS`` (1) or
+       ``TOP_ECO_ROUNDS`` (2) rounds, each a repair
        session (``eco.tcl``, ``ecoN_repair.odb``) and a routing session for
        the changed nets (``eco_route.tcl``, ``ecoN.odb``); the second round
        repairs the first's routed database on its own extraction

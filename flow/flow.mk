@@ -38,10 +38,14 @@ TOP_ROUTE_ITERATIONS ?= 8
 ECO_ITERATIONS ?= 10
 ECO_HOLD_MARGIN ?= 0
 ECO_SPEF_DIR ?=
-# Rounds of the post-route stage (1 or 2). The second repairs the first's
-# routed database on its own extraction, since the first round's route
-# moves the nets that its repair timed (run 24).
-ECO_ROUNDS ?= 2
+# Rounds of the post-route stage at each level (1 or 2). The second repairs
+# the first's routed database on its own extraction, since the first
+# round's route moves the nets that its repair timed: at the top it took
+# hold from -35.5 ps to +0.1 ps (run 24). At the slice it raised the
+# router's markers from 617 to 3,482 in the crowded port strip (run 25),
+# so the slice takes one round.
+SLICE_ECO_ROUNDS ?= 1
+TOP_ECO_ROUNDS ?= 2
 # The slice's views for the top come from its clock tree database until
 # its detailed route completes; final takes them from the routed database
 ABSTRACT_SOURCE ?= cts
@@ -197,7 +201,8 @@ endef
 # Clock tree, routing, post-route repair and GDS, alike at both levels.
 # $(1) is the level's folder, $(2) its environment, $(3) its target prefix,
 # $(4) what its GDS needs beyond its own DEF and $(5) its congestion
-# iterations at global route and $(6) its detailed route passes.
+# iterations at global route, $(6) its detailed route passes and $(7) its
+# post-route rounds.
 define route_stages
 $(1)/cts.hash: $(1)/place.odb flow-force
 	$$(call input_hash,$(1)/place.odb $(FLOW_COMMON) flow/scripts/cts.tcl flow/scripts/top_trunk.tcl $(wildcard flow/sdc/$(notdir $(1)).*),$(REPAIR_TNS) $(CTS_ITERATIONS) $(HOLD_MARGIN) $(CTS_CLUSTER_DIAMETER))
@@ -236,11 +241,14 @@ $(1)/eco1.odb: $(1)/final.hash
 $(1)/eco2.odb: $(1)/eco1.odb
 	$$(call eco_round,$(1),$(2),$(6),2)
 
-$(1)/final.odb: $(1)/eco$(ECO_ROUNDS).odb
+$(1)/rounds.hash: flow-force
+	$$(call input_hash,/dev/null,$(7))
+
+$(1)/final.odb: $(1)/eco$(7).odb $(1)/rounds.hash
 	cp $$< $$@
 
 $(1)/final.def: $(1)/final.odb flow/scripts/finish.tcl
-	$(2) $(OPENROAD) flow/scripts/finish.tcl > $(1)/finish.log 2>&1 || (tail -20 $(1)/finish.log; exit 1)
+	$(2) ECO_ROUNDS=$(7) $(OPENROAD) flow/scripts/finish.tcl > $(1)/finish.log 2>&1 || (tail -20 $(1)/finish.log; exit 1)
 	@grep -E "^finish:" $(1)/finish.log
 
 $(1)/final.gds: $(1)/final.def flow/scripts/gds.py $(4)
@@ -263,8 +271,8 @@ GDS_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT)/lef/a
 	$(foreach name,fakeregfile_128x64 fakeram_256x128 fakeram_256x64 fakeram7_256x32,$(KIT)/lef/$(name).lef)
 GDS_CELLS := $(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(eval $(call route_stages,$(SLICE_DIR),$(SLICE_ENV),slice,,$(SLICE_GROUTE_ITERATIONS),$(SLICE_ROUTE_ITERATIONS)))
-$(eval $(call route_stages,$(TOP_DIR),$(TOP_ENV),top,$(SLICE_DIR)/sce_slice.lef $(SLICE_DIR)/final.gds,$(GROUTE_ITERATIONS),$(TOP_ROUTE_ITERATIONS)))
+$(eval $(call route_stages,$(SLICE_DIR),$(SLICE_ENV),slice,,$(SLICE_GROUTE_ITERATIONS),$(SLICE_ROUTE_ITERATIONS),$(SLICE_ECO_ROUNDS)))
+$(eval $(call route_stages,$(TOP_DIR),$(TOP_ENV),top,$(SLICE_DIR)/sce_slice.lef $(SLICE_DIR)/final.gds,$(GROUTE_ITERATIONS),$(TOP_ROUTE_ITERATIONS),$(TOP_ECO_ROUNDS)))
 
 # Floorplan and scan checks on the placed design
 slice-check: $(SLICE_DIR)/place.odb

@@ -28,11 +28,22 @@ puts [format "finish: setup WNS %.1f ps, TNS %.1f ps at ss" [worst_slack -max -c
 puts [format "finish: hold WNS %.1f ps at ff" [worst_slack -min -corner ff]]
 report_design_area
 
-# Count the router's remaining markers
-set markers 0
-foreach name [concat route_drc.rpt [lsort -dictionary [lmap path [glob -nocomplain $report_dir/eco*_drc.rpt] {file tail $path}]]] {
+# Count the router's remaining markers, from the last route of the rounds
+# that final.odb holds. A round that changed no net has no report of its
+# own, and a later round's report may be left from a run with more rounds.
+set rounds $::env(ECO_ROUNDS)
+set drc_report ""
+set names route_drc.rpt
+for {set round 1} {$round <= $rounds} {incr round} {
+    lappend names eco${round}_drc.rpt
+}
+foreach name $names {
     if {[file exists $report_dir/$name]} {
-        set markers [llength [regexp -all -inline {violation type:} [read [open $report_dir/$name]]]]
+        set drc_report $name
     }
 }
-puts "finish: $markers detailed route markers"
+if {$drc_report eq ""} {
+    error "finish: no marker report among $names"
+}
+set markers [llength [regexp -all -inline {violation type:} [read [open $report_dir/$drc_report]]]]
+puts "finish: $markers detailed route markers ($drc_report)"
