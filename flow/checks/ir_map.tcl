@@ -47,14 +47,16 @@ if {$power_file ne "" && [file exists $power_file]} {
     set file [open $power_file]
     set header [split [gets $file] "\t"]
     set name_column [lsearch -regexp $header {^(instance|name)$}]
-    set power_column [lsearch -regexp $header {^(total|total_mw|power_mw)$}]
+    # Sign-off's file gives watts (total_w); milliwatt columns are read too
+    set power_column [lsearch -regexp $header {^(total_w|total|total_mw|power_mw)$}]
     if {$name_column < 0 || $power_column < 0} {
         puts "ir_map: FAIL $power_file has no instance and total power columns (header: $header)"
         exit 1
     }
+    set to_watts [expr {[lindex $header $power_column] eq "total_w" ? 1.0 : 1e-3}]
     while {[gets $file line] >= 0} {
         set fields [split $line "\t"]
-        dict set target [lindex $fields $name_column] [expr {[lindex $fields $power_column] / 1000.0}]
+        dict set target [lindex $fields $name_column] [expr {[lindex $fields $power_column] * $to_watts}]
     }
     close $file
     puts "ir_map: workload power of [dict size $target] instances from $power_file"
