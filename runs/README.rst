@@ -12,7 +12,11 @@ the first to pass detailed routing. Run 23 rebuilt both levels from an
 empty build folder; its routes had not ended when it was recorded. Run 24
 built them again: the top to its post-route stage on the slice's tree
 views, the slice to its global routes, where its clock tree's routes
-cost hold and the repair did not converge. The DRC column gives the router's marker count after
+cost hold and the repair did not converge. Run 25 took the slice on from
+its tree to its routed database and GDS, with its repairs legalized in
+place, and ran a trial of the top on new RTL to its repaired global
+routes; its detailed route row gives the timing that the post-route stage
+read on the route's extraction. The DRC column gives the router's marker count after
 a pass where a run records it (runs 21 and 21t; run 20d's record has them
 pass by pass). Area is the standard-cell
 area after synthesis,
@@ -1169,6 +1173,72 @@ count. Every run after the first read the RTL with
      - 
      - 
      - ``24_gate_runs_slice_clock_routes_top_eco``
+   * - 25
+     - slice
+     - 77,558
+     - global route after repair, new cells legalized in place
+     - -387.6
+     - -5.74
+     - -7.3
+     - 0
+     - 
+     - 
+     - ``25_slice_routed_in_place_repairs_top_trial``
+   * - 25
+     - slice
+     - 77,558
+     - repaired global routes
+     - -136.3
+     - -0.43
+     - -10.1
+     - 0
+     - 
+     - 
+     - ``25_slice_routed_in_place_repairs_top_trial``
+   * - 25
+     - slice
+     - 77,558
+     - detailed route, ten passes
+     - -49.6
+     - -0.89
+     - -15.4
+     - 
+     - 1,058
+     - 
+     - ``25_slice_routed_in_place_repairs_top_trial``
+   * - 25
+     - slice
+     - 77,558
+     - post-route round 1, final, GDS
+     - -66.1
+     - -0.48
+     - -22.7
+     - 
+     - 617
+     - 21,346
+     - ``25_slice_routed_in_place_repairs_top_trial``
+   * - 25
+     - slice
+     - 77,558
+     - post-route round 2 (not kept)
+     - 
+     - 
+     - 
+     - 
+     - 3,482
+     - 
+     - ``25_slice_routed_in_place_repairs_top_trial``
+   * - 25t
+     - top
+     - 46,090
+     - repaired global routes, trial on new RTL and slice tree views
+     - -10.4
+     - -0.01
+     - 10.0
+     - 0
+     - 
+     - 280,886
+     - ``25_slice_routed_in_place_repairs_top_trial``
 
 Rows 7a to 7c, 7e and 7f each placed the slice with the changes of one
 group of units alone, and rows 12a to 12d placed the merge of those groups.
@@ -1243,3 +1313,12 @@ in CI. The literal and sequence rates miss their bounds for a reason of
 architecture (run 19), and any change for them needs that record as its
 reason. Every later RTL change names its report, review finding or
 failing test in its commit and in the run record that follows it.
+
+Changes after the freeze:
+
+- The output port register's clock gate no longer takes ``m_axis_tready``
+  (commit b14faa6, run 25): the register selects its load instead. Reason:
+  the top's post-route timing of run 24 (``finish: setup WNS -58.9 ps``),
+  whose worst path ran from that port to the gate, which the tree clocks
+  about 260 ps ahead of the register. The top's bench, coverage and
+  mutants gave the same figures on the new RTL.

@@ -10,10 +10,13 @@ off.
 
 ![Routed slice](runs/sce_slice_route.png)
 
-The picture is the routed slice's GDS of run 22 (`runs/22_slice_routed.rst`),
-drawn from `build/sce_slice/final.gds` by `make slice-route-picture`: the
-SRAM macros (hatched, black boxes in the GDS) and the routed standard
-cells around them. `runs/sce_slice_place.png` is the placed slice of run 21
+The picture is the routed slice's GDS of run 25
+(`runs/25_slice_routed_in_place_repairs_top_trial.rst`), drawn from
+`build/sce_slice/final.gds` by `make slice-route-picture`: the SRAM macros
+(hatched, black boxes in the GDS) and the routed standard cells around
+them. `runs/sce_top_route.png` is the top's first GDS, streamed in run 25
+from run 24's routed top with the routed slice merged in; that top is of
+the RTL before commit b14faa6 and is being rebuilt. `runs/sce_slice_place.png` is the placed slice of run 21
 with its straps and the three M6 bands reserved for the top.
 
 ## Targets and results
@@ -30,7 +33,11 @@ an empty build folder on commit 37e8bb3, to the slice's tree and the top's
 repaired global routes. Run 24 (`runs/24_gate_runs_slice_clock_routes_top_eco.rst`)
 built them again from an empty folder on commits 38c380f to 3e885a7: the top
 through its detailed route and post-route stage on the slice's tree views,
-the slice to its global routes, where it stopped. Placement figures use ideal clocks and
+the slice to its global routes, where it stopped. Run 25 took the slice
+from its tree to its routed database, GDS and a whole sign-off run on
+commits 5631fe9 to 899f8a5 (`signoff run` on 899f8a5), and ran a trial of
+the top on the RTL of b14faa6 and the constraints of 3ecb9db to its
+repaired global routes, on the slice's tree views. Placement figures use ideal clocks and
 the SRAMs' typical-only views, and the top uses the slice's views from the
 clock tree database of run 21, so they are estimates.
 
@@ -42,20 +49,20 @@ clock tree database of run 21, so they are estimates.
 | Copy rate (`copy_bytes_per_cycle` / `COPY_BYTES`) | at least 0.95 | 15.858 / 16 = 0.991 | bench run `test=workload` |
 | Context swap | at most 300 cycles | 264 cycles (`SWAP_MAX`) in the workload run, and at most 270 in swap8; the slice unit bench's worst swap case reaches the counter's 1,023 | bench runs `test=workload`, `test=swap8`; `tests/unit/slice/run.sh` |
 | Output rate | 32 bytes a cycle | 20.0 bytes a cycle | bench run `test=backpressure` |
-| Clock, slice | 850 MHz (1.176 ns) at SS, placed within 60 ps | placed setup WNS -24.3 ps, TNS -0.59 ns, hold -16.4 ps on the frozen RTL; -41.0 ps after the tree and -6.8 ps (hold +2.8 ps) on the repaired global routes; routed, sign-off reads -128.0 ps setup (56 endpoints) and -10.7 ps hold | runs 21 and 22, `runs/22_slice_routed.rst` |
-| Clock, top | 850 MHz (1.176 ns) at SS, placed within 60 ps | on the 252-row spine and the slice views of run 21's clock tree database: placed +3.3 ps; after the tree -39.5 ps, hold +9.2 ps at FF; on the global routes after repair -22.9 ps (one scan output path) and +10.0 ps; routed, on the routed slice's views, -102.8 ps and +3.6 ps before the post-route stage, which the out-of-memory killer stopped; rebuilt in run 23: -20.6 ps and +10.0 ps on the repaired global routes; run 24, after the post-route stage on the slice's tree views: -27.8 ps (TNS -84.3 ps) and -35.5 ps at FF after its first round, -58.9 ps (one path, `m_axis_tready` to the output clock gate) and +0.1 ps after its second | runs 22t, 23 and 24, `runs/24_gate_runs_slice_clock_routes_top_eco.rst` |
+| Clock, slice | 850 MHz (1.176 ns) at SS, placed within 60 ps | placed setup WNS -24.3 ps, TNS -0.59 ns, hold -16.4 ps on the frozen RTL; -41.0 ps after the tree and -6.8 ps (hold +2.8 ps) on the repaired global routes; routed, sign-off reads -128.0 ps setup (56 endpoints) and -10.7 ps hold (run 22); run 25, routed after one post-route round: sign-off reads -117.1 ps setup (185 endpoints, worst a port path in the crowded port strip) and -21.3 ps hold at FF (32 endpoints) | runs 21, 22 and 25, `runs/25_slice_routed_in_place_repairs_top_trial.rst` |
+| Clock, top | 850 MHz (1.176 ns) at SS, placed within 60 ps | on the 252-row spine and the slice views of run 21's clock tree database: placed +3.3 ps; after the tree -39.5 ps, hold +9.2 ps at FF; on the global routes after repair -22.9 ps (one scan output path) and +10.0 ps; routed, on the routed slice's views, -102.8 ps and +3.6 ps before the post-route stage, which the out-of-memory killer stopped; rebuilt in run 23: -20.6 ps and +10.0 ps on the repaired global routes; run 24, after the post-route stage on the slice's tree views: -27.8 ps (TNS -84.3 ps) and -35.5 ps at FF after its first round, -58.9 ps (one path, `m_axis_tready` to the output clock gate) and +0.1 ps after its second; run 25, a trial on the RTL of b14faa6 with every pin held to 320 ps of slew (slice tree views): -10.4 ps (a scan output, which sign-off times in shift mode) and +10.0 ps on its repaired global routes, the worst function path +2.7 ps | runs 22t, 23, 24 and 25, `runs/25_slice_routed_in_place_repairs_top_trial.rst` |
 | Slice cells | 50,000 planned; sign-off's size check allows 1.5 times | 77,558 after synthesis of the frozen RTL; 73,502 counted by the size check (at most 75,000) | run 20; `signoff run --only size` on 49163c8 |
 | Top cells | 24,000 planned; sign-off's size check allows 1.5 times | 45,823 after synthesis; 45,154 counted by the size check (limit 36,000) | run 18s, `runs/18s_netlist_checks.rst` |
 | Slice utilization | 46% | 46.0% at the floorplan | run 20 |
 | Channels between slices | at most 12 um | 10.04 um; the spine is 68.04 um (DR-18) | runs 4 and 22t |
-| SLVT share | at most 35% of cells | 24.1% (slice) and 21.2% (top) after placement | `runs/06_full_pass.rst` |
-| Slice routing | no overflow, routed | routed with GDS: global route overflow 0; detailed route of ten passes ended with 210 markers, and 188 after the post-route stage, at the copier's output beat stage; sign-off's `routing` and `lvs` fail there (59 and 24 shorts) | run 22 |
-| Top routing | no overflow, routed | routed: global route overflow 0 on the 68.04 um spine; detailed route of eight passes ended with 53 markers (58,113 after two passes on the 45.36 um spine in run 21t); its post-route stage was stopped by the out-of-memory killer in its seventh pass (33.4 GB, 25 markers); run 24: eight passes to 113 markers, and 8 after its post-route stage (on the slice's tree views); no GDS, which takes the slice's | runs 21t, 22t, 23 and 24 |
+| SLVT share | at most 35% of cells | 21.4% (slice, routed, run 25) and 14.4% (top, run 24's routed database); 24.1% and 21.2% after placement in run 6 | `make physical-figures`, run 25 |
+| Slice routing | no overflow, routed | run 25: routed with GDS; global route overflow 0; ten passes to 1,058 markers and 617 after the post-route stage, 539 of them in one 20 um window of the port strip that holds 466 pins and 529 hold buffers; sign-off's `routing`, `lvs` (51 shorts) and `drc` (34 markers in 4 rules) fail there | runs 22 and 25 |
+| Top routing | no overflow, routed | routed: global route overflow 0 on the 68.04 um spine; detailed route of eight passes ended with 53 markers (58,113 after two passes on the 45.36 um spine in run 21t); its post-route stage was stopped by the out-of-memory killer in its seventh pass (33.4 GB, 25 markers); run 24: eight passes to 113 markers, and 8 after its post-route stage (on the slice's tree views); its GDS streamed in run 25 with the routed slice merged in (the RTL before b14faa6) | runs 21t, 22t, 23, 24 and 25 |
 | Mutants | 26 of 30 and 14 of 20 | slice 28 and 17, top 28 and 16 (both pass) | CI at 954efc9 |
 | Coverage | 90% of lines and branches | top 95.5% and 94.1%, slice 94.7% and 93.3% (in CI) | CI at 954efc9 |
 | Four-state reset simulation | no control output unknown | none of 121 unknown in 408 cycles after reset | `make xsim` on the frozen RTL (49163c8) |
-| Static IR drop | 3% per rail at 1.25 times the workload | own check not rerun on a routed database; sign-off's `ir` on the routed slice reads 1.16% (VDD) and 1.18% (VSS) against its 0.8% | `runs/07_own_checks.rst`, run 22 |
-| Sign-off | SIGNOFF PASS at both levels in both modes | slice: SIGNOFF FAIL on its routed database, 18 checks pass, and gatesim, structure, routing, ir, lvs, slack, clocks, electrical and record fail, rtl open; since then `structure` passes on the new placed slice (run 23) and `record` has its row, and `gatesim` passes on the synthesized netlists of both levels (run 24); top: not yet run whole on a routed database | runs 22, 23 and 24 |
+| Static IR drop | 3% per rail at 1.25 times the workload | own check on the routed slice with sign-off's workload power: 1.30% (VDD) and 1.37% (VSS) at 1.25 times against its 1.0% slice budget; sign-off's `ir` reads 0.99% and 1.05% against its 0.8%; the top is not judged yet | `make ir-map`, run 25 |
+| Sign-off | SIGNOFF PASS at both levels in both modes | slice, run 25 on its routed database: SIGNOFF FAIL, 18 checks pass (gatesim's 24 runs and structure among them); drc (34 markers), electrical (slew, and clock leaf fanout 26 of 24) and record (power 68.1 against 71.3 mW) fail, and routing, lvs (51 shorts), ir, slack, clocks and rtl stay open under `signoff/pending`; gatesim's only miss is its unused pending row, removed since; top: not yet run whole on a routed database | runs 22, 24 and 25 |
 
 `COPY_BYTES` is 16. The first synthesis of the slice at 32 counted 138,469
 cells, and 16 is the value in the allowed range of 16 to 32 that comes nearest
@@ -88,8 +95,14 @@ Closed:
   (run 22); the top in eight passes to 53 markers on the 252-row spine
   (run 22t). Neither level's routes are clean, so this closes the stages,
   not their results.
-- The first whole `signoff` run on the routed slice (run 22); its misses
-  are open below.
+- The first whole `signoff` run on the routed slice (run 22), and a
+  second on run 25's routed slice; its misses are open below. The routed
+  slice passes `gatesim` (24 of 24 runs) and `structure` (run 25).
+- The global route stages of the slice end again: each repair runs inside
+  its incremental route and only its new and resized cells are
+  legalized (run 25).
+- Both levels have a GDS (run 25): the slice's from its routed database,
+  the top's from run 24's routed top with the slice merged in.
 - Repair after the tree and on the global routes, in a stage of its own
   (`groute_repair`): the slice reaches -6.8 ps setup and +2.8 ps hold on
   its global routes on the frozen RTL (run 21).
@@ -98,54 +111,38 @@ Closed:
 
 Open (see `signoff/pending`, `doc/design_review.rst` and `runs/`):
 
-- Sign-off on the routed slice fails (run 22, `signoff/pending`):
-  setup -128.0 ps (56 endpoints) and hold -10.7 ps, 44 slew misses, one
-  port register's clock 157 ps late and 105 clock pins at 112 ps slew at
-  TT, 59 shorts (`routing`) and 24 in `lvs`, 1.16% and 1.18% of IR drop
-  against 0.8%, the RTL's tie left on the four `scan_out` nets
-  (`structure`, removed by the stitch since run 23), and no
-  `runs/signoff.csv` row (`record`, written since). The timing,
-  slew, short and LVS misses lie at the copier's output beat stage in the
-  port strip (DR-20), which needs room of its own at placement; the
-  post-route stage's second route took nets through it after its repair
-  had timed the earlier routes, so a second round on sign-off's
-  parasitics is next.
-- `gatesim` on the routed netlists has not run. On the synthesized
-  netlists of both levels all twelve runs pass from three random starts
-  and all ones (run 24), since the bench holds the RTL's assertions off
-  until its first reset is released: from such starts the reset chains
-  read released before any reset has acted (run 23).
-- The slice's clock tree does not keep its timing on its global routes
-  (run 24): a leaf buffer with one sink 53 um from the rest of its
-  cluster, and long tree nets, gain 100 to 170 ps there, so the stage
-  started at -163.5 ps of hold. Its hold repair added about 7,400 cells, and
-  the incremental global route after it did not end in 75 minutes; routing
-  every net again instead left overflow 252 and -897.8 ps. With the leaf
-  clusters bounded to 20 um the stage starts at -73.1 ps of hold and
-  -282.8 ps of setup, and its hold repair reaches +10.0 ps with 998
-  buffers, but the incremental route after that repair ran 56 minutes and
-  stopped the stage with GRT-0232 (congestion too high).
-  The leaf clock nets are routed on M2 and M3 whatever the clock layer
-  range says. No detailed route of the slice exists in this build; run
-  22's is the last.
-- The top's GDS and sign-off run: its detailed route and post-route stage
-  ran in run 24 on the slice's tree views (8 markers; -58.9 ps setup on
-  the `m_axis_tready` port path and +0.1 ps hold after two rounds), but
-  the GDS takes the slice's, and it is to be repaired and signed off on
-  the routed slice's views. Sign-off in part on its first round's database
-  passed structure, equiv, placement, macros, grid, gatesim, parasitics,
-  corners, sdc, constrained and exceptions, and failed slack, clocks,
-  electrical and routing (5 spacing markers), as run 24's record lists.
+- Sign-off on the routed slice fails (run 25, `signoff/pending`): setup
+  -117.1 ps (185 endpoints) and hold -21.3 ps at FF (32 endpoints), 44
+  slew misses, ten clock leaves at 26 loads against 24 (24 registers and
+  two SRAM clock pins each), 309 clock pins over 60 ps at TT (257.3 ps)
+  and 217 port registers over the port skew limit at SS (106.9 ps), 51
+  shorts in `lvs`, 34 markers in `drc` and the router's markers in
+  `routing`, 0.99% and 1.05% of IR drop against 0.8%, and the power figure
+  of `runs/signoff.csv` (68.1 mW against the recorded 71.3 mW). The
+  routing, DRC, LVS, setup and slew misses gather in one 20 um window of
+  the port strip (x = 80 to 100 um, y = 0 to 20 um), which holds 466 pins
+  along 60 um of the edge and 1,471 cells at 78% of its area, 529 of them
+  hold buffers for the port paths (DR-20). The worst hold paths run from
+  the ports to registers that the tree clocks about 80 ps after the ports'
+  reference, through five hold buffers each; the tree's leaf nets are also routed on M2 and
+  M3, whatever the clock layer range says, and the global route stage
+  starts at -73.1 ps of hold. A second post-route round made the markers
+  worse (3,482 against 617), so the slice keeps one round.
+- The top's rebuild on the new RTL and the routed slice's views is
+  running; its sign-off is to follow. Sign-off in part on run 24's first
+  round (slice tree views) passed structure, equiv, placement, macros,
+  grid, gatesim, parasitics, corners, sdc, constrained and exceptions,
+  and failed slack, clocks, electrical and routing (5 spacing markers).
 - The top's spine is 68.04 um, not the plan's 30 um: the global router
   keeps the four buses in the spine and does not take them into the M6
   bands that the slices reserve for them (DR-18, run 22t).
-- `make signoff` has not run from a clean checkout. From an empty build
-  folder the slice alone takes about five hours to its GDS (run 22's
-  stages), and the top's views, post-route stage, GDS and both sign-off
-  runs follow it, which is more than one working session on this machine;
-  the build folder has not survived from one session to the next.
-- After the top's tree its output port gate for `m_axis_tready` keeps only
-  13.0 ps of setup slack (run 18t).
+- `make signoff` has not run from a clean checkout. The slice took about
+  two hours from its tree to its GDS in run 25 at twelve threads, and
+  synthesis, placement and the tree about 15 minutes more; the top takes
+  about four hours on its views (run 24's stages), and the slice's
+  sign-off run took 35 minutes, which is more than one working session
+  on this machine. Its stages keep their databases, so a run that
+  is stopped goes on from the last stage that ended.
 - Literal and sequence rates, the output rate, the swap bound for blocks
   with raw literals and large FSE tables, and compressed Zstandard blocks of
   more than 8,189 content bytes (DR-15). Both decode loops run at their
