@@ -15,7 +15,7 @@ sce_slice,excepted_endpoints,0
 sce_slice,exceptions,4
 sce_slice,hold_slack_ns,-0.010722
 sce_slice,period_ns,1.176
-sce_slice,power_mw,71.2608
+sce_slice,power_mw,68.1211
 sce_slice,setup_slack_ns,-0.128008
 sce_slice,synth_cells,77537
 sce_slice,timed_endpoints,43920
