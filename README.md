@@ -62,7 +62,7 @@ clock tree database of run 21, so they are estimates.
 | Coverage | 90% of lines and branches | top 95.5% and 94.1%, slice 94.7% and 93.3% (in CI) | CI at 954efc9 |
 | Four-state reset simulation | no control output unknown | none of 121 unknown in 408 cycles after reset | `make xsim` on the frozen RTL (49163c8) |
 | Static IR drop | 3% per rail at 1.25 times the workload | own check on the routed slice with sign-off's workload power: 1.30% (VDD) and 1.37% (VSS) at 1.25 times against its 1.0% slice budget; sign-off's `ir` reads 0.99% and 1.05% against its 0.8%; the top is not judged yet | `make ir-map`, run 25 |
-| Sign-off | SIGNOFF PASS at both levels in both modes | slice, run 25 on its routed database: SIGNOFF FAIL, 18 checks pass (gatesim's 24 runs and structure among them); drc (34 markers), electrical (slew, and clock leaf fanout 26 of 24) and record (power 68.1 against 71.3 mW) fail, and routing, lvs (51 shorts), ir, slack, clocks and rtl stay open under `signoff/pending`; gatesim's only miss is its unused pending row, removed since; top: not yet run whole on a routed database | runs 22, 24 and 25 |
+| Sign-off | SIGNOFF PASS at both levels in both modes | slice, run 25 on its routed database: SIGNOFF FAIL, 18 checks pass (gatesim's 24 runs and structure among them); drc (34 markers), electrical (slew, and clock leaf fanout 26 of 24) and record (power 68.1 against 71.3 mW, recorded since by a power-only run with `--record`) fail, and routing, lvs (51 shorts), ir, slack, clocks and rtl stay open under `signoff/pending`; gatesim's only miss is its unused pending row, removed since; top: not yet run whole on a routed database | runs 22, 24 and 25 |
 
 `COPY_BYTES` is 16. The first synthesis of the slice at 32 counted 138,469
 cells, and 16 is the value in the allowed range of 16 to 32 that comes nearest
@@ -118,7 +118,8 @@ Open (see `signoff/pending`, `doc/design_review.rst` and `runs/`):
   and 217 port registers over the port skew limit at SS (106.9 ps), 51
   shorts in `lvs`, 34 markers in `drc` and the router's markers in
   `routing`, 0.99% and 1.05% of IR drop against 0.8%, and the power figure
-  of `runs/signoff.csv` (68.1 mW against the recorded 71.3 mW). The
+  of `runs/signoff.csv` (68.1 mW against the recorded 71.3 mW, recorded
+  since). The
   routing, DRC, LVS, setup and slew misses gather in one 20 um window of
   the port strip (x = 80 to 100 um, y = 0 to 20 um), which holds 466 pins
   along 60 um of the edge and 1,471 cells at 78% of its area, 529 of them
