@@ -269,6 +269,13 @@ Next
   edge, or keep the placer's density down there, and find why the port
   registers are clocked 80 ps after the ports' reference, which the hold
   buffers in the strip answer.
+* Four registers hang directly on branch nets of the slice's tree, each
+  beside 7 to 11 buffers, read on the routed database: the worst clock
+  slew pin (``u_copier/u_output/fold_high_q[27]``, on
+  ``clknet_4_5__leaf_clk_regs``, whose loads span 37 by 67 um), the
+  earliest port register of the port skew check (``blk_stream_q[3]``),
+  ``gen_reset[7].rst_q`` and ``u_copier/fill_data_q[172]``. Each needs a
+  leaf of its own, or a place on the nearest leaf, after the tree.
 * The slice's leaf clock nets on M2 and M3, against the tree's estimate on
   M5, which costs 73 ps of hold at global route and about 5,000 cells of
   repair; and the SRAM clock pins, which take leaves past the fanout
