@@ -114,7 +114,9 @@ that run has been made. The run records give the figures.
        clock tree runs 7d, 8d and 10t and ``make flat-timing``
      - open: boundary hold is +14.6 ps (func) and +27.6 ps (shift) at FF on
        the top's trunk (run 10t, slice views from its clock tree); no
-       routed flat run yet
+       routed flat run yet. The slice is routed and its views written from
+       its routed database (run 25); the top is being rebuilt on them, and
+       flat timing waits for its routed database
    * - DR-12
      - A stream that paused in mid-frame with nothing queued was freed and
        rebound to another slice, without its tables or history.
@@ -213,4 +215,8 @@ that run has been made. The run records give the figures.
        Open: the routed slice keeps 188 markers after its post-route
        stage, and sign-off's setup, slew, short and LVS misses lie in the
        same place, the copier's output beat stage in the port strip, which
-       needs room of its own (run 22)
+       needs room of its own (run 22). Run 25 again: 617 markers after the
+       post-route stage, 539 in one 20 um window (x = 80 to 100 um) that
+       holds 466 pins along 60 um of the edge and 1,471 cells at 78% of
+       its area, 529 of them hold buffers; sign-off's drc (34 markers),
+       lvs (51 shorts) and worst setup paths lie there too
