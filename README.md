@@ -157,11 +157,13 @@ Open (see `signoff/pending`, `doc/design_review.rst` and `runs/`):
 - The top has 45,823 cells against the 36,000 that the size check allows,
   after three reworks. The column stages and the two 10-slot receive buffers
   alone hold about 21,000 (`runs/07_top_synthesis_rework.rst`).
-- The project's own checks run (`make own-checks`, `doc/verification.rst`),
-  but flat timing and the IR map cannot judge yet (`signoff/pending`,
-  `runs/07_own_checks.rst`). The scan trace passes at both levels and the
-  physical figures pass, on the slice's tree database and the top's
-  routed one (run 24).
+- The project's own checks run (`make own-checks`, `doc/verification.rst`).
+  On the routed slice and run 24's routed top the scan trace and the
+  physical figures pass, and the IR map fails the slice at 1.30% and 1.37%
+  against 1.0% and cannot judge the top, which has no sign-off power run
+  yet (run 25). The IR map's printed total power of the slice (27.46 mW)
+  is below sign-off's 68.1 mW, which is not traced yet. Flat timing waits
+  for the top's routed database on the routed slice's views.
 - The slice is synthesized with its flops stored inverted (`INVERT_FLOPS`).
   On its synthesized netlist sign-off's `rtl` check finds all 590 outputs
   different from the RTL, because it pairs each flop with the RTL's register
