@@ -493,7 +493,9 @@ database), so touching a file does not rebuild anything.
      - Clock tree, with the slice's leaf clusters at most
        ``CTS_CLUSTER_DIAMETER`` (20 um) across, hold repair in both modes
        with a 10 ps margin (``HOLD_MARGIN``), and setup repair bounded to
-       ``CTS_ITERATIONS`` (``cts.odb``)
+       ``CTS_ITERATIONS`` (``cts.odb``); in the slice, then a leaf buffer
+       for each register that the tree left on a branch net
+       (``cts_branch_sinks.tcl``)
    * - ``slice-groute``, ``top-groute``
      - Global route with up to ``SLICE_GROUTE_ITERATIONS`` (30) or
        ``GROUTE_ITERATIONS`` (10) congestion iterations, then repair of

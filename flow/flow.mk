@@ -201,15 +201,17 @@ endef
 # Clock tree, routing, post-route repair and GDS, alike at both levels.
 # $(1) is the level's folder, $(2) its environment, $(3) its target prefix,
 # $(4) what its GDS needs beyond its own DEF and $(5) its congestion
-# iterations at global route, $(6) its detailed route passes and $(7) its
-# post-route rounds.
+# iterations at global route, $(6) its detailed route passes, $(7) its
+# post-route rounds and $(8) a script that edits its tree database after
+# the tree stage, if any.
 define route_stages
 $(1)/cts.hash: $(1)/place.odb flow-force
-	$$(call input_hash,$(1)/place.odb $(FLOW_COMMON) flow/scripts/cts.tcl flow/scripts/top_trunk.tcl $(wildcard flow/sdc/$(notdir $(1)).*),$(REPAIR_TNS) $(CTS_ITERATIONS) $(HOLD_MARGIN) $(CTS_CLUSTER_DIAMETER))
+	$$(call input_hash,$(1)/place.odb $(FLOW_COMMON) flow/scripts/cts.tcl flow/scripts/top_trunk.tcl $(8) $(wildcard flow/sdc/$(notdir $(1)).*),$(REPAIR_TNS) $(CTS_ITERATIONS) $(HOLD_MARGIN) $(CTS_CLUSTER_DIAMETER))
 
 $(1)/cts.odb: $(1)/cts.hash
 	$(2) REPAIR_TNS=$(REPAIR_TNS) CTS_ITERATIONS=$(CTS_ITERATIONS) HOLD_MARGIN=$(HOLD_MARGIN) CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) $(OPENROAD) flow/scripts/cts.tcl > $(1)/cts.log 2>&1 || (tail -20 $(1)/cts.log; exit 1)
-	@grep -E "^cts:" $(1)/cts.log
+	$(if $(8),$(2) $(OPENROAD) $(8) > $(1)/cts_after.log 2>&1 || (tail -20 $(1)/cts_after.log; rm -f $$@; exit 1))
+	@grep -E "^cts" $(1)/cts.log $(if $(8),$(1)/cts_after.log)
 
 $(1)/groute.hash: $(1)/cts.odb flow-force
 	$$(call input_hash,$(1)/cts.odb $(FLOW_COMMON) flow/scripts/groute.tcl flow/scripts/legalize_new.tcl $(wildcard flow/sdc/$(notdir $(1)).*),$(5) $(REPAIR_TNS) $(GROUTE_REPAIR_ITERATIONS) $(HOLD_MARGIN))
@@ -271,8 +273,8 @@ GDS_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT)/lef/a
 	$(foreach name,fakeregfile_128x64 fakeram_256x128 fakeram_256x64 fakeram7_256x32,$(KIT)/lef/$(name).lef)
 GDS_CELLS := $(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(eval $(call route_stages,$(SLICE_DIR),$(SLICE_ENV),slice,,$(SLICE_GROUTE_ITERATIONS),$(SLICE_ROUTE_ITERATIONS),$(SLICE_ECO_ROUNDS)))
-$(eval $(call route_stages,$(TOP_DIR),$(TOP_ENV),top,$(SLICE_DIR)/sce_slice.lef $(SLICE_DIR)/final.gds,$(GROUTE_ITERATIONS),$(TOP_ROUTE_ITERATIONS),$(TOP_ECO_ROUNDS)))
+$(eval $(call route_stages,$(SLICE_DIR),$(SLICE_ENV),slice,,$(SLICE_GROUTE_ITERATIONS),$(SLICE_ROUTE_ITERATIONS),$(SLICE_ECO_ROUNDS),flow/scripts/cts_branch_sinks.tcl))
+$(eval $(call route_stages,$(TOP_DIR),$(TOP_ENV),top,$(SLICE_DIR)/sce_slice.lef $(SLICE_DIR)/final.gds,$(GROUTE_ITERATIONS),$(TOP_ROUTE_ITERATIONS),$(TOP_ECO_ROUNDS),))
 
 # Floorplan and scan checks on the placed design
 slice-check: $(SLICE_DIR)/place.odb

@@ -274,8 +274,13 @@ Next
   slew pin (``u_copier/u_output/fold_high_q[27]``, on
   ``clknet_4_5__leaf_clk_regs``, whose loads span 37 by 67 um), the
   earliest port register of the port skew check (``blk_stream_q[3]``),
-  ``gen_reset[7].rst_q`` and ``u_copier/fill_data_q[172]``. Each needs a
-  leaf of its own, or a place on the nearest leaf, after the tree.
+  ``gen_reset[7].rst_q`` and ``u_copier/fill_data_q[172]``. They were
+  there in the tree database already; the top's has none. A step after
+  the slice's tree (``flow/scripts/cts_branch_sinks.tcl``, added after
+  this run) gives each a leaf buffer of its own. Tried on this run's tree
+  database, it buffered the four, moved no other cell, left none behind
+  and left the worst setup (-42.8 ps) and hold (-4.9 ps) as they were;
+  the slice has not been built with it yet.
 * The slice's leaf clock nets on M2 and M3, against the tree's estimate on
   M5, which costs 73 ps of hold at global route and about 5,000 cells of
   repair; and the SRAM clock pins, which take leaves past the fanout
