@@ -128,7 +128,11 @@ Open (see `signoff/pending`, `doc/design_review.rst` and `runs/`):
   reference, through five hold buffers each; the tree's leaf nets are also routed on M2 and
   M3, whatever the clock layer range says, and the global route stage
   starts at -73.1 ps of hold. A second post-route round made the markers
-  worse (3,482 against 617), so the slice keeps one round.
+  worse (3,482 against 617), so the slice keeps one round. The worst
+  clock slew pin and the earliest port register are two of four
+  registers that the tree left on branch nets; a step after the tree now
+  gives each a leaf buffer (commit d044c52), which the slice has not been
+  built with yet.
 - The top's rebuild on the new RTL and the routed slice's views is
   running; its sign-off is to follow. Sign-off in part on run 24's first
   round (slice tree views) passed structure, equiv, placement, macros,
