@@ -265,10 +265,18 @@ route was running when this record was written.
 Next
 ----
 
+* The slice's hold buffers. A count on the routed database, following
+  each chain of ``hold*`` buffers to the pin that it ends at: about 9,100
+  in all, 5,360 of them ending at scan inputs (``SI``) and about 2,200 at
+  the ports' input buffers and inverters. In the port strip (y below
+  20 um) there are about 3,500: 1,095 ending at scan inputs, about 1,900
+  at the ports' input buffers and inverters and 448 at data inputs. The
+  chains are stitched by placement before the tree; stitched again after
+  the tree so that neighbours in a chain share a leaf, the scan paths
+  would need few of them. The port paths need a look at the ports' hold
+  budget against the boundary registers' clock.
 * The slice's port strip: spread the port pins over more of the bottom
-  edge, or keep the placer's density down there, and find why the port
-  registers are clocked 80 ps after the ports' reference, which the hold
-  buffers in the strip answer.
+  edge, or keep the placer's density down there.
 * Four registers hang directly on branch nets of the slice's tree, each
   beside 7 to 11 buffers, read on the routed database: the worst clock
   slew pin (``u_copier/u_output/fold_high_q[27]``, on
