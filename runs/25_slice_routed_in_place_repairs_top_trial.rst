@@ -268,9 +268,10 @@ Next
 * The slice's hold buffers. A count on the routed database, following
   each chain of ``hold*`` buffers to the pin that it ends at: about 9,100
   in all, 5,360 of them ending at scan inputs (``SI``) and about 2,200 at
-  the ports' input buffers and inverters. In the port strip (y below
-  20 um) there are about 3,500: 1,095 ending at scan inputs, about 1,900
-  at the ports' input buffers and inverters and 448 at data inputs. The
+  the inputs of ``BUFx2`` and ``INVx1`` cells. In the port strip (y below
+  20 um) there are about 3,500: 1,095 ending at scan inputs, 895 at the
+  ports' input buffers (``input*``), about 930 at synthesized inverters,
+  six to each, and 448 at data inputs. The
   chains are stitched by placement before the tree; stitched again after
   the tree so that neighbours in a chain share a leaf, the scan paths
   would need few of them. The port paths need a look at the ports' hold

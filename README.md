@@ -127,8 +127,8 @@ Open (see `signoff/pending`, `doc/design_review.rst` and `runs/`):
   the ports to registers that the tree clocks about 80 ps after the ports'
   reference, through five hold buffers each. Of the slice's about 9,100
   hold buffers, 5,360 end at scan inputs, whose chains are stitched by
-  placement before the tree, and about 1,900 of the strip's 3,500 at the
-  ports' input buffers (run 25); the tree's leaf nets are also routed on M2 and
+  placement before the tree, and 895 of the strip's 3,500 at the ports'
+  input buffers (run 25); the tree's leaf nets are also routed on M2 and
   M3, whatever the clock layer range says, and the global route stage
   starts at -73.1 ps of hold. A second post-route round made the markers
   worse (3,482 against 617), so the slice keeps one round. The worst
