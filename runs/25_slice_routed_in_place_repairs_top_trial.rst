@@ -274,7 +274,12 @@ Next
   six to each, and 448 at data inputs. The
   chains are stitched by placement before the tree; stitched again after
   the tree so that neighbours in a chain share a leaf, the scan paths
-  would need few of them. The port paths need a look at the ports' hold
+  might need far fewer, since the skew between two registers of one leaf
+  is small whatever the wire estimate. The tree stage read -112.0 ps of
+  hold before its repair and +0.2 ps after it, and the global routes took
+  the slice back to -73.1 ps, so both the order and the tree's wire
+  estimate count; how many of the 5,360 sit between leaves has not been
+  counted. The port paths need a look at the ports' hold
   budget against the boundary registers' clock.
 * The slice's port strip: spread the port pins over more of the bottom
   edge, or keep the placer's density down there.
