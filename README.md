@@ -22,8 +22,10 @@ with its straps and the three M6 bands reserved for the top.
 ## Targets and results
 
 The bench, mutants and coverage figures come from the clean-clone CI run of
-commit 954efc9, whose RTL is the frozen RTL and whose checks equal this
-README's commit. The bench figures are those that
+commit 954efc9, whose RTL is the frozen RTL. The top's RTL changed after
+the freeze at b14faa6, for a report (`runs/README.rst`, RTL freeze); on
+it `signoff run signoff/sce_top.toml --only design,bench,coverage,mutants`
+gave the same figures (run 25), and the landing's CI runs them again. The bench figures are those that
 `signoff` reads from the twelve runs. Layout figures come from the run
 records in `runs/`, each on the RTL that its record names
 (`runs/README.rst` has the table); the routed slice of run 22 came from
