@@ -260,7 +260,13 @@ The two worst paths are scan outputs (``u_slice_6`` to ``scan_out[27]``,
 times at the function clock because scan enable is free there, and which
 sign-off times in shift mode at 10 ns. The worst function path reads
 -9.1 ps, and the ``m_axis_tready`` paths +0.2 ps and better. The detailed
-route was running when this record was written.
+route started at six threads and was started again at twelve once the
+slice's sign-off run had ended (``make top-final ABSTRACT_SOURCE=final
+FLOW_THREADS=12 -o build/sce_slice/sce_slice.lef``: commit d044c52 changed
+the slice's tree stage, and without ``-o`` make began to rebuild the slice
+from its tree, which was stopped before it wrote anything but the stage's
+hash). It was running when this record was written; its stages keep
+their databases for the next session.
 
 Next
 ----
