@@ -177,10 +177,27 @@ dict for {branch values} $branch_latency {
 set register_latency [lsort -real $register_latency]
 set median [lindex $register_latency [expr {[llength $register_latency] / 2}]]
 
-# Find the nets of the ungated tree and the latency at their loads
+# The leaves' fanout limit is the SDC's set_max_fanout
+set fanout_limit ""
+set sdc_channel [open flow/sdc/$design.sdc]
+regexp {set_max_fanout\s+([0-9]+)} [read $sdc_channel] -> fanout_limit
+close $sdc_channel
+if {$fanout_limit eq ""} {
+    error "cts: no set_max_fanout in flow/sdc/$design.sdc"
+}
+
+# Find the nets of the ungated tree, their loads and the latency there
 set tree_nets {}
+set net_loads {}
 foreach net [$block getNets] {
     if {![regexp $ungated_net [$net getName]]} continue
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    dict set net_loads [$net getName] $loads
     set load [lindex [get_pins -of_objects [get_nets [$net getName]] -filter "direction==input"] 0]
     if {$load eq ""} continue
     set arrival [::clock_arrival::at_vertex [lindex [$load vertices] 0] rise]
@@ -198,7 +215,10 @@ if {![llength $tree_nets] && [llength $macro_clock_pins]} {
 
 # Hang every macro clock pin on the nearest net of the ungated tree whose
 # latency is within 20 ps of the registers' median, or else on the net
-# nearest to that latency, so that the macros are clocked with the registers
+# nearest to that latency, so that the macros are clocked with the registers.
+# A net with as many loads as the fanout limit takes no more: on the routed
+# slice of run 25, ten leaves that each drove 24 registers got two SRAMs
+# each and broke the limit.
 set near {}
 set closest {}
 set closest_gap inf
@@ -221,13 +241,18 @@ foreach iterm $macro_clock_pins {
     set best_distance inf
     foreach leaf $leaves {
         lassign $leaf net lx ly
+        if {[dict get $net_loads [$net getName]] >= $fanout_limit} continue
         set distance [expr {abs($lx - $x) + abs($ly - $y)}]
         if {$distance < $best_distance} {
             set best $net
             set best_distance $distance
         }
     }
+    if {$best eq ""} {
+        error "cts: no tree net below the fanout limit of $fanout_limit for [[$iterm getInst] getName]"
+    }
     $iterm connect $best
+    dict incr net_loads [$best getName]
 }
 puts [format "cts: %d macro clock pins on %d of %d tree nets, median register latency %.1f ps at ss" \
     [llength $macro_clock_pins] [llength $leaves] [llength $tree_nets] [expr {$median * 1e12}]]
