@@ -213,12 +213,17 @@ if {![llength $tree_nets] && [llength $macro_clock_pins]} {
     error "cts: no net of the ungated tree found"
 }
 
-# Hang every macro clock pin on the nearest net of the ungated tree whose
-# latency is within 20 ps of the registers' median, or else on the net
-# nearest to that latency, so that the macros are clocked with the registers.
-# A net with as many loads as the fanout limit takes no more: on the routed
-# slice of run 25, ten leaves that each drove 24 registers got two SRAMs
-# each and broke the limit.
+# Hang every macro clock pin on the tree beside the nearest leaf net whose
+# latency is within 20 ps of the registers' median, or else beside the net
+# nearest to that latency, so that the macros are clocked with the
+# registers. Each pin gets a leaf buffer of its own on the net that drives
+# that leaf's buffer. An SRAM clock pin loads 25 fF, as much as 24
+# registers with their wire: on the routed slice of run 25, where the pins
+# hung directly on the leaves, ten leaves drove 24 registers and two SRAM
+# pins each, past the fanout limit, and a leaf with four pins (two
+# register files) reached 179 ps of clock slew at TT against 60 ps.
+# The branch net takes the new buffer only while it drives fewer loads than
+# the fanout limit.
 set near {}
 set closest {}
 set closest_gap inf
@@ -233,6 +238,9 @@ foreach entry $tree_nets {
     }
 }
 set leaves [expr {[llength $near] ? $near : $closest}]
+set macro_buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set branch_nets {}
+set index 0
 foreach iterm $macro_clock_pins {
     set box [$iterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -241,21 +249,47 @@ foreach iterm $macro_clock_pins {
     set best_distance inf
     foreach leaf $leaves {
         lassign $leaf net lx ly
-        if {[dict get $net_loads [$net getName]] >= $fanout_limit} continue
+        set driver [[$net getFirstOutput] getInst]
+        set branch ""
+        foreach input [$driver getITerms] {
+            if {[$input isInputSignal]} {
+                set branch [$input getNet]
+            }
+        }
+        if {$branch in {"" NULL}} continue
+        if {![dict exists $net_loads [$branch getName]]} {
+            set loads 0
+            foreach load [$branch getITerms] {
+                if {[$load isInputSignal]} {
+                    incr loads
+                }
+            }
+            dict set net_loads [$branch getName] $loads
+        }
+        if {[dict get $net_loads [$branch getName]] >= $fanout_limit} continue
         set distance [expr {abs($lx - $x) + abs($ly - $y)}]
         if {$distance < $best_distance} {
-            set best $net
+            set best $branch
             set best_distance $distance
         }
     }
     if {$best eq ""} {
-        error "cts: no tree net below the fanout limit of $fanout_limit for [[$iterm getInst] getName]"
+        error "cts: no branch net below the fanout limit of $fanout_limit for [[$iterm getInst] getName]"
     }
-    $iterm connect $best
+    set buffer [odb::dbInst_create $block $macro_buffer_master clk_macro_buffer_$index]
+    set macro_net [odb::dbNet_create $block clk_macro_net_$index]
+    $macro_net setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm Y] connect $macro_net
+    $iterm connect $macro_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
     dict incr net_loads [$best getName]
+    dict set branch_nets [$best getName] 1
+    incr index
 }
-puts [format "cts: %d macro clock pins on %d of %d tree nets, median register latency %.1f ps at ss" \
-    [llength $macro_clock_pins] [llength $leaves] [llength $tree_nets] [expr {$median * 1e12}]]
+puts [format "cts: %d macro clock pins behind leaf buffers of their own on %d branch nets, beside %d of %d tree nets, median register latency %.1f ps at ss" \
+    [llength $macro_clock_pins] [dict size $branch_nets] [llength $leaves] [llength $tree_nets] [expr {$median * 1e12}]]
 estimate_parasitics -placement
 read_sdc flow/sdc/$design.func.sdc
 report_clock_skew -setup -corner ss -digits 1
