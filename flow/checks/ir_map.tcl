@@ -76,6 +76,7 @@ if {$power_source eq "workload"} {
     set_power_activity -global -activity 0.0
 }
 set set_total 0.0
+set macros_counted 0
 set missing 0
 set unmatched 0
 foreach inst [$block getInsts] {
@@ -91,7 +92,14 @@ foreach inst [$block getInsts] {
     } elseif {![[$inst getMaster] isBlock]} {
         incr unmatched
     }
-    if {$power_source eq "workload" && [dict exists $target $name]} {
+    if {$power_source eq "workload" && [dict exists $macro_power $master]} {
+        # The workload file gives an SRAM its leakage alone (0.13 mW), and
+        # sign-off counts the SRAMs' power apart from it; the requirement
+        # sets each SRAM's figure for IR analysis
+        set_pdnsim_inst_power -inst $name -power [expr {[dict get $macro_power $master] - $own}]
+        set set_total [expr {$set_total + [dict get $macro_power $master]}]
+        incr macros_counted
+    } elseif {$power_source eq "workload" && [dict exists $target $name]} {
         set_pdnsim_inst_power -inst $name -power [expr {[dict get $target $name] - $own}]
         set set_total [expr {$set_total + [dict get $target $name]}]
     } elseif {$master eq "sce_slice"} {
@@ -116,6 +124,7 @@ if {$missing > 0.05 * [llength [$block getInsts]]} {
     puts "ir_map: FAIL $missing instances have no workload figure in $power_file"
     exit 1
 }
+puts "ir_map: $macros_counted SRAMs at the requirement's figures for IR analysis"
 puts [format "ir_map: %s power %.2f mW at the workload, %.2f mW at %s times" $power_source [expr {$set_total * 1e3}] [expr {$set_total * $scale * 1e3}] $scale]
 set power_out [open $out_dir/$design.power w]
 puts $power_out $set_total
