@@ -206,7 +206,7 @@ endef
 # the tree stage, if any.
 define route_stages
 $(1)/cts.hash: $(1)/place.odb flow-force
-	$$(call input_hash,$(1)/place.odb $(FLOW_COMMON) flow/scripts/cts.tcl flow/scripts/top_trunk.tcl $(8) $(wildcard flow/sdc/$(notdir $(1)).*),$(REPAIR_TNS) $(CTS_ITERATIONS) $(HOLD_MARGIN) $(CTS_CLUSTER_DIAMETER))
+	$$(call input_hash,$(1)/place.odb $(FLOW_COMMON) flow/scripts/cts.tcl flow/scripts/top_trunk.tcl flow/scripts/scan_restitch.tcl $(8) $(wildcard flow/sdc/$(notdir $(1)).*),$(REPAIR_TNS) $(CTS_ITERATIONS) $(HOLD_MARGIN) $(CTS_CLUSTER_DIAMETER))
 
 $(1)/cts.odb: $(1)/cts.hash
 	$(2) REPAIR_TNS=$(REPAIR_TNS) CTS_ITERATIONS=$(CTS_ITERATIONS) HOLD_MARGIN=$(HOLD_MARGIN) CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) $(OPENROAD) flow/scripts/cts.tcl > $(1)/cts.log 2>&1 || (tail -20 $(1)/cts.log; exit 1)

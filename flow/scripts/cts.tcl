@@ -290,6 +290,16 @@ foreach iterm $macro_clock_pins {
 }
 puts [format "cts: %d macro clock pins behind leaf buffers of their own on %d branch nets, beside %d of %d tree nets, median register latency %.1f ps at ss" \
     [llength $macro_clock_pins] [dict size $branch_nets] [llength $leaves] [llength $tree_nets] [expr {$median * 1e12}]]
+
+# Stitch the slice's chains again by clock leaf, before the repair, so that
+# the scan hops need fewer hold buffers
+if {$design eq "sce_slice"} {
+    set scan_chains 4
+    set scan_in_port scan_in
+    set scan_out_port scan_out
+    set scan_offset 0
+    source flow/scripts/scan_restitch.tcl
+}
 estimate_parasitics -placement
 read_sdc flow/sdc/$design.func.sdc
 report_clock_skew -setup -corner ss -digits 1
