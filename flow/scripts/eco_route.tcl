@@ -9,6 +9,31 @@ set report_dir $build_dir/reports
 set top_layer [expr {$design eq "sce_slice" ? "M6" : "M7"}]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
+# A retry, after the router stopped on pins without an access point, takes
+# the wires off those pins' nets too (see below)
+set attempt [expr {[info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) : 1}]
+set unreachable_file $build_dir/eco${round}_unreachable.txt
+set unreachable {}
+if {$attempt == 1} {
+    file delete $unreachable_file
+} elseif {[file exists $unreachable_file]} {
+    set in [open $unreachable_file]
+    set unreachable [string trim [read $in]]
+    close $in
+    set block [ord::get_db_block]
+    foreach name $unreachable {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "eco_route: no net $name of $unreachable_file"
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "eco_route: attempt $attempt, wires taken off [llength $unreachable] more nets whose pins had no access point"
+}
+
 set in [open $build_dir/eco${round}_touched.txt]
 set touched [string trim [read $in]]
 close $in
@@ -16,8 +41,60 @@ if {![string is integer -strict $touched]} {
     error "eco_route: eco${round}_touched.txt holds '$touched', not a count of nets"
 }
 puts "eco_route: round $round, $touched nets to route"
+# The router can stop with DRT-1231 on a pin without an access point, on a
+# net that the repair did not touch (the top's first round, run 26: a
+# flop's D pin beside the repair's new cells). Each such pin's net, and
+# all nets of its cell once a pin comes back, lose their wires, and the
+# route runs again in a new session on the repaired database, up to six
+# attempts.
 if {$touched > 0} {
-    detailed_route -output_drc $report_dir/eco${round}_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+    utl::teeStringBegin
+    set failed [catch {
+        detailed_route -output_drc $report_dir/eco${round}_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+    } message]
+    set text [utl::teeStringEnd]
+    if {$failed} {
+        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+        if {![llength $pins] || $attempt >= 6} {
+            error "eco_route: detailed_route stopped on attempt $attempt: $message"
+        }
+        set block [ord::get_db_block]
+        set before [llength $unreachable]
+        foreach {match pin_name} $pins {
+            set pin_name [string map {\\ {}} $pin_name]
+            set slash [string last / $pin_name]
+            set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+            if {$inst eq "NULL"} {
+                error "eco_route: no cell for the pin $pin_name"
+            }
+            set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+            set nets {}
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                lappend nets [[$iterm getNet] getName]
+            }
+            if {![llength $nets] || [[$iterm getNet] getName] in $unreachable} {
+                foreach other [$inst getITerms] {
+                    if {[$other getNet] ne "NULL" && ![[$other getNet] isSpecial]} {
+                        lappend nets [[$other getNet] getName]
+                    }
+                }
+            }
+            foreach name $nets {
+                if {$name ni $unreachable} {
+                    lappend unreachable $name
+                }
+            }
+            puts "eco_route: attempt $attempt stopped at $pin_name without an access point"
+        }
+        if {[llength $unreachable] == $before} {
+            error "eco_route: the pins without an access point on attempt $attempt are on nets whose wires are off already"
+        }
+        set out [open $unreachable_file w]
+        puts $out [join $unreachable \n]
+        close $out
+        exec env ECO_ATTEMPT=[expr {$attempt + 1}] openroad -no_init -threads $::env(THREADS) -exit flow/scripts/eco_route.tcl >@ stdout 2>@ stderr
+        exit
+    }
 }
 # The markers of this route, or of the route before it when no net changed
 if {$touched > 0} {
