@@ -61,9 +61,15 @@ if {$touched > 0} {
         set block [ord::get_db_block]
         set before [llength $unreachable]
         foreach {match pin_name} $pins {
-            set pin_name [string map {\\ {}} $pin_name]
+            # The router writes the name as the database holds it, with
+            # escaped brackets; try it plain as well
             set slash [string last / $pin_name]
             set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+            if {$inst eq "NULL"} {
+                set pin_name [string map {\\ {}} $pin_name]
+                set slash [string last / $pin_name]
+                set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+            }
             if {$inst eq "NULL"} {
                 error "eco_route: no cell for the pin $pin_name"
             }
