@@ -18,7 +18,8 @@ if {$attempt == 1} {
     file delete $unreachable_file
 } elseif {[file exists $unreachable_file]} {
     set in [open $unreachable_file]
-    set unreachable [string trim [read $in]]
+    # One net name a line, read as lines, since the names hold backslashes
+    set unreachable [split [string trim [read $in]] \n]
     close $in
     set block [ord::get_db_block]
     foreach name $unreachable {
