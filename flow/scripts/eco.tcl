@@ -111,6 +111,16 @@ detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
+# The new and resized cells, one name a line, for a route that has to be
+# run again (eco_route.tcl)
+set changed_out [open $build_dir/eco${round}_changed.txt w]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        puts $changed_out $name
+    }
+}
+close $changed_out
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, [llength $locked] kept in place"
 
 # Take the wires off every net whose pins changed or moved, so that the

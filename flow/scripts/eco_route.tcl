@@ -33,6 +33,52 @@ if {$attempt == 1} {
         }
     }
     puts "eco_route: attempt $attempt, wires taken off [llength $unreachable] more nets whose pins had no access point"
+
+    # The pins without access sat on cells beside the repair's new and
+    # resized ones (run 26, three attempts in a row on the top), so a retry
+    # also takes the wires off every net of each cell that lies in the same
+    # row within 0.5 um of such a cell
+    set changed_file $build_dir/eco${round}_changed.txt
+    if {![file exists $changed_file]} {
+        error "eco_route: $changed_file is missing"
+    }
+    set in [open $changed_file]
+    set changed [split [string trim [read $in]] \n]
+    close $in
+    set dbu [$block getDefUnits]
+    set reach [expr {round(0.5 * $dbu)}]
+    set rows {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} continue
+        set box [$inst getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    }
+    set beside {}
+    foreach name $changed {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        set box [$inst getBBox]
+        if {![dict exists $rows [$box yMin]]} continue
+        foreach entry [dict get $rows [$box yMin]] {
+            lassign $entry x0 x1 other
+            if {$x1 >= [$box xMin] - $reach && $x0 <= [$box xMax] + $reach} {
+                dict set beside [$other getName] $other
+            }
+        }
+    }
+    set cleared 0
+    dict for {name other} $beside {
+        foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr cleared
+            }
+        }
+    }
+    puts "eco_route: attempt $attempt, wires taken off $cleared more nets of [dict size $beside] cells beside [llength $changed] new and resized cells"
 }
 
 set in [open $build_dir/eco${round}_touched.txt]
