@@ -79,6 +79,23 @@ if {$attempt == 1} {
         }
     }
     puts "eco_route: attempt $attempt, wires taken off $cleared more nets of [dict size $beside] cells beside [llength $changed] new and resized cells"
+
+    # The router finds no access point on a pin of a net that kept its
+    # wires once it rips that net up, wherever the violations lead it, so
+    # from the fourth attempt on every net is routed again on the guides
+    # that the database keeps
+    if {$attempt >= 4} {
+        set cleared 0
+        foreach net [$block getNets] {
+            if {[$net isSpecial]} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr cleared
+            }
+        }
+        puts "eco_route: attempt $attempt, wires taken off all $cleared other nets, to be routed again on their guides"
+    }
 }
 
 set in [open $build_dir/eco${round}_touched.txt]
@@ -92,8 +109,8 @@ puts "eco_route: round $round, $touched nets to route"
 # net that the repair did not touch (the top's first round, run 26: a
 # flop's D pin beside the repair's new cells). Each such pin's net, and
 # all nets of its cell once a pin comes back, lose their wires, and the
-# route runs again in a new session on the repaired database, up to six
-# attempts.
+# route runs again in a new session on the repaired database; the fourth
+# and last attempt routes every net again (see above).
 if {$touched > 0} {
     utl::teeStringBegin
     set failed [catch {
@@ -102,7 +119,7 @@ if {$touched > 0} {
     set text [utl::teeStringEnd]
     if {$failed} {
         set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-        if {![llength $pins] || $attempt >= 6} {
+        if {![llength $pins] || $attempt >= 4} {
             error "eco_route: detailed_route stopped on attempt $attempt: $message"
         }
         set block [ord::get_db_block]
