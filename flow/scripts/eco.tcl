@@ -137,7 +137,10 @@ foreach net [$block getNets] {
     incr touched
 }
 puts "eco: $touched nets changed"
-global_route -end_incremental
+# Congestion that the incremental route leaves goes to the detailed router,
+# as in the global route stages: without it the first round on the slice
+# of the clean build (run 27) stopped here with GRT-0232
+global_route -end_incremental -allow_congestion
 
 # The router runs in a session of its own (eco_route.tcl) on this database,
 # which keeps the incremental global routes as guides. This session holds
