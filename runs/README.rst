@@ -16,7 +16,11 @@ cost hold and the repair did not converge. Run 25 took the slice on from
 its tree to its routed database and GDS, with its repairs legalized in
 place, and ran a trial of the top on new RTL to its repaired global
 routes; its detailed route row gives the timing that the post-route stage
-read on the route's extraction. The DRC column gives the router's marker count after
+read on the route's extraction. Run 26 routed the top on the RTL after
+b14faa6 and run 25's slice views. Run 27 is ``make signoff`` from a clean
+checkout in a build folder of its own, with three changes to the slice's
+tree stage; its detailed route rows too give the timing that the
+post-route stage read on the route's extraction. The DRC column gives the router's marker count after
 a pass where a run records it (runs 21 and 21t; run 20d's record has them
 pass by pass). Area is the standard-cell
 area after synthesis,
@@ -1239,6 +1243,50 @@ count. Every run after the first read the RTL with
      - 
      - 280,886
      - ``25_slice_routed_in_place_repairs_top_trial``
+   * - 26
+     - top
+     - 46,090
+     - detailed route, nine passes, on the routed slice's views
+     - -126.4
+     - -0.34
+     - 3.6
+     - 
+     - 305
+     - 
+     - ``26_top_routed_new_rtl``
+   * - 27
+     - slice
+     - 77,558
+     - clock tree, SRAM leaf buffers and chains by leaf
+     - -32.0
+     - -0.92
+     - 0.8
+     - 
+     - 
+     - 
+     - ``27_clean_build_tree_fixes``
+   * - 27
+     - slice
+     - 77,558
+     - repaired global routes
+     - -11.0
+     - -0.04
+     - 10.0
+     - 0
+     - 
+     - 
+     - ``27_clean_build_tree_fixes``
+   * - 27
+     - slice
+     - 77,558
+     - detailed route, ten passes
+     - -17.8
+     - -0.13
+     - -7.4
+     - 
+     - 6
+     - 
+     - ``27_clean_build_tree_fixes``
 
 Rows 7a to 7c, 7e and 7f each placed the slice with the changes of one
 group of units alone, and rows 12a to 12d placed the merge of those groups.
