@@ -194,7 +194,10 @@ define eco_round
 	$(2) REPAIR_TNS=$(REPAIR_TNS) ECO_ITERATIONS=$(ECO_ITERATIONS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_ROUND=$(4) \
 		$(OPENROAD) flow/scripts/eco.tcl > $(1)/eco$(4).log 2>&1 || (tail -20 $(1)/eco$(4).log; exit 1)
 	@grep -E "^eco:" $(1)/eco$(4).log
-	$(2) ROUTE_ITERATIONS=$(3) ECO_ROUND=$(4) $(OPENROAD) flow/scripts/eco_route.tcl > $(1)/eco$(4)_route.log 2>&1 || (tail -20 $(1)/eco$(4)_route.log; exit 1)
+	: > $(1)/eco$(4)_route.log; for attempt in 1 2 3 4; do \
+		$(2) ROUTE_ITERATIONS=$(3) ECO_ROUND=$(4) ECO_ATTEMPT=$$attempt $(OPENROAD) flow/scripts/eco_route.tcl >> $(1)/eco$(4)_route.log 2>&1; \
+		status=$$?; [ $$status -eq 3 ] || break; \
+	done; [ $$status -eq 0 ] || (tail -20 $(1)/eco$(4)_route.log; exit 1)
 	@grep -E "^eco_route:|DRT-0267" $(1)/eco$(4)_route.log
 endef
 

@@ -109,8 +109,10 @@ puts "eco_route: round $round, $touched nets to route"
 # net that the repair did not touch (the top's first round, run 26: a
 # flop's D pin beside the repair's new cells). Each such pin's net, and
 # all nets of its cell once a pin comes back, lose their wires, and the
-# route runs again in a new session on the repaired database; the fourth
-# and last attempt routes every net again (see above).
+# stage (flow/flow.mk) runs the route again in a new session on the
+# repaired database; the fourth and last attempt routes every net again
+# (see above). A session that the next attempt ran from within kept its
+# database in memory (the top's four took 38 GB with swap, run 26).
 if {$touched > 0} {
     utl::teeStringBegin
     set failed [catch {
@@ -162,8 +164,9 @@ if {$touched > 0} {
         set out [open $unreachable_file w]
         puts $out [join $unreachable \n]
         close $out
-        exec env ECO_ATTEMPT=[expr {$attempt + 1}] openroad -no_init -threads $::env(THREADS) -exit flow/scripts/eco_route.tcl >@ stdout 2>@ stderr
-        exit
+        # Exit status 3 asks the stage for the next attempt, in a new
+        # session, so that this one's memory is free for it
+        exit 3
     }
 }
 # The markers of this route, or of the route before it when no net changed
