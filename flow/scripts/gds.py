@@ -52,6 +52,68 @@ for gds in gds_files:
     os.remove(part_file)
     print(f"gds: merged {gds}, {kept} cells kept from earlier files")
 
+# Place the hardened blocks again from the DEF's components. The reader
+# put each block that the DEF flips (FS) at the DEF's point with the mirror
+# alone, so that it hung below its place by its own height: sign-off's
+# LVS found the top's four flipped slices away from their places (run 26).
+# Each block instance is made again here, its lower left corner at the
+# DEF's point after its orientation, as DEF places a component.
+part_cells = set()
+for gds in gds_files:
+    part = db.Layout()
+    part.read(gds)
+    part_cells.update(cell.name for cell in part.top_cells())
+sizes = {}
+block_names = set()
+for lef in lef_files:
+    macro = None
+    with open(lef) as text:
+        for line in text:
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                macro = words[1]
+            elif macro in part_cells and len(words) >= 2 and words[0] == "CLASS" and words[1] == "BLOCK":
+                block_names.add(macro)
+            elif macro in part_cells and len(words) >= 4 and words[0] == "SIZE" and words[2] == "BY":
+                sizes[macro] = (float(words[1]), float(words[3]))
+orientations = {"N": (0, False), "S": (2, False), "FS": (0, True), "FN": (2, True)}
+units = None
+components = []
+with open(def_file) as text:
+    inside = False
+    for line in text:
+        if units is None and line.startswith("UNITS DISTANCE MICRONS"):
+            units = float(line.split()[3])
+        if line.startswith("COMPONENTS"):
+            inside = True
+            continue
+        if line.startswith("END COMPONENTS"):
+            break
+        if not inside:
+            continue
+        match = re.match(r"\s*-\s+(\S+)\s+(\S+)\s.*\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", line)
+        if match and match.group(2) in block_names:
+            components.append(match.groups())
+placements = []
+for name, master, x, y, orientation in components:
+    if master not in sizes:
+        sys.exit(f"gds: error, no SIZE of {master} in the LEF files")
+    if orientation not in orientations:
+        sys.exit(f"gds: error, {name} has the orientation {orientation}, which this script does not place")
+    rotation, mirror = orientations[orientation]
+    width, height = sizes[master]
+    frame = db.DTrans(rotation, mirror, 0, 0) * db.DBox(0, 0, width, height)
+    origin = db.DVector(int(x) / units - frame.left, int(y) / units - frame.bottom)
+    placements.append((name, master, db.DTrans(rotation, mirror, origin)))
+block_indices = {layout.cell(name).cell_index() for name in block_names if layout.cell(name) is not None}
+if block_indices:
+    for inst in [inst for inst in top.each_inst() if inst.cell_index in block_indices]:
+        inst.delete()
+for name, master, trans in placements:
+    top.insert(db.DCellInstArray(layout.cell(master).cell_index(), trans))
+    print(f"gds: {name} ({master}) placed at {trans}")
+print(f"gds: {len(placements)} block instances placed from the DEF's components")
+
 # Copy the design's tree alone, then list the cells that stay empty
 out = db.Layout()
 out.dbu = layout.dbu
