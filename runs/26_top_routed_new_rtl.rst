@@ -73,3 +73,33 @@ The fourth and last attempt routes every net again on the guides that
 the database keeps (78,521 of the 78,559 signal nets have them)::
 
     eco_route: attempt 4, wires taken off all 76762 other nets, to be routed again on their guides
+
+It ran its nine passes in about an hour (40,732 markers after the first,
+then 6,201, 1,237, ..., 332, 265, 153) and ended::
+
+    eco_route: 153 detailed route markers (eco1_drc.rpt)
+    finish: setup WNS -82.8 ps, TNS -124.4 ps at ss
+    finish: hold WNS -37.0 ps at ff
+    finish: 153 detailed route markers (eco1_drc.rpt)
+    gds: merged build/sce_slice/final.gds, 176 cells kept from earlier files
+    gds: wrote build/sce_top/final.gds
+
+On its own extraction the two worst setup paths are scan outputs of the
+slices (``u_slice_6`` to ``scan_out[27]``, -82.8 ps, and ``u_slice_7`` to
+``scan_out[31]``, -41.6 ps), which the flow times in function mode; every
+function path has +1.5 ps or more. The worst hold paths run from the
+stream parser's ``head_data`` registers to column 0's dispatch payload
+(-37.0 ps, as in run 24) and from the ``fill_data`` ports to column 3's
+fill payload (-22.7 ps). The full route from the guides took the timing
+of the repair's estimate (-36.3 ps and +3.4 ps) to these figures; a
+second round was not run.
+
+The four attempts held their sessions' databases in memory, since each
+attempt ran the next from within (38 GB with swap at the end), and the
+out-of-memory killer stopped the clean build's slice route (run 27)
+beside them. Each attempt is now a session of its own that the stage's
+recipe runs (commit f8a5175).
+
+The top's GDS (``runs/sce_top_route.png``, drawn by
+``flow/scripts/gds_picture.py``) is the first on the RTL after b14faa6,
+with run 25's routed slice merged in.

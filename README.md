@@ -14,10 +14,11 @@ The picture is the routed slice's GDS of run 25
 (`runs/25_slice_routed_in_place_repairs_top_trial.rst`), drawn from
 `build/sce_slice/final.gds` by `make slice-route-picture`: the SRAM macros
 (hatched, black boxes in the GDS) and the routed standard cells around
-them. `runs/sce_top_route.png` is the top's first GDS, streamed in run 25
-from run 24's routed top with the routed slice merged in; that top is of
-the RTL before commit b14faa6 and is being rebuilt. `runs/sce_slice_place.png` is the placed slice of run 21
-with its straps and the three M6 bands reserved for the top.
+them. `runs/sce_top_route.png` is the top's GDS of run 26
+(`runs/26_top_routed_new_rtl.rst`), on the RTL after commit b14faa6 and
+routed on run 25's slice views, with that slice merged in.
+`runs/sce_slice_place.png` is the placed slice of run 21 with its straps
+and the three M6 bands reserved for the top.
 
 ## Targets and results
 
@@ -39,7 +40,14 @@ the slice to its global routes, where it stopped. Run 25 took the slice
 from its tree to its routed database, GDS and a whole sign-off run on
 commits 5631fe9 to 899f8a5 (`signoff run` on 899f8a5), and ran a trial of
 the top on the RTL of b14faa6 and the constraints of 3ecb9db to its
-repaired global routes, on the slice's tree views. Placement figures use ideal clocks and
+repaired global routes, on the slice's tree views. Run 26
+(`runs/26_top_routed_new_rtl.rst`) routed that top on run 25's slice views
+on commits 6657036 to f8a5175, to its post-route stage and GDS, and ran
+its whole sign-off on 2b46b41's checkout (the GDS streamed before that
+commit). Run 27 (`runs/27_clean_build_tree_fixes.rst`) is `make signoff`
+from a clean checkout, with the slice's tree stage changed in commits
+e9e1a63, 588bda8 and ca6081b; it had taken the slice through its
+detailed route when this was written. Placement figures use ideal clocks and
 the SRAMs' typical-only views, and the top uses the slice's views from the
 clock tree database of run 21, so they are estimates.
 
@@ -51,14 +59,14 @@ clock tree database of run 21, so they are estimates.
 | Copy rate (`copy_bytes_per_cycle` / `COPY_BYTES`) | at least 0.95 | 15.858 / 16 = 0.991 | bench run `test=workload` |
 | Context swap | at most 300 cycles | 264 cycles (`SWAP_MAX`) in the workload run, and at most 270 in swap8; the slice unit bench's worst swap case reaches the counter's 1,023 | bench runs `test=workload`, `test=swap8`; `tests/unit/slice/run.sh` |
 | Output rate | 32 bytes a cycle | 20.0 bytes a cycle | bench run `test=backpressure` |
-| Clock, slice | 850 MHz (1.176 ns) at SS, placed within 60 ps | placed setup WNS -24.3 ps, TNS -0.59 ns, hold -16.4 ps on the frozen RTL; -41.0 ps after the tree and -6.8 ps (hold +2.8 ps) on the repaired global routes; routed, sign-off reads -128.0 ps setup (56 endpoints) and -10.7 ps hold (run 22); run 25, routed after one post-route round: sign-off reads -117.1 ps setup (185 endpoints, worst a port path in the crowded port strip) and -21.3 ps hold at FF (32 endpoints) | runs 21, 22 and 25, `runs/25_slice_routed_in_place_repairs_top_trial.rst` |
+| Clock, slice | 850 MHz (1.176 ns) at SS, placed within 60 ps | placed setup WNS -24.3 ps, TNS -0.59 ns, hold -16.4 ps on the frozen RTL; -41.0 ps after the tree and -6.8 ps (hold +2.8 ps) on the repaired global routes; routed, sign-off reads -128.0 ps setup (56 endpoints) and -10.7 ps hold (run 22); run 25, routed after one post-route round: sign-off reads -117.1 ps setup (185 endpoints, worst a port path in the crowded port strip) and -21.3 ps hold at FF (32 endpoints); run 27 (clean build, new tree stage): -32.0 ps and +0.8 ps after the tree, -11.0 ps and +10.0 ps on the repaired global routes, -17.8 ps and -7.4 ps on the detailed route's extraction | runs 21, 22, 25 and 27, `runs/27_clean_build_tree_fixes.rst` |
 | Clock, top | 850 MHz (1.176 ns) at SS, placed within 60 ps | on the 252-row spine and the slice views of run 21's clock tree database: placed +3.3 ps; after the tree -39.5 ps, hold +9.2 ps at FF; on the global routes after repair -22.9 ps (one scan output path) and +10.0 ps; routed, on the routed slice's views, -102.8 ps and +3.6 ps before the post-route stage, which the out-of-memory killer stopped; rebuilt in run 23: -20.6 ps and +10.0 ps on the repaired global routes; run 24, after the post-route stage on the slice's tree views: -27.8 ps (TNS -84.3 ps) and -35.5 ps at FF after its first round, -58.9 ps (one path, `m_axis_tready` to the output clock gate) and +0.1 ps after its second; run 25, a trial on the RTL of b14faa6 with every pin held to 320 ps of slew (slice tree views): -10.4 ps (a scan output, which sign-off times in shift mode) and +10.0 ps on its repaired global routes, the worst function path +2.7 ps | runs 22t, 23, 24 and 25, `runs/25_slice_routed_in_place_repairs_top_trial.rst` |
 | Slice cells | 50,000 planned; sign-off's size check allows 1.5 times | 77,558 after synthesis of the frozen RTL; 73,502 counted by the size check (at most 75,000) | run 20; `signoff run --only size` on 49163c8 |
 | Top cells | 24,000 planned; sign-off's size check allows 1.5 times | 45,823 after synthesis; 45,154 counted by the size check (limit 36,000) | run 18s, `runs/18s_netlist_checks.rst` |
 | Slice utilization | 46% | 46.0% at the floorplan | run 20 |
 | Channels between slices | at most 12 um | 10.04 um; the spine is 68.04 um (DR-18) | runs 4 and 22t |
 | SLVT share | at most 35% of cells | 21.4% (slice, routed, run 25) and 14.4% (top, run 24's routed database); 24.1% and 21.2% after placement in run 6 | `make physical-figures`, run 25 |
-| Slice routing | no overflow, routed | run 25: routed with GDS; global route overflow 0; ten passes to 1,058 markers and 617 after the post-route stage, 539 of them in one 20 um window of the port strip that holds 466 pins and 529 hold buffers; sign-off's `routing`, `lvs` (51 shorts) and `drc` (34 markers in 4 rules) fail there | runs 22 and 25 |
+| Slice routing | no overflow, routed | run 25: routed with GDS; global route overflow 0; ten passes to 1,058 markers and 617 after the post-route stage, 539 of them in one 20 um window of the port strip that holds 466 pins and 529 hold buffers; sign-off's `routing`, `lvs` (51 shorts) and `drc` (34 markers in 4 rules) fail there; run 27, with the SRAM clock pins behind leaf buffers of their own and the scan chains stitched by clock leaf: global route overflow 0, ten passes to 6 markers (M4 shorts at one bank's pin edge), the post-route stage running | runs 22, 25 and 27 |
 | Top routing | no overflow, routed | routed: global route overflow 0 on the 68.04 um spine; detailed route of eight passes ended with 53 markers (58,113 after two passes on the 45.36 um spine in run 21t); its post-route stage was stopped by the out-of-memory killer in its seventh pass (33.4 GB, 25 markers); run 24: eight passes to 113 markers, and 8 after its post-route stage (on the slice's tree views); its GDS streamed in run 25 with the routed slice merged in (the RTL before b14faa6) | runs 21t, 22t, 23, 24 and 25 |
 | Mutants | 26 of 30 and 14 of 20 | slice 28 and 17, top 28 and 16 (both pass) | CI at 954efc9 |
 | Coverage | 90% of lines and branches | top 95.5% and 94.1%, slice 94.7% and 93.3% (in CI) | CI at 954efc9 |
