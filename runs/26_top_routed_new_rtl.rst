@@ -103,3 +103,79 @@ recipe runs (commit f8a5175).
 The top's GDS (``runs/sce_top_route.png``, drawn by
 ``flow/scripts/gds_picture.py``) is the first on the RTL after b14faa6,
 with run 25's routed slice merged in.
+
+Sign-off
+--------
+
+``signoff run signoff/sce_top.toml --out build/so-top -j 8``, whole, on
+this top's database and GDS with run 25's slice (its report, views, LEF
+and GDS), took 78 minutes::
+
+    SIGNOFF FAIL sce_top (not signed off): 19 passed; failed: ir, drc, lvs, clocks, levels, record; open: size, routing, slack, electrical, goals; not applicable: frozen, antenna, rebuilt, faults
+
+Passed: lock, structure, design, equiv, bench (15 of 15), coverage, rtl,
+gatesim (24 of 24), crossings, mutants, grid, placement, macros, corners,
+power, exceptions, constrained and sdc among them. The misses, each in
+``signoff/pending``:
+
+* slack: setup -5.9 ps at SS on 6 endpoints (``m_axis_tready`` to the
+  output collector's registers); output setup -71.1 ps on two slice scan
+  outputs (``u_slice_6/scan_out[3]`` to ``scan_out[27]``), timed in
+  function mode; hold -26.6 ps (SS) to -37.0 ps (FF) on 9 to 60
+  endpoints, the stream parser's ``head_data`` to column 0's dispatch
+  payload.
+* clocks: port skew 78.8 ps at SS against 58.8 ps (847 of 1,622 port
+  registers over), clock slew 68.3 ps at TT on 2 pins.
+* electrical: 6 pins over 0.32 ns of slew at SS (worst 0.341 ns).
+* routing: 11 markers (cut shorts on V2, cut spacing on V3 and V4) in the
+  spine.
+* ir: 5.52% on VDD and 5.83% on VSS against 1.6%, at slices 2 and 5.
+* drc and lvs: the four flipped slices stood away from their places in the
+  GDS::
+
+    fail gds/cells: 8 cells differ between the GDS and the database: u_slice_1 (sce_slice) is not at its place in the GDS, ...
+
+  so LVS traced no connections. Read back, the GDS held the flipped
+  slices with the mirror alone at the DEF's point (``m0 59904,39960`` in
+  database units, a box from y = -214.38 to 9.99 um). KLayout's DEF reader
+  did this for the slice's abstract, though not for the kit's flipped
+  cells; why was not found. Commit 2b46b41 places every hardened block
+  from the DEF's components in ``gds.py``; streamed again into a scratch
+  file, the flipped slices stand at ``m0 14.976,234.36`` um. That GDS has
+  not been checked by sign-off yet. DRC also found M3.S.6 (1) and
+  M4.AUX.3 (16) at (582, 308) um.
+* levels: the slice's report of run 25 says FAIL. record: no row for the
+  top in ``runs/signoff.csv`` yet. size and goals: as before (45,388
+  cells against 36,000; literal and sequence rates).
+
+Own checks
+----------
+
+* ``make scan-sim``: PASS, 40 chains at both levels shift out after
+  exactly their traced length (longest 3,779 flops).
+* ``make physical-figures``: PASS; the top's channels 9.94 to 10.08 um,
+  SLVT 12.7% of 73,803 cells; clock insertion delay at SS 766.9 ps mean,
+  821.4 ps latest, skew 355.7 ps over 15,126 registers (not judged).
+* ``make flat-timing SLICE_SIGNOFF=build/so-slice TOP_SIGNOFF=build/so-top``
+  (sign-off's SPEF of each level, 4,681,523 instances linked): FAIL in all
+  four mode and corner sessions::
+
+    flat_timing: func ss setup WNS -882.3 ps, TNS -189.2 ns
+    flat_timing: func ss hold WNS -718.2 ps at gen_column[3].u_column/u_fill/payload_q[55]$_DFF_P_/D
+    flat_timing: func ff setup WNS -258.3 ps, TNS -4.0 ns
+    flat_timing: func ff hold WNS -458.9 ps at gen_column[3].u_column/u_fill/payload_q[55]$_DFF_P_/D
+    flat_timing: func ff boundary hold into u_slice_1 -435.0 ps, scan_in[4] to u_slice_1/u_copier/u_swap/spill_credits_q[1]$_SDFF_PP0_/SI
+    flat_timing: func ff boundary hold out_of u_slice_0 90.1 ps, u_slice_0/fill_req_stream[4]$_DFF_P_/QN to gen_column[0].u_column/request_out[11]$_DFF_P_/D
+
+  The hold into every slice is worst from a top ``scan_in`` port to a
+  slice's first scan flop (-250 to -633 ps); hold out of the slices is
+  +90.1 ps at FF. These figures are far from sign-off's on each level
+  (-5.9 ps and -37.0 ps at the top) and have not been traced; until they
+  are, they are not read as the engine's timing.
+* The top's IR map was not run in this session, for lack of time;
+  sign-off's power run of the top (``build/so-top/power/instances.tsv``)
+  is there for it.
+
+``signoff run signoff/sce_top.toml --only power,record --record --out
+build/so-top-record`` then wrote the top's power figure (559.77 mW) to
+``runs/signoff.csv``.

@@ -20,3 +20,4 @@ sce_slice,setup_slack_ns,-0.128008
 sce_slice,synth_cells,77537
 sce_slice,timed_endpoints,43920
 sce_slice,wire_length_um,771609
+sce_top,power_mw,559.768
