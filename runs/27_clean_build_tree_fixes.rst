@@ -92,3 +92,34 @@ The first round's repair on the route's extraction::
 The incremental global route that closes the repair had no
 ``-allow_congestion``, which the global route stages have had since run
 25. Commit 17a3003 adds it, and the run went on from that round.
+
+The route of that round stopped once on a pin without an access point
+(``u_copier/u_output/credits_q[3]`` SI), and the second attempt, with
+that net and the 1,086 nets of the 660 cells beside the 207 new and
+resized ones free, routed it clean::
+
+    eco_route: attempt 1 stopped at u_copier/u_output/credits_q\[3\]$_SDFF_PP0_/SI without an access point
+    eco_route: attempt 2, wires taken off 1086 more nets of 660 cells beside 207 new and resized cells
+    eco_route: 0 detailed route markers (eco1_drc.rpt)
+    finish: setup WNS -136.3 ps, TNS -568.6 ps at ss
+    finish: hold WNS -4.7 ps at ff
+    finish: 0 detailed route markers (eco1_drc.rpt)
+
+The round's own estimate had been +0.5 ps; the extraction after its
+route reads -136.3 ps, which has not been traced. The first attempt's
+session was stopped once by the out-of-memory killer beside run 26's
+four route sessions (see run 26) and started again.
+
+The slice takes one round (``SLICE_ECO_ROUNDS``). Its GDS and views (ss,
+tt and ff, each in a session of its own) followed, and the top began on
+them::
+
+    place: setup WNS 1.5 ps, TNS 0.0 ps at ss
+    cts: setup WNS -111.4 ps, TNS -131.4 ps at ss
+    cts: hold WNS 9.0 ps at ff
+    groute_repair: setup WNS 2.8 ps, TNS 0.0 ps at ss
+    groute_repair: hold WNS 10.0 ps at ff
+
+The top's detailed route was running when this record was written; the
+stages keep their databases in the clean build's folder, so the run goes
+on from there.

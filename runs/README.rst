@@ -1254,6 +1254,17 @@ count. Every run after the first read the RTL with
      - 305
      - 
      - ``26_top_routed_new_rtl``
+   * - 26
+     - top
+     - 46,090
+     - post-route round 1 (full route on guides), final, GDS
+     - -82.8
+     - -0.12
+     - -37.0
+     - 
+     - 153
+     - 
+     - ``26_top_routed_new_rtl``
    * - 27
      - slice
      - 77,558
@@ -1285,6 +1296,28 @@ count. Every run after the first read the RTL with
      - -7.4
      - 
      - 6
+     - 
+     - ``27_clean_build_tree_fixes``
+   * - 27
+     - slice
+     - 77,558
+     - post-route round 1, final, GDS, views
+     - -136.3
+     - -0.57
+     - -4.7
+     - 
+     - 0
+     - 
+     - ``27_clean_build_tree_fixes``
+   * - 27
+     - top
+     - 46,090
+     - repaired global routes on run 27's slice views
+     - 2.8
+     - 0.00
+     - 10.0
+     - 0
+     - 
      - 
      - ``27_clean_build_tree_fixes``
 
