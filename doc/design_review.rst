@@ -115,8 +115,10 @@ that run has been made. The run records give the figures.
      - open: boundary hold is +14.6 ps (func) and +27.6 ps (shift) at FF on
        the top's trunk (run 10t, slice views from its clock tree); no
        routed flat run yet. The slice is routed and its views written from
-       its routed database (run 25); the top is being rebuilt on them, and
-       flat timing waits for its routed database
+       its routed database (run 25). Flat timing on run 26's routed top
+       and run 25's slice, at FF: hold out of the slices +90.1 ps, into
+       them -250 to -435 ps, each worst path from a top scan_in port to a
+       slice's first scan flop; not traced yet, so still open
    * - DR-12
      - A stream that paused in mid-frame with nothing queued was freed and
        rebound to another slice, without its tables or history.
@@ -219,4 +221,8 @@ that run has been made. The run records give the figures.
        post-route stage, 539 in one 20 um window (x = 80 to 100 um) that
        holds 466 pins along 60 um of the edge and 1,471 cells at 78% of
        its area, 529 of them hold buffers; sign-off's drc (34 markers),
-       lvs (51 shorts) and worst setup paths lie there too
+       lvs (51 shorts) and worst setup paths lie there too. Run 27, with
+       the SRAM clock pins behind leaf buffers of their own and the
+       chains stitched again by clock leaf: 6 markers after the detailed
+       route (M4 shorts at one bank's pin edge, not in the strip) and 0
+       after the post-route round; its sign-off is not in yet

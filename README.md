@@ -60,19 +60,19 @@ clock tree database of run 21, so they are estimates.
 | Context swap | at most 300 cycles | 264 cycles (`SWAP_MAX`) in the workload run, and at most 270 in swap8; the slice unit bench's worst swap case reaches the counter's 1,023 | bench runs `test=workload`, `test=swap8`; `tests/unit/slice/run.sh` |
 | Output rate | 32 bytes a cycle | 20.0 bytes a cycle | bench run `test=backpressure` |
 | Clock, slice | 850 MHz (1.176 ns) at SS, placed within 60 ps | placed setup WNS -24.3 ps, TNS -0.59 ns, hold -16.4 ps on the frozen RTL; -41.0 ps after the tree and -6.8 ps (hold +2.8 ps) on the repaired global routes; routed, sign-off reads -128.0 ps setup (56 endpoints) and -10.7 ps hold (run 22); run 25, routed after one post-route round: sign-off reads -117.1 ps setup (185 endpoints, worst a port path in the crowded port strip) and -21.3 ps hold at FF (32 endpoints); run 27 (clean build, new tree stage): -32.0 ps and +0.8 ps after the tree, -11.0 ps and +10.0 ps on the repaired global routes, -17.8 ps and -7.4 ps on the detailed route's extraction | runs 21, 22, 25 and 27, `runs/27_clean_build_tree_fixes.rst` |
-| Clock, top | 850 MHz (1.176 ns) at SS, placed within 60 ps | on the 252-row spine and the slice views of run 21's clock tree database: placed +3.3 ps; after the tree -39.5 ps, hold +9.2 ps at FF; on the global routes after repair -22.9 ps (one scan output path) and +10.0 ps; routed, on the routed slice's views, -102.8 ps and +3.6 ps before the post-route stage, which the out-of-memory killer stopped; rebuilt in run 23: -20.6 ps and +10.0 ps on the repaired global routes; run 24, after the post-route stage on the slice's tree views: -27.8 ps (TNS -84.3 ps) and -35.5 ps at FF after its first round, -58.9 ps (one path, `m_axis_tready` to the output clock gate) and +0.1 ps after its second; run 25, a trial on the RTL of b14faa6 with every pin held to 320 ps of slew (slice tree views): -10.4 ps (a scan output, which sign-off times in shift mode) and +10.0 ps on its repaired global routes, the worst function path +2.7 ps | runs 22t, 23, 24 and 25, `runs/25_slice_routed_in_place_repairs_top_trial.rst` |
+| Clock, top | 850 MHz (1.176 ns) at SS, placed within 60 ps | on the 252-row spine: placed +3.3 ps (run 22t); run 24, after the post-route stage on the slice's tree views: -58.9 ps and +0.1 ps; run 26, on the RTL after b14faa6 and run 25's routed slice views, after one post-route round whose route ran again from the guides: the flow reads -82.8 ps (two slice scan outputs) and -37.0 ps, and whole sign-off -5.9 ps setup on 6 endpoints, -71.1 ps on two scan outputs timed in function mode and -37.0 ps hold at FF; run 27 (clean build, on run 27's slice views): placed +1.5 ps, +2.8 ps and +10.0 ps on the repaired global routes | runs 22t, 24, 26 and 27 |
 | Slice cells | 50,000 planned; sign-off's size check allows 1.5 times | 77,558 after synthesis of the frozen RTL; 73,502 counted by the size check (at most 75,000) | run 20; `signoff run --only size` on 49163c8 |
 | Top cells | 24,000 planned; sign-off's size check allows 1.5 times | 45,823 after synthesis; 45,154 counted by the size check (limit 36,000) | run 18s, `runs/18s_netlist_checks.rst` |
 | Slice utilization | 46% | 46.0% at the floorplan | run 20 |
 | Channels between slices | at most 12 um | 10.04 um; the spine is 68.04 um (DR-18) | runs 4 and 22t |
-| SLVT share | at most 35% of cells | 21.4% (slice, routed, run 25) and 14.4% (top, run 24's routed database); 24.1% and 21.2% after placement in run 6 | `make physical-figures`, run 25 |
+| SLVT share | at most 35% of cells | 21.4% (slice, routed, run 25) and 12.7% (top, run 26's routed database) | `make physical-figures`, runs 25 and 26 |
 | Slice routing | no overflow, routed | run 25: routed with GDS; global route overflow 0; ten passes to 1,058 markers and 617 after the post-route stage, 539 of them in one 20 um window of the port strip that holds 466 pins and 529 hold buffers; sign-off's `routing`, `lvs` (51 shorts) and `drc` (34 markers in 4 rules) fail there; run 27, with the SRAM clock pins behind leaf buffers of their own and the scan chains stitched by clock leaf: global route overflow 0, ten passes to 6 markers (M4 shorts at one bank's pin edge), the post-route stage running | runs 22, 25 and 27 |
-| Top routing | no overflow, routed | routed: global route overflow 0 on the 68.04 um spine; detailed route of eight passes ended with 53 markers (58,113 after two passes on the 45.36 um spine in run 21t); its post-route stage was stopped by the out-of-memory killer in its seventh pass (33.4 GB, 25 markers); run 24: eight passes to 113 markers, and 8 after its post-route stage (on the slice's tree views); its GDS streamed in run 25 with the routed slice merged in (the RTL before b14faa6) | runs 21t, 22t, 23, 24 and 25 |
+| Top routing | no overflow, routed | run 24: eight passes to 113 markers and 8 after its post-route stage (slice tree views); run 26: global route overflow 0, nine passes to 305 markers, 153 after its post-route round, and a GDS with run 25's slice merged in, in which the four flipped slices stood out of place (sign-off's drc and lvs; `gds.py` fixed in 2b46b41, not yet checked); sign-off's `routing` finds 11 via markers; run 27: global route overflow 0, detailed route running | runs 24, 26 and 27 |
 | Mutants | 26 of 30 and 14 of 20 | slice 28 and 17, top 28 and 16 (both pass) | CI at 954efc9 |
 | Coverage | 90% of lines and branches | top 95.5% and 94.1%, slice 94.7% and 93.3% (in CI) | CI at 954efc9 |
 | Four-state reset simulation | no control output unknown | none of 121 unknown in 408 cycles after reset | `make xsim` on the frozen RTL (49163c8) |
-| Static IR drop | 3% per rail at 1.25 times the workload | own check on the routed slice with sign-off's workload power: 1.30% (VDD) and 1.37% (VSS) at 1.25 times against its 1.0% slice budget; sign-off's `ir` reads 0.99% and 1.05% against its 0.8%; the top is not judged yet | `make ir-map`, run 25 |
-| Sign-off | SIGNOFF PASS at both levels in both modes | slice, run 25 on its routed database: SIGNOFF FAIL, 18 checks pass (gatesim's 24 runs and structure among them); drc (34 markers), electrical (slew, and clock leaf fanout 26 of 24) and record (power 68.1 against 71.3 mW, recorded since by a power-only run with `--record`) fail, and routing, lvs (51 shorts), ir, slack, clocks and rtl stay open under `signoff/pending`; gatesim's only miss is its unused pending row, removed since; top: not yet run whole on a routed database | runs 22, 24 and 25 |
+| Static IR drop | 3% per rail at 1.25 times the workload | own map on run 25's routed slice with sign-off's workload power and the SRAMs at the requirement's figures (commit 9af0817): 1.35% (VDD) and 1.39% (VSS) against its 1.0% slice budget; sign-off's `ir` reads 0.99% and 1.05% on the slice against 0.8%, and 5.52% and 5.83% on run 26's top against 1.6%; the own map of the top was not run | `make ir-map`, runs 25 and 26 |
+| Sign-off | SIGNOFF PASS at both levels in both modes | slice, run 25: SIGNOFF FAIL, 18 checks pass; top, run 26, whole on its routed database and GDS: SIGNOFF FAIL, 19 checks pass (bench, coverage, mutants, gatesim 24 of 24, equiv, rtl, crossings, grid, placement, power among them), and ir, drc, lvs, clocks (port skew 78.8 ps, clock slew 68.3 ps), levels and record fail (record since written: 559.77 mW), size, routing, slack, electrical and goals open (`signoff/pending`); run 27's whole run from a clean checkout has not reached sign-off | runs 25 and 26 |
 
 `COPY_BYTES` is 16. The first synthesis of the slice at 32 counted 138,469
 cells, and 16 is the value in the allowed range of 16 to 32 that comes nearest
@@ -118,6 +118,11 @@ Closed:
   its global routes on the frozen RTL (run 21).
 - The logic checks on the synthesized netlists at both levels, apart from
   the slice's `rtl` (run 18s, below).
+- A routed top on the RTL after b14faa6, with its GDS and a whole sign-off
+  run, and flat timing of the engine on both routed levels (run 26); the
+  figures are open below.
+- The slice's detailed route without a router marker, on the clean build
+  (run 27).
 
 Open (see `signoff/pending`, `doc/design_review.rst` and `runs/`):
 
@@ -144,23 +149,37 @@ Open (see `signoff/pending`, `doc/design_review.rst` and `runs/`):
   worse (3,482 against 617), so the slice keeps one round. The worst
   clock slew pin and the earliest port register are two of four
   registers that the tree left on branch nets; a step after the tree now
-  gives each a leaf buffer (commit d044c52), which the slice has not been
-  built with yet.
-- The top's rebuild on the new RTL and the routed slice's views is
-  running; its sign-off is to follow. Sign-off in part on run 24's first
-  round (slice tree views) passed structure, equiv, placement, macros,
-  grid, gatesim, parasitics, corners, sdc, constrained and exceptions,
-  and failed slack, clocks, electrical and routing (5 spacing markers).
+  gives each a leaf buffer (commit d044c52). Run 27's slice is built with
+  it and with the tree changes below; in its port strip, a count of the
+  input ports' worst hold paths on run 25's routed slice found all 548
+  ending at registers of the input branch, with 3,166 hold cells among
+  them, so the port hold budget against the branch's clock is still
+  open.
+- The top of run 26 (RTL after b14faa6, run 25's slice views) is routed
+  with a GDS, and its whole sign-off fails (`runs/26_top_routed_new_rtl.rst`):
+  setup -5.9 ps, scan outputs -71.1 ps in function mode, hold -37.0 ps
+  at FF, port skew 78.8 ps, IR drop 5.52% and 5.83% against 1.6%, 11 via
+  markers, and drc and lvs on the four flipped slices, which the GDS
+  writer put below their places. `gds.py` now places hardened blocks from
+  the DEF (2b46b41); the top's GDS has not been streamed again and
+  checked with it. Its post-route route stopped three times on pins
+  without an access point and ran in full on the guides the fourth time;
+  the stage now retries, each attempt in a session of its own.
 - The top's spine is 68.04 um, not the plan's 30 um: the global router
   keeps the four buses in the spine and does not take them into the M6
   bands that the slices reserve for them (DR-18, run 22t).
-- `make signoff` has not run from a clean checkout. The slice took about
-  two hours from its tree to its GDS in run 25 at twelve threads, and
-  synthesis, placement and the tree about 15 minutes more; the top takes
-  about four hours on its views (run 24's stages), and the slice's
-  sign-off run took 35 minutes, which is more than one working session
-  on this machine. Its stages keep their databases, so a run that
-  is stopped goes on from the last stage that ended.
+- `make signoff` from a clean checkout (run 27, its own build folder,
+  four threads) is under way: the slice is routed with no router marker,
+  its GDS and views written (-136.3 ps setup and -4.7 ps hold at FF on
+  its own extraction, not yet traced against the round's +0.5 ps
+  estimate), and the top had reached its detailed route on them
+  (+2.8 ps and +10.0 ps on its repaired global routes). Three changes to
+  the slice's tree stage came in while it ran (commits e9e1a63, 588bda8,
+  ca6081b: SRAM clock pins behind leaf buffers of their own, below the
+  fanout limit, and scan chains stitched again by clock leaf), and the
+  post-route stage was mended twice (17a3003, f8a5175). Its stages keep
+  their databases, so it goes on from the last stage that ended; its
+  sign-off verdicts and pending list are not in yet.
 - Literal and sequence rates, the output rate, the swap bound for blocks
   with raw literals and large FSE tables, and compressed Zstandard blocks of
   more than 8,189 content bytes (DR-15). Both decode loops run at their
@@ -174,13 +193,15 @@ Open (see `signoff/pending`, `doc/design_review.rst` and `runs/`):
 - The top has 45,823 cells against the 36,000 that the size check allows,
   after three reworks. The column stages and the two 10-slot receive buffers
   alone hold about 21,000 (`runs/07_top_synthesis_rework.rst`).
-- The project's own checks run (`make own-checks`, `doc/verification.rst`).
-  On the routed slice and run 24's routed top the scan trace and the
-  physical figures pass, and the IR map fails the slice at 1.30% and 1.37%
-  against 1.0% and cannot judge the top, which has no sign-off power run
-  yet (run 25). The IR map's printed total power of the slice (27.46 mW)
-  is below sign-off's 68.1 mW, which is not traced yet. Flat timing waits
-  for the top's routed database on the routed slice's views.
+- The project's own checks (`make own-checks`, `doc/verification.rst`),
+  run on run 25's slice and run 26's top: the scan trace (40 chains) and
+  the physical figures pass; the IR map fails the slice at 1.35% and
+  1.39% against 1.0% (SRAMs now at the requirement's figures) and was not
+  run on the top; flat timing fails all four mode and corner sessions
+  (-882.3 ps setup at SS, -718.2 ps hold at SS at column 3's fill payload,
+  boundary hold into the slices -250 to -633 ps from the top's scan_in
+  ports), figures far from each level's own sign-off that have not been
+  traced.
 - The slice is synthesized with its flops stored inverted (`INVERT_FLOPS`).
   On its synthesized netlist sign-off's `rtl` check finds all 590 outputs
   different from the RTL, because it pairs each flop with the RTL's register
