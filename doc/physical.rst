@@ -495,7 +495,10 @@ database), so touching a file does not rebuild anything.
        with a 10 ps margin (``HOLD_MARGIN``), and setup repair bounded to
        ``CTS_ITERATIONS`` (``cts.odb``); in the slice, then a leaf buffer
        for each register that the tree left on a branch net
-       (``cts_branch_sinks.tcl``)
+       (``cts_branch_sinks.tcl``). The slice's SRAM clock pins hang on the
+       register tree, each behind a leaf buffer of its own on a branch
+       net below the fanout limit, and its scan chains are stitched again
+       by clock leaf before the repair (``scan_restitch.tcl``)
    * - ``slice-groute``, ``top-groute``
      - Global route with up to ``SLICE_GROUTE_ITERATIONS`` (30) or
        ``GROUTE_ITERATIONS`` (10) congestion iterations, then repair of
@@ -512,14 +515,20 @@ database), so touching a file does not rebuild anything.
        extracted parasitics in ``SLICE_ECO_ROUNDS`` (1) or
        ``TOP_ECO_ROUNDS`` (2) rounds, each a repair
        session (``eco.tcl``, ``ecoN_repair.odb``) and a routing session for
-       the changed nets (``eco_route.tcl``, ``ecoN.odb``); the second round
+       the changed nets (``eco_route.tcl``, ``ecoN.odb``). A route that
+       stops on a pin without an access point (DRT-1231) runs again in a
+       new session, up to four attempts: first with the wires off that
+       pin's net and the nets of the cells beside the repair's new and
+       resized ones (``ecoN_changed.txt``), the last with every net routed
+       again on its guides; the second round
        repairs the first's routed database on its own extraction
        (``eco1.spef``) and may not give setup for hold. Then
        ``final.odb``, the DEF, the netlist and the routed timing reports
        (``final.def``, ``final.v``, ``final.spef``)
    * - ``slice-gds``, ``top-gds``
      - The GDS streamed from the DEF with the kit's cells and, at the
-       top, the slice's own GDS (``final.gds``)
+       top, the slice's own GDS, each hardened block placed from the DEF's
+       components (``final.gds``)
    * - ``slice-route-picture``, ``top-route-picture``
      - The routed layout picture in ``runs/``
    * - ``slice-check``, ``top-check``
