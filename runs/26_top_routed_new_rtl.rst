@@ -172,9 +172,15 @@ Own checks
   +90.1 ps at FF. These figures are far from sign-off's on each level
   (-5.9 ps and -37.0 ps at the top) and have not been traced; until they
   are, they are not read as the engine's timing.
-* The top's IR map was not run in this session, for lack of time;
-  sign-off's power run of the top (``build/so-top/power/instances.tsv``)
-  is there for it.
+* ``make ir-map SLICE_SIGNOFF=build/so-slice TOP_SIGNOFF=build/so-top``:
+  FAIL. The slice reads 1.35% and 1.39% against 1.0% (as above); at the
+  top the map gives no figure::
+
+    ir_map: u_slice_0 draws its whole current through one node, M1 (89.7120, 413.3000), not over its M6 supply pins
+    ir_map: FAIL VDD, the analysis feeds 8 slice copies at a single node each, so no figure is trusted
+
+  and it drew 35.66 mW at the workload against sign-off's 559.77 mW. Both
+  are open; neither was traced.
 
 ``signoff run signoff/sce_top.toml --only power,record --record --out
 build/so-top-record`` then wrote the top's power figure (559.77 mW) to
