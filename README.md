@@ -71,7 +71,7 @@ clock tree database of run 21, so they are estimates.
 | Mutants | 26 of 30 and 14 of 20 | slice 28 and 17, top 28 and 16 (both pass) | CI at 954efc9 |
 | Coverage | 90% of lines and branches | top 95.5% and 94.1%, slice 94.7% and 93.3% (in CI) | CI at 954efc9 |
 | Four-state reset simulation | no control output unknown | none of 121 unknown in 408 cycles after reset | `make xsim` on the frozen RTL (49163c8) |
-| Static IR drop | 3% per rail at 1.25 times the workload | own map on run 25's routed slice with sign-off's workload power and the SRAMs at the requirement's figures (commit 9af0817): 1.35% (VDD) and 1.39% (VSS) against its 1.0% slice budget; sign-off's `ir` reads 0.99% and 1.05% on the slice against 0.8%, and 5.52% and 5.83% on run 26's top against 1.6%; the own map of the top was not run | `make ir-map`, runs 25 and 26 |
+| Static IR drop | 3% per rail at 1.25 times the workload | own map on run 25's routed slice with sign-off's workload power and the SRAMs at the requirement's figures (commit 9af0817): 1.35% (VDD) and 1.39% (VSS) against its 1.0% slice budget; sign-off's `ir` reads 0.99% and 1.05% on the slice against 0.8%, and 5.52% and 5.83% on run 26's top against 1.6%; the own map of the top gives no figure, since it feeds each slice copy at one node (run 26) | `make ir-map`, runs 25 and 26 |
 | Sign-off | SIGNOFF PASS at both levels in both modes | slice, run 25: SIGNOFF FAIL, 18 checks pass; top, run 26, whole on its routed database and GDS: SIGNOFF FAIL, 19 checks pass (bench, coverage, mutants, gatesim 24 of 24, equiv, rtl, crossings, grid, placement, power among them), and ir, drc, lvs, clocks (port skew 78.8 ps, clock slew 68.3 ps), levels and record fail (record since written: 559.77 mW), size, routing, slack, electrical and goals open (`signoff/pending`); run 27's whole run from a clean checkout has not reached sign-off | runs 25 and 26 |
 
 `COPY_BYTES` is 16. The first synthesis of the slice at 32 counted 138,469
@@ -196,8 +196,8 @@ Open (see `signoff/pending`, `doc/design_review.rst` and `runs/`):
 - The project's own checks (`make own-checks`, `doc/verification.rst`),
   run on run 25's slice and run 26's top: the scan trace (40 chains) and
   the physical figures pass; the IR map fails the slice at 1.35% and
-  1.39% against 1.0% (SRAMs now at the requirement's figures) and was not
-  run on the top; flat timing fails all four mode and corner sessions
+  1.39% against 1.0% (SRAMs now at the requirement's figures) and gives
+  the top no figure, since it feeds each slice copy at a single node; flat timing fails all four mode and corner sessions
   (-882.3 ps setup at SS, -718.2 ps hold at SS at column 3's fill payload,
   boundary hold into the slices -250 to -633 ps from the top's scan_in
   ports), figures far from each level's own sign-off that have not been
