@@ -110,9 +110,11 @@ IR_ESTIMATE ?=
 ir-map: check-databases
 	IR_ESTIMATE=$(IR_ESTIMATE) flow/checks/ir_map.sh $(SLICE_DB) $(TOP_DB) $(SLICE_SIGNOFF)/power/instances.tsv $(TOP_SIGNOFF)/power/instances.tsv $(CHECKS_DIR)/ir runs
 
-# The slice's VDD straps on M5 removed, which the analysis must refuse
+# The slice's VDD straps on M5 removed, and at the top the vias of VDD
+# from M6 to M7 over u_slice_0, which the analysis must each refuse
 ir-map-bad: check-databases
 	@mkdir -p $(CHECKS_DIR)/ir_bad
 	set -o pipefail; ! flow/checks/ir_map.sh $(SLICE_DB) $(TOP_DB) damage damage $(CHECKS_DIR)/ir_bad $(CHECKS_DIR)/ir_bad | tee $(CHECKS_DIR)/ir_bad/run.log
 	grep -q "ir_map: FAIL sce_slice, the analysis warned of open grid pieces\|ir_map: FAIL sce_slice gave no drop figure" $(CHECKS_DIR)/ir_bad/run.log
-	@echo "ir-map-bad: the open grid is refused"
+	grep -q "ir_map: FAIL VDD, u_slice_0 is reached at 0 of" $(CHECKS_DIR)/ir_bad/run.log
+	@echo "ir-map-bad: the open grid and the unreached slice copy are refused"

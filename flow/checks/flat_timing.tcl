@@ -37,7 +37,16 @@ foreach slice $slices {
 }
 puts "flat_timing: $::env(PARASITICS) parasitics from $::env(TOP_SPEF) and $::env(SLICE_SPEF)"
 
-# Read the top's constraints for the mode
+# Read the top's constraints for the mode. With the tree built, the port
+# budgets count from the registers' mean clock arrival, as in sign-off:
+# /opt/signoff/sdc.tcl adds a -reference_pin only once ::clock_tree_built
+# is set, and without it every port counted from the ideal edge at 0 ps,
+# 840 ps ahead of the registers' clocks (-718 ps of hold at fill_data[47]
+# and -882 ps of setup at scan_out[27] on run 26). Here the mean is over
+# every register of the engine, the slices' too.
+if {$::env(CLOCKS) eq "propagated"} {
+    set ::clock_tree_built 1
+}
 source flow/sdc/sce_top.$mode.sdc
 
 # The top has no SRAMs, so its constraints leave out the derate of their
@@ -63,7 +72,9 @@ set report_dir $::env(CHECK_OUT)
 report_checks -path_delay max -group_path_count 5 -digits 1 > $report_dir/setup_${mode}_$corner.txt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $report_dir/hold_${mode}_$corner.txt
 
-# Find the worst hold path across each slice's boundary, each way
+# Find the worst hold path across each slice's boundary, each way, into a
+# report of this session alone
+file delete $report_dir/boundary_${mode}_$corner.txt
 set worst_boundary 1e9
 set worst_place ""
 foreach slice $slices {

@@ -49,9 +49,13 @@ run_level() {
   return $status
 }
 
-# A damaged run analyzes the slice alone
+# A damaged run analyzes the slice with an open grid, and the top with one
+# slice copy cut from the top's grid, each slice copy at a set 50 mW
 if [ -n "$damage" ]; then
   run_level sce_slice "$slice_db" "" 1.0 ""
+  mkdir -p "$out"
+  echo 0.05 > "$out/slice_estimate.power"
+  run_level sce_top "$top_db" "" 2.0 "$out/slice_estimate.power"
   exit 1
 fi
 

@@ -22,7 +22,29 @@ read_sdc flow/sdc/$design.func.sdc
 
 # Damage a copy in memory to show that an open grid is refused: every M5
 # strap of VDD is removed, which cuts the cells' rails from the supply pins
-if {$::env(IR_DAMAGE) ne ""} {
+if {$::env(IR_DAMAGE) ne "" && $design eq "sce_top"} {
+    # At the top, every via of VDD from M6 up to M7 inside u_slice_0 is
+    # removed, which leaves that copy unreached by the top's grid
+    set slice [[$block findInst u_slice_0] getBBox]
+    set removed 0
+    foreach swire [[$block findNet VDD] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} {
+                continue
+            }
+            set via [$box getTechVia]
+            if {$via eq "NULL"} {
+                set via [$box getBlockVia]
+            }
+            if {[[$via getBottomLayer] getName] eq "M6" && [$box xMin] >= [$slice xMin] && [$box xMax] <= [$slice xMax] \
+                    && [$box yMin] >= [$slice yMin] && [$box yMax] <= [$slice yMax]} {
+                odb::dbSBox_destroy $box
+                incr removed
+            }
+        }
+    }
+    puts "ir_map: damage, $removed vias of VDD from M6 to M7 over u_slice_0 removed"
+} elseif {$::env(IR_DAMAGE) ne ""} {
     set removed 0
     foreach swire [[$block findNet VDD] getSWires] {
         foreach box [$swire getWires] {
@@ -77,6 +99,7 @@ if {$power_source eq "workload"} {
 }
 set set_total 0.0
 set macros_counted 0
+set slices_counted 0
 set missing 0
 set unmatched 0
 foreach inst [$block getInsts] {
@@ -92,7 +115,17 @@ foreach inst [$block getInsts] {
     } elseif {![[$inst getMaster] isBlock]} {
         incr unmatched
     }
-    if {$power_source eq "workload" && [dict exists $macro_power $master]} {
+    if {$master eq "sce_slice"} {
+        # A slice copy draws the slice level's total from the slice's own
+        # map (SRAMs at their IR figures). Sign-off's power file lists the
+        # copy itself at 0 W, since its timing view carries no power, and
+        # the copy's cells under its own name, which no database instance
+        # of the top carries.
+        set slice_power [expr {[string trim [read [open $::env(BLOCK_POWER)]]]}]
+        set_pdnsim_inst_power -inst $name -power [expr {$slice_power - $own}]
+        set set_total [expr {$set_total + $slice_power}]
+        incr slices_counted
+    } elseif {$power_source eq "workload" && [dict exists $macro_power $master]} {
         # The workload file gives an SRAM its leakage alone (0.13 mW), and
         # sign-off counts the SRAMs' power apart from it; the requirement
         # sets each SRAM's figure for IR analysis
@@ -102,10 +135,6 @@ foreach inst [$block getInsts] {
     } elseif {$power_source eq "workload" && [dict exists $target $name]} {
         set_pdnsim_inst_power -inst $name -power [expr {[dict get $target $name] - $own}]
         set set_total [expr {$set_total + [dict get $target $name]}]
-    } elseif {$master eq "sce_slice"} {
-        set slice_power [expr {[string trim [read [open $::env(BLOCK_POWER)]]]}]
-        set_pdnsim_inst_power -inst $name -power $slice_power
-        set set_total [expr {$set_total + $slice_power}]
     } elseif {$power_source eq "workload"} {
         incr missing
         set set_total [expr {$set_total + $own}]
@@ -125,6 +154,13 @@ if {$missing > 0.05 * [llength [$block getInsts]]} {
     exit 1
 }
 puts "ir_map: $macros_counted SRAMs at the requirement's figures for IR analysis"
+if {$design eq "sce_top"} {
+    if {$slices_counted != 8} {
+        puts "ir_map: FAIL $slices_counted slice copies found in the top, not 8"
+        exit 1
+    }
+    puts "ir_map: 8 slice copies at [format %.2f [expr {$slice_power * 1e3}]] mW each, the slice's own map"
+}
 puts [format "ir_map: %s power %.2f mW at the workload, %.2f mW at %s times" $power_source [expr {$set_total * 1e3}] [expr {$set_total * $scale * 1e3}] $scale]
 set power_out [open $out_dir/$design.power w]
 puts $power_out $set_total
@@ -146,6 +182,65 @@ proc write_sources {net voltage path} {
     return [expr {[llength $points] / 3}]
 }
 
+# A slice copy's row in the voltage file is its pin's base node at the
+# copy's centre. The analysis joins that node to a terminal on every shape
+# of the copy's supply pin (OpenROAD's PDNSim network builder,
+# IRNetwork::generatePolygonsFromITerms), so the copy's current leaves over
+# all of its M6 pin shapes that the top's grid reaches. Count, for each
+# copy, the pin shapes that a via from M6 up to M7 of the net lands on, and
+# refuse a copy that the grid reaches at fewer than two of them.
+proc slice_pins_joined {block net_name} {
+    set net [$block findNet $net_name]
+    set vias {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} {
+                continue
+            }
+            set via [$box getTechVia]
+            if {$via eq "NULL"} {
+                set via [$box getBlockVia]
+            }
+            if {[[$via getBottomLayer] getName] eq "M6"} {
+                lappend vias [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    set short {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "sce_slice"} {
+            continue
+        }
+        set shapes 0
+        set met 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $net_name} {
+                continue
+            }
+            foreach geometry [$iterm getGeometries] {
+                lassign $geometry layer rect
+                if {[$layer getName] ne "M6"} {
+                    continue
+                }
+                incr shapes
+                set x0 [$rect xMin]; set y0 [$rect yMin]; set x1 [$rect xMax]; set y1 [$rect yMax]
+                foreach via $vias {
+                    lassign $via vx0 vy0 vx1 vy1
+                    if {$vx0 < $x1 && $vx1 > $x0 && $vy0 < $y1 && $vy1 > $y0} {
+                        incr met
+                        break
+                    }
+                }
+            }
+        }
+        puts "ir_map: $net_name of [$inst getName]: the top's grid lands on $met of its $shapes M6 pin shapes"
+        if {$met < 2} {
+            lappend short "[$inst getName] is reached at $met of $shapes M6 pin shapes"
+        }
+    }
+    return [join $short "; "]
+}
+
 set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 set worst {}
@@ -158,6 +253,16 @@ foreach net {VDD VSS} voltage [list $supply 0.0] {
     } else {
         puts "ir_map: $net fed at the slice's supply pins"
     }
+    # Before the analysis, which would refuse the open shapes in its own
+    # words
+    if {$design eq "sce_top"} {
+        set joined [slice_pins_joined $block $net]
+        if {$joined ne ""} {
+            puts "ir_map: FAIL $net, $joined, so the analysis would feed a slice copy at one node and no figure is trusted"
+            incr failures
+            continue
+        }
+    }
     analyze_power_grid -net $net -voltage_file $out_dir/$net.csv {*}$source_args
 
     # Read the voltage at every instance's supply pin
@@ -167,13 +272,9 @@ foreach net {VDD VSS} voltage [list $supply 0.0] {
     set drop_max 0.0
     set place ""
     set out_of_range 0
-    set block_nodes {}
     set map [open $out_dir/$net.map w]
     while {[gets $file line] >= 0} {
         lassign [split $line ","] inst terminal layer x y node_voltage
-        if {[string match "u_slice_*" $inst]} {
-            dict lappend block_nodes $inst "$layer ($x, $y)"
-        }
         set drop [expr {$net eq "VDD" ? $supply - $node_voltage : $node_voltage}]
         if {$drop < -1e-6 || $drop > $supply} {
             incr out_of_range
@@ -191,18 +292,6 @@ foreach net {VDD VSS} voltage [list $supply 0.0] {
     # Refuse a result that cannot be physical
     if {$pins == 0} {
         puts "ir_map: FAIL $net, the analysis gave no instance pin voltages, so no figure is reported"
-        incr failures
-        continue
-    }
-    set lumped 0
-    dict for {inst nodes} $block_nodes {
-        if {[llength $nodes] < 2} {
-            puts "ir_map: $inst draws its whole current through one node, [lindex $nodes 0], not over its M6 supply pins"
-            incr lumped
-        }
-    }
-    if {$lumped > 0} {
-        puts "ir_map: FAIL $net, the analysis feeds $lumped slice copies at a single node each, so no figure is trusted"
         incr failures
         continue
     }
