@@ -81,6 +81,54 @@ set text [read [open $raw]]
 if {![regsub {  OBS\n.*?\n  END\n} $text $obs text]} {
     error "abstract: no OBS section in $raw"
 }
+# Give each supply strap of the slice as abutting pieces of at most 10.8 um
+# (the top's M7 strap pitch), each overlapping the next by 1 um, so that
+# every via from the top lies wholly inside one piece. The metal is the
+# same. A drop analysis draws a block's current at the middle of each of its
+# supply pin shapes: at 35 straps of 147 um each, the whole of a strap's
+# current then ran along the 0.288 um strap to its middle, which the slice's
+# own M5 straps take down along its length (6.81% at the top in the
+# project's map of run 26; 2.52% with M6 made ideal in the same map).
+proc split_strap {line} {
+    if {![regexp {^(\s*RECT\s+)([0-9.]+) ([0-9.]+) ([0-9.]+) ([0-9.]+)( ;.*)$} $line -> head x0 y0 x1 y1 tail]} {
+        return $line
+    }
+    set length [expr {$x1 - $x0}]
+    if {$length <= 10.8} {
+        return $line
+    }
+    set pieces [expr {int(ceil(($length - 1.0) / 9.8))}]
+    set step [expr {($length - 1.0) / $pieces}]
+    set out {}
+    for {set i 0} {$i < $pieces} {incr i} {
+        # Piece edges on a 4 nm grid
+        set from [expr {$i == 0 ? $x0 : round(($x0 + $i * $step) / 0.004) * 0.004}]
+        set to [expr {$i == $pieces - 1 ? $x1 : round(($x0 + ($i + 1) * $step + 1.0) / 0.004) * 0.004}]
+        lappend out [format "%s%.3f %s %.3f %s%s" $head $from $y0 $to $y1 $tail]
+    }
+    return [join $out "\n"]
+}
+set lines {}
+set supply ""
+set layer ""
+set split 0
+foreach line [split $text "\n"] {
+    if {[regexp {^  PIN (VDD|VSS)$} $line -> supply]} {
+    } elseif {[regexp {^  END (VDD|VSS)$} $line]} {
+        set supply ""
+    } elseif {$supply ne "" && [regexp {^\s*LAYER (\S+) ;} $line -> layer]} {
+    } elseif {$supply ne "" && $layer eq "M6" && [string match "*RECT*" $line]} {
+        set line [split_strap $line]
+        incr split
+    }
+    lappend lines $line
+}
+set text [join $lines "\n"]
+if {$split == 0} {
+    error "abstract: no M6 supply strap found to give in pieces"
+}
+puts "abstract: $split M6 supply straps given in pieces of at most 10.8 um"
+
 set out [open $build_dir/sce_slice.lef w]
 puts -nonewline $out $text
 close $out

@@ -15,16 +15,24 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Bumps: a VDD and VSS checkerboard at 50 um pitch, centred on the die. Under
-# each bump column runs a pair of M9 straps and under each bump row a pair of
-# M8 straps, one of each net, 8 um apart, so each 16 um bump lands on a
-# strap of its own net.
+# each bump column runs a pair of M9 straps, one of each net, 8 um apart, so
+# each 16 um bump lands on a strap of its own net; three more pairs follow at
+# 12.5 um in each 50 um. M8 has the same pattern across the rows.
+#
+# The straps are 1.8 um wide, below the deck's 2 um maximum on M8 and M9
+# (M8.W.5, M9.W.5), at four a net in each 50 um. With the kit's 0.336 and
+# 0.356 ohm a square on M8 and M9, the first grid of single 1.6 um pairs
+# (one a net in 50 um on M9, two on M8) gave the slices' supply pins 4.14% of
+# drop with M8 and M9 alone made 4.4 times wider in the project's map of
+# run 26, against 6.81% as built.
 set bump_pitch 50.0
 set bump_size 16.0
 set columns [expr {int(round($die_width / $bump_pitch))}]
 set rows [expr {int(round($die_height / $bump_pitch))}]
 set first_x [expr {($die_width - ($columns - 1) * $bump_pitch) / 2.0}]
 set first_y [expr {($die_height - ($rows - 1) * $bump_pitch) / 2.0}]
-set strap_width 1.6
+set strap_width 1.8
+set strap_pitch [expr {$bump_pitch / 4}]
 set pair_offset 4.0
 set core [$block getCoreArea]
 set core_x [expr {double([$core xMin]) / 1000}]
@@ -36,15 +44,30 @@ set core_y [expr {double([$core yMin]) / 1000}]
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid top -layer M8 -width $strap_width -spacing [expr {2 * $pair_offset - $strap_width}] \
-    -pitch [expr {$bump_pitch / 2}] -offset [expr {$first_y - $pair_offset - $core_y}] -starts_with POWER -extend_to_boundary
-add_pdn_stripe -grid top -layer M9 -width $strap_width -spacing [expr {2 * $pair_offset - $strap_width}] \
-    -pitch $bump_pitch -offset [expr {$first_x - $pair_offset - $core_x}] -starts_with POWER -extend_to_boundary
+# M7 pairs every 5.4 um. At 10.8 um, the top's cell rows in the spine read
+# 2.49% of drop on the placed top at the estimated power (run 28's first
+# placement), 1.42% with their M1 and M2 rails made ideal and 1.74% with M7
+# ideal: the rails ran up to 5.4 um to a stack. Global routing used 0.04% of
+# M7 (run 26).
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.256 -pitch 5.4 -offset 2.7
+# The first strap of each layer lies within one strap pitch of the core's
+# edge, on the pattern of the first bump's pair
+set m8_offset [expr {fmod($first_y - $pair_offset - $core_y, $strap_pitch)}]
+set m9_offset [expr {fmod($first_x - $pair_offset - $core_x, $strap_pitch)}]
+# Each net's straps are set apart, since pdngen wants a pair's pitch to hold
+# the pair twice (PDN-0175)
+foreach layer {M8 M9} offset [list $m8_offset $m9_offset] {
+    add_pdn_stripe -grid top -layer $layer -width $strap_width -pitch $strap_pitch -offset $offset \
+        -nets VDD -extend_to_boundary
+    add_pdn_stripe -grid top -layer $layer -width $strap_width -pitch $strap_pitch \
+        -offset [expr {$offset + 2 * $pair_offset}] -nets VSS -extend_to_boundary
+}
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M7}
 add_pdn_connect -grid top -layers {M7 M8}
-add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+# Six by six cuts at each M8 and M9 crossing, about 0.18 ohm, which keeps the
+# count of cuts near the first grid's while the crossings grew eightfold
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114} -max_rows 6 -max_columns 6
 
 # Join the slices' M6 supply pins from the M7 straps
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells sce_slice
