@@ -116,9 +116,13 @@ that run has been made. The run records give the figures.
        the top's trunk (run 10t, slice views from its clock tree); no
        routed flat run yet. The slice is routed and its views written from
        its routed database (run 25). Flat timing on run 26's routed top
-       and run 25's slice, at FF: hold out of the slices +90.1 ps, into
-       them -250 to -435 ps, each worst path from a top scan_in port to a
-       slice's first scan flop; not traced yet, so still open
+       and run 25's slice first read -250 to -435 ps into the slices at
+       FF, each from a top scan_in port: the check counted the ports from
+       the ideal edge, 840 ps ahead of the registers (fixed in f4646f6).
+       On the same databases, at FF: out of the slices at least +132.6 ps,
+       into them -18.4 ps in func mode (the top's fill payload to
+       u_slice_3's fill_data registers) and -10.2 ps in shift mode, so
+       still open
    * - DR-12
      - A stream that paused in mid-frame with nothing queued was freed and
        rebound to another slice, without its tables or history.

@@ -192,7 +192,15 @@ to the 64 nm M6 pitch), with equal gaps of a sixth of the height below,
 between and above them. Each band is an M6 obstruction in the slice's
 database, so the slice's router and power grid leave it empty. The slice's
 abstract covers M1 to M5 above the pins, and M6 everywhere except over the
-bands, which the top routes through.
+bands, which the top routes through. In the 0.18 um strip between the pin
+edge and that cover, the abstract keeps the slice's own shapes on M1 to M6
+and the cuts between them as obstructions, less those that touch a signal
+pin on their layer; without them the top's router drew wires over the
+slice's metal there, which only the GDS shows. The abstract gives each M6
+supply strap as pieces of at most 10.8 um that overlap by 1 um: the metal
+is the same, but a drop analysis draws a block's current at the middle of
+each pin shape, and with whole 147 um straps it ran each strap's current
+along the 0.288 um strap to its middle.
 
 Slice power grid
 ----------------
@@ -290,15 +298,16 @@ Top power grid and bumps
 ------------------------
 
 The package's bumps form a VDD and VSS checkerboard at 50 um pitch, centred
-on the die. Under each bump column runs a pair of 1.6 um M9 straps, the VDD
-strap 4 um west of the column and the VSS strap 4 um east, and under each
-bump row and halfway between rows a pair of 1.6 um M8 straps. Each 16 um
-bump therefore lands on a strap of its own net, and the flow draws it as a
-16 um long supply pin on that strap, after checking that the strap is
-there. All M8 and M9 straps run to the die edge, so every bump's centre is
-on its strap. The bump list is written to ``build/sce_top/bumps.txt``, and
-the top's sign-off configuration feeds the grid at three points under each
-bump, which you must renew from that list when the die changes.
+on the die. Under each bump column runs a pair of 1.8 um M9 straps, the VDD
+strap 4 um west of the column and the VSS strap 4 um east, and three more
+pairs follow at 12.5 um, so each net has four M9 straps in every 50 um. M8
+has the same pattern across the bump rows. Each 16 um bump therefore lands
+on a strap of its own net, and the flow draws it as a 16 um long supply pin
+on that strap, after checking that the strap is there. All M8 and M9
+straps run to the die edge, so every bump's centre is on its strap. The
+bump list is written to ``build/sce_top/bumps.txt``, and the top's sign-off
+configuration feeds the grid at three points under each bump, which you
+must renew from that list when the die changes.
 
 .. list-table::
    :header-rows: 1
@@ -314,22 +323,32 @@ bump, which you must renew from that list when the die changes.
      - Rails in the spine, joined to M7 by via stacks
    * - M7
      - 0.544, pair 0.256 apart
-     - 10.8
+     - 5.4
      - Vertical straps over the whole die, joined to the slices' M6
        supply pins
    * - M8
-     - 1.6, pair 6.4 apart
-     - 25
-     - Horizontal straps under the bump rows and between them
+     - 1.8, VSS 8 um above VDD
+     - 12.5 a net
+     - Horizontal straps
    * - M9
-     - 1.6, pair 6.4 apart
-     - 50
-     - Vertical straps under the bump columns
+     - 1.8, VSS 8 um east of VDD
+     - 12.5 a net
+     - Vertical straps, under the bump columns and between them
 
-The M6 to M7 and M8 to M9 via arrays use cut pitches of 0.078 and 0.114 um,
-because pdngen's default arrays break the deck's cut spacing there. The top
-has no M5 or M6 straps, so the reservation bands and the spine's M5 and M6
-stay free for signals.
+The deck allows at most 2 um of width on M8 and M9 (M8.W.5, M9.W.5), so the
+grid has more straps, not wider ones. The kit gives M8 and M9 0.336 and
+0.356 ohm a square, so a 1.8 um strap has about 0.2 ohm per um. The first
+grid (one 1.6 um pair a bump column on M9, two a bump row on M8, M7 pairs
+every 10.8 um) read 6.81% of drop at the slices in the project's IR map of
+run 26 and 5.52% in sign-off; on run 28's placed top with estimated power,
+the present grid reads 1.96% (the trials are in the run's record).
+
+The rail stacks and the M6 to M7 arrays use a cut pitch of 0.078 um, and
+the M8 to M9 arrays 0.114 um with at most 6 by 6 cuts, because pdngen's
+default arrays break the deck's cut spacing there (V6.S.1-2-3 in sign-off
+of run 26's top, 90,685 markers in the rail stacks). The top has no M5 or
+M6 straps, so the reservation bands and the spine's M5 and M6 stay free for
+signals.
 
 Clocking
 --------

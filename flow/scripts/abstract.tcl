@@ -75,9 +75,69 @@ foreach band $bands {
     set from [lindex $band 1]
 }
 append obs [format "      RECT 0 %.3f %.3f %.3f ;\n" $from $width $height]
-append obs "  END\n"
 
+# Below the cover, in the strip along the pin edge, the slice's own shapes
+# on M1 to M6 and the cuts between them stand as they are in the raw
+# abstract, less those that touch a signal pin on their layer (the pin's
+# own wire). Left open, the top's router drew wires over the slice's metal
+# there, which only the GDS shows: spacing markers at the slices' pin edges
+# and shorts between their ports in sign-off of run 26's top.
 set text [read [open $raw]]
+proc rect_of {line} {
+    if {[regexp {^\s*RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s*;} $line -> x0 y0 x1 y1]} {
+        return [list $x0 $y0 $x1 $y1]
+    }
+    return {}
+}
+set pins {}
+set strip {}
+set section ""
+set layer ""
+foreach line [split $text "\n"] {
+    if {[regexp {^  PIN (\S+)$} $line -> name]} {
+        set section [expr {$name in {VDD VSS} ? "" : "pin"}]
+    } elseif {[regexp {^  OBS$} $line]} {
+        set section obs
+    } elseif {[regexp {^  END} $line]} {
+        set section ""
+    } elseif {[regexp {^\s*LAYER (\S+) ;} $line -> layer]} {
+    } elseif {$section ne "" && [set rect [rect_of $line]] ne ""} {
+        if {$section eq "pin"} {
+            dict lappend pins $layer $rect
+        } elseif {[regexp {^(M[1-6]|V[1-5])$} $layer] && [lindex $rect 1] < $obstruction_bottom} {
+            dict lappend strip $layer $rect
+        }
+    }
+}
+set kept 0
+set left 0
+dict for {layer rects} $strip {
+    set lines {}
+    foreach rect $rects {
+        lassign $rect x0 y0 x1 y1
+        set touches 0
+        if {[dict exists $pins $layer]} {
+            foreach pin [dict get $pins $layer] {
+                lassign $pin px0 py0 px1 py1
+                if {$px0 <= $x1 && $px1 >= $x0 && $py0 <= $y1 && $py1 >= $y0} {
+                    set touches 1
+                    break
+                }
+            }
+        }
+        if {$touches} {
+            incr left
+            continue
+        }
+        lappend lines [format "      RECT %s %s %s %.3f ;" $x0 $y0 $x1 [expr {min($y1, $obstruction_bottom)}]]
+        incr kept
+    }
+    if {[llength $lines] > 0} {
+        append obs "    LAYER $layer ;\n[join $lines \n]\n"
+    }
+}
+append obs "  END\n"
+puts "abstract: $kept shapes of the slice below the cover kept as obstructions, $left that touch a pin left out"
 if {![regsub {  OBS\n.*?\n  END\n} $text $obs text]} {
     error "abstract: no OBS section in $raw"
 }

@@ -63,7 +63,10 @@ foreach layer {M8 M9} offset [list $m8_offset $m9_offset] {
         -offset [expr {$offset + 2 * $pair_offset}] -nets VSS -extend_to_boundary
 }
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+# The stacks from the rails to M7 at the deck's cut spacing: with pdngen's
+# default arrays, V6 cuts stood 34 nm apart against 45 (V6.S.1-2-3, 90,685
+# markers in sign-off of run 26's top)
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid top -layers {M7 M8}
 # Six by six cuts at each M8 and M9 crossing, about 0.18 ohm, which keeps the
 # count of cuts near the first grid's while the crossings grew eightfold
