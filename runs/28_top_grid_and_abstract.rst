@@ -166,10 +166,39 @@ strip.
 Run 28's stages
 ---------------
 
-Placement: setup WNS +1.5 ps, hold +1.0 ps (ideal clocks), as in run 27.
-Tree: setup -111.4 ps, hold +9.0 ps. Global routes on the first grid
-(M7 every 5.4 um, default rail stacks): no overflow, M7 0.06% used;
-repaired: setup -20.4 ps (TNS -21.5 ps), hold +10.0 ps, the worst
-``u_slice_7/scan_out[3]`` to ``scan_out[31]`` through six ``BUFx12f`` wire
-buffers. That route was stopped for the strip and the cut pitch, and the
-top restarted from its floorplan.
+A first pass of the top on the new grid (M7 every 5.4 um, the rail stacks
+with pdngen's default arrays, the abstract without the strip) read on its
+placement +1.5 ps and +1.0 ps (ideal clocks), -111.4 ps and +9.0 ps after
+the tree, and on its repaired global routes -20.4 ps (TNS -21.5 ps) and
++10.0 ps, worst ``u_slice_7/scan_out[3]`` to ``scan_out[31]`` through six
+``BUFx12f`` wire buffers; no overflow, M7 0.06% used. Its detailed route
+was stopped for the strip and the cut pitch, and the top started again
+from its floorplan on commit f0afd2e, at eight threads::
+
+    abstract: 486 shapes of the slice below the cover kept as obstructions, 10 that touch a pin left out
+    abstract: 71 M6 supply straps given in pieces of at most 10.8 um
+    place: setup WNS 1.5 ps, TNS 0.0 ps at ss
+    place: hold WNS 1.0 ps at ff, ideal clocks
+    cts: setup WNS -111.4 ps, TNS -131.4 ps at ss
+    cts: hold WNS 9.0 ps at ff
+    groute: after repair, setup WNS -15.3 ps, TNS -69.2 ps at ss, hold WNS 10.0 ps at ff
+    groute_repair: setup WNS 3.6 ps, TNS 0.0 ps at ss
+    groute_repair: hold WNS 10.0 ps at ff
+
+Global routing ended with no overflow (13.65% of the resources used). The
+detailed route's passes left 57,416, 18,118, 15,662, 2,875, 1,347, 899,
+629, 503 and 383 markers::
+
+    route: 383 detailed route markers
+    eco: before repair, setup WNS -39.9 ps, TNS -145.3 ps at ss, hold WNS -9.4 ps at ff
+    eco: after repair, setup WNS -4.2 ps, TNS -6.6 ps at ss, hold WNS 0.6 ps at ff, on the parasitics read
+    eco: 264 cells added, 72612 kept in place
+
+Run 27's top (run 26's grid and abstract) also ended its route with 383
+markers, 78 of them with a supply net; here 299 of the 383 have one, most
+of them shorts on M3 between signal wires and VDD or VSS in the spine
+(100 in one 50 by 20 um window at x = 300 to 350 um, y = 240 to 260 um).
+The M7 pairs every 5.4 um put a rail stack, with its pads on M3 to M6,
+under each M7 strap on every rail, twice as many as before, and the router
+shorts its wires to them where the spine is crowded. The post-route round
+was running when this was written.

@@ -17,7 +17,8 @@ its tree to its routed database and GDS, with its repairs legalized in
 place, and ran a trial of the top on new RTL to its repaired global
 routes; its detailed route row gives the timing that the post-route stage
 read on the route's extraction. Run 26 routed the top on the RTL after
-b14faa6 and run 25's slice views. Run 27 is ``make signoff`` from a clean
+b14faa6 and run 25's slice views. Run 28 rebuilt the top on run 27's slice
+with a new grid and abstract. Run 27 is ``make signoff`` from a clean
 checkout in a build folder of its own, with three changes to the slice's
 tree stage; its detailed route rows too give the timing that the
 post-route stage read on the route's extraction. The DRC column gives the router's marker count after
@@ -1320,6 +1321,39 @@ count. Every run after the first read the RTL with
      - 
      - 
      - ``27_clean_build_tree_fixes``
+   * - 28
+     - top
+     - 46,090
+     - placed, new grid and abstract, on run 27's slice
+     - 1.5
+     - 0.00
+     - 1.0
+     - 
+     - 
+     - 
+     - ``28_top_grid_and_abstract``
+   * - 28
+     - top
+     - 46,090
+     - repaired global routes
+     - 3.6
+     - 0.00
+     - 10.0
+     - 0
+     - 
+     - 
+     - ``28_top_grid_and_abstract``
+   * - 28
+     - top
+     - 46,090
+     - detailed route (eight passes), on its extraction
+     - -39.9
+     - -0.15
+     - -9.4
+     - 
+     - 383
+     - 
+     - ``28_top_grid_and_abstract``
 
 Rows 7a to 7c, 7e and 7f each placed the slice with the changes of one
 group of units alone, and rows 12a to 12d placed the merge of those groups.

@@ -46,8 +46,14 @@ on commits 6657036 to f8a5175, to its post-route stage and GDS, and ran
 its whole sign-off on 2b46b41's checkout (the GDS streamed before that
 commit). Run 27 (`runs/27_clean_build_tree_fixes.rst`) is `make signoff`
 from a clean checkout, with the slice's tree stage changed in commits
-e9e1a63, 588bda8 and ca6081b; it had taken the slice through its
-detailed route when this was written. Placement figures use ideal clocks and
+e9e1a63, 588bda8 and ca6081b; it had taken the slice to its GDS and
+views and the top into its post-route stage when this was written. Run
+27's slice (its databases copied into the main build folder) had its
+whole `signoff run` on commit 74c071d's checkout. Run 28
+(`runs/28_top_grid_and_abstract.rst`) rebuilt the top on that slice from
+its floorplan, with the top grid of 74c071d and the abstract and rail
+stacks of f0afd2e; the own checks' fixes of f4646f6 were run on run 25's
+slice and run 26's top. Placement figures use ideal clocks and
 the SRAMs' typical-only views, and the top uses the slice's views from the
 clock tree database of run 21, so they are estimates.
 
@@ -59,20 +65,20 @@ clock tree database of run 21, so they are estimates.
 | Copy rate (`copy_bytes_per_cycle` / `COPY_BYTES`) | at least 0.95 | 15.858 / 16 = 0.991 | bench run `test=workload` |
 | Context swap | at most 300 cycles | 264 cycles (`SWAP_MAX`) in the workload run, and at most 270 in swap8; the slice unit bench's worst swap case reaches the counter's 1,023 | bench runs `test=workload`, `test=swap8`; `tests/unit/slice/run.sh` |
 | Output rate | 32 bytes a cycle | 20.0 bytes a cycle | bench run `test=backpressure` |
-| Clock, slice | 850 MHz (1.176 ns) at SS, placed within 60 ps | placed setup WNS -24.3 ps, TNS -0.59 ns, hold -16.4 ps on the frozen RTL; -41.0 ps after the tree and -6.8 ps (hold +2.8 ps) on the repaired global routes; routed, sign-off reads -128.0 ps setup (56 endpoints) and -10.7 ps hold (run 22); run 25, routed after one post-route round: sign-off reads -117.1 ps setup (185 endpoints, worst a port path in the crowded port strip) and -21.3 ps hold at FF (32 endpoints); run 27 (clean build, new tree stage): -32.0 ps and +0.8 ps after the tree, -11.0 ps and +10.0 ps on the repaired global routes, -17.8 ps and -7.4 ps on the detailed route's extraction | runs 21, 22, 25 and 27, `runs/27_clean_build_tree_fixes.rst` |
+| Clock, slice | 850 MHz (1.176 ns) at SS, placed within 60 ps | placed setup WNS -24.3 ps, TNS -0.59 ns, hold -16.4 ps on the frozen RTL; -41.0 ps after the tree and -6.8 ps (hold +2.8 ps) on the repaired global routes; routed, sign-off reads -128.0 ps setup (56 endpoints) and -10.7 ps hold (run 22); run 25, routed after one post-route round: sign-off reads -117.1 ps setup (185 endpoints, worst a port path in the crowded port strip) and -21.3 ps hold at FF (32 endpoints); run 27 (clean build, new tree stage): -32.0 ps and +0.8 ps after the tree, -11.0 ps and +10.0 ps on the repaired global routes, -17.8 ps and -7.4 ps on the detailed route's extraction; whole sign-off on its final database: -136.3 ps setup at SS (17 endpoints, 0.54 ns in all), -24.7 ps at TT (1 endpoint) and -4.7 ps hold at FF (9 endpoints) | runs 21, 22, 25 and 27, `runs/27_clean_build_tree_fixes.rst` |
 | Clock, top | 850 MHz (1.176 ns) at SS, placed within 60 ps | on the 252-row spine: placed +3.3 ps (run 22t); run 24, after the post-route stage on the slice's tree views: -58.9 ps and +0.1 ps; run 26, on the RTL after b14faa6 and run 25's routed slice views, after one post-route round whose route ran again from the guides: the flow reads -82.8 ps (two slice scan outputs) and -37.0 ps, and whole sign-off -5.9 ps setup on 6 endpoints, -71.1 ps on two scan outputs timed in function mode and -37.0 ps hold at FF; run 27 (clean build, on run 27's slice views): placed +1.5 ps, +2.8 ps and +10.0 ps on the repaired global routes | runs 22t, 24, 26 and 27 |
 | Slice cells | 50,000 planned; sign-off's size check allows 1.5 times | 77,558 after synthesis of the frozen RTL; 73,502 counted by the size check (at most 75,000) | run 20; `signoff run --only size` on 49163c8 |
 | Top cells | 24,000 planned; sign-off's size check allows 1.5 times | 45,823 after synthesis; 45,154 counted by the size check (limit 36,000) | run 18s, `runs/18s_netlist_checks.rst` |
 | Slice utilization | 46% | 46.0% at the floorplan | run 20 |
 | Channels between slices | at most 12 um | 10.04 um; the spine is 68.04 um (DR-18) | runs 4 and 22t |
 | SLVT share | at most 35% of cells | 21.4% (slice, routed, run 25) and 12.7% (top, run 26's routed database) | `make physical-figures`, runs 25 and 26 |
-| Slice routing | no overflow, routed | run 25: routed with GDS; global route overflow 0; ten passes to 1,058 markers and 617 after the post-route stage, 539 of them in one 20 um window of the port strip that holds 466 pins and 529 hold buffers; sign-off's `routing`, `lvs` (51 shorts) and `drc` (34 markers in 4 rules) fail there; run 27, with the SRAM clock pins behind leaf buffers of their own and the scan chains stitched by clock leaf: global route overflow 0, ten passes to 6 markers (M4 shorts at one bank's pin edge), the post-route stage running | runs 22, 25 and 27 |
+| Slice routing | no overflow, routed | run 25: routed with GDS; global route overflow 0; ten passes to 1,058 markers and 617 after the post-route stage, 539 of them in one 20 um window of the port strip that holds 466 pins and 529 hold buffers; sign-off's `routing`, `lvs` (51 shorts) and `drc` (34 markers in 4 rules) fail there; run 27, with the SRAM clock pins behind leaf buffers of their own and the scan chains stitched by clock leaf: global route overflow 0, ten passes to 6 markers (M4 shorts at one bank's pin edge), 0 after its post-route round; sign-off's `routing`, `lvs` and `drc` (69 windows drawn) find nothing beyond their stale pending rows | runs 22, 25 and 27 |
 | Top routing | no overflow, routed | run 24: eight passes to 113 markers and 8 after its post-route stage (slice tree views); run 26: global route overflow 0, nine passes to 305 markers, 153 after its post-route round, and a GDS with run 25's slice merged in, in which the four flipped slices stood out of place (sign-off's drc and lvs; `gds.py` fixed in 2b46b41, not yet checked); sign-off's `routing` finds 11 via markers; run 27: global route overflow 0, detailed route running | runs 24, 26 and 27 |
 | Mutants | 26 of 30 and 14 of 20 | slice 28 and 17, top 28 and 16 (both pass) | CI at 954efc9 |
 | Coverage | 90% of lines and branches | top 95.5% and 94.1%, slice 94.7% and 93.3% (in CI) | CI at 954efc9 |
 | Four-state reset simulation | no control output unknown | none of 121 unknown in 408 cycles after reset | `make xsim` on the frozen RTL (49163c8) |
-| Static IR drop | 3% per rail at 1.25 times the workload | own map on run 25's routed slice with sign-off's workload power and the SRAMs at the requirement's figures (commit 9af0817): 1.35% (VDD) and 1.39% (VSS) against its 1.0% slice budget; sign-off's `ir` reads 0.99% and 1.05% on the slice against 0.8%, and 5.52% and 5.83% on run 26's top against 1.6%; the own map of the top gives no figure, since it feeds each slice copy at one node (run 26) | `make ir-map`, runs 25 and 26 |
-| Sign-off | SIGNOFF PASS at both levels in both modes | slice, run 25: SIGNOFF FAIL, 18 checks pass; top, run 26, whole on its routed database and GDS: SIGNOFF FAIL, 19 checks pass (bench, coverage, mutants, gatesim 24 of 24, equiv, rtl, crossings, grid, placement, power among them), and ir, drc, lvs, clocks (port skew 78.8 ps, clock slew 68.3 ps), levels and record fail (record since written: 559.77 mW), size, routing, slack, electrical and goals open (`signoff/pending`); run 27's whole run from a clean checkout has not reached sign-off | runs 25 and 26 |
+| Static IR drop | 3% per rail at 1.25 times the workload | own map on run 25's routed slice with sign-off's workload power and the SRAMs at the requirement's figures (commit 9af0817): 1.35% (VDD) and 1.39% (VSS) against its 1.0% slice budget; on run 26's top (commit f4646f6, each slice copy at the slice's 71.25 mW): 6.81% and 7.22% against 2.0%; on run 28's placed top with the new grid and estimated cell power: 1.96% and 1.92%; sign-off's `ir` reads 0.95% and 1.16% on run 27's slice against 0.8%, and 5.52% and 5.83% on run 26's top against 1.6% | `make ir-map`, runs 25 to 28 |
+| Sign-off | SIGNOFF PASS at both levels in both modes | slice, run 27 (whole, on 74c071d's checkout): SIGNOFF FAIL, 19 checks pass; slack, clocks (port skew 83.9 ps), electrical (25 slew pins) and record fail (record since written), ir (0.95% and 1.16%) and rtl open, and routing, drc and lvs fail only on their pending rows, which nothing fails under and which are now removed; slice, run 25: SIGNOFF FAIL, 18 checks pass; top, run 26, whole on its routed database and GDS: SIGNOFF FAIL, 19 checks pass (bench, coverage, mutants, gatesim 24 of 24, equiv, rtl, crossings, grid, placement, power among them), and ir, drc, lvs, clocks (port skew 78.8 ps, clock slew 68.3 ps), levels and record fail (record since written: 559.77 mW), size, routing, slack, electrical and goals open (`signoff/pending`); run 27's whole run from a clean checkout has not reached sign-off | runs 25 and 26 |
 
 `COPY_BYTES` is 16. The first synthesis of the slice at 32 counted 138,469
 cells, and 16 is the value in the allowed range of 16 to 32 that comes nearest
@@ -122,64 +128,46 @@ Closed:
   run, and flat timing of the engine on both routed levels (run 26); the
   figures are open below.
 - The slice's detailed route without a router marker, on the clean build
-  (run 27).
+  (run 27), and with it sign-off's `routing`, `drc` (69 windows drawn) and
+  `lvs` on the slice, the clock leaves' fanout and the clock slew.
+- The own checks' faults found on run 26: flat timing now takes the port
+  budgets from the registers' mean clock arrival, and the IR map gives the
+  top a figure (commit f4646f6).
 
 Open (see `signoff/pending`, `doc/design_review.rst` and `runs/`):
 
-- Sign-off on the routed slice fails (run 25, `signoff/pending`): setup
-  -117.1 ps (185 endpoints) and hold -21.3 ps at FF (32 endpoints), 44
-  slew misses, ten clock leaves at 26 loads against 24 (24 registers and
-  two SRAM clock pins each), 309 clock pins over 60 ps at TT (257.3 ps)
-  and 217 port registers over the port skew limit at SS (106.9 ps), 51
-  shorts in `lvs`, 34 markers in `drc` and the router's markers in
-  `routing`, 0.99% and 1.05% of IR drop against 0.8%, and the power figure
-  of `runs/signoff.csv` (68.1 mW against the recorded 71.3 mW, recorded
-  since). The
-  routing, DRC, LVS, setup and slew misses gather in one 20 um window of
-  the port strip (x = 80 to 100 um, y = 0 to 20 um), which holds 466 pins
-  along 60 um of the edge and 1,471 cells at 78% of its area, 529 of them
-  hold buffers for the port paths (DR-20). The worst hold paths run from
-  the ports to registers that the tree clocks about 80 ps after the ports'
-  reference, through five hold buffers each. Of the slice's about 9,100
-  hold buffers, 5,360 end at scan inputs, whose chains are stitched by
-  placement before the tree, and 895 of the strip's 3,500 at the ports'
-  input buffers (run 25); the tree's leaf nets are also routed on M2 and
-  M3, whatever the clock layer range says, and the global route stage
-  starts at -73.1 ps of hold. A second post-route round made the markers
-  worse (3,482 against 617), so the slice keeps one round. The worst
-  clock slew pin and the earliest port register are two of four
-  registers that the tree left on branch nets; a step after the tree now
-  gives each a leaf buffer (commit d044c52). Run 27's slice is built with
-  it and with the tree changes below; in its port strip, a count of the
-  input ports' worst hold paths on run 25's routed slice found all 548
-  ending at registers of the input branch, with 3,166 hold cells among
-  them, so the port hold budget against the branch's clock is still
-  open.
+- Sign-off on run 27's routed slice fails (`signoff/pending`): setup
+  -136.3 ps at SS (17 endpoints, from u_copier's ring register; the
+  post-route stage had estimated +0.5 ps, not traced) and -24.7 ps at TT
+  on one port path, hold -4.7 ps at FF (9 endpoints), 25 slew misses at
+  SS, 254 port registers over the port skew limit at SS (83.9 ps), and
+  0.95% and 1.16% of IR drop against 0.8%, worst at the BUFx8 buffers
+  that drive the SRAM clock pins. Its routing, DRC (on the 69 windows
+  drawn) and LVS are clean, and its clock leaves keep the fanout and slew
+  limits, where run 25's slice failed all five in its crowded port strip.
+  The port hold budget against the input branch's clock is still open
+  (DR-20).
 - The top of run 26 (RTL after b14faa6, run 25's slice views) is routed
   with a GDS, and its whole sign-off fails (`runs/26_top_routed_new_rtl.rst`):
   setup -5.9 ps, scan outputs -71.1 ps in function mode, hold -37.0 ps
-  at FF, port skew 78.8 ps, IR drop 5.52% and 5.83% against 1.6%, 11 via
-  markers, and drc and lvs on the four flipped slices, which the GDS
-  writer put below their places. `gds.py` now places hardened blocks from
-  the DEF (2b46b41); the top's GDS has not been streamed again and
-  checked with it. Its post-route route stopped three times on pins
-  without an access point and ran in full on the guides the fourth time;
-  the stage now retries, each attempt in a session of its own.
+  at FF, port skew 78.8 ps, IR drop 5.52% and 5.83% against 1.6% and 11
+  via markers. Its GDS streamed again with the slices in place (gds.py of
+  2b46b41) gives 47 LVS shorts and 10 failing DRC rules: 90,685 V6
+  spacing markers in the rail stacks and spacing markers at the slices'
+  pin edges, where the abstract hid the slice's own shapes from the top's
+  router. Run 28 rebuilds the top with the rail stacks at the deck's cut
+  pitch, the slice's strip shapes as obstructions, a denser M7, M8 and M9
+  grid and the slice's supply straps given in pieces; its routes and
+  sign-off are not in yet (`runs/28_top_grid_and_abstract.rst`).
 - The top's spine is 68.04 um, not the plan's 30 um: the global router
   keeps the four buses in the spine and does not take them into the M6
   bands that the slices reserve for them (DR-18, run 22t).
 - `make signoff` from a clean checkout (run 27, its own build folder,
-  four threads) is under way: the slice is routed with no router marker,
-  its GDS and views written (-136.3 ps setup and -4.7 ps hold at FF on
-  its own extraction, not yet traced against the round's +0.5 ps
-  estimate), and the top had reached its detailed route on them
-  (+2.8 ps and +10.0 ps on its repaired global routes). Three changes to
-  the slice's tree stage came in while it ran (commits e9e1a63, 588bda8,
-  ca6081b: SRAM clock pins behind leaf buffers of their own, below the
-  fanout limit, and scan chains stitched again by clock leaf), and the
-  post-route stage was mended twice (17a3003, f8a5175). Its stages keep
-  their databases, so it goes on from the last stage that ended; its
-  sign-off verdicts and pending list are not in yet.
+  four threads, on the flow of f8a5175 and the docs after it) has
+  built the slice to its GDS and views and the top into its post-route
+  stage; its own sign-off verdicts and pending list are not in yet. Its
+  top has run 26's grid and abstract, so it is the clean-checkout record
+  of that flow, not of run 28's.
 - Literal and sequence rates, the output rate, the swap bound for blocks
   with raw literals and large FSE tables, and compressed Zstandard blocks of
   more than 8,189 content bytes (DR-15). Both decode loops run at their
@@ -195,13 +183,16 @@ Open (see `signoff/pending`, `doc/design_review.rst` and `runs/`):
   alone hold about 21,000 (`runs/07_top_synthesis_rework.rst`).
 - The project's own checks (`make own-checks`, `doc/verification.rst`),
   run on run 25's slice and run 26's top: the scan trace (40 chains) and
-  the physical figures pass; the IR map fails the slice at 1.35% and
-  1.39% against 1.0% (SRAMs now at the requirement's figures) and gives
-  the top no figure, since it feeds each slice copy at a single node; flat timing fails all four mode and corner sessions
-  (-882.3 ps setup at SS, -718.2 ps hold at SS at column 3's fill payload,
-  boundary hold into the slices -250 to -633 ps from the top's scan_in
-  ports), figures far from each level's own sign-off that have not been
-  traced.
+  the physical figures pass. The IR map fails the slice at 1.35% and
+  1.39% against 1.0% and the top at 6.81% and 7.22% against 2.0% (commit
+  f4646f6, which gives each slice copy the slice's power and checks that
+  the top's vias reach its pin shapes). Flat timing (commit f4646f6, port
+  budgets from the mean clock arrival of all the engine's registers)
+  fails all four sessions: setup -149.8 ps at SS and hold -107.9 ps (SS)
+  and -70.2 ps (FF) on port paths, which that engine-wide reference
+  judges later than sign-off of the top does, and boundary hold into the
+  slices -18.4 ps at FF in function mode and -10.2 ps in shift mode
+  (DR-11).
 - The slice is synthesized with its flops stored inverted (`INVERT_FLOPS`).
   On its synthesized netlist sign-off's `rtl` check finds all 590 outputs
   different from the RTL, because it pairs each flop with the RTL's register
