@@ -138,7 +138,9 @@ Open (see `signoff/pending`, `doc/design_review.rst` and `runs/`):
 
 - Sign-off on run 27's routed slice fails (`signoff/pending`): setup
   -136.3 ps at SS (17 endpoints, from u_copier's ring register; the
-  post-route stage had estimated +0.5 ps, not traced) and -24.7 ps at TT
+  post-route stage had estimated +0.5 ps, and on the final extraction an
+  AOI221x1 drives 27.3 fF to that stage's new wire buffer, 646.7 ps of
+  slew) and -24.7 ps at TT
   on one port path, hold -4.7 ps at FF (9 endpoints), 25 slew misses at
   SS, 254 port registers over the port skew limit at SS (83.9 ps), and
   0.95% and 1.16% of IR drop against 0.8%, worst at the BUFx8 buffers
