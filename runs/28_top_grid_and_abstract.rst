@@ -200,5 +200,18 @@ of them shorts on M3 between signal wires and VDD or VSS in the spine
 (100 in one 50 by 20 um window at x = 300 to 350 um, y = 240 to 260 um).
 The M7 pairs every 5.4 um put a rail stack, with its pads on M3 to M6,
 under each M7 strap on every rail, twice as many as before, and the router
-shorts its wires to them where the spine is crowded. The post-route round
-was running when this was written.
+shorts its wires to them where the spine is crowded.
+
+The post-route round's first attempt stopped on a pin without an access
+point::
+
+    [ERROR DRT-1231] Pin u_stream_parser/spare_q\[131\]$_DFF_P_/D does not have access point
+    eco_route: attempt 2, wires taken off 1070 more nets of 717 cells beside 341 new and resized cells
+
+and its second attempt's first pass left 9,952 markers (run 26's round
+had left 153 in the end). It was still running when this was written,
+with a second round to follow (``TOP_ECO_ROUNDS`` is 2), so run 28 has no
+final database, GDS or sign-off yet. Whether the denser rail stacks should
+stay, or the M7 pitch go back to 10.8 um with the rails helped some other
+way, is to be judged on the round's end and on the drop map of the routed
+top.
