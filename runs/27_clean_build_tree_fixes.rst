@@ -120,6 +120,22 @@ them::
     groute_repair: setup WNS 2.8 ps, TNS 0.0 ps at ss
     groute_repair: hold WNS 10.0 ps at ff
 
-The top's detailed route was running when this record was written; the
-stages keep their databases in the clean build's folder, so the run goes
-on from there.
+The top's detailed route (four threads) took nine passes to 383 markers
+(41,344, 8,856, 6,701, 1,454, 918, 667, 530, 462, 383). Its first
+post-route round stopped twice on pins without an access point
+(``u_spill_fill/u_fifo/gen_entry[5].value[77]`` D, then
+``u_output_collector/u_fifo/gen_entry[6].value[6]`` SI), and the third
+attempt routed it to 221 markers::
+
+    eco_route: attempt 3, wires taken off 825 more nets of 521 cells beside 249 new and resized cells
+    eco_route: 221 detailed route markers (eco1_drc.rpt)
+    eco: round 2 on eco1.odb
+    eco: before repair, setup WNS -8.9 ps, TNS -8.9 ps at ss, hold WNS -41.1 ps at ff
+    eco: after repair, setup WNS 4.3 ps, TNS 0.0 ps at ss, hold WNS 0.2 ps at ff, on the parasitics read
+
+The second round's route was running when this was written. The slice's
+whole sign-off was run on the same slice databases, copied into the main
+build folder (run 28's record and the README give its verdicts); this
+run's own sign-off of both levels and its own checks have not run yet.
+The stages keep their databases in the clean build's folder, so the run
+goes on from there.
