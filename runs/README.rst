@@ -1321,6 +1321,17 @@ count. Every run after the first read the RTL with
      - 
      - 
      - ``27_clean_build_tree_fixes``
+   * - 27
+     - top
+     - 46,090
+     - detailed route (nine passes), on its extraction
+     - -31.6
+     - -0.10
+     - -1.1
+     - 
+     - 383
+     - 
+     - ``27_clean_build_tree_fixes``
    * - 28
      - top
      - 46,090
