@@ -133,9 +133,18 @@ attempt routed it to 221 markers::
     eco: before repair, setup WNS -8.9 ps, TNS -8.9 ps at ss, hold WNS -41.1 ps at ff
     eco: after repair, setup WNS 4.3 ps, TNS 0.0 ps at ss, hold WNS 0.2 ps at ff, on the parasitics read
 
-The second round's route was running when this was written. The slice's
-whole sign-off was run on the same slice databases, copied into the main
-build folder (run 28's record and the README give its verdicts); this
-run's own sign-off of both levels and its own checks have not run yet.
+The second round routed to 109 markers, and the final stage and the GDS
+(with the blocks placed from the DEF, gds.py of 2b46b41) followed::
+
+    eco_route: 109 detailed route markers (eco2_drc.rpt)
+    finish: setup WNS -12.9 ps, TNS -14.6 ps at ss
+    finish: hold WNS 0.8 ps at ff
+    gds: wrote build/sce_top/final.gds
+
+``make signoff`` then began the slice's sign-off in the clean checkout. The slice's
+whole sign-off had already run on the same slice databases, copied into
+the main build folder (the README gives its verdicts); this run's own
+sign-off of both levels and its own checks had not ended when this was
+written.
 The stages keep their databases in the clean build's folder, so the run
 goes on from there.

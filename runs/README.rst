@@ -1332,6 +1332,17 @@ count. Every run after the first read the RTL with
      - 383
      - 
      - ``27_clean_build_tree_fixes``
+   * - 27
+     - top
+     - 46,090
+     - post-route rounds 1 and 2, final, GDS
+     - -12.9
+     - -0.01
+     - 0.8
+     - 
+     - 109
+     - 
+     - ``27_clean_build_tree_fixes``
    * - 28
      - top
      - 46,090

@@ -66,7 +66,7 @@ clock tree database of run 21, so they are estimates.
 | Context swap | at most 300 cycles | 264 cycles (`SWAP_MAX`) in the workload run, and at most 270 in swap8; the slice unit bench's worst swap case reaches the counter's 1,023 | bench runs `test=workload`, `test=swap8`; `tests/unit/slice/run.sh` |
 | Output rate | 32 bytes a cycle | 20.0 bytes a cycle | bench run `test=backpressure` |
 | Clock, slice | 850 MHz (1.176 ns) at SS, placed within 60 ps | placed setup WNS -24.3 ps, TNS -0.59 ns, hold -16.4 ps on the frozen RTL; -41.0 ps after the tree and -6.8 ps (hold +2.8 ps) on the repaired global routes; routed, sign-off reads -128.0 ps setup (56 endpoints) and -10.7 ps hold (run 22); run 25, routed after one post-route round: sign-off reads -117.1 ps setup (185 endpoints, worst a port path in the crowded port strip) and -21.3 ps hold at FF (32 endpoints); run 27 (clean build, new tree stage): -32.0 ps and +0.8 ps after the tree, -11.0 ps and +10.0 ps on the repaired global routes, -17.8 ps and -7.4 ps on the detailed route's extraction; whole sign-off on its final database: -136.3 ps setup at SS (17 endpoints, 0.54 ns in all), -24.7 ps at TT (1 endpoint) and -4.7 ps hold at FF (9 endpoints) | runs 21, 22, 25 and 27, `runs/27_clean_build_tree_fixes.rst` |
-| Clock, top | 850 MHz (1.176 ns) at SS, placed within 60 ps | on the 252-row spine: placed +3.3 ps (run 22t); run 24, after the post-route stage on the slice's tree views: -58.9 ps and +0.1 ps; run 26, on the RTL after b14faa6 and run 25's routed slice views, after one post-route round whose route ran again from the guides: the flow reads -82.8 ps (two slice scan outputs) and -37.0 ps, and whole sign-off -5.9 ps setup on 6 endpoints, -71.1 ps on two scan outputs timed in function mode and -37.0 ps hold at FF; run 27 (clean build, on run 27's slice views): placed +1.5 ps, +2.8 ps and +10.0 ps on the repaired global routes | runs 22t, 24, 26 and 27 |
+| Clock, top | 850 MHz (1.176 ns) at SS, placed within 60 ps | on the 252-row spine: placed +3.3 ps (run 22t); run 24, after the post-route stage on the slice's tree views: -58.9 ps and +0.1 ps; run 26, on the RTL after b14faa6 and run 25's routed slice views, after one post-route round whose route ran again from the guides: the flow reads -82.8 ps (two slice scan outputs) and -37.0 ps, and whole sign-off -5.9 ps setup on 6 endpoints, -71.1 ps on two scan outputs timed in function mode and -37.0 ps hold at FF; run 27 (clean build, on run 27's slice views): placed +1.5 ps, +2.8 ps and +10.0 ps on the repaired global routes, -12.9 ps and +0.8 ps after two post-route rounds (109 router markers) | runs 22t, 24, 26 and 27 |
 | Slice cells | 50,000 planned; sign-off's size check allows 1.5 times | 77,558 after synthesis of the frozen RTL; 73,502 counted by the size check (at most 75,000) | run 20; `signoff run --only size` on 49163c8 |
 | Top cells | 24,000 planned; sign-off's size check allows 1.5 times | 45,823 after synthesis; 45,154 counted by the size check (limit 36,000) | run 18s, `runs/18s_netlist_checks.rst` |
 | Slice utilization | 46% | 46.0% at the floorplan | run 20 |
@@ -166,8 +166,9 @@ Open (see `signoff/pending`, `doc/design_review.rst` and `runs/`):
   bands that the slices reserve for them (DR-18, run 22t).
 - `make signoff` from a clean checkout (run 27, its own build folder,
   four threads, on the flow of f8a5175 and the docs after it) has
-  built the slice to its GDS and views and the top into its post-route
-  stage; its own sign-off verdicts and pending list are not in yet. Its
+  built both levels to their final databases and GDS (the top -12.9 ps
+  and +0.8 ps, 109 router markers) and begun the slice's sign-off; its
+  own sign-off verdicts and pending list are not in yet. Its
   top has run 26's grid and abstract, so it is the clean-checkout record
   of that flow, not of run 28's.
 - Literal and sequence rates, the output rate, the swap bound for blocks
