@@ -208,10 +208,11 @@ point::
     [ERROR DRT-1231] Pin u_stream_parser/spare_q\[131\]$_DFF_P_/D does not have access point
     eco_route: attempt 2, wires taken off 1070 more nets of 717 cells beside 341 new and resized cells
 
-and its second attempt's first pass left 9,952 markers (run 26's round
-had left 153 in the end). It was still running when this was written,
-with a second round to follow (``TOP_ECO_ROUNDS`` is 2), so run 28 has no
-final database, GDS or sign-off yet. Whether the denser rail stacks should
+and its second attempt's passes left 9,952, 1,550, 1,176, 403, 271, 215,
+213, 199 and 194 markers (run 27's first round ended at 221 on the old
+grid, run 26's at 153). The second round (``TOP_ECO_ROUNDS`` is 2) was
+running when this was written, so run 28 has no final database, GDS or
+sign-off yet. Whether the denser rail stacks should
 stay, or the M7 pitch go back to 10.8 um with the rails helped some other
 way, is to be judged on the round's end and on the drop map of the routed
 top.
