@@ -335,13 +335,33 @@ else
 OWN_CHECKS := own-checks-missing
 endif
 
+# make -j 2 signoff runs the slice's sign-off beside the top's flow, which
+# needs only the slice's GDS and views. The top's sign-off reads the
+# slice's report, so it follows. Each level's exit status is kept in a
+# file, so that a failing level does not stop the rest, and the target
+# fails at the end if any part failed.
+SIGNOFF_JOBS ?= $(FLOW_THREADS)
+
 signoff:
-	$(MAKE) slice-gds slice-abstract top-gds ABSTRACT_SOURCE=final
+	$(MAKE) signoff-levels ABSTRACT_SOURCE=final
+
+.PHONY: signoff-levels
+signoff-levels: $(BUILD)/so-slice.status $(BUILD)/so-top.status
 	status=0; \
-	signoff run signoff/sce_slice.toml --out $(BUILD)/so-slice -j $(FLOW_THREADS) || status=1; \
-	signoff run signoff/sce_top.toml --out $(BUILD)/so-top -j $(FLOW_THREADS) || status=1; \
+	for level in slice top; do \
+		echo "signoff: sce_$$level exit status $$(cat $(BUILD)/so-$$level.status)"; \
+		grep -qx 0 $(BUILD)/so-$$level.status || status=1; \
+	done; \
 	$(MAKE) $(OWN_CHECKS) SLICE_SIGNOFF=$(BUILD)/so-slice TOP_SIGNOFF=$(BUILD)/so-top || status=1; \
 	exit $$status
+
+$(BUILD)/so-slice.status: $(SLICE_DIR)/final.gds $(SLICE_DIR)/sce_slice.lef
+	signoff run signoff/sce_slice.toml --out $(BUILD)/so-slice -j $(SIGNOFF_JOBS) > $(BUILD)/so-slice.out 2>&1; echo $$? > $@
+	@tail -3 $(BUILD)/so-slice.out
+
+$(BUILD)/so-top.status: $(TOP_DIR)/final.gds $(BUILD)/so-slice.status
+	signoff run signoff/sce_top.toml --out $(BUILD)/so-top -j $(SIGNOFF_JOBS) > $(BUILD)/so-top.out 2>&1; echo $$? > $@
+	@tail -3 $(BUILD)/so-top.out
 
 own-checks-missing:
 	@echo "signoff: flow/checks.mk with the target own-checks is missing, so the project's own checks did not run"
