@@ -41,10 +41,15 @@ ECO_SPEF_DIR ?=
 # Rounds of the post-route stage at each level (1 or 2). The second repairs
 # the first's routed database on its own extraction, since the first
 # round's route moves the nets that its repair timed: at the top it took
-# hold from -35.5 ps to +0.1 ps (run 24). At the slice it raised the
-# router's markers from 617 to 3,482 in the crowded port strip (run 25),
-# so the slice takes one round.
-SLICE_ECO_ROUNDS ?= 1
+# hold from -35.5 ps to +0.1 ps (run 24). The slice's single round read
+# +0.5 ps on the parasitics it repaired on, and the extraction after its
+# route -136.3 ps, at an AOI221x1 driving 27.3 fF to a wire buffer that
+# the round had added (run 27; why the round's estimate missed that wire
+# was not traced). The slice's second round had raised the router's markers from
+# 617 to 3,482 in the crowded port strip (run 25), but since run 27 the
+# slice's route ends with 6 markers and its first round with none, so
+# both levels take two rounds.
+SLICE_ECO_ROUNDS ?= 2
 TOP_ECO_ROUNDS ?= 2
 # The slice's views for the top come from its clock tree database until
 # its detailed route completes; final takes them from the routed database
