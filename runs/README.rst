@@ -18,7 +18,9 @@ place, and ran a trial of the top on new RTL to its repaired global
 routes; its detailed route row gives the timing that the post-route stage
 read on the route's extraction. Run 26 routed the top on the RTL after
 b14faa6 and run 25's slice views. Run 28 rebuilt the top on run 27's slice
-with a new grid and abstract. Run 27 is ``make signoff`` from a clean
+with a new grid and abstract. Run 29 is ``make -j 2 signoff`` from a
+clean checkout on a replaced machine, with a second post-route round at
+the slice. Run 27 is ``make signoff`` from a clean
 checkout in a build folder of its own, with three changes to the slice's
 tree stage; its detailed route rows too give the timing that the
 post-route stage read on the route's extraction. The DRC column gives the router's marker count after
@@ -1376,6 +1378,50 @@ count. Every run after the first read the RTL with
      - 383
      - 
      - ``28_top_grid_and_abstract``
+   * - 29
+     - slice
+     - 77,558
+     - repaired global routes
+     - -11.0
+     - -0.04
+     - 10.0
+     - 0
+     - 
+     - 
+     - ``29_clean_signoff``
+   * - 29
+     - slice
+     - 77,558
+     - detailed route (ten passes), on its extraction
+     - -17.8
+     - -0.13
+     - -7.4
+     - 
+     - 6
+     - 
+     - ``29_clean_signoff``
+   * - 29
+     - slice
+     - 77,558
+     - post-route rounds 1 and 2, final, GDS
+     - -65.1
+     - -0.13
+     - 0.1
+     - 
+     - 0
+     - 
+     - ``29_clean_signoff``
+   * - 29
+     - slice
+     - 77,558
+     - whole sign-off on the final database
+     - -62.9
+     - -0.13
+     - -2.1
+     - 
+     - 0
+     - 
+     - ``29_clean_signoff``
 
 Rows 7a to 7c, 7e and 7f each placed the slice with the changes of one
 group of units alone, and rows 12a to 12d placed the merge of those groups.

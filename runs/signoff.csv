@@ -8,16 +8,16 @@ sce_slice,bench_output_bytes_per_cycle,20
 sce_slice,bench_sequences_per_cycle,0.25
 sce_slice,bench_workload_end_ns,5524.26
 sce_slice,bench_workload_start_ns,4992.71
-sce_slice,cell_area_um2,11719.7
+sce_slice,cell_area_um2,11721.4
 sce_slice,core_area_um2,32734.2
 sce_slice,die_area_um2,33537
 sce_slice,excepted_endpoints,0
 sce_slice,exceptions,4
-sce_slice,hold_slack_ns,-0.010722
+sce_slice,hold_slack_ns,-0.0021
 sce_slice,period_ns,1.176
 sce_slice,power_mw,68.1211
-sce_slice,setup_slack_ns,-0.128008
+sce_slice,setup_slack_ns,-0.062943
 sce_slice,synth_cells,77537
 sce_slice,timed_endpoints,43920
-sce_slice,wire_length_um,743564
+sce_slice,wire_length_um,743393
 sce_top,power_mw,559.768

@@ -1,0 +1,127 @@
+Run 29: ``make signoff`` from a clean checkout, with the slice's second post-route round
+=========================================================================================
+
+The machine was replaced between sessions: the build folders of runs 27
+and 28 (their databases, GDS, sign-off folders and the own checks' output)
+were gone, and the checkout was laid anew. Run 29 is ``make -j 2 signoff
+FLOW_THREADS=8 SIGNOFF_JOBS=6`` in a fresh clone with an empty build
+folder of its own (HOME unset), started on commit feb176a, which makes
+each level's sign-off a file target so that the slice's sign-off runs
+beside the top's flow. Every stage ran at eight threads.
+
+The slice to its route
+----------------------
+
+Synthesis, floorplan, grid, placement, tree, global routes and detailed
+route gave run 27's figures line for line (run 27 ran at four threads)::
+
+    place: setup WNS -24.3 ps, TNS -594.5 ps at ss
+    place: hold WNS -16.4 ps at ff, ideal clocks
+    cts_branch_sinks: setup WNS -32.0 ps, TNS -893.9 ps at ss, hold WNS -8.3 ps at ff
+    groute_repair: setup WNS -11.0 ps, TNS -36.4 ps at ss
+    groute_repair: hold WNS 10.0 ps at ff
+    Markers after passes 0 to 9: 29,154, 5,766, 4,503, 441, 131, 66, 36, 36, 6, 6
+    route: 6 detailed route markers
+
+The detailed route took 52 minutes at eight threads (81 at four in run
+27), 27.7 GB at peak.
+
+The slice's post-route rounds
+-----------------------------
+
+Run 27's slice took one post-route round, which read +0.5 ps on the
+parasitics it repaired on, and its extraction after the round's route
+-136.3 ps. Commit 52574a0 gives the slice a second round, which repairs
+the first round's routed database on its own extraction. The clone took
+that commit when the route stage began: ``make`` was stopped and started
+again on it. The script that did so waited for ``openroad`` to end, but
+the process is ``openroad.bin``, so it started ``make`` at once and a
+second route of the same database ran beside the first for 16 minutes,
+both writing ``route.log``; the first was then killed, and the second,
+under ``make``, is the one whose database and figures follow (its log
+holds some of the killed session's lines too).
+
+The first round gave run 27's figures again, with the same stop on a pin
+without an access point and the same clean second attempt::
+
+    eco: before repair, setup WNS -17.8 ps, TNS -133.5 ps at ss, hold WNS -7.4 ps at ff
+    eco: after repair, setup WNS 0.5 ps, TNS 0.0 ps at ss, hold WNS 0.2 ps at ff, on the parasitics read
+    eco: 165 cells added, 95149 kept in place
+    eco_route: attempt 1 stopped at u_copier/u_output/credits_q\[3\]$_SDFF_PP0_/SI without an access point
+    eco_route: attempt 2, wires taken off 1086 more nets of 660 cells beside 207 new and resized cells
+    eco_route: 0 detailed route markers (eco1_drc.rpt)
+
+The log shows why the round's estimate missed: every repair in it warns
+``[WARNING EST-0027] no estimated parasitics. Using wire load models.``
+Its ``repair_design`` found 127 slew misses on the routed parasitics and
+inserted 124 buffers in 126 nets; the nets it made have no SPEF entry,
+and the session had never set an estimate, so the repair and the setup
+and hold repairs after it timed them on wire load models. One of those
+buffers (``wire16187`` in run 27) sits 27.3 fF of wire from the AOI221x1
+that drives it. The second round read that extraction::
+
+    eco: round 2 on eco1.odb
+    eco: before repair, setup WNS -136.3 ps, TNS -568.6 ps at ss, hold WNS -4.7 ps at ff
+    eco: after repair, setup WNS -64.1 ps, TNS -132.7 ps at ss, hold WNS 0.1 ps at ff, on the parasitics read
+    eco: 21 cells added, 95300 kept in place
+
+Its setup repair works on 20% of the 17 failing endpoints
+(``REPAIR_TNS``) for at most ten iterations, and stopped at -64.1 ps on
+the port path to ``blk_data_q[151]`` with 61 cells resized (53 of them to
+a faster threshold voltage). Its own repairs warn EST-0027 as well.
+
+The round's route and the final stage::
+
+    eco_route: round 2, 140 nets to route
+    eco_route: 0 detailed route markers (eco2_drc.rpt)
+    finish: setup WNS -65.1 ps, TNS -132.5 ps at ss
+    finish: hold WNS 0.1 ps at ff
+    finish: 0 detailed route markers (eco2_drc.rpt)
+
+The second round's route took 20 minutes (29.0 GB at peak). Before the
+first round, a trial on a copy of the route stage's database set a
+placement estimate ahead of the SPEF (``estimate_parasitics -placement``
+then ``read_spef``), so that the nets a repair makes would be estimated;
+``repair_design`` then stopped with ``[ERROR EST-0104] inconsistent
+parasitics state``, so the flow keeps its order and the second round.
+
+The slice's sign-off
+--------------------
+
+``signoff run signoff/sce_slice.toml`` on 52574a0's checkout, whole, six
+jobs, beside the top's flow (35 minutes)::
+
+    PASS  lvs          7 of 7 items passed, 320 s
+    OPEN  electrical   13 of 19 items passed, 361 s
+    OPEN  slack        33 of 36 items passed, 365 s
+    OPEN  clocks       7 of 10 items passed, 993 s
+    PASS  routing      6 of 6 items passed, 1095 s
+    PASS  gatesim      24 of 24 items passed, 1599 s
+    PASS  drc          3 of 3 items passed, 1658 s
+    OPEN  rtl          3 of 6 items passed, 1903 s
+    OPEN  ir           0 of 2 items passed, 1925 s
+    FAIL  record       22 of 23 items passed, 0 s
+    SIGNOFF FAIL sce_slice (not signed off): 21 passed; failed: record; open: rtl, ir, slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+
+against run 27's slice (one round)::
+
+    fail setup/func/SS: -0.062943 ns (at least 0), blk_data[151] to blk_data_q[151]$_DFF_P_/D; 3 of 21366 endpoints miss, by 0.126 ns in all   (run 27: -136.3 ps, 17 endpoints)
+    fail hold/func/FF: -0.0021 ns (at least 0), blk_data[210] to blk_data_q[210]$_DFF_P_/D; 3 of 21366 endpoints miss                          (run 27: -4.7 ps, 9 endpoints)
+    fail slew/func/SS: 14 pins over; worst u_copier/wire16206/A 0.642 ns (at most 0.32)                                                       (run 27: 25 pins, 0.680 ns)
+    fail port_skew/func/SS/clk: 0.083918 ns (at most 0.0588); 254 of 1152 port registers over                                                 (the same tree)
+    fail drop/VDD: 0.948 % (at most 0.8), 6.64 mV at clk_macro_buffer_17 (138.51, 46.17)                                                      (the same)
+    fail drop/VSS: 1.1576 % (at most 0.8), 8.1 mV at clk_macro_buffer_19 (101.142, 45.9)
+
+``wire16206`` is one of the 124 buffers of the first round's
+``repair_design``; the second round found 41 slew misses on the first
+round's extraction and repaired them on its own estimate, and these 14
+remain on the extraction after its route. The worst setup and hold
+paths are now the port paths of the crowded port strip, which the setup
+repair of the second round could not improve (``RSZ-0062``).
+
+The clone sits outside the project's usual folder, so ``lock`` found no
+locked limits and was not applicable in that run. A run of its own on the
+same checkout with the limits in reach, ``signoff run
+signoff/sce_slice.toml --only lock``, passes (2 of 2 items). ``record``
+failed on the setup figure, which ``--record`` has since renewed (with
+``size``, ``placement``, ``routing`` and ``slack``).

@@ -10,8 +10,8 @@ off.
 
 ![Routed slice](runs/sce_slice_route.png)
 
-The picture is the routed slice's GDS of run 25
-(`runs/25_slice_routed_in_place_repairs_top_trial.rst`), drawn from
+The picture is the routed slice's GDS of run 29
+(`runs/29_clean_signoff.rst`, `make signoff` from a clean checkout), drawn from
 `build/sce_slice/final.gds` by `make slice-route-picture`: the SRAM macros
 (hatched, black boxes in the GDS) and the routed standard cells around
 them. `runs/sce_top_route.png` is the top's GDS of run 26
@@ -53,7 +53,12 @@ whole `signoff run` on commit 74c071d's checkout. Run 28
 (`runs/28_top_grid_and_abstract.rst`) rebuilt the top on that slice from
 its floorplan, with the top grid of 74c071d and the abstract and rail
 stacks of f0afd2e; the own checks' fixes of f4646f6 were run on run 25's
-slice and run 26's top. Placement figures use ideal clocks and
+slice and run 26's top. The machine was then replaced and the build
+folders of runs 27 and 28 were lost. Run 29 (`runs/29_clean_signoff.rst`)
+is `make -j 2 signoff` from a clean checkout in a build folder of its own
+at eight threads, started on commit feb176a and taken onto 52574a0 (the
+slice's second post-route round) when its slice route began; the slice's
+whole sign-off in it ran on 52574a0's checkout. Placement figures use ideal clocks and
 the SRAMs' typical-only views, and the top uses the slice's views from the
 clock tree database of run 21, so they are estimates.
 
@@ -65,20 +70,20 @@ clock tree database of run 21, so they are estimates.
 | Copy rate (`copy_bytes_per_cycle` / `COPY_BYTES`) | at least 0.95 | 15.858 / 16 = 0.991 | bench run `test=workload` |
 | Context swap | at most 300 cycles | 264 cycles (`SWAP_MAX`) in the workload run, and at most 270 in swap8; the slice unit bench's worst swap case reaches the counter's 1,023 | bench runs `test=workload`, `test=swap8`; `tests/unit/slice/run.sh` |
 | Output rate | 32 bytes a cycle | 20.0 bytes a cycle | bench run `test=backpressure` |
-| Clock, slice | 850 MHz (1.176 ns) at SS, placed within 60 ps | placed setup WNS -24.3 ps, TNS -0.59 ns, hold -16.4 ps on the frozen RTL; -41.0 ps after the tree and -6.8 ps (hold +2.8 ps) on the repaired global routes; routed, sign-off reads -128.0 ps setup (56 endpoints) and -10.7 ps hold (run 22); run 25, routed after one post-route round: sign-off reads -117.1 ps setup (185 endpoints, worst a port path in the crowded port strip) and -21.3 ps hold at FF (32 endpoints); run 27 (clean build, new tree stage): -32.0 ps and +0.8 ps after the tree, -11.0 ps and +10.0 ps on the repaired global routes, -17.8 ps and -7.4 ps on the detailed route's extraction; whole sign-off on its final database: -136.3 ps setup at SS (17 endpoints, 0.54 ns in all), -24.7 ps at TT (1 endpoint) and -4.7 ps hold at FF (9 endpoints) | runs 21, 22, 25 and 27, `runs/27_clean_build_tree_fixes.rst` |
+| Clock, slice | 850 MHz (1.176 ns) at SS, placed within 60 ps | placed setup WNS -24.3 ps, TNS -0.59 ns, hold -16.4 ps on the frozen RTL; -41.0 ps after the tree and -6.8 ps (hold +2.8 ps) on the repaired global routes; routed, sign-off reads -128.0 ps setup (56 endpoints) and -10.7 ps hold (run 22); run 25, routed after one post-route round: sign-off reads -117.1 ps setup (185 endpoints, worst a port path in the crowded port strip) and -21.3 ps hold at FF (32 endpoints); run 27 (clean build, new tree stage): -32.0 ps and +0.8 ps after the tree, -11.0 ps and +10.0 ps on the repaired global routes, -17.8 ps and -7.4 ps on the detailed route's extraction; whole sign-off on its final database: -136.3 ps setup at SS (17 endpoints, 0.54 ns in all), -24.7 ps at TT (1 endpoint) and -4.7 ps hold at FF (9 endpoints); run 29 (clean checkout, the same stages, then a second post-route round): the flow reads -65.1 ps and +0.1 ps, and whole sign-off -62.9 ps setup at SS (3 endpoints, the port path blk_data[151]) and -2.1 ps hold at FF (3 endpoints, port paths) | runs 21, 22, 25, 27 and 29, `runs/29_clean_signoff.rst` |
 | Clock, top | 850 MHz (1.176 ns) at SS, placed within 60 ps | on the 252-row spine: placed +3.3 ps (run 22t); run 24, after the post-route stage on the slice's tree views: -58.9 ps and +0.1 ps; run 26, on the RTL after b14faa6 and run 25's routed slice views, after one post-route round whose route ran again from the guides: the flow reads -82.8 ps (two slice scan outputs) and -37.0 ps, and whole sign-off -5.9 ps setup on 6 endpoints, -71.1 ps on two scan outputs timed in function mode and -37.0 ps hold at FF; run 27 (clean build, on run 27's slice views): placed +1.5 ps, +2.8 ps and +10.0 ps on the repaired global routes, -12.9 ps and +0.8 ps after two post-route rounds (109 router markers) | runs 22t, 24, 26 and 27 |
 | Slice cells | 50,000 planned; sign-off's size check allows 1.5 times | 77,558 after synthesis of the frozen RTL; 73,502 counted by the size check (at most 75,000) | run 20; `signoff run --only size` on 49163c8 |
 | Top cells | 24,000 planned; sign-off's size check allows 1.5 times | 45,823 after synthesis; 45,154 counted by the size check (limit 36,000) | run 18s, `runs/18s_netlist_checks.rst` |
 | Slice utilization | 46% | 46.0% at the floorplan | run 20 |
 | Channels between slices | at most 12 um | 10.04 um; the spine is 68.04 um (DR-18) | runs 4 and 22t |
 | SLVT share | at most 35% of cells | 21.4% (slice, routed, run 25) and 12.7% (top, run 26's routed database) | `make physical-figures`, runs 25 and 26 |
-| Slice routing | no overflow, routed | run 25: routed with GDS; global route overflow 0; ten passes to 1,058 markers and 617 after the post-route stage, 539 of them in one 20 um window of the port strip that holds 466 pins and 529 hold buffers; sign-off's `routing`, `lvs` (51 shorts) and `drc` (34 markers in 4 rules) fail there; run 27, with the SRAM clock pins behind leaf buffers of their own and the scan chains stitched by clock leaf: global route overflow 0, ten passes to 6 markers (M4 shorts at one bank's pin edge), 0 after its post-route round; sign-off's `routing`, `lvs` and `drc` (69 windows drawn) find nothing beyond their stale pending rows | runs 22, 25 and 27 |
+| Slice routing | no overflow, routed | run 25: routed with GDS; global route overflow 0; ten passes to 1,058 markers and 617 after the post-route stage, 539 of them in one 20 um window of the port strip that holds 466 pins and 529 hold buffers; sign-off's `routing`, `lvs` (51 shorts) and `drc` (34 markers in 4 rules) fail there; run 27, with the SRAM clock pins behind leaf buffers of their own and the scan chains stitched by clock leaf: global route overflow 0, ten passes to 6 markers (M4 shorts at one bank's pin edge), 0 after its post-route round; sign-off's `routing`, `lvs` and `drc` (69 windows drawn) find nothing beyond their stale pending rows; run 29: the same route (6 markers), 0 after each of two post-route rounds, and sign-off's `routing`, `drc` and `lvs` pass | runs 22, 25, 27 and 29 |
 | Top routing | no overflow, routed | run 24: eight passes to 113 markers and 8 after its post-route stage (slice tree views); run 26: global route overflow 0, nine passes to 305 markers, 153 after its post-route round, and a GDS with run 25's slice merged in, in which the four flipped slices stood out of place (sign-off's drc and lvs; `gds.py` fixed in 2b46b41, not yet checked); sign-off's `routing` finds 11 via markers; run 27: global route overflow 0, detailed route running | runs 24, 26 and 27 |
 | Mutants | 26 of 30 and 14 of 20 | slice 28 and 17, top 28 and 16 (both pass) | CI at 954efc9 |
 | Coverage | 90% of lines and branches | top 95.5% and 94.1%, slice 94.7% and 93.3% (in CI) | CI at 954efc9 |
 | Four-state reset simulation | no control output unknown | none of 121 unknown in 408 cycles after reset | `make xsim` on the frozen RTL (49163c8) |
 | Static IR drop | 3% per rail at 1.25 times the workload | own map on run 25's routed slice with sign-off's workload power and the SRAMs at the requirement's figures (commit 9af0817): 1.35% (VDD) and 1.39% (VSS) against its 1.0% slice budget; on run 26's top (commit f4646f6, each slice copy at the slice's 71.25 mW): 6.81% and 7.22% against 2.0%; on run 28's placed top with the new grid and estimated cell power: 1.96% and 1.92%; sign-off's `ir` reads 0.95% and 1.16% on run 27's slice against 0.8%, and 5.52% and 5.83% on run 26's top against 1.6% | `make ir-map`, runs 25 to 28 |
-| Sign-off | SIGNOFF PASS at both levels in both modes | slice, run 27 (whole, on 74c071d's checkout): SIGNOFF FAIL, 19 checks pass; slack, clocks (port skew 83.9 ps), electrical (25 slew pins) and record fail (record since written), ir (0.95% and 1.16%) and rtl open, and routing, drc and lvs fail only on their pending rows, which nothing fails under and which are now removed; slice, run 25: SIGNOFF FAIL, 18 checks pass; top, run 26, whole on its routed database and GDS: SIGNOFF FAIL, 19 checks pass (bench, coverage, mutants, gatesim 24 of 24, equiv, rtl, crossings, grid, placement, power among them), and ir, drc, lvs, clocks (port skew 78.8 ps, clock slew 68.3 ps), levels and record fail (record since written: 559.77 mW), size, routing, slack, electrical and goals open (`signoff/pending`); run 27's whole run from a clean checkout has not reached sign-off | runs 25 and 26 |
+| Sign-off | SIGNOFF PASS at both levels in both modes | slice, run 29 (`make signoff` from a clean checkout, whole, on 52574a0): SIGNOFF FAIL, 21 checks pass (routing, drc, lvs, gatesim 24 of 24, bench, coverage, mutants, equiv, crossings, grid, power among them); slack (-62.9 ps, -2.1 ps), clocks (port skew 83.9 ps), electrical (14 slew pins), ir (0.95% and 1.16%) and rtl open on their pending rows, and record fails on the setup figure (since recorded); lock was not applicable in that run's folder and passes in a run of its own on the same checkout; slice, run 27 (whole, on 74c071d's checkout): SIGNOFF FAIL, 19 checks pass; slack, clocks (port skew 83.9 ps), electrical (25 slew pins) and record fail (record since written), ir (0.95% and 1.16%) and rtl open, and routing, drc and lvs fail only on their pending rows, which nothing fails under and which are now removed; slice, run 25: SIGNOFF FAIL, 18 checks pass; top, run 26, whole on its routed database and GDS: SIGNOFF FAIL, 19 checks pass (bench, coverage, mutants, gatesim 24 of 24, equiv, rtl, crossings, grid, placement, power among them), and ir, drc, lvs, clocks (port skew 78.8 ps, clock slew 68.3 ps), levels and record fail (record since written: 559.77 mW), size, routing, slack, electrical and goals open (`signoff/pending`); run 29's top had not reached sign-off when this was written | runs 25, 26 and 29 |
 
 `COPY_BYTES` is 16. The first synthesis of the slice at 32 counted 138,469
 cells, and 16 is the value in the allowed range of 16 to 32 that comes nearest
@@ -136,18 +141,17 @@ Closed:
 
 Open (see `signoff/pending`, `doc/design_review.rst` and `runs/`):
 
-- Sign-off on run 27's routed slice fails (`signoff/pending`): setup
-  -136.3 ps at SS (17 endpoints, from u_copier's ring register; the
-  post-route stage had estimated +0.5 ps, and on the final extraction an
-  AOI221x1 drives 27.3 fF to that stage's new wire buffer, 646.7 ps of
-  slew) and -24.7 ps at TT
-  on one port path, hold -4.7 ps at FF (9 endpoints), 25 slew misses at
-  SS, 254 port registers over the port skew limit at SS (83.9 ps), and
-  0.95% and 1.16% of IR drop against 0.8%, worst at the BUFx8 buffers
-  that drive the SRAM clock pins. Its routing, DRC (on the 69 windows
-  drawn) and LVS are clean, and its clock leaves keep the fanout and slew
-  limits, where run 25's slice failed all five in its crowded port strip.
-  The port hold budget against the input branch's clock is still open
+- Sign-off on run 29's routed slice (clean checkout) fails
+  (`signoff/pending`): setup -62.9 ps at SS on 3 port paths
+  (blk_data[151]), hold -2.1 ps at FF on 3 port paths, 14 slew misses
+  at SS (the worst at a wire buffer that the first post-route round
+  added), 254 port registers over the port skew limit at SS (83.9 ps),
+  and 0.95% and 1.16% of IR drop against 0.8%, worst at the BUFx8
+  buffers that drive the SRAM clock pins. The post-route rounds' repairs
+  time the nets that they make on wire load models (EST-0027 in their
+  logs), which is why a round's estimate reads better than the
+  extraction after its route. Its routing, DRC and LVS are clean. The
+  port hold budget against the input branch's clock is still open
   (DR-20).
 - The top of run 26 (RTL after b14faa6, run 25's slice views) is routed
   with a GDS, and its whole sign-off fails (`runs/26_top_routed_new_rtl.rst`):
@@ -164,13 +168,11 @@ Open (see `signoff/pending`, `doc/design_review.rst` and `runs/`):
 - The top's spine is 68.04 um, not the plan's 30 um: the global router
   keeps the four buses in the spine and does not take them into the M6
   bands that the slices reserve for them (DR-18, run 22t).
-- `make signoff` from a clean checkout (run 27, its own build folder,
-  four threads, on the flow of f8a5175 and the docs after it) has
-  built both levels to their final databases and GDS (the top -12.9 ps
-  and +0.8 ps, 109 router markers) and begun the slice's sign-off; its
-  own sign-off verdicts and pending list are not in yet. Its
-  top has run 26's grid and abstract, so it is the clean-checkout record
-  of that flow, not of run 28's.
+- `make signoff` from a clean checkout: run 27's build folder was lost
+  with the machine before its sign-off ended. Run 29 built the slice to
+  its GDS and views and ran its whole sign-off (above), and its top was in
+  its detailed route when this was written; the top's sign-off and the
+  own checks follow in that run.
 - Literal and sequence rates, the output rate, the swap bound for blocks
   with raw literals and large FSE tables, and compressed Zstandard blocks of
   more than 8,189 content bytes (DR-15). Both decode loops run at their
@@ -231,7 +233,7 @@ Verilog, rumur (for `make model`), Python 3 with the `zstandard`, `lz4` and
 | `make -j 3 ci` | The test command: model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice through placement with its floorplan check, and `signoff run --early` at both levels |
 | `make model` | The Murphi protocol models (outside CI) |
 | `make slice-place`, `make top-place` | The flow by stage up to placement; `-cts`, `-groute`, `-route`, `-final` and `-gds` go on at each level; see `doc/physical.rst` |
-| `make signoff` | Both levels to GDS, `signoff run` on each, and the project's own checks (not yet run to the end) |
+| `make -j 2 signoff` | Both levels to GDS, `signoff run` on each (the slice's beside the top's flow), and the project's own checks (not yet run to the end) |
 | `make slice-netlist-checks`, `make top-netlist-checks` | Sign-off's logic group on an unplaced database of each level's synthesized netlist (the top with `ABSTRACT_SOURCE=floorplan` before the slice is placed); `structure` fails the unstitched scan ports |
 | `make own-checks` | The project's own checks: scan shift, four-state reset simulation, flat timing, floorplan and clock figures, IR map |
 | `bash tests/bench/run.sh` | The twelve bench runs outside `signoff` |
