@@ -117,7 +117,13 @@ against run 27's slice (one round)::
 round's extraction and repaired them on its own estimate, and these 14
 remain on the extraction after its route. The worst setup and hold
 paths are now the port paths of the crowded port strip, which the setup
-repair of the second round could not improve (``RSZ-0062``).
+repair of the second round could not improve (``RSZ-0062``). The worst, read on the
+final database: the port register ``blk_data_q[151]`` stands at
+(86.1, 74.3) um, 74 um above its pin at (86.2, 0) and far outside the
+13 um port strip; its input buffer and inverter are by the pin, and a
+``BUFx8`` wire buffer at y = 18.6 um drives 39.1 fF to the register
+(137 ps of wire at SS, 0.41 ns of slew at D). The port budget leaves
+149 ps from the pin to the register.
 
 The clone sits outside the project's usual folder, so ``lock`` found no
 locked limits and was not applicable in that run. A run of its own on the
