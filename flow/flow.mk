@@ -113,11 +113,11 @@ $(SLICE_DIR)/pdn.odb: $(SLICE_DIR)/pdn.hash
 	@grep -E "PSM-00" $(SLICE_DIR)/pdn.log
 
 $(SLICE_DIR)/place.hash: $(SLICE_DIR)/pdn.odb flow-force
-	$(call input_hash,$(SLICE_DIR)/pdn.odb $(FLOW_COMMON) flow/scripts/place.tcl flow/scripts/scan_stitch.tcl flow/sdc/sce_slice.sdc flow/sdc/sce_slice.func.sdc,$(PLACE_DENSITY) $(REPAIR_TNS) $(REPAIR_ITERATIONS))
+	$(call input_hash,$(SLICE_DIR)/pdn.odb $(FLOW_COMMON) flow/scripts/place.tcl flow/scripts/port_registers.tcl flow/scripts/scan_stitch.tcl flow/sdc/sce_slice.sdc flow/sdc/sce_slice.func.sdc,$(PLACE_DENSITY) $(REPAIR_TNS) $(REPAIR_ITERATIONS))
 
 $(SLICE_DIR)/place.odb: $(SLICE_DIR)/place.hash
 	$(SLICE_ENV) PLACE_DENSITY=$(PLACE_DENSITY) REPAIR_TNS=$(REPAIR_TNS) REPAIR_ITERATIONS=$(REPAIR_ITERATIONS) SCAN_OFFSET=0 $(OPENROAD) flow/scripts/place.tcl > $(SLICE_DIR)/place.log 2>&1 || (tail -20 $(SLICE_DIR)/place.log; exit 1)
-	@grep -E "^(place|scan_stitch):" $(SLICE_DIR)/place.log
+	@grep -E "^(place|scan_stitch|port_registers):" $(SLICE_DIR)/place.log
 
 # Abstract and timing views of the routed slice for the top, one corner per
 # session

@@ -14,6 +14,9 @@ set_dont_use $dont_use_cells
 # netlist at each reweighting, which took over 40 minutes a pass on the
 # slice, so timing is repaired after placement instead.
 global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+if {$design eq "sce_slice"} {
+    source flow/scripts/port_registers.tcl
+}
 
 # Stitch the scan chains by location
 set scan_chains 4
@@ -50,6 +53,15 @@ if {$::env(REPAIR_ITERATIONS) > 0} {
 }
 optimize_mirroring
 check_placement -verbose
+if {$design eq "sce_slice"} {
+    set above 0
+    dict for {name flop} $port_regs {
+        if {[[$flop getBBox] yMax] > $strip_top} {
+            incr above
+        }
+    }
+    puts "port_registers: $above of [dict size $port_regs] port registers above the port strip after legalization"
+}
 
 # Connect the supplies of the buffers that repair added
 global_connect
