@@ -131,3 +131,24 @@ same checkout with the limits in reach, ``signoff run
 signoff/sce_slice.toml --only lock``, passes (2 of 2 items). ``record``
 failed on the setup figure, which ``--record`` has since renewed (with
 ``size``, ``placement``, ``routing`` and ``slack``).
+
+The top on the slice of this run
+--------------------------------
+
+The top (run 28's grid and abstract, commit f0afd2e's flow) started on
+this slice's views while the slice's sign-off ran::
+
+    abstract: 484 shapes of the slice below the cover kept as obstructions, 10 that touch a pin left out
+    abstract: 71 M6 supply straps given in pieces of at most 10.8 um
+    place: setup WNS 1.5 ps, TNS 0.0 ps at ss
+    place: hold WNS 1.0 ps at ff, ideal clocks
+    cts: setup WNS -111.4 ps, TNS -131.5 ps at ss
+    cts: hold WNS 9.0 ps at ff
+    groute: after repair, setup WNS -30.7 ps, TNS -74.5 ps at ss, hold WNS 10.0 ps at ff
+    groute_repair: setup WNS -1.9 ps, TNS -1.9 ps at ss
+    groute_repair: hold WNS 10.0 ps at ff
+
+Global routing ended with no overflow (13.65% of the resources used, M7
+0.06%). Its detailed route's first two passes left 57,667 and 17,771
+markers (run 28: 57,416 and 18,118), at about 25 minutes a pass at eight
+threads beside the slice's sign-off and the trials below.

@@ -20,7 +20,8 @@ read on the route's extraction. Run 26 routed the top on the RTL after
 b14faa6 and run 25's slice views. Run 28 rebuilt the top on run 27's slice
 with a new grid and abstract. Run 29 is ``make -j 2 signoff`` from a
 clean checkout on a replaced machine, with a second post-route round at
-the slice. Run 27 is ``make signoff`` from a clean
+the slice. Run 30 takes the slice again from its placement, with its
+port registers kept in the port strip. Run 27 is ``make signoff`` from a clean
 checkout in a build folder of its own, with three changes to the slice's
 tree stage; its detailed route rows too give the timing that the
 post-route stage read on the route's extraction. The DRC column gives the router's marker count after
@@ -1422,6 +1423,28 @@ count. Every run after the first read the RTL with
      - 0
      - 
      - ``29_clean_signoff``
+   * - 30
+     - slice
+     - 77,558
+     - placed, port registers moved into the strip
+     - -25.4
+     - -0.62
+     - -4.7
+     - 
+     - 
+     - 
+     - ``30_slice_port_registers``
+   * - 30
+     - slice
+     - 77,558
+     - clock tree, after the leaf buffers of branch sinks
+     - -36.3
+     - -0.90
+     - -3.7
+     - 
+     - 
+     - 
+     - ``30_slice_port_registers``
 
 Rows 7a to 7c, 7e and 7f each placed the slice with the changes of one
 group of units alone, and rows 12a to 12d placed the merge of those groups.

@@ -1,0 +1,76 @@
+Run 30: the slice's port registers kept in the port strip
+==========================================================
+
+Run 29's slice sign-off had its worst setup path at a port register
+placed far from its pin. Read on its final database::
+
+    blk_data[151] pin              (86.2, 0.0) um
+    input64 (BUFx2, port buffer)   (86.6, 5.7)
+    _2119_ (INVx2)                 (87.2, 4.1)
+    wire16271 (BUFx8, wire buffer) (87.3, 18.6)
+    blk_data_q[151] (SDFHx1)       (86.1, 74.3)
+
+The macro plan keeps a 12.96 um port strip under the lower bank row for
+the boundary registers, but nothing held them there. Of the slice's 1,144
+flops at its top level, 829 stood in the strip and 315 above it, up to
+117 um from the edge (counted in 13 um bands on run 29's final database).
+
+Two trials on run 29's grid database (``pdn.odb``), with the placement
+script of 52574a0 otherwise unchanged, six threads. Port registers are
+the flops whose D is on an input port's net, or whose output is on an
+output port's net, directly or through one inverter or buffer (the slice
+stores its flops inverted), with the test ports, clock and reset left out:
+1,129 of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - Setup WNS (ps)
+     - TNS (ns)
+     - Hold WNS (ps)
+     - Port registers above the strip
+   * - run 29 (as built)
+     - -24.3
+     - -0.59
+     - -16.4
+     - (315 top-level flops, final database)
+   * - trial 1: the port registers in an ``INCLUSIVE`` region over the strip, global placement
+     - -66.3
+     - -4.90
+     - -6.3
+     - not counted
+   * - trial 2: after global placement, each port register above the strip moved into it at its own x, then the usual legalization
+     - -25.4
+     - -0.62
+     - -4.7
+     - 4 of 1,129 (309 moved)
+
+Trial 1's global placement warned ``[WARNING GPL-0302] Target density
+0.6000 is too low for the available free area.``, and its worst paths
+were the slice's own (``u_sequence_cursor``, ``u_rebuild``), not port
+paths: the region changed the whole placement. Trial 2 left the internal
+paths as they were (the worst ``u_copier/a_q[38]`` to the scoreboard,
+-25.4 ps) and legalization moved no cell further than before (13.9 um at
+most). Commit 27cbb50 makes trial 2 part of the slice's placement
+(``flow/scripts/port_registers.tcl``).
+
+Run 30 takes the slice from that placement, in the main build folder at
+six threads, beside run 29's top::
+
+    port_registers: 309 of 1129 port registers moved into the port strip (below y = 12.98 um)
+    place: before timing repair, setup WNS -272.8 ps, TNS -74264.8 ps at ss
+    port_registers: 4 of 1129 port registers above the port strip after legalization
+    place: setup WNS -25.4 ps, TNS -621.4 ps at ss
+    place: hold WNS -4.7 ps at ff, ideal clocks
+
+The clock tree (run 29's figures in brackets): the input branch's root now
+stands in the strip at (66.5, 9.5) um (66.4, 39.3), and the port
+registers' clocks arrive later, nearer the rest::
+
+    cts: inputs registers 548, latency at ss 347.5 to 412.0 ps, mean 396.1 ps     (336.0 to 394.7, mean 380.0)
+    cts: outputs registers 590, latency at ss 404.1 to 415.4 ps, mean 410.3 ps    (382.5 to 399.0, mean 388.7)
+    cts: main registers 4837, latency at ss 413.7 to 443.5 ps, mean 429.1 ps      (414.2 to 444.0, mean 429.6)
+    cts: setup WNS -53.8 ps, TNS -1064.2 ps at ss                                  (-32.0 ps, -915.7 ps)
+    cts: hold WNS -0.0 ps at ff                                                    (+0.8 ps)
+    cts_branch_sinks: setup WNS -36.3 ps, TNS -902.3 ps at ss, hold WNS -3.7 ps at ff   (-32.0, -893.9, -8.3)
