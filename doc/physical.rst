@@ -502,10 +502,11 @@ database), so touching a file does not rebuild anything.
      - Power grid and, at the top, the bumps (``pdn.odb``)
    * - ``slice-place``, ``top-place``
      - Placement at a target density of ``PLACE_DENSITY`` (0.60) in the
-       slice and ``TOP_PLACE_DENSITY`` (0.45) at the top; in the slice,
-       the port registers that global placement leaves above the port
-       strip moved into it at their own x (``port_registers.tcl``); scan
-       stitching,
+       slice and ``TOP_PLACE_DENSITY`` (0.45) at the top; with
+       ``PORT_REGISTERS=1`` (off: it cost setup and hold on the global
+       routes in run 30), the slice's port registers that global placement
+       leaves above the port strip moved into it (``port_registers.tcl``);
+       scan stitching,
        port buffers, design repair, setup repair bounded to
        ``REPAIR_ITERATIONS`` (50) and timing reports (``place.odb``)
    * - ``slice-abstract``

@@ -2,6 +2,9 @@
 
 FLOW_THREADS ?= 5
 PLACE_DENSITY ?= 0.60
+# 1 moves the slice's port registers into its port strip after global
+# placement (flow/scripts/port_registers.tcl); off, see place.tcl (run 30)
+PORT_REGISTERS ?= 0
 # The top's spine is a third full. At the slice's density its placer packed
 # the stream directory into the middle of the spine, across which every
 # column link runs, and global routing overflowed there.
@@ -113,10 +116,10 @@ $(SLICE_DIR)/pdn.odb: $(SLICE_DIR)/pdn.hash
 	@grep -E "PSM-00" $(SLICE_DIR)/pdn.log
 
 $(SLICE_DIR)/place.hash: $(SLICE_DIR)/pdn.odb flow-force
-	$(call input_hash,$(SLICE_DIR)/pdn.odb $(FLOW_COMMON) flow/scripts/place.tcl flow/scripts/port_registers.tcl flow/scripts/scan_stitch.tcl flow/sdc/sce_slice.sdc flow/sdc/sce_slice.func.sdc,$(PLACE_DENSITY) $(REPAIR_TNS) $(REPAIR_ITERATIONS))
+	$(call input_hash,$(SLICE_DIR)/pdn.odb $(FLOW_COMMON) flow/scripts/place.tcl flow/scripts/port_registers.tcl flow/scripts/scan_stitch.tcl flow/sdc/sce_slice.sdc flow/sdc/sce_slice.func.sdc,$(PLACE_DENSITY) $(REPAIR_TNS) $(REPAIR_ITERATIONS) $(PORT_REGISTERS))
 
 $(SLICE_DIR)/place.odb: $(SLICE_DIR)/place.hash
-	$(SLICE_ENV) PLACE_DENSITY=$(PLACE_DENSITY) REPAIR_TNS=$(REPAIR_TNS) REPAIR_ITERATIONS=$(REPAIR_ITERATIONS) SCAN_OFFSET=0 $(OPENROAD) flow/scripts/place.tcl > $(SLICE_DIR)/place.log 2>&1 || (tail -20 $(SLICE_DIR)/place.log; exit 1)
+	$(SLICE_ENV) PORT_REGISTERS=$(PORT_REGISTERS) PLACE_DENSITY=$(PLACE_DENSITY) REPAIR_TNS=$(REPAIR_TNS) REPAIR_ITERATIONS=$(REPAIR_ITERATIONS) SCAN_OFFSET=0 $(OPENROAD) flow/scripts/place.tcl > $(SLICE_DIR)/place.log 2>&1 || (tail -20 $(SLICE_DIR)/place.log; exit 1)
 	@grep -E "^(place|scan_stitch|port_registers):" $(SLICE_DIR)/place.log
 
 # Abstract and timing views of the routed slice for the top, one corner per

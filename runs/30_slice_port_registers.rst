@@ -74,3 +74,25 @@ registers' clocks arrive later, nearer the rest::
     cts: setup WNS -53.8 ps, TNS -1064.2 ps at ss                                  (-32.0 ps, -915.7 ps)
     cts: hold WNS -0.0 ps at ff                                                    (+0.8 ps)
     cts_branch_sinks: setup WNS -36.3 ps, TNS -902.3 ps at ss, hold WNS -3.7 ps at ff   (-32.0, -893.9, -8.3)
+
+Global routes
+-------------
+
+Run 30's global route stage against run 29's::
+
+    groute: before repair, setup WNS -263.0 ps, TNS -20984.1 ps at ss, hold WNS -116.8 ps at ff     (-288.6 ps, -14,567.6 ps, -78.7 ps)
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    [INFO RSZ-0046] Found 2253 endpoints with hold violations.
+            0 |       0 |       0 |            0 |    +0.0% | -121.871 | -54581.797 | u_copier/fill_row_q[2]$_DFF_P_/D
+        final |       1 |      19 |            0 |    +2.4% | -67.004 | -1578.413 | gen_reset[7].rst_q$_DFF_P_/SI
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    groute: after repair, setup WNS -142.1 ps, TNS -10938.9 ps at ss, hold WNS -67.0 ps at ff       (-44.5 ps, -369.8 ps, +10.0 ps)
+
+The setup repair stopped 98 ps short of run 29's and the hold repair,
+which may not worsen setup, stopped at -67.0 ps. Which paths hold the
+setup miss, and whether the port registers' new places cause it (longer
+wires on their inner side, or hold buffers crowding the strip), was not
+traced before this was written; the stage went on to its incremental
+route. Judged at global route, the move is worse as it stands, so
+``PORT_REGISTERS`` (default 0) now turns it off, and the flow places as
+in run 29.

@@ -14,7 +14,12 @@ set_dont_use $dont_use_cells
 # netlist at each reweighting, which took over 40 minutes a pass on the
 # slice, so timing is repaired after placement instead.
 global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
-if {$design eq "sce_slice"} {
+# Port registers moved into the slice's port strip (PORT_REGISTERS=1, run
+# 30): placement read the same, but on the global routes setup read
+# -142.1 ps and hold -67.0 ps after repair, against -44.5 ps and +10.0 ps,
+# so the flow leaves it off
+set port_move [expr {$design eq "sce_slice" && [info exists ::env(PORT_REGISTERS)] && $::env(PORT_REGISTERS)}]
+if {$port_move} {
     source flow/scripts/port_registers.tcl
 }
 
@@ -53,7 +58,7 @@ if {$::env(REPAIR_ITERATIONS) > 0} {
 }
 optimize_mirroring
 check_placement -verbose
-if {$design eq "sce_slice"} {
+if {$port_move} {
     set above 0
     dict for {name flop} $port_regs {
         if {[[$flop getBBox] yMax] > $strip_top} {

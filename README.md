@@ -154,11 +154,13 @@ Open (see `signoff/pending`, `doc/design_review.rst` and `runs/`):
   port hold budget against the input branch's clock is still open
   (DR-20). The worst setup path ends at a port register that the placer
   put 74 um above its pin; 315 of the slice's 1,144 top-level flops stood
-  above the 13 um port strip. Placement now moves the port registers
-  that global placement leaves above the strip into it (commit 27cbb50,
-  `flow/scripts/port_registers.tcl`); run 30 takes the slice
-  on from there in the main build folder, and its figures so far are in
-  `runs/29_clean_signoff.rst`.
+  above the 13 um port strip. Run 30 moved the port registers that
+  global placement leaves above the strip into it (commit 27cbb50,
+  `flow/scripts/port_registers.tcl`): placement read the same (-25.4 ps,
+  hold -4.7 ps), but on the global routes setup read -142.1 ps and hold
+  -67.0 ps after repair, against run 29's -44.5 ps and +10.0 ps, so the
+  move is now off (`PORT_REGISTERS=0`) until that is traced
+  (`runs/30_slice_port_registers.rst`).
 - The top of run 26 (RTL after b14faa6, run 25's slice views) is routed
   with a GDS, and its whole sign-off fails (`runs/26_top_routed_new_rtl.rst`):
   setup -5.9 ps, scan outputs -71.1 ps in function mode, hold -37.0 ps
