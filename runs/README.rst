@@ -1445,6 +1445,17 @@ count. Every run after the first read the RTL with
      - 
      - 
      - ``30_slice_port_registers``
+   * - 30
+     - slice
+     - 77,558
+     - global routes, after repair (the stage's own reading)
+     - -142.1
+     - -10.94
+     - -67.0
+     - 
+     - 
+     - 
+     - ``30_slice_port_registers``
 
 Rows 7a to 7c, 7e and 7f each placed the slice with the changes of one
 group of units alone, and rows 12a to 12d placed the merge of those groups.
