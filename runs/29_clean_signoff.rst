@@ -149,6 +149,16 @@ this slice's views while the slice's sign-off ran::
     groute_repair: hold WNS 10.0 ps at ff
 
 Global routing ended with no overflow (13.65% of the resources used, M7
-0.06%). Its detailed route's first two passes left 57,667 and 17,771
-markers (run 28: 57,416 and 18,118), at about 25 minutes a pass at eight
-threads beside the slice's sign-off and the trials below.
+0.06%). The detailed route took 108 minutes at eight threads (12.9 GB at
+peak), beside the slice's sign-off and run 30, and its nine passes left
+57,667, 17,771, 15,629, 3,267, 1,611, 1,102, 807, 641 and 533 markers
+(run 28 on run 27's slice: 383 after the same nine)::
+
+    route: 533 detailed route markers
+
+Of the 533, 351 are shorts, 78 end-of-line keep-outs and 77 metal
+spacing; 359 have VDD or VSS among their nets (run 28: 299 of 383),
+again at the rail stacks under the M7 pairs every 5.4 um, in the spine
+(x = 306 and 652 um among them). The first post-route round had begun
+when this was written; the rounds, the final database, the GDS, the
+top's sign-off and the own checks follow in this run's build folder.

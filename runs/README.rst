@@ -1423,6 +1423,28 @@ count. Every run after the first read the RTL with
      - 0
      - 
      - ``29_clean_signoff``
+   * - 29
+     - top
+     - 46,090
+     - repaired global routes on run 29's slice views
+     - -1.9
+     - -0.00
+     - 10.0
+     - 0
+     - 
+     - 
+     - ``29_clean_signoff``
+   * - 29
+     - top
+     - 46,090
+     - detailed route (nine passes)
+     - 
+     - 
+     - 
+     - 
+     - 533
+     - 
+     - ``29_clean_signoff``
    * - 30
      - slice
      - 77,558

@@ -78,7 +78,7 @@ clock tree database of run 21, so they are estimates.
 | Channels between slices | at most 12 um | 10.04 um; the spine is 68.04 um (DR-18) | runs 4 and 22t |
 | SLVT share | at most 35% of cells | 21.4% (slice, routed, run 25) and 12.7% (top, run 26's routed database) | `make physical-figures`, runs 25 and 26 |
 | Slice routing | no overflow, routed | run 25: routed with GDS; global route overflow 0; ten passes to 1,058 markers and 617 after the post-route stage, 539 of them in one 20 um window of the port strip that holds 466 pins and 529 hold buffers; sign-off's `routing`, `lvs` (51 shorts) and `drc` (34 markers in 4 rules) fail there; run 27, with the SRAM clock pins behind leaf buffers of their own and the scan chains stitched by clock leaf: global route overflow 0, ten passes to 6 markers (M4 shorts at one bank's pin edge), 0 after its post-route round; sign-off's `routing`, `lvs` and `drc` (69 windows drawn) find nothing beyond their stale pending rows; run 29: the same route (6 markers), 0 after each of two post-route rounds, and sign-off's `routing`, `drc` and `lvs` pass | runs 22, 25, 27 and 29 |
-| Top routing | no overflow, routed | run 24: eight passes to 113 markers and 8 after its post-route stage (slice tree views); run 26: global route overflow 0, nine passes to 305 markers, 153 after its post-route round, and a GDS with run 25's slice merged in, in which the four flipped slices stood out of place (sign-off's drc and lvs; `gds.py` fixed in 2b46b41, not yet checked); sign-off's `routing` finds 11 via markers; run 27: global route overflow 0, detailed route running | runs 24, 26 and 27 |
+| Top routing | no overflow, routed | run 24: eight passes to 113 markers and 8 after its post-route stage (slice tree views); run 26: global route overflow 0, nine passes to 305 markers, 153 after its post-route round, and a GDS with run 25's slice merged in, in which the four flipped slices stood out of place (sign-off's drc and lvs; `gds.py` fixed in 2b46b41, not yet checked); sign-off's `routing` finds 11 via markers; run 27: global route overflow 0, 383 markers after nine passes, 109 after two post-route rounds (its build folder was lost before its sign-off); run 29 (clean checkout, run 28's grid): global route overflow 0, nine passes to 533 markers, 359 of them with a supply net at the rail stacks under the M7 pairs every 5.4 um; its post-route rounds were running | runs 24, 26, 27 and 29 |
 | Mutants | 26 of 30 and 14 of 20 | slice 28 and 17, top 28 and 16 (both pass) | CI at 954efc9 |
 | Coverage | 90% of lines and branches | top 95.5% and 94.1%, slice 94.7% and 93.3% (in CI) | CI at 954efc9 |
 | Four-state reset simulation | no control output unknown | none of 121 unknown in 408 cycles after reset | `make xsim` on the frozen RTL (49163c8) |
@@ -178,8 +178,8 @@ Open (see `signoff/pending`, `doc/design_review.rst` and `runs/`):
   bands that the slices reserve for them (DR-18, run 22t).
 - `make signoff` from a clean checkout: run 27's build folder was lost
   with the machine before its sign-off ended. Run 29 built the slice to
-  its GDS and views and ran its whole sign-off (above), and its top was in
-  its detailed route when this was written; the top's sign-off and the
+  its GDS and views and ran its whole sign-off (above), and its top had routed
+  to 533 markers and begun its post-route rounds when this was written; the top's sign-off and the
   own checks follow in that run.
 - Literal and sequence rates, the output rate, the swap bound for blocks
   with raw literals and large FSE tables, and compressed Zstandard blocks of
