@@ -171,8 +171,12 @@ Open (see `signoff/pending`, `doc/design_review.rst` and `runs/`):
   pin edges, where the abstract hid the slice's own shapes from the top's
   router. Run 28 rebuilds the top with the rail stacks at the deck's cut
   pitch, the slice's strip shapes as obstructions, a denser M7, M8 and M9
-  grid and the slice's supply straps given in pieces; its routes and
-  sign-off are not in yet (`runs/28_top_grid_and_abstract.rst`).
+  grid and the slice's supply straps given in pieces
+  (`runs/28_top_grid_and_abstract.rst`); its build folder was lost with
+  the machine during its second post-route round. Run 29's top, on the
+  same flow, routed to 533 markers, 359 of them with a supply net at the
+  denser rail stacks, so whether M7 stays at 5.4 um is still to be
+  judged on its routed database and drop map (`runs/29_clean_signoff.rst`).
 - The top's spine is 68.04 um, not the plan's 30 um: the global router
   keeps the four buses in the spine and does not take them into the M6
   bands that the slices reserve for them (DR-18, run 22t).
