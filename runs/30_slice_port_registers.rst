@@ -89,10 +89,33 @@ Run 30's global route stage against run 29's::
     groute: after repair, setup WNS -142.1 ps, TNS -10938.9 ps at ss, hold WNS -67.0 ps at ff       (-44.5 ps, -369.8 ps, +10.0 ps)
 
 The setup repair stopped 98 ps short of run 29's and the hold repair,
-which may not worsen setup, stopped at -67.0 ps. Which paths hold the
-setup miss, and whether the port registers' new places cause it (longer
-wires on their inner side, or hold buffers crowding the strip), was not
-traced before this was written; the stage went on to its incremental
-route. Judged at global route, the move is worse as it stands, so
-``PORT_REGISTERS`` (default 0) now turns it off, and the flow places as
-in run 29.
+which may not worsen setup, stopped at -67.0 ps. Judged at global route,
+the move is worse as it stands, so ``PORT_REGISTERS`` (default 0) now
+turns it off, and the flow places as in run 29.
+
+The stage's end, read afterwards from its log and reports in the main
+build folder: the hold repair found 2,253 endpoints (run 29: 1,835) and
+a hold TNS of -54.6 ns before it, and grew the cell area by 2.4%; the
+legalization after it moved 7,066 new and resized cells (run 29: 4,511),
+up to 22.2 um. On the legalized placement's global routes the stage read::
+
+    groute: 6749 cells added, 90608 kept in place      (run 29: 4137)
+    groute: setup WNS -918.0 ps, TNS -58559.6 ps at ss (run 29: -87.8 ps, -530.8 ps)
+    groute: hold WNS -66.8 ps at ff                    (run 29: +7.9 ps)
+
+All 20 of the worst setup paths in ``groute_setup.txt`` start at input
+ports (10 at ``blk_data``, 10 at ``fill_data``). The worst,
+``blk_data[254]`` to its port register, runs through ten hold buffers
+and the port buffer (BUFx2, 47 to 172 ps each) after an input budget of
+823.2 ps on a clock reference of 468.5 ps, and arrives 918 ps late. The
+constraints give each data input a minimum input delay of 0 at the
+registers' mean clock arrival (``flow/sdc/sce_slice.sdc``), so an input
+port's hold slack is its path's own delay less the capture clock's lead
+over that mean. A port register moved next to its pin has no wire left
+to cover that, and its path already spends 70% of the period on the
+budget: the hold repair puts its buffers on exactly the paths with the
+least setup room. The move therefore needs the input hold budget
+(DR-20) settled first, or the input registers left where the placer
+puts them and only the output registers moved; neither was run.
+``groute_repair`` then brought setup to -501.8 ps and hold to +10.0 ps,
+and run 30 was stopped there.
