@@ -105,8 +105,8 @@ up to 22.2 um. On the legalized placement's global routes the stage read::
 
 All 20 of the worst setup paths in ``groute_setup.txt`` start at input
 ports (10 at ``blk_data``, 10 at ``fill_data``). The worst,
-``blk_data[254]`` to its port register, runs through ten hold buffers
-and the port buffer (BUFx2, 47 to 172 ps each) after an input budget of
+``blk_data[254]`` to its port register, runs through eleven hold buffers
+(BUFx2, 33 to 172 ps each), the port buffer and one inverter, after an input budget of
 823.2 ps on a clock reference of 468.5 ps, and arrives 918 ps late. The
 constraints give each data input a minimum input delay of 0 at the
 registers' mean clock arrival (``flow/sdc/sce_slice.sdc``), so an input
