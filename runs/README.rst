@@ -21,7 +21,9 @@ b14faa6 and run 25's slice views. Run 28 rebuilt the top on run 27's slice
 with a new grid and abstract. Run 29 is ``make -j 2 signoff`` from a
 clean checkout on a replaced machine, with a second post-route round at
 the slice. Run 30 takes the slice again from its placement, with its
-port registers kept in the port strip. Run 27 is ``make signoff`` from a clean
+port registers kept in the port strip. Run 31 repeats run 29's first
+post-route round on the slice in a scratch folder, with the repair's new
+nets estimated. Run 27 is ``make signoff`` from a clean
 checkout in a build folder of its own, with three changes to the slice's
 tree stage; its detailed route rows too give the timing that the
 post-route stage read on the route's extraction. The DRC column gives the router's marker count after
@@ -1478,6 +1480,28 @@ count. Every run after the first read the RTL with
      - 
      - 
      - ``30_slice_port_registers``
+   * - 30
+     - slice
+     - 77,558
+     - repaired global routes, where the run was stopped
+     - -501.8
+     - -32.33
+     - 10.0
+     - 
+     - 
+     - 
+     - ``30_slice_port_registers``
+   * - 31
+     - slice
+     - 77,558
+     - trial: run 29's first post-route round with the new nets estimated, routed, on its extraction
+     - -331.0
+     - -1.30
+     - 0.0
+     - 
+     - 19
+     - 
+     - ``31_slice_round_trial``
 
 Rows 7a to 7c, 7e and 7f each placed the slice with the changes of one
 group of units alone, and rows 12a to 12d placed the merge of those groups.

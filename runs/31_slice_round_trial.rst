@@ -1,0 +1,95 @@
+Run 31: a post-route round on run 29's routed slice, with the new nets estimated
+==================================================================================
+
+Run 29's first post-route round on the slice read +0.5 ps of setup after
+its repair, and the extraction after its route read -136.3 ps
+(``runs/29_clean_signoff.rst``). Its repairs warned ``[WARNING EST-0027]
+no estimated parasitics. Using wire load models.``, so the nets that a
+repair makes were timed without wire. This run tries the round again on
+the same input, run 29's ``route.odb`` and ``route.spef`` (copied by link
+into a scratch folder, outside the project's build folder), with the
+repair's own nets estimated, and routes it, to see whether the estimate
+then meets the extraction. The flow's ``eco.tcl`` and ``eco_route.tcl`` of
+commit ba7ed6f served, with one line added to a copy of ``eco.tcl`` after
+``global_route -start_incremental``; four threads, beside run 29's top.
+
+Trial 1, ``est::set_parasitics_src global_routing``: the repair stopped at
+once::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_sequence_cursor/_2991_/Y' and net 'u_sequence_cursor/_2323_' at grid (101745, 117135): found route to 1 pins, expected 3
+
+Trial 2, ``est::set_parasitics_src placement``: no EST-0027 in the log,
+and the nets that the repairs make or change get a placement estimate,
+while the rest keep the SPEF. The repair against run 29's round 1::
+
+    eco: before repair, setup WNS -17.8 ps, TNS -133.5 ps at ss, hold WNS -7.4 ps at ff     (the same)
+    [INFO RSZ-0038] Inserted 130 buffers in 126 nets.                                       (124 buffers in 126 nets)
+    [INFO RSZ-0046] Found 54 endpoints with hold violations.                                 (38)
+    [INFO RSZ-0032] Inserted 64 hold buffers.                                                (41)
+    eco: after repair, setup WNS 0.5 ps, TNS 0.0 ps at ss, hold WNS 0.0 ps at ff, on the parasitics read   (0.5, 0.0, 0.2)
+    eco: 194 cells added, 95156 kept in place                                                (165)
+
+Its route (55 minutes at four threads, 28.0 GB at peak) left 4,826, 216,
+153, 65, 57, 57, 21, 21, 19, 19 and 19 markers::
+
+    eco_route: round 1, 435 nets to route
+    eco_route: 19 detailed route markers (eco1_drc.rpt)
+
+and its extraction, read as the next round would read it::
+
+    read_timing: eco1 setup WNS -331.0 ps, TNS -1296.6 ps at ss, hold WNS 0.0 ps at ff     (run 29: -136.3 ps, -568.6 ps, -4.7 ps)
+
+The worst endpoints are two window banks' ``wdata_in[10]`` (-331.0 and
+-327.9 ps), ``u_copier/x_data_q[6]`` (-197.2 ps) and ``blk_data_q[151]``
+(-133.6 ps); the worst slew is 1.850 ns at ``u_copier/wire16206/A``
+(0.642 ns in run 29's final database). So the estimate of the new nets
+did not bring the round's figure nearer its extraction.
+
+Diagnosis
+---------
+
+The nets that the round reroutes are far longer than their pins' spread.
+Two of the worst, with the detailed route wire length of
+``report_wire_length -detailed_route``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Pins
+     - Before the round (``route.odb``)
+     - After run 29's round 1
+     - After trial 2
+   * - ``u_copier/_07749_``, AOI221x1 at x = 80.4 um
+     - to the flop at x = 130.2 um before; to the round's ``wire16187`` at x = 103.1 um after
+     - 54.7 um, 11.9 fF
+     - 172.6 um, 26.7 fF
+     - 188.9 um, 31.6 fF
+   * - ``u_copier/_02999_``, NOR2x1 at (89.1, 38.6) um
+     - two AO21 loads, 64 um apart; one of them replaced by ``wire16206`` at (62.6, 24.0) um
+     - 92.0 um, 21.7 fF
+     - 175.0 um, 33.0 fF
+     - 441.4 um, 67.4 fF
+
+The router follows the guides that the round's incremental global route
+gives: in the trial, ``_07749_``'s guides span y = 47.3 to 114.0 um for
+pins at y = 56, and ``_02999_``'s span the slice from x = 47.3 to 148.8
+um and y = 0 to 112.3 um. Counted over every net of the round's new and
+resized cells (the guides' box against the pins' box, in half
+perimeters): in run 29's round 1, 54 of 397 nets have guides more than
+20 um longer than their pins' box and 13 more than 50 um; in trial 2, 51
+of 435 and 9. Both rounds' logs end their incremental global route with
+``[WARNING GRT-0115] Global routing finished with congestion.``, where
+the global route stage of run 29 had no overflow. The detours lie in the
+copier's region above the port strip (x = 60 to 130 um, y = 24 to
+60 um).
+
+So the round misses its own extraction because the incremental global
+route sends its nets round congestion that the repair does not see,
+whichever estimate it times them with; the wire load model is the smaller
+part. The flow is left as it was (its round keeps no parasitics source of
+its own). Open, and not run: why the incremental route finds congestion
+where the stage's own global route found none (``eco.tcl`` sets none of
+``groute.tcl``'s layer adjustments, and reads its usage from the guides
+of the routed database), and a repair that times each new net on its
+incremental guides before it is routed.
