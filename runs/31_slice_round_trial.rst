@@ -87,9 +87,33 @@ copier's region above the port strip (x = 60 to 130 um, y = 24 to
 So the round misses its own extraction because the incremental global
 route sends its nets round congestion that the repair does not see,
 whichever estimate it times them with; the wire load model is the smaller
-part. The flow is left as it was (its round keeps no parasitics source of
-its own). Open, and not run: why the incremental route finds congestion
-where the stage's own global route found none (``eco.tcl`` sets none of
-``groute.tcl``'s layer adjustments, and reads its usage from the guides
-of the routed database), and a repair that times each new net on its
-incremental guides before it is routed.
+part.
+
+Why the incremental route detours
+---------------------------------
+
+Trial 3 ran the flow's round (no parasitics source) with ``groute.tcl``'s
+layer adjustments set ahead of ``global_route -start_incremental``, and
+``-verbose`` on both ends of the incremental route. Its repair and its
+guides came out the same as run 29's round 1 (54 and 13 nets, the same
+nets first), so the adjustments do not reach the incremental route. Its
+report shows what the incremental route sees::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M4              396239          4888            1.23%             1 /  0 /  1
+    Total          1883456         28824            1.53%             1 /  0 /  1
+    [INFO GRT-0014] Routed nets: 322
+    [WARNING GRT-0115] Global routing finished with congestion.
+
+The global route stage counted 3,351,615 resources (run 30's log, the
+same grid); here 1,883,456 remain, and the demand is the 322 rerouted
+nets' alone. The routed wires of every other net are taken off the
+resources, so where the copier's wires fill the tracks, the incremental
+route has nothing left and goes round.
+
+Trial 4 gave both ends of the incremental route ``-infinite_cap``: its
+repair is again the same as run 29's (165 cells, +0.5 ps on the
+parasitics read), the 322 nets take 9,092 um of global route against
+19,695 um, and no net's guides exceed its pins' box by more than 20 um
+(the largest excess is 11.0 um). The detailed router then has to make
+room among its neighbours' wires itself. Its route follows below.
