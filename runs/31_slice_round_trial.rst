@@ -116,4 +116,21 @@ repair is again the same as run 29's (165 cells, +0.5 ps on the
 parasitics read), the 322 nets take 9,092 um of global route against
 19,695 um, and no net's guides exceed its pins' box by more than 20 um
 (the largest excess is 11.0 um). The detailed router then has to make
-room among its neighbours' wires itself. Its route follows below.
+room among its neighbours' wires itself. Its route (54 minutes at four
+threads, 27.6 GB at peak) left 5,103, 690, 461, 126, 48, 43, 35, 35, 19,
+19 and 19 markers, and its extraction read::
+
+    read_timing: eco1 setup WNS -1.0 ps, TNS -1.0 ps at ss, hold WNS -5.6 ps at ff     (run 29: -136.3 ps, -568.6 ps, -4.7 ps)
+
+with ``blk_data_q[253]`` the only setup endpoint below zero and no pin
+over the slew limit in ``report_check_types -max_slew -violators``
+(on run 29's round 1 the second round's repair found 41 slew misses; trial 2 left 22 pins over, up to 1.850 ns). The
+19 markers (14 shorts, 3 end-of-line keep-outs, one cut spacing, one
+metal spacing) are the same count as trial 2's, 7 of them at bank 2's
+pin edge; run 29's round 1 had none after its second attempt, which
+rerouted 1,086 more nets.
+
+Commit after this record puts ``-infinite_cap`` on both ends of the
+post-route round's incremental global route, at both levels. The top's
+rounds have not run with it yet. A second round on trial 4's database,
+with that ``eco.tcl``, follows below.

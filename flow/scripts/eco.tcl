@@ -62,8 +62,15 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# Repair on the incremental global routes
-global_route -start_incremental
+# Repair on the incremental global routes. The incremental route takes
+# the routed wires of every other net off its resources, so where they
+# fill the tracks it sent the round's nets far round (run 31: 54 of 397
+# nets with guides more than 20 um longer than their pins' box, up to
+# 441 um of wire for a 64 um span, and -331.0 ps on the round's
+# extraction). With infinite capacity its guides follow the pins, and the
+# detailed router makes room among its neighbours' wires: the same round
+# then read -1.0 ps on its extraction, against run 29's -136.3 ps.
+global_route -start_incremental -infinite_cap
 
 # Buffer the test controls. Both modes hold them by case analysis, so
 # buffer_ports and repair_design passed them by, and the slice's test_mode
@@ -140,7 +147,7 @@ puts "eco: $touched nets changed"
 # Congestion that the incremental route leaves goes to the detailed router,
 # as in the global route stages: without it the first round on the slice
 # of the clean build (run 27) stopped here with GRT-0232
-global_route -end_incremental -allow_congestion
+global_route -end_incremental -allow_congestion -infinite_cap
 
 # The router runs in a session of its own (eco_route.tcl) on this database,
 # which keeps the incremental global routes as guides. This session holds
