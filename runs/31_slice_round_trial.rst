@@ -130,7 +130,70 @@ metal spacing) are the same count as trial 2's, 7 of them at bank 2's
 pin edge; run 29's round 1 had none after its second attempt, which
 rerouted 1,086 more nets.
 
-Commit after this record puts ``-infinite_cap`` on both ends of the
-post-route round's incremental global route, at both levels. The top's
-rounds have not run with it yet. A second round on trial 4's database,
-with that ``eco.tcl``, follows below.
+Commit ccda5a0 puts ``-infinite_cap`` on both ends of the post-route
+round's incremental global route, at both levels. The top's rounds have
+not run with it yet.
+
+Trial 4's second round and sign-off
+-----------------------------------
+
+The second round, with ``eco.tcl`` of ccda5a0, on trial 4's database and
+its extraction, then ``finish.tcl`` and ``gds.py`` as the flow runs them
+(four threads)::
+
+    eco: before repair, setup WNS -1.0 ps, TNS -1.0 ps at ss, hold WNS -5.6 ps at ff
+    [INFO RSZ-0034] Found 18 slew violations.
+    [INFO RSZ-0032] Inserted 3 hold buffers.
+    eco: after repair, setup WNS 2.3 ps, TNS 0.0 ps at ss, hold WNS 0.4 ps at ff, on the parasitics read
+    eco: 10 cells added, 95356 kept in place
+    eco_route: round 2, 20 nets to route
+    eco_route: 15 detailed route markers (eco2_drc.rpt)
+    finish: setup WNS 2.2 ps, TNS 0.0 ps at ss
+    finish: hold WNS 0.4 ps at ff
+
+(the 18 slew misses are the repair's own, with its 10% margin). Its
+route's passes left 366, 58, 27, 26, 26, 15, 15, 15 and 15 markers.
+
+``signoff run signoff/sce_slice.toml --only slack,electrical,clocks,routing``
+on that final database, GDS and run 29's synthesized netlist and SRAM
+views, from a checkout of ccda5a0 whose build folder held only those
+files (four jobs)::
+
+    FAIL  electrical   19 of 20 items passed, 419 s
+    FAIL  slack        34 of 37 items passed, 420 s
+    FAIL  routing      4 of 10 items passed, 773 s
+    OPEN  clocks       7 of 10 items passed, 968 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run 29 (as built, whole sign-off)
+     - Trial 4 after two rounds
+   * - setup at SS, func
+     - -62.9 ps, 3 endpoints
+     - +3.4 ps (TT +91.4 ps, FF +131.6 ps); ``pending/setup``: "nothing fails under the pending row"
+   * - hold at FF
+     - -2.1 ps, 3 endpoints
+     - -3.6 ps, 5 endpoints, 8.8 ps in all, the same port path ``blk_data[210]``
+   * - slew
+     - 14 pins over 0.32 ns at SS
+     - none; ``pending/slew``: "nothing fails under the pending row"
+   * - port skew at SS
+     - 83.9 ps, 254 registers over
+     - 85.3 ps, 237 over (the same tree)
+   * - routing
+     - passes
+     - fails: 15 router markers and 7 shorts between nets, all at x = 83.9
+       to 84.9 um and y = 41.8 to 49.2 um, along bank 2's pin edge
+       (``u_copier/u_output``'s ``fold_high_q``, ``folded`` and
+       ``gen_lane`` nets); 6 of the markers touch the bank, 2 have VSS on M4
+
+The ``fail pending/...`` lines are the command's note that a pending row
+would no longer be needed for this database; they stand against the
+trial, not against the build folder, whose database is run 29's. Not
+run on the trial: the other 27 checks (``drc``, ``lvs``, ``ir``,
+``gatesim`` among them). The trial closes the slice's setup and slew
+on a scratch database; the flow reaches them only when ``make`` rebuilds
+the slice's rounds with ccda5a0, and the markers at bank 2's pin edge
+and the port hold are still to be cleared there.

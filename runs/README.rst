@@ -1502,6 +1502,28 @@ count. Every run after the first read the RTL with
      - 19
      - 
      - ``31_slice_round_trial``
+   * - 31
+     - slice
+     - 77,558
+     - trial 4: the first round with ``-infinite_cap`` on its incremental global route, routed, on its extraction
+     - -1.0
+     - -0.00
+     - -5.6
+     - 
+     - 19
+     - 
+     - ``31_slice_round_trial``
+   * - 31
+     - slice
+     - 77,558
+     - trial 4's second round, final; sign-off's slack, electrical, clocks and routing on it
+     - 3.4
+     - 0.00
+     - -3.6
+     - 
+     - 15
+     - 
+     - ``31_slice_round_trial``
 
 Rows 7a to 7c, 7e and 7f each placed the slice with the changes of one
 group of units alone, and rows 12a to 12d placed the merge of those groups.
