@@ -159,6 +159,44 @@ peak), beside the slice's sign-off and run 30, and its nine passes left
 Of the 533, 351 are shorts, 78 end-of-line keep-outs and 77 metal
 spacing; 359 have VDD or VSS among their nets (run 28: 299 of 383),
 again at the rail stacks under the M7 pairs every 5.4 um, in the spine
-(x = 306 and 652 um among them). The first post-route round had begun
-when this was written; the rounds, the final database, the GDS, the
-top's sign-off and the own checks follow in this run's build folder.
+(x = 306 and 652 um among them).
+
+The top's post-route rounds
+---------------------------
+
+The machine's session ended during the first round's route; the run
+went on in the next from that round (``make`` reran ``eco1`` from the
+route stage's database, which the hashes kept). The first round::
+
+    eco: before repair, setup WNS -47.9 ps, TNS -346.0 ps at ss, hold WNS 2.0 ps at ff
+    eco: after repair, setup WNS -12.2 ps, TNS -26.4 ps at ss, hold WNS 0.9 ps at ff, on the parasitics read
+    eco: 244 cells added, 72726 kept in place
+    eco_route: attempt 1 stopped at u_spill_fill/u_fifo/gen_entry\[5\].value\[77\]$_DFF_P_/D without an access point
+    eco_route: attempt 2 stopped at gen_column\[2\].u_column/u_fill/payload_q\[193\]$_DFF_P_/SE without an access point
+    eco_route: attempt 3 stopped at u_output_collector/u_fifo/gen_entry\[5\].value\[64\]$_DFF_P_/SE without an access point
+    eco_route: attempt 4, wires taken off all 76224 other nets, to be routed again on their guides
+    eco_route: 393 detailed route markers (eco1_drc.rpt)
+
+Each attempt stopped on ``DRT-1231`` at a pin of a cell that the round
+had not touched, a different one each time, so the fourth routed every
+net again on its guides: 100 minutes at eight threads (13.5 GB at
+peak), nine passes from 57,936 to 393 markers, about as long as the
+route stage itself. The second round::
+
+    eco: before repair, setup WNS -40.3 ps, TNS -151.3 ps at ss, hold WNS -11.3 ps at ff
+    eco: after repair, setup WNS -2.1 ps, TNS -2.1 ps at ss, hold WNS 0.0 ps at ff, on the parasitics read
+    eco: 48 cells added, 73025 kept in place
+    eco_route: attempt 1 stopped at u_spill_fill/u_fifo/gen_entry\[5\].value\[77\]$_DFF_P_/D without an access point
+    eco_route: 255 detailed route markers (eco2_drc.rpt)
+    finish: setup WNS -11.4 ps, TNS -11.5 ps at ss
+    finish: hold WNS -0.2 ps at ff
+
+Its second attempt (51 minutes) left 255 markers: 176 shorts, 35
+end-of-line keep-outs and 26 metal spacing among them, 176 on M3; 166 have
+VDD or VSS among their nets, and 115 lie at x = 650 to 700 um and 42 at
+x = 300 to 350 um, in the spine, where the rail stacks under the M7 pairs
+stand. The first round's repair read -12.2 ps and its extraction -40.3 ps:
+the same miss as at the slice (run 31), which commit ccda5a0 addresses
+after this run. The GDS (``runs/sce_top_route.png``) was streamed with
+this run's slice merged in.
+
