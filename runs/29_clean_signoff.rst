@@ -200,3 +200,55 @@ the same miss as at the slice (run 31), which commit ccda5a0 addresses
 after this run. The GDS (``runs/sce_top_route.png``) was streamed with
 this run's slice merged in.
 
+
+The top's sign-off
+------------------
+
+``signoff run signoff/sce_top.toml`` on 52574a0's checkout, whole, six
+jobs, on the final database and the GDS with the slice merged in::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    OPEN  size         1 of 2 items passed, 44 s
+    PASS  structure    7 of 7 items passed, 76 s
+    PASS  design       14 of 14 items passed, 128 s
+    PASS  equiv        6 of 6 items passed, 140 s
+    PASS  bench        15 of 15 items passed, 167 s
+    PASS  crossings    3 of 3 items passed, 218 s
+    PASS  coverage     3 of 3 items passed, 231 s
+    PASS  placement    4 of 4 items passed, 622 s
+    PASS  gatesim      24 of 24 items passed, 707 s
+    PASS  rtl          7 of 7 items passed, 805 s
+    PASS  grid         7 of 7 items passed, 1246 s
+    PASS  mutants      2 of 2 items passed, 1618 s
+    OPEN  lvs          6 of 7 items passed, 1688 s
+    PASS  macros       7 of 7 items passed, 1778 s
+    FAIL  electrical   19 of 20 items passed, 2398 s
+    PASS  parasitics   3 of 3 items passed, 2401 s
+    FAIL  slack        30 of 34 items passed, 2403 s
+    PASS  corners      11 of 11 items passed, 2403 s
+    PASS  exceptions   3 of 3 items passed, 3613 s
+    FAIL  clocks       10 of 12 items passed, 3614 s
+    PASS  constrained  19 of 19 items passed, 3614 s
+    PASS  sdc          20 of 20 items passed, 3615 s
+    PASS  power        3 of 3 items passed, 3756 s
+    FAIL  ir           2 of 3 items passed, 4331 s
+    OPEN  routing      3 of 20 items passed, 5064 s
+
+``electrical``, ``clocks`` and ``ir`` fail only on pending rows of run
+26 that nothing fails under any more (slew, clock slew, port skew, IR
+drop), and ``slack`` on one of them (the scan outputs' setup) besides
+its real misses; those rows are removed since. The misses::
+
+    fail setup/func/SS: -0.011384 ns (at least 0), u_registers/cmd_word_q[2]$_DFFE_PP_/QN to u_stream_directory/candidate_q$_SDFF_PN0_/D; 12 of 34919 endpoints miss, by 0.06122 ns in all
+    fail hold/func/FF: -0.000194 ns (at least 0), u_stream_parser/head_data[59]$_DFF_P_/QN to gen_column[0].u_column/u_dispatch/payload_q[75]$_DFF_P_/D; 2 of 34919 endpoints miss, by 0.000203 ns in all
+    fail shorts: 14 shorts: VDD to VSS to clknet_1_0__leaf_u_spill_fill/u_order/gen_entry[13].entry_clk to clknet_leaf_15_gen_column[2].u_column/u_fill/payload_clk, fill_data[132] to net40, fill_data[138] to net18951, fill_data[143] to net21524, fill_data[147] to net17558 and 9 more
+    fail cells: 45388 cells (at most 36000), buffers and ties aside; 24000 planned
+
+``routing`` lists 246 markers (175 shorts, 145 of them on M3; 166 with
+VDD or VSS; 106 at x = 650 to 700 um and 42 at x = 300 to 350 um in the
+spine). The IR drop, static with the 216 and 213 points of
+``power.sources``, is 1.21% on VDD and 1.18% on VSS against 1.6% (run
+26: 5.52% and 5.83%), so the grid of run 28 (M7 pairs every 5.4 um,
+denser M8 and M9) meets the drop, and its rail stacks in the spine are
+where the router's supply shorts lie. The hold at FF is -0.2 ps where
+run 26 read -37.0 ps.

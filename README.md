@@ -14,9 +14,8 @@ The picture is the routed slice's GDS of run 29
 (`runs/29_clean_signoff.rst`, `make signoff` from a clean checkout), drawn from
 `build/sce_slice/final.gds` by `make slice-route-picture`: the SRAM macros
 (hatched, black boxes in the GDS) and the routed standard cells around
-them. `runs/sce_top_route.png` is the top's GDS of run 26
-(`runs/26_top_routed_new_rtl.rst`), on the RTL after commit b14faa6 and
-routed on run 25's slice views, with that slice merged in.
+them. `runs/sce_top_route.png` is the top's GDS of the same run, with
+run 29's slice merged in.
 `runs/sce_slice_place.png` is the placed slice of run 21 with its straps
 and the three M6 bands reserved for the top.
 
@@ -70,19 +69,19 @@ clock tree database of run 21, so they are estimates.
 | Copy rate (`copy_bytes_per_cycle` / `COPY_BYTES`) | at least 0.95 | 15.858 / 16 = 0.991 | bench run `test=workload` |
 | Context swap | at most 300 cycles | 264 cycles (`SWAP_MAX`) in the workload run, and at most 270 in swap8; the slice unit bench's worst swap case reaches the counter's 1,023 | bench runs `test=workload`, `test=swap8`; `tests/unit/slice/run.sh` |
 | Output rate | 32 bytes a cycle | 20.0 bytes a cycle | bench run `test=backpressure` |
-| Clock, slice | 850 MHz (1.176 ns) at SS, placed within 60 ps | placed setup WNS -24.3 ps, TNS -0.59 ns, hold -16.4 ps on the frozen RTL; -41.0 ps after the tree and -6.8 ps (hold +2.8 ps) on the repaired global routes; routed, sign-off reads -128.0 ps setup (56 endpoints) and -10.7 ps hold (run 22); run 25, routed after one post-route round: sign-off reads -117.1 ps setup (185 endpoints, worst a port path in the crowded port strip) and -21.3 ps hold at FF (32 endpoints); run 27 (clean build, new tree stage): -32.0 ps and +0.8 ps after the tree, -11.0 ps and +10.0 ps on the repaired global routes, -17.8 ps and -7.4 ps on the detailed route's extraction; whole sign-off on its final database: -136.3 ps setup at SS (17 endpoints, 0.54 ns in all), -24.7 ps at TT (1 endpoint) and -4.7 ps hold at FF (9 endpoints); run 29 (clean checkout, the same stages, then a second post-route round): the flow reads -65.1 ps and +0.1 ps, and whole sign-off -62.9 ps setup at SS (3 endpoints, the port path blk_data[151]) and -2.1 ps hold at FF (3 endpoints, port paths) | runs 21, 22, 25, 27 and 29, `runs/29_clean_signoff.rst` |
-| Clock, top | 850 MHz (1.176 ns) at SS, placed within 60 ps | on the 252-row spine: placed +3.3 ps (run 22t); run 24, after the post-route stage on the slice's tree views: -58.9 ps and +0.1 ps; run 26, on the RTL after b14faa6 and run 25's routed slice views, after one post-route round whose route ran again from the guides: the flow reads -82.8 ps (two slice scan outputs) and -37.0 ps, and whole sign-off -5.9 ps setup on 6 endpoints, -71.1 ps on two scan outputs timed in function mode and -37.0 ps hold at FF; run 27 (clean build, on run 27's slice views): placed +1.5 ps, +2.8 ps and +10.0 ps on the repaired global routes, -12.9 ps and +0.8 ps after two post-route rounds (109 router markers) | runs 22t, 24, 26 and 27 |
+| Clock, slice | 850 MHz (1.176 ns) at SS, placed within 60 ps | placed setup WNS -24.3 ps, TNS -0.59 ns, hold -16.4 ps on the frozen RTL; -41.0 ps after the tree and -6.8 ps (hold +2.8 ps) on the repaired global routes; routed, sign-off reads -128.0 ps setup (56 endpoints) and -10.7 ps hold (run 22); run 25, routed after one post-route round: sign-off reads -117.1 ps setup (185 endpoints, worst a port path in the crowded port strip) and -21.3 ps hold at FF (32 endpoints); run 27 (clean build, new tree stage): -32.0 ps and +0.8 ps after the tree, -11.0 ps and +10.0 ps on the repaired global routes, -17.8 ps and -7.4 ps on the detailed route's extraction; whole sign-off on its final database: -136.3 ps setup at SS (17 endpoints, 0.54 ns in all), -24.7 ps at TT (1 endpoint) and -4.7 ps hold at FF (9 endpoints); run 29 (clean checkout, the same stages, then a second post-route round): the flow reads -65.1 ps and +0.1 ps, and whole sign-off -62.9 ps setup at SS (3 endpoints, the port path blk_data[151]) and -2.1 ps hold at FF (3 endpoints, port paths); run 31, a trial on a scratch copy of run 29's routed slice with the post-route rounds of commit ccda5a0 (infinite capacity in their incremental global route): sign-off's `slack` reads +3.4 ps setup at SS and -3.6 ps hold at FF (5 endpoints, port paths), with 15 router markers left | runs 21, 22, 25, 27, 29 and 31, `runs/29_clean_signoff.rst`, `runs/31_slice_round_trial.rst` |
+| Clock, top | 850 MHz (1.176 ns) at SS, placed within 60 ps | on the 252-row spine: placed +3.3 ps (run 22t); run 24, after the post-route stage on the slice's tree views: -58.9 ps and +0.1 ps; run 26, on the RTL after b14faa6 and run 25's routed slice views, after one post-route round whose route ran again from the guides: the flow reads -82.8 ps (two slice scan outputs) and -37.0 ps, and whole sign-off -5.9 ps setup on 6 endpoints, -71.1 ps on two scan outputs timed in function mode and -37.0 ps hold at FF; run 27 (clean build, on run 27's slice views): placed +1.5 ps, +2.8 ps and +10.0 ps on the repaired global routes, -12.9 ps and +0.8 ps after two post-route rounds (109 router markers); run 29 (clean checkout, on run 29's slice views): placed +1.5 ps, -1.9 ps and +10.0 ps on the repaired global routes, -11.4 ps and -0.2 ps after two post-route rounds; whole sign-off -11.4 ps setup at SS (12 endpoints, 61.2 ps in all) and -0.2 ps hold at FF (2 endpoints) | runs 22t, 24, 26, 27 and 29 |
 | Slice cells | 50,000 planned; sign-off's size check allows 1.5 times | 77,558 after synthesis of the frozen RTL; 73,502 counted by the size check (at most 75,000) | run 20; `signoff run --only size` on 49163c8 |
-| Top cells | 24,000 planned; sign-off's size check allows 1.5 times | 45,823 after synthesis; 45,154 counted by the size check (limit 36,000) | run 18s, `runs/18s_netlist_checks.rst` |
+| Top cells | 24,000 planned; sign-off's size check allows 1.5 times | 45,823 after synthesis; 45,154 counted by the size check (limit 36,000) in run 18s, 45,388 on run 29's routed top | runs 18s and 29 |
 | Slice utilization | 46% | 46.0% at the floorplan | run 20 |
 | Channels between slices | at most 12 um | 10.04 um; the spine is 68.04 um (DR-18) | runs 4 and 22t |
-| SLVT share | at most 35% of cells | 21.4% (slice, routed, run 25) and 12.7% (top, run 26's routed database) | `make physical-figures`, runs 25 and 26 |
+| SLVT share | at most 35% of cells | 21.4% (slice, routed, run 25) and 12.7% (top, run 26's routed database); run 29's final databases: 22.4% (slice) and 12.7% (top) | `make physical-figures`, runs 25, 26 and 29 |
 | Slice routing | no overflow, routed | run 25: routed with GDS; global route overflow 0; ten passes to 1,058 markers and 617 after the post-route stage, 539 of them in one 20 um window of the port strip that holds 466 pins and 529 hold buffers; sign-off's `routing`, `lvs` (51 shorts) and `drc` (34 markers in 4 rules) fail there; run 27, with the SRAM clock pins behind leaf buffers of their own and the scan chains stitched by clock leaf: global route overflow 0, ten passes to 6 markers (M4 shorts at one bank's pin edge), 0 after its post-route round; sign-off's `routing`, `lvs` and `drc` (69 windows drawn) find nothing beyond their stale pending rows; run 29: the same route (6 markers), 0 after each of two post-route rounds, and sign-off's `routing`, `drc` and `lvs` pass | runs 22, 25, 27 and 29 |
-| Top routing | no overflow, routed | run 24: eight passes to 113 markers and 8 after its post-route stage (slice tree views); run 26: global route overflow 0, nine passes to 305 markers, 153 after its post-route round, and a GDS with run 25's slice merged in, in which the four flipped slices stood out of place (sign-off's drc and lvs; `gds.py` fixed in 2b46b41, not yet checked); sign-off's `routing` finds 11 via markers; run 27: global route overflow 0, 383 markers after nine passes, 109 after two post-route rounds (its build folder was lost before its sign-off); run 29 (clean checkout, run 28's grid): global route overflow 0, nine passes to 533 markers, 359 of them with a supply net at the rail stacks under the M7 pairs every 5.4 um; its post-route rounds were running | runs 24, 26, 27 and 29 |
+| Top routing | no overflow, routed | run 24: eight passes to 113 markers and 8 after its post-route stage (slice tree views); run 26: global route overflow 0, nine passes to 305 markers, 153 after its post-route round, and a GDS with run 25's slice merged in, in which the four flipped slices stood out of place (sign-off's drc and lvs; `gds.py` fixed in 2b46b41, not yet checked); sign-off's `routing` finds 11 via markers; run 27: global route overflow 0, 383 markers after nine passes, 109 after two post-route rounds (its build folder was lost before its sign-off); run 29 (clean checkout, run 28's grid): global route overflow 0, nine passes to 533 markers, 359 of them with a supply net at the rail stacks under the M7 pairs every 5.4 um; 393 and 255 after its two post-route rounds (the first routed every net again after three stops on DRT-1231), and sign-off's `routing` finds 246 markers, 166 with VDD or VSS, most in the spine at x = 650 to 700 um and 300 to 350 um, and `lvs` 14 shorts | runs 24, 26, 27 and 29 |
 | Mutants | 26 of 30 and 14 of 20 | slice 28 and 17, top 28 and 16 (both pass) | CI at 954efc9 |
 | Coverage | 90% of lines and branches | top 95.5% and 94.1%, slice 94.7% and 93.3% (in CI) | CI at 954efc9 |
 | Four-state reset simulation | no control output unknown | none of 121 unknown in 408 cycles after reset | `make xsim` on the frozen RTL (49163c8) |
-| Static IR drop | 3% per rail at 1.25 times the workload | own map on run 25's routed slice with sign-off's workload power and the SRAMs at the requirement's figures (commit 9af0817): 1.35% (VDD) and 1.39% (VSS) against its 1.0% slice budget; on run 26's top (commit f4646f6, each slice copy at the slice's 71.25 mW): 6.81% and 7.22% against 2.0%; on run 28's placed top with the new grid and estimated cell power: 1.96% and 1.92%; sign-off's `ir` reads 0.95% and 1.16% on run 27's slice against 0.8%, and 5.52% and 5.83% on run 26's top against 1.6% | `make ir-map`, runs 25 to 28 |
+| Static IR drop | 3% per rail at 1.25 times the workload | own map on run 25's routed slice with sign-off's workload power and the SRAMs at the requirement's figures (commit 9af0817): 1.35% (VDD) and 1.39% (VSS) against its 1.0% slice budget; on run 26's top (commit f4646f6, each slice copy at the slice's 71.25 mW): 6.81% and 7.22% against 2.0%; on run 28's placed top with the new grid and estimated cell power: 1.96% and 1.92%; sign-off's `ir` reads 0.95% and 1.16% on run 27's slice against 0.8% (the same on run 29's), 5.52% and 5.83% on run 26's top against 1.6%, and 1.21% (VDD) and 1.18% (VSS) on run 29's routed top with the grid of run 28, which passes | `make ir-map`, runs 25 to 29 |
 | Sign-off | SIGNOFF PASS at both levels in both modes | slice, run 29 (`make signoff` from a clean checkout, whole, on 52574a0): SIGNOFF FAIL, 21 checks pass (routing, drc, lvs, gatesim 24 of 24, bench, coverage, mutants, equiv, crossings, grid, power among them); slack (-62.9 ps, -2.1 ps), clocks (port skew 83.9 ps), electrical (14 slew pins), ir (0.95% and 1.16%) and rtl open on their pending rows, and record fails on the setup figure (since recorded); lock was not applicable in that run's folder and passes in a run of its own on the same checkout; slice, run 27 (whole, on 74c071d's checkout): SIGNOFF FAIL, 19 checks pass; slack, clocks (port skew 83.9 ps), electrical (25 slew pins) and record fail (record since written), ir (0.95% and 1.16%) and rtl open, and routing, drc and lvs fail only on their pending rows, which nothing fails under and which are now removed; slice, run 25: SIGNOFF FAIL, 18 checks pass; top, run 26, whole on its routed database and GDS: SIGNOFF FAIL, 19 checks pass (bench, coverage, mutants, gatesim 24 of 24, equiv, rtl, crossings, grid, placement, power among them), and ir, drc, lvs, clocks (port skew 78.8 ps, clock slew 68.3 ps), levels and record fail (record since written: 559.77 mW), size, routing, slack, electrical and goals open (`signoff/pending`); run 29's top had not reached sign-off when this was written | runs 25, 26 and 29 |
 
 `COPY_BYTES` is 16. The first synthesis of the slice at 32 counted 138,469
@@ -147,10 +146,16 @@ Open (see `signoff/pending`, `doc/design_review.rst` and `runs/`):
   at SS (the worst at a wire buffer that the first post-route round
   added), 254 port registers over the port skew limit at SS (83.9 ps),
   and 0.95% and 1.16% of IR drop against 0.8%, worst at the BUFx8
-  buffers that drive the SRAM clock pins. The post-route rounds' repairs
-  time the nets that they make on wire load models (EST-0027 in their
-  logs), which is why a round's estimate reads better than the
-  extraction after its route. Its routing, DRC and LVS are clean. The
+  buffers that drive the SRAM clock pins. Its routing, DRC and LVS are
+  clean. A post-route round's estimate read better than the extraction
+  after its route (+0.5 ps against -136.3 ps) because the round's
+  incremental global route takes every routed wire off its resources and
+  sends the round's nets far round the crowded copier region
+  (`runs/31_slice_round_trial.rst`). Commit ccda5a0 gives that route
+  infinite capacity; on a scratch copy of run 29's routed slice its two
+  rounds then reached +3.4 ps setup and no slew miss in sign-off's
+  checks, with hold -3.6 ps on port paths and 15 router markers at bank
+  2's pin edge (run 31). `make` has not rebuilt either level with it. The
   port hold budget against the input branch's clock is still open
   (DR-20). The worst setup path ends at a port register that the placer
   put 74 um above its pin; 315 of the slice's 1,144 top-level flops stood
@@ -159,32 +164,32 @@ Open (see `signoff/pending`, `doc/design_review.rst` and `runs/`):
   `flow/scripts/port_registers.tcl`): placement read the same (-25.4 ps,
   hold -4.7 ps), but on the global routes setup read -142.1 ps and hold
   -67.0 ps after repair, against run 29's -44.5 ps and +10.0 ps, so the
-  move is now off (`PORT_REGISTERS=0`) until that is traced
-  (`runs/30_slice_port_registers.rst`).
-- The top of run 26 (RTL after b14faa6, run 25's slice views) is routed
-  with a GDS, and its whole sign-off fails (`runs/26_top_routed_new_rtl.rst`):
-  setup -5.9 ps, scan outputs -71.1 ps in function mode, hold -37.0 ps
-  at FF, port skew 78.8 ps, IR drop 5.52% and 5.83% against 1.6% and 11
-  via markers. Its GDS streamed again with the slices in place (gds.py of
-  2b46b41) gives 47 LVS shorts and 10 failing DRC rules: 90,685 V6
-  spacing markers in the rail stacks and spacing markers at the slices'
-  pin edges, where the abstract hid the slice's own shapes from the top's
-  router. Run 28 rebuilds the top with the rail stacks at the deck's cut
-  pitch, the slice's strip shapes as obstructions, a denser M7, M8 and M9
-  grid and the slice's supply straps given in pieces
-  (`runs/28_top_grid_and_abstract.rst`); its build folder was lost with
-  the machine during its second post-route round. Run 29's top, on the
-  same flow, routed to 533 markers, 359 of them with a supply net at the
-  denser rail stacks, so whether M7 stays at 5.4 um is still to be
-  judged on its routed database and drop map (`runs/29_clean_signoff.rst`).
+  move is now off (`PORT_REGISTERS=0`): the registers next to their pins
+  leave input ports no wire to cover hold against a minimum input delay
+  of 0, and the hold repair chained up to eleven buffers on input paths
+  that have 30% of the period (`runs/30_slice_port_registers.rst`).
+- The top of run 29 (`make -j 2 signoff` from a clean checkout, on run
+  29's slice views, with run 28's grid and abstract) is routed with a GDS,
+  and its whole sign-off fails (`runs/29_clean_signoff.rst`,
+  `signoff/pending`): setup -11.4 ps at SS on 12 endpoints, hold -0.2 ps
+  at FF on 2, 246 routing markers and 14 LVS shorts (one joins VDD, VSS
+  and two clock leaf nets), 166 of the markers with a supply net, most in
+  the spine at the rail stacks under the M7 pairs every 5.4 um;
+  DRC_PLACEHOLDER The denser grid brought sign-off's
+  IR drop from 5.52% and 5.83% (run 26) to 1.21% and 1.18%, within 1.6%,
+  and port skew, slew, clock slew and the scan outputs' setup now pass.
+  So M7 at 5.4 um stays for the drop, and its rail stacks in the spine
+  are the routing problem to solve next (fewer stacks where the spine's
+  signal wires cross, or the spine's M2 to M4 kept clear of them). The
+  post-route rounds' repairs read better than their extraction here too
+  (-12.2 ps against -40.3 ps in round 1), and each round's route stopped
+  on DRT-1231 at pins that the round had not touched, so the first
+  round routed every net again (100 minutes).
 - The top's spine is 68.04 um, not the plan's 30 um: the global router
   keeps the four buses in the spine and does not take them into the M6
   bands that the slices reserve for them (DR-18, run 22t).
-- `make signoff` from a clean checkout: run 27's build folder was lost
-  with the machine before its sign-off ended. Run 29 built the slice to
-  its GDS and views and ran its whole sign-off (above), and its top had routed
-  to 533 markers and begun its post-route rounds when this was written; the top's sign-off and the
-  own checks follow in that run.
+- `make signoff` from a clean checkout: run 29 built both levels to
+  GDS and ran the whole sign-off of each (above); OWNCHECK_PLACEHOLDER
 - Literal and sequence rates, the output rate, the swap bound for blocks
   with raw literals and large FSE tables, and compressed Zstandard blocks of
   more than 8,189 content bytes (DR-15). Both decode loops run at their
