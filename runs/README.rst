@@ -1447,6 +1447,39 @@ count. Every run after the first read the RTL with
      - 533
      - 
      - ``29_clean_signoff``
+   * - 29
+     - top
+     - 46,090
+     - post-route round 1 (four attempts), on its extraction
+     - -40.3
+     - -0.15
+     - -11.3
+     - 
+     - 393
+     - 
+     - ``29_clean_signoff``
+   * - 29
+     - top
+     - 46,090
+     - post-route round 2, final, GDS
+     - -11.4
+     - -0.01
+     - -0.2
+     - 
+     - 255
+     - 
+     - ``29_clean_signoff``
+   * - 29
+     - top
+     - 46,090
+     - whole sign-off on the final database
+     - -11.4
+     - -0.06
+     - -0.2
+     - 
+     - 246
+     - 
+     - ``29_clean_signoff``
    * - 30
      - slice
      - 77,558
