@@ -535,10 +535,14 @@ database), so touching a file does not rebuild anything.
        the same bound.
    * - ``slice-final``, ``top-final``
      - Post-route repair of slew, capacitance, setup and hold on
-       extracted parasitics in ``SLICE_ECO_ROUNDS`` (1) or
+       extracted parasitics in ``SLICE_ECO_ROUNDS`` (2) or
        ``TOP_ECO_ROUNDS`` (2) rounds, each a repair
        session (``eco.tcl``, ``ecoN_repair.odb``) and a routing session for
-       the changed nets (``eco_route.tcl``, ``ecoN.odb``). A route that
+       the changed nets (``eco_route.tcl``, ``ecoN.odb``). The repair runs
+       inside an incremental global route with infinite capacity, whose
+       guides for the changed nets follow their pins: with the routed
+       wires taken off its resources, the incremental route had sent them
+       far round crowded regions (run 31). A route that
        stops on a pin without an access point (DRT-1231) runs again in a
        new session, up to four attempts: first with the wires off that
        pin's net and the nets of the cells beside the repair's new and

@@ -56,8 +56,12 @@ slice and run 26's top. The machine was then replaced and the build
 folders of runs 27 and 28 were lost. Run 29 (`runs/29_clean_signoff.rst`)
 is `make -j 2 signoff` from a clean checkout in a build folder of its own
 at eight threads, started on commit feb176a and taken onto 52574a0 (the
-slice's second post-route round) when its slice route began; the slice's
-whole sign-off in it ran on 52574a0's checkout. Placement figures use ideal clocks and
+slice's second post-route round) when its slice route began; the
+whole sign-off of each level in it ran on 52574a0's checkout, the top's
+in the session after the one that began its post-route rounds. Run 31
+(`runs/31_slice_round_trial.rst`) repeats the slice's post-route rounds
+on a scratch copy of run 29's routed slice, with the change of commit
+ccda5a0, and runs four of sign-off's checks on the result. Placement figures use ideal clocks and
 the SRAMs' typical-only views, and the top uses the slice's views from the
 clock tree database of run 21, so they are estimates.
 
@@ -82,7 +86,7 @@ clock tree database of run 21, so they are estimates.
 | Coverage | 90% of lines and branches | top 95.5% and 94.1%, slice 94.7% and 93.3% (in CI) | CI at 954efc9 |
 | Four-state reset simulation | no control output unknown | none of 121 unknown in 408 cycles after reset | `make xsim` on the frozen RTL (49163c8) |
 | Static IR drop | 3% per rail at 1.25 times the workload | own map on run 25's routed slice with sign-off's workload power and the SRAMs at the requirement's figures (commit 9af0817): 1.35% (VDD) and 1.39% (VSS) against its 1.0% slice budget; on run 26's top (commit f4646f6, each slice copy at the slice's 71.25 mW): 6.81% and 7.22% against 2.0%; on run 28's placed top with the new grid and estimated cell power: 1.96% and 1.92%; sign-off's `ir` reads 0.95% and 1.16% on run 27's slice against 0.8% (the same on run 29's), 5.52% and 5.83% on run 26's top against 1.6%, and 1.21% (VDD) and 1.18% (VSS) on run 29's routed top with the grid of run 28, which passes | `make ir-map`, runs 25 to 29 |
-| Sign-off | SIGNOFF PASS at both levels in both modes | slice, run 29 (`make signoff` from a clean checkout, whole, on 52574a0): SIGNOFF FAIL, 21 checks pass (routing, drc, lvs, gatesim 24 of 24, bench, coverage, mutants, equiv, crossings, grid, power among them); slack (-62.9 ps, -2.1 ps), clocks (port skew 83.9 ps), electrical (14 slew pins), ir (0.95% and 1.16%) and rtl open on their pending rows, and record fails on the setup figure (since recorded); lock was not applicable in that run's folder and passes in a run of its own on the same checkout; slice, run 27 (whole, on 74c071d's checkout): SIGNOFF FAIL, 19 checks pass; slack, clocks (port skew 83.9 ps), electrical (25 slew pins) and record fail (record since written), ir (0.95% and 1.16%) and rtl open, and routing, drc and lvs fail only on their pending rows, which nothing fails under and which are now removed; slice, run 25: SIGNOFF FAIL, 18 checks pass; top, run 26, whole on its routed database and GDS: SIGNOFF FAIL, 19 checks pass (bench, coverage, mutants, gatesim 24 of 24, equiv, rtl, crossings, grid, placement, power among them), and ir, drc, lvs, clocks (port skew 78.8 ps, clock slew 68.3 ps), levels and record fail (record since written: 559.77 mW), size, routing, slack, electrical and goals open (`signoff/pending`); run 29's top had not reached sign-off when this was written | runs 25, 26 and 29 |
+| Sign-off | SIGNOFF PASS at both levels in both modes | slice, run 29 (`make signoff` from a clean checkout, whole, on 52574a0): SIGNOFF FAIL, 21 checks pass (routing, drc, lvs, gatesim 24 of 24, bench, coverage, mutants, equiv, crossings, grid, power among them); slack (-62.9 ps, -2.1 ps), clocks (port skew 83.9 ps), electrical (14 slew pins), ir (0.95% and 1.16%) and rtl open on their pending rows, and record fails on the setup figure (since recorded); lock was not applicable in that run's folder and passes in a run of its own on the same checkout; slice, run 27 (whole, on 74c071d's checkout): SIGNOFF FAIL, 19 checks pass; slack, clocks (port skew 83.9 ps), electrical (25 slew pins) and record fail (record since written), ir (0.95% and 1.16%) and rtl open, and routing, drc and lvs fail only on their pending rows, which nothing fails under and which are now removed; slice, run 25: SIGNOFF FAIL, 18 checks pass; top, run 26, whole on its routed database and GDS: SIGNOFF FAIL, 19 checks pass (bench, coverage, mutants, gatesim 24 of 24, equiv, rtl, crossings, grid, placement, power among them), and ir, drc, lvs, clocks (port skew 78.8 ps, clock slew 68.3 ps), levels and record fail (record since written: 559.77 mW), size, routing, slack, electrical and goals open (`signoff/pending`); top, run 29 (`make signoff` from a clean checkout, whole, on 52574a0): TOP_VERDICT_PLACEHOLDER | runs 25, 26 and 29 |
 
 `COPY_BYTES` is 16. The first synthesis of the slice at 32 counted 138,469
 cells, and 16 is the value in the allowed range of 16 to 32 that comes nearest
@@ -137,6 +141,14 @@ Closed:
 - The own checks' faults found on run 26: flat timing now takes the port
   budgets from the registers' mean clock arrival, and the IR map gives the
   top a figure (commit f4646f6).
+
+- Both levels routed to GDS by `make -j 2 signoff` from a clean
+  checkout, with a whole sign-off run of each (run 29). At the top, the
+  IR drop (1.21% and 1.18% against 1.6%), port skew, slew, clock slew and
+  the scan outputs' setup pass there.
+- The scan shift through all 40 chains and the floorplan and clock
+  figures on run 29's final databases (`make scan-sim physical-figures`
+  in run 29's build folder).
 
 Open (see `signoff/pending`, `doc/design_review.rst` and `runs/`):
 
