@@ -201,7 +201,7 @@ Open (see `signoff/pending`, `doc/design_review.rst` and `runs/`):
   keeps the four buses in the spine and does not take them into the M6
   bands that the slices reserve for them (DR-18, run 22t).
 - `make signoff` from a clean checkout: run 29 built both levels to
-  GDS and ran the whole sign-off of each (above); its own checks' scan shift (40 chains), four-state reset simulation and floorplan and clock figures pass on its final databases, and its flat timing and IR map were running when this was written.
+  GDS and ran the whole sign-off of each (above); its own checks' scan shift (40 chains), four-state reset simulation and floorplan and clock figures pass on its final databases; the IR map passes the top (1.65% and 1.57% against 2.0%) and fails the slice (1.65% and 1.95% against 1.0%, at the BUFx8 buffers of the SRAM clock pins); flat timing of the whole engine fails at SS in function mode (setup -139.0 ps and hold -74.7 ps at output ports, against the engine-wide reference; boundary hold into the slices +35.4 ps), and its FF and shift sessions were running when this was written (`signoff/pending`).
 - Literal and sequence rates, the output rate, the swap bound for blocks
   with raw literals and large FSE tables, and compressed Zstandard blocks of
   more than 8,189 content bytes (DR-15). Both decode loops run at their
