@@ -215,18 +215,16 @@ Open (see `signoff/pending`, `doc/design_review.rst` and `runs/`):
 - The top has 45,823 cells against the 36,000 that the size check allows,
   after three reworks. The column stages and the two 10-slot receive buffers
   alone hold about 21,000 (`runs/07_top_synthesis_rework.rst`).
-- The project's own checks (`make own-checks`, `doc/verification.rst`),
-  run on run 25's slice and run 26's top: the scan trace (40 chains) and
-  the physical figures pass. The IR map fails the slice at 1.35% and
-  1.39% against 1.0% and the top at 6.81% and 7.22% against 2.0% (commit
-  f4646f6, which gives each slice copy the slice's power and checks that
-  the top's vias reach its pin shapes). Flat timing (commit f4646f6, port
-  budgets from the mean clock arrival of all the engine's registers)
-  fails all four sessions: setup -149.8 ps at SS and hold -107.9 ps (SS)
-  and -70.2 ps (FF) on port paths, which that engine-wide reference
-  judges later than sign-off of the top does, and boundary hold into the
-  slices -18.4 ps at FF in function mode and -10.2 ps in shift mode
-  (DR-11).
+- The project's own checks (`make own-checks`, `doc/verification.rst`)
+  on run 29's final databases and sign-off output: the scan shift (40
+  chains) and the physical figures pass. The IR map fails the slice at
+  1.65% and 1.95% against 1.0% and passes the top at 1.65% and 1.57%
+  against 2.0%. Flat timing fails at SS in function mode: setup -139.0 ps
+  and hold -74.7 ps on port paths, which the engine-wide reference of the
+  registers' mean clock arrival judges later than sign-off of the top
+  does; boundary hold into the slices is +35.4 ps at SS there (DR-11; run
+  26 read -18.4 ps at FF). Its FF and shift sessions were running when
+  this was written.
 - The slice is synthesized with its flops stored inverted (`INVERT_FLOPS`).
   On its synthesized netlist sign-off's `rtl` check finds all 590 outputs
   different from the RTL, because it pairs each flop with the RTL's register
