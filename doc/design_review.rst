@@ -122,7 +122,12 @@ that run has been made. The run records give the figures.
        On the same databases, at FF: out of the slices at least +132.6 ps,
        into them -18.4 ps in func mode (the top's fill payload to
        u_slice_3's fill_data registers) and -10.2 ps in shift mode, so
-       still open
+       still open. Run 29 (both levels routed from a clean checkout, the
+       top on the slice's final views): into the slices at FF -10.8 ps
+       in func mode (column 1's fill payload to u_slice_3's fill_data)
+       and -16.6 ps in shift mode (a column's credit register to a
+       slice's ctl_req_credit_q), out of them at least +107.6 ps; still
+       open
    * - DR-12
      - A stream that paused in mid-frame with nothing queued was freed and
        rebound to another slice, without its tables or history.

@@ -201,7 +201,7 @@ Open (see `signoff/pending`, `doc/design_review.rst` and `runs/`):
   keeps the four buses in the spine and does not take them into the M6
   bands that the slices reserve for them (DR-18, run 22t).
 - `make signoff` from a clean checkout: run 29 built both levels to
-  GDS and ran the whole sign-off of each (above); its own checks' scan shift (40 chains), four-state reset simulation and floorplan and clock figures pass on its final databases; the IR map passes the top (1.65% and 1.57% against 2.0%) and fails the slice (1.65% and 1.95% against 1.0%, at the BUFx8 buffers of the SRAM clock pins); flat timing of the whole engine fails at SS in function mode (setup -139.0 ps and hold -74.7 ps at output ports, against the engine-wide reference; boundary hold into the slices +35.4 ps), and its FF and shift sessions were running when this was written (`signoff/pending`).
+  GDS and ran the whole sign-off of each (above); its own checks' scan shift (40 chains), four-state reset simulation and floorplan and clock figures pass on its final databases; the IR map passes the top (1.65% and 1.57% against 2.0%) and fails the slice (1.65% and 1.95% against 1.0%, at the BUFx8 buffers of the SRAM clock pins); flat timing of the whole engine fails in all four sessions (setup -139.0 ps at SS and hold down to -74.7 ps at output ports, against the engine-wide reference, and boundary hold into the slices -10.8 ps and -16.6 ps at FF; `signoff/pending`).
 - Literal and sequence rates, the output rate, the swap bound for blocks
   with raw literals and large FSE tables, and compressed Zstandard blocks of
   more than 8,189 content bytes (DR-15). Both decode loops run at their
@@ -222,9 +222,10 @@ Open (see `signoff/pending`, `doc/design_review.rst` and `runs/`):
   against 2.0%. Flat timing fails at SS in function mode: setup -139.0 ps
   and hold -74.7 ps on port paths, which the engine-wide reference of the
   registers' mean clock arrival judges later than sign-off of the top
-  does; boundary hold into the slices is +35.4 ps at SS there (DR-11; run
-  26 read -18.4 ps at FF). Its FF and shift sessions were running when
-  this was written.
+  does, and all four sessions fail on hold: at output ports (-62.1 ps at
+  FF in function mode, -25.6 ps in shift mode) and into the slices at FF
+  (DR-11: -10.8 ps in function mode and -16.6 ps in shift mode; run 26
+  read -18.4 ps and -10.2 ps).
 - The slice is synthesized with its flops stored inverted (`INVERT_FLOPS`).
   On its synthesized netlist sign-off's `rtl` check finds all 590 outputs
   different from the RTL, because it pairs each flop with the RTL's register
