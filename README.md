@@ -219,11 +219,11 @@ Open (see `signoff/pending`, `doc/design_review.rst` and `runs/`):
   on run 29's final databases and sign-off output: the scan shift (40
   chains) and the physical figures pass. The IR map fails the slice at
   1.65% and 1.95% against 1.0% and passes the top at 1.65% and 1.57%
-  against 2.0%. Flat timing fails at SS in function mode: setup -139.0 ps
-  and hold -74.7 ps on port paths, which the engine-wide reference of the
-  registers' mean clock arrival judges later than sign-off of the top
-  does, and all four sessions fail on hold: at output ports (-62.1 ps at
-  FF in function mode, -25.6 ps in shift mode) and into the slices at FF
+  against 2.0%. Flat timing fails all four sessions: setup -139.0 ps at
+  SS in function mode and hold down to -74.7 ps on port paths, which the
+  engine-wide reference of the registers' mean clock arrival judges later
+  than sign-off of the top does (hold -62.1 ps at FF in function mode and
+  -25.6 ps in shift mode there), and boundary hold into the slices at FF
   (DR-11: -10.8 ps in function mode and -16.6 ps in shift mode; run 26
   read -18.4 ps and -10.2 ps).
 - The slice is synthesized with its flops stored inverted (`INVERT_FLOPS`).
