@@ -337,10 +337,15 @@ top-route-picture: $(TOP_DIR)/final.gds
 # Full build and sign-off of both levels. Both runs and the project's own
 # checks go ahead when one fails, and the target fails at the end.
 # The own checks read each level's parasitics and power from its run's folder.
+# The variable has a name of its own: flow/checks.mk lists the checks in
+# OWN_CHECKS, and with that name here too run 29 called the five checks as
+# goals of one make, which -j 2 ran side by side, without the count of
+# 'make own-checks', and which would stop starting checks after the
+# first that failed.
 ifneq ($(wildcard flow/checks.mk),)
-OWN_CHECKS := own-checks
+SIGNOFF_OWN_TARGET := own-checks
 else
-OWN_CHECKS := own-checks-missing
+SIGNOFF_OWN_TARGET := own-checks-missing
 endif
 
 # make -j 2 signoff runs the slice's sign-off beside the top's flow, which
@@ -360,7 +365,7 @@ signoff-levels: $(BUILD)/so-slice.status $(BUILD)/so-top.status
 		echo "signoff: sce_$$level exit status $$(cat $(BUILD)/so-$$level.status)"; \
 		grep -qx 0 $(BUILD)/so-$$level.status || status=1; \
 	done; \
-	$(MAKE) $(OWN_CHECKS) SLICE_SIGNOFF=$(BUILD)/so-slice TOP_SIGNOFF=$(BUILD)/so-top || status=1; \
+	$(MAKE) $(SIGNOFF_OWN_TARGET) SLICE_SIGNOFF=$(BUILD)/so-slice TOP_SIGNOFF=$(BUILD)/so-top || status=1; \
 	exit $$status
 
 $(BUILD)/so-slice.status: $(SLICE_DIR)/final.gds $(SLICE_DIR)/sce_slice.lef

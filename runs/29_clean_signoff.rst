@@ -252,3 +252,41 @@ spine). The IR drop, static with the 216 and 213 points of
 denser M8 and M9) meets the drop, and its rail stacks in the spine are
 where the router's supply shorts lie. The hold at FF is -0.2 ps where
 run 26 read -37.0 ps.
+
+The own checks
+--------------
+
+``make signoff`` then ran the project's own checks on both final
+databases and the sign-off folders ``so-slice`` and ``so-top``::
+
+    scan_sim: PASS 40 chains at both levels shift out after exactly their traced length (longest 3779 flops)
+    physical: PASS sce_slice
+    physical: PASS sce_top
+    ir_map: FAIL VDD worst drop 11.57 mV (1.65% of 0.70 V) at 1.25 times the workload power, budget 1.0%, at clk_macro_buffer_19/VDD at (101.1420, 46.1700) over 452478 pins
+    ir_map: FAIL VSS worst drop 13.64 mV (1.95% of 0.70 V) at 1.25 times the workload power, budget 1.0%, at clk_macro_buffer_19/VSS at (101.1420, 45.9000) over 452478 pins
+    ir_map: pass VDD worst drop 11.55 mV (1.65% of 0.70 V) at 1.25 times the workload power, budget 2.0%, at clkbuf_2_2_0_u_spill_fill\/u_fifo\/gen_entry\[0\].entry_clk/VDD at (622.9440, 264.8700) over 1132770 pins
+    ir_map: pass VSS worst drop 11.00 mV (1.57% of 0.70 V) at 1.25 times the workload power, budget 2.0%, at FILLER_123_1623/VSS at (88.7760, 268.9200) over 1132770 pins
+    flat_timing: FAIL func ss, setup WNS -139.0 ps, hold WNS -74.7 ps, boundary hold 35.4 ps into u_slice_4 (extracted parasitics, propagated clocks)
+    flat_timing: FAIL func ff, setup WNS 154.8 ps, hold WNS -62.1 ps, boundary hold -10.8 ps into u_slice_3 (extracted parasitics, propagated clocks)
+    flat_timing: FAIL shift ss, setup WNS 4149.4 ps, hold WNS -11.2 ps, boundary hold 38.7 ps into u_slice_0 (extracted parasitics, propagated clocks)
+    flat_timing: FAIL shift ff, setup WNS 4387.0 ps, hold WNS -25.6 ps, boundary hold -16.6 ps into u_slice_3 (extracted parasitics, propagated clocks)
+
+The reset simulation's log (``build/checks/xsim/sim.log``) ends
+``xsim: PASS none of 121 control outputs unknown in 408 cycles after
+reset, 2 output beats``; its PASS line is missing from the make log,
+which ends at the run's earlier lines (not traced). The same checks had
+run a little earlier in the same build folder, into a folder of their
+own (``checks-early``), with the same figures.
+
+The checks ran as five goals of one ``make`` beside each other, not
+through ``make own-checks``, which runs each in turn, goes on past a
+failure and counts them: ``flow/flow.mk`` named its target
+``OWN_CHECKS``, and ``flow/checks.mk``, included after it, gave that name
+the list of checks. Here all five ran to their end, but with ``-j 2`` a
+failure stops make from starting the goals that are left. The commit
+after this record gives the target a name of its own
+(``SIGNOFF_OWN_TARGET``).
+
+Run 29 ends with the slice's and the top's sign-off at exit status 1 and
+``make: *** [flow/flow.mk:351: signoff] Error 2``, as its misses and
+pending rows say it must.
