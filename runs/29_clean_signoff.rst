@@ -273,8 +273,11 @@ databases and the sign-off folders ``so-slice`` and ``so-top``::
 
 The reset simulation's log (``build/checks/xsim/sim.log``) ends
 ``xsim: PASS none of 121 control outputs unknown in 408 cycles after
-reset, 2 output beats``; its PASS line is missing from the make log,
-which ends at the run's earlier lines (not traced). The same checks had
+reset, 2 output beats``. That line is missing from the make log
+because ``flow/checks/xsim.sh`` left out every line with ``output beat``
+in it when it showed the log, the verdict's own ``2 output beats`` too;
+the verdict itself is read from the log and was PASS. The commit after
+this record leaves out only the per-beat lines. The same checks had
 run a little earlier in the same build folder, into a folder of their
 own (``checks-early``), with the same figures.
 

@@ -28,7 +28,7 @@ fi
 echo "xsim: running"
 vvp -n "$out/xsim.vvp" "$@" > "$out/sim.log" 2>&1
 status=$?
-grep "^xsim:" "$out/sim.log" | grep -v "output beat"
+grep "^xsim:" "$out/sim.log" | grep -v "^xsim: cycle [0-9]*, output beat"
 if [ $status -ne 0 ] || ! grep -q "^xsim: PASS" "$out/sim.log"; then
   grep -q "^xsim: FAIL" "$out/sim.log" || echo "xsim: FAIL the simulation ended without a verdict, see $out/sim.log"
   exit 1
