@@ -86,7 +86,7 @@ clock tree database of run 21, so they are estimates.
 | Coverage | 90% of lines and branches | top 95.5% and 94.1%, slice 94.7% and 93.3% (in CI) | CI at 954efc9 |
 | Four-state reset simulation | no control output unknown | none of 121 unknown in 408 cycles after reset | `make xsim` on the frozen RTL (49163c8) |
 | Static IR drop | 3% per rail at 1.25 times the workload | own map on run 25's routed slice with sign-off's workload power and the SRAMs at the requirement's figures (commit 9af0817): 1.35% (VDD) and 1.39% (VSS) against its 1.0% slice budget; on run 26's top (commit f4646f6, each slice copy at the slice's 71.25 mW): 6.81% and 7.22% against 2.0%; on run 28's placed top with the new grid and estimated cell power: 1.96% and 1.92%; sign-off's `ir` reads 0.95% and 1.16% on run 27's slice against 0.8% (the same on run 29's), 5.52% and 5.83% on run 26's top against 1.6%, and 1.21% (VDD) and 1.18% (VSS) on run 29's routed top with the grid of run 28, which passes | `make ir-map`, runs 25 to 29 |
-| Sign-off | SIGNOFF PASS at both levels in both modes | slice, run 29 (`make signoff` from a clean checkout, whole, on 52574a0): SIGNOFF FAIL, 21 checks pass (routing, drc, lvs, gatesim 24 of 24, bench, coverage, mutants, equiv, crossings, grid, power among them); slack (-62.9 ps, -2.1 ps), clocks (port skew 83.9 ps), electrical (14 slew pins), ir (0.95% and 1.16%) and rtl open on their pending rows, and record fails on the setup figure (since recorded); lock was not applicable in that run's folder and passes in a run of its own on the same checkout; slice, run 27 (whole, on 74c071d's checkout): SIGNOFF FAIL, 19 checks pass; slack, clocks (port skew 83.9 ps), electrical (25 slew pins) and record fail (record since written), ir (0.95% and 1.16%) and rtl open, and routing, drc and lvs fail only on their pending rows, which nothing fails under and which are now removed; slice, run 25: SIGNOFF FAIL, 18 checks pass; top, run 26, whole on its routed database and GDS: SIGNOFF FAIL, 19 checks pass (bench, coverage, mutants, gatesim 24 of 24, equiv, rtl, crossings, grid, placement, power among them), and ir, drc, lvs, clocks (port skew 78.8 ps, clock slew 68.3 ps), levels and record fail (record since written: 559.77 mW), size, routing, slack, electrical and goals open (`signoff/pending`); top, run 29 (`make signoff` from a clean checkout, whole, on 52574a0): SIGNOFF FAIL, 19 checks pass (bench, coverage, mutants, gatesim 24 of 24, equiv, rtl, crossings, grid, placement, power, macros, lock among them); slack (-11.4 ps, -0.2 ps), routing (246 markers), lvs (14 shorts), drc (7 markers in 2 rules), size (45,388 cells) and goals (the literal and sequence rates) stand open on their pending rows and levels on the slice's FAIL; ir, clocks and electrical fail only on pending rows of run 26 that nothing fails under any more (since removed), and record on its figures, which are not recorded yet | runs 25, 26 and 29 |
+| Sign-off | SIGNOFF PASS at both levels in both modes | slice, run 29 (`make signoff` from a clean checkout, whole, on 52574a0): SIGNOFF FAIL, 21 checks pass (routing, drc, lvs, gatesim 24 of 24, bench, coverage, mutants, equiv, crossings, grid, power among them); slack (-62.9 ps, -2.1 ps), clocks (port skew 83.9 ps), electrical (14 slew pins), ir (0.95% and 1.16%) and rtl open on their pending rows, and record fails on the setup figure (since recorded); lock was not applicable in that run's folder and passes in a run of its own on the same checkout; slice, run 27 (whole, on 74c071d's checkout): SIGNOFF FAIL, 19 checks pass; slack, clocks (port skew 83.9 ps), electrical (25 slew pins) and record fail (record since written), ir (0.95% and 1.16%) and rtl open, and routing, drc and lvs fail only on their pending rows, which nothing fails under and which are now removed; slice, run 25: SIGNOFF FAIL, 18 checks pass; top, run 26, whole on its routed database and GDS: SIGNOFF FAIL, 19 checks pass (bench, coverage, mutants, gatesim 24 of 24, equiv, rtl, crossings, grid, placement, power among them), and ir, drc, lvs, clocks (port skew 78.8 ps, clock slew 68.3 ps), levels and record fail (record since written: 559.77 mW), size, routing, slack, electrical and goals open (`signoff/pending`); top, run 29 (`make signoff` from a clean checkout, whole, on 52574a0): SIGNOFF FAIL, 19 checks pass (bench, coverage, mutants, gatesim 24 of 24, equiv, rtl, crossings, grid, placement, power, macros, lock among them); slack (-11.4 ps, -0.2 ps), routing (246 markers), lvs (14 shorts), drc (7 markers in 2 rules), size (45,388 cells) and goals (the literal and sequence rates) stand open on their pending rows and levels on the slice's FAIL; ir, clocks and electrical fail only on pending rows of run 26 that nothing fails under any more (since removed), and record on its figures, which `signoff run signoff/sce_top.toml --only bench,size,placement,routing,power,slack,exceptions,goals,record --record` has since written to `runs/signoff.csv` from the same databases (the same setup, hold and power figures, 556.29 mW) | runs 25, 26 and 29 |
 
 `COPY_BYTES` is 16. The first synthesis of the slice at 32 counted 138,469
 cells, and 16 is the value in the allowed range of 16 to 32 that comes nearest
