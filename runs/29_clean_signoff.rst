@@ -293,3 +293,9 @@ after this record gives the target a name of its own
 Run 29 ends with the slice's and the top's sign-off at exit status 1 and
 ``make: *** [flow/flow.mk:351: signoff] Error 2``, as its misses and
 pending rows say it must.
+
+The top's ``record`` failed on 23 figures that ``runs/signoff.csv`` did
+not hold. ``signoff run signoff/sce_top.toml --only
+bench,size,placement,routing,power,slack,exceptions,goals,record
+--record`` on the same databases (eight jobs, 53 minutes) gave the same
+figures (setup -11.4 ps, hold -0.2 ps, 556.29 mW) and wrote them there.
