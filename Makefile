@@ -4,7 +4,7 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 BUILD ?= build
 
-.PHONY: all model ci ci-model ci-function ci-function-slice ci-function-top ci-flow ci-early help
+.PHONY: all model ci ci-model ci-function ci-function-slice ci-function-top ci-regress ci-flow ci-early help regress
 
 all: help
 
@@ -16,7 +16,7 @@ help:
 # Checks run on every landing
 CI_DIR := $(BUILD)/ci
 
-ci: ci-model ci-function ci-flow ci-early
+ci: ci-model ci-function ci-regress ci-flow ci-early
 	@echo "ci: every step finished"
 
 ci-model:
@@ -30,6 +30,13 @@ ci-function-slice:
 
 ci-function-top:
 	signoff run signoff/sce_top.toml --only lock,design,bench,coverage,mutants -j 3 --out $(CI_DIR)/sce_top-function
+
+# Regression runs of the engine testbench, outside the twelve that sign-off reads
+REGRESS_RUNS := +test=slot_release +test=frame_start_order +test=lz4_large_block \
+	+test=zstd_window_block +test=oversize_packet +test=spill_fill_rate +test=lz4_token_rate
+
+regress ci-regress:
+	BUILD=$(BUILD) bash tests/bench/run.sh $(REGRESS_RUNS)
 
 ci-flow:
 	$(MAKE) flow-ci

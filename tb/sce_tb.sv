@@ -2038,6 +2038,36 @@ module sce_tb;
     wait_drained(DRAIN_LIMIT);
   endtask
 
+  // Slice control cases: slot release and frame starts against swaps
+  task automatic test_slot_release();
+    bench_fail("test slot_release has no body");
+  endtask
+
+  task automatic test_frame_start_order();
+    bench_fail("test frame_start_order has no body");
+  endtask
+
+  // Sizes and rates: LZ4 blocks, full-window Zstandard blocks, oversize packets, spill and fill, LZ4 tokens
+  task automatic test_lz4_large_block();
+    bench_fail("test lz4_large_block has no body");
+  endtask
+
+  task automatic test_zstd_window_block();
+    bench_fail("test zstd_window_block has no body");
+  endtask
+
+  task automatic test_oversize_packet();
+    bench_fail("test oversize_packet has no body");
+  endtask
+
+  task automatic test_spill_fill_rate();
+    bench_fail("test spill_fill_rate has no body");
+  endtask
+
+  task automatic test_lz4_token_rate();
+    bench_fail("test lz4_token_rate has no body");
+  endtask
+
   // Beats of the last expected packet of a stream in a case
   function automatic int last_packet_beats(int slot, int stream);
     int beats;
@@ -2187,6 +2217,13 @@ module sce_tb;
       "errors": test_errors();
       "config_reset": test_config_reset();
       "workload": test_workload();
+      "slot_release": test_slot_release();
+      "frame_start_order": test_frame_start_order();
+      "lz4_large_block": test_lz4_large_block();
+      "zstd_window_block": test_zstd_window_block();
+      "oversize_packet": test_oversize_packet();
+      "spill_fill_rate": test_spill_fill_rate();
+      "lz4_token_rate": test_lz4_token_rate();
       default: bench_fail($sformatf("unknown test '%s'", test));
     endcase
     finish_run();

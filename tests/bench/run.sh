@@ -20,6 +20,11 @@ runs=(
   "+test=workload"
 )
 
+# Arguments replace the twelve runs, one run's plusargs each
+if [ $# -gt 0 ]; then
+  runs=("$@")
+fi
+
 # Collect the sources, packages first
 rtl=(rtl/common/*.sv rtl/models/*.sv rtl/slice/*.sv rtl/top/*.sv tb/cells/*.sv)
 packages=()
