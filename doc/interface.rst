@@ -203,9 +203,13 @@ Blocks of one stream are decoded and leave in the order they were accepted.
 Blocks of different streams may leave in any order. Checksums are carried and
 skipped, not verified.
 
-The input takes a beat a cycle within a packet while its slice has ring
-credit. The first beat of a data packet waits two cycles for its route, so a
-data packet of n beats occupies the input for at least n + 2 cycles.
+The input takes a beat a cycle while the packet's slice has ring credit. The
+first beat of a data packet is held for two cycles while its route is looked
+up, and the input takes at most one more beat meanwhile. With a beat offered
+in every cycle, ``s_axis_tready`` is therefore 0 for the two cycles after the
+packet's second beat (after a packet of one beat, the next packet's first
+beat), and a data packet of n beats occupies the input for at least n + 2
+cycles.
 
 A frame is limited to an 8 KB window. A Zstandard frame whose window size
 exceeds 8,192 bytes, a Zstandard frame with a dictionary ID other than zero,
