@@ -255,7 +255,7 @@ content size are not checked.
      - ``CORRUPT``
      - A header, table description, bitstream or token that breaks its
        format, including a block packet that is longer or shorter than its
-       header says
+       header says and a two-byte sequence count of zero (``0x80 0x00``)
    * - 2
      - ``WINDOW``
      - A Zstandard window size over 8,192 bytes
