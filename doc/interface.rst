@@ -264,7 +264,8 @@ content size are not checked.
      - A match offset before the start of the frame or over 8,192 bytes
    * - 4
      - ``UNSUPPORTED``
-     - A dictionary ID, a skippable or legacy frame magic number
+     - A Zstandard dictionary ID other than zero, an LZ4 dictionary ID of
+       any value, a skippable or legacy frame magic number
        (``0x184D2A50`` to ``0x184D2A5F``, ``0xFD2FB51E`` to ``0xFD2FB527``,
        ``0x184C2102``), or a reserved field value: ``Block_Type`` 3, the
        reserved bits of the sequence modes byte, an LZ4 version other than
