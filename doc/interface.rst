@@ -340,7 +340,8 @@ Registers
 ---------
 
 Registers are 32 bits wide and are reached only through configuration
-packets. Fields not listed read as zero.
+packets. Fields not listed read as zero. Writes to RO registers and to
+unmapped addresses are ignored.
 
 .. list-table::
    :header-rows: 1
