@@ -358,7 +358,8 @@ unmapped addresses are ignored.
    * - ``0x004``
      - ``CONTROL``
      - RW
-     - 0 ``COUNTER_CLEAR``: writing 1 clears every counter register, reads 0
+     - 0 ``COUNTER_CLEAR``: writing 1 clears ``SWAP_MAX``, ``BLOCKS``,
+       ``COPY_BYTES_COUNT`` and ``COPY_CYCLES``, reads 0
    * - ``0x008``
      - ``TAIL_BASE_LO``
      - RW
