@@ -386,7 +386,8 @@ unmapped addresses are ignored.
      - ``BLOCKS[k]``
      - RO
      - Units decoded without error by slice *k*: frame header segments and
-       block packets, LZ4 end marks included
+       block packets, LZ4 end marks and packets dropped after an error
+       included
    * - ``0x080`` + 4\ *k*
      - ``COPY_BYTES_COUNT[k]``
      - RO
