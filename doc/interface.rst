@@ -381,7 +381,8 @@ unmapped addresses are ignored.
      - ``SWAP_MAX[k]``
      - RO
      - Longest context swap of slice *k*, in cycles, from the first
-       descriptor read to the first decoded symbol
+       descriptor read to the first decoded symbol, less the cycles in which
+       only tables that the block itself describes are being built
    * - ``0x060`` + 4\ *k*
      - ``BLOCKS[k]``
      - RO

@@ -337,9 +337,10 @@ belongs to B, the copier has finished A's commands, and B's packet is ready
 otherwise). The slice runs one swap at a time.
 
 The table-rebuild unit saves A's descriptor and rebuilds B's tables from B's
-descriptor. From the first descriptor read to B's first decoded symbol, this
-takes at most 300 cycles. The schedule that meets the bound is derived in
-:doc:`table_rebuild`. The slice reports each swap's length, and
+descriptor. From the first descriptor read to B's first decoded symbol, less
+the cycles in which only tables that the block itself describes are being
+built, this takes at most 300 cycles. The schedule that meets the bound is
+derived in :doc:`table_rebuild`. The slice reports each swap's length, and
 ``SWAP_MAX[k]`` keeps the longest.
 
 The active window swaps in place. If A's frame is open, A's tail is spilled,
