@@ -407,8 +407,40 @@ Counters count up from zero, saturate at all ones, and are cleared by reset
 and by ``COUNTER_CLEAR``. ``k`` runs over the slices 0 to 7 and ``s`` over the
 streams 0 to 63.
 
-Directory states, in ``STREAM[s]`` bits 2:0: 0 free, 1 active, 2 parked,
-3 spilling, 4 filling, 5 draining, 6 failed.
+``STREAM[s]`` bits 2:0 show the first state in this table whose condition
+holds for the stream:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 74
+
+   * - Code
+     - State
+     - Condition
+   * - 3
+     - spilling
+     - A spill of the stream awaits its ``spill_done``
+   * - 4
+     - filling
+     - The stream's fill is in progress
+   * - 6
+     - failed
+     - The stream's last frame ended in an error, and no frame header
+       segment has opened a new one
+   * - 1
+     - active
+     - Blocks of the stream have been routed and not yet decoded
+   * - 2
+     - parked
+     - The stream's frame is open and nothing of it is queued
+   * - 5
+     - draining
+     - The stream's frame is closed and the stream is not yet freed
+   * - 0
+     - free
+     - The stream has no binding
+
+At rest, the current stream of a slice reads parked while its frame is open.
 
 Reset
 -----

@@ -135,9 +135,11 @@ still queued. With one slice and three streams it had explored 14.4 million
 and still queued about a million.
 
 The directory state that ``STREAM[s]`` reports is taken from the flags in
-this order: failed, spilling, filling, draining (frame closed, nothing
-queued, output waiting), active (the slice's current stream), parked, and
-free for a stream with no binding.
+this order: spilling, filling, failed, active (blocks queued), parked (frame
+open), draining (frame closed), and free for a stream with no binding. The
+conditions are listed under Registers in :doc:`interface`. The model's own
+``state_of`` takes failed first and reads active for the slice's
+current stream.
 
 Top pipeline model
 ------------------
