@@ -86,7 +86,8 @@ tree must balance to that pin, using the insertion delay reported by the top's
 clock tree stage.
 
 ``rst_n`` is active low and may be asserted at any time, asynchronously to
-``clk``. It is synchronized inside. ``clk`` must run while ``rst_n`` is low
+``clk``. It must stay low across at least three rising edges of ``clk``. It
+is synchronized inside. ``clk`` must run while ``rst_n`` is low
 and for at least eight cycles after it rises, because the reset travels to the
 slices through registers. The ports open after the seventh rising edge of
 ``clk`` at which ``rst_n`` is high, as the Reset section of

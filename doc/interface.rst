@@ -445,6 +445,10 @@ At rest, the current stream of a slice reads parked while its frame is open.
 Reset
 -----
 
+``rst_n`` must stay low across at least three rising edges of ``clk``. With a
+shorter pulse the ports can open before the units behind them have been
+reset, and the outcome is undefined.
+
 While ``rst_n`` is low, no port accepts or offers a transfer:
 ``s_axis_tready``, ``m_axis_tvalid``, ``spill_valid``, ``fill_req_valid`` and
 ``fill_ready`` are 0 from the cycle in which ``rst_n`` falls. After ``rst_n``
