@@ -345,9 +345,10 @@ derived in :doc:`table_rebuild`. The slice reports each swap's length, and
 
 The active window swaps in place. If A's frame is open, A's tail is spilled,
 covering only the rows that hold A's history. If B has history, its tail
-(``min(position, 8192)`` bytes) is filled behind the spill, newest bytes
-first. B's first symbol waits for neither, so the 300-cycle bound does not
-depend on the spill and fill channel.
+(``min(position, 8192)`` bytes) is filled behind the spill. The fill starts
+at the row of B's newest byte, or with a full window at the row of the resume
+position, and walks toward older rows. B's first symbol waits for neither, so
+the 300-cycle bound does not depend on the spill and fill channel.
 
 The spill starts at the row that holds B's resume position. It walks toward
 older rows when B has a tail to fill, the order in which the fill needs them,
