@@ -456,10 +456,20 @@ fixed at the slice's first synthesis from the area that run reports, and the
 run records give the figure. ``ID[7:0]`` reads it back.
 
 The match-copy workload starts from a drained engine, where all eight slices
-copy long matches at full width. Each slice can run 8 KB ahead of the output,
-so the burst lasts about 8,192 / 32 = 256 cycles. After that, each slice is
-held to its share of ``m_axis_``, 32 bytes a cycle for the whole engine. The
-power window of the workload run is that burst.
+copy matches of 1,792 bytes at offsets of 256 to 1,024 at full width. Each
+slice can run 8 KB ahead of the output, so the burst lasts about 8,192 / 32 =
+256 cycles. After that, each slice is held to its share of ``m_axis_``, 32
+bytes a cycle for the whole engine. The power window of the workload run is
+that burst.
+
+A copy command whose match has no literals ahead of it waits one cycle for
+its source address, so the match takes one cycle more than its bytes need. A
+64-byte match at an offset of ``COPY_BYTES`` or more therefore copies at 0.80
+of ``COPY_BYTES`` a cycle. A match at an offset below ``COPY_BYTES`` writes
+its offset's width in its first cycle and doubles the width each cycle until
+it reaches ``COPY_BYTES``. With ``COPY_BYTES`` at 16, a match at offset 1
+writes 1, 2, 4 and 8 bytes before its first full cycle, and matches of 512
+bytes at offsets 1 to 15 copy at 0.92 to 0.94 of ``COPY_BYTES`` a cycle.
 
 Swap rate
 ~~~~~~~~~
