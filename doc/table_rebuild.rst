@@ -266,15 +266,41 @@ figure grows by at most 6 cycles.
 Meeting the bound
 ~~~~~~~~~~~~~~~~~
 
-A swap meets 300 cycles when the block's first symbol is a Huffman literal,
-for every table size, and when the block's FSE tables are predefined, RLE or
-described in the block. It also meets it when the FSE tables to restore are
-small enough, for example two at accuracy 5 or one at accuracy 6. Three
-tables at accuracy 5 take about 290 cycles in the builder bench, which leaves
-no margin. A block with raw or RLE literals that repeats larger FSE tables
-does not meet it. With all three tables at the largest accuracy the three
-restores alone take about 3,000 cycles, and the 10-bit swap counter
-saturates at 1,023.
+A swap meets 300 cycles when the block's first symbol is a Huffman literal
+decoded with the stream's saved tree, for every table size, and when the
+block's FSE tables are predefined, RLE or described in the block. It also
+meets it when the FSE tables to restore are small enough, for example two at
+accuracy 5 or one at accuracy 6. Three tables at accuracy 5 take about 290
+cycles in the builder bench, which leaves no margin.
+
+The swaps below exceed 300 cycles. A block's own tree is built while the
+stream's FSE tables are restored, so the counter does not pause for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Swap into
+     - ``SWAP_MAX``
+     - Over the bound
+   * - Huffman literals with their own FSE-compressed tree and no
+       sequences, for a stream with FSE tables of accuracy 6
+     - 502 and 518
+     - 202 and 218
+   * - The same block, for a stream with FSE tables of accuracy 9 and 8
+     - 431
+     - 131
+   * - A block of 1 sequence that repeats the literal length table
+     - 320
+     - 20
+   * - A block of 11 sequences that repeats the literal length table
+     - 417
+     - 117
+
+A block with raw or RLE literals that repeats larger FSE tables does not
+meet it either. With all three tables at the largest accuracy the three
+restores alone take about 3,000 cycles, about 2,700 over the bound, and the
+10-bit swap counter saturates at 1,023.
 
 To meet the bound in that case as well, the three tables need a builder each
 and a faster entry pass. A builder for the match length table holds 530
