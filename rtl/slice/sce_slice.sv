@@ -141,9 +141,11 @@ module sce_slice (
   logic [2:0] pkt_slot;
   logic [23:0] pkt_bytes;
   logic pkt_whole;
+  logic [23:0] pkt_first_bytes;
   logic pkt_pop;
   logic ring_release;
   logic [13:0] ring_release_ptr;
+  logic ring_drop;
   logic [1:0] ring_rd_req;
   logic [1:0][9:0] ring_rd_word;
   logic [1:0] ring_rd_gnt;
@@ -178,9 +180,11 @@ module sce_slice (
     .pkt_slot(pkt_slot),
     .pkt_bytes(pkt_bytes),
     .pkt_whole(pkt_whole),
+    .pkt_first_bytes(pkt_first_bytes),
     .pkt_pop(pkt_pop),
     .ring_release(ring_release),
     .ring_release_ptr(ring_release_ptr),
+    .ring_drop(ring_drop),
     .ring_rd_req(ring_rd_req),
     .ring_rd_word(ring_rd_word),
     .ring_rd_gnt(ring_rd_gnt),
@@ -335,9 +339,11 @@ module sce_slice (
     .pkt_slot(pkt_slot),
     .pkt_bytes(pkt_bytes),
     .pkt_whole(pkt_whole),
+    .pkt_first_bytes(pkt_first_bytes),
     .pkt_pop(pkt_pop),
     .ring_release(ring_release),
     .ring_release_ptr(ring_release_ptr),
+    .ring_drop(ring_drop),
     .avail_end(avail_end),
     .seek(ctrl_seek),
     .seek_ptr(ctrl_seek_ptr),

@@ -10,9 +10,11 @@ module sce_slice_ctrl (
   input  logic [2:0] pkt_slot,
   input  logic [23:0] pkt_bytes,
   input  logic pkt_whole,
+  input  logic [23:0] pkt_first_bytes,
   output logic pkt_pop,
   output logic ring_release,
   output logic [13:0] ring_release_ptr,
+  output logic ring_drop,
   output logic [13:0] avail_end,
 
   // Read headers
@@ -194,10 +196,14 @@ module sce_slice_ctrl (
     end
   end
 
+  // Put the packet's held first bytes below the cursor, which starts at byte 3
+  logic [47:0] header;
+
+  assign header = {field[23:0], pkt_first_bytes};
+
   logic [13:0] unit_ptr;
   logic [13:0] content_ptr;
   logic [23:0] packet_bytes;
-  logic [7:0] first_bytes;
 
   assign content_ptr = unit_ptr + 14'd3;
   assign pkt_pop = phase == FINISH;
@@ -213,12 +219,11 @@ module sce_slice_ctrl (
     avail_final <= pkt_whole;
   end
 
-  assign first_bytes = (pkt_bytes >= 24'd8) ? 8'd8 : pkt_bytes[7:0];
   assign slot = active_slot;
 
   logic [31:0] magic;
 
-  assign magic = field[31:0];
+  assign magic = header[31:0];
 
   logic magic_skippable;
   logic magic_legacy;
@@ -261,7 +266,7 @@ module sce_slice_ctrl (
   logic [20:0] block_size;
   logic [23:0] block_expected;
 
-  assign block_word = field[23:0];
+  assign block_word = pkt_first_bytes;
   assign block_last = block_word[0];
   assign block_type = block_word[2:1];
   assign block_size = block_word[23:3];
@@ -348,8 +353,12 @@ module sce_slice_ctrl (
   logic [31:0] lz4_word;
   logic [30:0] lz4_size;
 
-  assign lz4_word = field[31:0];
+  assign lz4_word = header[31:0];
   assign lz4_size = lz4_word[30:0];
+
+  logic [23:0] lz4_expected;
+
+  assign lz4_expected = 24'd4 + 24'(lz4_size) + (block_checksum ? 24'd4 : 24'd0);
 
   // Queue the release pointers of the commands in flight
   localparam int FLIGHT = 8;
@@ -389,7 +398,7 @@ module sce_slice_ctrl (
   // Release ring bytes per command while streaming, as they arrive while draining, and the whole packet at the end
   logic [13:0] packet_end;
 
-  assign packet_end = pkt_ptr + ((pkt_bytes[13:0] + 14'd31) & ~14'd31);
+  assign packet_end = (pkt_ptr + pkt_bytes[13:0] + 14'd31) & ~14'd31;
 
   always_comb begin
     ring_release = 1'b0;
@@ -397,9 +406,10 @@ module sce_slice_ctrl (
     if (command_done_pop && streaming) begin
       ring_release = 1'b1;
     end
-    if (phase == DRAIN) begin
+    // A packet that is not whole holds a whole beat, so its end lies past its first entry
+    if (phase == DRAIN && !pkt_whole) begin
       ring_release = 1'b1;
-      ring_release_ptr = pkt_ptr + (pkt_bytes[13:0] & ~14'd31);
+      ring_release_ptr = (pkt_ptr + pkt_bytes[13:0]) & ~14'd31;
     end
     if (phase == FINISH) begin
       ring_release = 1'b1;
@@ -450,14 +460,13 @@ module sce_slice_ctrl (
   // Read headers
   always_comb begin
     seek = phase == UNIT_SEEK;
-    seek_ptr = seek ? pkt_ptr : 14'd0;
+    seek_ptr = seek ? pkt_ptr + 14'd3 : 14'd0;
     consume = '0;
     case (phase)
-      Z_FRAME: consume = valid >= 7'd32 ? 7'd32 : 7'd0;
+      Z_FRAME: consume = valid >= 7'd8 ? 7'd8 : 7'd0;
       Z_FRAME_FLAGS: consume = valid >= 7'd8 ? 7'd8 : 7'd0;
       Z_FRAME_WINDOW: consume = (!single_segment_held && valid >= 7'd8) ? 7'd8 : 7'd0;
       Z_FRAME_DICTIONARY: consume = valid >= 7'(8 * frame_dictionary_bytes) ? 7'(8 * frame_dictionary_bytes) : 7'd0;
-      Z_BLOCK: consume = valid >= 7'd24 ? 7'd24 : 7'd0;
       default: ;
     endcase
   end
@@ -487,6 +496,7 @@ module sce_slice_ctrl (
       streaming <= 1'b0;
       read_pending <= 1'b0;
       release_pending <= 1'b0;
+      ring_drop <= 1'b0;
     end else begin
       frame_start <= 1'b0;
       data_frame_start <= 1'b0;
@@ -607,13 +617,13 @@ module sce_slice_ctrl (
           streaming <= 1'b0;
         end
         UNIT_FIRST: begin
-          if (valid >= 7'(8 * first_bytes) && (pkt_whole || pkt_bytes >= 24'd8)) begin
+          if ((valid >= 7'd8 || pkt_bytes < 24'd4) && (pkt_whole || pkt_bytes >= 24'd8)) begin
             if (frame_open) begin
               phase <= frame_lz4 ? L_BLOCK : Z_BLOCK;
             end else if (pkt_bytes >= 24'd4 && magic == ZSTD_MAGIC) begin
-              phase <= pkt_whole ? Z_FRAME : UNIT_FIRST;
+              phase <= Z_FRAME;
             end else if (pkt_bytes >= 24'd4 && magic == LZ4_MAGIC) begin
-              phase <= pkt_whole ? L_FRAME : UNIT_FIRST;
+              phase <= L_FRAME;
             end else if (pkt_bytes >= 24'd4 && (magic_skippable || magic_legacy)) begin
               unit_code <= ERR_UNSUPPORTED;
               phase <= FAIL;
@@ -631,7 +641,7 @@ module sce_slice_ctrl (
           if (pkt_bytes < 24'd5) begin
             unit_code <= ERR_CORRUPT;
             phase <= FAIL;
-          end else if (valid >= 7'd32) begin
+          end else if (valid >= 7'd8) begin
             phase <= Z_FRAME_FLAGS;
           end
         end
@@ -700,23 +710,23 @@ module sce_slice_ctrl (
           if (pkt_bytes < 24'd7) begin
             unit_code <= ERR_CORRUPT;
             phase <= FAIL;
-          end else if (valid >= 7'd48) begin
+          end else if (valid >= 7'd24) begin
             phase <= FINISH;
             unit_opens <= 1'b1;
             frame_lz4 <= 1'b1;
-            content_checksum <= field[34];
-            block_checksum <= field[36];
-            block_limit <= 23'd65536 << (2 * (field[46:44] - 3'd4));
-            limit_code <= field[45:44];
-            if (field[39:38] != 2'd1 || field[33] || (field[47:40] & 8'h8F) != 8'd0 || !field[46]) begin
+            content_checksum <= header[34];
+            block_checksum <= header[36];
+            block_limit <= 23'd65536 << (2 * (header[46:44] - 3'd4));
+            limit_code <= header[45:44];
+            if (header[39:38] != 2'd1 || header[33] || (header[47:40] & 8'h8F) != 8'd0 || !header[46]) begin
               unit_code <= ERR_UNSUPPORTED;
               phase <= FAIL;
               unit_opens <= 1'b0;
-            end else if (pkt_bytes != 24'd7 + (field[35] ? 24'd8 : 24'd0) + (field[32] ? 24'd4 : 24'd0)) begin
+            end else if (pkt_bytes != 24'd7 + (header[35] ? 24'd8 : 24'd0) + (header[32] ? 24'd4 : 24'd0)) begin
               unit_code <= ERR_CORRUPT;
               phase <= FAIL;
               unit_opens <= 1'b0;
-            end else if (field[32]) begin
+            end else if (header[32]) begin
               unit_code <= ERR_UNSUPPORTED;
               phase <= FAIL;
               unit_opens <= 1'b0;
@@ -729,7 +739,7 @@ module sce_slice_ctrl (
           if (pkt_whole && pkt_bytes < 24'd3) begin
             unit_code <= ERR_CORRUPT;
             phase <= FAIL;
-          end else if (valid >= 7'd24) begin
+          end else begin
             held_last <= block_last;
             held_type <= block_type;
             held_size <= block_size;
@@ -742,7 +752,7 @@ module sce_slice_ctrl (
             end else if (23'(block_size) > block_limit) begin
               unit_code <= ERR_CORRUPT;
               phase <= FAIL;
-            end else if (pkt_whole && pkt_bytes != block_expected) begin
+            end else if (pkt_bytes > block_expected || (pkt_whole && pkt_bytes != block_expected)) begin
               unit_code <= ERR_CORRUPT;
               phase <= FAIL;
             end else if (block_type == 2'd0) begin
@@ -757,6 +767,7 @@ module sce_slice_ctrl (
               phase <= Z_RLE_BYTE;
             end else begin
               phase <= Z_WHOLE;
+              ring_drop <= 1'b1;
             end
           end
         end
@@ -774,13 +785,14 @@ module sce_slice_ctrl (
             phase <= FAIL;
           end
         end
+        // Decode only a packet of the right length, which the dropping ring lets arrive whole
         Z_WHOLE: begin
-          if (pkt_bytes >= 24'd3 + 24'(held_size) && valid >= 7'd40) begin
-            phase <= Z_LITERALS;
-          end else if (pkt_whole && pkt_bytes < 24'd3 + 24'(held_size)) begin
+          if (pkt_bytes > expected_bytes || (pkt_whole && pkt_bytes != expected_bytes)) begin
             unit_code <= ERR_CORRUPT;
             phase <= FAIL;
-          end else if (pkt_bytes >= 24'd3 + 24'(held_size) && 24'(held_size) < 24'd5 && valid >= 7'(8 * held_size)) begin
+          end else if (pkt_whole && valid >= 7'd40) begin
+            phase <= Z_LITERALS;
+          end else if (pkt_whole && 24'(held_size) < 24'd5 && valid >= 7'(8 * held_size)) begin
             phase <= Z_LITERALS;
           end
         end
@@ -825,23 +837,21 @@ module sce_slice_ctrl (
           if (pkt_whole && pkt_bytes < 24'd4) begin
             unit_code <= ERR_CORRUPT;
             phase <= FAIL;
-          end else if (valid >= 7'd32) begin
+          end else if (valid >= 7'd8) begin
             if (lz4_word == 32'd0) begin
               unit_closes <= 1'b1;
               expected_bytes <= 24'd4 + (content_checksum ? 24'd4 : 24'd0);
               expected_known <= 1'b1;
-              if (pkt_whole) begin
-                phase <= FINISH;
-                if (pkt_bytes != 24'd4 + (content_checksum ? 24'd4 : 24'd0)) begin
-                  unit_code <= ERR_CORRUPT;
-                  phase <= FAIL;
-                end
+              phase <= FINISH;
+              if (pkt_bytes != 24'd4 + (content_checksum ? 24'd4 : 24'd0)) begin
+                unit_code <= ERR_CORRUPT;
+                phase <= FAIL;
               end
-            end else if (31'(lz4_size) > 31'(block_limit)) begin
+            end else if (31'(lz4_size) > 31'(block_limit) || pkt_bytes > lz4_expected) begin
               unit_code <= ERR_CORRUPT;
               phase <= FAIL;
             end else begin
-              expected_bytes <= 24'd4 + 24'(lz4_size) + (block_checksum ? 24'd4 : 24'd0);
+              expected_bytes <= lz4_expected;
               expected_known <= 1'b1;
               job_start <= 1'b1;
               job_kind <= lz4_word[31] ? JOB_RAW : JOB_LZ4;
@@ -877,6 +887,7 @@ module sce_slice_ctrl (
         FINISH: begin
           phase <= IDLE;
           streaming <= 1'b0;
+          ring_drop <= 1'b0;
           stat_block_done <= 1'b1;
           stat_stream <= active_stream;
           stat_error <= final_code;
@@ -944,7 +955,7 @@ module sce_slice_ctrl (
   // Check the unit length for the final command, registered like the fill level
   always_ff @(posedge clk) begin
     unit_ok <= expected_known && pkt_whole && pkt_bytes == expected_bytes;
-    unit_bad <= expected_known && pkt_whole && pkt_bytes != expected_bytes;
+    unit_bad <= expected_known && (pkt_bytes > expected_bytes || (pkt_whole && pkt_bytes != expected_bytes));
   end
 
   always_comb begin

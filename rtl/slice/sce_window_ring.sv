@@ -7,6 +7,7 @@ module sce_window_ring (
   // Dispatch beats
   input  logic blk_valid,
   input  logic [5:0] blk_bytes,
+  input  logic [23:0] blk_first_bytes,
   input  logic blk_last,
   input  logic [5:0] blk_stream,
   input  logic [2:0] blk_slot,
@@ -19,9 +20,11 @@ module sce_window_ring (
   output logic [2:0] pkt_slot,
   output logic [23:0] pkt_bytes,
   output logic pkt_whole,
+  output logic [23:0] pkt_first_bytes,
   input  logic pkt_pop,
   input  logic ring_release,
   input  logic [13:0] ring_release_ptr,
+  input  logic ring_drop,
 
   // Bit reader ports
   input  logic [1:0] ring_rd_req,
@@ -38,7 +41,9 @@ module sce_window_ring (
 
   // Ring bank writes
   output logic write_enable,
-  output logic [7:0] write_entry
+  output logic [7:0] write_entry,
+  output logic tail_enable,
+  output logic [7:0] tail_entry
 );
 
   localparam int DESCRIPTORS = 16;
@@ -49,6 +54,7 @@ module sce_window_ring (
     logic [2:0] slot;
     logic [13:0] bytes;
     logic whole;
+    logic [23:0] first_bytes;
   } descriptor_t;
 
   descriptor_t queue_q [DESCRIPTORS];
@@ -57,9 +63,13 @@ module sce_window_ring (
   logic [4:0] count_q;
   logic open_q;
   logic [8:0] write_entry_q;
+  logic [8:0] tail_entry_q;
   logic [23:0] head_bytes_q;
 
   logic opening;
+  logic entry_opening;
+  logic dropping_q;
+  logic tail_dropped_q;
   logic [3:0] beat_index;
   logic [13:0] beat_total;
   logic beat_to_head;
@@ -67,24 +77,37 @@ module sce_window_ring (
   logic [3:0] next_head;
   logic beat_to_next;
 
-  // Place each beat in the next entry
-  assign write_enable = blk_valid;
-  assign write_entry = write_entry_q[7:0];
+  // Keep a packet's first three bytes in its descriptor and write each beat three bytes down.
+  // Bytes 3 to 31 of a beat open the next entry, and bytes 0 to 2 of every beat after the
+  // first close the entry opened last, so a beat of three bytes or fewer opens none.
   assign opening = blk_valid & ~open_q;
+  assign entry_opening = blk_valid & (blk_bytes > 6'd3) & ~dropping_q;
+  assign write_enable = entry_opening;
+  assign write_entry = write_entry_q[7:0];
+  assign tail_enable = blk_valid & open_q & ~tail_dropped_q;
+  assign tail_entry = tail_entry_q[7:0];
   assign beat_index = opening ? tail_q : tail_q - 4'd1;
   assign beat_total = (opening ? 14'd0 : queue_q[beat_index].bytes) + 14'(blk_bytes);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_entry_q <= '0;
       open_q <= 1'b0;
       tail_q <= '0;
     end else if (blk_valid) begin
-      write_entry_q <= write_entry_q + 9'd1;
       open_q <= ~blk_last;
       if (opening) begin
         tail_q <= tail_q + 4'd1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_entry_q <= '0;
+      tail_entry_q <= 9'h1FF;
+    end else if (entry_opening) begin
+      write_entry_q <= write_entry_q + 9'd1;
+      tail_entry_q <= write_entry_q;
     end
   end
 
@@ -105,9 +128,10 @@ module sce_window_ring (
 
     always_ff @(posedge entry_clk) begin
       if (opening) begin
-        entry_q.entry <= write_entry_q;
+        entry_q.entry <= tail_entry_q;
         entry_q.stream <= blk_stream;
         entry_q.slot <= blk_slot;
+        entry_q.first_bytes <= blk_first_bytes;
       end
       entry_q.bytes <= beat_total;
       entry_q.whole <= blk_last;
@@ -145,9 +169,10 @@ module sce_window_ring (
     result = value;
     if (hit) begin
       if (opening) begin
-        result.entry = write_entry_q;
+        result.entry = tail_entry_q;
         result.stream = blk_stream;
         result.slot = blk_slot;
+        result.first_bytes = blk_first_bytes;
       end
       result.bytes = beat_total;
       result.whole = blk_last;
@@ -178,15 +203,53 @@ module sce_window_ring (
     end
   end
 
-  assign pkt_ptr = {front_q.entry, 5'd0};
+  // Point three bytes ahead of the first entry, where the held bytes would lie
+  assign pkt_ptr = {front_q.entry, 5'd29};
   assign pkt_stream = front_q.stream;
   assign pkt_slot = front_q.slot;
   assign pkt_bytes = head_bytes_q;
   assign pkt_whole = front_q.whole;
+  assign pkt_first_bytes = front_q.first_bytes;
 
-  // Return one credit a cycle for every entry that the release frees. The release is registered
-  // first, because it comes late from the decode side's control.
+  // Drop the rest of the head packet once it fills the ring and the decode side needs no more
+  // of it stored. One credit is lent to let the next beat in. Every dropped beat returns its
+  // credit at once but the packet's last, which repays the loan.
+  logic ring_full;
+  logic advance;
+  logic release_capped_q;
+
+  assign ring_full = (write_entry_q - release_entry_q) == 9'd256;
+  assign advance = ring_drop & ~dropping_q & pkt_valid & ~pkt_whole & ring_full & ~blk_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dropping_q <= 1'b0;
+      tail_dropped_q <= 1'b0;
+    end else if (advance) begin
+      dropping_q <= 1'b1;
+    end else if (blk_valid & dropping_q) begin
+      dropping_q <= ~blk_last;
+      tail_dropped_q <= ~blk_last;
+    end
+  end
+
+  // Free no further than the entries written, because the byte count of a dropping packet
+  // runs past them
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_capped_q <= 1'b0;
+    end else if (advance) begin
+      release_capped_q <= 1'b1;
+    end else if (popping) begin
+      release_capped_q <= 1'b0;
+    end
+  end
+
+  // Return one credit a cycle for every entry that the release frees, and one for every beat
+  // that opened no entry. The release is registered first, because it comes late from the
+  // decode side's control.
   logic release_q;
+  logic returned;
   logic [8:0] release_ptr_q;
   logic [8:0] release_entry_q;
   logic [8:0] credits_q;
@@ -202,11 +265,12 @@ module sce_window_ring (
 
   always_ff @(posedge clk) begin
     if (ring_release) begin
-      release_ptr_q <= ring_release_ptr[13:5];
+      release_ptr_q <= release_capped_q ? write_entry_q : ring_release_ptr[13:5];
     end
   end
 
   assign freed = release_q ? (release_ptr_q - release_entry_q) : 9'd0;
+  assign returned = blk_valid & (dropping_q ? ~blk_last : (blk_bytes <= 6'd3));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -216,7 +280,7 @@ module sce_window_ring (
       if (release_q) begin
         release_entry_q <= release_ptr_q;
       end
-      credits_q <= credits_q + freed - 9'(credits_q != 9'd0);
+      credits_q <= credits_q + freed + 9'(returned | advance) - 9'(credits_q != 9'd0);
     end
   end
 
@@ -304,7 +368,7 @@ module sce_window_ring (
     if (rst_n) begin
       assert (!(opening & (count_q == 5'(DESCRIPTORS)) & ~popping));
       assert (!(pkt_pop & ~pkt_valid));
-      assert (!(blk_valid & ((write_entry_q - release_entry_q) == 9'd256)));
+      assert (!(entry_opening & ((write_entry_q - release_entry_q) == 9'd256)));
     end
   end
 

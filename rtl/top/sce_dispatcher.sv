@@ -7,6 +7,7 @@ module sce_dispatcher
 
   // Oldest input beat
   input  logic head_valid,
+  input  logic [5:0] head_bytes,
   input  logic head_last,
   input  logic head_first,
   input  logic [5:0] head_stream,
@@ -38,11 +39,12 @@ module sce_dispatcher
   logic [2:0] route_slice_q;
   logic [2:0] route_slot_q;
   logic [5:0] route_stream_q;
-  logic [SLICES-1:0][8:0] credits_q;
+  logic [SLICES-1:0][9:0] credits_q;
   logic [SLICES-1:0][4:0] packets_q;
   logic [SLICES-1:0] ready_q;
   logic [SLICES-1:0] open_ready_q;
   logic data_head;
+  logic short_tail;
   logic routed;
   logic send;
 
@@ -73,40 +75,43 @@ module sce_dispatcher
 
   // Count ring credits and unfinished packets of each slice. Whether a slice can take a beat,
   // or a new packet, is kept in flops for the next cycle, so that the send decision is short.
+  // A later beat of three bytes or fewer opens no ring entry, so it goes even without a credit.
+  // The count then reads -1 until the slice returns that beat's credit at once.
   for (genvar k = 0; k < SLICES; k++) begin : gen_slice
     logic spend;
     logic opening;
-    logic [8:0] credits_next;
+    logic [9:0] credits_next;
     logic [4:0] packets_next;
 
     assign spend = send & (route_slice_q == 3'(k));
     assign opening = spend & head_first;
-    assign credits_next = credits_q[k] - 9'(spend) + 9'(blk_credit[k]);
+    assign credits_next = credits_q[k] - 10'(spend) + 10'(blk_credit[k]);
     assign packets_next = packets_q[k] + 5'(opening) - 5'(unit_done[k]);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        credits_q[k] <= 9'(sce_pkg::RING_ENTRIES);
+        credits_q[k] <= 10'(sce_pkg::RING_ENTRIES);
         packets_q[k] <= '0;
         ready_q[k] <= 1'b0;
         open_ready_q[k] <= 1'b0;
       end else begin
         credits_q[k] <= credits_next;
         packets_q[k] <= packets_next;
-        ready_q[k] <= (credits_next != 9'd0);
-        open_ready_q[k] <= (credits_next != 9'd0) & (packets_next != 5'(PACKET_SLOTS));
+        ready_q[k] <= ~credits_next[9] & (credits_next != 10'd0);
+        open_ready_q[k] <= ~credits_next[9] & (credits_next != 10'd0) & (packets_next != 5'(PACKET_SLOTS));
       end
     end
 
     always_ff @(posedge clk) begin
       if (rst_n) begin
-        assert (!(blk_credit[k] & ~spend & (credits_q[k] == 9'(sce_pkg::RING_ENTRIES))));
+        assert (!(blk_credit[k] & ~spend & (credits_q[k] == 10'(sce_pkg::RING_ENTRIES))));
       end
     end
   end
 
   // Hold a packet's first beat while its slice has a full packet queue
-  assign send = data_head & route_valid_q & (head_first ? open_ready_q[route_slice_q] : ready_q[route_slice_q]);
+  assign short_tail = head_bytes <= 6'd3;
+  assign send = data_head & route_valid_q & (head_first ? open_ready_q[route_slice_q] : (ready_q[route_slice_q] | short_tail));
   assign data_pop = send;
 
   assign disp_valid = send;

@@ -181,6 +181,7 @@ module sce_top
     .clk(clk),
     .rst_n(west_rst_n),
     .head_valid(head_valid),
+    .head_bytes(head_bytes),
     .head_last(head_last),
     .head_first(head_first),
     .head_stream(head_stream),
