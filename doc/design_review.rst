@@ -157,9 +157,12 @@ that run has been made. The run records give the figures.
      - high
      - LZ4 and raw blocks stream through the ring. A packet's first three
        bytes are kept with its descriptor, so a compressed Zstandard block
-       of 8,192 content bytes fills the 256 entries exactly.
-     - ``test=lz4_traffic``
-     - LZ4 part passed at commit 0f8cb2b. Open: a compressed Zstandard block of more than 8,189 content bytes does not fit the ring
+       of 8,192 content bytes fills the 256 entries exactly. The rest of a
+       compressed block's packet that finds the ring full (a content
+       checksum) is counted and not stored.
+     - ``test=lz4_traffic``, ``test=zstd_window_block``
+     - LZ4 part passed at commit 0f8cb2b. The held bytes are in the slice
+       since commit 92a1da8; ``test=zstd_window_block`` planned
    * - DR-16
      - A slice that could not take a fill beat stopped the in-order fill
        stream, while the collector waited for another slice's block that

@@ -465,7 +465,7 @@ The top registers each of them once more in its column stage.
    * - ``blk_credit``
      - out
      - 1
-     - One staging-ring entry (32 bytes) freed
+     - One staging-ring entry (32 bytes) freed, or a beat that took no entry
    * - ``out_pending``
      - out
      - 1

@@ -349,10 +349,9 @@ are all real for the first plan, and the models show each one. The runs
    letting LZ4 and raw blocks stream. A block above the block maximum hangs
    the input unless it fails from its header (``rule_oversize_from_header``),
    which the specification does. A compressed Zstandard block of 8,190 to
-   8,192 content bytes still hangs it, because the specification now stores
-   the 3-byte block header in the ring (``rule_header_outside_ring``). The
-   models pass with the header kept outside the ring, as decision 10 below
-   proposes.
+   8,192 content bytes hangs it when the 3-byte block header is stored in the
+   ring (``rule_header_outside_ring``). The models pass with the header kept
+   outside the ring, as decision 10 below gives.
 5. DR-16. Fill data and whole-block output deadlock two slices. Real for the
    first plan (``rule_fill_request_late``), closed by requesting a row only
    once it is spilled and drained, so that ``fill_ready`` stays 1.
@@ -423,12 +422,13 @@ stands in the chapters now and what should change.
    this, and the top pipeline model checks it for its stage counts. No
    chapter states this yet.
 10. The first three bytes of every packet are held with the packet's
-    descriptor and not stored in the ring, as the specification had it
-    before, so that a compressed Zstandard block of up to 8,192 content bytes
-    fits the 256 entries. This closes the open part of DR-15. The model does
-    not hold the content checksum that follows a frame's last block, for
-    which the earlier text put a one-beat landing register in front of the
-    ring.
+    descriptor and not stored in the ring, so that a compressed Zstandard
+    block of up to 8,192 content bytes fits the 256 entries. This closes the
+    open part of DR-15, and the specification and the slice have it. The
+    model does not hold the content checksum that follows a frame's last
+    block. The slice counts those bytes without storing them once the block
+    fills the ring, as the specification's section on blocks and the ring
+    gives.
 
 Counterexamples as test scenarios
 ---------------------------------

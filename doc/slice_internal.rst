@@ -19,8 +19,10 @@ active window and banks 8 to 15 the staging ring. Ring positions are 14-bit
 pointers, the address with one wrap bit, so a full ring and an empty one
 differ.
 
-Each packet starts at a new 32-byte ring entry. The ring has 256 entries and
-the top starts with 256 credits.
+The first three bytes of a packet are kept in its descriptor, and its fourth
+byte starts a new 32-byte ring entry. ``pkt_ptr`` points three bytes ahead of
+that entry, so byte *n* of the packet lies at ``pkt_ptr`` + *n* for every *n*
+from 3 on. The ring has 256 entries and the top starts with 256 credits.
 
 Staging ring, data side to decode side
 --------------------------------------
@@ -40,7 +42,11 @@ Staging ring, data side to decode side
    * - ``pkt_ptr``
      - out
      - 14
-     - Ring pointer of its first byte
+     - Ring pointer of its byte 0, three bytes ahead of its first entry
+   * - ``pkt_first_bytes``
+     - out
+     - 24
+     - Its first three bytes, byte 0 in bits 7:0
    * - ``pkt_stream``
      - out
      - 6
@@ -69,6 +75,10 @@ Staging ring, data side to decode side
      - in
      - 14
      - Entries wholly before this pointer are returned as credits
+   * - ``ring_drop``
+     - in
+     - 1
+     - Store no more of the head packet once it fills the ring
    * - ``ring_rd_req``
      - in
      - 2
@@ -390,10 +400,10 @@ picked by registers, and the checks add no cycle to the state step.
 The decoder also sends raw blocks and LZ4 literals as ring-literal commands.
 It sizes each of them by the bytes already in the ring (``avail_end``), so a
 command never waits in the copier for bytes that have not arrived. Its last
-chunk waits for the unit length check. A raw or LZ4 block whose packet ends
+chunk waits for the unit length check. A raw or LZ4 block whose packet is
 longer or shorter than its header says is closed with ``CORRUPT`` as soon as
-the packet is whole, even when the header was read before the last beat
-arrived.
+the packet is whole or holds more bytes than the header allows, even when the
+header was read before the last beat arrived.
 
 Data side
 ---------

@@ -297,21 +297,34 @@ Blocks and the ring
 ~~~~~~~~~~~~~~~~~~~
 
 A compressed Zstandard block is read backward, so it must be whole in the ring
-before its streams are decoded. Every byte of a packet, its 3-byte block
-header included, is stored in the ring, from the start of a new entry. A
-compressed Zstandard block therefore fits only with at most 8,189 content
-bytes. A larger one, which an 8 KB window allows up to 8,192 bytes, does not
-fit yet, and the input would wait for it (review finding DR-15, open).
+before its streams are decoded. The first three bytes of every packet are held
+with its descriptor, and the ring stores the packet from its fourth byte on,
+from the start of a new entry. The content of a Zstandard block, up to 8,192
+bytes in an 8 KB window, therefore fits the 256 entries. A beat of three bytes
+or fewer opens no entry, so the top sends such a last beat of a packet even
+without a ring credit, and the slice returns that beat's credit at once.
+
+A compressed block is decoded only once its packet is whole and of the length
+its header gives. When its packet fills the ring before it is whole, the
+slice stores no more of it but still counts its bytes. Those are the content
+checksum of a frame's last block, or bytes beyond the block's size. The slice
+lends the top one credit to let the next beat in, returns the credit of every
+such beat at once, and keeps back the credit of the packet's last beat to
+repay the loan.
 
 LZ4 blocks and raw Zstandard blocks stream through the ring. Their decoding
 starts as soon as their first bytes are in the ring, and their entries are
 freed as they are copied, so they can be of any size. An RLE block has one
 content byte.
 
-A Zstandard block whose size field is above the frame's block maximum is a
-``CORRUPT`` error, found from the header alone. The slice then frees the
-packet's entries as they arrive, so the input never waits for a block that
-cannot fit.
+A packet that is longer than its header says fails with ``CORRUPT`` as soon
+as it holds more bytes than the header allows, without waiting for its last
+beat. This holds for frame header segments, Zstandard blocks, LZ4 blocks and
+the LZ4 end mark. A streaming block can have decoded part of its bytes before
+then. A Zstandard block whose size field is above the frame's block maximum
+is a ``CORRUPT`` error found from the header alone. After such an error the
+slice frees the packet's entries as they arrive, so the input never waits for
+a block that cannot fit.
 
 Streams and binding
 ~~~~~~~~~~~~~~~~~~~
