@@ -42,7 +42,7 @@ for width in $widths; do
       log="$out/${test}_${width}_${seed}.log"
       echo "running $test at COPY_BYTES=$width, seed $seed"
       timeout 600 "$out/obj_$width/tb_data_side" +test="$test" +seed="$seed" > "$log" 2>&1
-      grep -E "copy rate|window full|blocks, |swap hazards|commands:" "$log" | sed 's/^/  /'
+      grep -E "copy rate|window full|blocks, |swap hazards|commands:|ring:" "$log" | sed 's/^/  /'
       if grep -q "^PASS$" "$log" && ! grep -q -E "^(ERROR|FAIL)|%Error" "$log"; then
         echo "  pass"
       else

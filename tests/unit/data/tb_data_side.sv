@@ -39,9 +39,11 @@ module tb_data_side;
   logic [2:0] pkt_slot;
   logic [23:0] pkt_bytes;
   logic pkt_whole;
+  logic [23:0] pkt_first_bytes;
   logic pkt_pop = 1'b0;
   logic ring_release = 1'b0;
   logic [13:0] ring_release_ptr = '0;
+  logic ring_drop = 1'b0;
   logic [1:0] ring_rd_req = '0;
   logic [1:0][9:0] ring_rd_word = '0;
   logic [1:0] ring_rd_gnt;
@@ -112,6 +114,7 @@ module tb_data_side;
   logic d_pkt_pop = '0;
   logic d_ring_release = '0;
   logic [13:0] d_ring_release_ptr = '0;
+  logic d_ring_drop = '0;
   logic [1:0] d_ring_rd_req = '0;
   logic [1:0][9:0] d_ring_rd_word = '0;
   logic d_lit_valid = '0;
@@ -152,6 +155,7 @@ module tb_data_side;
     d_pkt_pop = pkt_pop;
     d_ring_release = ring_release;
     d_ring_release_ptr = ring_release_ptr;
+    d_ring_drop = ring_drop;
     d_ring_rd_req = ring_rd_req;
     d_ring_rd_word = ring_rd_word;
     d_lit_valid = lit_valid;
@@ -211,9 +215,11 @@ module tb_data_side;
     .pkt_slot(pkt_slot),
     .pkt_bytes(pkt_bytes),
     .pkt_whole(pkt_whole),
+    .pkt_first_bytes(pkt_first_bytes),
     .pkt_pop(d_pkt_pop),
     .ring_release(d_ring_release),
     .ring_release_ptr(d_ring_release_ptr),
+    .ring_drop(d_ring_drop),
     .ring_rd_req(d_ring_rd_req),
     .ring_rd_word(d_ring_rd_word),
     .ring_rd_gnt(ring_rd_gnt),
@@ -325,8 +331,10 @@ module tb_data_side;
   byte_t ring_image [8192];
   bit ring_known [8192];
   int ring_credits = 256;
-  int ring_write_ptr = 0;
-  int ring_sent_bytes = 0;
+  int ring_write_entry = 0;
+  int image_entry = 0;
+  int image_beat = 0;
+  int image_base = 0;
   int spill_expect_stream = -1;
   int spill_expect_pos = 0;
   bit out_hold = 1'b0;
@@ -422,6 +430,11 @@ module tb_data_side;
     item.last = last;
     item.rle_byte = byte_t'($urandom);
     item.ring_packet = packets_made;
+
+    // Open the packet with three header bytes, which stay in the descriptor and carry no literal
+    if ((lit_src == 1) && (build_packet.size() == 0)) begin
+      repeat (3) build_packet.push_back(byte_t'($urandom));
+    end
     item.lit_ptr = build_packet.size();
     for (int i = 0; i < lit_len; i++) begin
       byte_t value;
@@ -631,11 +644,19 @@ module tb_data_side;
     end
   end
 
-  // Send ring packets whole, one beat for each ring credit
+  // Send ring packets whole, one beat for each ring credit. A later beat of three bytes or fewer
+  // opens no entry, so it goes even at zero credit as the dispatcher sends it, and the count can
+  // read -1 until the ring returns that credit.
+  int first_bytes_of [int];
+  int short_beats = 0;
+  int short_beats_at_zero = 0;
 
   always @(posedge clk) begin
     if (rst_n) begin
       ring_credits += int'(blk_credit);
+      if ((ring_credits > 256) || (ring_credits < -1)) begin
+        fail($sformatf("ring credit count %0d", ring_credits));
+      end
     end
   end
 
@@ -651,13 +672,18 @@ module tb_data_side;
         packet = packet_q.pop_front();
         index = packet_next;
         packet_next++;
-        ring_ptr_of[index] = ring_write_ptr;
+        ring_ptr_of[index] = (32 * ring_write_entry + 16384 - 3) % 16384;
+        first_bytes_of[index] = {packet.data[2], packet.data[1], packet.data[0]};
         beats = (packet.data.size() + 31) / 32;
         for (int k = 0; k < beats; k++) begin
-          while (ring_credits == 0) begin
+          bit short_tail;
+          short_tail = (k != 0) && (packet.data.size() - 32 * k <= 3);
+          while ((ring_credits <= 0) && !short_tail) begin
             blk_valid = 1'b0;
             @(posedge clk);
           end
+          short_beats += int'(packet.data.size() - 32 * k <= 3);
+          short_beats_at_zero += int'(short_tail && (ring_credits <= 0));
           ring_credits--;
           blk_valid = 1'b1;
           blk_stream = 6'(packet.stream);
@@ -670,7 +696,7 @@ module tb_data_side;
           @(posedge clk);
         end
         blk_valid = 1'b0;
-        ring_write_ptr = (ring_write_ptr + 32 * beats) % 16384;
+        ring_write_entry = (ring_write_entry + (packet.data.size() + 28) / 32) % 512;
         ring_whole_of[index] = 1;
       end
     end
@@ -691,8 +717,16 @@ module tb_data_side;
       if (pkt_valid && pkt_whole) begin
         if (!ring_ptr_of.exists(popped_packets)) begin
           fail("descriptor of an unknown packet");
-        end else if (int'(pkt_ptr) != ring_ptr_of[popped_packets]) begin
-          fail($sformatf("pkt_ptr %0d, expected %0d", pkt_ptr, ring_ptr_of[popped_packets]));
+        end else begin
+          if (int'(pkt_ptr) != ring_ptr_of[popped_packets]) begin
+            fail($sformatf("pkt_ptr %0d, expected %0d", pkt_ptr, ring_ptr_of[popped_packets]));
+          end
+          if (int'(pkt_first_bytes) != first_bytes_of[popped_packets]) begin
+            fail($sformatf("pkt_first_bytes %06x, expected %06x", pkt_first_bytes, first_bytes_of[popped_packets]));
+          end
+          if (int'(pkt_bytes) != packet_size_of[popped_packets]) begin
+            fail($sformatf("pkt_bytes %0d, expected %0d", pkt_bytes, packet_size_of[popped_packets]));
+          end
         end
         pkt_pop = 1'b1;
         popped_packets++;
@@ -700,23 +734,28 @@ module tb_data_side;
     end
   end
 
-  // Keep a copy of each packet's bytes by ring address, for the bit reader port checks
-
+  // Keep a copy of each packet's bytes by ring address, for the bit reader port checks. Byte n
+  // of a packet from 3 on lies at pkt_ptr + n. A beat of three bytes or fewer writes only its
+  // bytes 0 to 2, and the last three bytes of a packet's last entry keep what they held.
   always @(posedge clk) begin
     if (d_blk_valid) begin
-      int base;
-      base = ring_sent_bytes;
-      for (int i = 0; i < 32; i++) begin
-        ring_image[(ring_write_pos(base) + i) % 8192] = d_blk_data[8 * i +: 8];
-        ring_known[(ring_write_pos(base) + i) % 8192] = 1'b1;
+      if (image_beat == 0) begin
+        image_base = 32 * image_entry - 3;
       end
-      ring_sent_bytes += 32;
+      for (int i = 0; i < 32; i++) begin
+        int n;
+        n = 32 * image_beat + i;
+        if ((n >= 3) && ((i < 3) || (d_blk_bytes > 6'd3))) begin
+          ring_image[(image_base + n + 8192) % 8192] = d_blk_data[8 * i +: 8];
+          ring_known[(image_base + n + 8192) % 8192] = 1'b1;
+        end
+      end
+      if (d_blk_bytes > 6'd3) begin
+        image_entry = (image_entry + 1) % 512;
+      end
+      image_beat = d_blk_last ? 0 : image_beat + 1;
     end
   end
-
-  function automatic int ring_write_pos(input int sent);
-    return sent % 16384;
-  endfunction
 
   // Issue commands and control in order
   int release_entry = 0;
@@ -834,7 +873,7 @@ module tb_data_side;
     if (rst_n && (released_packets < popped_packets) && ring_whole_of.exists(released_packets)
         && (done_blocks >= packet_block_of(released_packets))) begin
       int end_ptr;
-      end_ptr = ring_ptr_of[released_packets] + 32 * ((packet_size_of[released_packets] + 31) / 32);
+      end_ptr = ((ring_ptr_of[released_packets] + packet_size_of[released_packets] + 31) / 32) * 32;
       ring_release = 1'b1;
       ring_release_ptr = 14'(end_ptr % 16384);
       released_packets++;
@@ -883,7 +922,7 @@ module tb_data_side;
   // A word is stable when no beat can write it while the read is in flight
   function automatic bit ring_stable(input int word);
     int distance;
-    distance = (8 * word - (ring_sent_bytes % 8192) + 8192) % 8192;
+    distance = (8 * word - (32 * image_entry) % 8192 + 8192) % 8192;
     return (distance >= 512) && (distance < 8192 - 512) ? 1'b1 : 1'b0;
   endfunction
 
@@ -1297,6 +1336,9 @@ module tb_data_side;
       random_block(1, 60, 8192, 1'b0);
       add_command_literals(1, 4000);
       add_command_literals(1, 4000);
+
+      // Fill the 256 entries with one packet, whose last beat of three bytes finds no credit
+      add_command_literals(1, 8192);
       add_wait(10);
       for (int k = 0; k < 4; k++) begin
         test_rate(1, offsets[k]);
@@ -1322,7 +1364,8 @@ module tb_data_side;
       add_wait(0);
     end else if (test_name == "blocks") begin
       // Blocks of one chunk back to back, empty, repeated bytes or a few literals, so that the
-      // output's block queue fills while the output is held
+      // output's block queue fills while the output is held. A ring packet of no literal is its
+      // three header bytes alone, one beat that opens no entry.
       command_gap_percent = 0;
       lit_gap_percent = 0;
       for (int b = 0; b < 400; b++) begin
@@ -1332,7 +1375,7 @@ module tb_data_side;
         block.code = 0;
         block.data.delete();
         kind = $urandom_range(0, 2);
-        add_command(1, (kind == 0) ? 0 : $urandom_range(1, COPY_BYTES), kind, 0, 0, 1'b1, block);
+        add_command(1, (kind == 0) ? 0 : $urandom_range((kind == 1) ? 0 : 1, COPY_BYTES), kind, 0, 0, 1'b1, block);
         close_block(1, block);
       end
       // End on a block with bytes, because an empty block sends no beat to wait for
@@ -1518,6 +1561,16 @@ module tb_data_side;
     if (swap_busy) begin
       fail("swap still busy at the end");
     end
+
+    // Check that every ring credit came back
+    for (int c = 0; (c < 600) && (ring_credits != 256); c++) begin
+      @(posedge clk);
+    end
+    if (ring_credits != 256) begin
+      fail($sformatf("%0d ring credits at the end, expected 256", ring_credits));
+    end
+    $display("ring: %0d packets, %0d beats of three bytes or fewer, %0d of them sent at zero credit, %0d credits at the end",
+             popped_packets, short_beats, short_beats_at_zero, ring_credits);
     $display("%0d blocks, %0d output beats, %0d error beats, %0d spill beats, %0d fill requests, %0d fill beats, %0d ring reads, %0d cycles",
              out_blocks, out_beats, error_beats, spill_beats, fill_requests, fill_beats, ring_reads, cycle - start);
     $display("swap hazards: %0d write freezes, %0d cycles of writes held by the scoreboard, %0d of reads held for the fill, %0d of requests held for the drain, %0d fill beats masked, %0d dropped",
