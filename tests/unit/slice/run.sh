@@ -92,11 +92,12 @@ if build huffman_tb "${common[@]}" "$here/huffman_tb.sv"; then
   check huffman "$out/huffman.log"
 fi
 
-# The whole slice on the engine's test cases
-cases=${CASES:-$(ls "$root"/tests/cases/*.meta.hex 2>/dev/null | xargs -n1 basename | sed 's/\.meta\.hex$//')}
+# The whole slice on the engine's test cases, from CASES_DIR when it is set
+cases_dir=${CASES_DIR:-$root/tests/cases}
+cases=${CASES:-$(ls "$cases_dir"/*.meta.hex 2>/dev/null | xargs -n1 basename | sed 's/\.meta\.hex$//')}
 if build slice_tb "${common[@]}" "${data[@]}" "$here/slice_tb.sv"; then
   for name in $cases; do
-    meta="$root/tests/cases/$name.meta.hex"
+    meta="$cases_dir/$name.meta.hex"
     words=($(grep -v '^//' "$meta"))
     in_beats=$((16#${words[0]}))
     out_beats=$((16#${words[1]}))
@@ -105,9 +106,9 @@ if build slice_tb "${common[@]}" "${data[@]}" "$here/slice_tb.sv"; then
     # Run eight streams at a time, one per slot
     for ((group = 0; group * 8 < streams; group++)); do
       log="$out/slice_${name}_$group.log"
-      timeout 600 "$out/slice_tb/slice_tb" +case="$name" +group="$group" \
+      timeout 600 "$out/slice_tb/slice_tb" +dir="$cases_dir" +case="$name" +group="$group" \
         +in_beats="$in_beats" +out_beats="$out_beats" > "$log" 2>&1
-      grep "units," "$log"
+      grep -E "units,|ring loans" "$log"
       check "slice $name group $group" "$log"
     done
   done
@@ -119,7 +120,7 @@ if build slice_tb "${common[@]}" "${data[@]}" "$here/slice_tb.sv"; then
   log="$out/slice_swap_worst.log"
   timeout 600 "$out/slice_tb/slice_tb" +dir="$out/cases" +case=swap_worst +group=0 \
     +in_beats="$((16#${words[0]}))" +out_beats="$((16#${words[1]}))" > "$log" 2>&1
-  grep "units," "$log"
+  grep -E "units,|ring loans" "$log"
   check "slice swap_worst" "$log"
 fi
 

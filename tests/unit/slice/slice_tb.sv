@@ -450,11 +450,18 @@ module slice_tb;
 
   // Dispatch: bind a slot, send the packet's beats with ring credit
   int ring_credit = 256;
+  int short_beats = 0;
+  int short_beats_at_zero = 0;
+  int ring_loans = 0;
 
   always @(posedge clk) begin
     if (blk_credit) begin
       ring_credit++;
+      if (ring_credit > 256) begin
+        fail("ring credit returned above 256");
+      end
     end
+    ring_loans += int'(dut.u_window.u_ring.advance);
   end
 
   task automatic release_idle_slot(output logic found);
@@ -511,18 +518,27 @@ module slice_tb;
       end
       queued[stream]++;
       packets_sent++;
-      while (1) begin
+      for (int beat = 0; ; beat++) begin
         logic [31:0] keep;
-        while (ring_credit == 0) begin
+        logic [5:0] bytes;
+        logic short_tail;
+        keep = inputs[index][287:256];
+        bytes = '0;
+        for (int b = 0; b < 32; b++) begin
+          bytes = bytes + 6'(keep[b]);
+        end
+
+        // Send a later beat of three bytes or fewer even at zero credit, as the top's dispatcher
+        // does, because it opens no ring entry and the slice returns its credit at once
+        short_tail = (beat != 0) && (bytes <= 6'd3);
+        while (ring_credit <= 0 && !short_tail) begin
           @(negedge clk);
         end
-        keep = inputs[index][287:256];
+        short_beats += int'(bytes <= 6'd3);
+        short_beats_at_zero += int'(short_tail && ring_credit <= 0);
         blk_valid = 1'b1;
         blk_data = inputs[index][255:0];
-        blk_bytes = '0;
-        for (int b = 0; b < 32; b++) begin
-          blk_bytes = blk_bytes + 6'(keep[b]);
-        end
+        blk_bytes = bytes;
         blk_last = inputs[index][294];
         blk_stream = 6'(stream);
         blk_slot = slot_of[stream];
@@ -620,6 +636,16 @@ module slice_tb;
         fail($sformatf("stream %0d: %0d expected beats not received", s, expected[s].size()));
       end
     end
+
+    // Check that the ring has returned every credit, the loans included
+    for (int c = 0; c < 600 && ring_credit != 256; c++) begin
+      @(negedge clk);
+    end
+    if (ring_credit != 256) begin
+      fail($sformatf("%0d ring credits at the end, expected 256", ring_credit));
+    end
+    $display("slice_tb: %0d beats of three bytes or fewer, %0d of them sent at zero credit, %0d ring loans",
+             short_beats, short_beats_at_zero, ring_loans);
     $display("slice_tb: %0d units, %0d error units, %0d packets checked, %0d swaps, longest swap %0d cycles, %0d Huffman and %0d FSE restores, %0d spill beats, %0d fill requests, %0d cycles",
              units_done, error_units, packets_checked, swaps, swap_longest, huffman_restores, fse_restores, spill_beats, fill_requests, cycle);
     if (errors == 0) begin
