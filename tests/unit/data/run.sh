@@ -24,7 +24,7 @@ sources=(
 )
 
 widths=${WIDTHS:-"32 16"}
-tests=${TESTS:-"random offsets rate swap commands blocks"}
+tests=${TESTS:-"random offsets rate swap commands blocks drop"}
 seeds=${SEEDS:-"1 2"}
 failed=0
 

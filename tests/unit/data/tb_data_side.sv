@@ -335,6 +335,10 @@ module tb_data_side;
   int image_entry = 0;
   int image_beat = 0;
   int image_base = 0;
+  int image_packet = 0;
+  int image_packet_entries = 0;
+  bit image_dropping = 1'b0;
+  bit drop_of [int];
   int spill_expect_stream = -1;
   int spill_expect_pos = 0;
   bit out_hold = 1'b0;
@@ -650,9 +654,11 @@ module tb_data_side;
   int first_bytes_of [int];
   int short_beats = 0;
   int short_beats_at_zero = 0;
+  int ring_loans = 0;
 
   always @(posedge clk) begin
     if (rst_n) begin
+      ring_loans += int'(u_window.u_ring.advance);
       ring_credits += int'(blk_credit);
       if ((ring_credits > 256) || (ring_credits < -1)) begin
         fail($sformatf("ring credit count %0d", ring_credits));
@@ -668,6 +674,7 @@ module tb_data_side;
       if (packet_q.size() != 0) begin
         packet_t packet;
         int beats;
+        int entries;
         int index;
         packet = packet_q.pop_front();
         index = packet_next;
@@ -696,7 +703,11 @@ module tb_data_side;
           @(posedge clk);
         end
         blk_valid = 1'b0;
-        ring_write_entry = (ring_write_entry + (packet.data.size() + 28) / 32) % 512;
+        entries = (packet.data.size() + 28) / 32;
+        if (drop_of.exists(index) && (entries > 256)) begin
+          entries = 256;
+        end
+        ring_write_entry = (ring_write_entry + entries) % 512;
         ring_whole_of[index] = 1;
       end
     end
@@ -704,17 +715,29 @@ module tb_data_side;
 
   // Check each packet descriptor and pop it once whole
   int popped_packets = 0;
-  packet_t popped_data [int];
+  int drop_wait = 0;
 
   initial begin
     @(posedge rst_n);
     forever begin
       @(posedge clk);
+
+      // Ask the ring to drop the rest of the head packet a few cycles after the packets before it
+      // are freed, as the slice's control does. The ring counts their entries while it decides
+      // whether it is full, so an earlier request would drop a packet short of 256 entries.
+      if (pkt_valid && !pkt_pop && drop_of.exists(popped_packets) && (released_packets >= popped_packets)) begin
+        drop_wait++;
+      end else begin
+        drop_wait = 0;
+      end
+      ring_drop = (drop_wait > 4);
       if (pkt_pop) begin
         pkt_pop = 1'b0;
         continue;
       end
-      if (pkt_valid && pkt_whole) begin
+
+      // Pop a dropping packet only after its release, as the release is capped until the pop
+      if (pkt_valid && pkt_whole && !(drop_of.exists(popped_packets) && (released_packets <= popped_packets))) begin
         if (!ring_ptr_of.exists(popped_packets)) begin
           fail("descriptor of an unknown packet");
         end else begin
@@ -736,24 +759,38 @@ module tb_data_side;
 
   // Keep a copy of each packet's bytes by ring address, for the bit reader port checks. Byte n
   // of a packet from 3 on lies at pkt_ptr + n. A beat of three bytes or fewer writes only its
-  // bytes 0 to 2, and the last three bytes of a packet's last entry keep what they held.
+  // bytes 0 to 2, and the last three bytes of a packet's last entry keep what they held. A
+  // dropping packet stores only bytes 0 to 2 of the first beat that finds the ring full.
   always @(posedge clk) begin
     if (d_blk_valid) begin
+      bit opens;
+      bit closes;
       if (image_beat == 0) begin
         image_base = 32 * image_entry - 3;
+        image_packet_entries = 0;
       end
+      closes = !image_dropping;
+      if (drop_of.exists(image_packet) && (image_packet_entries == 256) && (d_blk_bytes > 6'd3)) begin
+        image_dropping = 1'b1;
+      end
+      opens = (d_blk_bytes > 6'd3) && !image_dropping;
       for (int i = 0; i < 32; i++) begin
         int n;
         n = 32 * image_beat + i;
-        if ((n >= 3) && ((i < 3) || (d_blk_bytes > 6'd3))) begin
+        if ((n >= 3) && ((i < 3) ? closes : opens)) begin
           ring_image[(image_base + n + 8192) % 8192] = d_blk_data[8 * i +: 8];
           ring_known[(image_base + n + 8192) % 8192] = 1'b1;
         end
       end
-      if (d_blk_bytes > 6'd3) begin
+      if (opens) begin
         image_entry = (image_entry + 1) % 512;
+        image_packet_entries++;
       end
       image_beat = d_blk_last ? 0 : image_beat + 1;
+      if (d_blk_last) begin
+        image_dropping = 1'b0;
+        image_packet++;
+      end
     end
   end
 
@@ -870,8 +907,8 @@ module tb_data_side;
 
   always @(posedge clk) begin
     ring_release = 1'b0;
-    if (rst_n && (released_packets < popped_packets) && ring_whole_of.exists(released_packets)
-        && (done_blocks >= packet_block_of(released_packets))) begin
+    if (rst_n && ((released_packets < popped_packets) || (drop_of.exists(released_packets) && (released_packets == popped_packets)))
+        && ring_whole_of.exists(released_packets) && (done_blocks >= packet_block_of(released_packets))) begin
       int end_ptr;
       end_ptr = ((ring_ptr_of[released_packets] + packet_size_of[released_packets] + 31) / 32) * 32;
       ring_release = 1'b1;
@@ -904,7 +941,8 @@ module tb_data_side;
           end
           for (int i = 0; i < 8; i++) begin
             if (ring_known[8 * word + i] && (ring_rd_data[p][8 * i +: 8] !== ring_image[8 * word + i])) begin
-              fail($sformatf("ring port %0d word %0d byte %0d", p, word, i));
+              fail($sformatf("ring port %0d word %0d byte %0d: %02x, expected %02x", p, word, i, ring_rd_data[p][8 * i +: 8],
+                             ring_image[8 * word + i]));
             end
           end
           ring_reads++;
@@ -1381,6 +1419,16 @@ module tb_data_side;
       // End on a block with bytes, because an empty block sends no beat to wait for
       add_command_literals(1, 40);
       add_wait(0);
+    end else if (test_name == "drop") begin
+      // Compressed blocks of 8,192 content bytes whose packets run on past the ring: a 4-byte
+      // checksum, a last beat of two bytes after a dropped whole beat, and 1,000 bytes more
+      int extras [3] = '{4, 31, 1000};
+      random_block(1, 20, 8192, 1'b0);
+      for (int k = 0; k < 3; k++) begin
+        drop_block(1, extras[k]);
+        random_block(1, 20, 8192, 1'b0);
+      end
+      add_wait(0);
     end else if (test_name == "swap") begin
       preload_stream(2, 20000 + 17);
       preload_stream(3, 3000 + 5);
@@ -1437,6 +1485,17 @@ module tb_data_side;
     block.stream = stream;
     block.code = 0;
     add_command(stream, count, 1, 0, 0, 1'b1, block);
+    close_block(stream, block);
+  endtask
+
+  // A block whose ring packet carries bytes past its content, which the ring counts and drops
+  task automatic drop_block(input int stream, input int extra);
+    expect_t block;
+    block.stream = stream;
+    block.code = 0;
+    add_command(stream, 8192, 1, 0, 0, 1'b1, block);
+    repeat (extra) build_packet.push_back(byte_t'($urandom));
+    drop_of[packets_made] = 1'b1;
     close_block(stream, block);
   endtask
 
@@ -1569,8 +1628,11 @@ module tb_data_side;
     if (ring_credits != 256) begin
       fail($sformatf("%0d ring credits at the end, expected 256", ring_credits));
     end
-    $display("ring: %0d packets, %0d beats of three bytes or fewer, %0d of them sent at zero credit, %0d credits at the end",
-             popped_packets, short_beats, short_beats_at_zero, ring_credits);
+    if (ring_loans != drop_of.num()) begin
+      fail($sformatf("%0d ring loans, expected one for each of the %0d dropping packets", ring_loans, drop_of.num()));
+    end
+    $display("ring: %0d packets, %0d beats of three bytes or fewer, %0d of them sent at zero credit, %0d ring loans, %0d credits at the end",
+             popped_packets, short_beats, short_beats_at_zero, ring_loans, ring_credits);
     $display("%0d blocks, %0d output beats, %0d error beats, %0d spill beats, %0d fill requests, %0d fill beats, %0d ring reads, %0d cycles",
              out_blocks, out_beats, error_beats, spill_beats, fill_requests, fill_beats, ring_reads, cycle - start);
     $display("swap hazards: %0d write freezes, %0d cycles of writes held by the scoreboard, %0d of reads held for the fill, %0d of requests held for the drain, %0d fill beats masked, %0d dropped",
