@@ -39,9 +39,11 @@ module tb_data_side;
   logic [2:0] pkt_slot;
   logic [23:0] pkt_bytes;
   logic pkt_whole;
+  logic [23:0] pkt_first_bytes;
   logic pkt_pop = 1'b0;
   logic ring_release = 1'b0;
   logic [13:0] ring_release_ptr = '0;
+  logic ring_drop = 1'b0;
   logic [1:0] ring_rd_req = '0;
   logic [1:0][9:0] ring_rd_word = '0;
   logic [1:0] ring_rd_gnt;
@@ -112,6 +114,7 @@ module tb_data_side;
   logic d_pkt_pop = '0;
   logic d_ring_release = '0;
   logic [13:0] d_ring_release_ptr = '0;
+  logic d_ring_drop = '0;
   logic [1:0] d_ring_rd_req = '0;
   logic [1:0][9:0] d_ring_rd_word = '0;
   logic d_lit_valid = '0;
@@ -152,6 +155,7 @@ module tb_data_side;
     d_pkt_pop = pkt_pop;
     d_ring_release = ring_release;
     d_ring_release_ptr = ring_release_ptr;
+    d_ring_drop = ring_drop;
     d_ring_rd_req = ring_rd_req;
     d_ring_rd_word = ring_rd_word;
     d_lit_valid = lit_valid;
@@ -211,9 +215,11 @@ module tb_data_side;
     .pkt_slot(pkt_slot),
     .pkt_bytes(pkt_bytes),
     .pkt_whole(pkt_whole),
+    .pkt_first_bytes(pkt_first_bytes),
     .pkt_pop(d_pkt_pop),
     .ring_release(d_ring_release),
     .ring_release_ptr(d_ring_release_ptr),
+    .ring_drop(d_ring_drop),
     .ring_rd_req(d_ring_rd_req),
     .ring_rd_word(d_ring_rd_word),
     .ring_rd_gnt(ring_rd_gnt),
@@ -325,8 +331,14 @@ module tb_data_side;
   byte_t ring_image [8192];
   bit ring_known [8192];
   int ring_credits = 256;
-  int ring_write_ptr = 0;
-  int ring_sent_bytes = 0;
+  int ring_write_entry = 0;
+  int image_entry = 0;
+  int image_beat = 0;
+  int image_base = 0;
+  int image_packet = 0;
+  int image_packet_entries = 0;
+  bit image_dropping = 1'b0;
+  bit drop_of [int];
   int spill_expect_stream = -1;
   int spill_expect_pos = 0;
   bit out_hold = 1'b0;
@@ -422,6 +434,11 @@ module tb_data_side;
     item.last = last;
     item.rle_byte = byte_t'($urandom);
     item.ring_packet = packets_made;
+
+    // Open the packet with three header bytes, which stay in the descriptor and carry no literal
+    if ((lit_src == 1) && (build_packet.size() == 0)) begin
+      repeat (3) build_packet.push_back(byte_t'($urandom));
+    end
     item.lit_ptr = build_packet.size();
     for (int i = 0; i < lit_len; i++) begin
       byte_t value;
@@ -631,11 +648,21 @@ module tb_data_side;
     end
   end
 
-  // Send ring packets whole, one beat for each ring credit
+  // Send ring packets whole, one beat for each ring credit. A later beat of three bytes or fewer
+  // opens no entry, so it goes even at zero credit as the dispatcher sends it, and the count can
+  // read -1 until the ring returns that credit.
+  int first_bytes_of [int];
+  int short_beats = 0;
+  int short_beats_at_zero = 0;
+  int ring_loans = 0;
 
   always @(posedge clk) begin
     if (rst_n) begin
+      ring_loans += int'(u_window.u_ring.advance);
       ring_credits += int'(blk_credit);
+      if ((ring_credits > 256) || (ring_credits < -1)) begin
+        fail($sformatf("ring credit count %0d", ring_credits));
+      end
     end
   end
 
@@ -647,17 +674,23 @@ module tb_data_side;
       if (packet_q.size() != 0) begin
         packet_t packet;
         int beats;
+        int entries;
         int index;
         packet = packet_q.pop_front();
         index = packet_next;
         packet_next++;
-        ring_ptr_of[index] = ring_write_ptr;
+        ring_ptr_of[index] = (32 * ring_write_entry + 16384 - 3) % 16384;
+        first_bytes_of[index] = {packet.data[2], packet.data[1], packet.data[0]};
         beats = (packet.data.size() + 31) / 32;
         for (int k = 0; k < beats; k++) begin
-          while (ring_credits == 0) begin
+          bit short_tail;
+          short_tail = (k != 0) && (packet.data.size() - 32 * k <= 3);
+          while ((ring_credits <= 0) && !short_tail) begin
             blk_valid = 1'b0;
             @(posedge clk);
           end
+          short_beats += int'(packet.data.size() - 32 * k <= 3);
+          short_beats_at_zero += int'(short_tail && (ring_credits <= 0));
           ring_credits--;
           blk_valid = 1'b1;
           blk_stream = 6'(packet.stream);
@@ -670,7 +703,11 @@ module tb_data_side;
           @(posedge clk);
         end
         blk_valid = 1'b0;
-        ring_write_ptr = (ring_write_ptr + 32 * beats) % 16384;
+        entries = (packet.data.size() + 28) / 32;
+        if (drop_of.exists(index) && (entries > 256)) begin
+          entries = 256;
+        end
+        ring_write_entry = (ring_write_entry + entries) % 512;
         ring_whole_of[index] = 1;
       end
     end
@@ -678,21 +715,41 @@ module tb_data_side;
 
   // Check each packet descriptor and pop it once whole
   int popped_packets = 0;
-  packet_t popped_data [int];
+  int drop_wait = 0;
 
   initial begin
     @(posedge rst_n);
     forever begin
       @(posedge clk);
+
+      // Ask the ring to drop the rest of the head packet a few cycles after the packets before it
+      // are freed, as the slice's control does. The ring counts their entries while it decides
+      // whether it is full, so an earlier request would drop a packet short of 256 entries.
+      if (pkt_valid && !pkt_pop && drop_of.exists(popped_packets) && (released_packets >= popped_packets)) begin
+        drop_wait++;
+      end else begin
+        drop_wait = 0;
+      end
+      ring_drop = (drop_wait > 4);
       if (pkt_pop) begin
         pkt_pop = 1'b0;
         continue;
       end
-      if (pkt_valid && pkt_whole) begin
+
+      // Pop a dropping packet only after its release, as the release is capped until the pop
+      if (pkt_valid && pkt_whole && !(drop_of.exists(popped_packets) && (released_packets <= popped_packets))) begin
         if (!ring_ptr_of.exists(popped_packets)) begin
           fail("descriptor of an unknown packet");
-        end else if (int'(pkt_ptr) != ring_ptr_of[popped_packets]) begin
-          fail($sformatf("pkt_ptr %0d, expected %0d", pkt_ptr, ring_ptr_of[popped_packets]));
+        end else begin
+          if (int'(pkt_ptr) != ring_ptr_of[popped_packets]) begin
+            fail($sformatf("pkt_ptr %0d, expected %0d", pkt_ptr, ring_ptr_of[popped_packets]));
+          end
+          if (int'(pkt_first_bytes) != first_bytes_of[popped_packets]) begin
+            fail($sformatf("pkt_first_bytes %06x, expected %06x", pkt_first_bytes, first_bytes_of[popped_packets]));
+          end
+          if (int'(pkt_bytes) != packet_size_of[popped_packets]) begin
+            fail($sformatf("pkt_bytes %0d, expected %0d", pkt_bytes, packet_size_of[popped_packets]));
+          end
         end
         pkt_pop = 1'b1;
         popped_packets++;
@@ -700,23 +757,42 @@ module tb_data_side;
     end
   end
 
-  // Keep a copy of each packet's bytes by ring address, for the bit reader port checks
-
+  // Keep a copy of each packet's bytes by ring address, for the bit reader port checks. Byte n
+  // of a packet from 3 on lies at pkt_ptr + n. A beat of three bytes or fewer writes only its
+  // bytes 0 to 2, and the last three bytes of a packet's last entry keep what they held. A
+  // dropping packet stores only bytes 0 to 2 of the first beat that finds the ring full.
   always @(posedge clk) begin
     if (d_blk_valid) begin
-      int base;
-      base = ring_sent_bytes;
-      for (int i = 0; i < 32; i++) begin
-        ring_image[(ring_write_pos(base) + i) % 8192] = d_blk_data[8 * i +: 8];
-        ring_known[(ring_write_pos(base) + i) % 8192] = 1'b1;
+      bit opens;
+      bit closes;
+      if (image_beat == 0) begin
+        image_base = 32 * image_entry - 3;
+        image_packet_entries = 0;
       end
-      ring_sent_bytes += 32;
+      closes = !image_dropping;
+      if (drop_of.exists(image_packet) && (image_packet_entries == 256) && (d_blk_bytes > 6'd3)) begin
+        image_dropping = 1'b1;
+      end
+      opens = (d_blk_bytes > 6'd3) && !image_dropping;
+      for (int i = 0; i < 32; i++) begin
+        int n;
+        n = 32 * image_beat + i;
+        if ((n >= 3) && ((i < 3) ? closes : opens)) begin
+          ring_image[(image_base + n + 8192) % 8192] = d_blk_data[8 * i +: 8];
+          ring_known[(image_base + n + 8192) % 8192] = 1'b1;
+        end
+      end
+      if (opens) begin
+        image_entry = (image_entry + 1) % 512;
+        image_packet_entries++;
+      end
+      image_beat = d_blk_last ? 0 : image_beat + 1;
+      if (d_blk_last) begin
+        image_dropping = 1'b0;
+        image_packet++;
+      end
     end
   end
-
-  function automatic int ring_write_pos(input int sent);
-    return sent % 16384;
-  endfunction
 
   // Issue commands and control in order
   int release_entry = 0;
@@ -831,10 +907,10 @@ module tb_data_side;
 
   always @(posedge clk) begin
     ring_release = 1'b0;
-    if (rst_n && (released_packets < popped_packets) && ring_whole_of.exists(released_packets)
-        && (done_blocks >= packet_block_of(released_packets))) begin
+    if (rst_n && ((released_packets < popped_packets) || (drop_of.exists(released_packets) && (released_packets == popped_packets)))
+        && ring_whole_of.exists(released_packets) && (done_blocks >= packet_block_of(released_packets))) begin
       int end_ptr;
-      end_ptr = ring_ptr_of[released_packets] + 32 * ((packet_size_of[released_packets] + 31) / 32);
+      end_ptr = ((ring_ptr_of[released_packets] + packet_size_of[released_packets] + 31) / 32) * 32;
       ring_release = 1'b1;
       ring_release_ptr = 14'(end_ptr % 16384);
       released_packets++;
@@ -865,7 +941,8 @@ module tb_data_side;
           end
           for (int i = 0; i < 8; i++) begin
             if (ring_known[8 * word + i] && (ring_rd_data[p][8 * i +: 8] !== ring_image[8 * word + i])) begin
-              fail($sformatf("ring port %0d word %0d byte %0d", p, word, i));
+              fail($sformatf("ring port %0d word %0d byte %0d: %02x, expected %02x", p, word, i, ring_rd_data[p][8 * i +: 8],
+                             ring_image[8 * word + i]));
             end
           end
           ring_reads++;
@@ -883,7 +960,7 @@ module tb_data_side;
   // A word is stable when no beat can write it while the read is in flight
   function automatic bit ring_stable(input int word);
     int distance;
-    distance = (8 * word - (ring_sent_bytes % 8192) + 8192) % 8192;
+    distance = (8 * word - (32 * image_entry) % 8192 + 8192) % 8192;
     return (distance >= 512) && (distance < 8192 - 512) ? 1'b1 : 1'b0;
   endfunction
 
@@ -1297,6 +1374,9 @@ module tb_data_side;
       random_block(1, 60, 8192, 1'b0);
       add_command_literals(1, 4000);
       add_command_literals(1, 4000);
+
+      // Fill the 256 entries with one packet, whose last beat of three bytes finds no credit
+      add_command_literals(1, 8192);
       add_wait(10);
       for (int k = 0; k < 4; k++) begin
         test_rate(1, offsets[k]);
@@ -1322,7 +1402,8 @@ module tb_data_side;
       add_wait(0);
     end else if (test_name == "blocks") begin
       // Blocks of one chunk back to back, empty, repeated bytes or a few literals, so that the
-      // output's block queue fills while the output is held
+      // output's block queue fills while the output is held. A ring packet of no literal is its
+      // three header bytes alone, one beat that opens no entry.
       command_gap_percent = 0;
       lit_gap_percent = 0;
       for (int b = 0; b < 400; b++) begin
@@ -1332,11 +1413,21 @@ module tb_data_side;
         block.code = 0;
         block.data.delete();
         kind = $urandom_range(0, 2);
-        add_command(1, (kind == 0) ? 0 : $urandom_range(1, COPY_BYTES), kind, 0, 0, 1'b1, block);
+        add_command(1, (kind == 0) ? 0 : $urandom_range((kind == 1) ? 0 : 1, COPY_BYTES), kind, 0, 0, 1'b1, block);
         close_block(1, block);
       end
       // End on a block with bytes, because an empty block sends no beat to wait for
       add_command_literals(1, 40);
+      add_wait(0);
+    end else if (test_name == "drop") begin
+      // Compressed blocks of 8,192 content bytes whose packets run on past the ring: a 4-byte
+      // checksum, a last beat of two bytes after a dropped whole beat, and 1,000 bytes more
+      int extras [3] = '{4, 31, 1000};
+      random_block(1, 20, 8192, 1'b0);
+      for (int k = 0; k < 3; k++) begin
+        drop_block(1, extras[k]);
+        random_block(1, 20, 8192, 1'b0);
+      end
       add_wait(0);
     end else if (test_name == "swap") begin
       preload_stream(2, 20000 + 17);
@@ -1394,6 +1485,17 @@ module tb_data_side;
     block.stream = stream;
     block.code = 0;
     add_command(stream, count, 1, 0, 0, 1'b1, block);
+    close_block(stream, block);
+  endtask
+
+  // A block whose ring packet carries bytes past its content, which the ring counts and drops
+  task automatic drop_block(input int stream, input int extra);
+    expect_t block;
+    block.stream = stream;
+    block.code = 0;
+    add_command(stream, 8192, 1, 0, 0, 1'b1, block);
+    repeat (extra) build_packet.push_back(byte_t'($urandom));
+    drop_of[packets_made] = 1'b1;
     close_block(stream, block);
   endtask
 
@@ -1518,6 +1620,19 @@ module tb_data_side;
     if (swap_busy) begin
       fail("swap still busy at the end");
     end
+
+    // Check that every ring credit came back
+    for (int c = 0; (c < 600) && (ring_credits != 256); c++) begin
+      @(posedge clk);
+    end
+    if (ring_credits != 256) begin
+      fail($sformatf("%0d ring credits at the end, expected 256", ring_credits));
+    end
+    if (ring_loans != drop_of.num()) begin
+      fail($sformatf("%0d ring loans, expected one for each of the %0d dropping packets", ring_loans, drop_of.num()));
+    end
+    $display("ring: %0d packets, %0d beats of three bytes or fewer, %0d of them sent at zero credit, %0d ring loans, %0d credits at the end",
+             popped_packets, short_beats, short_beats_at_zero, ring_loans, ring_credits);
     $display("%0d blocks, %0d output beats, %0d error beats, %0d spill beats, %0d fill requests, %0d fill beats, %0d ring reads, %0d cycles",
              out_blocks, out_beats, error_beats, spill_beats, fill_requests, fill_beats, ring_reads, cycle - start);
     $display("swap hazards: %0d write freezes, %0d cycles of writes held by the scoreboard, %0d of reads held for the fill, %0d of requests held for the drain, %0d fill beats masked, %0d dropped",
