@@ -2,7 +2,8 @@
 module sce_credit_arbiter
   import sce_top_pkg::*;
 #(
-  parameter int SLOTS = 13
+  parameter int SLOTS = 10,
+  parameter int BEATS = 12
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -98,9 +99,11 @@ module sce_credit_arbiter
   assign select_valid = choose & pick_valid & (pick != 4'd8);
   assign select_slice = pick[2:0];
 
-  // Credit one beat for each slot that is neither holding a beat nor promised
+  // Credit one beat for each buffer entry that is neither holding a beat nor promised. Keep at
+  // most SLOTS credits out, because the slice counts no more and drops exactly SLOTS spare ones.
   assign issue = serving_q & ~extra_q & ~block_end
-               & (({1'b0, held} + {1'b0, outstanding_q}) < (SLOT_BITS + 1)'(SLOTS));
+               & (({1'b0, held} + {1'b0, outstanding_q}) < (SLOT_BITS + 1)'(BEATS))
+               & (outstanding_q < SLOT_BITS'(SLOTS));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

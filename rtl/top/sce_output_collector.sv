@@ -34,7 +34,7 @@ module sce_output_collector
   output logic [1:0] m_axis_tuser
 );
 
-  localparam int FIFO_DEPTH = OUT_SLOTS - 1;
+  localparam int FIFO_DEPTH = OUT_BEATS - 1;
 
   typedef struct packed {
     output_beat_t beat_n;
@@ -80,7 +80,8 @@ module sce_output_collector
   assign held = fifo_count + SLOT_BITS'(port_valid_q);
 
   sce_credit_arbiter #(
-    .SLOTS(OUT_SLOTS)
+    .SLOTS(OUT_SLOTS),
+    .BEATS(OUT_BEATS)
   ) u_arbiter (
     .clk(clk),
     .rst_n(rst_n),

@@ -52,7 +52,7 @@ module sce_spill_fill
   output logic [SLICES-1:0][5:0] fill_stream
 );
 
-  localparam int FIFO_DEPTH = SPILL_SLOTS - 1;
+  localparam int FIFO_DEPTH = SPILL_BEATS - 1;
 
   typedef struct packed {
     logic [47:5] address;
@@ -140,7 +140,8 @@ module sce_spill_fill
   assign held = fifo_count + SLOT_BITS'(port_valid_q);
 
   sce_credit_arbiter #(
-    .SLOTS(SPILL_SLOTS)
+    .SLOTS(SPILL_SLOTS),
+    .BEATS(SPILL_BEATS)
   ) u_arbiter (
     .clk(clk),
     .rst_n(rst_n),

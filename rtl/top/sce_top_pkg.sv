@@ -5,17 +5,22 @@ package sce_top_pkg;
   localparam int COLUMNS = 4;
   localparam int STREAMS = 64;
 
-  // Credit slots of the output and spill receive buffers, FIFO entries plus the port register.
-  // A credit goes straight to the column register of its slice, the slice answers two cycles
-  // later, and the beat steps back through every column. For the far column a credit decided
-  // in cycle t puts its beat in the port register at t + 9, so the slot can be credited again
-  // at t + 10. Ten slots keep a beat a cycle flowing.
+  // Credits that a receiver keeps out toward its slice at most. The slice drops exactly this
+  // many spare credits after the last beat of a block or spill, so the value is the slice's own.
   localparam int OUT_SLOTS = 10;
   localparam int SPILL_SLOTS = 10;
+
+  // Beats of the output and spill receive buffers, FIFO entries plus the port register, one for
+  // each cycle of the credit round trip from the farthest column. A credit decided in cycle t
+  // leaves a buffer entry free again at t + 8 + c for the output from column c, and at
+  // t + 12 - c for the spill.
+  localparam int OUT_BEATS = 11;
+  localparam int SPILL_BEATS = 12;
   localparam int SLOT_BITS = 4;
 
-  // Fill requests buffered per slice, and fill rows in flight at the host
-  localparam int REQUEST_DEPTH = 4;
+  // Fill requests buffered per slice, and fill rows in flight at the host. A slice sends a request
+  // at most every two cycles, and a request credit returns from column 0 after 12 cycles.
+  localparam int REQUEST_DEPTH = 6;
   localparam int ORDER_DEPTH = 32;
 
   // Reset registers after the synchronizer of the west units, which leave reset with the far column's slices
