@@ -624,10 +624,12 @@ an output credit, a spill beat only with a spill credit and a fill request
 only with a request credit. The top's credit counters start at 256 staging
 entries for ``blk_``, and the top starts a packet for a slice only while fewer
 than 16 of that slice's packets are unfinished (a packet is finished by its
-``stat_block_done``), because the slice's packet queue holds 16. The output and spill receive buffers of the top hold 10
-beats each. The top credits the slice that it serves for every free slot, so
-after the last beat of a block (or of a spill) the slice has been sent up to
-10 credits more than it used, and it drops exactly 10 less the credits it
-still holds from those that arrive next. The slice always accepts a ``fill_`` beat, because it asks only for
+``stat_block_done``), because the slice's packet queue holds 16. The output and spill receive buffers of the top hold 11
+and 12 beats. The top credits the slice that it serves for every free entry,
+with never more than 10 credits out toward it, so after the last beat of a
+block (or of a spill) the slice has been sent up to 10 credits more than it
+used, and it drops exactly 10 less the credits it still holds from those that
+arrive next. Request credits are never dropped. The top has at most six out
+toward each slice, one for each entry of that slice's request queue. The slice always accepts a ``fill_`` beat, because it asks only for
 rows that it can write at once. A swap begins with the spill and ends when
 the incoming stream's last requested row has been written.

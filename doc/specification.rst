@@ -146,11 +146,11 @@ slices need a gate by their valid signals.
    * - Output
      - west, merged
      - ``ctl_out_credit``, one per beat
-     - 10 slots in the collector
+     - 11 beats in the collector
    * - Spill
      - east, merged
      - ``ctl_spill_credit``, one per beat
-     - 10 slots in the spill and fill unit
+     - 12 beats in the spill and fill unit
    * - Fill
      - west, tapped
      - none
@@ -158,31 +158,65 @@ slices need a gate by their valid signals.
 
 A credit counts only a free entry, so a beat is never lost, whether
 ``m_axis_tready`` or ``spill_ready`` drops for one cycle or a thousand. The
-buffer depth sets only the rate. Credit and beat take this path for the
-farthest column (column 3 for the collector, column 0 for the spill port):
+buffer depth sets only the rate. Fill requests take credits too
+(``ctl_req_credit``), one for each free entry of the slice's request queue in
+the spill and fill unit. A credit goes straight to the column register of the
+slice it serves, and the beat or request steps back through the column
+stages. For a slice in column *c*, a credit decided in cycle *t* frees its
+entry for the next credit after these cycles:
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 30
+   :widths: 52 16 16 16
 
    * - Step
-     - Cycles
+     - Output
+     - Spill
+     - Fill request
    * - Credit decided in the receiver, to the column register of its slice
      - 1
-   * - Slice, from the credit pin to the beat pin
-     - 2
-   * - Column stages back to the receiver's port register
-     - 6
-   * - Release of the slot
      - 1
+     - 2
+   * - Slice input register and credit count
+     - 2
+     - 2
+     - 2
+   * - Window read of the half row
+     - 0
+     - 1
+     - 0
+   * - Slice output register
+     - 1
+     - 1
+     - 1
+   * - Column stages back to the receiver
+     - *c* + 1
+     - 4 - *c*
+     - 4 - *c*
+   * - Receiver's buffer, its next register (port or pick) and release of
+       the entry
+     - 3
+     - 3
+     - 3
    * - Round trip
-     - 10
+     - 8 + *c*
+     - 12 - *c*
+     - 12 - *c*
+   * - Longest, at the farthest column
+     - 11, column 3
+     - 12, column 0
+     - 12, column 0
 
-Each receiver therefore has 10 slots, a FIFO of 9 entries and its port
-register, and a credit goes straight to the column register of the slice it
-serves. One slice can then send a beat in every cycle, so the output runs at
-32 bytes a cycle within a block. The receive buffers' cell counts are in the
-run records.
+For a beat every cycle from every column, a receiver needs one entry for
+each cycle of its longest round trip. The collector therefore holds 11 beats and
+the spill port 12, each as a FIFO and its port register. A slice requests a
+row at most every two cycles, so a queue of six requests for each slice
+keeps even column 0 at a row every two cycles, which is 32 bytes a cycle.
+The receive buffers' cell counts are in the run records.
+
+A receiver never has more than 10 credits out toward its slice, because the
+slice counts no more. At a beat a cycle the longest path from credit to beat
+is 9 cycles (spill from column 0), so the limit does not slow the bus.
 
 Beats of two slices must never meet in one column stage, so each receiver
 serves one slice at a time. The collector serves the slice whose block it is
@@ -194,9 +228,10 @@ gives the slice exactly 10 credits more than its beats, topping up after the
 last beat arrives, and after its last beat the slice drops that many. The
 receiver serves the same slice again only once the top-up has left.
 
-The bus idles for up to one round trip when the receiver turns to another
-slice, so blocks of 8 KB leave at about 95% of 32 bytes a cycle and blocks of
-1 KB at about 71%.
+When the receiver turns to another slice, the bus idles while the first
+credit reaches the slice and its beat comes back, 5 + *c* cycles for the
+output from column *c*. Blocks of 8 KB from column 3 therefore leave at about
+97% of 32 bytes a cycle and blocks of 1 KB at about 80%.
 
 The top's cell estimate follows from its registers:
 
@@ -361,7 +396,7 @@ has not written since the swap, and B reads a byte only once it has
 been filled or written. The slice requests a row only when the row can take
 it, so every fill beat is written without waiting, in the cycle after it
 arrives, and ``fill_ready`` can stay 1. The spill and fill unit queues up to
-four requests from each slice and keeps up to 32 rows in flight at the host,
+six requests from each slice and keeps up to 32 rows in flight at the host,
 so the fill runs at 32 bytes a cycle as long as the host returns a row within
 64 cycles of its request.
 
