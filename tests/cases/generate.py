@@ -905,9 +905,139 @@ def case_errors(rng):
     return case
 
 
+def lz4_runs_block(rng, size):
+    """Compressed LZ4 block of exactly size bytes: runs of 200 literals, each followed by a 4-byte
+    match, and a closing run of literals. Returns the block and its content."""
+    block = bytearray()
+    content = bytearray()
+
+    def add(literal_count, match):
+        literals = noise(rng, literal_count)
+        content.extend(literals)
+        if not match:
+            block.extend(lz4_format.write_sequence(literals))
+            return
+        offset = rng.randint(1, min(len(content), 8192))
+        block.extend(lz4_format.write_sequence(literals, offset, 4))
+        for _ in range(4):
+            content.append(content[-offset])
+
+    # A run takes 204 bytes, and a closing run of 15 to 269 literals takes two bytes more than its literals
+    while size - len(block) > 420:
+        add(200, True)
+    if size - len(block) > 271:
+        add(size - len(block) - 154, True)
+    add(size - len(block) - 2, False)
+    assert len(block) == size
+    return bytes(block), bytes(content)
+
+
+def in_order(case):
+    """Keep the packets in the order they are added."""
+    case.shuffled[-1] = False
+
+
+def case_lz4_large_block(rng):
+    case = Case("lz4_large_block", "Compressed LZ4 blocks of 16 KB of data and more, one frame a stream",
+                ["blocks_lz4_compressed"])
+    in_order(case)
+
+    # Block maximum 256 KB, so that every size here is legal
+    for stream, size in enumerate((16383, 16384, 16385, 40000, 65536)):
+        block, content = lz4_runs_block(rng, size)
+        frame = lz4_format.frame_header(block_size_code=5) + lz4_format.block_packet(block) + lz4_format.end_packet()
+        case.frame(stream, frame, content)
+    return case
+
+
+def case_zstd_window_block(rng):
+    case = Case("zstd_window_block", "Compressed Zstandard blocks of 8,190 to 8,192 content bytes in 8 KB windows",
+                ["blocks_zstd_compressed"])
+    in_order(case)
+
+    # Raw literals and no sequences: the literals header takes 3 bytes and the sequence count 1.
+    # The last frame carries a content checksum behind its block.
+    for stream, (count, checksum) in enumerate(((8186, False), (8187, False), (8188, False), (8188, True))):
+        builder = ZstdFrameBuilder(window_log=13, checksum=checksum)
+        builder.compressed([], noise(rng, count), "raw")
+        case.frame(stream, builder.frame(), builder.content)
+    return case
+
+
+def case_oversize_packet(rng):
+    case = Case("oversize_packet", "Packets longer than their headers by more than the staging ring",
+                ["error_corrupt"])
+    in_order(case)
+    zstd_header = ZstdFrameBuilder(window_log=13).header()
+    lz4_header = lz4_format.frame_header()
+    text_data = text(rng, 600)
+
+    # Frame header segments, then blocks, each with the extra bytes behind it
+    builder = ZstdFrameBuilder(window_log=13)
+    builder.raw(noise(rng, 100))
+    builder.rle(0x3C, 500)
+    commands, trailing = find_commands(text_data)
+    builder.compressed(commands, trailing, "huffman", 4)
+    raw, rle, compressed = split_frames(builder.frame())[1:4]
+    lz4_block = lz4_format.block_packet(lz4_format.compress_block(text_data))
+    lz4_stored = lz4_format.block_packet(noise(rng, 100), compressed=False)
+    forms = [
+        [lz4_header + noise(rng, 8200)],
+        [zstd_header + noise(rng, 8200)],
+        [zstd_header, raw + noise(rng, 9000)],
+        [zstd_header, rle + noise(rng, 9000)],
+        [zstd_header, compressed + noise(rng, 9000)],
+        [lz4_header, lz4_block + noise(rng, 9000)],
+        [lz4_header, lz4_stored, lz4_format.end_packet() + noise(rng, 9000)],
+    ]
+
+    # Behind each, a block that the failed stream drops and a good frame that it decodes
+    for stream, packets in enumerate(forms):
+        packets.append(raw)
+        good = text(rng, rng.randint(50, 300))
+        packets += split_frames(zstd_frame(good, 3, 13))
+        case.packets(stream, packets, checked=False)
+    return case
+
+
+def lz4_token_block(rng, history, tokens, match_lengths):
+    """LZ4 block of tokens with 0 or 1 literal and a match at an offset of 1 to 90, closed by a
+    token of 12 literals. Adds its content to history."""
+    block = bytearray()
+    for _ in range(tokens):
+        literals = noise(rng, rng.randint(0, 1))
+        offset = rng.randint(1, 90)
+        length = rng.choice(match_lengths)
+        block += lz4_format.write_sequence(literals, offset, length)
+        history += literals
+        for _ in range(length):
+            history.append(history[-offset])
+    tail = noise(rng, 12)
+    block += lz4_format.write_sequence(tail)
+    history += tail
+    return lz4_format.block_packet(bytes(block))
+
+
+def case_lz4_token_rate(rng):
+    case = Case("lz4_token_rate", "LZ4 blocks of 1,500 and 300 short tokens, with short and 20-byte matches",
+                ["blocks_lz4_compressed"])
+    in_order(case)
+
+    # A frame for each match length: a stored block of 100 bytes, then blocks of 1,500 and 300 tokens
+    for stream, match_lengths in enumerate(((4, 5), (20,))):
+        content = bytearray(noise(rng, 100))
+        frame = lz4_format.frame_header() + lz4_format.block_packet(bytes(content), compressed=False)
+        for tokens in (1500, 300):
+            frame += lz4_token_block(rng, content, tokens, match_lengths)
+        frame += lz4_format.end_packet()
+        case.frame(stream, frame, content)
+    return case
+
+
 CASES = [
     case_zstd_traffic, case_lz4_traffic, case_literals, case_sequences, case_swap,
     case_swap_tables, case_offsets, case_frame_boundary, case_errors, case_workload,
+    case_lz4_large_block, case_zstd_window_block, case_oversize_packet, case_lz4_token_rate,
 ]
 
 
