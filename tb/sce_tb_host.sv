@@ -35,6 +35,7 @@ module sce_tb_host (
   int done_delay_max = 20;
   int request_ready_percent = 100;
   int fill_gap_percent = 0;
+  int fill_latency = 1;
   bit fill_hold = 0;
   logic [63:0] random_state = 64'h3;
 
@@ -55,6 +56,7 @@ module sce_tb_host (
 
   // Fill state
   logic [47:0] request_addr[$];
+  longint request_due[$];
   int fill_half = 0;
   longint fill_requests = 0;
   longint requests_of[STREAMS];
@@ -207,6 +209,7 @@ module sce_tb_host (
           bench_fail($sformatf("fill_req_addr %h is outside the tail area of stream %0d (base %h)", fill_req_addr, fill_req_id, tail_base));
         end
         request_addr.push_back(fill_req_addr);
+        request_due.push_back(cycle + longint'(fill_latency) - 1);
         fill_requests++;
         requests_of[fill_req_id]++;
       end
@@ -236,6 +239,7 @@ module sce_tb_host (
       end
       if (fill_last) begin
         void'(request_addr.pop_front());
+        void'(request_due.pop_front());
       end
       fill_half = fill_last ? 0 : 1;
     end
@@ -244,6 +248,7 @@ module sce_tb_host (
       done_stream.delete();
       done_due.delete();
       request_addr.delete();
+      request_due.delete();
       fill_half = 0;
       spill_stream = -1;
       spill_stalled = 0;
@@ -257,8 +262,8 @@ module sce_tb_host (
       flush_request = 0;
     end
 
-    // Next fill beat, low half first
-    if (request_addr.size() != 0 && !fill_hold && !(fill_gap_percent != 0 && chance(fill_gap_percent))) begin
+    // Next fill beat, low half first, once the row's latency from its request has passed
+    if (request_addr.size() != 0 && request_due[0] <= cycle && !fill_hold && !(fill_gap_percent != 0 && chance(fill_gap_percent))) begin
       longint offset;
       offset = tail_offset(request_addr[0]);
       fill_valid <= 1;
