@@ -179,13 +179,15 @@ module sce_tb;
   end
 
   // Note any transfer, for the stall watchdog
+  longint stall_limit = STALL_LIMIT;
+
   always @(posedge clk) begin
     if ((s_axis_tvalid && s_axis_tready) || (m_axis_tvalid && m_axis_tready) || (spill_valid && spill_ready) ||
         (fill_req_valid && fill_req_ready) || (fill_valid && fill_ready) || closed) begin
       last_progress = cycle;
     end
-    if (armed && cycle - last_progress > STALL_LIMIT) begin
-      bench_fail($sformatf("no transfer on any port for %0d cycles; waiting for%s", STALL_LIMIT, u_output.pending_summary()));
+    if (armed && cycle - last_progress > stall_limit) begin
+      bench_fail($sformatf("no transfer on any port for %0d cycles; waiting for%s", stall_limit, u_output.pending_summary()));
     end
   end
 
@@ -2048,24 +2050,562 @@ module sce_tb;
   endtask
 
   // Sizes and rates: LZ4 blocks, full-window Zstandard blocks, oversize packets, spill and fill, LZ4 tokens
-  task automatic test_lz4_large_block();
-    bench_fail("test lz4_large_block has no body");
+
+  // Share of a stated rate that a measured rate must reach
+  localparam real RATE_SHARE = 0.95;
+
+  // A test's forms all run, or only the one that +form names
+  function automatic bit form_taken(string name);
+    string wanted;
+    if (!$value$plusargs("form=%s", wanted)) begin
+      return 1;
+    end
+    return wanted == name;
+  endfunction
+
+  function automatic void leave_out(int slot, int stream);
+    stream_taken[slot][stream] = 0;
+    sums_hold = 0;
+  endfunction
+
+  function automatic void check_forms(int slot);
+    for (int i = 0; i < stream_order.size(); i++) begin
+      if (stream_taken[slot][stream_order[i]]) begin
+        return;
+      end
+    end
+    bench_fail("+form names no form of this test");
+  endfunction
+
+  // Bytes of a case's input packet
+  function automatic logic [7:0] packet_byte(int slot, int index, int i);
+    return case_in[slot][packet_first[slot][index] + i / 32][8 * (i % 32) +: 8];
+  endfunction
+
+  function automatic int packet_length(int slot, int index);
+    int last;
+    last = packet_first[slot][index] + packet_beats[slot][index] - 1;
+    return 32 * (packet_beats[slot][index] - 1) + keep_bytes(word_keep(case_in[slot][last]));
+  endfunction
+
+  // Queue a case's packet with a tag on its first beat and one on its last
+  function automatic void send_packet_tagged(int slot, int index, int first_tag, int last_tag);
+    int beats;
+    beats = packet_beats[slot][index];
+    for (int i = 0; i < beats; i++) begin
+      u_input.push_word(case_in[slot][packet_first[slot][index] + i], (i == beats - 1 && last_tag != 0) ? last_tag : (i == 0 ? first_tag : 0));
+    end
+    stream_used[packet_stream[slot][index]] = 1;
+  endfunction
+
+  task automatic wait_taken(int tag, longint limit, string what);
+    longint start;
+    longint beats;
+    start = cycle;
+    beats = u_input.accepted_beats;
+    while (!u_input.tag_accepted(tag)) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        bench_fail($sformatf("%s not taken within %0d cycles: %0d input beats taken meanwhile, %0d waiting at s_axis_", what, limit,
+                             u_input.accepted_beats - beats, u_input.queue.size()));
+      end
+    end
   endtask
+
+  function automatic longint stream_bytes(int stream);
+    longint bytes;
+    bytes = 0;
+    for (int i = 0; i < u_output.log_stream.size(); i++) begin
+      if (u_output.log_stream[i] == stream) begin
+        bytes += u_output.log_bytes[i];
+      end
+    end
+    return bytes;
+  endfunction
+
+  // Compressed LZ4 blocks of 16,383 to 65,536 bytes of data, each in a frame of its own stream with
+  // a 256 KB block maximum, one after another. A form is named by its block's data size.
+  task automatic test_lz4_large_block();
+    int size[STREAMS];
+    longint start;
+    set_ideal();
+    load_case(0, "lz4_large_block");
+    group_by_stream(0);
+    for (int i = 0; i < stream_order.size(); i++) begin
+      int s;
+      s = stream_order[i];
+      size[s] = 0;
+      for (int b = 0; b < 4; b++) begin
+        size[s] |= int'(packet_byte(0, stream_packets[s][1], b)) << (8 * b);
+      end
+      size[s] &= 32'h7FFF_FFFF;
+      if (!form_taken($sformatf("%0d", size[s]))) begin
+        leave_out(0, s);
+      end
+    end
+    check_forms(0);
+    expect_case(0);
+    u_output.clear_log();
+
+    for (int i = 0; i < stream_order.size(); i++) begin
+      int s;
+      s = stream_order[i];
+      if (!stream_taken[0][s]) begin
+        continue;
+      end
+      note($sformatf("stream %0d: LZ4 frame with a compressed block of %0d bytes of data", s, size[s]));
+      start = cycle;
+      for (int j = 0; j < stream_packets[s].size(); j++) begin
+        send_packet(0, stream_packets[s][j], 0);
+      end
+      wait_stream(s, DRAIN_LIMIT);
+      note($sformatf("stream %0d: %0d bytes decoded in %0d cycles", s, stream_bytes(s), cycle - start));
+    end
+  endtask
+
+  // Compressed Zstandard blocks of 8,190 to 8,192 content bytes, each in a frame with an 8 KB window,
+  // with a frame of another stream queued behind each. A packet that never fits holds the input, so
+  // each step has a limit well inside the stall watchdog. A form is named by its content size.
+  localparam longint WINDOW_BLOCK_LIMIT = 2000;
 
   task automatic test_zstd_window_block();
-    bench_fail("test zstd_window_block has no body");
+    string name[STREAMS];
+    int content[STREAMS];
+    longint start;
+    longint taken;
+    set_ideal();
+    load_case(0, "zstd_window_block");
+    group_by_stream(0);
+    for (int i = 0; i < stream_order.size(); i++) begin
+      int s;
+      int block;
+      s = stream_order[i];
+      block = stream_packets[s][1];
+      content[s] = int'({packet_byte(0, block, 2), packet_byte(0, block, 1), packet_byte(0, block, 0)} >> 3);
+      name[s] = $sformatf("%0d", content[s]);
+      if (packet_byte(0, stream_packets[s][0], 4) & 8'h04) begin
+        name[s] = {name[s], "_checksum"};
+      end
+      if (!form_taken(name[s])) begin
+        leave_out(0, s);
+      end
+    end
+    check_forms(0);
+    expect_case(0);
+
+    for (int i = 0; i < stream_order.size(); i++) begin
+      int s;
+      int block;
+      int behind;
+      s = stream_order[i];
+      if (!stream_taken[0][s]) begin
+        continue;
+      end
+      block = stream_packets[s][1];
+      behind = 32 + s;
+      note($sformatf("stream %0d: block of %0d content bytes (%s), a packet of %0d bytes, with stream %0d behind it", s, content[s], name[s],
+                     packet_length(0, block), behind));
+      start = cycle;
+      send_packet(0, stream_packets[s][0], 0);
+      send_packet(0, block, 300 + s);
+      send_hello(6'(behind));
+      expect_blocks += 2;
+      wait_taken(300 + s, WINDOW_BLOCK_LIMIT, $sformatf("stream %0d: the block packet of %0d bytes", s, packet_length(0, block)));
+      taken = cycle;
+      while (!(u_output.stream_drained(s) && u_output.stream_drained(behind) && u_input.idle())) begin
+        @(posedge clk);
+        if (cycle - taken > WINDOW_BLOCK_LIMIT) begin
+          bench_fail($sformatf("stream %0d: block of %0d content bytes not decoded within %0d cycles after its packet was taken (%0d output beats missing); stream %0d behind it %s; %0d input beats wait at s_axis_",
+                               s, content[s], WINDOW_BLOCK_LIMIT, u_output.expected[s].size(), behind,
+                               u_output.stream_drained(behind) ? "decoded" : "not decoded", u_input.queue.size()));
+        end
+      end
+      note($sformatf("stream %0d: %0d bytes decoded, and stream %0d behind it, %0d cycles in all", s, content[s] - 4, behind, cycle - start));
+    end
   endtask
+
+  // A packet longer than its header by more than the staging ring, in each form. The packet must be
+  // taken as it arrives and give CORRUPT. Its stream then drops its next block and decodes its next
+  // frame, and a frame of another stream queued behind it decodes.
+  localparam longint OVERSIZE_ERROR_LIMIT = 2000;
 
   task automatic test_oversize_packet();
-    bench_fail("test oversize_packet has no body");
+    string names[7];
+    names = '{"lz4_header", "zstd_header", "raw", "rle", "compressed", "lz4_block", "lz4_end"};
+    set_ideal();
+    load_case(0, "oversize_packet");
+    group_by_stream(0);
+    if (stream_order.size() != 7) begin
+      bench_fail($sformatf("case oversize_packet has %0d streams, expected one for each of 7 forms", stream_order.size()));
+    end
+    for (int i = 0; i < 7; i++) begin
+      if (!form_taken(names[i])) begin
+        leave_out(0, stream_order[i]);
+      end
+    end
+    check_forms(0);
+    expect_case(0);
+
+    for (int i = 0; i < 7; i++) begin
+      int s;
+      int over;
+      int behind;
+      int beats;
+      longint errors;
+      longint start;
+      real rate;
+      s = stream_order[i];
+      if (!stream_taken[0][s]) begin
+        continue;
+      end
+
+      // The longest packet is the oversize one
+      over = stream_packets[s][0];
+      for (int j = 0; j < stream_packets[s].size(); j++) begin
+        if (packet_beats[0][stream_packets[s][j]] > packet_beats[0][over]) begin
+          over = stream_packets[s][j];
+        end
+      end
+      beats = packet_beats[0][over];
+      behind = 32 + s;
+      note($sformatf("stream %0d, %s: packet of %0d bytes in %0d beats, with stream %0d behind it", s, names[i], packet_length(0, over), beats, behind));
+      errors = u_output.error_packets;
+      for (int j = 0; j < stream_packets[s].size(); j++) begin
+        if (stream_packets[s][j] == over) begin
+          send_packet_tagged(0, over, 400 + 2 * i, 401 + 2 * i);
+        end else begin
+          send_packet(0, stream_packets[s][j], 0);
+        end
+      end
+      send_hello(6'(behind));
+      expect_blocks += 2;
+
+      // Taken at the input rate, with a credit round trip for each ring's worth allowed
+      wait_taken(400 + 2 * i, OVERSIZE_ERROR_LIMIT, $sformatf("stream %0d: the first beat of the %s packet", s, names[i]));
+      wait_taken(401 + 2 * i, longint'(2 * beats + 256), $sformatf("stream %0d: the rest of the %s packet (%0d beats)", s, names[i], beats));
+      rate = real'(beats) / real'(u_input.tag_cycle[401 + 2 * i] - u_input.tag_cycle[400 + 2 * i] + 1);
+      note($sformatf("stream %0d: packet taken in cycles %0d to %0d, %0.3f beats a cycle", s, u_input.tag_cycle[400 + 2 * i],
+                     u_input.tag_cycle[401 + 2 * i], rate));
+
+      start = cycle;
+      while (u_output.error_packets == errors) begin
+        @(posedge clk);
+        if (cycle - start > OVERSIZE_ERROR_LIMIT) begin
+          bench_fail($sformatf("stream %0d: no error beat within %0d cycles after its %s packet of %0d bytes was taken", s, OVERSIZE_ERROR_LIMIT,
+                               names[i], packet_length(0, over)));
+        end
+      end
+      wait_stream(s, DRAIN_LIMIT);
+      wait_stream(behind, DRAIN_LIMIT);
+      note($sformatf("stream %0d: CORRUPT at cycle %0d, then its next frame and stream %0d decoded", s, start, behind));
+    end
   endtask
 
+  // Tail moves at the spill and fill ports, by stream. Fill beats belong to the requests in order.
+  bit moves_logged = 0;
+  int move_spill_beats[STREAMS];
+  longint move_spill_first[STREAMS];
+  longint move_spill_end[STREAMS];
+  int move_requests[STREAMS];
+  longint move_request_first[STREAMS];
+  longint move_request_end[STREAMS];
+  int move_fill_beats[STREAMS];
+  longint move_fill_first[STREAMS];
+  longint move_fill_end[STREAMS];
+  int move_fill_owner[$];
+
+  function automatic void clear_moves();
+    for (int s = 0; s < STREAMS; s++) begin
+      move_spill_beats[s] = 0;
+      move_requests[s] = 0;
+      move_fill_beats[s] = 0;
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (moves_logged && !closed) begin
+      if (spill_valid && spill_ready) begin
+        if (move_spill_beats[spill_id] == 0) begin
+          move_spill_first[spill_id] = cycle;
+        end
+        move_spill_end[spill_id] = cycle;
+        move_spill_beats[spill_id]++;
+      end
+      if (fill_req_valid && fill_req_ready) begin
+        if (move_requests[fill_req_id] == 0) begin
+          move_request_first[fill_req_id] = cycle;
+        end
+        move_request_end[fill_req_id] = cycle;
+        move_requests[fill_req_id]++;
+        move_fill_owner.push_back(int'(fill_req_id));
+      end
+      if (fill_valid && fill_ready && move_fill_owner.size() != 0) begin
+        int s;
+        s = move_fill_owner[0];
+        if (move_fill_beats[s] == 0) begin
+          move_fill_first[s] = cycle;
+        end
+        move_fill_end[s] = cycle;
+        move_fill_beats[s]++;
+        if (fill_last) begin
+          void'(move_fill_owner.pop_front());
+        end
+      end
+    end
+  end
+
+  // Wait for the host to see no spill, acknowledgement or fill for a while
+  task automatic wait_host_quiet(int quiet);
+    longint start;
+    longint last_busy;
+    start = cycle;
+    last_busy = cycle;
+    while (cycle - last_busy < quiet) begin
+      @(posedge clk);
+      if (!u_host.idle() || spill_valid || fill_req_valid || fill_valid) begin
+        last_busy = cycle;
+      end
+      if (cycle - start > DRAIN_LIMIT) begin
+        bench_fail($sformatf("spill and fill ports still busy after %0d cycles", DRAIN_LIMIT));
+      end
+    end
+  endtask
+
+  // Judge one swap's moves: an 8 KB spill at a beat a cycle, and an 8 KB fill at 32 bytes a cycle
+  int rate_misses = 0;
+  string first_miss = "";
+
+  function automatic void rate_miss(string text);
+    note({"below the rate: ", text});
+    if (rate_misses == 0) begin
+      first_miss = text;
+    end
+    rate_misses++;
+  endfunction
+
+  function automatic void judge_moves(int slice, int spilled, int filled);
+    real rate;
+    string text;
+    rate = real'(move_spill_beats[spilled]) / real'(move_spill_end[spilled] - move_spill_first[spilled] + 1);
+    text = $sformatf("slice %0d: spill of stream %0d, %0d beats in cycles %0d to %0d, %0.3f beats a cycle", slice, spilled,
+                     move_spill_beats[spilled], move_spill_first[spilled], move_spill_end[spilled], rate);
+    note(text);
+    if (move_spill_beats[spilled] != 256) begin
+      bench_fail($sformatf("slice %0d: spill of stream %0d had %0d beats, expected 256 for an 8 KB tail", slice, spilled, move_spill_beats[spilled]));
+    end
+    if (rate < RATE_SHARE) begin
+      rate_miss(text);
+    end
+    if (filled < 0) begin
+      if (move_requests.sum() with (item) != 0) begin
+        bench_fail($sformatf("slice %0d: fill requests in a swap to a stream with no history", slice));
+      end
+      return;
+    end
+    rate = 32.0 * real'(move_fill_beats[filled]) / real'(move_fill_end[filled] - move_fill_first[filled] + 1);
+    text = $sformatf("slice %0d: fill of stream %0d, %0d requests in cycles %0d to %0d, %0d beats in cycles %0d to %0d, %0.2f bytes a cycle", slice,
+                     filled, move_requests[filled], move_request_first[filled], move_request_end[filled], move_fill_beats[filled],
+                     move_fill_first[filled], move_fill_end[filled], rate);
+    note(text);
+    if (move_requests[filled] != 128 || move_fill_beats[filled] != 256) begin
+      bench_fail($sformatf("slice %0d: fill of stream %0d had %0d requests and %0d beats, expected 128 and 256 for an 8 KB tail", slice, filled,
+                           move_requests[filled], move_fill_beats[filled]));
+    end
+    if (rate < RATE_SHARE * 32.0) begin
+      rate_miss(text);
+    end
+  endfunction
+
+  // LZ4 block that resumes a stream with 64 bytes from 8,000 back, then 16 literals
+  logic [7:0] tail_history[STREAMS][$];
+
+  function automatic void send_resume_block(int stream);
+    logic [7:0] block[$];
+    logic [7:0] bytes[$];
+    int source;
+    block = '{8'd22, 8'd0, 8'd0, 8'd0, 8'h0F, 8'h40, 8'h1F, 8'd45, 8'hF0, 8'd1};
+    source = tail_history[stream].size() - 8000;
+    for (int i = 0; i < 64; i++) begin
+      bytes.push_back(tail_history[stream][source + i]);
+    end
+    for (int i = 0; i < 16; i++) begin
+      bytes.push_back(8'(random32()));
+      block.push_back(bytes[64 + i]);
+    end
+    send_bytes(6'(stream), block);
+    expect_bytes(6'(stream), bytes);
+    for (int i = 0; i < bytes.size(); i++) begin
+      tail_history[stream].push_back(bytes[i]);
+    end
+    expect_blocks++;
+    expect_match_bytes += 64;
+  endfunction
+
+  // Slices 0 and 7 in turn swap between two streams with 8 KB tails. The host takes every spill
+  // beat and request at once, acknowledges a spill in the cycle after spill_last, and returns each
+  // row 60 cycles after its request.
   task automatic test_spill_fill_rate();
-    bench_fail("test spill_fill_rate has no body");
+    int slices[2];
+    set_ideal();
+    u_host.done_delay_min = 0;
+    u_host.done_delay_max = 0;
+    u_host.fill_latency = 60;
+    slices = '{0, 7};
+
+    // Bind streams 0 to 15, so that streams k and k + 8 share slice k
+    for (int s = 0; s < 16; s++) begin
+      send_lz4_header(6'(s));
+    end
+    wait_drained(DRAIN_LIMIT);
+    read_streams();
+    for (int s = 0; s < 16; s++) begin
+      if (int'(stream_entry[s][10:8]) != s % SLICES) begin
+        bench_fail($sformatf("stream %0d, the %0d-th to arrive in a fresh engine, is bound to slice %0d", s, s, stream_entry[s][10:8]));
+      end
+    end
+    moves_logged = 1;
+
+    for (int k = 0; k < 2; k++) begin
+      int a;
+      int b;
+      a = slices[k];
+      b = slices[k] + 8;
+
+      // 8 KB of history for each stream, so that the second spills the first
+      for (int i = 0; i < TAIL_BYTES; i++) begin
+        tail_history[a].push_back(8'(random32()));
+        tail_history[b].push_back(8'(random32()));
+      end
+      send_lz4_stored(6'(a), tail_history[a]);
+      wait_stream(a, DRAIN_LIMIT);
+      wait_host_quiet(200);
+      clear_moves();
+      send_lz4_stored(6'(b), tail_history[b]);
+      wait_stream(b, DRAIN_LIMIT);
+      wait_host_quiet(200);
+      judge_moves(slices[k], a, -1);
+
+      // Each stream resumes in turn, with a match into its filled tail
+      clear_moves();
+      send_resume_block(a);
+      wait_stream(a, DRAIN_LIMIT);
+      wait_host_quiet(200);
+      judge_moves(slices[k], b, a);
+      clear_moves();
+      send_resume_block(b);
+      wait_stream(b, DRAIN_LIMIT);
+      wait_host_quiet(200);
+      judge_moves(slices[k], a, b);
+    end
+    moves_logged = 0;
+
+    for (int s = 0; s < 16; s++) begin
+      send_lz4_end(6'(s));
+    end
+    wait_drained(DRAIN_LIMIT);
+    if (rate_misses != 0) begin
+      bench_fail($sformatf("%0d tail moves below %0.2f of their rate, the first: %s", rate_misses, RATE_SHARE, first_miss));
+    end
   endtask
 
+  // Wait until a stream has no more than the given expected beats left
+  task automatic wait_beats_left(int stream, int left, longint limit);
+    longint start;
+    start = cycle;
+    while (u_output.expected[stream].size() > left || (u_output.in_packet && u_output.packet_id == 6'(stream)) || !u_input.idle()) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        bench_fail($sformatf("stream %0d not down to %0d expected beats after %0d cycles; waiting for%s", stream, left, limit,
+                             u_output.pending_summary()));
+      end
+    end
+  endtask
+
+  // Beats of each expected packet of a stream in a case, in order
+  int packet_sizes[$];
+
+  function automatic void expected_packets(int slot, int stream);
+    int beats;
+    packet_sizes.delete();
+    beats = 0;
+    for (int i = 0; i < case_exp[slot].size(); i++) begin
+      if (int'(word_id(case_exp[slot][i])) == stream) begin
+        beats++;
+        if (word_last(case_exp[slot][i])) begin
+          packet_sizes.push_back(beats);
+          beats = 0;
+        end
+      end
+    end
+  endfunction
+
+  // LZ4 token rate of one slice with the engine otherwise idle: the time of a block of 1,500 tokens
+  // less that of a block of 300, each from its first input beat to its last output beat, over the
+  // 1,200 tokens between them. Each form is a stream of its own, named by its match lengths.
   task automatic test_lz4_token_rate();
-    bench_fail("test lz4_token_rate has no body");
+    string names[2];
+    names = '{"match4", "match20"};
+    set_ideal();
+
+    // A block's output may wait until thousands of its bytes are decoded, which a slice below the
+    // token rate takes longer than the stall watchdog to reach. Each block's own limit covers it.
+    stall_limit = 4 * STALL_LIMIT;
+    load_case(0, "lz4_token_rate");
+    group_by_stream(0);
+    if (stream_order.size() != 2) begin
+      bench_fail($sformatf("case lz4_token_rate has %0d streams, expected one for each of 2 forms", stream_order.size()));
+    end
+    for (int i = 0; i < 2; i++) begin
+      if (!form_taken(names[i])) begin
+        leave_out(0, stream_order[i]);
+      end
+    end
+    check_forms(0);
+    expect_case(0);
+
+    for (int i = 0; i < 2; i++) begin
+      int s;
+      int left;
+      longint span[2];
+      real per_token;
+      s = stream_order[i];
+      if (!stream_taken[0][s]) begin
+        continue;
+      end
+      expected_packets(0, s);
+      if (packet_sizes.size() != 3) begin
+        bench_fail($sformatf("stream %0d of case lz4_token_rate has %0d output packets, expected 3", s, packet_sizes.size()));
+      end
+      left = u_output.expected[s].size();
+
+      // Frame header and the stored block of history
+      send_packet(0, stream_packets[s][0], 0);
+      send_packet(0, stream_packets[s][1], 0);
+      left -= packet_sizes[0];
+      wait_beats_left(s, left, DRAIN_LIMIT);
+      repeat (64) @(posedge clk);
+
+      for (int b = 0; b < 2; b++) begin
+        int tag;
+        tag = 500 + 2 * i + b;
+        u_output.clear_log();
+        send_packet_tagged(0, stream_packets[s][2 + b], tag, 0);
+        left -= packet_sizes[1 + b];
+        wait_beats_left(s, left, DRAIN_LIMIT);
+        span[b] = u_output.log_last_cycle[u_output.log_last_cycle.size() - 1] - u_input.tag_cycle[tag];
+        note($sformatf("stream %0d, %s: block of %0d tokens, first input beat at cycle %0d, last output beat %0d cycles later", s, names[i],
+                       b == 0 ? 1501 : 301, u_input.tag_cycle[tag], span[b]));
+        repeat (64) @(posedge clk);
+      end
+      send_packet(0, stream_packets[s][4], 0);
+      wait_stream(s, DRAIN_LIMIT);
+
+      per_token = real'(span[0] - span[1]) / 1200.0;
+      note($sformatf("stream %0d, %s: %0.2f cycles a token, %0.4f tokens a cycle", s, names[i], per_token, 1.0 / per_token));
+      if (per_token > 3.0 / RATE_SHARE) begin
+        bench_fail($sformatf("%s: LZ4 tokens take %0.2f cycles each, more than 3 / %0.2f", names[i], per_token, RATE_SHARE));
+      end
+    end
   endtask
 
   // Beats of the last expected packet of a stream in a case
