@@ -208,9 +208,9 @@ entry for the next credit after these cycles:
      - 12, column 0
 
 For a beat every cycle from every column, a receiver needs one entry for
-each cycle of its longest round trip. The collector therefore holds 11 beats and
-the spill port 12, each as a FIFO and its port register. A slice requests a
-row at most every two cycles, so a queue of six requests for each slice
+each cycle of its longest round trip. The collector therefore holds 11 beats
+and the spill port 12, each as a FIFO and its port register. A slice requests
+a row at most every two cycles, so a queue of six requests for each slice
 keeps even column 0 at a row every two cycles, which is 32 bytes a cycle.
 The receive buffers' cell counts are in the run records.
 
