@@ -60,6 +60,17 @@ module sce_tb_host (
   longint requests_of[STREAMS];
   longint fill_beats = 0;
 
+  // Tail checks of the streams that a test follows. Each spill and each fill request of such a
+  // stream must be the next one that the test has declared, at the frame position it gives.
+  bit follow[STREAMS];
+  bit due_fill[STREAMS][$];
+  int due_position[STREAMS][$];
+  int due_base[STREAMS][$];
+  logic [7:0] tail_reference[$];
+  bit halves_seen[STREAMS][256];
+  int halves_count[STREAMS];
+  int rows_requested[STREAMS];
+
   // Previous cycle, for the stall rule
   bit spill_stalled = 0;
   logic [47:0] previous_spill_addr = '0;
@@ -82,6 +93,9 @@ module sce_tb_host (
       outstanding[s] = 0;
       spills_of[s] = 0;
       requests_of[s] = 0;
+      follow[s] = 0;
+      halves_count[s] = 0;
+      rows_requested[s] = 0;
     end
     discard();
   end
@@ -103,6 +117,122 @@ module sce_tb_host (
   function automatic void discard();
     for (int i = 0; i < HALVES; i++) begin
       memory[i] = {8{16'hDEAD, 16'(i)}};
+    end
+  endfunction
+
+  // Rows that hold a tail of this many frame bytes
+  function automatic int tail_rows(int position);
+    return (position >= TAIL_BYTES) ? TAIL_BYTES / 64 : (position + 63) / 64;
+  endfunction
+
+  // Declare the next spill of a stream, with its frame's bytes up to the position
+  function automatic void expect_spill(int stream, int position, logic [7:0] frame[$]);
+    int first;
+    first = (position > TAIL_BYTES) ? position - TAIL_BYTES : 0;
+    due_fill[stream].push_back(0);
+    due_position[stream].push_back(position);
+    due_base[stream].push_back(tail_reference.size() - first);
+    for (int p = first; p < position; p++) begin
+      tail_reference.push_back(frame[p]);
+    end
+  endfunction
+
+  // Declare the next fill of a stream, which resumes at the position
+  function automatic void expect_fill(int stream, int position);
+    due_fill[stream].push_back(1);
+    due_position[stream].push_back(position);
+    due_base[stream].push_back(0);
+  endfunction
+
+  function automatic string due_text(int stream);
+    if (due_fill[stream].size() == 0) begin
+      return "none";
+    end
+    return $sformatf("its %s at frame position %0d", due_fill[stream][0] ? "fill" : "spill", due_position[stream][0]);
+  endfunction
+
+  // Fail if a followed stream still has a spill or fill to come
+  function automatic void check_tails_done();
+    for (int s = 0; s < STREAMS; s++) begin
+      if (follow[s] && due_fill[s].size() != 0) begin
+        bench_fail($sformatf("stream %0d: %s never came (%0d halves spilled, %0d rows requested)", s, due_text(s),
+                             halves_count[s], rows_requested[s]));
+      end
+    end
+  endfunction
+
+  function automatic void pop_due(int stream);
+    void'(due_fill[stream].pop_front());
+    void'(due_position[stream].pop_front());
+    void'(due_base[stream].pop_front());
+    halves_count[stream] = 0;
+    rows_requested[stream] = 0;
+    for (int h = 0; h < 256; h++) begin
+      halves_seen[stream][h] = 0;
+    end
+  endfunction
+
+  // Check a spill beat of a followed stream against the frame bytes at its rows
+  function automatic void check_spill_beat(int stream, longint offset, logic [255:0] data, logic last);
+    int position;
+    int row;
+    int half;
+    if (due_fill[stream].size() == 0 || due_fill[stream][0]) begin
+      bench_fail($sformatf("stream %0d: spill beat of row %0d, where the next tail transfer due is %s", stream,
+                           (offset % TAIL_BYTES) / 64, due_text(stream)));
+    end
+    position = due_position[stream][0];
+    row = int'((offset % TAIL_BYTES) / 64);
+    half = int'((offset / 32) % 2);
+    if (row >= tail_rows(position) || halves_seen[stream][2 * row + half]) begin
+      bench_fail($sformatf("stream %0d: spill of row %0d half %0d, outside its tail at frame position %0d or sent twice", stream,
+                           row, half, position));
+    end
+    halves_seen[stream][2 * row + half] = 1;
+    halves_count[stream]++;
+    for (int j = 0; j < 32; j++) begin
+      int address;
+      int frame_position;
+      logic [7:0] want;
+      address = 64 * row + 32 * half + j;
+      if (position < TAIL_BYTES && address >= position) begin
+        continue;
+      end
+      frame_position = position - 1 - (((position - 1 - address) % TAIL_BYTES + TAIL_BYTES) % TAIL_BYTES);
+      want = tail_reference[due_base[stream][0] + frame_position];
+      if (data[8 * j +: 8] !== want) begin
+        bench_fail($sformatf("stream %0d: spill at frame position %0d carries %h in row %0d byte %0d, where frame position %0d holds %h",
+                             stream, position, data[8 * j +: 8], row, 32 * half + j, frame_position, want));
+      end
+    end
+    if (last) begin
+      if (halves_count[stream] != 2 * tail_rows(position)) begin
+        bench_fail($sformatf("stream %0d: spill at frame position %0d ended after %0d of %0d halves", stream, position,
+                             halves_count[stream], 2 * tail_rows(position)));
+      end
+      pop_due(stream);
+    end
+  endfunction
+
+  // Check a fill request of a followed stream: its tail's rows, newest first
+  function automatic void check_fill_request(int stream, longint offset);
+    int position;
+    int row;
+    int want;
+    row = int'((offset % TAIL_BYTES) / 64);
+    if (due_fill[stream].size() == 0 || !due_fill[stream][0]) begin
+      bench_fail($sformatf("stream %0d: fill request of row %0d, where the next tail transfer due is %s", stream, row,
+                           due_text(stream)));
+    end
+    position = due_position[stream][0];
+    want = (((position - 1) % TAIL_BYTES) / 64 - rows_requested[stream] + TAIL_BYTES / 64) % (TAIL_BYTES / 64);
+    if (row != want) begin
+      bench_fail($sformatf("stream %0d: fill request of row %0d, expected row %0d of its tail at frame position %0d", stream, row,
+                           want, position));
+    end
+    rows_requested[stream]++;
+    if (rows_requested[stream] == tail_rows(position)) begin
+      pop_due(stream);
     end
   endfunction
 
@@ -176,6 +306,9 @@ module sce_tb_host (
         end
         memory[offset / 32] = spill_data;
         spill_beats++;
+        if (follow[spill_id]) begin
+          check_spill_beat(int'(spill_id), offset, spill_data, spill_last);
+        end
 
         // Hold spill_ready low for a long stretch a few beats into some spills
         if (spill_stream < 0) begin
@@ -205,6 +338,9 @@ module sce_tb_host (
         end
         if (offset < 0 || offset / TAIL_BYTES != longint'(fill_req_id)) begin
           bench_fail($sformatf("fill_req_addr %h is outside the tail area of stream %0d (base %h)", fill_req_addr, fill_req_id, tail_base));
+        end
+        if (follow[fill_req_id]) begin
+          check_fill_request(int'(fill_req_id), offset);
         end
         request_addr.push_back(fill_req_addr);
         fill_requests++;
