@@ -2039,12 +2039,481 @@ module sce_tb;
   endtask
 
   // Slice control cases: slot release and frame starts against swaps
+  int form_only = -1;
+  logic [7:0] frame_content[STREAMS][$];
+
+  function automatic bit form_selected(int form);
+    return form_only < 0 || form_only == form;
+  endfunction
+
+  function automatic void expect_failure(logic [5:0] stream, logic [7:0] code);
+    expect_error_beat(stream, code);
+    expect_error_status |= 32'h1 << (code - 1);
+  endfunction
+
+  // Zstandard frame of an empty raw block, a raw block of 37 bytes and an empty last block
+  function automatic void send_short_frame(logic [5:0] stream);
+    send_bytes(stream, '{8'h28, 8'hB5, 8'h2F, 8'hFD, 8'h00, 8'h18});
+    send_simple_block(stream, 0, 0, 0, 1);
+    send_simple_block(stream, 0, 0, 37, 1);
+    send_simple_block(stream, 0, 1, 0, 1);
+    expect_blocks += 4;
+  endfunction
+
+  // Poll the directory until the streams read free, so that the next attempt binds as planned
+  task automatic wait_streams_free(int streams[$]);
+    longint start;
+    int handle;
+    int busy;
+    start = cycle;
+    forever begin
+      for (int i = 0; i < streams.size(); i++) begin
+        cfg_read(REG_STREAM + 12'(4 * streams[i]));
+      end
+      handle = cfg_send(6'(random32()), 0);
+      cfg_wait(handle);
+      busy = -1;
+      for (int i = 0; i < streams.size(); i++) begin
+        if (busy < 0 && cfg_value(handle, i) != 0) begin
+          busy = i;
+        end
+      end
+      if (busy < 0) begin
+        break;
+      end
+      if (cycle - start > 8000) begin
+        bench_fail($sformatf("STREAM[%0d] still reads %h %0d cycles after its output", streams[busy], cfg_value(handle, busy), cycle - start));
+      end
+      repeat (32) @(posedge clk);
+    end
+  endtask
+
+  // Check that each stream reads bound to the given slice
+  task automatic check_slices(int streams[$], int slices[$]);
+    int handle;
+    for (int i = 0; i < streams.size(); i++) begin
+      cfg_read(REG_STREAM + 12'(4 * streams[i]));
+    end
+    handle = cfg_send(6'(random32()), 0);
+    cfg_wait(handle);
+    for (int i = 0; i < streams.size(); i++) begin
+      logic [31:0] entry;
+      entry = cfg_value(handle, i);
+      if (entry[2:0] == 3'd0 || int'(entry[10:8]) != slices[i]) begin
+        bench_fail($sformatf("STREAM[%0d] reads %h, expected it bound to slice %0d", streams[i], entry, slices[i]));
+      end
+    end
+  endtask
+
+  // Streams 8k + 7 stay bound to slice k as failed streams between attempts, so that each can
+  // take its slice again at any time without a new binding
+  function automatic int failed_stream(int slice);
+    return 8 * slice + 7;
+  endfunction
+
+  function automatic void send_garbage(int stream);
+    send_bytes(6'(stream), '{8'h01, 8'h02, 8'h03, 8'h04, 8'h05, 8'h06, 8'h07, 8'h08});
+    expect_failure(6'(stream), 8'd5);
+  endfunction
+
+  // One attempt on every slice at once. Stream 8k + r of each slice k sends a short frame while
+  // the slice's failed stream waits, and the failed stream opens a frame a swept gap after that
+  // output is taken, which is about when the directory frees stream 8k + r. In form 1 stream
+  // 8k + r + 1 follows on slice k, so that two streams of a slice are freed close together. In
+  // form 2 m_axis_tready is high 35% of the time, so that the output trails the input. The
+  // directory frees streams in turn, so each slice sees the release at another point of its swap.
+  task automatic release_attempt(int form, int attempt, int gap);
+    int first[$];
+    int second[$];
+    int newer[$];
+    int all[$];
+    int slices[$];
+    longint due[SLICES];
+    int started;
+    int offset;
+    longint start;
+    offset = attempt % 7;
+    for (int k = 0; k < SLICES; k++) begin
+      first.push_back(8 * k + offset);
+      second.push_back(8 * k + (offset + 1) % 7);
+      newer.push_back(failed_stream(k));
+      slices.push_back(k);
+      due[k] = -1;
+    end
+    all = first;
+    if (form == 1) begin
+      all = {all, second};
+    end
+    note($sformatf("slot release form %0d attempt %0d: streams%s take their slices %0d cycles after the output of streams%s", form,
+                   attempt, list_text(newer), gap, list_text(all)));
+    u_output.ready_percent = (form == 2) ? 35 : 100;
+
+    // Bind the old streams in slice order, one per slice, and run their frames
+    for (int k = 0; k < SLICES; k++) begin
+      send_bytes(6'(first[k]), '{8'h28, 8'hB5, 8'h2F, 8'hFD, 8'h00, 8'h18});
+    end
+    if (form == 1) begin
+      for (int k = 0; k < SLICES; k++) begin
+        send_bytes(6'(second[k]), '{8'h28, 8'hB5, 8'h2F, 8'hFD, 8'h00, 8'h18});
+      end
+    end
+    if (attempt == 0) begin
+      wait_input_idle(0);
+      check_slices(first, slices);
+    end
+    for (int k = 0; k < SLICES; k++) begin
+      send_simple_block(6'(first[k]), 0, 0, 0, 1);
+      send_simple_block(6'(first[k]), 0, 0, 37, 1);
+      send_simple_block(6'(first[k]), 0, 1, 0, 1);
+      expect_blocks += 4;
+      if (form == 1) begin
+        send_simple_block(6'(second[k]), 0, 0, 0, 1);
+        send_simple_block(6'(second[k]), 0, 0, 37, 1);
+        send_simple_block(6'(second[k]), 0, 1, 0, 1);
+        expect_blocks += 4;
+      end
+    end
+
+    // Start each slice's new frame its gap after the old output is taken
+    started = 0;
+    start = cycle;
+    while (started < SLICES) begin
+      for (int k = 0; k < SLICES; k++) begin
+        if (due[k] < 0) begin
+          if (u_output.stream_drained(first[k]) && (form != 1 || u_output.stream_drained(second[k]))) begin
+            due[k] = cycle + gap;
+          end
+        end
+        if (due[k] >= 0 && cycle == due[k]) begin
+          send_short_frame(6'(newer[k]));
+          send_garbage(newer[k]);
+          started++;
+        end
+      end
+      @(posedge clk);
+      if (cycle - start > DRAIN_LIMIT) begin
+        bench_fail($sformatf("old streams not drained after %0d cycles; waiting for%s", DRAIN_LIMIT, u_output.pending_summary()));
+      end
+    end
+
+    // Every new frame must decode whole
+    for (int k = 0; k < SLICES; k++) begin
+      wait_stream(newer[k], 3000);
+    end
+    u_output.ready_percent = 100;
+    wait_streams_free(all);
+  endtask
+
   task automatic test_slot_release();
-    bench_fail("test slot_release has no body");
+    int attempt;
+    int failed[$];
+    set_ideal();
+    void'($value$plusargs("form=%d", form_only));
+
+    // Bind the failed streams, one to each slice
+    for (int k = 0; k < SLICES; k++) begin
+      send_garbage(failed_stream(k));
+      failed.push_back(failed_stream(k));
+    end
+    wait_input_idle(0);
+    check_slices(failed, '{0, 1, 2, 3, 4, 5, 6, 7});
+
+    for (int form = 0; form < 3; form++) begin
+      if (!form_selected(form)) begin
+        continue;
+      end
+      attempt = 0;
+      for (int gap = form; gap < 64; gap += (form == 0) ? 5 : 9) begin
+        release_attempt(form, attempt, gap);
+        attempt++;
+      end
+      note($sformatf("slot release form %0d: %0d attempts decoded every frame", form, attempt));
+    end
+
+    // Close the failed streams
+    for (int k = 0; k < SLICES; k++) begin
+      send_lz4_header(6'(failed_stream(k)));
+      send_lz4_end(6'(failed_stream(k)));
+    end
+    wait_drained(DRAIN_LIMIT);
+  endtask
+
+  // LZ4 frame pieces that keep the frame's bytes for the tail checks
+  function automatic void open_frame(int stream);
+    send_lz4_header(6'(stream));
+    frame_content[stream].delete();
+  endfunction
+
+  function automatic void send_stored(int stream, int size);
+    logic [7:0] bytes[$];
+    for (int i = 0; i < size; i++) begin
+      bytes.push_back(8'(random32()));
+    end
+    send_lz4_stored(6'(stream), bytes);
+    for (int i = 0; i < size; i++) begin
+      frame_content[stream].push_back(bytes[i]);
+    end
+  endfunction
+
+  function automatic void push_length(inout logic [7:0] block[$], input int extra);
+    while (extra >= 255) begin
+      block.push_back(8'd255);
+      extra -= 255;
+    end
+    block.push_back(8'(extra));
+  endfunction
+
+  // LZ4 compressed block of literals, one match and closing literals. A match that reaches
+  // before the start of the frame must fail the block with OFFSET.
+  function automatic void send_match(int stream, int leading, int offset, int length, int trailing);
+    logic [7:0] block[$];
+    logic [7:0] bytes[$];
+    logic [7:0] packet[$];
+    logic [31:0] size;
+    int history;
+    bit outside;
+    history = frame_content[stream].size();
+    outside = offset > history + leading;
+    block.push_back({4'((leading >= 15) ? 15 : leading), 4'((length - 4 >= 15) ? 15 : length - 4)});
+    if (leading >= 15) begin
+      push_length(block, leading - 15);
+    end
+    for (int i = 0; i < leading; i++) begin
+      bytes.push_back(8'(random32()));
+      block.push_back(bytes[i]);
+    end
+    block.push_back(8'(offset));
+    block.push_back(8'(offset >> 8));
+    if (length - 4 >= 15) begin
+      push_length(block, length - 19);
+    end
+    for (int i = 0; i < length && !outside; i++) begin
+      int source;
+      source = history + bytes.size() - offset;
+      bytes.push_back((source < history) ? frame_content[stream][source] : bytes[source - history]);
+    end
+    block.push_back({4'((trailing >= 15) ? 15 : trailing), 4'd0});
+    if (trailing >= 15) begin
+      push_length(block, trailing - 15);
+    end
+    for (int i = 0; i < trailing; i++) begin
+      logic [7:0] value;
+      value = 8'(random32());
+      bytes.push_back(value);
+      block.push_back(value);
+    end
+    size = 32'(block.size());
+    packet = '{size[7:0], size[15:8], size[23:16], size[31:24]};
+    send_bytes(6'(stream), {packet, block});
+    if (outside) begin
+      expect_failure(6'(stream), 8'd3);
+    end else begin
+      expect_bytes(6'(stream), bytes);
+      expect_blocks++;
+      expect_match_bytes += length;
+      for (int i = 0; i < bytes.size(); i++) begin
+        frame_content[stream].push_back(bytes[i]);
+      end
+    end
+  endfunction
+
+  function automatic void expect_spill_at(int stream);
+    u_host.expect_spill(stream, frame_content[stream].size(), frame_content[stream]);
+  endfunction
+
+  // Streams 48 to 63 bind first. Each of slices 1 to 7 keeps two of them with an open frame, and
+  // 48 and 56 on slice 0 close theirs, so that slice 0 takes the next three streams that bind.
+  task automatic bind_fillers();
+    int streams[$];
+    int slices[$];
+    for (int i = 0; i < 16; i++) begin
+      send_lz4_header(6'(48 + i));
+    end
+    send_lz4_end(6'd48);
+    send_lz4_end(6'd56);
+    for (int i = 1; i < 8; i++) begin
+      streams.push_back(48 + i);
+      streams.push_back(56 + i);
+      slices.push_back(i);
+      slices.push_back(i);
+    end
+    wait_input_idle(0);
+    check_slices(streams, slices);
+    wait_streams_free('{48, 56});
+  endtask
+
+  function automatic void close_fillers();
+    for (int i = 1; i < 8; i++) begin
+      send_lz4_end(6'(48 + i));
+      send_lz4_end(6'(56 + i));
+    end
+  endfunction
+
+  // Hold m_axis_tready low from here until the queued input is in and the hold has passed
+  task automatic release_output_after(int hold);
+    wait_input_idle(hold);
+    u_output.force_low = 0;
+  endtask
+
+  // Stream X writes last, on rows above stream P's tail, with m_axis_tready held low. P then
+  // resumes for two bytes and a new stream Q opens a frame. The swap from P to Q waits for X's
+  // output, and Q's frame start must not be applied ahead of it: P's tail at its new position is
+  // spilled, then filled back when P resumes to copy its last bytes. X's held block is 1,000
+  // bytes because the collector takes ten beats of a held block off the slice.
+  task automatic order_outgoing(int attempt, int hold);
+    int resume;
+    int p;
+    int x;
+    int q;
+    p = 3 * attempt;
+    x = p + 1;
+    q = p + 2;
+    resume = between(200, 900);
+    note($sformatf("frame start order, outgoing stream: attempt %0d, stream %0d resumes at %0d, output held %0d cycles", attempt, p,
+                   resume, hold));
+    for (int s = p; s <= q; s++) begin
+      u_host.follow[s] = 1;
+    end
+    open_frame(p);
+    send_stored(p, resume);
+    expect_spill_at(p);
+    open_frame(x);
+    send_stored(x, 1000);
+    wait_input_idle(0);
+    check_slices('{p, x}, '{0, 0});
+    wait_drained(DRAIN_LIMIT);
+
+    u_output.force_low = 1;
+    send_stored(x, 1000);
+    send_lz4_end(6'(x));
+    u_host.expect_fill(p, resume);
+    send_stored(p, 2);
+    expect_spill_at(p);
+    u_host.expect_fill(p, resume + 2);
+    open_frame(q);
+    release_output_after(hold);
+    send_stored(q, 64);
+    send_lz4_end(6'(q));
+    send_match(p, 0, 20, 20, 12);
+    send_lz4_end(6'(p));
+    wait_drained(DRAIN_LIMIT);
+    u_host.check_tails_done();
+    wait_streams_free('{p, x, q});
+  endtask
+
+  // Stream R fails with OFFSET while its output is held, stream P fails on its first packet,
+  // then R opens a new frame. The swap to R, at R's old position, waits for R's output, and R's
+  // frame start must not be applied ahead of it. In form 1 R's second block reaches before the
+  // new frame's start and must fail with OFFSET. In form 2 R's new frame is spilled when P opens
+  // a frame and filled back when R resumes.
+  task automatic order_incoming(int form, int attempt, int hold);
+    int failed_at;
+    int r;
+    int p;
+    r = 2 * attempt + 16 * form;
+    p = r + 1;
+    failed_at = between(300, 800);
+    note($sformatf("frame start order, incoming stream: form %0d attempt %0d, stream %0d fails at %0d, output held %0d cycles", form,
+                   attempt, r, failed_at + 600, hold));
+    u_host.follow[r] = 1;
+    u_host.follow[p] = 1;
+    open_frame(r);
+    send_stored(r, failed_at);
+    wait_drained(DRAIN_LIMIT);
+
+    u_output.force_low = 1;
+    send_match(r, 600, failed_at + 650, 4, 12);
+    send_garbage(p);
+    open_frame(r);
+    release_output_after(hold);
+    send_stored(r, 150);
+    if (form == 1) begin
+      send_match(r, 10, 200, 8, 12);
+    end else begin
+      send_stored(r, 250);
+      expect_spill_at(r);
+      open_frame(p);
+      send_lz4_end(6'(p));
+      u_host.expect_fill(r, 400);
+      send_match(r, 10, 380, 8, 12);
+      send_lz4_end(6'(r));
+    end
+    wait_drained(DRAIN_LIMIT);
+    u_host.check_tails_done();
+
+    // Close what is left open or failed
+    open_frame(r);
+    send_lz4_end(6'(r));
+    if (form == 1) begin
+      open_frame(p);
+      send_lz4_end(6'(p));
+    end
+    wait_drained(DRAIN_LIMIT);
+    wait_streams_free('{r, p});
+  endtask
+
+  // Stream A closes its frame and opens the next while the output of stream B, which ran before
+  // it on rows above A's tail, is held. B's next packet then takes the slice. A's new frame has no
+  // history, so A must be parked at position 0 and resume without a fill.
+  task automatic order_parked(int attempt, int hold);
+    int position;
+    int a;
+    int b;
+    a = 40 + 2 * (attempt % 4);
+    b = a + 1;
+    position = between(200, 900);
+    note($sformatf("frame start order, parked stream: attempt %0d, stream %0d closes at %0d, output held %0d cycles", attempt, a,
+                   position, hold));
+    u_host.follow[a] = 1;
+    u_host.follow[b] = 1;
+    open_frame(a);
+    send_stored(a, position);
+    expect_spill_at(a);
+    open_frame(b);
+    send_stored(b, 1000);
+    wait_input_idle(0);
+    check_slices('{a, b}, '{0, 0});
+    wait_drained(DRAIN_LIMIT);
+
+    u_output.force_low = 1;
+    send_stored(b, 1000);
+    send_lz4_end(6'(b));
+    u_host.expect_fill(a, position);
+    send_lz4_end(6'(a));
+    open_frame(a);
+    open_frame(b);
+    release_output_after(hold);
+    send_stored(b, 50);
+    send_lz4_end(6'(b));
+    send_stored(a, 200);
+    send_match(a, 0, 150, 40, 12);
+    send_lz4_end(6'(a));
+    wait_drained(DRAIN_LIMIT);
+    u_host.check_tails_done();
+    wait_streams_free('{a, b});
   endtask
 
   task automatic test_frame_start_order();
-    bench_fail("test frame_start_order has no body");
+    int holds[$];
+    set_ideal();
+    void'($value$plusargs("form=%d", form_only));
+    holds = '{0, 20, 40, 70, 110, 160};
+    bind_fillers();
+    for (int form = 0; form < 4; form++) begin
+      if (!form_selected(form)) begin
+        continue;
+      end
+      for (int attempt = 0; attempt < holds.size(); attempt++) begin
+        case (form)
+          0: order_outgoing(attempt, holds[attempt]);
+          3: order_parked(attempt, holds[attempt]);
+          default: order_incoming(form, attempt, holds[attempt]);
+        endcase
+      end
+      note($sformatf("frame start order form %0d: %0d attempts passed", form, holds.size()));
+    end
+    close_fillers();
+    wait_drained(DRAIN_LIMIT);
   endtask
 
   // Sizes and rates: LZ4 blocks, full-window Zstandard blocks, oversize packets, spill and fill, LZ4 tokens
