@@ -481,6 +481,7 @@ module sce_sequence_decoder (
   logic [23:0] lz_match;
   logic [15:0] lz_offset;
   logic [13:0] lz_literal_ptr;
+  logic [22:0] block_left;
 
   // Check a sequence before its command
   logic [17:0] used_after;
@@ -518,12 +519,29 @@ module sce_sequence_decoder (
 
   // Size raw chunks by the bytes already in the ring
   logic [13:0] ring_room;
+  logic ring_short;
   logic [23:0] chunk;
   logic chunk_ready;
 
   assign ring_room = avail_end - lit_ptr;
-  assign chunk = (24'(ring_room) < lz_literals) ? 24'(ring_room) : lz_literals;
+  assign ring_short = 24'(ring_room) < lz_literals;
+  assign chunk = ring_short ? 24'(ring_room) : lz_literals;
   assign chunk_ready = chunk == lz_literals || chunk >= 24'd512;
+
+  // Count an LZ4 block down in its own register, because the block can pass
+  // the ring pointers' wrap
+  logic [22:0] block_step;
+  logic [22:0] block_after;
+
+  always_comb begin
+    case (phase)
+      L_LITERALS: block_step = 23'(lz_literals);
+      L_OFFSET: block_step = 23'd2;
+      default: block_step = 23'd1;
+    endcase
+  end
+
+  assign block_after = block_left - block_step;
 
   // Read the tables
   always_comb begin
@@ -602,10 +620,10 @@ module sce_sequence_decoder (
         consume = state_go ? width_state : 7'd0;
       end
       L_TOKEN, L_LITERAL_EXTEND, L_MATCH_EXTEND: begin
-        consume = (valid >= 7'd8 && bytes_left != 14'd0) ? 7'd8 : 7'd0;
+        consume = (valid >= 7'd8 && block_left != 23'd0) ? 7'd8 : 7'd0;
       end
       L_OFFSET: begin
-        consume = (valid >= 7'd16 && bytes_left >= 14'd2) ? 7'd16 : 7'd0;
+        consume = (valid >= 7'd16 && block_left >= 23'd2) ? 7'd16 : 7'd0;
       end
       L_SKIP: begin
         seek = 1'b1;
@@ -940,7 +958,7 @@ module sce_sequence_decoder (
               phase <= kind == JOB_RAW ? FINISH : L_SKIP;
               position <= lit_ptr + 14'(chunk);
             end
-          end else if (unit_bad || (avail_final && ring_room < 14'(lz_literals))) begin
+          end else if (unit_bad || (avail_final && ring_short)) begin
             // Leave with CORRUPT once the packet ends at the wrong length. The last chunk
             // waits for unit_ok, which a packet longer than its header never gives.
             fault <= ERR_CORRUPT;
@@ -954,7 +972,7 @@ module sce_sequence_decoder (
 
         // Decode LZ4 tokens
         L_TOKEN: begin
-          if (bytes_left == 14'd0) begin
+          if (block_left == 23'd0) begin
             fault <= ERR_CORRUPT;
             phase <= FINAL;
           end else if (valid >= 7'd8) begin
@@ -962,6 +980,7 @@ module sce_sequence_decoder (
             token_match <= field[3:0];
             lz_literals <= 24'(field[7:4]);
             position <= position + 14'd1;
+            block_left <= block_after;
             phase <= field[7:4] == 4'd15 ? L_LITERAL_EXTEND : L_LITERALS;
             if (first_pending) begin
               first_symbol <= 1'b1;
@@ -970,12 +989,13 @@ module sce_sequence_decoder (
           end
         end
         L_LITERAL_EXTEND: begin
-          if (bytes_left == 14'd0) begin
+          if (block_left == 23'd0) begin
             fault <= ERR_CORRUPT;
             phase <= FINAL;
           end else if (valid >= 7'd8) begin
             lz_literals <= lz_literals + 24'(field[7:0]);
             position <= position + 14'd1;
+            block_left <= block_after;
             if (field[7:0] != 8'hFF) begin
               phase <= L_LITERALS;
             end
@@ -984,10 +1004,10 @@ module sce_sequence_decoder (
         L_LITERALS: begin
           lz_literal_ptr <= position;
           lit_ptr <= position;
-          if (24'(bytes_left) < lz_literals) begin
+          if (24'(block_left) < lz_literals) begin
             fault <= ERR_CORRUPT;
             phase <= FINAL;
-          end else if (24'(bytes_left) == lz_literals) begin
+          end else if (24'(block_left) == lz_literals) begin
             produced <= produced + lz_literals;
             kind <= JOB_RAW;
             phase <= lz_literals == 24'd0 ? FINAL : RAW_CHUNK;
@@ -996,9 +1016,11 @@ module sce_sequence_decoder (
               phase <= FINAL;
             end
           end else if (lz_literals > 24'd4096) begin
+            block_left <= block_after;
             phase <= RAW_CHUNK;
           end else begin
             position <= position + 14'(lz_literals);
+            block_left <= block_after;
             phase <= L_SKIP;
           end
         end
@@ -1006,13 +1028,14 @@ module sce_sequence_decoder (
           phase <= L_OFFSET;
         end
         L_OFFSET: begin
-          if (bytes_left < 14'd2) begin
+          if (block_left < 23'd2) begin
             fault <= ERR_CORRUPT;
             phase <= FINAL;
           end else if (valid >= 7'd16) begin
             lz_offset <= field[15:0];
             lz_match <= 24'(token_match) + 24'd4;
             position <= position + 14'd2;
+            block_left <= block_after;
             phase <= token_match == 4'd15 ? L_MATCH_EXTEND : L_PUSH;
             if (field[15:0] == 16'd0) begin
               fault <= ERR_CORRUPT;
@@ -1021,12 +1044,13 @@ module sce_sequence_decoder (
           end
         end
         L_MATCH_EXTEND: begin
-          if (bytes_left == 14'd0) begin
+          if (block_left == 23'd0) begin
             fault <= ERR_CORRUPT;
             phase <= FINAL;
           end else if (valid >= 7'd8) begin
             lz_match <= lz_match + 24'(field[7:0]);
             position <= position + 14'd1;
+            block_left <= block_after;
             if (field[7:0] != 8'hFF) begin
               phase <= L_PUSH;
             end
@@ -1076,6 +1100,7 @@ module sce_sequence_decoder (
         kind <= job_kind;
         position <= job_ptr;
         end_ptr <= job_end;
+        block_left <= job_length[22:0];
         stream <= job_stream;
         limit <= job_limit;
         lit_src <= job_kind == JOB_RLE ? 2'd2 : (job_kind == JOB_SEQUENCES ? job_lit_src : 2'd1);

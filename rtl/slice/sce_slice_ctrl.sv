@@ -846,7 +846,6 @@ module sce_slice_ctrl (
               job_start <= 1'b1;
               job_kind <= lz4_word[31] ? JOB_RAW : JOB_LZ4;
               job_ptr <= unit_ptr + 14'd4;
-              job_end <= unit_ptr + 14'd4 + lz4_size[13:0];
               job_length <= 24'(lz4_size);
               unit_job <= 1'b1;
               streaming <= 1'b1;
