@@ -679,7 +679,8 @@ module sce_sequence_decoder (
 
   assign state_push = phase == Z_STATE && state_go && fault == ERR_NONE && late_fault == ERR_NONE && !over_literals &&
                       !over_limit && !resolved_zero && !resolved_far && !(last_sequence && literals_end);
-  assign raw_push = phase == RAW_CHUNK && queue_room && chunk_ready && lz_literals != 24'd0 && (chunk != lz_literals || unit_ok);
+  assign raw_push = phase == RAW_CHUNK && queue_room && chunk_ready && lz_literals != 24'd0 &&
+                    (kind == JOB_LZ4 || chunk != lz_literals || unit_ok);
   assign token_push = phase == L_PUSH && queue_room;
   assign final_push = phase == FINAL && queue_room && (kind == JOB_ERROR || fault != ERR_NONE || unit_ok || unit_bad) &&
                       (kind != JOB_SEQUENCES || literals_done);
@@ -959,8 +960,8 @@ module sce_sequence_decoder (
               position <= lit_ptr + 14'(chunk);
             end
           end else if (unit_bad || (avail_final && ring_short)) begin
-            // Leave with CORRUPT once the packet ends at the wrong length. The last chunk
-            // waits for unit_ok, which a packet longer than its header never gives.
+            // Leave with CORRUPT once the packet ends at the wrong length. The last chunk of
+            // a block waits for unit_ok, which a packet longer than its header never gives.
             fault <= ERR_CORRUPT;
             phase <= FINAL;
           end
