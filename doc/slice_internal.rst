@@ -387,6 +387,24 @@ registers, and whether its literal length is 0 is registered with the length
 in ``Z_EXTRA``. The repeat offset that the sequence selects is therefore
 picked by registers, and the checks add no cycle to the state step.
 
+An LZ4 token takes three steps: the token byte (``L_TOKEN``), its literals
+(``L_LITERALS``) and its offset (``L_OFFSET``). The offset step also takes
+the first match length byte and sends the token's command, so a token whose
+match length needs at most one extra byte (matches of up to 273 bytes)
+takes three cycles while the cursor keeps up. Each further length byte adds
+a cycle. Up to eight literals are taken out of the cursor's window, and the
+command copies them from the ring by pointer. A longer run seeks the cursor
+past it, and a run of more than 4,096 bytes is sent in ring chunks like a
+raw block. Tokens of up to five bytes (two literals and a match of up to 18
+bytes, for example) run at one every three cycles. The cursor delivers just
+under two bytes a cycle on a forward stream, so longer tokens run at the
+cursor's rate.
+
+The decoder counts an LZ4 block's bytes left in a 23-bit register of its
+own, loaded from the block size, because an LZ4 block passes through the
+ring and the 14-bit ring pointers wrap every 16 KB. The count holds the 4 MB
+block maximum. Zstandard blocks are bounded by their ends in the ring.
+
 The decoder also sends raw blocks and LZ4 literals as ring-literal commands.
 It sizes each of them by the bytes already in the ring (``avail_end``), so a
 command never waits in the copier for bytes that have not arrived. Its last

@@ -528,6 +528,35 @@ module sce_sequence_decoder (
   assign chunk = ring_short ? 24'(ring_room) : lz_literals;
   assign chunk_ready = chunk == lz_literals || chunk >= 24'd512;
 
+  // Take up to eight literals of a token out of the window, and seek past longer runs
+  logic skip_in_window;
+  logic [6:0] skip_width;
+
+  assign skip_in_window = lz_literals <= 24'd8;
+  assign skip_width = 7'({lz_literals[3:0], 3'd0});
+
+  // Take the offset with the first match length byte, and push the token from
+  // there unless more length bytes follow
+  logic match_more;
+  logic [1:0] offset_bytes;
+  logic [6:0] offset_width;
+  logic offset_go;
+  logic [13:0] offset_end;
+  logic [8:0] short_match;
+  logic match_long;
+  logic lz_offset_zero;
+  logic lz_offset_far;
+
+  assign match_more = token_match == 4'd15;
+  assign offset_bytes = match_more ? 2'd3 : 2'd2;
+  assign offset_width = match_more ? 7'd24 : 7'd16;
+  assign offset_go = phase == L_OFFSET && queue_room && valid >= offset_width && block_left >= 23'(offset_bytes);
+  assign offset_end = position + 14'(offset_bytes);
+  assign short_match = match_more ? 9'd19 + 9'(field[23:16]) : 9'(token_match) + 9'd4;
+  assign match_long = match_more && field[23:16] == 8'hFF;
+  assign lz_offset_zero = field[15:0] == 16'd0;
+  assign lz_offset_far = field[15:0] > 16'd8192;
+
   // Count an LZ4 block down in its own register, because the block can pass
   // the ring pointers' wrap
   logic [22:0] block_step;
@@ -536,12 +565,30 @@ module sce_sequence_decoder (
   always_comb begin
     case (phase)
       L_LITERALS: block_step = 23'(lz_literals);
-      L_OFFSET: block_step = 23'd2;
+      L_OFFSET: block_step = 23'(offset_bytes);
       default: block_step = 23'd1;
     endcase
   end
 
   assign block_after = block_left - block_step;
+
+  // Register the output room left after the token's literals, so that the
+  // offset step compares only the short match length with it
+  logic [24:0] room_next;
+  logic room_negative;
+  logic room_wide;
+  logic [8:0] room_low;
+  logic match_over;
+
+  assign room_next = {1'b0, output_left} - {1'b0, lz_literals};
+
+  always_ff @(posedge clk) begin
+    room_negative <= room_next[24];
+    room_wide <= room_next[23:9] != '0;
+    room_low <= room_next[8:0];
+  end
+
+  assign match_over = room_negative || (!room_wide && short_match > room_low);
 
   // Read the tables
   always_comb begin
@@ -622,8 +669,11 @@ module sce_sequence_decoder (
       L_TOKEN, L_LITERAL_EXTEND, L_MATCH_EXTEND: begin
         consume = (valid >= 7'd8 && block_left != 23'd0) ? 7'd8 : 7'd0;
       end
+      L_LITERALS: begin
+        consume = (skip_in_window && valid >= skip_width) ? skip_width : 7'd0;
+      end
       L_OFFSET: begin
-        consume = (valid >= 7'd16 && block_left >= 23'd2) ? 7'd16 : 7'd0;
+        consume = offset_go ? offset_width : 7'd0;
       end
       L_SKIP: begin
         seek = 1'b1;
@@ -681,7 +731,8 @@ module sce_sequence_decoder (
                       !over_limit && !resolved_zero && !resolved_far && !(last_sequence && literals_end);
   assign raw_push = phase == RAW_CHUNK && queue_room && chunk_ready && lz_literals != 24'd0 &&
                     (kind == JOB_LZ4 || chunk != lz_literals || unit_ok);
-  assign token_push = phase == L_PUSH && queue_room;
+  assign token_push = (phase == L_PUSH && queue_room) ||
+                      (offset_go && !lz_offset_zero && !match_long && !lz_offset_far && !match_over);
   assign final_push = phase == FINAL && queue_room && (kind == JOB_ERROR || fault != ERR_NONE || unit_ok || unit_bad) &&
                       (kind != JOB_SEQUENCES || literals_done);
 
@@ -717,6 +768,13 @@ module sce_sequence_decoder (
         pushed.lit_ptr = lit_ptr;
         pushed.last = kind == JOB_RAW && chunk == lz_literals;
         pushed.release_ptr = lit_ptr + 14'(chunk);
+      end
+      L_OFFSET: begin
+        pushed.lit_len = lz_literals;
+        pushed.lit_ptr = lz_literal_ptr;
+        pushed.match_len = 24'(short_match);
+        pushed.offset = field[13:0];
+        pushed.release_ptr = offset_end;
       end
       L_PUSH: begin
         pushed.lit_len = lz_literals;
@@ -1019,28 +1077,39 @@ module sce_sequence_decoder (
           end else if (lz_literals > 24'd4096) begin
             block_left <= block_after;
             phase <= RAW_CHUNK;
-          end else begin
+          end else if (!skip_in_window) begin
             position <= position + 14'(lz_literals);
             block_left <= block_after;
             phase <= L_SKIP;
+          end else if (valid >= skip_width) begin
+            position <= position + 14'(lz_literals);
+            block_left <= block_after;
+            phase <= L_OFFSET;
           end
         end
         L_SKIP: begin
           phase <= L_OFFSET;
         end
         L_OFFSET: begin
-          if (block_left < 23'd2) begin
+          if (block_left < 23'(offset_bytes)) begin
             fault <= ERR_CORRUPT;
             phase <= FINAL;
-          end else if (valid >= 7'd16) begin
+          end else if (offset_go) begin
             lz_offset <= field[15:0];
-            lz_match <= 24'(token_match) + 24'd4;
-            position <= position + 14'd2;
+            lz_match <= 24'(short_match);
+            position <= offset_end;
             block_left <= block_after;
-            phase <= token_match == 4'd15 ? L_MATCH_EXTEND : L_PUSH;
-            if (field[15:0] == 16'd0) begin
+            if (lz_offset_zero) begin
               fault <= ERR_CORRUPT;
               phase <= FINAL;
+            end else if (match_long) begin
+              phase <= L_MATCH_EXTEND;
+            end else if (lz_offset_far || match_over) begin
+              fault <= lz_offset_far ? ERR_OFFSET : ERR_CORRUPT;
+              phase <= FINAL;
+            end else begin
+              produced <= produced + lz_literals + 24'(short_match);
+              phase <= L_TOKEN;
             end
           end
         end
