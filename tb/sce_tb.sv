@@ -313,6 +313,7 @@ module sce_tb;
   longint expect_match_bytes = 0;
   longint expect_blocks = 0;
   bit sums_hold = 1;
+  bit match_sum_holds = 1;
   logic [31:0] expect_error_status = '0;
   bit stream_used[STREAMS];
 
@@ -907,7 +908,7 @@ module sce_tb;
         bench_fail($sformatf("slice %0d: COPY_BYTES_COUNT %0d but COPY_CYCLES %0d", k, copy_bytes_count[k], copy_cycles[k]));
       end
     end
-    if (sums_hold && bytes_sum != expect_match_bytes) begin
+    if (sums_hold && match_sum_holds && bytes_sum != expect_match_bytes) begin
       bench_fail($sformatf("COPY_BYTES_COUNT adds up to %0d, the cases hold %0d match bytes", bytes_sum, expect_match_bytes));
     end
     if (sums_hold && blocks_sum != expect_blocks) begin
@@ -2246,6 +2247,11 @@ module sce_tb;
     check_forms(0);
     expect_case(0);
 
+    // A block that fails on its length may copy matches before it fails, so match bytes are not
+    // summed. Dropped packets count in BLOCKS, so each form adds its dropped block to the two units
+    // of the frame behind it.
+    match_sum_holds = 0;
+
     for (int i = 0; i < 7; i++) begin
       int s;
       int over;
@@ -2278,7 +2284,7 @@ module sce_tb;
         end
       end
       send_hello(6'(behind));
-      expect_blocks += 2;
+      expect_blocks += 3;
 
       // Taken at the input rate, with a credit round trip for each ring's worth allowed
       wait_taken(400 + 2 * i, OVERSIZE_ERROR_LIMIT, $sformatf("stream %0d: the first beat of the %s packet", s, names[i]));
