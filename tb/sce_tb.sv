@@ -2301,9 +2301,10 @@ module sce_tb;
                                names[i], packet_length(0, over)));
         end
       end
+      note($sformatf("stream %0d: error beat at cycle %0d", s, cycle));
       wait_stream(s, DRAIN_LIMIT);
       wait_stream(behind, DRAIN_LIMIT);
-      note($sformatf("stream %0d: CORRUPT at cycle %0d, then its next frame and stream %0d decoded", s, start, behind));
+      note($sformatf("stream %0d: its next frame and stream %0d decoded", s, behind));
     end
   endtask
 
