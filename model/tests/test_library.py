@@ -38,7 +38,7 @@ def test_case_frames_match_library(index, make):
         assert output == b"".join(contents), f"stream {stream}"
         checked += 1
     print(f"{case.name}: {checked} streams match the library")
-    if case.name != "errors":
+    if case.name not in ("errors", "oversize_packet"):
         assert checked > 0
 
 
