@@ -215,6 +215,7 @@ module sce_window_ring (
   // of it stored. One credit is lent to let the next beat in. Every dropped beat returns its
   // credit at once but the packet's last, which repays the loan.
   logic ring_full;
+  logic [8:0] release_entry_q;
   logic advance;
   logic release_capped_q;
 
@@ -251,7 +252,6 @@ module sce_window_ring (
   logic release_q;
   logic returned;
   logic [8:0] release_ptr_q;
-  logic [8:0] release_entry_q;
   logic [8:0] credits_q;
   logic [8:0] freed;
 
