@@ -160,6 +160,56 @@ unit. The bench fails when a stream is still bound after 40,000 cycles.
        longest kind on every slice, with the swap and copy figures and the
        burst window for power
 
+Regression runs
+---------------
+
+Seven more runs of the same bench cover faults that the twelve runs did not
+reach. Sign-off does not read them, because it allows twelve runs, and CI
+runs them with ``make regress``, which builds the bench and calls
+``tests/bench/run.sh`` with their names. Each failed on the RTL before its
+repair. ``+form=NAME`` (or ``+form=N`` for the first two) runs one form of a
+run on its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - What it covers
+   * - ``slot_release``
+     - A stream binds on a slice while another of its streams drains and
+       is freed, two streams of a slice are freed close together, and new
+       streams bind while ``m_axis_tready`` is 35% high. The gap is swept
+       over attempts on all eight slices, and every new frame's 37 bytes
+       must leave on ``m_axis_``.
+   * - ``frame_start_order``
+     - A frame start follows a swap on slice 0 while the output is held for
+       0 to 160 cycles: the parked stream's spill, a resumed failed stream
+       that opens a frame (a match before the frame's start gives
+       ``OFFSET``), and a stream parked just after it opens a frame. The
+       host checks every spilled byte against its frame position and every
+       fill request against the spills before it.
+   * - ``lz4_large_block``
+     - LZ4 compressed blocks of 16,383, 16,384, 16,385, 40,000 and 65,536
+       bytes of data under a 256 KB block maximum
+   * - ``zstd_window_block``
+     - Compressed Zstandard blocks of raw literals of 8,190 to 8,192
+       content bytes in an 8 KB window, one with a content checksum, each
+       with another stream's frame behind it
+   * - ``oversize_packet``
+     - LZ4 and Zstandard frame header packets 8,200 bytes too long, and raw,
+       RLE and compressed Zstandard blocks, an LZ4 block and an LZ4 end mark
+       9,000 bytes too long. Each must give ``CORRUPT``, be taken whole and
+       leave the input moving.
+   * - ``spill_fill_rate``
+     - Slices 0 and 7 swap between two streams with 8 KB tails while the
+       host answers each fill request 60 cycles after it. Each spill must
+       reach 0.95 beats a cycle and each fill 0.95 of 32 bytes a cycle.
+   * - ``lz4_token_rate``
+     - The cycles of each token beyond the first 300, from blocks of 1,500
+       and 300 tokens with 4- or 5-byte and 20-byte matches, must be at most
+       3 / 0.95
+
 Host models
 -----------
 
