@@ -247,7 +247,13 @@ Frames and swaps, decode side to data side
      - The last swap's spill or fill is still running
 
 A swap starts only when the copier has finished A's commands, and only while
-``swap_busy`` is 0. A spill of a stream with no history rows sends no beat, so
+``swap_busy`` is 0.
+
+A ``ctl_release`` acts on the slot it names only. The slot's descriptor is
+marked unknown, and if that slot is active, its state is neither saved nor
+spilled at the next swap.
+
+A spill of a stream with no history rows sends no beat, so
 it has no ``spill_last`` and no ``spill_done``. A command that carries
 ``cmd_error`` has no literals still to come from the literal FIFO. The decode side
 does not wait for ``swap_busy`` to rebuild B's tables or to issue B's

@@ -182,7 +182,6 @@ module sce_slice_ctrl (
   logic command_done_pop;
   logic read_pending;
   logic single_segment_held;
-  logic release_pending;
   logic [1:0] limit_code;
 
   // Reverse the header window into bytes, first byte lowest
@@ -486,7 +485,6 @@ module sce_slice_ctrl (
       swap_counting <= 1'b0;
       streaming <= 1'b0;
       read_pending <= 1'b0;
-      release_pending <= 1'b0;
     end else begin
       frame_start <= 1'b0;
       data_frame_start <= 1'b0;
@@ -524,7 +522,7 @@ module sce_slice_ctrl (
 
       case (phase)
         IDLE: begin
-          if (pkt_valid && flight_count == 4'd0 && !streaming && !release_pending) begin
+          if (pkt_valid && flight_count == 4'd0 && !streaming) begin
             if (!active_valid || pkt_slot != active_slot) begin
               if (!swap_busy) begin
                 phase <= SWAP_SAVE;
@@ -900,16 +898,13 @@ module sce_slice_ctrl (
         default: phase <= IDLE;
       endcase
 
-      // Start a released slot afresh
+      // Start a released slot afresh. In SWAP_LOAD the outgoing slot is
+      // already saved and the incoming one must stay valid.
       if (ctl_release) begin
         slot_known[ctl_release_slot] <= 1'b0;
-        if (ctl_release_slot == active_slot) begin
-          release_pending <= 1'b1;
+        if (ctl_release_slot == active_slot && phase != SWAP_LOAD) begin
+          active_valid <= 1'b0;
         end
-      end
-      if (release_pending && phase == IDLE) begin
-        release_pending <= 1'b0;
-        active_valid <= 1'b0;
       end
     end
   end
