@@ -241,13 +241,29 @@ Frames and swaps, decode side to data side
      - 32
      - Bytes written in the active stream's frame, saved by the decode side
        when the stream is parked
+   * - ``frame_pending``
+     - out
+     - 1
+     - A frame start is not yet applied
+   * - ``swap_pending``
+     - out
+     - 1
+     - A swap is not yet applied
    * - ``swap_busy``
      - out
      - 1
      - The last swap's spill or fill is still running
 
 A swap starts only when the copier has finished A's commands, and only while
-``swap_busy`` is 0.
+``swap_busy`` and ``swap_pending`` are 0.
+
+The data side holds one swap and one frame start until the commands and the
+drain ahead of them allow each to be applied, and it applies them in the order
+they were issued. A frame start issued after a swap waits for the swap. A
+frame start still pending when a swap is issued is taken into that swap,
+because A's new frame holds no bytes: nothing of A is spilled, and the swap
+sets ``frame_pos`` to B's position. For the same reason the decode side saves
+position 0 in A's descriptor while ``frame_pending`` is 1.
 
 A ``ctl_release`` acts on the slot it names only. The slot's descriptor is
 marked unknown, and if that slot is active, its state is neither saved nor

@@ -36,6 +36,8 @@ module sce_match_copier #(
   input  logic [31:0] swap_in_pos,
   input  logic swap_in_fill,
   output logic [31:0] frame_pos,
+  output logic frame_pending,
+  output logic swap_pending,
   output logic swap_busy,
 
   // Output port
@@ -538,24 +540,31 @@ module sce_match_copier #(
 
   // Apply a frame start or a swap once the commands ahead of it are issued. Only one earlier run
   // is tracked for draining, so a second run change waits until the first has drained.
-  assign frame_apply = frame_pending_q & ~cur_valid_q & ~next_valid_q & (prev_left_q == 14'd0) & ~swap_busy;
+  // A frame start issued after a swap waits for it.
+  assign frame_apply = frame_pending_q & ~cur_valid_q & ~next_valid_q & (prev_left_q == 14'd0) & ~swap_busy
+                     & ~swap_pending_q;
   assign swap_apply = swap_pending_q & ~cur_valid_q & ~next_valid_q & pipe_empty
-                    & (prev_left_q == 14'd0) & ~swap_busy & ~frame_pending_q;
+                    & (prev_left_q == 14'd0) & ~swap_busy;
 
+  // Take a frame start that is still pending into the next swap. The outgoing stream's new
+  // frame has no bytes yet, so it is not spilled, and the swap sets the position afresh.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       frame_pending_q <= 1'b0;
       swap_pending_q <= 1'b0;
     end else begin
-      frame_pending_q <= (frame_pending_q & ~frame_apply) | frame_start;
+      frame_pending_q <= (frame_pending_q & ~frame_apply & ~swap_start) | frame_start;
       swap_pending_q <= (swap_pending_q & ~swap_apply) | swap_start;
     end
   end
 
+  assign frame_pending = frame_pending_q;
+  assign swap_pending = swap_pending_q;
+
   always_ff @(posedge clk) begin
     if (swap_start) begin
       swap_out_stream_q <= swap_out_stream;
-      swap_out_spill_q <= swap_out_spill;
+      swap_out_spill_q <= swap_out_spill & ~frame_pending_q;
       swap_in_stream_q <= swap_in_stream;
       swap_in_pos_q <= swap_in_pos;
       swap_in_fill_q <= swap_in_fill;
@@ -1112,6 +1121,7 @@ module sce_match_copier #(
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(swap_start & swap_busy));
+      assert (!(swap_start & swap_pending_q));
       assert (level_q <= 14'(WINDOW));
       assert (!(issue & ~block_open_q & ~alloc_ready));
     end

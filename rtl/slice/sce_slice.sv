@@ -318,6 +318,8 @@ module sce_slice (
   logic [31:0] swap_in_pos;
   logic swap_in_fill;
   logic [31:0] frame_pos;
+  logic frame_pending;
+  logic swap_pending;
   logic swap_busy;
   logic stat_block_done_d;
   logic [5:0] stat_stream_d;
@@ -403,6 +405,8 @@ module sce_slice (
     .swap_in_pos(swap_in_pos),
     .swap_in_fill(swap_in_fill),
     .frame_pos(frame_pos),
+    .frame_pending(frame_pending),
+    .swap_pending(swap_pending),
     .swap_busy(swap_busy),
     .ctl_release(ctl_release_q),
     .ctl_release_slot(ctl_release_slot_q),
@@ -724,6 +728,8 @@ module sce_slice (
     .swap_in_pos(swap_in_pos),
     .swap_in_fill(swap_in_fill),
     .frame_pos(frame_pos),
+    .frame_pending(frame_pending),
+    .swap_pending(swap_pending),
     .swap_busy(swap_busy),
     .out_pending(out_pending_d),
     .out_valid(out_valid_d),

@@ -92,6 +92,8 @@ module sce_slice_ctrl (
   output logic [31:0] swap_in_pos,
   output logic swap_in_fill,
   input  logic [31:0] frame_pos,
+  input  logic frame_pending,
+  input  logic swap_pending,
   input  logic swap_busy,
 
   // Report to the directory
@@ -413,14 +415,15 @@ module sce_slice_ctrl (
 
   assign symbol_seen = first_literal || first_symbol;
 
-  // Pack the slot state for its descriptor row
+  // Pack the slot state for its descriptor row. While the data side still holds
+  // a frame start, frame_pos counts the old frame, so position 0 is saved.
   logic [127:0] saved_row;
 
   always_comb begin
     saved_row = '0;
     saved_row[24:0] = table_state;
     saved_row[66:25] = repeat_out;
-    saved_row[98:67] = frame_pos;
+    saved_row[98:67] = frame_pending ? 32'd0 : frame_pos;
     saved_row[99] = frame_open;
     saved_row[100] = frame_failed;
     saved_row[101] = frame_lz4;
@@ -524,7 +527,8 @@ module sce_slice_ctrl (
         IDLE: begin
           if (pkt_valid && flight_count == 4'd0 && !streaming) begin
             if (!active_valid || pkt_slot != active_slot) begin
-              if (!swap_busy) begin
+              // The data side holds one swap, so the next waits until it is applied
+              if (!swap_busy && !swap_pending) begin
                 phase <= SWAP_SAVE;
               end
               next_slot <= pkt_slot;
