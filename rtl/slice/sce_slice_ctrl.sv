@@ -94,6 +94,8 @@ module sce_slice_ctrl (
   output logic [31:0] swap_in_pos,
   output logic swap_in_fill,
   input  logic [31:0] frame_pos,
+  input  logic frame_pending,
+  input  logic swap_pending,
   input  logic swap_busy,
 
   // Report to the directory
@@ -184,7 +186,6 @@ module sce_slice_ctrl (
   logic command_done_pop;
   logic read_pending;
   logic single_segment_held;
-  logic release_pending;
   logic [1:0] limit_code;
 
   // Reverse the header window into bytes, first byte lowest
@@ -424,14 +425,15 @@ module sce_slice_ctrl (
 
   assign symbol_seen = first_literal || first_symbol;
 
-  // Pack the slot state for its descriptor row
+  // Pack the slot state for its descriptor row. While the data side still holds
+  // a frame start, frame_pos counts the old frame, so position 0 is saved.
   logic [127:0] saved_row;
 
   always_comb begin
     saved_row = '0;
     saved_row[24:0] = table_state;
     saved_row[66:25] = repeat_out;
-    saved_row[98:67] = frame_pos;
+    saved_row[98:67] = frame_pending ? 32'd0 : frame_pos;
     saved_row[99] = frame_open;
     saved_row[100] = frame_failed;
     saved_row[101] = frame_lz4;
@@ -495,7 +497,6 @@ module sce_slice_ctrl (
       swap_counting <= 1'b0;
       streaming <= 1'b0;
       read_pending <= 1'b0;
-      release_pending <= 1'b0;
       ring_drop <= 1'b0;
     end else begin
       frame_start <= 1'b0;
@@ -534,9 +535,10 @@ module sce_slice_ctrl (
 
       case (phase)
         IDLE: begin
-          if (pkt_valid && flight_count == 4'd0 && !streaming && !release_pending) begin
+          if (pkt_valid && flight_count == 4'd0 && !streaming) begin
             if (!active_valid || pkt_slot != active_slot) begin
-              if (!swap_busy) begin
+              // The data side holds one swap, so the next waits until it is applied
+              if (!swap_busy && !swap_pending) begin
                 phase <= SWAP_SAVE;
               end
               next_slot <= pkt_slot;
@@ -910,16 +912,13 @@ module sce_slice_ctrl (
         default: phase <= IDLE;
       endcase
 
-      // Start a released slot afresh
+      // Start a released slot afresh. In SWAP_LOAD the outgoing slot is
+      // already saved and the incoming one must stay valid.
       if (ctl_release) begin
         slot_known[ctl_release_slot] <= 1'b0;
-        if (ctl_release_slot == active_slot) begin
-          release_pending <= 1'b1;
+        if (ctl_release_slot == active_slot && phase != SWAP_LOAD) begin
+          active_valid <= 1'b0;
         end
-      end
-      if (release_pending && phase == IDLE) begin
-        release_pending <= 1'b0;
-        active_valid <= 1'b0;
       end
     end
   end
