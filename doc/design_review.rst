@@ -161,8 +161,8 @@ that run has been made. The run records give the figures.
        compressed block's packet that finds the ring full (a content
        checksum) is counted and not stored.
      - ``test=lz4_traffic``, ``test=zstd_window_block``
-     - LZ4 part passed at commit 0f8cb2b. The held bytes are in the slice
-       since commit 92a1da8; ``test=zstd_window_block`` planned
+     - LZ4 part passed at commit 0f8cb2b; ``test=zstd_window_block``
+       passed at commit 9e43a0a (``make regress``)
    * - DR-16
      - A slice that could not take a fill beat stopped the in-order fill
        stream, while the collector waited for another slice's block that

@@ -21,6 +21,16 @@ and the three M6 bands reserved for the top.
 
 ## Targets and results
 
+The RTL changed after the layout runs below, at commit 9e43a0a, for seven
+failing tests (the regression runs in `doc/verification.rst`): a slot
+release that cleared another stream's state, frame starts that overtook
+swaps in the copier, LZ4 blocks of 16 KB and more, compressed Zstandard
+blocks of 8,190 to 8,192 content bytes (DR-15), packets longer than the
+ring, the spill and fill rate, and the LZ4 token rate. Run 32 (`make -j 2
+signoff` from a clean checkout of 9e43a0a) lays both levels out again on
+that RTL and had not ended when this was written, so every layout and
+sign-off figure below is still of the RTL before 9e43a0a.
+
 The bench, mutants and coverage figures come from the clean-clone CI run of
 commit 954efc9, whose RTL is the frozen RTL. The top's RTL changed after
 the freeze at b14faa6, for a report (`runs/README.rst`, RTL freeze); on
@@ -72,7 +82,7 @@ clock tree database of run 21, so they are estimates.
 | Sequences per cycle | at least 0.95 of 1/3 | 0.250 (0.75 of 1/3); the 1,000 sequences take exactly 3,000 cycles, and the two blocks' FSE table builds take 908 of the other 1,000 | bench run `test=sequences`, run 19 (`runs/19_slice_rates.rst`) |
 | Copy rate (`copy_bytes_per_cycle` / `COPY_BYTES`) | at least 0.95 | 15.858 / 16 = 0.991 | bench run `test=workload` |
 | Context swap | at most 300 cycles | 264 cycles (`SWAP_MAX`) in the workload run, and at most 270 in swap8; the slice unit bench's worst swap case reaches the counter's 1,023. These swaps exceed 300 cycles (Table rebuild, Meeting the bound): into Huffman literals with their own tree while the stream's FSE tables are restored, 431 to 518 (131 to 218 over); into blocks of 1 and 11 sequences that repeat the literal length table, 320 and 417 (20 and 117 over); into raw or RLE literals with large FSE tables to restore, up to about 3,000 (the counter saturates at 1,023) | bench runs `test=workload`, `test=swap8`; `tests/unit/slice/run.sh` |
-| Output rate | 32 bytes a cycle | 20.0 bytes a cycle | bench run `test=backpressure` |
+| Output rate | 32 bytes a cycle | 19.875 bytes a cycle on 9e43a0a (20.0 before it) | bench run `test=backpressure` |
 | Clock, slice | 850 MHz (1.176 ns) at SS, placed within 60 ps | placed setup WNS -24.3 ps, TNS -0.59 ns, hold -16.4 ps on the frozen RTL; -41.0 ps after the tree and -6.8 ps (hold +2.8 ps) on the repaired global routes; routed, sign-off reads -128.0 ps setup (56 endpoints) and -10.7 ps hold (run 22); run 25, routed after one post-route round: sign-off reads -117.1 ps setup (185 endpoints, worst a port path in the crowded port strip) and -21.3 ps hold at FF (32 endpoints); run 27 (clean build, new tree stage): -32.0 ps and +0.8 ps after the tree, -11.0 ps and +10.0 ps on the repaired global routes, -17.8 ps and -7.4 ps on the detailed route's extraction; whole sign-off on its final database: -136.3 ps setup at SS (17 endpoints, 0.54 ns in all), -24.7 ps at TT (1 endpoint) and -4.7 ps hold at FF (9 endpoints); run 29 (clean checkout, the same stages, then a second post-route round): the flow reads -65.1 ps and +0.1 ps, and whole sign-off -62.9 ps setup at SS (3 endpoints, the port path blk_data[151]) and -2.1 ps hold at FF (3 endpoints, port paths); run 31, a trial on a scratch copy of run 29's routed slice with the post-route rounds of commit ccda5a0 (infinite capacity in their incremental global route): sign-off's `slack` reads +3.4 ps setup at SS and -3.6 ps hold at FF (5 endpoints, port paths), with 15 router markers left | runs 21, 22, 25, 27, 29 and 31, `runs/29_clean_signoff.rst`, `runs/31_slice_round_trial.rst` |
 | Clock, top | 850 MHz (1.176 ns) at SS, placed within 60 ps | on the 252-row spine: placed +3.3 ps (run 22t); run 24, after the post-route stage on the slice's tree views: -58.9 ps and +0.1 ps; run 26, on the RTL after b14faa6 and run 25's routed slice views, after one post-route round whose route ran again from the guides: the flow reads -82.8 ps (two slice scan outputs) and -37.0 ps, and whole sign-off -5.9 ps setup on 6 endpoints, -71.1 ps on two scan outputs timed in function mode and -37.0 ps hold at FF; run 27 (clean build, on run 27's slice views): placed +1.5 ps, +2.8 ps and +10.0 ps on the repaired global routes, -12.9 ps and +0.8 ps after two post-route rounds (109 router markers); run 29 (clean checkout, on run 29's slice views): placed +1.5 ps, -1.9 ps and +10.0 ps on the repaired global routes, -11.4 ps and -0.2 ps after two post-route rounds; whole sign-off -11.4 ps setup at SS (12 endpoints, 61.2 ps in all) and -0.2 ps hold at FF (2 endpoints) | runs 22t, 24, 26, 27 and 29 |
 | Slice cells | 50,000 planned; sign-off's size check allows 1.5 times | 77,558 after synthesis of the frozen RTL; 73,502 counted by the size check (at most 75,000) | run 20; `signoff run --only size` on 49163c8 |
@@ -100,6 +110,8 @@ failing test (`runs/README.rst`, RTL freeze).
 
 Closed:
 
+- The seven regression runs pass on the RTL of 9e43a0a, and each failed on
+  the RTL before it (`make regress`).
 - The interface, specification, integration notes and review table
   (`doc/`), with findings DR-01 to DR-20.
 - The Python reference model, checked against the `zstandard` and `lz4`
@@ -202,9 +214,8 @@ Open (see `signoff/pending`, `doc/design_review.rst` and `runs/`):
   bands that the slices reserve for them (DR-18, run 22t).
 - `make signoff` from a clean checkout: run 29 built both levels to
   GDS and ran the whole sign-off of each (above); its own checks' scan shift (40 chains), four-state reset simulation and floorplan and clock figures pass on its final databases; the IR map passes the top (1.65% and 1.57% against 2.0%) and fails the slice (1.65% and 1.95% against 1.0%, at the BUFx8 buffers of the SRAM clock pins); flat timing of the whole engine fails in all four sessions (setup -139.0 ps at SS and hold down to -74.7 ps at output ports, against the engine-wide reference, and boundary hold into the slices -10.8 ps and -16.6 ps at FF; `signoff/pending`).
-- Literal and sequence rates, the output rate, the swap bound for the swaps
-  that the Context swap row lists, and compressed Zstandard blocks of
-  more than 8,189 content bytes (DR-15). Both decode loops run at their
+- Literal and sequence rates, the output rate and the swap bound for the
+  swaps that the Context swap row lists. Both decode loops run at their
   stated rates, and the bench's span also holds each block's table builds
   (run 19). On the bench's cases the sequence bound needs the next block's
   tables built while a block decodes and faster FSE builders, which changes
@@ -213,8 +224,8 @@ Open (see `signoff/pending`, `doc/design_review.rst` and `runs/`):
   the block turnaround and the last block's output already take more than
   the 431 cycles it leaves.
 - The top has 45,823 cells against the 36,000 that the size check allows,
-  after three reworks. The column stages and the two 10-slot receive buffers
-  alone hold about 21,000 (`runs/07_top_synthesis_rework.rst`).
+  after three reworks. The column stages and the two receive buffers
+  (12 and 11 slots since 9e43a0a, 10 before) alone hold about 21,000 (`runs/07_top_synthesis_rework.rst`).
 - The project's own checks (`make own-checks`, `doc/verification.rst`)
   on run 29's final databases and sign-off output: the scan shift (40
   chains) and the physical figures pass. The IR map fails the slice at
