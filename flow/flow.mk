@@ -235,7 +235,7 @@ $(1)/groute_repair.hash: $(1)/groute.odb flow-force
 	$$(call input_hash,$(1)/groute.odb $(FLOW_COMMON) flow/scripts/groute_repair.tcl flow/scripts/legalize_new.tcl $(wildcard flow/sdc/$(notdir $(1)).*),$(REPAIR_TNS) $(GROUTE_REPAIR_ITERATIONS) $(HOLD_MARGIN))
 
 $(1)/groute_repair.odb: $(1)/groute_repair.hash
-	$(2) REPAIR_TNS=$(REPAIR_TNS) GROUTE_REPAIR_ITERATIONS=$(GROUTE_REPAIR_ITERATIONS) HOLD_MARGIN=$(HOLD_MARGIN) $(OPENROAD) flow/scripts/groute_repair.tcl > $(1)/groute_repair.log 2>&1 || (tail -20 $(1)/groute_repair.log; exit 1)
+	$(2) GROUTE_ITERATIONS=$(5) REPAIR_TNS=$(REPAIR_TNS) GROUTE_REPAIR_ITERATIONS=$(GROUTE_REPAIR_ITERATIONS) HOLD_MARGIN=$(HOLD_MARGIN) $(OPENROAD) flow/scripts/groute_repair.tcl > $(1)/groute_repair.log 2>&1 || (tail -20 $(1)/groute_repair.log; exit 1)
 	@grep -E "^groute_repair:" $(1)/groute_repair.log
 
 $(1)/route.hash: $(1)/groute_repair.odb flow-force

@@ -59,7 +59,7 @@ set masters [note_masters]
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 legalize_new $masters groute
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/groute_congestion_design.rpt
+end_incremental_route $report_dir/groute_congestion_design.rpt
 estimate_parasitics -global_routing
 set masters [note_masters]
 global_route -start_incremental
@@ -70,7 +70,7 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
 puts [format "groute: after repair, setup WNS %.1f ps, TNS %.1f ps at ss, hold WNS %.1f ps at ff" \
     [worst_slack -max -corner ss] [total_negative_slack -max -corner ss] [worst_slack -min -corner ff]]
 legalize_new $masters groute
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/groute_congestion_timing.rpt
+end_incremental_route $report_dir/groute_congestion_timing.rpt
 check_placement -verbose
 global_connect
 

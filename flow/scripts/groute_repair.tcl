@@ -31,7 +31,7 @@ set masters [note_masters]
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 legalize_new $masters groute_repair
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/groute_repair_congestion_design.rpt
+end_incremental_route $report_dir/groute_repair_congestion_design.rpt
 
 # Recover setup without giving back hold: hold repair here must not cost
 # setup, and what it leaves goes to the ECO stage on the routed parasitics
@@ -43,7 +43,7 @@ if {$::env(GROUTE_REPAIR_ITERATIONS) > 0} {
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 legalize_new $masters groute_repair
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/groute_repair_congestion_timing.rpt
+end_incremental_route $report_dir/groute_repair_congestion_timing.rpt
 check_placement -verbose
 global_connect
 

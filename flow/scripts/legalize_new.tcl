@@ -33,3 +33,19 @@ proc legalize_new {masters stage} {
     }
     puts "$stage: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, [llength $locked] kept in place"
 }
+
+# End an incremental route. On the top with narrow rail stacks, the
+# incremental route after the global route stage's repair stopped with
+# GRT-0228 (an edge's usage read 65535, a count that had wrapped below zero)
+# where a full route of the same placement passed, so the nets are then
+# routed again from the start.
+proc end_incremental_route {report} {
+    if {[catch {global_route -end_incremental -allow_congestion -congestion_report_file $report} message]} {
+        if {![string match "*GRT-0228*" $message] && ![string match "*GRT-0229*" $message]} {
+            error $message
+        }
+        puts "global_route: incremental route stopped ($message), all nets routed again"
+        global_route -congestion_iterations $::env(GROUTE_ITERATIONS) -allow_congestion -verbose \
+            -congestion_report_file $report
+    }
+}

@@ -65,8 +65,12 @@ foreach layer {M8 M9} offset [list $m8_offset $m9_offset] {
 add_pdn_connect -grid top -layers {M1 M2}
 # The stacks from the rails to M7 at the deck's cut spacing: with pdngen's
 # default arrays, V6 cuts stood 34 nm apart against 45 (V6.S.1-2-3, 90,685
-# markers in sign-off of run 26's top)
-add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.078 0.078}
+# markers in sign-off of run 26's top). Each stack is two cuts wide. At the
+# strap's full width of seven cuts, the pads of a strap pair on M3 to M5 stood
+# 1.34 um wide on every rail, which closed a quarter of the spine's vertical
+# tracks, and the detailed route left 359 markers with a supply net there
+# (run 29). The one V5 cut of each stack bounds its resistance either way.
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.078 0.078} -max_columns 2
 add_pdn_connect -grid top -layers {M7 M8}
 # Six by six cuts at each M8 and M9 crossing, about 0.18 ohm, which keeps the
 # count of cuts near the first grid's while the crossings grew eightfold
