@@ -451,7 +451,10 @@ repaired in shift mode.
    * - Ports
      - Outside delay, max
      - Outside delay, min
-   * - Slice data ports, in and out
+   * - Slice data inputs
+     - 70% of the period (823 ps)
+     - 20 ps
+   * - Slice data outputs
      - 70% of the period (823 ps)
      - 0
    * - Slice test ports
@@ -474,7 +477,12 @@ repaired in shift mode.
      - 0
 
 All port delays count from the mean clock arrival at the registers
-(``at_mean_arrival``). At the top, ``rst_n`` has an input delay of zero,
+(``at_mean_arrival``). A slice data input is driven by a column stage
+register, and no flop of the kit has a clock-to-output under 22 ps at FF,
+so its minimum delay is 20 ps. With 0, the input registers whose clock
+arrived after the mean at FF took chains of up to ten hold buffers, which
+cost over 300 ps of setup at SS (run 32). The top's timing with the
+slice's views and flat timing judge the boundary. At the top, ``rst_n`` has an input delay of zero,
 because its assertion is asynchronous. Its paths through the reset
 synchronizer to the handshake outputs are bounded to one period with
 ``set_max_delay -ignore_clock_latency``, with the hold check dropped.

@@ -49,7 +49,9 @@ sdc = ["flow/sdc/sce_slice.shift.sdc"]
 
 # Port budgets. Every data port is registered inside the slice and the top
 # gets 70% of the period. Test ports go straight through the top from its
-# pins, so the slice keeps half the period for them. The first entry that
+# pins, so the slice keeps half the period for them. Data inputs come from
+# the top's column stage registers, whose clock-to-output at FF is at least
+# 22 ps in the kit, so their minimum delay is 20 ps. The first entry that
 # matches a key binds, so the test ports come first.
 [[timing.port]]
 name = ["scan_*", "test_mode"]
@@ -66,7 +68,7 @@ output_ns = [0.0, 5.0]
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.8232]
+input_ns = [0.020, 0.8232]
 output_ns = [0.0, 0.8232]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 3
@@ -74,7 +76,7 @@ load_ff = 3
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.0, 7.0]
+input_ns = [0.020, 7.0]
 output_ns = [0.0, 7.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 3

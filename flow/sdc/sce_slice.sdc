@@ -74,7 +74,11 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set budget [expr {0.7 * $period}]
 set_input_delay {*}$outside -max $budget $data_inputs
-set_input_delay {*}$outside -min 0 $data_inputs
+# Every data input is driven by a column stage register at the top, and no
+# flop of the kit has a clock-to-output under 22 ps at FF (DFFHQNx1 in SLVT,
+# least slew and load), so inputs arrive at least 20 ps after the mean. The
+# top's own timing, with the slice's views, and flat timing judge the rest.
+set_input_delay {*}$outside -min 20 $data_inputs
 set_output_delay {*}$outside -max $budget $data_outputs
 set_output_delay {*}$outside -min 0 $data_outputs
 
