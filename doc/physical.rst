@@ -286,8 +286,11 @@ conditions hold:
 * The global router derates M4 by a quarter and M2 and M3 by a tenth, and
   keeps M5 to M7 whole. Without the M4 derate it filled M4 to 83% in the
   middle of the spine and left M6 at 35%.
-* Each M7 strap joins the spine's rails through a via stack from M2, whose
-  M4 and M6 pads take about one track in every 0.54 um row. You should
+* Each M7 strap joins the spine's rails through a via stack from M2, two
+  cuts wide, whose pads on M3 to M6 are about 0.11 um wide. At the strap's
+  full width of seven cuts the pads of a strap pair closed 1.34 um of the
+  spine's vertical tracks in every 5.4 um, and the detailed route left
+  most of its markers there (run 29; run 32 has the trial). You should
   expect the first overflow at the straps, so check there whenever the
   spine's logic grows.
 
@@ -535,7 +538,9 @@ database), so touching a file does not rebuild anything.
        ``GROUTE_ITERATIONS`` (10) congestion iterations, then repair of
        slew, setup and hold inside incremental routes, legalizing only
        the new and resized cells (``legalize_new.tcl``), its overflow and
-       timing (``groute.odb``)
+       timing (``groute.odb``). Where an incremental route stops on an
+       edge usage that wrapped below zero (GRT-0228 or GRT-0229), every
+       net is routed again.
    * - ``slice-route``, ``top-route``
      - Detailed route bounded to ``SLICE_ROUTE_ITERATIONS`` (10) or
        ``TOP_ROUTE_ITERATIONS`` (8) passes, fill and the antenna check

@@ -23,7 +23,9 @@ clean checkout on a replaced machine, with a second post-route round at
 the slice. Run 30 takes the slice again from its placement, with its
 port registers kept in the port strip. Run 31 repeats run 29's first
 post-route round on the slice in a scratch folder, with the repair's new
-nets estimated. Run 27 is ``make signoff`` from a clean
+nets estimated. Run 32 is ``make -j 2 signoff`` on the RTL of 9e43a0a,
+stopped at the slice's global routes, with trials of the slice's input
+branch and of the top's rail stacks. Run 27 is ``make signoff`` from a clean
 checkout in a build folder of its own, with three changes to the slice's
 tree stage; its detailed route rows too give the timing that the
 post-route stage read on the route's extraction. The DRC column gives the router's marker count after
@@ -1557,6 +1559,83 @@ count. Every run after the first read the RTL with
      - 15
      - 
      - ``31_slice_round_trial``
+   * - 32
+     - slice
+     - 79,729
+     - placed, on the RTL of 9e43a0a
+     - 0.3
+     - 0.00
+     - -3.5
+     - 
+     - 
+     - 
+     - ``32_repaired_rtl``
+   * - 32
+     - slice
+     - 79,729
+     - clock tree, after the leaf buffers of branch sinks
+     - -2.1
+     - -0.00
+     - -8.5
+     - 
+     - 
+     - 
+     - ``32_repaired_rtl``
+   * - 32
+     - slice
+     - 79,729
+     - global routes, end of the stage (minimum input delay 0)
+     - -352.3
+     - -27.52
+     - 10.0
+     - 
+     - 
+     - 
+     - ``32_repaired_rtl``
+   * - 32
+     - slice
+     - 79,729
+     - repaired global routes, where the run was stopped
+     - -326.0
+     - -11.65
+     - 10.0
+     - 
+     - 
+     - 
+     - ``32_repaired_rtl``
+   * - 32
+     - slice
+     - 79,729
+     - trial: input branch only within 25 um of the pins, global routes, end of the stage
+     - -295.1
+     - -6.93
+     - -12.0
+     - 
+     - 
+     - 
+     - ``32_repaired_rtl``
+   * - 32
+     - slice
+     - 79,729
+     - minimum input delay 20 ps, global routes before repair; the hold repair stopped on GRT-0232
+     - -148.9
+     - -12.24
+     - -88.7
+     - 
+     - 
+     - 
+     - ``32_repaired_rtl``
+   * - 32
+     - top
+     - 46,090
+     - trial on the RTL of 1bb994e and the slice's tree views: rail stacks two cuts wide, repaired global routes, then routed
+     - 1.3
+     - 0.00
+     - 10.0
+     - 0
+     - 1
+     - 
+     - ``32_repaired_rtl``
 
 Rows 7a to 7c, 7e and 7f each placed the slice with the changes of one
 group of units alone, and rows 12a to 12d placed the merge of those groups.
@@ -1640,3 +1719,16 @@ Changes after the freeze:
   whose worst path ran from that port to the gate, which the tree clocks
   about 260 ps ahead of the register. The top's bench, coverage and
   mutants gave the same figures on the new RTL.
+- Seven repairs of the slice and the top (merged at commit 9e43a0a, run
+  32), each for a failing test that now stands as a regression run of the
+  engine testbench (Verification, Regression runs): ``slot_release``,
+  ``frame_start_order``, ``lz4_large_block``, ``zstd_window_block``,
+  ``oversize_packet``, ``spill_fill_rate`` and ``lz4_token_rate``. Each
+  failed on the RTL before the repair. On 9e43a0a the twelve bench runs
+  give the same figures except the output rate (19.875 bytes a cycle,
+  20.0 before), and coverage and mutants pass at both levels (slice 94.5%
+  of lines and 93.0% of branches, 28 of 30 and 16 of 20 mutants; top
+  95.3% and 93.9%, 28 and 16), in ``signoff run --only
+  lock,design,bench,coverage,mutants`` on the checkouts of 19348f3 (slice)
+  and b98b63a (top). Survivors in new code: the ring's ``dropping_q``
+  (``~blk_last`` inverted) and the sequence decoder's ``position + 2``.
