@@ -366,8 +366,11 @@ placement, with these rules:
 * The SRAMs' clock pins are taken off the net before the tree is built and
   joined to the register tree afterwards, so the tree builder does not put
   them on a separate macro tree.
-* The input and output boundary flops of the slice sit on separate branches,
-  inputs early and outputs late against the column tap.
+* The output boundary flops of the slice sit on a branch of their own. The
+  input boundary flops stay on the main tree: on a branch of their own,
+  whose nets spanned the slice, they were reached up to 50 ps after the
+  mean arrival at FF while they led it at SS, and their hold repair cost
+  over 300 ps of setup (run 32).
 * The slice's timing views are written one corner per session, from the
   constraints without ``set_driving_cell``.
 

@@ -605,8 +605,9 @@ There is one clock, ``clk``, at 1.176 ns in the ``func`` mode and 10 ns in the
 behind ``sce_clock_gate``, with ``scan_en`` on their test enable.
 
 The slice builds its own tree from its ``clk`` pin, at the middle of its spine
-edge. The input boundary flops and the output boundary flops sit on separate
-branches of that tree, so their insertion delays can be set apart. The top's
+edge. The output boundary flops sit on a branch of their own, so that their
+insertion delay can be set apart, and the input boundary flops stay on the
+main tree. The top's
 tree is a trunk along the spine with one tap for each slice column, which
 drives both slices of the column and the column stages. Each tap's delay is
 set against the slices' insertion delay as flat timing at FF shows it, not
@@ -792,12 +793,15 @@ slice therefore keeps half the period for its test ports, and the top gives
 Hold across the slice boundary has little room. At FF a scan flop's
 clock-to-output is about 32 ps and the capturing flop needs about 22 ps, so a
 flop-to-flop path through the pins has about 10 ps at zero skew, in both
-directions (estimate). The margin is designed in rather than repaired. The
-slice's input boundary flops are clocked early and its output boundary flops
-late against the column tap. This adds hold margin in both directions and
-costs setup only on the boundary paths, which are a single flop and a wire on
-each side. The clock tree stage sets the offset, and flat timing at FF
-confirms it. The slice's timing views are written without
+directions (estimate). Each slice data input is driven by a column stage
+register, so the slice counts on at least that register's clock-to-output
+(20 ps) ahead of its input flops. The input flops are clocked on the main
+tree. A branch of their own, meant to clock them early, spanned the slice,
+and on its routes it reached them late at FF while early at SS, so their
+hold repair cost more setup than the boundary paths have (run 32). The
+output flops sit on a branch of their own, which the clock tree stage can
+set against the column tap, and flat timing at FF judges the boundary in
+both directions. The slice's timing views are written without
 ``set_driving_cell``, one corner per session, and flat timing of the whole
 engine at FF, not the views, judges boundary hold.
 

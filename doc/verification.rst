@@ -688,7 +688,10 @@ Floorplan and clock figures
 * the SLVT share of the level's own cells, at most 35%,
 * on a database with a clock tree, the clock insertion delay and skew at SS
   over the registers' clock pins, and that the slice's input boundary flops
-  are clocked before its output boundary flops on average.
+  are clocked before its output boundary flops on average. The slice's
+  input flops have stood on the main tree since run 32, so this item
+  measures the plan's early inputs, which the tree no longer sets out to
+  give.
 
 The boundary flops are those that a port reaches through buffers and
 inverters only. Without a tree the clock item fails. The insertion delay and

@@ -72,9 +72,15 @@ proc register_in_front {net} {
     return {}
 }
 
-# Put the slice's input and output port registers on branches of their own,
-# so that the top can clock the inputs early and the outputs late against
-# its column tap. A register that is both stays on the main tree.
+# Put the slice's output port registers on a branch of their own, so that
+# the top can clock them late against its column tap. The input port
+# registers stay on the main tree. On a branch of their own they were
+# reached through nets that span the slice, whose routed wire made them up
+# to 50 ps later than the mean arrival at FF while they led it at SS, and
+# the hold repair chained up to ten buffers onto their input paths (-352.3
+# ps on the global routes, run 32). On the main tree the same placement
+# ended its global route stage at -97.9 ps. A register that is both an
+# input and an output register stays on the main tree as well.
 if {$design eq "sce_slice"} {
     set input_registers {}
     set output_registers {}
@@ -93,13 +99,12 @@ if {$design eq "sce_slice"} {
     }
     foreach name [dict keys $input_registers] {
         if {[dict exists $output_registers $name]} {
-            dict unset input_registers $name
             dict unset output_registers $name
         }
     }
     # Registers behind a clock gate stay where they are
     set root_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-    foreach {branch registers} [list inputs $input_registers outputs $output_registers] {
+    foreach {branch registers} [list outputs $output_registers] {
         set clock_pins {}
         set x 0
         set y 0
