@@ -1,5 +1,5 @@
 Run 32: both levels again on the repaired RTL, the top's rail stacks and the slice's input hold budget
-=====================================================================================================
+======================================================================================================
 
 Commit 9e43a0a changed the RTL for seven failing tests (the regression
 runs in the Verification chapter). Run 32 is ``make -j 2 signoff
@@ -95,10 +95,33 @@ net that feeds it, where the tree was built on an estimate of M5 wire::
 The input registers by the pins are clocked late at FF because their
 branch spans the slice, and its long nets are slower on their routes
 than on the tree's estimate. A compact input branch (the trial above)
-shortens those nets but did not by itself end the chains. What remains
-to try is a branch whose nets stay in the port strip and whose routes
-match the estimate it was built on, with the timing judged on the
-global routes before a detailed route is started.
+shortens those nets but did not by itself end the chains.
+
+Trial: the input registers on the main tree
+-------------------------------------------
+
+A scratch copy of this placement (20 ps budget) built its tree with the
+input registers on the main tree and the output registers alone on their
+branch, at four threads, and repaired its global routes at six::
+
+    cts: main registers 5456, latency at ss 348.2 to 402.1 ps, mean 387.7 ps
+    cts: outputs registers 590, latency at ss 361.1 to 380.3 ps, mean 368.6 ps
+    cts_branch_sinks: setup WNS -6.8 ps, TNS -8.6 ps at ss, hold WNS -6.9 ps at ff
+    groute: before repair, setup WNS -199.6 ps, TNS -9635.9 ps at ss, hold WNS -44.4 ps at ff
+    groute: after repair, setup WNS -84.6 ps, TNS -449.3 ps at ss, hold WNS 10.0 ps at ff
+    groute: setup WNS -97.9 ps, TNS -1154.5 ps at ss
+    groute_repair: setup WNS -69.2 ps, TNS -180.0 ps at ss
+    groute_repair: hold WNS 10.0 ps at ff
+
+The two worst paths (``blk_data[134]`` and ``blk_stream[5]``) now carry
+two hold buffers each, and their time goes to an ``INVx1`` that drives
+41.8 fF to a register far from its pin (469 ps of slew), the pattern of
+run 29's worst path. Commit 8dbefba takes this tree into the flow, and
+run 33 (``make -j 2 signoff`` in the same clean clone, on 8dbefba) started
+from the slice's tree stage. The output registers now lead the main tree
+(368.6 ps against 387.7 ps at SS) where the plan has them late, and the
+input registers no longer lead, so the project's floorplan and clock
+check, which compares the two, is expected to fail its boundary item.
 
 The top on narrower rail stacks
 -------------------------------

@@ -1626,6 +1626,28 @@ count. Every run after the first read the RTL with
      - 
      - ``32_repaired_rtl``
    * - 32
+     - slice
+     - 79,729
+     - trial: input registers on the main tree, global routes, end of the stage
+     - -97.9
+     - -1.15
+     - -5.2
+     - 
+     - 
+     - 
+     - ``32_repaired_rtl``
+   * - 32
+     - slice
+     - 79,729
+     - the same trial's repaired global routes (taken into the flow at 8dbefba)
+     - -69.2
+     - -0.18
+     - 10.0
+     - 
+     - 
+     - 
+     - ``32_repaired_rtl``
+   * - 32
      - top
      - 46,090
      - trial on the RTL of 1bb994e and the slice's tree views: rail stacks two cuts wide, repaired global routes, then routed

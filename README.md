@@ -28,8 +28,8 @@ swaps in the copier, LZ4 blocks of 16 KB and more, compressed Zstandard
 blocks of 8,190 to 8,192 content bytes (DR-15), packets longer than the
 ring, the spill and fill rate, and the LZ4 token rate. Run 32
 (`runs/32_repaired_rtl.rst`, `make -j 2 signoff` from a clean checkout)
-was stopped at the slice's global routes on that RTL, so neither level is
-laid out on it yet, and every layout and sign-off figure below is of the
+was stopped at the slice's global routes on that RTL, and run 33 had just
+begun when this was written, so neither level is laid out on it yet, and every layout and sign-off figure below is of the
 RTL before 9e43a0a. The bench, mutants and coverage rows give both.
 
 The bench, mutants and coverage figures come from the clean-clone CI run of
@@ -169,15 +169,20 @@ Open (see `signoff/pending`, `doc/design_review.rst` and `runs/`):
   slice at +0.3 ps and reached -2.1 ps after its tree, but its global
   route stage ended at -352.3 ps, on input port paths that the hold
   repair had given chains of up to ten buffers: the tree's input branch
-  spans the slice, and on its routes it reaches the registers by the pins
-  up to 115 ps late in its last net at FF. A minimum input delay of 20 ps
-  on the slice's data inputs (commit 1e8ea5e, the least clock-to-output of
-  the driving column stage register) and a compact input branch (a trial)
-  each fell short, so the slice's input branch is the next work
-  (`runs/32_repaired_rtl.rst`). The top's rail stacks are now two cuts
-  wide (commit b98b63a): a trial of the top on the old RTL then routed to
-  1 marker, against run 29's 533, and its own IR map with estimated power
-  read 1.90% and 1.68% against 2.0%; `make` has not built a top with it.
+  spanned the slice, and on its routes it reached the registers by the
+  pins up to 50 ps after the mean arrival at FF. The slice's data inputs
+  now have a minimum delay of 20 ps (commit 1e8ea5e, the least
+  clock-to-output of the driving column stage register), and its input
+  registers stand on the main tree (commit 8dbefba): a trial of that tree
+  on run 32's placement ended its repaired global routes at -69.2 ps (two
+  endpoints, long wires from an input's inverter). Run 33 (`make -j 2
+  signoff` from a clean checkout of 8dbefba) had started from the slice's
+  tree stage when this was written. The plan's early input registers are
+  given up with it, so the project's clock check is expected to fail its
+  boundary item (`runs/32_repaired_rtl.rst`). The top's rail stacks are
+  now two cuts wide (commit b98b63a): a trial of the top on the old RTL
+  then routed to 1 marker, against run 29's 533, and its own IR map with
+  estimated power read 1.90% and 1.68% against 2.0%.
 - The slice counted 79,729 cells after synthesis of 9e43a0a, 2,171 more
   than the frozen RTL, most of them the ring descriptors' held bytes; the
   size check allows 75,000 and has not counted the new netlist.
