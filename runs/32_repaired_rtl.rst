@@ -118,7 +118,10 @@ two hold buffers each, and their time goes to an ``INVx1`` that drives
 41.8 fF to a register far from its pin (469 ps of slew), the pattern of
 run 29's worst path. Commit 8dbefba takes this tree into the flow, and
 run 33 (``make -j 2 signoff`` in the same clean clone, on 8dbefba) started
-from the slice's tree stage. The output registers now lead the main tree
+from the slice's tree stage. At eight threads it gave the trial's figures
+line for line, to ``groute_repair: setup WNS -69.2 ps, TNS -180.0 ps at
+ss`` and hold +10.0 ps, and its detailed route had begun when this was
+written. The output registers now lead the main tree
 (368.6 ps against 387.7 ps at SS) where the plan has them late, and the
 input registers no longer lead, so the project's floorplan and clock
 check, which compares the two, is expected to fail its boundary item.

@@ -28,8 +28,8 @@ swaps in the copier, LZ4 blocks of 16 KB and more, compressed Zstandard
 blocks of 8,190 to 8,192 content bytes (DR-15), packets longer than the
 ring, the spill and fill rate, and the LZ4 token rate. Run 32
 (`runs/32_repaired_rtl.rst`, `make -j 2 signoff` from a clean checkout)
-was stopped at the slice's global routes on that RTL, and run 33 had just
-begun when this was written, so neither level is laid out on it yet, and every layout and sign-off figure below is of the
+was stopped at the slice's global routes on that RTL, and run 33 had
+reached the slice's detailed route when this was written, so neither level is laid out on it yet, and every layout and sign-off figure below is of the
 RTL before 9e43a0a. The bench, mutants and coverage rows give both.
 
 The bench, mutants and coverage figures come from the clean-clone CI run of
@@ -176,8 +176,9 @@ Open (see `signoff/pending`, `doc/design_review.rst` and `runs/`):
   registers stand on the main tree (commit 8dbefba): a trial of that tree
   on run 32's placement ended its repaired global routes at -69.2 ps (two
   endpoints, long wires from an input's inverter). Run 33 (`make -j 2
-  signoff` from a clean checkout of 8dbefba) had started from the slice's
-  tree stage when this was written. The plan's early input registers are
+  signoff` from a clean checkout of 8dbefba) gave the same figures on
+  the slice's repaired global routes, and its detailed route had begun
+  when this was written. The plan's early input registers are
   given up with it, so the project's clock check is expected to fail its
   boundary item (`runs/32_repaired_rtl.rst`). The top's rail stacks are
   now two cuts wide (commit b98b63a): a trial of the top on the old RTL
