@@ -516,8 +516,10 @@ its source address, so the match takes one cycle more than its bytes need. A
 of ``COPY_BYTES`` a cycle. A match at an offset below ``COPY_BYTES`` writes
 its offset's width in its first cycle and doubles the width each cycle until
 it reaches ``COPY_BYTES``. With ``COPY_BYTES`` at 16, a match at offset 1
-writes 1, 2, 4 and 8 bytes before its first full cycle, and matches of 512
-bytes at offsets 1 to 15 copy at 0.92 to 0.94 of ``COPY_BYTES`` a cycle.
+writes 1, 2, 4 and 8 bytes before its first full cycle. A 512-byte match
+takes 37 cycles at offset 1, 36 at offset 2, 35 at offsets 3 to 5 and 34 at
+offsets 6 to 15, which is 0.865, 0.889, 0.914 and 0.941 of ``COPY_BYTES`` a
+cycle.
 
 Swap rate
 ~~~~~~~~~
