@@ -273,34 +273,86 @@ meets it when the FSE tables to restore are small enough, for example two at
 accuracy 5 or one at accuracy 6. Three tables at accuracy 5 take about 290
 cycles in the builder bench, which leaves no margin.
 
-The swaps below exceed 300 cycles. A block's own tree is built while the
-stream's FSE tables are restored, so the counter does not pause for it.
+The swaps below can exceed 300 cycles. A block's own tree is built while the
+stream's FSE tables are restored, so the counter does not pause for it. The
+bounds hold when the whole block is in the staging ring by the time the
+controller reads its header. Otherwise the controller waits for the block's
+last beat, the counter runs through that wait, and the input stream alone
+sets its length.
+
+A restore visits every symbol of its table, each in a cycle of its own at
+worst, and reads each row of counts in two cycles (Swap schedule). It
+therefore takes at most 2.25 *size* + *S* + 2\ *R* + 4 cycles, or
+2.5 *size* + *S* + 2\ *R* + 4 for the offset table, where *S* is the
+table's symbols (36, 32 and 53), *R* its rows of counts (3, 3 and 5), and 4
+cycles start and end it. That is 190, 202 and 211 cycles for the literal
+length, offset and match length tables at accuracy 6, and 1,198, 682 and
+1,219 at accuracies 9, 8 and 9.
+
+A block's own tree, of up to 256 weights, gives its first literal at most
+778 cycles after the descriptor read.
+
+.. list-table:: Own FSE-compressed tree, descriptor read to first literal
+   :header-rows: 1
+   :widths: 80 20
+
+   * - Step
+     - Cycles at most
+   * - Block and literal section headers, up to the weight description
+     - 19
+   * - Weight description: 13 counts at 2 cycles, 11 of them zero at 1 more,
+       and 2 to start and end
+     - 39
+   * - Weight table: 64 positions and 13 symbol visits in the spread, 64
+       entries and 8 row writes, and 6 to start and hand over
+     - 155
+   * - Seek to the end of the weight stream, two word reads
+     - 10
+   * - 255 weights at one a cycle, and the queue drained
+     - 257
+   * - Huffman fill: 254 short codes at one a cycle and 2 cycles for each of
+       the 8 weight rows, with the 256 row writes beside them, and 28 to set
+       up, merge and decode the first literal
+     - 298
+
+Every cycle counts while a restore runs, and the counter pauses from the
+first cycle without a restore until the tree is ready. The reading is
+therefore also at most the restores that run before the first symbol, 8
+cycles before and after them, and a cycle for each descriptor access of the
+Huffman fill that holds a row read of a restore. There are at most 34 such
+accesses, 25 of the block's tree (9 row writes and 16 row reads) and 9 of the
+restore of the stream's saved tree that it replaces.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 40 15 45
 
    * - Swap into
-     - ``SWAP_MAX``
-     - Over the bound
+     - ``SWAP_MAX`` at most
+     - Made of
    * - Huffman literals with their own FSE-compressed tree and no
        sequences, for a stream with FSE tables of accuracy 6
-     - 502 and 518
-     - 202 and 218
+     - 645
+     - 8 + 190 + 202 + 211 + 34
    * - The same block, for a stream with FSE tables of accuracy 9 and 8
-     - 431
-     - 131
-   * - A block of 1 sequence that repeats the literal length table
-     - 320
-     - 20
-   * - A block of 11 sequences that repeats the literal length table
-     - 417
-     - 117
+     - 778
+     - The tree, because a restore at accuracy 9 takes more than 1,152
+       cycles
+   * - A block of 1 or 11 sequences with its own tree that repeats the
+       literal length table
+     - 778
+     - The tree, while the restore of that table outlasts it. A restore that
+       ends first gives 97 plus the restores, for example 287 at accuracy 6
+       and 431 at accuracy 7, where 55 are cycles of a restore that the
+       block's own offset or match length description pre-empts. The number
+       of sequences does not enter.
 
 A block with raw or RLE literals that repeats larger FSE tables does not
-meet it either. With all three tables at the largest accuracy the three
-restores alone take about 3,000 cycles, about 2,700 over the bound, and the
-10-bit swap counter saturates at 1,023.
+meet it either. With all three tables at the largest accuracy the swap takes
+up to 13 + 1,198 + 682 + 1,219 + 17 = 3,129 cycles. The 13 cycles come
+before, between and after the restores, and the 17 are descriptor accesses
+of the restore of the stream's Huffman table. The 10-bit swap counter
+saturates at 1,023.
 
 To meet the bound in that case as well, the three tables need a builder each
 and a faster entry pass. A builder for the match length table holds 530
