@@ -40,6 +40,11 @@ module sce_sequence_decoder (
   input  logic [6:0] valid,
   output logic [6:0] consume,
 
+  output logic [1:0] token_rd_req,
+  output logic [1:0][9:0] token_rd_word,
+  input  logic [1:0] token_rd_gnt,
+  input  logic [1:0][63:0] token_rd_data,
+
   output logic table_req,
   output logic [1:0] table_index,
   output logic [1:0] table_mode,
@@ -107,7 +112,6 @@ module sce_sequence_decoder (
     L_TOKEN,
     L_LITERAL_EXTEND,
     L_LITERALS,
-    L_SKIP,
     L_OFFSET,
     L_MATCH_EXTEND,
     L_PUSH,
@@ -173,9 +177,10 @@ module sce_sequence_decoder (
   logic push;
   command_t pushed;
   logic queue_room;
+  logic held_wait;
 
   assign queue_room = !held_valid;
-  assign cmd_valid = held_valid;
+  assign cmd_valid = held_valid && !held_wait;
   assign cmd_stream = stream;
   assign cmd_lit_len = held.lit_len;
   assign cmd_lit_src = held.lit_src;
@@ -192,7 +197,7 @@ module sce_sequence_decoder (
       held_valid <= 1'b0;
     end else if (push) begin
       held_valid <= 1'b1;
-    end else if (cmd_ready) begin
+    end else if (cmd_valid && cmd_ready) begin
       held_valid <= 1'b0;
     end
   end
@@ -528,15 +533,27 @@ module sce_sequence_decoder (
   assign chunk = ring_short ? 24'(ring_room) : lz_literals;
   assign chunk_ready = chunk == lz_literals || chunk >= 24'd512;
 
-  // Take up to eight literals of a token out of the window, and seek past longer runs
-  logic skip_in_window;
-  logic [6:0] skip_width;
+  // Keep five LZ4 bytes from the ring. The window serves a step only while its
+  // pointer equals the position, so a read that lands off the decoder's path
+  // is never used.
+  logic [6:0] lz_valid;
+  logic [23:0] lz_field;
+  logic [6:0] lz_take;
+  logic [39:0] token_bytes;
+  logic [13:0] token_ptr;
+  logic [2:0] token_count;
+  logic token_loaded;
+  logic token_hit;
+  logic [1:0] read_pending;
 
-  assign skip_in_window = lz_literals <= 24'd8;
-  assign skip_width = 7'({lz_literals[3:0], 3'd0});
+  assign token_hit = token_loaded && token_ptr == position;
+  assign lz_valid = token_hit ? 7'({token_count, 3'd0}) : 7'd0;
+  assign lz_field = token_bytes[23:0];
 
   // Take the offset with the first match length byte, and push the token from
-  // there unless more length bytes follow
+  // there unless more length bytes follow. The step waits while a token read
+  // is in flight, whose words would otherwise replace the window under a
+  // token with no literals.
   logic match_more;
   logic [1:0] offset_bytes;
   logic [6:0] offset_width;
@@ -550,12 +567,170 @@ module sce_sequence_decoder (
   assign match_more = token_match == 4'd15;
   assign offset_bytes = match_more ? 2'd3 : 2'd2;
   assign offset_width = match_more ? 7'd24 : 7'd16;
-  assign offset_go = phase == L_OFFSET && queue_room && valid >= offset_width && block_left >= 23'(offset_bytes);
+  assign offset_go = phase == L_OFFSET && queue_room && lz_valid >= offset_width && block_left >= 23'(offset_bytes) &&
+                     read_pending == 2'b00;
   assign offset_end = position + 14'(offset_bytes);
-  assign short_match = match_more ? 9'd19 + 9'(field[23:16]) : 9'(token_match) + 9'd4;
-  assign match_long = match_more && field[23:16] == 8'hFF;
-  assign lz_offset_zero = field[15:0] == 16'd0;
-  assign lz_offset_far = field[15:0] > 16'd8192;
+  assign short_match = match_more ? 9'd19 + 9'(lz_field[23:16]) : 9'(token_match) + 9'd4;
+  assign match_long = match_more && lz_field[23:16] == 8'hFF;
+  assign lz_offset_zero = lz_field[15:0] == 16'd0;
+  assign lz_offset_far = lz_field[15:0] > 16'd8192;
+
+  // Align the landed words
+  logic read_stale;
+  logic [13:0] read_ptr;
+  logic read_parse;
+  logic [1:0] read_prefix;
+  logic [2:0] read_count;
+  logic landing;
+  logic [127:0] read_pair;
+  logic [39:0] landed;
+
+  assign landing = read_pending[1] && !read_stale;
+  assign read_pair = {token_rd_data[1], token_rd_data[0]};
+
+  always_comb begin
+    case (read_ptr[2:0])
+      3'd0: landed = read_pair[39:0];
+      3'd1: landed = read_pair[47:8];
+      3'd2: landed = read_pair[55:16];
+      3'd3: landed = read_pair[63:24];
+      3'd4: landed = read_pair[71:32];
+      3'd5: landed = read_pair[79:40];
+      3'd6: landed = read_pair[87:48];
+      default: landed = read_pair[95:56];
+    endcase
+  end
+
+  // Find the next offset in the landed bytes. A read at an offset holds the
+  // offset and any match length byte (read_prefix) ahead of the next token,
+  // and a read at a token holds the token first. A length byte of 255 or a
+  // byte not yet in the ring leaves the next offset unknown.
+  logic [7:0] next_token;
+  logic [7:0] next_extend;
+  logic next_long;
+  logic [8:0] next_run;
+  logic [13:0] next_ptr;
+  logic next_known;
+
+  always_comb begin
+    case (read_prefix)
+      2'd0: begin
+        next_token = landed[7:0];
+        next_extend = landed[15:8];
+      end
+      2'd2: begin
+        next_token = landed[23:16];
+        next_extend = landed[31:24];
+      end
+      default: begin
+        next_token = landed[31:24];
+        next_extend = landed[39:32];
+      end
+    endcase
+  end
+
+  assign next_long = next_token[7:4] == 4'hF;
+  assign next_run = next_long ? 9'd15 + 9'(next_extend) : 9'(next_token[7:4]);
+  assign next_ptr = read_ptr + 14'(read_prefix) + 14'd1 + 14'(next_long) + 14'(next_run);
+  assign next_known = read_parse && 3'(read_count) > 3'(read_prefix) + 3'(next_long) &&
+                      !(next_long && next_extend == 8'hFF) && !(read_prefix == 2'd3 && landed[23:16] == 8'hFF);
+
+  // Request token reads. The read at the next offset goes once the window
+  // will not be needed when its words land. A step that lacks its bytes
+  // reads at the position.
+  logic [13:0] chain_ptr;
+  logic [1:0] chain_prefix;
+  logic chain_want;
+  logic chain_allowed;
+  logic token_phase;
+  logic token_short;
+  logic read_request;
+  logic read_granted;
+  logic [13:0] request_ptr;
+  logic [9:0] request_word;
+  logic [13:0] request_room;
+  logic [3:0] request_end;
+  logic request_second;
+  logic [2:0] request_limit;
+
+  assign token_phase = phase == L_TOKEN || phase == L_LITERAL_EXTEND || phase == L_LITERALS ||
+                       phase == L_OFFSET || phase == L_MATCH_EXTEND;
+
+  always_comb begin
+    case (phase)
+      L_TOKEN, L_LITERAL_EXTEND, L_MATCH_EXTEND: token_short = lz_valid < 7'd8;
+      L_OFFSET: token_short = lz_valid < offset_width;
+      default: token_short = 1'b0;
+    endcase
+  end
+
+  assign chain_allowed = token_hit && ((phase == L_TOKEN && lz_valid >= 7'd8) || phase == L_LITERALS || offset_go);
+  assign read_request = token_phase && read_pending == 2'b00 && (chain_want ? chain_allowed : token_short);
+  assign request_ptr = chain_want ? chain_ptr : position;
+  assign request_word = request_ptr[12:3];
+
+  // Count the bytes already in the ring. A read lies at most 4,096 bytes past
+  // the ring's end (after a run of literals not yet written) and at most 8 KB
+  // before it, so a negative room has both top bits set.
+  assign request_room = avail_end - request_ptr;
+
+  // Read the second word only for bytes needed from it
+  assign request_end = 4'(request_ptr[2:0]) + (chain_want ? 4'(chain_prefix) + 4'd2 : 4'd5);
+  assign request_second = request_end > 4'd8;
+  assign request_limit = (request_second || request_ptr[2:0] < 3'd4) ? 3'd5 : 3'(4'd8 - 4'(request_ptr[2:0]));
+  assign read_granted = read_request && token_rd_gnt[0] && (token_rd_gnt[1] || !request_second);
+  assign token_rd_req = {read_request && request_second, read_request};
+  assign token_rd_word[0] = request_word;
+  assign token_rd_word[1] = request_word + 10'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_pending <= '0;
+      read_stale <= 1'b0;
+      token_loaded <= 1'b0;
+      chain_want <= 1'b0;
+    end else begin
+      read_pending <= {read_pending[0], read_granted};
+      if (read_granted) begin
+        read_stale <= 1'b0;
+        read_ptr <= request_ptr;
+        read_parse <= chain_want || phase == L_TOKEN || phase == L_OFFSET;
+        read_prefix <= chain_want ? chain_prefix : (phase == L_OFFSET ? (token_match == 4'd15 ? 2'd3 : 2'd2) : 2'd0);
+        if (request_room[13:3] != 11'd0) begin
+          read_count <= request_room[13:12] == 2'b11 ? 3'd0 : request_limit;
+        end else begin
+          read_count <= request_room[2:0] < request_limit ? request_room[2:0] : request_limit;
+        end
+        chain_want <= 1'b0;
+      end
+      if (token_phase && !token_hit) begin
+        chain_want <= 1'b0;
+      end
+      if (landing) begin
+        token_bytes <= landed;
+        token_ptr <= read_ptr;
+        token_count <= read_count;
+        token_loaded <= 1'b1;
+        chain_ptr <= next_ptr;
+        chain_prefix <= next_token[3:0] == 4'hF ? 2'd3 : 2'd2;
+        chain_want <= next_known;
+      end else if (token_hit) begin
+        token_bytes <= token_bytes >> {lz_take[4:3], 3'd0};
+        token_ptr <= token_ptr + 14'(lz_take[4:3]);
+        token_count <= token_count - 3'(lz_take[4:3]);
+      end
+      if (job_start) begin
+        read_stale <= 1'b1;
+        token_loaded <= 1'b0;
+        chain_want <= 1'b0;
+      end
+    end
+  end
+
+  // Take the first literal length byte with the token
+  logic token_merge;
+
+  assign token_merge = lz_field[7:4] == 4'hF && lz_valid >= 7'd16 && lz_field[15:8] != 8'hFF && block_left >= 23'd2;
 
   // Count an LZ4 block down in its own register, because the block can pass
   // the ring pointers' wrap
@@ -564,6 +739,7 @@ module sce_sequence_decoder (
 
   always_comb begin
     case (phase)
+      L_TOKEN: block_step = token_merge ? 23'd2 : 23'd1;
       L_LITERALS: block_step = 23'(lz_literals);
       L_OFFSET: block_step = 23'(offset_bytes);
       default: block_step = 23'd1;
@@ -666,27 +842,24 @@ module sce_sequence_decoder (
       Z_STATE: begin
         consume = state_go ? width_state : 7'd0;
       end
-      L_TOKEN, L_LITERAL_EXTEND, L_MATCH_EXTEND: begin
-        consume = (valid >= 7'd8 && block_left != 23'd0) ? 7'd8 : 7'd0;
-      end
-      L_LITERALS: begin
-        consume = (skip_in_window && valid >= skip_width) ? skip_width : 7'd0;
-      end
-      L_OFFSET: begin
-        consume = offset_go ? offset_width : 7'd0;
-      end
-      L_SKIP: begin
-        seek = 1'b1;
-        seek_ptr = position;
-      end
       default: ;
     endcase
     if (job_start) begin
-      seek = job_kind == JOB_SEQUENCES || job_kind == JOB_LZ4;
+      seek = job_kind == JOB_SEQUENCES;
       seek_backward = 1'b0;
       seek_ptr = job_ptr;
       consume = '0;
     end
+  end
+
+  // Take LZ4 bytes from the token window
+  always_comb begin
+    case (phase)
+      L_TOKEN: lz_take = (lz_valid >= 7'd8 && block_left != 23'd0) ? (token_merge ? 7'd16 : 7'd8) : 7'd0;
+      L_LITERAL_EXTEND, L_MATCH_EXTEND: lz_take = (lz_valid >= 7'd8 && block_left != 23'd0) ? 7'd8 : 7'd0;
+      L_OFFSET: lz_take = offset_go ? offset_width : 7'd0;
+      default: lz_take = 7'd0;
+    endcase
   end
 
   // Find the end marker of the sequence bitstream
@@ -751,6 +924,17 @@ module sce_sequence_decoder (
 
   assign push = state_push || raw_push || token_push || rest_push || final_push;
 
+  // Show a token's command to the copier a cycle after the push. The copier
+  // then reads the token's literals from the ring two cycles after the next
+  // token read instead of in its cycle, where both would want ring banks.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_wait <= 1'b0;
+    end else begin
+      held_wait <= token_push;
+    end
+  end
+
   always_comb begin
     pushed = '0;
     pushed.lit_src = lit_src;
@@ -773,7 +957,7 @@ module sce_sequence_decoder (
         pushed.lit_len = lz_literals;
         pushed.lit_ptr = lz_literal_ptr;
         pushed.match_len = 24'(short_match);
-        pushed.offset = field[13:0];
+        pushed.offset = lz_field[13:0];
         pushed.release_ptr = offset_end;
       end
       L_PUSH: begin
@@ -1014,7 +1198,7 @@ module sce_sequence_decoder (
             lit_ptr <= lit_ptr + 14'(chunk);
             lz_literals <= lz_literals - chunk;
             if (chunk == lz_literals) begin
-              phase <= kind == JOB_RAW ? FINISH : L_SKIP;
+              phase <= kind == JOB_RAW ? FINISH : L_OFFSET;
               position <= lit_ptr + 14'(chunk);
             end
           end else if (unit_bad || (avail_final && ring_short)) begin
@@ -1034,13 +1218,13 @@ module sce_sequence_decoder (
           if (block_left == 23'd0) begin
             fault <= ERR_CORRUPT;
             phase <= FINAL;
-          end else if (valid >= 7'd8) begin
-            token_literal <= field[7:4];
-            token_match <= field[3:0];
-            lz_literals <= 24'(field[7:4]);
-            position <= position + 14'd1;
+          end else if (lz_valid >= 7'd8) begin
+            token_literal <= lz_field[7:4];
+            token_match <= lz_field[3:0];
+            lz_literals <= token_merge ? 24'd15 + 24'(lz_field[15:8]) : 24'(lz_field[7:4]);
+            position <= position + (token_merge ? 14'd2 : 14'd1);
             block_left <= block_after;
-            phase <= field[7:4] == 4'd15 ? L_LITERAL_EXTEND : L_LITERALS;
+            phase <= (lz_field[7:4] == 4'd15 && !token_merge) ? L_LITERAL_EXTEND : L_LITERALS;
             if (first_pending) begin
               first_symbol <= 1'b1;
               first_pending <= 1'b0;
@@ -1051,11 +1235,11 @@ module sce_sequence_decoder (
           if (block_left == 23'd0) begin
             fault <= ERR_CORRUPT;
             phase <= FINAL;
-          end else if (valid >= 7'd8) begin
-            lz_literals <= lz_literals + 24'(field[7:0]);
+          end else if (lz_valid >= 7'd8) begin
+            lz_literals <= lz_literals + 24'(lz_field[7:0]);
             position <= position + 14'd1;
             block_left <= block_after;
-            if (field[7:0] != 8'hFF) begin
+            if (lz_field[7:0] != 8'hFF) begin
               phase <= L_LITERALS;
             end
           end
@@ -1077,25 +1261,18 @@ module sce_sequence_decoder (
           end else if (lz_literals > 24'd4096) begin
             block_left <= block_after;
             phase <= RAW_CHUNK;
-          end else if (!skip_in_window) begin
-            position <= position + 14'(lz_literals);
-            block_left <= block_after;
-            phase <= L_SKIP;
-          end else if (valid >= skip_width) begin
+          end else begin
             position <= position + 14'(lz_literals);
             block_left <= block_after;
             phase <= L_OFFSET;
           end
-        end
-        L_SKIP: begin
-          phase <= L_OFFSET;
         end
         L_OFFSET: begin
           if (block_left < 23'(offset_bytes)) begin
             fault <= ERR_CORRUPT;
             phase <= FINAL;
           end else if (offset_go) begin
-            lz_offset <= field[15:0];
+            lz_offset <= lz_field[15:0];
             lz_match <= 24'(short_match);
             position <= offset_end;
             block_left <= block_after;
@@ -1117,11 +1294,11 @@ module sce_sequence_decoder (
           if (block_left == 23'd0) begin
             fault <= ERR_CORRUPT;
             phase <= FINAL;
-          end else if (valid >= 7'd8) begin
-            lz_match <= lz_match + 24'(field[7:0]);
+          end else if (lz_valid >= 7'd8) begin
+            lz_match <= lz_match + 24'(lz_field[7:0]);
             position <= position + 14'd1;
             block_left <= block_after;
-            if (field[7:0] != 8'hFF) begin
+            if (lz_field[7:0] != 8'hFF) begin
               phase <= L_PUSH;
             end
           end

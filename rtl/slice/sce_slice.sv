@@ -202,8 +202,20 @@ module sce_slice (
     .ring_lit_rd_data(ring_lit_rd_data)
   );
 
-  // Read literal streams on port 0, the sequence stream and headers on port 1
+  // Read literal streams on port 0, the sequence stream and headers on port 1.
+  // The sequence decoder reads LZ4 tokens on both ports, ahead of the cursors.
   logic [13:0] avail_end;
+  logic [1:0] cursor_rd_req;
+  logic [1:0][9:0] cursor_rd_word;
+  logic [1:0] cursor_rd_gnt;
+  logic [1:0] token_rd_req;
+  logic [1:0][9:0] token_rd_word;
+
+  for (genvar p = 0; p < 2; p++) begin : gen_read_port
+    assign ring_rd_req[p] = cursor_rd_req[p] | token_rd_req[p];
+    assign ring_rd_word[p] = token_rd_req[p] ? token_rd_word[p] : cursor_rd_word[p];
+    assign cursor_rd_gnt[p] = ring_rd_gnt[p] & ~token_rd_req[p];
+  end
 
   logic lit_seek;
   logic lit_seek_backward;
@@ -225,9 +237,9 @@ module sce_slice (
     .window(lit_window),
     .valid(lit_valid_bits),
     .consume(lit_consume_decoder | lit_consume_rebuild),
-    .rd_req(ring_rd_req[0]),
-    .rd_word(ring_rd_word[0]),
-    .rd_gnt(ring_rd_gnt[0]),
+    .rd_req(cursor_rd_req[0]),
+    .rd_word(cursor_rd_word[0]),
+    .rd_gnt(cursor_rd_gnt[0]),
     .rd_valid(ring_rd_valid[0]),
     .rd_data(ring_rd_data[0])
   );
@@ -255,9 +267,9 @@ module sce_slice (
     .window(seq_window),
     .valid(seq_valid_bits),
     .consume(ctrl_consume | seq_consume_decoder | seq_consume_rebuild),
-    .rd_req(ring_rd_req[1]),
-    .rd_word(ring_rd_word[1]),
-    .rd_gnt(ring_rd_gnt[1]),
+    .rd_req(cursor_rd_req[1]),
+    .rd_word(cursor_rd_word[1]),
+    .rd_gnt(cursor_rd_gnt[1]),
     .rd_valid(ring_rd_valid[1]),
     .rd_data(ring_rd_data[1])
   );
@@ -645,6 +657,10 @@ module sce_slice (
     .window(seq_window),
     .valid(seq_valid_bits),
     .consume(seq_consume_decoder),
+    .token_rd_req(token_rd_req),
+    .token_rd_word(token_rd_word),
+    .token_rd_gnt(ring_rd_gnt),
+    .token_rd_data(ring_rd_data),
     .table_req(seq_table_req),
     .table_index(seq_table_index),
     .table_mode(seq_table_mode),
