@@ -83,7 +83,8 @@ Staging ring, data side to decode side
      - in
      - 2
      - Read request, port 0 for the literal cursor, port 1 for the
-       sequence cursor
+       sequence cursor. The sequence decoder's LZ4 token reads use both
+       ports and take them ahead of the cursors.
    * - ``ring_rd_word``
      - in
      - 2 x 10
@@ -304,8 +305,10 @@ The slice has two ``sce_bit_reader`` cursors on the staging ring. The literal
 cursor (``u_literal_cursor``, ring read port 0) serves the Huffman decoder and
 the table-rebuild unit's parser on literal sections. The sequence cursor
 (``u_sequence_cursor``, port 1) serves the slice control's headers, the
-sequence decoder and the parser on sequence sections. Only one user of a
-cursor drives ``seek`` or ``consume`` at a time, so ``sce_slice`` ORs them.
+sequence decoder on Zstandard sequence sections and the parser on sequence
+sections. LZ4 tokens are read from the ring without a cursor (see Sequence
+decoder). Only one user of a cursor drives ``seek`` or ``consume`` at a
+time, so ``sce_slice`` ORs them.
 
 .. list-table::
    :header-rows: 1
@@ -324,7 +327,7 @@ cursor drives ``seek`` or ``consume`` at a time, so ``sce_slice`` ORs them.
      - in
      - 1
      - Read bytes from ``seek_ptr`` downward (Zstandard bitstreams),
-       otherwise upward (headers, LZ4)
+       otherwise upward (headers)
    * - ``seek_bound``
      - in
      - 14
@@ -419,18 +422,41 @@ registers, and whether its literal length is 0 is registered with the length
 in ``Z_EXTRA``. The repeat offset that the sequence selects is therefore
 picked by registers, and the checks add no cycle to the state step.
 
-An LZ4 token takes three steps: the token byte (``L_TOKEN``), its literals
-(``L_LITERALS``) and its offset (``L_OFFSET``). The offset step also takes
-the first match length byte and sends the token's command, so a token whose
-match length needs at most one extra byte (matches of up to 273 bytes)
-takes three cycles while the cursor keeps up. Each further length byte adds
-a cycle. Up to eight literals are taken out of the cursor's window, and the
-command copies them from the ring by pointer. A longer run seeks the cursor
-past it, and a run of more than 4,096 bytes is sent in ring chunks like a
-raw block. Tokens of up to five bytes (two literals and a match of up to 18
-bytes, for example) run at one every three cycles. The cursor delivers just
-under two bytes a cycle on a forward stream, so longer tokens run at the
-cursor's rate.
+An LZ4 token takes three steps: the token byte with its first literal
+length byte, if it has one (``L_TOKEN``), its literals (``L_LITERALS``) and
+its offset with the first match length byte (``L_OFFSET``). The offset step
+sends the token's command. Every further length byte, after one of 255,
+adds a cycle (``L_LITERAL_EXTEND``, ``L_MATCH_EXTEND``), and a token with
+more than one match length byte sends its command from ``L_PUSH``. The
+decoder does not read the literals. It steps its position past them, and
+the command copies them from the ring by pointer. A run of more than 4,096
+bytes is sent in ring chunks like a raw block.
+
+The decoder reads LZ4 blocks straight from the staging ring, not through
+the sequence cursor. A token read takes the ring word that holds its pointer
+on port 0, and the next word on port 1 when the bytes it needs run past the
+first, and keeps five bytes from the pointer in a token window. The window
+serves a step only while its pointer equals the decoder's position. A read
+at an offset holds the offset, any match length byte, the next token and
+that token's first literal length byte. When its words land, the decoder
+adds those bytes and the next token's literal run to the read pointer, and
+registers the sum as the next offset's address. It reads there in the next
+cycle, together with the offset step, so a loop of request, bank read and
+register follows one token every three cycles. A step whose bytes are not
+in the window reads the ring at the decoder's position and waits for the
+words. This is the case for the first token of a block, after a length byte
+of 255 or a raw chunk, and for bytes not yet in the ring. A read counts only
+the bytes before ``avail_end`` when it is granted.
+
+The copier's reads of ring literals take a bank ahead of the token reads,
+and a token read that loses a bank is repeated in the next cycle, which
+delays its token by a cycle. To keep the two apart, the decoder shows a
+token's command to the copier one cycle after the push. The copier then
+reads that token's literals two cycles after a token read rather than in
+its cycle. Tokens whose literals and match each take the copier one chunk
+therefore run at one every three cycles. Where the copier needs more chunks
+(runs of more than ``COPY_BYTES`` literals, or matches longer than a short
+offset, which it replicates), the copier sets the rate.
 
 The decoder counts an LZ4 block's bytes left in a 23-bit register of its
 own, loaded from the block size, because an LZ4 block passes through the
@@ -484,7 +510,8 @@ this order:
    * - Active window, write
      - Fill beat, copier
    * - Staging ring, read
-     - Copier (ring literals), literal cursor, sequence cursor
+     - Copier (ring literals), LZ4 token reads, literal cursor, sequence
+       cursor
    * - Staging ring, write
      - Dispatch beat
 

@@ -277,7 +277,7 @@ Slice
        (park and resume), and reports errors.
    * - ``sce_bit_reader``
      - A 64-bit bit reader with two cursors, one for literal streams and one
-       for the sequence stream. It reads forward (LZ4, headers) or backward
+       for the sequence stream. It reads forward (headers) or backward
        (Zstandard bitstreams) and refills from the staging ring.
    * - ``sce_huffman_decoder``
      - Decodes one literal a cycle. Its loop is one cycle through the
@@ -288,7 +288,8 @@ Slice
      - Three FSE state machines (literal length, match length, offset) and
        the three repeat offsets. Each state recurrence takes exactly three
        cycles: a table read, bit extraction, then the 9-bit baseline add and
-       the next table address. It also decodes LZ4 tokens.
+       the next table address. It also decodes LZ4 tokens, which it reads
+       from the staging ring on both ring read ports.
    * - ``sce_match_copier``
      - Executes copy commands at ``COPY_BYTES`` a cycle through the copy
        rotator, and serves the output, spill and fill paths of the window.
