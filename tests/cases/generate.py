@@ -1000,12 +1000,12 @@ def case_oversize_packet(rng):
     return case
 
 
-def lz4_token_block(rng, history, tokens, match_lengths):
-    """LZ4 block of tokens with 0 or 1 literal and a match at an offset of 1 to 90, closed by a
-    token of 12 literals. Adds its content to history."""
+def lz4_token_block(rng, history, tokens, match_lengths, literal_counts=(0, 1)):
+    """LZ4 block of tokens with a run of literals within literal_counts and a match at an offset
+    of 1 to 90, closed by a token of 12 literals. Adds its content to history."""
     block = bytearray()
     for _ in range(tokens):
-        literals = noise(rng, rng.randint(0, 1))
+        literals = noise(rng, rng.randint(*literal_counts))
         offset = rng.randint(1, 90)
         length = rng.choice(match_lengths)
         block += lz4_format.write_sequence(literals, offset, length)
@@ -1034,10 +1034,27 @@ def case_lz4_token_rate(rng):
     return case
 
 
+def case_lz4_literal_rate(rng):
+    case = Case("lz4_literal_rate", "LZ4 blocks of 1,000 and 200 tokens with runs of 2 to 20 literals",
+                ["blocks_lz4_compressed"])
+    in_order(case)
+
+    # A frame for each literal range: a stored block of 8,192 bytes, then blocks of 1,000 and 200 tokens
+    for stream, literal_counts in enumerate(((2, 8), (9, 14), (15, 20))):
+        content = bytearray(noise(rng, 8192))
+        frame = lz4_format.frame_header() + lz4_format.block_packet(bytes(content), compressed=False)
+        for tokens in (1000, 200):
+            frame += lz4_token_block(rng, content, tokens, (4, 5), literal_counts)
+        frame += lz4_format.end_packet()
+        case.frame(stream, frame, content)
+    return case
+
+
 CASES = [
     case_zstd_traffic, case_lz4_traffic, case_literals, case_sequences, case_swap,
     case_swap_tables, case_offsets, case_frame_boundary, case_errors, case_workload,
     case_lz4_large_block, case_zstd_window_block, case_oversize_packet, case_lz4_token_rate,
+    case_lz4_literal_rate,
 ]
 
 
