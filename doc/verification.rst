@@ -163,7 +163,7 @@ unit. The bench fails when a stream is still bound after 40,000 cycles.
 Regression runs
 ---------------
 
-Seven more runs of the same bench cover faults that the twelve runs did not
+Eight more runs of the same bench cover faults that the twelve runs did not
 reach. Sign-off does not read them, because it allows twelve runs, and CI
 runs them with ``make regress``, which builds the bench and calls
 ``tests/bench/run.sh`` with their names. Each failed on the RTL before its
@@ -209,6 +209,10 @@ run on its own.
      - The cycles of each token beyond the first 300, from blocks of 1,500
        and 300 tokens with 4- or 5-byte and 20-byte matches, must be at most
        3 / 0.95
+   * - ``lz4_literal_rate``
+     - The same measure from blocks of 1,000 and 200 tokens with 4- or 5-byte
+       matches behind an 8,192-byte stored block, for literal runs of 2 to 8,
+       9 to 14 and 15 to 20 bytes
 
 Host models
 -----------

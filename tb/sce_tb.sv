@@ -3084,6 +3084,84 @@ module sce_tb;
     end
   endtask
 
+  // LZ4 token rate with runs of literals, measured as in lz4_token_rate from blocks of 1,000 and 200
+  // tokens. Each form is a stream of its own with 4- and 5-byte matches, named by its literal runs.
+  task automatic test_lz4_literal_rate();
+    string names[3];
+    real per_token[3];
+    string misses;
+    names = '{"literals2to8", "literals9to14", "literals15to20"};
+    set_ideal();
+    stall_limit = 4 * STALL_LIMIT;
+    load_case(0, "lz4_literal_rate");
+    group_by_stream(0);
+    if (stream_order.size() != 3) begin
+      bench_fail($sformatf("case lz4_literal_rate has %0d streams, expected one for each of 3 forms", stream_order.size()));
+    end
+
+    // Check the token count that the difference below rests on, closing tokens included
+    if (case_meta[0][3] != 32'(3 * (1001 + 201))) begin
+      bench_fail($sformatf("case lz4_literal_rate has %0d tokens, expected %0d", case_meta[0][3], 3 * (1001 + 201)));
+    end
+    for (int i = 0; i < 3; i++) begin
+      if (!form_taken(names[i])) begin
+        leave_out(0, stream_order[i]);
+      end
+    end
+    check_forms(0);
+    expect_case(0);
+
+    misses = "";
+    for (int i = 0; i < 3; i++) begin
+      int s;
+      int left;
+      longint span[2];
+      s = stream_order[i];
+      if (!stream_taken[0][s]) begin
+        continue;
+      end
+      expected_packets(0, s);
+      if (packet_sizes.size() != 3) begin
+        bench_fail($sformatf("stream %0d of case lz4_literal_rate has %0d output packets, expected 3", s, packet_sizes.size()));
+      end
+      left = u_output.expected[s].size();
+
+      // Frame header and the stored block
+      send_packet(0, stream_packets[s][0], 0);
+      send_packet(0, stream_packets[s][1], 0);
+      left -= packet_sizes[0];
+      wait_beats_left(s, left, DRAIN_LIMIT);
+      repeat (64) @(posedge clk);
+
+      // Time each token block alone
+      for (int b = 0; b < 2; b++) begin
+        int tag;
+        tag = 520 + 2 * i + b;
+        u_output.clear_log();
+        send_packet_tagged(0, stream_packets[s][2 + b], tag, 0);
+        left -= packet_sizes[1 + b];
+        wait_beats_left(s, left, DRAIN_LIMIT);
+        span[b] = u_output.log_last_cycle[u_output.log_last_cycle.size() - 1] - u_input.tag_cycle[tag];
+        note($sformatf("stream %0d, %s: block of %0d tokens, first input beat at cycle %0d, last output beat %0d cycles later", s, names[i],
+                       b == 0 ? 1001 : 201, u_input.tag_cycle[tag], span[b]));
+        repeat (64) @(posedge clk);
+      end
+      send_packet(0, stream_packets[s][4], 0);
+      wait_stream(s, DRAIN_LIMIT);
+
+      per_token[i] = real'(span[0] - span[1]) / 800.0;
+      note($sformatf("stream %0d, %s: %0.2f cycles a token, %0.4f tokens a cycle", s, names[i], per_token[i], 1.0 / per_token[i]));
+      if (per_token[i] > 3.0 / RATE_SHARE) begin
+        misses = {misses, $sformatf(" %s %0.2f", names[i], per_token[i])};
+      end
+    end
+
+    // Fail after every form has been timed
+    if (misses != "") begin
+      bench_fail($sformatf("LZ4 tokens take more than 3 / %0.2f cycles each:%s", RATE_SHARE, misses));
+    end
+  endtask
+
   // Beats of the last expected packet of a stream in a case
   function automatic int last_packet_beats(int slot, int stream);
     int beats;
@@ -3240,6 +3318,7 @@ module sce_tb;
       "oversize_packet": test_oversize_packet();
       "spill_fill_rate": test_spill_fill_rate();
       "lz4_token_rate": test_lz4_token_rate();
+      "lz4_literal_rate": test_lz4_literal_rate();
       default: bench_fail($sformatf("unknown test '%s'", test));
     endcase
     finish_run();
