@@ -1050,11 +1050,43 @@ def case_lz4_literal_rate(rng):
     return case
 
 
+def lz4_run_block(rng, length, tokens):
+    """LZ4 block of tokens that each carry a run of length random literals and a 4-byte match at
+    an offset of 1 to 8,192, closed by a run of the same length. Returns the block and its content."""
+    block = bytearray()
+    content = bytearray()
+    for _ in range(tokens):
+        literals = noise(rng, length)
+        content += literals
+        offset = rng.randint(1, min(len(content), 8192))
+        block += lz4_format.write_sequence(literals, offset, 4)
+        for _ in range(4):
+            content.append(content[-offset])
+    tail = noise(rng, length)
+    block += lz4_format.write_sequence(tail)
+    content += tail
+    return bytes(block), bytes(content)
+
+
+def case_lz4_long_literals(rng):
+    case = Case("lz4_long_literals", "LZ4 blocks of literal runs of 8, 9, 4,095, 4,096 and 4,097 bytes, one length a stream",
+                ["blocks_lz4_compressed"])
+    in_order(case)
+
+    # Runs of up to 8 literals and of 9 to 4,096 took different paths in the decoder, and longer
+    # runs go out in ring chunks. The long blocks are 20 KB, so that they pass the ring pointers' wrap.
+    for stream, (length, tokens) in enumerate(((8, 300), (9, 300), (4095, 4), (4096, 4), (4097, 4))):
+        block, content = lz4_run_block(rng, length, tokens)
+        frame = lz4_format.frame_header() + lz4_format.block_packet(block) + lz4_format.end_packet()
+        case.frame(stream, frame, content)
+    return case
+
+
 CASES = [
     case_zstd_traffic, case_lz4_traffic, case_literals, case_sequences, case_swap,
     case_swap_tables, case_offsets, case_frame_boundary, case_errors, case_workload,
     case_lz4_large_block, case_zstd_window_block, case_oversize_packet, case_lz4_token_rate,
-    case_lz4_literal_rate,
+    case_lz4_literal_rate, case_lz4_long_literals,
 ]
 
 
