@@ -3162,6 +3162,71 @@ module sce_tb;
     end
   endtask
 
+  // Literal run of a compressed LZ4 block packet's first token
+  function automatic int first_literal_run(int slot, int index);
+    int length;
+    int i;
+    length = int'(packet_byte(slot, index, 4) >> 4);
+    i = 5;
+    if (length == 15) begin
+      do begin
+        length += int'(packet_byte(slot, index, i));
+        i++;
+      end while (packet_byte(slot, index, i - 1) == 8'hFF);
+    end
+    return length;
+  endfunction
+
+  // LZ4 blocks of literal runs of 8, 9, 4,095, 4,096 and 4,097 bytes, one length in a frame of its
+  // own stream, sent one after another. With the input idle in nine cycles of ten (3.2 bytes a
+  // cycle) the slice decodes faster than a block arrives, so it reaches runs before their last byte
+  // is in its staging ring. A form is named by its run length.
+  localparam int LONG_LITERALS_GAP = 90;
+
+  task automatic test_lz4_long_literals();
+    int length[STREAMS];
+    set_ideal();
+    load_case(0, "lz4_long_literals");
+    group_by_stream(0);
+    for (int i = 0; i < stream_order.size(); i++) begin
+      int s;
+      s = stream_order[i];
+      length[s] = first_literal_run(0, stream_packets[s][1]);
+      if (!form_taken($sformatf("literals%0d", length[s]))) begin
+        leave_out(0, s);
+      end
+    end
+    check_forms(0);
+    expect_case(0);
+    u_input.gap_percent = LONG_LITERALS_GAP;
+
+    for (int i = 0; i < stream_order.size(); i++) begin
+      int s;
+      int first_tag;
+      int last_tag;
+      longint taken;
+      s = stream_order[i];
+      if (!stream_taken[0][s]) begin
+        continue;
+      end
+      note($sformatf("stream %0d: LZ4 block of %0d bytes with literal runs of %0d bytes, input idle in %0d%% of cycles", s,
+                     packet_length(0, stream_packets[s][1]) - 4, length[s], LONG_LITERALS_GAP));
+      first_tag = 600 + 2 * i;
+      last_tag = 601 + 2 * i;
+      u_output.clear_log();
+      send_packet(0, stream_packets[s][0], 0);
+      send_packet_tagged(0, stream_packets[s][1], first_tag, last_tag);
+      send_packet(0, stream_packets[s][2], 0);
+      wait_stream(s, DRAIN_LIMIT);
+
+      // Report how far the input held the decode back
+      taken = u_input.tag_cycle[last_tag] - u_input.tag_cycle[first_tag];
+      note($sformatf("stream %0d: block packet taken in %0d cycles (%0.2f bytes a cycle), %0d bytes decoded, last output beat %0d cycles after its last input beat",
+                     s, taken, real'(packet_length(0, stream_packets[s][1])) / real'(taken), stream_bytes(s),
+                     u_output.log_last_cycle[u_output.log_last_cycle.size() - 1] - u_input.tag_cycle[last_tag]));
+    end
+  endtask
+
   // Beats of the last expected packet of a stream in a case
   function automatic int last_packet_beats(int slot, int stream);
     int beats;
@@ -3319,6 +3384,7 @@ module sce_tb;
       "spill_fill_rate": test_spill_fill_rate();
       "lz4_token_rate": test_lz4_token_rate();
       "lz4_literal_rate": test_lz4_literal_rate();
+      "lz4_long_literals": test_lz4_long_literals();
       default: bench_fail($sformatf("unknown test '%s'", test));
     endcase
     finish_run();
