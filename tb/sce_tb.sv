@@ -3178,10 +3178,15 @@ module sce_tb;
   endfunction
 
   // LZ4 blocks of literal runs of 8, 9, 4,095, 4,096 and 4,097 bytes, one length in a frame of its
-  // own stream, sent one after another. With the input idle in nine cycles of ten (3.2 bytes a
-  // cycle) the slice decodes faster than a block arrives, so it reaches runs before their last byte
-  // is in its staging ring. A form is named by its run length.
-  localparam int LONG_LITERALS_GAP = 90;
+  // own stream, sent one after another with the input idle in most cycles. The slice then decodes
+  // faster than a block arrives, so it reaches runs before their last byte is in its staging ring.
+  // A form is named by its run length.
+  localparam int LONG_RUN_GAP = 90;
+
+  // Tokens of short runs are at most 12 bytes, which a slice takes at 4 bytes a cycle or less, so
+  // their blocks come at about 1 byte a cycle, against 3.2 for the long runs
+  localparam int SHORT_RUN_GAP = 97;
+  localparam int SHORT_RUN_MAX = 16;
 
   task automatic test_lz4_long_literals();
     int length[STREAMS];
@@ -3198,7 +3203,6 @@ module sce_tb;
     end
     check_forms(0);
     expect_case(0);
-    u_input.gap_percent = LONG_LITERALS_GAP;
 
     for (int i = 0; i < stream_order.size(); i++) begin
       int s;
@@ -3209,8 +3213,9 @@ module sce_tb;
       if (!stream_taken[0][s]) begin
         continue;
       end
+      u_input.gap_percent = (length[s] <= SHORT_RUN_MAX) ? SHORT_RUN_GAP : LONG_RUN_GAP;
       note($sformatf("stream %0d: LZ4 block of %0d bytes with literal runs of %0d bytes, input idle in %0d%% of cycles", s,
-                     packet_length(0, stream_packets[s][1]) - 4, length[s], LONG_LITERALS_GAP));
+                     packet_length(0, stream_packets[s][1]) - 4, length[s], u_input.gap_percent));
       first_tag = 600 + 2 * i;
       last_tag = 601 + 2 * i;
       u_output.clear_log();
