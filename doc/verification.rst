@@ -163,7 +163,7 @@ unit. The bench fails when a stream is still bound after 40,000 cycles.
 Regression runs
 ---------------
 
-Eight more runs of the same bench cover faults that the twelve runs did not
+Nine more runs of the same bench cover faults that the twelve runs did not
 reach. Sign-off does not read them, because it allows twelve runs, and CI
 runs them with ``make regress``, which builds the bench and calls
 ``tests/bench/run.sh`` with their names. Each failed on the RTL before its
@@ -213,6 +213,11 @@ run on its own.
      - The same measure from blocks of 1,000 and 200 tokens with 4- or 5-byte
        matches behind an 8,192-byte stored block, for literal runs of 2 to 8,
        9 to 14 and 15 to 20 bytes
+   * - ``lz4_long_literals``
+     - LZ4 blocks of literal runs of 8, 9, 4,095, 4,096 and 4,097 bytes, one
+       length a stream, sent with ``s_axis_tvalid`` low in 97% of cycles for
+       the short runs and 90% for the long ones, so that the slice reaches
+       each run before its last byte is in the staging ring
 
 Host models
 -----------

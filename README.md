@@ -292,14 +292,14 @@ Verilog, rumur (for `make model`), Python 3 with the `zstandard`, `lz4` and
 
 | Command | What it does |
 |---|---|
-| `make -j 3 ci` | The test command: model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the eight regression runs, the slice through placement with its floorplan check, and `signoff run --early` at both levels |
+| `make -j 3 ci` | The test command: model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the nine regression runs, the slice through placement with its floorplan check, and `signoff run --early` at both levels |
 | `make model` | The Murphi protocol models (outside CI) |
 | `make slice-place`, `make top-place` | The flow by stage up to placement; `-cts`, `-groute`, `-route`, `-final` and `-gds` go on at each level; see `doc/physical.rst` |
 | `make -j 2 signoff` | Both levels to GDS, `signoff run` on each (the slice's beside the top's flow), and the project's own checks; run 29 ran it to the end from a clean checkout (about 12 hours of wall time at eight threads, over two sessions) |
 | `make slice-netlist-checks`, `make top-netlist-checks` | Sign-off's logic group on an unplaced database of each level's synthesized netlist (the top with `ABSTRACT_SOURCE=floorplan` before the slice is placed); `structure` fails the unstitched scan ports |
 | `make own-checks` | The project's own checks: scan shift, four-state reset simulation, flat timing, floorplan and clock figures, IR map |
 | `bash tests/bench/run.sh` | The twelve bench runs outside `signoff` |
-| `make regress` | The eight regression runs of the same bench (also in CI) |
+| `make regress` | The nine regression runs of the same bench (also in CI) |
 | `python3 tests/cases/generate.py` | Rebuilds the test cases |
 
 CI runs `.ci/run`, which installs what the checks use and calls `make -j 3 ci`. A clean clone with an empty HOME took 19 minutes at 51c4ce1.
