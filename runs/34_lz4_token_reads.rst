@@ -1,0 +1,123 @@
+Run 34: both levels on the RTL with LZ4 token reads from the ring
+==================================================================
+
+Commit 027c3b3 merged a change of the sequence decoder for the
+regression run ``lz4_literal_rate``: LZ4 tokens with runs of 2 to 8, 9 to
+14 and 15 to 20 literals took 4.39, 8.59 and 9.64 cycles a token on the
+RTL of 9e43a0a, against the Performance table's one every 3 cycles. The
+decoder now reads LZ4 blocks straight from the staging ring on both ring
+read ports, with a loop of request, bank read and register for each
+token, and no longer seeks the sequence cursor past a literal run (Slice
+internals, Sequence decoder). On 027c3b3 the run reads 2.85, 2.74 and
+2.75 cycles a token, and ``lz4_token_rate`` the same as before (2.92 and
+3.01). The regression run ``lz4_long_literals`` (commit 6472682 and its
+neighbours) fails on the RTL of 9e43a0a, where a run of 4,095 or 4,096
+literals reached before its end was in the ring gave a ``CORRUPT`` error
+beat, and a block of 9-byte runs stopped on the dispatcher's credit
+assertion. It passes on 027c3b3.
+
+Run 34 is ``make -j 2 signoff FLOW_THREADS=8 SIGNOFF_JOBS=6`` in a clean
+clone of 027c3b3 with a build folder of its own, HOME unset. Its make was
+stopped once by mistake during the slice's detailed route, whose
+OpenROAD process ran on to the end; make was started again on the same
+folder and took the stages on from the routed database, whose input
+hash was unchanged.
+
+Function
+--------
+
+``make ci-function`` on 027c3b3 (``signoff run --only
+lock,design,bench,coverage,mutants`` at both levels) passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+     - Mutants
+     - Control mutants
+     - RTL simulation
+   * - slice
+     - 94.6%
+     - 93.2%
+     - 28 of 30
+     - 16 of 20
+     - 20.6 s
+   * - top
+     - 95.4%
+     - 94.0%
+     - 28 of 30
+     - 16 of 20
+     - 22.4 s
+
+The twelve bench runs give the figures of 9e43a0a (``sequences_per_cycle``
+0.25, ``output_bytes_per_cycle`` 19.875, ``context_swap_cycles`` 264).
+
+The slice
+---------
+
+Synthesis counted 81,319 cells (79,729 on 9e43a0a), 10,012 of them
+flops; the sequence decoder grew from 11,007 to 12,525 cells. The
+floorplan reads 45.9% utilization. The stages read (run 33 on 9e43a0a in
+parentheses)::
+
+    place: before timing repair, setup WNS -543.7 ps, TNS -150760.0 ps at ss   (-292.2 ps)
+    place: setup WNS -54.7 ps, TNS -1361.7 ps at ss                            (+0.3 ps)
+    cts: setup WNS -2.1 ps, TNS -2.1 ps at ss                                  (-6.8 ps)
+    cts: hold WNS 3.1 ps at ff
+    groute: setup WNS -247.1 ps, TNS -857.6 ps at ss                           (-97.9 ps)
+    groute_repair: setup WNS 2.5 ps, TNS 0.0 ps at ss                          (-69.2 ps)
+    groute_repair: hold WNS -2.2 ps at ff                                      (+10.0 ps)
+
+The placed worst path is the new one that the change brings: from the
+decoder's ``token_match`` through the token read request, the ring's
+bank grant and the sequence cursor's grant to its ``remaining`` count
+(1,164.8 ps of arrival against 1,110.2 ps required). The repair of the
+placement stage left it at -54.7 ps, and the tree stage's repair closed
+it. The global route stage's worst path before its last repair ran from
+the copier's ``fill_write_q`` to a window bank's write pins.
+
+The detailed route took 41 minutes at eight threads (29.4 GB at peak) and
+ended with no marker, pass by pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - Run 34
+     - 30,160
+     - 5,181
+     - 4,125
+     - 263
+     - 40
+     - 15
+     - 14
+     - 14
+     - 0
+   * - Run 33
+     - 30,908
+     - 6,186
+     - 5,303
+     - 838
+     - 594
+     - 499
+     - 358
+     - 356
+     - 352
+
+Run 33 went on to 270 and 156 in its last two passes. The first
+post-route round read::
+
+    eco: before repair, setup WNS -51.2 ps, TNS -225.0 ps at ss, hold WNS -3.8 ps at ff
+    eco: after repair, setup WNS 0.8 ps, TNS 0.0 ps at ss, hold WNS 0.0 ps at ff, on the parasitics read
+    eco: 159 cells added, 94356 kept in place
