@@ -514,6 +514,13 @@ staging rings (the run checks this and leaves the bound out otherwise). The
 burst window of the workload is taken from the input side and from the
 counters, not observed inside the slices.
 
+No test covers FSE tables with very many less-than-one symbols. A scratch
+run of the table builder's bench built wrong entries for an offset table
+of accuracy 5 with 31 of them and for match length tables of accuracy 5
+with 26 and of accuracy 6 with 52, so such tables are a known miss. The
+rate runs time LZ4 tokens whose literals and match each fit one copier
+chunk, and longer tokens run at the copier's rate.
+
 Project checks
 --------------
 

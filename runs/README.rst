@@ -25,7 +25,8 @@ port registers kept in the port strip. Run 31 repeats run 29's first
 post-route round on the slice in a scratch folder, with the repair's new
 nets estimated. Run 32 is ``make -j 2 signoff`` on the RTL of 9e43a0a,
 stopped at the slice's global routes, with trials of the slice's input
-branch and of the top's rail stacks. Run 27 is ``make signoff`` from a clean
+branch and of the top's rail stacks. Run 33 routed the slice on 8dbefba and was stopped in its second
+post-route round. Run 34 is ``make -j 2 signoff`` on the RTL of 027c3b3. Run 27 is ``make signoff`` from a clean
 checkout in a build folder of its own, with three changes to the slice's
 tree stage; its detailed route rows too give the timing that the
 post-route stage read on the route's extraction. The DRC column gives the router's marker count after
@@ -1659,6 +1660,84 @@ count. Every run after the first read the RTL with
      - 
      - ``32_repaired_rtl``
 
+   * - 33
+     - slice
+     - 79,729
+     - detailed route on the RTL of 9e43a0a, after ten passes, on its extraction
+     - -48.1
+     - -0.18
+     - -11.4
+     - 
+     - 156
+     - 
+     - ``33_slice_route_main_tree_inputs``
+   * - 33
+     - slice
+     - 79,729
+     - first post-route round, on its extraction (stopped in the second round)
+     - -25.9
+     - -0.03
+     - -13.8
+     - 
+     - 81
+     - 
+     - ``33_slice_route_main_tree_inputs``
+   * - 34
+     - slice
+     - 81,319
+     - placed, on the RTL of 027c3b3
+     - -54.7
+     - -1.36
+     - -2.4
+     - 
+     - 
+     - 
+     - ``34_lz4_token_reads``
+   * - 34
+     - slice
+     - 81,319
+     - clock tree
+     - -2.1
+     - -0.00
+     - 3.1
+     - 
+     - 
+     - 
+     - ``34_lz4_token_reads``
+   * - 34
+     - slice
+     - 81,319
+     - global routes, end of the stage
+     - -247.1
+     - -0.86
+     - 6.7
+     - 
+     - 
+     - 
+     - ``34_lz4_token_reads``
+   * - 34
+     - slice
+     - 81,319
+     - repaired global routes
+     - 2.5
+     - 0.00
+     - -2.2
+     - 
+     - 
+     - 
+     - ``34_lz4_token_reads``
+   * - 34
+     - slice
+     - 81,319
+     - detailed route, on its extraction
+     - -51.2
+     - -0.23
+     - -3.8
+     - 
+     - 0
+     - 
+     - ``34_lz4_token_reads``
+
 Rows 7a to 7c, 7e and 7f each placed the slice with the changes of one
 group of units alone, and rows 12a to 12d placed the merge of those groups.
 Rows 14a to 14g each placed the slice after one more group of RTL changes
@@ -1754,3 +1833,8 @@ Changes after the freeze:
   lock,design,bench,coverage,mutants`` on the checkouts of 19348f3 (slice)
   and b98b63a (top). Survivors in new code: the ring's ``dropping_q``
   (``~blk_last`` inverted) and the sequence decoder's ``position + 2``.
+- The sequence decoder reads LZ4 tokens straight from the staging ring
+  (merged at commit 027c3b3, run 34), for the failing test
+  ``lz4_literal_rate``: tokens with literal runs of 2 to 20 took 4.4 to
+  9.6 cycles on the RTL of 9e43a0a. The regression run
+  ``lz4_long_literals`` fails on that RTL too and passes on 027c3b3.

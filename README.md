@@ -172,28 +172,36 @@ Closed:
 
 Open (see `signoff/pending`, `doc/design_review.rst` and `runs/`):
 
-- Neither level is laid out on the RTL of 9e43a0a. Run 32 placed the
-  slice at +0.3 ps and reached -2.1 ps after its tree, but its global
-  route stage ended at -352.3 ps, on input port paths that the hold
-  repair had given chains of up to ten buffers: the tree's input branch
-  spanned the slice, and on its routes it reached the registers by the
-  pins up to 50 ps after the mean arrival at FF. The slice's data inputs
-  now have a minimum delay of 20 ps (commit 1e8ea5e, the least
-  clock-to-output of the driving column stage register), and its input
-  registers stand on the main tree (commit 8dbefba): a trial of that tree
-  on run 32's placement ended its repaired global routes at -69.2 ps (two
-  endpoints, long wires from an input's inverter). Run 33 (`make -j 2
-  signoff` from a clean checkout of 8dbefba) gave the same figures on
-  the slice's repaired global routes, and its detailed route had begun
-  when this was written. The plan's early input registers are
-  given up with it, so the project's clock check is expected to fail its
-  boundary item (`runs/32_repaired_rtl.rst`). The top's rail stacks are
-  now two cuts wide (commit b98b63a): a trial of the top on the old RTL
-  then routed to 1 marker, against run 29's 533, and its own IR map with
-  estimated power read 1.90% and 1.68% against 2.0%.
-- The slice counted 79,729 cells after synthesis of 9e43a0a, 2,171 more
-  than the frozen RTL, most of them the ring descriptors' held bytes; the
-  size check allows 75,000 and has not counted the new netlist.
+- Neither level is signed off on the RTL of 027c3b3. Run 34
+  (`runs/34_lz4_token_reads.rst`) routed the slice with no marker and
+  reads +0.8 ps setup and 0.0 ps hold on its first post-route round's
+  estimate (-51.2 ps and -3.8 ps on the route's extraction); its second
+  round, views, GDS, the top and both sign-offs had not run when this was
+  written. The slice's data inputs have a minimum delay of 20 ps (commit
+  1e8ea5e, the least clock-to-output of the driving column stage
+  register), and its input registers stand on the main tree (commit
+  8dbefba), after run 32's global routes ended at -352.3 ps on input port
+  hold chains (`runs/32_repaired_rtl.rst`). The plan's early input
+  registers are given up with it, so the project's clock check is
+  expected to fail its boundary item. Run 33 (the RTL of 9e43a0a, the
+  same flow) routed to 156 markers, most in the `fill_data` port strip,
+  and was stopped (`runs/33_slice_route_main_tree_inputs.rst`). The
+  top's rail stacks are two cuts wide (commit b98b63a): a trial of the
+  top on the old RTL then routed to 1 marker, against run 29's 533, and
+  its own IR map with estimated power read 1.90% and 1.68% against 2.0%.
+- The slice counted 81,319 cells after synthesis of 027c3b3 (run 34),
+  3,761 more than the frozen RTL, most of them the ring descriptors' held
+  bytes and the LZ4 token reads; the size check allows 75,000 and has not
+  counted the new netlist.
+- LZ4 tokens whose literals or match take the copier more than one chunk
+  run at the copier's rate, not at one every 3 cycles (3.61 cycles a token
+  with runs of 30 to 36 literals on a scratch case).
+- A scratch run of the table builder's bench built wrong entries for FSE
+  tables with very many less-than-one symbols (an offset table of
+  accuracy 5 with 31 of them, match length tables of accuracy 5 with 26
+  and of accuracy 6 with 52). The last spread row appears never to be
+  written when only skipped positions follow the last placement. It was
+  not traced in the RTL, and no committed test covers it.
 - Sign-off on run 29's routed slice (clean checkout) fails
   (`signoff/pending`): setup -62.9 ps at SS on 3 port paths
   (blk_data[151]), hold -2.1 ps at FF on 3 port paths, 14 slew misses
