@@ -121,3 +121,89 @@ post-route round read::
     eco: before repair, setup WNS -51.2 ps, TNS -225.0 ps at ss, hold WNS -3.8 ps at ff
     eco: after repair, setup WNS 0.8 ps, TNS 0.0 ps at ss, hold WNS 0.0 ps at ff, on the parasitics read
     eco: 159 cells added, 94356 kept in place
+    eco: round 2 on eco1.odb
+    eco: before repair, setup WNS -0.1 ps, TNS -0.1 ps at ss, hold WNS -4.4 ps at ff
+    eco: after repair, setup WNS 0.9 ps, TNS 0.0 ps at ss, hold WNS 0.1 ps at ff, on the parasitics read
+    eco_route: 0 detailed route markers (eco2_drc.rpt)
+    finish: setup WNS 0.9 ps, TNS 0.0 ps at ss
+    finish: hold WNS 0.1 ps at ff
+
+Both rounds routed without a marker and without the missing access
+points that run 33's first round met.
+
+The slice's sign-off
+--------------------
+
+``signoff run signoff/sce_slice.toml`` on the final database and GDS
+(``make``'s ``so-slice`` step, six cores, 32 minutes) ends::
+
+    SIGNOFF FAIL sce_slice (not signed off): 21 passed; failed: size, slack, record; open: rtl, ir, clocks, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 29 (RTL before 9e43a0a)
+     - Run 34
+   * - slack, setup
+     - -62.9 ps at SS, 3 endpoints
+     - met at every corner and mode
+   * - slack, hold
+     - -2.1 ps at FF, 3 endpoints
+     - -3.6 ps at SS, -0.9 ps at TT, -2.8 ps at FF (4, 2 and 11 endpoints)
+   * - clocks, port skew at SS
+     - 83.9 ps, 254 port registers over 58.8 ps
+     - 79.0 ps, 128 over
+   * - electrical, slew at SS
+     - 14 pins over 0.32 ns
+     - 3 pins, worst 0.341 ns
+   * - ir, VDD and VSS
+     - 0.95% and 1.16%
+     - 1.17% and 1.11%
+   * - size
+     - 73,502 cells (frozen RTL)
+     - 77,015 against 75,000
+   * - routing, drc, lvs
+     - pass
+     - pass
+
+Every hold miss is an input port path, for example::
+
+    clkbuf_leaf_248_clk_regs/Y ... u_copier/u_output/blocks_q[21]/CLK   0.3662   (the port budget's reference register)
+                              0.0200    0.3862 ^ input external delay
+    input207/Y (BUFx2_ASAP7_75t_L), _2310_/Y (INVx1_ASAP7_75t_R)        0.4338   data arrival time
+    clkbuf_leaf_3_clk_regs/Y ... blk_data_q[4]/CLK                      0.4241
+                                        -0.0036   slack (VIOLATED)
+
+The port register is clocked 58 ps after the reference register at SS.
+The post-route rounds repair hold at SS and FF with no margin on the
+route's own extraction, and read +0.1 ps; sign-off's extraction puts
+these paths a few picoseconds lower. The setup row of ``signoff/pending``
+no longer has anything under it and is removed; the hold, clocks,
+electrical and ir rows now give this run's figures, and a size row is
+added. The record check fails on the new figures, which were not written
+to ``runs/signoff.csv`` because the hold misses are still to be
+repaired. The size check counts 77,015 cells, buffers and ties aside.
+
+The top
+-------
+
+The top's stages on run 34's slice views read::
+
+    floorplan: cell area 9399.0 um2, row area 43641.9 um2, utilization 21.5%
+    place: setup WNS -7.9 ps, TNS -12.9 ps at ss
+    cts: setup WNS -68.8 ps, TNS -6724.4 ps at ss
+    groute: setup WNS -161.8 ps, TNS -257.9 ps at ss
+    groute_repair: setup WNS -106.2 ps, TNS -170.6 ps at ss
+    groute_repair: hold WNS 10.0 ps at ff
+
+The worst path on the repaired global routes runs from ``rst_n`` to the
+reset synchronizer's second stage. The top's detailed route started at
+eight threads and had not ended when this was written.
+
+Not run
+-------
+
+A hold round on sign-off's parasitics, the top's route and post-route
+rounds, its views and GDS, the top's sign-off, and the project's own
+checks on either level.

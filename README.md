@@ -10,12 +10,13 @@ off.
 
 ![Routed slice](runs/sce_slice_route.png)
 
-The picture is the routed slice's GDS of run 29
-(`runs/29_clean_signoff.rst`, `make signoff` from a clean checkout), drawn from
+The picture is the routed slice's GDS of run 34 on the RTL of 027c3b3
+(`runs/34_lz4_token_reads.rst`, `make -j 2 signoff` from a clean checkout), drawn from
 `build/sce_slice/final.gds` by `make slice-route-picture`: the SRAM macros
 (hatched, black boxes in the GDS) and the routed standard cells around
-them. `runs/sce_top_route.png` is the top's GDS of the same run, with
-run 29's slice merged in.
+them. `runs/sce_top_route.png` is the top's GDS of run 29
+(`runs/29_clean_signoff.rst`), on the RTL before 9e43a0a, with run 29's
+slice merged in.
 `runs/sce_slice_place.png` is the placed slice of run 21 with its straps
 and the three M6 bands reserved for the top.
 
@@ -90,7 +91,7 @@ clock tree database of run 21, so they are estimates.
 | Copy rate (`copy_bytes_per_cycle` / `COPY_BYTES`) | at least 0.95 | 15.858 / 16 = 0.991 | bench run `test=workload` |
 | Context swap | at most 300 cycles | 264 cycles (`SWAP_MAX`) in the workload run, and at most 270 in swap8; the slice unit bench's worst swap case reaches the counter's 1,023. These swaps can exceed 300 cycles (Table rebuild, Meeting the bound): into Huffman literals with their own tree while the stream's FSE tables are restored, up to 645 with tables of accuracy 6 and 778 with tables of accuracy 9 and 8; into blocks of 1 and 11 sequences with their own tree that repeat the literal length table, up to 778; into raw or RLE literals with large FSE tables to restore, up to 3,129 (the counter saturates at 1,023) | bench runs `test=workload`, `test=swap8`; `tests/unit/slice/run.sh` |
 | Output rate | 32 bytes a cycle | 19.875 bytes a cycle on 9e43a0a (20.0 before it) | bench run `test=backpressure` |
-| Clock, slice | 850 MHz (1.176 ns) at SS, placed within 60 ps | placed setup WNS -24.3 ps, TNS -0.59 ns, hold -16.4 ps on the frozen RTL; -41.0 ps after the tree and -6.8 ps (hold +2.8 ps) on the repaired global routes; routed, sign-off reads -128.0 ps setup (56 endpoints) and -10.7 ps hold (run 22); run 25, routed after one post-route round: sign-off reads -117.1 ps setup (185 endpoints, worst a port path in the crowded port strip) and -21.3 ps hold at FF (32 endpoints); run 27 (clean build, new tree stage): -32.0 ps and +0.8 ps after the tree, -11.0 ps and +10.0 ps on the repaired global routes, -17.8 ps and -7.4 ps on the detailed route's extraction; whole sign-off on its final database: -136.3 ps setup at SS (17 endpoints, 0.54 ns in all), -24.7 ps at TT (1 endpoint) and -4.7 ps hold at FF (9 endpoints); run 29 (clean checkout, the same stages, then a second post-route round): the flow reads -65.1 ps and +0.1 ps, and whole sign-off -62.9 ps setup at SS (3 endpoints, the port path blk_data[151]) and -2.1 ps hold at FF (3 endpoints, port paths); run 31, a trial on a scratch copy of run 29's routed slice with the post-route rounds of commit ccda5a0 (infinite capacity in their incremental global route): sign-off's `slack` reads +3.4 ps setup at SS and -3.6 ps hold at FF (5 endpoints, port paths), with 15 router markers left | runs 21, 22, 25, 27, 29 and 31, `runs/29_clean_signoff.rst`, `runs/31_slice_round_trial.rst` |
+| Clock, slice | 850 MHz (1.176 ns) at SS, placed within 60 ps | run 34 on 027c3b3: placed -54.7 ps, +2.5 ps and hold -2.2 ps on the repaired global routes, routed with no marker, +0.9 ps and +0.1 ps after two post-route rounds; whole sign-off: setup met at every corner and mode, hold -3.6 ps at SS and -2.8 ps at FF on input port paths (4 and 11 endpoints); before it: placed setup WNS -24.3 ps, TNS -0.59 ns, hold -16.4 ps on the frozen RTL; -41.0 ps after the tree and -6.8 ps (hold +2.8 ps) on the repaired global routes; routed, sign-off reads -128.0 ps setup (56 endpoints) and -10.7 ps hold (run 22); run 25, routed after one post-route round: sign-off reads -117.1 ps setup (185 endpoints, worst a port path in the crowded port strip) and -21.3 ps hold at FF (32 endpoints); run 27 (clean build, new tree stage): -32.0 ps and +0.8 ps after the tree, -11.0 ps and +10.0 ps on the repaired global routes, -17.8 ps and -7.4 ps on the detailed route's extraction; whole sign-off on its final database: -136.3 ps setup at SS (17 endpoints, 0.54 ns in all), -24.7 ps at TT (1 endpoint) and -4.7 ps hold at FF (9 endpoints); run 29 (clean checkout, the same stages, then a second post-route round): the flow reads -65.1 ps and +0.1 ps, and whole sign-off -62.9 ps setup at SS (3 endpoints, the port path blk_data[151]) and -2.1 ps hold at FF (3 endpoints, port paths); run 31, a trial on a scratch copy of run 29's routed slice with the post-route rounds of commit ccda5a0 (infinite capacity in their incremental global route): sign-off's `slack` reads +3.4 ps setup at SS and -3.6 ps hold at FF (5 endpoints, port paths), with 15 router markers left | runs 21, 22, 25, 27, 29, 31 and 34, `runs/29_clean_signoff.rst`, `runs/31_slice_round_trial.rst`, `runs/34_lz4_token_reads.rst` |
 | Clock, top | 850 MHz (1.176 ns) at SS, placed within 60 ps | on the 252-row spine: placed +3.3 ps (run 22t); run 24, after the post-route stage on the slice's tree views: -58.9 ps and +0.1 ps; run 26, on the RTL after b14faa6 and run 25's routed slice views, after one post-route round whose route ran again from the guides: the flow reads -82.8 ps (two slice scan outputs) and -37.0 ps, and whole sign-off -5.9 ps setup on 6 endpoints, -71.1 ps on two scan outputs timed in function mode and -37.0 ps hold at FF; run 27 (clean build, on run 27's slice views): placed +1.5 ps, +2.8 ps and +10.0 ps on the repaired global routes, -12.9 ps and +0.8 ps after two post-route rounds (109 router markers); run 29 (clean checkout, on run 29's slice views): placed +1.5 ps, -1.9 ps and +10.0 ps on the repaired global routes, -11.4 ps and -0.2 ps after two post-route rounds; whole sign-off -11.4 ps setup at SS (12 endpoints, 61.2 ps in all) and -0.2 ps hold at FF (2 endpoints) | runs 22t, 24, 26, 27 and 29 |
 | Slice cells | 50,000 planned; sign-off's size check allows 1.5 times | 81,319 after synthesis of 027c3b3 (run 34), not yet counted by the size check; 79,729 after synthesis of 9e43a0a (run 32); 77,558 after synthesis of the frozen RTL; 73,502 counted by the size check (at most 75,000) | run 20; `signoff run --only size` on 49163c8 |
 | Top cells | 24,000 planned; sign-off's size check allows 1.5 times | 45,823 after synthesis; 45,154 counted by the size check (limit 36,000) in run 18s, 45,388 on run 29's routed top | runs 18s and 29 |
@@ -103,7 +104,7 @@ clock tree database of run 21, so they are estimates.
 | Coverage | 90% of lines and branches | on 027c3b3: top 95.4% and 94.0%, slice 94.6% and 93.2%; on 9e43a0a: top 95.3% and 93.9%, slice 94.5% and 93.0%; before it: top 95.5% and 94.1%, slice 94.7% and 93.3% | as for mutants |
 | Four-state reset simulation | no control output unknown | none of 121 unknown in 408 cycles after reset | `make xsim` on the frozen RTL (49163c8) |
 | Static IR drop | 3% per rail at 1.25 times the workload | own map on run 25's routed slice with sign-off's workload power and the SRAMs at the requirement's figures (commit 9af0817): 1.35% (VDD) and 1.39% (VSS) against its 1.0% slice budget; on run 26's top (commit f4646f6, each slice copy at the slice's 71.25 mW): 6.81% and 7.22% against 2.0%; on run 28's placed top with the new grid and estimated cell power: 1.96% and 1.92%; sign-off's `ir` reads 0.95% and 1.16% on run 27's slice against 0.8% (the same on run 29's), 5.52% and 5.83% on run 26's top against 1.6%, and 1.21% (VDD) and 1.18% (VSS) on run 29's routed top with the grid of run 28, which passes | `make ir-map`, runs 25 to 29 |
-| Sign-off | SIGNOFF PASS at both levels in both modes | slice, run 29 (`make signoff` from a clean checkout, whole, on 52574a0): SIGNOFF FAIL, 21 checks pass (routing, drc, lvs, gatesim 24 of 24, bench, coverage, mutants, equiv, crossings, grid, power among them); slack (-62.9 ps, -2.1 ps), clocks (port skew 83.9 ps), electrical (14 slew pins), ir (0.95% and 1.16%) and rtl open on their pending rows, and record fails on the setup figure (since recorded); lock was not applicable in that run's folder and passes in a run of its own on the same checkout; slice, run 27 (whole, on 74c071d's checkout): SIGNOFF FAIL, 19 checks pass; slack, clocks (port skew 83.9 ps), electrical (25 slew pins) and record fail (record since written), ir (0.95% and 1.16%) and rtl open, and routing, drc and lvs fail only on their pending rows, which nothing fails under and which are now removed; slice, run 25: SIGNOFF FAIL, 18 checks pass; top, run 26, whole on its routed database and GDS: SIGNOFF FAIL, 19 checks pass (bench, coverage, mutants, gatesim 24 of 24, equiv, rtl, crossings, grid, placement, power among them), and ir, drc, lvs, clocks (port skew 78.8 ps, clock slew 68.3 ps), levels and record fail (record since written: 559.77 mW), size, routing, slack, electrical and goals open (`signoff/pending`); top, run 29 (`make signoff` from a clean checkout, whole, on 52574a0): SIGNOFF FAIL, 19 checks pass (bench, coverage, mutants, gatesim 24 of 24, equiv, rtl, crossings, grid, placement, power, macros, lock among them); slack (-11.4 ps, -0.2 ps), routing (246 markers), lvs (14 shorts), drc (7 markers in 2 rules), size (45,388 cells) and goals (the literal and sequence rates) stand open on their pending rows and levels on the slice's FAIL; ir, clocks and electrical fail only on pending rows of run 26 that nothing fails under any more (since removed), and record on its figures, which `signoff run signoff/sce_top.toml --only bench,size,placement,routing,power,slack,exceptions,goals,record --record` has since written to `runs/signoff.csv` from the same databases (the same setup, hold and power figures, 556.29 mW) | runs 25, 26 and 29 |
+| Sign-off | SIGNOFF PASS at both levels in both modes | slice, run 34 (`make -j 2 signoff` from a clean checkout of 027c3b3, whole): SIGNOFF FAIL, 21 checks pass (routing, drc, lvs, gatesim 24 of 24, bench, coverage, mutants, equiv, crossings, grid, power, macros, placement among them); slack fails on hold (-3.6 ps at SS, -2.8 ps at FF, input port paths) and on the old setup row that nothing fails under any more (since removed), size on 77,015 cells against 75,000, record on the new figures (not yet recorded); clocks (port skew 79.0 ps), electrical (3 slew pins), ir (1.17% and 1.11%) and rtl open on their pending rows; the top of run 34 was in its detailed route when this was written; slice, run 29 (`make signoff` from a clean checkout, whole, on 52574a0): SIGNOFF FAIL, 21 checks pass (routing, drc, lvs, gatesim 24 of 24, bench, coverage, mutants, equiv, crossings, grid, power among them); slack (-62.9 ps, -2.1 ps), clocks (port skew 83.9 ps), electrical (14 slew pins), ir (0.95% and 1.16%) and rtl open on their pending rows, and record fails on the setup figure (since recorded); lock was not applicable in that run's folder and passes in a run of its own on the same checkout; slice, run 27 (whole, on 74c071d's checkout): SIGNOFF FAIL, 19 checks pass; slack, clocks (port skew 83.9 ps), electrical (25 slew pins) and record fail (record since written), ir (0.95% and 1.16%) and rtl open, and routing, drc and lvs fail only on their pending rows, which nothing fails under and which are now removed; slice, run 25: SIGNOFF FAIL, 18 checks pass; top, run 26, whole on its routed database and GDS: SIGNOFF FAIL, 19 checks pass (bench, coverage, mutants, gatesim 24 of 24, equiv, rtl, crossings, grid, placement, power among them), and ir, drc, lvs, clocks (port skew 78.8 ps, clock slew 68.3 ps), levels and record fail (record since written: 559.77 mW), size, routing, slack, electrical and goals open (`signoff/pending`); top, run 29 (`make signoff` from a clean checkout, whole, on 52574a0): SIGNOFF FAIL, 19 checks pass (bench, coverage, mutants, gatesim 24 of 24, equiv, rtl, crossings, grid, placement, power, macros, lock among them); slack (-11.4 ps, -0.2 ps), routing (246 markers), lvs (14 shorts), drc (7 markers in 2 rules), size (45,388 cells) and goals (the literal and sequence rates) stand open on their pending rows and levels on the slice's FAIL; ir, clocks and electrical fail only on pending rows of run 26 that nothing fails under any more (since removed), and record on its figures, which `signoff run signoff/sce_top.toml --only bench,size,placement,routing,power,slack,exceptions,goals,record --record` has since written to `runs/signoff.csv` from the same databases (the same setup, hold and power figures, 556.29 mW) | runs 25, 26 and 29 |
 
 `COPY_BYTES` is 16. The first synthesis of the slice at 32 counted 138,469
 cells, and 16 is the value in the allowed range of 16 to 32 that comes nearest
@@ -173,11 +174,16 @@ Closed:
 Open (see `signoff/pending`, `doc/design_review.rst` and `runs/`):
 
 - Neither level is signed off on the RTL of 027c3b3. Run 34
-  (`runs/34_lz4_token_reads.rst`) routed the slice with no marker and
-  reads +0.8 ps setup and 0.0 ps hold on its first post-route round's
-  estimate (-51.2 ps and -3.8 ps on the route's extraction); its second
-  round, views, GDS, the top and both sign-offs had not run when this was
-  written. The slice's data inputs have a minimum delay of 20 ps (commit
+  (`runs/34_lz4_token_reads.rst`) routed the slice with no marker, and
+  its whole sign-off fails only on small hold misses at input port paths
+  (-3.6 ps at SS, -2.8 ps at FF), on the size check (77,015 cells against
+  75,000) and on figures not yet recorded, with rtl, ir, clocks and
+  electrical open on their pending rows. The post-route rounds repair
+  hold with no margin, and sign-off's extraction reads those port paths
+  a few ps worse; a hold round on sign-off's parasitics has not been
+  run. The top of run 34 read -106.2 ps on its repaired global routes
+  (worst from `rst_n` to the reset synchronizer's second stage) and was
+  in its detailed route when this was written. The slice's data inputs have a minimum delay of 20 ps (commit
   1e8ea5e, the least clock-to-output of the driving column stage
   register), and its input registers stand on the main tree (commit
   8dbefba), after run 32's global routes ended at -352.3 ps on input port
