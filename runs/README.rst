@@ -1737,6 +1737,28 @@ count. Every run after the first read the RTL with
      - 0
      - 
      - ``34_lz4_token_reads``
+   * - 34
+     - slice
+     - 81,319
+     - two post-route rounds, final database (whole sign-off: setup met, hold -3.6 ps at SS)
+     - 0.9
+     - 0.00
+     - 0.1
+     - 
+     - 0
+     - 
+     - ``34_lz4_token_reads``
+   * - 34
+     - top
+     - 49,198
+     - repaired global routes, on run 34's slice views
+     - -106.2
+     - -0.17
+     - 10.0
+     - 
+     - 
+     - 
+     - ``34_lz4_token_reads``
 
 Rows 7a to 7c, 7e and 7f each placed the slice with the changes of one
 group of units alone, and rows 12a to 12d placed the merge of those groups.
