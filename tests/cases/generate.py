@@ -13,10 +13,10 @@ ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT))
 
 from model import Engine  # noqa: E402
-from model import huffman, lz4_format  # noqa: E402
+from model import fse, huffman, lz4_format  # noqa: E402
 from model.errors import NAMES  # noqa: E402
 from model.packets import END_LINE, input_lines, output_lines, split_frames  # noqa: E402
-from model.zstd_encoder import ZstdFrameBuilder, find_commands  # noqa: E402
+from model.zstd_encoder import ZstdFrameBuilder, find_commands, huffman_literals_header  # noqa: E402
 from model.zstd_format import LITERAL_LENGTH_CODES, MATCH_LENGTH_CODES  # noqa: E402
 
 SEED = 0x5CE1
@@ -812,6 +812,26 @@ def error_scenarios(rng):
     damaged = bytearray(packets[2])
     damaged[-2] = 0
     scenarios.append(("Huffman stream without its end marker", packets[:2] + [bytes(damaged)] + good_frame(), [1]))
+
+    # CORRUPT: FSE-compressed Huffman tree of one weight symbol with the whole table. Its states
+    # read no bits, so the weight stream never runs out and only the limit of 255 weights ends it.
+    weight_stream = bytes([0x00, 0x00, 0x00, 0x01])
+    description = fse.write_counts([0, 32], 5) + weight_stream
+    literal_stream = bytes([0x5A, 0x80])
+    section = huffman_literals_header(2, 1, 64, 1 + len(description) + len(literal_stream))
+    body = section + bytes([len(description)]) + description + literal_stream + bytes([0x00])
+    builder = ZstdFrameBuilder(window_log=12)
+    builder.raw(good[:200])
+    builder.blocks.append((2, body, len(body)))
+    scenarios.append(("Huffman tree of more than 255 weights", builder_packets(builder) + good_frame(), [1]))
+
+    # CORRUPT: three-byte sequence count and RLE tables that leave no byte for the bitstream.
+    # A decoder that places the bitstream two bytes early reads the RLE symbols as one and then
+    # decodes 32,512 sequences without history.
+    body = bytes([0x00]) + bytes([0xFF, 0x00, 0x00, 0x54, 0x00, 0x00, 0x01])
+    builder = ZstdFrameBuilder(window_log=12)
+    builder.blocks.append((2, body, len(body)))
+    scenarios.append(("three-byte sequence count with no bitstream", builder_packets(builder) + good_frame(), [1]))
 
     # CORRUPT: LZ4 token cut short, after some output
     data = text(rng, 600)
