@@ -799,6 +799,15 @@ def error_scenarios(rng):
     scenarios.append(("block packet shorter than its header",
                       [packets[0], packets[1][:-1], packets[2]] + good_frame(), [1]))
 
+    # CORRUPT: a compressed block of 8,192 bytes, which with its header fills the staging ring
+    # exactly, and a last beat of ten bytes over its header that the ring must drop
+    builder = ZstdFrameBuilder(window_log=13)
+    builder.compressed([], bytes((7 * i) & 0xFF for i in range(8188)), "raw")
+    packets = builder_packets(builder)
+    assert len(packets[1]) == 8195
+    scenarios.append(("block packet over its header behind a full ring",
+                      [packets[0], packets[1] + bytes(10)] + good_frame(), [1]))
+
     # CORRUPT: block over the maximum size of a 1 KB window
     builder = ZstdFrameBuilder(window_log=10)
     builder.raw(noise(rng, 1500))
