@@ -159,6 +159,10 @@ unit. The bench fails when a stream is still bound after 40,000 cycles.
        output, spill and fill interfaces (DR-07). After the last, a decode of
        LZ4 frames on every slice that reads the directory while a fill is
        held and pulses ``rst_n`` in test mode (see `Directory checks`_).
+       Last come twelve resets, each followed by a frame header on slice 0
+       and its raw block 40 to 73 cycles later. Because the swap count runs
+       while the slice waits for the block, ``SWAP_MAX[0]`` less the
+       cycles between the two packets must read the same every time.
    * - ``workload``
      - workload
      - The match-copy workload from a drained engine, after a swap of the

@@ -1005,7 +1005,7 @@ module sce_tb;
   endfunction
 
   // Packet of bytes for one stream, as the host would send it
-  function automatic void send_bytes(logic [5:0] stream, logic [7:0] bytes[$]);
+  function automatic void send_bytes(logic [5:0] stream, logic [7:0] bytes[$], int tag = 0);
     vec_t words[$];
     for (int first = 0; first < bytes.size(); first += 32) begin
       logic [255:0] data;
@@ -1019,7 +1019,7 @@ module sce_tb;
       words.push_back(make_in_word(data, keep, stream, first + 32 >= bytes.size(), 1'b0));
     end
     stream_used[stream] = 1;
-    u_input.push_packet(words, 0, 0);
+    u_input.push_packet(words, tag, 0);
   endfunction
 
   function automatic void expect_error_beat(logic [5:0] stream, logic [7:0] code);
@@ -2039,6 +2039,41 @@ module sce_tb;
       send_lz4_end(6'(20 + i));
     end
     wait_drained(DRAIN_LIMIT);
+    test_swap_wait();
+  endtask
+
+  // The swap count runs while the slice waits for the new stream's first block, so SWAP_MAX must
+  // follow that block's arrival cycle for cycle. After each reset stream 5 binds to slice 0, and
+  // its raw block is queued 40 to 73 cycles after its frame header is taken.
+  task automatic test_swap_wait();
+    longint wait_cycles;
+    logic [31:0] value;
+    longint offset;
+    longint first_offset;
+    for (int i = 0; i < 12; i++) begin
+      reset_engine(8);
+      set_ideal();
+      send_bytes(6'd5, '{8'h28, 8'hB5, 8'h2F, 8'hFD, 8'h20, 8'h05}, 900 + 2 * i);
+      while (!u_input.tag_accepted(900 + 2 * i)) begin
+        @(posedge clk);
+      end
+      repeat (40 + 3 * i) @(posedge clk);
+      send_bytes(6'd5, '{8'h29, 8'h00, 8'h00, 8'h68, 8'h65, 8'h6C, 8'h6C, 8'h6F}, 901 + 2 * i);
+      u_output.expect_word(make_exp_word({216'h0, 40'h6F_6C_6C_65_68}, 32'h1F, 6'd5, 1'b1, KIND_DATA));
+      expect_blocks += 2;
+      wait_drained(DRAIN_LIMIT);
+
+      reg_read(REG_SWAP_MAX, value);
+      wait_cycles = u_input.tag_cycle[901 + 2 * i] - u_input.tag_cycle[900 + 2 * i];
+      offset = longint'(value) - wait_cycles;
+      note($sformatf("block %0d cycles behind its frame header: SWAP_MAX[0] %0d", wait_cycles, value));
+      if (i == 0) begin
+        first_offset = offset;
+      end else if (offset != first_offset) begin
+        bench_fail($sformatf("SWAP_MAX[0] reads %0d with the block %0d cycles behind the header, %0d more than the wait where the first read %0d more",
+                             value, wait_cycles, offset, first_offset));
+      end
+    end
   endtask
 
   // Slice control cases: slot release and frame starts against swaps
