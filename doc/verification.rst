@@ -142,13 +142,14 @@ unit. The bench fails when a stream is still bound after 40,000 cycles.
        stream goes first, so that every stream is spilled when its slice
        moves on and filled when it resumes. Every slice gets one frame with
        a block of exactly its window size (1,920 bytes) and one with a block
-       a byte over it, which must fail with ``CORRUPT``. Then come corrupt
-       input and window-limit errors, each followed by a good frame. The
-       corrupt input includes a compressed block of 8,192 bytes whose
-       packet fills the staging ring and ends with a beat of ten bytes too
-       many, an FSE-compressed Huffman tree whose weight states read no
-       bits, so only the limit of 255 weights ends it, and a three-byte
-       sequence count followed by RLE tables and no bitstream.
+       a byte over it, which must fail with ``CORRUPT``, followed by two
+       single-segment frames with content sizes of one and two bytes. Then
+       come corrupt input and window-limit errors, each followed by a good
+       frame. The corrupt input includes a compressed block of 8,192 bytes
+       whose packet fills the staging ring and ends with a beat of ten
+       bytes too many, an FSE-compressed Huffman tree whose weight states
+       read no bits, so only the limit of 255 weights ends it, and a
+       three-byte sequence count followed by RLE tables and no bitstream.
        These streams are sent in groups: the failing stream with the fewest
        beats alone, then eight, then the rest, and after each group
        ``ERROR_STATUS`` and ``ERROR_STREAM`` are read and cleared.

@@ -1037,6 +1037,17 @@ module sce_tb;
     u_output.expect_word(make_exp_word({216'h0, 40'h6F_6C_6C_65_68}, 32'h1F, stream, 1'b1, KIND_DATA));
   endfunction
 
+  // Single-segment Zstandard frame of 300 raw bytes, whose content size takes two bytes
+  function automatic void send_sized_frame(logic [5:0] stream);
+    logic [7:0] content[$];
+    for (int i = 0; i < 300; i++) begin
+      content.push_back(8'(13 * i + 5));
+    end
+    send_bytes(stream, '{8'h28, 8'hB5, 8'h2F, 8'hFD, 8'h60, 8'h2C, 8'h00});
+    send_bytes(stream, {8'h61, 8'h09, 8'h00, content});
+    expect_bytes(stream, content);
+  endfunction
+
   // Data packet of one block's bytes, as the engine should send it
   function automatic void expect_bytes(logic [5:0] stream, logic [7:0] bytes[$]);
     for (int first = 0; first < bytes.size(); first += 32) begin
@@ -1515,7 +1526,8 @@ module sce_tb;
 
     // A raw block of every stream first, so that each stream is spilled when its slice moves on and
     // filled when it resumes. Then an RLE block and a closing raw block that may be empty, stream
-    // after stream.
+    // after stream. A stream whose block fails follows with two single-segment frames, whose
+    // windows come from content sizes of one and two bytes.
     for (int i = 0; i < STREAMS; i++) begin
       send_simple_block(6'(order[i]), 0, 0, 1 + (i * 37) % 61, 1);
     end
@@ -1526,6 +1538,7 @@ module sce_tb;
         send_simple_block(6'(order[i]), 1, 1, 1409, 0);
         expect_error_beat(6'(order[i]), 8'd1);
         send_hello(6'(order[i]));
+        send_sized_frame(6'(order[i]));
         continue;
       end else begin
         send_simple_block(6'(order[i]), 1, 0, 1 + (i * 53) % 200, 1);
