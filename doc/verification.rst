@@ -142,10 +142,16 @@ unit. The bench fails when a stream is still bound after 40,000 cycles.
        stream goes first, so that every stream is spilled when its slice
        moves on and filled when it resumes. Every slice gets one frame with
        a block of exactly its window size (1,920 bytes) and one with a block
-       a byte over it, which must fail with ``CORRUPT``. Then come corrupt
-       input and window-limit errors, each followed by a good frame. These
-       streams are sent in groups: the failing stream with the fewest beats
-       alone, then eight, then the rest, and after each group
+       a byte over it, which must fail with ``CORRUPT``, followed by two
+       single-segment frames with content sizes of one and two bytes. Then
+       come corrupt input and window-limit errors, each followed by a good
+       frame. The corrupt input includes a compressed block of 8,192 bytes
+       whose packet fills the staging ring and ends with a beat of ten
+       bytes too many, an FSE-compressed Huffman tree whose weight states
+       read no bits, so only the limit of 255 weights ends it, and a
+       three-byte sequence count followed by RLE tables and no bitstream.
+       These streams are sent in groups: the failing stream with the fewest
+       beats alone, then eight, then the rest, and after each group
        ``ERROR_STATUS`` and ``ERROR_STREAM`` are read and cleared.
    * - ``config_reset``
      - swap
@@ -154,6 +160,10 @@ unit. The bench fails when a stream is still bound after 40,000 cycles.
        output, spill and fill interfaces (DR-07). After the last, a decode of
        LZ4 frames on every slice that reads the directory while a fill is
        held and pulses ``rst_n`` in test mode (see `Directory checks`_).
+       Last come twelve resets, each followed by a frame header on slice 0
+       and its raw block 40 to 73 cycles later. Because the swap count runs
+       while the slice waits for the block, ``SWAP_MAX[0]`` less the
+       cycles between the two packets must read the same every time.
    * - ``workload``
      - workload
      - The match-copy workload from a drained engine, after a swap of the
