@@ -531,6 +531,51 @@ with 26 and of accuracy 6 with 52, so such tables are a known miss. The
 rate runs time LZ4 tokens whose literals and match each fit one copier
 chunk, and longer tokens run at the copier's rate.
 
+Mutants that survive the twelve runs on the RTL of 027c3b3, with the bench
+of commit b0f314c:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Why no run catches it
+   * - ``sce_table_rebuild.sv``, ``job_type == JOB_HEADER`` stuck at 1
+       (slice)
+     - It only delays the end of a table restore while a Huffman weight
+       description is parsed. The output is the same, and the swap bound
+       is an upper bound in that case.
+   * - ``sce_slice_ctrl.sv``, ``flight_count != 0`` stuck at 1 (slice)
+     - The copier reports a command done exactly once for each command that
+       it took, so the count is never 0 when the report comes.
+   * - ``sce_table_rebuild.sv``, bit 1 of ``tag_valid`` after
+       ``header_claim`` stuck at 0 (top)
+     - It restores the offset table once more from its descriptor, which
+       builds the same table. Only the timing changes.
+   * - ``sce_clock_gate.sv``, ``test_enable`` stuck at 0 (top)
+     - It acts only while ``scan_en`` is 1.
+   * - ``sce_copy_output.sv``, ``match_high[3]`` stuck at 0 in the capture
+       select (top)
+     - The lanes that it stops capturing are read back from the window,
+       which holds the same bytes. The workload run was the same cycle for
+       cycle with it.
+   * - ``sce_slice_ctrl.sv``, ``rst_n`` stuck at 1 for ``swap_out_spill``
+       (top)
+     - ``swap_out_spill`` is written together with ``swap_start`` every
+       time, and reset clears ``swap_start``, so its value in reset is never
+       used.
+   * - ``sce_table_rebuild_fse.sv``, ``row_last || spread_last`` stuck at 1
+       for the weight table's enable (top)
+     - It adds reads of a Huffman table row that nothing uses while the
+       weight table is built.
+   * - ``sce_table_rebuild_fse.sv``, ``dump_valid`` stuck at 0 in
+       ``visit_ready`` (top)
+     - A miss. It corrupts a saved row of FSE counts when the Huffman fill
+       holds the descriptor port in the cycle that the row is due, and a
+       later restore then builds a wrong table. ``swap8`` passes through
+       that path but never meets that cycle on slice 3, and no input at the
+       ports was found that aims at it.
+
 Project checks
 --------------
 
