@@ -1859,4 +1859,7 @@ Changes after the freeze:
   (merged at commit 027c3b3, run 34), for the failing test
   ``lz4_literal_rate``: tokens with literal runs of 2 to 20 took 4.4 to
   9.6 cycles on the RTL of 9e43a0a. The regression run
-  ``lz4_long_literals`` fails on that RTL too and passes on 027c3b3.
+  ``lz4_long_literals`` fails on that RTL too and passes on 027c3b3. The
+  errors and config_reset runs of commit b0f314c now catch the two
+  survivors named above and two older ones, and the Verification
+  chapter's Known limits list the rest.
