@@ -93,7 +93,7 @@ that run has been made. The run records give the figures.
      - A swap starts only when B's block is ready in the ring, and B's first
        symbol needs no history.
      - ``test=swap2``, ``test=swap8``
-     - Passed at commit 0f8cb2b, longest swap 274 cycles. Open: a swap to a block with raw literals and three FSE tables at their largest takes about 2,987 cycles (table-rebuild chapter)
+     - Passed at commit 0f8cb2b, longest swap 274 cycles. Open: a swap to a block with raw literals and three FSE tables at their largest takes up to 3,129 cycles (Table rebuild, Meeting the bound)
    * - DR-10
      - Boundary registers, column stages and skid buffers put the top at
        about 16,000 cells against its 12,000 estimate.
