@@ -201,6 +201,22 @@ The worst path on the repaired global routes runs from ``rst_n`` to the
 reset synchronizer's second stage. The top's detailed route started at
 eight threads and had not ended when this was written.
 
+Trial: a third round with a hold margin
+---------------------------------------
+
+A scratch copy of the final slice ran a third post-route round on the
+second round's database and extraction, with a hold margin of 6 ps
+(``ECO_ROUND=3 ECO_HOLD_MARGIN=6``, four threads)::
+
+    eco: round 3 on eco2.odb
+    eco: before repair, setup WNS 0.9 ps, TNS 0.0 ps at ss, hold WNS 0.1 ps at ff
+    eco: after repair, setup WNS 0.9 ps, TNS 0.0 ps at ss, hold WNS 6.0 ps at ff, on the parasitics read
+    eco: 87 cells added, 94584 kept in place
+
+Its detailed route of the 174 changed nets had not ended when this was
+written, so neither its markers nor sign-off's hold on it are known. The
+flow is unchanged.
+
 Not run
 -------
 
