@@ -213,13 +213,22 @@ second round's database and extraction, with a hold margin of 6 ps
     eco: after repair, setup WNS 0.9 ps, TNS 0.0 ps at ss, hold WNS 6.0 ps at ff, on the parasitics read
     eco: 87 cells added, 94584 kept in place
 
-Its detailed route of the 174 changed nets had not ended when this was
-written, so neither its markers nor sign-off's hold on it are known. The
-flow is unchanged.
+Its detailed route of the 174 changed nets ended with no marker. Sign-off's
+slack check alone on that database (``signoff run signoff/sce_slice.toml
+-D database=trial_eco3 --only slack``) read::
+
+    fail hold/func/FF: -0.002895 ns (at least 0), blk_data[181] to blk_data_q[181]$_DFF_P_/D; 2 of 22596 endpoints miss, by 0.003822 ns in all
+    figures: period_ns=1.176 setup_slack_ns=0.000985 hold_slack_ns=-0.002895
+
+Hold at SS and TT now passes, and at FF 2 endpoints miss by 2.9 ps where
+11 missed by 2.8 ps. Sign-off's extraction reads these port paths about
+9 ps worse at FF than the round's own estimate. A round on sign-off's own
+parasitics (the post-route stage's ``ECO_SPEF_DIR``) was not tried, and
+the flow is unchanged.
 
 Not run
 -------
 
-A hold round on sign-off's parasitics, the top's route and post-route
+A hold round on sign-off's parasitics, the whole sign-off of the trial round, the top's route and post-route
 rounds, its views and GDS, the top's sign-off, and the project's own
 checks on either level.

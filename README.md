@@ -180,8 +180,9 @@ Open (see `signoff/pending`, `doc/design_review.rst` and `runs/`):
   75,000) and on figures not yet recorded, with rtl, ir, clocks and
   electrical open on their pending rows. The post-route rounds repair
   hold with no margin, and sign-off's extraction reads those port paths
-  a few ps worse; a hold round on sign-off's parasitics has not been
-  run. The top of run 34 read -106.2 ps on its repaired global routes
+  a few ps worse. A trial third round with a 6 ps hold margin routed
+  clean and left 2 endpoints at -2.9 ps at FF in sign-off's slack check;
+  a round on sign-off's own parasitics has not been run. The top of run 34 read -106.2 ps on its repaired global routes
   (worst from `rst_n` to the reset synchronizer's second stage) and was
   in its detailed route when this was written. The slice's data inputs have a minimum delay of 20 ps (commit
   1e8ea5e, the least clock-to-output of the driving column stage
