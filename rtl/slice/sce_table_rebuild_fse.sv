@@ -174,8 +174,11 @@ module sce_table_rebuild_fse #(
   logic row_last;
   logic [WIDTH-1:0] pack;
 
+  // Once every symbol has been visited and placed, the spread goes on through
+  // the positions left in spread order, all of them above the spread, so that
+  // the row that holds the last placements is written at the last position.
   assign spread_skip = spread_u > high;
-  assign spread_emit = phase == SPREAD && spread_left != 10'd0 && spread_j != size;
+  assign spread_emit = phase == SPREAD && spread_j != size && (spread_left != 10'd0 || visits_done);
   assign spread_last = spread_emit && spread_j == size - 10'd1;
   assign row_last = slot_of(spread_j, slot_bits) == INDEX_BITS'((10'd1 << slot_bits) - 10'd1);
   assign visits_done = next_symbol == symbol_total || (spread_j == size && lows_seen == low_total);
@@ -359,7 +362,7 @@ module sce_table_rebuild_fse #(
               lows_seen <= lows_seen + 6'd1;
             end
           end
-          if (visits_done && (spread_left == 10'd0 || spread_j == size) && !row_pending) begin
+          if (visits_done && spread_j == size && !row_pending) begin
             phase <= ENTRIES;
             entry_u <= '0;
             entry_j <= '0;
