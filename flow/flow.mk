@@ -37,9 +37,13 @@ SLICE_ROUTE_ITERATIONS ?= 10
 # stage, GDS and sign-off follow within a working session.
 TOP_ROUTE_ITERATIONS ?= 8
 # The earlier stages leave a hold margin, so the routed database is repaired
-# for real misses only, with a few setup iterations to keep the ECO small
+# for real misses, with a few setup iterations to keep the ECO small. The
+# rounds time ss and ff in one session, where the port budgets refer to
+# one register for both corners, and sign-off picks one a corner: on run
+# 34's slice that put the rounds' hold within 0.9 ps of sign-off's, so the
+# rounds keep 2 ps.
 ECO_ITERATIONS ?= 10
-ECO_HOLD_MARGIN ?= 0
+ECO_HOLD_MARGIN ?= 2
 ECO_SPEF_DIR ?=
 # Rounds of the post-route stage at each level (1 or 2). The second repairs
 # the first's routed database on its own extraction, since the first

@@ -25,21 +25,28 @@ file delete -force $report_dir/eco${round}_drc.rpt
 set top_layer [expr {$design eq "sce_slice" ? "M6" : "M7"}]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
-# Read the constraints, then the routed parasitics: sign-off's own
-# extraction when a run has left it, else the route stage's. The SPEF comes
-# after the constraints, because a load set later is timed wrongly until the
-# SPEF is read again.
-read_sdc flow/sdc/$design.func.sdc
-foreach corner $corners {
-    if {$::env(ECO_SPEF_DIR) ne "" && $round == 1} {
-        read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
-    } else {
-        read_spef -corner $corner $source_spef
+# Read the routed parasitics, sign-off's own extraction when a run has left
+# it, else the route stage's, then the constraints, then the parasitics
+# again. The port budgets refer to the register at the mean clock arrival,
+# which the constraints pick on the timing they are read on: read before the
+# SPEF, they picked one clocked some 6 ps late, and the slice's port paths
+# read +2.1 ps of hold where sign-off read -3.6 ps (run 34). A load set by
+# the constraints is timed wrongly until the SPEF is read again.
+proc read_parasitics {} {
+    foreach corner $::corners {
+        if {$::env(ECO_SPEF_DIR) ne "" && $::round == 1} {
+            read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
+        } else {
+            read_spef -corner $corner $::source_spef
+        }
     }
 }
+read_parasitics
+read_sdc flow/sdc/$design.func.sdc
+read_parasitics
 puts "eco: parasitics from [expr {$::env(ECO_SPEF_DIR) ne "" && $round == 1 ? $::env(ECO_SPEF_DIR) : [file tail $source_spef]}]"
-puts [format "eco: before repair, setup WNS %.1f ps, TNS %.1f ps at ss, hold WNS %.1f ps at ff" \
-    [worst_slack -max -corner ss] [total_negative_slack -max -corner ss] [worst_slack -min -corner ff]]
+puts [format "eco: before repair, setup WNS %.1f ps, TNS %.1f ps at ss, hold WNS %.1f ps at ss and %.1f ps at ff" \
+    [worst_slack -max -corner ss] [total_negative_slack -max -corner ss] [worst_slack -min -corner ss] [worst_slack -min -corner ff]]
 
 # Note each net's pins and their places, to find the nets that the repair
 # touches, and each cell's master, to find the cells that it resizes
@@ -101,8 +108,8 @@ if {$round == 1} {
 } else {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 }
-puts [format "eco: after repair, setup WNS %.1f ps, TNS %.1f ps at ss, hold WNS %.1f ps at ff, on the parasitics read" \
-    [worst_slack -max -corner ss] [total_negative_slack -max -corner ss] [worst_slack -min -corner ff]]
+puts [format "eco: after repair, setup WNS %.1f ps, TNS %.1f ps at ss, hold WNS %.1f ps at ss and %.1f ps at ff, on the parasitics read" \
+    [worst_slack -max -corner ss] [total_negative_slack -max -corner ss] [worst_slack -min -corner ss] [worst_slack -min -corner ff]]
 
 # Legalize only the new and resized cells. Every other cell is locked in
 # place, so that its wires stay valid.

@@ -16,6 +16,12 @@ puts "finish: wrote final.def and final.v"
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
+
+# Read the constraints between two reads of the SPEF, as in eco.tcl, so
+# that the port budgets refer to the register that sign-off picks
+foreach corner $corners {
+    read_spef -corner $corner $build_dir/final.spef
+}
 read_sdc flow/sdc/$design.func.sdc
 foreach corner $corners {
     read_spef -corner $corner $build_dir/final.spef
@@ -25,7 +31,7 @@ report_checks -path_delay min -group_path_count 20 -digits 1 -corner ff > $repor
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final_electrical.txt
 report_clock_skew -setup -corner ss -digits 1 > $report_dir/final_skew.txt
 puts [format "finish: setup WNS %.1f ps, TNS %.1f ps at ss" [worst_slack -max -corner ss] [total_negative_slack -max -corner ss]]
-puts [format "finish: hold WNS %.1f ps at ff" [worst_slack -min -corner ff]]
+puts [format "finish: hold WNS %.1f ps at ss and %.1f ps at ff" [worst_slack -min -corner ss] [worst_slack -min -corner ff]]
 report_design_area
 
 # Count the router's remaining markers, from the last route of the rounds
