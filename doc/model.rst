@@ -415,4 +415,6 @@ offset within 8,192 bytes. Every frame written this way is decoded by the
 stops if the result differs from the intended bytes. The one exception is the
 last block of each table frame, which the library refuses. ``fse_fine`` tables
 take the largest accuracy that their field allows, and an ``fse_low`` tree
-gives a weight that occurs once a count of less than one.
+gives a weight that occurs once a count of less than one. A table's
+normalized counts can also be given outright (``counts``), and its accuracy
+then follows from their sum.

@@ -132,7 +132,7 @@ class ZstdFrameBuilder:
 
     # Compressed blocks
     def compressed(self, commands, trailing=b"", literals_mode="huffman", streams=4,
-                   tree="fse", modes=None, new_offsets=False, alphabet=b""):
+                   tree="fse", modes=None, new_offsets=False, alphabet=b"", counts=None):
         """Add a compressed block.
 
         commands is a list of (literals, offset, match length). Offsets that
@@ -140,6 +140,8 @@ class ZstdFrameBuilder:
         The Huffman code also covers the bytes of alphabet, and an "fse_wide"
         table every code of its field, so that later blocks can repeat them.
         An "fse_fine" table takes the largest accuracy that its field allows.
+        counts gives a field's normalized counts outright, for an "fse" table
+        whose accuracy follows from their sum.
         """
         modes = modes or {}
         literals = b"".join(c[0] for c in commands) + bytes(trailing)
@@ -156,7 +158,7 @@ class ZstdFrameBuilder:
                 self.content.append(self.content[-offset])
         self.content += trailing
         body = self._literals_section(literals, literals_mode, streams, tree, alphabet)
-        body += self._sequences_section(sequences, modes)
+        body += self._sequences_section(sequences, modes, counts or {})
         self.blocks.append((2, body, len(body)))
         self.modes["block_compressed"] += 1
         return body
@@ -214,7 +216,7 @@ class ZstdFrameBuilder:
         section = description + encoded
         return huffman_literals_header(kind, streams, len(literals), len(section)) + section
 
-    def _sequences_section(self, sequences, modes):
+    def _sequences_section(self, sequences, modes, given_counts):
         if not sequences:
             return b"\0"
         codes = {"literal_length": [], "offset": [], "match_length": []}
@@ -255,7 +257,11 @@ class ZstdFrameBuilder:
                     frequencies = [f + 1 for f in frequencies]
                     accuracy = WIDE_ACCURACY[name]
                 mode = "fse"
-                counts = fse.normalize(frequencies, accuracy, allow_low=True)
+                if name in given_counts:
+                    counts = list(given_counts[name])
+                    accuracy = sum(abs(count) for count in counts).bit_length() - 1
+                else:
+                    counts = fse.normalize(frequencies, accuracy, allow_low=True)
                 tables[name] = fse.build_table(counts, accuracy)
                 descriptions += fse.write_counts(counts, accuracy)
             else:
