@@ -1111,11 +1111,80 @@ def case_lz4_long_literals(rng):
     return case
 
 
+# Tables of every symbol but one at -1: field, accuracy, symbols, count of the other symbol
+LOW_SYMBOL_TABLES = [
+    ("match_length", 5, 27, 6),
+    ("match_length", 6, 53, 12),
+    ("offset", 5, 32, 1),
+    ("literal_length", 5, 32, 1),
+    ("literal_length", 6, 36, 29),
+]
+
+
+def short_match_commands(rng, size, alphabet):
+    """Commands of exactly size content bytes: 60 to 150 sequences with matches of 3 to 29 bytes
+    inside the block, a quarter of them at a recent offset, and the literals cut at random
+    between the sequences and the tail."""
+    count = rng.randint(60, 150)
+    lengths = [rng.randint(3, 29) for _ in range(count)]
+    while sum(lengths) > size - 200:
+        index = rng.randrange(count)
+        lengths[index] = rng.randint(3, lengths[index])
+
+    # Literal runs, the first of at least one byte so that the first match has a source
+    budget = size - sum(lengths)
+    cuts = sorted(rng.choices(range(budget + 1), k=count))
+    runs = [high - low for low, high in zip([0] + cuts, cuts + [budget])]
+    if runs[0] == 0:
+        runs[runs.index(max(runs))] -= 1
+        runs[0] = 1
+
+    commands = []
+    recent = []
+    position = 0
+    for run, length in zip(runs, lengths):
+        position += run
+        choices = [offset for offset in recent if offset <= position]
+        if choices and rng.random() < 0.25:
+            offset = rng.choice(choices)
+        else:
+            offset = rng.randint(1, position)
+        commands.append((bytes(rng.choice(alphabet) for _ in range(run)), offset, length))
+        recent = ([offset] + recent)[:3]
+        position += length
+    trailing = bytes(rng.choice(alphabet) for _ in range(runs[-1]))
+    return commands, trailing
+
+
+def case_fse_low_symbols(rng):
+    case = Case("fse_low_symbols", "Frames whose FSE table has every symbol but one at -1, repeated in the next block",
+                ["literal_length_fse", "literal_length_repeat", "offset_fse", "offset_repeat",
+                 "match_length_fse", "match_length_repeat"])
+    in_order(case)
+    alphabet = b"etaoinshrdlu cmfwyp"
+
+    # Stream 8t + m carries mix m of table t, two blocks of 2,500 bytes in an 8 KB window
+    for table, (field, accuracy, symbols, other) in enumerate(LOW_SYMBOL_TABLES):
+        assert symbols - 1 + other == 1 << accuracy
+        for mix in range(8):
+            counts = [-1] * symbols
+            counts[rng.randrange(symbols)] = other
+            builder = ZstdFrameBuilder(window_log=13)
+            for mode in ("fse", "repeat"):
+                modes = {"literal_length": "predefined", "offset": "predefined", "match_length": "predefined"}
+                modes[field] = mode
+                commands, trailing = short_match_commands(rng, 2500, alphabet)
+                builder.compressed(commands, trailing, rng.choice(("raw", "huffman")), 4, modes=modes,
+                                   counts={field: counts})
+            case.frame(8 * table + mix, builder.frame(), builder.content)
+    return case
+
+
 CASES = [
     case_zstd_traffic, case_lz4_traffic, case_literals, case_sequences, case_swap,
     case_swap_tables, case_offsets, case_frame_boundary, case_errors, case_workload,
     case_lz4_large_block, case_zstd_window_block, case_oversize_packet, case_lz4_token_rate,
-    case_lz4_literal_rate, case_lz4_long_literals,
+    case_lz4_literal_rate, case_lz4_long_literals, case_fse_low_symbols,
 ]
 
 
