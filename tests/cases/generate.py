@@ -1111,22 +1111,25 @@ def case_lz4_long_literals(rng):
     return case
 
 
-# Tables of every symbol but one at -1: field, accuracy, symbols, count of the other symbol
+# Tables of every symbol but one at -1: field, accuracy, symbols, count of the other symbol, the
+# codes that it is drawn from, which the blocks use often, and the longest match. Matches reach
+# 42 bytes (code 35) with the accuracy-6 match length table, because only codes 32 to 35 follow
+# the last cell of its other symbol.
 LOW_SYMBOL_TABLES = [
-    ("match_length", 5, 27, 6),
-    ("match_length", 6, 53, 12),
-    ("offset", 5, 32, 1),
-    ("literal_length", 5, 32, 1),
-    ("literal_length", 6, 36, 29),
+    ("match_length", 5, 27, 6, 27, 29),
+    ("match_length", 6, 53, 12, 36, 42),
+    ("offset", 5, 32, 1, 12, 29),
+    ("literal_length", 5, 32, 1, 16, 29),
+    ("literal_length", 6, 36, 29, 16, 29),
 ]
 
 
-def short_match_commands(rng, size, alphabet):
-    """Commands of exactly size content bytes: 60 to 150 sequences with matches of 3 to 29 bytes
-    inside the block, a quarter of them at a recent offset, and the literals cut at random
+def short_match_commands(rng, size, alphabet, longest):
+    """Commands of exactly size content bytes: 60 to 150 sequences with matches of 3 to longest
+    bytes inside the block, a quarter of them at a recent offset, and the literals cut at random
     between the sequences and the tail."""
     count = rng.randint(60, 150)
-    lengths = [rng.randint(3, 29) for _ in range(count)]
+    lengths = [rng.randint(3, longest) for _ in range(count)]
     while sum(lengths) > size - 200:
         index = rng.randrange(count)
         lengths[index] = rng.randint(3, lengths[index])
@@ -1164,16 +1167,16 @@ def case_fse_low_symbols(rng):
     alphabet = b"etaoinshrdlu cmfwyp"
 
     # Stream 8t + m carries mix m of table t, two blocks of 2,500 bytes in an 8 KB window
-    for table, (field, accuracy, symbols, other) in enumerate(LOW_SYMBOL_TABLES):
+    for table, (field, accuracy, symbols, other, codes, longest) in enumerate(LOW_SYMBOL_TABLES):
         assert symbols - 1 + other == 1 << accuracy
         for mix in range(8):
             counts = [-1] * symbols
-            counts[rng.randrange(symbols)] = other
+            counts[rng.randrange(codes)] = other
             builder = ZstdFrameBuilder(window_log=13)
             for mode in ("fse", "repeat"):
                 modes = {"literal_length": "predefined", "offset": "predefined", "match_length": "predefined"}
                 modes[field] = mode
-                commands, trailing = short_match_commands(rng, 2500, alphabet)
+                commands, trailing = short_match_commands(rng, 2500, alphabet, longest)
                 builder.compressed(commands, trailing, rng.choice(("raw", "huffman")), 4, modes=modes,
                                    counts={field: counts})
             case.frame(8 * table + mix, builder.frame(), builder.content)
