@@ -34,7 +34,7 @@ ci-function-top:
 # Regression runs of the engine testbench, outside the twelve that sign-off reads
 REGRESS_RUNS := +test=slot_release +test=frame_start_order +test=lz4_large_block \
 	+test=zstd_window_block +test=oversize_packet +test=spill_fill_rate +test=lz4_token_rate \
-	+test=lz4_literal_rate +test=lz4_long_literals
+	+test=lz4_literal_rate +test=lz4_long_literals +test=fse_low_symbols
 
 regress ci-regress:
 	BUILD=$(BUILD) bash tests/bench/run.sh $(REGRESS_RUNS)

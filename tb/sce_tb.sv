@@ -3280,6 +3280,73 @@ module sce_tb;
     end
   endtask
 
+  // Zstandard frames whose FSE table gives every symbol but one a count of -1, eight frames for each
+  // of five tables. Stream 8t + k of the case carries table t, and a form is named by its table.
+  // Each frame's second block repeats the table. A raw block of another stream on the same slice
+  // comes between the two blocks, so the slice swaps the frame out and then restores the table
+  // from its descriptor. Streams 56 to 63 bind first, one to each slice, and keep their frames
+  // open, so that the frames then take the slices in turn.
+  localparam int FSE_LOW_TABLES = 5;
+  localparam int FSE_LOW_OTHERS = 56;
+
+  task automatic test_fse_low_symbols();
+    string names[FSE_LOW_TABLES];
+    int taken[$];
+    int streams[$];
+    int slices[$];
+    names = '{"match_length_5", "match_length_6", "offset_5", "literal_length_5", "literal_length_6"};
+    set_ideal();
+    load_case(0, "fse_low_symbols");
+    group_by_stream(0);
+    if (stream_order.size() != SLICES * FSE_LOW_TABLES) begin
+      bench_fail($sformatf("case fse_low_symbols has %0d streams, expected %0d", stream_order.size(), SLICES * FSE_LOW_TABLES));
+    end
+    for (int s = 0; s < SLICES * FSE_LOW_TABLES; s++) begin
+      if (stream_packets[s].size() != 3) begin
+        bench_fail($sformatf("stream %0d of case fse_low_symbols has %0d packets, expected a frame header and two blocks", s,
+                             stream_packets[s].size()));
+      end
+      if (form_taken(names[s / SLICES])) begin
+        taken.push_back(s);
+      end else begin
+        leave_out(0, s);
+      end
+    end
+    check_forms(0);
+    expect_case(0);
+
+    // Bind the other streams, then the frames
+    for (int k = 0; k < SLICES; k++) begin
+      send_bytes(6'(FSE_LOW_OTHERS + k), '{8'h28, 8'hB5, 8'h2F, 8'hFD, 8'h00, 8'h18});
+      streams.push_back(FSE_LOW_OTHERS + k);
+      slices.push_back(k);
+    end
+    for (int i = 0; i < taken.size(); i++) begin
+      send_packet(0, stream_packets[taken[i]][0], 0);
+      streams.push_back(taken[i]);
+      slices.push_back(i % SLICES);
+    end
+    wait_input_idle(0);
+    check_slices(streams, slices);
+    note($sformatf("%0d frames bound, each beside another stream on its slice", taken.size()));
+
+    // First block, the other stream's raw block, then the block that repeats the table
+    for (int i = 0; i < taken.size(); i++) begin
+      int s;
+      s = taken[i];
+      note($sformatf("stream %0d: %s table, slice %0d, blocks of %0d and %0d bytes", s, names[s / SLICES], i % SLICES,
+                     packet_length(0, stream_packets[s][1]), packet_length(0, stream_packets[s][2])));
+      send_packet(0, stream_packets[s][1], 0);
+      send_simple_block(6'(FSE_LOW_OTHERS + i % SLICES), 0, 0, 20, 1);
+      send_packet(0, stream_packets[s][2], 0);
+    end
+    for (int k = 0; k < SLICES; k++) begin
+      send_simple_block(6'(FSE_LOW_OTHERS + k), 0, 1, 0, 1);
+    end
+    expect_blocks += 2 * SLICES + taken.size();
+    wait_drained(DRAIN_LIMIT);
+  endtask
+
   // Beats of the last expected packet of a stream in a case
   function automatic int last_packet_beats(int slot, int stream);
     int beats;
@@ -3438,6 +3505,7 @@ module sce_tb;
       "lz4_token_rate": test_lz4_token_rate();
       "lz4_literal_rate": test_lz4_literal_rate();
       "lz4_long_literals": test_lz4_long_literals();
+      "fse_low_symbols": test_fse_low_symbols();
       default: bench_fail($sformatf("unknown test '%s'", test));
     endcase
     finish_run();
