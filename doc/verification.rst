@@ -173,7 +173,7 @@ unit. The bench fails when a stream is still bound after 40,000 cycles.
 Regression runs
 ---------------
 
-Nine more runs of the same bench cover faults that the twelve runs did not
+Ten more runs of the same bench cover faults that the twelve runs did not
 reach. Sign-off does not read them, because it allows twelve runs, and CI
 runs them with ``make regress``, which builds the bench and calls
 ``tests/bench/run.sh`` with their names. Each failed on the RTL before its
@@ -228,6 +228,15 @@ run on its own.
        length a stream, sent with ``s_axis_tvalid`` low in 97% of cycles for
        the short runs and 90% for the long ones, so that the slice reaches
        each run before its last byte is in the staging ring
+   * - ``fse_low_symbols``
+     - Zstandard frames whose FSE table gives every symbol but one a count
+       of -1, eight frames for each of five tables, so that every slice
+       decodes one frame of each table. The tables are match length tables of accuracy 5 and 6 (26 and
+       52 such symbols), an offset table of accuracy 5 (31) and literal
+       length tables of accuracy 5 (31) and 6 (35). A frame's second block
+       repeats its table after a raw block of another stream on the same
+       slice, so the slice restores the table from the descriptor. A form is
+       named by its table (``match_length_5``).
 
 Host models
 -----------
@@ -524,11 +533,7 @@ staging rings (the run checks this and leaves the bound out otherwise). The
 burst window of the workload is taken from the input side and from the
 counters, not observed inside the slices.
 
-No test covers FSE tables with very many less-than-one symbols. A scratch
-run of the table builder's bench built wrong entries for an offset table
-of accuracy 5 with 31 of them and for match length tables of accuracy 5
-with 26 and of accuracy 6 with 52, so such tables are a known miss. The
-rate runs time LZ4 tokens whose literals and match each fit one copier
+The rate runs time LZ4 tokens whose literals and match each fit one copier
 chunk, and longer tokens run at the copier's rate.
 
 Mutants that survive the twelve runs on the RTL of 027c3b3, with the bench
