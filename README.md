@@ -118,9 +118,10 @@ failing test (`runs/README.rst`, RTL freeze).
 
 Closed:
 
-- The nine regression runs pass on the RTL of 027c3b3 (`make regress`).
-  Seven failed on the RTL before 9e43a0a, and `lz4_literal_rate` and
-  `lz4_long_literals` failed on the RTL of 9e43a0a.
+- The ten regression runs pass on the RTL of e09acc2 (`make regress`).
+  Seven failed on the RTL before 9e43a0a, `lz4_literal_rate` and
+  `lz4_long_literals` on the RTL of 9e43a0a, and `fse_low_symbols` on
+  the RTL of 027c3b3.
 - The interface, specification, integration notes and review table
   (`doc/`), with findings DR-01 to DR-20.
 - The Python reference model, checked against the `zstandard` and `lz4`
@@ -203,12 +204,6 @@ Open (see `signoff/pending`, `doc/design_review.rst` and `runs/`):
 - LZ4 tokens whose literals or match take the copier more than one chunk
   run at the copier's rate, not at one every 3 cycles (3.61 cycles a token
   with runs of 30 to 36 literals on a scratch case).
-- A scratch run of the table builder's bench built wrong entries for FSE
-  tables with very many less-than-one symbols (an offset table of
-  accuracy 5 with 31 of them, match length tables of accuracy 5 with 26
-  and of accuracy 6 with 52). The last spread row appears never to be
-  written when only skipped positions follow the last placement. It was
-  not traced in the RTL, and no committed test covers it.
 - Sign-off on run 29's routed slice (clean checkout) fails
   (`signoff/pending`): setup -62.9 ps at SS on 3 port paths
   (blk_data[151]), hold -2.1 ps at FF on 3 port paths, 14 slew misses
@@ -314,14 +309,14 @@ Verilog, rumur (for `make model`), Python 3 with the `zstandard`, `lz4` and
 
 | Command | What it does |
 |---|---|
-| `make -j 3 ci` | The test command: model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the nine regression runs, the slice through placement with its floorplan check, and `signoff run --early` at both levels |
+| `make -j 3 ci` | The test command: model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the ten regression runs, the slice through placement with its floorplan check, and `signoff run --early` at both levels |
 | `make model` | The Murphi protocol models (outside CI) |
 | `make slice-place`, `make top-place` | The flow by stage up to placement; `-cts`, `-groute`, `-route`, `-final` and `-gds` go on at each level; see `doc/physical.rst` |
 | `make -j 2 signoff` | Both levels to GDS, `signoff run` on each (the slice's beside the top's flow), and the project's own checks; run 29 ran it to the end from a clean checkout (about 12 hours of wall time at eight threads, over two sessions) |
 | `make slice-netlist-checks`, `make top-netlist-checks` | Sign-off's logic group on an unplaced database of each level's synthesized netlist (the top with `ABSTRACT_SOURCE=floorplan` before the slice is placed); `structure` fails the unstitched scan ports |
 | `make own-checks` | The project's own checks: scan shift, four-state reset simulation, flat timing, floorplan and clock figures, IR map |
 | `bash tests/bench/run.sh` | The twelve bench runs outside `signoff` |
-| `make regress` | The nine regression runs of the same bench (also in CI) |
+| `make regress` | The ten regression runs of the same bench (also in CI) |
 | `python3 tests/cases/generate.py` | Rebuilds the test cases |
 
 CI runs `.ci/run`, which installs what the checks use and calls `make -j 3 ci`. A clean clone with an empty HOME took 19 minutes at 51c4ce1.
