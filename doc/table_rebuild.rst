@@ -155,8 +155,10 @@ description parser and then makes two passes over the table:
    occurrence into a scratch row at its spread index *j*, one position a
    cycle. The next symbol is visited while the last occurrence of the one
    before is placed, so only symbols without a normal count cost a cycle of
-   their own. The pass also collects the counts, twelve to a row, and writes
-   them into the descriptor.
+   their own. The pass ends at the last spread index, so every position
+   costs a cycle, those above the spread (the less-than-one symbols'
+   positions) included. The pass also collects the counts, twelve to a row,
+   and writes them into the descriptor.
 2. The entry pass visits the positions *u* in order. It reads the symbol
    from scratch index ``j = u * inverse(step) mod size``, gives it the next
    state of that symbol, and writes a table row when four entries (two for
@@ -280,9 +282,10 @@ controller reads its header. Otherwise the controller waits for the block's
 last beat, the counter runs through that wait, and the input stream alone
 sets its length.
 
-A restore visits every symbol of its table, each in a cycle of its own at
-worst, and reads each row of counts in two cycles (Swap schedule). It
-therefore takes at most 2.25 *size* + *S* + 2\ *R* + 4 cycles, or
+A restore passes all *size* positions of the spread, visits every symbol of
+its table, each in a cycle of its own at worst, and reads each row of counts
+in two cycles (Swap schedule). It therefore takes at most
+2.25 *size* + *S* + 2\ *R* + 4 cycles, or
 2.5 *size* + *S* + 2\ *R* + 4 for the offset table, where *S* is the
 table's symbols (36, 32 and 53), *R* its rows of counts (3, 3 and 5), and 4
 cycles start and end it. That is 190, 202 and 211 cycles for the literal
