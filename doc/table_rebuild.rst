@@ -280,7 +280,10 @@ stream's FSE tables are restored, so the counter does not pause for it. The
 bounds hold when the whole block is in the staging ring by the time the
 controller reads its header. Otherwise the controller waits for the block's
 last beat, the counter runs through that wait, and the input stream alone
-sets its length.
+sets its length. Note that a swap starts as soon as the block's first beat
+is in the ring, so a block of more than a few beats that reaches an idle
+slice is not yet whole when its header is read, even at the full input
+rate, and its reading includes the rest of its arrival.
 
 A restore passes all *size* positions of the spread, visits every symbol of
 its table, each in a cycle of its own at worst, and reads each row of counts
@@ -293,7 +296,7 @@ length, offset and match length tables at accuracy 6, and 1,198, 682 and
 1,219 at accuracies 9, 8 and 9.
 
 A block's own tree, of up to 256 weights, gives its first literal at most
-778 cycles after the descriptor read.
+781 cycles after the descriptor read.
 
 .. list-table:: Own FSE-compressed tree, descriptor read to first literal
    :header-rows: 1
@@ -309,22 +312,27 @@ A block's own tree, of up to 256 weights, gives its first literal at most
    * - Weight table: 64 positions and 13 symbol visits in the spread, 64
        entries and 8 row writes, and 6 to start and hand over
      - 155
-   * - Seek to the end of the weight stream, two word reads
-     - 10
+   * - Seek to the end of the weight stream, two word reads, or one word
+       read and a wait for the cursor's refill at the first weight
+     - 11
    * - 255 weights at one a cycle, and the queue drained
      - 257
-   * - Huffman fill: 254 short codes at one a cycle and 2 cycles for each of
-       the 8 weight rows, with the 256 row writes beside them, and 28 to set
-       up, merge and decode the first literal
-     - 298
+   * - Huffman fill: up to 256 short codes at one a cycle and 2 cycles for
+       each of the 8 weight rows, 3 to drain the scanner, and 25 to set up,
+       merge and decode the first literal. The row writes, at most 256, run
+       beside the scan and end within these cycles.
+     - 300
 
-Every cycle counts while a restore runs, and the counter pauses from the
-first cycle without a restore until the tree is ready. The reading is
-therefore also at most the restores that run before the first symbol, 8
-cycles before and after them, and a cycle for each descriptor access of the
-Huffman fill that holds a row read of a restore. There are at most 34 such
-accesses, 25 of the block's tree (9 row writes and 16 row reads) and 9 of the
-restore of the stream's saved tree that it replaces.
+A restore takes no cycle from these steps. Its row reads have the lowest
+priority on the descriptor port, below every access of the Huffman fill,
+and it does not use the description parser, the literal cursor or the
+Huffman macro. Every cycle counts while a restore runs, and the counter
+pauses from the first cycle without a restore until the tree is ready. The
+reading is therefore also at most the restores that run before the first
+symbol, 8 cycles before and after them, and a cycle for each descriptor
+access of the Huffman fill that holds a row read of a restore. There are at
+most 34 such accesses, 25 of the block's tree (9 row writes and 16 row
+reads) and 9 of the restore of the stream's saved tree that it replaces.
 
 .. list-table::
    :header-rows: 1
@@ -338,12 +346,12 @@ restore of the stream's saved tree that it replaces.
      - 645
      - 8 + 190 + 202 + 211 + 34
    * - The same block, for a stream with FSE tables of accuracy 9 and 8
-     - 778
+     - 781
      - The tree, because a restore at accuracy 9 takes more than 1,152
        cycles
    * - A block of 1 or 11 sequences with its own tree that repeats the
        literal length table
-     - 778
+     - 781
      - The tree, while the restore of that table outlasts it. A restore that
        ends first gives 97 plus the restores, for example 287 at accuracy 6
        and 431 at accuracy 7, where 55 are cycles of a restore that the
