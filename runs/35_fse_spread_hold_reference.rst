@@ -1,0 +1,86 @@
+Run 35: both levels on the RTL with the mended FSE spread
+=========================================================
+
+Commit e09acc2 mends the FSE table builder for the regression run
+``fse_low_symbols`` (merged at 4df297a). Where every symbol of a table but
+one has a normalized count of -1, the positions after the last placement
+in spread order can all lie above the spread. The spread pass left its
+phase at the last placement, and the scratch row that held it was never
+written, so the entry pass read stale symbols: wrong bytes, ``CORRUPT``
+or ``OFFSET`` error beats on the RTL of 027c3b3, in each of the four
+failing table kinds of the run. The pass now goes on to its last
+position, which costs at most one cycle for each less-than-one symbol.
+On e09acc2 the ten regression runs pass in 21.2 s and the twelve bench
+runs in 16.5 s (``make regress`` and ``tests/bench/run.sh`` on 4df297a).
+
+Run 35 is ``make -j 2 signoff FLOW_THREADS=8 SIGNOFF_JOBS=6`` in the
+clean clone of run 34, taken to e09acc2 and then to 2f1342d, whose
+post-route rounds read the constraints between two reads of the SPEF
+(below). make was stopped once during the slice's placement to take
+that commit, and went on from the placement; the slice's sign-off ran
+on 26cdfd4's checkout, whose flow and RTL are those of 2f1342d.
+
+The hold reference of the post-route rounds
+-------------------------------------------
+
+The port budgets refer to the register at the mean clock arrival, which
+the constraints pick on the timing they are read on. The rounds and the
+final report read the constraints before the SPEF, so they picked a
+register on unextracted timing. On run 34's final slice, with sign-off's
+own SPEF, the hold read (ps)::
+
+    order                          corners   ss      ff
+    constraints, then SPEF         ss ff     +2.13   +0.06
+    SPEF, constraints, SPEF        ss ff     -3.23   -3.60
+    SPEF, constraints, SPEF        one       -3.64   -2.75
+    sign-off's slack check         one       -3.6    -2.8
+
+Read after the SPEF, the rounds see what sign-off sees within 0.9 ps,
+the rest being the one reference register that two corners loaded
+together share. Commit 2f1342d reads the SPEF, the constraints and the
+SPEF again in the rounds and the final report, and repairs hold to a
+2 ps margin (``ECO_HOLD_MARGIN``). The cut layers' resistances were
+checked on the way: the routed database already carries the kit's via
+values, and an extraction with sign-off's cut settings gave the same
+SPEF byte for byte.
+
+The slice
+---------
+
+Synthesis counted 81,244 cells (81,319 in run 34), 10,012 of them flops,
+and the floorplan reads 45.9% utilization. The stages read (run 34 in
+parentheses)::
+
+    place: setup WNS -87.0 ps, TNS -6260.0 ps at ss                  (-54.7 ps)
+    cts: setup WNS -39.0 ps, TNS -466.6 ps at ss                     (-2.1 ps)
+    cts: hold WNS -11.6 ps at ff, after the branch sinks             (+3.1 ps)
+    groute: setup WNS -175.8 ps, TNS -3902.7 ps at ss                (-247.1 ps)
+    groute_repair: setup WNS -51.8 ps, TNS -399.9 ps at ss           (+2.5 ps)
+    groute_repair: hold WNS -51.7 ps at ff                           (-2.2 ps)
+    route: 134 detailed route markers                                (0)
+    eco: round 1, before repair, hold WNS -63.5 ps at ss and -64.8 ps at ff
+    eco: round 1, after repair, setup WNS -6.1 ps, hold WNS 2.1 ps at ss and 2.0 ps at ff
+    eco_route: 184 detailed route markers                            (0)
+    eco: round 2, after repair, setup WNS 2.1 ps, hold WNS 2.7 ps at ss and 2.1 ps at ff
+    eco_route: 140 detailed route markers                            (0)
+    finish: setup WNS -25.5 ps, TNS -249.9 ps at ss                  (+0.9 ps)
+    finish: hold WNS 2.6 ps at ss and 2.2 ps at ff                   (+0.1 ps at ff)
+
+The global route stage's hold repair inserted 3,664 cells, and the
+repair after it closed hold on the rest of the slice but left the
+``rst_n`` input at -51.7 ps to the reset copies ``gen_reset[0]`` and
+``gen_reset[8]``, which the first post-route round repaired.
+
+The detailed route ended at 134 markers after its ten passes (31,323,
+7,228, 5,341, 1,003, 705, 621, 571, 495, 475, 362 after each pass), all of
+them at x = 80 to 110 um and y = 0 to 10 um, in the port strip beside the
+``fill_data`` pins; the rounds' routes left 184 and 140 in the same
+place (62 shorts, 42 end-of-line keep-outs and 16 metal spacing in the
+last, 26 of the first round's 79 shorts on ``fill_data`` nets). In the
+12 um of strip from x = 88 to 100 um the first round's database holds
+1,002 cells on 156 um2 (65% of the area), 381 of them hold buffers and
+86 input buffers, beside 95 port pins (48 on M3, 47 on M5). Each input
+port register there is clocked some 60 ps after the port budgets'
+reference, so each input takes a chain of buffers to meet its minimum
+delay of 20 ps. Run 34 routed the same strip clean; run 33 left 143 of
+its 156 markers there.
