@@ -84,3 +84,32 @@ port register there is clocked some 60 ps after the port budgets'
 reference, so each input takes a chain of buffers to meet its minimum
 delay of 20 ps. Run 34 routed the same strip clean; run 33 left 143 of
 its 156 markers there.
+
+The slice's sign-off
+--------------------
+
+``signoff run signoff/sce_slice.toml`` (``make signoff``'s own call, six
+jobs, on 26cdfd4's checkout) on the final database and GDS::
+
+    SIGNOFF FAIL sce_slice (not signed off): 18 passed; failed: routing, drc, lvs, slack, record; open: size, rtl, ir, clocks, electrical
+
+Hold now passes at every corner and in both modes, and the slack check
+says that nothing fails under the pending hold row any more. Setup misses
+at SS, where the flow's final report read the same figure::
+
+    fail setup/func/SS: -0.025462 ns (at least 0), u_copier/a_q[38]$_DFFE_PN_/QN to u_sequence_cursor/remaining[11]$_SDFFE_PN0P_/D; 20 of 22596 endpoints miss, by 0.2499 ns in all
+
+The second round read +2.1 ps on the first round's extraction and the
+extraction after its own route -25.5 ps. ``routing``, ``drc`` (M4.AUX.3
+and M4.S.2 at x = 92 um, y = 3.6 um) and ``lvs`` (22 shorts, among them
+``fill_data[154]`` to a copier output net and a clock leaf of the
+copier's fill clock to four ``fill_data`` pins) all fail on the router's
+markers in the strip. Bench (15 of 15), coverage, mutants, gatesim,
+equiv, crossings, grid, power, macros and placement pass. The mutants
+check has a new control survivor, number 95, in the FSE builder's row
+padding (``lane + 1`` at line 411 of ``sce_table_rebuild_fse.sv``, bit
+2 inverted), beside 101 and 111. The open rows read: 76,934 cells
+against 75,000, IR drop 1.02% and 1.14% against 0.8%, port skew
+105.3 ps at SS against 58.8 ps (217 of 1,152 port registers over), and
+two pins at 0.332 and 0.328 ns of slew against 0.32 ns. The figures
+were not recorded, since the layout fails.
