@@ -113,3 +113,32 @@ against 75,000, IR drop 1.02% and 1.14% against 0.8%, port skew
 105.3 ps at SS against 58.8 ps (217 of 1,152 port registers over), and
 two pins at 0.332 and 0.328 ns of slew against 0.32 ns. The figures
 were not recorded, since the layout fails.
+
+The top
+-------
+
+The top's RTL is that of run 34 (49,198 cells after synthesis, floorplan
+21.5%). It started on the slice's final views while the slice's sign-off
+ran::
+
+    place: setup WNS -8.0 ps, TNS -13.0 ps at ss                     (run 34: -7.9 ps)
+    place: hold WNS -28.4 ps at ff, ideal clocks
+    cts: setup WNS -126.4 ps, TNS -8801.1 ps at ss                   (-68.8 ps)
+    cts: hold WNS 7.8 ps at ff
+    groute: setup WNS -39.3 ps, TNS -202.5 ps at ss                  (-161.8 ps)
+    groute_repair: setup WNS -125.3 ps, TNS -207.9 ps at ss          (-106.2 ps)
+    groute_repair: hold WNS 10.0 ps at ff
+
+Global routing ended with no overflow (13.43% of the resources used).
+The worst paths after the repair run from the spill and fill unit's
+reset copy (``u_spill_fill/rst_n``) to the output ports ``spill_valid``
+(-125.3 ps) and ``fill_req_valid`` (-82.6 ps), as in run 34. In run 34's
+database the gate of ``fill_req_valid`` (an AND3x4 at x = 503 um) took the
+reset copy, whose register stands at x = 530 um, through six buffers of
+the unit's reset tree and the inverter of the inverted reset at
+x = 377 um, and its output ran to the port at x = 667 um. The same path
+reads 309 ps of arrival with placement parasitics and ideal clocks, so
+most of its 745 ps on the repaired global routes is wire and tree. The
+top's detailed route began at 15:15 and had not ended when this record
+was written; its post-route rounds, GDS and sign-off are left to the
+next session.
