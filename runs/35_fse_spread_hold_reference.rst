@@ -136,9 +136,10 @@ reset copy (``u_spill_fill/rst_n``) to the output ports ``spill_valid``
 database the gate of ``fill_req_valid`` (an AND3x4 at x = 503 um) took the
 reset copy, whose register stands at x = 530 um, through six buffers of
 the unit's reset tree and the inverter of the inverted reset at
-x = 377 um, and its output ran to the port at x = 667 um. The same path
-reads 309 ps of arrival with placement parasitics and ideal clocks, so
-most of its 745 ps on the repaired global routes is wire and tree. The
-top's detailed route began at 15:15 and had not ended when this record
-was written; its post-route rounds, GDS and sign-off are left to the
-next session.
+x = 377 um, and its output ran to the port at x = 667 um; there it took
+745 ps from the clock edge on the repaired global routes. On run 35's
+repaired database, with placement parasitics and ideal clocks, the path
+to ``spill_valid`` reads 309 ps, so most of the rest is wire on the
+global routes and clock latency. The top's detailed route had not ended
+when this record was written; its post-route rounds, GDS and sign-off
+are left to a later session.
