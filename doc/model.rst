@@ -309,11 +309,13 @@ streams packet by packet.
      - 16 streams, two per slice, in a fixed order: all headers, then one
        block of each stream in turn, so that every slice swaps before each
        block. The first block brings tables of every code. The second uses a
-       treeless literal section and repeats two tables, and the third brings
-       a new Huffman tree and repeats two tables, which only the saved
-       descriptor can restore
+       treeless literal section, repeats two tables and brings an offset
+       table of all 32 codes. Codes 24, 26 and 28 of that table are at -1,
+       and so is the code that the third block sends most. The third block
+       brings a new Huffman tree and repeats two tables, which only the
+       saved descriptor can restore
      - 16
-     - 428
+     - 433
      - 624
      - 48
    * - ``offsets``

@@ -113,7 +113,11 @@ unit. The bench fails when a stream is still bound after 40,000 cycles.
      - swap_tables
      - All eight slices swap at once to streams with the largest tables,
        with ``m_axis_`` stalls and register polls. Every ``SWAP_MAX[k]``
-       must read 1 to 300.
+       must read 1 to 300. The offset table that each stream's third block
+       restores gives counts to codes 24 to 31, so its last saved row holds
+       eight fields and four of padding. A restore that loses those codes
+       moves the less-than-one code that the third block sends most, and
+       the output is then wrong.
    * - ``offsets``
      - offsets
      - Every match offset from 1 to 128 at several lengths, and matches that

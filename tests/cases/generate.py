@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Engine test cases"""
 
+import copy
 import random
 import sys
 from collections import Counter
@@ -654,6 +655,31 @@ def case_swap(rng):
     return case
 
 
+def swap_offset_counts(builder, described, repeating):
+    """Offset counts of accuracy 6 over all 32 codes, for a table that the described block brings
+    and the repeating block reuses. Codes 24, 26 and 28 are at -1, so the last saved row of the
+    table holds eight fields ahead of four of padding. The repeating block's most used code of 2 or
+    more is at -1 too and takes the top position, which a restore that loses codes 24 to 31 gives
+    to another code. Such a code carries extra bits, so a wrong symbol there also throws off the
+    rest of the block."""
+    trial = copy.deepcopy(builder)
+    predefined = {"literal_length": "predefined", "offset": "predefined", "match_length": "predefined"}
+    trial.compressed(*described, "raw", modes=predefined)
+    trial.compressed(*repeating, "raw", modes=dict(predefined, offset="fse"))
+    used = trial.tables["offset"].counts
+    low = max(range(2, len(used)), key=lambda code: used[code])
+    assert used[low] > 0, "the repeating block sends no new offset"
+
+    # Scale the repeating block's codes over all 32, then move the low code's share to the largest
+    frequencies = [1 + abs(count) for count in used] + [1] * (32 - len(used))
+    counts = fse.normalize(frequencies, 6)
+    largest = max(range(32), key=lambda code: counts[code] if code != low else 0)
+    counts[largest] += counts[low] - 1
+    for code in (low, 24, 26, 28):
+        counts[code] = -1
+    return counts
+
+
 def case_swap_tables(rng):
     case = Case("swap_tables", "Two streams on every slice whose blocks reuse the last tables",
                 ["literals_treeless_1", "literal_length_repeat",
@@ -664,18 +690,25 @@ def case_swap_tables(rng):
     wide = {"literal_length": "fse_wide", "offset": "fse_wide", "match_length": "fse_wide"}
     block_modes = [
         ("huffman", 4, "fse", wide),
-        ("treeless", 1, "fse", {"literal_length": "repeat", "offset": "fse_wide", "match_length": "repeat"}),
+        ("treeless", 1, "fse", {"literal_length": "repeat", "offset": "fse", "match_length": "repeat"}),
         ("huffman", 1, "direct", {"literal_length": "repeat", "offset": "repeat", "match_length": "predefined"}),
     ]
     for stream in streams:
-        builder = ZstdFrameBuilder(window_log=12)
         history = b""
-        for literals_mode, stream_count, tree, modes in block_modes:
+        blocks = []
+        for _ in block_modes:
             data = text(rng, 400, words)
-            commands, trailing = find_commands(data, history)
+            blocks.append(find_commands(data, history))
             history += data
+
+        # Build the blocks, the second with an offset table of every code
+        builder = ZstdFrameBuilder(window_log=12)
+        for index, ((commands, trailing), (literals_mode, stream_count, tree, modes)) in enumerate(zip(blocks, block_modes)):
+            counts = None
+            if index == 1:
+                counts = {"offset": swap_offset_counts(builder, blocks[1], blocks[2])}
             builder.compressed(commands, trailing, literals_mode, stream_count, tree, modes,
-                               alphabet=bytes(range(32, 127)))
+                               alphabet=bytes(range(32, 127)), counts=counts)
         packets[stream] = split_frames(builder.frame())
         decoded = library_decode(builder.frame())
         if decoded != bytes(builder.content):
