@@ -541,9 +541,8 @@ The second block of each ``fse_low_symbols`` frame is meant to restore its
 table from the descriptor. Two readings of the RTL find that the raw block
 of the other stream leaves the stream's tables in their memories, since
 that stream's frame has no tables of its own, so the repeat would use the
-built table and no restore runs. This was not traced in simulation. The
-restore of such tables is then covered only by the FSE builder's own
-bench, not at the ports.
+built table and no restore runs. This was not traced in simulation. If
+so, no run at the ports restores a table of that kind.
 
 The rate runs time LZ4 tokens whose literals and match each fit one copier
 chunk, and longer tokens run at the copier's rate.
