@@ -143,3 +143,36 @@ to ``spill_valid`` reads 309 ps, so most of the rest is wire on the
 global routes and clock latency. The top's detailed route had not ended
 when this record was written; its post-route rounds, GDS and sign-off
 are left to a later session.
+
+Trial: delay cells for hold repair
+----------------------------------
+
+The markers stand where the hold repair put its buffers, so a trial
+took run 35's placed slice on from its tree stage with the kit's delay
+cells (HB1xp67 to HB4xp67) freed for each hold repair and barred again
+after it (commit cca7755, merged at ab89f59). The platform bars them with
+every other xp cell. An HB4xp67 gives about 35 ps at FF for light loads,
+against 13 to 15 ps for a BUFx2, for 1.4 times its area. The trial is
+``make slice-final FLOW_THREADS=6`` in a worktree of that commit, with
+run 35's synthesis, floorplan and placement copied into its build
+folder, beside run 35's top::
+
+                                              run 35     trial
+    hold buffers inserted, tree stage          4,579     2,056
+    hold buffers inserted, global routes       3,469        58
+    hold buffers inserted, repair after        14        128
+    cts: setup WNS (ps)                        -39.0    -127.4
+    groute_repair: setup WNS (ps), TNS (ns)    -51.8, -0.40   -70.8, -5.04
+    groute_repair: hold WNS at ff (ps)         -51.7     -11.4
+    strip x = 88 to 100 um: cells, hold cells  991, 370   770, 141
+    route: markers after ten passes            134       6
+    eco: round 1, before repair, setup (ps)    -32.3     -57.4
+    eco: round 1, before repair, hold (ps)     -63.5 (ss), -64.8 (ff)   -29.5 (ss), -34.7 (ff)
+
+The trial's route ended at 6 markers (passes: 28,141, 4,911, 4,040, 154,
+24, 14, 14, 6, 6, 6), none in the port strip: four M4 shorts and a
+spacing marker at x = 17.7 um, y = 173 to 178 um and at x = 85.2 um,
+y = 41.7 um. Its setup is worse from the tree stage on, where its worst
+path ran into the descriptor macro, and on its global routes the worst
+paths end at the sequence tables' next-state registers, which hold no
+delay cell.
