@@ -189,11 +189,15 @@ Open (see `signoff/pending`, `doc/design_review.rst` and `runs/`):
   size, rtl, ir, clocks and electrical open on their pending rows. Hold
   is met at every corner: the post-route rounds now read the constraints
   between two reads of the SPEF, so that the port budgets refer to the
-  same register as in sign-off, and repair to 2 ps (commit 2f1342d). A
-  trial slice whose hold repairs may use the kit's delay cells (HB*xp67,
-  which the platform bars) was started from the tree stage on a branch
-  (run 35, trial), with 141 hold cells in that part of the strip at its
-  repaired global routes against 370. The top of run 35 was in its
+  same register as in sign-off, and repair to 2 ps (commit 2f1342d).
+  Since ab89f59 every hold repair may use the kit's delay cells
+  (HB1xp67 to HB4xp67, which the platform bars): a trial of run 35's
+  slice from its tree stage with them held 141 hold cells in that part
+  of the strip against 370 and routed to 6 markers, none in the strip,
+  against 134, but its setup read -57.4 ps (TNS -2.18 ns) on its routed
+  database against run 35's -32.3 ps (-0.29 ns) before the post-route
+  rounds (run 35, trial). Neither level has been built by `make` with
+  it. The top of run 35 was in its
   detailed route when this was written, at -125.3 ps on its repaired
   global routes, on the output ports `spill_valid` and `fill_req_valid`.
   On run 34's top, which missed on the same paths, their gate took the
