@@ -329,19 +329,14 @@ repair_design -slew_margin 10 -cap_margin 10
 if {$::env(CTS_ITERATIONS) > 0} {
     repair_timing -setup -setup_margin 0 -repair_tns $::env(REPAIR_TNS) -max_iterations $::env(CTS_ITERATIONS)
 }
-# Hold repair may use the kit's delay cells (see groute.tcl)
-unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations -verbose
-set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 detailed_placement
 
 # Repair hold of the scan shift paths, which function mode holds off
 read_sdc flow/sdc/$design.shift.sdc
 estimate_parasitics -placement
 puts [format "cts: shift mode hold WNS %.1f ps at ff before repair" [worst_slack -min -corner ff]]
-unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations -verbose
-set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 detailed_placement
 read_sdc flow/sdc/$design.func.sdc
 check_placement -verbose

@@ -104,14 +104,9 @@ if {$::env(ECO_ITERATIONS) > 0} {
 # round, allowed to, fixed 16 hold endpoints with 31 buffers and came out at
 # -147.9 ps of setup on the m_axis_tready port path, from -27.8 ps (run 24).
 if {$round == 1} {
-    # Hold repair may use the kit's delay cells (see groute.tcl)
-    unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations
-    set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 } else {
-    unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-    set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 }
 puts [format "eco: after repair, setup WNS %.1f ps, TNS %.1f ps at ss, hold WNS %.1f ps at ss and %.1f ps at ff, on the parasitics read" \
     [worst_slack -max -corner ss] [total_negative_slack -max -corner ss] [worst_slack -min -corner ss] [worst_slack -min -corner ff]]

@@ -66,14 +66,7 @@ global_route -start_incremental
 if {$::env(GROUTE_REPAIR_ITERATIONS) > 0} {
     repair_timing -setup -setup_margin 0 -repair_tns $::env(REPAIR_TNS) -max_iterations $::env(GROUTE_REPAIR_ITERATIONS)
 }
-# Hold repair may use the kit's delay cells, which the platform's xp pattern
-# bars with the weak cells, and only hold repair. An HB4xp67 gives about
-# 35 ps at FF, three times a BUFx2, for 1.4 times its area. With buffers
-# alone, 381 hold buffers and 86 input buffers stood in 12 um of the slice's
-# port strip beside 95 pins, and the router left 184 markers there (run 35).
-unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
-set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 puts [format "groute: after repair, setup WNS %.1f ps, TNS %.1f ps at ss, hold WNS %.1f ps at ff" \
     [worst_slack -max -corner ss] [total_negative_slack -max -corner ss] [worst_slack -min -corner ff]]
 legalize_new $masters groute

@@ -41,10 +41,7 @@ global_route -start_incremental
 if {$::env(GROUTE_REPAIR_ITERATIONS) > 0} {
     repair_timing -setup -setup_margin 0 -repair_tns $::env(REPAIR_TNS) -max_iterations $::env(GROUTE_REPAIR_ITERATIONS)
 }
-# Hold repair may use the kit's delay cells (see groute.tcl)
-unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 legalize_new $masters groute_repair
 end_incremental_route $report_dir/groute_repair_congestion_timing.rpt
 check_placement -verbose
