@@ -487,13 +487,7 @@ All port delays count from the mean clock arrival at the registers
 register, and no flop of the kit has a clock-to-output under 22 ps at FF,
 so its minimum delay is 20 ps. With 0, the input registers whose clock
 arrived after the mean at FF took chains of up to ten hold buffers, which
-cost over 300 ps of setup at SS (run 32). Every hold repair may use the
-kit's delay cells (HB1xp67 to HB4xp67), which the platform bars with the
-other xp cells and which are barred again after the repair. An HB4xp67
-gives about three times a BUFx2's delay at FF, so the input chains take a
-third of the cells: with buffers alone, 370 hold buffers stood in 12 um
-of the slice's port strip and the router left 134 markers there (run 35,
-trial). The top's timing with the slice's views and flat timing judge
+cost over 300 ps of setup at SS (run 32). The top's timing with the slice's views and flat timing judge
 the boundary. At the top, ``rst_n`` has an input delay of zero,
 because its assertion is asynchronous. Its paths through the reset
 synchronizer to the handshake outputs are bounded to one period with

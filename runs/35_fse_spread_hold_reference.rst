@@ -150,7 +150,7 @@ Trial: delay cells for hold repair
 The markers stand where the hold repair put its buffers, so a trial
 took run 35's placed slice on from its tree stage with the kit's delay
 cells (HB1xp67 to HB4xp67) freed for each hold repair and barred again
-after it (commit cca7755, merged at ab89f59). The platform bars them with
+after it (commit cca7755, merged at ab89f59 and reverted at 99476b6). The platform bars them with
 every other xp cell. An HB4xp67 gives about 35 ps at FF for light loads,
 against 13 to 15 ps for a BUFx2, for 1.4 times its area. The trial is
 ``make slice-final FLOW_THREADS=6`` in a worktree of that commit, with
@@ -176,3 +176,21 @@ y = 41.7 um. Its setup is worse from the tree stage on, where its worst
 path ran into the descriptor macro, and on its global routes the worst
 paths end at the sequence tables' next-state registers, which hold no
 delay cell.
+
+The trial's first post-route round then read::
+
+    eco: before repair, setup WNS -57.4 ps, TNS -2176.3 ps at ss, hold WNS -29.5 ps at ss and -34.7 ps at ff
+    eco: after repair, setup WNS -163.8 ps, TNS -4039.7 ps at ss, hold WNS 2.5 ps at ss and 2.0 ps at ff, on the parasitics read
+    eco: 522 cells added, 92490 kept in place
+
+Its setup repair runs first and only gains, so the 106 ps that the
+round lost came from its hold repair, which may give setup for hold and
+here had the delay cells. An HB cell's delay at SS is several times its
+delay at FF, where the hold misses were, so a cell that just meets hold
+at FF can take a path's whole setup margin at SS. Run 35's own first
+round, with buffers alone, went from -32.3 ps to -6.1 ps. The flow
+therefore does not keep the change. The delay cells routed the strip
+clean, so they remain a candidate for the input chains alone, with
+their setup checked in the same repair; that has not been tried. The
+trial's second round and its sign-off had not run when this was
+written.

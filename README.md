@@ -190,14 +190,14 @@ Open (see `signoff/pending`, `doc/design_review.rst` and `runs/`):
   is met at every corner: the post-route rounds now read the constraints
   between two reads of the SPEF, so that the port budgets refer to the
   same register as in sign-off, and repair to 2 ps (commit 2f1342d).
-  Since ab89f59 every hold repair may use the kit's delay cells
-  (HB1xp67 to HB4xp67, which the platform bars): a trial of run 35's
-  slice from its tree stage with them held 141 hold cells in that part
-  of the strip against 370 and routed to 6 markers, none in the strip,
-  against 134, but its setup read -57.4 ps (TNS -2.18 ns) on its routed
-  database against run 35's -32.3 ps (-0.29 ns) before the post-route
-  rounds (run 35, trial). Neither level has been built by `make` with
-  it. The top of run 35 was in its
+  A trial of run 35's slice from its tree stage whose hold repairs
+  could use the kit's delay cells (HB1xp67 to HB4xp67, which the
+  platform bars) held 141 hold cells in that part of the strip against
+  370 and routed to 6 markers, none in the strip, against 134; but its
+  first post-route round, whose hold repair may give setup for hold,
+  took its setup from -57.4 ps to -163.8 ps (TNS -4.04 ns), so the flow
+  did not keep the change (merged at ab89f59, reverted at 99476b6; run
+  35, trial). The top of run 35 was in its
   detailed route when this was written, at -125.3 ps on its repaired
   global routes, on the output ports `spill_valid` and `fill_req_valid`.
   On run 34's top, which missed on the same paths, their gate took the
