@@ -192,5 +192,4 @@ round, with buffers alone, went from -32.3 ps to -6.1 ps. The flow
 therefore does not keep the change. The delay cells routed the strip
 clean, so they remain a candidate for the input chains alone, with
 their setup checked in the same repair; that has not been tried. The
-trial's second round and its sign-off had not run when this was
-written.
+trial was stopped in its first round's route.
