@@ -108,7 +108,12 @@ markers in the strip. Bench (15 of 15), coverage, mutants, gatesim,
 equiv, crossings, grid, power, macros and placement pass. The mutants
 check has a new control survivor, number 95, in the FSE builder's row
 padding (``lane + 1`` at line 411 of ``sce_table_rebuild_fse.sv``, bit
-2 inverted), beside 101 and 111. The open rows read: 76,934 cells
+2 inverted), beside 101 and 111. It survived because no case gives
+an offset table a count on codes 24 to 31, the fields that the mutant
+loses. Commit 06f78c9 (merged at 93791b6) gives the ``swap_tables``
+case's offset tables all 32 codes with counts of -1 on some of them, and
+``swap8`` then fails on a hand-made copy of the mutant with a
+``CORRUPT`` beat and passes on main, with the bench's figures unchanged. The open rows read: 76,934 cells
 against 75,000, IR drop 1.02% and 1.14% against 0.8%, port skew
 105.3 ps at SS against 58.8 ps (217 of 1,152 port registers over), and
 two pins at 0.332 and 0.328 ns of slew against 0.32 ns. The figures
