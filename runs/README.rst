@@ -26,7 +26,9 @@ post-route round on the slice in a scratch folder, with the repair's new
 nets estimated. Run 32 is ``make -j 2 signoff`` on the RTL of 9e43a0a,
 stopped at the slice's global routes, with trials of the slice's input
 branch and of the top's rail stacks. Run 33 routed the slice on 8dbefba and was stopped in its second
-post-route round. Run 34 is ``make -j 2 signoff`` on the RTL of 027c3b3. Run 27 is ``make signoff`` from a clean
+post-route round. Run 34 is ``make -j 2 signoff`` on the RTL of 027c3b3. Run 35 is
+``make -j 2 signoff`` on the RTL of e09acc2, and 35t a trial of its slice
+from the tree stage with delay cells in hold repair. Run 27 is ``make signoff`` from a clean
 checkout in a build folder of its own, with three changes to the slice's
 tree stage; its detailed route rows too give the timing that the
 post-route stage read on the route's extraction. The DRC column gives the router's marker count after
@@ -1759,6 +1761,94 @@ count. Every run after the first read the RTL with
      - 
      - 
      - ``34_lz4_token_reads``
+   * - 35
+     - slice
+     - 81,244
+     - placed, on the RTL of e09acc2
+     - -87.0
+     - -6.26
+     - -2.3
+     - 
+     - 
+     - 
+     - ``35_fse_spread_hold_reference``
+   * - 35
+     - slice
+     - 81,244
+     - clock tree
+     - -39.0
+     - -0.47
+     - -11.6
+     - 
+     - 
+     - 
+     - ``35_fse_spread_hold_reference``
+   * - 35
+     - slice
+     - 81,244
+     - repaired global routes
+     - -51.8
+     - -0.40
+     - -51.7
+     - 
+     - 
+     - 
+     - ``35_fse_spread_hold_reference``
+   * - 35
+     - slice
+     - 81,244
+     - detailed route, first post-route round's reading
+     - -32.3
+     - -0.29
+     - -64.8
+     - 
+     - 134
+     - 
+     - ``35_fse_spread_hold_reference``
+   * - 35
+     - slice
+     - 81,244
+     - two post-route rounds, final database (whole sign-off: hold met, setup -25.5 ps at SS)
+     - -25.5
+     - -0.25
+     - 2.2
+     - 
+     - 140
+     - 
+     - ``35_fse_spread_hold_reference``
+   * - 35
+     - top
+     - 49,198
+     - repaired global routes, on run 35's slice views
+     - -125.3
+     - -0.21
+     - 10.0
+     - 
+     - 
+     - 
+     - ``35_fse_spread_hold_reference``
+   * - 35t
+     - slice
+     - 
+     - repaired global routes, hold repair with delay cells (trial)
+     - -70.8
+     - -5.04
+     - -11.4
+     - 
+     - 
+     - 
+     - ``35_fse_spread_hold_reference``
+   * - 35t
+     - slice
+     - 
+     - detailed route, first post-route round's reading (trial)
+     - -57.4
+     - -2.18
+     - -34.7
+     - 
+     - 6
+     - 
+     - ``35_fse_spread_hold_reference``
 
 Rows 7a to 7c, 7e and 7f each placed the slice with the changes of one
 group of units alone, and rows 12a to 12d placed the merge of those groups.
@@ -1863,3 +1953,11 @@ Changes after the freeze:
   errors and config_reset runs of commit b0f314c now catch the two
   survivors named above and two older ones, and the Verification
   chapter's Known limits list the rest.
+- The FSE table builder's spread pass goes on to its last position
+  (commit e09acc2, run 35), for the failing test ``fse_low_symbols``:
+  tables whose symbols but one have a count of -1 gave wrong bytes,
+  ``CORRUPT`` or ``OFFSET`` beats on the RTL of 027c3b3. The twelve bench
+  runs give the same figures, and on the slice coverage and mutants pass
+  (95.1% of lines and 93.7% of branches, 30 of 30 and 17 of 20 mutants,
+  run 35's sign-off). The new survivor, 95, is caught by ``swap8`` since
+  93791b6.
