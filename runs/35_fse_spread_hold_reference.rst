@@ -145,9 +145,19 @@ x = 377 um, and its output ran to the port at x = 667 um; there it took
 745 ps from the clock edge on the repaired global routes. On run 35's
 repaired database, with placement parasitics and ideal clocks, the path
 to ``spill_valid`` reads 309 ps, so most of the rest is wire on the
-global routes and clock latency. The top's detailed route had not ended
-when this record was written; its post-route rounds, GDS and sign-off
-are left to a later session.
+global routes and clock latency. The top's detailed route took 76 minutes at eight threads (13.2 GB at
+peak), beside the trial, and its eight passes left 38,900, 7,403, 5,496,
+413, 136, 109, 21, 21 and then 1 marker, a short between VDD and a clock
+leaf of column 1's fill payload at x = 307 um in the spine (run 29: 533
+after nine passes, 359 of them with a supply net, on rail stacks one cut
+wide)::
+
+    route: 1 detailed route markers
+    eco: round 1, before repair, setup WNS -95.6 ps, TNS -2185.2 ps at ss, hold WNS -2.0 ps at ss and -5.6 ps at ff
+    eco: round 1, after repair, setup WNS -55.0 ps, TNS -1433.3 ps at ss, hold WNS 25.6 ps at ss and 6.3 ps at ff, on the parasitics read
+
+The first round's route, the second round, the GDS and the top's
+sign-off had not run when this record was written.
 
 Trial: delay cells for hold repair
 ----------------------------------

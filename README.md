@@ -35,9 +35,9 @@ count of less than one. Run 35 (`runs/35_fse_spread_hold_reference.rst`,
 `make -j 2 signoff` from a clean checkout, on the RTL of e09acc2 and the
 flow of 2f1342d) laid out the slice to its GDS, views and whole
 sign-off, which fails on router markers in its port strip and on 25.5 ps
-of setup, with hold met; the top of run 35 was in its detailed route
-when this was written, so the top has no layout, GDS or sign-off on the
-new RTL yet. Run 34 (`runs/34_lz4_token_reads.rst`) did the same for the
+of setup, with hold met; the top of run 35 routed to 1 router marker and
+was in its post-route rounds when this was written, so the top has no
+GDS or sign-off on the new RTL yet. Run 34 (`runs/34_lz4_token_reads.rst`) did the same for the
 slice on 027c3b3. Every top figure below, and every layout figure that
 names no run after 31, is of the RTL before 9e43a0a. The bench, mutants
 and coverage rows give both.
@@ -197,9 +197,12 @@ Open (see `signoff/pending`, `doc/design_review.rst` and `runs/`):
   first post-route round, whose hold repair may give setup for hold,
   took its setup from -57.4 ps to -163.8 ps (TNS -4.04 ns), so the flow
   did not keep the change (merged at ab89f59, reverted at 99476b6; run
-  35, trial). The top of run 35 was in its
-  detailed route when this was written, at -125.3 ps on its repaired
-  global routes, on the output ports `spill_valid` and `fill_req_valid`.
+  35, trial). The top of run 35 routed to 1
+  marker (run 29: 533), with the rail stacks two cuts wide, and was in
+  its post-route rounds when this was written: -125.3 ps on its repaired
+  global routes and -95.6 ps on its route's extraction, -55.0 ps (TNS
+  -1.43 ns) after the first round's repair, the worst on the output
+  ports `spill_valid` and `fill_req_valid`.
   On run 34's top, which missed on the same paths, their gate took the
   spill and fill unit's reset copy through the inverted reset's buffer
   tree, about 150 um west of the register and back to the east edge.
