@@ -200,9 +200,9 @@ Open (see `signoff/pending`, `doc/design_review.rst` and `runs/`):
   35, trial). The top of run 35 routed to 1
   marker (run 29: 533), with the rail stacks two cuts wide, and was in
   its post-route rounds when this was written: -125.3 ps on its repaired
-  global routes and -95.6 ps on its route's extraction, -55.0 ps (TNS
-  -1.43 ns) after the first round's repair, the worst on the output
-  ports `spill_valid` and `fill_req_valid`.
+  global routes (the worst paths on the output ports `spill_valid` and
+  `fill_req_valid`), -95.6 ps on its route's extraction and -55.0 ps
+  (TNS -1.43 ns) after the first round's repair.
   On run 34's top, which missed on the same paths, their gate took the
   spill and fill unit's reset copy through the inverted reset's buffer
   tree, about 150 um west of the register and back to the east edge.
