@@ -22,7 +22,7 @@ and the three M6 bands reserved for the top.
 
 ## Targets and results
 
-The RTL changed after the layout runs up to run 33, for failing tests
+The RTL changed after the earlier layout runs, for failing tests
 that now stand as regression runs (`doc/verification.rst`, Regression
 runs): at commit 9e43a0a for a slot release that cleared another
 stream's state, frame starts that overtook swaps in the copier, LZ4
@@ -38,8 +38,8 @@ sign-off, which fails on router markers in its port strip and on 25.5 ps
 of setup, with hold met; the top of run 35 routed to 1 router marker and
 was in its post-route rounds when this was written, so the top has no
 GDS or sign-off on the new RTL yet. Run 34 (`runs/34_lz4_token_reads.rst`) did the same for the
-slice on 027c3b3. Every top figure below, and every layout figure that
-names no run after 31, is of the RTL before 9e43a0a. The bench, mutants
+slice on 027c3b3. Every top figure in the table below, and every layout
+figure that names no run after 31, is of the RTL before 9e43a0a. The bench, mutants
 and coverage rows give both.
 
 The bench, mutants and coverage figures come from the clean-clone CI run of
