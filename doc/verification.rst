@@ -237,10 +237,12 @@ run on its own.
        of -1, eight frames for each of five tables, so that every slice
        decodes one frame of each table. The tables are match length tables of accuracy 5 and 6 (26 and
        52 such symbols), an offset table of accuracy 5 (31) and literal
-       length tables of accuracy 5 (31) and 6 (35). A frame's second block
-       repeats its table after a raw block of another stream on the same
-       slice, so the slice restores the table from the descriptor. A form is
-       named by its table (``match_length_5``).
+       length tables of accuracy 5 (31) and 6 (35). Streams 40 to 47 share
+       the slices with these frames. Between a frame's two blocks comes a
+       block of the slice's other stream with its own Huffman tree and FSE
+       tables, which evicts the frame's table. The frame's second block
+       repeats the table, so the slice must restore it from the descriptor.
+       A form is named by its table (``match_length_5``).
 
 Host models
 -----------

@@ -3282,26 +3282,28 @@ module sce_tb;
 
   // Zstandard frames whose FSE table gives every symbol but one a count of -1, eight frames for each
   // of five tables. Stream 8t + k of the case carries table t, and a form is named by its table.
-  // Each frame's second block repeats the table. A raw block of another stream on the same slice
-  // comes between the two blocks, so the slice swaps the frame out and then restores the table
-  // from its descriptor. Streams 56 to 63 bind first, one to each slice, and keep their frames
-  // open, so that the frames then take the slices in turn.
+  // Each frame's second block repeats the table. Streams 40 to 47 bind first, one to each slice,
+  // and a block of the slice's other stream comes between a frame's two blocks. That block brings
+  // its own Huffman tree and FSE tables, so it evicts the frame's table, and the slice must restore
+  // the table from the frame's descriptor when the repeating block arrives.
   localparam int FSE_LOW_TABLES = 5;
-  localparam int FSE_LOW_OTHERS = 56;
+  localparam int FSE_LOW_OTHERS = SLICES * FSE_LOW_TABLES;
 
   task automatic test_fse_low_symbols();
     string names[FSE_LOW_TABLES];
     int taken[$];
     int streams[$];
     int slices[$];
+    int next_block[SLICES];
     names = '{"match_length_5", "match_length_6", "offset_5", "literal_length_5", "literal_length_6"};
     set_ideal();
     load_case(0, "fse_low_symbols");
     group_by_stream(0);
-    if (stream_order.size() != SLICES * FSE_LOW_TABLES) begin
-      bench_fail($sformatf("case fse_low_symbols has %0d streams, expected %0d", stream_order.size(), SLICES * FSE_LOW_TABLES));
+    if (stream_order.size() != SLICES * (FSE_LOW_TABLES + 1)) begin
+      bench_fail($sformatf("case fse_low_symbols has %0d streams, expected %0d", stream_order.size(),
+                           SLICES * (FSE_LOW_TABLES + 1)));
     end
-    for (int s = 0; s < SLICES * FSE_LOW_TABLES; s++) begin
+    for (int s = 0; s < FSE_LOW_OTHERS; s++) begin
       if (stream_packets[s].size() != 3) begin
         bench_fail($sformatf("stream %0d of case fse_low_symbols has %0d packets, expected a frame header and two blocks", s,
                              stream_packets[s].size()));
@@ -3312,12 +3314,19 @@ module sce_tb;
         leave_out(0, s);
       end
     end
+    for (int k = 0; k < SLICES; k++) begin
+      if (stream_packets[FSE_LOW_OTHERS + k].size() != FSE_LOW_TABLES + 1) begin
+        bench_fail($sformatf("stream %0d of case fse_low_symbols has %0d packets, expected a frame header and %0d blocks",
+                             FSE_LOW_OTHERS + k, stream_packets[FSE_LOW_OTHERS + k].size(), FSE_LOW_TABLES));
+      end
+      next_block[k] = 1;
+    end
     check_forms(0);
     expect_case(0);
 
     // Bind the other streams, then the frames
     for (int k = 0; k < SLICES; k++) begin
-      send_bytes(6'(FSE_LOW_OTHERS + k), '{8'h28, 8'hB5, 8'h2F, 8'hFD, 8'h00, 8'h18});
+      send_packet(0, stream_packets[FSE_LOW_OTHERS + k][0], 0);
       streams.push_back(FSE_LOW_OTHERS + k);
       slices.push_back(k);
     end
@@ -3330,20 +3339,26 @@ module sce_tb;
     check_slices(streams, slices);
     note($sformatf("%0d frames bound, each beside another stream on its slice", taken.size()));
 
-    // First block, the other stream's raw block, then the block that repeats the table
+    // First block, a block of the other stream with its own tables, then the block that repeats the table
     for (int i = 0; i < taken.size(); i++) begin
       int s;
+      int k;
       s = taken[i];
-      note($sformatf("stream %0d: %s table, slice %0d, blocks of %0d and %0d bytes", s, names[s / SLICES], i % SLICES,
+      k = i % SLICES;
+      note($sformatf("stream %0d: %s table, slice %0d, blocks of %0d and %0d bytes", s, names[s / SLICES], k,
                      packet_length(0, stream_packets[s][1]), packet_length(0, stream_packets[s][2])));
       send_packet(0, stream_packets[s][1], 0);
-      send_simple_block(6'(FSE_LOW_OTHERS + i % SLICES), 0, 0, 20, 1);
+      send_packet(0, stream_packets[FSE_LOW_OTHERS + k][next_block[k]], 0);
+      next_block[k]++;
       send_packet(0, stream_packets[s][2], 0);
     end
+
+    // Close the other streams with their remaining blocks
     for (int k = 0; k < SLICES; k++) begin
-      send_simple_block(6'(FSE_LOW_OTHERS + k), 0, 1, 0, 1);
+      for (int b = next_block[k]; b <= FSE_LOW_TABLES; b++) begin
+        send_packet(0, stream_packets[FSE_LOW_OTHERS + k][b], 0);
+      end
     end
-    expect_blocks += 2 * SLICES + taken.size();
     wait_drained(DRAIN_LIMIT);
   endtask
 

@@ -1213,6 +1213,16 @@ def case_fse_low_symbols(rng):
                 builder.compressed(commands, trailing, rng.choice(("raw", "huffman")), 4, modes=modes,
                                    counts={field: counts})
             case.frame(8 * table + mix, builder.frame(), builder.content)
+
+    # Streams 40 to 47 share the slices with the frames above. Each of their five blocks describes
+    # its own Huffman tree and all three FSE tables, so it evicts the tables of the frame that it
+    # follows on the slice, and that frame's repeating block must restore them from the descriptor.
+    for other in range(8):
+        builder = ZstdFrameBuilder(window_log=13)
+        for _ in LOW_SYMBOL_TABLES:
+            commands, trailing = short_match_commands(rng, 800, alphabet, 29)
+            builder.compressed(commands, trailing, "huffman", 4)
+        case.frame(8 * len(LOW_SYMBOL_TABLES) + other, builder.frame(), builder.content)
     return case
 
 
