@@ -539,12 +539,9 @@ staging rings (the run checks this and leaves the bound out otherwise). The
 burst window of the workload is taken from the input side and from the
 counters, not observed inside the slices.
 
-The second block of each ``fse_low_symbols`` frame is meant to restore its
-table from the descriptor. Two readings of the RTL find that the raw block
-of the other stream leaves the stream's tables in their memories, since
-that stream's frame has no tables of its own, so the repeat would use the
-built table and no restore runs. This was not traced in simulation. If
-so, no run at the ports restores a table of that kind.
+On the RTL before e09acc2 the ``fse_low_symbols`` run fails on the first
+block of each failing frame, where the table is built from its
+description, so it does not show on its own that a wrong restore fails.
 
 The rate runs time LZ4 tokens whose literals and match each fit one copier
 chunk, and longer tokens run at the copier's rate.
