@@ -12,6 +12,11 @@ failing table kinds of the run. The pass now goes on to its last
 position, which costs at most one cycle for each less-than-one symbol.
 On e09acc2 the ten regression runs pass in 21.2 s and the twelve bench
 runs in 16.5 s (``make regress`` and ``tests/bench/run.sh`` on 4df297a).
+As first merged, the run's repeated tables were never restored, because
+the raw block of the other stream evicted nothing; since 9844944 each
+slice's other stream brings its own tables, and all 40 repeats restore
+from the descriptor (traced with probes in a scratch copy). The run still
+fails on 027c3b3, and the ten regression runs pass in 22.1 s.
 
 Run 35 is ``make -j 2 signoff FLOW_THREADS=8 SIGNOFF_JOBS=6`` in the
 clean clone of run 34, taken to e09acc2 and then to 2f1342d, whose
