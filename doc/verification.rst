@@ -152,8 +152,14 @@ unit. The bench fails when a stream is still bound after 40,000 cycles.
        frame. The corrupt input includes a compressed block of 8,192 bytes
        whose packet fills the staging ring and ends with a beat of ten
        bytes too many, an FSE-compressed Huffman tree whose weight states
-       read no bits, so only the limit of 255 weights ends it, and a
-       three-byte sequence count followed by RLE tables and no bitstream.
+       read no bits, so only the limit of 255 weights ends it, a
+       three-byte sequence count followed by RLE tables and no bitstream,
+       and two blocks of Huffman literals whose sequence bitstream fails:
+       one without its end marker, which leaves all 442 literals untaken,
+       and one with a byte too many ahead of it, which leaves the 400
+       literals after its two sequences. The decoder must still take those
+       literals from the Huffman decoder, or the slice never ends the block
+       and the good frame behind it never comes.
        These streams are sent in groups: the failing stream with the fewest
        beats alone, then eight, then the rest, and after each group
        ``ERROR_STATUS`` and ``ERROR_STREAM`` are read and cleared.
@@ -590,6 +596,22 @@ of commit b0f314c:
        later restore then builds a wrong table. ``swap8`` passes through
        that path but never meets that cycle on slice 3, and no input at the
        ports was found that aims at it.
+
+A fault in the sequence decoder that inverts the literal source compare of
+the push after a fault (``lit_src == 2'd0`` to ``lit_src != 2'd0`` in
+``rest_push``, not among the sign-off's mutants) passed the ``errors`` run
+with the cases before the two failing sequence bitstreams in blocks of
+Huffman literals were added. It has two effects:
+
+* With Huffman literals the literals that no sequence took stay behind in
+  the Huffman decoder, the slice never ends the block, and the stream's
+  next frame never comes. The ``errors`` run now stops on it with no
+  transfer for 5,000 cycles, and each of the two blocks alone stops it.
+* With raw or RLE literals it sends the literals that no sequence took as
+  output bytes ahead of the error beat. The Interface chapter (Errors) says
+  that those bytes must not be used, and the bench compares only the error
+  beat of such a packet, so no output that the interface defines shows
+  this half.
 
 Project checks
 --------------

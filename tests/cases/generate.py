@@ -875,6 +875,29 @@ def error_scenarios(rng):
     builder.blocks.append((2, body, len(body)))
     scenarios.append(("three-byte sequence count with no bitstream", builder_packets(builder) + good_frame(), [1]))
 
+    # CORRUPT: sequence bitstreams that fail in a block of Huffman literals. The decoder must still
+    # take the literals that no sequence took from the Huffman decoder, which otherwise waits on
+    # its full literal queue and never ends the block, so that the good frame behind never comes.
+    # The first has no end marker, so all 442 literals are left; the second has a byte too many
+    # ahead of its bitstream, so both sequences decode and the 400 literals after them are left.
+    for name, damage in (("sequence bitstream without its end marker, Huffman literals", "marker"),
+                         ("sequence bitstream with bits left over, Huffman literals", "extra")):
+        builder = ZstdFrameBuilder(window_log=12)
+        builder.raw(good[:100])
+        body = bytearray(builder.compressed(
+            [(good[400:440], 10, 20), (good[440:442], 30, 8)], good[442:842], "huffman", new_offsets=True,
+            modes={"literal_length": "predefined", "offset": "predefined", "match_length": "predefined"}))
+        header = int.from_bytes(body[:3], "little")
+        assert header & 0xF == 0x6, "four Huffman streams with 10-bit sizes"
+        bitstream = 3 + (header >> 14) + 2
+        assert body[bitstream - 2:bitstream] == bytes([2, 0]), "two sequences, predefined tables"
+        if damage == "marker":
+            body[-1] = 0
+        else:
+            body[bitstream:bitstream] = bytes([0x00])
+        builder.blocks[-1] = (2, bytes(body), len(body))
+        scenarios.append((name, builder_packets(builder) + good_frame(), [1]))
+
     # CORRUPT: LZ4 token cut short, after some output
     data = text(rng, 600)
     encoded = lz4_format.compress_block(data)
