@@ -88,7 +88,7 @@ clock tree database of run 21, so they are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Bench | twelve runs pass, under 40 s together | on e09acc2: 12 of 12 pass under `signoff` on the slice (22.8 s of RTL simulation, run 35), 12 of 12 in 16.5 s in `tests/bench/run.sh`, and the ten regression runs pass in 21.2 s (`make regress` on 4df297a); on 027c3b3: 12 of 12 pass under `signoff` at both levels, in 20.6 s (slice) and 22.4 s (top) of RTL simulation (22.4 s and 21.9 s with the longer errors and config_reset runs of b0f314c), and the nine regression runs pass in 18.9 s (`make regress` on the RTL of 027c3b3); on 9e43a0a: 12 of 12, 20.2 s together in `tests/bench/run.sh`; before it: 35.3 s (top) and 36.9 s (slice) of RTL simulation under `signoff` | `signoff run --only lock,design,bench,coverage,mutants` on 19348f3 and b98b63a, `make ci-function` on 027c3b3, `make regress` on 19348f3; CI at 954efc9 |
+| Bench | twelve runs pass, under 40 s together | on 3fa97d5 (the RTL of b29c39b, with the errors run's two failing sequence bitstreams in blocks of Huffman literals): 12 of 12 pass under `signoff` at both levels, in 26.4 s (slice) and 26.6 s (top) of RTL simulation with the two levels' checks run side by side, 12 of 12 in 22.5 s in `tests/bench/run.sh`, and the ten regression runs pass in 24.9 s (`make regress`); on e09acc2: 12 of 12 pass under `signoff` on the slice (22.8 s of RTL simulation, run 35), 12 of 12 in 16.5 s in `tests/bench/run.sh`, and the ten regression runs pass in 21.2 s (`make regress` on 4df297a); on 027c3b3: 12 of 12 pass under `signoff` at both levels, in 20.6 s (slice) and 22.4 s (top) of RTL simulation (22.4 s and 21.9 s with the longer errors and config_reset runs of b0f314c), and the nine regression runs pass in 18.9 s (`make regress` on the RTL of 027c3b3); on 9e43a0a: 12 of 12, 20.2 s together in `tests/bench/run.sh`; before it: 35.3 s (top) and 36.9 s (slice) of RTL simulation under `signoff` | `make -j 2 ci-function`, `tests/bench/run.sh` and `make regress` from a clean checkout of 3fa97d5; `signoff run --only lock,design,bench,coverage,mutants` on 19348f3 and b98b63a, `make ci-function` on 027c3b3, `make regress` on 19348f3; CI at 954efc9 |
 | Literals per cycle | at least 0.95 | 0.912; the decoder's loop takes 8,194 cycles for the 8,192 literals, and the first block's Huffman table (594 cycles) and the last block's output (113) take most of the other 790 | bench run `test=literals`, run 19 (`runs/19_slice_rates.rst`) |
 | Sequences per cycle | at least 0.95 of 1/3 | 0.250 (0.75 of 1/3); the 1,000 sequences take exactly 3,000 cycles, and the two blocks' FSE table builds take 908 of the other 1,000 | bench run `test=sequences`, run 19 (`runs/19_slice_rates.rst`) |
 | LZ4 tokens | 1 every 3 cycles per slice, at least 0.95 of that rate (3.16 cycles a token) | on 027c3b3: 2.92 and 3.01 cycles a token with 0 or 1 literal (`lz4_token_rate`), 2.85, 2.74 and 2.75 with literal runs of 2 to 8, 9 to 14 and 15 to 20 (`lz4_literal_rate`); 4.39, 8.59 and 9.64 with those runs on 9e43a0a. Where a token's literals or match need more than one copier chunk, the copier sets the rate (3.61 cycles a token with runs of 30 to 36 on a scratch case, not a committed test) | regression runs `test=lz4_token_rate`, `test=lz4_literal_rate` |
@@ -104,8 +104,8 @@ clock tree database of run 21, so they are estimates.
 | SLVT share | at most 35% of cells | 21.4% (slice, routed, run 25) and 12.7% (top, run 26's routed database); run 29's final databases: 22.4% (slice) and 12.7% (top) | `make physical-figures`, runs 25, 26 and 29 |
 | Slice routing | no overflow, routed | run 25: routed with GDS; global route overflow 0; ten passes to 1,058 markers and 617 after the post-route stage, 539 of them in one 20 um window of the port strip that holds 466 pins and 529 hold buffers; sign-off's `routing`, `lvs` (51 shorts) and `drc` (34 markers in 4 rules) fail there; run 27, with the SRAM clock pins behind leaf buffers of their own and the scan chains stitched by clock leaf: global route overflow 0, ten passes to 6 markers (M4 shorts at one bank's pin edge), 0 after its post-route round; sign-off's `routing`, `lvs` and `drc` (69 windows drawn) find nothing beyond their stale pending rows; run 29: the same route (6 markers), 0 after each of two post-route rounds, and sign-off's `routing`, `drc` and `lvs` pass | runs 22, 25, 27 and 29 |
 | Top routing | no overflow, routed | run 24: eight passes to 113 markers and 8 after its post-route stage (slice tree views); run 26: global route overflow 0, nine passes to 305 markers, 153 after its post-route round, and a GDS with run 25's slice merged in, in which the four flipped slices stood out of place (sign-off's drc and lvs; `gds.py` fixed in 2b46b41, not yet checked); sign-off's `routing` finds 11 via markers; run 27: global route overflow 0, 383 markers after nine passes, 109 after two post-route rounds (its build folder was lost before its sign-off); run 29 (clean checkout, run 28's grid): global route overflow 0, nine passes to 533 markers, 359 of them with a supply net at the rail stacks under the M7 pairs every 5.4 um; 393 and 255 after its two post-route rounds (the first routed every net again after three stops on DRT-1231), and sign-off's `routing` finds 246 markers, 166 with VDD or VSS, most in the spine at x = 650 to 700 um and 300 to 350 um, and `lvs` 14 shorts | runs 24, 26, 27 and 29 |
-| Mutants | 26 of 30 and 14 of 20 | on cdf272e (the top's port reset copy of b29c39b), the top: 28 and 16 (`signoff run --only lock,design,bench,coverage,mutants`); on e09acc2, the slice in run 35's sign-off: 30 and 17 (a new control survivor, 95, in the FSE builder's row padding, beside 101 and 111; since 93791b6 the `swap8` run fails on a hand-made copy of that mutant, which sign-off's mutants check has not run again); on 027c3b3 with the bench of b0f314c: slice 30 and 18, top 28 and 16 (both pass; the survivors and why no run catches them are in `doc/verification.rst`, Known limits); with the bench of 027c3b3: slice 28 and 16, top 28 and 16; on 9e43a0a: the same; before it: slice 28 and 17, top 28 and 16 | `signoff run --only lock,design,bench,coverage,mutants` on b0f314c (the bench's branch, RTL of 027c3b3) and on 19348f3 and b98b63a, `make ci-function` on 027c3b3; CI at 954efc9 |
-| Coverage | 90% of lines and branches | on cdf272e: top 95.8% and 94.5%; on e09acc2: slice 95.1% and 93.7% (run 35); on 027c3b3: top 95.4% and 94.0%, slice 94.6% and 93.2%; on 9e43a0a: top 95.3% and 93.9%, slice 94.5% and 93.0%; before it: top 95.5% and 94.1%, slice 94.7% and 93.3% | as for mutants |
+| Mutants | 26 of 30 and 14 of 20 | on 3fa97d5: slice 30 and 18 (mutant 95 now caught), top 28 and 16 (`make -j 2 ci-function`); on cdf272e (the top's port reset copy of b29c39b), the top: 28 and 16 (`signoff run --only lock,design,bench,coverage,mutants`); on e09acc2, the slice in run 35's sign-off: 30 and 17 (a new control survivor, 95, in the FSE builder's row padding, beside 101 and 111; since 93791b6 the `swap8` run fails on a hand-made copy of that mutant, and sign-off's mutants check on 3fa97d5 catches it); on 027c3b3 with the bench of b0f314c: slice 30 and 18, top 28 and 16 (both pass; the survivors and why no run catches them are in `doc/verification.rst`, Known limits); with the bench of 027c3b3: slice 28 and 16, top 28 and 16; on 9e43a0a: the same; before it: slice 28 and 17, top 28 and 16 | `signoff run --only lock,design,bench,coverage,mutants` on b0f314c (the bench's branch, RTL of 027c3b3) and on 19348f3 and b98b63a, `make ci-function` on 027c3b3; CI at 954efc9 |
+| Coverage | 90% of lines and branches | on 3fa97d5: top 96.1% and 94.7%, slice 95.4% and 94.1%; on cdf272e: top 95.8% and 94.5%; on e09acc2: slice 95.1% and 93.7% (run 35); on 027c3b3: top 95.4% and 94.0%, slice 94.6% and 93.2%; on 9e43a0a: top 95.3% and 93.9%, slice 94.5% and 93.0%; before it: top 95.5% and 94.1%, slice 94.7% and 93.3% | as for mutants |
 | Four-state reset simulation | no control output unknown | none of 121 unknown in 408 cycles after reset | `make xsim` on the frozen RTL (49163c8) |
 | Static IR drop | 3% per rail at 1.25 times the workload | own map on run 25's routed slice with sign-off's workload power and the SRAMs at the requirement's figures (commit 9af0817): 1.35% (VDD) and 1.39% (VSS) against its 1.0% slice budget; on run 26's top (commit f4646f6, each slice copy at the slice's 71.25 mW): 6.81% and 7.22% against 2.0%; on run 28's placed top with the new grid and estimated cell power: 1.96% and 1.92%; sign-off's `ir` reads 0.95% and 1.16% on run 27's slice against 0.8% (the same on run 29's), 5.52% and 5.83% on run 26's top against 1.6%, and 1.21% (VDD) and 1.18% (VSS) on run 29's routed top with the grid of run 28, which passes | `make ir-map`, runs 25 to 29 |
 | Sign-off | SIGNOFF PASS at both levels in both modes | run 36: no sign-off run, its layout had not finished; slice, run 35 (`make -j 2 signoff` from a clean checkout of e09acc2 with the flow of 2f1342d, whole): SIGNOFF FAIL, 18 checks pass (bench, coverage, mutants, gatesim, equiv, crossings, grid, power, macros, placement among them); slack fails on setup (-25.5 ps at SS, 20 endpoints) with hold met everywhere, routing, drc and lvs (22 shorts) on the router's markers in the port strip beside the `fill_data` pins, and record on the new figures (not recorded, since the layout fails); size (76,934 cells), rtl, ir (1.02% and 1.14%), clocks (port skew 105.3 ps) and electrical (2 slew pins) open on their pending rows; slice, run 34 (`make -j 2 signoff` from a clean checkout of 027c3b3, whole): SIGNOFF FAIL, 21 checks pass (routing, drc, lvs, gatesim 24 of 24, bench, coverage, mutants, equiv, crossings, grid, power, macros, placement among them); slack fails on hold (-3.6 ps at SS, -2.8 ps at FF, input port paths) and on the old setup row that nothing fails under any more (since removed), size on 77,015 cells against 75,000, record on the new figures (not yet recorded); clocks (port skew 79.0 ps), electrical (3 slew pins), ir (1.17% and 1.11%) and rtl open on their pending rows; the top of run 34 was in its detailed route when this was written; slice, run 29 (`make signoff` from a clean checkout, whole, on 52574a0): SIGNOFF FAIL, 21 checks pass (routing, drc, lvs, gatesim 24 of 24, bench, coverage, mutants, equiv, crossings, grid, power among them); slack (-62.9 ps, -2.1 ps), clocks (port skew 83.9 ps), electrical (14 slew pins), ir (0.95% and 1.16%) and rtl open on their pending rows, and record fails on the setup figure (since recorded); lock was not applicable in that run's folder and passes in a run of its own on the same checkout; slice, run 27 (whole, on 74c071d's checkout): SIGNOFF FAIL, 19 checks pass; slack, clocks (port skew 83.9 ps), electrical (25 slew pins) and record fail (record since written), ir (0.95% and 1.16%) and rtl open, and routing, drc and lvs fail only on their pending rows, which nothing fails under and which are now removed; slice, run 25: SIGNOFF FAIL, 18 checks pass; top, run 26, whole on its routed database and GDS: SIGNOFF FAIL, 19 checks pass (bench, coverage, mutants, gatesim 24 of 24, equiv, rtl, crossings, grid, placement, power among them), and ir, drc, lvs, clocks (port skew 78.8 ps, clock slew 68.3 ps), levels and record fail (record since written: 559.77 mW), size, routing, slack, electrical and goals open (`signoff/pending`); top, run 29 (`make signoff` from a clean checkout, whole, on 52574a0): SIGNOFF FAIL, 19 checks pass (bench, coverage, mutants, gatesim 24 of 24, equiv, rtl, crossings, grid, placement, power, macros, lock among them); slack (-11.4 ps, -0.2 ps), routing (246 markers), lvs (14 shorts), drc (7 markers in 2 rules), size (45,388 cells) and goals (the literal and sequence rates) stand open on their pending rows and levels on the slice's FAIL; ir, clocks and electrical fail only on pending rows of run 26 that nothing fails under any more (since removed), and record on its figures, which `signoff run signoff/sce_top.toml --only bench,size,placement,routing,power,slack,exceptions,goals,record --record` has since written to `runs/signoff.csv` from the same databases (the same setup, hold and power figures, 556.29 mW) | runs 25, 26 and 29 |
