@@ -599,19 +599,19 @@ of commit b0f314c:
 
 A fault in the sequence decoder that inverts the literal source compare of
 the push after a fault (``lit_src == 2'd0`` to ``lit_src != 2'd0`` in
-``rest_push``, not among the sign-off's mutants) passed the ``errors`` run
-with the cases before the two failing sequence bitstreams in blocks of
-Huffman literals were added. It has two effects:
+``rest_push``'s branch for a failed block with no held last sequence, not
+among the sign-off's mutants) stops the ``errors`` run with no transfer for
+5,000 cycles. It has two effects:
 
-* With Huffman literals the literals that no sequence took stay behind in
-  the Huffman decoder, the slice never ends the block, and the stream's
-  next frame never comes. The ``errors`` run now stops on it with no
-  transfer for 5,000 cycles, and each of the two blocks alone stops it.
-* With raw or RLE literals it sends the literals that no sequence took as
-  output bytes ahead of the error beat. The Interface chapter (Errors) says
-  that those bytes must not be used, and the bench compares only the error
-  beat of such a packet, so no output that the interface defines shows
-  this half.
+* With Huffman literals, the literals that no sequence took stay in the
+  Huffman decoder and the block never ends, so the stream's next frame
+  never comes. Either of the run's two blocks of Huffman literals with
+  literals left after their failing sequence bitstreams stops the run on
+  its own.
+* With raw or RLE literals, it only sends those literals as output bytes
+  ahead of the error beat, which the Interface chapter (Errors) says must
+  not be used, and the bench compares only the error beat of such a packet,
+  so no output that the interface defines shows this half.
 
 Project checks
 --------------

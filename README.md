@@ -104,7 +104,7 @@ clock tree database of run 21, so they are estimates.
 | SLVT share | at most 35% of cells | 21.4% (slice, routed, run 25) and 12.7% (top, run 26's routed database); run 29's final databases: 22.4% (slice) and 12.7% (top) | `make physical-figures`, runs 25, 26 and 29 |
 | Slice routing | no overflow, routed | run 25: routed with GDS; global route overflow 0; ten passes to 1,058 markers and 617 after the post-route stage, 539 of them in one 20 um window of the port strip that holds 466 pins and 529 hold buffers; sign-off's `routing`, `lvs` (51 shorts) and `drc` (34 markers in 4 rules) fail there; run 27, with the SRAM clock pins behind leaf buffers of their own and the scan chains stitched by clock leaf: global route overflow 0, ten passes to 6 markers (M4 shorts at one bank's pin edge), 0 after its post-route round; sign-off's `routing`, `lvs` and `drc` (69 windows drawn) find nothing beyond their stale pending rows; run 29: the same route (6 markers), 0 after each of two post-route rounds, and sign-off's `routing`, `drc` and `lvs` pass | runs 22, 25, 27 and 29 |
 | Top routing | no overflow, routed | run 24: eight passes to 113 markers and 8 after its post-route stage (slice tree views); run 26: global route overflow 0, nine passes to 305 markers, 153 after its post-route round, and a GDS with run 25's slice merged in, in which the four flipped slices stood out of place (sign-off's drc and lvs; `gds.py` fixed in 2b46b41, not yet checked); sign-off's `routing` finds 11 via markers; run 27: global route overflow 0, 383 markers after nine passes, 109 after two post-route rounds (its build folder was lost before its sign-off); run 29 (clean checkout, run 28's grid): global route overflow 0, nine passes to 533 markers, 359 of them with a supply net at the rail stacks under the M7 pairs every 5.4 um; 393 and 255 after its two post-route rounds (the first routed every net again after three stops on DRT-1231), and sign-off's `routing` finds 246 markers, 166 with VDD or VSS, most in the spine at x = 650 to 700 um and 300 to 350 um, and `lvs` 14 shorts | runs 24, 26, 27 and 29 |
-| Mutants | 26 of 30 and 14 of 20 | on 3fa97d5: slice 30 and 18 (mutant 95 now caught), top 28 and 16 (`make -j 2 ci-function`); on cdf272e (the top's port reset copy of b29c39b), the top: 28 and 16 (`signoff run --only lock,design,bench,coverage,mutants`); on e09acc2, the slice in run 35's sign-off: 30 and 17 (a new control survivor, 95, in the FSE builder's row padding, beside 101 and 111; since 93791b6 the `swap8` run fails on a hand-made copy of that mutant, and sign-off's mutants check on 3fa97d5 catches it); on 027c3b3 with the bench of b0f314c: slice 30 and 18, top 28 and 16 (both pass; the survivors and why no run catches them are in `doc/verification.rst`, Known limits); with the bench of 027c3b3: slice 28 and 16, top 28 and 16; on 9e43a0a: the same; before it: slice 28 and 17, top 28 and 16 | `signoff run --only lock,design,bench,coverage,mutants` on b0f314c (the bench's branch, RTL of 027c3b3) and on 19348f3 and b98b63a, `make ci-function` on 027c3b3; CI at 954efc9 |
+| Mutants | 26 of 30 and 14 of 20 | on 3fa97d5: slice 30 and 18 (survivors 101 and 111), top 28 and 16 (`make -j 2 ci-function`); on cdf272e (the top's port reset copy of b29c39b), the top: 28 and 16 (`signoff run --only lock,design,bench,coverage,mutants`); on e09acc2, the slice in run 35's sign-off: 30 and 17 (a new control survivor, 95, in the FSE builder's row padding, beside 101 and 111; since 93791b6 the `swap8` run fails on a hand-made copy of that mutant, and sign-off's mutants check on 3fa97d5 catches it); on 027c3b3 with the bench of b0f314c: slice 30 and 18, top 28 and 16 (both pass; the survivors and why no run catches them are in `doc/verification.rst`, Known limits); with the bench of 027c3b3: slice 28 and 16, top 28 and 16; on 9e43a0a: the same; before it: slice 28 and 17, top 28 and 16 | `signoff run --only lock,design,bench,coverage,mutants` on b0f314c (the bench's branch, RTL of 027c3b3) and on 19348f3 and b98b63a, `make ci-function` on 027c3b3; CI at 954efc9 |
 | Coverage | 90% of lines and branches | on 3fa97d5: top 96.1% and 94.7%, slice 95.4% and 94.1%; on cdf272e: top 95.8% and 94.5%; on e09acc2: slice 95.1% and 93.7% (run 35); on 027c3b3: top 95.4% and 94.0%, slice 94.6% and 93.2%; on 9e43a0a: top 95.3% and 93.9%, slice 94.5% and 93.0%; before it: top 95.5% and 94.1%, slice 94.7% and 93.3% | as for mutants |
 | Four-state reset simulation | no control output unknown | none of 121 unknown in 408 cycles after reset | `make xsim` on the frozen RTL (49163c8) |
 | Static IR drop | 3% per rail at 1.25 times the workload | own map on run 25's routed slice with sign-off's workload power and the SRAMs at the requirement's figures (commit 9af0817): 1.35% (VDD) and 1.39% (VSS) against its 1.0% slice budget; on run 26's top (commit f4646f6, each slice copy at the slice's 71.25 mW): 6.81% and 7.22% against 2.0%; on run 28's placed top with the new grid and estimated cell power: 1.96% and 1.92%; sign-off's `ir` reads 0.95% and 1.16% on run 27's slice against 0.8% (the same on run 29's), 5.52% and 5.83% on run 26's top against 1.6%, and 1.21% (VDD) and 1.18% (VSS) on run 29's routed top with the grid of run 28, which passes | `make ir-map`, runs 25 to 29 |
