@@ -385,9 +385,10 @@ over the case.
      - Block packet one byte long and one byte short, raw block over the
        1 KB block maximum, Huffman stream without its end marker, LZ4 block
        cut inside a sequence, LZ4 block size over 64 KB, a short packet
-       followed by blocks that are dropped, and sequence bitstreams without
+       followed by blocks that are dropped, sequence bitstreams without
        their end marker and with a byte left over in blocks of Huffman
-       literals
+       literals, and one with a byte left over whose last sequence takes the
+       last literal
    * - ``WINDOW``
      - Window of 16 KB, single-segment frame of 9,000 bytes
    * - ``OFFSET``

@@ -159,7 +159,12 @@ unit. The bench fails when a stream is still bound after 40,000 cycles.
        and one with a byte too many ahead of it, which leaves the 400
        literals after its two sequences. The decoder must still take those
        literals from the Huffman decoder, or the slice never ends the block
-       and the good frame behind it never comes.
+       and the good frame behind it never comes. A third such block, of 40
+       literals in one Huffman stream, has 8 bits left over after its two
+       sequences, and its last sequence takes the last 30 literals. That
+       sequence is held until the block's checks are done, and its literals
+       must be taken all the same. An RLE last block, which the stream
+       drops, and a frame of one raw block follow it.
        These streams are sent in groups: the failing stream with the fewest
        beats alone, then eight, then the rest, and after each group
        ``ERROR_STATUS`` and ``ERROR_STREAM`` are read and cleared.

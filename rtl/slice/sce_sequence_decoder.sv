@@ -909,13 +909,17 @@ module sce_sequence_decoder (
   assign final_push = phase == FINAL && queue_room && (kind == JOB_ERROR || fault != ERR_NONE || unit_ok || unit_bad) &&
                       (kind != JOB_SEQUENCES || literals_done);
 
+  // A held last sequence's literals are the block's last ones, and
+  // literals_used already counts them. They are pushed whether or not the
+  // block failed, since Huffman literals that no command takes stay in the
+  // Huffman decoder, and the block's final command waits until it is done.
   always_comb begin
     rest_push = 1'b0;
     if (phase == REST && queue_room) begin
-      if (faulted) begin
+      if (hold_valid) begin
+        rest_push = length_ll != 17'd0 && !hold_sent && (!faulted || lit_src == 2'd0);
+      end else if (faulted) begin
         rest_push = lit_src == 2'd0 && rest_literals != 24'd0;
-      end else if (hold_valid) begin
-        rest_push = length_ll != 17'd0 && !hold_sent;
       end else begin
         rest_push = rest_literals > 24'd1;
       end
@@ -967,12 +971,12 @@ module sce_sequence_decoder (
         pushed.offset = lz_offset[13:0];
       end
       REST: begin
-        if (faulted) begin
-          pushed.lit_len = rest_literals;
-          pushed.lit_ptr = lit_ptr + 14'(literals_used);
-        end else if (hold_valid) begin
+        if (hold_valid) begin
           pushed.lit_len = 24'(length_ll);
           pushed.lit_ptr = lit_ptr + 14'(literal_total) - 14'(length_ll);
+        end else if (faulted) begin
+          pushed.lit_len = rest_literals;
+          pushed.lit_ptr = lit_ptr + 14'(literals_used);
         end else begin
           pushed.lit_len = rest_literals - 24'd1;
           pushed.lit_ptr = lit_ptr + 14'(literals_used);

@@ -898,6 +898,31 @@ def error_scenarios(rng):
         builder.blocks[-1] = (2, bytes(body), len(body))
         scenarios.append((name, builder_packets(builder) + good_frame(), [1]))
 
+    # CORRUPT: a block of Huffman literals in one stream (40 literals over 12 symbols) whose last
+    # sequence ends at the last literal, with a byte too many ahead of its bitstream, so that 8 bits
+    # are left over once both sequences are read. The last sequence is held until the block's
+    # checks are done, and its 30 literals must still be taken from the Huffman decoder. An RLE
+    # last block, which the stream drops, and a new frame of one raw block follow.
+    literals = b"the hot sea at noon; a neat tooth or ice"
+    assert len(literals) == 40 and len(set(literals)) == 12
+    builder = ZstdFrameBuilder(window_log=13)
+    builder.raw(good[:100])
+    body = bytearray(builder.compressed(
+        [(literals[:10], 5, 20), (literals[10:], 40, 8)], b"", "huffman", 1, new_offsets=True,
+        modes={"literal_length": "predefined", "offset": "predefined", "match_length": "predefined"}))
+    header = int.from_bytes(body[:3], "little")
+    assert header & 0xF == 0x2, "one Huffman stream, size format 0"
+    assert (header >> 4) & 0x3FF == 40
+    bitstream = 3 + (header >> 14) + 2
+    assert body[bitstream - 2:bitstream] == bytes([2, 0]), "two sequences, predefined tables"
+    body[bitstream:bitstream] = bytes([0x00])
+    builder.blocks[-1] = (2, bytes(body), len(body))
+    builder.rle(0x41, 9)
+    following = ZstdFrameBuilder(window_log=13)
+    following.raw(good[100:130])
+    scenarios.append(("held last sequence and bits left over, Huffman literals",
+                      builder_packets(builder) + builder_packets(following), [1]))
+
     # CORRUPT: LZ4 token cut short, after some output
     data = text(rng, 600)
     encoded = lz4_format.compress_block(data)
