@@ -387,8 +387,8 @@ over the case.
        cut inside a sequence, LZ4 block size over 64 KB, a short packet
        followed by blocks that are dropped, sequence bitstreams without
        their end marker and with a byte left over in blocks of Huffman
-       literals, and one with a byte left over whose last sequence takes the
-       last literal
+       literals, and two whose last sequence takes the last literal, one
+       with a byte left over and one that runs out inside that sequence
    * - ``WINDOW``
      - Window of 16 KB, single-segment frame of 9,000 bytes
    * - ``OFFSET``

@@ -163,8 +163,10 @@ unit. The bench fails when a stream is still bound after 40,000 cycles.
        literals in one Huffman stream, has 8 bits left over after its two
        sequences, and its last sequence takes the last 30 literals. That
        sequence is held until the block's checks are done, and its literals
-       must be taken all the same. An RLE last block, which the stream
-       drops, and a frame of one raw block follow it.
+       must be taken all the same. A fourth, of 38 literals, is 7 bits
+       short, so that the bitstream runs out inside that held sequence,
+       whose 7 extra bits are zero. An RLE last block, which the stream
+       drops, and a frame of one raw block follow each of the two.
        These streams are sent in groups: the failing stream with the fewest
        beats alone, then eight, then the rest, and after each group
        ``ERROR_STATUS`` and ``ERROR_STREAM`` are read and cleared.

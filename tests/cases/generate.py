@@ -923,6 +923,29 @@ def error_scenarios(rng):
     scenarios.append(("held last sequence and bits left over, Huffman literals",
                       builder_packets(builder) + builder_packets(following), [1]))
 
+    # CORRUPT: the same block with 38 literals and a bitstream 7 bits short. The last sequence
+    # (28 literals, offset 29, match 8) reads 7 extra bits, all zero, from the start of its
+    # bitstream, and these are cut off, so that the bitstream runs out inside the held last
+    # sequence and its values stay the same.
+    builder = ZstdFrameBuilder(window_log=13)
+    builder.raw(good[:100])
+    body = bytearray(builder.compressed(
+        [(literals[:10], 5, 20), (literals[10:38], 29, 8)], b"", "huffman", 1, new_offsets=True,
+        modes={"literal_length": "predefined", "offset": "predefined", "match_length": "predefined"}))
+    header = int.from_bytes(body[:3], "little")
+    bitstream = 3 + (header >> 14) + 2
+    assert body[bitstream - 2:bitstream] == bytes([2, 0]), "two sequences, predefined tables"
+    bits = int.from_bytes(body[bitstream:], "little")
+    assert bits & 0x7F == 0, "the last sequence's extra bits are zero"
+    bits >>= 7
+    body[bitstream:] = bits.to_bytes((bits.bit_length() + 7) // 8, "little")
+    builder.blocks[-1] = (2, bytes(body), len(body))
+    builder.rle(0x41, 9)
+    following = ZstdFrameBuilder(window_log=13)
+    following.raw(good[130:160])
+    scenarios.append(("bitstream short inside a held last sequence, Huffman literals",
+                      builder_packets(builder) + builder_packets(following), [1]))
+
     # CORRUPT: LZ4 token cut short, after some output
     data = text(rng, 600)
     encoded = lz4_format.compress_block(data)
