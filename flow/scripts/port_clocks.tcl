@@ -204,13 +204,55 @@ foreach net [$block getNets] {
     lappend candidates [list $net $x $y [dict get $arrival clk ss]]
 }
 
-# Group the late port registers by their clock net
-set groups {}
-dict for {name corners} $offsets {
-    if {[tcl::mathfunc::max {*}[dict values $corners]] <= $port_clock_late * 1e-12} continue
-    set iterm [[dict get $port_registers $name] findITerm CLK]
-    dict lappend groups [[$iterm getNet] getName] $iterm
+# Each late port register's hold slack on the paths that it launches, at
+# ss or ff. Moved earlier by d, those paths lose d of it. A register whose
+# paths can give up its lateness less 15 ps with 10 ps left is brought to
+# the mean (from 10 ps before to 15 ps after it); one whose paths cannot
+# keeps as much of its lateness as the clocks check allows, and is moved only
+# if it lies more than PORT_CLOCK_KEEP ps after the mean, to 30 to 48 ps
+# after it. Run 36 brought every late port register to the mean: the
+# blk_data_q registers, which launch into the staging ring's banks, lost up
+# to 80 ps there, and the hold repair put about ten buffers on each of their
+# paths in the channel between the bank rows, where the router left 3,272 of
+# its 3,437 markers.
+set port_clock_keep [expr {[info exists ::env(PORT_CLOCK_KEEP)] ? $::env(PORT_CLOCK_KEEP) : 48}]
+proc port_clock_launch_slack {inst} {
+    set worst inf
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        set slack [get_property $pin slack_min]
+        if {$slack ne "" && [string is double -strict $slack]} {
+            set worst [expr {min($worst, $slack)}]
+        }
+    }
+    return $worst
 }
+
+# Group the late port registers by their clock net and their aim
+set groups {}
+set kept_late 0
+set aims {full 0 part 0}
+dict for {name corners} $offsets {
+    set lateness [tcl::mathfunc::max {*}[dict values $corners]]
+    if {$lateness <= $port_clock_late * 1e-12} continue
+    set inst [dict get $port_registers $name]
+    set slack [port_clock_launch_slack $inst]
+    # Slack is in the SDC's unit, ps
+    if {$slack eq "inf" || $slack - 10.0 >= $lateness * 1e12 - 15.0} {
+        set aim full
+    } elseif {$lateness * 1e12 <= $port_clock_keep} {
+        incr kept_late
+        continue
+    } else {
+        set aim part
+    }
+    dict incr aims $aim
+    set iterm [$inst findITerm CLK]
+    dict lappend groups [list [[$iterm getNet] getName] $aim] $iterm
+}
+puts [format "port_clocks: %d late port registers to the mean, %d to 30 to 48 ps after it, %d kept where they are (%s ps at most, their launched paths short of hold margin)" \
+    [dict get $aims full] [dict get $aims part] $kept_late $port_clock_keep]
 
 set dbu [$block getDefUnits]
 set leaf_small [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
@@ -219,7 +261,10 @@ set moved 0
 set redriven 0
 set new_leaves 0
 set index 0
-dict for {net_name iterms} $groups {
+dict for {key iterms} $groups {
+    lassign $key net_name aim
+    set window [expr {$aim eq "full" ? {-10 15} : {30 48}}]
+    lassign $window window_low window_high
     set net [$block findNet $net_name]
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
@@ -261,7 +306,13 @@ dict for {net_name iterms} $groups {
         if {$distance > $port_clock_reach} continue
         if {[port_clock_loads $candidate] >= $port_clock_fanout} continue
         set gap [expr {($arrival - $target) * 1e12}]
-        set cost [expr {($gap >= -10 && $gap <= 15 ? 0 : 1000 + abs($gap)) + $distance}]
+        if {$gap >= $window_low && $gap <= $window_high} {
+            set cost $distance
+        } else {
+            set cost [expr {1000 + min(abs($gap - $window_low), abs($gap - $window_high)) + $distance}]
+        }
+        # A register kept late is never moved later than it lies
+        if {$aim eq "part" && $gap > $window_high} continue
         if {$cost < $best_cost} {
             set best $candidate
             set best_cost $cost
@@ -277,7 +328,7 @@ dict for {net_name iterms} $groups {
         $a disconnect
         $a connect $best
         incr redriven
-        puts [format "port_clocks: %s (%d port registers) now driven from %s" [$leaf getName] $count [$best getName]]
+        puts [format "port_clocks: %s (%d port registers, %s) now driven from %s" [$leaf getName] $count $aim [$best getName]]
     } else {
         set master [expr {$count > 12 ? $leaf_large : $leaf_small}]
         set buffer [odb::dbInst_create $block $master port_clock_buffer_$index]
@@ -293,7 +344,7 @@ dict for {net_name iterms} $groups {
         $buffer setPlacementStatus PLACED
         incr new_leaves
         incr index
-        puts [format "port_clocks: %d port registers of %s on %s, driven from %s" $count $net_name [$buffer getName] [$best getName]]
+        puts [format "port_clocks: %d port registers of %s (%s) on %s, driven from %s" $count $net_name $aim [$buffer getName] [$best getName]]
     }
     incr moved $count
 }
