@@ -14,7 +14,8 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 # routes of this stage see the same capacity
 if {$design eq "sce_top"} {
     set_global_routing_layer_adjustment M2-M3 0.10
-    set_global_routing_layer_adjustment M4-$top_layer 0.0
+    set_global_routing_layer_adjustment M4 0.25
+    set_global_routing_layer_adjustment M5-$top_layer 0.0
 } else {
     set_global_routing_layer_adjustment M2-M4 0.25
     set_global_routing_layer_adjustment M5-$top_layer 0.10
