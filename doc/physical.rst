@@ -540,11 +540,17 @@ database), so touching a file does not rebuild anything.
        leaf's
        port registers that lie more than 20 ps after the mean arrival on
        those routes are driven from an earlier net of the ungated tree or
-       of the output registers' branch within 40 um, aimed at 10 ps before
-       to 15 ps after the mean (``port_clocks.tcl``): the tree builder
-       balances its own estimate, and on the global routes the branch that
-       reaches the port strip across the lower bank row runs round the
-       banks and the M6 bands
+       of the output registers' branch within 40 um (``port_clocks.tcl``),
+       because the tree builder balances its own estimate, and on the
+       global routes the branch that reaches the port strip across the
+       lower bank row runs round the banks and the M6 bands. A register
+       whose launched paths keep 10 ps of hold slack without that lateness
+       is aimed at 10 ps before to 15 ps after the mean. Any other stays
+       where it is up to 48 ps after the mean (``PORT_CLOCK_KEEP``), and
+       beyond that is aimed at 30 to 48 ps after it, within the clocks
+       check's 58.8 ps, so that its launched paths into the staging
+       ring's banks need no hold buffers in the channel between the bank
+       rows
    * - ``slice-groute``, ``top-groute``
      - Global route with up to ``SLICE_GROUTE_ITERATIONS`` (30) or
        ``GROUTE_ITERATIONS`` (10) congestion iterations, then repair of
