@@ -559,8 +559,10 @@ description, so it does not show on its own that a wrong restore fails.
 The rate runs time LZ4 tokens whose literals and match each fit one copier
 chunk, and longer tokens run at the copier's rate.
 
-Mutants that survive the twelve runs on the RTL of 027c3b3, with the bench
-of commit b0f314c:
+Mutants that survive the twelve runs in sign-off's mutants check. The
+slice's draw on the RTL of 7b23399 leaves the first and the third, the
+top's the last six; the second survived the slice's draw on the RTL of
+027c3b3.
 
 .. list-table::
    :header-rows: 1
@@ -576,6 +578,14 @@ of commit b0f314c:
    * - ``sce_slice_ctrl.sv``, ``flight_count != 0`` stuck at 1 (slice)
      - The copier reports a command done exactly once for each command that
        it took, so the count is never 0 when the report comes.
+   * - ``sce_slice_ctrl.sv``, ``unit_literals`` inverted in reset (slice)
+     - ``unit_literals`` has no reset, and the mutant only changes the value
+       that it holds while reset is asserted. Every unit passes through
+       ``UNIT_SEEK``, which clears it before ``Z_LITERALS_BYTE`` sets it and
+       before the unit end check or the sequence decoder's final push reads
+       it. All twelve runs pass on a hand-made copy of the mutant, and
+       ``config_reset`` with seeds 1 to 8, which resets the engine in
+       mid-traffic.
    * - ``sce_table_rebuild.sv``, bit 1 of ``tag_valid`` after
        ``header_claim`` stuck at 0 (top)
      - It restores the offset table once more from its descriptor, which
