@@ -60,7 +60,9 @@ ECO_SPEF_DIR ?=
 # was not traced). The slice's second round had raised the router's markers from
 # 617 to 3,482 in the crowded port strip (run 25), but since run 27 the
 # slice's route ends with 6 markers and its first round with none, so
-# both levels take two rounds.
+# both levels take two rounds. A round of slew and load repair alone
+# follows them (eco_electrical.tcl), because a round's route can lengthen
+# a net that its repair saw short.
 SLICE_ECO_ROUNDS ?= 2
 TOP_ECO_ROUNDS ?= 2
 # The slice's views for the top come from its clock tree database until
@@ -211,12 +213,28 @@ define eco_round
 	$(2) REPAIR_TNS=$(REPAIR_TNS) ECO_ITERATIONS=$(ECO_ITERATIONS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_ROUND=$(4) \
 		$(OPENROAD) flow/scripts/eco.tcl > $(1)/eco$(4).log 2>&1 || (tail -20 $(1)/eco$(4).log; exit 1)
 	@grep -E "^eco:" $(1)/eco$(4).log
+	$(call eco_route_round,$(1),$(2),$(3),$(4))
+endef
+
+# The slew and load round after the timing rounds, with the same arguments
+define electrical_round
+	$(2) ECO_ROUND=$(4) $(OPENROAD) flow/scripts/eco_electrical.tcl > $(1)/eco$(4).log 2>&1 || (tail -20 $(1)/eco$(4).log; exit 1)
+	@grep -E "^eco:" $(1)/eco$(4).log
+	$(call eco_route_round,$(1),$(2),$(3),$(4))
+endef
+
+# The route of a round's changed nets. A route that stops on a pin without
+# access is started again with more wires taken off (exit status 3).
+define eco_route_round
 	: > $(1)/eco$(4)_route.log; for attempt in 1 2 3 4; do \
 		$(2) ROUTE_ITERATIONS=$(3) ECO_ROUND=$(4) ECO_ATTEMPT=$$attempt $(OPENROAD) flow/scripts/eco_route.tcl >> $(1)/eco$(4)_route.log 2>&1; \
 		status=$$?; [ $$status -eq 3 ] || break; \
 	done; [ $$status -eq 0 ] || (tail -20 $(1)/eco$(4)_route.log; exit 1)
 	@grep -E "^eco_route:|DRT-0267" $(1)/eco$(4)_route.log
 endef
+
+# The round after the last of $(1) timing rounds
+last_round = $(shell expr $(1) + 1)
 
 # Clock tree, routing, post-route repair and GDS, alike at both levels.
 # $(1) is the level's folder, $(2) its environment, $(3) its target prefix,
@@ -263,14 +281,20 @@ $(1)/eco1.odb: $(1)/final.hash
 $(1)/eco2.odb: $(1)/eco1.odb
 	$$(call eco_round,$(1),$(2),$(6),2)
 
+$(1)/electrical.hash: flow-force
+	$$(call input_hash,flow/scripts/eco_electrical.tcl flow/scripts/eco_route.tcl $(FLOW_COMMON) $(wildcard flow/sdc/$(notdir $(1)).*),$(6))
+
+$(1)/eco$(call last_round,$(7)).odb: $(1)/eco$(7).odb $(1)/electrical.hash
+	$$(call electrical_round,$(1),$(2),$(6),$(call last_round,$(7)))
+
 $(1)/rounds.hash: flow-force
 	$$(call input_hash,/dev/null,$(7))
 
-$(1)/final.odb: $(1)/eco$(7).odb $(1)/rounds.hash
+$(1)/final.odb: $(1)/eco$(call last_round,$(7)).odb $(1)/rounds.hash
 	cp $$< $$@
 
 $(1)/final.def: $(1)/final.odb flow/scripts/finish.tcl
-	$(2) ECO_ROUNDS=$(7) $(OPENROAD) flow/scripts/finish.tcl > $(1)/finish.log 2>&1 || (tail -20 $(1)/finish.log; exit 1)
+	$(2) ECO_ROUNDS=$(call last_round,$(7)) $(OPENROAD) flow/scripts/finish.tcl > $(1)/finish.log 2>&1 || (tail -20 $(1)/finish.log; exit 1)
 	@grep -E "^finish:" $(1)/finish.log
 
 $(1)/final.gds: $(1)/final.def flow/scripts/gds.py $(4)
