@@ -63,6 +63,78 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 detailed_placement
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# Drive each register clock pin over the clock slew limit (60 ps at TT,
+# checked here at SS) from the nearest other leaf of its own branch, below
+# the same clock gate. Run 37's slice had two history registers 24 um from
+# the rest of their leaf, at 136 ps.
+set sdc_channel [open flow/sdc/$design.sdc]
+regexp {set_max_fanout\s+([0-9]+)} [read $sdc_channel] -> clock_fanout
+close $sdc_channel
+proc clock_buffer {inst} {
+    return [regexp {^BUF} [[$inst getMaster] getName]]
+}
+proc clock_branch_root {net} {
+    set driver [$net getFirstOutput]
+    while {$driver ne "NULL" && [clock_buffer [$driver getInst]]} {
+        set net [[[$driver getInst] findITerm A] getNet]
+        set driver [$net getFirstOutput]
+    }
+    return $net
+}
+proc clock_leaves {root} {
+    set leaves {}
+    set queue [list $root]
+    while {[llength $queue] > 0} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        lappend leaves $net
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![clock_buffer $inst]} continue
+            set out [$inst findITerm Y]
+            if {[$out getNet] ne "NULL"} {
+                lappend queue [$out getNet]
+            }
+        }
+    }
+    return $leaves
+}
+set clock_moves 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isSequential]} continue
+        set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        set slew [get_property [get_pins $name] slew_max]
+        if {$slew <= 60.0} continue
+        lassign [[$iterm getInst] getLocation] x y
+        set best ""
+        set best_distance 15.0
+        foreach leaf [clock_leaves [clock_branch_root $net]] {
+            if {$leaf eq $net} continue
+            set driver [$leaf getFirstOutput]
+            if {$driver eq "NULL" || ![clock_buffer [$driver getInst]]} continue
+            set loads [llength [$leaf getITerms]]
+            if {$loads > $clock_fanout} continue
+            lassign [[$driver getInst] getLocation] dx dy
+            set distance [expr {(abs($dx - $x) + abs($dy - $y)) / double([$block getDefUnits])}]
+            if {$distance < $best_distance} {
+                set best $leaf
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} {
+            puts [format "eco: %s at %.1f ps, no leaf of its branch within 15 um" $name $slew]
+            continue
+        }
+        $iterm disconnect
+        $iterm connect $best
+        incr clock_moves
+        puts [format "eco: %s at %.1f ps now on %s, %.1f um away" $name $slew [$best getName] $best_distance]
+    }
+}
+puts "eco: $clock_moves register clock pins moved to a nearer leaf"
 puts [format "eco: after repair, setup WNS %.1f ps at ss, hold WNS %.1f ps at ss and %.1f ps at ff, %d slew and %d load violations, on the parasitics read" \
     [worst_slack -max -corner ss] [worst_slack -min -corner ss] [worst_slack -min -corner ff] \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
