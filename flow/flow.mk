@@ -218,7 +218,7 @@ endef
 
 # The slew and load round after the timing rounds, with the same arguments
 define electrical_round
-	$(2) ECO_ROUND=$(4) $(OPENROAD) flow/scripts/eco_electrical.tcl > $(1)/eco$(4).log 2>&1 || (tail -20 $(1)/eco$(4).log; exit 1)
+	$(2) REPAIR_TNS=$(REPAIR_TNS) ECO_ITERATIONS=$(ECO_ITERATIONS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUND=$(4) $(OPENROAD) flow/scripts/eco_electrical.tcl > $(1)/eco$(4).log 2>&1 || (tail -20 $(1)/eco$(4).log; exit 1)
 	@grep -E "^eco:" $(1)/eco$(4).log
 	$(call eco_route_round,$(1),$(2),$(3),$(4))
 endef
@@ -282,7 +282,7 @@ $(1)/eco2.odb: $(1)/eco1.odb
 	$$(call eco_round,$(1),$(2),$(6),2)
 
 $(1)/electrical.hash: flow-force
-	$$(call input_hash,flow/scripts/eco_electrical.tcl flow/scripts/eco_route.tcl $(FLOW_COMMON) $(wildcard flow/sdc/$(notdir $(1)).*),$(6))
+	$$(call input_hash,flow/scripts/eco_electrical.tcl flow/scripts/eco_route.tcl $(FLOW_COMMON) $(wildcard flow/sdc/$(notdir $(1)).*),$(6) $(REPAIR_TNS) $(ECO_ITERATIONS) $(ECO_HOLD_MARGIN))
 
 $(1)/eco$(call last_round,$(7)).odb: $(1)/eco$(7).odb $(1)/electrical.hash
 	$$(call electrical_round,$(1),$(2),$(6),$(call last_round,$(7)))

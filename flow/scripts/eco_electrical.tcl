@@ -2,10 +2,12 @@
 
 source flow/scripts/load.tcl
 
-# This round follows the timing rounds and repairs slew and load alone, on
-# the last round's extraction. A timing round's route can lengthen a net
-# that its repair saw short: after run 37's second round an OR3x1 drove
-# 36 um of wire to a 328 ps slew at SS, against the cells' 320 ps.
+# This round follows the timing rounds, on the last round's extraction. It
+# repairs slew and load, and register clock pins over the clock slew
+# limit, then the timing that those repairs moved. A timing round's route
+# can lengthen a net that its repair saw short: after run 37's second
+# round an OR3x1 drove 36 um of wire to a 328 ps slew at SS, against the
+# cells' 320 ps.
 set round $::env(ECO_ROUND)
 set source_db eco[expr {$round - 1}]
 set source_spef $build_dir/$source_db.spef
@@ -64,77 +66,62 @@ detailed_placement
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
-# Drive each register clock pin over the clock slew limit (60 ps at TT,
-# checked here at SS) from the nearest other leaf of its own branch, below
-# the same clock gate. Run 37's slice had two history registers 24 um from
-# the rest of their leaf, at 136 ps.
-set sdc_channel [open flow/sdc/$design.sdc]
-regexp {set_max_fanout\s+([0-9]+)} [read $sdc_channel] -> clock_fanout
-close $sdc_channel
-proc clock_buffer {inst} {
-    return [regexp {^BUF} [[$inst getMaster] getName]]
-}
-proc clock_branch_root {net} {
-    set driver [$net getFirstOutput]
-    while {$driver ne "NULL" && [clock_buffer [$driver getInst]]} {
-        set net [[[$driver getInst] findITerm A] getNet]
-        set driver [$net getFirstOutput]
-    }
-    return $net
-}
-proc clock_leaves {root} {
-    set leaves {}
-    set queue [list $root]
-    while {[llength $queue] > 0} {
-        set net [lindex $queue 0]
-        set queue [lrange $queue 1 end]
-        lappend leaves $net
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {![$iterm isInputSignal] || ![clock_buffer $inst]} continue
-            set out [$inst findITerm Y]
-            if {[$out getNet] ne "NULL"} {
-                lappend queue [$out getNet]
-            }
-        }
-    }
-    return $leaves
-}
-set clock_moves 0
+# Give the register clock pins over the clock slew limit (60 ps at TT,
+# checked here at SS) a leaf buffer of their own beside them, on the same
+# net. The slow edge then ends at the buffer's input. Run 37's slice had
+# two history registers 24 um from the other sinks of their leaf, at
+# 136 ps. Driving them from another leaf of their branch instead put some
+# on the tree's delay nets and took hold to -43.5 ps.
+set clock_groups {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isSequential]} continue
-        set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} continue
+        set name "[$inst getName]/[[$iterm getMTerm] getName]"
         set slew [get_property [get_pins $name] slew_max]
         if {$slew <= 60.0} continue
-        lassign [[$iterm getInst] getLocation] x y
-        set best ""
-        set best_distance 15.0
-        foreach leaf [clock_leaves [clock_branch_root $net]] {
-            if {$leaf eq $net} continue
-            set driver [$leaf getFirstOutput]
-            if {$driver eq "NULL" || ![clock_buffer [$driver getInst]]} continue
-            set loads [llength [$leaf getITerms]]
-            if {$loads > $clock_fanout} continue
-            lassign [[$driver getInst] getLocation] dx dy
-            set distance [expr {(abs($dx - $x) + abs($dy - $y)) / double([$block getDefUnits])}]
-            if {$distance < $best_distance} {
-                set best $leaf
-                set best_distance $distance
-            }
-        }
-        if {$best eq ""} {
-            puts [format "eco: %s at %.1f ps, no leaf of its branch within 15 um" $name $slew]
-            continue
-        }
-        $iterm disconnect
-        $iterm connect $best
-        incr clock_moves
-        puts [format "eco: %s at %.1f ps now on %s, %.1f um away" $name $slew [$best getName] $best_distance]
+        dict lappend clock_groups [$net getName] $name
+        puts [format "eco: %s at %.1f ps on %s" $name $slew [$net getName]]
     }
 }
-puts "eco: $clock_moves register clock pins moved to a nearer leaf"
+set clock_buffers 0
+dict for {net_name pins} $clock_groups {
+    set x 0
+    set y 0
+    foreach pin $pins {
+        lassign [[[sta::sta_to_db_pin [get_pins $pin]] getInst] getLocation] px py
+        incr x $px
+        incr y $py
+    }
+    set x [expr {$x / [llength $pins]}]
+    set y [expr {$y / [llength $pins]}]
+    set buffer_name eco_clock_buffer_$clock_buffers
+    insert_buffer -load_pins [get_pins $pins] -buffer_cell BUFx4_ASAP7_75t_L -buffer_name $buffer_name -net_name eco_clock_net_$clock_buffers
+    set buffer [$block findInst $buffer_name]
+    if {$buffer eq "NULL"} {
+        foreach inst [$block getInsts] {
+            if {[string match "${buffer_name}*" [$inst getName]]} {
+                set buffer $inst
+            }
+        }
+    }
+    if {$buffer eq "NULL"} {
+        error "eco: no instance $buffer_name after insert_buffer"
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [[$buffer findITerm Y] getNet] setSigType CLOCK
+    incr clock_buffers
+}
+puts "eco: $clock_buffers leaf buffers for [llength [concat {*}[dict values $clock_groups]]] register clock pins over 60 ps"
+
+# Repair the timing that the buffers moved, as the later timing rounds do:
+# hold may not cost setup
+if {$clock_buffers > 0} {
+    repair_timing -setup -setup_margin 0 -repair_tns $::env(REPAIR_TNS) -max_iterations $::env(ECO_ITERATIONS)
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+}
 puts [format "eco: after repair, setup WNS %.1f ps at ss, hold WNS %.1f ps at ss and %.1f ps at ff, %d slew and %d load violations, on the parasitics read" \
     [worst_slack -max -corner ss] [worst_slack -min -corner ss] [worst_slack -min -corner ff] \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
