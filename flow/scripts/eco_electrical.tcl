@@ -97,21 +97,17 @@ dict for {net_name pins} $clock_groups {
     set x [expr {$x / [llength $pins]}]
     set y [expr {$y / [llength $pins]}]
     set buffer_name eco_clock_buffer_$clock_buffers
+    set load [sta::sta_to_db_pin [get_pins [lindex $pins 0]]]
+    set old_driver [[[$load getNet] getFirstOutput] getInst]
     insert_buffer -load_pins [get_pins $pins] -buffer_cell BUFx4_ASAP7_75t_L -buffer_name $buffer_name -net_name eco_clock_net_$clock_buffers
-    set buffer [$block findInst $buffer_name]
-    if {$buffer eq "NULL"} {
-        foreach inst [$block getInsts] {
-            if {[string match "${buffer_name}*" [$inst getName]]} {
-                set buffer $inst
-            }
-        }
-    }
-    if {$buffer eq "NULL"} {
-        error "eco: no instance $buffer_name after insert_buffer"
+    set buffer [[[$load getNet] getFirstOutput] getInst]
+    if {$buffer eq $old_driver || ![regexp {^BUF} [[$buffer getMaster] getName]]} {
+        error "eco: [lindex $pins 0] is not driven by the new buffer after insert_buffer"
     }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     [[$buffer findITerm Y] getNet] setSigType CLOCK
+    puts "eco: [$buffer getName] drives [llength $pins] register clock pins of $net_name"
     incr clock_buffers
 }
 puts "eco: $clock_buffers leaf buffers for [llength [concat {*}[dict values $clock_groups]]] register clock pins over 60 ps"
