@@ -78,39 +78,42 @@ foreach net [$block getNets] {
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {![$iterm isInputSignal] || ![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} continue
-        set name "[$inst getName]/[[$iterm getMTerm] getName]"
-        set slew [get_property [get_pins $name] slew_max]
+        set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        set slew [get_property $pin slew_max]
         if {$slew <= 60.0} continue
-        dict lappend clock_groups [$net getName] $name
-        puts [format "eco: %s at %.1f ps on %s" $name $slew [$net getName]]
+        dict lappend clock_groups [$net getName] $iterm
+        puts [format "eco: %s at %.1f ps on %s" [get_full_name $pin] $slew [$net getName]]
     }
 }
 set clock_buffers 0
-dict for {net_name pins} $clock_groups {
+set clock_pins 0
+dict for {net_name iterms} $clock_groups {
     set x 0
     set y 0
-    foreach pin $pins {
-        lassign [[[sta::sta_to_db_pin [get_pins $pin]] getInst] getLocation] px py
+    set pins {}
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] px py
         incr x $px
         incr y $py
+        lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     }
-    set x [expr {$x / [llength $pins]}]
-    set y [expr {$y / [llength $pins]}]
-    set buffer_name eco_clock_buffer_$clock_buffers
-    set load [sta::sta_to_db_pin [get_pins [lindex $pins 0]]]
+    set x [expr {$x / [llength $iterms]}]
+    set y [expr {$y / [llength $iterms]}]
+    set load [lindex $iterms 0]
     set old_driver [[[$load getNet] getFirstOutput] getInst]
-    insert_buffer -load_pins [get_pins $pins] -buffer_cell BUFx4_ASAP7_75t_L -buffer_name $buffer_name -net_name eco_clock_net_$clock_buffers
+    insert_buffer -load_pins $pins -buffer_cell BUFx4_ASAP7_75t_L -buffer_name eco_clock_buffer_$clock_buffers -net_name eco_clock_net_$clock_buffers
     set buffer [[[$load getNet] getFirstOutput] getInst]
     if {$buffer eq $old_driver || ![regexp {^BUF} [[$buffer getMaster] getName]]} {
-        error "eco: [lindex $pins 0] is not driven by the new buffer after insert_buffer"
+        error "eco: the register clock pins of $net_name are not driven by a new buffer after insert_buffer"
     }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     [[$buffer findITerm Y] getNet] setSigType CLOCK
-    puts "eco: [$buffer getName] drives [llength $pins] register clock pins of $net_name"
+    puts "eco: [$buffer getName] drives [llength $iterms] register clock pins of $net_name"
     incr clock_buffers
+    incr clock_pins [llength $iterms]
 }
-puts "eco: $clock_buffers leaf buffers for [llength [concat {*}[dict values $clock_groups]]] register clock pins over 60 ps"
+puts "eco: $clock_buffers leaf buffers for $clock_pins register clock pins over 60 ps"
 
 # Repair the timing that the buffers moved, as the later timing rounds do:
 # hold may not cost setup
