@@ -31,7 +31,9 @@ post-route round. Run 34 is ``make -j 2 signoff`` on the RTL of 027c3b3. Run 35 
 from the tree stage with delay cells in hold repair. Run 36 is ``make -j 2
 signoff`` on a replaced machine, with the slice's port registers timed on
 the global routes in its tree stage, and 36t a trial of the top on run
-36's slice tree views. Run 27 is ``make signoff`` from a clean
+36's slice tree views. Run 37 is ``make -j 2 signoff`` on the RTL of
+7b23399, whose port registers keep the lateness that their launched paths
+need, and 37t a trial of the top on run 37's slice tree views. Run 27 is ``make signoff`` from a clean
 checkout in a build folder of its own, with three changes to the slice's
 tree stage; its detailed route rows too give the timing that the
 post-route stage read on the route's extraction. The DRC column gives the router's marker count after
@@ -1919,6 +1921,84 @@ count. Every run after the first read the RTL with
      - 
      - ``36_port_clocks``
 
+   * - 37
+     - slice
+     - 81,054
+     - placed, on the slice RTL of 7b23399
+     - -99.4
+     - -1.97
+     - -6.2
+     - 
+     - 
+     - 
+     - ``37_port_lateness``
+   * - 37
+     - slice
+     - 81,054
+     - clock tree, port registers moved or kept on the global routes
+     - -18.6
+     - -0.09
+     - 0.9
+     - 
+     - 
+     - 
+     - ``37_port_lateness``
+   * - 37
+     - slice
+     - 81,054
+     - repaired global routes
+     - -18.5
+     - -0.09
+     - 10.0
+     - 0
+     - 
+     - 
+     - ``37_port_lateness``
+   * - 37
+     - slice
+     - 81,054
+     - detailed route, ten passes, on its extraction
+     - -11.9
+     - -0.04
+     - -13.7
+     - 
+     - 2
+     - 
+     - ``37_port_lateness``
+   * - 37
+     - slice
+     - 81,054
+     - two post-route rounds, final extraction
+     - 8.7
+     - 0.00
+     - 2.1
+     - 
+     - 0
+     - 
+     - ``37_port_lateness``
+   * - 37t
+     - top
+     - 
+     - repaired global routes, on run 37's slice tree views (trial)
+     - 12.0
+     - 0.00
+     - 10.0
+     - 
+     - 
+     - 
+     - ``37_port_lateness``
+   * - 37
+     - top
+     - 
+     - repaired global routes, on the slice views of two post-route rounds
+     - -21.9
+     - -0.02
+     - 10.0
+     - 
+     - 
+     - 
+     - ``37_port_lateness``
+
 Rows 7a to 7c, 7e and 7f each placed the slice with the changes of one
 group of units alone, and rows 12a to 12d placed the merge of those groups.
 Rows 14a to 14g each placed the slice after one more group of RTL changes
@@ -2040,3 +2120,13 @@ Changes after the freeze:
   lock,design,bench,coverage,mutants`` passes (bench 15 of 15, 95.8% of
   lines and 94.5% of branches, 28 of 30 and 16 of 20 mutants, on the
   checkout of cdf272e).
+- The sequence decoder takes a held last sequence's literals from the
+  Huffman decoder when the block fails (commit 7b23399, run 37), for two
+  failing blocks of the ``errors`` run: a last sequence that takes the last
+  literal with 8 bits left over after it, and one whose bitstream runs out
+  inside it. On the RTL before the mend the run stops with no transfer
+  for 5,000 cycles on either block. The twelve bench runs give the same
+  figures and the ten regression runs pass, and coverage and mutants pass
+  at both levels (slice 95.5% of lines and 94.1% of branches, 30 of 30 and
+  18 of 20 mutants; top 96.2% and 94.8%, 28 and 16) in ``make -j 2
+  ci-function`` on a clean checkout of 6533f16.
