@@ -59,6 +59,72 @@ foreach inst [$block getInsts] {
 # Repair on incremental global routes of infinite capacity, as eco.tcl does
 global_route -start_incremental -infinite_cap
 
+# Size up the driver of each net with a pin over the slew limit on the
+# extraction, to the next drive of its kind. The resizer times the nets of
+# this session on wire load models, and its repair passed by run 37's
+# OR3x1 on 36 um of wire (328 ps at SS).
+proc drive_of {master} {
+    if {![regexp {^(.+)x(p?)([0-9]+)(p[0-9]+)?(_ASAP7.*)$} $master -> kind below whole fraction flavor]} {
+        return {}
+    }
+    set drive [expr {$below eq "p" ? double("0.$whole") : double($whole)}]
+    if {$fraction ne ""} {
+        set drive [expr {$drive + double("0.[string range $fraction 1 end]")}]
+    }
+    return [list $kind $flavor $drive]
+}
+proc next_drive {master} {
+    set own [drive_of $master]
+    if {$own eq ""} {
+        return ""
+    }
+    lassign $own kind flavor drive
+    set best ""
+    set best_drive inf
+    foreach cell [get_lib_cells */${kind}x*${flavor}] {
+        set name [get_name $cell]
+        set barred 0
+        foreach pattern $::dont_use_cells {
+            if {[string match $pattern $name]} {
+                set barred 1
+            }
+        }
+        if {$barred} continue
+        set other [drive_of $name]
+        if {$other eq "" || [lindex $other 0] ne $kind || [lindex $other 1] ne $flavor} continue
+        set other_drive [lindex $other 2]
+        if {$other_drive > $drive && $other_drive < $best_drive} {
+            set best $name
+            set best_drive $other_drive
+        }
+    }
+    return $best
+}
+set sized {}
+set in [open $report_dir/eco${round}_electrical_before.txt]
+foreach line [split [read $in] \n] {
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} continue
+    set net [get_nets -of_objects $pin]
+    set driver [lindex [get_pins -of_objects $net -filter "direction==output"] 0]
+    if {$driver eq ""} continue
+    set cell [get_cells -of_objects $driver]
+    set name [get_full_name $cell]
+    if {[dict exists $sized $name]} continue
+    set master [get_property $cell ref_name]
+    set bigger [next_drive $master]
+    if {$bigger eq ""} {
+        puts "eco: $pin_name over the slew limit, no larger drive for $name ($master)"
+        continue
+    }
+    replace_cell $cell [lindex [get_lib_cells */$bigger] 0]
+    dict set sized $name $bigger
+    puts "eco: $pin_name over the slew limit, $name from $master to $bigger"
+}
+close $in
+
+
 # Free the test controls for the repair, as eco.tcl does. The legalization
 # that comes first moves nothing on the routed cells.
 unset_case_analysis [get_ports {scan_en test_mode}]

@@ -40,7 +40,7 @@ flow of 52574a0, before the mends of 9e43a0a, 027c3b3, e09acc2 and
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Bench | twelve runs pass, under 40 s together | 12 of 12 at both levels, in 30.0 s (slice) and 29.9 s (top) of RTL simulation, with both levels' checks and a detailed route sharing the machine; the ten regression runs pass | `make -j 2 ci-function` on 6533f16; `tests/bench/run.sh` and the regression runs on the RTL of 7b23399 |
+| Bench | twelve runs pass, under 40 s together | 12 of 12 at both levels, in 30.0 s (slice) and 29.9 s (top) of RTL simulation, with both levels' checks and a detailed route sharing the machine; the ten regression runs pass | `make -j 2 ci-function` on 6533f16; the bench that `tests/bench/run.sh` builds, on the RTL of 7b23399, for the twelve runs and the regression runs |
 | Literals per cycle | at least 0.95 | 0.912; the decoder's loop takes 8,194 cycles for the 8,192 literals, and the first block's Huffman table (594 cycles) and the last block's output (113) take most of the other 790 | bench run `test=literals` (the loop's breakdown from run 19) |
 | Sequences per cycle | at least 0.95 of 1/3 | 0.250 (0.75 of 1/3); the 1,000 sequences take exactly 3,000 cycles, and the two blocks' FSE table builds take 908 of the other 1,000 | bench run `test=sequences` (the breakdown from run 19) |
 | LZ4 tokens | 1 every 3 cycles per slice, at least 0.95 of that rate (3.16 cycles a token) | 2.92 and 3.01 cycles a token with 0 or 1 literal, 2.85, 2.74 and 2.75 with literal runs of 2 to 8, 9 to 14 and 15 to 20. Where a token's literals or match need more than one copier chunk, the copier sets the rate (3.61 cycles a token with runs of 30 to 36 on a scratch case, not a committed test) | regression runs `test=lz4_token_rate`, `test=lz4_literal_rate` |
