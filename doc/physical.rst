@@ -586,7 +586,15 @@ database), so touching a file does not rebuild anything.
        budgets refer to the register at the mean arrival of the extracted
        tree, as in sign-off, and repairs hold to ``ECO_HOLD_MARGIN``
        (2 ps), for the one reference register that ss and ff share in
-       its session. Then
+       its session. A last round (``eco_electrical.tcl``) follows on the
+       last timing round's extraction, because a round's route can
+       lengthen a net that its repair saw short. It gives each net with a
+       pin over the slew or load limit the next larger drive of its
+       driver's kind, repairs slew and load, and gives the register clock
+       pins over 60 ps at SS a BUFx4 beside them on their own leaf net
+       (sign-off's clock slew limit is 60 ps at TT). Then it repairs the
+       setup and hold that these changes moved, and routes the changed
+       nets as the other rounds do. Then
        ``final.odb``, the DEF, the netlist and the routed timing reports
        (``final.def``, ``final.v``, ``final.spef``)
    * - ``slice-gds``, ``top-gds``
