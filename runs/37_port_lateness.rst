@@ -6,7 +6,10 @@ clone, on the RTL of 7b23399 (the sequence decoder's push of a held last
 sequence's literals after a fault). The slice was placed and its tree
 stage run on 7b23399 with the changes of 702004e and 6533f16 in the work
 tree, and make was then taken on to 6533f16, whose scripts have the same
-content, before the global route stage's result was used. Stage figures
+content, before the global route stage's result was used. The slew and
+load round after the post-route rounds ran in a second clone on ba93741
+with run 37's slice folder copied in, and so did the top's flow on the
+final slice views. Stage figures
 are those that each stage prints, at SS for setup and FF for hold.
 
 The port registers and the staging ring
@@ -68,8 +71,11 @@ The slice
    * - First post-route round: its estimate, then its route's extraction
      - -0.8 ps and +2.0 ps, then -9.5 ps and -3.8 ps, no marker
      -
-   * - Second post-route round: its estimate, then the final extraction
+   * - Second post-route round: its estimate, then its route's extraction
      - +12.8 ps and +2.1 ps, then +8.7 ps and +2.1 ps (SS) and +2.2 ps (FF), no marker
+     -
+   * - Slew and load round, final extraction
+     - +8.7 ps and +2.1 ps (SS) and +2.2 ps (FF), no marker
      -
 
 On the repaired global routes the port strip (y below 13 um) holds 1,437
@@ -133,8 +139,39 @@ was stopped before its route. On a copy of run 37's slice::
     eco: 3 cells added, 94821 kept in place
     eco: 6 nets changed
 
-The round's route, GDS, views and sign-off were running when this was
-written.
+The final form (commit ba93741) also gives each net with a pin over the
+slew or load limit on the extraction the next larger drive of its
+driver's kind, since the resizer in these sessions times nets on wire
+load models (EST-0027) and its repair had passed by the OR3x1. The run
+was taken on to ba93741 in a second clone with run 37's slice folder
+copied in, where make went on from the second round::
+
+    eco: u_copier/_08397_/A1 over the slew limit, u_copier/_08388_ from OR3x1_ASAP7_75t_R to OR3x2_ASAP7_75t_R
+    eco: 2 leaf buffers for 3 register clock pins over 60 ps
+    eco: 3 cells added, 94820 kept in place
+    eco: 10 nets changed
+    eco_route: 0 detailed route markers (eco3_drc.rpt)
+    finish: setup WNS 8.7 ps, TNS 0.0 ps at ss
+    finish: hold WNS 2.1 ps at ss and 2.2 ps at ff
+
+The final electrical report of the flow is empty.
+
+Whole sign-off of the final slice (``signoff run signoff/sce_slice.toml
+--record``, six jobs, on ba93741's checkout, beside the top's flow)::
+
+    SIGNOFF FAIL sce_slice (not signed off): 22 passed; failed: electrical; open: size, rtl, ir; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+
+Clocks now pass in every item (clock slew 45.8 ps at TT against 60 ps,
+port skew 47.6 ps against 58.8 ps), and electrical passes in every item
+and fails only because nothing fails under its pending slew row, which
+has since been removed. Setup (+8.7 ps at SS) and hold (+0.9 ps) are as
+before the round. Size (76,775 cells), ``rtl`` and IR drop (1.10% and
+1.14% against 0.8%) stay open on their pending rows. The run's figures
+were written to ``runs/signoff.csv``.
+With the row removed, ``signoff run signoff/sce_slice.toml --only
+electrical`` on 46fb152's checkout passes, 19 of 19 items. The whole
+level would then read SIGNOFF OPEN, every failure on a pending row; that
+whole run was not repeated.
 
 The top
 -------
@@ -164,6 +201,16 @@ Run 37's top started on the slice's views of two post-route rounds
 
 Its worst path on the repaired global routes is slice 6's ``scan_out[27]``
 output, as in trial 36t.
-Its detailed route read 41,401 markers after its first pass and was
-running when this was written. The top has to be built again from its
-placement on the slice's final views.
+Its detailed route read 41,401 markers after its first pass and 9,243
+after its second, when it was stopped, since the slice's views were to
+change. On the final slice views, in the second clone, the top's flow
+started again from its floorplan (``make top-gds``)::
+
+    groute_repair: setup WNS -23.7 ps, TNS -23.7 ps at ss
+    groute_repair: hold WNS 10.0 ps at ff
+
+Its worst path there is again a slice's ``scan_out`` output. Its detailed
+route had started when the session that wrote this record ended, so the
+top has no GDS or sign-off on the current RTL. What was not run: the
+project's own checks (``make own-checks``), which need both levels, and a
+sign-off of the top.

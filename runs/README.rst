@@ -1976,6 +1976,17 @@ count. Every run after the first read the RTL with
      - 0
      - 
      - ``37_port_lateness``
+   * - 37
+     - slice
+     - 81,054
+     - slew and load round after the two post-route rounds, final extraction
+     - 8.7
+     - 0.00
+     - 2.1
+     - 
+     - 0
+     - 
+     - ``37_port_lateness``
    * - 37t
      - top
      - 
@@ -1992,6 +2003,17 @@ count. Every run after the first read the RTL with
      - 
      - repaired global routes, on the slice views of two post-route rounds
      - -21.9
+     - -0.02
+     - 10.0
+     - 
+     - 
+     - 
+     - ``37_port_lateness``
+   * - 37
+     - top
+     - 
+     - repaired global routes, on the final slice views
+     - -23.7
      - -0.02
      - 10.0
      - 
