@@ -31,9 +31,9 @@ The slice of run 37 (flow of ba93741) is routed with no router marker,
 and its whole sign-off passes every check but size, `rtl` and IR drop,
 which stand open on their pending rows (`signoff/pending`), and
 electrical, which passes in every item and failed only on a pending row
-that nothing failed under any more, since removed. Run 37's top was
-in its global route stages on the final slice views when this was
-written, so the last top with a GDS and a whole sign-off is run 29's, of
+that nothing failed under any more, since removed. Run 37's top on the
+final slice views had started its detailed route when this was written,
+so the last top with a GDS and a whole sign-off is run 29's, of
 the RTL and flow of 52574a0, before the mends of 9e43a0a, 027c3b3,
 e09acc2 and 7b23399. Top figures below are of run 29 unless the row says
 otherwise.
