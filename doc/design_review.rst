@@ -237,4 +237,7 @@ that run has been made. The run records give the figures.
        the SRAM clock pins behind leaf buffers of their own and the
        chains stitched again by clock leaf: 6 markers after the detailed
        route (M4 shorts at one bank's pin edge, not in the strip) and 0
-       after the post-route round; its sign-off is not in yet
+       after the post-route round. Run 37, with the port registers
+       keeping the clock lateness that their launched paths need: no
+       marker after the post-route rounds, and sign-off's routing, drc,
+       lvs, setup, hold and port skew (47.6 ps) pass
